@@ -1,0 +1,568 @@
+pce specification
+=================
+
+pce is the channel engine of an eight-channel power analyzer. It is hardened
+as one flat block in IHP SG13G2, and its top module, its level and its sign-off
+configuration are all named ``pce``. Each sample period the converter front
+end sends one 152-bit frame. The block finds the periods of a chosen sync
+channel and forms, for every period, the sums, squares, voltage-current
+products and a single-bin DFT of all eight channels. Results leave as packets
+on a 32-bit link to the fabric, and configuration arrives as packets on a
+second link. What the block shows at its ports and registers is in the
+interface document (pce interface); this document is the plan behind it.
+
+Data flow
+---------
+
+Frames enter at the west edge and results leave at the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - domain
+     - job
+   * - clock entry
+     - pce_clock_entry
+     - sources
+     - glitch-free mux of clk_wide and clk_prec, test muxes to scan_clk
+   * - reset
+     - pce_reset
+     - each
+     - reset synchronizers, queue and handshake holds, mode resynchronizer
+   * - sample capture
+     - pce_capture
+     - core
+     - frame capture flops at the west edge, frame spacing check
+   * - range control
+     - pce_range
+     - core
+     - smp_range within three core cycles of a flag
+   * - period detector
+     - pce_detector
+     - core
+     - biquad, hysteresis crossings, period counter, period marks
+   * - delay line
+     - pce_delay_line
+     - core
+     - three 512x64 SRAMs that delay accepted frames by D frames
+   * - phase and sine
+     - pce_phase
+     - core
+     - table index of each delayed sample, 512x32 sine table
+   * - lanes and retire
+     - pce_lanes, pce_lane
+     - core
+     - LANES multiply-accumulate lanes, retire registers, drain into the queue
+   * - result queue
+     - pce_queue
+     - core and fabric
+     - asynchronous FIFO on two 256x32 two-port SRAMs
+   * - packer
+     - pce_packer
+     - fabric
+     - packets from the queue onto the result link
+   * - parser
+     - pce_parser
+     - fabric
+     - configuration packets into single writes and reads
+   * - configuration
+     - pce_config
+     - core
+     - register file, banks and commit, read responses, restart
+
+SRAMs sit behind pce_sram_1p_512x64, pce_sram_1p_512x32 and
+pce_sram_2p_256x32, clock gates behind pce_clock_gate, and synchronizers
+behind pce_sync. The shared constants and the lane schedule are in pce_pkg.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - setup uncertainty
+     - cycles a frame
+     - drives
+   * - clk_wide
+     - 8.333 ns
+     - 0.250 ns
+     - 12
+     - core tree in WIDE
+   * - clk_prec
+     - 12.207 ns
+     - 0.366 ns
+     - 40
+     - core tree in PREC
+   * - clk_fab
+     - 10.000 ns
+     - 0.300 ns
+     -
+     - fabric tree
+   * - scan_clk
+     - 40.000 ns
+     - 1.200 ns
+     -
+     - both trees in SHIFT
+
+Hold uncertainty is 0.050 ns for every clock, and all four clocks are
+mutually asynchronous. The constraints create exactly these four clocks on
+their ports and no generated clock. Each mode has its own SDC file, and case
+analysis picks the mux paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - test_mode
+     - scan_en
+     - core tree
+     - fabric tree
+   * - WIDE
+     - 0
+     - 0
+     - clk_wide
+     - clk_fab
+   * - PREC
+     - 0
+     - 0
+     - clk_prec
+     - clk_fab
+   * - SHIFT
+     - 1
+     - 1
+     - scan_clk
+     - scan_clk
+
+Glitch-free mux
+~~~~~~~~~~~~~~~
+
+Each source clock has a gate (sg13g2_lgcp_1) whose enable comes from a
+two-flop synchronizer clocked by that source. The WIDE side synchronizes
+``~mode_prec & ~prec_enabled`` and the PREC side ``mode_prec &
+~wide_enabled``, where each side's enabled flag is the other side's
+synchronizer output. The two gated clocks are ORed. A switch therefore stops
+the old clock low after its synchronizer has seen the request, waits until
+the new side has seen the old side stop, and starts the new clock at a full
+high phase. No phase is shorter than the source's own, which is at least
+4.167 ns. A static mux (sg13g2_mux2_2) behind the OR puts scan_clk on the
+core tree when test_mode is 1, and a second one does the same for the fabric
+tree. The synchronizer flops of the entry are kit flip-flops without scan and
+are reset only while both rst_core_n and rst_fab_n are low, so that a reset of
+one domain never stops or switches the core clock.
+
+In WIDE the SDC holds the PREC gate's enable at 0, and in PREC the WIDE
+gate's, so only one source reaches the tree in each mode. The entry's
+synchronizer flops stay timed on their own source clocks in both functional
+modes. The core learns the running mode through two more flops on the core
+tree (``core_mode_prec``), because the entry's flops are clocked from the
+pins, about 2 ns ahead of the tree.
+
+Resets and holds
+----------------
+
+Each reset asserts asynchronously and is released by a two-flop synchronizer
+in its own domain (``core_rst_n``, ``fab_rst_n``). While test_mode is 1 the
+synchronizers are bypassed and the pins drive the resets directly.
+
+The result queue and the configuration handshake span both domains and are
+emptied by either reset. To keep the domain that keeps running safe, their
+crossing flops are never reset asynchronously. Each domain instead has a
+registered hold signal, and each side clears its own half synchronously:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - domain
+     - definition
+   * - core_hold
+     - core
+     - core reset, or the fabric reset synchronized into the core
+   * - fab_hold
+     - fabric
+     - fabric reset, or the core reset synchronized into the fabric
+   * - core_peer_hold
+     - core
+     - fab_hold synchronized into the core
+   * - fab_peer_hold
+     - fabric
+     - core_hold synchronized into the fabric
+
+A side clears a flop whose value crosses to the other side only while it
+holds and sees the other side hold too, so the other side never reads the
+jump. The queue's write pointer and the handshake's acknowledge are cleared
+while ``core_hold & core_peer_hold``. The queue's read pointer is cleared
+while ``fab_hold``, and the handshake's request while ``fab_hold &
+fab_peer_hold``. Each hold is a flip-flop without reset, so that an
+asynchronous reset edge reaches these flops a full cycle later, and the flops
+that feed a crossing flop are cleared by the hold, not by the reset. The
+minimum reset length of 400 ns covers two synchronizers in each direction,
+the clear, and a clock switch in progress (about 100 ns).
+
+Frame schedule
+--------------
+
+All core units work from one strobe, ``frame_take``, which marks an accepted
+frame in the capture flops. Accepted frames are at least 12 core cycles
+apart, so every unit has finished one frame before the next arrives. Cycle 0
+is the cycle in which frame_take is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycles
+     - unit
+     - work
+   * - 0
+     - delay line
+     - writes the frame and the dropped flag at the write pointer
+   * - 0 to 9
+     - detector
+     - runs the biquad on the sync channel, then the hysteresis
+   * - 1 to 2
+     - detector
+     - updates the marks for this frame's delayed sample from the last frame's
+       crossing and the period counter
+   * - 1 to 3
+     - delay line
+     - reads frame (write pointer − D) into the flops at the SRAM pins and
+       strobes ``delayed_valid``
+   * - 3 to 8
+     - phase
+     - steps the table index, reads the sine table, strobes ``issue_valid``
+   * - issue to issue + 8
+     - lanes
+     - one sum a cycle in each lane (nine with four lanes)
+   * - after the last sum
+     - retire
+     - drains a reported period into the queue, one entry a cycle
+
+The same schedule serves PREC, where frames are 40 cycles apart. Each
+interface between units carries a one-cycle strobe, and the values that go
+with it hold until the next strobe.
+
+Sample capture and range control
+--------------------------------
+
+The capture flops take ``smp_frame`` and the flags whenever smp_valid is 1.
+They sit in a band about 150 um wide along the west edge, because the 152-bit
+input has under 2.7 ns to reach them in WIDE. A frame is accepted when at
+least 12 (WIDE) or 40 (PREC) core cycles have passed since the last accepted
+frame, and dropped otherwise. The next accepted frame then carries the
+``frame_dropped_before`` flag through the delay line, so the packet of the
+period that holds it gets the spacing flag.
+
+Range control sets ``smp_range[k]`` one edge after the capture flops hold a
+frame with flag k, from the captured flags alone, and counts frames without
+the flag to release it. Its output flops sit beside the west pins.
+
+Period detector
+---------------
+
+The detector selects the sync channel of each accepted frame and runs the
+biquad of the interface document with one 18x24 multiplier over five cycles.
+The result is compared with the hysteresis thresholds to find the crossing of
+frame f. That crossing is applied to the delayed sample of frame f + 1, which
+is raw frame f + 1 − D. The detector counts accepted frames since the restart
+and the samples of the period in progress, and sets these marks for each
+accepted frame:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mark
+     - meaning for this frame's delayed sample
+   * - mark_in_period
+     - it belongs to a period and is measured
+   * - mark_start
+     - it is the first sample of a period
+   * - mark_report
+     - with mark_start, the period that ended at the previous sample is
+       reported
+   * - mark_timeout, mark_discontinuity, mark_mode
+     - header flags of the reported period
+   * - mark_closed_length, mark_closed_reference
+     - length and reference length of the reported period
+   * - mark_reference
+     - reference length of the period it belongs to
+
+The marks are registered by cycle 2 of each accepted frame. A restart clears
+the filter, the counters and the hysteresis, and the first period after it
+starts at raw sample 0, once D frames have been accepted. The rules for
+starting, closing and reporting periods are those of the interface document
+(Measurement).
+
+Delay line
+----------
+
+The delay line writes each accepted frame once, with its dropped flag, into
+the 192-bit word at the write pointer of three 512x64 SRAMs. It reads the word
+at (write pointer − D) mod 512 in a later cycle, so single-port SRAMs serve.
+The read data goes straight into flops at the SRAM pins, with no logic in
+front, because the slow-corner access time is 6.4 ns against an 8.33 ns
+period. 39 bits of each word are spare and written as 0.
+
+Phase and sine
+--------------
+
+For sample n of a period with reference length L, the table index is
+``round_half_even(n * 512 / L) mod 512``. The phase unit keeps the exact
+quotient and remainder of ``n * 512`` by L and steps them by ``512 div L`` and
+``512 mod L`` for each sample, with one correction when the remainder passes
+L. It then rounds by comparing twice the remainder with L: above L rounds up,
+equal rounds to the even quotient. The step values are found at each period
+start by a restoring divider that finishes before the period's second sample.
+The index therefore never drifts from the exact value.
+
+The sine table SRAM is read once per measured sample at a fixed cycle of the
+schedule. Configuration writes and reads of the table use the other cycles,
+through a request and done handshake with the configuration unit. Read data
+goes into flops at the SRAM pins.
+
+Lanes
+-----
+
+A schedule table in pce_pkg maps the 36 sums onto the lanes. Lane l owns the
+sums ``lane_first(l)`` to ``lane_first(l) + lane_count(l) − 1``: nine each for
+four lanes, twelve for three, eight and seven for five, always 36 in all. With
+four lanes, lane j owns channel pair j. Each lane has one 18x18 signed
+multiplier in two pipeline stages, its 56-bit accumulators and as many 56-bit
+retire registers, and handles one sum a cycle.
+
+The multiplier's first operand is the sample, and its second is 1 for a plain
+sum, the sample itself for a square, the current for the product, and the
+table value for a DFT sum. A DFT product is divided by 2^15 and rounded half
+to even before the add.
+
+The accumulate is a one-cycle loop. On a sample with issue_start, each slot
+loads the new product instead of adding it, and if issue_report is set it
+moves its old value into its retire register in the same cycle. Because the
+start and report bits travel with the sample through every slot, a restart
+that arrives during the nine cycles of a boundary sample cannot split it. The
+accumulator and retire registers are clocked through pce_clock_gate, which
+uses the kit's gate with a test enable.
+
+Retire and queue writes
+-----------------------
+
+Once the last slot of a reported boundary sample has moved, the retire unit
+checks the queue. If it has room for 38 entries and the core does not hold,
+it writes the packet, one 64-bit entry a cycle: the header words, the 36 sums
+as two words each and the trailer. Otherwise the packet is lost, and the
+sequence number and the lost count still advance. If core_hold rises during a
+drain, the rest of the packet is abandoned and counted as lost, and writes
+resume only with the header of a later packet.
+
+Word w of a packet lies in entry w div 2, in bits 31:0 for an even w and
+63:32 for an odd one. A read response of an odd length leaves the upper half
+of its last entry unused.
+
+The configuration unit asks for the write port to send a read response. The
+retire unit grants it when no drain is in progress or waiting and the queue
+has room for the whole response, and keeps it until the response is written.
+A drain that becomes due meanwhile waits, at most 17 cycles.
+
+Result queue and packer
+-----------------------
+
+The queue holds 256 entries of 64 bits in two 256x32 two-port SRAMs. Port A
+writes in the core domain and port B reads in the fabric domain. The write
+and read pointers are nine-bit binary counters with Gray copies that cross
+through two-flop synchronizers. Each pointer moves by one entry per write or
+read, so each crossing Gray value changes one bit at a time.
+
+The packer reads the header entry, takes the packet's length from it, and
+starts the packet only when the synchronized write pointer covers the whole
+packet. It then sends the words in order, respecting pkt_tx_ready. If the
+fabric side holds because of a core reset while a packet is on the link, it
+completes the packet with words of 0 and a trailer with the aborted bit. A
+fabric reset clears the packer at once.
+
+Configuration
+-------------
+
+The parser splits each packet into single requests to the core: one per
+written word, and one per read with its count. A request crosses with a
+toggle, and its address, data and write bit stay stable until the
+acknowledge toggle returns, so they need no synchronizer. pkt_rx_ready is 0
+while a request is in flight and while fab_hold is 1. If fab_hold rises during
+a packet because of a core reset, the parser drops the request in flight and
+discards the rest of the packet up to pkt_rx_last.
+
+The configuration unit keeps the common registers and two banks of per-mode
+registers, each with a shadow and an active copy. It drives the active bank
+of the running mode to the core units, with DELAY, MIN_PERIOD and MAX_PERIOD
+already limited as the interface document states. It strobes ``restart`` for
+a change of core_mode_prec, a COMMIT of the running bank and a write of RUN
+from 0 to 1. For a read it asks for the queue's write port, then writes the
+header, the data words and the trailer, reading the sine table through the
+phase unit.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - use
+     - clock
+   * - u_delay0, u_delay1, u_delay2
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - frame delay, 153 of 192 bits
+     - core
+   * - u_sine
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - sine and cosine table
+     - core
+   * - u_queue0, u_queue1
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - result queue, bits 31:0 and 63:32
+     - port A core, port B fabric
+
+BIST inputs are tied off, A_DLY and B_DLY are tied to 1, and every memory
+enable is held off while test_mode is 1.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - signal
+     - scheme
+   * - fabric
+     - core
+     - configuration request toggle
+     - two-flop synchronizer
+   * - fabric
+     - core
+     - configuration address, data and write bit
+     - held stable, qualified by the synchronized toggle
+   * - core
+     - fabric
+     - configuration acknowledge toggle
+     - two-flop synchronizer
+   * - core
+     - fabric
+     - queue write pointer, Gray
+     - two-flop synchronizer
+   * - fabric
+     - core
+     - queue read pointer, Gray
+     - two-flop synchronizer
+   * - core
+     - fabric
+     - queue entries
+     - SRAM, read only once the write pointer covers them
+   * - each
+     - the other
+     - reset and hold states
+     - two-flop synchronizer
+   * - pin
+     - clk_wide, clk_prec
+     - mode_prec
+     - the entry's own synchronizers
+   * - clock entry
+     - core
+     - mux state
+     - two-flop synchronizer on the core tree
+
+No other signal crosses.
+
+Derived limits
+--------------
+
+Maximum period. A full-scale square is 2^34, and a signed 56-bit sum holds
+2^55 − 1, so a period may hold at most 2^21 − 1 samples. That is the largest
+MAX_PERIOD and 0.21 s in WIDE.
+
+Minimum period. No packet may be lost at the shortest period while a read is
+running. One result packet (76 words) and one read response of 32 words (34)
+take 1.1 us of link time at 100 MHz. That is 11 WIDE frames of 100 ns and
+2.25 PREC frames of 488 ns, so the minimum periods are 12 and 3 samples (the
+reset values of MIN_PERIOD). A 200 kHz fundamental gives 50 and 10.24. The
+hardware floors of 6 (WIDE) and 2 (PREC) samples keep the retire registers
+safe regardless of the setting. A drain takes 38 cycles and may wait 17 for a
+response, and with the boundary sample's nine cycles that is 64 cycles, under
+the 72 of six WIDE frames and the 80 of two PREC frames.
+
+Delay D. The crossing of filtered sample f starts the period at raw sample
+f + 1 − D. For the period to start exactly on the raw sample whose filtered
+value makes the crossing, D is the biquad's phase delay at the nominal
+fundamental, in samples and rounded, plus one frame for the detector's
+latency. The delay line's read latency is inside the frame schedule and adds
+nothing. The reference model computes D from the coefficients, and at the
+nominal fundamental the alignment is exact. D may be up to 480.
+
+Sine table. Word k holds ``round_half_even(32768 * sin(2 pi k / 512))`` and
+the cosine likewise, clipped to 32767. Only the entries equal to +1 (k = 128
+for the sine, k = 0 for the cosine) clip. The reference model forms them from
+exact rational bounds and rounds once.
+
+Floorplan
+---------
+
+The outline is a 1.6:1 rectangle, wide side east-west, sized so that standard
+cells and macros fill 52% of the core at the floorplan. Data flows west to
+east.
+
+- A band about 150 um wide along the west edge holds the capture flops, range
+  control and the smp_range output flops, next to their pins.
+- Macro pins lie on the bottom edge on Metal2. u_delay0 (R0, pins south) faces
+  u_delay1 (MX, pins north) across a channel of about 120 um, and likewise
+  u_queue0 and u_queue1. u_delay2 and u_sine (MX) face north from the south
+  edge. No macro is rotated.
+- The lanes fill the middle, between the delay read flops and the queue. The
+  packer and the parser sit by the east pins.
+- The clock entry, resets and scan pins sit on the south edge between
+  u_delay2 and u_sine.
+- Signals use Metal1 to Metal5. The grid has Metal1 rails, Metal5 horizontal
+  straps that also cross the SRAMs' Metal4 supply pins, and TopMetal1
+  vertical straps that are the block's supply pins. The layout has no
+  TopMetal2 shape.
+
+Clock trees and scan
+--------------------
+
+The core tree drives about 6,000 flops and the core-side clock pins of all
+six SRAMs. Insertion is at most 2.7 ns and skew at most 0.6 ns at the tree's
+flop and SRAM clock pins, and insertion in WIDE is within 100 ps of insertion
+in PREC. The entry's own synchronizer flops sit before the tree and are not
+counted. The fabric tree drives the fabric flops and the queue's port B. IHP
+cells have a fanout limit of 8, on clock nets too.
+
+Every flop except the entry's synchronizers is a scan flop, in eight chains
+whose lengths are within 15% of each other. One chain starts in the fabric
+tree and continues into the core tree through a lockup latch, and every other
+chain stays within one tree. No chain ends on a synchronizer's first stage.
+scan_en has its own buffer tree.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget at the slow corner, WIDE
+   * - smp_frame pin to capture flop
+     - 8.333 − 5.417 − 0.250 = 2.67 ns, wire and input cell included
+   * - range flop to smp_range pin
+     - 2.67 ns, clock-to-output included
+   * - delay line and sine table read into their flops
+     - 8.333 − 0.250 − 6.83 (6.50 derated 5%) − 0.31 setup = 0.94 ns for
+       clock skew and wire
+   * - SRAM input hold
+     - about 1.0 ns on A_DIN and A_ADDR, about 700 hold cells
+   * - lane accumulate loop
+     - one cycle: slot select, 56-bit add, clear
+   * - packet pins to their flops
+     - 10.0 − 4.0 − 0.300 = 5.70 ns each way

@@ -1,0 +1,98 @@
+pce verification
+================
+
+The block is verified against a reference model that is written from the
+interface document, and by a self-checking top-level testbench that is
+written from the same documents by a different author than the RTL. The model
+predicts every result packet and read response bit for bit. It also writes
+the stimulus of each testbench run, and the packets it expects, as test
+vectors. The testbench drives the vectors, checks every packet against them,
+and adds protocol checks and assertions of its own.
+
+Test vectors
+------------
+
+Each testbench run ``NAME`` reads two files from ``tb/vectors``, both in the
+format of ``$readmemh`` with one 32-bit word per line in hexadecimal.
+``NAME.stim`` holds the stimulus as a list of commands, and ``NAME.expect``
+holds the packets that the run must produce, in order. The model writes both
+(``make vectors``), and they are committed with it.
+
+A command word has the operation in bits 31:24 and an argument in bits 23:0.
+Some commands are followed by data words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - command
+     - argument
+     - data words
+     - action
+   * - 0x00
+     - END
+     -
+     -
+     - end of the stimulus; the run then waits for the expected packets
+   * - 0x01
+     - FRAME
+     - gap
+     - 5
+     - wait until ``gap`` cycles of the running mode's source clock have passed
+       since the last frame (or since the end of the previous command, for the
+       first frame after another command), then present one frame for one
+       cycle; the data words are frame bits 31:0, 63:32, 95:64, 127:96 and
+       151:128 (in bits 23:0)
+   * - 0x02
+     - PACKET
+     - word count N
+     - N
+     - post a configuration packet; a sender process puts it on the
+       configuration link as pkt_rx_ready allows, with pkt_rx_last on word N,
+       while the stimulus goes on
+   * - 0x03
+     - WAIT_LINK
+     -
+     -
+     - wait until every posted configuration packet has been accepted
+   * - 0x04
+     - WAIT_PACKETS
+     - n
+     -
+     - wait until n packets have been received since the start of the run
+   * - 0x05
+     - MODE
+     - 0 or 1
+     -
+     - set mode_prec; later gaps count cycles of the new mode's clock
+   * - 0x06
+     - IDLE
+     - n
+     -
+     - wait n cycles of the running mode's source clock
+   * - 0x07
+     - READY
+     - pattern
+     -
+     - pkt_tx_ready from now on: 0 always 1, 1 random with probability one
+       half, 2 always 0, 3 random with probability nine tenths
+   * - 0x08
+     - RESET
+     - bit 0 core, bit 1 fabric, bits 23:8 extra length in ns
+     -
+     - assert the named resets together for 400 ns plus the extra length,
+       then release them and continue at once
+
+The expected file holds the expected packets one after another, each with
+the number of words that its header states. The word 0xFFFFFFFF followed by a
+count c marks a region in which up to c packets of any content may arrive,
+around a reset. The testbench checks their framing only and resumes exact
+comparison at the next packet whose header equals the next expected header.
+
+Testbench runs
+--------------
+
+The testbench has at most twelve runs, each selected by a plusarg
+``+test=NAME`` and each with a watchdog. Together they take under 40 seconds
+in Verilator. A run ends with BENCH PASS when every expected packet has
+arrived intact and no check has failed.

@@ -1,0 +1,81 @@
+# pce: the specification's limits
+
+kind = "block"
+kit = "ihp-sg13g2"
+
+# planned size about 30,000 cells; this is a ceiling at twice that
+cells = 60000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# clocks by mode
+[[timing.clock]]
+name = ["clk_wide"]
+modes = ["WIDE", "PREC", "SHIFT"]
+period_ns = 8.333
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = ["clk_prec"]
+modes = ["WIDE", "PREC", "SHIFT"]
+period_ns = 12.207
+uncertainty_ns = [0.05, 0.366]
+
+[[timing.clock]]
+name = ["clk_fab"]
+modes = ["WIDE", "PREC", "SHIFT"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.3]
+
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["SHIFT", "CAPTURE"]
+optional = true
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+# sample interface, west edge, on the core clock
+[[timing.port]]
+name = ["smp_*"]
+modes = ["WIDE", "PREC"]
+input_pct = [0, 65]
+output_pct = [0, 65]
+
+# packet links, east edge, on clk_fab
+[[timing.port]]
+name = ["pkt_*"]
+modes = ["WIDE", "PREC"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# every port in scan test, on scan_clk
+[[timing.port]]
+name = ["*"]
+modes = ["SHIFT", "CAPTURE"]
+optional = true
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# drivers and loads
+[[timing.port]]
+name = ["clk_wide", "clk_prec", "clk_fab", "scan_clk"]
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+# throughput, from the testbench's sustained workload
+[[goal]]
+figure = "bench_wide_frame_cycles"
+max = 12
+
+[[goal]]
+figure = "bench_prec_frame_cycles"
+max = 40
