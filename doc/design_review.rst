@@ -1,0 +1,190 @@
+pce design review
+=================
+
+The plan was reviewed before design work by reading the requirements and the
+plan alone, and once more later. Each finding has a failing case, worked
+through the plan step by step. The plan was then fixed. The table keeps the
+result and names the test or run that covers each fix. Findings R1 to R14 come
+from the first review, and S1 to S6 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - The queue's write pointer was published only at packet ends, so it
+       jumped 40 entries at once and changed four Gray bits. The fabric could
+       sample a mix, read unwritten words and leave both sides counting more
+       than 256 entries.
+     - Gray pointers move one entry per write or read. The drop decision is
+       made before the first write, and the packer starts a packet once the
+       synchronized pointer covers its length.
+     - An assertion in the queue that each Gray pointer changes at most one
+       bit per cycle of its clock, in every testbench run; the clock phases
+       are drawn at random in every run.
+   * - R2
+     - high
+     - The configuration toggles were reset on one side only. After one write
+       both toggles are 1, a fabric reset drops the request to 0, and the core
+       takes it as a new request and writes 0 to address 0. A core reset alone
+       replays the last write or sends an unrequested response.
+     - Either reset clears both ends of the handshake, each side
+       synchronously and only while it sees the other side hold. A request in
+       flight at a reset is dropped.
+     - Run reset_handshake: each reset alone at many points of a write and a
+       read, then a read-back of every register and a check that no response
+       arrives that was not asked for.
+   * - R3
+     - high
+     - With 30 of 80 words sent, a fabric reset also resets the packer, so
+       pkt_tx_valid falls and the promised padding never happens. Finishing
+       instead would take unbounded time under a stalled link.
+     - Padding applies only to a core reset alone. A fabric reset cuts the
+       packet, and the integration notes say that the fabric's bridge shares
+       rst_fab_n.
+     - Runs resets_core and resets_fabric, with the link free and stalled;
+       the testbench's link monitor checks the framing.
+   * - R4
+     - medium
+     - The minimum period covered only the drain, but a packet needs 8 WIDE
+       frames of link time, so 3 of every 8 packets were dropped at a 5-frame
+       period. A 512-word read-back held the link for about 40 us.
+     - Reads return at most 32 words, written into the queue by the core. The
+       minimum period covers one result packet and one read response, 12 WIDE
+       frames and 3 PREC frames.
+     - Run queue_full: a sustained run at the minimum period with a read-back
+       in progress loses no packet.
+   * - R5
+     - medium
+     - With no maximum period, a DC sync channel never crosses and the sums
+       wrap with no packet sent.
+     - A per-mode MAX_PERIOD of at most 2^21 − 1 samples closes the period
+       with a timeout flag.
+     - Run limits (a DC sync channel reaches the timeout), and a model test of
+       full-scale sums at the maximum length.
+   * - R6
+     - medium
+     - Every lane had nine accumulators, so three lanes held 27 of 36 sums and
+       five built 9 unused ones.
+     - The schedule table sets each lane's accumulator count, always 36 in
+       all.
+     - The testbench at the chosen LANES, and a synthesis of the other two
+       values that counts 36 accumulators.
+   * - R7
+     - medium
+     - The core read the mode from the clock entry's synchronizers, clocked
+       from the pins about 2 ns ahead of the tree, which gave a hold miss of
+       about 0.8 ns at the fast corner.
+     - The mux state is synchronized again with two flops on the core tree.
+       Insertion and skew are measured at the tree's sinks only.
+     - The crossings check lists this crossing; the skew script names the
+       flops it leaves out.
+   * - R8
+     - medium
+     - Eight chains, each within one tree and within 15% of each other,
+       cannot be met with a fabric tree of a few hundred flops.
+     - One chain runs from the fabric tree into the core tree through a
+       lockup latch.
+     - The scan shift simulation through every chain, and the floorplan and
+       scan check in CI.
+   * - R9
+     - medium
+     - A table scaled by 32767 against products divided by 2^15 made every
+       DFT term 31.9 ppm low, and the index had no tie rule although ties are
+       common.
+     - Table scaled by 32768 and clipped to 32767; index rounded half to
+       even.
+     - Model tests of the sine entries (clipped ones too) and of index and
+       product ties; run workload_prec with a period of 1024 samples.
+   * - R10
+     - medium
+     - D set to the group delay started accumulation 2 to 3 samples after the
+       crossing, and the detector's own latency was left out.
+     - D is the filter's phase delay at the nominal fundamental plus the
+       detector's latency, computed by the model.
+     - Every run compares the sums with the model, which starts each period
+       on the crossing sample.
+   * - R11
+     - medium
+     - Writing the running bank moved the read address and ran the biquad on
+       mixed coefficients, with no mark in the packet.
+     - Banks are written through shadows and applied by COMMIT, which
+       restarts and marks the discontinuity.
+     - Run config: a retune of the running bank during measurement.
+   * - R12
+     - medium
+     - A switch just after a boundary with a small D let the restarted
+       detector's first boundary overwrite retire registers still being
+       drained.
+     - The first boundary after a restart clears without retiring.
+     - Run switching: a switch just after a boundary with a small D.
+   * - R13
+     - medium
+     - clk_wide's own phases are 4.1667 ns, so a pulse check against 4.17 ns
+       at 1 ps fails on ordinary pulses, and the point of measurement was
+       unstated.
+     - Phases are measured at the glitch-free mux output and at the tree
+       root, rounded to 10 ps, against 4.17 ns.
+     - The clock-switch check, on the RTL and on the final netlist.
+   * - R14
+     - medium
+     - The SRAM read budget was 1.34 ns, but with the kit's 6.50 ns at a real
+       slew and 0.31 ns of setup it is 0.94 ns. SRAM inputs need about 1.0 ns
+       of hold.
+     - Budget table corrected, read flops at the pins, about 700 hold cells
+       budgeted.
+     - Placed and routed timing reports of the SRAM paths, in runs/.
+   * - S1
+     - high
+     - A fabric reset during a drain reset both queue pointers while retire
+       went on writing the rest of the packet, so the packer took an
+       accumulator word as a header and could stall the link for good.
+     - When the core sees the fabric hold, retire abandons the packet and
+       counts it lost; writing resumes only with a later header.
+     - Run fabric_reset_drain.
+   * - S2
+     - medium
+     - After a timeout, the first crossing closed a partial period that began
+       at the timeout, and the next period's DFT used it as reference length,
+       both without a flag.
+     - A period that starts after a timeout and ends at a crossing is cleared
+       without a report; the next period uses NOMINAL and carries the
+       discontinuity flag. Consecutive timeouts are still reported.
+     - Run limits, and model tests of the period rules.
+   * - S3
+     - medium
+     - In scan capture both trees run on scan_clk, and core-to-fabric paths
+       were timed in no mode, so a good die could fail capture.
+     - A fourth mode, CAPTURE (test_mode 1, scan_en 0), in the constraints
+       and the sign-off, with the core-fabric paths timed.
+     - Sign-off timing in CAPTURE.
+   * - S4
+     - medium
+     - A restart in the nine cycles of a boundary sample split its slots
+       between retire and clear, mixing two periods in one packet.
+     - The start and report bits travel with each sample through all slots,
+       and a restart acts on later samples only.
+     - Run switching: a switch inside a boundary sample.
+   * - S5
+     - medium
+     - An asynchronous fabric reset cleared the core end of the handshake
+       inside the SRAM's hold window, which could damage a table word, and a
+       core reset cleared the read pointer under a running packer.
+     - Crossing flops are cleared synchronously from registered hold
+       signals, and payload flops have no reset.
+     - Runs reset_handshake and resets_* with a read-back of the table and
+       registers.
+   * - S6
+     - medium
+     - A core reset inside a configuration packet let the rest of the packet
+       write later registers and commit a half-cleared bank.
+     - After a core reset the parser discards the rest of the packet up to
+       pkt_rx_last.
+     - Run reset_handshake: a core reset inside a packet that ends with a
+       COMMIT.
