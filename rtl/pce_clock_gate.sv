@@ -7,7 +7,7 @@ module pce_clock_gate (
   output logic gated_clk
 );
 
-  sg13g2_slgcp_1 cell (
+  sg13g2_slgcp_1 u_cell (
     .CLK(clk),
     .GATE(enable),
     .SCE(test_enable),
