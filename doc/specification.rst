@@ -150,9 +150,13 @@ the new side has seen the old side stop, and starts the new clock at a full
 high phase. No phase is shorter than the source's own, which is at least
 4.167 ns. A static mux (sg13g2_mux2_2) behind the OR puts scan_clk on the
 core tree when test_mode is 1, and a second one does the same for the fabric
-tree. The synchronizer flops of the entry are kit flip-flops without scan and
-are reset only while both rst_core_n and rst_fab_n are low, so that a reset of
-one domain never stops or switches the core clock.
+tree. The synchronizer flops of the entry are kit flip-flops without scan. A
+reset of one domain never stops or switches the core clock. While both
+rst_core_n and rst_fab_n are low, the PREC side is reset and the reset counts
+as a request for WIDE through the normal handshake, so the core clock runs
+during the reset without a short phase and returns to PREC after it. The WIDE
+side has no reset, because forcing it on would start clk_wide while clk_prec
+is still high.
 
 In WIDE the SDC holds the PREC gate's enable at 0, and in PREC the WIDE
 gate's, so only one source reaches the tree in each mode. The entry's
@@ -195,9 +199,11 @@ registered hold signal, and each side clears its own half synchronously:
 A side clears a flop whose value crosses to the other side only while it
 holds and sees the other side hold too, so the other side never reads the
 jump. The queue's write pointer and the handshake's acknowledge are cleared
-while ``core_hold & core_peer_hold``. The queue's read pointer is cleared
-while ``fab_hold``, and the handshake's request while ``fab_hold &
-fab_peer_hold``. Each hold is a flip-flop without reset, so that an
+while ``core_hold & core_peer_hold``, and the queue's read pointer and the
+handshake's request while ``fab_hold & fab_peer_hold``. The peer holds are
+synchronized without a reset of their own, because a synchronizer that showed
+the peer as holding during its own domain's reset would clear a pointer
+before the peer had stopped reading it. Each hold is a flip-flop without reset, so that an
 asynchronous reset edge reaches these flops a full cycle later, and the flops
 that feed a crossing flop are cleared by the hold, not by the reset. The
 minimum reset length of 400 ns covers two synchronizers in each direction,

@@ -393,6 +393,7 @@ module pce
     .core_hold(core_hold),
     .core_peer_hold(core_peer_hold),
     .fab_hold(fab_hold),
+    .fab_peer_hold(fab_peer_hold),
     .queue_write(queue_write),
     .queue_write_data(queue_write_data),
     .queue_free(queue_free),

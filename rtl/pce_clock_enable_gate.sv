@@ -1,0 +1,15 @@
+// Clock gate without test enable
+
+module pce_clock_enable_gate (
+  input  logic clk,
+  input  logic enable,
+  output logic gated_clk
+);
+
+  sg13g2_lgcp_1 u_cell (
+    .CLK(clk),
+    .GATE(enable),
+    .GCLK(gated_clk)
+  );
+
+endmodule

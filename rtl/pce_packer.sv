@@ -1,0 +1,108 @@
+// Result packer
+
+module pce_packer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        fab_hold,
+  input  logic [8:0]  fab_queue_count,
+  input  logic        fab_queue_valid,
+  input  logic [63:0] fab_queue_data,
+  output logic        fab_queue_take,
+  output logic        pkt_tx_valid,
+  output logic [31:0] pkt_tx_data,
+  output logic        pkt_tx_last,
+  input  logic        pkt_tx_ready
+);
+
+  logic [7:0]  remaining;
+  logic        upper_next;
+  logic        aborting;
+  logic [31:0] upper_word;
+  logic [15:0] header_tag;
+
+  logic [7:0]  header_words;
+  logic [8:0]  header_entries;
+  logic        sending;
+  logic        filling;
+  logic        slot_free;
+  logic        start;
+  logic        load_lower;
+  logic        load_upper;
+  logic        load_fill;
+  logic        load;
+  logic [7:0]  remaining_next;
+  logic        load_last;
+  logic [31:0] trailer;
+  logic [31:0] next_word;
+
+  // packet length from the header entry
+  assign header_words = fab_queue_data[23:16];
+  assign header_entries = ({1'b0, header_words} + 9'd1) >> 1;
+
+  // A packet is in progress while words remain to be loaded behind the one on the link.
+  assign sending = remaining != 8'd0;
+  assign filling = aborting | fab_hold;
+  assign slot_free = ~pkt_tx_valid | pkt_tx_ready;
+
+  // Start only once the whole packet is in the queue, so that it never waits for the core.
+  assign start = slot_free & ~sending & fab_queue_valid & (fab_queue_count >= header_entries);
+
+  // Take an entry with its lower word and keep the upper word for the next cycle. Once a packet
+  // has started, each entry is shown by the time its lower word is due, because the whole packet
+  // was in the queue at the start.
+  assign load = start | (slot_free & sending);
+  assign load_lower = start | (slot_free & sending & ~filling & ~upper_next);
+  assign load_upper = slot_free & sending & ~filling & upper_next;
+  assign load_fill = slot_free & sending & filling;
+  assign fab_queue_take = load_lower;
+
+  // count the words still to load
+  always_comb begin
+    if (sending) begin
+      remaining_next = remaining - 8'd1;
+    end else begin
+      remaining_next = header_words - 8'd1;
+    end
+  end
+
+  assign load_last = remaining_next == 8'd0;
+
+  // select the word
+  assign trailer = {1'b1, 15'd0, header_tag};
+  assign next_word = ({32{load_lower}} & fab_queue_data[31:0])
+                   | ({32{load_upper}} & upper_word)
+                   | ({32{load_fill & load_last}} & trailer);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pkt_tx_valid <= 1'b0;
+      pkt_tx_last <= 1'b0;
+      remaining <= 8'd0;
+      upper_next <= 1'b0;
+      aborting <= 1'b0;
+    end else begin
+      if (slot_free) begin
+        pkt_tx_valid <= load;
+        pkt_tx_last <= load & load_last;
+      end
+      if (load) begin
+        remaining <= remaining_next;
+        upper_next <= ~sending | ~upper_next;
+      end
+      aborting <= sending & filling & ~(load & load_last);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      pkt_tx_data <= next_word;
+    end
+    if (load_lower) begin
+      upper_word <= fab_queue_data[63:32];
+    end
+    if (start) begin
+      header_tag <= fab_queue_data[15:0];
+    end
+  end
+
+endmodule
