@@ -508,7 +508,9 @@ with the active bank of the running mode. The active copies can be read at
      - 0
      - sync channel, 0 to 7
 
-A read of a bank's shadow returns what was last written there. A DELAY of 0 is
+A read of a bank's shadow returns what was last written there, and a read of
+an active copy returns what the last COMMIT copied into it, both as written.
+The limits below apply where the core uses the values. A DELAY of 0 is
 taken as 1 and one above 480 as 480. A MIN_PERIOD below 6 in WIDE or below 2 in
 PREC is taken as that floor, which leaves the core time to write one packet
 into the queue before the next period closes. A MAX_PERIOD below the effective

@@ -16,7 +16,9 @@ Each testbench run ``NAME`` reads two files from ``tb/vectors``, both in the
 format of ``$readmemh`` with one 32-bit word per line in hexadecimal.
 ``NAME.stim`` holds the stimulus as a list of commands, and ``NAME.expect``
 holds the packets that the run must produce, in order. The model writes both
-(``make vectors``), and they are committed with it.
+(``make vectors``, which runs ``python3 model/vectors.py``), and they are
+committed with it. ``python3 model/vectors.py --check`` shows that the
+committed files equal a fresh generation.
 
 A command word has the operation in bits 31:24 and an argument in bits 23:0.
 Some commands are followed by data words.
@@ -59,7 +61,8 @@ Some commands are followed by data words.
      - WAIT_PACKETS
      - n
      -
-     - wait until n packets have been received since the start of the run
+     - wait until n packets, read responses included, have been received
+       since the start of the run
    * - 0x05
      - MODE
      - 0 or 1

@@ -1,0 +1,100 @@
+# Test vector files
+
+from bench import (
+    HEADER_LINE, SKIP_MARK, COMMAND_END, COMMAND_FRAME, COMMAND_IDLE, COMMAND_MODE,
+    COMMAND_PACKET, COMMAND_READY, COMMAND_RESET, COMMAND_WAIT_LINK, COMMAND_WAIT_PACKETS,
+)
+
+DATA_WORDS = {COMMAND_END: 0, COMMAND_FRAME: 5, COMMAND_WAIT_LINK: 0, COMMAND_WAIT_PACKETS: 0,
+              COMMAND_MODE: 0, COMMAND_IDLE: 0, COMMAND_READY: 0, COMMAND_RESET: 0}
+
+
+class FormatError(Exception):
+    pass
+
+
+def render(words):
+    return HEADER_LINE + "\n" + "".join("%08x\n" % word for word in words)
+
+
+def parse(text):
+    lines = text.splitlines()
+    if not lines or lines[0] != HEADER_LINE:
+        raise FormatError("first line is not the generated-file comment")
+    words = []
+    for number, line in enumerate(lines[1:], 2):
+        if len(line) != 8:
+            raise FormatError("line %d is not one 32-bit word" % number)
+        try:
+            words.append(int(line, 16))
+        except ValueError:
+            raise FormatError("line %d is not hexadecimal" % number) from None
+    return words
+
+
+def check_stimulus(words):
+    """Walk the commands; return their count by operation."""
+    counts = {}
+    index = 0
+    while True:
+        if index >= len(words):
+            raise FormatError("stimulus has no END")
+        operation = words[index] >> 24
+        argument = words[index] & 0xFFFFFF
+        if operation == COMMAND_PACKET:
+            length = argument
+            if length == 0:
+                raise FormatError("empty configuration packet at word %d" % index)
+        elif operation in DATA_WORDS:
+            length = DATA_WORDS[operation]
+        else:
+            raise FormatError("unknown command %02x at word %d" % (operation, index))
+        if operation == COMMAND_MODE and argument > 1:
+            raise FormatError("MODE %d at word %d" % (argument, index))
+        if operation == COMMAND_READY and argument > 3:
+            raise FormatError("READY %d at word %d" % (argument, index))
+        if operation == COMMAND_RESET and not argument & 3:
+            raise FormatError("RESET of no domain at word %d" % index)
+        if index + 1 + length > len(words):
+            raise FormatError("command at the end is cut short")
+        if operation == COMMAND_FRAME and words[index + 5] >> 24:
+            raise FormatError("frame bits above 151 at word %d" % index)
+        counts[operation] = counts.get(operation, 0) + 1
+        index += 1 + length
+        if operation == COMMAND_END:
+            if index != len(words):
+                raise FormatError("words after END")
+            return counts
+
+
+def check_expected(words):
+    """Walk the packets; return the number of packets and skip regions."""
+    packets = 0
+    skips = 0
+    index = 0
+    while index < len(words):
+        header = words[index]
+        if header == SKIP_MARK:
+            if index + 1 >= len(words):
+                raise FormatError("skip mark without a count")
+            skips += 1
+            index += 2
+            continue
+        kind = header >> 28
+        length = (header >> 16) & 0xFF
+        if kind == 1 and length != 76:
+            raise FormatError("result packet of %d words at word %d" % (length, index))
+        if kind == 2 and not 3 <= length <= 34:
+            raise FormatError("read response of %d words at word %d" % (length, index))
+        if kind not in (1, 2):
+            raise FormatError("packet type %d at word %d" % (kind, index))
+        if kind == 2 and header & 0x0F000000:
+            raise FormatError("flags set in a read response at word %d" % index)
+        end = index + length
+        if end > len(words):
+            raise FormatError("packet at word %d is cut short" % index)
+        if words[end - 1] != header & 0xFFFF:
+            raise FormatError("trailer of the packet at word %d does not match" % index)
+        packets += 1
+        index = end
+    return packets, skips

@@ -1,0 +1,635 @@
+# Test vectors for the pce testbench
+
+import argparse
+import os
+import sys
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from bench import Bench  # noqa: E402
+from pce_model import (  # noqa: E402
+    ACTIVE_BASE, ADDR_COMMIT, ADDR_CONTROL, ADDR_ID, ADDR_SPACING_COUNT, ADDR_STATUS, BANK_OFFSET,
+    LENGTH_LIMIT, PREC, SHADOW_BASE, SINE_BASE, TABLE_WORDS, WIDE, butterworth_lowpass, delay_for, sine_table,
+)
+from signals import Stream, power_system  # noqa: E402
+from vector_format import check_expected, check_stimulus, render  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+VECTOR_DIR = os.path.join(ROOT, "tb", "vectors")
+RATE = {WIDE: 10e6, PREC: 81.92e6 / 40}
+DELAY = BANK_OFFSET["DELAY"]
+TABLE = sine_table()
+
+
+# configuration steps
+
+def bank(coefficients, high, low, delay, nominal, min_period, max_period=LENGTH_LIMIT, sync=0):
+    values = list(coefficients) + [high, low, delay, nominal, min_period, max_period, sync]
+    return [value & 0xFFFFFFFF for value in values]
+
+
+def tuned_bank(mode, fundamental, cutoff, nominal, min_period, high=2000, low=-2000,
+               max_period=LENGTH_LIMIT, sync=0):
+    coefficients = butterworth_lowpass(cutoff, RATE[mode])
+    delay = delay_for(coefficients, fundamental, RATE[mode])
+    return bank(coefficients, high, low, delay, nominal, min_period, max_period, sync)
+
+
+def load_table(bench, table=TABLE):
+    for first in range(0, TABLE_WORDS, 64):
+        bench.write(SINE_BASE + first, table[first:first + 64])
+    bench.wait_link()
+
+
+def sync_point(bench, address=ADDR_ID):
+    bench.read(address)
+    bench.wait_response()
+
+
+def start_measurement(bench, mode, values):
+    bench.write(SHADOW_BASE[mode], values)
+    bench.write(ADDR_COMMIT, 1 << mode)
+    bench.write(ADDR_CONTROL, 1)
+    sync_point(bench)
+
+
+# frame sequences
+
+def boundary(stream, limit=20000):
+    """Frames until a period closes with a report, sent or lost."""
+    core = stream.bench.core
+    for count in range(1, limit):
+        before = core.sequence
+        stream.frame()
+        if core.sequence != before:
+            return count
+    raise RuntimeError("no period closed in %d frames" % limit)
+
+
+def crossing(stream, limit=20000):
+    """Frames until the detector has a crossing waiting for the next frame."""
+    core = stream.bench.core
+    for count in range(1, limit):
+        stream.frame()
+        if core.context and core.context["pending"]:
+            return count
+    raise RuntimeError("no crossing in %d frames" % limit)
+
+
+def read_registers(bench):
+    bench.read(0x0000, 32)
+    bench.read(0x0020, 32)
+    bench.read(0x0040, 16)
+
+
+class Pulses:
+    """Sync channel held low with one high sample at each wanted crossing.
+
+    With the pass-through filter the crossing of a high sample is seen at
+    that sample, and the other channels follow the sample count so that the
+    sums show where each period starts.
+    """
+
+    def __init__(self, bench, level=5000):
+        self.bench = bench
+        self.level = level
+        self.index = 0
+
+    def frame(self, high=False, gap=None, flags=0, sync=None):
+        n = self.index
+        if sync is None:
+            sync = self.level if high else -self.level
+        samples = [sync, 100 + n % 7, -300 + n % 3, 2000, n % 1000 - 500, 3 * (n % 11), 7, -100 * (n % 13)]
+        accepted = self.bench.frame(samples, flags, gap)
+        if accepted is not False:
+            self.index += 1
+        return accepted
+
+    def low(self, count, **options):
+        for _ in range(count):
+            self.frame(**options)
+
+    def intervals(self, spacing):
+        """A crossing after each given number of samples."""
+        for interval in spacing:
+            self.low(interval - 1)
+            self.frame(high=True)
+
+
+PASS_THROUGH = (65536, 0, 0, 0, 0)
+
+
+# runs
+
+def workload_wide():
+    bench = Bench("workload_wide", "sustained WIDE workload at 200 kHz")
+    bench.ready(0)
+    load_table(bench)
+    values = tuned_bank(WIDE, 200e3, 400e3, nominal=50, min_period=12)
+    start_measurement(bench, WIDE, values)
+    stream = Stream(bench, power_system(200e3, seed=11))
+    stream.frames(values[DELAY] + 50 * 22)
+    bench.end()
+    return bench
+
+
+def workload_prec():
+    bench = Bench("workload_prec", "PREC workload at 2 kHz with table index ties")
+    bench.ready(0)
+    bench.set_mode(PREC)
+    bench.idle_ns(2000)
+    load_table(bench)
+    values = tuned_bank(PREC, 2e3, 4e3, nominal=1024, min_period=100)
+    start_measurement(bench, PREC, values)
+
+    # Start 150 samples before a rising zero of the sync channel, so that
+    # the unreported first period is short.
+    stream = Stream(bench, power_system(2e3, noise=3, seed=12), time=-150e9 / RATE[PREC])
+    stream.frames(values[DELAY] + 150 + 3 * 1024 + 4)
+    bench.end()
+    return bench
+
+
+def switching():
+    bench = Bench("switching", "20 mode switches under load")
+    bench.ready(0)
+    load_table(bench)
+    bench.write(SHADOW_BASE[WIDE], tuned_bank(WIDE, 200e3, 400e3, nominal=50, min_period=12))
+    bench.write(SHADOW_BASE[PREC], tuned_bank(PREC, 200e3, 400e3, nominal=10, min_period=3))
+    bench.write(ADDR_COMMIT, 3)
+    bench.write(ADDR_CONTROL, 1)
+    sync_point(bench)
+    stream = Stream(bench, power_system(200e3, seed=13))
+
+    # Each stay gives its reports, then ends some frames later, at the frame
+    # that starts a period, or at the frame whose crossing would start one.
+    # The crossings fall in PREC, where D is 2, and the boundary frames are
+    # followed by MODE within the nine cycles of the boundary sample.
+    plan = [
+        (0, 0, 2), (3, 5, 1), (17, 2, 1), (5, 30, 2), ("boundary", 8, 1),
+        ("boundary", 4, 1), (7, 11, 1), ("crossing", 0, 1), (41, 4, 1), (2, 19, 2),
+        (12, 6, 1), ("boundary", 0, 1), ("boundary", 0, 1), (4, 9, 1), (46, 0, 1),
+        (1, 14, 2), (9, 7, 1), ("crossing", 2, 1), (20, 25, 1), (6, 1, 1),
+    ]
+    for after, idle, reports in plan:
+        for _ in range(reports):
+            boundary(stream)
+        if after == "crossing":
+            crossing(stream)
+        elif after == "boundary":
+            boundary(stream)
+        else:
+            stream.frames(after)
+        if idle:
+            bench.idle(idle)
+        bench.set_mode(PREC if bench.mode == WIDE else WIDE)
+        stream.pause(2000)
+    boundary(stream)
+    boundary(stream)
+    bench.end()
+    return bench
+
+
+def config():
+    bench = Bench("config", "registers, commits, sine table and RUN")
+    bench.ready(0)
+
+    # reset values
+    read_registers(bench)
+    bench.read(0x0800, 2)
+
+    # writes with bits outside the fields
+    bench.write(0x0000, 0x12345678)
+    bench.write(0x0003, 0xFFFFFFFF)
+    bench.write(0x0004, [0xFFFF0BEE, 0xFFFFFFFF])
+    bench.write(0x0010, [0x0001FFFF, 0xFFFE0000, 0x00012345, 0xFFFF8001, 0x0000B0B0,
+                         0x00000FA0, 0xFFFFF060, 0xFFFFFE00, 0x801FFFFF, 0x00100000, 0x00000001, 0xFFFFFFFF])
+    bench.write(0x0020, [0x00001111, 0x00002222, 0x00003333, 0xFFFFCCCC, 0x00005555,
+                         0x00000100, 0xFFFFFF00, 0x000001E1, 0x00000400, 0x00000064, 0x00001000, 0x00000005])
+    read_registers(bench)
+
+    # commit of the WIDE bank only
+    bench.write(ADDR_COMMIT, 1)
+    read_registers(bench)
+
+    # sine table
+    load_table(bench)
+    bench.read(SINE_BASE, 32)
+    bench.read(SINE_BASE + 0x1F0, 16)
+    bench.read(SINE_BASE + 0x1FE, 4)
+
+    # measurement
+    wide = tuned_bank(WIDE, 200e3, 400e3, nominal=50, min_period=12)
+    start_measurement(bench, WIDE, wide)
+    stream = Stream(bench, power_system(200e3, seed=14))
+    boundary(stream)
+    boundary(stream)
+    stream.frames(20)
+    stream.pause(1000)
+    sync_point(bench, ADDR_STATUS)
+
+    # commit of the running bank in mid-period restarts it
+    boundary(stream)
+    stream.frames(31)
+    stream.pause(1000)
+    bench.write(ADDR_COMMIT, 1)
+    sync_point(bench, ADDR_STATUS)
+    boundary(stream)
+    boundary(stream)
+
+    # commit of the other bank changes nothing here
+    bench.write(SHADOW_BASE[PREC], tuned_bank(PREC, 200e3, 400e3, nominal=10, min_period=3))
+    stream.frames(20)
+    stream.pause(1000)
+    bench.write(ADDR_COMMIT, 2)
+    bench.read(ACTIVE_BASE[PREC], 12)
+    bench.wait_response()
+    boundary(stream)
+    boundary(stream)
+
+    # table words changed in mid-period and put back
+    stream.frames(10)
+    stream.pause(1000)
+    changed = [TABLE[k] ^ 0x00070007 for k in range(96, 112)]
+    bench.write(SINE_BASE + 96, changed)
+    bench.read(SINE_BASE + 96, 16)
+    bench.wait_response()
+    boundary(stream)
+    boundary(stream)
+    stream.frames(5)
+    stream.pause(1000)
+    bench.write(SINE_BASE + 96, TABLE[96:112])
+    bench.read(SINE_BASE + 96, 16)
+    bench.wait_response()
+    boundary(stream)
+
+    # RUN from 1 to 0 and back
+    stream.frames(15)
+    stream.pause(1000)
+    bench.write(ADDR_CONTROL, 0)
+    sync_point(bench, ADDR_CONTROL)
+    stream.frames(120)
+    stream.pause(1000)
+    bench.write(ADDR_CONTROL, 1)
+    sync_point(bench, ADDR_STATUS)
+    boundary(stream)
+    boundary(stream)
+
+    # retune of the running bank while it measures
+    stream.frames(5)
+    retuned = tuned_bank(WIDE, 200e3, 500e3, nominal=49, min_period=20, high=3000, low=-1500)
+    bench.write(SHADOW_BASE[WIDE], retuned)
+    boundary(stream)
+    stream.frames(20)
+    bench.read(SHADOW_BASE[WIDE], 12)
+    bench.read(ACTIVE_BASE[WIDE], 12)
+    boundary(stream)
+    stream.frames(25)
+    stream.pause(1000)
+    bench.write(ADDR_COMMIT, 1)
+    bench.read(ACTIVE_BASE[WIDE], 12)
+    bench.wait_response()
+    boundary(stream)
+    boundary(stream)
+    boundary(stream)
+    stream.frames(20)
+    stream.pause(1000)
+    read_registers(bench)
+    bench.end()
+    return bench
+
+
+def limits():
+    bench = Bench("limits", "spacing, period limits and timeouts")
+    bench.ready(0)
+    load_table(bench)
+
+    # DELAY 0 runs as 1 and MIN_PERIOD 3 as 6
+    start_measurement(bench, WIDE, bank(PASS_THROUGH, 1000, -1000, 0, 20, 3, 200))
+    pulses = Pulses(bench)
+    pulses.low(10)
+    pulses.intervals([10, 20, 20, 6, 7])
+
+    # a crossing after five samples is too early
+    pulses.intervals([5, 7, 8, 6])
+
+    # frames too close together, and overrange flags
+    pulses.low(4)
+    pulses.frame(gap=5)
+    pulses.frame(flags=0x81)
+    pulses.low(3)
+    pulses.frame(gap=11)
+    pulses.frame(gap=3)
+    pulses.frame(gap=20)
+    pulses.frame(high=True, gap=12)
+    pulses.low(3, flags=0x10)
+    pulses.frame(gap=1)
+    pulses.frame(gap=11)
+    pulses.low(12)
+    pulses.frame(high=True)
+    pulses.intervals([9])
+    bench.idle(100)
+    sync_point(bench, ADDR_SPACING_COUNT)
+
+    # DC on the sync channel with MAX_PERIOD 30
+    bench.write(SHADOW_BASE[WIDE] + 10, 30)
+    bench.write(ADDR_COMMIT, 1)
+    sync_point(bench, ADDR_STATUS)
+    pulses.low(30 * 5 + 12, sync=0)
+
+    # the signal returns
+    pulses.low(9)
+    pulses.intervals([14, 17, 16])
+    pulses.low(5)
+    bench.idle(100)
+
+    # MAX_PERIOD below the minimum runs at the minimum
+    bench.write(SHADOW_BASE[WIDE] + 9, [0, 2])
+    bench.write(ADDR_COMMIT, 1)
+    sync_point(bench)
+    pulses.low(6 * 5 + 3, sync=0)
+    bench.idle(100)
+
+    # DELAY above 480 runs as 480
+    bench.write(SHADOW_BASE[WIDE] + 7, [511, 20, 12, 200])
+    bench.write(ADDR_COMMIT, 1)
+    sync_point(bench)
+    pulses.low(490)
+    pulses.intervals([20, 25, 20, 22])
+    pulses.low(480)
+    bench.idle(100)
+
+    # PREC floor of two samples
+    bench.set_mode(PREC)
+    bench.idle_ns(2000)
+    bench.write(SHADOW_BASE[PREC], bank(PASS_THROUGH, 1000, -1000, 1, 4, 0, 100))
+    bench.write(ADDR_COMMIT, 2)
+    sync_point(bench)
+    pulses.low(5)
+    pulses.intervals([3, 2, 1, 2, 4, 1, 1, 3])
+    pulses.frame(gap=39)
+    pulses.intervals([2, 2])
+    pulses.low(2)
+    bench.idle(100)
+    sync_point(bench, ADDR_SPACING_COUNT)
+    bench.end()
+    return bench
+
+
+def queue_full():
+    bench = Bench("queue_full", "stalled link and the shortest period with reads")
+    bench.ready(0)
+    load_table(bench)
+    fundamental = 10e6 / 12
+    start_measurement(bench, WIDE, tuned_bank(WIDE, fundamental, 1.5e6, nominal=12, min_period=12))
+    stream = Stream(bench, power_system(fundamental, seed=15))
+    for _ in range(4):
+        boundary(stream)
+
+    # stalled link: six packets fit, the rest are lost
+    stream.pause(500)
+    bench.wait_all()
+    bench.ready(2)
+    for _ in range(10):
+        boundary(stream)
+    stream.frames(3)
+    stream.pause(500)
+    bench.ready(0)
+    bench.settle()
+    for _ in range(3):
+        boundary(stream)
+
+    # shortest period with a 32-word read in every period
+    for index in range(24):
+        boundary(stream)
+        stream.frames(6)
+        bench.read(SINE_BASE + 32 * (index % 16), 32)
+    boundary(stream)
+    boundary(stream)
+    bench.end()
+    return bench
+
+
+def reset_run(name, core, fabric):
+    bench = Bench(name, "reset of %s in mid-traffic" % ("both domains" if core and fabric else "the core" if core else "the fabric"))
+    bench.ready(0)
+    load_table(bench)
+    values = tuned_bank(WIDE, 200e3, 400e3, nominal=50, min_period=12)
+    start_measurement(bench, WIDE, values)
+    stream = Stream(bench, power_system(200e3, seed=16 + 2 * core + fabric))
+
+    def access():
+        bench.read(ADDR_ID, 2)
+        stream.frame(gap=1)
+        stream.pause(120)
+
+    def again():
+        if core:
+            bench.write(SHADOW_BASE[WIDE], values)
+            bench.write(ADDR_COMMIT, 1)
+            bench.write(ADDR_CONTROL, 1)
+            bench.wait_link()
+            bench.idle(60)
+
+    boundary(stream)
+    boundary(stream)
+
+    # link free, a packet on the link
+    boundary(stream)
+    stream.frames(8)
+    bench.idle(10)
+    bench.reset(core, fabric)
+    access()
+    again()
+    boundary(stream)
+    boundary(stream)
+
+    if fabric and not core:
+        # a packet that closes as the reset comes
+        boundary(stream)
+        bench.idle(2)
+        bench.reset(core, fabric)
+        access()
+        boundary(stream)
+        boundary(stream)
+
+    # stalled link with packets waiting
+    stream.frames(10)
+    bench.settle()
+    bench.ready(2)
+    boundary(stream)
+    boundary(stream)
+    stream.frames(12)
+    bench.reset(core, fabric)
+    bench.ready(0)
+    access()
+    again()
+    boundary(stream)
+    boundary(stream)
+    boundary(stream)
+    bench.end()
+    return bench
+
+
+def resets_core():
+    return reset_run("resets_core", True, False)
+
+
+def resets_fabric():
+    return reset_run("resets_fabric", False, True)
+
+
+def resets_both():
+    return reset_run("resets_both", True, True)
+
+
+def reset_handshake():
+    bench = Bench("reset_handshake", "resets against configuration writes and reads")
+    bench.ready(0)
+    sync_point(bench)
+    delays = list(range(4, 64, 4))
+    targets = [0x0010, 0x0013, 0x0016, 0x0020, 0x0024, 0x0004]
+
+    # core reset in a write packet: every register returns to its reset value
+    for step, delay in enumerate(delays):
+        address = targets[step % len(targets)]
+        bench.write(address, [0x20000000 | (step + 1) << 8 | word for word in range(1, 7)])
+        bench.idle(delay)
+        bench.reset(core=True)
+        read_registers(bench)
+        bench.settle()
+
+    # core reset in a read
+    for delay in delays:
+        bench.read(0x0010, 12)
+        bench.idle(delay)
+        bench.reset(core=True)
+        read_registers(bench)
+        bench.settle()
+
+    # fabric reset in a write packet that writes the values already held
+    values = {address: 0x00000100 + address for address in range(0x0010, 0x001C)}
+    values.update({address: 0x00000200 + address for address in range(0x0020, 0x002C)})
+    values[0x0004] = 0x00000777
+    for address, value in sorted(values.items()):
+        bench.write(address, value)
+    read_registers(bench)
+    bench.settle()
+    for step, delay in enumerate(delays):
+        address = targets[step % len(targets)]
+        span = 1 if address == 0x0004 else 6
+        bench.write(address, [values[address + offset] for offset in range(span)])
+        bench.idle(delay)
+        bench.reset(fabric=True, core=False)
+        read_registers(bench)
+        for offset in range(span):
+            values[address + offset] ^= 0x00000010
+        bench.write(address, [values[address + offset] for offset in range(span)])
+        read_registers(bench)
+        bench.settle()
+
+    # fabric reset in a read
+    for delay in delays:
+        bench.read(0x0020, 12)
+        bench.idle(delay)
+        bench.reset(fabric=True, core=False)
+        read_registers(bench)
+        bench.settle()
+    bench.end()
+    return bench
+
+
+def fabric_reset_drain():
+    bench = Bench("fabric_reset_drain", "fabric reset while a packet drains into the queue")
+    bench.ready(0)
+    load_table(bench)
+    start_measurement(bench, WIDE, tuned_bank(WIDE, 200e3, 400e3, nominal=50, min_period=12))
+    stream = Stream(bench, power_system(200e3, seed=19))
+    boundary(stream)
+    for idle in (21, 15, 27, 33):
+        boundary(stream)
+        boundary(stream)
+        bench.idle(idle)
+        bench.reset(core=False, fabric=True)
+        stream.frame(gap=1)
+        boundary(stream)
+    boundary(stream)
+    bench.end()
+    return bench
+
+
+RUNS = [
+    workload_wide,
+    workload_prec,
+    switching,
+    config,
+    limits,
+    queue_full,
+    resets_core,
+    resets_fabric,
+    resets_both,
+    reset_handshake,
+    fabric_reset_drain,
+]
+
+
+# output
+
+def generate(selected=None):
+    outputs = {}
+    for build in RUNS:
+        if selected and build.__name__ not in selected:
+            continue
+        began = time.time()
+        print("building %s" % build.__name__, flush=True)
+        bench = build()
+        check_stimulus(bench.stim)
+        expected = bench.expected()
+        check_expected(expected)
+        packets = bench.packets()
+        results = sum(1 for item in packets if item.kind == "result")
+        print("  %s: %d frames, %d packets (%d results), %d stimulus words, "
+              "about %.0f core cycles in %.0f us, built in %.1f s"
+              % (bench.description, bench.frames, len(packets), results, len(bench.stim),
+                 bench.cycles_run, bench.elapsed / 1000, time.time() - began))
+        outputs[bench.name + ".stim"] = render(bench.stim)
+        outputs[bench.name + ".expect"] = render(expected)
+    return outputs
+
+
+def main(arguments=None):
+    parser = argparse.ArgumentParser(description="Write or check the testbench vectors.")
+    parser.add_argument("--check", action="store_true", help="compare the vectors on disk with a fresh generation")
+    parser.add_argument("--directory", default=VECTOR_DIR, help="folder of the vectors, tb/vectors by default")
+    parser.add_argument("runs", nargs="*", help="runs to generate, all by default")
+    arguments = parser.parse_args(arguments)
+    unknown = set(arguments.runs) - {build.__name__ for build in RUNS}
+    if unknown:
+        parser.error("unknown runs: %s" % ", ".join(sorted(unknown)))
+
+    outputs = generate(arguments.runs)
+    if arguments.check:
+        failures = 0
+        for name, text in sorted(outputs.items()):
+            path = os.path.join(arguments.directory, name)
+            try:
+                with open(path) as handle:
+                    same = handle.read() == text
+            except FileNotFoundError:
+                same = False
+            print("%-28s %s" % (name, "same" if same else "DIFFERS"))
+            failures += not same
+        print("%d files checked, %d differ" % (len(outputs), failures))
+        return 1 if failures else 0
+
+    os.makedirs(arguments.directory, exist_ok=True)
+    for name, text in sorted(outputs.items()):
+        with open(os.path.join(arguments.directory, name), "w") as handle:
+            handle.write(text)
+    print("%d files written" % len(outputs))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
