@@ -514,7 +514,7 @@ The limits below apply where the core uses the values. A DELAY of 0 is
 taken as 1 and one above 480 as 480. A MIN_PERIOD below 6 in WIDE or below 2 in
 PREC is taken as that floor, which leaves the core time to write one packet
 into the queue before the next period closes. A MAX_PERIOD below the effective
-minimum is taken as that minimum.
+minimum is taken as that minimum, and a NOMINAL of 0 is taken as 1.
 
 Measurement
 -----------
@@ -538,7 +538,10 @@ The delay line is filled once D frames have been accepted since the restart.
 A crossing is used only when the delay line is filled and the period in
 progress holds at least the effective MIN_PERIOD samples. Otherwise it is
 ignored and still disarms the detector. A period that reaches MAX_PERIOD
-samples is closed, and the next one starts with the following sample.
+samples is closed, and the next one starts with the following sample. When a
+used crossing starts a period at that same sample, the crossing wins: the
+period closes as a normal one, without the timeout flag, and the next period
+starts at a crossing.
 
 A period starts at a restart (once the delay line is filled), at a used
 crossing, or after a period closed at MAX_PERIOD. When a period closes, it is

@@ -1,0 +1,130 @@
+// Sync channel biquad
+
+module pce_biquad
+  import pce_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          clear,
+  input  logic                          sample_valid,
+  input  logic signed [SAMPLE_BITS-1:0] sample,
+  input  logic signed [17:0]            b0,
+  input  logic signed [17:0]            b1,
+  input  logic signed [17:0]            b2,
+  input  logic signed [17:0]            a1,
+  input  logic signed [17:0]            a2,
+  output logic                          result_valid,
+  output logic signed [23:0]            result
+);
+
+  localparam int ACCUMULATOR_BITS = 44;
+
+  logic [9:1]                         slot;
+  logic signed [SAMPLE_BITS-1:0]      x0;
+  logic signed [SAMPLE_BITS-1:0]      x1;
+  logic signed [SAMPLE_BITS-1:0]      x2;
+  logic signed [23:0]                 y1;
+  logic signed [23:0]                 y2;
+  logic signed [18:0]                 operand_coefficient;
+  logic signed [23:0]                 operand_data;
+  logic signed [30:0]                 product_high;
+  logic signed [31:0]                 product_low;
+  logic signed [ACCUMULATOR_BITS-1:0] product_high_term;
+  logic signed [ACCUMULATOR_BITS-1:0] product_low_term;
+  logic signed [ACCUMULATOR_BITS-1:0] accumulator;
+  logic signed [23:0]                 clipped;
+
+  // flag each cycle of a sample
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot <= '0;
+    end else if (clear) begin
+      slot <= {8'd0, sample_valid};
+    end else begin
+      slot <= {slot[8:1], sample_valid};
+    end
+  end
+
+  // hold the new sample
+  always_ff @(posedge clk) begin
+    if (sample_valid) begin
+      x0 <= sample;
+    end
+  end
+
+  // Feed the multiplier one term a cycle. The feedback coefficients enter
+  // negated, so the accumulator only adds.
+  always_ff @(posedge clk) begin
+    if (slot[1]) begin
+      operand_coefficient <= 19'(b0);
+      operand_data <= {x0, 6'd0};
+    end else if (slot[2]) begin
+      operand_coefficient <= 19'(b1);
+      operand_data <= {x1, 6'd0};
+    end else if (slot[3]) begin
+      operand_coefficient <= 19'(b2);
+      operand_data <= {x2, 6'd0};
+    end else if (slot[4]) begin
+      operand_coefficient <= -19'(a1);
+      operand_data <= y1;
+    end else if (slot[5]) begin
+      operand_coefficient <= -19'(a2);
+      operand_data <= y2;
+    end
+  end
+
+  // multiply both data halves
+  always_ff @(posedge clk) begin
+    product_high <= operand_coefficient * $signed(operand_data[23:12]);
+    product_low <= operand_coefficient * $signed({1'b0, operand_data[11:0]});
+  end
+
+  // align the partial products
+  assign product_high_term = ACCUMULATOR_BITS'(product_high) <<< 12;
+  assign product_low_term = ACCUMULATOR_BITS'(product_low);
+
+  // accumulate from the rounding constant
+  always_ff @(posedge clk) begin
+    if (slot[2]) begin
+      accumulator <= ACCUMULATOR_BITS'(1) <<< 15;
+    end else if (|slot[7:3]) begin
+      accumulator <= accumulator + product_high_term + product_low_term;
+    end
+  end
+
+  // clip to 24 bits
+  always_comb begin
+    if (accumulator[ACCUMULATOR_BITS-1:39] == '0 || accumulator[ACCUMULATOR_BITS-1:39] == '1) begin
+      clipped = accumulator[39:16];
+    end else if (accumulator[ACCUMULATOR_BITS-1]) begin
+      clipped = 24'sh800000;
+    end else begin
+      clipped = 24'sh7FFFFF;
+    end
+  end
+
+  // shift the filter state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x1 <= '0;
+      x2 <= '0;
+      y1 <= '0;
+      y2 <= '0;
+    end else if (clear) begin
+      x1 <= '0;
+      x2 <= '0;
+      y1 <= '0;
+      y2 <= '0;
+    end else if (slot[8]) begin
+      x1 <= x0;
+      x2 <= x1;
+      y1 <= clipped;
+      y2 <= y1;
+    end
+  end
+
+  // present the result
+  assign result_valid = slot[9];
+  assign result = y1;
+
+endmodule

@@ -1,0 +1,102 @@
+// Frame delay line
+
+module pce_delay_line
+  import pce_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  frame_take,
+  input  logic [FRAME_BITS-1:0] frame_data,
+  input  logic                  frame_dropped_before,
+  input  logic [8:0]            cfg_delay,
+  output logic                  delayed_valid,
+  output logic [FRAME_BITS:0]   delayed_data,
+  output logic                  memory0_enable,
+  output logic                  memory0_write,
+  output logic [8:0]            memory0_address,
+  output logic [63:0]           memory0_write_data,
+  input  logic [63:0]           memory0_read_data,
+  output logic                  memory1_enable,
+  output logic                  memory1_write,
+  output logic [8:0]            memory1_address,
+  output logic [63:0]           memory1_write_data,
+  input  logic [63:0]           memory1_read_data,
+  output logic                  memory2_enable,
+  output logic                  memory2_write,
+  output logic [8:0]            memory2_address,
+  output logic [63:0]           memory2_write_data,
+  input  logic [63:0]           memory2_read_data
+);
+
+  localparam int HIGH_BITS = FRAME_BITS + 1 - 128;
+
+  logic [FRAME_BITS:0] word;
+  logic [8:0]          write_pointer;
+  logic [8:0]          address;
+  logic                reading;
+  logic                returning;
+  logic [63:0]         read_low;
+  logic [63:0]         read_middle;
+  logic [HIGH_BITS-1:0] read_high;
+
+  // append the dropped flag
+  assign word = {frame_dropped_before, frame_data};
+
+  // Write the frame in its own cycle and read the delayed one in the next.
+  // The address flop holds the write pointer except in the read cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      address <= '0;
+      reading <= 1'b0;
+    end else if (frame_take) begin
+      write_pointer <= write_pointer + 9'd1;
+      address <= write_pointer - cfg_delay;
+      reading <= 1'b1;
+    end else begin
+      address <= write_pointer;
+      reading <= 1'b0;
+    end
+  end
+
+  // drive the three memories
+  assign memory0_enable = frame_take | reading;
+  assign memory1_enable = frame_take | reading;
+  assign memory2_enable = frame_take | reading;
+  assign memory0_write = frame_take;
+  assign memory1_write = frame_take;
+  assign memory2_write = frame_take;
+  assign memory0_address = address;
+  assign memory1_address = address;
+  assign memory2_address = address;
+
+  // split the word, spare bits 0
+  assign memory0_write_data = word[63:0];
+  assign memory1_write_data = word[127:64];
+  assign memory2_write_data = {{(64 - HIGH_BITS){1'b0}}, word[FRAME_BITS:128]};
+
+  // The macros hold their output from one read to the next, so the pin
+  // flops load every cycle and still keep the frame until the next strobe.
+  always_ff @(posedge clk) begin
+    read_low <= memory0_read_data;
+    read_middle <= memory1_read_data;
+    read_high <= memory2_read_data[HIGH_BITS-1:0];
+  end
+
+  // strobe the returned frame
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      returning <= 1'b0;
+      delayed_valid <= 1'b0;
+    end else begin
+      returning <= reading;
+      delayed_valid <= returning;
+    end
+  end
+
+  assign delayed_data = {read_high, read_middle, read_low};
+
+  // assert one frame at a time
+  assert property (@(posedge clk) not (frame_take ##1 frame_take));
+
+endmodule

@@ -1,0 +1,225 @@
+// Period detector
+
+module pce_detector
+  import pce_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   restart,
+  input  logic                   run,
+  input  logic                   mode_prec,
+  input  logic                   frame_take,
+  input  logic [FRAME_BITS-1:0]  frame_data,
+  input  logic signed [17:0]     cfg_b0,
+  input  logic signed [17:0]     cfg_b1,
+  input  logic signed [17:0]     cfg_b2,
+  input  logic signed [17:0]     cfg_a1,
+  input  logic signed [17:0]     cfg_a2,
+  input  logic signed [17:0]     cfg_hyst_high,
+  input  logic signed [17:0]     cfg_hyst_low,
+  input  logic [8:0]             cfg_delay,
+  input  logic [LENGTH_BITS-1:0] cfg_nominal,
+  input  logic [LENGTH_BITS-1:0] cfg_min_period,
+  input  logic [LENGTH_BITS-1:0] cfg_max_period,
+  input  logic [2:0]             cfg_sync,
+  output logic                   mark_in_period,
+  output logic                   mark_start,
+  output logic                   mark_report,
+  output logic                   mark_timeout,
+  output logic                   mark_discontinuity,
+  output logic                   mark_mode,
+  output logic [LENGTH_BITS-1:0] mark_closed_length,
+  output logic [LENGTH_BITS-1:0] mark_closed_reference,
+  output logic [LENGTH_BITS-1:0] mark_reference,
+  output logic                   status_filled,
+  output logic                   status_in_period
+);
+
+  logic signed [SAMPLE_BITS-1:0] sync_sample;
+  logic                          filtered_valid;
+  logic signed [23:0]            filtered;
+  logic signed [17:0]            filtered_units;
+  logic                          armed;
+  logic                          crossing;
+  logic                          step;
+  logic [8:0]                    fill_count;
+  logic                          filled;
+  logic                          in_period;
+  logic [LENGTH_BITS-1:0]        length;
+  logic                          reached_min;
+  logic                          reached_max;
+  logic                          from_crossing;
+  logic                          from_timeout;
+  logic                          after_unreported;
+  logic                          period_mode;
+  logic [LENGTH_BITS-1:0]        reference;
+  logic                          close_crossing;
+  logic                          close_timeout;
+  logic                          report;
+
+  // select the sync channel
+  assign sync_sample = frame_data[cfg_sync*SAMPLE_BITS +: SAMPLE_BITS];
+
+  pce_biquad u_biquad (
+    .clk(clk),
+    .rst_n(rst_n),
+    .clear(restart),
+    .sample_valid(frame_take),
+    .sample(sync_sample),
+    .b0(cfg_b0),
+    .b1(cfg_b1),
+    .b2(cfg_b2),
+    .a1(cfg_a1),
+    .a2(cfg_a2),
+    .result_valid(filtered_valid),
+    .result(filtered)
+  );
+
+  // Compare in sample units, since y >= 64 * t exactly when floor(y / 64) >= t.
+  assign filtered_units = filtered[23:6];
+
+  // A sample below the low threshold arms only the later samples, so one
+  // sample never arms and crosses at once.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+      crossing <= 1'b0;
+    end else if (restart) begin
+      armed <= 1'b0;
+      crossing <= 1'b0;
+    end else if (filtered_valid) begin
+      if (armed && filtered_units >= cfg_hyst_high) begin
+        armed <= 1'b0;
+        crossing <= 1'b1;
+      end else begin
+        crossing <= 1'b0;
+        if (filtered_units < cfg_hyst_low) begin
+          armed <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // time the period step
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= 1'b0;
+    end else begin
+      step <= frame_take;
+    end
+  end
+
+  // count frames until filled
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_count <= '0;
+      filled <= 1'b0;
+    end else if (restart) begin
+      fill_count <= '0;
+      filled <= 1'b0;
+    end else if (step && !filled) begin
+      fill_count <= fill_count + 9'd1;
+      filled <= fill_count + 9'd1 >= cfg_delay;
+    end
+  end
+
+  // compare the length early
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reached_min <= 1'b0;
+      reached_max <= 1'b0;
+    end else begin
+      reached_min <= length >= cfg_min_period;
+      reached_max <= length >= cfg_max_period;
+    end
+  end
+
+  // A used crossing closes the period even at MAX_PERIOD samples, so a period
+  // that ends at a crossing is never a timeout.
+  assign close_crossing = crossing & reached_min;
+  assign close_timeout = reached_max & ~close_crossing;
+  assign report = from_crossing | (from_timeout & close_timeout);
+
+  // track the period
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_period <= 1'b0;
+      length <= '0;
+      from_crossing <= 1'b0;
+      from_timeout <= 1'b0;
+      after_unreported <= 1'b0;
+      period_mode <= 1'b0;
+      reference <= '0;
+    end else if (restart || !run) begin
+      in_period <= 1'b0;
+      length <= '0;
+      from_crossing <= 1'b0;
+      from_timeout <= 1'b0;
+    end else if (step && filled) begin
+      in_period <= 1'b1;
+      if (!in_period) begin
+        length <= LENGTH_BITS'(1);
+        from_crossing <= 1'b0;
+        from_timeout <= 1'b0;
+        after_unreported <= 1'b1;
+        period_mode <= mode_prec;
+        reference <= cfg_nominal;
+      end else if (close_crossing || close_timeout) begin
+        length <= LENGTH_BITS'(1);
+        from_crossing <= close_crossing;
+        from_timeout <= close_timeout;
+        after_unreported <= ~report;
+        period_mode <= mode_prec;
+        reference <= report ? length : cfg_nominal;
+      end else begin
+        length <= length + LENGTH_BITS'(1);
+      end
+    end
+  end
+
+  // A restart in the step cycle does not clear these marks, because their
+  // frame arrived before the restart.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mark_in_period <= 1'b0;
+      mark_start <= 1'b0;
+      mark_report <= 1'b0;
+    end else if (step) begin
+      if (!run || !filled) begin
+        mark_in_period <= 1'b0;
+        mark_start <= 1'b0;
+        mark_report <= 1'b0;
+      end else if (!in_period) begin
+        mark_in_period <= 1'b1;
+        mark_start <= 1'b1;
+        mark_report <= 1'b0;
+      end else begin
+        mark_in_period <= 1'b1;
+        mark_start <= close_crossing | close_timeout;
+        mark_report <= (close_crossing | close_timeout) & report;
+      end
+    end
+  end
+
+  // keep the closed period's header
+  always_ff @(posedge clk) begin
+    if (step && in_period && (close_crossing || close_timeout)) begin
+      mark_timeout <= close_timeout;
+      mark_discontinuity <= after_unreported;
+      mark_mode <= period_mode;
+      mark_closed_length <= length;
+      mark_closed_reference <= reference;
+    end
+  end
+
+  // report the running state
+  assign mark_reference = reference;
+  assign status_filled = filled;
+  assign status_in_period = in_period;
+
+  // assert the biquad spacing
+  for (genvar k = 1; k < 10; k++) begin : g_spacing_check
+    assert property (@(posedge clk) not (frame_take ##k frame_take));
+  end
+
+endmodule

@@ -1,0 +1,47 @@
+// Table step divider
+
+module pce_divider
+  import pce_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic                   start,
+  input  logic [LENGTH_BITS-1:0] divisor,
+  output logic                   busy,
+  output logic [8:0]             quotient,
+  output logic [9:0]             remainder
+);
+
+  logic [3:0]             count;
+  logic [9:0]             trial;
+  logic                   fits;
+
+  // try one quotient bit
+  assign trial = {remainder[8:0], count == 4'd10};
+  assign fits = LENGTH_BITS'(trial) >= divisor;
+
+  // count ten quotient bits
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+    end else if (start) begin
+      count <= 4'd10;
+    end else if (busy) begin
+      count <= count - 4'd1;
+    end
+  end
+
+  assign busy = count != '0;
+
+  // Keep the low nine quotient bits only, since the index wraps at 512.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      quotient <= '0;
+      remainder <= '0;
+    end else if (busy) begin
+      quotient <= {quotient[7:0], fits};
+      remainder <= fits ? trial - divisor[9:0] : trial;
+    end
+  end
+
+endmodule

@@ -1,0 +1,209 @@
+// Phase and sine table
+
+module pce_phase
+  import pce_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                delayed_valid,
+  input  logic [FRAME_BITS:0]                 delayed_data,
+  input  logic                                mark_in_period,
+  input  logic                                mark_start,
+  input  logic                                mark_report,
+  input  logic                                mark_timeout,
+  input  logic                                mark_discontinuity,
+  input  logic                                mark_mode,
+  input  logic [LENGTH_BITS-1:0]              mark_closed_length,
+  input  logic [LENGTH_BITS-1:0]              mark_closed_reference,
+  input  logic [LENGTH_BITS-1:0]              mark_reference,
+  input  logic                                sine_request,
+  input  logic                                sine_request_write,
+  input  logic [8:0]                          sine_request_address,
+  input  logic [31:0]                         sine_request_data,
+  output logic                                sine_done,
+  output logic [31:0]                         sine_done_data,
+  output logic                                memory_enable,
+  output logic                                memory_write,
+  output logic [8:0]                          memory_address,
+  output logic [31:0]                         memory_write_data,
+  input  logic [31:0]                         memory_read_data,
+  output logic                                issue_valid,
+  output logic                                issue_start,
+  output logic                                issue_report,
+  output logic [CHANNELS*SAMPLE_BITS-1:0]     issue_channels,
+  output logic [CHANNELS-1:0]                 issue_over,
+  output logic                                issue_spacing,
+  output logic signed [TABLE_BITS-1:0]        issue_sine,
+  output logic signed [TABLE_BITS-1:0]        issue_cosine,
+  output logic                                issue_timeout,
+  output logic                                issue_discontinuity,
+  output logic                                issue_mode,
+  output logic [LENGTH_BITS-1:0]              issue_closed_length,
+  output logic [LENGTH_BITS-1:0]              issue_closed_reference
+);
+
+  logic                   stepping;
+  logic                   period_start;
+  logic                   divider_busy;
+  logic [8:0]             step_quotient;
+  logic [9:0]             step_remainder;
+  logic [8:0]             quotient;
+  logic [LENGTH_BITS-1:0] remainder;
+  logic [LENGTH_BITS:0]   reference;
+  logic [LENGTH_BITS:0]   remainder_sum;
+  logic [LENGTH_BITS:0]   remainder_less;
+  logic                   remainder_wraps;
+  logic [LENGTH_BITS:0]   remainder_twice;
+  logic                   round_up;
+  logic                   rounding;
+  logic                   table_read;
+  logic                   table_return;
+  logic                   table_ready;
+  logic                   request_taken;
+  logic                   request_serve;
+  logic                   request_access;
+  logic                   request_return;
+  logic [31:0]            table_word;
+
+  // step measured samples only
+  assign stepping = delayed_valid & mark_in_period;
+  assign period_start = stepping & mark_start;
+
+  // divide 512 at each start
+  pce_divider u_divider (
+    .clk(clk),
+    .rst_n(rst_n),
+    .start(period_start),
+    .divisor(mark_reference),
+    .busy(divider_busy),
+    .quotient(step_quotient),
+    .remainder(step_remainder)
+  );
+
+  // step quotient and remainder
+  assign reference = {1'b0, mark_reference};
+  assign remainder_sum = {1'b0, remainder} + (LENGTH_BITS + 1)'(step_remainder);
+  assign remainder_less = remainder_sum - reference;
+  assign remainder_wraps = remainder_sum >= reference;
+
+  always_ff @(posedge clk) begin
+    if (period_start) begin
+      quotient <= '0;
+      remainder <= '0;
+    end else if (stepping) begin
+      quotient <= quotient + step_quotient + 9'(remainder_wraps);
+      remainder <= remainder_wraps ? remainder_less[LENGTH_BITS-1:0] : remainder_sum[LENGTH_BITS-1:0];
+    end
+  end
+
+  // round half to even
+  assign remainder_twice = {remainder, 1'b0};
+  assign round_up = remainder_twice > reference || (remainder_twice == reference && quotient[0]);
+
+  // advance the sample pipeline
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rounding <= 1'b0;
+      table_read <= 1'b0;
+      table_return <= 1'b0;
+      table_ready <= 1'b0;
+      issue_valid <= 1'b0;
+    end else begin
+      rounding <= stepping;
+      table_read <= rounding;
+      table_return <= table_read;
+      table_ready <= table_return;
+      issue_valid <= table_ready;
+    end
+  end
+
+  // Take a request once, in a cycle that the sample read leaves free, and
+  // take the next only after the requester has dropped this one.
+  assign request_serve = sine_request & ~request_taken & ~rounding;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_taken <= 1'b0;
+      request_access <= 1'b0;
+      request_return <= 1'b0;
+      sine_done <= 1'b0;
+    end else begin
+      request_taken <= sine_request & (request_taken | request_serve);
+      request_access <= request_serve;
+      request_return <= request_access;
+      sine_done <= request_return;
+    end
+  end
+
+  // drive the table port
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      memory_enable <= 1'b0;
+      memory_write <= 1'b0;
+    end else begin
+      memory_enable <= rounding | request_serve;
+      memory_write <= request_serve & sine_request_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rounding) begin
+      memory_address <= quotient + 9'(round_up);
+    end else if (request_serve) begin
+      memory_address <= sine_request_address;
+      memory_write_data <= sine_request_data;
+    end
+  end
+
+  // register the read data
+  always_ff @(posedge clk) begin
+    table_word <= memory_read_data;
+  end
+
+  assign sine_done_data = table_word;
+
+  // issue the sample
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_start <= 1'b0;
+      issue_report <= 1'b0;
+    end else if (table_ready) begin
+      issue_start <= mark_start;
+      issue_report <= mark_report;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (table_ready) begin
+      issue_channels <= delayed_data[CHANNELS*SAMPLE_BITS-1:0];
+      issue_over <= delayed_data[FRAME_BITS-1:CHANNELS*SAMPLE_BITS];
+      issue_spacing <= delayed_data[FRAME_BITS];
+      issue_sine <= table_word[31:16];
+      issue_cosine <= table_word[15:0];
+      issue_timeout <= mark_timeout;
+      issue_discontinuity <= mark_discontinuity;
+      issue_mode <= mark_mode;
+      issue_closed_length <= mark_closed_length;
+      issue_closed_reference <= mark_closed_reference;
+    end
+  end
+
+  // assert the step values ready
+  assert property (@(posedge clk) stepping && !mark_start |-> !divider_busy);
+
+  // assert one sample at a time
+  assert property (@(posedge clk) delayed_valid |-> !(rounding || table_read || table_return || table_ready));
+
+  // assert stable marks until issue
+  assert property (@(posedge clk) rounding || table_read || table_return || table_ready |->
+    $stable({mark_start, mark_report, mark_timeout, mark_discontinuity, mark_mode}));
+
+  assert property (@(posedge clk) rounding || table_read || table_return || table_ready |->
+    $stable({mark_closed_length, mark_closed_reference, mark_reference}));
+
+  // assert the issue spacing
+  for (genvar k = 1; k < WIDE_SPACING; k++) begin : g_spacing_check
+    assert property (@(posedge clk) not (issue_valid ##k issue_valid));
+  end
+
+endmodule
