@@ -284,7 +284,7 @@ class Settings:
         self.high = values["HYST_HIGH"]
         self.low = values["HYST_LOW"]
         self.delay = max(1, min(DELAY_MAX, values["DELAY"]))
-        self.nominal = values["NOMINAL"]
+        self.nominal = max(1, values["NOMINAL"])
         self.min_period = max(MIN_FLOOR[mode], values["MIN_PERIOD"])
         self.max_period = max(self.min_period, values["MAX_PERIOD"])
         self.sync = values["SYNC"]
@@ -486,12 +486,11 @@ class Core:
         else:
             reached_max = period.length >= settings.max_period
             used_crossing = context["pending"] and period.length >= settings.min_period
-            if reached_max and used_crossing:
-                self.ambiguities.append("crossing at the sample after MAX_PERIOD")
-            if reached_max:
-                period = self._close(period, "timeout", settings)
-            elif used_crossing:
+            # a used crossing on the MAX_PERIOD sample wins over the timeout
+            if used_crossing:
                 period = self._close(period, "crossing", settings)
+            elif reached_max:
+                period = self._close(period, "timeout", settings)
         context["period"] = period
         self._measure(period, delayed)
 
