@@ -30,3 +30,72 @@ sdc = ["constraints/pce_shift.sdc"]
 [[mode]]
 name = "CAPTURE"
 sdc = ["constraints/pce_capture.sdc"]
+
+# The clock entry's synchronizers stay on clk_wide and clk_prec in scan
+# capture, and clk_fab exists there too, so they need CAPTURE entries.
+[[timing.clock]]
+name = ["clk_wide"]
+modes = ["CAPTURE"]
+period_ns = 8.333
+uncertainty_ns = [0.05, 0.25]
+
+[[timing.clock]]
+name = ["clk_prec"]
+modes = ["CAPTURE"]
+period_ns = 12.207
+uncertainty_ns = [0.05, 0.366]
+
+[[timing.clock]]
+name = ["clk_fab"]
+modes = ["CAPTURE"]
+period_ns = 10.0
+uncertainty_ns = [0.05, 0.3]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_fab_n"]
+modes = ["WIDE", "PREC"]
+reason = "asserted at once, released through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_fab_n"]
+modes = ["SHIFT", "CAPTURE"]
+reason = "in test the pins drive the resets directly, timed on scan_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mode_prec"]
+gated_by = ["u_clock_entry.u_wide_sync.second", "u_clock_entry.u_prec_sync.second"]
+reason = "outside pin, into the clock entry's own synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clock_entry.u_wide_sync.second", "u_clock_entry.u_prec_sync.second"]
+gated_by = ["mode_prec"]
+reason = "each gate enable into the other side's synchronizer, and the PREC enable into the core's mode synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_parser.cfg_request"]
+reason = "configuration request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_parser.cfg_address", "u_parser.cfg_data", "u_parser.cfg_write"]
+reason = "held stable until the acknowledge returns, read after the synchronized request toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.cfg_acknowledge"]
+reason = "configuration acknowledge toggle"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_queue.write_gray", "u_queue.read_gray"]
+reason = "queue pointers in Gray code, one step per write or read"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.u_core_reset_sync.second_stage", "u_reset.u_fab_reset_sync.second_stage", "u_reset.core_hold", "u_reset.fab_hold"]
+reason = "reset and hold states into the other domain"

@@ -1,0 +1,66 @@
+# Synthesis and equivalence with gatesyn and eqcheck
+
+PCE_BUILD ?= build/pce
+PCE_NETLIST ?= $(PCE_BUILD)/synth/pce.v
+PCE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_DIR := $(PCE_BUILD)/synth
+SYNTH_CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
+
+# slow corner views, standard cells first
+SYNTH_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SYNTH_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+SYNTH_LIBS = $(SYNTH_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(SYNTH_MACROS),$(SYNTH_KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+.PHONY: synth synth-timing synth-repeat eqcheck
+
+synth: $(PCE_NETLIST)
+
+# netlist, reports and the stages that guide eqcheck
+$(PCE_NETLIST): tools/synth.tcl design.json $(PCE_RTL) $(SYNTH_CONSTRAINTS)
+	mkdir -p $(SYNTH_DIR)
+	gatesyn --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl $(SYNTH_DIR) $(PCE_RTL) \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || { rm -f $@; tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E '^(Note: \[FLOW-04|Warning|ERROR)' $(SYNTH_DIR)/synth.log | grep -v 'SV-265' || true
+	cat $(SYNTH_DIR)/summary.txt
+
+# worst paths of the netlist in every mode, ideal clocks, slow corner
+synth-timing: $(PCE_NETLIST)
+	mkdir -p $(SYNTH_DIR)/timing
+	for mode in WIDE PREC SHIFT CAPTURE; do \
+	  PCE_NETLIST=$(PCE_NETLIST) PCE_MODE=$$mode laypnr -threads 4 -no_splash -exit \
+	    -log $(SYNTH_DIR)/timing/$$mode.log tools/synth_timing.tcl > /dev/null || exit 1; \
+	  grep '^timing' $(SYNTH_DIR)/timing/$$mode.log; \
+	done
+
+# a second synthesis of the same inputs must give the same netlist
+synth-repeat: $(PCE_NETLIST)
+	rm -rf $(SYNTH_DIR)/repeat
+	gatesyn tools/synth.tcl $(SYNTH_DIR)/repeat $(PCE_RTL) > $(SYNTH_DIR)/repeat.log 2>&1 \
+	  || { tail -40 $(SYNTH_DIR)/repeat.log; exit 1; }
+	cmp $(PCE_NETLIST) $(SYNTH_DIR)/repeat/pce.v
+	@echo "synthesis repeats: the netlists are equal"
+
+# The netlist under test, its hints, and whether it holds scan chains.
+EQ_NETLIST ?= $(PCE_NETLIST)
+EQ_HINTS ?= $(SYNTH_DIR)/stages
+EQ_SCAN ?= 0
+EQ_DIR := $(PCE_BUILD)/eq
+EQ_JOB := $(if $(filter 1,$(EQ_SCAN)),tools/eqcheck/pce_scan.yaml,tools/eqcheck/pce.yaml)
+EQ_REMOVE := $(if $(filter 1,$(EQ_SCAN)),--remove-port scan_out)
+
+# eqcheck refuses links and inputs in its own folder, so it runs in the real folder with inputs one below.
+eqcheck: $(EQ_NETLIST) $(PCE_RTL) $(EQ_JOB)
+	rm -rf $(EQ_DIR)
+	mkdir -p $(EQ_DIR)/in
+	@echo "equivalence: reference from the RTL"
+	gatesyn ref --top pce $(addprefix --lib ,$(SYNTH_LIBS)) $(EQ_REMOVE) --threads 4 \
+	  -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.found $(PCE_RTL) > $(EQ_DIR)/ref.log 2>&1 \
+	  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+	@echo "equivalence: $(EQ_NETLIST) with hints from $(EQ_HINTS)"
+	$(if $(filter 1,$(EQ_SCAN)),python3 tools/eqcheck/remove_port.py scan_out $(EQ_NETLIST) $(EQ_DIR)/in/net.v,cp $(EQ_NETLIST) $(EQ_DIR)/in/net.v)
+	cp -r $(EQ_HINTS) $(EQ_DIR)/in/stages
+	golden_x=free; grep -Eq '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.found && golden_x=dont_care; \
+	  sed -e 's|@KIT@|$(SYNTH_KIT)|g' -e "s|@GOLDEN_X@|$$golden_x|" $(EQ_JOB) > $(EQ_DIR)/job.yaml
+	cd "$$(cd $(EQ_DIR) && pwd -P)" && eqcheck --config job.yaml
+	@echo "equivalence: proved"

@@ -1,0 +1,86 @@
+# pce synthesis
+
+# arguments: output folder, then the RTL files in design order
+set out_dir [lindex $argv 0]
+set rtl_files [lrange $argv 1 end]
+set kit [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref]
+file mkdir $out_dir
+
+set_thread_count 4
+
+# slow corner, standard cells first for the units, then the macros
+set macros {
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+}
+read_liberty [file join $kit sg13g2_stdcell lib sg13g2_stdcell_slow_1p08V_125C.lib]
+foreach macro $macros {
+  read_liberty [file join $kit sg13g2_sram lib ${macro}_slow_1p08V_125C.lib]
+}
+
+# wires and cell sizes
+read_lef -tech [file join $kit sg13g2_stdcell lef sg13g2_tech.lef]
+read_lef [file join $kit sg13g2_stdcell lef sg13g2_stdcell.lef]
+
+# Keep clock gates, latches, scan flops, delay cells and tri-states out of the logic.
+# The cells that the RTL instantiates stay.
+set_dont_use {
+  sg13g2_lgcp_* sg13g2_slgcp_*
+  sg13g2_dlh* sg13g2_dll*
+  sg13g2_sdf*
+  sg13g2_dlygate*
+  sg13g2_ebufn_* sg13g2_einvn_*
+  sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_sighold
+}
+
+# registers as written, in their own polarity, and no inferred clock gates
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+set_clock_gating -off
+
+read_rtl -top pce $rtl_files
+read_sdc -read_dir $::env(SIGNOFF_HOME) constraints/pce_wide.sdc
+
+# Stop clk_prec at the PREC gate's output as well.
+# Synthesis carries a clock through an integrated gate whose enable is held at 0, which would put clk_prec on the core tree in WIDE.
+set_case_analysis 0 [get_pins u_clock_entry.u_prec_gate.u_cell/GCLK]
+
+synthesize -stages [file join $out_dir stages]
+
+# netlist and reports
+write_netlist [file join $out_dir pce.v]
+report_results > [file join $out_dir results.rpt]
+report_cell_usage > [file join $out_dir cells.rpt]
+report_estimate -path_count 4 > [file join $out_dir estimate.rpt]
+report_checks -path_count 40 -group_path_count 10 > [file join $out_dir paths.rpt]
+
+# cell counts with and without buffers and ties
+set total 0
+set buffers 0
+set ties 0
+set macro_area 0.0
+set cell_area 0.0
+foreach cell [get_cells *] {
+  incr total
+  set name [get_property $cell ref_name]
+  if {[string match sg13g2_buf_* $name]} {
+    incr buffers
+  } elseif {[string match sg13g2_tie* $name]} {
+    incr ties
+  }
+  if {[get_property $cell is_macro]} {
+    set macro_area [expr {$macro_area + [get_property $cell area]}]
+  } else {
+    set cell_area [expr {$cell_area + [get_property $cell area]}]
+  }
+}
+set summary [open [file join $out_dir summary.txt] w]
+puts $summary [format "cells                      %8d" $total]
+puts $summary [format "buffers                    %8d" $buffers]
+puts $summary [format "ties                       %8d" $ties]
+puts $summary [format "logic cells, no buffers or ties %4d" [expr {$total - $buffers - $ties}]]
+puts $summary [format "standard cell area (um2)   %10.1f" $cell_area]
+puts $summary [format "macro area (um2)           %10.1f" $macro_area]
+close $summary
