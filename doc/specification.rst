@@ -344,9 +344,15 @@ sum, the sample itself for a square, the current for the product, and the
 table value for a DFT sum. A DFT product is divided by 2^15 and rounded half
 to even before the add.
 
-The accumulate is a one-cycle loop. On a sample with issue_start, each slot
-loads the new product instead of adding it, and if issue_report is set it
-moves its old value into its retire register in the same cycle. Because the
+A lane's accumulators form a ring that turns one place per sum, so the adder
+always works on the ring's head and no slot-select mux sits in the loop. This
+saves about 3,500 cells at four lanes, for more clock activity in the
+accumulators. The accumulate is a one-cycle loop: ring head, clear, add, with
+the half-to-even bit of a DFT product entering the 56-bit add as its carry.
+On a sample with issue_start, each slot loads the new product instead of
+adding it, and if issue_report is set it moves its old value into the lane's
+retire chain in the same cycle. The retire registers then shift towards the
+drain. Because the
 start and report bits travel with the sample through every slot, a restart
 that arrives during the nine cycles of a boundary sample cannot split it. The
 accumulator and retire registers are clocked through pce_clock_gate, which

@@ -1,0 +1,106 @@
+#!/usr/bin/env python3
+"""Core clock phase check"""
+
+import argparse
+import json
+import os
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent.parent
+BUILD = ROOT / "build" / "bench" / "clock"
+BENCH = "tests/clock/pce_clock_tb.sv"
+TOP = "pce_clock_tb"
+RUN_TIMEOUT_S = 600
+SRAM_MODELS = [
+    "libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+    "libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+    "libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v",
+    "libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v",
+    "libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v",
+]
+CELL_MODELS = [
+    "libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v",
+    "libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v",
+]
+
+
+def kit_models():
+    pdk_root = os.environ.get("PDK_ROOT")
+    if not pdk_root:
+        sys.exit("PDK_ROOT is not set")
+    paths = [Path(pdk_root) / "ihp-sg13g2" / model for model in CELL_MODELS + SRAM_MODELS]
+    for path in paths:
+        if not path.is_file():
+            sys.exit(f"missing kit model {path}")
+    return paths
+
+
+def make_command():
+    # The simulator's target lives in the make includes under tools/; SIM_MAKEFILE adds one more include.
+    command = ["make", "--no-print-directory"]
+    extra = os.environ.get("SIM_MAKEFILE")
+    if extra:
+        command += ["-f", "Makefile", "-f", extra]
+    return command
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Measure every phase of the core clock across 20 mode switches.")
+    parser.add_argument("netlist", nargs="?", help="a gate-level netlist of pce; default: the RTL in design.json")
+    parser.add_argument("--seeds", type=int, default=3, help="number of seeds, each with other clock phases")
+    parser.add_argument("--min-phase", type=float, default=4.17, help="shortest phase allowed, in ns")
+    parser.add_argument("--design", default=str(ROOT / "design.json"), help="design description to take the RTL files from")
+    arguments = parser.parse_args()
+
+    # file list
+    BUILD.mkdir(parents=True, exist_ok=True)
+    lines = ["+define+FUNCTIONAL"]
+    lines += [str(path) for path in kit_models()]
+    if arguments.netlist:
+        netlist = Path(arguments.netlist).resolve()
+        if not netlist.is_file():
+            sys.exit(f"missing netlist {netlist}")
+        lines += ["+define+GATE_LEVEL", str(netlist)]
+    else:
+        lines += json.loads(Path(arguments.design).read_text())["files"]
+    lines.append(BENCH)
+    file_list = BUILD / "files.f"
+    file_list.write_text("\n".join(lines) + "\n")
+    source = arguments.netlist or "RTL"
+    print(f"checking core clock phases on {source}, {arguments.seeds} seeds, limit {arguments.min_phase:.2f} ns", flush=True)
+
+    # one run a seed
+    failures = 0
+    for seed in range(1, arguments.seeds + 1):
+        command = make_command() + ["sim", f"SIM_FILES={file_list}", f"SIM_TOP={TOP}", f"SIM_SEED={seed}",
+                                    f"SIM_ARGS=+seed={seed} +min_phase_ns={arguments.min_phase}"]
+        start = time.time()
+        try:
+            result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=RUN_TIMEOUT_S)
+            output = result.stdout + result.stderr
+            exit_code = result.returncode
+        except subprocess.TimeoutExpired:
+            output = f"timed out after {RUN_TIMEOUT_S} s\n"
+            exit_code = -1
+        log = BUILD / f"seed{seed}.log"
+        log.write_text(output)
+        lines = [line for line in output.splitlines() if line.strip()]
+        passed = exit_code == 0 and bool(lines) and lines[-1].strip() == "CLOCK PASS"
+        summary = [line for line in lines if line.startswith("mux output") or line.startswith("tree root")]
+        print(f"seed {seed}: {'PASS' if passed else 'FAIL'} in {time.time() - start:.1f} s", flush=True)
+        for line in summary:
+            print("  " + line)
+        if not passed:
+            failures += 1
+            for line in [line for line in lines if "ERROR" in line][:5]:
+                print("  " + line)
+            print(f"  log: {log}")
+    print(f"{arguments.seeds - failures} passed, {failures} failed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
