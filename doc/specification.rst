@@ -544,7 +544,7 @@ east.
 Clock trees and scan
 --------------------
 
-The core tree drives about 6,000 flops and the core-side clock pins of all
+The core tree drives about 8,200 flops and the core-side clock pins of all
 six SRAMs. Insertion is at most 2.7 ns and skew at most 0.6 ns at the tree's
 flop and SRAM clock pins, and insertion in WIDE is within 100 ps of insertion
 in PREC. The entry's own synchronizer flops sit before the tree and are not

@@ -1,0 +1,261 @@
+pce own checks
+==============
+
+The sign-off command judges most targets of the block, but a few targets of
+the pce specification are not among its measures. Four scripts in
+``scripts/signoff`` measure them on the layout. Each runs from the project's
+root through one make target, prints its progress as it goes, and ends with
+``PASS`` or ``FAIL``. A script exits with a non-zero code on a miss, and also
+when it cannot run, for example when an input file, a report line or a kit
+file is missing.
+
+Each target also plants one fault of its own kind in a copy of its input and
+requires the check to find it. A pass therefore shows both that the layout
+meets the target and that the check can fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - script
+     - what it stands for
+   * - ``make scan-shift``
+     - ``scan_shift.py`` with ``scan_shift_tb.sv``
+     - eight chains that shift, with lengths within 15% of each other
+       (pce specification, Clock trees and scan)
+   * - ``make control-x``
+     - ``control_x.py`` with ``control_x_tb.sv``
+     - control outputs that are known after reset from any start state
+       (pce interface, Resets)
+   * - ``make clock-tree``
+     - ``clock_tree.tcl``
+     - insertion, skew and the WIDE to PREC match of the trees
+       (pce specification, Clock trees and scan)
+   * - ``make layout-rules``
+     - ``layout_rules.py``
+     - a layout without TopMetal2 (pce specification, Floorplan)
+
+``make own-checks`` runs all four in turn, in about a minute. Every run
+writes its logs and reports into ``build/own_checks``.
+
+Inputs
+------
+
+The two simulations take the final netlist, ``build/pce/final/pce.v``. Where
+the final stage has a DEF but no netlist, the scripts write one from the DEF
+into ``build/own_checks/final`` and leave the fill cells out. To check
+another netlist, such as that of the clock stage while the layout is under
+way, you set ``OWN_NETLIST``, and the script notes that the netlist is not the
+final one.
+
+.. code-block:: sh
+
+   make scan-shift OWN_NETLIST=build/pce/clock/pce.v
+
+The clock tree check reads the DEF of the latest stage among final, route,
+clock and place, or the stage that you name in ``OWN_STAGE``. It reads the
+stage's SPEF where the stage has one, and otherwise estimates the wires from
+the placement and says so.
+
+Scan shift
+----------
+
+The script traces each chain in the netlist from ``scan_out[i]`` back to a
+scan input. It steps through buffers, delay cells and inverters, counts each
+scan flop on the way, and passes through the lockup latch. A chain that meets
+any other cell, or ends on a net that nothing drives, stops the check. It then
+requires that
+
+- chain i runs from ``scan_in[i]`` to ``scan_out[i]``,
+- the chains hold exactly one lockup latch,
+- every scan flop of the netlist lies on a chain,
+- the longest chain is at most 15% longer than the shortest, and
+- each length equals the one in the flow's chain report,
+  ``build/pce/scan/chains.txt``, where that report exists.
+
+The bench then runs the netlist with the kit's cell and SRAM models in the
+four-state simulator, without specify blocks, from an unknown start. It holds
+test_mode and scan_en at 1 and both resets inactive, and toggles scan_clk at
+its 40 ns period. Each chain gets its own pattern. The pattern is as long as
+the longest chain plus 64 bits and holds a walking one, then alternating
+bits, then pseudo-random bits. The bench shifts the pattern in and shifts
+until all of it has come out. A chain passes when the walking one reaches
+``scan_out`` after exactly the chain's traced length, and every bit of the
+pattern comes out intact, one chain length after it went in.
+
+The self-test ties the scan enable of the middle flop of chain 4 to 0 in a
+copy of the netlist, and requires the bench to report that chain broken.
+
+Control outputs after reset
+---------------------------
+
+The bench starts the netlist with every register and SRAM word unknown. All
+four clocks run from time 0, and both resets stay low for 400 ns, which is
+the specification's minimum reset length. After the release the bench reads
+the ID register, sets RUN, and reads four words of the sine table, which was
+never written. It sends a frame every 12 core cycles in WIDE and every 40 in
+PREC, with overrange flags that rise and fall. Each run lasts 5 us, once with
+mode_prec at 0 and once at 1.
+
+From 200 ns after the release on, which covers the reset synchronizers and the
+holds, the bench samples pkt_tx_valid, pkt_tx_last and pkt_rx_ready at every
+falling edge of clk_fab, and smp_range at every falling edge of the running
+core clock. Any sample that is not 0 or 1 is a miss. The bench also prints
+when each output first became known, and how many result words carried
+unknown data bits. That count is expected from the unwritten sine table, and
+the check does not judge data.
+
+The self-test leaves the input of the buffer that drives pkt_rx_ready open in
+a copy of the netlist, and requires a miss in both modes.
+
+Clock trees
+-----------
+
+The script reads the stage's DEF with the kit's technology, cell and SRAM
+views, and the Liberty files of the standard cells and SRAMs at the slow,
+fast and typical corners. It reads the WIDE, PREC and SHIFT constraints with
+propagated clocks, one scene for each mode and corner.
+
+The sinks of each tree are the edge-triggered clock pins that clk_wide
+(core tree) or clk_fab (fabric tree) reaches in WIDE at the slow corner. They
+are the flops and the SRAMs' clock pins, with the queue's port A on the core
+tree and port B on the fabric tree. The script leaves out the four
+synchronizer flops of the clock entry, which sit before the tree, and the
+lockup latch, which serves SHIFT alone, and names both in the report.
+
+The insertion of a sink is the midpoint of its early and late arrival at the
+rising edge, so the 5% derates of the constraints drop out. The clock ports
+keep the constraints' driving cell. For each mode, corner and tree the script
+reports the least, greatest and mean insertion and the skew, which is the
+greatest less the least. In SHIFT, scan_clk drives both trees.
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - value
+     - judged at
+   * - insertion, greatest over the sinks
+     - 2.7 ns
+     - slow corner, WIDE and PREC, each tree
+   * - skew
+     - 0.6 ns
+     - slow corner, WIDE and PREC, each tree
+   * - mean insertion in WIDE less that in PREC
+     - 0.1 ns either way
+     - slow corner, each tree
+
+The fast and typical corners and SHIFT are reported and not judged. The
+script also fails when the trees do not reach six core-side and two
+fabric-side SRAM clock pins, when a clock pin lies on neither tree, or when
+a clock misses one of its tree's sinks in another mode.
+
+The flow names the lockup latch's output net like the latch itself. The
+timer then reads that net's inner SPEF nodes as pins of the latch and drops
+them. The script names every such net, and fails if one of them is a clock
+net.
+
+The self-test times a further copy of WIDE in which the leaf buffer in front
+of one core flop is twenty times slower, and requires a miss. It is set up
+before the first timing, because derates given after it were seen to change
+no arrival.
+
+Layout rules
+------------
+
+The script reads the merged layout, ``build/pce/final/pce.gds``, and counts
+the shapes on every datatype of GDS layer 134, TopMetal2, through the whole
+hierarchy under pce. Any shape is a miss, because a layout without TopMetal2
+cannot break the kit's TM2.bR rule. The script reports the first five
+shapes with their cells and places.
+
+The utilization at the floorplan is not checked here, because
+``scripts/check_floorplan.py`` already holds cells and macros over the core
+area to 52% within one point (``make layout-ci``). The script confirms that
+this check is still in place, and fails when it is not.
+
+The self-test adds a box on layer 134, datatype 22, to a standard cell deep
+in the hierarchy, and requires it to be found.
+
+Results
+-------
+
+These are the results on the final stage of the current layout, with its
+extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift
+     - Pass. The chains hold 1,060 or 1,061 flops, 8,482 in all, with the
+       lockup latch on chain 0, and every pattern came out intact.
+   * - control outputs
+     - Pass in WIDE and PREC. 4 of the 9 result words carried unknown data,
+       all from the unwritten sine table.
+   * - clock trees
+     - Pass, with the figures below.
+   * - layout rules
+     - Pass. The layout has no TopMetal2 shape.
+
+.. list-table:: Clock trees at the slow corner
+   :header-rows: 1
+
+   * - mode
+     - tree
+     - sinks
+     - least
+     - greatest
+     - mean
+     - skew
+   * - WIDE
+     - core
+     - 8,216
+     - 1.393 ns
+     - 1.927 ns
+     - 1.760 ns
+     - 0.534 ns
+   * - PREC
+     - core
+     - 8,216
+     - 1.373 ns
+     - 1.907 ns
+     - 1.741 ns
+     - 0.534 ns
+   * - WIDE, PREC
+     - fabric
+     - 274
+     - 0.791 ns
+     - 1.138 ns
+     - 1.113 ns
+     - 0.347 ns
+   * - SHIFT
+     - core
+     - 8,216
+     - 1.129 ns
+     - 1.663 ns
+     - 1.497 ns
+     - 0.534 ns
+   * - SHIFT
+     - fabric
+     - 274
+     - 1.165 ns
+     - 1.512 ns
+     - 1.487 ns
+     - 0.347 ns
+
+The mean core insertion in WIDE is 0.020 ns above that in PREC at the slow
+corner. At the fast corner the core tree's insertion is 0.619 to 0.858 ns
+in WIDE, with a skew of 0.239 ns.
+
+Limits
+------
+
+- The simulations run without delays, so they show neither hold races along
+  a chain nor glitches. Shift timing is for the sign-off's timing in SHIFT.
+- The control check drives the configuration link and frames only as far as
+  listed above. It sees no result packet, since the biquad's coefficients
+  keep their reset value of 0 and no period closes.
+- The clock tree figures leave out the lockup latch and the clock entry's
+  synchronizer flops, as stated above.
