@@ -611,8 +611,10 @@ the domains and a clock switch in progress.
      - all of the above
      - sine table
 
-During either reset pkt_rx_ready is 0, and it stays 0 until both domains have
-left reset. A configuration write or read that was in flight at either reset
+pkt_rx_ready falls one fabric cycle after rst_fab_n falls, and within four
+fabric cycles after rst_core_n falls, once the fabric side has seen the core
+reset. It stays 0 until both domains have left reset. Words taken in those
+few cycles belong to a packet that is then discarded. A configuration write or read that was in flight at either reset
 is dropped. After a core reset alone, the parser discards the rest of a
 configuration packet it had started, up to pkt_rx_last. During a fabric reset
 periods still close; their packets, and the packet being written into the

@@ -18,19 +18,19 @@ module pce_parser
   input  logic        cfg_acknowledge
 );
 
-  logic       acknowledge_synced;
-  logic       reset_hold;
-  logic       in_flight;
-  logic       take;
-  logic       expect_command;
-  logic       writing;
-  logic       discarding;
-  logic [3:0] operation;
-  logic       send_read;
-  logic       send_write;
-  logic       send;
-  logic       writing_next;
-  logic       discarding_next;
+  logic        acknowledge_synced;
+  logic        reset_hold;
+  logic        in_flight;
+  logic        take;
+  logic        expect_command;
+  logic        writing;
+  logic        discarding;
+  logic [3:0]  operation;
+  logic        send_read;
+  logic        send_write;
+  logic        send;
+  logic        writing_next;
+  logic        discarding_next;
   logic [15:0] write_address;
 
   // synchronize the acknowledge
