@@ -52,7 +52,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 40.0,
       "target_ns": 40.0
     }
   ],
@@ -89,7 +89,8 @@
       "+test=resets_fabric",
       "+test=resets_both",
       "+test=reset_handshake",
-      "+test=fabric_reset_drain"
+      "+test=fabric_reset_drain",
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps"
   },

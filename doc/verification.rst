@@ -85,6 +85,13 @@ Some commands are followed by data words.
      -
      - assert the named resets together for 400 ns plus the extra length,
        then release them and continue at once
+   * - 0x09
+     - TEST
+     - 0 or 1
+     -
+     - set test_mode, with scan_clk running at 40 ns while it is 1 and
+       scan_en at 0; the change waits until no clock tree would see a short
+       phase, and later gaps and IDLE counts are cycles of scan_clk
 
 The expected file holds the expected packets one after another, each with
 the number of words that its header states. The word 0xFFFFFFFF followed by a

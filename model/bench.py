@@ -11,6 +11,8 @@ from pce_model import (
 )
 
 CLOCK_PERIOD = {WIDE: 1000.0 / 120.0, PREC: 1000.0 / 81.92}
+SCAN_PERIOD = 40.0
+FABRIC_PERIOD = 10.0
 
 COMMAND_END = 0x00
 COMMAND_FRAME = 0x01
@@ -21,6 +23,7 @@ COMMAND_MODE = 0x05
 COMMAND_IDLE = 0x06
 COMMAND_READY = 0x07
 COMMAND_RESET = 0x08
+COMMAND_TEST = 0x09
 SKIP_MARK = 0xFFFFFFFF
 
 RESET_MINIMUM = 400.0
@@ -50,6 +53,7 @@ LINK_UNBLOCK = (30.0, 260.0)
 ABORT_COMPLETION = 1000.0
 PACKER_PREFETCH = 4
 ARRIVAL_MARGIN = 500.0
+TEST_CHANGE = 200.0
 
 
 class Ambiguous(Exception):
@@ -89,6 +93,8 @@ class Item:
         self.words = words
         self.port = port
         self.written = written
+        self.stored = True
+        self.epoch = 0
         self.start = None
         self.end = None
         self.done = False
@@ -106,12 +112,13 @@ class Item:
 
 class Request:
 
-    def __init__(self, kind, address, value, accept, effect, posted):
+    def __init__(self, kind, address, value, accept, effect, posted, effect_bound=REQUEST_EFFECT[1]):
         self.kind = kind
         self.address = address
         self.value = value
         self.accept = accept
         self.effect = effect
+        self.effect_bound = effect_bound
         self.posted = posted
         self.clear_of_frame = False
         self.item = None
@@ -165,10 +172,18 @@ class Bench:
         self.elapsed = 0.0
         self.current_frame = None
         self.resend = []
+        self.test = False
+        self.queue_epoch = 0
+        self.queue_doubt = {}
 
     @property
     def period(self):
-        return CLOCK_PERIOD[self.mode]
+        return SCAN_PERIOD if self.test else CLOCK_PERIOD[self.mode]
+
+    def _link(self, bound):
+        """A link bound in ns, stretched while both trees run on scan_clk."""
+        scale = SCAN_PERIOD / FABRIC_PERIOD if self.test else 1.0
+        return (bound[0] * scale, bound[1] * scale)
 
     # stimulus commands
 
@@ -252,33 +267,34 @@ class Bench:
         operation = words[0] >> 28
         posted.accepts = [accept]
         posted.requests = []
+        effect = self._link(REQUEST_EFFECT)
         if operation == OP_READ:
             count = ((words[0] >> 16) & 0x1F) + 1
             request = Request("read", words[0] & 0xFFFF, count, accept,
-                              accept.shift(*REQUEST_EFFECT), posted)
+                              accept.shift(*effect), posted, effect[1])
             self._clear(request)
             posted.requests.append(request)
             self.config.append(request)
-            accept = accept.shift(*READ_TURN)
+            accept = accept.shift(*self._link(READ_TURN))
             for _ in words[1:]:
                 posted.accepts.append(accept)
-                accept = accept.shift(*COMMAND_WORD)
+                accept = accept.shift(*self._link(COMMAND_WORD))
         elif operation == OP_WRITE:
             address = words[0] & 0xFFFF
-            accept = accept.shift(*COMMAND_WORD)
+            accept = accept.shift(*self._link(COMMAND_WORD))
             for offset, word in enumerate(words[1:]):
                 posted.accepts.append(accept)
                 request = Request("write", (address + offset) & 0xFFFF, word, accept,
-                                  accept.shift(*REQUEST_EFFECT), posted)
+                                  accept.shift(*effect), posted, effect[1])
                 self._clear(request)
                 posted.requests.append(request)
                 self.config.append(request)
-                accept = accept.shift(*WRITE_TURN)
+                accept = accept.shift(*self._link(WRITE_TURN))
         else:
-            accept = accept.shift(*COMMAND_WORD)
+            accept = accept.shift(*self._link(COMMAND_WORD))
             for _ in words[1:]:
                 posted.accepts.append(accept)
-                accept = accept.shift(*COMMAND_WORD)
+                accept = accept.shift(*self._link(COMMAND_WORD))
         last = posted.accepts[-1]
         posted.turn = (accept.early - last.early, accept.late - last.late)
         self.link_free = accept
@@ -353,6 +369,37 @@ class Bench:
         self.since = None
         self._after_command(0, None)
 
+    def set_test(self, on):
+        """Put both clock trees on scan_clk, or take them back. Every memory
+        is idle in test mode, so the run must have no traffic in flight at
+        the change."""
+        if bool(on) == self.test:
+            raise ModelError("test mode is already %d" % self.test)
+        if self.link_free.late > self.now or any(request.effect.late > self.now for request in self.config):
+            raise Ambiguous("configuration traffic at a test mode change")
+        self._apply_config(None)
+        for item in self.items:
+            if item.kind != "skip" and not item.done and item.written.late > self.now:
+                raise Ambiguous("packet %08x may still enter the queue at a test mode change" % item.header)
+        if self.last_frame is not None and self.now - self.last_frame < SPACING[self.mode] * self.period:
+            raise Ambiguous("frame within its spacing of a test mode change")
+        self.stim.append(COMMAND_TEST << 24 | int(bool(on)))
+        self.switches.append(Window(self.now, self.now + TEST_CHANGE))
+        self.test = bool(on)
+        self.core.test = self.test
+        self.since = None
+        self._new_epoch(Window(self.now, self.now + TEST_CHANGE))
+        self._after_command(0, None)
+
+    def settle_queue(self, margin=100.0):
+        """Idle until every packet formed so far has certainly entered the queue."""
+        self._apply_config(None)
+        latest = self.now
+        for item in self.items:
+            if item.kind != "skip" and not item.done:
+                latest = max(latest, item.written.late)
+        self.idle_ns(latest - self.now + margin)
+
     def ready(self, pattern):
         if pattern not in (0, 2):
             raise ModelError("only READY 0 and 2 give a predictable queue")
@@ -390,9 +437,11 @@ class Bench:
 
         # result path
         self._retire(assert_time - ARRIVAL_MARGIN)
+        doubt = sum((((header >> 16) & 0xFF) + 1) // 2 for header in skip.headers)
         for item in list(self.items):
             if item.kind == "skip" or item.done:
                 continue
+            doubt += item.entries
             if not core and item.kind == "result":
                 drain_possible = Window(item.port.early, item.written.late)
                 drain_certain = Window(item.port.late, item.port.early + DRAIN_LENGTH[0] * period)
@@ -409,6 +458,8 @@ class Bench:
             skip.headers.append(item.header)
         if skip.count:
             self._append_skip(skip)
+        self.queue_doubt[self.queue_epoch] = doubt
+        self.queue_epoch += 1
         self.link_origin = self.link_origin.later(release)
         if core and skip.count:
             if self.stalled:
@@ -584,6 +635,14 @@ class Bench:
                         % (item.header, low, high))
 
     def _insert(self, item):
+        item.epoch = self.queue_epoch
+        if self.test:
+            # The packer must hold an entry of an earlier packet, or it would
+            # fetch this one from the idle memory.
+            held = any(other.kind != "skip" and not other.done for other in self.items)
+            if not (self.stalled and held):
+                raise ModelError("packet %08x formed in test mode without a stalled packet before it" % item.header)
+            item.stored = False
         position = len(self.items)
         while position > 0:
             other = self.items[position - 1]
@@ -653,7 +712,7 @@ class Bench:
         for request in self.config:
             request.accept = self._before(request.accept.rebase(start))
             request.effect = request.effect.rebase(start)
-            request.effect.late = min(request.effect.late, request.accept.late + REQUEST_EFFECT[1])
+            request.effect.late = min(request.effect.late, request.accept.late + request.effect_bound)
         for posted in self.posted:
             posted.accepts = [self._before(accept.rebase(start)) for accept in posted.accepts]
         self.link_free = self.link_free.rebase(start)
@@ -679,7 +738,43 @@ class Bench:
 
     # output
 
+    def _queue_replacements(self):
+        """Words that the link shows for packets formed in test mode. Their
+        entries never reach the idle memory, so the packer sends what the
+        memory held at those addresses. Either reset sets both pointers to 0
+        and keeps the memory."""
+        memory = [None] * QUEUE_ENTRIES
+        pointer = 0
+        epoch = 0
+        replacements = {}
+        for item in self.items:
+            if item.kind == "skip":
+                continue
+            while epoch < item.epoch:
+                for offset in range(self.queue_doubt.get(epoch, 0)):
+                    memory[(pointer + offset) % QUEUE_ENTRIES] = None
+                pointer = 0
+                epoch += 1
+            words = item.words + [0] * (len(item.words) % 2)
+            entries = [tuple(words[2 * k:2 * k + 2]) for k in range(item.entries)]
+            if item.stored:
+                for offset, entry in enumerate(entries):
+                    memory[(pointer + offset) % QUEUE_ENTRIES] = entry
+            else:
+                held = [memory[(pointer + offset) % QUEUE_ENTRIES] for offset in range(item.entries)]
+                if any(entry is None for entry in held):
+                    raise ModelError("packet %08x formed in test mode meets queue entries of unknown content"
+                                     % item.header)
+                shown = [word for entry in held for word in entry][:len(item.words)]
+                if (shown[0] >> 16) & 0xFF != len(item.words):
+                    raise ModelError("the queue holds a packet of another length where %08x was formed in test mode"
+                                     % item.header)
+                replacements[id(item)] = shown
+            pointer += item.entries
+        return replacements
+
     def expected(self):
+        replacements = self._queue_replacements()
         words = []
         for index, item in enumerate(self.items):
             if item.kind == "skip":
@@ -688,7 +783,7 @@ class Bench:
                     raise Ambiguous("packet after a skip region repeats header %08x" % following.header)
                 words.extend([SKIP_MARK, item.count])
             else:
-                words.extend(item.words)
+                words.extend(replacements.get(id(item), item.words))
         return words
 
     def packets(self):

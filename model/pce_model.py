@@ -31,6 +31,7 @@ DELAY_MAX = 480
 LOST_LIMIT = 2047
 
 QUEUE_ENTRIES = 256
+DELAY_SLOTS = 512
 RESULT_WORDS = 76
 READ_MAX_WORDS = 32
 TYPE_RESULT = 1
@@ -74,6 +75,10 @@ BANK_RESET = {
 
 class ModelError(Exception):
     """The model was asked for something the documents leave undefined."""
+
+
+# A delayed frame read while test_mode is 1, when the delay line memory is idle
+STALE = object()
 
 
 # exact arithmetic
@@ -273,6 +278,7 @@ class Period:
         self.sums = [0] * SUMS
         self.overrange = 0
         self.spacing = False
+        self.stale = False
 
 
 class Settings:
@@ -300,6 +306,8 @@ class Core:
     def __init__(self, mode=WIDE):
         self.mode = mode
         self.table = [None] * TABLE_WORDS
+        self.slots = [None] * DELAY_SLOTS
+        self.test = False
         self.enqueue = lambda words: True
         self.ambiguities = []
         self.core_reset()
@@ -319,6 +327,7 @@ class Core:
         self.idle_frames = 0
         self.ran = False
         self.context = None
+        self.slot_pointer = 0
 
     @staticmethod
     def _reset_bank(mode):
@@ -368,6 +377,8 @@ class Core:
                     offset = address - base
                     return bank[offset] & ((1 << BANK_FIELDS[offset][1]) - 1)
         if SINE_BASE <= address < SINE_BASE + TABLE_WORDS:
+            if self.test:
+                raise ModelError("sine table read in test mode returns the memory's last output")
             word = self.table[address - SINE_BASE]
             if word is None:
                 raise ModelError("sine table word %d read before it was written" % (address - SINE_BASE))
@@ -417,7 +428,8 @@ class Core:
                 _, bits, signed = BANK_FIELDS[offset]
                 self.shadow[mode][offset] = field_value(data, bits, signed)
                 return
-        if SINE_BASE <= address < SINE_BASE + TABLE_WORDS:
+        # The memory is idle in test mode and keeps its word.
+        if SINE_BASE <= address < SINE_BASE + TABLE_WORDS and not self.test:
             self.table[address - SINE_BASE] = data
 
     def read_response(self, address, count):
@@ -443,8 +455,29 @@ class Core:
         self.since_accepted = 0
         dropped_before = self.dropped_before
         self.dropped_before = False
-        self._accept(samples, flags, dropped_before)
+        slot = self._store((samples, flags, dropped_before))
+        self._accept(samples, flags, dropped_before, slot)
         return True
+
+    def _store(self, entry):
+        """Write an accepted frame into the delay line memory at its slot.
+        Every accepted frame takes the next slot, measured or not, and the
+        memory keeps its old word in test mode."""
+        slot = self.slot_pointer
+        if slot is None:
+            return None
+        if not self.test:
+            self.slots[slot % DELAY_SLOTS] = entry
+        self.slot_pointer = slot + 1
+        return slot
+
+    def _load(self, slot, delay):
+        if self.test:
+            return STALE
+        entry = self.slots[(slot - delay) % DELAY_SLOTS]
+        if entry is None:
+            raise ModelError("delay line slot %d read before it was written" % ((slot - delay) % DELAY_SLOTS))
+        return entry
 
     def frame_uncertain(self):
         """A frame right after a core reset that may or may not be taken."""
@@ -452,8 +485,9 @@ class Core:
             raise ModelError("frame of uncertain acceptance while measuring")
         self.since_accepted = 0
         self.idle_frames += 1
+        self.slot_pointer = None
 
-    def _accept(self, samples, flags, dropped_before):
+    def _accept(self, samples, flags, dropped_before, slot=None):
         context = self.context
         if context is None:
             self.idle_frames += 1
@@ -475,6 +509,8 @@ class Core:
         context["accepted"] += 1
         if len(line) > settings.delay:
             delayed = line.popleft()
+            if slot is not None:
+                delayed = self._load(slot, settings.delay)
             self._mark(context, delayed)
         context["pending"] = crossing
 
@@ -496,6 +532,8 @@ class Core:
 
     def _close(self, period, cause, settings):
         reported = period.kind == "crossing" or (period.kind == "timeout" and cause == "timeout")
+        if reported and period.stale:
+            raise ModelError("a reported period holds a frame read from the delay line in test mode")
         if reported:
             words = result_packet(
                 self.sequence, period.mode, period.spacing, cause == "timeout",
@@ -508,6 +546,10 @@ class Core:
         return Period(cause, reference, not reported, self.mode)
 
     def _measure(self, period, delayed):
+        if delayed is STALE:
+            period.stale = True
+            period.length += 1
+            return
         samples, flags, dropped_before = delayed
         word = self.table[table_index(period.length, period.reference)]
         if word is None:

@@ -2,11 +2,11 @@
 
 from bench import (
     HEADER_LINE, SKIP_MARK, COMMAND_END, COMMAND_FRAME, COMMAND_IDLE, COMMAND_MODE,
-    COMMAND_PACKET, COMMAND_READY, COMMAND_RESET, COMMAND_WAIT_LINK, COMMAND_WAIT_PACKETS,
+    COMMAND_PACKET, COMMAND_READY, COMMAND_RESET, COMMAND_TEST, COMMAND_WAIT_LINK, COMMAND_WAIT_PACKETS,
 )
 
 DATA_WORDS = {COMMAND_END: 0, COMMAND_FRAME: 5, COMMAND_WAIT_LINK: 0, COMMAND_WAIT_PACKETS: 0,
-              COMMAND_MODE: 0, COMMAND_IDLE: 0, COMMAND_READY: 0, COMMAND_RESET: 0}
+              COMMAND_MODE: 0, COMMAND_IDLE: 0, COMMAND_READY: 0, COMMAND_RESET: 0, COMMAND_TEST: 0}
 
 
 class FormatError(Exception):
@@ -51,6 +51,8 @@ def check_stimulus(words):
             raise FormatError("unknown command %02x at word %d" % (operation, index))
         if operation == COMMAND_MODE and argument > 1:
             raise FormatError("MODE %d at word %d" % (argument, index))
+        if operation == COMMAND_TEST and argument > 1:
+            raise FormatError("TEST %d at word %d" % (argument, index))
         if operation == COMMAND_READY and argument > 3:
             raise FormatError("READY %d at word %d" % (argument, index))
         if operation == COMMAND_RESET and not argument & 3:

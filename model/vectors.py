@@ -10,7 +10,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from bench import Bench  # noqa: E402
 from pce_model import (  # noqa: E402
     ACTIVE_BASE, ADDR_COMMIT, ADDR_CONTROL, ADDR_ID, ADDR_SPACING_COUNT, ADDR_STATUS, BANK_OFFSET,
-    LENGTH_LIMIT, PREC, SHADOW_BASE, SINE_BASE, TABLE_WORDS, WIDE, butterworth_lowpass, delay_for, sine_table,
+    LENGTH_LIMIT, PREC, SAMPLE_MAX, SAMPLE_MIN, SHADOW_BASE, SINE_BASE, TABLE_WORDS, WIDE, butterworth_lowpass,
+    delay_for, sine_table,
 )
 from signals import Stream, power_system  # noqa: E402
 from vector_format import check_expected, check_stimulus, render  # noqa: E402
@@ -118,6 +119,9 @@ class Pulses:
 
 
 PASS_THROUGH = (65536, 0, 0, 0, 0)
+
+# y[n] = y[n-1] + x[n], in the filter's units of 1/64 sample
+INTEGRATOR = (1024, 0, 0, -65536, 0)
 
 
 # runs
@@ -360,6 +364,27 @@ def limits():
     pulses.low(480)
     bench.idle(100)
 
+    # An integrator saturates at the negative limit, and the ramp out of
+    # the limit ends two steps short of HYST_HIGH, so the limit's exact
+    # value decides the sample of each crossing.
+    bench.write(SHADOW_BASE[WIDE], bank(INTEGRATOR, 0, -1000, 1, 131, 12))
+    bench.write(ADDR_COMMIT, 1)
+    sync_point(bench)
+    for _ in range(3):
+        pulses.low(65, sync=SAMPLE_MIN)
+        pulses.low(64, sync=SAMPLE_MAX)
+        pulses.frame(sync=62)
+        pulses.frame(sync=5)
+
+    # The same integrator saturates at the positive limit, and the way down
+    # from it decides when the detector arms again.
+    for _ in range(3):
+        pulses.low(66, sync=SAMPLE_MAX)
+        pulses.low(64, sync=SAMPLE_MIN)
+        pulses.low(2, sync=-40000)
+    pulses.low(5)
+    bench.idle(100)
+
     # PREC floor of two samples
     bench.set_mode(PREC)
     bench.idle_ns(2000)
@@ -559,6 +584,58 @@ def fabric_reset_drain():
     return bench
 
 
+def test_mode():
+    bench = Bench("test_mode", "memories held idle while test_mode is 1")
+    bench.ready(0)
+    load_table(bench)
+    pulses = Pulses(bench)
+
+    # Fill queue entries 0 to 5 and delay line slots 0 to 23, then let a core
+    # reset set both pointers back to 0 over the kept contents.
+    bench.write(SHADOW_BASE[WIDE], [0x00000111, 0x00000222])
+    sync_point(bench)
+    bench.read(ADDR_ID)
+    bench.read(SHADOW_BASE[WIDE], 2)
+    bench.wait_response()
+    pulses.low(24)
+    bench.settle()
+    bench.reset(core=True)
+
+    # Measure with D = 8 and stall a read response on the link in entries 2
+    # and 3, so that the packer fetches nothing in test mode.
+    start_measurement(bench, WIDE, bank(PASS_THROUGH, 1000, -1000, 8, 20, 6))
+    pulses.low(12)
+    bench.ready(2)
+    bench.read(ADDR_ID)
+    bench.settle_queue()
+
+    # The read response goes to entries 4 and 5, which keep the words of the
+    # same read before the reset. The table write and the frames in slots 12
+    # to 15 do not land either, and the period that measures frames read in
+    # test mode closes without a report.
+    bench.set_test(True)
+    bench.read(SHADOW_BASE[WIDE], 2)
+    bench.write(SINE_BASE + 5, TABLE[5] ^ 0x01010101)
+    bench.wait_link()
+    bench.settle_queue()
+    bench.idle_ns(1500)
+    pulses.low(4)
+    bench.idle(20)
+    bench.set_test(False)
+
+    # The period reported next holds slots 12 to 15 as they were before.
+    bench.idle_ns(1500)
+    pulses.frame(high=True)
+    pulses.intervals([20, 20])
+    pulses.low(5)
+    bench.ready(0)
+    bench.settle()
+    bench.read(SINE_BASE, 8)
+    bench.wait_response()
+    bench.end()
+    return bench
+
+
 RUNS = [
     workload_wide,
     workload_prec,
@@ -571,6 +648,7 @@ RUNS = [
     resets_both,
     reset_handshake,
     fabric_reset_drain,
+    test_mode,
 ]
 
 

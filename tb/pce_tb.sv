@@ -14,6 +14,7 @@ module pce_tb;
   localparam logic [7:0] COMMAND_IDLE = 8'h06;
   localparam logic [7:0] COMMAND_READY = 8'h07;
   localparam logic [7:0] COMMAND_RESET = 8'h08;
+  localparam logic [7:0] COMMAND_TEST = 8'h09;
 
   // vector files
   localparam int STIMULUS_WORDS = 1 << 20;
@@ -24,6 +25,8 @@ module pce_tb;
   // clocks and drive
   localparam real PREC_PERIOD = 12.207;
   localparam real FABRIC_PERIOD = 10.0;
+  localparam real SCAN_PERIOD = 40.0;
+  localparam real CLEAN_MARGIN = 0.5;
   localparam real DRIVE_DELAY = 1.0;
   localparam real SAMPLE_MARGIN = 0.5;
   localparam real RESET_LENGTH = 400.0;
@@ -76,6 +79,9 @@ module pce_tb;
   logic [7:0] scan_in = '0;
   wire [7:0] scan_out;
 
+  // the link runs on the fabric tree's clock
+  wire link_clock = test_mode ? scan_clk : clk_fab;
+
   pce dut (
     .clk_wide(clk_wide),
     .clk_prec(clk_prec),
@@ -114,7 +120,15 @@ module pce_tb;
   real switch_end = 0.0;
   real last_drive_time = -1.0;
   logic last_drive_mode = 1'b0;
+  logic last_drive_test = 1'b0;
   longint core_cycles = 0;
+
+  // scan clock and the next rising edges of the functional clocks
+  logic scan_running = 1'b0;
+  logic scan_idle = 1'b1;
+  real wide_rise_due = 0.0;
+  real prec_rise_due = 0.0;
+  real fabric_rise_due = 0.0;
 
   // vectors
   logic [31:0] stimulus [0:STIMULUS_WORDS-1];
@@ -225,20 +239,36 @@ module pce_tb;
     return mode ? PREC_PERIOD : wide_period;
   endfunction
 
-  // Wait for the next rising edge of the running source clock and step past it.
+  // Wait for the next rising edge of the core tree's clock and step past it.
   task automatic next_core_cycle();
-    if (core_mode)
+    if (test_mode)
+      @(posedge scan_clk);
+    else if (core_mode)
       @(posedge clk_prec);
     else
       @(posedge clk_wide);
     #(DRIVE_DELAY);
     last_drive_time = $realtime;
     last_drive_mode = core_mode;
+    last_drive_test = test_mode;
   endtask
 
   task automatic align_to_core_clock();
-    if (last_drive_time != $realtime || last_drive_mode != core_mode)
+    if (last_drive_time != $realtime || last_drive_mode != core_mode || last_drive_test != test_mode)
       next_core_cycle();
+  endtask
+
+  // Wait until the running source clock and clk_fab are low and neither rises soon, so that
+  // moving test_mode gives no rising edge on either tree.
+  task automatic wait_clean_clocks();
+    real source_due;
+    forever begin
+      source_due = core_mode ? prec_rise_due : wide_rise_due;
+      if (clk_fab === 1'b0 && (core_mode ? clk_prec : clk_wide) === 1'b0 && scan_clk === 1'b0
+          && source_due - $realtime > CLEAN_MARGIN && fabric_rise_due - $realtime > CLEAN_MARGIN)
+        break;
+      #(CLEAN_MARGIN / 2.0);
+    end
   endtask
 
   // clocks, reset and stimulus
@@ -279,7 +309,7 @@ module pce_tb;
 
     load_vectors();
 
-    // Start the clocks at random phases, leaving scan_clk idle.
+    // Start the clocks at random phases, leaving scan_clk idle until a run enters test mode.
     wide_high = high_phase(wide_period);
     wide_low = low_phase(wide_period);
     prec_high = high_phase(PREC_PERIOD);
@@ -297,6 +327,7 @@ module pce_tb;
           clk_wide = 1'b1;
           #(wide_high);
           clk_wide = 1'b0;
+          wide_rise_due = $realtime + wide_low;
           #(wide_low);
         end
       end
@@ -306,6 +337,7 @@ module pce_tb;
           clk_prec = 1'b1;
           #(prec_high);
           clk_prec = 1'b0;
+          prec_rise_due = $realtime + prec_low;
           #(prec_low);
         end
       end
@@ -315,7 +347,19 @@ module pce_tb;
           clk_fab = 1'b1;
           #(fabric_high);
           clk_fab = 1'b0;
+          fabric_rise_due = $realtime + fabric_low;
           #(fabric_low);
+        end
+      end
+      begin : test_clock
+        forever begin
+          scan_idle = 1'b1;
+          wait (scan_running);
+          scan_idle = 1'b0;
+          #(SCAN_PERIOD / 2.0);
+          scan_clk = 1'b1;
+          #(SCAN_PERIOD / 2.0);
+          scan_clk = 1'b0;
         end
       end
       watchdog();
@@ -386,7 +430,7 @@ module pce_tb;
           index += 6;
         COMMAND_PACKET:
           index += 1 + int'(stimulus[index][23:0]);
-        COMMAND_WAIT_LINK, COMMAND_WAIT_PACKETS, COMMAND_MODE, COMMAND_IDLE, COMMAND_READY, COMMAND_RESET:
+        COMMAND_WAIT_LINK, COMMAND_WAIT_PACKETS, COMMAND_MODE, COMMAND_IDLE, COMMAND_READY, COMMAND_RESET, COMMAND_TEST:
           index += 1;
         default: begin
           report_error($sformatf("stimulus word %0d holds unknown command %h", index, stimulus[index]));
@@ -435,11 +479,13 @@ module pce_tb;
   task automatic watchdog();
     real limit;
     real period;
+    real mode_period;
     int index;
     int count;
 
     limit = 0.0;
     period = wide_period;
+    mode_period = wide_period;
     index = 0;
     while (index < stimulus_length) begin
       case (stimulus[index][31:24])
@@ -454,7 +500,14 @@ module pce_tb;
           index += 1 + count;
         end
         COMMAND_MODE: begin
-          period = stimulus[index][0] ? PREC_PERIOD : wide_period;
+          mode_period = stimulus[index][0] ? PREC_PERIOD : wide_period;
+          if (period != SCAN_PERIOD)
+            period = mode_period;
+          limit += SWITCH_WINDOW;
+          index += 1;
+        end
+        COMMAND_TEST: begin
+          period = stimulus[index][0] ? SCAN_PERIOD : mode_period;
           limit += SWITCH_WINDOW;
           index += 1;
         end
@@ -549,14 +602,14 @@ module pce_tb;
         COMMAND_WAIT_LINK: begin
           $display("[%t] WAIT_LINK", $realtime);
           while (accepted_words < posted_words)
-            @(posedge clk_fab);
+            @(posedge link_clock);
           index += 1;
         end
 
         COMMAND_WAIT_PACKETS: begin
           $display("[%t] WAIT_PACKETS %0d", $realtime, argument);
           while (packets_received < int'(argument))
-            @(posedge clk_fab);
+            @(posedge link_clock);
           index += 1;
         end
 
@@ -606,6 +659,23 @@ module pce_tb;
           index += 1;
         end
 
+        COMMAND_TEST: begin
+          $display("[%t] TEST %0d", $realtime, argument[0]);
+          if (argument > 1)
+            report_error($sformatf("TEST %0d is not defined", argument));
+          if (argument[0] != test_mode) begin
+            if (!argument[0]) begin
+              scan_running = 1'b0;
+              wait (scan_idle);
+            end
+            wait_clean_clocks();
+            test_mode = argument[0];
+            scan_running = argument[0];
+            switch_end = $realtime + SWITCH_WINDOW;
+          end
+          index += 1;
+        end
+
         default: begin
           report_error($sformatf("unknown command %h at stimulus word %0d", stimulus[index], index));
           index = stimulus_length;
@@ -628,7 +698,7 @@ module pce_tb;
   // Wait for every expected packet, then for a quiet link.
   task automatic finish_wait();
     while (next_expected < expected_packets)
-      @(posedge clk_fab);
+      @(posedge link_clock);
     #(QUIET_TIME);
     if (receiving)
       report_error($sformatf("a packet of %0d words is still incomplete at the end", packet_length));
@@ -640,7 +710,7 @@ module pce_tb;
   // configuration link sender
   task automatic send_configuration();
     forever begin
-      @(posedge clk_fab);
+      @(posedge link_clock);
       #(DRIVE_DELAY);
       if (posted_data.size() > 0 && rst_fab_n == 1'b1) begin
         pkt_rx_valid = 1'b1;
@@ -744,7 +814,7 @@ module pce_tb;
     core_low_edges = 0;
     edges_since_reset = 0;
     forever begin
-      @(posedge clk_fab);
+      @(posedge link_clock);
 
       // draw pkt_tx_ready for the next edge
       #(DRIVE_DELAY);
@@ -1029,13 +1099,19 @@ module pce_tb;
   // Sample the core side just before each edge of the running source clock, where the design samples it too.
   always @(posedge clk_wide) begin
     #(wide_period - SAMPLE_MARGIN);
-    if (!core_mode)
+    if (!core_mode && !test_mode)
       core_edge();
   end
 
   always @(posedge clk_prec) begin
     #(PREC_PERIOD - SAMPLE_MARGIN);
-    if (core_mode)
+    if (core_mode && !test_mode)
+      core_edge();
+  end
+
+  always @(posedge scan_clk) begin
+    #(SCAN_PERIOD - SAMPLE_MARGIN);
+    if (test_mode)
       core_edge();
   end
 

@@ -64,20 +64,20 @@ def judge(output, exit_code):
     return passed, faults
 
 
-def build_two_state(file_list, top):
+def build_two_state(file_list, top, build):
     command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-Wno-SPECIFYIGN", "-f", str(file_list), "--top", top,
-               "--Mdir", str(BUILD / "verilator"), "-o", top]
+               "--Mdir", str(build / "verilator"), "-o", top]
     print("building:", " ".join(command), flush=True)
     start = time.time()
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
-    (BUILD / "build.log").write_text(result.stdout + result.stderr)
+    (build / "build.log").write_text(result.stdout + result.stderr)
     if result.returncode != 0:
         errors = [line for line in (result.stdout + result.stderr).splitlines() if "%Error" in line]
         print("\n".join(errors[:20]))
-        sys.exit(f"build failed after {time.time() - start:.1f} s, see {BUILD / 'build.log'}")
+        sys.exit(f"build failed after {time.time() - start:.1f} s, see {build / 'build.log'}")
     print(f"built in {time.time() - start:.1f} s", flush=True)
-    return BUILD / "verilator" / top
+    return build / "verilator" / top
 
 
 def run_command(command, log):
@@ -109,18 +109,20 @@ def main():
     parser.add_argument("--four-state", action="store_true", help="run in the four-state simulator through tools/tools.mk")
     parser.add_argument("--seed", type=int, default=1, help="simulator seed for four-state runs")
     parser.add_argument("--design", default=str(ROOT / "design.json"), help="design description to take the files and runs from")
+    parser.add_argument("--build", default=str(BUILD), help="folder for the build and the logs, build/bench by default")
     arguments = parser.parse_args()
+    build = ROOT / arguments.build
 
     design = json.loads(Path(arguments.design).read_text())
     bench = design["bench"]
     period_ns = design["clocks"][0]["period_ns"]
     runs = arguments.runs or bench["plusargs"]
-    file_list = write_file_list(design, BUILD, arguments.four_state)
-    logs = BUILD / ("logs_four_state" if arguments.four_state else "logs")
+    file_list = write_file_list(design, build, arguments.four_state)
+    logs = build / ("logs_four_state" if arguments.four_state else "logs")
     logs.mkdir(parents=True, exist_ok=True)
 
     if not arguments.four_state:
-        binary = build_two_state(file_list, bench["top"])
+        binary = build_two_state(file_list, bench["top"], build)
 
     failures = 0
     total = 0.0

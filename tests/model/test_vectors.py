@@ -56,7 +56,9 @@ def test_format_checks_refuse_bad_files():
     with pytest.raises(FormatError):
         check_stimulus([0x06000010])
     with pytest.raises(FormatError):
-        check_stimulus([0x09000000, 0x00000000])
+        check_stimulus([0x0A000000, 0x00000000])
+    with pytest.raises(FormatError):
+        check_stimulus([0x09000002, 0x00000000])
     with pytest.raises(FormatError):
         check_expected([0x20030000, 0x50434501])
     with pytest.raises(FormatError):
