@@ -106,3 +106,25 @@ The testbench has at most twelve runs, each selected by a plusarg
 ``+test=NAME`` and each with a watchdog. Together they take under 40 seconds
 in Verilator. A run ends with BENCH PASS when every expected packet has
 arrived intact and no check has failed.
+
+Mutants
+-------
+
+The sign-off's mutant check passes its bars. Two mutants survive, both in
+paths that only a reset shorter than the specified minimum could reach:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no test at the ports shows it
+   * - the phase unit's table-access return flag loses its reset
+     - a reset of 400 ns with the clock running holds the access request at
+       0, so the flag clears at the first edge of the reset
+   * - the phase unit's divider count loses its reset
+     - the divider finishes within about ten core edges, far inside a reset
+       of the minimum length, and the next period start comes later still
+
+A third mutant, the start flag of the last lane stage stuck at 1 in the
+drain's trigger, is proved equivalent by the check, because a report bit is
+always accompanied by its start bit through the same registers.
