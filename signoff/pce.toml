@@ -99,3 +99,14 @@ reason = "queue pointers in Gray code, one step per write or read"
 scheme = "synchroniser"
 from = ["u_reset.u_core_reset_sync.second_stage", "u_reset.u_fab_reset_sync.second_stage", "u_reset.core_hold", "u_reset.fab_hold"]
 reason = "reset and hold states into the other domain"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flop for its scan twin and stitches eight chains after the first global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_0"]
+reason = "lockup latch where the chain that starts in the fabric tree enters the core tree"

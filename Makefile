@@ -1,0 +1,68 @@
+# pce
+
+PCE_BUILD := build/pce
+PCE_NETLIST := $(PCE_BUILD)/synth/pce.v
+PCE_CONSTRAINTS := constraints
+
+# signoff's folder, which holds the SDC helper
+SIGNOFF_HOME ?= $(abspath $(dir $(realpath $(shell command -v signoff)))..)
+export SIGNOFF_HOME
+
+.DEFAULT_GOAL := place
+
+# a stage that fails leaves no database that make would take for finished
+.DELETE_ON_ERROR:
+
+include $(wildcard tools/*.mk)
+
+# layout stages, each restarting from the one before it
+.PHONY: floorplan scan place clock route final layout-ci early picture layout-clean
+
+floorplan: $(PCE_BUILD)/floorplan/pce.odb
+scan: $(PCE_BUILD)/scan/pce.odb
+place: $(PCE_BUILD)/place/pce.odb
+clock: $(PCE_BUILD)/clock/pce.odb
+route: $(PCE_BUILD)/route/pce.odb
+final: $(PCE_BUILD)/final/pce.gds
+
+# the routed DEF merged with the cells' and SRAMs' layouts
+$(PCE_BUILD)/final/pce.gds: $(PCE_BUILD)/final/pce.def flow/lib/merge_gds.py
+	klayout -zz -r flow/lib/merge_gds.py -rd def_file=$< -rd gds_file=$@ -rd top=pce
+
+# checks of the floorplan and constraints through the first global placement, for CI
+layout-ci: $(PCE_BUILD)/check/check.rpt
+	python3 scripts/check_floorplan.py --stage scan --self-test
+
+# constraints and taps of the placed design, judged by signoff
+early: $(PCE_BUILD)/place/pce.def
+	signoff run signoff/pce.toml --early $(PCE_BUILD)/place/pce.def --out $(PCE_BUILD)/early
+
+# picture of the placed design
+picture: doc/pce_placed.png
+
+doc/pce_placed.png: $(PCE_BUILD)/place/pce.def scripts/draw_layout.tcl
+	QT_QPA_PLATFORM=offscreen PCE_BUILD=$(PCE_BUILD) openroad -no_splash -exit scripts/draw_layout.tcl
+
+layout-clean:
+	rm -rf $(PCE_BUILD)/floorplan $(PCE_BUILD)/scan $(PCE_BUILD)/place $(PCE_BUILD)/clock \
+	  $(PCE_BUILD)/route $(PCE_BUILD)/final $(PCE_BUILD)/check $(PCE_BUILD)/early
+
+# model and vectors
+.PHONY: vectors model-test ci signoff handoff
+
+vectors:
+	python3 model/vectors.py
+
+model-test:
+	python3 -m pytest -q tests/model
+	python3 model/vectors.py --check
+
+# checks of every landing: the function group, the flow through the first
+# global placement, equivalence of its netlist, and the early sign-off
+CI_CORES ?= 8
+
+ci: model-test
+	signoff run signoff/pce.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j $(CI_CORES)
+	$(MAKE) layout-ci
+	$(MAKE) eqcheck EQ_NETLIST=$(PCE_BUILD)/scan/pce.v EQ_SCAN=1
+	signoff run signoff/pce.toml --early $(PCE_BUILD)/scan/pce.def --out build/ci/early -j $(CI_CORES)

@@ -1,0 +1,58 @@
+# pce clock trees
+
+source flow/pce/setup.tcl
+source flow/lib/stage.tcl
+source flow/lib/modes.tcl
+set_thread_count $::env(PCE_THREADS)
+
+open_stage place {slow fast}
+read_modes
+estimate_parasitics -placement
+
+# core and fabric trees, built in the first mode, with the kit's fanout limit at every level
+clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_sink_cluster \
+  -max_skew $clock_tree_skew -apply_ndr none
+report_cts -out_file $build_dir/clock/cts.rpt
+detailed_placement
+estimate_parasitics -placement
+
+# port budgets from the trees' mean arrival, then setup and hold with the SRAMs' hold margin
+reread_modes
+estimate_parasitics -placement
+report_modes clock tree
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# register clock pins of the core tree, without the clock entry's own flops, and the SRAMs' core-side clock pins
+proc core_tree_pins {clock} {
+  set pins {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![string match u_clock_entry.* [get_full_name $pin]]} {
+      lappend pins $pin
+    }
+  }
+  foreach inst [instances_of RM_IHPSG13_*] {
+    lappend pins [sta::find_pin [$inst getName]/A_CLK]
+  }
+  return [lsort -unique $pins]
+}
+
+# insertion and spread of the core tree in each functional mode, against the specification's limits
+foreach {mode clock} {WIDE clk_wide PREC clk_prec} {
+  set_mode $mode
+  lassign [report_tree clock $mode $clock [core_tree_pins $clock]] first last mean($mode)
+  if {$last > $tree_max_insertion || $last - $first > $clock_max_skew} {
+    puts "clock: MISS, the core tree in $mode exceeds $tree_max_insertion ns of insertion or $clock_max_skew ns of spread"
+  }
+}
+if {abs($mean(WIDE) - $mean(PREC)) > $tree_mode_spread} {
+  puts "clock: MISS, mean insertion differs by over $tree_mode_spread ns between WIDE and PREC"
+}
+report_clock_skew > $build_dir/clock/skew.rpt
+
+report_modes clock
+report_design_area
+save_stage clock

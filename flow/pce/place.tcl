@@ -1,0 +1,33 @@
+# pce placement
+
+source flow/pce/setup.tcl
+source flow/lib/stage.tcl
+source flow/lib/modes.tcl
+set_thread_count $::env(PCE_THREADS)
+
+open_stage scan
+read_modes
+
+# a buffer at every port, which the repairs keep
+buffer_ports -inputs -outputs
+
+# timing-driven global placement
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+
+# slew, load and fanout
+repair_design
+report_modes place design
+
+# legal rows, then setup with the wires to come
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement
+estimate_parasitics -placement
+
+report_modes place
+report_design_area
+save_stage place

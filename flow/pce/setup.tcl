@@ -1,0 +1,101 @@
+# pce layout settings
+
+# kit views
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+set cell_libs(slow) $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_libs(fast) $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set macro_corners(slow) slow_1p08V_125C
+set macro_corners(fast) fast_1p32V_m55C
+set macro_masters {
+  RM_IHPSG13_1P_512x64_c2_bm_bist
+  RM_IHPSG13_1P_512x32_c2_bm_bist
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+}
+set site CoreSite
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_decap_*}
+
+# design
+set design pce
+set netlist $::env(PCE_NETLIST)
+set build_dir $::env(PCE_BUILD)
+
+# floorplan
+set target_utilization 0.52
+set die_aspect 1.6
+
+# Keep the core's corner on the tracks and rows: 22 sites of 0.48 um across and 3 rows of 3.78 um up.
+set core_margin_x 10.56
+set core_margin_y 11.34
+set west_band_width 150.0
+set east_band_width 100.0
+set macro_halo 10.0
+set macro_channel 120.0
+set south_pin_window 200.0
+set west_band_members {u_capture.* u_range.*}
+
+# pins and layers
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set signal_layers Metal2-Metal5
+set clock_layers Metal3-Metal5
+set west_pins {smp_*}
+set east_pins {pkt_*}
+set south_pins {clk_* scan_* rst_* mode_prec test_mode}
+
+# power grid
+set rail_width 0.44
+set core_strap_width 1.4
+set core_strap_rows 14
+set strap_width 1.8
+set macro_strap_pitch 25.0
+set top_strap_width 2.2
+set top_strap_pitch 75.6
+
+# scan
+set scan_chains 8
+set scan_balance 0.15
+set scan_twins {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_exempt {u_clock_entry.*}
+set sync_first_stages {*.first_stage*}
+set fabric_clock_port clk_fab
+set scan_enable_port scan_en
+set scan_strip 40.0
+set lockup_latch sg13g2_dllrq_1
+set scan_enable_buffer sg13g2_buf_4
+set scan_enable_fanout 8
+
+# placement
+set place_density 0.60
+
+# clock tree and hold; the SRAMs' inputs need the hold margin
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_max_skew 0.6
+set clock_tree_skew 0.45
+set tree_max_insertion 2.7
+set tree_mode_spread 0.1
+set clock_sink_cluster 8
+set hold_margin 0.1
+
+# routing
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+set top_signal_layer Metal5
+set eco_rounds 3
+set eco_hold_margin 0.05
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# modes, the first drives the repairs
+set modes {WIDE PREC SHIFT CAPTURE}
+set mode_sdc(WIDE) $::env(PCE_CONSTRAINTS)/pce_wide.sdc
+set mode_sdc(PREC) $::env(PCE_CONSTRAINTS)/pce_prec.sdc
+set mode_sdc(SHIFT) $::env(PCE_CONSTRAINTS)/pce_shift.sdc
+set mode_sdc(CAPTURE) $::env(PCE_CONSTRAINTS)/pce_capture.sdc

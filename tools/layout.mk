@@ -1,0 +1,45 @@
+# Layout with laypnr
+
+LAYPNR := laypnr
+LAYPNR_THREADS := 8
+LAYOUT_ENV := PCE_NETLIST=$(PCE_NETLIST) PCE_BUILD=$(PCE_BUILD) PCE_CONSTRAINTS=$(PCE_CONSTRAINTS) \
+  PCE_THREADS=$(LAYPNR_THREADS)
+
+FLOW_SETUP := flow/pce/setup.tcl flow/lib/stage.tcl
+FLOORPLAN_SCRIPTS := flow/pce/floorplan.tcl flow/pce/macros.tcl flow/pce/region.tcl flow/pce/pins.tcl \
+  flow/pce/pdn.tcl flow/lib/tracks.tcl
+SDC_FILES := $(wildcard $(PCE_CONSTRAINTS)/*.sdc $(PCE_CONSTRAINTS)/*.tcl)
+
+# run one stage's script; its database, DEF and log land in the stage's folder
+define layout_stage
+	rm -f $(PCE_BUILD)/$(1)/pce.odb
+	mkdir -p $(PCE_BUILD)/$(1)
+	$(LAYOUT_ENV) $(LAYPNR) -threads $(LAYPNR_THREADS) -no_splash -exit \
+	  -log $(PCE_BUILD)/$(1)/$(1).log flow/pce/$(1).tcl
+endef
+
+$(PCE_BUILD)/floorplan/pce.odb: $(PCE_NETLIST) $(FLOW_SETUP) $(FLOORPLAN_SCRIPTS)
+	$(call layout_stage,floorplan)
+
+$(PCE_BUILD)/scan/pce.odb: $(PCE_BUILD)/floorplan/pce.odb flow/pce/scan.tcl flow/lib/scan.tcl
+	$(call layout_stage,scan)
+
+$(PCE_BUILD)/place/pce.odb: $(PCE_BUILD)/scan/pce.odb flow/pce/place.tcl flow/lib/modes.tcl $(SDC_FILES)
+	$(call layout_stage,place)
+
+$(PCE_BUILD)/clock/pce.odb: $(PCE_BUILD)/place/pce.odb flow/pce/clock.tcl flow/lib/modes.tcl $(SDC_FILES)
+	$(call layout_stage,clock)
+
+$(PCE_BUILD)/route/pce.odb: $(PCE_BUILD)/clock/pce.odb flow/pce/route.tcl flow/pce/eco.tcl flow/lib/modes.tcl \
+  $(SDC_FILES)
+	$(call layout_stage,route)
+
+$(PCE_BUILD)/final/pce.odb: $(PCE_BUILD)/route/pce.odb flow/pce/final.tcl flow/lib/modes.tcl $(SDC_FILES)
+	$(call layout_stage,final)
+
+$(PCE_BUILD)/check/check.rpt: $(PCE_BUILD)/scan/pce.odb flow/pce/check.tcl $(SDC_FILES)
+	$(call layout_stage,check)
+
+# each DEF comes with its stage's database
+$(PCE_BUILD)/%/pce.def: $(PCE_BUILD)/%/pce.odb
+	test -f $@
