@@ -13,6 +13,17 @@ export SIGNOFF_HOME
 # a stage that fails leaves no database that make would take for finished
 .DELETE_ON_ERROR:
 
+# Content stamps. A stage depends on the stamp of its inputs, which is rewritten
+# only when their content changes, so an edited file runs the stage again and a
+# touched one does not.
+STAMPS := $(PCE_BUILD)/stamps
+
+.PHONY: FORCE
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(STAMP_INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 include $(wildcard tools/*.mk)
 
 # layout stages, each restarting from the one before it
@@ -66,3 +77,18 @@ ci: model-test
 	$(MAKE) layout-ci
 	$(MAKE) eqcheck EQ_NETLIST=$(PCE_BUILD)/scan/pce.v EQ_SCAN=1
 	signoff run signoff/pce.toml --early $(PCE_BUILD)/scan/pce.def --out build/ci/early -j $(CI_CORES)
+
+# supply feed points of the static drop, from the final layout
+$(PCE_BUILD)/final/pce_power.toml: $(PCE_BUILD)/final/pce.def scripts/power_sources.py
+	python3 scripts/power_sources.py $< > $@
+
+# full sign-off of the final layout, then the project's own checks
+SIGNOFF_CORES ?= 10
+
+signoff: $(PCE_BUILD)/final/pce.gds $(PCE_BUILD)/final/pce_power.toml
+	cmp $(PCE_BUILD)/final/pce_power.toml signoff/pce_power.toml
+	status=0; \
+	signoff run signoff/pce.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	python3 tests/clock/run_clock_check.py $(PCE_BUILD)/final/pce.v || status=1; \
+	exit $$status

@@ -8,7 +8,10 @@ Views
 -----
 
 ``make handoff`` builds every view from a clean checkout into
-``build/pce/handoff``.
+``build/pce/handoff``. Once the final stage stands it takes about half a
+minute, and it checks the views before it lists them in ``MANIFEST.txt``
+with their sizes. The folder ``run`` beside them holds the logs and is no
+view.
 
 .. list-table::
    :header-rows: 1
@@ -29,14 +32,67 @@ Views
      - pce.v
      - the final netlist with scan
    * - parasitics
-     - pce_slow.spef, pce_fast.spef
+     - pce_slow.spef, pce_typ.spef, pce_fast.spef
      - extracted from the final layout
    * - constraints
-     - pce_wide.sdc, pce_prec.sdc, pce_shift.sdc, pce_capture.sdc
+     - constraints/pce_wide.sdc, pce_prec.sdc, pce_shift.sdc,
+       pce_capture.sdc
      - one file for each mode, with the shared files they source
    * - pin order
      - pce_pins.csv
-     - each pin's edge, layer, position and order along its edge
+     - each signal pin's direction, edge, layer, position and order along
+       its edge
+   * - manifest
+     - MANIFEST.txt
+     - each file with its size in bytes
+
+The corners are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - standard cells
+     - SRAMs
+   * - slow
+     - slow_1p08V_125C
+     - slow_1p08V_125C
+   * - typ
+     - typ_1p20V_25C
+     - typ_1p20V_25C
+   * - fast
+     - fast_1p32V_m40C
+     - fast_1p32V_m55C
+
+Each timing view models WIDE, with propagated clocks, on its corner's
+parasitics, and from the WIDE constraints without their ``set_driving_cell``
+lines, so that no port driver is counted into the arcs. The model leaves out
+the exceptions with a -to or -through point, such as the bound on scan_out,
+so it may be tighter than the block's own timing there. In the sessions that write the
+views, WIDE keeps 1.09 ns of setup slack at the slow corner and 0.06 ns of
+hold slack at the fast corner.
+
+The kit gives one set of extraction rules, so the three parasitics files
+hold the final stage's extraction. As in the sign-off, the slow file counts
+12% more capacitance and the fast file 12% less, through the SPEF's
+``C_UNIT`` of 1.12 and 0.88 pF. Resistance stays nominal at every corner.
+
+The constraints source ``pce_clocks.tcl``, ``pce_ports.tcl``,
+``pce_function.tcl`` and ``pce_test.tcl`` from their own folder, and
+``pce_ports.tcl`` sources signoff's port budget helper from
+``$SIGNOFF_HOME``. The build reads each mode from the copy that it hands
+off.
+
+The pin order counts from 1 from the south-west corner: up the west and east
+edges, and across the south edge from west to east. Positions are the pin's
+centre in um from the block's lower left corner. The supply pins VDD and VSS
+are TopMetal1 straps across the whole block and are left out of the pin
+order.
+
+The build fails on a view that is missing or empty, a signal pin off its
+edge or layer, a supply pin other than TopMetal1, a TopMetal2 shape in the
+abstract, or a timing view without every port of the netlist. The pin check
+plants one fault of each kind on every run and fails if it does not find it.
 
 Placement and power
 -------------------

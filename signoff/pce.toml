@@ -1,4 +1,4 @@
-include = "signoff/pce.limits.toml"
+include = ["signoff/pce.limits.toml", "signoff/pce_power.toml"]
 design = "design.json"
 
 [files]
@@ -110,3 +110,8 @@ reason = "the layout swaps every flop for its scan twin and stitches eight chain
 what = "latch"
 names = ["scan_lockup_0"]
 reason = "lockup latch where the chain that starts in the fabric tree enters the core tree"
+
+# The feed points follow the final layout's TopMetal1 straps.
+[[rebuilt]]
+committed = "signoff/pce_power.toml"
+built = "build/pce/final/pce_power.toml"

@@ -10,6 +10,15 @@ FLOORPLAN_SCRIPTS := flow/pce/floorplan.tcl flow/pce/macros.tcl flow/pce/region.
   flow/pce/pdn.tcl flow/lib/tracks.tcl
 SDC_FILES := $(wildcard $(PCE_CONSTRAINTS)/*.sdc $(PCE_CONSTRAINTS)/*.tcl)
 
+# inputs of each stage, held by content stamps
+STAMP_INPUTS_floorplan = $(FLOW_SETUP) $(FLOORPLAN_SCRIPTS)
+STAMP_INPUTS_scan = flow/pce/scan.tcl flow/lib/scan.tcl
+STAMP_INPUTS_place = flow/pce/place.tcl flow/lib/modes.tcl $(SDC_FILES)
+STAMP_INPUTS_clock = flow/pce/clock.tcl flow/lib/modes.tcl $(SDC_FILES)
+STAMP_INPUTS_final = flow/pce/final.tcl flow/lib/modes.tcl $(SDC_FILES)
+STAMP_INPUTS_check = flow/pce/check.tcl $(SDC_FILES)
+STAMP_INPUTS_route = flow/pce/route.tcl flow/pce/eco.tcl flow/lib/modes.tcl  $(SDC_FILES)
+
 # run one stage's script; its database, DEF and log land in the stage's folder
 define layout_stage
 	rm -f $(PCE_BUILD)/$(1)/pce.odb
@@ -18,26 +27,25 @@ define layout_stage
 	  -log $(PCE_BUILD)/$(1)/$(1).log flow/pce/$(1).tcl
 endef
 
-$(PCE_BUILD)/floorplan/pce.odb: $(PCE_NETLIST) $(FLOW_SETUP) $(FLOORPLAN_SCRIPTS)
+$(PCE_BUILD)/floorplan/pce.odb: $(PCE_NETLIST) $(STAMPS)/floorplan.sha
 	$(call layout_stage,floorplan)
 
-$(PCE_BUILD)/scan/pce.odb: $(PCE_BUILD)/floorplan/pce.odb flow/pce/scan.tcl flow/lib/scan.tcl
+$(PCE_BUILD)/scan/pce.odb: $(PCE_BUILD)/floorplan/pce.odb $(STAMPS)/scan.sha
 	$(call layout_stage,scan)
 
-$(PCE_BUILD)/place/pce.odb: $(PCE_BUILD)/scan/pce.odb flow/pce/place.tcl flow/lib/modes.tcl $(SDC_FILES)
+$(PCE_BUILD)/place/pce.odb: $(PCE_BUILD)/scan/pce.odb $(STAMPS)/place.sha
 	$(call layout_stage,place)
 
-$(PCE_BUILD)/clock/pce.odb: $(PCE_BUILD)/place/pce.odb flow/pce/clock.tcl flow/lib/modes.tcl $(SDC_FILES)
+$(PCE_BUILD)/clock/pce.odb: $(PCE_BUILD)/place/pce.odb $(STAMPS)/clock.sha
 	$(call layout_stage,clock)
 
-$(PCE_BUILD)/route/pce.odb: $(PCE_BUILD)/clock/pce.odb flow/pce/route.tcl flow/pce/eco.tcl flow/lib/modes.tcl \
-  $(SDC_FILES)
+$(PCE_BUILD)/route/pce.odb: $(PCE_BUILD)/clock/pce.odb $(STAMPS)/route.sha
 	$(call layout_stage,route)
 
-$(PCE_BUILD)/final/pce.odb: $(PCE_BUILD)/route/pce.odb flow/pce/final.tcl flow/lib/modes.tcl $(SDC_FILES)
+$(PCE_BUILD)/final/pce.odb: $(PCE_BUILD)/route/pce.odb $(STAMPS)/final.sha
 	$(call layout_stage,final)
 
-$(PCE_BUILD)/check/check.rpt: $(PCE_BUILD)/scan/pce.odb flow/pce/check.tcl $(SDC_FILES)
+$(PCE_BUILD)/check/check.rpt: $(PCE_BUILD)/scan/pce.odb $(STAMPS)/check.sha
 	$(call layout_stage,check)
 
 # each DEF comes with its stage's database

@@ -17,7 +17,9 @@ SYNTH_LIBS = $(SYNTH_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib 
 synth: $(PCE_NETLIST)
 
 # netlist, reports and the stages that guide eqcheck
-$(PCE_NETLIST): tools/synth.tcl design.json $(PCE_RTL) $(SYNTH_CONSTRAINTS)
+STAMP_INPUTS_synth = tools/synth.tcl design.json $(PCE_RTL) $(SYNTH_CONSTRAINTS)
+
+$(PCE_NETLIST): $(STAMPS)/synth.sha
 	mkdir -p $(SYNTH_DIR)
 	gatesyn --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl $(SYNTH_DIR) $(PCE_RTL) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { rm -f $@; tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
