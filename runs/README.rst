@@ -31,6 +31,16 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      - 632,484 (cells, LANES 4)
      - lanes.rst
+   * - place_1
+     - e87ef2c
+     - timing-driven placement, first netlist
+     - +0.953
+     - 0
+     -
+     -
+     -
+     - 632,632 (cells at synthesis)
+     - place_1.rst
    * - full_pass_0
      - e87ef2c
      - GDS and sign-off, older netlist
