@@ -79,3 +79,10 @@ max = 12
 [[goal]]
 figure = "bench_prec_frame_cycles"
 max = 40
+
+# outline at RTL freeze: a 1.6:1 die at 52% starting utilization
+# (cells and SRAMs over the core) measures 2.680 mm2; rows and sites move it by under 1%
+[[goal]]
+figure = "die_area_um2"
+min = 2660000
+max = 2700000
