@@ -1,19 +1,7 @@
 # pce layout settings
 
-# kit views
-set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set tech_lef $platform_dir/lef/sg13g2_tech.lef
-set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
-set cell_libs(slow) $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set cell_libs(fast) $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-set macro_corners(slow) slow_1p08V_125C
-set macro_corners(fast) fast_1p32V_m55C
-set macro_masters {
-  RM_IHPSG13_1P_512x64_c2_bm_bist
-  RM_IHPSG13_1P_512x32_c2_bm_bist
-  RM_IHPSG13_2P_256x32_c2_bm_bist
-}
+# cell and SRAM views, shared with synthesis and the hand-off
+source flow/pce/views.tcl
 set site CoreSite
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_decap_*}
 
