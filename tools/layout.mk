@@ -5,7 +5,7 @@ LAYPNR_THREADS := 8
 LAYOUT_ENV := PCE_NETLIST=$(PCE_NETLIST) PCE_BUILD=$(PCE_BUILD) PCE_CONSTRAINTS=$(PCE_CONSTRAINTS) \
   PCE_THREADS=$(LAYPNR_THREADS)
 
-FLOW_SETUP := flow/pce/setup.tcl flow/lib/stage.tcl
+FLOW_SETUP := flow/pce/setup.tcl flow/pce/views.tcl flow/lib/stage.tcl
 FLOORPLAN_SCRIPTS := flow/pce/floorplan.tcl flow/pce/macros.tcl flow/pce/region.tcl flow/pce/pins.tcl \
   flow/pce/pdn.tcl flow/lib/tracks.tcl
 SDC_FILES := $(wildcard $(PCE_CONSTRAINTS)/*.sdc $(PCE_CONSTRAINTS)/*.tcl)

@@ -6,18 +6,18 @@ PCE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("desig
 SYNTH_DIR := $(PCE_BUILD)/synth
 SYNTH_CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 
-# slow corner views, standard cells first
-SYNTH_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
-SYNTH_MACROS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
-SYNTH_LIBS = $(SYNTH_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(foreach macro,$(SYNTH_MACROS),$(SYNTH_KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+# slow corner views, standard cells first, from the one list that the layout reads too
+SYNTH_VIEWS := flow/pce/views.tcl
+SYNTH_LIBS := $(shell tclsh $(SYNTH_VIEWS) slow)
+EQ_COMMA := ,
+EQ_LIBERTY := $(subst ' ','$(EQ_COMMA) ',$(patsubst %,'%',$(SYNTH_LIBS)))
 
 .PHONY: synth synth-timing synth-repeat eqcheck
 
 synth: $(PCE_NETLIST)
 
 # netlist, reports and the stages that guide eqcheck
-STAMP_INPUTS_synth = tools/synth.tcl design.json $(PCE_RTL) $(SYNTH_CONSTRAINTS)
+STAMP_INPUTS_synth = tools/synth.tcl $(SYNTH_VIEWS) design.json $(PCE_RTL) $(SYNTH_CONSTRAINTS)
 
 $(PCE_NETLIST): $(STAMPS)/synth.sha
 	mkdir -p $(SYNTH_DIR)
@@ -63,6 +63,6 @@ eqcheck: $(EQ_NETLIST) $(PCE_RTL) $(EQ_JOB)
 	$(if $(filter 1,$(EQ_SCAN)),python3 tools/eqcheck/remove_port.py scan_out $(EQ_NETLIST) $(EQ_DIR)/in/net.v,cp $(EQ_NETLIST) $(EQ_DIR)/in/net.v)
 	cp -r $(EQ_HINTS) $(EQ_DIR)/in/stages
 	golden_x=free; grep -Eq '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.found && golden_x=dont_care; \
-	  sed -e 's|@KIT@|$(SYNTH_KIT)|g' -e "s|@GOLDEN_X@|$$golden_x|" $(EQ_JOB) > $(EQ_DIR)/job.yaml
+	  sed -e "s|@LIBERTY@|$(EQ_LIBERTY)|" -e "s|@GOLDEN_X@|$$golden_x|" $(EQ_JOB) > $(EQ_DIR)/job.yaml
 	cd "$$(cd $(EQ_DIR) && pwd -P)" && eqcheck --config job.yaml
 	@echo "equivalence: proved"

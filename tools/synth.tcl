@@ -3,25 +3,20 @@
 # arguments: output folder, then the RTL files in design order
 set out_dir [lindex $argv 0]
 set rtl_files [lrange $argv 1 end]
-set kit [file join $::env(PDK_ROOT) ihp-sg13g2 libs.ref]
 file mkdir $out_dir
 
 set_thread_count 4
 
-# slow corner, standard cells first for the units, then the macros
-set macros {
-  RM_IHPSG13_1P_512x64_c2_bm_bist
-  RM_IHPSG13_1P_512x32_c2_bm_bist
-  RM_IHPSG13_2P_256x32_c2_bm_bist
-}
-read_liberty [file join $kit sg13g2_stdcell lib sg13g2_stdcell_slow_1p08V_125C.lib]
-foreach macro $macros {
-  read_liberty [file join $kit sg13g2_sram lib ${macro}_slow_1p08V_125C.lib]
+# the views that every layout stage and the sign-off read: slow corner,
+# standard cells first for the units, then the SRAMs
+source flow/pce/views.tcl
+foreach liberty [corner_liberty slow] {
+  read_liberty $liberty
 }
 
 # wires and cell sizes
-read_lef -tech [file join $kit sg13g2_stdcell lef sg13g2_tech.lef]
-read_lef [file join $kit sg13g2_stdcell lef sg13g2_stdcell.lef]
+read_lef -tech $tech_lef
+read_lef $cell_lef
 
 # Keep clock gates, latches, scan flops, delay cells and tri-states out of the logic.
 # The cells that the RTL instantiates stay.
