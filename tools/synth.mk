@@ -12,7 +12,7 @@ SYNTH_LIBS := $(shell tclsh $(SYNTH_VIEWS) slow)
 EQ_COMMA := ,
 EQ_LIBERTY := $(subst ' ','$(EQ_COMMA) ',$(patsubst %,'%',$(SYNTH_LIBS)))
 
-.PHONY: synth synth-timing synth-repeat eqcheck
+.PHONY: synth synth-timing synth-repeat equivalence
 
 synth: $(PCE_NETLIST)
 
@@ -52,7 +52,7 @@ EQ_JOB := $(if $(filter 1,$(EQ_SCAN)),tools/eqcheck/pce_scan.yaml,tools/eqcheck/
 EQ_REMOVE := $(if $(filter 1,$(EQ_SCAN)),--remove-port scan_out)
 
 # eqcheck refuses links and inputs in its own folder, so it runs in the real folder with inputs one below.
-eqcheck: $(EQ_NETLIST) $(PCE_RTL) $(EQ_JOB)
+equivalence: $(EQ_NETLIST) $(PCE_RTL) $(EQ_JOB)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	@echo "equivalence: reference from the RTL"
