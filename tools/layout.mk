@@ -6,14 +6,14 @@ LAYOUT_ENV := PCE_NETLIST=$(PCE_NETLIST) PCE_BUILD=$(PCE_BUILD) PCE_CONSTRAINTS=
   PCE_THREADS=$(LAYPNR_THREADS)
 
 FLOW_SETUP := flow/pce/setup.tcl flow/pce/views.tcl flow/lib/stage.tcl
-FLOORPLAN_SCRIPTS := flow/pce/floorplan.tcl flow/pce/macros.tcl flow/pce/region.tcl flow/pce/pins.tcl \
+FLOORPLAN_SCRIPTS := flow/pce/floorplan.tcl flow/pce/macros.tcl flow/pce/region.tcl flow/pce/band.tcl flow/pce/pins.tcl \
   flow/pce/pdn.tcl flow/lib/tracks.tcl
 SDC_FILES := $(wildcard $(PCE_CONSTRAINTS)/*.sdc $(PCE_CONSTRAINTS)/*.tcl)
 
 # inputs of each stage, held by content stamps
 STAMP_INPUTS_floorplan = $(FLOW_SETUP) $(FLOORPLAN_SCRIPTS)
 STAMP_INPUTS_scan = flow/pce/scan.tcl flow/lib/scan.tcl
-STAMP_INPUTS_place = flow/pce/place.tcl flow/lib/modes.tcl $(SDC_FILES)
+STAMP_INPUTS_place = flow/pce/place.tcl flow/pce/band.tcl flow/lib/modes.tcl $(SDC_FILES)
 STAMP_INPUTS_clock = flow/pce/clock.tcl flow/lib/modes.tcl $(SDC_FILES)
 STAMP_INPUTS_final = flow/pce/final.tcl flow/lib/modes.tcl $(SDC_FILES)
 STAMP_INPUTS_check = flow/pce/check.tcl $(SDC_FILES)
