@@ -75,7 +75,7 @@ CI_CORES ?= 8
 ci: model-test
 	signoff run signoff/pce.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j $(CI_CORES)
 	$(MAKE) layout-ci
-	$(MAKE) eqcheck EQ_NETLIST=$(PCE_BUILD)/scan/pce.v EQ_SCAN=1
+	$(MAKE) equivalence EQ_NETLIST=$(PCE_BUILD)/scan/pce.v EQ_SCAN=1
 	signoff run signoff/pce.toml --early $(PCE_BUILD)/scan/pce.def --out build/ci/early -j $(CI_CORES)
 
 # supply feed points of the static drop, from the final layout
