@@ -27,7 +27,7 @@ $(STAMPS)/%.sha: FORCE
 include $(wildcard tools/*.mk)
 
 # layout stages, each restarting from the one before it
-.PHONY: floorplan scan place clock route final layout-ci early picture layout-clean
+.PHONY: floorplan scan place clock route final layout-ci early picture congestion-map layout-clean
 
 floorplan: $(PCE_BUILD)/floorplan/pce.odb
 scan: $(PCE_BUILD)/scan/pce.odb
@@ -53,6 +53,14 @@ picture: doc/pce_placed.png
 
 doc/pce_placed.png: $(PCE_BUILD)/place/pce.def scripts/draw_layout.tcl
 	QT_QPA_PLATFORM=offscreen PCE_BUILD=$(PCE_BUILD) openroad -no_splash -exit scripts/draw_layout.tcl
+
+# the global router's overflowing gcell edges over the placed layout; a route stage
+# that ends clean writes no congestion report, and the map then shows none
+congestion-map: $(PCE_BUILD)/route/pce.odb scripts/congestion_map.py
+	python3 scripts/congestion_map.py --def $(PCE_BUILD)/clock/pce.def \
+	  $(addprefix --lef ,$(shell tclsh flow/pce/views.tcl lef)) \
+	  $(if $(wildcard $(PCE_BUILD)/route/congestion.rpt),--congestion $(PCE_BUILD)/route/congestion.rpt) \
+	  --out $(PCE_BUILD)/route/congestion.png
 
 layout-clean:
 	rm -rf $(PCE_BUILD)/floorplan $(PCE_BUILD)/scan $(PCE_BUILD)/place $(PCE_BUILD)/clock \

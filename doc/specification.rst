@@ -527,7 +527,13 @@ cells and macros fill 52% of the core at the floorplan. Data flows west to
 east.
 
 - A band about 150 um wide along the west edge holds the capture flops, range
-  control and the smp_range output flops, next to their pins.
+  control and the smp_range output flops, next to their pins, and with them
+  every cell whose loads all lie in the band or on a west port: the enable
+  muxes in front of the capture flops, the gates and buffers on their
+  controls, and the buffers of the west ports. Left outside the band, those
+  cells sat east of it, so that each sample bit crossed the band's edge three
+  times at the mouth of the channel between u_delay0 and u_delay1, and global
+  routing overflowed there.
 - Macro pins lie on the bottom edge on Metal2. u_delay0 (R0, pins south) faces
   u_delay1 (MX, pins north) across a channel of about 120 um, and likewise
   u_queue0 and u_queue1. u_delay2 and u_sine (MX) face north from the south

@@ -8,8 +8,16 @@ set_thread_count $::env(PCE_THREADS)
 open_stage scan
 read_modes
 
-# a buffer at every port, which the repairs keep
+# a buffer at every port, which the repairs keep; those of the west ports join the band
 buffer_ports -inputs -outputs
+source flow/pce/band.tcl
+set west_ports {}
+foreach pattern $west_pins {
+  foreach port [get_ports $pattern] {
+    lappend west_ports [get_full_name $port]
+  }
+}
+puts "place: [band_absorb $west_ports] port buffers join the west band"
 
 # timing-driven global placement
 global_placement -timing_driven -density $place_density

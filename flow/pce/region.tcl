@@ -16,3 +16,15 @@ if {$band_count == 0} {
   error "region: no instance matches $west_band_members"
 }
 puts "region: $band_count instances in the west band"
+
+# and the cells that serve them alone
+source flow/pce/band.tcl
+set west_ports {}
+foreach bterm [[block] getBTerms] {
+  foreach pattern $west_pins {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend west_ports [$bterm getName]
+    }
+  }
+}
+puts "region: [band_absorb $west_ports] cells that serve the band alone join it"

@@ -8,12 +8,29 @@ set_thread_count $::env(PCE_THREADS)
 open_stage clock {slow fast}
 read_modes 1
 
+# Global routes. The router writes the congestion report only where gcell
+# edges overflow, so an old one is removed first. The stage stops with the
+# reason where any edge overflows, so that detailed routing starts only on a
+# clean global route.
+proc global_route_clean {} {
+  file delete $::build_dir/route/congestion.rpt
+  set log ""
+  tee -variable log [list global_route -congestion_report_file $::build_dir/route/congestion.rpt -verbose]
+  if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+) /\s+(\d+) /\s+(\d+)\s*$} $log -> horizontal vertical total]} {
+    error "route: the global router's congestion table has no total line"
+  }
+  puts "route: global routing overflow $total tracks, at most $horizontal on a horizontal and $vertical on a vertical gcell edge"
+  if {$total > 0} {
+    error "route: global routing overflows by $total tracks; see $::build_dir/route/congestion.rpt"
+  }
+}
+
 # global routes, with Metal2 and Metal3 held back for pin access
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer share} $route_adjustments {
   set_global_routing_layer_adjustment $layer $share
 }
-global_route -congestion_report_file $build_dir/route/congestion.rpt -verbose
+global_route_clean
 estimate_parasitics -global_routing
 report_modes route global
 
@@ -23,7 +40,7 @@ repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
-global_route -congestion_report_file $build_dir/route/congestion.rpt
+global_route_clean
 estimate_parasitics -global_routing
 report_modes route repaired
 
@@ -31,7 +48,7 @@ report_modes route repaired
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 detailed_placement
 check_placement
-global_route -congestion_report_file $build_dir/route/congestion.rpt
+global_route_clean
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer $top_signal_layer \
   -output_drc $build_dir/route/drc.rpt
 

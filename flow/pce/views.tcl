@@ -32,7 +32,17 @@ proc corner_liberty {corner} {
   return $files
 }
 
-# run as a script: print one corner's Liberty files, for make
+# the LEF files of the cells and SRAMs, technology first
+proc view_lefs {} {
+  set files [list $::tech_lef $::cell_lef]
+  foreach master $::macro_masters {
+    lappend files $::sram_dir/lef/$master.lef
+  }
+  return $files
+}
+
+# run as a script, for make: print one corner's Liberty files, or with "lef" the LEF files
 if {[info exists ::argv0] && [file tail $::argv0] eq "views.tcl"} {
-  puts [join [corner_liberty [lindex $::argv 0]] " "]
+  set what [lindex $::argv 0]
+  puts [join [expr {$what eq "lef" ? [view_lefs] : [corner_liberty $what]}] " "]
 }
