@@ -27,7 +27,7 @@ $(STAMPS)/%.sha: FORCE
 include $(wildcard tools/*.mk)
 
 # layout stages, each restarting from the one before it
-.PHONY: floorplan scan place clock route final layout-ci early picture congestion-map layout-clean
+.PHONY: floorplan scan place clock route final layout-ci early picture congestion-map hold-paths layout-clean
 
 floorplan: $(PCE_BUILD)/floorplan/pce.odb
 scan: $(PCE_BUILD)/scan/pce.odb
@@ -61,6 +61,18 @@ congestion-map: $(PCE_BUILD)/route/pce.odb scripts/congestion_map.py
 	  $(addprefix --lef ,$(shell tclsh flow/pce/views.tcl lef)) \
 	  $(if $(wildcard $(PCE_BUILD)/route/congestion.rpt),--congestion $(PCE_BUILD)/route/congestion.rpt) \
 	  --out $(PCE_BUILD)/route/congestion.png
+
+# the 20 worst hold paths of each mode by class, on the sign-off's fast-corner extraction
+HOLD_SIGNOFF ?= build/signoff/pce
+hold-paths: $(PCE_BUILD)/final/pce.def scripts/timing/hold_paths.tcl
+	mkdir -p $(PCE_BUILD)/hold
+	for mode in WIDE PREC SHIFT CAPTURE; do \
+	  HOLD_MODE=$$mode HOLD_DEF=$(PCE_BUILD)/final/pce.def HOLD_OUT=$(PCE_BUILD)/hold \
+	  HOLD_SPEF=$(HOLD_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
+	  openroad -no_splash -exit -threads 4 -log $(PCE_BUILD)/hold/$$mode.log scripts/timing/hold_paths.tcl \
+	    > /dev/null || exit 1; \
+	done
+	cat $(PCE_BUILD)/hold/*.hold_classes.txt
 
 layout-clean:
 	rm -rf $(PCE_BUILD)/floorplan $(PCE_BUILD)/scan $(PCE_BUILD)/place $(PCE_BUILD)/clock \

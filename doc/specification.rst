@@ -584,3 +584,40 @@ Timing budgets
      - one cycle: slot select, 56-bit add, clear
    * - packet pins to their flops
      - 10.0 − 4.0 − 0.300 = 5.70 ns each way
+
+Hold margins. Every hold check carries the clocks' hold uncertainty of
+50 ps. On top of it the layout's repairs keep a margin that depends on the
+class of the path, read from the 20 worst hold paths of each mode at the
+fast corner on the sign-off's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - margin
+     - why
+   * - SRAM inputs (A_DIN, A_ADDR, A_BM, A_MEN, A_WEN, A_REN; B_* of the queue)
+     - 0.10 ns
+     - The SRAM's hold time is one value of the kit's model for the whole
+       macro, its clock pin sits at the end of a long tree branch whose
+       fast-corner delay the extraction sets to within about 12%, and these
+       paths are the many short ones from the capture flops and the queue's
+       pointers. They led the hold list in WIDE and PREC (15 to 19 of the 20
+       worst) while their margin was 0.05 ns, and ended at +0.051 ns.
+   * - register to register, scan shift, reset removal
+     - 0.05 ns
+     - The flow's extraction and the sign-off's agree within about 25 ps at
+       the fast corner; 0.05 ns covers that and the repair's own rounding.
+   * - ports (smp_frame, pkt_rx_*)
+     - 0.05 ns
+     - The input hold budget is the SDC's minimum delay of 0 ns; the margin
+       covers the same extraction difference.
+   * - crossings between clocks
+     - none
+     - They have no hold check (false path for hold, bounded by a maximum
+       delay for setup).
+
+The repairs before extraction, on the global routes, add 0.05 ns more for
+the estimate. The SRAMs' margin reaches the repairs as a hold uncertainty of
+0.10 ns at the SRAMs' clock pins in the layout's sessions, which replaces the
+clocks' 50 ps there; the committed constraints keep 50 ps everywhere.

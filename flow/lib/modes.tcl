@@ -1,5 +1,8 @@
 # Timing modes
 
+# whether the sessions time with the repairs' margins; the final reports time as the sign-off does
+set repair_margins 1
+
 # read every mode's constraints behind signoff's SDC helper, and time each mode at every corner read,
 # on extracted parasitics if they are named; the slow corner's scene carries the mode's name
 proc read_modes {{trees 0} {parasitics ""}} {
@@ -7,6 +10,9 @@ proc read_modes {{trees 0} {parasitics ""}} {
   source $::env(SIGNOFF_HOME)/sdc.tcl
   foreach mode $::modes {
     read_sdc -mode $mode $::mode_sdc($mode)
+  }
+  if {$::repair_margins} {
+    sram_hold_margin
   }
   foreach mode $::modes {
     foreach corner $::corners {
@@ -18,6 +24,29 @@ proc read_modes {{trees 0} {parasitics ""}} {
     propagate_clocks
   }
   set_mode [lindex $::modes 0]
+}
+
+# The SRAMs' inputs get a larger hold margin than the registers' (the
+# specification's timing budget). The layout's sessions give it to their repairs
+# as a hold uncertainty at the SRAMs' clock pins, which replaces the clocks' own
+# there; the committed constraints, which the sign-off reads, keep the clocks'.
+proc sram_hold_margin {} {
+  set pins {}
+  foreach cell [get_cells -filter "ref_name =~ RM_IHPSG13_*" *] {
+    foreach name {A_CLK B_CLK} {
+      set pin [get_pins -quiet [get_full_name $cell]/$name]
+      if {[llength $pin]} {
+        lappend pins $pin
+      }
+    }
+  }
+  if {[llength $pins] != 8} {
+    error "sram_hold_margin: found [llength $pins] SRAM clock pins, not the 8 of six SRAMs"
+  }
+  foreach mode $::modes {
+    set_mode $mode
+    set_clock_uncertainty -hold $::sram_hold_uncertainty $pins
+  }
 }
 
 # time every mode's clocks through the trees
@@ -33,6 +62,9 @@ proc reread_modes {} {
   set ::clock_tree_built 1
   foreach mode $::modes {
     read_sdc -mode $mode $::mode_sdc($mode)
+  }
+  if {$::repair_margins} {
+    sram_hold_margin
   }
   propagate_clocks
   set_mode [lindex $::modes 0]

@@ -23,6 +23,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $build_dir/final/pce.spef
 read_spef -name extracted $build_dir/final/pce.spef
+set repair_margins 0
 read_modes 1 extracted
 
 report_modes final

@@ -63,14 +63,22 @@ set scan_enable_fanout 8
 # placement
 set place_density 0.60
 
-# clock tree and hold; the SRAMs' inputs need the hold margin
+# clock tree and hold
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_max_skew 0.6
 set clock_tree_skew 0.45
 set tree_max_insertion 2.7
 set tree_mode_spread 0.1
 set clock_sink_cluster 8
+
+# Hold margins by class, from the specification's timing budget: 0.05 ns at
+# every register and port once the wires are extracted, 0.05 ns more on the
+# global routes' estimates, and at the SRAMs' inputs 0.05 ns more on top,
+# given as a hold uncertainty of 0.10 ns (the clocks' 0.05 and 0.05 more)
+# at their clock pins.
+set eco_hold_margin 0.05
 set hold_margin 0.1
+set sram_hold_uncertainty 0.10
 
 # routing
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
@@ -78,7 +86,6 @@ set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 set top_signal_layer Metal5
 set eco_rounds 3
-set eco_hold_margin 0.05
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # modes, the first drives the repairs
