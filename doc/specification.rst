@@ -621,3 +621,15 @@ The repairs before extraction, on the global routes, add 0.05 ns more for
 the estimate. The SRAMs' margin reaches the repairs as a hold uncertainty of
 0.10 ns at the SRAMs' clock pins in the layout's sessions, which replaces the
 clocks' 50 ps there; the committed constraints keep 50 ps everywhere.
+
+Cell ceiling. The plan is about 30,000 cells, and the size check counts the
+synthesized netlist, whose count follows the synthesis settings nearly as
+much as the design. Here the buffers that synthesis leaves in are 1,704
+(31,797 cells with them, 30,093 without), keeping every register as written
+costs about 5%, a lane more or less moves the count by about 2,200 (7%), and
+a change of mapping script was seen to multiply an IHP netlist's count by
+1.3. Together, 1.06 x 1.05 x 1.07 x 1.3 is about 1.5: settings alone move the
+count by about half. A ceiling at 1.5 times the plan (45,000) would leave no
+room for a design that grows while a setting is tried, so the size check's
+ceiling is twice the plan, 60,000, and the README compares the synthesized
+count with the plan's 30,000.
