@@ -10,14 +10,7 @@ set handoff_dir $::env(PCE_HANDOFF)
 puts "handoff abstract: reading the final database"
 open_stage final slow
 
-# write outline, pins and obstructions
+# Write outline, pins and obstructions. Each layer that the block uses is blocked over the whole block but
+# at its pins, so that the chip's router takes no gap between the block's own shapes.
 puts "handoff abstract: writing $design.lef"
-write_abstract_lef $handoff_dir/$design.lef
-
-# read each mode as handed off, which shows that the folder holds every file that a mode sources
-source $::env(SIGNOFF_HOME)/sdc.tcl
-foreach mode $modes {
-  set sdc $handoff_dir/constraints/[file tail $mode_sdc($mode)]
-  puts "handoff abstract: reading $sdc"
-  read_sdc -mode $mode $sdc
-}
+write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef

@@ -1,39 +1,34 @@
-# pce timing view of one corner
+# pce timing view of one mode at one corner
 
 source flow/pce/setup.tcl
 source flow/lib/stage.tcl
 set_thread_count $::env(PCE_THREADS)
 
+set mode $::env(PCE_MODE)
 set corner $::env(PCE_CORNER)
 set handoff_dir $::env(PCE_HANDOFF)
-
-# typical views, which the layout stages do not read
-set cell_libs(typ) $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-set macro_corners(typ) typ_1p20V_25C
+set sdc $::env(PCE_VIEW_SDC)
+set view [string tolower pce_${mode}_$corner]
 
 # Read this corner's libraries alone. With several loaded, every view gets the slow clock-to-output.
-puts "handoff $corner: reading the final database"
+puts "handoff $view: reading the final database"
 open_stage final $corner
 
-# read the parasitics handed off for this corner
-puts "handoff $corner: reading pce_$corner.spef"
+# the parasitics handed off for this corner
+puts "handoff $view: reading pce_$corner.spef"
 read_spef $handoff_dir/pce_$corner.spef
 
-# read WIDE with the budgets counted from the trees
-puts "handoff $corner: reading $mode_sdc(WIDE)"
-set ::clock_tree_built 1
-source $::env(SIGNOFF_HOME)/sdc.tcl
-read_sdc $mode_sdc(WIDE)
-set_propagated_clock [all_clocks]
+# The standalone constraints of the mode and corner, without port drivers, since the model would count a
+# clock port's driver into every arc. They propagate the clocks through the trees.
+puts "handoff $view: reading $sdc"
+read_sdc $sdc
 
 # Read the parasitics again. The SDC's output loads are timed wrongly until then.
 read_spef $handoff_dir/pce_$corner.spef
 
-# report the slack that the view stands for
-set setup [worst_slack -max]
-set hold [worst_slack -min]
-puts [format "handoff %s: WIDE setup %.3f ns, hold %.3f ns" $corner $setup $hold]
+# the slack that the view stands for
+puts [format "handoff %s: setup %.3f ns, hold %.3f ns" $view [worst_slack -max] [worst_slack -min]]
 
 # write the block as one Liberty cell
-puts "handoff $corner: writing pce_$corner.lib"
-write_timing_model -library_name pce_$corner -cell_name pce $handoff_dir/pce_$corner.lib
+puts "handoff $view: writing $view.lib"
+write_timing_model -library_name $view -cell_name pce $handoff_dir/$view.lib

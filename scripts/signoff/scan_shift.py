@@ -3,6 +3,7 @@
 
 import argparse
 import re
+from pathlib import Path
 
 from netlist import (BUILD, LAYOUT, ROOT, CELL_MODELS, SRAM_MODELS, CheckError, Netlist, finish, find_netlist,
                      kit_paths, main_guard, read_outputs, rewire, run_simulation, say)
@@ -11,6 +12,7 @@ TAG = "scan_shift"
 CHAINS = 8
 BALANCE = 0.15
 BENCH = ROOT / "scripts" / "signoff" / "scan_shift_tb.sv"
+CHAIN_FILE = LAYOUT / "handoff" / "pce_scan_chains.txt"
 
 
 def trace_chain(netlist, chain):
@@ -71,7 +73,59 @@ def flow_report():
     return lengths, latches
 
 
-def check(path, log):
+def read_chain_file(path):
+    """Each chain of the hand-off's chain description: {chain: (scan_in, flops in shift order, latches)}."""
+    if not path.is_file():
+        raise CheckError(f"the chain description {path} is missing; make handoff writes it")
+    chains = {}
+    chain = None
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#") or re.fullmatch(r"mode \w+ test_mode [01] scan_en [01]", line):
+            continue
+        head = re.fullmatch(r"chain (\d+) (scan_in\[\d+\]) scan_out\[(\d+)\] length (\d+)", line)
+        item = re.fullmatch(r"(flop|lockup|inverter|segment) (\S+) .+", line)
+        if head and head.group(1) == head.group(3) and chain is None:
+            chain = int(head.group(1))
+            chains[chain] = (head.group(2), [], [], int(head.group(4)))
+        elif item and chain is not None:
+            if item.group(1) == "flop":
+                chains[chain][1].append(item.group(2))
+            elif item.group(1) == "lockup":
+                chains[chain][2].append(item.group(2))
+        elif line == f"end chain {chain}":
+            if len(chains[chain][1]) != chains[chain][3]:
+                raise CheckError(f"{path} line {number}: chain {chain} lists {len(chains[chain][1])} flops, "
+                                 f"its head says {chains[chain][3]}")
+            chain = None
+        else:
+            raise CheckError(f"cannot read line {number} of {path}: '{line}'")
+    if chain is not None:
+        raise CheckError(f"{path} ends inside chain {chain}")
+    return {key: value[:3] for key, value in chains.items()}
+
+
+def compare_chain_file(described, traced):
+    """Misses where the chain description and the netlist's chains differ."""
+    misses = []
+    if sorted(described) != sorted(traced):
+        misses.append(f"the chain description holds chains {sorted(described)}, the netlist {sorted(traced)}")
+    for chain in sorted(set(described) & set(traced)):
+        start, flops, latches = described[chain]
+        net_start, net_flops, net_latches = traced[chain]
+        if start != net_start:
+            misses.append(f"chain {chain} starts at {net_start}, the chain description says {start}")
+        if flops != net_flops:
+            at = next((i for i, pair in enumerate(zip(flops, net_flops)) if pair[0] != pair[1]),
+                      min(len(flops), len(net_flops)))
+            misses.append(f"chain {chain} differs from the chain description at flop {at}: the netlist has "
+                          f"{net_flops[at] if at < len(net_flops) else 'no flop'}, the description "
+                          f"{flops[at] if at < len(flops) else 'no flop'}")
+        if latches != net_latches:
+            misses.append(f"chain {chain} holds lockup latches {net_latches}, the chain description {latches}")
+    return misses
+
+
+def check(path, log, chain_file):
     """Misses of one netlist, and its chains as flop lists."""
     say(TAG, f"reading {path.relative_to(ROOT) if path.is_relative_to(ROOT) else path}")
     cells = kit_paths(CELL_MODELS)
@@ -83,8 +137,10 @@ def check(path, log):
     chains = []
     inversions = []
     latch_count = {}
+    traced = {}
     for chain in range(CHAINS):
         flops, latches, inverted, start = trace_chain(netlist, chain)
+        traced[chain] = (f"scan_in[{start}]", flops[::-1], latches[::-1])
         chains.append(flops)
         inversions.append(inverted)
         latch_count[chain] = len(latches)
@@ -127,6 +183,12 @@ def check(path, log):
                               f"the flow's report says {reported_latches.get(chain, 0)}")
         say(TAG, "compared the lengths with the flow's chain report")
 
+    # the hand-off's chain description, which the tester reads
+    found = compare_chain_file(read_chain_file(chain_file), traced)
+    misses += found
+    shown = chain_file.relative_to(ROOT) if chain_file.is_relative_to(ROOT) else chain_file
+    say(TAG, f"compared the chains with {shown}" + (f", {len(found)} differences" if found else ", equal"))
+
     # shift the patterns in the simulator
     arguments = [f"+length{chain}={length}" for chain, length in enumerate(lengths)]
     arguments += [f"+inverted{chain}" for chain, inverted in enumerate(inversions) if inverted]
@@ -140,19 +202,22 @@ def check(path, log):
     passed = [line for line in lines if "intact" in line]
     if len(passed) != CHAINS:
         misses.append(f"{len(passed)} of {CHAINS} chains shifted their pattern intact")
-    return misses, chains
+    return misses, chains, traced
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", help="netlist to shift through; default: the final stage's")
+    parser.add_argument("--chains", help="the hand-off's chain description; default: build/pce/handoff's")
     parser.add_argument("--self-test", action="store_true",
-                        help="also cut the scan enable of one flop in a copy and require a miss")
+                        help="also cut the scan enable of one flop in a copy, and swap two flops in a copy of the "
+                             "chain description, and require a miss for each")
     arguments = parser.parse_args()
 
     BUILD.mkdir(parents=True, exist_ok=True)
     path = find_netlist(arguments.netlist, TAG)
-    misses, chains = check(path, BUILD / "scan_shift.log")
+    chain_file = Path(arguments.chains).resolve() if arguments.chains else CHAIN_FILE
+    misses, chains, traced = check(path, BUILD / "scan_shift.log", chain_file)
 
     # A flop whose scan enable is tied low loads its functional input, so the chain must break there.
     if arguments.self_test:
@@ -160,11 +225,25 @@ def main():
         spoiled = BUILD / "self_test" / "scan_enable_cut.v"
         say(TAG, f"self-test: scan enable of {victim} tied low in {spoiled.relative_to(ROOT)}")
         rewire(path, spoiled, victim, "SCE", "1'b0")
-        found, _ = check(spoiled, BUILD / "self_test" / "scan_shift.log")
+        found, _, _ = check(spoiled, BUILD / "self_test" / "scan_shift.log", chain_file)
         for miss in found:
             say(TAG, "self-test found: " + miss)
         if not found:
             misses.append("self-test: the cut scan enable went unnoticed")
+
+        # Two neighbouring flops swapped in a copy of the chain description must differ from the netlist.
+        lines = chain_file.read_text().splitlines()
+        first = next(i for i, line in enumerate(lines)
+                     if line.startswith("flop ") and lines[i + 1].startswith("flop "))
+        lines[first], lines[first + 1] = lines[first + 1], lines[first]
+        swapped = BUILD / "self_test" / "chains_swapped.txt"
+        swapped.write_text("\n".join(lines) + "\n")
+        say(TAG, f"self-test: two flops swapped in {swapped.relative_to(ROOT)}")
+        found = compare_chain_file(read_chain_file(swapped), traced)
+        for miss in found:
+            say(TAG, "self-test found: " + miss)
+        if not found:
+            misses.append("self-test: two swapped flops in the chain description went unnoticed")
     return finish(TAG, misses)
 
 

@@ -1,0 +1,48 @@
+# Timing of one mode at one corner from the hand-off folder alone, as the chip team reads it
+#
+# Run by scripts/handoff/check_timing.py in the open static timer, one session per mode and corner. It reads
+# the kit's Liberty of the corner, the hand-off's netlist, parasitics and standalone SDC, and prints each
+# unconstrained endpoint and the worst slacks on lines that start with "handoff timing:". The worst paths go
+# to a report of their own, so that the caller can fail the run on any other line of the log, such as a
+# warning that an SDC object is not found.
+
+source flow/pce/views.tcl
+
+set handoff_dir $::env(HANDOFF_DIR)
+set mode $::env(HANDOFF_MODE)
+set corner $::env(HANDOFF_CORNER)
+set sdc $::env(HANDOFF_SDC)
+set paths $::env(HANDOFF_PATHS)
+
+foreach file [corner_liberty $corner] {
+  read_liberty $file
+}
+read_verilog $handoff_dir/pce.v
+link_design pce
+read_spef $handoff_dir/pce_$corner.spef
+puts "handoff timing: reading $sdc"
+read_sdc $sdc
+
+# Each endpoint without a constraint. A scan data pin whose scan enable the mode holds at 0 is idle, as the
+# layout's checks and the sign-off take it, and is listed apart.
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints
+set report [sta::redirect_string_end]
+foreach line [split $report "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning: There are *unconstrained endpoints*" $name]} {
+    continue
+  }
+  if {[regexp {^(.*)/SCD$} $name -> instance]} {
+    set enable [get_pins -quiet [string map {[ \\[ ] \\]} $instance]/SCE]
+    if {[llength $enable] == 1 && [sta::pin_sim_logic_value $enable] eq "0"} {
+      puts "handoff timing: idle $name"
+      continue
+    }
+  }
+  puts "handoff timing: unconstrained $name"
+}
+
+puts [format "handoff timing: %s %s setup %.3f hold %.3f" $mode $corner [worst_slack -max] [worst_slack -min]]
+report_checks -path_delay max -digits 3 -format end -group_path_count 5 > $paths
+report_checks -path_delay min -digits 3 -format end -group_path_count 5 >> $paths
