@@ -9,8 +9,10 @@ OWN_STAGE ?=
 own-checks: scan-shift control-x clock-tree layout-rules
 
 # each check also plants one fault of its kind and requires a miss for it
-scan-shift:
-	python3 scripts/signoff/scan_shift.py --self-test $(if $(OWN_NETLIST),--netlist $(OWN_NETLIST))
+# the chains are compared with the hand-off's chain description, which the tester reads
+scan-shift: $(PCE_BUILD)/handoff/pce_scan_chains.txt
+	python3 scripts/signoff/scan_shift.py --self-test $(if $(OWN_NETLIST),--netlist $(OWN_NETLIST)) \
+	  --chains $(PCE_BUILD)/handoff/pce_scan_chains.txt
 
 control-x:
 	python3 scripts/signoff/control_x.py --self-test $(if $(OWN_NETLIST),--netlist $(OWN_NETLIST))
