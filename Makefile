@@ -102,13 +102,15 @@ ci: model-test
 $(PCE_BUILD)/final/pce_power.toml: $(PCE_BUILD)/final/pce.def scripts/power_sources.py
 	python3 scripts/power_sources.py $< > $@
 
-# full sign-off of the final layout, then the project's own checks
+# full sign-off of the final layout, then the project's own checks; SIGNOFF_FLAGS=--record
+# writes the figures of this run into runs/signoff.csv
 SIGNOFF_CORES ?= 10
+SIGNOFF_FLAGS ?=
 
 signoff: $(PCE_BUILD)/final/pce.gds $(PCE_BUILD)/final/pce_power.toml
 	cmp $(PCE_BUILD)/final/pce_power.toml signoff/pce_power.toml
 	status=0; \
-	signoff run signoff/pce.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/pce.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	python3 tests/clock/run_clock_check.py $(PCE_BUILD)/final/pce.v || status=1; \
 	exit $$status
