@@ -71,3 +71,33 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      -
      - ir_feed_points.rst
+   * - views_1
+     - c256166
+     - GDS, sign-off slack, electrical and clocks; synthesis on the layout's views
+     - +1.012
+     - 0
+     - +0.075
+     - 652 tracks on 247 edges
+     - 0 (router)
+     - 815,755
+     - views_1.rst, route_1.rst, hold_1.rst
+   * - band_0
+     - none: an earlier band rule, not committed
+     - stopped at global routing
+     -
+     -
+     -
+     - 657 tracks
+     -
+     -
+     - route_1.rst
+   * - route_1
+     - 865f5c2
+     - GDS, sign-off slack, electrical, clocks and routing
+     - +0.995
+     - 0
+     - +0.097
+     - 0
+     - 0 (router)
+     - 823,604
+     - route_1.rst, hold_1.rst
