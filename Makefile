@@ -48,11 +48,16 @@ layout-ci: $(PCE_BUILD)/check/check.rpt
 early: $(PCE_BUILD)/place/pce.def
 	signoff run signoff/pce.toml --early $(PCE_BUILD)/place/pce.def --out $(PCE_BUILD)/early
 
-# picture of the placed design
-picture: doc/pce_placed.png
+# pictures of the placed and the routed design
+picture: doc/pce_placed.png doc/pce_routed.png
 
 doc/pce_placed.png: $(PCE_BUILD)/place/pce.def scripts/draw_layout.tcl
-	QT_QPA_PLATFORM=offscreen PCE_BUILD=$(PCE_BUILD) openroad -no_splash -exit scripts/draw_layout.tcl
+	QT_QPA_PLATFORM=offscreen PCE_BUILD=$(PCE_BUILD) PCE_STAGE=place PCE_PICTURE=$@ \
+	  openroad -no_splash -exit scripts/draw_layout.tcl
+
+doc/pce_routed.png: $(PCE_BUILD)/final/pce.def scripts/draw_layout.tcl
+	QT_QPA_PLATFORM=offscreen PCE_BUILD=$(PCE_BUILD) PCE_STAGE=final PCE_PICTURE=$@ \
+	  openroad -no_splash -exit scripts/draw_layout.tcl
 
 # the global router's overflowing gcell edges over the placed layout; a route stage
 # that ends clean writes no congestion report, and the map then shows none
