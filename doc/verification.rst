@@ -107,6 +107,32 @@ The testbench has at most twelve runs, each selected by a plusarg
 in Verilator. A run ends with BENCH PASS when every expected packet has
 arrived intact and no check has failed.
 
+Switching record
+----------------
+
+The switching run is also recorded switch by switch
+(``runs/switching.rst``). A monitor, ``tests/switching/
+pce_switching_monitor.sv``, is bound into the testbench and leaves its runs
+unchanged. It prints each switch with the phases of both source clocks, the
+shortest high and low phase at the glitch-free mux output and at the core
+tree root in each switch's window, and every packet on the result link.
+``make switching-record`` runs it on the RTL and on the final netlist, both
+without delays, and on the final netlist with the routed layout's delays at
+the slow and the fast corner; for the timed runs the timer writes the SDF
+from the final extraction and the simulator annotates it. The command
+judges the cycles, the phases, the packets against the expected packets and
+the first report after each switch, writes the record, and fails on any
+miss. It was seen to fail on a limit above the real shortest phase, on a
+planted packet that never arrives, and on a missing netlist.
+
+With the layout's delays the muxed clock's low phase is shorter than the
+4.17 ns of the requirements in every window, the one before the first switch
+included: the clock entry's gate, OR and mux cells rise and fall at
+different speeds, so a source clock of 50% duty leaves the tree with a low
+phase about 70 ps short at the slow corner. The switches themselves cut no
+phase shorter than that steady one. The timed runs therefore fail the
+literal bar and stay in the record as a listed miss (see the README).
+
 Mutants
 -------
 

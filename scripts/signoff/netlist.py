@@ -9,20 +9,12 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent.parent
+sys.path.insert(0, str(ROOT / "scripts"))
+from kit_models import CELL_MODELS, SRAM_MODELS, KitModelError, kit_model_paths  # noqa: E402,F401
+
 LAYOUT = ROOT / "build" / "pce"
 BUILD = ROOT / "build" / "own_checks"
 
-CELL_MODELS = [
-    "libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v",
-    "libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v",
-]
-SRAM_MODELS = [
-    "libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-    "libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
-    "libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v",
-    "libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v",
-    "libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v",
-]
 SRAM_MASTERS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist",
                 "RM_IHPSG13_2P_256x32_c2_bm_bist"]
 SIM_TIMEOUT_S = 600
@@ -37,14 +29,10 @@ def say(tag, text):
 
 
 def kit_paths(models):
-    pdk_root = os.environ.get("PDK_ROOT")
-    if not pdk_root:
-        raise CheckError("PDK_ROOT is not set")
-    paths = [Path(pdk_root) / "ihp-sg13g2" / model for model in models]
-    missing = [str(path) for path in paths if not path.is_file()]
-    if missing:
-        raise CheckError("missing kit model " + ", ".join(missing))
-    return paths
+    try:
+        return kit_model_paths(models)
+    except KitModelError as error:
+        raise CheckError(str(error)) from error
 
 
 def write_netlist_from_def(def_file, netlist, tag):

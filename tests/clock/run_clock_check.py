@@ -3,48 +3,26 @@
 
 import argparse
 import json
-import os
 import subprocess
 import sys
 import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent.parent
+sys.path.insert(0, str(ROOT / "scripts"))
+from kit_models import CELL_MODELS, SRAM_MODELS, KitModelError, kit_model_paths, make_command  # noqa: E402
+
 BUILD = ROOT / "build" / "bench" / "clock"
 BENCH = "tests/clock/pce_clock_tb.sv"
 TOP = "pce_clock_tb"
 RUN_TIMEOUT_S = 600
-SRAM_MODELS = [
-    "libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-    "libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
-    "libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v",
-    "libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v",
-    "libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v",
-]
-CELL_MODELS = [
-    "libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v",
-    "libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v",
-]
 
 
 def kit_models():
-    pdk_root = os.environ.get("PDK_ROOT")
-    if not pdk_root:
-        sys.exit("PDK_ROOT is not set")
-    paths = [Path(pdk_root) / "ihp-sg13g2" / model for model in CELL_MODELS + SRAM_MODELS]
-    for path in paths:
-        if not path.is_file():
-            sys.exit(f"missing kit model {path}")
-    return paths
-
-
-def make_command():
-    # The simulator's target lives in the make includes under tools/; SIM_MAKEFILE adds one more include.
-    command = ["make", "--no-print-directory"]
-    extra = os.environ.get("SIM_MAKEFILE")
-    if extra:
-        command += ["-f", "Makefile", "-f", extra]
-    return command
+    try:
+        return kit_model_paths(CELL_MODELS + SRAM_MODELS)
+    except KitModelError as error:
+        sys.exit(str(error))
 
 
 def main():

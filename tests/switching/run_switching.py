@@ -1,0 +1,784 @@
+#!/usr/bin/env python3
+"""Switching record: runs the testbench's switching run with a per-switch monitor and writes runs/switching.rst
+
+The run is the testbench's own run `switching` (20 mode switches under a
+200 kHz load, vectors from the model), with tests/switching/pce_switching_monitor.sv
+bound into the testbench. It runs four times: on the RTL and on the final
+netlist without delays, and on the final netlist with the routed layout's
+delays at the slow and the fast corner. The script judges every run and writes
+the record; it exits with 1 if any run misses or cannot be read.
+"""
+
+import argparse
+import hashlib
+import json
+import re
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent.parent
+sys.path.insert(0, str(ROOT / "scripts"))
+from kit_models import CELL_MODELS, SRAM_MODELS, KitModelError, kit_model_paths, make_command  # noqa: E402
+
+BUILD = ROOT / "build" / "switching"
+MONITOR = "tests/switching/pce_switching_monitor.sv"
+GENERATOR = "tests/switching/run_switching.py"
+RECORD = ROOT / "runs" / "switching.rst"
+TEST = "switching"
+SWITCHES = 20
+CYCLE_LIMIT = 100_000
+RUN_TIMEOUT_S = 1800
+SDF_TIMEOUT_S = 900
+WIDE_PERIOD = 8.333
+PREC_PERIOD = 12.207
+PERIOD = {"WIDE": WIDE_PERIOD, "PREC": PREC_PERIOD}
+# A timed run may shorten a phase against the same probe's phase before the first switch by this much.
+STEADY_TOLERANCE = 0.010
+SKIP_MARK = 0xFFFFFFFF
+RESULT_TYPE = 1
+RUNS = {
+    "rtl": "RTL, no delays",
+    "netlist": "final netlist, no delays",
+    "slow": "final netlist, layout delays, slow corner (1.08 V, 125 C)",
+    "fast": "final netlist, layout delays, fast corner (1.32 V, -40 C)",
+}
+CLOCK_ENTRY = ".u_clock_entry."
+
+
+class RunError(Exception):
+    """A run that cannot be started, finished or read."""
+
+
+# inputs
+
+def kit_models():
+    try:
+        return kit_model_paths(CELL_MODELS + SRAM_MODELS)
+    except KitModelError as error:
+        raise RunError(str(error)) from error
+
+
+def shown_path(path):
+    """A path as the record may print it: as given if relative to the project, else the file name alone."""
+    path = Path(path)
+    if not path.is_absolute() and ".." not in path.parts:
+        return str(path)
+    for candidate, root in ((path, ROOT), (path.resolve(), ROOT.resolve())):
+        if candidate.is_relative_to(root):
+            return str(candidate.relative_to(root))
+    return path.name
+
+
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()[:12]
+
+
+def read_expected(path):
+    """The expected packets of the run, as lists of words."""
+    words = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        line = line.strip()
+        if not line or line.startswith("//"):
+            continue
+        try:
+            words.append(int(line, 16))
+        except ValueError:
+            raise RunError(f"{path}:{number}: not a hexadecimal word: {line}")
+    packets = []
+    index = 0
+    while index < len(words):
+        if words[index] == SKIP_MARK:
+            raise RunError(f"{path}: a reset region, which the switching record does not cover")
+        length = (words[index] >> 16) & 0xFF
+        if length < 2 or index + length > len(words):
+            raise RunError(f"{path}: word {index} is not the header of a whole packet")
+        packets.append(words[index:index + length])
+        index += length
+    return packets
+
+
+def mode_of(header):
+    return "PREC" if header >> 24 & 1 else "WIDE"
+
+
+def stays_of(expected):
+    """Index of the stay of each result packet: stay k runs from switch k to switch k + 1."""
+    stays = {}
+    stay = 0
+    mode = "WIDE"
+    for index, packet in enumerate(expected):
+        if packet[0] >> 28 != RESULT_TYPE:
+            continue
+        if mode_of(packet[0]) != mode:
+            stay += 1
+            mode = mode_of(packet[0])
+        stays[index] = stay
+    return stays
+
+
+# runs
+
+def call(command, log, timeout):
+    start = time.time()
+    try:
+        result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=timeout)
+        output = result.stdout + result.stderr
+        exit_code = result.returncode
+    except subprocess.TimeoutExpired:
+        output = f"timed out after {timeout} s\n"
+        exit_code = -1
+    log.write_text(output)
+    return output, exit_code, time.time() - start
+
+
+def write_file_list(run, folder, netlist):
+    # The timed runs take the SRAMs' timed models, which hold the specify blocks that the SDF annotates.
+    lines = [] if run in ("slow", "fast") else ["+define+FUNCTIONAL"]
+    lines += [str(path) for path in kit_models()]
+    if run == "rtl":
+        lines += json.loads((ROOT / "design.json").read_text())["files"]
+    else:
+        lines += ["+define+GATE_LEVEL", str(netlist)]
+    lines += ["tb/pce_tb.sv", MONITOR]
+    file_list = folder / "files.f"
+    file_list.write_text("\n".join(lines) + "\n")
+    return file_list
+
+
+def write_sdf(corner, netlist, spef, sdc, folder):
+    sdf = folder / f"pce_{corner}.sdf"
+    command = make_command() + ["switching-sdf", f"SDF_NETLIST={netlist}", f"SDF_SPEF={spef}",
+                                f"SDF_CORNER={corner}", f"SDF_SDC={sdc}", f"SDF_OUT={sdf}"]
+    output, exit_code, seconds = call(command, folder / f"sdf_{corner}.log", SDF_TIMEOUT_S)
+    if exit_code != 0 or not sdf.is_file():
+        raise RunError(f"the timer did not write the {corner} SDF, see {folder / f'sdf_{corner}.log'}")
+    unannotated = re.search(r"Found (\d+) unannotated drivers", output)
+    if not unannotated:
+        raise RunError(f"the timer's {corner} session shows no parasitics report")
+    print(f"  SDF {corner} written in {seconds:.0f} s", flush=True)
+    return sdf, int(unannotated.group(1))
+
+
+def sdf_facts(sdf):
+    """Conditional timing checks by cell type, and the clock entry's cells that the SDF times."""
+    conditional = {}
+    entry_cells = set()
+    cell_type = None
+    instance = None
+    with open(sdf) as handle:
+        for line in handle:
+            stripped = line.strip()
+            if stripped.startswith("(CELLTYPE "):
+                cell_type = stripped[len("(CELLTYPE "):-1].strip('"')
+            elif stripped.startswith("(INSTANCE "):
+                instance = stripped[len("(INSTANCE "):-1].replace("\\", "")
+            elif stripped.startswith(("(SETUP (COND", "(HOLD (COND")):
+                conditional[cell_type] = conditional.get(cell_type, 0) + 1
+            elif stripped.startswith(("(IOPATH", "(SETUP", "(HOLD")) and instance and instance.startswith("u_clock_entry."):
+                entry_cells.add(instance)
+    return conditional, entry_cells
+
+
+def simulate(run, arguments, folder, file_list, sdf):
+    plusargs = f"+test={TEST} +period_ns={WIDE_PERIOD} +seed={arguments.seed} +vectors={arguments.vectors}"
+    log = folder / "run.log"
+    if sdf is None:
+        command = make_command() + ["sim", f"SIM_FILES={file_list}", "SIM_TOP=pce_tb", f"SIM_SEED={arguments.seed}",
+                                    f"SIM_ARGS={plusargs}"]
+    else:
+        command = make_command() + ["switching-sim-timed", f"SWITCHING_FILES={file_list}", f"SWITCHING_SDF={sdf}",
+                                    f"SWITCHING_TCHK={folder / 'checks.tsv'}", f"SWITCHING_SEED={arguments.seed}",
+                                    f"SWITCHING_ARGS={plusargs}"]
+        (folder / "checks.tsv").unlink(missing_ok=True)
+    output, exit_code, seconds = call(command, log, RUN_TIMEOUT_S)
+    return output, exit_code, seconds, log
+
+
+# parsing
+
+NUMBER = r"(-?[0-9.]+)"
+PATTERNS = {
+    "release": re.compile(rf"SWITCHING release time {NUMBER} cycle (\d+)$"),
+    "switch": re.compile(rf"SWITCHING switch (\d+) to (WIDE|PREC) time {NUMBER} cycle (\d+) wide_phase {NUMBER} "
+                         rf"prec_phase {NUMBER} wide_period {NUMBER} prec_period {NUMBER} packets (\d+)$"),
+    "window": re.compile(rf"SWITCHING window (\d+) from {NUMBER} to {NUMBER} mux (\d+) {NUMBER} {NUMBER} {NUMBER} "
+                         rf"tree (\d+) {NUMBER} {NUMBER} {NUMBER} tree_period {NUMBER}$"),
+    "packet": re.compile(rf"SWITCHING packet (\d+) start {NUMBER} cycle (\d+) end {NUMBER} length (\d+) words((?: [0-9a-fx]{{8}})*)$"),
+    "end": re.compile(rf"SWITCHING end time {NUMBER} cycles (\d+) since_release (\d+) switches (\d+) packets (\d+) "
+                      rf"unknown_edges (\d+) partial_words (\d+)$"),
+}
+
+
+def parse(output):
+    """The monitor's lines and the testbench's verdict; any monitor line that does not parse is a fault."""
+    found = {"switch": [], "window": [], "packet": []}
+    faults = []
+    bench_lines = []
+    for line in output.splitlines():
+        line = line.rstrip()
+        if line.startswith("SWITCHING "):
+            for kind, pattern in PATTERNS.items():
+                match = pattern.match(line)
+                if match:
+                    if kind in ("release", "end"):
+                        if kind in found:
+                            faults.append(f"a second {kind} line: {line}")
+                        found[kind] = match.groups()
+                    else:
+                        found[kind].append(match.groups())
+                    break
+            else:
+                faults.append(f"monitor: {line}")
+        elif line.strip():
+            bench_lines.append(line)
+    return found, faults, bench_lines
+
+
+def bench_verdict(bench_lines, exit_code):
+    own = [line for line in bench_lines if not line.startswith("- ")]
+    errors = [line for line in own if line.startswith("ERROR") or "BENCH FAIL" in line or "%Error" in line]
+    verdicts = [line.strip() for line in own if line.strip().startswith("BENCH ")]
+    passed = exit_code == 0 and verdicts == ["BENCH PASS"] and not errors
+    cycles = None
+    for line in own:
+        match = re.match(r"core cycles: (\d+)", line)
+        if match:
+            cycles = int(match.group(1))
+    return passed, errors, cycles
+
+
+def rounded(value):
+    """A phase at 10 ps, as the clock check of the design compares it."""
+    return round(value * 100.0) / 100.0
+
+
+def annotation(bench_lines):
+    line = next((line for line in bench_lines if line.startswith("[sdf]")), None)
+    if line is None:
+        raise RunError("the simulator printed no annotation summary")
+    fields = {
+        "cells": r"cells (\d+)/(\d+) matched \((\d+) not found, (\d+) CELLTYPE mismatch\)",
+        "iopath": r"IOPATH (\d+) \((\d+) applied\)",
+        "interconnect": r"INTERCONNECT/PORT (\d+) \((\d+) applied, (\d+) unresolved\)",
+        "checks": r"TIMINGCHECK (\d+) \((\d+) applied\)",
+        "parse_errors": r"parse errors (\d+)",
+        "coverage": r"coverage: (\d+) of (\d+) annotatable instances fully annotated \((\d+) partial, (\d+) not",
+    }
+    facts = {}
+    for name, pattern in fields.items():
+        match = re.search(pattern, line)
+        if not match:
+            raise RunError(f"annotation summary without {name}: {line}")
+        facts[name] = tuple(int(value) for value in match.groups())
+    checks_line = next((line for line in bench_lines if line.startswith("[tchk]")), None)
+    match = re.search(r"(\d+) violation\(s\) on (\d+) instance", checks_line or "")
+    if not match:
+        raise RunError("the simulator printed no timing-check summary")
+    facts["violations"] = (int(match.group(1)), int(match.group(2)))
+    return facts
+
+
+def classify_violations(path, release):
+    """Timing-check violations by kind; one at the clock entry, past a synchronizer's first stage, is a miss."""
+    if not path.is_file():
+        raise RunError(f"the simulator wrote no timing-check report {path}")
+    kinds = {}
+    entry = []
+    rows = path.read_text().splitlines()
+    if not rows or not rows[0].startswith("t\tinstance"):
+        raise RunError(f"{path} does not start with the report's header")
+    for row in rows[1:]:
+        fields = row.split("\t")
+        if len(fields) != 8:
+            raise RunError(f"{path}: unparsed row {row}")
+        when = int(fields[0]) / 1000.0
+        instance = fields[1].removeprefix("pce_tb.dut.")
+        check = fields[3]
+        limit = int(fields[6]) / 1000.0
+        if CLOCK_ENTRY in "." + instance + "." and re.search(r"_sync\.first$", instance):
+            # The entry's synchronizers take the other clock's enable and mode_prec
+            # asynchronously; their first stage may miss setup or hold by design.
+            kind = f"first stage of a clock-entry synchronizer, {check}"
+        elif CLOCK_ENTRY in "." + instance + ".":
+            entry.append(f"{instance} {check} at {when:.3f} ns, short by {int(fields[7])} ps")
+            kind = "clock entry"
+        elif when < release:
+            kind = "start-up, before the resets are released"
+        elif fields[2].startswith("RM_IHPSG13"):
+            kind = f"SRAM {check} at the model's own limit of {limit:.3f} ns"
+        elif re.search(r"_sync\.first_stage", instance):
+            kind = f"first stage of a synchronizer, {check}"
+        else:
+            bits_apart = re.sub(r"\[[0-9]+\]", "[]", instance)
+            kind = f"other: {bits_apart} {check}"
+        kinds[kind] = kinds.get(kind, 0) + 1
+    return kinds, entry
+
+
+# judging
+
+def judge(run, found, expected, stays, arguments):
+    """The figures of one run and the list of its misses."""
+    misses = []
+    if "release" not in found:
+        raise RunError("the monitor saw no reset release")
+    if "end" not in found:
+        raise RunError("the monitor printed no end line; the run did not finish")
+    release_time = float(found["release"][0])
+    end = found["end"]
+    total_cycles = int(end[1])
+    if int(end[3]) != SWITCHES:
+        misses.append(f"{end[3]} switches, expected {SWITCHES}")
+    if int(end[5]) != 0:
+        misses.append(f"{end[5]} edges of a probe were unknown")
+    if int(end[6]) != 0:
+        misses.append(f"a packet of {end[6]} words was still open at the end")
+    if total_cycles > CYCLE_LIMIT:
+        misses.append(f"{total_cycles} core cycles, more than {CYCLE_LIMIT}")
+
+    switches = []
+    for number, (index, mode, when, cycle, wide_phase, prec_phase, wide_period, prec_period, packets) in enumerate(found["switch"], 1):
+        if int(index) != number:
+            raise RunError(f"switch lines out of order at {index}")
+        switches.append({
+            "index": number, "to": mode, "time": float(when), "cycle": int(cycle),
+            "wide_phase": float(wide_phase), "prec_phase": float(prec_phase), "link_before": int(packets),
+        })
+    if len(switches) != SWITCHES:
+        raise RunError(f"{len(switches)} switch lines, expected {SWITCHES}")
+    for switch in switches:
+        wanted = "PREC" if switch["index"] % 2 else "WIDE"
+        if switch["to"] != wanted:
+            misses.append(f"switch {switch['index']} goes to {switch['to']}, expected {wanted}")
+
+    windows = []
+    for values in found["window"]:
+        index = int(values[0])
+        windows.append({
+            "index": index, "start": float(values[1]), "end": float(values[2]),
+            "mux": (int(values[3]), float(values[4]), float(values[5]), float(values[6])),
+            "tree": (int(values[7]), float(values[8]), float(values[9]), float(values[10])),
+            "period": float(values[11]),
+        })
+    if [window["index"] for window in windows] != list(range(SWITCHES + 1)):
+        raise RunError(f"windows {[window['index'] for window in windows]}, expected 0 to {SWITCHES}")
+
+    # phases; a miss names every window it occurs in
+    phase_misses = {}
+    timed = run in ("slow", "fast")
+    steady = {probe: (windows[0][probe][1], windows[0][probe][2]) for probe in ("mux", "tree")}
+    for window in windows:
+        mode = "WIDE" if window["index"] % 2 == 0 else "PREC"
+        for probe in ("mux", "tree"):
+            count, high, low, _ = window[probe]
+            if count == 0:
+                misses.append(f"window {window['index']}: no phase at the {probe} probe")
+                continue
+            for kind, value, reference in (("high", high, steady[probe][0]), ("low", low, steady[probe][1])):
+                if timed and arguments.timed_limit == "steady":
+                    if value < reference - STEADY_TOLERANCE:
+                        text = f"{probe} {kind} phase {value:.3f} ns, shorter than {reference:.3f} ns before the first switch"
+                        phase_misses.setdefault(text, []).append(window["index"])
+                elif rounded(value) < arguments.min_phase:
+                    text = f"{probe} {kind} phase {value:.3f} ns under {arguments.min_phase:.2f} ns"
+                    phase_misses.setdefault(text, []).append(window["index"])
+        if rounded(window["period"]) != rounded(PERIOD[mode]):
+            misses.append(f"window {window['index']}: core clock period {window['period']:.3f} ns, expected {PERIOD[mode]:.3f} ns of {mode}")
+    for text, indices in phase_misses.items():
+        misses.append(f"{text} in {'every window' if len(indices) == len(windows) else 'windows ' + ', '.join(map(str, indices))}")
+
+    # packets
+    packets = []
+    for index, start, cycle, end_time, length, words in found["packet"]:
+        packets.append({
+            "index": int(index), "start": float(start), "cycle": int(cycle), "end": float(end_time),
+            "words": [int(word, 16) if "x" not in word else None for word in words.split()],
+            "length": int(length),
+        })
+    matched = 0
+    for number, packet in enumerate(packets):
+        if number >= len(expected):
+            misses.append(f"packet {number + 1} arrived after every expected packet")
+            continue
+        if packet["words"] != expected[number] or packet["length"] != len(expected[number]):
+            misses.append(f"packet {number + 1} differs from expected packet {number + 1} "
+                          f"(header {packet['words'][0] if packet['words'] else 0:08x}, expected {expected[number][0]:08x})")
+        else:
+            matched += 1
+    lost = len(expected) - matched
+    if len(packets) < len(expected):
+        misses.append(f"{len(expected) - len(packets)} expected packets never arrived")
+
+    # sequence numbers and the lost count in word 2
+    results = [packet for packet in packets if packet["words"] and packet["words"][0] >> 28 == RESULT_TYPE]
+    for previous, packet in zip(results, results[1:]):
+        if packet["words"][0] & 0xFFFF != (previous["words"][0] + 1) & 0xFFFF:
+            misses.append(f"sequence {packet['words'][0] & 0xFFFF} follows {previous['words'][0] & 0xFFFF}")
+    for packet in results:
+        if len(packet["words"]) > 2 and packet["words"][2] >> 21:
+            misses.append(f"packet {packet['index']} reports {packet['words'][2] >> 21} lost packets")
+
+    # per switch: the stay it ends, and the first report after it
+    stay_count = max(stays.values()) + 1 if stays else 0
+    if stay_count != SWITCHES + 1:
+        raise RunError(f"the expected packets fall into {stay_count} stays, expected {SWITCHES + 1}")
+    for switch in switches:
+        k = switch["index"]
+        next_time = switches[k]["time"] if k < SWITCHES else float("inf")
+        switch["link_window"] = sum(1 for packet in packets if switch["time"] <= packet["end"] < next_time)
+        ended = [index for index, stay in stays.items() if stay == k - 1]
+        switch["stay_expected"] = len(ended)
+        switch["stay_seen"] = sum(1 for index in ended if index < len(packets) and packets[index]["words"] == expected[index])
+        first_index = min(index for index, stay in stays.items() if stay == k)
+        first = expected[first_index]
+        switch["first"] = {
+            "sequence": first[0] & 0xFFFF, "length": first[1] & 0x1FFFFF,
+            "discontinuity": bool(first[0] >> 25 & 1), "mode": mode_of(first[0]),
+        }
+        seen = packets[first_index] if first_index < len(packets) else None
+        if seen is None or seen["words"] != first:
+            misses.append(f"switch {k}: the first report after it is not expected packet {first_index + 1} "
+                          f"(sequence {first[0] & 0xFFFF})")
+            switch["first"]["arrival"] = None
+        else:
+            switch["first"]["arrival"] = seen["start"]
+            switch["first"]["cycles_after"] = seen["cycle"] - switch["cycle"]
+            if seen["start"] < switch["time"]:
+                misses.append(f"switch {k}: its first report started before the switch")
+        if not switch["first"]["discontinuity"] or switch["first"]["mode"] != switch["to"]:
+            misses.append(f"switch {k}: the first report after it is not a first full period of {switch['to']}")
+
+    return {
+        "release": release_time, "release_cycle": int(found["release"][1]), "end_time": float(end[0]),
+        "cycles": total_cycles, "cycles_since_release": int(end[2]),
+        "switches": switches, "windows": windows, "steady": steady,
+        "expected": len(expected), "seen": len(packets), "matched": matched, "lost": lost,
+    }, misses
+
+
+# record
+
+def table(header, rows, widths=None):
+    lines = [".. list-table::", "   :header-rows: 1"]
+    if widths:
+        lines.append("   :widths: " + " ".join(str(width) for width in widths))
+    lines.append("")
+    for row in [header] + rows:
+        for index, cell in enumerate(row):
+            lines.append(("   * - " if index == 0 else "     - ") + str(cell))
+    return lines + [""]
+
+
+def phase_pair(values):
+    return f"{values[1]:.3f} / {values[2]:.3f}"
+
+
+def run_section(name, result):
+    figures = result["figures"]
+    lines = [RUNS[name], "-" * len(RUNS[name]), ""]
+    lines += [f"Verdict: **{'PASS' if not result['misses'] else 'FAIL'}**. The testbench said "
+              f"``{'BENCH PASS' if result['bench_passed'] else 'no BENCH PASS'}``; the simulator ran "
+              f"{result['seconds']:.0f} s.", ""]
+    if result.get("annotation"):
+        facts = result["annotation"]
+        lines += [
+            f"SDF: {facts['cells'][0]} of {facts['cells'][1]} cells matched, {facts['iopath'][1]} of "
+            f"{facts['iopath'][0]} IOPATH delays and {facts['interconnect'][1]} of {facts['interconnect'][0]} "
+            f"interconnect delays applied ({facts['interconnect'][2]} unresolved), {facts['checks'][1]} of "
+            f"{facts['checks'][0]} timing checks applied. The {facts['checks'][0] - facts['checks'][1]} not applied "
+            f"are the SRAMs' conditional setup and hold checks ({sum(result['conditional'].values())} in the file, all on "
+            f"{', '.join(sorted(result['conditional']))}), which the SRAM "
+            f"models state without a condition on the data pin; those checks keep the models' own limits. "
+            f"The timer left {result['unannotated']} drivers without parasitics. The clock entry's cells "
+            f"in the SDF: {', '.join(sorted(result['entry_cells']))}.",
+            "",
+            f"Timing checks: {facts['violations'][0]} violations on {facts['violations'][1]} instances, "
+            "reported and not turned into unknowns. None may be at the clock entry.",
+            "",
+        ]
+        lines += table(["kind", "violations"], [[kind, count] for kind, count in sorted(result["violations"].items())])
+        if any(kind.startswith("other") for kind in result["violations"]):
+            lines += ["The kinds marked other are not explained by this record and are listed under Open points.", ""]
+    if result["misses"]:
+        lines += ["Misses:", ""]
+        lines += [f"- {miss}" for miss in result["misses"][:40]]
+        if len(result["misses"]) > 40:
+            lines.append(f"- and {len(result['misses']) - 40} more")
+        lines.append("")
+    if not figures:
+        return lines
+
+    windows = figures["windows"]
+    lines += [
+        f"Resets released at {figures['release']:.3f} ns. Before the first switch (window 0, WIDE) the shortest "
+        f"high / low phase is {phase_pair(windows[0]['mux'])} ns at the mux output and "
+        f"{phase_pair(windows[0]['tree'])} ns at the tree root.",
+        "",
+    ]
+    rows = []
+    for switch in figures["switches"]:
+        window = windows[switch["index"]]
+        incoming, outgoing = ("prec_phase", "wide_phase") if switch["to"] == "PREC" else ("wide_phase", "prec_phase")
+        rows.append([
+            switch["index"], switch["to"], f"{switch['time']:.3f}", switch["cycle"],
+            f"{switch[incoming]:.3f}", f"{switch[outgoing]:.3f}",
+            phase_pair(window["mux"]), phase_pair(window["tree"]), f"{window['tree'][3]:.3f}", f"{window['period']:.3f}",
+        ])
+    lines += table(["switch", "to", "time (ns)", "core cycle", "incoming clock phase", "outgoing clock phase",
+                    "mux output, shortest high / low (ns)", "tree root, shortest high / low (ns)",
+                    "longest low at the tree root (ns)", "core period after (ns)"], rows)
+    rows = []
+    for switch in figures["switches"]:
+        first = switch["first"]
+        flags = ("discontinuity, " if first["discontinuity"] else "") + first["mode"]
+        arrival = "not seen" if first["arrival"] is None else f"{first['arrival']:.3f} ns, {first['cycles_after']} cycles after"
+        rows.append([
+            switch["index"], switch["link_before"], switch["link_window"],
+            f"{switch['stay_seen']} of {switch['stay_expected']}", switch["stay_expected"] - switch["stay_seen"],
+            first["sequence"], first["length"], flags, arrival,
+        ])
+    lines += table(["switch", "packets on the link before it", "packets on the link until the next switch",
+                    "packets of the stay it ends, seen of expected", "lost",
+                    "first report after it: sequence", "period length (samples)", "flags", "its first word on the link"], rows)
+    return lines
+
+
+def open_points(results):
+    """Weaknesses of the runs, stated from their figures."""
+    points = [
+        "- The outgoing clock's phase is the same at every switch of a direction, because the testbench moves "
+        "mode_prec 1 ns after an edge of the running clock. Only the incoming clock's phase varies.",
+    ]
+    for name in ("slow", "fast"):
+        figures = results.get(name, {}).get("figures")
+        if not figures:
+            continue
+        window = figures["windows"][0]
+        shortest = min(min(other[probe][1], other[probe][2]) for other in figures["windows"] for probe in ("mux", "tree"))
+        points.append(
+            f"- {RUNS[name]}: before the first switch the mux output is {window['mux'][1]:.3f} ns high and "
+            f"{window['mux'][2]:.3f} ns low at its shortest, the tree root {window['tree'][1]:.3f} / "
+            f"{window['tree'][2]:.3f} ns, from a clk_wide of 4.166 / 4.167 ns at the pin. The cells of the clock "
+            "entry and the test mux rise and fall with different delays and so move the duty cycle. The shortest "
+            f"phase of the run, {shortest:.3f} ns, is "
+            + ("not shorter than" if shortest >= min(window["mux"][2], window["tree"][2]) - STEADY_TOLERANCE else "shorter than")
+            + " that phase before the first switch, so the switches cut no phase short"
+            + (f"; against the limit of 4.17 ns it is a miss." if rounded(shortest) < 4.17 else "."))
+        if any(kind.startswith("other") for kind in results[name].get("violations", {})):
+            points.append(f"- {RUNS[name]}: timing-check violations of the kind other are not explained by this "
+                          "record; they are not at the clock entry, and the packets matched the model.")
+        if any(kind.startswith("SRAM") for kind in results[name].get("violations", {})):
+            points.append(f"- {RUNS[name]}: the SRAMs' violations are against their models' own limits, because "
+                          "the SDF's conditional SRAM checks do not apply to those models.")
+    if any(name in results for name in ("slow", "fast")):
+        points.append(
+            "- The timed runs drive the inputs 1 ns after the clock edges at the pins, as the testbench does, "
+            "which is before the core tree's edges arrive. A frame or a link word can therefore be taken one edge "
+            "earlier than the constraints assume; the packets still match the model.")
+    return points
+
+
+def write_record(path, arguments, results, inputs, expected_count):
+    failed = [name for name, result in results.items() if result["misses"]]
+    command = "make switching-record SWITCHING_NETLIST=NETLIST SWITCHING_SPEF=SPEF"
+    lines = [
+        "Switching run, per switch",
+        "=========================",
+        "",
+        f"Generated by ``{GENERATOR}`` from the runs it names below; do not edit. "
+        f"Written with ``{command}``, which runs ``python3 {GENERATOR} --netlist NETLIST --spef SPEF``"
+        + (f" with ``{' '.join(arguments.extra_shown)}``" if arguments.extra_shown else "") + ".",
+        "",
+        "The requirement: a run that switches between WIDE and PREC 20 times under load with a 200 kHz "
+        "fundamental, at varied phases, within 100,000 cycles, shows no muxed-clock pulse under 4.17 ns, and "
+        "results resume at the first full period with no packet lost.",
+        "",
+        "The run is the testbench's run ``switching`` with its vectors from the model (20 stays that alternate "
+        "WIDE and PREC, each with at least one reported period of a 200 kHz power signal), seed "
+        f"{arguments.seed}. A monitor bound into the testbench prints each switch, the clock phases of each "
+        "window and every packet on the result link; the testbench compares the packets itself as well. Window "
+        "k runs from switch k to switch k + 1 (window 0 from the reset release). The mux output is the OR of "
+        "the two gated source clocks (``u_clock_entry.source_clk`` in the RTL, the output pin X of cell "
+        "``u_clock_entry.u_source_or.u_cell`` in a netlist); the tree root is the test mux in front of the core "
+        "tree (``clk_core``, pin X of ``u_clock_entry.u_core_mux.u_cell``).",
+        "",
+        "Inputs:",
+        "",
+    ]
+    lines += [f"- {name}: {value}" for name, value in inputs]
+    lines += [
+        "",
+        "Summary",
+        "-------",
+        "",
+    ]
+    rows = []
+    for name, result in results.items():
+        figures = result["figures"]
+        if not figures:
+            rows.append([RUNS[name], "FAIL", "", "", "", "", ""])
+            continue
+        shortest = min(min(window[probe][1], window[probe][2]) for window in figures["windows"] for probe in ("mux", "tree"))
+        first_switch = figures["switches"][0]["cycle"]
+        last_switch = figures["switches"][-1]["cycle"]
+        rows.append([
+            RUNS[name], "PASS" if not result["misses"] else "FAIL",
+            f"{figures['cycles']} ({last_switch - first_switch} from the first switch to the last)",
+            f"{shortest:.3f} ns ({rounded(shortest):.2f} at 10 ps)",
+            f"{figures['expected']} / {figures['seen']} / {figures['lost']}",
+            len(result["misses"]),
+            "" if result.get("annotation") is None else f"{result['annotation']['violations'][0]}, none at the clock entry"
+            if not result.get("entry_violations") else f"{len(result['entry_violations'])} at the clock entry",
+        ])
+    lines += table(["run", "verdict", "core cycles of the run (limit 100,000)", "shortest phase, both probes",
+                    "packets expected / seen / lost", "misses", "timing-check violations"], rows)
+    incoming = [switch["prec_phase"] if switch["to"] == "PREC" else switch["wide_phase"]
+                for result in results.values() if result["figures"] for switch in result["figures"]["switches"]]
+    if incoming:
+        tenths = sorted({min(int(phase * 10), 9) for phase in incoming})
+        lines += [
+            f"Incoming clock phases at the switches, over all runs, span {min(incoming):.3f} to {max(incoming):.3f} "
+            f"of its period and fall in {len(tenths)} of the ten tenths of the period. The outgoing clock's phase "
+            "is the same at every switch of a direction, because the testbench applies each command 1 ns after an "
+            "edge of the running clock. This spread is reported and not judged.",
+            "",
+        ]
+    lines += [
+        "How the runs are judged. A run passes when the testbench says BENCH PASS, the monitor saw 20 switches "
+        "alternating from WIDE, no probe was unknown, the core cycles of the whole run are at most 100,000, every "
+        f"expected packet ({expected_count} in the vectors) arrived word for word in order, the sequence numbers "
+        "follow on and no packet reports a loss, and the first packet after each switch is the model's first "
+        "reported period of the new stay, with the discontinuity flag and the new mode. The phases of each "
+        "window are compared at 10 ps, as the design's clock check does, because the testbench's clk_wide is "
+        f"4.166 ns high and 4.167 ns low; the limit is {arguments.min_phase:.2f} ns"
+        + (", and for the timed runs each window's shortest phase may not fall more than 10 ps under the same "
+           "probe's shortest phase before the first switch (see Open points)." if arguments.timed_limit == "steady"
+           else ", for the timed runs too.") + " The core period after each switch must be the new mode's.",
+        "",
+    ]
+    for name, result in results.items():
+        lines += run_section(name, result)
+    lines += ["Open points", "-----------", ""] + open_points(results) + [""]
+    if failed:
+        lines += [f"Runs that missed: {', '.join(RUNS[name] for name in failed)}.", ""]
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text("\n".join(lines))
+
+
+# main
+
+def main():
+    parser = argparse.ArgumentParser(description="Run the switching run on the RTL and the final netlist and write its per-switch record.")
+    parser.add_argument("--netlist", help="final netlist of pce")
+    parser.add_argument("--spef", help="extraction of the final layout, for the SDF")
+    parser.add_argument("--sdc", default="constraints/pce_wide.sdc", help="the mode's SDC that the timer reads for the SDF")
+    parser.add_argument("--runs", default="rtl,netlist,slow,fast", help="runs to make, of rtl, netlist, slow and fast")
+    parser.add_argument("--seed", type=int, default=1, help="testbench and simulator seed")
+    parser.add_argument("--min-phase", type=float, default=4.17, help="shortest phase allowed, in ns")
+    parser.add_argument("--timed-limit", choices=("absolute", "steady"), default="absolute",
+                        help="judge the timed runs' phases by --min-phase, or against the phases before the first switch")
+    parser.add_argument("--vectors", default="tb/vectors", help="folder of the run's vectors")
+    parser.add_argument("--record", default=str(RECORD), help="record to write")
+    parser.add_argument("--build", default=str(BUILD), help="folder for runs and logs")
+    arguments = parser.parse_args()
+    arguments.extra_shown = [option for option, default in (
+        (f"--seed {arguments.seed}", arguments.seed == 1), (f"--min-phase {arguments.min_phase}", arguments.min_phase == 4.17),
+        (f"--timed-limit {arguments.timed_limit}", arguments.timed_limit == "absolute"),
+        (f"--vectors {arguments.vectors}", arguments.vectors == "tb/vectors")) if not default]
+
+    runs = [run.strip() for run in arguments.runs.split(",") if run.strip()]
+    for run in runs:
+        if run not in RUNS:
+            sys.exit(f"unknown run {run}")
+    build = Path(arguments.build) if Path(arguments.build).is_absolute() else ROOT / arguments.build
+    build.mkdir(parents=True, exist_ok=True)
+    inputs = [("vectors", f"``{arguments.vectors}/{TEST}.stim`` and ``{arguments.vectors}/{TEST}.expect``")]
+    needs_netlist = [run for run in runs if run != "rtl"]
+    netlist = spef = None
+    try:
+        expected_path = ROOT / arguments.vectors / f"{TEST}.expect"
+        if not expected_path.is_file():
+            raise RunError(f"missing {expected_path}")
+        expected = read_expected(expected_path)
+        stays = stays_of(expected)
+        if needs_netlist:
+            if not arguments.netlist:
+                raise RunError(f"runs {', '.join(needs_netlist)} need --netlist")
+            netlist = Path(arguments.netlist).resolve()
+            if not netlist.is_file():
+                raise RunError(f"missing netlist {netlist}")
+            inputs.append(("netlist", f"``{shown_path(arguments.netlist)}``, sha256 {digest(netlist)}..."))
+        if any(run in ("slow", "fast") for run in runs):
+            if not arguments.spef:
+                raise RunError("the timed runs need --spef")
+            spef = Path(arguments.spef).resolve()
+            if not spef.is_file():
+                raise RunError(f"missing extraction {spef}")
+            inputs.append(("extraction", f"``{shown_path(arguments.spef)}``, sha256 {digest(spef)}..."))
+            inputs.append(("SDF", f"written for each corner by the timer with tests/switching/write_sdf.tcl "
+                                  f"(make switching-sdf) from the netlist, the extraction, {arguments.sdc} and the kit's "
+                                  "Liberty: cells slow_1p08V_125C or fast_1p32V_m40C, SRAMs slow_1p08V_125C or fast_1p32V_m55C"))
+    except RunError as error:
+        sys.exit(f"switching record: {error}")
+    inputs.append(("RTL", "the files of design.json"))
+
+    print(f"switching record: runs {', '.join(runs)}, seed {arguments.seed}, limit {arguments.min_phase:.2f} ns", flush=True)
+    results = {}
+    for run in runs:
+        folder = build / run
+        folder.mkdir(parents=True, exist_ok=True)
+        result = {"misses": [], "figures": None, "seconds": 0.0, "bench_passed": False}
+        results[run] = result
+        try:
+            sdf = None
+            if run in ("slow", "fast"):
+                sdf, result["unannotated"] = write_sdf(run, netlist, spef, ROOT / arguments.sdc, folder)
+                result["conditional"], result["entry_cells"] = sdf_facts(sdf)
+                if len(result["entry_cells"]) < 5:
+                    raise RunError(f"the SDF times only {sorted(result['entry_cells'])} of the clock entry")
+            file_list = write_file_list(run, folder, netlist)
+            print(f"run {run} ...", flush=True)
+            output, exit_code, result["seconds"], log = simulate(run, arguments, folder, file_list, sdf)
+            found, faults, bench_lines = parse(output)
+            result["misses"] += faults
+            result["bench_passed"], errors, _ = bench_verdict(bench_lines, exit_code)
+            if not result["bench_passed"]:
+                result["misses"].append(f"the testbench did not pass (exit code {exit_code}), see {shown_path(log)}")
+                result["misses"] += errors[:5]
+            if sdf is not None:
+                result["annotation"] = annotation(bench_lines)
+                facts = result["annotation"]
+                if facts["parse_errors"][0] or facts["cells"][0] != facts["cells"][1] or facts["cells"][2] or facts["cells"][3]:
+                    result["misses"].append("the SDF did not annotate every cell")
+                if facts["iopath"][0] != facts["iopath"][1] or facts["interconnect"][2]:
+                    result["misses"].append("the SDF left delays unapplied")
+                sram_conditional = sum(count for cell, count in result["conditional"].items() if cell.startswith("RM_IHPSG13"))
+                if facts["checks"][0] - facts["checks"][1] != sram_conditional or sram_conditional != sum(result["conditional"].values()):
+                    result["misses"].append("timing checks other than the SRAMs' conditional ones were not applied")
+                release = float(found["release"][0]) if "release" in found else 0.0
+                result["violations"], result["entry_violations"] = classify_violations(folder / "checks.tsv", release)
+                result["misses"] += [f"timing check at the clock entry: {line}" for line in result["entry_violations"][:10]]
+            result["figures"], misses = judge(run, found, expected, stays, arguments)
+            result["misses"] += misses
+        except RunError as error:
+            result["misses"].append(str(error))
+        verdict = "PASS" if not result["misses"] else "FAIL"
+        print(f"  {verdict} in {result['seconds']:.0f} s", flush=True)
+        for miss in result["misses"][:8]:
+            print("  " + miss)
+
+    record = Path(arguments.record)
+    write_record(record if record.is_absolute() else ROOT / record, arguments, results, inputs, len(expected))
+    failed = [run for run, result in results.items() if result["misses"]]
+    print(f"record written to {shown_path(arguments.record)}; {len(runs) - len(failed)} runs passed, {len(failed)} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

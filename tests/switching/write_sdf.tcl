@@ -1,0 +1,53 @@
+# Timer session that writes the SDF of a routed pce netlist at one corner
+#
+# Reads the kit's Liberty of the corner, the netlist, its extracted SPEF and a
+# mode's SDC, then writes the delays that the simulator annotates for the
+# clock-switch runs. One corner a session, because the timer keeps one set of
+# parasitics for each. Settings come from the environment:
+#   SDF_NETLIST  routed netlist of pce
+#   SDF_SPEF     its extraction
+#   SDF_CORNER   slow or fast
+#   SDF_SDC      the mode's SDC, from constraints/
+#   SDF_OUT      the SDF to write
+
+foreach name {SDF_NETLIST SDF_SPEF SDF_CORNER SDF_SDC SDF_OUT PDK_ROOT FLOW_HOME} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "write_sdf: $name is not set"
+  }
+}
+
+# The SRAMs' fast corner is characterised at -55 C, the cells' at -40 C.
+set corners {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+if {![dict exists $corners $::env(SDF_CORNER)]} {
+  error "write_sdf: corner $::env(SDF_CORNER) is neither slow nor fast"
+}
+lassign [dict get $corners $::env(SDF_CORNER)] cell_library sram_corner
+
+set libraries [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/$cell_library.lib]
+foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+  lappend libraries $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_$sram_corner.lib
+}
+foreach path [concat $libraries [list $::env(SDF_NETLIST) $::env(SDF_SPEF) $::env(SDF_SDC)]] {
+  if {![file isfile $path]} {
+    error "write_sdf: missing $path"
+  }
+}
+
+foreach library $libraries {
+  read_liberty $library
+}
+read_verilog $::env(SDF_NETLIST)
+link_design pce
+read_spef $::env(SDF_SPEF)
+read_sdc $::env(SDF_SDC)
+
+# A net that the extraction does not hold would be timed without wires.
+report_parasitic_annotation
+
+# The SDC's case analysis holds one gate's enable at 0, yet both gates keep their delays and checks in
+# the SDF; the record's script looks for them.
+write_sdf -divider . -digits 4 -no_timestamp $::env(SDF_OUT)
+puts "wrote $::env(SDF_OUT) at the $::env(SDF_CORNER) corner"
