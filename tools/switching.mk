@@ -1,0 +1,27 @@
+# Switching record: the testbench's switching run, probed at every mode switch, on the RTL and the final netlist
+#
+# make switching-record writes runs/switching.rst through tests/switching/run_switching.py, with its runs and
+# logs in build/switching. The script calls the two rules below for the timed runs and `make sim`
+# (tools/sim.mk) for the runs without delays.
+
+SWITCHING_NETLIST ?= $(PCE_BUILD)/final/pce.v
+SWITCHING_SPEF ?= $(PCE_BUILD)/final/pce.spef
+SWITCHING_OPTIONS ?=
+SWITCHING_THREADS ?= 4
+SWITCHING_SEED ?= 1
+
+.PHONY: switching-record switching-sdf switching-sim-timed
+
+switching-record:
+	python3 tests/switching/run_switching.py --netlist $(SWITCHING_NETLIST) --spef $(SWITCHING_SPEF) $(SWITCHING_OPTIONS)
+
+# SDF of a routed netlist at one corner (SDF_CORNER slow or fast), written by the timer from the extraction
+switching-sdf:
+	SDF_NETLIST=$(SDF_NETLIST) SDF_SPEF=$(SDF_SPEF) SDF_CORNER=$(SDF_CORNER) SDF_SDC=$(SDF_SDC) SDF_OUT=$(SDF_OUT) \
+	  sta -no_splash -threads $(SWITCHING_THREADS) -exit tests/switching/write_sdf.tcl
+
+# Four-state run with the SDF annotated under the bench's dut. Timing checks report into SWITCHING_TCHK
+# and leave the notifiers at rest, so the run shows each violation without turning it into unknowns.
+switching-sim-timed:
+	poppy sim -f $(SWITCHING_FILES) --top pce_tb --seed $(SWITCHING_SEED) --threads $(SWITCHING_THREADS) \
+	  -sdf max:pce_tb.dut=$(SWITCHING_SDF) -tchk_report $(SWITCHING_TCHK) $(SWITCHING_ARGS)
