@@ -71,7 +71,11 @@ requires that
 - every scan flop of the netlist lies on a chain,
 - the longest chain is at most 15% longer than the shortest, and
 - each length equals the one in the flow's chain report,
-  ``build/pce/scan/chains.txt``, where that report exists.
+  ``build/pce/scan/chains.txt``, where that report exists, and
+- every chain, flop by flop in shift order, with its input port and lockup
+  latch, equals the hand-off's chain description
+  ``build/pce/handoff/pce_scan_chains.txt``, which the tester reads (a
+  missing description is a check that cannot run).
 
 The bench then runs the netlist with the kit's cell and SRAM models in the
 four-state simulator, without specify blocks, from an unknown start. It holds
@@ -84,7 +88,9 @@ until all of it has come out. A chain passes when the walking one reaches
 pattern comes out intact, one chain length after it went in.
 
 The self-test ties the scan enable of the middle flop of chain 4 to 0 in a
-copy of the netlist, and requires the bench to report that chain broken.
+copy of the netlist, and requires the bench to report that chain broken. It
+also swaps two neighbouring flops in a copy of the chain description and
+requires a difference.
 
 Control outputs after reset
 ---------------------------
