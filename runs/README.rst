@@ -101,3 +101,25 @@ record of each such run, with the reports that decided it, is in this folder.
      - 0 (router)
      - 823,604
      - route_1.rst, hold_1.rst
+   * - signoff_1
+     - 7c09e73
+     - clean clone, synthesis to GDS, full sign-off with --record, own
+       checks: SIGNOFF PASS
+     - +0.995
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 823,603
+     - signoff_1.rst, signoff.csv
+   * - handoff_1
+     - 85944a8
+     - make handoff on the layout of signoff_1: every view, the abstract,
+       pin and chip-side timing checks
+     - +0.921 (hand-off parasitics)
+     - 0
+     - +0.098
+     -
+     -
+     -
+     - doc/integration.rst
