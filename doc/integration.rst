@@ -1,33 +1,348 @@
 pce integration notes
 =====================
 
-pce is delivered as a hard block for the chip's top level. This page lists
-what you need to place it, connect it and time it at the top.
+pce is delivered as a hard block for the chip's top level. This page is what
+the chip team reads first: the clocks and how the mode pins select them,
+the resets, the port timing by mode, the core tree's insertion delay, power
+and fill, and the hand-off files with their checks. Figures name the run
+that made them; runs/README.rst lists the runs with their commits.
 
-Views
+Clocks and modes
+----------------
+
+Four clocks enter on the south edge. They are mutually asynchronous, and
+each needs its own source.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - frequency
+     - source
+     - drives
+   * - clk_wide
+     - 120 MHz (8.333 ns)
+     - the synthesizer that clocks the converters in wide mode
+     - the core in WIDE
+   * - clk_prec
+     - 81.92 MHz (12.207 ns)
+     - the audio-rate reference
+     - the core in PREC
+   * - clk_fab
+     - 100 MHz (10.0 ns)
+     - the fabric
+     - the packet links, the queue's read side and the configuration
+       registers' link side
+   * - scan_clk
+     - 25 MHz (40 ns)
+     - the tester
+     - both trees in SHIFT and CAPTURE
+
+Three pins select the mode. Each mode has its own constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - test_mode
+     - scan_en
+     - mode_prec
+     - core tree
+     - fabric tree
+   * - WIDE
+     - 0
+     - 0
+     - 0
+     - clk_wide
+     - clk_fab
+   * - PREC
+     - 0
+     - 0
+     - 1
+     - clk_prec
+     - clk_fab
+   * - SHIFT
+     - 1
+     - 1
+     - any
+     - scan_clk
+     - scan_clk
+   * - CAPTURE
+     - 1
+     - 0
+     - any
+     - scan_clk
+     - scan_clk
+
+In WIDE and PREC the block's own clock entry picks the core clock: a
+synchronizer on each source clock closes that clock's gate and opens the
+other's, so that a switch of mode_prec never gives the core tree a phase
+under 4.17 ns (the specification's Glitch-free mux). Switching is therefore
+a pin change, at any time:
+
+1. Stop presenting frames on the sample interface; frames that arrive while
+   the clock switches are ignored.
+2. Change mode_prec and hold it for at least 1 us.
+3. Present frames again on the new core clock. The core restarts without a
+   reset, and results resume with the first full period after the delay
+   line has filled; no packet already formed is lost.
+
+Both core clocks must run while mode_prec changes, since each gate closes
+on its own clock. test_mode and scan_en are static in use. The switching
+run (runs/switching.rst) records 20 such switches under load.
+
+Resets
+------
+
+rst_core_n and rst_fab_n are asynchronous and active low; each is released
+through a two-flop synchronizer in its own domain. Hold each low for at
+least 400 ns with all clocks running, long enough for every clock, pipeline
+and handshake that it clears (the specification's Resets and holds). A
+reset of one domain alone leaves the other running: a core reset lets the
+result link finish a packet with zero words and an aborted trailer, and a
+fabric reset cuts a packet on the link, so the fabric's bridge must share
+rst_fab_n and discard a partial packet. No port accepts a transfer while
+the logic behind it is in reset. In SHIFT and CAPTURE the pins drive the
+resets directly, timed on scan_clk.
+
+Port timing by mode
+-------------------
+
+Budgets are outside the block, at the slow corner, counted from the mean
+clock arrival at the block's registers (next section). The hand-off's SDC
+files hold them as plain numbers, with that arrival added for inputs and
+taken off for outputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - mode
+     - clock
+     - input delay (max, min)
+     - output delay (max, min)
+   * - smp_valid, smp_frame[151:0]; smp_range[7:0]
+     - west
+     - WIDE
+     - clk_wide
+     - 5.417, 0 ns (65% of the period)
+     - 5.417, 0 ns
+   * - the same
+     - west
+     - PREC
+     - clk_prec
+     - 7.935, 0 ns (65%)
+     - 7.935, 0 ns
+   * - pkt_rx_*, pkt_tx_*
+     - east
+     - WIDE, PREC
+     - clk_fab
+     - 4.0, 0 ns
+     - 4.0, 0 ns
+   * - every signal port
+     - all
+     - SHIFT, CAPTURE
+     - scan_clk
+     - 20.0, 0 ns (50%)
+     - 20.0, 0 ns
+   * - rst_core_n, rst_fab_n, mode_prec
+     - south
+     - WIDE, PREC
+     - none
+     - bounded at 8.333 ns to their synchronizers, no hold check
+     -
+   * - scan_in[7:0]; scan_out[7:0]
+     - south
+     - WIDE, PREC
+     - none
+     - bounded at 8.333 ns, no hold check
+     - bounded at 8.333 ns
+
+Every input is driven by an sg13g2_buf_4 and every clock by an
+sg13g2_buf_8; every output drives 10 fF. Each port has a buffer of its own
+inside the block. The sample interface's budget makes the front end's
+decimator launch on the same core clock source as the block, with an
+insertion delay equal to the block's within 100 ps in both WIDE and PREC.
+
+Core tree insertion
+-------------------
+
+The front end's budget assumes one clock latency in both modes. The mean
+clock arrival at the core tree's registers, midway between the early and the
+late arrival (the same figure that the port budgets count from), is this
+in run signoff_1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - WIDE, clk_wide
+     - PREC, clk_prec
+     - difference
+     - clk_fab (fabric tree)
+     - scan_clk, SHIFT
+   * - slow
+     - 1.807 ns
+     - 1.797 ns
+     - 10 ps
+     - 1.250 ns
+     - 1.556 ns
+   * - typical
+     - 1.148 ns
+     - 1.142 ns
+     - 6 ps
+     - 0.814 ns
+     - 0.987 ns
+   * - fast
+     - 0.775 ns
+     - 0.771 ns
+     - 4 ps
+     - 0.564 ns
+     - 0.669 ns
+
+The project's own clock-tree check, on the same layout, finds the core
+tree's 8,220 flop and SRAM clock pins between 1.307 and 1.814 ns at the slow
+corner in WIDE, a skew of 0.507 ns within the specification's 0.6 ns, and
+the mean insertion of WIDE and PREC 8 ps apart at the slow corner and 3 ps
+at the fast one, within the specification's 100 ps.
+
+Power
 -----
 
+The block's supply pins are its TopMetal1 straps, VDD and VSS, vertical
+across the whole block, 2.2 um wide every 75.6 um. It has no TopMetal2
+shape. The static drop was taken with the supplies fed at the points where
+the chip's TopMetal2 straps are assumed to cross them: horizontal straps
+200 um apart for each net, interleaved (VDD at 50 um plus steps of 200 um
+from the block's south edge, VSS at 150 um plus steps of 200 um), which
+gives 189 feed points on VDD and 162 on VSS (``signoff/pce_power.toml``,
+written from the final layout by ``scripts/power_sources.py``).
+
+.. list-table:: Supply, run signoff_1 (WIDE workload of the testbench, typical corner, 1.20 V)
+   :header-rows: 1
+
+   * - rail
+     - feed points
+     - current
+     - worst static drop
+   * - VDD
+     - 189
+     - 39.5 mA (47.4 mW at 1.20 V)
+     - 0.81 mV, 0.07%
+   * - VSS
+     - 162
+     - 39.5 mA
+     - 1.20 mV, 0.10%
+
+Of the 47.4 mW, the clock trees take 13.1 mW, the flops 31.0 mW in all,
+the combinational logic 2.8 mW and the six SRAMs 0.5 mW; leakage is
+0.01 mW. The specification's drop budget is 3% per rail, so the block
+leaves nearly all of it to the chip's own grid; the drop of the chip's
+TopMetal2 straps comes on top and is the chip's to budget.
+
+Over the block, the chip's TopMetal2 straps must keep 5 um apart wherever
+one of them is wider than 5 um and the two run side by side for over 50 um
+(the kit's TM2.bR), power straps and rings included. The block puts nothing
+on TopMetal2, so the rule binds only the chip's own straps.
+
+Fill and density
+----------------
+
+The block carries no metal or active fill: only filler cells in the rows.
+The kit's density rules are checked over the whole chip, so the chip's fill
+must bring the block's outline to them. From the kit's density deck:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - layer
+     - bound
+   * - AFil.g, AFil.g1
+     - Activ
+     - 35% to 55% of the chip
+   * - AFil.g2, AFil.g3
+     - Activ
+     - 25% to 65% in any 800 x 800 um window
+   * - GFil.g
+     - GatPoly
+     - 15% of the chip at least
+   * - M1.j to M5.j, M1.k to M5.k
+     - Metal1 to Metal5
+     - 35% to 60% of the chip
+   * - M1Fil.h to M5Fil.h, M1Fil.k to M5Fil.k
+     - Metal1 to Metal5
+     - 25% to 75% in any 800 x 800 um window
+   * - TM1.c, TM1.d
+     - TopMetal1
+     - 25% to 70% of the chip
+   * - TM2.c, TM2.d
+     - TopMetal2
+     - 25% to 70% of the chip
+
+The kit's density deck, run on the block's GDS alone (run route_1, whose
+layout is that of the sign-off run), finds these densities over the outline:
+Activ 33.16%, GatPoly 22.87%, Metal1 28.00%, Metal2 15.39%, Metal3 18.35%, Metal4 15.64%, Metal5 10.83%, TopMetal1 5.73%, TopMetal2 0.00%.
+Metal1 to Metal5, TopMetal1 and Activ lie under the chip's minimum, and the
+windows over the block miss the 25% of Metal2 to Metal5: the chip's fill
+must add those layers inside the outline, in the free tracks between the
+block's wires, and TopMetal1 and TopMetal2 over it.
+
+Fill adds capacitance to the block's nets. The margin left for it is the
+block's slack on each clock at the corner that binds (run signoff_1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - mode
+     - setup, slow corner
+     - hold, fast corner
+   * - clk_wide
+     - WIDE
+     - +0.995 ns
+     - +0.097 ns
+   * - clk_prec
+     - PREC
+     - +2.256 ns
+     - +0.098 ns
+   * - clk_fab
+     - WIDE, PREC
+     - +2.682 ns
+     - +0.121 ns
+   * - scan_clk
+     - SHIFT, CAPTURE
+     - +14.773 ns
+     - +0.099 ns
+
+The slow corner's parasitics already count 12% more capacitance than the
+nominal extraction. How much a given fill adds was not measured here: fill
+inside the outline needs a new extraction and timing run of the block with
+it.
+
+Hand-off
+--------
+
 ``make handoff`` builds every view from a clean checkout into
-``build/pce/handoff``. Once the final stage stands it takes about half a
-minute, and it checks the views before it lists them in ``MANIFEST.txt``
-with their sizes. The folder ``run`` beside them holds the logs and is no
-view.
+``build/pce/handoff``, checks them, and lists them in ``MANIFEST.txt`` with
+their sizes and contents. The folder ``run`` beside them holds the logs and
+is no view. The folder and the kit are all that the chip team needs: no
+file of the hand-off sources another file or needs the sign-off's helper.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
-     - use
+     - content
    * - layout
      - pce.gds
      - the merged GDS, with the kit's cells and SRAMs
    * - abstract
      - pce.lef
-     - outline, pins on their layers, obstructions
-   * - timing
-     - pce_slow.lib, pce_typ.lib, pce_fast.lib
-     - one Liberty view for each corner, written in a session of its own
+     - outline, pins on their layers, and obstructions over the whole block
+       on Metal1 to Metal5 and TopMetal1; nothing on TopMetal2
    * - netlist
      - pce.v
      - the final netlist with scan
@@ -35,16 +350,30 @@ view.
      - pce_slow.spef, pce_typ.spef, pce_fast.spef
      - extracted from the final layout
    * - constraints
-     - constraints/pce_wide.sdc, pce_prec.sdc, pce_shift.sdc,
-       pce_capture.sdc
-     - one file for each mode, with the shared files they source
+     - constraints/pce_MODE_CORNER.sdc, for MODE wide, prec, shift and
+       capture and CORNER slow, typ and fast
+     - one plain SDC for each mode and corner, with the project's comments
+       and the port delays as numbers
+   * - timing
+     - pce_wide_CORNER.lib, pce_prec_CORNER.lib for each corner,
+       pce_shift_slow.lib
+     - one Liberty cell for each mode and corner, each written in a session
+       with that corner's libraries alone
    * - pin order
      - pce_pins.csv
      - each signal pin's direction, edge, layer, position and order along
        its edge
+   * - scan chains
+     - pce_scan_chains.txt
+     - the eight chains in shift order, traced in the final layout (see
+       Scan)
+   * - timing of the hand-off
+     - timing.txt
+     - each mode's worst setup and hold slack at the slow and the fast
+       corner, timed from this folder alone, beside the block's own timing
    * - manifest
      - MANIFEST.txt
-     - each file with its size in bytes
+     - each file with its size in bytes and its content
 
 The corners are these.
 
@@ -54,88 +383,297 @@ The corners are these.
    * - corner
      - standard cells
      - SRAMs
+     - parasitics
    * - slow
      - slow_1p08V_125C
      - slow_1p08V_125C
+     - extraction, capacitance times 1.12
    * - typ
      - typ_1p20V_25C
      - typ_1p20V_25C
+     - extraction
    * - fast
      - fast_1p32V_m40C
      - fast_1p32V_m55C
+     - extraction, capacitance times 0.88
 
-Each timing view models WIDE, with propagated clocks, on its corner's
-parasitics, and from the WIDE constraints without their ``set_driving_cell``
-lines, so that no port driver is counted into the arcs. The model leaves out
-the exceptions with a -to or -through point, such as the bound on scan_out,
-so it may be tighter than the block's own timing there. In the sessions that write the
-views, WIDE keeps 1.09 ns of setup slack at the slow corner and 0.06 ns of
-hold slack at the fast corner.
+The standard cells are the flow platform's Liberty and the SRAMs the kit's,
+as the layout and the sign-off read them. The kit gives one set of
+extraction rules, so the three parasitics files hold the final stage's
+extraction. As in the sign-off, the slow file counts 12% more capacitance and
+the fast file 12% less, through the SPEF's ``C_UNIT`` of 1.12 and 0.88 pF.
+Resistance stays nominal at every corner.
 
-The kit gives one set of extraction rules, so the three parasitics files
-hold the final stage's extraction. As in the sign-off, the slow file counts
-12% more capacitance and the fast file 12% less, through the SPEF's
-``C_UNIT`` of 1.12 and 0.88 pF. Resistance stays nominal at every corner.
+Constraints
+~~~~~~~~~~~
 
-The constraints source ``pce_clocks.tcl``, ``pce_ports.tcl``,
-``pce_function.tcl`` and ``pce_test.tcl`` from their own folder, and
-``pce_ports.tcl`` sources signoff's port budget helper from
-``$SIGNOFF_HOME``. The build reads each mode from the copy that it hands
-off.
+Each SDC file of the hand-off is generated by
+``flow/pce/handoff_constraints.tcl``. It runs the project's SDC of the mode,
+with the files that it sources and the sign-off's port budget helper, in a
+timer session on the final layout with that corner's libraries and
+parasitics, records every SDC command as the constraint files run it, and
+writes it back with its objects by name and the comments above it. A
+command that it cannot carry stops the build.
 
-The pin order counts from 1 from the south-west corner: up the west and east
-edges, and across the south edge from west to east. Positions are the pin's
-centre in um from the block's lower left corner. The supply pins VDD and VSS
-are TopMetal1 straps across the whole block and are left out of the pin
-order.
+The project counts each port budget outside the block from the mean clock
+arrival at the block's registers. The hand-off's files hold that arrival as a
+number: the mean of the arrival midway between early and late, over the
+rising-edge registers of the clock, SRAMs and clock gates left out. It is
+added to each input delay and taken from each output delay, and each file's
+header gives the arrival that it used. The arrival differs by corner (1.778 ns
+for clk_wide at the slow corner and 0.735 ns at the fast one in run
+handoff_1), and a plain number cannot follow it, so each corner has a file of its
+own. Each file ends with ``set_propagated_clock [all_clocks]``, since the
+trees are built.
 
-The build fails on a view that is missing or empty, a signal pin off its
-edge or layer, a supply pin other than TopMetal1, a TopMetal2 shape in the
-abstract, or a timing view without every port of the netlist. The pin check
-plants one fault of each kind on every run and fails if it does not find it.
+Timing views
+~~~~~~~~~~~~
 
-Placement and power
--------------------
+Each timing view models one mode with propagated clocks on its corner's
+parasitics, from the hand-off's SDC of that mode and corner without its
+``set_driving_cell`` lines, so that no port driver is counted into the arcs.
+Scan test has one view, SHIFT at the slow corner, where shift setup is
+decided. CAPTURE and SHIFT at the other corners have no view; the hand-off's
+SDC files of those modes time them on the netlist and parasitics.
 
-The block's west edge faces the converter front end, its east edge the
-fabric bridge, and its south edge the clock and reset sources. It uses Metal1
-to Metal5 for signals. Its supply pins are the TopMetal1 straps, and the
-layout has no TopMetal2 shape, so you can run TopMetal2 straps across it. The
-static drop inside the block was taken at the points where TopMetal2 straps
-would cross the TopMetal1 straps, and the block's share of the drop budget is
-the specification's 3% per rail.
+Exceptions in the timing views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Clocks and modes
-----------------
+The timing views hold the port checks, clock-to-output arcs and clock pins
+of the block as one Liberty cell. The timer that writes them leaves out every
+exception with a ``-to`` or ``-through`` point and says so. A
+hold false path from a port is held, as a port without hold arcs. A bound
+from a port that ignores clock latency cannot be held: the view gives that
+port a setup arc to the clock of the register that it reaches, counted from
+the clock's edge at its pin, and so through the block's clock tree.
+Exceptions between two of the block's clocks bound paths between its own
+registers, which a view of one cell does not hold; the block's timing covers
+them, so they make the view neither tighter nor looser.
 
-Drive clk_wide, clk_prec, clk_fab and scan_clk from the south edge. They are
-mutually asynchronous. The block contains its own glitch-free mux for the
-core clock, so you switch modes with mode_prec alone, at any time, and you
-must hold it for at least 1 us after each change. The front end is expected
-to pause its frames around a switch. Read the four SDC files as the block's
-modes. WIDE and PREC are the functional modes, SHIFT is scan shift, and
-CAPTURE is scan capture.
+.. list-table:: Exceptions of the project's constraints in the timing views
+   :header-rows: 1
 
-The sample interface launches and captures on the core clock at the block's
-pins. Its budget outside the block is 65% of the core clock's period in each
-direction, counted from the mean clock arrival at the block's registers. The
-front end's decimator must therefore launch on the same core clock source as
-the block, and its insertion delay is assumed equal to the block's, within
-100 ps in both WIDE and PREC.
+   * - views
+     - exception
+     - in the view
+     - view against the block
+   * - WIDE, PREC
+     - ``set_false_path -hold -from`` rst_core_n, rst_fab_n, mode_prec
+     - held: the pins have no hold arcs
+     - equal
+   * - WIDE, PREC
+     - ``set_max_delay -ignore_clock_latency -from`` rst_core_n, rst_fab_n,
+       mode_prec, 8.333 ns
+     - left out; the pins have setup arcs to the clocks of their
+       synchronizers (clk_wide, clk_prec, clk_fab)
+     - looser: timed against a clock edge at the pin, the arc grants the
+       tree's insertion (about 1.8 ns for the core tree at the slow corner)
+       on top of the block's bound; with no input delay on a clock the chip
+       does not time these pins at all. Keep the bound of one clk_wide period
+       from the pin at the top level.
+   * - WIDE, PREC
+     - ``set_false_path -hold -from scan_in[*]``
+     - held: the pins have no hold arcs
+     - equal
+   * - WIDE, PREC
+     - ``set_max_delay -ignore_clock_latency -from scan_in[*]``, 8.333 ns
+     - left out; each scan_in has a setup arc to its first flop's clock
+       (clk_fab for scan_in[0], the core clock for the others)
+     - looser, as for the resets
+   * - WIDE, PREC
+     - ``set_max_delay -ignore_clock_latency -to scan_out[*]``, 8.333 ns
+     - left out; each scan_out has a clock-to-output arc from the core clock
+     - tighter if the chip gives scan_out an output delay in WIDE or PREC,
+       since the arc counts the tree and the chip then times a full
+       synchronous path; looser if it gives none, since scan_out is then
+       untimed in the functional modes
+   * - WIDE, PREC
+     - ``set_max_delay`` and ``set_false_path -hold`` between the core clock
+       and clk_fab, each way
+     - left out: paths between the block's registers
+     - neither; the block's timing covers them
+   * - WIDE, PREC
+     - ``set_max_delay`` and ``set_false_path -hold`` between clk_wide and
+       clk_prec, each way
+     - left out: paths inside the clock entry
+     - neither; the block's timing covers them
+   * - SHIFT
+     - ``set_max_delay -ignore_clock_latency -from [get_clocks scan_clk]
+       -to [get_clocks {clk_wide clk_prec}]``, 40 ns, and its
+       ``set_false_path -hold``
+     - left out; rst_core_n and mode_prec, timed on scan_clk, get setup and
+       hold arcs to clk_wide and clk_prec, the clocks of the entry's
+       synchronizers
+     - tighter: the chip sees a hold check that the block waives, and a
+       setup check against a clk_wide or clk_prec edge instead of a bound of
+       one scan_clk period
+   * - SHIFT
+     - ``set_max_delay`` and ``set_false_path -hold`` from clk_prec to
+       scan_clk, and between clk_wide and clk_prec
+     - left out: paths inside the clock entry and its two flops on scan_clk
+     - neither; the block's timing covers them
 
-Resets
-------
+Timing the hand-off
+~~~~~~~~~~~~~~~~~~~
 
-rst_core_n and rst_fab_n are asynchronous and active low. Hold each low for
-at least 400 ns with all clocks running. The fabric's bridge must share
-rst_fab_n and discard a partial packet, because a fabric reset cuts a packet
-on the result link. A core reset alone lets the link finish a packet with
-zero words and an aborted trailer.
+The build ends by timing the hand-off as the chip team will:
+``scripts/handoff/check_timing.py`` starts the open static timer (OpenROAD's
+``sta``) once for each mode at the slow and the fast corner, with the kit's
+Liberty of the corner, ``pce.v``, the corner's SPEF and the hand-off's SDC.
+It fails on any line of the timer's log that it does not know, which takes
+in every warning and error, such as an SDC object that is not found, and on
+any unconstrained endpoint. A scan data pin whose scan_en the mode holds at 0
+is idle and passes, as in the layout's checks and the sign-off; WIDE and PREC
+have eight such pins. Each run also plants an SDC line that names no port and
+a copy without the smp_valid input delays, and fails unless it finds both.
+It writes the worst slacks to ``timing.txt`` beside the block's own slacks,
+which the constraints' generator takes under the project's constraints on the
+same parasitics.
+
+.. list-table:: Hand-off timing of run handoff_1 (the layout of signoff_1), worst slack in ns
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup, hand-off
+     - hold, hand-off
+     - setup, block
+     - hold, block
+   * - WIDE
+     - slow
+     - +0.921
+     - +0.317
+     - +0.921
+     - +0.317
+   * - WIDE
+     - fast
+     - +2.024
+     - +0.098
+     - +1.988
+     - +0.098
+   * - PREC
+     - slow
+     - +2.351
+     - +0.317
+     - +2.262
+     - +0.317
+   * - PREC
+     - fast
+     - +3.265
+     - +0.098
+     - +3.229
+     - +0.098
+   * - SHIFT
+     - slow
+     - +5.826
+     - +0.287
+     - +5.826
+     - +0.287
+   * - SHIFT
+     - fast
+     - +7.145
+     - +0.102
+     - +7.145
+     - +0.102
+   * - CAPTURE
+     - slow
+     - +5.826
+     - +0.287
+     - +5.826
+     - +0.287
+   * - CAPTURE
+     - fast
+     - +7.145
+     - +0.102
+     - +7.145
+     - +0.102
+
+The block's columns time the project's constraints on the hand-off's
+parasitics, the final stage's extraction scaled by corner. The sign-off
+extracts afresh and reads +0.995 ns of setup in WIDE at the slow corner
+where the hand-off's parasitics give +0.921 ns; the hand-off is the more
+pessimistic of the two.
+
+Where the two differ, the worst path runs from a port. The project's helper
+sets the port delay against one register's clock pin, the one nearest the
+mean, and the timer takes that pin's late arrival for an input's setup and
+its early arrival for an input's hold, each with the 5% derate. The hand-off
+adds the arrival midway between the two, so port paths of inputs keep up to
+half the early-to-late spread more slack there: 0.089 ns in PREC at the
+slow corner in run handoff_1.
+
+The abstract
+~~~~~~~~~~~~
+
+The build fails on a view that is missing or empty, a file in the folder that
+the manifest does not describe, a signal pin off its edge or layer, a supply
+pin other than TopMetal1, a timing view without every port of the netlist, a
+TopMetal2 or TopVia2 shape in the abstract or the GDS, a spot of Metal1 to
+Metal5 or TopMetal1 that the abstract neither blocks nor holds a pin of that
+layer within 2 um of, and an abstract outline other than the GDS's top cell
+and its placement boundary (``scripts/handoff/check_abstract.py``, with
+KLayout's module). Each check plants one fault of each kind on every run and
+fails if it does not find it. The abstract written before, with obstructions
+grown from the block's shapes, left between 0.08 and 1.6 mm2 open on each of
+these layers; the abstract now blocks each layer that the block uses over the
+whole block.
+
+Pin order
+~~~~~~~~~
+
+``pce_pins.csv`` gives each signal pin's direction, edge, layer, position
+and order along its edge. The order counts from 1 from the south-west
+corner: up the west and east edges, and across the south edge from west to
+east. Positions are the pin's centre in um from the block's lower left
+corner. The supply pins VDD and VSS are the TopMetal1 straps and are left
+out of the pin order.
 
 Scan
 ----
 
 scan_in[7:0] and scan_out[7:0] are eight chains, shifted with test_mode and
-scan_en at 1 on scan_clk. One chain starts in the fabric domain and crosses
-into the core domain through a lockup latch. The chain order is in the run
-records of the final build.
+scan_en at 1 on scan_clk. One chain starts in the fabric tree and crosses
+into the core tree through a lockup latch. ``pce_scan_chains.txt`` describes
+the chains as the final layout has them. It is generated by
+``flow/pce/handoff_scan.tcl``, which traces each chain in the final database
+from scan_out back to scan_in, and the project's scan-shift check compares
+the chains that it traces in the final netlist with this file.
+
+The file is plain text, one item a line; lines that start with ``#`` are
+comments.
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - meaning
+   * - ``mode SHIFT test_mode 1 scan_en 1``
+     - the values of the two test pins in a test mode, read from the
+       project's SHIFT and CAPTURE constraints; one line each
+   * - ``chain N scan_in[N] scan_out[N] length L``
+     - the start of chain N, its input and output ports and its number of
+       flops
+   * - ``segment K tree T clock C``
+     - the start of the chain's K-th run of flops between lockup latches,
+       counting from 0 at scan_in; T is ``fabric`` or ``core``, the tree
+       that clocks the run, and C the clock that the timer finds at its
+       first flop in SHIFT
+   * - ``flop NAME PIN``
+     - one scan flop, in shift order from the scan_in side: NAME is its
+       instance in pce.v and PIN the output (Q or Q_N) that feeds the next
+       element. The flops capture on the rising edge of scan_clk.
+   * - ``lockup NAME CELL tree T clock C``
+     - a lockup latch between two segments, its cell (sg13g2_dllrq_1,
+       transparent while its clock is low) and the tree of that clock
+   * - ``inverter NAME CELL``
+     - an inverter on the chain between two elements, which inverts the
+       shifted data; buffers are left out
+   * - ``end chain N``
+     - the end of chain N, at scan_out[N]
+
+In run handoff_1 the chains hold 1061, 1061, 1060, 1061, 1061, 1061, 1060
+and 1061 flops. Chain 0 starts with the 272 flops of the fabric tree,
+passes the lockup latch scan_lockup_0 and ends with 789 flops of the core
+tree; every other chain lies in the core tree. In SHIFT test_mode and
+scan_en are 1, in CAPTURE test_mode is 1 and scan_en 0; mode_prec is free in
+both, since test_mode puts scan_clk on both trees.
