@@ -530,7 +530,7 @@ It writes the worst slacks to ``timing.txt`` beside the block's own slacks,
 which the constraints' generator takes under the project's constraints on the
 same parasitics.
 
-.. list-table:: Hand-off timing of run handoff_1 (the layout of signoff_1), worst slack in ns
+.. list-table:: Hand-off timing of run handoff_1 (the layout of signoff_1; run handoff_2 of release 1.0 gave the same), worst slack in ns
    :header-rows: 1
 
    * - mode
@@ -587,6 +587,13 @@ same parasitics.
      - +0.102
      - +7.145
      - +0.102
+
+With every check of ``check_setup``, the timer also warns in WIDE that
+8,495 register pins have several clocks: clk_prec reaches them through the
+PREC gate, whose enable the constraints hold at 0. No path from clk_prec to
+them is timed (checked at u_capture.frame_data[100] in run handoff_1), and
+the chip-side check reads only the unconstrained endpoints; the warning was
+not analysed further.
 
 The block's columns time the project's constraints on the hand-off's
 parasitics, the final stage's extraction scaled by corner. The sign-off

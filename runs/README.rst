@@ -123,3 +123,34 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      -
      - doc/integration.rst
+   * - signoff_2
+     - a7679f1
+     - clean clone, synthesis to GDS, full sign-off with the record check,
+       own checks: SIGNOFF PASS, figures equal to signoff_1
+     - +0.995
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 823,603
+     - release_1_0.rst
+   * - release_1_0
+     - a7679f1
+     - the release sign-off in the same clone: SIGNOFF PASS
+     - +0.995
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 823,603
+     - release_1_0.rst
+   * - handoff_2
+     - a7679f1
+     - make handoff in the same clone, every check passing
+     - +0.921 (hand-off parasitics)
+     - 0
+     - +0.098
+     -
+     -
+     -
+     - release_1_0.rst
