@@ -34,13 +34,17 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/pce.gds $(HANDOFF_DIR)/pce.lef $(HANDOFF_LIBS) $
   $(HANDOFF_SPEFS) $(HANDOFF_CONSTRAINTS) $(HANDOFF_DIR)/pce_pins.csv $(HANDOFF_DIR)/pce_scan_chains.txt \
   $(HANDOFF_DIR)/timing.txt
 
+# how scan_en settles at the scan enable pins, at the slow and the fast corner: figures for the tester, no view
+HANDOFF_SCAN_ENABLE := $(foreach corner,slow fast,$(HANDOFF_RUN)/scan_enable_$(corner).txt)
+
 .PHONY: handoff
 
 # one session at a time, within the four threads
 .NOTPARALLEL: handoff
 
 # check the abstract, the pins and the timing views' ports, then list every view
-handoff: $(HANDOFF_VIEWS) scripts/pin_order.py scripts/handoff/check_abstract.py scripts/handoff/manifest.py
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_SCAN_ENABLE) scripts/pin_order.py scripts/handoff/check_abstract.py \
+  scripts/handoff/manifest.py
 	@echo "handoff: checking the abstract's obstructions, layers and outline against the GDS"
 	$${PYTHON_EXE:-python3} scripts/handoff/check_abstract.py --self-test --lef $(HANDOFF_DIR)/pce.lef \
 	  --gds $(HANDOFF_DIR)/pce.gds
@@ -50,6 +54,7 @@ handoff: $(HANDOFF_VIEWS) scripts/pin_order.py scripts/handoff/check_abstract.py
 	@echo "handoff: writing MANIFEST.txt"
 	python3 scripts/handoff/manifest.py $(HANDOFF_DIR) $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_VIEWS))
 	@cat $(HANDOFF_DIR)/MANIFEST.txt
+	@cat $(HANDOFF_SCAN_ENABLE)
 
 # the final stage writes its netlist and extraction with its database
 $(HANDOFF_FINAL)/pce.v $(HANDOFF_FINAL)/pce.spef: $(HANDOFF_FINAL)/pce.odb
@@ -75,7 +80,7 @@ $(HANDOFF_DIR)/pce_%.spef: $(HANDOFF_FINAL)/pce.spef
 
 # one mode's standalone constraints at one corner, from the project's constraints and the helper
 $(HANDOFF_CONSTRAINTS): $(HANDOFF_DIR)/constraints/pce_%.sdc: $(HANDOFF_FINAL)/pce.odb $(HANDOFF_SPEFS) \
-  $(HANDOFF_PROJECT_SDC) flow/pce/handoff_constraints.tcl $(HANDOFF_SETUP)
+  $(HANDOFF_PROJECT_SDC) flow/pce/handoff_constraints.tcl scripts/handoff/port_groups.tcl $(HANDOFF_SETUP)
 	@echo "handoff: standalone constraints $*"
 	@mkdir -p $(HANDOFF_RUN) $(@D)
 	$(HANDOFF_ENV) PCE_MODE=$(call handoff_mode,$*) PCE_CORNER=$(call handoff_corner,$*) $(HANDOFF_LAYPNR) \
@@ -128,8 +133,18 @@ $(HANDOFF_DIR)/pce_pins.csv: $(HANDOFF_DIR)/pce.lef $(HANDOFF_DIR)/pce.v scripts
 
 # every mode at the slow and the fast corner from the hand-off folder alone, in the open static timer
 $(HANDOFF_DIR)/timing.txt: $(HANDOFF_DIR)/pce.v $(HANDOFF_SPEFS) $(HANDOFF_CONSTRAINTS) \
-  scripts/handoff/check_timing.py scripts/handoff/time_handoff.tcl flow/pce/views.tcl
+  scripts/handoff/check_timing.py scripts/handoff/time_handoff.tcl scripts/handoff/port_groups.tcl flow/pce/views.tcl
 	@echo "handoff: timing the hand-off as the chip team reads it"
 	python3 scripts/handoff/check_timing.py --self-test --handoff $(HANDOFF_DIR) --table $@.new
 	mv $@.new $@
 	@cat $@
+
+# scan_en's arrival at the scan enable pins and what it asks of the tester, from the hand-off folder alone
+$(HANDOFF_SCAN_ENABLE): $(HANDOFF_RUN)/scan_enable_%.txt: $(HANDOFF_DIR)/pce.v $(HANDOFF_DIR)/pce_%.spef \
+  $(HANDOFF_DIR)/constraints/pce_shift_%.sdc scripts/handoff/scan_enable.tcl flow/pce/views.tcl
+	@echo "handoff: scan_en at the scan enable pins, $* corner"
+	@mkdir -p $(@D)
+	HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$* HANDOFF_SCAN_ENABLE=$@.new \
+	  sta -no_splash -exit -threads $(HANDOFF_THREADS) scripts/handoff/scan_enable.tcl > $(HANDOFF_RUN)/scan_enable_$*.log 2>&1 \
+	  || { rm -f $@.new; tail -20 $(HANDOFF_RUN)/scan_enable_$*.log; exit 1; }
+	mv $@.new $@

@@ -7,7 +7,7 @@ LAYOUT_ENV := PCE_NETLIST=$(PCE_NETLIST) PCE_BUILD=$(PCE_BUILD) PCE_CONSTRAINTS=
 
 FLOW_SETUP := flow/pce/setup.tcl flow/pce/views.tcl flow/lib/stage.tcl
 FLOORPLAN_SCRIPTS := flow/pce/floorplan.tcl flow/pce/macros.tcl flow/pce/region.tcl flow/pce/band.tcl flow/pce/pins.tcl \
-  flow/pce/pdn.tcl flow/lib/tracks.tcl
+  flow/pce/pdn.tcl flow/pce/entry.tcl flow/lib/tracks.tcl
 SDC_FILES := $(wildcard $(PCE_CONSTRAINTS)/*.sdc $(PCE_CONSTRAINTS)/*.tcl)
 
 # inputs of each stage, held by content stamps
@@ -17,7 +17,7 @@ STAMP_INPUTS_place = flow/pce/place.tcl flow/pce/band.tcl flow/lib/modes.tcl $(S
 STAMP_INPUTS_clock = flow/pce/clock.tcl flow/lib/modes.tcl $(SDC_FILES)
 STAMP_INPUTS_final = flow/pce/final.tcl flow/lib/modes.tcl $(SDC_FILES)
 STAMP_INPUTS_check = flow/pce/check.tcl $(SDC_FILES)
-STAMP_INPUTS_route = flow/pce/route.tcl flow/pce/eco.tcl flow/lib/modes.tcl  $(SDC_FILES)
+STAMP_INPUTS_route = flow/pce/route.tcl flow/pce/eco.tcl tools/route_share.tcl flow/lib/modes.tcl  $(SDC_FILES)
 
 # run one stage's script; its database, DEF and log land in the stage's folder
 define layout_stage

@@ -1,8 +1,8 @@
 # Switching record: the testbench's switching run, probed at every mode switch, on the RTL and the final netlist
 #
 # make switching-record writes runs/switching.rst through tests/switching/run_switching.py, with its runs and
-# logs in build/switching. The script calls the two rules below for the timed runs and `make sim`
-# (tools/sim.mk) for the runs without delays.
+# logs in build/switching. The script calls the two rules below for the timed runs, with its SDF edit
+# (tests/switching/sdf_edit.py) between them, and `make sim` (tools/sim.mk) for the runs without delays.
 
 SWITCHING_NETLIST ?= $(PCE_BUILD)/final/pce.v
 SWITCHING_SPEF ?= $(PCE_BUILD)/final/pce.spef
@@ -20,8 +20,10 @@ switching-sdf:
 	SDF_NETLIST=$(SDF_NETLIST) SDF_SPEF=$(SDF_SPEF) SDF_CORNER=$(SDF_CORNER) SDF_SDC=$(SDF_SDC) SDF_OUT=$(SDF_OUT) \
 	  sta -no_splash -threads $(SWITCHING_THREADS) -exit tests/switching/write_sdf.tcl
 
-# Four-state run with the SDF annotated under the bench's dut. Timing checks report into SWITCHING_TCHK
-# and leave the notifiers at rest, so the run shows each violation without turning it into unknowns.
+# Four-state run with the SDF annotated under the bench's dut. Every timing-check violation goes into
+# SWITCHING_TCHK and toggles its notifier, which makes the cell's output unknown (-tchk_xgen: in the kit's
+# table cells too). The simulator has no option that switches off one instance's checks, so the record's
+# SDF edit (tests/switching/sdf_edit.py) sets the limits of the synchronizers' first stages to 0.
 switching-sim-timed:
 	poppy sim -f $(SWITCHING_FILES) --top pce_tb --seed $(SWITCHING_SEED) --threads $(SWITCHING_THREADS) \
-	  -sdf max:pce_tb.dut=$(SWITCHING_SDF) -tchk_report $(SWITCHING_TCHK) $(SWITCHING_ARGS)
+	  -sdf max:pce_tb.dut=$(SWITCHING_SDF) -tchk_report $(SWITCHING_TCHK) -tchk_xgen $(SWITCHING_ARGS)

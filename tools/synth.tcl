@@ -38,10 +38,6 @@ set_clock_gating -off
 read_rtl -top pce $rtl_files
 read_sdc -read_dir $::env(SIGNOFF_HOME) constraints/pce_wide.sdc
 
-# Stop clk_prec at the PREC gate's output as well.
-# Synthesis carries a clock through an integrated gate whose enable is held at 0, which would put clk_prec on the core tree in WIDE.
-set_case_analysis 0 [get_pins u_clock_entry.u_prec_gate.u_cell/GCLK]
-
 synthesize -stages [file join $out_dir stages]
 
 # netlist and reports
