@@ -5,11 +5,15 @@
     "rtl/pce.sv",
     "rtl/pce_biquad.sv",
     "rtl/pce_capture.sv",
-    "rtl/pce_clock_enable_gate.sv",
+    "rtl/pce_clock_enable_latch.sv",
     "rtl/pce_clock_entry.sv",
     "rtl/pce_clock_gate.sv",
     "rtl/pce_clock_mux.sv",
-    "rtl/pce_clock_or.sv",
+    "rtl/pce_clock_nand.sv",
+    "rtl/pce_clock_root.sv",
+    "rtl/pce_clock_select_inverter.sv",
+    "rtl/pce_clock_source_gate.sv",
+    "rtl/pce_clock_tap.sv",
     "rtl/pce_config.sv",
     "rtl/pce_config_bank.sv",
     "rtl/pce_config_response.sv",

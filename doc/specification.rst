@@ -26,7 +26,7 @@ Frames enter at the west edge and results leave at the east edge.
    * - clock entry
      - pce_clock_entry
      - sources
-     - glitch-free mux of clk_wide and clk_prec, test muxes to scan_clk
+     - glitch-free mux of clk_wide and clk_prec, test selects to scan_clk
    * - reset
      - pce_reset
      - each
@@ -140,30 +140,132 @@ analysis picks the mux paths.
 Glitch-free mux
 ~~~~~~~~~~~~~~~
 
-Each source clock has a gate (sg13g2_lgcp_1) whose enable comes from a
-two-flop synchronizer clocked by that source. The WIDE side synchronizes
-``~mode_prec & ~prec_enabled`` and the PREC side ``mode_prec &
-~wide_enabled``, where each side's enabled flag is the other side's
-synchronizer output. The two gated clocks are ORed. A switch therefore stops
-the old clock low after its synchronizer has seen the request, waits until
-the new side has seen the old side stop, and starts the new clock at a full
-high phase. No phase is shorter than the source's own, which is at least
-4.167 ns. A static mux (sg13g2_mux2_2) behind the OR puts scan_clk on the
-core tree when test_mode is 1, and a second one does the same for the fabric
-tree. The synchronizer flops of the entry are kit flip-flops without scan. A
-reset of one domain never stops or switches the core clock. While both
-rst_core_n and rst_fab_n are low, the PREC side is reset and the reset counts
-as a request for WIDE through the normal handshake, so the core clock runs
-during the reset without a short phase and returns to PREC after it. The WIDE
-side has no reset, because forcing it on would start clk_wide while clk_prec
-is still high.
+The entry is built of matched inverting stages, each a kit cell behind a
+wrapper of its own:
 
-In WIDE the SDC holds the PREC gate's enable at 0, and in PREC the WIDE
-gate's, so only one source reaches the tree in each mode. The entry's
-synchronizer flops stay timed on their own source clocks in both functional
-modes. The core learns the running mode through two more flops on the core
-tree (``core_mode_prec``), because the entry's flops are clocked from the
-pins, about 2 ns ahead of the tree.
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cell
+     - inputs
+     - output
+   * - source gates ``u_wide_gate``, ``u_prec_gate``
+     - sg13g2_nand2_2
+     - the source clock on B, its held enable on A
+     - the inverted source while enabled, else 1
+   * - source merge ``u_source_merge``
+     - sg13g2_nand2_2
+     - the WIDE gate on B, the PREC gate on A
+     - the running source (``source_clk``)
+   * - functional select ``u_core_functional``
+     - sg13g2_nand2_2
+     - source_clk on B, ``~test_mode`` on A (sg13g2_inv_1)
+     - inverted source_clk while test_mode is 0
+   * - test select ``u_core_test``
+     - sg13g2_nand2_2
+     - scan_clk on B, test_mode on A
+     - inverted scan_clk while test_mode is 1
+   * - core merge ``u_core_merge``
+     - sg13g2_nand2_2
+     - the functional select on B, the test select on A
+     - the core clock
+   * - root buffer ``u_core_root``
+     - sg13g2_buf_8
+     - the core merge
+     - the root of the core tree (``clk_core``)
+   * - taps ``u_wide_tap``, ``u_prec_tap``
+     - sg13g2_buf_2
+     - the source clock
+     - the clock of that source's synchronizer and latch
+
+Each source's enable comes from a two-flop synchronizer clocked by that
+source (``u_wide_sync``, ``u_prec_sync``; kit flip-flops without scan) and
+passes into the gate through a latch that is open while the source is low
+(sg13g2_dllrq_1, ``u_wide_hold``, ``u_prec_hold``, without reset). The
+synchronizer and the latch take the source through a tap buffer beside the
+gate, so that each source pin drives only its gate and its tap. The WIDE
+side synchronizes ``~(mode_prec & entry_rst_n) & ~prec_enabled`` and the
+PREC side ``mode_prec & ~wide_enabled``, where each enabled flag is a
+synchronizer's output and ``entry_rst_n`` is ``rst_core_n | rst_fab_n``.
+The PREC synchronizer is reset by ``entry_rst_n``; the WIDE synchronizer and
+both latches have no reset. A second, plain mux (sg13g2_mux2_2) puts
+scan_clk on the fabric tree when test_mode is 1; clk_fab's phases are its
+own and are not part of the switching requirement.
+
+Duty cycle. Every stage from clk_wide to the tree root inverts, so a rising
+edge at the pin takes the falling arc of the source gate and the functional
+select and the rising arc of the other two, and a falling edge the opposite
+arcs. With one cell, one input pin (B) and near-equal loads in every stage,
+each stage's unequal rise and fall cancels against the next one's. The root
+buffer is a fixed cell, so the last stage drives the same load in every
+layout, and the layout fixes all the stages in a block just above the clock
+pins on the south edge, each pin under the stage that it enters (Floorplan). The budget: clk_wide is 4.166 ns high and
+4.167 ns low in the testbench and the clock check compares phases at 10 ps,
+so the entry may change either phase by 1 to 2 ps at most, at any corner:
+the high phase may shrink by at most 1 ps and the low phase by at most 2 ps
+(a phase of 4.165 ns still reads 4.17 ns). This budget binds the chain from
+the clk_wide pin to the tree root; clk_prec's phases are 6.1 ns and scan_clk's
+20 ns, far above 4.17 ns. The stages were chosen from the timer's rise and
+fall delays of every size and pin combination at the slow, typical and fast
+corners (``scripts/timing/entry_stages.py``); runs/duty_1.rst records the
+table and the measured phases.
+
+Handshake. A gate changes its output only while its source is low: its
+latch passes a new enable only then, and while the source is low the NAND
+gives 1 whatever the enable. So no gate ever cuts or adds a pulse of its own
+source, and the tree sees whole source phases, or none:
+
+- Steady state: one enable is 1 and the other 0. The closed gate gives 1, so
+  the merge passes the running source, inverted twice.
+- WIDE to PREC: mode_prec rises at t0. The WIDE synchronizer's output falls
+  at a rising edge t1 of clk_wide. The latch is closed during that high
+  phase, so the phase ends in full at t1 + 4.166 ns and the gate then stays
+  closed. The PREC request rises only after wide_enabled has fallen, and the
+  PREC synchronizer's output rises at a rising edge of clk_prec at least one
+  clk_prec period after t1; its latch opens at the next falling edge and the
+  first PREC pulse starts one more period later. The tree is low from
+  t1 + 4.166 ns until at least t1 + 2 x 12.207 ns.
+- PREC to WIDE: the same with the roles swapped. The last PREC phase ends
+  6.1 ns after prec_enabled falls; the first WIDE pulse starts at least two
+  clk_wide periods (16.7 ns) after it.
+- Both resets low: the PREC synchronizer is cleared at once, but the PREC
+  latch takes the 0 only while clk_prec is low, so a PREC high phase in
+  progress ends in full. The WIDE side sees ``prec_enabled`` at 0 and a
+  request, and starts as in a switch. If clk_prec is stopped low, the latch
+  is open and the gate is already closed; if it is stopped high, the tree
+  stays high until clk_prec falls, which lengthens a phase and shortens
+  none. After the resets, mode_prec at 1 is an ordinary switch to PREC. A
+  reset of one domain alone leaves ``entry_rst_n`` at 1 and the entry
+  untouched.
+- test_mode: it changes only while scan_clk is held low and the running
+  source clock is low, with scan_clk stopped for half its period before a
+  change to 0 and started no sooner than 4.17 ns after a change to 1. Both
+  select NANDs then give 1 across the change, so the core merge stays low,
+  and the next rise comes from the newly selected clock, a full phase after
+  the old clock's last fall. The testbench's TEST command does the same.
+- Precondition: mode_prec stays stable for at least 1 us after each change
+  (the interface's Mode switch). A reversal sooner could leave both
+  synchronizers with a request in flight at once.
+
+The timer checks the glitch-free condition at every gate. The enable enters
+the NAND's combinational pin A from the latch, so the timer's clock gating
+check on that NAND requires the enable to settle before the source rises and
+to hold until after it falls. In WIDE the SDC holds the PREC gate's pin A at
+0, and in PREC the WIDE gate's, so that only one source reaches the tree in
+each mode in every timer that reads the constraints. The entry's
+synchronizer flops and latches stay timed on their own source clocks in both
+functional modes. The core learns the running mode through two more flops on
+the core tree (``core_mode_prec``), because the entry's flops are clocked
+from the pins through the taps, about 1.5 ns ahead of the tree.
+
+The timer's check for register pins reached by several clocks traces clocks
+through cells whatever their constants. So each mode's SDC also disables the
+arcs that its constants stop: in WIDE clk_prec's arc through the PREC gate,
+in PREC clk_wide's through the WIDE gate, in both scan_clk's arcs through the
+test select and the fabric mux, and in SHIFT and CAPTURE the functional
+clocks' arcs through the functional select and the fabric mux. Each
+functional mode then carries one clock on each tree, in every timer session.
 
 Resets and holds
 ----------------
@@ -541,7 +643,10 @@ east.
 - The lanes fill the middle, between the delay read flops and the queue. The
   packer and the parser sit by the east pins.
 - The clock entry, resets and scan pins sit on the south edge between
-  u_delay2 and u_sine.
+  u_delay2 and u_sine. The entry's stages, taps, latches, synchronizers and
+  root buffer are fixed in five rows 80 um into that pin window, and the
+  pins clk_prec, clk_wide and scan_clk sit on the Metal2 track under the pin
+  B of the stage that each enters (Glitch-free mux).
 - Signals use Metal1 to Metal5. The grid has Metal1 rails, Metal5 horizontal
   straps that also cross the SRAMs' Metal4 supply pins, and TopMetal1
   vertical straps that are the block's supply pins. The layout has no

@@ -381,6 +381,8 @@ def check_chains(layout, values, notes=None):
 
 
 OUTPUT_PINS = ("Q", "Q_N", "X", "Y", "L_HI", "L_LO", "GCLK")
+# the clock entry's last NAND stage, where the core tree starts; the fabric tree starts at a mux from clk_fab
+CORE_TREE_ROOT = "u_clock_entry.u_core_merge.u_cell"
 
 
 def clock_tree(layout, net_of, drivers, inst):
@@ -395,15 +397,19 @@ def clock_tree(layout, net_of, drivers, inst):
             net = net_of.get((cell, "CLK"))
         elif re.match(r"sg13g2_(buf|inv)_", master):
             net = net_of.get((cell, "A"))
+        elif cell == CORE_TREE_ROOT:
+            return "core"
         else:
             source = net_of.get((cell, "A0"))
+            if source is None:
+                return "unknown"
             for _ in range(50):
                 upstream = drivers.get(source)
                 if upstream is None or not layout.cells[upstream[0]]["master"].startswith("sg13g2_buf"):
                     break
                 source = net_of.get((upstream[0], "A"))
             port = [p for p, pin in layout.pins.items() if pin["net"] == source]
-            return "fabric" if port == ["clk_fab"] else "core"
+            return "fabric" if port == ["clk_fab"] else "unknown"
     return "unknown"
 
 

@@ -111,6 +111,11 @@ what = "latch"
 names = ["scan_lockup_0"]
 reason = "lockup latch where the chain that starts in the fabric tree enters the core tree"
 
+[[allow]]
+what = "latch"
+names = ["u_clock_entry.u_wide_hold.u_cell", "u_clock_entry.u_prec_hold.u_cell"]
+reason = "the clock entry's enable latches, open while their source clock is low, so that each gate's enable changes only while the gate holds its output"
+
 # The feed points follow the final layout's TopMetal1 straps.
 [[rebuilt]]
 committed = "signoff/pce_power.toml"

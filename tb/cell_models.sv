@@ -24,24 +24,6 @@ module sg13g2_dfrbp_1 (
 
 endmodule
 
-module sg13g2_lgcp_1 (
-  output logic GCLK,
-  input  logic CLK,
-  input  logic GATE
-);
-
-  logic enable;
-
-  // open while the clock is low
-  always_latch begin
-    if (!CLK)
-      enable = GATE;
-  end
-
-  assign GCLK = CLK & enable;
-
-endmodule
-
 module sg13g2_slgcp_1 (
   output logic GCLK,
   input  logic CLK,
@@ -72,12 +54,56 @@ module sg13g2_mux2_2 (
 
 endmodule
 
-module sg13g2_or2_2 (
-  output logic X,
+module sg13g2_nand2_2 (
+  output logic Y,
   input  logic A,
   input  logic B
 );
 
-  assign X = A | B;
+  assign Y = ~(A & B);
+
+endmodule
+
+module sg13g2_inv_1 (
+  output logic Y,
+  input  logic A
+);
+
+  assign Y = ~A;
+
+endmodule
+
+module sg13g2_buf_2 (
+  output logic X,
+  input  logic A
+);
+
+  assign X = A;
+
+endmodule
+
+module sg13g2_buf_8 (
+  output logic X,
+  input  logic A
+);
+
+  assign X = A;
+
+endmodule
+
+module sg13g2_dllrq_1 (
+  output logic Q,
+  input  logic D,
+  input  logic GATE_N,
+  input  logic RESET_B
+);
+
+  // open while GATE_N is low
+  always_latch begin
+    if (!RESET_B)
+      Q = 1'b0;
+    else if (!GATE_N)
+      Q = D;
+  end
 
 endmodule

@@ -59,9 +59,10 @@ initialize_floorplan -site $site \
 source flow/lib/tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# SRAMs, capture band, pins and power grid
+# SRAMs, capture band, pins, the clock entry's cells and power grid
 source flow/pce/macros.tcl
 source flow/pce/region.tcl
+source flow/pce/entry.tcl
 source flow/pce/pins.tcl
 source flow/pce/pdn.tcl
 

@@ -58,8 +58,15 @@ foreach inst [[block] getInsts] {
     error "scan: [$inst getName] has no clock mux at the root of its tree"
   }
   if {![dict exists $roots [$root getName]]} {
-    set port [source_port [[$root findITerm A0] getNet]]
-    dict set roots [$root getName] [expr {$port eq $fabric_clock_port ? "fabric" : "core"}]
+    # the fabric tree starts at a mux whose A0 comes from clk_fab, the core tree at the entry's last NAND stage
+    set a0 [$root findITerm A0]
+    if {$a0 ne "NULL" && [source_port [$a0 getNet]] eq $fabric_clock_port} {
+      dict set roots [$root getName] fabric
+    } elseif {[$root getName] eq $core_tree_root} {
+      dict set roots [$root getName] core
+    } else {
+      error "scan: [$inst getName] is clocked from [$root getName], the root of neither tree"
+    }
     puts "scan: tree root [$root getName] is the [dict get $roots [$root getName]] tree"
   }
   if {[dict get $roots [$root getName]] eq "fabric"} {

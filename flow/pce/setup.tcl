@@ -54,6 +54,7 @@ set scan_twins {
 set scan_exempt {u_clock_entry.*}
 set sync_first_stages {*.first_stage*}
 set fabric_clock_port clk_fab
+set core_tree_root u_clock_entry.u_core_merge.u_cell
 set scan_enable_port scan_en
 set scan_strip 40.0
 set lockup_latch sg13g2_dllrq_1
@@ -80,8 +81,10 @@ set eco_hold_margin 0.05
 set hold_margin 0.1
 set sram_hold_uncertainty 0.10
 
-# routing
+# routing: the share of each layer's tracks that global routing leaves for pin access
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# gcell edges that may end over that share, where the router finds free tracks on every one of them
+set route_share_edges 5
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 set top_signal_layer Metal5

@@ -10,6 +10,13 @@ module pce_clock_tb;
   localparam real FABRIC_PERIOD = 10.0;
   localparam real RESET_LENGTH = 400.0;
   localparam real SWITCH_SETTLE = 800.0;
+  localparam real WIDE_HIGH = 4.166;
+  localparam real WIDE_LOW = 4.167;
+  localparam real PREC_HALF = 6.103;
+  localparam real SCAN_HALF = 20.0;
+  localparam int SCAN_CYCLES = 20;
+  // the latest that a tree root may follow scan_clk, layout delays included
+  localparam real TREE_LAG = 5.0;
 
   // ports
   logic clk_wide = 1'b0;
@@ -62,11 +69,13 @@ module pce_clock_tb;
 
   // The glitch-free mux output and the root of the core tree, which a netlist keeps as cell pins.
 `ifdef GATE_LEVEL
-  wire mux_clock = dut.\u_clock_entry.u_source_or.u_cell .X;
-  wire tree_clock = dut.\u_clock_entry.u_core_mux.u_cell .X;
+  wire mux_clock = dut.\u_clock_entry.u_source_merge.u_cell .Y;
+  wire tree_clock = dut.\u_clock_entry.u_core_merge.u_cell .Y;
+  wire fabric_clock = dut.\u_clock_entry.u_fabric_mux.u_cell .X;
 `else
-  wire mux_clock = dut.u_clock_entry.clk_core;
+  wire mux_clock = dut.u_clock_entry.source_clk;
   wire tree_clock = dut.clk_core;
+  wire fabric_clock = dut.u_clock_entry.clk_fabric;
 `endif
 
   int seed;
@@ -183,6 +192,7 @@ module pce_clock_tb;
       check_period(expected_period, i);
     end
 
+    enter_test_mode();
     $display("mux output: %0d phases, shortest high %0.2f ns, shortest low %0.2f ns", mux_phases, mux_min_high, mux_min_low);
     $display("tree root: %0d phases, shortest high %0.2f ns, shortest low %0.2f ns", tree_phases, tree_min_high, tree_min_low);
     if (mux_phases == 0 || tree_phases == 0)
@@ -193,6 +203,31 @@ module pce_clock_tb;
       $display("CLOCK FAIL (%0d errors)", errors);
     $finish;
   end
+
+  // Enter test mode as the specification's Glitch-free mux asks: with scan_clk stopped low and the
+  // running source low, and scan_clk started 4.17 ns or more later. Then both tree roots must follow
+  // scan_clk itself, not its inverse, for every cycle.
+  task automatic enter_test_mode();
+    @(negedge clk_wide);
+    #0.5;
+    test_mode = 1'b1;
+    $display("[%0.3f ns] test_mode 1", $realtime);
+    #(SCAN_HALF);
+    repeat (SCAN_CYCLES) begin
+      scan_clk = 1'b1;
+      #(TREE_LAG);
+      if (tree_clock !== 1'b1 || fabric_clock !== 1'b1)
+        report_error($sformatf("in test mode, %0.1f ns after scan_clk rose, the core tree root is %b and the fabric tree root %b",
+                               TREE_LAG, tree_clock, fabric_clock));
+      #(SCAN_HALF - TREE_LAG);
+      scan_clk = 1'b0;
+      #(TREE_LAG);
+      if (tree_clock !== 1'b0 || fabric_clock !== 1'b0)
+        report_error($sformatf("in test mode, %0.1f ns after scan_clk fell, the core tree root is %b and the fabric tree root %b",
+                               TREE_LAG, tree_clock, fabric_clock));
+      #(SCAN_HALF - TREE_LAG);
+    end
+  endtask
 
   // Check that the core clock runs from the selected source once a switch has settled.
   task automatic check_period(input real expected_period, input int switch_number);
@@ -253,6 +288,11 @@ module pce_clock_tb;
       kind = "high";
     if (value < min_phase)
       report_error($sformatf("%s %s phase of %0.2f ns ending here is under %0.2f ns", probe, kind, value, min_phase));
+    // A gate passes whole source phases or none, so a phase shorter than clk_prec's own is one of
+    // clk_wide's; anything else was cut by a gate (the specification's Glitch-free mux, Handshake).
+    if (value >= min_phase && value < rounded(PREC_HALF) && value != rounded(level === 1'b1 ? WIDE_LOW : WIDE_HIGH))
+      report_error($sformatf("%s %s phase of %0.2f ns ending here is neither a whole clk_wide phase nor as long as clk_prec's",
+                             probe, kind, value));
     return value;
   endfunction
 

@@ -240,8 +240,8 @@ bind pce_tb pce_switching_monitor switching_monitor (
   .mode_prec(mode_prec),
   .test_mode(test_mode),
 `ifdef GATE_LEVEL
-  .mux_clock(dut.\u_clock_entry.u_source_or.u_cell .X),
-  .tree_clock(dut.\u_clock_entry.u_core_mux.u_cell .X),
+  .mux_clock(dut.\u_clock_entry.u_source_merge.u_cell .Y),
+  .tree_clock(dut.\u_clock_entry.u_core_merge.u_cell .Y),
 `else
   .mux_clock(dut.u_clock_entry.source_clk),
   .tree_clock(dut.clk_core),
