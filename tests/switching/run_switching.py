@@ -7,6 +7,14 @@ bound into the testbench. It runs four times: on the RTL and on the final
 netlist without delays, and on the final netlist with the routed layout's
 delays at the slow and the fast corner. The script judges every run and writes
 the record; it exits with 1 if any run misses or cannot be read.
+
+The timed runs annotate an edited copy of the timer's SDF (tests/switching/
+sdf_edit.py): the SRAMs' checks as their models state them with the Liberty's
+values, every check of the synchronizers' first stages that
+tests/switching/sync_first_stages.txt lists at 0, and the scan flops' scan data
+checks at 0, since the run holds scan_en at 0 (tests/switching/
+pce_scan_enable_checker.sv checks that). Every other violation turns into an
+unknown, and a violation after the resets' release is a miss.
 """
 
 import argparse
@@ -21,9 +29,13 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent.parent
 sys.path.insert(0, str(ROOT / "scripts"))
 from kit_models import CELL_MODELS, SRAM_MODELS, KitModelError, kit_model_paths, make_command  # noqa: E402
+from sdf_edit import EditError, check_listed, netlist_instances, read_instance_list  # noqa: E402
 
 BUILD = ROOT / "build" / "switching"
 MONITOR = "tests/switching/pce_switching_monitor.sv"
+CHECKER = "tests/switching/pce_scan_enable_checker.sv"
+SDF_EDIT = "tests/switching/sdf_edit.py"
+SYNC_FIRST_STAGES = "tests/switching/sync_first_stages.txt"
 GENERATOR = "tests/switching/run_switching.py"
 RECORD = ROOT / "runs" / "switching.rst"
 TEST = "switching"
@@ -44,7 +56,9 @@ RUNS = {
     "slow": "final netlist, layout delays, slow corner (1.08 V, 125 C)",
     "fast": "final netlist, layout delays, fast corner (1.32 V, -40 C)",
 }
-CLOCK_ENTRY = ".u_clock_entry."
+SRAM_PREFIX = "RM_IHPSG13"
+# Violations after the release that the record lists one by one.
+LISTED_VIOLATIONS = 40
 
 
 class RunError(Exception):
@@ -145,7 +159,7 @@ def write_file_list(run, folder, netlist):
         lines += json.loads((ROOT / "design.json").read_text())["files"]
     else:
         lines += ["+define+GATE_LEVEL", str(netlist)]
-    lines += ["tb/pce_tb.sv", MONITOR]
+    lines += ["tb/pce_tb.sv", MONITOR, CHECKER]
     file_list = folder / "files.f"
     file_list.write_text("\n".join(lines) + "\n")
     return file_list
@@ -163,6 +177,22 @@ def write_sdf(corner, netlist, spef, sdc, folder):
         raise RunError(f"the timer's {corner} session shows no parasitics report")
     print(f"  SDF {corner} written in {seconds:.0f} s", flush=True)
     return sdf, int(unannotated.group(1))
+
+
+def edit_sdf(corner, sdf, netlist, folder):
+    """The edited SDF that the timed run annotates, and the edit's counts; the edit fails on anything it cannot map."""
+    edited = folder / f"pce_{corner}_edited.sdf"
+    summary = folder / f"sdf_edit_{corner}.json"
+    edited.unlink(missing_ok=True)
+    summary.unlink(missing_ok=True)
+    command = [sys.executable, SDF_EDIT, "--sdf", str(sdf), "--out", str(edited), "--corner", corner,
+               "--netlist", str(netlist), "--off-list", SYNC_FIRST_STAGES, "--scan-data-off", "--summary", str(summary)]
+    output, exit_code, seconds = call(command, folder / f"sdf_edit_{corner}.log", SDF_TIMEOUT_S)
+    if exit_code != 0 or not edited.is_file() or not summary.is_file():
+        reason = next((line for line in output.splitlines() if "FAIL" in line), output.strip()[-300:])
+        raise RunError(f"the SDF edit failed at the {corner} corner, see {shown_path(folder / f'sdf_edit_{corner}.log')}: {reason}")
+    print(f"  SDF {corner} edited in {seconds:.0f} s", flush=True)
+    return edited, json.loads(summary.read_text())
 
 
 def sdf_facts(sdf):
@@ -269,6 +299,8 @@ def annotation(bench_lines):
         "checks": r"TIMINGCHECK (\d+) \((\d+) applied\)",
         "parse_errors": r"parse errors (\d+)",
         "coverage": r"coverage: (\d+) of (\d+) annotatable instances fully annotated \((\d+) partial, (\d+) not",
+        "default_paths": r"(\d+) path rows at default",
+        "infeasible": r"(\d+) infeasible",
     }
     facts = {}
     for name, pattern in fields.items():
@@ -281,15 +313,45 @@ def annotation(bench_lines):
     if not match:
         raise RunError("the simulator printed no timing-check summary")
     facts["violations"] = (int(match.group(1)), int(match.group(2)))
+    facts["unknowns"] = "x-injection ON" in checks_line
     return facts
 
 
-def classify_violations(path, release):
-    """Timing-check violations by kind; one at the clock entry, past a synchronizer's first stage, is a miss."""
+def last_release(bench_lines):
+    """When the last reset of the run ends, from the testbench's own lines: the first release and any RESET command."""
+    release = None
+    for line in bench_lines:
+        match = re.match(rf"\[\s*{NUMBER} ns\] resets released", line)
+        if match:
+            release = max(release or 0.0, float(match.group(1)))
+        match = re.match(rf"\[\s*{NUMBER} ns\] RESET core \d+ fabric \d+ for (\d+) ns", line)
+        if match:
+            release = max(release or 0.0, float(match.group(1)) + int(match.group(2)))
+    if release is None:
+        raise RunError("the testbench printed no reset release")
+    return release
+
+
+def scan_enable(bench_lines):
+    """The scan-enable checker's closing line: source clock edges checked and violations."""
+    for line in bench_lines:
+        match = re.match(r"SCAN_ENABLE checked (\d+) source clock edges: (\d+) violations", line)
+        if match:
+            return int(match.group(1)), int(match.group(2))
+    return None
+
+
+def violation_text(row):
+    return (f"{row['instance']} ({row['cell']}) {row['check']} at {row['time']:.3f} ns, limit {row['limit']:.3f} ns, "
+            f"short by {row['short_by']} ps")
+
+
+def classify_violations(path, release, switched_off):
+    """Timing-check violations: those after the release, one by one, and those before it by kind."""
     if not path.is_file():
         raise RunError(f"the simulator wrote no timing-check report {path}")
-    kinds = {}
-    entry = []
+    before = {}
+    after = []
     rows = path.read_text().splitlines()
     if not rows or not rows[0].startswith("t\tinstance"):
         raise RunError(f"{path} does not start with the report's header")
@@ -300,25 +362,16 @@ def classify_violations(path, release):
         when = int(fields[0]) / 1000.0
         instance = fields[1].removeprefix("pce_tb.dut.")
         check = fields[3]
-        limit = int(fields[6]) / 1000.0
-        if CLOCK_ENTRY in "." + instance + "." and re.search(r"_sync\.first$", instance):
-            # The entry's synchronizers take the other clock's enable and mode_prec
-            # asynchronously; their first stage may miss setup or hold by design.
-            kind = f"first stage of a clock-entry synchronizer, {check}"
-        elif CLOCK_ENTRY in "." + instance + ".":
-            entry.append(f"{instance} {check} at {when:.3f} ns, short by {int(fields[7])} ps")
-            kind = "clock entry"
-        elif when < release:
-            kind = "start-up, before the resets are released"
-        elif fields[2].startswith("RM_IHPSG13"):
-            kind = f"SRAM {check} at the model's own limit of {limit:.3f} ns"
-        elif re.search(r"_sync\.first_stage", instance):
-            kind = f"first stage of a synchronizer, {check}"
+        if instance in switched_off:
+            # A check at 0 cannot be violated: a row here means that the edit did not reach the simulator.
+            raise RunError(f"{path}: a violation on {instance}, whose checks the SDF edit set to 0")
+        if when > release:
+            after.append({"time": when, "instance": instance, "cell": fields[2], "check": check,
+                          "limit": int(fields[6]) / 1000.0, "short_by": int(fields[7])})
         else:
-            bits_apart = re.sub(r"\[[0-9]+\]", "[]", instance)
-            kind = f"other: {bits_apart} {check}"
-        kinds[kind] = kinds.get(kind, 0) + 1
-    return kinds, entry
+            kind = f"{'SRAM' if fields[2].startswith(SRAM_PREFIX) else 'cell'} {check}"
+            before[kind] = before.get(kind, 0) + 1
+    return before, after
 
 
 # judging
@@ -486,25 +539,7 @@ def run_section(name, result):
               f"``{'BENCH PASS' if result['bench_passed'] else 'no BENCH PASS'}``; the simulator ran "
               f"{result['seconds']:.0f} s.", ""]
     if result.get("annotation"):
-        facts = result["annotation"]
-        lines += [
-            f"SDF: {facts['cells'][0]} of {facts['cells'][1]} cells matched, {facts['iopath'][1]} of "
-            f"{facts['iopath'][0]} IOPATH delays and {facts['interconnect'][1]} of {facts['interconnect'][0]} "
-            f"interconnect delays applied ({facts['interconnect'][2]} unresolved), {facts['checks'][1]} of "
-            f"{facts['checks'][0]} timing checks applied. The {facts['checks'][0] - facts['checks'][1]} not applied "
-            f"are the SRAMs' conditional setup and hold checks ({sum(result['conditional'].values())} in the file, all on "
-            f"{', '.join(sorted(result['conditional']))}), which the SRAM "
-            f"models state without a condition on the data pin; those checks keep the models' own limits. "
-            f"The timer left {result['unannotated']} drivers without parasitics. The clock entry's cells "
-            f"in the SDF: {', '.join(sorted(result['entry_cells']))}.",
-            "",
-            f"Timing checks: {facts['violations'][0]} violations on {facts['violations'][1]} instances, "
-            "reported and not turned into unknowns. None may be at the clock entry.",
-            "",
-        ]
-        lines += table(["kind", "violations"], [[kind, count] for kind, count in sorted(result["violations"].items())])
-        if any(kind.startswith("other") for kind in result["violations"]):
-            lines += ["The kinds marked other are not explained by this record and are listed under Open points.", ""]
+        lines += timing_section(result)
     if result["misses"]:
         lines += ["Misses:", ""]
         lines += [f"- {miss}" for miss in result["misses"][:40]]
@@ -549,6 +584,77 @@ def run_section(name, result):
     return lines
 
 
+def timing_section(result):
+    """The timed run's SDF, its edit and its timing checks."""
+    facts = result["annotation"]
+    edit = result["edit"]
+    # one BIST clock port on a single-port SRAM, two on a dual-port one
+    bist_paths = sum(counts["instances"] * (2 if "_2P_" in cell else 1) for cell, counts in edit["sram"].items())
+    lines = [
+        f"SDF: {facts['cells'][0]} of {facts['cells'][1]} cells matched, {facts['iopath'][1]} of "
+        f"{facts['iopath'][0]} IOPATH delays and {facts['interconnect'][1]} of {facts['interconnect'][0]} "
+        f"interconnect delays applied ({facts['interconnect'][2]} unresolved), {facts['checks'][1]} of "
+        f"{facts['checks'][0]} timing checks applied; {facts['coverage'][0]} of {facts['coverage'][1]} instances "
+        f"fully annotated ({facts['default_paths'][0]} delay paths of the models keep their own values"
+        + (": the SRAMs' BIST clock to output, which the Liberty does not time)" if facts["default_paths"][0] == bist_paths
+           else ")") + f". The timer left {result['unannotated']} drivers without parasitics. The clock entry's "
+        f"cells in the SDF: {', '.join(sorted(result['entry_cells']))}.",
+        "",
+        f"SDF edit (``{SDF_EDIT}``). The timer writes each SRAM check with the Liberty's sdf_cond on both pins; the "
+        "kit's SRAM models state it with the condition on the clock alone, so as written none would apply and the "
+        "models would keep their own limit of 1.000 ns. The edit rewrites every SRAM check entry to its model "
+        "check's edges and condition, read from the model's specify block in the kit, and keeps the timer's "
+        f"value, after checking it against the range of the kit's Liberty table ({edit['sram_corner']}) of the "
+        "group with the same pin, related pin, kind and sdf_cond, and the model's condition against the "
+        "Liberty's when. It stops on any entry that it cannot map and on any model check left without a value.",
+        "",
+    ]
+    rows = []
+    for cell, counts in edit["sram"].items():
+        notes = "; ".join(f"{count} with {note}" for note, count in sorted(counts["notes"].items())) or "none"
+        rows.append([cell, counts["instances"], counts["model checks"], counts["entries mapped"],
+                     counts["entries rewritten"], notes])
+    lines += table(["SRAM", "instances", "checks in the model", "check entries mapped", "entries rewritten",
+                    "notes"], rows)
+    scan = result.get("scan_enable") or (0, 0)
+    lines += [
+        f"The edit also sets to 0 every limit of the {edit['off_instances']} instances that ``{SYNC_FIRST_STAGES}`` "
+        f"lists, the first stages of the synchronizers of the specification's Crossings ({edit['off_entries']} "
+        "entries; the simulator has no option that switches off the checks of one instance, and no event violates a "
+        f"limit of 0), and the setup and hold limits of the scan data pin SCD of the scan flops "
+        f"({sum(edit['scan_data_entries'].values())} entries). The kit's scan flops check SCD whatever SCE is, and "
+        "where a chain passes from the fabric tree into the core tree through a lockup latch, SCD follows a fabric "
+        "register and moves at any time against the core clock. The flop takes D while SCE is 0, and SCE is scan_en "
+        "at every scan flop; the scan-enable checker (``tests/switching/pce_scan_enable_checker.sv``) saw scan_en "
+        f"at 0 while test_mode was 0 at each of {scan[0]} source clock edges and at every change ({scan[1]} "
+        "violations).",
+        "",
+        f"Timing checks: {facts['violations'][0]} violations on {facts['violations'][1]} instances, each turned into "
+        "an unknown (the simulator's notifiers act). The resets' last release was at "
+        f"{result['release']:.3f} ns; a violation after it is a miss. After it: {len(result['late_violations'])}.",
+        "",
+    ]
+    if facts["infeasible"][0]:
+        lines += [
+            f"The simulator found the negative limits of {facts['infeasible'][0]} instances infeasible (IEEE 1800 "
+            "31.9): a pin's rising and falling checks share one delayed net in the SRAM models and ask for shifts "
+            "that exclude each other. It then checks those instances without the shift, which is stricter than the "
+            "Liberty: a negative setup counts as 0 and each hold runs from the clock edge.",
+            "",
+        ]
+    late = result["late_violations"]
+    if late:
+        rows = [[f"{row['time']:.3f}", row["instance"], row["cell"], row["check"], f"{row['limit']:.3f}", row["short_by"]]
+                for row in late[:LISTED_VIOLATIONS]]
+        lines += table(["time (ns)", "instance", "cell", "check", "limit (ns)", "short by (ps)"], rows)
+        if len(late) > LISTED_VIOLATIONS:
+            lines += [f"and {len(late) - LISTED_VIOLATIONS} more, in ``checks.tsv`` of the run.", ""]
+    if result["violations"]:
+        lines += ["Before the release, while the resets hold and the cells start from unknown values (not judged):", ""]
+        lines += table(["kind", "violations"], [[kind, count] for kind, count in sorted(result["violations"].items())])
+    return lines
+
+
 def open_points(results):
     """Weaknesses of the runs, stated from their figures."""
     points = [
@@ -570,13 +676,13 @@ def open_points(results):
             + ("not shorter than" if shortest >= min(window["mux"][2], window["tree"][2]) - STEADY_TOLERANCE else "shorter than")
             + " that phase before the first switch, so the switches cut no phase short"
             + (f"; against the limit of 4.17 ns it is a miss." if rounded(shortest) < 4.17 else "."))
-        if any(kind.startswith("other") for kind in results[name].get("violations", {})):
-            points.append(f"- {RUNS[name]}: timing-check violations of the kind other are not explained by this "
-                          "record; they are not at the clock entry, and the packets matched the model.")
-        if any(kind.startswith("SRAM") for kind in results[name].get("violations", {})):
-            points.append(f"- {RUNS[name]}: the SRAMs' violations are against their models' own limits, because "
-                          "the SDF's conditional SRAM checks do not apply to those models.")
     if any(name in results for name in ("slow", "fast")):
+        points.append(
+            "- The kit's SRAM models declare a notifier that drives nothing, so an SRAM's timing-check violation is "
+            "reported and judged but does not make its data unknown.")
+        points.append(
+            "- The timed runs set the scan data pins' checks to 0, which holds only while scan_en is 0; a timed run "
+            "in SHIFT or CAPTURE would need them back.")
         points.append(
             "- The timed runs drive the inputs 1 ns after the clock edges at the pins, as the testbench does, "
             "which is before the core tree's edges arrive. A frame or a link word can therefore be taken one edge "
@@ -622,7 +728,7 @@ def write_record(path, arguments, results, inputs, expected_count):
     for name, result in results.items():
         figures = result["figures"]
         if not figures:
-            rows.append([RUNS[name], "FAIL", "", "", "", "", ""])
+            rows.append([RUNS[name], "FAIL", "", "", "", len(result["misses"]), ""])
             continue
         shortest = min(min(window[probe][1], window[probe][2]) for window in figures["windows"] for probe in ("mux", "tree"))
         first_switch = figures["switches"][0]["cycle"]
@@ -633,11 +739,12 @@ def write_record(path, arguments, results, inputs, expected_count):
             f"{shortest:.3f} ns ({rounded(shortest):.2f} at 10 ps)",
             f"{figures['expected']} / {figures['seen']} / {figures['lost']}",
             len(result["misses"]),
-            "" if result.get("annotation") is None else f"{result['annotation']['violations'][0]}, none at the clock entry"
-            if not result.get("entry_violations") else f"{len(result['entry_violations'])} at the clock entry",
+            "none checked (no delays)" if name in ("rtl", "netlist") else "" if result.get("late_violations") is None else
+            f"{len(result['late_violations'])} ({sum(result['violations'].values())} before it)",
         ])
     lines += table(["run", "verdict", "core cycles of the run (limit 100,000)", "shortest phase, both probes",
-                    "packets expected / seen / lost", "misses", "timing-check violations"], rows)
+                    "packets expected / seen / lost", "misses",
+                    "timing-check violations after the resets' release (before it, not judged)"], rows)
     incoming = [switch["prec_phase"] if switch["to"] == "PREC" else switch["wide_phase"]
                 for result in results.values() if result["figures"] for switch in result["figures"]["switches"]]
     if incoming:
@@ -659,7 +766,10 @@ def write_record(path, arguments, results, inputs, expected_count):
         f"4.166 ns high and 4.167 ns low; the limit is {arguments.min_phase:.2f} ns"
         + (", and for the timed runs each window's shortest phase may not fall more than 10 ps under the same "
            "probe's shortest phase before the first switch (see Open points)." if arguments.timed_limit == "steady"
-           else ", for the timed runs too.") + " The core period after each switch must be the new mode's.",
+           else ", for the timed runs too.") + " The core period after each switch must be the new mode's. "
+        "The scan-enable checker must see scan_en at 0 whenever test_mode is 0. A timed run must also annotate "
+        "every delay and timing check of its edited SDF, with the simulator turning each timing-check violation "
+        "into an unknown, and must show no timing-check violation after the resets' last release.",
         "",
     ]
     for name, result in results.items():
@@ -723,7 +833,15 @@ def main():
             inputs.append(("extraction", f"``{shown_path(arguments.spef)}``, sha256 {digest(spef)}..."))
             inputs.append(("SDF", f"written for each corner by the timer with tests/switching/write_sdf.tcl "
                                   f"(make switching-sdf) from the netlist, the extraction, {arguments.sdc} and the kit's "
-                                  "Liberty: cells slow_1p08V_125C or fast_1p32V_m40C, SRAMs slow_1p08V_125C or fast_1p32V_m55C"))
+                                  "Liberty: cells slow_1p08V_125C or fast_1p32V_m40C, SRAMs slow_1p08V_125C or fast_1p32V_m55C; "
+                                  f"then edited by {SDF_EDIT} (see Timing checks)"))
+            try:
+                listed = read_instance_list(ROOT / SYNC_FIRST_STAGES)
+                check_listed(listed, netlist_instances(netlist), SYNC_FIRST_STAGES)
+            except EditError as error:
+                raise RunError(str(error)) from error
+            inputs.append(("synchronizers' first stages", f"``{SYNC_FIRST_STAGES}``, {len(listed)} instances, "
+                                                          "each found in the netlist"))
     except RunError as error:
         sys.exit(f"switching record: {error}")
     inputs.append(("RTL", "the files of design.json"))
@@ -738,8 +856,11 @@ def main():
         try:
             sdf = None
             if run in ("slow", "fast"):
-                sdf, result["unannotated"] = write_sdf(run, netlist, spef, ROOT / arguments.sdc, folder)
+                timer_sdf, result["unannotated"] = write_sdf(run, netlist, spef, ROOT / arguments.sdc, folder)
+                sdf, result["edit"] = edit_sdf(run, timer_sdf, netlist, folder)
                 result["conditional"], result["entry_cells"] = sdf_facts(sdf)
+                if result["conditional"]:
+                    raise RunError(f"the edited SDF still puts conditions on data pins: {result['conditional']}")
                 if len(result["entry_cells"]) < 5:
                     raise RunError(f"the SDF times only {sorted(result['entry_cells'])} of the clock entry")
             file_list = write_file_list(run, folder, netlist)
@@ -751,6 +872,11 @@ def main():
             if not result["bench_passed"]:
                 result["misses"].append(f"the testbench did not pass (exit code {exit_code}), see {shown_path(log)}")
                 result["misses"] += errors[:5]
+            result["scan_enable"] = scan_enable(bench_lines)
+            if result["scan_enable"] is None:
+                result["misses"].append("the scan-enable checker printed no closing line")
+            elif result["scan_enable"][1]:
+                result["misses"].append(f"scan_en was not 0 in a functional mode {result['scan_enable'][1]} times")
             if sdf is not None:
                 result["annotation"] = annotation(bench_lines)
                 facts = result["annotation"]
@@ -758,12 +884,20 @@ def main():
                     result["misses"].append("the SDF did not annotate every cell")
                 if facts["iopath"][0] != facts["iopath"][1] or facts["interconnect"][2]:
                     result["misses"].append("the SDF left delays unapplied")
-                sram_conditional = sum(count for cell, count in result["conditional"].items() if cell.startswith("RM_IHPSG13"))
-                if facts["checks"][0] - facts["checks"][1] != sram_conditional or sram_conditional != sum(result["conditional"].values()):
-                    result["misses"].append("timing checks other than the SRAMs' conditional ones were not applied")
-                release = float(found["release"][0]) if "release" in found else 0.0
-                result["violations"], result["entry_violations"] = classify_violations(folder / "checks.tsv", release)
-                result["misses"] += [f"timing check at the clock entry: {line}" for line in result["entry_violations"][:10]]
+                if facts["checks"][0] != facts["checks"][1]:
+                    result["misses"].append(f"{facts['checks'][0] - facts['checks'][1]} of the SDF's {facts['checks'][0]} "
+                                            "timing checks were not applied")
+                if not facts["unknowns"]:
+                    result["misses"].append("the simulator did not turn timing-check violations into unknowns")
+                result["release"] = last_release(bench_lines)
+                switched_off = set(read_instance_list(ROOT / SYNC_FIRST_STAGES))
+                result["violations"], result["late_violations"] = classify_violations(
+                    folder / "checks.tsv", result["release"], switched_off)
+                late = result["late_violations"]
+                if late:
+                    result["misses"].append(f"{len(late)} timing-check violations after the resets' release at "
+                                            f"{result['release']:.3f} ns, on {len({row['instance'] for row in late})} instances")
+                    result["misses"] += [f"timing check: {violation_text(row)}" for row in late[:10]]
             result["figures"], misses = judge(run, found, expected, stays, arguments)
             result["misses"] += misses
         except RunError as error:
