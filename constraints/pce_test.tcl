@@ -1,6 +1,8 @@
 # pce test ports and crossings
 
 # every port on scan_clk
+# scan_en among them: CAPTURE holds it at 0, and SHIFT, where it is free, times its rise and its fall to the
+# scan enable pins with these delays.
 set scan_period [get_property [get_clocks scan_clk] period]
 set scan_budget [expr {0.5 * $scan_period}]
 set test_inputs [all_inputs -no_clocks]

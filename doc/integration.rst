@@ -109,9 +109,12 @@ Port timing by mode
 -------------------
 
 Budgets are outside the block, at the slow corner, counted from the mean
-clock arrival at the block's registers (next section). The hand-off's SDC
-files hold them as plain numbers, with that arrival added for inputs and
-taken off for outputs.
+clock arrival at the block's registers (next section): from the clock pin of
+the register nearest that mean, whose late arrival the timer takes for an
+input's maximum and an output's minimum delay and whose early arrival for
+the other two. The hand-off's SDC files hold them as plain numbers, with
+that same arrival added for inputs and taken off for outputs and each number
+5 ps tighter (Constraints, under Hand-off).
 
 .. list-table::
    :header-rows: 1
@@ -416,15 +419,34 @@ writes it back with its objects by name and the comments above it. A
 command that it cannot carry stops the build.
 
 The project counts each port budget outside the block from the mean clock
-arrival at the block's registers. The hand-off's files hold that arrival as a
-number: the mean of the arrival midway between early and late, over the
-rising-edge registers of the clock, SRAMs and clock gates left out. It is
-added to each input delay and taken from each output delay, and each file's
-header gives the arrival that it used. The arrival differs by corner (1.778 ns
-for clk_wide at the slow corner and 0.735 ns at the fast one in run
-handoff_1), and a plain number cannot follow it, so each corner has a file of its
-own. Each file ends with ``set_propagated_clock [all_clocks]``, since the
-trees are built.
+arrival at the block's registers, through the sign-off's helper: it names the
+clock pin of the register nearest that mean (the reference register), and
+the block's timer counts each port delay from that pin, with its late
+arrival for an input's ``-max`` and an output's ``-min`` delay and its early
+arrival for an input's ``-min`` and an output's ``-max`` delay, each with the
+5% derate. The hand-off's files hold that same arrival as a number, added to
+each input delay and taken from each output delay, so that a port path
+starts or ends at the same time as in the block's timing. Each number then
+moves 5 ps toward the tighter check (up for ``-max``, down for ``-min``) and
+is rounded on that side to 0.1 ps: two timers on the same netlist and
+parasitics differ by up to about 1 ps on a long path, and the helper may
+pick another register of nearly the same arrival in another timer. Each
+file's header names the reference register of each clock with its early and
+late arrival, and the mean arrival, which no number uses any more. The
+arrivals differ by corner (for clk_wide 1.689 and 1.867 ns at the slow corner
+and 0.699 and 0.772 ns at the fast one on the layout of release 1.0), and a
+plain number cannot follow them, so each corner has a file of its own. Each
+file ends with ``set_propagated_clock [all_clocks]``, since the trees are
+built.
+
+So the chip's timer reads each port group's slack 5 ps under the block's own
+or less, never more, and ``make handoff`` fails if it reads more
+(Timing the hand-off). An output path reads less by as much again as the
+clock reconvergence credit that the block's timer gives for the stretch of
+tree that the launching register shares with the reference register, which
+a plain number cannot carry: 0.079 ns for smp_range at the slow corner on
+the layout of release 1.0, where the chip's timer reads that group 0.084 ns
+under the block's own.
 
 Timing views
 ~~~~~~~~~~~~
@@ -655,8 +677,11 @@ comments.
    * - line
      - meaning
    * - ``mode SHIFT test_mode 1 scan_en 1``
-     - the values of the two test pins in a test mode, read from the
-       project's SHIFT and CAPTURE constraints; one line each
+     - the values of the two test pins in a test mode, one line each:
+       test_mode read from the project's SHIFT and CAPTURE constraints, and
+       scan_en from CAPTURE's; SHIFT leaves scan_en free so that it is timed,
+       and its level there is the one that sets every scan enable pin to 1,
+       traced through the scan enable tree of the final layout
    * - ``chain N scan_in[N] scan_out[N] length L``
      - the start of chain N, its input and output ports and its number of
        flops
@@ -684,3 +709,70 @@ passes the lockup latch scan_lockup_0 and ends with 789 flops of the core
 tree; every other chain lies in the core tree. In SHIFT test_mode and
 scan_en are 1, in CAPTURE test_mode is 1 and scan_en 0; mode_prec is free in
 both, since test_mode puts scan_clk on both trees.
+
+Scan enable timing
+~~~~~~~~~~~~~~~~~~
+
+scan_en changes twice in each pattern: it falls after the last shift edge,
+before the capture pulse, and rises after the capture pulse, before the
+first shift edge. CAPTURE holds it at 0, and SHIFT times it: there it has no
+case value and takes the input delays of every port on scan_clk, so that
+both its rise and its fall are timed to the 8,486 flops' scan enables and
+the 72 lane clock gates' test enables (SCE), at setup against the next
+scan_clk edge and at hold against the edge before it. The block's own
+timing and the hand-off's SHIFT files time it so. On the layout of release
+1.0 (commit a7679f1) the sign-off's timing with these constraints gives
+scan_en's paths 8.876 ns of setup slack and 0.645 ns of hold slack at the
+slow corner, and 15.245 and 0.205 ns at the fast one, under the budget of
+every test input and the clock's uncertainty.
+
+What this asks of the tester was measured on that layout from the hand-off
+folder alone (``scripts/handoff/scan_enable.tcl``, which ``make handoff``
+runs into ``run/scan_enable_slow.txt`` and ``run/scan_enable_fast.txt``):
+the open static timer, the hand-off's netlist and parasitics and its SHIFT
+file of the corner, with scan_en counted from the scan_clk edge at its port
+and the clock's uncertainty taken off. Times are from the scan_clk edge at
+the port, with the constraints' 5% derates.
+
+.. list-table:: scan_en at the scan enable pins, layout of release 1.0, ns
+   :header-rows: 1
+
+   * - corner
+     - scan_en at the flops' SCE
+     - scan_en at the gates' SCE
+     - scan_clk at those flops
+     - stable before the next edge, rise / fall
+     - may change after the edge, rise / fall
+   * - slow
+     - 0.569 to 9.352
+     - 1.876 to 5.753
+     - 1.388 to 1.690
+     - 8.329 / 7.781
+     - 0.750 / 0.746
+   * - fast
+     - 0.208 to 3.320
+     - 0.695 to 2.027
+     - 0.565 to 0.700
+     - 2.868 / 2.646
+     - 0.342 / 0.345
+
+So scan_en must be stable at the port 8.33 ns before the capture pulse's
+scan_clk edge (and before the first shift edge after it), and it may change
+no sooner than 0.75 ns after the last shift edge (and after the capture
+edge); the slow corner binds both. These figures leave out the tester's own
+allowance, which the constraints keep on top as 1.2 ns of uncertainty for
+setup and 0.05 ns for hold. The budget of every test input is stricter than
+both: stable at most 20 ns after the reference register's clock arrival,
+about 21.6 ns after the port's edge at the slow corner, and not changing
+before its early arrival, about 1.45 ns after the edge. The setup figure
+comes from u_lanes.g_lane[1].u_lane.g_slot[4].ring_value[10], which a rise
+of scan_en reaches 9.35 ns after the edge through 16 cells, and the hold
+figure from u_config.u_response.data_words[6][26], which it reaches 0.57 ns
+after the edge through two inverters while the clock arrives 1.61 ns after
+it.
+
+The spread is wide because no mode timed scan_en when this layout was
+built: the repairs rebuilt its tree with the smallest buffers and inverters,
+some with 1.7 ns slews at the slow corner. The layout's timing sessions read
+SHIFT too and will see it from the next layout on; these figures are to be
+taken again on that layout.

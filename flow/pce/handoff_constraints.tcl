@@ -3,8 +3,10 @@
 # Reads the mode's SDC of the project, with the port budget helper, on the final layout with the corner's
 # libraries alone and the parasitics handed off for the corner. Every SDC command that the constraint files
 # run is recorded as it runs, with its objects written back by name and the comments above it in its file.
-# Port delays that count from the mean clock arrival at the registers get that arrival at this corner as a
-# plain number. The result sources no file.
+# Port delays that count from a register's clock pin (the port budget helper's reference register, nearest the
+# mean clock arrival) get that register's arrival at this corner as a plain number: the late one where the
+# block's timer takes the late one, the early one where it takes the early one. The result sources no file.
+# Then the block's own worst slack, over all and for each port group, goes to the log for the chip-side check.
 
 source flow/pce/setup.tcl
 source flow/lib/stage.tcl
@@ -19,11 +21,11 @@ set generator flow/pce/handoff_constraints.tcl
 # the SDC commands that are carried over; any other one stops the run, since it would be lost
 set carried {
   create_clock set_clock_uncertainty set_timing_derate set_max_fanout set_case_analysis set_driving_cell
-  set_load set_input_delay set_output_delay set_max_delay set_false_path
+  set_load set_input_delay set_output_delay set_max_delay set_false_path set_disable_timing
 }
 set refused {
   create_generated_clock set_clock_groups set_clock_latency set_clock_transition set_propagated_clock
-  set_min_delay set_multicycle_path set_disable_timing set_input_transition set_max_transition
+  set_min_delay set_multicycle_path set_input_transition set_max_transition
   set_max_capacitance set_sense set_clock_sense set_data_check group_path set_logic_zero set_logic_one
   set_logic_dc set_ideal_network set_min_pulse_width set_clock_gating_check set_drive set_fanout_load
   set_port_fanout_number set_resistance set_operating_conditions set_wire_load_model set_max_area
@@ -157,6 +159,10 @@ proc object_words {handles} {
       set names [lmap pin $handles { get_full_name $pin }]
       set words "\[get_pins [quoted [join $names { }]]\]"
     }
+    Instance {
+      set names [lmap cell $handles { get_full_name $cell }]
+      set words "\[get_cells [quoted [join $names { }]]\]"
+    }
     Clock {
       set names [lmap clock $handles { get_name $clock }]
       if {[lsort -unique $names] eq [lsort -unique [lmap clock [all_clocks] { get_name $clock }]]} {
@@ -201,7 +207,7 @@ proc words_of {arguments} {
   return [join $words " "]
 }
 
-# the mean clock arrival at a clock's registers, midway between early and late
+# the mean clock arrival at a clock's registers, midway between early and late, as the project's budgets name it
 proc mean_arrival {clock} {
   global mean
   if {![info exists mean($clock)]} {
@@ -213,19 +219,51 @@ proc mean_arrival {clock} {
   return $mean($clock)
 }
 
-# A port delay counted from a register's clock pin becomes the budget plus the mean arrival for an input and
-# the budget less it for an output.
+# The clock's rising edge at a register's clock pin as the timer takes it, early (min) or late (max), with the
+# constraints' derates, in ns.
+proc reference_arrival {pin clock side} {
+  global arrival
+  set key [list [get_full_name $pin] $clock $side]
+  if {![info exists arrival($key)]} {
+    set times {}
+    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp "^\\S+ \\S+ \\S+ $clock \\^ \\(clock prop\\)" [$path tag]]} {
+        lappend times [sta::time_sta_ui [$path arrival]]
+      }
+    }
+    $paths finish
+    if {![llength $times]} {
+      error "handoff constraints: $clock reaches [get_full_name $pin] with no propagated rising edge"
+    }
+    set arrival($key) [tcl::mathfunc::$side {*}$times]
+  }
+  return $arrival($key)
+}
+
+# Two timers that read the same netlist and parasitics differ by about a picosecond on a long path (0.8 ps in
+# SHIFT at the slow corner on the layout of release 1.0), and the port budget helper may pick another register
+# near the mean in another timer (0.4 ps later in PREC there). Each port delay moves by this much, in ns, toward
+# the tighter check, so that a chip-side timer never reads more slack than the block's own timing.
+set timer_margin 0.005
+
+# A port delay that counts from a register's clock pin becomes the budget plus that pin's clock arrival for an
+# input and the budget less it for an output. The timer takes the pin's late arrival for an input's -max delay
+# and an output's -min delay, and its early arrival for an input's -min delay and an output's -max delay: the
+# same arrival goes into the number. The margin then moves it toward the tighter check, up for -max and down for
+# -min, and it is rounded on the same side to 0.1 ps. Returns the command as written, the budget, the clock,
+# which arrival it took, and plus or less.
 proc port_delay_words {command arguments} {
   set kept {}
   set clock ""
   set side ""
-  set referenced 0
+  set reference ""
   for {set i 0} {$i < [llength $arguments]} {incr i} {
     set word [lindex $arguments $i]
     switch -- $word {
       -reference_pin {
-        incr i
-        set referenced 1
+        set reference [lindex $arguments [incr i]]
         continue
       }
       -clock {
@@ -242,21 +280,27 @@ proc port_delay_words {command arguments} {
     }
     lappend kept $word
   }
-  if {!$referenced} {
+  if {$reference eq ""} {
     error "handoff constraints: $command [words_of $arguments] does not count from the clock tree"
   }
   if {$side eq ""} {
     error "handoff constraints: $command [words_of $arguments] names neither -max nor -min"
   }
-  set arrival [mean_arrival $clock]
   set objects [lindex $kept end]
   set budget [lindex $kept end-1]
   if {![string is double -strict $budget]} {
     error "handoff constraints: $command [words_of $arguments] has no delay before its ports"
   }
-  set delay [expr {$command eq "set_input_delay" ? $budget + $arrival : $budget - $arrival}]
+  set input [expr {$command eq "set_input_delay"}]
+  set which [expr {($input && $side eq "max") || (!$input && $side eq "min") ? "late" : "early"}]
+  set time [reference_arrival $reference $clock [expr {$which eq "late" ? "max" : "min"}]]
+  mean_arrival $clock
+  set ::references($clock) $reference
+  set delay [expr {$input ? $budget + $time : $budget - $time}]
+  set delay [expr {$side eq "max" ? ceil(($delay + $::timer_margin) * 1e4) : floor(($delay - $::timer_margin) * 1e4)}]
+  set delay [expr {$delay / 1e4}]
   lset kept end-1 [format %.4f $delay]
-  return [list "$command [words_of $kept]" $budget $clock]
+  return [list "$command [words_of $kept]" $budget $clock $which [expr {$input ? "plus" : "less"}]]
 }
 
 # comment lines above a command in its paragraph that no earlier command took
@@ -292,8 +336,9 @@ foreach item $handoff_records {
   }
   lappend body {*}$comments
   if {$command in {set_input_delay set_output_delay}} {
-    lassign [port_delay_words $command $arguments] text budget clock
-    lappend body "# [number_word $budget] ns outside the block, counted from the mean arrival of $clock"
+    lassign [port_delay_words $command $arguments] text budget clock which sign
+    set budget [regsub {\.$} [regsub {0+$} [format %.6f $budget] ""] ""]
+    lappend body "# $budget ns outside the block, $sign the $which arrival of $clock at its reference register"
     lappend body $text
   } else {
     lappend body "$command [words_of $arguments]"
@@ -312,15 +357,23 @@ set header [list \
   "#" \
   "# Port delays are plain numbers from the clock's edge at its port, for the $corner corner:" \
   "# [file tail $::cell_libs($corner)] and the SRAMs at $::macro_corners($corner), with pce_$corner.spef." \
-  "# The project's constraints count each budget outside the block from the mean clock arrival at the" \
-  "# block's registers: midway between the early and the late arrival, averaged over the rising-edge" \
-  "# registers of the clock, with SRAMs and clock gates left out. That arrival, as the tree has it at this" \
-  "# corner, is added to each input delay and taken from each output delay. The arrival differs from corner" \
-  "# to corner, so each corner has a file of its own." \
+  "# The project's constraints count each budget outside the block from the clock pin of one register, the" \
+  "# reference register below, whose arrival lies nearest the mean clock arrival at the block's registers." \
+  "# The block's timer takes that pin's late arrival, with the late derate, for an input's -max delay and an" \
+  "# output's -min delay, and its early arrival, with the early derate, for an input's -min delay and an" \
+  "# output's -max delay. This file adds the same arrival to each input delay and takes it from each output" \
+  "# delay, then moves each delay by [format %g [expr {$timer_margin * 1000}]] ps toward the tighter check (up for -max, down for -min)," \
+  "# for the arithmetic of two timers, which differ by about 1 ps on the same path, and rounds it to 0.1 ps" \
+  "# on the same side. So each port path is timed here a little tighter than in the block's own timing, and an" \
+  "# output path tighter still: it gets no clock reconvergence credit, which the block's timer gives for the" \
+  "# clock path that the launching and the reference register share. Each corner has a file of its own, since" \
+  "# the arrivals differ by corner; the mean arrival, which is no part of the numbers, is listed too." \
   "#" \
-  "# mean clock arrival at the registers, ns:"]
-foreach clock [lsort [array names mean]] {
-  lappend header [format "#   %-9s %.4f" $clock $mean($clock)]
+  "# clock arrival at the reference register's clock pin, ns:"]
+foreach clock [lsort [array names references]] {
+  set pin $references($clock)
+  lappend header [format "#   %-9s early %.4f  late %.4f  (mean at the registers %.4f)  %s" $clock \
+    [reference_arrival $pin $clock min] [reference_arrival $pin $clock max] $mean($clock) [get_full_name $pin]]
 }
 lappend header ""
 
@@ -330,6 +383,12 @@ puts $channel [join [concat $header $body] "\n"]
 close $channel
 puts "handoff constraints $mode $corner: wrote [llength $handoff_records] commands to $written"
 
-# the block's own timing under the project's constraints, for comparison with the hand-off's check
+# the block's own timing under the project's constraints, for comparison with the hand-off's check: over all,
+# and for each port group of the file just written
 puts [format "handoff constraints %s %s: block timing setup %.3f ns hold %.3f ns" $mode $corner \
   [worst_slack -max] [worst_slack -min]]
+source scripts/handoff/port_groups.tcl
+foreach group [handoff_group_slacks $written] {
+  lassign $group label setup hold
+  puts "handoff constraints $mode $corner: block group $label setup $setup hold $hold"
+}

@@ -3,8 +3,10 @@
 # Traces each chain back from its scan_out port through the flops' scan data pins, lockup latches, buffers
 # and inverters to its scan_in port, and writes the chains in shift order, scan_in side first. Each segment
 # between lockup latches gets its tree, found through the clock buffers to the tree's mux, and the clock
-# that the timer sees at its flops in SHIFT. test_mode and scan_en come from the project's SHIFT and CAPTURE
-# constraints.
+# that the timer sees at its flops in SHIFT. test_mode comes from the project's SHIFT and CAPTURE
+# constraints, and scan_en in CAPTURE too. SHIFT leaves scan_en free, so that it is timed: its level in SHIFT
+# is the one that sets every scan enable pin to 1, traced in the final database through the buffers and
+# inverters of its tree, and it must be the other level than CAPTURE's.
 
 source flow/pce/setup.tcl
 source flow/lib/stage.tcl
@@ -15,8 +17,8 @@ set handoff_dir $::env(PCE_HANDOFF)
 set written $handoff_dir/pce_scan_chains.txt
 set generator flow/pce/handoff_scan.tcl
 
-# the pins held by case analysis in a mode's constraints file
-proc case_values {file} {
+# the pins held by case analysis in a mode's constraints file, which must hold the ports named
+proc case_values {file ports} {
   set channel [open $file]
   set text [read $channel]
   close $channel
@@ -24,12 +26,51 @@ proc case_values {file} {
   foreach {- value port} [regexp -all -inline -line {^set_case_analysis\s+(\S+)\s+\[get_ports\s+(\w+)\]} $text] {
     dict set values $port $value
   }
-  foreach port {test_mode scan_en} {
+  foreach port $ports {
     if {![dict exists $values $port]} {
       error "handoff scan: $file holds no case analysis on $port"
     }
   }
   return $values
+}
+
+# The level of the scan enable port that sets every scan enable pin (SCE) that it reaches to 1, traced
+# through the buffers and inverters of its tree; antenna diodes aside, any other load stops the run.
+# Returns the level and the number of scan enable pins.
+proc shift_level {} {
+  set port [[block] findBTerm $::scan_enable_port]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    error "handoff scan: no net on port $::scan_enable_port"
+  }
+  set levels {}
+  set pins 0
+  set queue [list [list [$port getNet] 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue item]
+    lassign $item net inverted
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCE"} {
+        dict set levels [expr {$inverted ? 0 : 1}] 1
+        incr pins
+      } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        lappend queue [list [[output_of $inst] getNet] $inverted]
+      } elseif {[string match sg13g2_inv_* $master]} {
+        lappend queue [list [[output_of $inst] getNet] [expr {!$inverted}]]
+      } elseif {![string match sg13g2_antenna* $master]} {
+        error "handoff scan: $::scan_enable_port reaches $master [$inst getName] pin $pin, which is no scan enable"
+      }
+    }
+  }
+  if {[dict size $levels] != 1} {
+    error "handoff scan: $::scan_enable_port reaches scan enable pins at [dict size $levels] levels"
+  }
+  return [list [lindex [dict keys $levels] 0] $pins]
 }
 
 puts "handoff scan: reading the final database"
@@ -57,13 +98,20 @@ proc netlist_name {inst} {
   return [string map {\\\[ \[ \\\] \]} [$inst getName]]
 }
 
-# the tree that clocks a pin: the fabric's if its mux takes clk_fab in the functional modes
+# the tree that clocks a pin: the fabric's if its mux takes clk_fab in the functional modes, the core's
+# if it starts at the clock entry's last NAND stage
 proc tree_of {iterm} {
   set root [clock_root $iterm]
-  if {$root eq "NULL" || [$root getTypeName] ne "dbInst" || [$root findITerm A0] eq "NULL"} {
-    error "handoff scan: [[$iterm getInst] getName] has no clock mux at the root of its tree"
+  if {$root eq "NULL" || [$root getTypeName] ne "dbInst"} {
+    error "handoff scan: [[$iterm getInst] getName] has no cell at the root of its tree"
   }
-  return [expr {[source_port [[$root findITerm A0] getNet]] eq $::fabric_clock_port ? "fabric" : "core"}]
+  if {[$root getName] eq $::core_tree_root} {
+    return core
+  }
+  if {[$root findITerm A0] ne "NULL" && [source_port [[$root findITerm A0] getNet]] eq $::fabric_clock_port} {
+    return fabric
+  }
+  error "handoff scan: [[$iterm getInst] getName] is clocked from [$root getName], the root of neither tree"
 }
 
 # one chain from its scan_out back to its scan_in: {scan_in {items}}, items in shift order
@@ -109,8 +157,17 @@ proc trace_chain {chain} {
   error "handoff scan: chain $chain does not end"
 }
 
-set shift [case_values $mode_sdc(SHIFT)]
-set capture [case_values $mode_sdc(CAPTURE)]
+set shift [case_values $mode_sdc(SHIFT) test_mode]
+set capture [case_values $mode_sdc(CAPTURE) {test_mode scan_en}]
+lassign [shift_level] level enables
+if {[dict exists $shift scan_en] && [dict get $shift scan_en] != $level} {
+  error "handoff scan: $mode_sdc(SHIFT) holds scan_en at [dict get $shift scan_en], which does not shift"
+}
+if {[dict get $capture scan_en] == $level} {
+  error "handoff scan: $mode_sdc(CAPTURE) holds scan_en at $level, which shifts"
+}
+dict set shift scan_en $level
+puts "handoff scan: scan_en at $level sets all $enables scan enable pins to 1"
 
 set lines [list \
   "# pce scan chains of the final layout, for the tester" \

@@ -25,7 +25,8 @@ ENTRIES = [
     ("constraints/pce_*_*.sdc", "standalone constraints of one mode at one corner"),
     ("pce_pins.csv", "pin order: direction, edge, layer, position and order along the edge"),
     ("pce_scan_chains.txt", "scan chains in shift order, with lockup latches, trees and the test pins' values"),
-    ("timing.txt", "worst slacks of each mode at the slow and fast corners, timed from this folder alone"),
+    ("timing.txt", "worst slacks of each mode and port group at the slow and fast corners, timed from this folder "
+                   "alone, beside the block's own"),
 ]
 
 

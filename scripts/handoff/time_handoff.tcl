@@ -2,7 +2,8 @@
 #
 # Run by scripts/handoff/check_timing.py in the open static timer, one session per mode and corner. It reads
 # the kit's Liberty of the corner, the hand-off's netlist, parasitics and standalone SDC, and prints each
-# unconstrained endpoint and the worst slacks on lines that start with "handoff timing:". The worst paths go
+# unconstrained endpoint, the worst slacks and those of each port group (scripts/handoff/port_groups.tcl) on
+# lines that start with "handoff timing:". The worst paths go
 # to a report of their own, so that the caller can fail the run on any other line of the log, such as a
 # warning that an SDC object is not found.
 
@@ -44,5 +45,13 @@ foreach line [split $report "\n"] {
 }
 
 puts [format "handoff timing: %s %s setup %.3f hold %.3f" $mode $corner [worst_slack -max] [worst_slack -min]]
+
+# the worst slacks of each port group of the SDC and of all paths, as the constraints' generator takes the
+# block's own under the project's constraints
+source scripts/handoff/port_groups.tcl
+foreach group [handoff_group_slacks $sdc] {
+  lassign $group label setup hold
+  puts "handoff timing: $mode $corner group $label setup $setup hold $hold"
+}
 report_checks -path_delay max -digits 3 -format end -group_path_count 5 > $paths
 report_checks -path_delay min -digits 3 -format end -group_path_count 5 >> $paths
