@@ -27,7 +27,8 @@ $(STAMPS)/%.sha: FORCE
 include $(wildcard tools/*.mk)
 
 # layout stages, each restarting from the one before it
-.PHONY: floorplan scan place clock route final layout-ci early picture congestion-map hold-paths layout-clean
+.PHONY: floorplan scan place clock route final layout-ci early picture congestion-map hold-paths clocks-per-mode \
+  layout-clean
 
 floorplan: $(PCE_BUILD)/floorplan/pce.odb
 scan: $(PCE_BUILD)/scan/pce.odb
@@ -66,6 +67,21 @@ congestion-map: $(PCE_BUILD)/route/pce.odb scripts/congestion_map.py
 	  $(addprefix --lef ,$(shell tclsh flow/pce/views.tcl lef)) \
 	  $(if $(wildcard $(PCE_BUILD)/route/congestion.rpt),--congestion $(PCE_BUILD)/route/congestion.rpt) \
 	  --out $(PCE_BUILD)/route/congestion.png
+
+# register pins that several clocks reach, in every mode, one mode a session, on the synthesized and the
+# final netlist; each must be 0
+CLOCKS_NETLISTS ?= $(PCE_NETLIST) $(PCE_BUILD)/final/pce.v
+clocks-per-mode: $(CLOCKS_NETLISTS) scripts/timing/clocks_per_mode.tcl
+	mkdir -p $(PCE_BUILD)/clocks
+	set -e; for netlist in $(CLOCKS_NETLISTS); do \
+	  stage=$$(basename $$(dirname $$netlist)); \
+	  for mode in WIDE PREC SHIFT CAPTURE; do \
+	    CLOCKS_NETLIST=$$netlist CLOCKS_MODE=$$mode CLOCKS_OUT=$(PCE_BUILD)/clocks/$$stage.$$mode.txt \
+	      sta -no_splash -exit scripts/timing/clocks_per_mode.tcl > $(PCE_BUILD)/clocks/$$stage.$$mode.log 2>&1 \
+	      || { tail -3 $(PCE_BUILD)/clocks/$$stage.$$mode.log; exit 1; }; \
+	    tail -1 $(PCE_BUILD)/clocks/$$stage.$$mode.txt | sed "s/^/$$stage /"; \
+	  done; \
+	done
 
 # the 20 worst hold paths of each mode by class, on the sign-off's fast-corner extraction
 HOLD_SIGNOFF ?= build/signoff/pce
