@@ -152,7 +152,7 @@ wrapper of its own:
      - output
    * - source gates ``u_wide_gate``, ``u_prec_gate``
      - sg13g2_nand2_2
-     - the source clock on B, its held enable on A
+     - the source clock on A, its held enable on B
      - the inverted source while enabled, else 1
    * - source merge ``u_source_merge``
      - sg13g2_nand2_2
@@ -196,20 +196,31 @@ own and are not part of the switching requirement.
 Duty cycle. Every stage from clk_wide to the tree root inverts, so a rising
 edge at the pin takes the falling arc of the source gate and the functional
 select and the rising arc of the other two, and a falling edge the opposite
-arcs. With one cell, one input pin (B) and near-equal loads in every stage,
-each stage's unequal rise and fall cancels against the next one's. The root
-buffer is a fixed cell, so the last stage drives the same load in every
-layout, and the layout fixes all the stages in a block just above the clock
-pins on the south edge, each pin under the stage that it enters (Floorplan). The budget: clk_wide is 4.166 ns high and
+arcs. With one cell in every stage, each stage's unequal rise and fall
+cancels against the next one's, pair by pair: the gate against the source
+merge (the mux output) and the functional select against the core merge (the
+tree root). A NAND2's rise and fall differ more on a sharper input edge, and
+the gate alone sees the pin's edge, so the gates take the pin on A, whose
+arc is less unequal than B's, and every later stage takes the clock on B.
+Load raises a NAND2's fall more than its rise, so the wire behind the source
+merge and the one behind the functional select are set by the layout's
+spacing to level each pair. The root buffer is a fixed cell, so the last
+stage drives the same load in every layout, and the layout fixes all the
+stages in a block just above the clock pins on the south edge, each pin under
+the stage that it enters (Floorplan). The budget: clk_wide is 4.166 ns high and
 4.167 ns low in the testbench and the clock check compares phases at 10 ps,
 so the entry may change either phase by 1 to 2 ps at most, at any corner:
 the high phase may shrink by at most 1 ps and the low phase by at most 2 ps
-(a phase of 4.165 ns still reads 4.17 ns). This budget binds the chain from
+(a phase of 4.165 ns reads 4.17 ns at 10 ps only with exact arithmetic; the
+simulator keeps whole picoseconds and the record's rounding reads it as
+4.16 ns, so there the high phase may grow by 0 or 1 ps and by nothing else).
+This budget binds the chain from
 the clk_wide pin to the tree root; clk_prec's phases are 6.1 ns and scan_clk's
 20 ns, far above 4.17 ns. The stages were chosen from the timer's rise and
 fall delays of every size and pin combination at the slow, typical and fast
-corners (``scripts/timing/entry_stages.py``); runs/duty_1.rst records the
-table and the measured phases.
+corners (``scripts/timing/entry_stages.py``) and then set from the routed
+layout's delays (``scripts/timing/entry_duty.py``); runs/duty_*.rst record
+each attempt.
 
 Handshake. A gate changes its output only while its source is low: its
 latch passes a new enable only then, and while the source is low the NAND
@@ -646,7 +657,7 @@ east.
   u_delay2 and u_sine. The entry's stages, taps, latches, synchronizers and
   root buffer are fixed in five rows 80 um into that pin window, and the
   pins clk_prec, clk_wide and scan_clk sit on the Metal2 track under the pin
-  B of the stage that each enters (Glitch-free mux).
+  of the stage that each enters (Glitch-free mux).
 - Signals use Metal1 to Metal5. The grid has Metal1 rails, Metal5 horizontal
   straps that also cross the SRAMs' Metal4 supply pins, and TopMetal1
   vertical straps that are the block's supply pins. The layout has no

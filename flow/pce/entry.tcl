@@ -29,8 +29,8 @@ set entry_pins {
 set entry_kept_ports {clk_wide clk_prec}
 # sites between the source merge and the functional select, and between that and the core merge: the
 # wire that each of those two stages drives, which sets its rise against its fall (runs/duty_*.rst)
-set entry_merge_wire_sites 24
-set entry_select_wire_sites 48
+set entry_merge_wire_sites 17
+set entry_select_wire_sites 32
 # the block's left edge, inside the south pin window
 set entry_offset 80.0
 

@@ -9,7 +9,11 @@ it prints the SDF's rise and fall delays of the arc that the clock takes and
 of the wire in front of it, then the sum of the path that a rising pin edge
 takes and of the one that a falling edge takes. The high phase at a point grows
 by (falling path - rising path) and the low phase shrinks by as much; with
-clk_wide 4.166 ns high and 4.167 ns low, the phases there follow.
+clk_wide 4.166 ns high and 4.167 ns low, the phases there follow. The SDF's
+largest value of each triple is taken, as the timed runs annotate it, and the
+sums are also given with each delay rounded to whole picoseconds, as the
+simulator keeps them: a phase of 4.165 ns reads 4.16 ns at 10 ps, so the high
+phase may grow by 0 or 1 ps there and by nothing less or more.
 
 Usage: entry_duty.py --netlist pce.v --sdf pce_slow.sdf [--sdf pce_fast.sdf ...]
 """
@@ -84,6 +88,11 @@ def first(triple):
     return max(values) if values else None
 
 
+def picoseconds(delay):
+    """A delay in ns as the simulator keeps it, rounded to whole picoseconds."""
+    return int(delay * 1000 + 0.5)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--netlist", required=True)
@@ -96,6 +105,8 @@ def main():
         print(f"{'stage':42} {'pin':3} {'wire rise':>9} {'wire fall':>9} {'cell rise':>9} {'cell fall':>9}  (ns)")
         # edge direction at each stage's input for a rising pin edge: rise, fall, rise, fall, rise
         rising = falling = 0.0
+        # the simulator keeps each delay in whole picoseconds
+        rising_ps = falling_ps = 0
         for index, (name, pin, output) in enumerate(steps):
             wire = wires.get(f"{name}.{pin}")
             cell = iopaths.get((name, pin, output))
@@ -106,17 +117,23 @@ def main():
             input_rises = index % 2 == 0
             rising += wire[0] if input_rises else wire[1]
             falling += wire[1] if input_rises else wire[0]
+            rising_ps += picoseconds(wire[0] if input_rises else wire[1])
+            falling_ps += picoseconds(wire[1] if input_rises else wire[0])
             out_rises = input_rises != inverting
             rising += cell[0] if out_rises else cell[1]
             falling += cell[1] if out_rises else cell[0]
+            rising_ps += picoseconds(cell[0] if out_rises else cell[1])
+            falling_ps += picoseconds(cell[1] if out_rises else cell[0])
             if index == 1:
                 grow = (falling - rising) * 1000
                 print(f"  mux output (source merge output): high phase {grow:+.1f} ps -> "
-                      f"{HIGH + grow / 1000:.4f} ns high, {LOW - grow / 1000:.4f} ns low")
+                      f"{HIGH + grow / 1000:.4f} ns high, {LOW - grow / 1000:.4f} ns low; "
+                      f"in whole picoseconds {falling_ps - rising_ps:+d} ps")
             if index == len(STAGES) - 1:
                 grow = (falling - rising) * 1000
                 print(f"  tree root (core merge output): high phase {grow:+.1f} ps -> "
-                      f"{HIGH + grow / 1000:.4f} ns high, {LOW - grow / 1000:.4f} ns low")
+                      f"{HIGH + grow / 1000:.4f} ns high, {LOW - grow / 1000:.4f} ns low; "
+                      f"in whole picoseconds {falling_ps - rising_ps:+d} ps")
         grow = (falling - rising) * 1000
         print(f"  root buffer output: high phase {grow:+.1f} ps -> {HIGH + grow / 1000:.4f} ns high, "
               f"{LOW - grow / 1000:.4f} ns low")
