@@ -5,7 +5,9 @@ The plan was reviewed before design work by reading the requirements and the
 plan alone, and once more later. Each finding has a failing case, worked
 through the plan step by step. The plan was then fixed. The table keeps the
 result and names the test or run that covers each fix. Findings R1 to R14 come
-from the first review, and S1 to S6 from the second.
+from the first review, and S1 to S6 from the second. Findings T1 to T7 come
+from a reading of release 1.0's constraints and records, and from the mutant
+check of the clock entry that replaced 1.0's.
 
 .. list-table::
    :header-rows: 1
@@ -188,3 +190,74 @@ from the first review, and S1 to S6 from the second.
        pkt_rx_last.
      - Run reset_handshake: a core reset inside a packet that ends with a
        COMMIT.
+   * - T1
+     - high
+     - With the routed layout's delays the tree root's low phase was 4.095 ns
+       at the slow corner and 4.139 ns at the fast one, in every window of the
+       switching run: the clock gate, OR and mux of the 1.0 entry rise and
+       fall at different speeds, about 70 ps in all at the slow corner.
+     - The entry is four NAND2 stages of one cell from each pin to the tree,
+       enables through latches open while their source is low, taps and a
+       fixed root buffer, fixed in rows above the clock pins; the wires behind
+       two stages set each pair's balance (the specification's Glitch-free
+       mux, with its duty-cycle budget).
+     - The switching record's timed runs at slow and fast, and the attempts
+       in runs/duty_*.rst.
+   * - T2
+     - medium
+     - In WIDE the timer warned that 8,495 register pins had several clocks.
+       Its check traces clocks through cells whatever the case values, so no
+       constant alone could clear it, and the 1.0 entry's case value on a
+       clock gate's enable stopped at the gate's latch.
+     - Each functional mode holds the other gate's enable at 0 on a NAND2 pin
+       and disables the clock arcs that its constants stop; the test modes
+       disable the functional clocks' arcs. The same endpoints as in 1.0 are
+       matched by every exception.
+     - make clocks-per-mode on the synthesized and the final netlist (0 pins
+       in every mode), the chip-side check, and runs/clocks_1.rst.
+   * - T3
+     - medium
+     - The timed runs reported and did not act on 1,094 timing-check
+       violations at slow and 75,091 at fast; 74,785 were SRAM holds against
+       the models' own 1.000 ns limit, because the SDF's conditional checks
+       did not match the models.
+     - The record's SDF edit gives every SRAM check the model's edges and
+       condition with the timer's value; violations become unknowns except at
+       the listed synchronizer first stages, and a violation after the
+       resets' release fails the run.
+     - The switching record's timed runs, which fail on one violation after
+       release (seen with one first stage taken off the list).
+   * - T4
+     - low
+     - A setup violation on u_config.u_response.data_words was unexplained.
+     - It is the scan data pin of a scan flop, checked by the kit's model
+       whatever the scan enable; the data comes from the fabric through the
+       chain's lockup latch. scan_en is 0 in the functional modes, so the flop
+       takes its functional input; no design change.
+     - The scan-enable checker bound in the switching record's runs.
+   * - T5
+     - medium
+     - At the same parasitics the chip-side timing read up to 0.089 ns more
+       port slack than the block's own, because the plain SDC counted port
+       delays from the mean clock arrival.
+     - Each port delay counts from the reference register's late or early
+       arrival, as the block's timer does, 5 ps toward the tighter check.
+     - make handoff, which fails if any port group reads more slack
+       chip-side and plants the mean-arrival numbers as a fault.
+   * - T6
+     - medium
+     - No mode timed scan_en, so the tester had no figure for its settling
+       before and after the capture pulse.
+     - SHIFT leaves scan_en free and times both its edges on scan_clk to
+       every scan enable and clock gate test enable.
+     - The sign-off's timing in SHIFT and the hand-off's scan enable figures
+       (doc/integration.rst, Scan).
+   * - T7
+     - medium
+     - Two mutants of the new entry survived the bench, which judges results
+       at the ports: the PREC enable latch open while clk_prec is high, which
+       cuts PREC phases at a switch, and scan_clk inverted into the fabric
+       tree's mux.
+     - The clock check asks for whole source phases and, in test mode, both
+       tree roots in phase with scan_clk.
+     - tests/clock, seen to fail on both mutants.
