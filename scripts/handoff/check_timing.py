@@ -4,15 +4,15 @@
 Runs scripts/handoff/time_handoff.tcl in OpenROAD's open static timer (sta), one session per mode and corner,
 with the hand-off folder and the kit's Liberty alone. A run fails on any line of its log that it does not
 know, which takes in every warning and error of the timer (an SDC object that is not found among them), on
-an unconstrained endpoint, and on a session that ends badly or prints no slack. The worst slacks go to a
+an unconstrained endpoint, on a register pin that several clocks reach, and on a session that ends badly or prints no slack. The worst slacks go to a
 table beside the block's own timing under the project's constraints, which the constraints' generator logs
 on the same parasitics, over all and for each port group (scripts/handoff/port_groups.tcl). A run also fails
 where a port group's chip-side setup or hold slack exceeds the block's own: the hand-off may time a port
 tighter than the block does, never looser. The worst slack over all paths is listed, not judged, since paths
 between the block's registers differ between two timers by a fraction of a picosecond either way.
-With --self-test the check also plants an SDC line that names no object, an input without its delays, and
+With --self-test the check also plants the PREC gate's clock arc left enabled in WIDE, an SDC line that names no object, an input without its delays, and
 port delays counted from the mean clock arrival at the registers (as the hand-off wrote them before), and
-fails unless it finds all three.
+fails unless it finds all four.
 """
 
 import argparse
@@ -30,6 +30,7 @@ THREADS = 4
 READING = re.compile(r"handoff timing: reading \S+$")
 IDLE = re.compile(r"handoff timing: idle (\S+)$")
 UNCONSTRAINED = re.compile(r"handoff timing: unconstrained (\S+)$")
+SEVERAL_CLOCKS = re.compile(r"handoff timing: several clocks (\S+)$")
 SLACK = re.compile(r"handoff timing: (\w+) (\w+) setup (-?[\d.]+|INF) hold (-?[\d.]+|INF)$")
 GROUP = re.compile(r"handoff timing: (\w+) (\w+) group (\S+) setup (-?[\d.]+|INF) hold (-?[\d.]+|INF)$")
 BLOCK = re.compile(r"handoff constraints (\w+) (\w+): block timing setup (-?[\d.]+) ns hold (-?[\d.]+) ns$")
@@ -83,6 +84,10 @@ def judge(lines, code, mode, corner):
         found = UNCONSTRAINED.match(line)
         if found:
             faults.append(f"{mode} {corner}: unconstrained endpoint {found.group(1)}")
+            continue
+        found = SEVERAL_CLOCKS.match(line)
+        if found:
+            faults.append(f"{mode} {corner}: several clocks reach {found.group(1)}")
             continue
         found = SLACK.match(line)
         if found and (found.group(1), found.group(2)) == (mode, corner) and slacks is None:
@@ -171,8 +176,8 @@ def mean_arrival_sdc(text):
 
 
 def self_test(handoff, constraints, run, block_groups):
-    """Plant an SDC line that names no object, an input without delays and port delays counted from the mean
-    arrival; each must fail."""
+    """Plant an SDC line that names no object, an input without delays, port delays counted from the mean
+    arrival and the PREC gate's clock arc left enabled in WIDE; each must fail."""
     misses = []
     folder = run / "self_test"
     folder.mkdir(parents=True, exist_ok=True)
@@ -185,6 +190,9 @@ def self_test(handoff, constraints, run, block_groups):
                       if not (line.startswith("set_input_delay") and "smp_valid" in line)) + "\n",
         "port delays counted from the mean arrival":
             mean_arrival_sdc(text),
+        "clk_prec let through the PREC gate's clock arc":
+            "\n".join(line for line in text.splitlines()
+                      if not (line.startswith("set_disable_timing") and "u_prec_gate" in line)) + "\n",
     }
     for index, (what, planted) in enumerate(plants.items()):
         sdc = folder / f"plant_{index}.sdc"
@@ -239,7 +247,7 @@ def main():
     parser.add_argument("--modes", default="WIDE PREC SHIFT CAPTURE")
     parser.add_argument("--corners", default="slow fast")
     parser.add_argument("--table", required=True, help="table of the worst slacks to write")
-    parser.add_argument("--self-test", action="store_true", help="also plant three faults and require each found")
+    parser.add_argument("--self-test", action="store_true", help="also plant four faults and require each found")
     args = parser.parse_args()
 
     handoff = Path(args.handoff)

@@ -44,6 +44,18 @@ foreach line [split $report "\n"] {
   puts "handoff timing: unconstrained $name"
 }
 
+# Each register pin that more than one clock reaches: each mode carries one clock on each tree.
+sta::redirect_string_begin
+check_setup -verbose -multiple_clock
+set report [sta::redirect_string_end]
+foreach line [split $report "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Warning: There are *multiple clocks*" $name]} {
+    continue
+  }
+  puts "handoff timing: several clocks $name"
+}
+
 puts [format "handoff timing: %s %s setup %.3f hold %.3f" $mode $corner [worst_slack -max] [worst_slack -min]]
 
 # the worst slacks of each port group of the SDC and of all paths, as the constraints' generator takes the
