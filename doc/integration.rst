@@ -76,9 +76,16 @@ Three pins select the mode. Each mode has its own constraints.
 
 In WIDE and PREC the block's own clock entry picks the core clock: a
 synchronizer on each source clock closes that clock's gate and opens the
-other's, so that a switch of mode_prec never gives the core tree a phase
-under 4.17 ns (the specification's Glitch-free mux). Switching is therefore
-a pin change, at any time:
+other's, each gate a NAND2 whose enable passes through a latch only while
+its source is low, so that a switch of mode_prec never gives the core tree a
+phase shorter than the source's own (the specification's Glitch-free mux).
+The entry's four NAND2 stages from each pin to the tree are matched so that
+clk_wide's duty cycle reaches the tree root within a picosecond at the slow
+and fast corners (runs/duty_8.rst, and the switching record's timed runs).
+The entry's cells sit fixed in five rows just above the clock pins; keep the
+chip's clock wires to clk_wide and clk_prec short and their edges sharp, since
+a slow edge at the pin unbalances the first stage. Switching is a pin change,
+at any time:
 
 1. Stop presenting frames on the sample interface; frames that arrive while
    the clock switches are ignored.
@@ -88,8 +95,14 @@ a pin change, at any time:
    line has filled; no packet already formed is lost.
 
 Both core clocks must run while mode_prec changes, since each gate closes
-on its own clock. test_mode and scan_en are static in use. The switching
-run (runs/switching.rst) records 20 such switches under load.
+on its own clock. A reset of both domains brings the core back to clk_wide
+through the same handshake, and closes the PREC gate even while clk_prec is
+stopped low. test_mode and scan_en are static in use; change test_mode only
+while scan_clk is held low and the running source clock is low, with
+scan_clk stopped for half its period before a change to 0 and started no
+sooner than 4.17 ns after a change to 1, so that neither tree sees a short
+phase. The switching run (runs/switching.rst) records 20 switches under
+load.
 
 Resets
 ------

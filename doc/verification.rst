@@ -125,19 +125,45 @@ the first report after each switch, writes the record, and fails on any
 miss. It was seen to fail on a limit above the real shortest phase, on a
 planted packet that never arrives, and on a missing netlist.
 
-With the layout's delays the muxed clock's low phase is shorter than the
-4.17 ns of the requirements in every window, the one before the first switch
-included: the clock entry's gate, OR and mux cells rise and fall at
-different speeds, so a source clock of 50% duty leaves the tree with a low
-phase about 70 ps short at the slow corner. The switches themselves cut no
-phase shorter than that steady one. The timed runs therefore fail the
-literal bar and stay in the record as a listed miss (see the README).
+The timed runs' timing checks decide. Between the timer and the simulator a
+generated edit of the SDF (``tests/switching/sdf_edit.py``) gives every SRAM
+check the edges and condition of the SRAM's simulation model with the value
+the timer wrote, checked against the kit's Liberty table, and sets to 0 the
+limits of the synchronizers' first stages that the specification's Crossings
+section lists (``tests/switching/sync_first_stages.txt``, each name checked
+against the netlist) and of the scan flops' scan data pins, which the
+functional runs leave idle. The simulator turns every other violation into
+an unknown, and a timed run fails on any violation after the resets' last
+release; the violations before it, while cells leave their unknown start,
+are counted and not judged. It was seen to fail with one first stage taken
+off the list. A bound checker (``tests/switching/pce_scan_enable_checker.sv``)
+asserts that scan_en is 0 whenever test_mode is 0, which is what leaves the
+scan data pins idle.
+
+The phases of each window are compared at 10 ps. The simulator keeps whole
+picoseconds, so a phase of 4.165 ns reads 4.16 ns: with clk_wide 4.166 ns
+high and 4.167 ns low, the entry may lengthen the high phase by 0 or 1 ps
+and no more. ``scripts/timing/entry_duty.py`` gives the same sums from the
+SDF before any simulation, stage by stage (runs/duty_*.rst).
+
+Clock-switch check
+------------------
+
+``tests/clock/run_clock_check.py`` runs its own bench
+(``tests/clock/pce_clock_tb.sv``) on the RTL or a netlist without delays,
+three seeds: 20 switches at random spacing of 1 to 2 us from random clock
+phases, then test mode entered as the specification asks. It measures every
+phase at the mux output and the tree root and fails on a phase under
+4.17 ns, on a phase shorter than clk_prec's that is not a whole clk_wide
+phase (a gate that cut a pulse), on a wrong core period after a switch, and,
+in test mode, on either tree root out of phase with scan_clk. ``make
+signoff`` runs it on the final netlist. It was seen to fail on the two entry
+mutants that the bench lets survive (below).
 
 Mutants
 -------
 
-The sign-off's mutant check passes its bars. Two mutants survive, both in
-paths that only a reset shorter than the specified minimum could reach:
+The sign-off's mutant check passes its bars. Four mutants survive the bench:
 
 .. list-table::
    :header-rows: 1
@@ -150,6 +176,15 @@ paths that only a reset shorter than the specified minimum could reach:
    * - the phase unit's divider count loses its reset
      - the divider finishes within about ten core edges, far inside a reset
        of the minimum length, and the next period start comes later still
+   * - the PREC enable latch of the clock entry opens while clk_prec is
+       high
+     - it cuts PREC phases at a switch; the bench judges results at the
+       ports, and none of them changed. The clock-switch
+       check fails on it (a phase that is not a whole source phase).
+   * - scan_clk inverted into the fabric tree's mux
+     - in test mode the fabric tree then runs on the falling edge of a 40 ns
+       scan_clk, which the bench's link timing tolerates. The clock-switch
+       check fails on it (fabric tree root out of phase with scan_clk).
 
 A third mutant, the start flag of the last lane stage stuck at 1 in the
 drain's trigger, is proved equivalent by the check, because a report bit is
