@@ -2,7 +2,7 @@
 """Rise and fall delays of candidate clock-entry stages, from the timer.
 
 The clock entry carries clk_wide through four NAND2 stages: the source gate,
-the merge of the two gated sources, the functional half of the test select and
+the merge of the two gated sources, the functional select and
 the merge in front of the core tree. Each stage inverts, so a rising edge at
 the pin takes the falling arc of stages 1 and 3 and the rising arc of stages 2
 and 4, and a falling edge the others. The high phase at the tree root grows by
@@ -37,7 +37,7 @@ SIZES = ["sg13g2_nand2_1", "sg13g2_nand2_2"]
 # the pin that takes the clock; the other one holds the enable
 PINS = ["A", "B"]
 OPTIONS = [(cell, pin) for cell in SIZES for pin in PINS]
-STAGES = ["gate", "source merge", "test select", "core merge"]
+STAGES = ["gate", "source merge", "functional select", "core merge"]
 
 
 def netlist(combos, root_cell):
