@@ -230,8 +230,9 @@ module pce_switching_monitor #(
 
 endmodule
 
-// The probes: the glitch-free mux output (the OR of the two gated clocks) and the core tree root
-// (the test mux in front of the tree), by hierarchical name in the RTL and by cell output pin in a netlist.
+// The probes: the glitch-free mux output (the source merge, which joins the two gated clocks) and the
+// core tree root (the core merge, the test select's last stage, in front of the tree's root buffer), by
+// hierarchical name in the RTL and by cell output pin in a netlist.
 bind pce_tb pce_switching_monitor switching_monitor (
   .clk_wide(clk_wide),
   .clk_prec(clk_prec),

@@ -670,8 +670,8 @@ def open_points(results):
         points.append(
             f"- {RUNS[name]}: before the first switch the mux output is {window['mux'][1]:.3f} ns high and "
             f"{window['mux'][2]:.3f} ns low at its shortest, the tree root {window['tree'][1]:.3f} / "
-            f"{window['tree'][2]:.3f} ns, from a clk_wide of 4.166 / 4.167 ns at the pin. The cells of the clock "
-            "entry and the test mux rise and fall with different delays and so move the duty cycle. The shortest "
+            f"{window['tree'][2]:.3f} ns, from a clk_wide of 4.166 / 4.167 ns at the pin; any difference is the "
+            "clock entry's stages rising and falling at different speeds (runs/duty_*.rst). The shortest "
             f"phase of the run, {shortest:.3f} ns, is "
             + ("not shorter than" if shortest >= min(window["mux"][2], window["tree"][2]) - STEADY_TOLERANCE else "shorter than")
             + " that phase before the first switch, so the switches cut no phase short"
@@ -709,10 +709,11 @@ def write_record(path, arguments, results, inputs, expected_count):
         "WIDE and PREC, each with at least one reported period of a 200 kHz power signal), seed "
         f"{arguments.seed}. A monitor bound into the testbench prints each switch, the clock phases of each "
         "window and every packet on the result link; the testbench compares the packets itself as well. Window "
-        "k runs from switch k to switch k + 1 (window 0 from the reset release). The mux output is the OR of "
-        "the two gated source clocks (``u_clock_entry.source_clk`` in the RTL, the output pin X of cell "
-        "``u_clock_entry.u_source_or.u_cell`` in a netlist); the tree root is the test mux in front of the core "
-        "tree (``clk_core``, pin X of ``u_clock_entry.u_core_mux.u_cell``).",
+        "k runs from switch k to switch k + 1 (window 0 from the reset release). The mux output is the source "
+        "merge, the NAND2 that joins the two gated source clocks (``u_clock_entry.source_clk`` in the RTL, the "
+        "output pin Y of cell ``u_clock_entry.u_source_merge.u_cell`` in a netlist); the tree root is the core "
+        "merge, the last NAND2 of the test select, in front of the core tree's root buffer (``clk_core`` in the "
+        "RTL, pin Y of ``u_clock_entry.u_core_merge.u_cell`` in a netlist).",
         "",
         "Inputs:",
         "",
