@@ -154,3 +154,63 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      -
      - release_1_0.rst
+   * - duty_1 to duty_8
+     - working trees between 6888e8b and c0ceaf8
+     - GDS of each attempt at the clock entry; SDF and timed runs of the entry
+     - +1.08 to +1.12 (flow's own)
+     - 0
+     - +0.098 to +0.105 (flow's own)
+     - 0 to 4 tracks over the pin-access share
+     - 0 (router)
+     -
+     - duty_1.rst to duty_8.rst
+   * - clocks_1
+     - layout of duty_7
+     - several clocks per mode, exception matches
+     -
+     -
+     -
+     -
+     -
+     -
+     - clocks_1.rst
+   * - signoff_3
+     - c0ceaf8
+     - clean clone, synthesis to GDS, full sign-off with --record, own checks and clock-switch check: SIGNOFF PASS
+     - +1.073
+     - 0
+     - +0.095
+     - 3 tracks over the pin-access share, none over the tracks
+     - 0
+     - 821,491
+     - release_1_1.rst, signoff.csv
+   * - release_1_1
+     - c0ceaf8
+     - the release sign-off in the same clone
+     - +1.073
+     - 0
+     - +0.095
+     -
+     - 0
+     - 821,491
+     - release_1_1.rst
+   * - handoff_3
+     - c0ceaf8
+     - make handoff in the same clone
+     - +1.015 (hand-off parasitics)
+     - 0
+     - +0.084
+     -
+     -
+     -
+     - release_1_1.rst
+   * - switching_2
+     - c0ceaf8
+     - make switching-record in the same clone
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_1.rst, switching.rst
