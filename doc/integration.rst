@@ -187,7 +187,7 @@ Core tree insertion
 The front end's budget assumes one clock latency in both modes. The mean
 clock arrival at the core tree's registers, midway between the early and the
 late arrival (the same figure that the port budgets count from), is this
-in run signoff_1:
+in run signoff_3 (release 1.1):
 
 .. list-table::
    :header-rows: 1
@@ -199,29 +199,31 @@ in run signoff_1:
      - clk_fab (fabric tree)
      - scan_clk, SHIFT
    * - slow
-     - 1.807 ns
-     - 1.797 ns
-     - 10 ps
-     - 1.250 ns
-     - 1.556 ns
-   * - typical
-     - 1.148 ns
+     - 1.531 ns
+     - 1.527 ns
+     - 3 ps
      - 1.142 ns
-     - 6 ps
-     - 0.814 ns
-     - 0.987 ns
+     - 1.403 ns
+   * - typical
+     - 0.976 ns
+     - 0.973 ns
+     - 3 ps
+     - 0.745 ns
+     - 0.896 ns
    * - fast
-     - 0.775 ns
-     - 0.771 ns
-     - 4 ps
-     - 0.564 ns
-     - 0.669 ns
+     - 0.665 ns
+     - 0.663 ns
+     - 2 ps
+     - 0.516 ns
+     - 0.610 ns
 
 The project's own clock-tree check, on the same layout, finds the core
-tree's 8,220 flop and SRAM clock pins between 1.307 and 1.814 ns at the slow
-corner in WIDE, a skew of 0.507 ns within the specification's 0.6 ns, and
-the mean insertion of WIDE and PREC 8 ps apart at the slow corner and 3 ps
-at the fast one, within the specification's 100 ps.
+tree's 8,220 flop and SRAM clock pins between 1.121 and 1.545 ns at the slow
+corner in WIDE, a skew of 0.425 ns within the specification's 0.6 ns, and
+the mean insertion of WIDE and PREC 5 ps apart at the slow corner and 2 ps
+at the fast one, within the specification's 100 ps. The new clock entry
+takes about 0.27 ns less than release 1.0's at the slow corner (1.807 ns of
+mean arrival in WIDE then).
 
 Power
 -----
@@ -235,7 +237,7 @@ from the block's south edge, VSS at 150 um plus steps of 200 um), which
 gives 189 feed points on VDD and 162 on VSS (``signoff/pce_power.toml``,
 written from the final layout by ``scripts/power_sources.py``).
 
-.. list-table:: Supply, run signoff_1 (WIDE workload of the testbench, typical corner, 1.20 V)
+.. list-table:: Supply, run signoff_3 (WIDE workload of the testbench, typical corner, 1.20 V)
    :header-rows: 1
 
    * - rail
@@ -244,15 +246,15 @@ written from the final layout by ``scripts/power_sources.py``).
      - worst static drop
    * - VDD
      - 189
-     - 39.5 mA (47.4 mW at 1.20 V)
-     - 0.81 mV, 0.07%
+     - 38.6 mA (46.4 mW at 1.20 V)
+     - 0.88 mV, 0.07%
    * - VSS
      - 162
-     - 39.5 mA
-     - 1.20 mV, 0.10%
+     - 38.6 mA
+     - 0.97 mV, 0.08%
 
-Of the 47.4 mW, the clock trees take 13.1 mW, the flops 31.0 mW in all,
-the combinational logic 2.8 mW and the six SRAMs 0.5 mW; leakage is
+Of the 46.4 mW, the clock trees take 12.0 mW, the flops 31.0 mW in all,
+the combinational logic 2.9 mW and the six SRAMs 0.5 mW; leakage is
 0.01 mW. The specification's drop budget is 3% per rail, so the block
 leaves nearly all of it to the chip's own grid; the drop of the chip's
 TopMetal2 straps comes on top and is the chip's to budget.
@@ -306,7 +308,8 @@ must add those layers inside the outline, in the free tracks between the
 block's wires, and TopMetal1 and TopMetal2 over it.
 
 Fill adds capacitance to the block's nets. The margin left for it is the
-block's slack on each clock at the corner that binds (run signoff_1):
+block's slack on each clock at the corner that binds, measured on the layout
+of release 1.0 (run signoff_1):
 
 .. list-table::
    :header-rows: 1
@@ -331,6 +334,11 @@ block's slack on each clock at the corner that binds (run signoff_1):
      - SHIFT, CAPTURE
      - +14.773 ns
      - +0.099 ns
+
+On the layout of release 1.1 (run signoff_3) the worst slack of each mode is
++1.073 ns of setup in WIDE and +2.287 ns in PREC at the slow corner, +3.550 ns
+in SHIFT and CAPTURE (the entry's own clk_wide path from its synchronizer to
+its latch), and +0.095 ns of hold at the fast corner in every mode.
 
 The slow corner's parasitics already count 12% more capacitance than the
 nominal extraction. How much a given fill adds was not measured here: fill
@@ -565,7 +573,7 @@ It writes the worst slacks to ``timing.txt`` beside the block's own slacks,
 which the constraints' generator takes under the project's constraints on the
 same parasitics.
 
-.. list-table:: Hand-off timing of run handoff_1 (the layout of signoff_1; run handoff_2 of release 1.0 gave the same), worst slack in ns
+.. list-table:: Hand-off timing of run handoff_3 (release 1.1), worst slack in ns
    :header-rows: 1
 
    * - mode
@@ -576,73 +584,79 @@ same parasitics.
      - hold, block
    * - WIDE
      - slow
-     - +0.921
-     - +0.317
-     - +0.921
-     - +0.317
+     - +1.015
+     - +0.315
+     - +1.015
+     - +0.331
    * - WIDE
      - fast
-     - +2.024
-     - +0.098
-     - +1.988
-     - +0.098
+     - +2.053
+     - +0.084
+     - +2.060
+     - +0.096
    * - PREC
      - slow
-     - +2.351
+     - +2.210
      - +0.317
-     - +2.262
-     - +0.317
+     - +2.259
+     - +0.331
    * - PREC
      - fast
-     - +3.265
-     - +0.098
-     - +3.229
-     - +0.098
+     - +3.294
+     - +0.085
+     - +3.300
+     - +0.096
    * - SHIFT
      - slow
-     - +5.826
-     - +0.287
-     - +5.826
-     - +0.287
+     - +3.548
+     - +0.320
+     - +3.548
+     - +0.325
    * - SHIFT
      - fast
-     - +7.145
-     - +0.102
-     - +7.145
-     - +0.102
+     - +3.765
+     - +0.091
+     - +3.765
+     - +0.108
    * - CAPTURE
      - slow
-     - +5.826
-     - +0.287
-     - +5.826
-     - +0.287
+     - +3.548
+     - +0.320
+     - +3.548
+     - +0.325
    * - CAPTURE
      - fast
-     - +7.145
-     - +0.102
-     - +7.145
-     - +0.102
+     - +3.765
+     - +0.091
+     - +3.765
+     - +0.108
 
-With every check of ``check_setup``, the timer also warns in WIDE that
-8,495 register pins have several clocks: clk_prec reaches them through the
-PREC gate, whose enable the constraints hold at 0. No path from clk_prec to
-them is timed (checked at u_capture.frame_data[100] in run handoff_1), and
-the chip-side check reads only the unconstrained endpoints; the warning was
-not analysed further.
+Each port group's chip-side slack, setup and hold, is at most the block's own
+in every mode and at both corners; ``timing.txt`` lists each group beside the
+block's with the difference. The input groups read 5 to 9 ps less than the
+block (the 5 ps that each number moves toward the tighter check, and the two
+timers' own rounding), except in:pkt_* at the slow corner, 54 ps less, where
+the two timers compute different data slews at the SRAM inputs. The output
+groups read 19 to 76 ps less at setup and 27 to 75 ps less at hold, since a
+plain number cannot carry the block's clock reconvergence credit. The worst
+path over all, listed and not judged, differs by at most 0.4 ps where the
+chip's timer reads more (WIDE and SHIFT, slow corner, paths between the
+block's registers). The chip-side worst hold in WIDE and PREC at the fast
+corner is 0.084 ns, from outputs without that credit, against the block's
+0.096 ns.
+
+The chip-side sessions also run the timer's several-clocks check, and no
+register pin has more than one clock in any mode and corner. Each run plants
+four faults and fails unless it finds each: an SDC line that names no port, a
+copy without the smp_valid input delays, the port delays counted from the
+mean arrival as release 1.0 wrote them, and WIDE with the PREC gate's clock
+arc left enabled (8,220 pins with several clocks).
 
 The block's columns time the project's constraints on the hand-off's
 parasitics, the final stage's extraction scaled by corner. The sign-off
-extracts afresh and reads +0.995 ns of setup in WIDE at the slow corner
-where the hand-off's parasitics give +0.921 ns; the hand-off is the more
+extracts afresh and reads +1.073 ns of setup in WIDE at the slow corner
+where the hand-off's parasitics give +1.015 ns; the hand-off is the more
 pessimistic of the two.
-
-Where the two differ, the worst path runs from a port. The project's helper
-sets the port delay against one register's clock pin, the one nearest the
-mean, and the timer takes that pin's late arrival for an input's setup and
-its early arrival for an input's hold, each with the 5% derate. The hand-off
-adds the arrival midway between the two, so port paths of inputs keep up to
-half the early-to-late spread more slack there: 0.089 ns in PREC at the
-slow corner in run handoff_1.
 
 The abstract
 ~~~~~~~~~~~~
@@ -716,7 +730,7 @@ comments.
    * - ``end chain N``
      - the end of chain N, at scan_out[N]
 
-In run handoff_1 the chains hold 1061, 1061, 1060, 1061, 1061, 1061, 1060
+In run handoff_3 the chains hold 1061, 1061, 1060, 1061, 1061, 1061, 1060
 and 1061 flops. Chain 0 starts with the 272 flops of the fabric tree,
 passes the lockup latch scan_lockup_0 and ends with 789 flops of the core
 tree; every other chain lies in the core tree. In SHIFT test_mode and
@@ -733,21 +747,19 @@ case value and takes the input delays of every port on scan_clk, so that
 both its rise and its fall are timed to the 8,486 flops' scan enables and
 the 72 lane clock gates' test enables (SCE), at setup against the next
 scan_clk edge and at hold against the edge before it. The block's own
-timing and the hand-off's SHIFT files time it so. On the layout of release
-1.0 (commit a7679f1) the sign-off's timing with these constraints gives
-scan_en's paths 8.876 ns of setup slack and 0.645 ns of hold slack at the
-slow corner, and 15.245 and 0.205 ns at the fast one, under the budget of
-every test input and the clock's uncertainty.
+timing, the layout's repairs and the hand-off's SHIFT files time it so; the
+sign-off's SHIFT slack on the layout of release 1.1 is +3.550 ns of setup
+(the entry's own clk_wide path) and +0.095 ns of hold over all paths.
 
-What this asks of the tester was measured on that layout from the hand-off
-folder alone (``scripts/handoff/scan_enable.tcl``, which ``make handoff``
-runs into ``run/scan_enable_slow.txt`` and ``run/scan_enable_fast.txt``):
-the open static timer, the hand-off's netlist and parasitics and its SHIFT
-file of the corner, with scan_en counted from the scan_clk edge at its port
-and the clock's uncertainty taken off. Times are from the scan_clk edge at
-the port, with the constraints' 5% derates.
+What this asks of the tester is measured from the hand-off folder alone
+(``scripts/handoff/scan_enable.tcl``, which ``make handoff`` runs into
+``run/scan_enable_slow.txt`` and ``run/scan_enable_fast.txt``): the open
+static timer, the hand-off's netlist and parasitics and its SHIFT file of
+the corner, with scan_en counted from the scan_clk edge at its port and the
+clock's uncertainty taken off. Times are from the scan_clk edge at the port,
+with the constraints' 5% derates.
 
-.. list-table:: scan_en at the scan enable pins, layout of release 1.0, ns
+.. list-table:: scan_en at the scan enable pins, run handoff_3 (release 1.1), ns
    :header-rows: 1
 
    * - corner
@@ -757,32 +769,30 @@ the port, with the constraints' 5% derates.
      - stable before the next edge, rise / fall
      - may change after the edge, rise / fall
    * - slow
-     - 0.569 to 9.352
-     - 1.876 to 5.753
-     - 1.388 to 1.690
-     - 8.329 / 7.781
-     - 0.750 / 0.746
+     - 0.484 to 4.082
+     - 0.943 to 3.730
+     - 1.241 to 1.543
+     - 3.146 / 2.935
+     - 0.575 / 0.653
    * - fast
-     - 0.208 to 3.320
-     - 0.695 to 2.027
-     - 0.565 to 0.700
-     - 2.868 / 2.646
-     - 0.342 / 0.345
+     - 0.188 to 1.584
+     - 0.367 to 1.424
+     - 0.507 to 0.663
+     - 1.191 / 1.045
+     - 0.259 / 0.285
 
-So scan_en must be stable at the port 8.33 ns before the capture pulse's
+So scan_en must be stable at the port 3.15 ns before the capture pulse's
 scan_clk edge (and before the first shift edge after it), and it may change
-no sooner than 0.75 ns after the last shift edge (and after the capture
+no sooner than 0.58 ns after the last shift edge (and after the capture
 edge); the slow corner binds both. These figures leave out the tester's own
 allowance, which the constraints keep on top as 1.2 ns of uncertainty for
 setup and 0.05 ns for hold. The budget of every test input is stricter than
-both: stable at most 20 ns after the reference register's clock arrival,
-about 21.6 ns after the port's edge at the slow corner, and not changing
-before its early arrival, about 1.45 ns after the edge. The setup figure
-comes from u_lanes.g_lane[1].u_lane.g_slot[4].ring_value[10], which a rise
-of scan_en reaches 9.35 ns after the edge through 16 cells, and the hold
-figure from u_config.u_response.data_words[6][26], which it reaches 0.57 ns
-after the edge through two inverters while the clock arrives 1.61 ns after
-it.
+both: stable at most 20 ns after the reference register's clock arrival, and
+not changing before its early arrival. The setup figure comes from
+u_capture.frame_data[102], the hold figure from
+u_lanes.g_lane[3].u_lane.u_multiplier.product[15]. On release 1.0's layout,
+where no mode timed scan_en, its tree reached 9.35 ns after the edge at the
+slow corner; the repairs now time it and keep it to 4.08 ns.
 
 The spread is wide because no mode timed scan_en when this layout was
 built: the repairs rebuilt its tree with the smallest buffers and inverters,
