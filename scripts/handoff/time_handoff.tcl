@@ -24,16 +24,24 @@ read_spef $handoff_dir/pce_$corner.spef
 puts "handoff timing: reading $sdc"
 read_sdc $sdc
 
+# the objects that one check of check_setup lists, without its summary line
+proc setup_check_listing {option summary} {
+  sta::redirect_string_begin
+  check_setup -verbose $option
+  set report [sta::redirect_string_end]
+  set names {}
+  foreach line [split $report "\n"] {
+    set name [string trim $line]
+    if {$name ne "" && ![string match $summary $name]} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
 # Each endpoint without a constraint. A scan data pin whose scan enable the mode holds at 0 is idle, as the
 # layout's checks and the sign-off take it, and is listed apart.
-sta::redirect_string_begin
-check_setup -verbose -unconstrained_endpoints
-set report [sta::redirect_string_end]
-foreach line [split $report "\n"] {
-  set name [string trim $line]
-  if {$name eq "" || [string match "Warning: There are *unconstrained endpoints*" $name]} {
-    continue
-  }
+foreach name [setup_check_listing -unconstrained_endpoints "Warning: There are *unconstrained endpoints*"] {
   if {[regexp {^(.*)/SCD$} $name -> instance]} {
     set enable [get_pins -quiet [string map {[ \\[ ] \\]} $instance]/SCE]
     if {[llength $enable] == 1 && [sta::pin_sim_logic_value $enable] eq "0"} {
@@ -45,14 +53,7 @@ foreach line [split $report "\n"] {
 }
 
 # Each register pin that more than one clock reaches: each mode carries one clock on each tree.
-sta::redirect_string_begin
-check_setup -verbose -multiple_clock
-set report [sta::redirect_string_end]
-foreach line [split $report "\n"] {
-  set name [string trim $line]
-  if {$name eq "" || [string match "Warning: There are *multiple clocks*" $name]} {
-    continue
-  }
+foreach name [setup_check_listing -multiple_clock "Warning: There are *multiple clocks*"] {
   puts "handoff timing: several clocks $name"
 }
 
