@@ -107,6 +107,78 @@ The testbench has at most twelve runs, each selected by a plusarg
 in Verilator. A run ends with BENCH PASS when every expected packet has
 arrived intact and no check has failed.
 
+Clock gate runs
+---------------
+
+Two more runs of the same testbench cover the hazards of clock gates on
+registers that load rarely. Their vectors are written by
+``tests/gating/vectors.py`` from the model into ``tests/gating/vectors``, in
+the format above and with the same header, and ``--check`` compares them with
+a fresh generation. You run one with ``+test=NAME
++vectors=tests/gating/vectors``. With an ``[[extra_bench]]`` entry in the
+sign-off configuration they run in the coverage and mutant checks, and not in
+the bench check, which runs only the twelve runs above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus
+     - compared
+   * - sine_readback
+     - The whole sine table is written and read back in 16 reads of 32 words
+       with RUN at 0. A WIDE measurement at 200 kHz then starts, and the table
+       is read back again, one read five frames after each period closes, so
+       that every read meets the per-sample table reads.
+     - Every word of the 32 read responses and every result packet.
+   * - commit_running
+     - A WIDE measurement runs while the WIDE bank is committed nine times in
+       mid-period, with frames paused from 1 us before each COMMIT until its
+       read-back returns. The whole bank is retuned first. Then NOMINAL,
+       HYST_HIGH, DELAY, SYNC and MIN_PERIOD change one at a time, MAX_PERIOD
+       drops to 44, below the 50-sample period, HYST_LOW goes to its most
+       negative value, and the retuned bank comes back. A new PREC bank is
+       then committed in mid-period, and the run switches to PREC.
+     - The result packets after each restart (discontinuity flag, NOMINAL as
+       reference length, lengths, timeouts and sums), the WIDE shadow and both
+       active banks read back after each COMMIT, the report of the period
+       that runs across the PREC commit, and the PREC results after the
+       switch.
+
+HYST_LOW changes no result while the sync channel swings through it, so its
+step sets the value below every filter output. Every period then closes at
+MAX_PERIOD. The biquad coefficients change only together, in the retune.
+
+Each run was seen to fail on its fault, planted in a copy of the release 1.1
+RTL and run with the testbench as the sign-off's bench check builds it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - failing run
+     - first miss
+   * - The phase unit's table read register loads only on the return of a
+       per-sample read.
+     - sine_readback
+     - Word 1 of the first read response with RUN at 0 was 00000000, where
+       00007fff was expected.
+   * - The running bank's outputs to the core load only while RUN is 0 or at
+       a mode switch, and miss a COMMIT.
+     - commit_running
+     - Word 2 of the first report after the retune held a reference length
+       of 50, where NOMINAL 47 was expected.
+
+In the same copies sine_readback passed on the second fault and
+commit_running on the first. Run alone with vectors of its own, the loaded
+half of sine_readback also failed on the first fault, with read responses that
+held per-sample words (4afb67bd at address 0x1000). Each field step of
+commit_running, run alone from the retuned bank, also failed on the second
+fault. The twelve runs above catch both faults as well (config, queue_full and
+test_mode the first, config and limits the second), because config reads the
+table with RUN at 0 and commits a retuned bank while it measures. Neither run
+has been through the mutant check or a netlist simulation yet.
+
 Switching record
 ----------------
 
