@@ -27,7 +27,7 @@ $(STAMPS)/%.sha: FORCE
 include $(wildcard tools/*.mk)
 
 # layout stages, each restarting from the one before it
-.PHONY: floorplan scan place clock route final layout-ci early picture congestion-map hold-paths clocks-per-mode \
+.PHONY: floorplan scan place clock route final layout-ci early picture congestion-map hold-paths clocks-per-mode gating-slack \
   layout-clean
 
 floorplan: $(PCE_BUILD)/floorplan/pce.odb
@@ -83,6 +83,19 @@ clocks-per-mode: $(CLOCKS_NETLISTS) scripts/timing/clocks_per_mode.tcl
 	  done; \
 	done
 
+# worst setup and hold at every clock gate's enable, WIDE and PREC at the slow corner, on the final
+# netlist and the sign-off's slow extraction
+GATING_SIGNOFF ?= build/signoff/pce
+gating-slack: $(PCE_BUILD)/final/pce.v scripts/timing/gating_slack.tcl
+	mkdir -p $(PCE_BUILD)/gating
+	set -e; for mode in WIDE PREC; do \
+	  GATING_NETLIST=$(PCE_BUILD)/final/pce.v GATING_SPEF=$(GATING_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	    GATING_MODE=$$mode GATING_CORNER=slow GATING_OUT=$(PCE_BUILD)/gating/$$mode.txt \
+	    sta -no_splash -exit scripts/timing/gating_slack.tcl > $(PCE_BUILD)/gating/$$mode.log 2>&1 \
+	    || { tail -3 $(PCE_BUILD)/gating/$$mode.log; exit 1; }; \
+	  tail -1 $(PCE_BUILD)/gating/$$mode.txt; \
+	done
+
 # the 20 worst hold paths of each mode by class, on the sign-off's fast-corner extraction
 HOLD_SIGNOFF ?= build/signoff/pce
 hold-paths: $(PCE_BUILD)/final/pce.def scripts/timing/hold_paths.tcl
@@ -104,10 +117,12 @@ layout-clean:
 
 vectors:
 	python3 model/vectors.py
+	python3 tests/gating/vectors.py
 
 model-test:
 	python3 -m pytest -q tests/model
 	python3 model/vectors.py --check
+	python3 tests/gating/vectors.py --check
 
 # checks of every landing: the function group, the flow through the first
 # global placement, equivalence of its netlist, and the early sign-off

@@ -1,10 +1,22 @@
 include = ["signoff/pce.limits.toml", "signoff/pce_power.toml"]
 design = "design.json"
 
+# WIDE workload power at the typical corner, from 46.4 mW in release 1.1
+[[goal]]
+figure = "power_mw"
+max = 32.0
+
 [files]
 synth = "build/pce/synth/pce.v"
 def = "build/pce/final/pce.def"
 gds = "build/pce/final/pce.gds"
+
+# the clock gate runs, on the same testbench with vectors of their own
+[[extra_bench]]
+top = "pce_tb"
+files = ["tb/pce_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=sine_readback +vectors=tests/gating/vectors", "+test=commit_running +vectors=tests/gating/vectors"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
