@@ -663,6 +663,302 @@ east.
   vertical straps that are the block's supply pins. The layout has no
   TopMetal2 shape.
 
+Clock gating
+------------
+
+Most registers load once a frame or less (one core cycle in 12 in WIDE, one
+in 40 in PREC), yet in release 1.1 all but the lanes' accumulator ring and
+retire chain were clocked every cycle. Their clock pins took 25.4 mW of the
+46.4 mW of the WIDE workload (run power_1). Every register group in the table
+below is now clocked through its own pce_clock_gate (sg13g2_slgcp_1), whose
+test enable is scan_en, so that every gated flop shifts in SHIFT and each
+enable is tested in CAPTURE.
+
+A gate's enable is every condition under which the release 1.1 RTL changes
+the register: its loads, its synchronous clears (restart on a mode switch, a
+commit or RUN rising, and the clears of a hold) and configuration accesses,
+such as a read of the sine table, which lands in the same read flops as the
+per-sample read. The enable is the register's own load condition, and the
+register keeps that condition in its own code too. A register that loaded
+every cycle in 1.1 is gated on a registered strobe that the unit already
+uses: the SRAM read flops on the strobe that follows the read, because the
+SRAMs hold their output from one read to the next and a write leaves it
+alone. No control signal was added that only power depends on. Beside each
+gate an assertion states that the gate is open whenever the register's next
+value differs from its present one, and it runs in every testbench run.
+
+The bank gates also open while the core reset is asserted. The banks keep
+their asynchronous reset, but a simulation that starts with the reset already
+low sees no falling edge, and the banks then take their reset values only at
+a clock edge, as they did in 1.1. In silicon this term changes nothing.
+
+A group gets a gate where at least about 8 flops share the condition and the
+condition holds in under half the cycles of the WIDE workload. A gate drives
+at most 64 flops, and a larger group has several gates with the same enable,
+so that the tree below each gate stays shallow. These stay ungated:
+
+- the capture flops, because smp_valid arrives 5.42 ns into the WIDE cycle
+  and a gate on the port would take 0.5 to 0.7 ns of its 2.67 ns budget;
+- the output flops of smp_range and pkt_tx_data, whose clock-to-output the
+  port budgets hold;
+- the registers that a hold or a reset of the other domain clears
+  synchronously (the queue's pointers), crossing and synchronizer flops
+  (including the destinations of the configuration request), the reset
+  synchronizers and the clock entry;
+- control registers of fewer than 8 flops, and the biquad's slot register,
+  which shifts every cycle;
+- the biquad's product registers: a restart in an operand-load cycle clears
+  the slot register, so that no registered strobe marks their change in the
+  cycle after;
+- the lanes' accumulator ring, which stays a ring (Lanes).
+
+The load fractions count the cycles in which the condition holds in the
+locked workloads (core cycles, fabric cycles for the packer and queue). The
+expected saving is the group's clock-pin power in release 1.1 times the share
+of cycles without a load. It leaves out the tree buffers below each gate,
+which stop too, and the gates' own power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - register group
+     - gates
+     - flops
+     - enable
+     - load WIDE
+     - load PREC
+     - saving WIDE mW
+     - saving PREC mW
+   * - configuration
+     - shadow bank, per mode
+     - 4 + 4
+     - 402
+     - ``write | ~rst_n``
+     - 0.0006
+     - 0.0001
+     - 2.011
+     - 1.408
+   * - configuration
+     - active bank, per mode
+     - 4 + 4
+     - 402
+     - ``commit | ~rst_n``
+     - 0.0001
+     - 0.0000
+     - 2.012
+     - 1.408
+   * - configuration
+     - read response words
+     - 32
+     - 1024
+     - ``word_write & (word_index == k)``
+     - 0.0001
+     - 0.0000
+     - 5.259
+     - 3.597
+   * - configuration
+     - read response entry (response_data)
+     - 1
+     - 64
+     - ``(state == STATE_PREPARE) | response_write``
+     - 0.0002
+     - 0.0000
+     - 0.329
+     - 0.225
+   * - configuration
+     - running bank (cfg_* outputs and limits)
+     - 4
+     - 201
+     - ``apply | (mode_prec != mode_last) | ~cfg_run``
+     - 0.317
+     - 0.041
+     - 0.670
+     - 0.675
+   * - detector
+     - biquad sample x0
+     - 1
+     - 18
+     - ``sample_valid``
+     - 0.056
+     - 0.024
+     - 0.068
+     - 0.047
+   * - detector
+     - biquad operands
+     - 1
+     - 43
+     - ``|slot[5:1]``
+     - 0.279
+     - 0.120
+     - 0.129
+     - 0.112
+   * - detector
+     - biquad accumulator
+     - 1
+     - 44
+     - ``slot[2] | (|slot[7:3])``
+     - 0.335
+     - 0.144
+     - 0.121
+     - 0.100
+   * - detector
+     - biquad state x1, x2 and y1, y2
+     - 2
+     - 84
+     - ``clear | slot[8]``
+     - 0.056
+     - 0.024
+     - 0.318
+     - 0.218
+   * - detector
+     - fill count
+     - 1
+     - 10
+     - ``restart | (step & ~filled)``
+     - 0.0005
+     - 0.0010
+     - 0.047
+     - 0.034
+   * - detector
+     - period state
+     - 1
+     - 47
+     - ``restart | ~run | (step & filled)``
+     - 0.373
+     - 0.064
+     - 0.144
+     - 0.144
+   * - detector
+     - closed-period header
+     - 1
+     - 45
+     - ``step & in_period & (close_crossing | close_timeout)``
+     - 0.001
+     - 0.000
+     - 0.224
+     - 0.151
+   * - phase
+     - table step (quotient, remainder)
+     - 1
+     - 30
+     - ``stepping``
+     - 0.055
+     - 0.023
+     - 0.131
+     - 0.091
+   * - phase
+     - table address and write data
+     - 1
+     - 41
+     - ``rounding | request_serve``
+     - 0.081
+     - 0.027
+     - 0.165
+     - 0.132
+   * - phase
+     - table read word
+     - 1
+     - 32
+     - ``table_return | request_return``
+     - 0.081
+     - 0.027
+     - 0.118
+     - 0.083
+   * - phase
+     - issue registers
+     - 4
+     - 232
+     - ``table_ready``
+     - 0.055
+     - 0.023
+     - 0.933
+     - 0.642
+   * - phase
+     - divider quotient and remainder
+     - 1
+     - 19
+     - ``start | busy``
+     - 0.012
+     - 0.000
+     - 0.092
+     - 0.066
+   * - delay line
+     - read flops
+     - 3
+     - 153
+     - ``returning``
+     - 0.056
+     - 0.024
+     - 0.588
+     - 0.404
+   * - delay line
+     - write pointer
+     - 1
+     - 9
+     - ``frame_take``
+     - 0.056
+     - 0.024
+     - 0.034
+     - 0.023
+   * - range
+     - hold counters
+     - 2
+     - 128
+     - ``capture_valid``
+     - 0.056
+     - 0.024
+     - 0.608
+     - 0.429
+   * - packer
+     - remaining count
+     - 1
+     - 9
+     - ``load``
+     - 0.092
+     - 0.001
+     - 0.034
+     - 0.038
+   * - packer
+     - upper word
+     - 1
+     - 32
+     - ``load_lower``
+     - 0.046
+     - 0.001
+     - 0.124
+     - 0.137
+   * - packer
+     - header tag
+     - 1
+     - 16
+     - ``start``
+     - 0.001
+     - 0.000
+     - 0.065
+     - 0.068
+   * - queue
+     - read data (fab_queue_data)
+     - 1
+     - 64
+     - ``fetching``
+     - 0.046
+     - 0.001
+     - 0.251
+     - 0.275
+
+The 79 gates drive 3,149 flops, and the expected saving is about 14.5 mW in
+WIDE and 10.5 mW in PREC before the tree's share. The load fractions of the
+running bank and the detector's period state are high because their enables
+hold while RUN is 0, for the first 51 us of the workload.
+
+Every gate is a node of the core tree, or of the fabric tree for the queue's
+read data, and the tree builder buffers its output to its flops. Placement
+puts each gate near the centre of its group, and the insertion and skew
+limits of the core tree count the gated flops like every other sink. The
+enable path is timed by the clock-gating check at each gate's own clock pin,
+which the tree reaches earlier than the flops behind it.
+
 Clock trees and scan
 --------------------
 
