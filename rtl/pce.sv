@@ -214,6 +214,7 @@ module pce
   pce_range u_range (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .capture_valid(capture_valid),
     .capture_flags(capture_flags),
     .range_hold(cfg_range_hold),
@@ -223,6 +224,7 @@ module pce
   pce_detector u_detector (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .restart(restart),
     .run(cfg_run),
     .mode_prec(core_mode_prec),
@@ -256,6 +258,7 @@ module pce
   pce_delay_line u_delay_line (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .frame_take(frame_take),
     .frame_data(frame_data),
     .frame_dropped_before(frame_dropped_before),
@@ -312,6 +315,7 @@ module pce
   pce_phase u_phase (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .delayed_valid(delayed_valid),
     .delayed_data(delayed_data),
     .mark_in_period(mark_in_period),
@@ -390,6 +394,7 @@ module pce
   pce_queue u_queue (
     .clk_core(clk_core),
     .clk_fabric(clk_fabric),
+    .scan_en(scan_en),
     .core_hold(core_hold),
     .core_peer_hold(core_peer_hold),
     .fab_hold(fab_hold),
@@ -436,6 +441,7 @@ module pce
   pce_packer u_packer (
     .clk(clk_fabric),
     .rst_n(fab_rst_n),
+    .scan_en(scan_en),
     .fab_hold(fab_hold),
     .fab_queue_count(fab_queue_count),
     .fab_queue_valid(fab_queue_valid),
@@ -466,6 +472,7 @@ module pce
   pce_config u_config (
     .clk(clk_core),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .core_hold(core_hold),
     .core_peer_hold(core_peer_hold),
     .mode_prec(core_mode_prec),

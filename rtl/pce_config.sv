@@ -5,6 +5,7 @@ module pce_config
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic                          core_hold,
   input  logic                          core_peer_hold,
   input  logic                          mode_prec,
@@ -123,6 +124,15 @@ module pce_config
   logic [2:0]             prec_sync;
 
   // running bank before the limits
+  logic signed [17:0]     running_b0;
+  logic signed [17:0]     running_b1;
+  logic signed [17:0]     running_b2;
+  logic signed [17:0]     running_a1;
+  logic signed [17:0]     running_a2;
+  logic signed [17:0]     running_hyst_high;
+  logic signed [17:0]     running_hyst_low;
+  logic [LENGTH_BITS-1:0] running_nominal;
+  logic [2:0]             running_sync;
   logic [8:0]             running_delay;
   logic [LENGTH_BITS-1:0] running_min_period;
   logic [LENGTH_BITS-1:0] running_max_period;
@@ -130,6 +140,15 @@ module pce_config
   logic [8:0]             delay_limited;
   logic [LENGTH_BITS-1:0] min_limited;
   logic [LENGTH_BITS-1:0] max_limited;
+
+  // clock gates
+  logic                   entry_enable;
+  logic                   entry_clk;
+  logic                   running_enable;
+  logic                   running_forward_clk;
+  logic                   running_feedback_clk;
+  logic                   running_detector_clk;
+  logic                   running_period_clk;
 
   // synchronize the request
   pce_sync u_request_sync (
@@ -282,6 +301,7 @@ module pce_config
   ) u_wide_bank (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .write(write_wide),
     .commit(commit_wide),
     .offset(access_address[3:0]),
@@ -309,6 +329,7 @@ module pce_config
   ) u_prec_bank (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .write(write_prec),
     .commit(commit_prec),
     .offset(access_address[3:0]),
@@ -358,6 +379,7 @@ module pce_config
 
   pce_config_response u_response (
     .clk(clk),
+    .scan_en(scan_en),
     .word_write(fetch_register | fetch_sine),
     .word_index(index),
     .word_data(fetch_data),
@@ -380,34 +402,46 @@ module pce_config
   assign response_entries = 5'(({1'b0, request_data[4:0]} + 6'd4) >> 1);
   assign response_write = (((state == STATE_REQUEST) & response_grant) | (state == STATE_STREAM)) & ~core_hold;
 
-  always_ff @(posedge clk) begin
+  assign entry_enable = (state == STATE_PREPARE) | response_write;
+
+  pce_clock_gate u_entry_gate (
+    .clk(clk),
+    .enable(entry_enable),
+    .test_enable(scan_en),
+    .gated_clk(entry_clk)
+  );
+
+  entry_open : assert property (@(posedge clk)
+    ((state == STATE_PREPARE) | response_write) && entry_data != response_data |-> entry_enable);
+
+  always_ff @(posedge entry_clk) begin
     if ((state == STATE_PREPARE) | response_write) begin
       response_data <= entry_data;
     end
   end
 
-  // drive the running bank
-  always_ff @(posedge clk) begin
+  // select the running bank
+  always_comb begin
     if (mode_prec) begin
-      cfg_b0 <= prec_b0;
-      cfg_b1 <= prec_b1;
-      cfg_b2 <= prec_b2;
-      cfg_a1 <= prec_a1;
-      cfg_a2 <= prec_a2;
-      cfg_hyst_high <= prec_hyst_high;
-      cfg_hyst_low <= prec_hyst_low;
-      cfg_nominal <= prec_nominal;
-      cfg_sync <= prec_sync;
+      running_b0 = prec_b0;
+      running_b1 = prec_b1;
+      running_b2 = prec_b2;
+      running_a1 = prec_a1;
+      running_a2 = prec_a2;
+      running_hyst_high = prec_hyst_high;
+      running_hyst_low = prec_hyst_low;
+      running_nominal = prec_nominal;
+      running_sync = prec_sync;
     end else begin
-      cfg_b0 <= wide_b0;
-      cfg_b1 <= wide_b1;
-      cfg_b2 <= wide_b2;
-      cfg_a1 <= wide_a1;
-      cfg_a2 <= wide_a2;
-      cfg_hyst_high <= wide_hyst_high;
-      cfg_hyst_low <= wide_hyst_low;
-      cfg_nominal <= wide_nominal;
-      cfg_sync <= wide_sync;
+      running_b0 = wide_b0;
+      running_b1 = wide_b1;
+      running_b2 = wide_b2;
+      running_a1 = wide_a1;
+      running_a2 = wide_a2;
+      running_hyst_high = wide_hyst_high;
+      running_hyst_low = wide_hyst_low;
+      running_nominal = wide_nominal;
+      running_sync = wide_sync;
     end
   end
 
@@ -437,8 +471,78 @@ module pce_config
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The running outputs change only with the mode or the running active copy.
+  // apply is 1 in the cycle after a commit of the running bank, and mode_last
+  // differs from the mode in the first cycle after a switch. A reset of the
+  // banks also clears cfg_run, and the gates stay open while cfg_run is 0.
+  assign running_enable = apply | (mode_prec != mode_last) | ~cfg_run;
+
+  // drive the running coefficients B0 to B2
+  pce_clock_gate u_running_forward_gate (
+    .clk(clk),
+    .enable(running_enable),
+    .test_enable(scan_en),
+    .gated_clk(running_forward_clk)
+  );
+
+  running_forward_open : assert property (@(posedge clk)
+    {running_b0, running_b1, running_b2} != {cfg_b0, cfg_b1, cfg_b2} |-> running_enable);
+
+  always_ff @(posedge running_forward_clk) begin
+    cfg_b0 <= running_b0;
+    cfg_b1 <= running_b1;
+    cfg_b2 <= running_b2;
+  end
+
+  // drive the running coefficients A1 and A2
+  pce_clock_gate u_running_feedback_gate (
+    .clk(clk),
+    .enable(running_enable),
+    .test_enable(scan_en),
+    .gated_clk(running_feedback_clk)
+  );
+
+  running_feedback_open : assert property (@(posedge clk)
+    {running_a1, running_a2} != {cfg_a1, cfg_a2} |-> running_enable);
+
+  always_ff @(posedge running_feedback_clk) begin
+    cfg_a1 <= running_a1;
+    cfg_a2 <= running_a2;
+  end
+
+  // drive the running thresholds, DELAY and SYNC
+  pce_clock_gate u_running_detector_gate (
+    .clk(clk),
+    .enable(running_enable),
+    .test_enable(scan_en),
+    .gated_clk(running_detector_clk)
+  );
+
+  running_detector_open : assert property (@(posedge clk)
+    {running_hyst_high, running_hyst_low, delay_limited, running_sync}
+      != {cfg_hyst_high, cfg_hyst_low, cfg_delay, cfg_sync} |-> running_enable);
+
+  always_ff @(posedge running_detector_clk) begin
+    cfg_hyst_high <= running_hyst_high;
+    cfg_hyst_low <= running_hyst_low;
     cfg_delay <= delay_limited;
+    cfg_sync <= running_sync;
+  end
+
+  // drive the running periods
+  pce_clock_gate u_running_period_gate (
+    .clk(clk),
+    .enable(running_enable),
+    .test_enable(scan_en),
+    .gated_clk(running_period_clk)
+  );
+
+  running_period_open : assert property (@(posedge clk)
+    {running_nominal, min_limited, max_limited}
+      != {cfg_nominal, cfg_min_period, cfg_max_period} |-> running_enable);
+
+  always_ff @(posedge running_period_clk) begin
+    cfg_nominal <= running_nominal;
     cfg_min_period <= min_limited;
     cfg_max_period <= max_limited;
   end

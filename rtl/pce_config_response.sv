@@ -4,6 +4,7 @@ module pce_config_response
   import pce_pkg::*;
 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        word_write,
   input  logic [4:0]  word_index,
   input  logic [31:0] word_data,
@@ -24,11 +25,31 @@ module pce_config_response
   logic [31:0] low_result;
   logic [31:0] high_result;
 
-  // store the data words
-  always_ff @(posedge clk) begin
-    if (word_write) begin
-      data_words[word_index] <= word_data;
+  // store the data words, one gate each
+  for (genvar k = 0; k < READ_MAX_WORDS; k++) begin : g_word
+    logic        word_enable;
+    logic        word_clk;
+    logic [31:0] word_value;
+
+    assign word_enable = word_write & (word_index == 5'(k));
+
+    pce_clock_gate u_word_gate (
+      .clk(clk),
+      .enable(word_enable),
+      .test_enable(scan_en),
+      .gated_clk(word_clk)
+    );
+
+    word_open : assert property (@(posedge clk)
+      word_write && word_index == 5'(k) && word_data != word_value |-> word_enable);
+
+    always_ff @(posedge word_clk) begin
+      if (word_write && word_index == 5'(k)) begin
+        word_value <= word_data;
+      end
     end
+
+    assign data_words[k] = word_value;
   end
 
   // form the header and trailer
