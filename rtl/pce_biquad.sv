@@ -5,6 +5,7 @@ module pce_biquad
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic                          clear,
   input  logic                          sample_valid,
   input  logic signed [SAMPLE_BITS-1:0] sample,
@@ -33,6 +34,14 @@ module pce_biquad
   logic signed [ACCUMULATOR_BITS-1:0] product_low_term;
   logic signed [ACCUMULATOR_BITS-1:0] accumulator;
   logic signed [23:0]                 clipped;
+  logic                               sample_clk;
+  logic                               operand_load;
+  logic                               operand_clk;
+  logic                               accumulator_load;
+  logic                               accumulator_clk;
+  logic                               state_load;
+  logic                               input_state_clk;
+  logic                               output_state_clk;
 
   // flag each cycle of a sample
   always_ff @(posedge clk or negedge rst_n) begin
@@ -46,15 +55,34 @@ module pce_biquad
   end
 
   // hold the new sample
-  always_ff @(posedge clk) begin
+  pce_clock_gate u_sample_gate (
+    .clk(clk),
+    .enable(sample_valid),
+    .test_enable(scan_en),
+    .gated_clk(sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
     if (sample_valid) begin
       x0 <= sample;
     end
   end
 
+  sample_gate_open : assert property (@(posedge clk)
+    sample_valid && sample != x0 |-> sample_valid);
+
   // Feed the multiplier one term a cycle. The feedback coefficients enter
   // negated, so the accumulator only adds.
-  always_ff @(posedge clk) begin
+  assign operand_load = |slot[5:1];
+
+  pce_clock_gate u_operand_gate (
+    .clk(clk),
+    .enable(operand_load),
+    .test_enable(scan_en),
+    .gated_clk(operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     if (slot[1]) begin
       operand_coefficient <= 19'(b0);
       operand_data <= {x0, 6'd0};
@@ -73,7 +101,11 @@ module pce_biquad
     end
   end
 
-  // multiply both data halves
+  operand_gate_open : assert property (@(posedge clk)
+    slot[1] || slot[2] || slot[3] || slot[4] || slot[5] |-> operand_load);
+
+  // Multiply on the free clock. A clear in an operand load cycle also clears
+  // slot, so no slot bit marks the products' change in the next cycle.
   always_ff @(posedge clk) begin
     product_high <= operand_coefficient * $signed(operand_data[23:12]);
     product_low <= operand_coefficient * $signed({1'b0, operand_data[11:0]});
@@ -84,13 +116,27 @@ module pce_biquad
   assign product_low_term = ACCUMULATOR_BITS'(product_low);
 
   // accumulate from the rounding constant
-  always_ff @(posedge clk) begin
+  assign accumulator_load = slot[2] | (|slot[7:3]);
+
+  pce_clock_gate u_accumulator_gate (
+    .clk(clk),
+    .enable(accumulator_load),
+    .test_enable(scan_en),
+    .gated_clk(accumulator_clk)
+  );
+
+  always_ff @(posedge accumulator_clk) begin
     if (slot[2]) begin
       accumulator <= ACCUMULATOR_BITS'(1) <<< 15;
     end else if (|slot[7:3]) begin
       accumulator <= accumulator + product_high_term + product_low_term;
     end
   end
+
+  accumulator_gate_open : assert property (@(posedge clk)
+    (slot[2] && accumulator != ACCUMULATOR_BITS'(1) <<< 15)
+      || (slot[7:3] != '0 && product_high_term + product_low_term != '0)
+      |-> accumulator_load);
 
   // clip to 24 bits
   always_comb begin
@@ -103,25 +149,53 @@ module pce_biquad
     end
   end
 
-  // shift the filter state
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Shift the filter state. The clear stays in the gate's enable, so that a
+  // restart still empties the state.
+  assign state_load = clear | slot[8];
+
+  pce_clock_gate u_input_state_gate (
+    .clk(clk),
+    .enable(state_load),
+    .test_enable(scan_en),
+    .gated_clk(input_state_clk)
+  );
+
+  pce_clock_gate u_output_state_gate (
+    .clk(clk),
+    .enable(state_load),
+    .test_enable(scan_en),
+    .gated_clk(output_state_clk)
+  );
+
+  always_ff @(posedge input_state_clk or negedge rst_n) begin
     if (!rst_n) begin
       x1 <= '0;
       x2 <= '0;
-      y1 <= '0;
-      y2 <= '0;
     end else if (clear) begin
       x1 <= '0;
       x2 <= '0;
-      y1 <= '0;
-      y2 <= '0;
     end else if (slot[8]) begin
       x1 <= x0;
       x2 <= x1;
+    end
+  end
+
+  always_ff @(posedge output_state_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      y1 <= '0;
+      y2 <= '0;
+    end else if (clear) begin
+      y1 <= '0;
+      y2 <= '0;
+    end else if (slot[8]) begin
       y1 <= clipped;
       y2 <= y1;
     end
   end
+
+  state_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
+    (clear && {x1, x2, y1, y2} != '0) || (slot[8] && {x0, x1, clipped, y1} != {x1, x2, y1, y2})
+      |-> state_load);
 
   // present the result
   assign result_valid = slot[9];

@@ -5,6 +5,7 @@ module pce_delay_line
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic                  frame_take,
   input  logic [FRAME_BITS-1:0] frame_data,
   input  logic                  frame_dropped_before,
@@ -38,19 +39,39 @@ module pce_delay_line
   logic [63:0]         read_low;
   logic [63:0]         read_middle;
   logic [HIGH_BITS-1:0] read_high;
+  logic                write_clk;
+  logic                read_low_clk;
+  logic                read_middle_clk;
+  logic                read_high_clk;
 
   // append the dropped flag
   assign word = {frame_dropped_before, frame_data};
 
   // Write the frame in its own cycle and read the delayed one in the next.
   // The address flop holds the write pointer except in the read cycle.
-  always_ff @(posedge clk or negedge rst_n) begin
+  pce_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(frame_take),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
+    end else if (frame_take) begin
+      write_pointer <= write_pointer + 9'd1;
+    end
+  end
+
+  write_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
+    frame_take && write_pointer + 9'd1 != write_pointer |-> frame_take);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       address <= '0;
       reading <= 1'b0;
     end else if (frame_take) begin
-      write_pointer <= write_pointer + 9'd1;
       address <= write_pointer - cfg_delay;
       reading <= 1'b1;
     end else begin
@@ -75,13 +96,45 @@ module pce_delay_line
   assign memory1_write_data = word[127:64];
   assign memory2_write_data = {{(64 - HIGH_BITS){1'b0}}, word[FRAME_BITS:128]};
 
-  // The macros hold their output from one read to the next, so the pin
-  // flops load every cycle and still keep the frame until the next strobe.
-  always_ff @(posedge clk) begin
+  // Load the pin flops only while the read returns. The macros hold their
+  // output from one read to the next, and a write leaves it alone because
+  // REN is low.
+  pce_clock_gate u_read_low_gate (
+    .clk(clk),
+    .enable(returning),
+    .test_enable(scan_en),
+    .gated_clk(read_low_clk)
+  );
+
+  pce_clock_gate u_read_middle_gate (
+    .clk(clk),
+    .enable(returning),
+    .test_enable(scan_en),
+    .gated_clk(read_middle_clk)
+  );
+
+  pce_clock_gate u_read_high_gate (
+    .clk(clk),
+    .enable(returning),
+    .test_enable(scan_en),
+    .gated_clk(read_high_clk)
+  );
+
+  always_ff @(posedge read_low_clk) begin
     read_low <= memory0_read_data;
+  end
+
+  always_ff @(posedge read_middle_clk) begin
     read_middle <= memory1_read_data;
+  end
+
+  always_ff @(posedge read_high_clk) begin
     read_high <= memory2_read_data[HIGH_BITS-1:0];
   end
+
+  read_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
+    {memory2_read_data[HIGH_BITS-1:0], memory1_read_data, memory0_read_data} != {read_high, read_middle, read_low}
+      |-> returning);
 
   // strobe the returned frame
   always_ff @(posedge clk or negedge rst_n) begin

@@ -5,6 +5,7 @@ module pce_detector
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   restart,
   input  logic                   run,
   input  logic                   mode_prec,
@@ -56,6 +57,12 @@ module pce_detector
   logic                          close_crossing;
   logic                          close_timeout;
   logic                          report;
+  logic                          fill_load;
+  logic                          fill_clk;
+  logic                          period_load;
+  logic                          period_clk;
+  logic                          header_load;
+  logic                          header_clk;
 
   // select the sync channel
   assign sync_sample = frame_data[cfg_sync*SAMPLE_BITS +: SAMPLE_BITS];
@@ -63,6 +70,7 @@ module pce_detector
   pce_biquad u_biquad (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .clear(restart),
     .sample_valid(frame_take),
     .sample(sync_sample),
@@ -110,7 +118,16 @@ module pce_detector
   end
 
   // count frames until filled
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign fill_load = restart | (step & ~filled);
+
+  pce_clock_gate u_fill_gate (
+    .clk(clk),
+    .enable(fill_load),
+    .test_enable(scan_en),
+    .gated_clk(fill_clk)
+  );
+
+  always_ff @(posedge fill_clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_count <= '0;
       filled <= 1'b0;
@@ -122,6 +139,9 @@ module pce_detector
       filled <= fill_count + 9'd1 >= cfg_delay;
     end
   end
+
+  fill_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
+    (restart && {fill_count, filled} != '0) || (step && !filled) |-> fill_load);
 
   // compare the length early
   always_ff @(posedge clk or negedge rst_n) begin
@@ -141,7 +161,16 @@ module pce_detector
   assign report = from_crossing | (from_timeout & close_timeout);
 
   // track the period
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign period_load = restart | ~run | (step & filled);
+
+  pce_clock_gate u_period_gate (
+    .clk(clk),
+    .enable(period_load),
+    .test_enable(scan_en),
+    .gated_clk(period_clk)
+  );
+
+  always_ff @(posedge period_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_period <= 1'b0;
       length <= '0;
@@ -177,6 +206,10 @@ module pce_detector
     end
   end
 
+  period_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
+    ((restart || !run) && {in_period, length, from_crossing, from_timeout} != '0) || (step && filled)
+      |-> period_load);
+
   // A restart in the step cycle does not clear these marks, because their
   // frame arrived before the restart.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -202,7 +235,16 @@ module pce_detector
   end
 
   // keep the closed period's header
-  always_ff @(posedge clk) begin
+  assign header_load = step & in_period & (close_crossing | close_timeout);
+
+  pce_clock_gate u_header_gate (
+    .clk(clk),
+    .enable(header_load),
+    .test_enable(scan_en),
+    .gated_clk(header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
     if (step && in_period && (close_crossing || close_timeout)) begin
       mark_timeout <= close_timeout;
       mark_discontinuity <= after_unreported;
@@ -211,6 +253,12 @@ module pce_detector
       mark_closed_reference <= reference;
     end
   end
+
+  header_gate_open : assert property (@(posedge clk)
+    step && in_period && (close_crossing || close_timeout)
+      && {close_timeout, after_unreported, period_mode, length, reference}
+         != {mark_timeout, mark_discontinuity, mark_mode, mark_closed_length, mark_closed_reference}
+      |-> header_load);
 
   // report the running state
   assign mark_reference = reference;

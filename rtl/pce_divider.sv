@@ -5,6 +5,7 @@ module pce_divider
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   start,
   input  logic [LENGTH_BITS-1:0] divisor,
   output logic                   busy,
@@ -15,6 +16,8 @@ module pce_divider
   logic [3:0]             count;
   logic [9:0]             trial;
   logic                   fits;
+  logic                   division_load;
+  logic                   division_clk;
 
   // try one quotient bit
   assign trial = {remainder[8:0], count == 4'd10};
@@ -34,7 +37,16 @@ module pce_divider
   assign busy = count != '0;
 
   // Keep the low nine quotient bits only, since the index wraps at 512.
-  always_ff @(posedge clk) begin
+  assign division_load = start | busy;
+
+  pce_clock_gate u_division_gate (
+    .clk(clk),
+    .enable(division_load),
+    .test_enable(scan_en),
+    .gated_clk(division_clk)
+  );
+
+  always_ff @(posedge division_clk) begin
     if (start) begin
       quotient <= '0;
       remainder <= '0;
@@ -43,5 +55,8 @@ module pce_divider
       remainder <= fits ? trial - divisor[9:0] : trial;
     end
   end
+
+  division_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
+    (start && {quotient, remainder} != '0) || busy |-> division_load);
 
 endmodule

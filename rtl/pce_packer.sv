@@ -3,6 +3,7 @@
 module pce_packer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        fab_hold,
   input  logic [8:0]  fab_queue_count,
   input  logic        fab_queue_valid,
@@ -34,6 +35,9 @@ module pce_packer (
   logic        load_last;
   logic [31:0] trailer;
   logic [31:0] next_word;
+  logic        remaining_clk;
+  logic        upper_clk;
+  logic        header_clk;
 
   // packet length from the header entry
   assign header_words = fab_queue_data[23:16];
@@ -77,32 +81,77 @@ module pce_packer (
     if (!rst_n) begin
       pkt_tx_valid <= 1'b0;
       pkt_tx_last <= 1'b0;
-      remaining <= 8'd0;
-      upper_next <= 1'b0;
       aborting <= 1'b0;
     end else begin
       if (slot_free) begin
         pkt_tx_valid <= load;
         pkt_tx_last <= load & load_last;
       end
-      if (load) begin
-        remaining <= remaining_next;
-        upper_next <= ~sending | ~upper_next;
-      end
       aborting <= sending & filling & ~(load & load_last);
     end
   end
 
+  // The link's data flops stay on the free clock, so that the pins keep
+  // their clock-to-output timing.
   always_ff @(posedge clk) begin
     if (load) begin
       pkt_tx_data <= next_word;
     end
+  end
+
+  // step the count and the word half
+  pce_clock_gate u_remaining_gate (
+    .clk(clk),
+    .enable(load),
+    .test_enable(scan_en),
+    .gated_clk(remaining_clk)
+  );
+
+  always_ff @(posedge remaining_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      remaining <= 8'd0;
+      upper_next <= 1'b0;
+    end else if (load) begin
+      remaining <= remaining_next;
+      upper_next <= ~sending | ~upper_next;
+    end
+  end
+
+  remaining_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
+    load && {remaining_next, ~sending | ~upper_next} != {remaining, upper_next} |-> load);
+
+  // keep the upper word of the entry
+  pce_clock_gate u_upper_gate (
+    .clk(clk),
+    .enable(load_lower),
+    .test_enable(scan_en),
+    .gated_clk(upper_clk)
+  );
+
+  always_ff @(posedge upper_clk) begin
     if (load_lower) begin
       upper_word <= fab_queue_data[63:32];
     end
+  end
+
+  upper_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
+    load_lower && fab_queue_data[63:32] != upper_word |-> load_lower);
+
+  // keep the header's tag for the trailer
+  pce_clock_gate u_header_gate (
+    .clk(clk),
+    .enable(start),
+    .test_enable(scan_en),
+    .gated_clk(header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
     if (start) begin
       header_tag <= fab_queue_data[15:0];
     end
   end
+
+  header_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
+    start && fab_queue_data[15:0] != header_tag |-> start);
 
 endmodule

@@ -5,6 +5,7 @@ module pce_phase
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                scan_en,
   input  logic                                delayed_valid,
   input  logic [FRAME_BITS:0]                 delayed_data,
   input  logic                                mark_in_period,
@@ -64,6 +65,12 @@ module pce_phase
   logic                   request_access;
   logic                   request_return;
   logic [31:0]            table_word;
+  logic                   step_clk;
+  logic                   memory_load;
+  logic                   memory_clk;
+  logic                   table_load;
+  logic                   table_clk;
+  logic [3:0]             issue_clk;
 
   // step measured samples only
   assign stepping = delayed_valid & mark_in_period;
@@ -73,6 +80,7 @@ module pce_phase
   pce_divider u_divider (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .start(period_start),
     .divisor(mark_reference),
     .busy(divider_busy),
@@ -86,7 +94,14 @@ module pce_phase
   assign remainder_less = remainder_sum - reference;
   assign remainder_wraps = remainder_sum >= reference;
 
-  always_ff @(posedge clk) begin
+  pce_clock_gate u_step_gate (
+    .clk(clk),
+    .enable(stepping),
+    .test_enable(scan_en),
+    .gated_clk(step_clk)
+  );
+
+  always_ff @(posedge step_clk) begin
     if (period_start) begin
       quotient <= '0;
       remainder <= '0;
@@ -95,6 +110,9 @@ module pce_phase
       remainder <= remainder_wraps ? remainder_less[LENGTH_BITS-1:0] : remainder_sum[LENGTH_BITS-1:0];
     end
   end
+
+  step_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
+    (period_start && {quotient, remainder} != '0) || stepping |-> stepping);
 
   // round half to even
   assign remainder_twice = {remainder, 1'b0};
@@ -146,7 +164,16 @@ module pce_phase
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign memory_load = rounding | request_serve;
+
+  pce_clock_gate u_memory_gate (
+    .clk(clk),
+    .enable(memory_load),
+    .test_enable(scan_en),
+    .gated_clk(memory_clk)
+  );
+
+  always_ff @(posedge memory_clk) begin
     if (rounding) begin
       memory_address <= quotient + 9'(round_up);
     end else if (request_serve) begin
@@ -155,15 +182,60 @@ module pce_phase
     end
   end
 
-  // register the read data
-  always_ff @(posedge clk) begin
+  memory_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
+    (rounding && memory_address != quotient + 9'(round_up))
+      || (request_serve && {memory_address, memory_write_data} != {sine_request_address, sine_request_data})
+      |-> memory_load);
+
+  // Register the read data only in the cycle after a read. The macro holds
+  // its output until the next read, and a write leaves it alone because REN
+  // is low. A configuration read returns through these flops as well.
+  assign table_load = table_return | request_return;
+
+  pce_clock_gate u_table_gate (
+    .clk(clk),
+    .enable(table_load),
+    .test_enable(scan_en),
+    .gated_clk(table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
     table_word <= memory_read_data;
   end
 
+  table_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
+    memory_read_data != table_word |-> table_load);
+
   assign sine_done_data = table_word;
 
-  // issue the sample
-  always_ff @(posedge clk or negedge rst_n) begin
+  // issue the sample through four gates
+  for (genvar part = 0; part < 4; part++) begin : g_issue
+    logic [2*SAMPLE_BITS-1:0] channels;
+
+    pce_clock_gate u_issue_gate (
+      .clk(clk),
+      .enable(table_ready),
+      .test_enable(scan_en),
+      .gated_clk(issue_clk[part])
+    );
+
+    always_ff @(posedge issue_clk[part]) begin
+      if (table_ready) begin
+        channels <= delayed_data[part*2*SAMPLE_BITS +: 2*SAMPLE_BITS];
+      end
+    end
+
+    assign issue_channels[part*2*SAMPLE_BITS +: 2*SAMPLE_BITS] = channels;
+  end
+
+  always_ff @(posedge issue_clk[0]) begin
+    if (table_ready) begin
+      issue_sine <= table_word[31:16];
+      issue_over <= delayed_data[FRAME_BITS-1:CHANNELS*SAMPLE_BITS];
+    end
+  end
+
+  always_ff @(posedge issue_clk[1] or negedge rst_n) begin
     if (!rst_n) begin
       issue_start <= 1'b0;
       issue_report <= 1'b0;
@@ -173,20 +245,35 @@ module pce_phase
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge issue_clk[1]) begin
     if (table_ready) begin
-      issue_channels <= delayed_data[CHANNELS*SAMPLE_BITS-1:0];
-      issue_over <= delayed_data[FRAME_BITS-1:CHANNELS*SAMPLE_BITS];
-      issue_spacing <= delayed_data[FRAME_BITS];
-      issue_sine <= table_word[31:16];
       issue_cosine <= table_word[15:0];
+      issue_spacing <= delayed_data[FRAME_BITS];
+    end
+  end
+
+  always_ff @(posedge issue_clk[2]) begin
+    if (table_ready) begin
+      issue_closed_length <= mark_closed_length;
+    end
+  end
+
+  always_ff @(posedge issue_clk[3]) begin
+    if (table_ready) begin
+      issue_closed_reference <= mark_closed_reference;
       issue_timeout <= mark_timeout;
       issue_discontinuity <= mark_discontinuity;
       issue_mode <= mark_mode;
-      issue_closed_length <= mark_closed_length;
-      issue_closed_reference <= mark_closed_reference;
     end
   end
+
+  issue_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
+    table_ready
+      && {delayed_data, table_word, mark_start, mark_report, mark_timeout, mark_discontinuity, mark_mode,
+          mark_closed_length, mark_closed_reference}
+         != {issue_spacing, issue_over, issue_channels, issue_sine, issue_cosine, issue_start, issue_report,
+             issue_timeout, issue_discontinuity, issue_mode, issue_closed_length, issue_closed_reference}
+      |-> table_ready);
 
   // assert the step values ready
   assert property (@(posedge clk) stepping && !mark_start |-> !divider_busy);

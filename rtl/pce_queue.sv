@@ -3,6 +3,7 @@
 module pce_queue (
   input  logic        clk_core,
   input  logic        clk_fabric,
+  input  logic        scan_en,
   input  logic        core_hold,
   input  logic        core_peer_hold,
   input  logic        fab_hold,
@@ -50,6 +51,7 @@ module pce_queue (
   logic [8:0] write_gray_seen;
   logic [8:0] write_pointer_seen;
   logic       read_clear;
+  logic       read_clk;
 
   // write at the write pointer unless the core holds
   assign write_clear = core_hold & core_peer_hold;
@@ -137,10 +139,21 @@ module pce_queue (
     fab_queue_valid <= ~fab_hold & (fetching | (fab_queue_valid & ~fab_queue_take));
   end
 
-  // read data straight into flops
-  always_ff @(posedge clk_fabric) begin
+  // Take the read data only in the cycle after a read, because the macro's
+  // port B output holds from one read to the next.
+  pce_clock_gate u_read_gate (
+    .clk(clk_fabric),
+    .enable(fetching),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     fab_queue_data <= memory_read_data;
   end
+
+  a_read_gate_open : assert property (@(posedge clk_fabric)
+    memory_read_data != fab_queue_data |-> fetching);
 
   // Skip the cycle after a clear, where a pointer may jump by design.
   a_write_gray_step : assert property (
