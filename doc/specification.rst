@@ -635,9 +635,14 @@ exact rational bounds and rounds once.
 Floorplan
 ---------
 
-The outline is a 1.6:1 rectangle, wide side east-west, sized so that standard
-cells and macros fill 52% of the core at the floorplan. Data flows west to
-east.
+The die is fixed at release 1.1's outline of 2072.64 x 1292.76 um, wide side
+east-west, because the chip has reserved that area for the block. The core
+lies 10.56 um inside the die on the west and east and 11.34 um on the south
+and north, which puts its corner on the tracks and gives 336 rows of 4274
+sites. The die and the core must match these sizes to the database unit.
+Utilization (standard cells and macros over the core) is reported at the
+floorplan and has no target. It was 52.0% at the floorplan of run signoff_3.
+Data flows west to east.
 
 - A band about 150 um wide along the west edge holds the capture flops, range
   control and the smp_range output flops, next to their pins, and with them
@@ -651,6 +656,13 @@ east.
   u_delay1 (MX, pins north) across a channel of about 120 um, and likewise
   u_queue0 and u_queue1. u_delay2 and u_sine (MX) face north from the south
   edge. No macro is rotated.
+- No cell is placed in a 35 x 50 um area under u_delay1's south-east corner,
+  which extends the macro's halo there. The routes between the channel
+  above u_delay1 and the cells below it turn round that corner, across the
+  via stacks of the TopMetal1 strap at its east edge, and in release 1.1 they
+  ended three tracks over the share of Metal3 and Metal5 that global routing
+  keeps for pin access. With the keep-out, global routing ends with no
+  overflow.
 - The lanes fill the middle, between the delay read flops and the queue. The
   packer and the parser sit by the east pins.
 - The clock entry, resets and scan pins sit on the south edge between

@@ -11,10 +11,10 @@ import sys
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 # the specification's targets
-UTILIZATION = 0.52
-UTILIZATION_SPREAD = 0.01
-ASPECT = 1.6
-ASPECT_SPREAD = 0.01
+DIE_WIDTH = 2072.64
+DIE_HEIGHT = 1292.76
+CORE_MARGIN_X = 10.56
+CORE_MARGIN_Y = 11.34
 WEST_BAND = 150.0
 CHANNEL = 120.0
 CHANNEL_SPREAD = 10.0
@@ -134,8 +134,9 @@ def settings():
 
 def check_settings(values):
     faults = []
-    expect = {"target_utilization": UTILIZATION, "die_aspect": ASPECT, "west_band_width": WEST_BAND,
-              "macro_channel": CHANNEL, "scan_chains": CHAINS}
+    expect = {"die_width": DIE_WIDTH, "die_height": DIE_HEIGHT, "core_margin_x": CORE_MARGIN_X,
+              "core_margin_y": CORE_MARGIN_Y, "west_band_width": WEST_BAND, "macro_channel": CHANNEL,
+              "scan_chains": CHAINS}
     for key, want in expect.items():
         if key not in values or abs(float(values[key]) - want) > 1e-9:
             faults.append("setting %s is %s, not %s" % (key, values.get(key), want))
@@ -149,19 +150,30 @@ def check_settings(values):
     return faults
 
 
-def check_utilization(layout, notes=None):
+def check_outline(layout, notes=None):
     faults = []
+
+    # compare the die and the core to the database unit
+    def units(box):
+        return tuple(round(v * layout.dbu) for v in box)
+
+    die = units(layout.die)
+    want = units((0.0, 0.0, DIE_WIDTH, DIE_HEIGHT))
+    if die != want:
+        faults.append("die is %s, not %s (database units)" % (die, want))
+    if not layout.rows:
+        faults.append("the floorplan has no rows")
+        return faults
+    core = units(layout.core())
+    want = units((CORE_MARGIN_X, CORE_MARGIN_Y, DIE_WIDTH - CORE_MARGIN_X, DIE_HEIGHT - CORE_MARGIN_Y))
+    if core != want:
+        faults.append("rows span %s, not %s (database units)" % (core, want))
+
+    # report utilization without judging it
     x0, y0, x1, y1 = layout.core()
     area = sum(c["width"] * c["height"] for c in layout.cells.values() if c["width"])
-    share = area / ((x1 - x0) * (y1 - y0))
     if notes is not None:
-        notes.append("utilization at the floorplan %.2f%%" % (100 * share))
-    if abs(share - UTILIZATION) > UTILIZATION_SPREAD:
-        faults.append("utilization %.2f%% is not within a point of %.0f%%" % (100 * share, 100 * UTILIZATION))
-    dx0, dy0, dx1, dy1 = layout.die
-    aspect = (dx1 - dx0) / (dy1 - dy0)
-    if abs(aspect - ASPECT) > ASPECT_SPREAD:
-        faults.append("outline is %.3f:1, not %.1f:1" % (aspect, ASPECT))
+        notes.append("utilization at the floorplan %.2f%%" % (100 * area / ((x1 - x0) * (y1 - y0))))
     missing = [m for m, c in layout.cells.items() if not c["width"]]
     if missing:
         faults.append("%d cells of unknown size, such as %s" % (len(missing), missing[0]))
@@ -416,7 +428,7 @@ def clock_tree(layout, net_of, drivers, inst):
 def run_checks(stage_def, floorplan_def, values, notes, legal):
     results = {
         "settings": check_settings(values),
-        "utilization": check_utilization(floorplan_def, notes),
+        "outline": check_outline(floorplan_def, notes),
         "macros": check_macros(stage_def, values, legal),
         "west band": check_band(stage_def),
         "pins": check_pins(stage_def),
@@ -456,9 +468,13 @@ def self_test(stage_def, floorplan_def, values):
     spoiled("a capture flop outside the band", check_band, model)
 
     model = copy.deepcopy(floorplan_def)
+    model.die[2] += 1 / model.dbu
+    spoiled("a die one database unit wider", check_outline, model)
+
+    model = copy.deepcopy(floorplan_def)
     middle = (model.core()[1] + model.core()[3]) / 2
     model.rows = [row for row in model.rows if row[1] < middle]
-    spoiled("a core of the wrong size", check_utilization, model)
+    spoiled("a core of the wrong size", check_outline, model)
 
     model = copy.deepcopy(stage_def)
     model.special_layers.add("TopMetal2")
@@ -475,7 +491,7 @@ def self_test(stage_def, floorplan_def, values):
     model.nets[start] = model.nets[start] + [("PIN", "scan_out[1]")]
     spoiled("two chains joined into one", lambda m: check_chains(m, values), model)
 
-    bad = dict(values, target_utilization="0.6")
+    bad = dict(values, die_height="1296.54")
     spoiled("a setting off the target", check_settings, bad)
     return missed
 

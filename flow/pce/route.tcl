@@ -3,7 +3,6 @@
 source flow/pce/setup.tcl
 source flow/lib/stage.tcl
 source flow/lib/modes.tcl
-source tools/route_share.tcl
 set_thread_count $::env(PCE_THREADS)
 
 open_stage clock {slow fast}
@@ -11,9 +10,8 @@ read_modes 1
 
 # Global routes. The router writes the congestion report only where gcell
 # edges overflow, so an old one is removed first. The stage stops with the
-# reason where any edge overflows its tracks, or where more than a few edges
-# exceed the share kept for pin access, so that detailed routing starts only on
-# a global route that fits.
+# reason where any edge overflows, the share kept for pin access included, so
+# that detailed routing starts only on a global route that fits.
 proc global_route_clean {} {
   file delete $::build_dir/route/congestion.rpt
   set log ""
@@ -22,18 +20,9 @@ proc global_route_clean {} {
     error "route: the global router's congestion table has no total line"
   }
   puts "route: global routing overflow $total tracks, at most $horizontal on a horizontal and $vertical on a vertical gcell edge"
-  if {$total == 0} {
-    return
+  if {$total > 0} {
+    error "route: global routing overflows by $total tracks; see $::build_dir/route/congestion.rpt"
   }
-  # Over the pin-access share alone, on a few edges that all keep free tracks, the detailed router has
-  # room; any other overflow stops the stage.
-  set share [route_share_overflow $log]
-  if {[llength $share] == 2 && [lindex $share 1] == $total && [lindex $share 0] <= $::route_share_edges} {
-    puts "route: NOTE $total tracks over the pin-access share on [lindex $share 0] gcell edges, all with free\
-      tracks; see $::build_dir/route/congestion.rpt"
-    return
-  }
-  error "route: global routing overflows by $total tracks; see $::build_dir/route/congestion.rpt"
 }
 
 # global routes, with Metal2 and Metal3 held back for pin access

@@ -11,8 +11,9 @@ set netlist $::env(PCE_NETLIST)
 set build_dir $::env(PCE_BUILD)
 
 # floorplan
-set target_utilization 0.52
-set die_aspect 1.6
+# Hold the die at release 1.1's outline, which the chip has reserved for the block.
+set die_width 2072.64
+set die_height 1292.76
 
 # Keep the core's corner on the tracks and rows: 22 sites of 0.48 um across and 3 rows of 3.78 um up.
 set core_margin_x 10.56
@@ -21,6 +22,11 @@ set west_band_width 150.0
 set east_band_width 100.0
 set macro_halo 10.0
 set macro_channel 120.0
+# Keep cells out from under u_delay1's south-east corner, 25 um west of its east edge and 50 um below its
+# south edge. Routes between the channel and the cells under u_delay1 turn there, across the via stacks of
+# the TopMetal1 strap at its east edge, and overflowed the pin-access share without this room.
+set corner_keepout_west 25.0
+set corner_keepout_south 50.0
 set south_pin_window 200.0
 set west_band_members {u_capture.* u_range.*}
 
@@ -83,8 +89,6 @@ set sram_hold_uncertainty 0.10
 
 # routing: the share of each layer's tracks that global routing leaves for pin access
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-# gcell edges that may end over that share, where the router finds free tracks on every one of them
-set route_share_edges 5
 set antenna_diode sg13g2_antennanp
 set antenna_margin 30
 set top_signal_layer Metal5

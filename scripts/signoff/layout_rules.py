@@ -19,14 +19,14 @@ def say(text):
     print(f"{TAG}: {text}", flush=True)
 
 
-def utilization_checked_elsewhere():
-    """Whether the floorplan check already holds cells and macros over the core to 52% within a point."""
+def outline_checked_elsewhere():
+    """Whether the floorplan check already holds the die at the reserved outline."""
     path = ROOT / "scripts" / "check_floorplan.py"
     if not path.is_file():
         return False
     text = path.read_text()
-    return ("def check_utilization" in text and re.search(r"^UTILIZATION = 0\.52$", text, re.M) is not None
-            and re.search(r"^UTILIZATION_SPREAD = 0\.01$", text, re.M) is not None)
+    return ("def check_outline" in text and re.search(r"^DIE_WIDTH = 2072\.64$", text, re.M) is not None
+            and re.search(r"^DIE_HEIGHT = 1292\.76$", text, re.M) is not None)
 
 
 def top_metal_2_shapes(layout, top):
@@ -56,12 +56,12 @@ def main():
     arguments = parser.parse_args()
     misses = []
 
-    # utilization at the floorplan
-    if utilization_checked_elsewhere():
-        say("utilization: skipped, scripts/check_floorplan.py already holds cells and macros over the core "
-            "area at the floorplan to 52% within one point (make layout-ci)")
+    # outline at the floorplan
+    if outline_checked_elsewhere():
+        say("outline: skipped, scripts/check_floorplan.py already holds the die at 2072.64 x 1292.76 um "
+            "(make layout-ci)")
     else:
-        misses.append("scripts/check_floorplan.py no longer checks the utilization at the floorplan, "
+        misses.append("scripts/check_floorplan.py no longer holds the die at the reserved outline, "
                       "and this script does not either")
 
     # TopMetal2 in the merged layout
