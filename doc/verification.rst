@@ -110,7 +110,7 @@ arrived intact and no check has failed.
 Clock gate runs
 ---------------
 
-Two more runs of the same testbench cover the hazards of clock gates on
+Three more runs of the same testbench cover the hazards of clock gates on
 registers that load rarely. Their vectors are written by
 ``tests/gating/vectors.py`` from the model into ``tests/gating/vectors``, in
 the format above and with the same header, and ``--check`` compares them with
@@ -144,13 +144,37 @@ the bench check, which runs only the twelve runs above.
        active banks read back after each COMMIT, the report of the period
        that runs across the PREC commit, and the PREC results after the
        switch.
+   * - restart_state
+     - A WIDE bank with a two-pole resonator at 200 kHz (pole radius 0.99, B0
+       of 100) and a PREC bank that delays the sync channel by two samples
+       are committed with RUN at 0. The WIDE filter rings for 300 frames
+       before RUN rises, and for 300 frames while it measures before a COMMIT
+       of the WIDE bank. After each of these restarts the sync channel is held
+       at 0 for 300 frames. The run then switches to PREC after two WIDE sync
+       samples of -5000, and the PREC sync channel is held at 0 for four frames
+       and at 5000 for three before the 200 kHz signal returns.
+     - Every result packet, which shows where the first crossing after each
+       restart falls.
 
 HYST_LOW changes no result while the sync channel swings through it, so its
 step sets the value below every filter output. Every period then closes at
 MAX_PERIOD. The biquad coefficients change only together, in the retune.
 
-Each run was seen to fail on its fault, planted in a copy of the release 1.1
-RTL and run with the testbench as the sign-off's bench check builds it:
+In restart_state a cleared filter stays at 0 after each WIDE restart, and
+every period closes at MAX_PERIOD (120 samples). A filter that kept y1 and y2
+rings through both thresholds for about 300 samples instead, and its periods
+close at crossings 50 samples apart. At the switch, x1 and x2 kept from the
+two low WIDE samples would arm the detector, so the first PREC sample of 5000
+would be a crossing. In the model, a filter that keeps its state over only one
+of the three restarts changes the results at each of them. x1 and x2 count
+only at the switch, because the WIDE filter has no zeros and the PREC filter
+no poles. A kept y2 alone changes the results at the COMMIT but not at the
+rise of RUN.
+
+The first two runs were each seen to fail on a fault planted in a copy of
+the release 1.1 RTL and run with the testbench as the sign-off's bench check
+builds it. restart_state was seen to fail on mutant 105 of the mutant check
+with seed 1, on the current RTL:
 
 .. list-table::
    :header-rows: 1
@@ -168,6 +192,13 @@ RTL and run with the testbench as the sign-off's bench check builds it:
      - commit_running
      - Word 2 of the first report after the retune held a reference length
        of 50, where NOMINAL 47 was expected.
+   * - The biquad's filter state gate has the restart inverted in its
+       enable, so it stays closed in a restart cycle in which the state does
+       not shift, and x1, x2, y1 and y2 are not cleared.
+     - restart_state
+     - The first report after RUN rose had a length of 50 and no timeout
+       flag (header 124c0000), where a period of 120 closed at MAX_PERIOD
+       (header 164c0000) was expected.
 
 In the same copies sine_readback passed on the second fault and
 commit_running on the first. Run alone with vectors of its own, the loaded
@@ -176,8 +207,19 @@ held per-sample words (4afb67bd at address 0x1000). Each field step of
 commit_running, run alone from the retuned bank, also failed on the second
 fault. The twelve runs above catch both faults as well (config, queue_full and
 test_mode the first, config and limits the second), because config reads the
-table with RUN at 0 and commits a retuned bank while it measures. Neither run
-has been through the mutant check or a netlist simulation yet.
+table with RUN at 0 and commits a retuned bank while it measures.
+
+Before restart_state was added, mutant 105 survived the mutant check with
+seed 1. Replayed on it, the twelve runs above, sine_readback and
+commit_running all pass, and in the model a filter that keeps its state
+changes no result of the two clock gate runs. Their filters hold no state when
+RUN rises, and after commit_running's other restarts the low-pass filter's
+start from 0 differs from the kept state for a few samples only, in which no
+crossing falls. With restart_state
+in the check, seed 1 catches 18 of the 20 control mutants (90 %, one more
+proved equivalent). The design's own bench alone, which binds at a release,
+catches 85 %, because extra runs do not count there. No clock gate run has
+been through a netlist simulation yet.
 
 Switching record
 ----------------

@@ -16,7 +16,11 @@ gds = "build/pce/final/pce.gds"
 top = "pce_tb"
 files = ["tb/pce_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=sine_readback +vectors=tests/gating/vectors", "+test=commit_running +vectors=tests/gating/vectors"]
+plusargs = [
+  "+test=sine_readback +vectors=tests/gating/vectors",
+  "+test=commit_running +vectors=tests/gating/vectors",
+  "+test=restart_state +vectors=tests/gating/vectors",
+]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -2,6 +2,7 @@
 
 import argparse
 import importlib.util
+import math
 import os
 import sys
 import time
@@ -12,7 +13,8 @@ sys.path.insert(0, MODEL_DIR)
 
 from bench import Bench  # noqa: E402
 from pce_model import (  # noqa: E402
-    ACTIVE_BASE, ADDR_COMMIT, BANK_OFFSET, PREC, READ_MAX_WORDS, SHADOW_BASE, SINE_BASE, TABLE_WORDS, WIDE,
+    ACTIVE_BASE, ADDR_COMMIT, ADDR_CONTROL, BANK_OFFSET, PREC, READ_MAX_WORDS, SHADOW_BASE, SINE_BASE,
+    TABLE_WORDS, WIDE, delay_for,
 )
 from signals import Stream, power_system  # noqa: E402
 from vector_format import check_expected, check_stimulus  # noqa: E402
@@ -45,6 +47,27 @@ def commit_in_period(bench, stream, mode_bits):
     stream.pause(1000)
     bench.write(ADDR_COMMIT, mode_bits)
     read_banks(bench)
+
+
+class HeldSync:
+    """A waveform whose sync channel can be held at a fixed value."""
+
+    def __init__(self, waveform):
+        self.waveform = waveform
+        self.held = None
+
+    def sample(self, time):
+        samples, flags = self.waveform.sample(time)
+        if self.held is not None:
+            samples[0] = self.held
+            flags &= ~1
+        return samples, flags
+
+
+def resonator(frequency, rate, radius, gain):
+    """Two-pole resonator at frequency, in the register format, with B0 as its gain."""
+    angle = 2.0 * math.pi * frequency / rate
+    return (gain, 0, 0, round(-2.0 * radius * math.cos(angle) * 65536), round(radius * radius * 65536))
 
 
 # runs
@@ -127,7 +150,64 @@ def commit_running():
     return bench
 
 
-RUNS = [sine_readback, commit_running]
+def restart_state():
+    bench = Bench("restart_state", "restarts of a ringing sync filter, each followed by a quiet sync channel")
+    bench.ready(0)
+    runs.load_table(bench)
+
+    # set a ringing WIDE filter and a two-sample delay in PREC
+    ringing = resonator(FUNDAMENTAL, runs.RATE[WIDE], 0.99, 100)
+    delay = delay_for(ringing, FUNDAMENTAL, runs.RATE[WIDE])
+    bench.write(SHADOW_BASE[WIDE], runs.bank(ringing, 2000, -2000, delay, 50, 12, 120))
+    bench.write(SHADOW_BASE[PREC], runs.bank((0, 0, 65536, 0, 0), 1000, -1000, 1, 10, 2, 60))
+    bench.write(ADDR_COMMIT, 3)
+    runs.sync_point(bench)
+    signal = HeldSync(power_system(FUNDAMENTAL, seed=33))
+    stream = Stream(bench, signal)
+
+    # The sync channel is held at 0 after each WIDE restart. A cleared filter
+    # then stays at 0 and every period closes at MAX_PERIOD, while a filter
+    # that kept its state rings through both thresholds for about 300 samples.
+
+    # ring the filter with RUN at 0, then raise RUN
+    stream.frames(300)
+    stream.pause(1000)
+    bench.write(ADDR_CONTROL, 1)
+    runs.sync_point(bench)
+    signal.held = 0
+    stream.frames(300)
+
+    # ring it again and commit the running bank
+    signal.held = None
+    stream.frames(300)
+    stream.pause(1000)
+    bench.write(ADDR_COMMIT, 1)
+    runs.sync_point(bench)
+    signal.held = 0
+    stream.frames(300)
+
+    # The last two WIDE samples are below HYST_LOW of the PREC bank, so x1
+    # and x2 kept over the switch would arm the detector, and the first high
+    # PREC sample would then be a crossing.
+
+    # switch to PREC after two low samples
+    signal.held = None
+    stream.frames(300)
+    signal.held = -5000
+    stream.frames(2)
+    bench.set_mode(PREC)
+    stream.pause(2000)
+    signal.held = 0
+    stream.frames(4)
+    signal.held = 5000
+    stream.frames(3)
+    signal.held = None
+    stream.frames(60)
+    bench.end()
+    return bench
+
+
+RUNS = [sine_readback, commit_running, restart_state]
 
 
 # output
