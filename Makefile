@@ -27,7 +27,7 @@ $(STAMPS)/%.sha: FORCE
 include $(wildcard tools/*.mk)
 
 # layout stages, each restarting from the one before it
-.PHONY: floorplan scan place clock route final layout-ci early picture congestion-map hold-paths clocks-per-mode gating-slack \
+.PHONY: floorplan scan place clock route final layout-ci early picture congestion-map hold-paths clocks-per-mode gating-slack entry-compare \
   layout-clean
 
 floorplan: $(PCE_BUILD)/floorplan/pce.odb
@@ -95,6 +95,12 @@ gating-slack: $(PCE_BUILD)/final/pce.v scripts/timing/gating_slack.tcl
 	    || { tail -3 $(PCE_BUILD)/gating/$$mode.log; exit 1; }; \
 	  tail -1 $(PCE_BUILD)/gating/$$mode.txt; \
 	done
+
+# the clock entry's cells, placements and own wires against another layout's, such as release 1.1's
+# final DEF (ENTRY_REFERENCE, built from its commit)
+entry-compare: $(PCE_BUILD)/final/pce.def scripts/layout/entry_compare.py
+	test -n "$(ENTRY_REFERENCE)"
+	python3 scripts/layout/entry_compare.py $(ENTRY_REFERENCE) $(PCE_BUILD)/final/pce.def
 
 # the 20 worst hold paths of each mode by class, on the sign-off's fast-corner extraction
 HOLD_SIGNOFF ?= build/signoff/pce
