@@ -45,6 +45,15 @@ set entry_kept_outputs {
 
 set entry_x0 [snap_x [expr {$south_window_x0 + $entry_offset}]]
 
+# width of one row of the block, gaps included
+proc entry_row_width {row} {
+  set width 0.0
+  foreach {name gap} $row {
+    set width [expr {$width + $gap * $::site_width + [um [[[[block] findInst $name] getMaster] getWidth]]}]
+  }
+  return $width
+}
+
 set row_index 0
 foreach row [subst $entry_rows] {
   set x $entry_x0
@@ -85,4 +94,35 @@ foreach {port name pin} $entry_pins {
   place_pin -pin_name $port -layer $pin_layer_vertical -location [list $x 0.36] -pin_size {0.2 0.72}
   puts [format "entry: pin %s at x %.2f um" $port $x]
 }
-puts [format "entry: %d rows fixed from x %.2f um, %d nets kept" [llength $entry_rows] $entry_x0 [expr {[llength $entry_kept_outputs] + [llength $entry_kept_ports]}]]
+
+# The fabric tree's mux and clk_fab's pin are fixed where the placer put them in release 1.1, east of
+# the block, so that the entry and the pin window stay as that layout had them.
+set entry_fabric_mux u_clock_entry.u_fabric_mux.u_cell
+set entry_fabric_mux_sites 46
+set entry_fabric_pin_offset 56.64
+set entry_right [expr {$entry_x0 + [entry_row_width [lindex [subst $entry_rows] 0]]}]
+set inst [[block] findInst $entry_fabric_mux]
+$inst setOrient MX
+$inst setLocation [dbu [expr {$entry_right + $entry_fabric_mux_sites * $site_width}]] [dbu [expr {$core_y0 + $row_height}]]
+$inst setPlacementStatus FIRM
+place_pin -pin_name clk_fab -layer $pin_layer_vertical -location [list [expr {$entry_right + $entry_fabric_pin_offset}] 0.36] \
+  -pin_size {0.2 0.72}
+
+# Keep every other cell out of the block's rows: block the gaps between its cells and the rest of each row.
+set row_index 0
+foreach row [subst $entry_rows] {
+  set x $entry_x0
+  set y [expr {$core_y0 + $row_index * $row_height}]
+  foreach {name gap} $row {
+    if {$gap > 0} {
+      create_blockage -region [list $x $y [expr {$x + $gap * $site_width}] [expr {$y + $row_height}]]
+    }
+    set x [expr {$x + $gap * $site_width + [um [[[[block] findInst $name] getMaster] getWidth]]}]
+  }
+  if {$x < $entry_right - 1e-6} {
+    create_blockage -region [list $x $y $entry_right [expr {$y + $row_height}]]
+  }
+  incr row_index
+}
+puts [format "entry: %d rows fixed from x %.2f to %.2f um, %d nets kept" [llength $entry_rows] $entry_x0 $entry_right \
+  [expr {[llength $entry_kept_outputs] + [llength $entry_kept_ports]}]]

@@ -7,6 +7,11 @@ set_thread_count $::env(PCE_THREADS)
 
 open_stage route {slow fast}
 
+# The placement keep-outs of the floorplan have done their work; fill goes into every free site.
+foreach blockage [[block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
 # fill cells only: the kit's decap cells break Metal1 spacing
 filler_placement $fill_cells
 global_connect

@@ -61,4 +61,12 @@ set corner [[macro_named u_delay1.*] getBBox]
 create_blockage -region [list [expr {[um [$corner xMax]] - $corner_keepout_west}] \
   [expr {[um [$corner yMin]] - $corner_keepout_south}] [expr {[um [$corner xMax]] + $macro_halo}] [um [$corner yMin]]]
 
+# Hold cells to half density at the mouth of the channel above u_delay1, round its north-west corner.
+# The capture band's routes into the channel and the delay read flops' routes out of it cross there on
+# Metal2, and with the gated netlist they ended two tracks over Metal2's pin-access share.
+set mouth [[macro_named u_delay1.*] getBBox]
+create_blockage -region [list [expr {[um [$mouth xMin]] - $macro_halo - $mouth_keepout_west}] \
+  [expr {[um [$mouth yMax]] - $mouth_keepout_south}] [expr {[um [$mouth xMin]] + $mouth_keepout_east}] \
+  [expr {[um [$mouth yMax]] + $mouth_keepout_north}]] -max_density $mouth_density
+
 save_stage floorplan

@@ -55,6 +55,11 @@ detailed_route -bottom_routing_layer Metal1 -top_routing_layer $top_signal_layer
 # timing on extracted wires
 source flow/pce/eco.tcl
 
+# the clock entry's own nets take release 1.1's wires, and the router mends what meets them
+source flow/pce/entry_restore.tcl
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer $top_signal_layer \
+  -output_drc $build_dir/route/drc.rpt
+
 # keep the routes for a look, but fail on any marker left
 set markers [detailed_route_num_drvs]
 save_stage route

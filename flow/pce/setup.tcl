@@ -27,6 +27,13 @@ set macro_channel 120.0
 # the TopMetal1 strap at its east edge, and overflowed the pin-access share without this room.
 set corner_keepout_west 25.0
 set corner_keepout_south 50.0
+# Half density over the channel's west mouth at u_delay1's north-west corner: 40 um west of its halo to
+# 60 um east of its west edge, and 20 um below to 40 um above its north edge.
+set mouth_keepout_west 40.0
+set mouth_keepout_east 60.0
+set mouth_keepout_south 20.0
+set mouth_keepout_north 40.0
+set mouth_density 50
 set south_pin_window 200.0
 set west_band_members {u_capture.* u_range.*}
 
