@@ -1,7 +1,8 @@
 # PREC workload power
 
 # The sign-off's power check, run on the PREC workload in PREC at clk_prec's
-# period. Run it with --only power,goals and an --out of its own.
+# period. Run it with --only power and an --out of its own; its goal is judged
+# in a full run of this file, where the other goals have their figures too.
 include = ["signoff/pce.toml"]
 name = "pce-prec-power"
 

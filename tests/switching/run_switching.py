@@ -770,7 +770,10 @@ def write_record(path, arguments, results, inputs, expected_count):
            else ", for the timed runs too.") + " The core period after each switch must be the new mode's. "
         "The scan-enable checker must see scan_en at 0 whenever test_mode is 0. A timed run must also annotate "
         "every delay and timing check of its edited SDF, with the simulator turning each timing-check violation "
-        "into an unknown, and must show no timing-check violation after the resets' last release.",
+        "into an unknown, and must show no timing-check violation after the resets' last release. The timed runs "
+        "simulate at a precision of 100 fs, since the SDF gives each delay to 0.1 ps. At the testbench's own 1 ps "
+        "each of the clock entry's stage delays would be rounded to a whole picosecond, which moves the entry's "
+        "phases by up to 2 ps, more than the entry's stages leave between them.",
         "",
     ]
     for name, result in results.items():
