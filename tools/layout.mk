@@ -17,7 +17,7 @@ STAMP_INPUTS_place = flow/pce/place.tcl flow/pce/band.tcl flow/lib/modes.tcl $(S
 STAMP_INPUTS_clock = flow/pce/clock.tcl flow/lib/modes.tcl $(SDC_FILES)
 STAMP_INPUTS_final = flow/pce/final.tcl flow/lib/modes.tcl $(SDC_FILES)
 STAMP_INPUTS_check = flow/pce/check.tcl $(SDC_FILES)
-STAMP_INPUTS_route = flow/pce/route.tcl flow/pce/eco.tcl flow/lib/modes.tcl $(SDC_FILES)
+STAMP_INPUTS_route = flow/pce/route.tcl flow/pce/eco.tcl flow/pce/entry_restore.tcl flow/pce/entry_wires.tcl flow/lib/modes.tcl $(SDC_FILES)
 
 # run one stage's script; its database, DEF and log land in the stage's folder
 define layout_stage

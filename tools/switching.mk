@@ -26,4 +26,5 @@ switching-sdf:
 # SDF edit (tests/switching/sdf_edit.py) sets the limits of the synchronizers' first stages to 0.
 switching-sim-timed:
 	poppy sim -f $(SWITCHING_FILES) --top pce_tb --seed $(SWITCHING_SEED) --threads $(SWITCHING_THREADS) \
-	  -sdf max:pce_tb.dut=$(SWITCHING_SDF) -tchk_report $(SWITCHING_TCHK) -tchk_xgen $(SWITCHING_ARGS)
+	  --timescale-override 1ns/100fs -sdf max:pce_tb.dut=$(SWITCHING_SDF) -tchk_report $(SWITCHING_TCHK) -tchk_xgen \
+	  $(SWITCHING_ARGS)
