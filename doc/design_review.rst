@@ -7,7 +7,9 @@ through the plan step by step. The plan was then fixed. The table keeps the
 result and names the test or run that covers each fix. Findings R1 to R14 come
 from the first review, and S1 to S6 from the second. Findings T1 to T7 come
 from a reading of release 1.0's constraints and records, and from the mutant
-check of the clock entry that replaced 1.0's.
+check of the clock entry that replaced 1.0's. Findings P1 to P5 come from a
+reading of the power-recovery plan of release 1.2, for ordinary operation,
+limits, resets, mode changes and the budgets.
 
 .. list-table::
    :header-rows: 1
@@ -261,3 +263,60 @@ check of the clock entry that replaced 1.0's.
      - The clock check asks for whole source phases and, in test mode, both
        tree roots in phase with scan_clk.
      - tests/clock, seen to fail on both mutants.
+   * - P1
+     - high
+     - The sine table's read flops, gated on the per-sample read, get no edge
+       on a configuration read of the table, which lands in the same flops:
+       the response carries the last sample's word, or the reset value with
+       RUN at 0.
+     - Every gate's enable is every condition under which the 1.1 RTL
+       changes the register. The table word's gate opens on the strobe after
+       either read (table_return or request_return), with an assertion
+       beside it.
+     - The locked testbench's config run, with the assertion, which fires
+       when request_return is left out. Run sine_readback reads back all 512
+       words with RUN at 0 and during a WIDE workload against the model, and
+       was seen to fail on the fault.
+   * - P2
+     - high
+     - Enables of "once a frame" or "on write" drop synchronous clears: after
+       a WIDE to PREC switch the biquad and detector keep the WIDE state, and
+       under rst_fab_n alone the queue's write pointer misses its clear
+       during the hold.
+     - Restart, RUN and hold clears are part of every enable. Registers
+       cleared by the other domain's hold, crossing and synchronizer flops
+       stay ungated. An assertion beside each gate.
+     - The locked switching, resets and config runs with the assertions (the
+       biquad's fires when restart is left out). Runs commit_running (the
+       running bank committed in mid-period) and restart_state (restarts
+       while the filter holds large state), each seen to fail on its fault.
+   * - P3
+     - medium
+     - A capture gate enabled by smp_valid cannot meet the one-cycle-early
+       rule, and a gate on the port takes 0.5 to 0.7 ns of the 2.67 ns
+       budget.
+     - The capture flops stay ungated, as do the output flops of smp_range
+       and pkt_tx_data.
+     - Sign-off slack on smp_* in WIDE and PREC (runs/release_1_2.rst), and
+       the testbench's range check.
+   * - P4
+     - medium
+     - Slot-addressed accumulators add about 3,500 cells, over what the fixed
+       outline holds.
+     - The ring stays, and its power is recorded as the next step (7.8 mW in
+       WIDE, runs/power_1.rst). The outline is fixed at 1.1's, and
+       utilization is reported.
+     - The floorplan check, which holds the die to the database unit, and the
+       die area goal; 52.11% at the floorplan.
+   * - P5
+     - medium
+     - A new gate on registers without a 1.1 enable makes a mutant (enable
+       stuck at 1) that no port shows, while the testbench is locked and
+       tests outside it do not count at a release.
+     - Gates use the register's own load condition, or a registered strobe
+       that the testbench already observes, and the register keeps its own
+       condition. The mutant check ran on the gated RTL with four draws
+       before layout.
+     - ``signoff run --only mutants`` with the default draw and seeds 1 to 3
+       (runs/release_1_2.rst): the default draw, seed 2 and seed 3 pass, and
+       seed 1 misses the 85% bar, as release 1.1's RTL does with that seed.
