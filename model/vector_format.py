@@ -1,5 +1,7 @@
 # Test vector files
 
+import os
+
 from bench import (
     HEADER_LINE, SKIP_MARK, COMMAND_END, COMMAND_FRAME, COMMAND_IDLE, COMMAND_MODE,
     COMMAND_PACKET, COMMAND_READY, COMMAND_RESET, COMMAND_TEST, COMMAND_WAIT_LINK, COMMAND_WAIT_PACKETS,
@@ -11,6 +13,30 @@ DATA_WORDS = {COMMAND_END: 0, COMMAND_FRAME: 5, COMMAND_WAIT_LINK: 0, COMMAND_WA
 
 class FormatError(Exception):
     pass
+
+
+def store(outputs, directory, check):
+    """Write the generated files, or compare them with those on disk; return the exit status."""
+    if check:
+        failures = 0
+        for name, text in sorted(outputs.items()):
+            path = os.path.join(directory, name)
+            try:
+                with open(path) as handle:
+                    same = handle.read() == text
+            except FileNotFoundError:
+                same = False
+            print("%-28s %s" % (name, "same" if same else "DIFFERS"))
+            failures += not same
+        print("%d files checked, %d differ" % (len(outputs), failures))
+        return 1 if failures else 0
+
+    os.makedirs(directory, exist_ok=True)
+    for name, text in sorted(outputs.items()):
+        with open(os.path.join(directory, name), "w") as handle:
+            handle.write(text)
+    print("%d files written" % len(outputs))
+    return 0
 
 
 def render(words):

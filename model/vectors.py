@@ -14,7 +14,7 @@ from pce_model import (  # noqa: E402
     delay_for, sine_table,
 )
 from signals import Stream, power_system  # noqa: E402
-from vector_format import check_expected, check_stimulus, render  # noqa: E402
+from vector_format import check_expected, check_stimulus, render, store  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 VECTOR_DIR = os.path.join(ROOT, "tb", "vectors")
@@ -686,27 +686,7 @@ def main(arguments=None):
     if unknown:
         parser.error("unknown runs: %s" % ", ".join(sorted(unknown)))
 
-    outputs = generate(arguments.runs)
-    if arguments.check:
-        failures = 0
-        for name, text in sorted(outputs.items()):
-            path = os.path.join(arguments.directory, name)
-            try:
-                with open(path) as handle:
-                    same = handle.read() == text
-            except FileNotFoundError:
-                same = False
-            print("%-28s %s" % (name, "same" if same else "DIFFERS"))
-            failures += not same
-        print("%d files checked, %d differ" % (len(outputs), failures))
-        return 1 if failures else 0
-
-    os.makedirs(arguments.directory, exist_ok=True)
-    for name, text in sorted(outputs.items()):
-        with open(os.path.join(arguments.directory, name), "w") as handle:
-            handle.write(text)
-    print("%d files written" % len(outputs))
-    return 0
+    return store(generate(arguments.runs), arguments.directory, arguments.check)
 
 
 if __name__ == "__main__":

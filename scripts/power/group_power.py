@@ -6,6 +6,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from tables import show  # noqa: E402
+
 # Register groups by instance name. The patterns match the names of release
 # 1.1 and of the gated RTL, where some registers moved into generate blocks.
 GROUPS = [
@@ -142,16 +145,8 @@ def main():
     rows.append(last)
 
     # print the table, and write it when asked
-    widths = [max(len(row[i]) for row in [header] + rows) for i in range(len(header))]
-    for row in [header] + rows:
-        print("  ".join(cell.ljust(width) if i == 0 else cell.rjust(width)
-                        for i, (cell, width) in enumerate(zip(row, widths))).rstrip())
+    show(header, rows, arguments.out)
     if arguments.out:
-        lines = [".. list-table::", "   :header-rows: 1", ""]
-        for row in [header] + rows:
-            lines.append(f"   * - {row[0]}")
-            lines += [f"     - {cell}".rstrip() for cell in row[1:]]
-        Path(arguments.out).write_text("\n".join(lines) + "\n")
         say(f"wrote {arguments.out}")
     say("PASS")
     return 0

@@ -11,7 +11,9 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 sys.path.insert(0, str(ROOT / "scripts"))
+sys.path.insert(0, str(Path(__file__).resolve().parent))
 from kit_models import SRAM_MODELS, KitModelError, kit_model_paths  # noqa: E402
+from tables import show  # noqa: E402
 
 COUNTER = "tests/power/load_counter.sv"
 TWO_STATE_CELLS = "tb/cell_models.sv"
@@ -173,16 +175,8 @@ def main():
 
     # print the table, and write it when asked
     header, rows = table(results)
-    widths = [max(len(row[i]) for row in [header] + rows) for i in range(len(header))]
-    for row in [header] + rows:
-        print("  ".join(cell.ljust(width) if i == 0 else cell.rjust(width)
-                        for i, (cell, width) in enumerate(zip(row, widths))).rstrip())
+    show(header, rows, arguments.out, "Load fractions of the candidate gating groups")
     if arguments.out:
-        lines = [".. list-table:: Load fractions of the candidate gating groups", "   :header-rows: 1", ""]
-        for row in [header] + rows:
-            lines.append(f"   * - {row[0]}")
-            lines += [f"     - {cell}".rstrip() for cell in row[1:]]
-        Path(arguments.out).write_text("\n".join(lines) + "\n")
         say(f"wrote {arguments.out}")
     say("PASS")
     return 0

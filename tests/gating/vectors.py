@@ -17,7 +17,7 @@ from pce_model import (  # noqa: E402
     TABLE_WORDS, WIDE, delay_for,
 )
 from signals import Stream, power_system  # noqa: E402
-from vector_format import check_expected, check_stimulus  # noqa: E402
+from vector_format import check_expected, check_stimulus, store  # noqa: E402
 
 # This file shares its name with the model's run file, so load that one under a name of its own.
 model_spec = importlib.util.spec_from_file_location("model_vectors", os.path.join(MODEL_DIR, "vectors.py"))
@@ -248,27 +248,7 @@ def main(arguments=None):
     if unknown:
         parser.error("unknown runs: %s" % ", ".join(sorted(unknown)))
 
-    outputs = generate(arguments.runs)
-    if arguments.check:
-        failures = 0
-        for name, text in sorted(outputs.items()):
-            path = os.path.join(arguments.directory, name)
-            try:
-                with open(path) as handle:
-                    same = handle.read() == text
-            except FileNotFoundError:
-                same = False
-            print("%-28s %s" % (name, "same" if same else "DIFFERS"))
-            failures += not same
-        print("%d files checked, %d differ" % (len(outputs), failures))
-        return 1 if failures else 0
-
-    os.makedirs(arguments.directory, exist_ok=True)
-    for name, text in sorted(outputs.items()):
-        with open(os.path.join(arguments.directory, name), "w") as handle:
-            handle.write(text)
-    print("%d files written" % len(outputs))
-    return 0
+    return store(generate(arguments.runs), arguments.directory, arguments.check)
 
 
 if __name__ == "__main__":
