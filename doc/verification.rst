@@ -110,7 +110,7 @@ arrived intact and no check has failed.
 Clock gate runs
 ---------------
 
-Three more runs of the same testbench cover the hazards of clock gates on
+Four more runs of the same testbench cover the hazards of clock gates on
 registers that load rarely. Their vectors are written by
 ``tests/gating/vectors.py`` from the model into ``tests/gating/vectors``, in
 the format above and with the same header, and ``--check`` compares them with
@@ -155,10 +155,31 @@ the bench check, which runs only the twelve runs above.
        and at 5000 for three before the 200 kHz signal returns.
      - Every result packet, which shows where the first crossing after each
        restart falls.
+   * - range_hold
+     - RANGE_HOLD is set to 3 with RUN at 0. Channel 1 is flagged in one
+       frame, followed by six frames without a flag. It is then flagged
+       again, and once more after two frames, while its bit is still held,
+       and a last time with a dropped frame (one cycle after the previous
+       frame) among the three that follow.
+       RANGE_HOLD then takes the values 5, 1 and 0, and for each the eight
+       channels are flagged one frame after another and then all together.
+       Every RANGE_HOLD write is read back and followed by 1 us without
+       frames.
+     - smp_range at every core edge, and the RANGE_HOLD read responses.
 
 HYST_LOW changes no result while the sync channel swings through it, so its
 step sets the value below every filter output. Every period then closes at
 MAX_PERIOD. The biquad coefficients change only together, in the retune.
+
+smp_range is not in the expected files. The testbench compares it at every
+core edge with a range model of its own, which counts the flags of every frame
+and follows the RANGE_HOLD writes that it sees on the configuration link. A
+bit flagged before the last write has settled (1 us after the link took it,
+or 50 ns after the link resumed from the stall for it) is not compared, which
+is why range_hold waits 1 us after each write. With a hold of three frames,
+smp_range[1] must fall one edge after the fourth frame without the flag. An
+inverted bit in the decremented count moves that fall: bit 1 brings it
+forward, and every other bit delays it, by more than 8000 frames for bit 13.
 
 In restart_state a cleared filter stays at 0 after each WIDE restart, and
 every period closes at MAX_PERIOD (120 samples). A filter that kept y1 and y2
@@ -174,7 +195,8 @@ rise of RUN.
 The first two runs were each seen to fail on a fault planted in a copy of
 the release 1.1 RTL and run with the testbench as the sign-off's bench check
 builds it. restart_state was seen to fail on mutant 105 of the mutant check
-with seed 1, on the current RTL:
+with seed 1, and range_hold on mutant 115 of the check with its default draw,
+both on the current RTL:
 
 .. list-table::
    :header-rows: 1
@@ -199,6 +221,11 @@ with seed 1, on the current RTL:
      - The first report after RUN rose had a length of 50 and no timeout
        flag (header 124c0000), where a period of 120 closed at MAX_PERIOD
        (header 164c0000) was expected.
+   * - Bit 13 of the decremented hold count of channel 1 is inverted
+       (mutant 115).
+     - range_hold
+     - At 2200 ns smp_range[1] was still 1 after the fourth frame without
+       the flag, with a hold of three frames.
 
 In the same copies sine_readback passed on the second fault and
 commit_running on the first. Run alone with vectors of its own, the loaded
@@ -218,8 +245,38 @@ start from 0 differs from the kept state for a few samples only, in which no
 crossing falls. With restart_state
 in the check, seed 1 catches 18 of the 20 control mutants (90 %, one more
 proved equivalent). The design's own bench alone, which binds at a release,
-catches 85 %, because extra runs do not count there. No clock gate run has
-been through a netlist simulation yet.
+catches 85 %, because extra runs do not count there.
+
+Before range_hold was added, mutant 115 survived the check with its default
+draw, because no other run flags channel 1. With range_hold in the check, the
+default draw catches 19 of the 20 control mutants (95 %, four more proved
+equivalent and two set aside) and 27 of the 30 drawn over all modules (90 %).
+The design's own bench alone catches 90 % of each.
+
+Two survivors of that draw have no run, because no input sequence that the
+interface allows shows them at the ports:
+
+- Mutant 111, the phase unit's table-access return flag without its reset.
+  During a core reset the access flag ahead of it is held at 0, and every
+  core edge of the reset copies that 0 into the return flag. A core reset
+  lasts at least 400 ns with the clocks running, and its synchronizer adds
+  two edges after the release, so the flag is 0 when the reset ends. A flag
+  still at 1 before the first edge of the reset only opens the table word's
+  gate once more. The table word is loaded again before every use, by the
+  per-sample read ahead of each issue and by the configuration read ahead of
+  its done strobe, so the extra load reaches no output.
+- Mutant 14, the enable of the middle delay line SRAM stuck at 1. The SRAM
+  then also reads the write pointer's slot in every cycle without a frame.
+  Its output changes only after the edge of a read, and the pin flops load
+  only at the edge after the frame's own read, where they still take that
+  read's data. The next frame's read replaces the extra data before the pin
+  flops load again.
+
+A run that is not kept put core resets at 154 points, one core cycle apart,
+into 32-word reads of the sine table, each followed by two new reads. It
+passed on mutants 111 and 14 and without a mutant. Whether a reset fell in
+the one cycle in which the return flag is 1 was not traced. No clock gate run
+has been through a netlist simulation yet.
 
 Switching record
 ----------------

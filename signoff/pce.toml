@@ -20,6 +20,7 @@ plusargs = [
   "+test=sine_readback +vectors=tests/gating/vectors",
   "+test=commit_running +vectors=tests/gating/vectors",
   "+test=restart_state +vectors=tests/gating/vectors",
+  "+test=range_hold +vectors=tests/gating/vectors",
 ]
 
 [[macro]]

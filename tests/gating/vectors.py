@@ -13,8 +13,8 @@ sys.path.insert(0, MODEL_DIR)
 
 from bench import Bench  # noqa: E402
 from pce_model import (  # noqa: E402
-    ACTIVE_BASE, ADDR_COMMIT, ADDR_CONTROL, BANK_OFFSET, PREC, READ_MAX_WORDS, SHADOW_BASE, SINE_BASE,
-    TABLE_WORDS, WIDE, delay_for,
+    ACTIVE_BASE, ADDR_COMMIT, ADDR_CONTROL, ADDR_RANGE_HOLD, BANK_OFFSET, PREC, READ_MAX_WORDS, SHADOW_BASE,
+    SINE_BASE, TABLE_WORDS, WIDE, delay_for,
 )
 from signals import Stream, power_system  # noqa: E402
 from vector_format import check_expected, check_stimulus, store  # noqa: E402
@@ -207,7 +207,52 @@ def restart_state():
     return bench
 
 
-RUNS = [sine_readback, commit_running, restart_state]
+def set_range_hold(bench, frames):
+    bench.write(ADDR_RANGE_HOLD, frames)
+    runs.sync_point(bench, ADDR_RANGE_HOLD)
+
+    # The testbench takes a RANGE_HOLD write as settled 1 us after the link
+    # accepted it at the latest, and compares no smp_range bit flagged before.
+    bench.idle_ns(1000)
+
+
+def range_hold():
+    bench = Bench("range_hold", "overrange holds of zero to five frames, channel 1 first and then every channel")
+    bench.ready(0)
+    pulses = runs.Pulses(bench)
+
+    # hold of three frames on channel 1
+    set_range_hold(bench, 3)
+    pulses.frame(flags=0x02)
+    pulses.low(6)
+
+    # reload in mid-hold
+    pulses.frame(flags=0x02)
+    pulses.low(2)
+    pulses.frame(flags=0x02)
+    pulses.low(6)
+
+    # a dropped frame counts as well
+    pulses.frame(flags=0x02)
+    pulses.frame()
+    pulses.frame(gap=1)
+    pulses.frame()
+    pulses.low(4)
+
+    # every channel in turn, and all at once
+    for frames in (5, 1, 0):
+        set_range_hold(bench, frames)
+        for channel in range(8):
+            pulses.frame(flags=1 << channel)
+        pulses.low(frames + 2)
+        pulses.frame(flags=0xFF)
+        pulses.low(frames + 2)
+    runs.sync_point(bench, ADDR_RANGE_HOLD)
+    bench.end()
+    return bench
+
+
+RUNS = [sine_readback, commit_running, restart_state, range_hold]
 
 
 # output
