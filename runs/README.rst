@@ -214,3 +214,73 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      -
      - release_1_1.rst, switching.rst
+   * - power_prec_1_1
+     - c0ceaf8
+     - the power check on the PREC workload, release 1.1's layout (25.96 mW)
+     -
+     -
+     -
+     -
+     -
+     -
+     - power_1.rst
+   * - gate_trials
+     - 8502459 and working trees after it
+     - the gated netlist through routing: two Metal2 tracks over the pin-access share at u_delay1's north-west corner, then trials of a keep-out there, and of the clock entry's wires (switching record at 1 ps: 4.164 to 4.165 ns)
+     - +1.036
+     - 0
+     - +0.091
+     - 2 tracks over the share, then none
+     - 0
+     -
+     - release_1_2.rst
+   * - signoff_4
+     - 9b066e0
+     - clean clone, synthesis to GDS, full sign-off with --record, own checks and clock-switch check: SIGNOFF PASS, 27.33 mW
+     - +0.969
+     - 0
+     - +0.075
+     - none, the pin-access share included
+     - 0
+     - 825,046
+     - release_1_2.rst, power_2.rst, signoff.csv
+   * - release_1_2
+     - 9b066e0
+     - the release sign-off in the same clone
+     - +0.969
+     - 0
+     - +0.075
+     -
+     - 0
+     - 825,046
+     - release_1_2.rst
+   * - handoff_4
+     - 9b066e0
+     - make handoff in the same clone
+     - +0.891 (hand-off parasitics)
+     - 0
+     - +0.087
+     -
+     -
+     -
+     - release_1_2.rst
+   * - switching_3
+     - 9b066e0
+     - make switching-record in the same clone, timed runs at 100 fs
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_2.rst, switching.rst
+   * - power_prec_1_2
+     - 9b066e0
+     - the power check on the PREC workload in the same clone (12.22 mW)
+     -
+     -
+     -
+     -
+     -
+     -
+     - power_2.rst
