@@ -187,7 +187,7 @@ Core tree insertion
 The front end's budget assumes one clock latency in both modes. The mean
 clock arrival at the core tree's registers, midway between the early and the
 late arrival (the same figure that the port budgets count from), is this
-in run signoff_3 (release 1.1):
+in run signoff_4 (release 1.2):
 
 .. list-table::
    :header-rows: 1
@@ -199,31 +199,32 @@ in run signoff_3 (release 1.1):
      - clk_fab (fabric tree)
      - scan_clk, SHIFT
    * - slow
-     - 1.531 ns
-     - 1.527 ns
+     - 1.675 ns
+     - 1.672 ns
      - 3 ps
-     - 1.142 ns
-     - 1.403 ns
+     - 1.271 ns
+     - 1.549 ns
    * - typical
-     - 0.976 ns
-     - 0.973 ns
+     - 1.055 ns
+     - 1.053 ns
      - 3 ps
-     - 0.745 ns
-     - 0.896 ns
+     - 0.835 ns
+     - 0.976 ns
    * - fast
-     - 0.665 ns
-     - 0.663 ns
+     - 0.711 ns
+     - 0.709 ns
      - 2 ps
-     - 0.516 ns
-     - 0.610 ns
+     - 0.582 ns
+     - 0.657 ns
 
 The project's own clock-tree check, on the same layout, finds the core
-tree's 8,220 flop and SRAM clock pins between 1.121 and 1.545 ns at the slow
-corner in WIDE, a skew of 0.425 ns within the specification's 0.6 ns, and
-the mean insertion of WIDE and PREC 5 ps apart at the slow corner and 2 ps
-at the fast one, within the specification's 100 ps. The new clock entry
-takes about 0.27 ns less than release 1.0's at the slow corner (1.807 ns of
-mean arrival in WIDE then).
+tree's 8,220 flop and SRAM clock pins, the flops behind the 151 clock gates
+included, between 1.214 and 1.710 ns at the slow corner in WIDE, a skew of
+0.496 ns within the specification's 0.6 ns, and the mean insertion of WIDE
+and PREC 5 ps apart at the slow corner and 2 ps at the fast one, within the
+specification's 100 ps. The gates sit one level above their flops, so the
+mean arrival is about 0.14 ns later than release 1.1's at the slow corner
+(1.531 ns in WIDE then).
 
 Power
 -----
@@ -237,7 +238,7 @@ from the block's south edge, VSS at 150 um plus steps of 200 um), which
 gives 189 feed points on VDD and 162 on VSS (``signoff/pce_power.toml``,
 written from the final layout by ``scripts/power_sources.py``).
 
-.. list-table:: Supply, run signoff_3 (WIDE workload of the testbench, typical corner, 1.20 V)
+.. list-table:: Supply, run signoff_4 (WIDE workload of the testbench, typical corner, 1.20 V)
    :header-rows: 1
 
    * - rail
@@ -246,18 +247,25 @@ written from the final layout by ``scripts/power_sources.py``).
      - worst static drop
    * - VDD
      - 189
-     - 38.6 mA (46.4 mW at 1.20 V)
-     - 0.88 mV, 0.07%
+     - 22.8 mA (27.3 mW at 1.20 V)
+     - 0.73 mV, 0.06%
    * - VSS
      - 162
-     - 38.6 mA
-     - 0.97 mV, 0.08%
+     - 22.8 mA
+     - 1.02 mV, 0.08%
 
-Of the 46.4 mW, the clock trees take 12.0 mW, the flops 31.0 mW in all,
-the combinational logic 2.9 mW and the six SRAMs 0.5 mW; leakage is
-0.01 mW. The specification's drop budget is 3% per rail, so the block
-leaves nearly all of it to the chip's own grid; the drop of the chip's
-TopMetal2 straps comes on top and is the chip's to budget.
+Release 1.2 gates the clocks of the registers that load rarely, so the block
+draws 27.3 mW on the WIDE workload, against 46.4 mW in release 1.1, and
+12.2 mW on the PREC workload at clk_prec's period, against 26.0 mW
+(``runs/power_2.rst``). Of the 27.3 mW, the clock trees and gates take
+7.6 mW, the flops 16.4 mW in all (10.9 mW of it at their clock pins, most in
+the lanes' accumulator ring), the combinational logic 2.8 mW and the six
+SRAMs 0.5 mW; leakage is 0.01 mW. The current now varies more with the data:
+with configuration idle, a burst of register writes or table reads opens
+gates that are otherwise shut, for a few cycles each. The specification's
+drop budget is 3% per rail, so the block leaves nearly all of it to the
+chip's own grid; the drop of the chip's TopMetal2 straps comes on top and is
+the chip's to budget.
 
 Over the block, the chip's TopMetal2 straps must keep 5 um apart wherever
 one of them is wider than 5 um and the two run side by side for over 50 um
@@ -335,10 +343,11 @@ of release 1.0 (run signoff_1):
      - +14.773 ns
      - +0.099 ns
 
-On the layout of release 1.1 (run signoff_3) the worst slack of each mode is
-+1.073 ns of setup in WIDE and +2.287 ns in PREC at the slow corner, +3.550 ns
+On the layout of release 1.2 (run signoff_4) the worst slack of each mode is
++0.969 ns of setup in WIDE and +1.854 ns in PREC at the slow corner, +3.550 ns
 in SHIFT and CAPTURE (the entry's own clk_wide path from its synchronizer to
-its latch), and +0.095 ns of hold at the fast corner in every mode.
+its latch), and +0.075 ns of hold at the fast corner in every mode (release
+1.1: +1.073, +2.287, +3.550 and +0.095 ns).
 
 The slow corner's parasitics already count 12% more capacitance than the
 nominal extraction. How much a given fill adds was not measured here: fill
@@ -745,11 +754,11 @@ before the capture pulse, and rises after the capture pulse, before the
 first shift edge. CAPTURE holds it at 0, and SHIFT times it: there it has no
 case value and takes the input delays of every port on scan_clk, so that
 both its rise and its fall are timed to the 8,486 flops' scan enables and
-the 72 lane clock gates' test enables (SCE), at setup against the next
+the 151 clock gates' test enables (SCE), at setup against the next
 scan_clk edge and at hold against the edge before it. The block's own
 timing, the layout's repairs and the hand-off's SHIFT files time it so; the
-sign-off's SHIFT slack on the layout of release 1.1 is +3.550 ns of setup
-(the entry's own clk_wide path) and +0.095 ns of hold over all paths.
+sign-off's SHIFT slack on the layout of release 1.2 is +3.550 ns of setup
+(the entry's own clk_wide path) and +0.075 ns of hold over all paths.
 
 What this asks of the tester is measured from the hand-off folder alone
 (``scripts/handoff/scan_enable.tcl``, which ``make handoff`` runs into
@@ -759,7 +768,7 @@ the corner, with scan_en counted from the scan_clk edge at its port and the
 clock's uncertainty taken off. Times are from the scan_clk edge at the port,
 with the constraints' 5% derates.
 
-.. list-table:: scan_en at the scan enable pins, run handoff_3 (release 1.1), ns
+.. list-table:: scan_en at the scan enable pins, run handoff_4 (release 1.2), ns
    :header-rows: 1
 
    * - corner
@@ -769,33 +778,32 @@ with the constraints' 5% derates.
      - stable before the next edge, rise / fall
      - may change after the edge, rise / fall
    * - slow
-     - 0.484 to 4.082
-     - 0.943 to 3.730
-     - 1.241 to 1.543
-     - 3.146 / 2.935
-     - 0.575 / 0.653
+     - 0.447 to 3.590
+     - 0.630 to 3.140
+     - 1.353 to 1.719
+     - 2.554 / 2.437
+     - 0.849 / 0.890
    * - fast
-     - 0.188 to 1.584
-     - 0.367 to 1.424
-     - 0.507 to 0.663
-     - 1.191 / 1.045
-     - 0.259 / 0.285
+     - 0.186 to 1.393
+     - 0.257 to 1.288
+     - 0.544 to 0.703
+     - 0.991 / 0.904
+     - 0.347 / 0.360
 
-So scan_en must be stable at the port 3.15 ns before the capture pulse's
+So scan_en must be stable at the port 2.56 ns before the capture pulse's
 scan_clk edge (and before the first shift edge after it), and it may change
-no sooner than 0.58 ns after the last shift edge (and after the capture
+no sooner than 0.85 ns after the last shift edge (and after the capture
 edge); the slow corner binds both. These figures leave out the tester's own
 allowance, which the constraints keep on top as 1.2 ns of uncertainty for
 setup and 0.05 ns for hold. The budget of every test input is stricter than
 both: stable at most 20 ns after the reference register's clock arrival, and
-not changing before its early arrival. The setup figure comes from
-u_capture.frame_data[102], the hold figure from
-u_lanes.g_lane[3].u_lane.u_multiplier.product[15]. On release 1.0's layout,
+not changing before its early arrival. The setup figure comes from the
+test enable of the clock gate u_delay_line.u_read_middle_gate, the hold
+figure from u_lanes.u_retire.queue_write_data[51]. Release 1.1 asked for
+3.15 ns and 0.58 ns (run handoff_3). On release 1.0's layout,
 where no mode timed scan_en, its tree reached 9.35 ns after the edge at the
-slow corner; the repairs now time it and keep it to 4.08 ns.
+slow corner; the repairs now time it and keep it to 3.59 ns.
 
-The spread is wide because no mode timed scan_en when this layout was
-built: the repairs rebuilt its tree with the smallest buffers and inverters,
-some with 1.7 ns slews at the slow corner. The layout's timing sessions read
-SHIFT too and will see it from the next layout on; these figures are to be
-taken again on that layout.
+The layout's timing sessions read SHIFT, so the repairs of this layout
+timed scan_en's tree too; its arrival spread is 0.45 to 3.59 ns at the slow
+corner, against 0.48 to 4.08 ns on release 1.1's layout.
