@@ -175,9 +175,9 @@ hierarchy under pce. Any shape is a miss, because a layout without TopMetal2
 cannot break the kit's TM2.bR rule. The script reports the first five
 shapes with their cells and places.
 
-The utilization at the floorplan is not checked here, because
-``scripts/check_floorplan.py`` already holds cells and macros over the core
-area to 52% within one point (``make layout-ci``). The script confirms that
+The outline is not checked here, because ``scripts/check_floorplan.py``
+already holds the die at 2072.64 x 1292.76 um and the core inside its
+margins, to the database unit (``make layout-ci``). The script confirms that
 this check is still in place, and fails when it is not.
 
 The self-test adds a box on layer 134, datatype 22, to a standard cell deep
