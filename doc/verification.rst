@@ -334,19 +334,25 @@ mutants that the bench lets survive (below).
 Mutants
 -------
 
-The sign-off's mutant check passes its bars. Four mutants survive the bench:
+The sign-off's mutant check passes its bars with its default draw, in run
+signoff_4 at 27 of 30 over all modules and 18 of 20 in control logic. Five
+mutants survive the bench:
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
      - why no test at the ports shows it
-   * - the phase unit's table-access return flag loses its reset
+   * - the phase unit's table-access return flag (request_return) loses its
+       reset
      - a reset of 400 ns with the clock running holds the access request at
        0, so the flag clears at the first edge of the reset
-   * - the phase unit's divider count loses its reset
-     - the divider finishes within about ten core edges, far inside a reset
-       of the minimum length, and the next period start comes later still
+   * - the middle delay SRAM's enable stuck at 1
+     - the SRAM also reads in idle cycles, but the read flops load only on
+       the strobe after the frame's own read, so only power changes
+   * - a bit of channel 1's range hold decrement inverted
+     - no locked run flags channel 1; the run range_hold catches it, but a
+       release counts the locked testbench alone
    * - the PREC enable latch of the clock entry opens while clk_prec is
        high
      - it cuts PREC phases at a switch; the bench judges results at the
@@ -356,6 +362,12 @@ The sign-off's mutant check passes its bars. Four mutants survive the bench:
      - in test mode the fabric tree then runs on the falling edge of a 40 ns
        scan_clk, which the bench's link timing tolerates. The clock-switch
        check fails on it (fabric tree root out of phase with scan_clk).
+
+With other draws (``--seed``) the bars held at seeds 2 and 3 and missed the
+first bar at seed 1 (24 of 30), as release 1.1's RTL does at that seed (22
+of 30); ``runs/release_1_2.rst`` has the table. A gate's enable stuck open
+on the SRAM read flops changes nothing at the ports either, since the SRAMs
+hold their output; no draw has picked it at a release so far.
 
 A third mutant, the start flag of the last lane stage stuck at 1 in the
 drain's trigger, is proved equivalent by the check, because a report bit is
