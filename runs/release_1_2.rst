@@ -337,8 +337,9 @@ sign-off's count, 151 of them clock gates. Detailed wire 2.414 m (2.432 m in
 
 After the clock stage each gate lies on average 28 um (Manhattan) from the
 centre of the flops behind it, through its buffers (10.7 um for the lanes'
-72 gates in 1.1). The placer does not pull a gate to its group, since its
-output net is a clock: the worst is u_phase.g_issue[2].u_issue_gate, 363 um
+72 gates in 1.1). The flow places the gates as ordinary cells, and no step
+moves a gate to its group's centre: the worst is
+u_phase.g_issue[2].u_issue_gate, 363 um
 from the centre of its 57 flops, which spread along the lanes that read
 them. The tree's insertion and skew limits hold with it, but the branch
 below that gate is longer than it needs to be. Measured with a scratch
