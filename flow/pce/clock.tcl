@@ -9,6 +9,11 @@ open_stage place {slow fast}
 read_modes
 estimate_parasitics -placement
 
+# clock gates at the centre of their flops
+file mkdir $build_dir/clock
+source flow/pce/gates.tcl
+estimate_parasitics -placement
+
 # core and fabric trees, built in the first mode, with the kit's fanout limit at every level
 clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_sink_cluster \
   -max_skew $clock_tree_skew -apply_ndr none
