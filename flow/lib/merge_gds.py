@@ -47,5 +47,9 @@ empty = [cell.name for cell in merged.each_cell()
 if empty:
     print("merge_gds: no layout for %d cells, such as %s" % (len(empty), ", ".join(sorted(empty)[:5])))
     sys.exit(1)
-merged.write(gds_file)
+# write without the library's and cells' dates, so that the same layout gives the same file
+save = pya.SaveLayoutOptions()
+save.format = "GDS2"
+save.gds2_write_timestamps = False
+merged.write(gds_file, save)
 print("merge_gds: wrote %s" % gds_file)
