@@ -118,6 +118,26 @@ layout-clean:
 	rm -rf $(PCE_BUILD)/floorplan $(PCE_BUILD)/scan $(PCE_BUILD)/place $(PCE_BUILD)/clock \
 	  $(PCE_BUILD)/route $(PCE_BUILD)/final $(PCE_BUILD)/check $(PCE_BUILD)/early
 
+# Rebuild the final layout of a release commit from its own files into a folder of its own, with the
+# thread counts that the commit pins, and write the hashes of its DEF and GDS. With BASE_HASHES (a
+# release's recorded hashes) the rule fails unless the rebuilt base is the recorded one, so that a later
+# metal-only change starts from the layout that was taped out.
+BASE_COMMIT ?=
+BASE_DIR ?= build/base
+BASE_HASHES ?=
+
+.PHONY: rebuild-base
+rebuild-base:
+	test -n "$(BASE_COMMIT)"
+	rm -rf $(BASE_DIR)
+	mkdir -p $(BASE_DIR)/source
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/source
+	$(MAKE) -C $(BASE_DIR)/source final PCE_BUILD=build/pce > $(BASE_DIR)/rebuild.log 2>&1 \
+	  || { tail -20 $(BASE_DIR)/rebuild.log; exit 1; }
+	cd $(BASE_DIR)/source/build/pce/final && sha256sum pce.def pce.gds > $(abspath $(BASE_DIR))/base.sha256
+	cat $(BASE_DIR)/base.sha256
+	$(if $(BASE_HASHES),cmp $(BASE_HASHES) $(BASE_DIR)/base.sha256 && echo "rebuild-base: equal to $(BASE_HASHES)")
+
 # model and vectors
 .PHONY: vectors model-test ci signoff handoff
 
