@@ -32,6 +32,7 @@
     "rtl/pce_reset.sv",
     "rtl/pce_reset_sync.sv",
     "rtl/pce_retire.sv",
+    "rtl/pce_revision.sv",
     "rtl/pce_sram_1p_512x32.sv",
     "rtl/pce_sram_1p_512x64.sv",
     "rtl/pce_sram_2p_256x32.sv",

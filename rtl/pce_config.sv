@@ -86,6 +86,7 @@ module pce_config
   logic [31:0] common_value;
   logic [31:0] fetch_data;
   logic [63:0] entry_data;
+  logic [7:0]  revision;
 
   // common registers
   logic        run;
@@ -350,10 +351,15 @@ module pce_config
     .active_sync(prec_sync)
   );
 
+  // take the revision from its cells
+  pce_revision u_revision (
+    .revision(revision)
+  );
+
   // read the common registers
   always_comb begin
     case (access_address[3:0])
-      ADDR_ID[3:0]: common_value = BLOCK_ID;
+      ADDR_ID[3:0]: common_value = {BLOCK_ID[31:8], revision};
       ADDR_CONTROL[3:0]: common_value = {31'd0, run};
       ADDR_STATUS[3:0]: common_value = {29'd0, status_in_period, status_filled, mode_prec};
       ADDR_RANGE_HOLD[3:0]: common_value = {16'd0, range_hold};
