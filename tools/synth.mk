@@ -16,14 +16,20 @@ EQ_LIBERTY := $(subst ' ','$(EQ_COMMA) ',$(patsubst %,'%',$(SYNTH_LIBS)))
 
 synth: $(PCE_NETLIST)
 
+# cell netlists of the black boxes, linked into the netlist under their instances' names
+SYNTH_CELLS := rtl/cells/pce_revision.v
+SYNTH_LINK := scripts/link_cells.py
+
 # netlist, reports and the stages that guide eqcheck
-STAMP_INPUTS_synth = tools/synth.tcl $(SYNTH_VIEWS) design.json $(PCE_RTL) $(SYNTH_CONSTRAINTS)
+STAMP_INPUTS_synth = tools/synth.tcl $(SYNTH_VIEWS) design.json $(PCE_RTL) $(SYNTH_CONSTRAINTS) $(SYNTH_CELLS) $(SYNTH_LINK)
 
 $(PCE_NETLIST): $(STAMPS)/synth.sha
 	mkdir -p $(SYNTH_DIR)
+	rm -f $@
 	gatesyn --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl $(SYNTH_DIR) $(PCE_RTL) \
-	  > $(SYNTH_DIR)/synth.log 2>&1 || { rm -f $@; tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
+	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^(Note: \[FLOW-04|Warning|ERROR)' $(SYNTH_DIR)/synth.log | grep -v 'SV-265' || true
+	python3 $(SYNTH_LINK) $(SYNTH_DIR)/pce.unlinked.v $(SYNTH_CELLS) -o $@
 	cat $(SYNTH_DIR)/summary.txt
 
 # worst paths of the netlist in every mode, ideal clocks, slow corner
@@ -40,6 +46,7 @@ synth-repeat: $(PCE_NETLIST)
 	rm -rf $(SYNTH_DIR)/repeat
 	gatesyn tools/synth.tcl $(SYNTH_DIR)/repeat $(PCE_RTL) > $(SYNTH_DIR)/repeat.log 2>&1 \
 	  || { tail -40 $(SYNTH_DIR)/repeat.log; exit 1; }
+	python3 $(SYNTH_LINK) $(SYNTH_DIR)/repeat/pce.unlinked.v $(SYNTH_CELLS) -o $(SYNTH_DIR)/repeat/pce.v
 	cmp $(PCE_NETLIST) $(SYNTH_DIR)/repeat/pce.v
 	@echo "synthesis repeats: the netlists are equal"
 
@@ -62,6 +69,10 @@ equivalence: $(EQ_NETLIST) $(PCE_RTL) $(EQ_JOB)
 	@echo "equivalence: $(EQ_NETLIST) with hints from $(EQ_HINTS)"
 	$(if $(filter 1,$(EQ_SCAN)),python3 tools/eqcheck/remove_port.py scan_out $(EQ_NETLIST) $(EQ_DIR)/in/net.v,cp $(EQ_NETLIST) $(EQ_DIR)/in/net.v)
 	cp -r $(EQ_HINTS) $(EQ_DIR)/in/stages
+	@echo "equivalence: black boxes of the stages replaced by their cells, as in the netlist"
+	for stage in $(EQ_DIR)/in/stages/*.v; do \
+	  python3 $(SYNTH_LINK) $$stage $(SYNTH_CELLS) -o $$stage >> $(EQ_DIR)/link.log || exit 1; \
+	done
 	golden_x=free; grep -Eq '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.found && golden_x=dont_care; \
 	  sed -e "s|@LIBERTY@|$(EQ_LIBERTY)|" -e "s|@GOLDEN_X@|$$golden_x|" $(EQ_JOB) > $(EQ_DIR)/job.yaml
 	cd "$$(cd $(EQ_DIR) && pwd -P)" && eqcheck --config job.yaml

@@ -35,13 +35,16 @@ set_register_policy keep
 set_keep_registers
 set_clock_gating -off
 
-read_rtl -top pce $rtl_files
+# Keep the revision wrapper a black box. Synthesis passes the constant outputs
+# of a kept module on to their readers, and the ID read would then ignore a
+# metal change of its cells.
+read_rtl -top pce -blackbox pce_revision $rtl_files
 read_sdc -read_dir $::env(SIGNOFF_HOME) constraints/pce_wide.sdc
 
 synthesize -stages [file join $out_dir stages]
 
-# netlist and reports
-write_netlist [file join $out_dir pce.v]
+# netlist with the revision black box, and reports
+write_netlist [file join $out_dir pce.unlinked.v]
 report_results > [file join $out_dir results.rpt]
 report_cell_usage > [file join $out_dir cells.rpt]
 report_estimate -path_count 4 > [file join $out_dir estimate.rpt]
@@ -51,11 +54,19 @@ report_checks -path_count 40 -group_path_count 10 > [file join $out_dir paths.rp
 set total 0
 set buffers 0
 set ties 0
+set boxes 0
 set macro_area 0.0
 set cell_area 0.0
 foreach cell [get_cells *] {
-  incr total
   set name [get_property $cell ref_name]
+
+  # A black box has no Liberty cell and so no area. Its cells are linked in
+  # after synthesis and are not counted here.
+  if {[get_property $cell area] eq ""} {
+    incr boxes
+    continue
+  }
+  incr total
   if {[string match sg13g2_buf_* $name]} {
     incr buffers
   } elseif {[string match sg13g2_tie* $name]} {
@@ -72,6 +83,7 @@ puts $summary [format "cells                      %8d" $total]
 puts $summary [format "buffers                    %8d" $buffers]
 puts $summary [format "ties                       %8d" $ties]
 puts $summary [format "logic cells, no buffers or ties %4d" [expr {$total - $buffers - $ties}]]
+puts $summary [format "black boxes                %8d" $boxes]
 puts $summary [format "standard cell area (um2)   %10.1f" $cell_area]
 puts $summary [format "macro area (um2)           %10.1f" $macro_area]
 close $summary
