@@ -393,7 +393,7 @@ with the active bank of the running mode. The active copies can be read at
      - ID
      - read
      - 0x50434501
-     - block identity and version
+     - bits 31:8 the block identity 0x504345, bits 7:0 the revision
    * - 0x0001
      - CONTROL
      - read, write
@@ -425,6 +425,10 @@ with the active bank of the running mode. The active copies can be read at
      - read, write
      - undefined
      - sine table word k at 0x1000 + k
+
+The revision in the low byte of ID is 0x01 in this release. It is set in
+metal, so a later revision of the block reads another value there with the
+same identity above it.
 
 .. list-table:: Per-mode registers, at the bank's base plus the offset
    :header-rows: 1

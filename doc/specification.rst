@@ -987,6 +987,70 @@ tree and continues into the core tree through a lockup latch, and every other
 chain stays within one tree. No chain ends on a synchronizer's first stage.
 scan_en has its own buffer tree.
 
+Spare cells and revision
+------------------------
+
+Revision
+~~~~~~~~
+
+The low byte of the ID register is the block's revision, 0x01 in this
+release, and the three bytes above it are the constant 0x504345. The
+revision comes from eight revision cells, so that a later revision of the
+block can be told from its ID after a change of Metal2 alone. The cells stand
+in the module pce_revision, which the configuration unit instantiates as
+u_revision and reads in the ID case of its register read.
+
+Each bit is a pair of cells side by side, a tie-high (sg13g2_tiehi, pin L_HI)
+and a tie-low (sg13g2_tielo, pin L_LO), and the bit's net is joined to one of
+them in Metal2. The other cell drives a spare net of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - cells
+     - joined to
+     - spare net
+   * - 0
+     - bit0_high, bit0_low
+     - bit0_high
+     - bit0_spare_low
+   * - 1 to 7
+     - bitN_high, bitN_low
+     - bitN_low
+     - bitN_spare_high
+
+Both pins of every pair have a Via1 and a Metal2 pad, so that either cell can
+take the bit. To set another revision, you move the Metal2 wire of each bit
+that changes from the pad of one cell to the pad of the other. The layout
+keeps the sixteen cells as they are (dont_touch) and places the pairs by
+script.
+
+Synthesis reads pce_revision as a black box and then links the cell netlist
+``rtl/cells/pce_revision.v`` in its place, under flat names such as
+``u_config.u_revision.bit0_high``. The synthesized netlist that the layout,
+the equivalence check and the sign-off read therefore holds the cells. A
+module that is merely kept would not do, because synthesis passes the
+constant outputs of a kept module on to their readers. The ID read would then
+fold the ties' values and leave the cells unread, and a Metal2 change of a
+pair would leave ID at 0x50434501 while the testbench, the equivalence check
+and the sign-off's checks against the RTL all pass. With the black box, each
+revision bit is read by one gate of the read mux and reaches the same bit of
+all 32 read response words.
+
+In the RTL, pce_revision is the constant 8'h01. The testbench simulates that
+constant, and the equivalence check proves the netlist's cells equal to it. A
+gate-level configuration read of ID checks the cells themselves (pce
+verification, Revision check). A copy of
+the netlist with bit 0 moved from its high to its low cell must read
+0x50434500, and the netlist as it stands must read 0x50434501.
+
+No input can toggle the revision, whose value only a metal change sets. The
+sign-off's coverage check counts no line or branch in pce_revision, whose
+only statement is a continuous assignment, so the module needs no coverage
+exclusion. An exclusion would match nothing, and the check fails such an
+exclusion (run function_1).
+
 Timing budgets
 --------------
 
