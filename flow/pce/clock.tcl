@@ -58,6 +58,10 @@ if {abs($mean(WIDE) - $mean(PREC)) > $tree_mode_spread} {
 }
 report_clock_skew > $build_dir/clock/skew.rpt
 
+# gates against the centre of the flops behind them, through the tree's buffers
+lassign [gate_spread $gates] gate_mean gate_worst worst_gate
+puts [format "gates: after the tree, mean %.1f um from the flops' centre, worst %.1f um (%s)" $gate_mean $gate_worst $worst_gate]
+
 report_modes clock
 report_design_area
 save_stage clock

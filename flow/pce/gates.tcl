@@ -5,16 +5,37 @@
 # built, and let the detailed placer find it a legal site there.
 proc gate_sinks {gate} {
   set sinks {}
-  set net [[$gate findITerm GCLK] getNet]
-  if {$net eq "NULL"} {
-    return $sinks
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend sinks [$iterm getInst]
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+
+      # follow the tree's buffers down to the flops
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+        lappend nets [[output_of_cell $inst] getNet]
+      } else {
+        lappend sinks $inst
+      }
     }
   }
   return $sinks
+}
+
+proc output_of_cell {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  error "gates: [$inst getName] has no output"
 }
 
 proc sinks_centre {sinks} {
@@ -35,6 +56,22 @@ proc gate_distance {gate} {
   return [um [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $y)}]]
 }
 
+# mean and worst distance of a list of gates, with the worst gate
+proc gate_spread {gates} {
+  set total 0.0
+  set worst 0.0
+  set worst_gate ""
+  foreach gate $gates {
+    set distance [gate_distance $gate]
+    set total [expr {$total + $distance}]
+    if {$distance > $worst} {
+      set worst $distance
+      set worst_gate [$gate getName]
+    }
+  }
+  return [list [expr {$total / [llength $gates]}] $worst $worst_gate]
+}
+
 # move every gate with sinks, fixed ones aside
 set gates {}
 foreach gate [instances_of sg13g2_slgcp_*] {
@@ -47,6 +84,7 @@ if {[llength $gates] == 0} {
   error "gates: no clock gate with sinks"
 }
 
+lassign [gate_spread $gates] before_mean before_worst
 set before [lmap gate $gates { gate_distance $gate }]
 foreach gate $gates {
   lassign [sinks_centre [gate_sinks $gate]] x y
@@ -57,22 +95,19 @@ foreach gate $gates {
 detailed_placement
 check_placement
 
+# hold them there, since the repairs after the tree otherwise move them back towards their enables
+foreach gate $gates {
+  $gate setPlacementStatus FIRM
+}
+
 # report where each gate ended
 set report [open $build_dir/clock/gates.txt w]
-set total 0.0
-set worst 0.0
-set worst_gate ""
 foreach gate $gates old $before {
-  set distance [gate_distance $gate]
-  puts $report [format "%-50s %4d sinks %8.1f um, before %8.1f um" [$gate getName] \
-    [llength [gate_sinks $gate]] $distance $old]
-  set total [expr {$total + $distance}]
-  if {$distance > $worst} {
-    set worst $distance
-    set worst_gate [$gate getName]
-  }
+  lassign [$gate getLocation] x y
+  puts $report [format "%-50s %4d flops %8.1f um, before %8.1f um, at %.2f %.2f" [$gate getName] \
+    [llength [gate_sinks $gate]] [gate_distance $gate] $old [um $x] [um $y]]
 }
 close $report
-set before_mean [expr {[tcl::mathfunc::double [expr [join $before +]]] / [llength $before]}]
-puts [format "gates: %d clock gates moved to their flops' centre, mean %.1f um (%.1f before), worst %.1f um (%s)" \
-  [llength $gates] [expr {$total / [llength $gates]}] $before_mean $worst $worst_gate]
+lassign [gate_spread $gates] gate_mean gate_worst worst_gate
+puts [format "gates: %d clock gates moved to their flops' centre, mean %.1f um (%.1f before), worst %.1f um (%s, %.1f before)" \
+  [llength $gates] $gate_mean $before_mean $gate_worst $worst_gate $before_worst]
