@@ -28,6 +28,9 @@ ROW_HEIGHT = 3.78
 WEST_MEMBERS = ["u_capture.", "u_range."]
 SOUTH_PORTS = ["clk_wide", "clk_prec", "clk_fab", "scan_clk", "rst_core_n", "rst_fab_n",
                "mode_prec", "test_mode", "scan_en", "scan_in", "scan_out"]
+SPARE_PATTERN = re.compile(r"spare_")
+ENTRY_PREFIX = "u_clock_entry."
+ENTRY_SCRIPT = os.path.join(ROOT, "flow", "pce", "entry.tcl")
 
 
 class Layout:
@@ -40,9 +43,13 @@ class Layout:
         die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
         self.die = [int(v) / self.dbu for v in die.groups()]
         self.rows = []
-        for x, y, count, step in re.findall(
-                r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+) \d+", text, re.M):
+        self.row_orients = {}
+        self.site = None
+        for x, y, orient, count, step in re.findall(
+                r"^ROW \S+ \S+ (-?\d+) (-?\d+) (\S+) DO (\d+) BY 1 STEP (\d+) \d+", text, re.M):
             self.rows.append((int(x) / self.dbu, int(y) / self.dbu, int(count) * int(step) / self.dbu))
+            self.row_orients[int(y)] = (int(x), orient)
+            self.site = int(step) / self.dbu
         self.cells = {}
         body = section(text, "COMPONENTS")
         for entry in body.split(";"):
@@ -85,6 +92,13 @@ class Layout:
         self.special_layers = set(re.findall(r"(?:ROUTED|NEW|FIXED|COVER)\s+(\w+)", section(text, "SPECIALNETS")))
         self.via_layers = {layer for group in re.findall(r"LAYERS (\w+) (\w+) (\w+)", section(text, "VIAS"))
                            for layer in group}
+        self.groups = {}
+        for entry in section(text, "GROUPS").split(";"):
+            found = re.match(r"\s*-\s+(\S+)(.*)", entry, re.S)
+            if found:
+                self.groups[found.group(1)] = {plain(name) for name in found.group(2).split("+")[0].split()}
+        self.blockages = [[int(v) / self.dbu for v in box] for box in re.findall(
+            r"^\s*-\s+PLACEMENT\s+RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", section(text, "BLOCKAGES"), re.M)]
         self.regions = {}
         for name, boxes in re.findall(r"^\s*-\s+(\S+)((?:\s*\( -?\d+ -?\d+ \)\s*\( -?\d+ -?\d+ \))+)",
                                       section(text, "REGIONS"), re.M):
@@ -251,6 +265,116 @@ def check_band(layout):
     if not outputs:
         faults.append("no smp_range output flops found")
     return faults
+
+
+def entry_box(layout):
+    """The box of the clock entry's rows in entry.tcl, over the cells that it lists."""
+    sys.path.insert(0, os.path.join(ROOT, "scripts", "layout"))
+    from entry_compare import Unreadable, entry_rows
+    try:
+        rows = entry_rows(ENTRY_SCRIPT)
+    except Unreadable as error:
+        return None, str(error)
+    names = [name for row in rows for name, _ in row]
+    cells = [layout.cells.get(name) for name in names]
+    if any(cell is None or cell["status"] is None for cell in cells):
+        return None, "a cell of the clock entry's rows is missing or unplaced"
+    y0 = layout.core()[1]
+    return (min(c["x"] for c in cells), y0, max(c["x"] + c["width"] for c in cells), y0 + len(rows) * ROW_HEIGHT), None
+
+
+def check_fixed(layout, values, notes=None):
+    """Fixed cells are the SRAMs, the clock entry and the spare clusters, each spare on the rows and clear of keep-outs."""
+    faults = []
+    halo = float(values.get("macro_halo", 0))
+    macros = {}
+    for prefix in MACROS:
+        cell = layout.macro(prefix)
+        if cell and cell["status"]:
+            macros[prefix] = (cell["x"] - halo, cell["y"] - halo, cell["x"] + cell["width"] + halo,
+                              cell["y"] + cell["height"] + halo)
+    entry, reason = entry_box(layout)
+    if entry is None:
+        return ["the clock entry's rows cannot be found: %s" % reason]
+    band = layout.groups.get("west_band", set())
+    x0, y0, x1, y1 = layout.core()
+    others = []
+    spares = []
+    for name, cell in layout.cells.items():
+        fixed = cell["status"] in ("FIXED", "FIRM", "COVER")
+        if not SPARE_PATTERN.match(name):
+            if fixed and not cell["master"].startswith("RM_IHPSG13_") and not name.startswith(ENTRY_PREFIX):
+                faults.append("cell %s (%s) is fixed and is no SRAM, clock entry or spare cell" % (name, cell["master"]))
+            if fixed:
+                others.append((name, box_of(cell)))
+            continue
+        if not fixed:
+            faults.append("spare cell %s is %s, not fixed" % (name, (cell["status"] or "unplaced").lower()))
+            continue
+        box = box_of(cell)
+        spares.append((name, box))
+        if name in band:
+            faults.append("spare cell %s is a member of the west band" % name)
+        if box[0] < x0 - 1e-6 or box[1] < y0 - 1e-6 or box[2] > x1 + 1e-6 or box[3] > y1 + 1e-6:
+            faults.append("spare cell %s lies outside the core" % name)
+        row = layout.row_orients.get(round(cell["y"] * layout.dbu))
+        if row is None:
+            faults.append("spare cell %s stands on no row" % name)
+        elif row[1] != cell["orient"] or round(cell["x"] * layout.dbu - row[0]) % round(layout.site * layout.dbu):
+            faults.append("spare cell %s is off its row's sites or orientation" % name)
+        for prefix, keepout in macros.items():
+            if overlap(box, shrunk(keepout)):
+                faults.append("spare cell %s lies in the keep-out of %s" % (name, prefix))
+        if any(overlap(box, shrunk(blockage)) for blockage in layout.blockages):
+            faults.append("spare cell %s lies in a placement blockage" % name)
+        if overlap(box, shrunk(entry)):
+            faults.append("spare cell %s lies in the clock entry's rows" % name)
+
+    # fixed cells over each other, row by row
+    by_row = {}
+    for name, box in spares + others:
+        for y in range(int(box[1] // ROW_HEIGHT), int(box[3] // ROW_HEIGHT) + 1):
+            by_row.setdefault(y, []).append((box, name))
+    clashes = set()
+    for items in by_row.values():
+        items.sort()
+        for i, (box, name) in enumerate(items):
+            for other, other_name in items[i + 1:]:
+                if other[0] >= box[2] - 1e-6:
+                    break
+                if overlap(shrunk(box), shrunk(other)) and (SPARE_PATTERN.match(name) or SPARE_PATTERN.match(other_name)):
+                    clashes.add(tuple(sorted((name, other_name))))
+    faults += ["spare cell %s overlaps %s" % pair for pair in sorted(clashes)]
+    if notes is not None:
+        clusters = {re.match(r"(spare_[^_]+)", name).group(1) for name, _ in spares}
+        notes.append("%d spare cells in %d clusters" % (len(spares), len(clusters)))
+    return faults
+
+
+def free_place(layout, values):
+    """A place on the rows, from the core's middle height up, where a fixed inverter meets every rule; or None."""
+    x0, y0, x1, y1 = layout.core()
+    trial = copy.copy(layout)
+    fixed = {n: c for n, c in layout.cells.items() if c["status"] in ("FIXED", "FIRM", "COVER")
+             or n.startswith(ENTRY_PREFIX) or c["master"].startswith("RM_IHPSG13_")}
+    rows = int((y1 - y0) / ROW_HEIGHT)
+    for step in range(4000):
+        x = x0 + layout.site * (step * 37 % int((x1 - x0) / layout.site - 10))
+        y = y0 + ROW_HEIGHT * ((rows // 2 + step // 100) % rows)
+        orient = layout.row_orients.get(round(y * layout.dbu), (0, "N"))[1]
+        trial.cells = dict(fixed, spare_99_inv_0=dict(master="sg13g2_inv_1", width=1.44, height=ROW_HEIGHT,
+                                                      status="FIXED", x=x, y=y, orient=orient))
+        if not check_fixed(trial, values):
+            return x, y, orient
+    return None
+
+
+def box_of(cell):
+    return (cell["x"], cell["y"], cell["x"] + cell["width"], cell["y"] + cell["height"])
+
+
+def shrunk(box):
+    return (box[0] + 0.01, box[1] + 0.01, box[2] - 0.01, box[3] - 0.01)
 
 
 def check_pins(layout):
@@ -430,6 +554,7 @@ def run_checks(stage_def, floorplan_def, values, notes, legal):
         "settings": check_settings(values),
         "outline": check_outline(floorplan_def, notes),
         "macros": check_macros(stage_def, values, legal),
+        "fixed cells": check_fixed(stage_def, values, notes),
         "west band": check_band(stage_def),
         "pins": check_pins(stage_def),
         "layers": check_layers(stage_def),
@@ -490,6 +615,37 @@ def self_test(stage_def, floorplan_def, values):
     model.pins["scan_out[1]"]["net"], model.pins["scan_in[2]"]["net"] = start, end
     model.nets[start] = model.nets[start] + [("PIN", "scan_out[1]")]
     spoiled("two chains joined into one", lambda m: check_chains(m, values), model)
+
+    # a fixed inverter at a free place on the rows passes as a spare and fails under any other name
+    model = copy.deepcopy(stage_def)
+    place = free_place(model, values)
+    if place is None:
+        missed.append("a free place for a planted spare cell (none found)")
+    else:
+        planted = dict(master="sg13g2_inv_1", width=1.44, height=ROW_HEIGHT, status="FIXED", x=place[0], y=place[1],
+                       orient=place[2])
+        model.cells["spare_99_inv_0"] = planted
+        if check_fixed(model, values):
+            missed.append("a spare cell at a free place on the rows (it was refused)")
+        del model.cells["spare_99_inv_0"]
+        model.cells["eco_inv_0"] = dict(planted)
+        spoiled("a fixed cell with no spare name", lambda m: check_fixed(m, values), model)
+
+        model = copy.deepcopy(stage_def)
+        delay1 = model.macro("u_delay1")
+        y0 = model.core()[1]
+        below = delay1["y"] - float(values.get("macro_halo", 0)) / 2
+        model.cells["spare_99_inv_0"] = dict(planted, x=place[0] + model.site * round((delay1["x"] - place[0]) / model.site),
+                                             y=y0 + ROW_HEIGHT * ((below - y0) // ROW_HEIGHT))
+        spoiled("a spare cell in an SRAM's halo", lambda m: check_fixed(m, values), model)
+
+        model = copy.deepcopy(stage_def)
+        entry, _ = entry_box(model)
+        if entry:
+            model.cells["spare_99_inv_0"] = dict(planted, x=(entry[0] + entry[2]) / 2, y=entry[1] + ROW_HEIGHT)
+            spoiled("a spare cell in the clock entry's rows", lambda m: check_fixed(m, values), model)
+        else:
+            missed.append("a spare cell in the clock entry's rows (no rows found)")
 
     bad = dict(values, die_height="1296.54")
     spoiled("a setting off the target", check_settings, bad)
