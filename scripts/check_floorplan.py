@@ -30,6 +30,7 @@ SOUTH_PORTS = ["clk_wide", "clk_prec", "clk_fab", "scan_clk", "rst_core_n", "rst
                "mode_prec", "test_mode", "scan_en", "scan_in", "scan_out"]
 SPARE_PATTERN = re.compile(r"spare_")
 ENTRY_PREFIX = "u_clock_entry."
+REVISION_PREFIX = "u_config.u_revision."
 ENTRY_SCRIPT = os.path.join(ROOT, "flow", "pce", "entry.tcl")
 
 
@@ -284,7 +285,8 @@ def entry_box(layout):
 
 
 def check_fixed(layout, values, notes=None):
-    """Fixed cells are the SRAMs, the clock entry and the spare clusters, each spare on the rows and clear of keep-outs."""
+    """Fixed cells are the SRAMs, the clock entry, the revision pairs and the spare clusters, each spare on the rows and
+    clear of keep-outs."""
     faults = []
     halo = float(values.get("macro_halo", 0))
     macros = {}
@@ -303,8 +305,9 @@ def check_fixed(layout, values, notes=None):
     for name, cell in layout.cells.items():
         fixed = cell["status"] in ("FIXED", "FIRM", "COVER")
         if not SPARE_PATTERN.match(name):
-            if fixed and not cell["master"].startswith("RM_IHPSG13_") and not name.startswith(ENTRY_PREFIX):
-                faults.append("cell %s (%s) is fixed and is no SRAM, clock entry or spare cell" % (name, cell["master"]))
+            if fixed and not cell["master"].startswith("RM_IHPSG13_") and not name.startswith((ENTRY_PREFIX, REVISION_PREFIX)):
+                faults.append("cell %s (%s) is fixed and is no SRAM, clock entry, revision or spare cell"
+                              % (name, cell["master"]))
             if fixed:
                 others.append((name, box_of(cell)))
             continue
