@@ -16,19 +16,20 @@ proc note {text} {
   say $text
 }
 
-# the stage named in OWN_STAGE, else the latest with a DEF
+# the stage named in OWN_STAGE, else the latest with a DEF, of the layout in OWN_LAYOUT or build/pce
+set layout [expr {[info exists ::env(OWN_LAYOUT)] && $::env(OWN_LAYOUT) ne "" ? $::env(OWN_LAYOUT) : "build/pce"}]
 set stage [expr {[info exists ::env(OWN_STAGE)] ? $::env(OWN_STAGE) : ""}]
 if {$stage eq ""} {
   foreach candidate {final route clock place} {
-    if {[file exists build/pce/$candidate/pce.def]} {
+    if {[file exists $layout/$candidate/pce.def]} {
       set stage $candidate
       break
     }
   }
 }
-set def_file build/pce/$stage/pce.def
+set def_file $layout/$stage/pce.def
 if {$stage eq "" || ![file exists $def_file]} {
-  say "FAIL, cannot run: no layout DEF under build/pce"
+  say "FAIL, cannot run: no layout DEF under $layout"
   exit 2
 }
 note "stage $stage, $def_file"
@@ -105,7 +106,7 @@ if {$self_test} {
 }
 
 # extracted wires where the stage has them, else the placement's estimate
-set spef build/pce/$stage/pce.spef
+set spef $layout/$stage/pce.spef
 set spef_option {}
 set twins {}
 if {[file exists $spef]} {
@@ -137,7 +138,7 @@ if {$self_test} {
 if {![llength $spef_option]} {
   source $platform/setRC.tcl
   estimate_parasitics -placement
-  note "note: no SPEF in build/pce/$stage, parasitics estimated from the placement"
+  note "note: no SPEF in $layout/$stage, parasitics estimated from the placement"
 }
 foreach mode [concat $modes [expr {$self_test ? "FAULT" : ""}]] {
   set_mode $mode
@@ -194,6 +195,15 @@ note "core tree: [llength $tree(core)] sinks, $srams_on(core) of them SRAM clock
 note "fabric tree: [llength $tree(fabric)] sinks, $srams_on(fabric) of them SRAM clock pins"
 note "left out: the clock entry's own synchronizer flops [join $entry {, }]"
 note "left out: the lockup latches [join $latches {, }], which serve SHIFT alone"
+
+# spare flops are sinks of the tree of their domain like every other flop
+set spare_pins [array names pin_of spare_*]
+set spare_on(core) [llength [lsearch -all -glob $tree(core) spare_*]]
+set spare_on(fabric) [llength [lsearch -all -glob $tree(fabric) spare_*]]
+note "spare flops: $spare_on(core) core-tree sinks, $spare_on(fabric) fabric-tree sinks, of [llength $spare_pins]"
+if {$spare_on(core) + $spare_on(fabric) != [llength $spare_pins]} {
+  lappend misses "[expr {[llength $spare_pins] - $spare_on(core) - $spare_on(fabric)}] spare flops are sinks of neither tree"
+}
 if {$srams_on(core) != 6 || $srams_on(fabric) != 2} {
   lappend misses "the trees reach $srams_on(core) core-side and $srams_on(fabric) fabric-side SRAM clock pins, not 6 and 2"
 }

@@ -12,8 +12,9 @@ ROOT = Path(__file__).resolve().parent.parent.parent
 sys.path.insert(0, str(ROOT / "scripts"))
 from kit_models import CELL_MODELS, SRAM_MODELS, KitModelError, kit_model_paths  # noqa: E402,F401
 
-LAYOUT = ROOT / "build" / "pce"
+LAYOUT = ROOT / (os.environ.get("OWN_LAYOUT") or "build/pce")
 BUILD = ROOT / "build" / "own_checks"
+SPARE = re.compile(r"spare_")
 
 SRAM_MASTERS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist",
                 "RM_IHPSG13_2P_256x32_c2_bm_bist"]
@@ -83,7 +84,15 @@ def find_netlist(given, tag):
         written.parent.mkdir(parents=True, exist_ok=True)
         write_netlist_from_def(final_def, written, tag)
         return written
-    raise CheckError("the layout has no final stage yet (build/pce/final/pce.v and pce.def are missing)")
+    raise CheckError(f"the layout has no final stage yet ({final.relative_to(ROOT)} and pce.def are missing)")
+
+
+def spare_kind(master):
+    """The kind of a spare cell, read from its master: sg13g2_nand2_1 is a nand2, sg13g2_sdfrbp_1 a scan flop."""
+    found = re.fullmatch(r"sg13g2_([a-z0-9]+?)(_\d+)?", master)
+    if not found:
+        raise CheckError(f"cannot tell the kind of a spare cell of master {master}")
+    return {"sdfrbp": "flop", "dlygate4sd3": "dlygate", "antennanp": "antenna"}.get(found.group(1), found.group(1))
 
 
 def plain(name):
@@ -118,7 +127,8 @@ class Netlist:
         self.aliases = {}
         unknown = set()
         for master, name, pins in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((\s*\..*?)\);", body, re.S | re.M):
-            connections = {pin: plain(net) for pin, net in re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", pins)}
+            connections = {pin: plain(net) for pin, net in re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", pins)
+                           if net.strip()}
             name = plain(name)
             self.instances[name] = (master, connections)
             if master not in outputs:
@@ -132,6 +142,10 @@ class Netlist:
             self.aliases[plain(left)] = plain(right)
         if not self.instances:
             raise CheckError(f"no instances found in {path}")
+
+    def spares(self):
+        """The spare cells by name, each with its kind."""
+        return {name: spare_kind(master) for name, (master, _) in self.instances.items() if SPARE.match(name)}
 
     def resolve(self, net):
         seen = set()

@@ -5,7 +5,7 @@ import argparse
 import re
 from pathlib import Path
 
-from netlist import (BUILD, LAYOUT, ROOT, CELL_MODELS, SRAM_MODELS, CheckError, Netlist, finish, find_netlist,
+from netlist import (BUILD, LAYOUT, ROOT, CELL_MODELS, SPARE, SRAM_MODELS, CheckError, Netlist, finish, find_netlist,
                      kit_paths, main_guard, read_outputs, rewire, run_simulation, say)
 
 TAG = "scan_shift"
@@ -169,10 +169,19 @@ def check(path, log, chain_file):
     if chained != scan_flops:
         misses.append(f"{scan_flops - chained} scan flops lie on no chain")
 
+    # spare flops, which shift like every other
+    spare_flops = sorted(name for name, kind in netlist.spares().items() if kind == "flop")
+    chained_names = {flop for flops in chains for flop in flops}
+    loose = [name for name in spare_flops if name not in chained_names]
+    say(TAG, f"{len(spare_flops) - len(loose)} of {len(spare_flops)} spare flops lie on the chains")
+    if loose:
+        misses.append(f"{len(loose)} spare flops lie on no chain, such as {loose[0]}")
+
     # the flow's own report of the chains
     report = flow_report()
     if report is None:
-        say(TAG, "note: the flow's chain report build/pce/scan/chains.txt is missing, lengths come from the netlist alone")
+        say(TAG, f"note: the flow's chain report {(LAYOUT / 'scan' / 'chains.txt').relative_to(ROOT)} is missing, "
+                 "lengths come from the netlist alone")
     else:
         reported, reported_latches = report
         for chain in range(CHAINS):
@@ -208,7 +217,7 @@ def check(path, log, chain_file):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", help="netlist to shift through; default: the final stage's")
-    parser.add_argument("--chains", help="the hand-off's chain description; default: build/pce/handoff's")
+    parser.add_argument("--chains", help="the hand-off's chain description; default: the layout's handoff folder's")
     parser.add_argument("--self-test", action="store_true",
                         help="also cut the scan enable of one flop in a copy, and swap two flops in a copy of the "
                              "chain description, and require a miss for each")
@@ -219,9 +228,11 @@ def main():
     chain_file = Path(arguments.chains).resolve() if arguments.chains else CHAIN_FILE
     misses, chains, traced = check(path, BUILD / "scan_shift.log", chain_file)
 
-    # A flop whose scan enable is tied low loads its functional input, so the chain must break there.
+    # A flop whose scan enable is tied low loads its functional input, so the chain must break there. The
+    # flop is a spare one where the chains hold any, since those must shift like the rest.
     if arguments.self_test:
-        victim = chains[CHAINS // 2][len(chains[CHAINS // 2]) // 2]
+        spares = [flop for flops in chains for flop in flops if SPARE.match(flop)]
+        victim = spares[len(spares) // 2] if spares else chains[CHAINS // 2][len(chains[CHAINS // 2]) // 2]
         spoiled = BUILD / "self_test" / "scan_enable_cut.v"
         say(TAG, f"self-test: scan enable of {victim} tied low in {spoiled.relative_to(ROOT)}")
         rewire(path, spoiled, victim, "SCE", "1'b0")
