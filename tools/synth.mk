@@ -58,6 +58,11 @@ EQ_DIR := $(PCE_BUILD)/eq
 EQ_JOB := $(if $(filter 1,$(EQ_SCAN)),tools/eqcheck/pce_scan.yaml,tools/eqcheck/pce.yaml)
 EQ_REMOVE := $(if $(filter 1,$(EQ_SCAN)),--remove-port scan_out)
 
+# The copy of the netlist loses the spare cells, which the RTL does not hold, and the nets that only they use.
+# The script stops where a spare drives anything but another spare or a scan input.
+EQ_COPY := python3 tools/eqcheck/remove_port.py --spares $(addprefix --liberty ,$(SYNTH_LIBS)) \
+  $(if $(filter 1,$(EQ_SCAN)),--port scan_out)
+
 # eqcheck refuses links and inputs in its own folder, so it runs in the real folder with inputs one below.
 equivalence: $(EQ_NETLIST) $(PCE_RTL) $(EQ_JOB)
 	rm -rf $(EQ_DIR)
@@ -67,7 +72,7 @@ equivalence: $(EQ_NETLIST) $(PCE_RTL) $(EQ_JOB)
 	  -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.found $(PCE_RTL) > $(EQ_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 	@echo "equivalence: $(EQ_NETLIST) with hints from $(EQ_HINTS)"
-	$(if $(filter 1,$(EQ_SCAN)),python3 tools/eqcheck/remove_port.py scan_out $(EQ_NETLIST) $(EQ_DIR)/in/net.v,cp $(EQ_NETLIST) $(EQ_DIR)/in/net.v)
+	$(EQ_COPY) $(EQ_NETLIST) $(EQ_DIR)/in/net.v
 	cp -r $(EQ_HINTS) $(EQ_DIR)/in/stages
 	@echo "equivalence: black boxes of the stages replaced by their cells, as in the netlist"
 	for stage in $(EQ_DIR)/in/stages/*.v; do \
