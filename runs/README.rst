@@ -284,3 +284,16 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      -
      - power_2.rst
+   * - eco_ready_1
+     - 6955fe7 (scripts)
+     - make eco-ready on a layout of the spare-cell flow before its
+       integration (91 clusters, 1,547 cells) and that layout's own power
+       check (29.63 mW in WIDE); the spares take 1.600 mW, and 3 of 182 ties
+       have no Via1 on their pin
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_ready_1.rst
