@@ -52,6 +52,15 @@ final one.
 
    make scan-shift OWN_NETLIST=build/pce/clock/pce.v
 
+To check a whole layout folder other than ``build/pce``, you set
+``OWN_LAYOUT`` to it. The scripts then read its final netlist, DEF, SPEF and
+chain report, and ``PCE_BUILD`` names the same folder for the hand-off's
+chain description.
+
+.. code-block:: sh
+
+   make own-checks OWN_LAYOUT=build/other/pce PCE_BUILD=build/other/pce
+
 The clock tree check reads the DEF of the latest stage among final, route,
 clock and place, or the stage that you name in ``OWN_STAGE``. It reads the
 stage's SPEF where the stage has one, and otherwise estimates the wires from
@@ -68,7 +77,8 @@ requires that
 
 - chain i runs from ``scan_in[i]`` to ``scan_out[i]``,
 - the chains hold exactly one lockup latch,
-- every scan flop of the netlist lies on a chain,
+- every scan flop of the netlist lies on a chain, and so does every spare
+  flop (``spare_*``), which is named in the miss,
 - the longest chain is at most 15% longer than the shortest, and
 - each length equals the one in the flow's chain report,
   ``build/pce/scan/chains.txt``, where that report exists, and
@@ -87,10 +97,12 @@ until all of it has come out. A chain passes when the walking one reaches
 ``scan_out`` after exactly the chain's traced length, and every bit of the
 pattern comes out intact, one chain length after it went in.
 
-The self-test ties the scan enable of the middle flop of chain 4 to 0 in a
-copy of the netlist, and requires the bench to report that chain broken. It
-also swaps two neighbouring flops in a copy of the chain description and
-requires a difference.
+The self-test ties the scan enable of one flop to 0 in a copy of the
+netlist, and requires the bench to report its chain broken. The flop is the
+middle one of the spare flops on the chains, or the middle flop of chain 4
+where the chains hold no spare flop, so that a spare flop is shown to shift
+like the rest. It also swaps two neighbouring flops in a copy of the chain
+description and requires a difference.
 
 Control outputs after reset
 ---------------------------
@@ -154,7 +166,9 @@ greatest less the least. In SHIFT, scan_clk drives both trees.
 The fast and typical corners and SHIFT are reported and not judged. The
 script also fails when the trees do not reach six core-side and two
 fabric-side SRAM clock pins, when a clock pin lies on neither tree, or when
-a clock misses one of its tree's sinks in another mode.
+a clock misses one of its tree's sinks in another mode. Spare flops are
+sinks like every other flop. The script reports how many of them each tree
+reaches, and names a miss for any spare flop that neither tree reaches.
 
 The flow names the lockup latch's output net like the latch itself. The
 timer then reads that net's inner SPEF nodes as pins of the latch and drops
@@ -182,6 +196,159 @@ this check is still in place, and fails when it is not.
 
 The self-test adds a box on layer 134, datatype 22, to a standard cell deep
 in the hierarchy, and requires it to be found.
+
+Spare cells
+-----------
+
+Release 1.3 adds clusters of spare cells to the layout, each cell named
+``spare_*``, and sixteen revision cells ``u_config.u_revision.*``. The checks
+tell a spare cell by its name, and read its kind (inverter, scan flop, tie and
+so on) from its master. A cell with another name is judged as before. The
+table gives what each check requires of the spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - spare cells
+   * - floorplan and scan (``scripts/check_floorplan.py``, ``make layout-ci``)
+     - Every spare cell is fixed, inside the core, on its row's sites and in
+       the row's orientation, outside every SRAM's halo, the placement
+       blockages and the clock entry's rows, on no other fixed cell, and no
+       member of the west band's group. The only other fixed cells are the
+       SRAMs, the clock entry's cells and the revision cells. Spare flops
+       are scan flops and go through the chain rules like every other.
+   * - scan shift
+     - Every spare flop lies on a chain and shifts the pattern intact.
+   * - control outputs
+     - No rule of its own. The spare cells' outputs drive no port, and the
+       netlist reader skips their open pins.
+   * - clock trees
+     - Every spare flop is a sink of the core or the fabric tree.
+   * - equivalence (``make equivalence``)
+     - The copy of the netlist that the proof reads leaves out every spare
+       cell and every net that only spare cells use. A scan input that a
+       spare flop drove takes the net that drove that flop, so the chains
+       skip the spares. The copy is not made, and the rule fails, when a
+       spare-named cell is of no spare kind, or when a spare cell drives
+       anything other than another spare cell or a scan input (a scan data
+       pin, the lockup latch, or a buffer on the way to ``scan_out``).
+
+Each change was seen to fail on a bad input, once by hand where the
+self-test does not cover it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - result
+   * - floorplan and scan
+     - the self-test, on every run: a fixed inverter at a free place on the
+       rows is planted as ``eco_inv_0``, then as ``spare_99_inv_0`` in
+       u_delay1's halo and in the clock entry's rows
+     - each is a fault, and the same inverter as ``spare_99_inv_0`` at the
+       free place is none
+   * - floorplan and scan
+     - the self-test run with the fixed-cell rule switched off in a copy of
+       the script
+     - ``self-test missed a fixed cell with no spare name``, FAIL
+   * - scan shift
+     - a copy of a final netlist with 84 spare flops, in which one spare
+       flop is taken off its chain and its neighbours are joined
+     - ``1 spare flops lie on no chain, such as spare_10_flop_0``, FAIL
+   * - scan shift
+     - the self-test on that layout: the scan enable of ``spare_15_flop_1``
+       tied to 0
+     - chain 3 broken in the bench, found
+   * - clock trees
+     - a copy of that layout's DEF in which one spare flop's clock pin is
+       on no net
+     - ``1 spare flops are sinks of neither tree``, FAIL
+   * - equivalence
+     - copies of a scan netlist with spares in which a design NAND2 reads a
+       spare tie, a design NOR2 reads a spare flop's output, and a design
+       AND2 is renamed ``spare_90_*``
+     - the copy stops with ``spare cell spare_05_tiehi drives _23813_/A
+       ...``, ``spare cell spare_07_flop_0 drives _23821_/B ...`` and
+       ``would drop spare_90_23806_, a sg13g2_and2_1, which no spare
+       cluster holds``
+
+These runs read a test layout of release 1.2's flow with 42 clusters of 17
+spare cells (84 spare flops, 66 on the core tree and 18 on the fabric
+tree) placed at the floorplan by a script outside the project. On it every
+check passed: the floorplan and scan check at the scan and the final stage,
+the scan shift with chains of 1,071 and 1,072 flops, the control outputs in
+WIDE and PREC, the clock trees (core tree skew 0.468 ns at the slow corner
+in WIDE) and equivalence of the scan netlist, with 714 cells and 168 nets
+dropped and 35 scan inputs moved.
+
+On a layout of the spare-cell flow before its integration (91 clusters,
+1,547 cells, 182 spare flops), every check passed as well: the floorplan and
+scan check at the scan and the final stage, the scan shift with chains of
+1,083 and 1,084 flops and all 182 spare flops on them, the control outputs,
+and the clock trees with 167 spare flops on the core tree and 15 on the
+fabric tree (core tree skew 0.419 ns at the slow corner in WIDE). Its
+equivalence copy dropped all 1,547 cells, but the proof itself was not run
+on that netlist, whose RTL holds the revision cells that this check of the
+RTL does not.
+
+ECO readiness
+-------------
+
+``make eco-ready`` writes ``runs/eco_ready_1.rst`` and the picture
+``doc/pce_spares.png`` from the routed final layout. It is a record, not a
+check with a limit, and it judges only the reach against its target. You
+name release 1.2's final layout and sign-off run, which the power section
+compares against.
+
+.. code-block:: sh
+
+   make eco-ready ECO_REFERENCE_LAYOUT=DIR ECO_REFERENCE_SIGNOFF=DIR
+
+``ECO_LAYOUT`` (default ``build/pce/final``) and ``ECO_SIGNOFF`` (default
+``build/signoff/pce``, after a full sign-off) name the layout and its own
+sign-off run. The router's pin access runs on the layout's database first
+(``scripts/layout/spare_access.tcl``), and ``scripts/layout/eco_ready.py``
+reads the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - section
+     - what it holds
+   * - spare cells
+     - each cluster's place, the tree of its spare flops and its cells by
+       kind, and the cells by master
+   * - reach
+     - for the core and the fabric tree, the largest straight-line distance
+       from a flop to the box of a cluster with a spare flop of the same
+       tree, and the flop that sets it, against about 110 um
+   * - free tracks
+     - the Metal2 and Metal3 tracks in each cluster's box grown by 10 um,
+       free over the whole window and by length, where every routed shape
+       of another net blocks a track that it comes within minimum spacing of
+   * - access points
+     - the spare pins with at least one access point, and the others by
+       name
+   * - ties
+     - each tie's fanout, whether a Via1 lands on its pin (by the router or
+       drawn), and whether a Metal2 wire leaves that via
+   * - power in WIDE
+     - the spare flops' clock-pin power, all spare cells' power, and the
+       spares' share of the tree cells above them, beside the whole block's,
+       the tree's and the clock pins' power in release 1.2
+
+The router stores access points only for pins on a net. On the test layout
+with 42 clusters, 630 open spare pins (every open output and the antenna
+pins) first showed none, so the script joins each open spare pin to a net of
+its own for its run. All 2,184 spare pins then had access points.
+
+The script fails, and writes neither file, on a missing input, a line that it
+cannot read, or a section that it cannot fill. It was seen to fail on a copy
+of the test layout's DEF without ``spare_05_xor2_0`` (``the access report
+lists spare_05_xor2_0, which the DEF holds as no spare cell``) and on an
+access report cut after 1,500 lines (``does not end with its end line``).
 
 Results
 -------
@@ -265,3 +432,11 @@ Limits
   keep their reset value of 0 and no period closes.
 - The clock tree figures leave out the lockup latch and the clock entry's
   synchronizer flops, as stated above.
+- The own checks take a spare cell by its name alone. They do not check
+  what a cluster holds, how its inputs are tied, or which tree clocks a
+  spare flop against the flops around it.
+- The ECO readiness record counts tracks on Metal2 and Metal3 only, leaves
+  cell pins and SRAM obstructions out of the blocking shapes, and extends
+  every routed wire by half its width at both ends. Its power section
+  shares a tree cell's power by the count of sinks below it, not by their
+  load.
