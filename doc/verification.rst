@@ -331,6 +331,84 @@ in test mode, on either tree root out of phase with scan_clk. ``make
 signoff`` runs it on the final netlist. It was seen to fail on the two entry
 mutants that the bench lets survive (below).
 
+Revision check
+--------------
+
+``make revision-check`` reads ID through the configuration link on a
+gate-level netlist and compares the word with the value that you expect. Its
+bench, ``tests/revision/pce_revision_tb.sv``, is written from the interface
+document. It runs the three functional clocks in WIDE, holds both resets for
+500 ns, waits for pkt_rx_ready, sends a read of one word at address 0
+(command 0x20000000 with pkt_rx_last), and takes the read response from the
+result link. The netlist runs from an all-X start with the kit's cell and
+SRAM models, in four states and without specify blocks. The check fails
+unless the response is header 0x20030000, the ID word and trailer
+0x00000000, with the ID word equal to the expected value. It also fails on a
+missing response, on a netlist without the revision cells, and on a run that
+ends in any other way.
+
+By default the check copies the synthesized netlist with bit 0 moved from
+its high to its low cell, as a metal change would, and expects 0x50434500.
+These make variables select another case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+     - meaning
+   * - REVISION_NETLIST
+     - ``build/pce/synth/pce.v``
+     - the netlist under test, such as ``build/pce/final/pce.v``
+   * - REVISION_FLIP
+     - 0
+     - the revision bits whose net moves to the other cell of their pair;
+       empty for the netlist as it stands
+   * - REVISION_EXPECT
+     - 0x50434500
+     - the ID value that the read must return
+
+A trial metal change that raises the revision to 0x02 moves bits 0 and 1,
+for example:
+
+.. code-block:: sh
+
+   make revision-check REVISION_FLIP="0 1" REVISION_EXPECT=0x50434502
+
+On the synthesized netlist of commit 02f1650 (run revision_1) each case took
+about a second:
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - expected
+     - read
+     - result
+   * - copy with bit 0 moved
+     - 0x50434500
+     - 0x50434500
+     - pass
+   * - as it stands
+     - 0x50434500
+     - 0x50434501
+     - fail, as it must
+   * - as it stands
+     - 0x50434501
+     - 0x50434501
+     - pass
+   * - copy with bits 0 and 1 moved
+     - 0x50434502
+     - 0x50434502
+     - pass
+
+On the netlist of release 1.2, whose read mux holds the ID as a constant, the
+check fails before the simulation because it finds no revision cell to move.
+The equivalence check found the copy with bit 0 moved not equivalent to the
+RTL (exit code 1), so it compares the cells too. The check has not run on a
+routed netlist yet, because the layout has not been built from this netlist
+and does not yet place the pairs or draw their pads.
+
 Mutants
 -------
 
@@ -372,3 +450,40 @@ hold their output; no draw has picked it at a release so far.
 A third mutant, the start flag of the last lane stage stuck at 1 in the
 drain's trigger, is proved equivalent by the check, because a report bit is
 always accompanied by its start bit through the same registers.
+
+With the revision wrapper in the RTL (commit 978fa39) the check ran again as
+at a release, with the locked testbench alone, on the default draw and seeds
+1 to 3. The sign-off does not take ``--release`` together with ``--only``, so
+these runs read a copy of the sign-off configuration without the
+``[[extra_bench]]`` runs. Every draw caught as many mutants as on the RTL of
+release 1.2, the default draw with the same five survivors as above, and no
+draw picked a mutant in pce_revision or in the ID case of the read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - run
+     - all modules (bar 85%)
+     - control logic (bar 70%)
+     - release 1.2's RTL
+   * - default
+     - mutants_default
+     - 27 of 30, 90%
+     - 18 of 20, 90%
+     - 27 of 30, 18 of 20
+   * - seed 1
+     - mutants_1
+     - 24 of 30, 80%: misses the bar
+     - 17 of 20, 85%
+     - 24 of 30, 17 of 20
+   * - seed 2
+     - mutants_2
+     - 27 of 30, 90%
+     - 19 of 20, 95%
+     - 27 of 30, 19 of 20
+   * - seed 3
+     - mutants_3
+     - 28 of 30, 93%
+     - 17 of 20, 85%
+     - 28 of 30, 17 of 20
