@@ -94,6 +94,24 @@ proc clock_root {iterm} {
   error "scan: clock of [[$iterm getInst] getName] loops"
 }
 
+# the net that a tree's root drives, past the buffers that drive nothing else
+proc root_net {root} {
+  set net [[output_of $root] getNet]
+  while {[$net getITermCount] == 2} {
+    set load {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        set load [$iterm getInst]
+      }
+    }
+    if {![string match sg13g2_buf_* [[$load getMaster] getName]]} {
+      break
+    }
+    set net [[output_of $load] getNet]
+  }
+  return $net
+}
+
 # the port that a net comes from through buffers
 proc source_port {net} {
   for {set depth 0} {$depth < 64} {incr depth} {

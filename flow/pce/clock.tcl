@@ -3,6 +3,8 @@
 source flow/pce/setup.tcl
 source flow/lib/stage.tcl
 source flow/lib/modes.tcl
+source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 set_thread_count $::env(PCE_THREADS)
 
 open_stage place {slow fast}
@@ -14,12 +16,20 @@ file mkdir $build_dir/clock
 source flow/pce/gates.tcl
 estimate_parasitics -placement
 
+# The tree builder stops on a dont_touch flop, so the spare flops are free while the trees are built.
+foreach inst [instances_named spare_*_flop_*] {
+  $inst setDoNotTouch 0
+}
+
 # core and fabric trees, built in the first mode, with the kit's fanout limit at every level
 clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_sink_cluster \
   -max_skew $clock_tree_skew -apply_ndr none
 report_cts -out_file $build_dir/clock/cts.rpt
 detailed_placement
 estimate_parasitics -placement
+foreach inst [instances_named spare_*_flop_*] {
+  $inst setDoNotTouch 1
+}
 
 # port budgets from the trees' mean arrival, then setup and hold with the SRAMs' hold margin
 reread_modes
@@ -64,4 +74,5 @@ puts [format "gates: after the tree, mean %.1f um from the flops' centre, worst 
 
 report_modes clock
 report_design_area
+check_spares clock
 save_stage clock

@@ -3,6 +3,8 @@
 source flow/pce/setup.tcl
 source flow/lib/stage.tcl
 source flow/lib/modes.tcl
+source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 set_thread_count $::env(PCE_THREADS)
 
 open_stage route {slow fast}
@@ -21,6 +23,7 @@ foreach net {VDD VSS} {
 }
 
 # save before extraction, which drops the router's patches
+check_spares final
 save_stage final
 
 # extracted wires for every mode and corner

@@ -2,6 +2,8 @@
 
 source flow/pce/setup.tcl
 source flow/lib/stage.tcl
+source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 set_thread_count $::env(PCE_THREADS)
 
 # read the netlist
@@ -68,5 +70,10 @@ set mouth [[macro_named u_delay1.*] getBBox]
 create_blockage -region [list [expr {[um [$mouth xMin]] - $macro_halo - $mouth_keepout_west}] \
   [expr {[um [$mouth yMax]] - $mouth_keepout_south}] [expr {[um [$mouth xMin]] + $mouth_keepout_east}] \
   [expr {[um [$mouth yMax]] + $mouth_keepout_north}]] -max_density $mouth_density
+
+# spare clusters and revision cells, fixed around all of the above
+source flow/pce/spares.tcl
+record_spares floorplan
+check_spares floorplan
 
 save_stage floorplan

@@ -3,6 +3,8 @@
 source flow/pce/setup.tcl
 source flow/lib/stage.tcl
 source flow/lib/modes.tcl
+source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 set_thread_count $::env(PCE_THREADS)
 
 open_stage scan
@@ -38,4 +40,5 @@ estimate_parasitics -placement
 
 report_modes place
 report_design_area
+check_spares place
 save_stage place

@@ -3,6 +3,8 @@
 source flow/pce/setup.tcl
 source flow/lib/stage.tcl
 source flow/lib/modes.tcl
+source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 set_thread_count $::env(PCE_THREADS)
 
 open_stage clock {slow fast}
@@ -62,6 +64,7 @@ detailed_route -bottom_routing_layer Metal1 -top_routing_layer $top_signal_layer
 
 # keep the routes for a look, but fail on any marker left
 set markers [detailed_route_num_drvs]
+check_spares route
 save_stage route
 if {$markers} {
   error "route: $markers violations left, see $build_dir/route/drc.rpt"

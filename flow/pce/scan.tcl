@@ -3,6 +3,7 @@
 source flow/pce/setup.tcl
 source flow/lib/stage.tcl
 source flow/lib/scan.tcl
+source flow/lib/spares.tcl
 set_thread_count $::env(PCE_THREADS)
 
 open_stage floorplan
@@ -44,6 +45,95 @@ foreach inst [[block] getInsts] {
 
 # first placement, for stitching by location
 global_placement -density $place_density -skip_io
+
+# the flops that may lend a spare flop their tree, and each tree's resets by use
+set neighbours {}
+set resets [dict create]
+foreach inst [[block] getInsts] {
+  if {[$inst findITerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} {
+    continue
+  }
+  set root [clock_root [$inst findITerm CLK]]
+  if {$root eq "NULL" || [$root getTypeName] ne "dbInst"} {
+    continue
+  }
+  lassign [centre_of $inst] x y
+  lappend neighbours [list $x $y [$root getName]]
+  set reset [[$inst findITerm RESET_B] getNet]
+  set driver [driver_of $reset]
+  if {$driver ne "NULL" && [$driver getTypeName] eq "dbITerm"
+      && ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+    dict incr resets "[$root getName] [$reset getName]"
+  }
+}
+
+# each tree's clock net, and its reset: the net from logic, neither a tie nor a port, that most of its flops use
+set tree_clock [dict create]
+set tree_reset [dict create]
+foreach root [lsort -unique [lmap neighbour $neighbours { lindex $neighbour 2 }]] {
+  dict set tree_clock $root [root_net [[block] findInst $root]]
+  set most 0
+  dict for {key count} $resets {
+    lassign $key tree net
+    if {$tree eq $root && $count > $most} {
+      dict set tree_reset $root [[block] findNet $net]
+      set most $count
+    }
+  }
+  if {!$most} {
+    error "scan: no flop of the tree at $root has a reset from logic"
+  }
+}
+
+# Give each cluster's spare flops the tree of the nearest flop, and that tree's reset. Where flops of the
+# other tree lie within reach too, the second spare flop takes that tree.
+set reach [dbu $spare_reach]
+set taken [dict create]
+foreach first [instances_named spare_*_flop_0] {
+  set prefix [string range [$first getName] 0 end-7]
+  lassign [centre_of [[block] findInst ${prefix}_tielo]] cx cy
+  set nearest [dict create]
+  foreach neighbour $neighbours {
+    lassign $neighbour x y root
+    set distance [expr {hypot($x - $cx, $y - $cy)}]
+    if {![dict exists $nearest $root] || $distance < [dict get $nearest $root]} {
+      dict set nearest $root $distance
+    }
+  }
+  set trees [lsort -real -stride 2 -index 1 $nearest]
+  set chosen [list [lindex $trees 0] [lindex $trees 0]]
+  if {[llength $trees] > 2 && [lindex $trees 3] <= $reach} {
+    lset chosen 1 [lindex $trees 2]
+  }
+  foreach flop [list ${prefix}_flop_0 ${prefix}_flop_1] root $chosen {
+    set inst [[block] findInst $flop]
+    $inst setDoNotTouch 0
+    [$inst findITerm CLK] connect [dict get $tree_clock $root]
+    [$inst findITerm RESET_B] connect [dict get $tree_reset $root]
+    dict incr taken $root
+  }
+}
+dict for {root count} $taken {
+  puts "scan: $count spare flops on [[dict get $tree_clock $root] getName] of the tree at $root, reset by\
+    [[dict get $tree_reset $root] getName]"
+}
+
+# how far the flops lie from their nearest cluster
+set centres [lmap inst [instances_named spare_*_tielo] { centre_of $inst }]
+set farthest 0
+set beyond 0
+foreach neighbour $neighbours {
+  lassign $neighbour x y
+  set distance [tcl::mathfunc::min {*}[lmap centre $centres {
+    expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}
+  }]]
+  set farthest [expr {max($farthest, $distance)}]
+  if {$distance > $reach} {
+    incr beyond
+  }
+}
+puts [format "scan: every flop within %.1f um of a spare cluster's ties, %d beyond %.0f um" [um $farthest] \
+  $beyond $spare_reach]
 
 # sort the scan flops by the tree that clocks them
 set fabric {}
@@ -107,12 +197,13 @@ for {set i $fabric_chains} {$i < $scan_chains} {incr i} {
 }
 set lockup_chain $fabric_chains
 
-# end no chain on a synchronizer's first stage
+# End no chain on a synchronizer's first stage or a spare flop, and start none on a spare flop. The
+# repairs cannot buffer a scan port whose net reaches a dont_touch flop.
 for {set i 0} {$i < $scan_chains} {incr i} {
   set chain [lindex $chains $i]
   set last [expr {[llength $chain] - 1}]
   set k $last
-  while {$k > 0 && [matches_any [lindex $chain $k] $sync_first_stages]} {
+  while {$k > 0 && [matches_any [lindex $chain $k] [concat $sync_first_stages spare_*]]} {
     incr k -1
   }
   if {$k != $last} {
@@ -121,6 +212,23 @@ for {set i 0} {$i < $scan_chains} {incr i} {
     lappend chain $tail
     lset chains $i $chain
   }
+}
+
+# bring a chain's first flop that is not a spare to its head
+proc spare_head_moved {chain} {
+  set k 0
+  while {$k < [llength $chain] - 1 && [string match spare_* [[lindex $chain $k] getName]]} {
+    incr k
+  }
+  return [concat [list [lindex $chain $k]] [lreplace $chain $k $k]]
+}
+for {set i 0} {$i < $scan_chains} {incr i} {
+  if {$i != $lockup_chain || ![llength $mixed]} {
+    lset chains $i [spare_head_moved [lindex $chains $i]]
+  }
+}
+if {[llength $mixed]} {
+  set mixed [spare_head_moved $mixed]
 }
 
 # tie for the lockup latch's reset
@@ -191,5 +299,12 @@ global_connect
 
 # pins again, now that the chains and the cells have places
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 20
+
+# keep the spare flops from here on, with their scan and clock pins as this stage left them
+foreach inst [instances_named spare_*_flop_*] {
+  $inst setDoNotTouch 1
+}
+record_spares scan
+check_spares scan
 
 save_stage scan

@@ -1,0 +1,219 @@
+# Spare and revision cells
+
+# the revision cells' name patterns, with any bit
+proc revision_patterns {} {
+  return [lmap pattern $::revision_cells { string map {%d *} $pattern }]
+}
+
+# every spare and revision cell
+proc spare_cells {} {
+  set found {}
+  foreach inst [[block] getInsts] {
+    if {[spare_named [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc spare_named {name} {
+  if {[string match spare_* $name]} {
+    return 1
+  }
+  foreach pattern [revision_patterns] {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# whether a pin of a spare cell is one that the scan stage connects
+proc spare_scan_pin {inst pin} {
+  return [expr {[string match spare_*_flop_* [$inst getName]] && $pin in $::spare_scan_pins}]
+}
+
+# the nets on a cell's signal pins, as pin and net name
+proc spare_pin_nets {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "-" : [$net getName]}]
+  }
+  return $pins
+}
+
+# the pins on a net, sorted
+proc spare_net_terms {net} {
+  set terms {}
+  foreach iterm [$net getITerms] {
+    lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend terms PIN/[$bterm getName]
+  }
+  return [lsort $terms]
+}
+
+# nets whose every driver is a spare or revision tie
+proc spare_tie_nets {} {
+  set nets {}
+  foreach inst [spare_cells] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+# the root of the clock tree that reaches a pin, by name
+proc spare_clock_root {iterm} {
+  set root [clock_root $iterm]
+  if {$root eq "NULL"} {
+    return -
+  }
+  return [expr {[$root getTypeName] eq "dbBTerm" ? "PIN/[$root getName]" : [$root getName]}]
+}
+
+# The pin that drives a net through buffers, inverter pairs and delay cells, which stays when the repairs
+# buffer the net; an odd count of inverters marks it with a leading "!".
+proc spare_net_source {net} {
+  set inverted 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return "-"
+    }
+    set sign [expr {$inverted ? "!" : ""}]
+    if {[$driver getTypeName] ne "dbITerm"} {
+      return ${sign}PIN/[$driver getName]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+      return $sign[$inst getName]/[[$driver getMTerm] getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "spares: [$net getName] is fed through over 64 buffers"
+}
+
+# write every spare and revision cell, its place, pins and tie nets, into a stage's folder
+proc record_spares {stage} {
+  file mkdir $::build_dir/$stage
+  set channel [open $::build_dir/$stage/spares.txt w]
+  foreach inst [spare_cells] {
+    lassign [$inst getLocation] x y
+    puts $channel [list cell [$inst getName] [[$inst getMaster] getName] $x $y [$inst getOrient] \
+      [$inst getPlacementStatus]]
+    foreach {pin net} [spare_pin_nets $inst] {
+      puts $channel [list pin [$inst getName]/$pin $net]
+    }
+    if {$stage ne "floorplan" && [string match spare_*_flop_* [$inst getName]]} {
+      puts $channel [list tree [$inst getName] [spare_clock_root [$inst findITerm CLK]]]
+      foreach pin $::spare_scan_pins {
+        set net [[$inst findITerm $pin] getNet]
+        puts $channel [list source [$inst getName]/$pin [expr {$net eq "NULL" ? "-" : [spare_net_source $net]}]]
+      }
+    }
+  }
+  foreach net [spare_tie_nets] {
+    puts $channel [list net [$net getName] {*}[spare_net_terms $net]]
+  }
+  close $channel
+}
+
+# a stage's record as a dict of lines keyed by kind and name
+proc read_spare_record {stage} {
+  set path $::build_dir/$stage/spares.txt
+  if {![file exists $path]} {
+    error "spares: no record $path"
+  }
+  set record [dict create]
+  set channel [open $path]
+  while {[gets $channel line] >= 0} {
+    set kind [lindex $line 0]
+    set value [expr {$kind in {pin tree source} ? [lindex $line 2] : [lrange $line 2 end]}]
+    dict set record $kind [lindex $line 1] $value
+  }
+  close $channel
+  return $record
+}
+
+# Compare the spare and revision cells with the floorplan's record, and stop at the first difference. The
+# spare flops' scan and clock pins are compared with the scan stage's record instead: each must stay on a
+# net that the same pin drives through the buffers that the repairs may add, and the clock on a net of the
+# same tree.
+proc check_spares {stage} {
+  set floorplan [read_spare_record floorplan]
+  set scan [expr {$stage eq "floorplan" ? {} : [read_spare_record scan]}]
+  set seen 0
+  foreach inst [spare_cells] {
+    set name [$inst getName]
+    if {![dict exists $floorplan cell $name]} {
+      error "spares: $stage: $name is not a cell of the floorplan's record"
+    }
+    lassign [$inst getLocation] x y
+    set now [list [[$inst getMaster] getName] $x $y [$inst getOrient] [$inst getPlacementStatus]]
+    if {$now ne [dict get $floorplan cell $name]} {
+      error "spares: $stage: $name is $now, not [dict get $floorplan cell $name]"
+    }
+    if {![$inst isDoNotTouch]} {
+      error "spares: $stage: $name is not dont_touch"
+    }
+    foreach {pin net} [spare_pin_nets $inst] {
+      if {$stage eq "floorplan" || ![spare_scan_pin $inst $pin]} {
+        set want [dict get $floorplan pin $name/$pin]
+        if {$net ne $want} {
+          error "spares: $stage: $name/$pin is on $net, not $want"
+        }
+        continue
+      }
+      if {$net eq "-"} {
+        error "spares: $stage: $name/$pin is not connected"
+      }
+      if {$pin eq "CLK"} {
+        set root [spare_clock_root [$inst findITerm CLK]]
+        if {$root ne [dict get $scan tree $name]} {
+          error "spares: $stage: $name/CLK is on $net in the tree of $root, not of [dict get $scan tree $name]"
+        }
+        continue
+      }
+      set source [spare_net_source [[$inst findITerm $pin] getNet]]
+      if {$source ne [dict get $scan source $name/$pin]} {
+        error "spares: $stage: $name/$pin is on $net, driven from $source, not [dict get $scan source $name/$pin]"
+      }
+    }
+    incr seen
+  }
+  if {$seen != [llength [dict get $floorplan cell]] / 2} {
+    error "spares: $stage: found $seen of the floorplan's [expr {[llength [dict get $floorplan cell]] / 2}] cells"
+  }
+  set nets 0
+  if {[dict exists $floorplan net]} {
+    dict for {name terms} [dict get $floorplan net] {
+      set net [[block] findNet $name]
+      if {$net eq "NULL"} {
+        error "spares: $stage: the tie net $name is gone"
+      }
+      if {[spare_net_terms $net] ne $terms} {
+        error "spares: $stage: $name connects [spare_net_terms $net], not $terms"
+      }
+      if {![$net isDoNotTouch]} {
+        error "spares: $stage: the tie net $name is not dont_touch"
+      }
+      incr nets
+    }
+  }
+  puts "spares: $stage: $seen cells and $nets tie nets as the floorplan placed and wired them"
+}
