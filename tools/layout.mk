@@ -7,17 +7,19 @@ LAYOUT_ENV := PCE_NETLIST=$(PCE_NETLIST) PCE_BUILD=$(PCE_BUILD) PCE_CONSTRAINTS=
 
 FLOW_SETUP := flow/pce/setup.tcl flow/pce/views.tcl flow/lib/stage.tcl
 FLOORPLAN_SCRIPTS := flow/pce/floorplan.tcl flow/pce/macros.tcl flow/pce/region.tcl flow/pce/band.tcl flow/pce/pins.tcl \
-  flow/pce/pdn.tcl flow/pce/entry.tcl flow/lib/tracks.tcl
+  flow/pce/pdn.tcl flow/pce/entry.tcl flow/lib/tracks.tcl flow/pce/spares.tcl
+SPARE_CHECK := flow/lib/spares.tcl flow/lib/scan.tcl
 SDC_FILES := $(wildcard $(PCE_CONSTRAINTS)/*.sdc $(PCE_CONSTRAINTS)/*.tcl)
 
 # inputs of each stage, held by content stamps
-STAMP_INPUTS_floorplan = $(FLOW_SETUP) $(FLOORPLAN_SCRIPTS)
-STAMP_INPUTS_scan = flow/pce/scan.tcl flow/lib/scan.tcl
-STAMP_INPUTS_place = flow/pce/place.tcl flow/pce/band.tcl flow/lib/modes.tcl $(SDC_FILES)
-STAMP_INPUTS_clock = flow/pce/clock.tcl flow/pce/gates.tcl flow/lib/modes.tcl $(SDC_FILES)
-STAMP_INPUTS_final = flow/pce/final.tcl flow/lib/modes.tcl $(SDC_FILES)
+STAMP_INPUTS_floorplan = $(FLOW_SETUP) $(FLOORPLAN_SCRIPTS) $(SPARE_CHECK)
+STAMP_INPUTS_scan = flow/pce/scan.tcl $(SPARE_CHECK)
+STAMP_INPUTS_place = flow/pce/place.tcl flow/pce/band.tcl flow/lib/modes.tcl $(SPARE_CHECK) $(SDC_FILES)
+STAMP_INPUTS_clock = flow/pce/clock.tcl flow/pce/gates.tcl flow/lib/modes.tcl $(SPARE_CHECK) $(SDC_FILES)
+STAMP_INPUTS_final = flow/pce/final.tcl flow/lib/modes.tcl $(SPARE_CHECK) $(SDC_FILES)
 STAMP_INPUTS_check = flow/pce/check.tcl $(SDC_FILES)
-STAMP_INPUTS_route = flow/pce/route.tcl flow/pce/eco.tcl flow/pce/entry_restore.tcl flow/pce/entry_wires.tcl flow/lib/modes.tcl $(SDC_FILES)
+STAMP_INPUTS_route = flow/pce/route.tcl flow/pce/eco.tcl flow/pce/entry_restore.tcl flow/pce/entry_wires.tcl flow/lib/modes.tcl \
+  $(SPARE_CHECK) $(SDC_FILES)
 
 # run one stage's script; its database, DEF and log land in the stage's folder
 define layout_stage
@@ -51,3 +53,10 @@ $(PCE_BUILD)/check/check.rpt: $(PCE_BUILD)/scan/pce.odb $(STAMPS)/check.sha
 # each DEF comes with its stage's database
 $(PCE_BUILD)/%/pce.def: $(PCE_BUILD)/%/pce.odb
 	test -f $@
+
+# the spare check must stop on a moved, resized or rewired spare cell of a saved stage
+SPARE_STAGE ?= final
+.PHONY: spare-faults
+spare-faults: $(PCE_BUILD)/$(SPARE_STAGE)/pce.odb tests/layout/spare_faults.tcl
+	$(LAYOUT_ENV) SPARE_STAGE=$(SPARE_STAGE) $(LAYPNR) -threads 2 -no_splash -exit \
+	  -log $(PCE_BUILD)/$(SPARE_STAGE)/spare_faults.log tests/layout/spare_faults.tcl
