@@ -217,3 +217,25 @@ proc check_spares {stage} {
   }
   puts "spares: $stage: $seen cells and $nets tie nets as the floorplan placed and wired them"
 }
+
+# how far the flops lie from the nearest cluster's ties
+proc report_spare_reach {stage} {
+  set centres [lmap inst [instances_named spare_*_tielo] { centre_of $inst }]
+  set farthest 0
+  set beyond 0
+  foreach inst [[block] getInsts] {
+    if {[$inst findITerm SCD] eq "NULL" || [string match spare_* [$inst getName]]} {
+      continue
+    }
+    lassign [centre_of $inst] x y
+    set distance [um [tcl::mathfunc::min {*}[lmap centre $centres {
+      expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}
+    }]]]
+    set farthest [expr {max($farthest, $distance)}]
+    if {$distance > $::spare_reach} {
+      incr beyond
+    }
+  }
+  puts [format "spares: %s: every scan flop within %.1f um of a cluster's ties, %d beyond %.0f um" $stage \
+    $farthest $beyond $::spare_reach]
+}

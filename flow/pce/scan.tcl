@@ -118,23 +118,6 @@ dict for {root count} $taken {
     [[dict get $tree_reset $root] getName]"
 }
 
-# how far the flops lie from their nearest cluster
-set centres [lmap inst [instances_named spare_*_tielo] { centre_of $inst }]
-set farthest 0
-set beyond 0
-foreach neighbour $neighbours {
-  lassign $neighbour x y
-  set distance [tcl::mathfunc::min {*}[lmap centre $centres {
-    expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}
-  }]]
-  set farthest [expr {max($farthest, $distance)}]
-  if {$distance > $reach} {
-    incr beyond
-  }
-}
-puts [format "scan: every flop within %.1f um of a spare cluster's ties, %d beyond %.0f um" [um $farthest] \
-  $beyond $spare_reach]
-
 # sort the scan flops by the tree that clocks them
 set fabric {}
 set core {}
