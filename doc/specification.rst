@@ -990,6 +990,133 @@ scan_en has its own buffer tree.
 Spare cells and revision
 ------------------------
 
+Spare cells
+~~~~~~~~~~~
+
+The layout carries spare cells so that a later change of logic can be made
+in the metal layers alone. They are sized for a change of up to about 60
+gates and 16 flops anywhere in the core, of which up to 30 gates and 8 flops
+lie in one unit, with its own hold and antenna repairs and no new cell.
+
+The spare cells stand in clusters of 17 cells on two abutting rows, the
+flops at the west end and the two tie cells one above the other. Cluster k
+(two digits) names its cells ``spare_<kk>_<cell>`` and its tie nets
+``spare_<kk>_high`` and ``spare_<kk>_low``. No other instance name may
+match ``spare_*``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - master
+     - inputs
+   * - inv_0, inv_1
+     - sg13g2_inv_1
+     - inv_0 high, inv_1 low
+   * - nand2_0, nand2_1
+     - sg13g2_nand2_1
+     - high
+   * - nor2_0, nor2_1
+     - sg13g2_nor2_1
+     - low
+   * - a21oi
+     - sg13g2_a21oi_1
+     - A1 and A2 high, B1 low
+   * - o21ai
+     - sg13g2_o21ai_1
+     - A1 and A2 low, B1 high
+   * - xor2
+     - sg13g2_xor2_1
+     - A low, B high
+   * - mux2
+     - sg13g2_mux2_1
+     - A0 high, A1 and S low
+   * - buf
+     - sg13g2_buf_2
+     - high
+   * - dlygate
+     - sg13g2_dlygate4sd3_1
+     - high
+   * - antenna
+     - sg13g2_antennanp
+     - open
+   * - flop_0, flop_1
+     - sg13g2_sdfrbp_1
+     - D low; clock, reset and scan from the scan stage
+   * - tiehi, tielo
+     - sg13g2_tiehi, sg13g2_tielo
+     - drive spare_<kk>_high and spare_<kk>_low
+
+Every input takes the value that lets its gate pass the others (high into an
+AND, low into an OR or a mux select), so that a change cuts only the inputs
+that it uses: a NAND2 with one input cut is an inverter, and the a21oi with
+A1 cut is a NOR2. The single-input cells and the inverters share the loads
+out, 12 on the tie-high and 13 on the tie-low. Outputs have no net. The
+diode's pin stays open, because a reverse-biased diode needs no level and a
+change then joins it to a net without cutting a wire first.
+
+The floorplan places the clusters by script, after the SRAMs, the capture
+band, the clock entry, the pins, the power grid and the keep-outs, and fixes
+them, so that the placer works round them. The places come from the rows and
+regions in the database:
+
+- a grid of 14 columns by 8 rows over the core (146.5 x 158.8 um), each
+  point taking the nearest free place within half a pitch, so that points
+  inside an SRAM give none;
+- the grid's rows in the west band on the band's centre line;
+- the grid's columns that cross the channel between u_delay0 and u_delay1 and
+  the channel between u_queue0 and u_queue1 on the channel's centre line;
+- no cluster where another one already serves the grid point's cell.
+
+No cluster lies in the clock entry's five rows across the core, in an SRAM's
+halo or within 40 um of a keep-out (the area under u_delay1's south-east
+corner and the half-density area at the channel mouth), where routes
+already crowd. This gives 91 clusters, 1,547 cells and 24,932 um2, 4.9% of
+the synthesized cells and 1.0% of the core. Every fourth row's free sites
+lie within 109 um of a cluster, and after placement every scan flop lies
+within 107 um of a cluster's ties (run spares_c). The clearance was judged
+at global route: with the clusters against the keep-outs, global routing
+ended without overflow too (run spares_a2), and the clearance costs no
+reach.
+
+The scan stage gives each spare flop a clock tree after the first global
+placement. flop_0 takes the tree of the nearest flop, and flop_1 takes the
+other tree where one of its flops lies within 110 um of the cluster, or the
+same tree otherwise. A spare flop joins its tree at the net that the tree's
+root drives (the core tree's root buffer, or the fabric mux) and takes the
+reset from logic that most flops of the tree use, the synchronized core or
+fabric reset behind its test bypass. Its scan enable is scan_en, and it is
+stitched into the eight chains by location like every other flop, but no
+chain starts or ends on a spare flop, because a port whose net reaches a
+dont_touch flop cannot be buffered. A spare flop taken by a change is
+therefore clocked, reset and scanned already, and the tree's insertion and
+skew limits count its clock pin.
+
+Every spare cell and tie net is dont_touch once it is wired, so that the
+repairs neither remove, resize nor merge it. The scan stage lifts the mark on
+the spare flops to connect them, and the clock stage lifts it while the
+trees are built, because the tree builder stops on a dont_touch flop. The
+repairs may still buffer the nets on a spare flop's pins.
+
+Each layout stage ends with a check, before it saves its database, that every
+spare and revision cell keeps its name, master, place, orientation and
+placement state, that its pins keep the nets of the floorplan's record, that
+each tie net keeps its pins and that all are still dont_touch. A spare
+flop's CLK, RESET_B, SCD, SCE and Q are checked against the scan stage's
+record instead. Each must stay connected to a net that the same pin drives,
+through any buffers, inverter pairs or delay cells that the repairs add, and
+CLK to a net of the same tree. The stage stops at the first difference.
+
+A later change may use any spare cell. You cut the wire from the tie to each
+input that the change uses and join that input to its new net, connect the
+output, and leave the other inputs on their ties. The router draws the tie
+nets. It reaches most pins by a Via1 from Metal2, where you cut the Metal2
+stub next to the input, but it takes the east-west runs between the cells to
+Metal3, and some pins are reached in Metal1 (in run spares_c the tie nets
+hold 316 um of Metal1, 2,691 um of Metal2 and 4,227 um of Metal3, with 2,178
+Via1 for 2,457 pins). A spare flop needs only its D and Q. The delay cell serves
+hold repair, the diode an antenna repair, and the tie pins a constant.
+
 Revision
 ~~~~~~~~
 
