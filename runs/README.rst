@@ -297,3 +297,34 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      -
      - eco_ready_1.rst
+   * - spares_a
+     - b3d5bf0
+     - GDS, release 1.2's netlist, spare clusters against the keep-outs
+     - +0.975
+     - 0
+     - +0.089
+     - 0
+     - 0 (router)
+     - 852,356
+     - spares_1.rst
+   * - spares_a2
+     - b3d5bf0
+     - GDS, spare clusters against the keep-outs
+     - +0.802
+     - 0
+     - +0.080
+     - 0
+     - 0 (router)
+     - 856,232
+     - spares_1.rst
+   * - spares_c
+     - 140544d
+     - GDS, spare clusters 40 um clear of the keep-outs (spares_b is the same
+       layout from b3d5bf0)
+     - +0.903
+     - 0
+     - +0.095
+     - 0
+     - 0 (router)
+     - 857,569
+     - spares_1.rst
