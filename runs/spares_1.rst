@@ -125,12 +125,12 @@ What failed on the way
   most of its flops use: the synchronized core reset behind its test bypass,
   and the fabric one.
 - A spare flop at the head or tail of a chain left scan_in[0] and one
-  scan_out port without their buffers (RSZ-0085, RSZ-0084), since the
-  repairs do not buffer a net that reaches a dont_touch pin. No chain now
-  starts or ends on a spare flop.
+  scan_out port without their buffers, since the repairs do not buffer a
+  net that reaches a dont_touch pin. No chain now starts or ends on a spare
+  flop.
 - The revision pins' pads, first drawn as special wiring, made the
-  placement check fail on 14 cells (DPL-0010, blocked layers): the eight
-  padded revision cells and six of the clock entry's cells. The pads are
+  placement check of blocked layers fail on 14 cells: the eight padded
+  revision cells and six of the clock entry's cells. The pads are
   now ordinary wire of their nets, a Via1_YY on the Metal2 track in the
   pin's tallest Metal1 shape and a 0.2 x 0.72 um Metal2 rectangle on it,
   and they reach the final DEF unchanged.
