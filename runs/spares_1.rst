@@ -188,8 +188,14 @@ Checks
      - +0.075 ns
      - +0.064 ns
 
+The spare flops' own power was estimated without vectors, with OpenROAD's
+``sta`` at the typical corner on spares_c's final netlist and the flow's
+extraction, in WIDE with the timer's default activity: 0.72 mW for the 182
+flops, 0.69 mW of it inside the cells (their clock pins, as D and Q stand
+still). The tree's buffers that drive them are not in that figure.
+
 Not checked: the rest of the sign-off (DRC and LVS by the kit's decks
 among it, so the revision pads are judged only by the router's own
-checker), the power of the spare flops' clock pins, the scan-shift check,
+checker), the sign-off's power on the workload, the scan-shift check,
 which reads the hand-off's chain description, and the hand-off views with
 the spares in them.
