@@ -403,7 +403,7 @@ foreach net [spare_tie_nets] {
 
 # cells added, and how far the rows' free sites lie from a cluster
 set spare_area 0.0
-foreach inst [spare_cells] {
+foreach inst [instances_named spare_*] {
   set master [$inst getMaster]
   set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
@@ -433,5 +433,7 @@ dict for {y stretches} $cell_area_spans {
     }
   }
 }
-puts [format "spares: %d clusters, %d cells, %.1f um2; every fourth row's sites lie within %.1f um of a cluster, %d of %d beyond %.0f um" \
-  [llength $places] [llength [spare_cells]] $spare_area $farthest $beyond $samples $spare_reach]
+puts [format "spares: %d clusters, %d cells, %.1f um2, utilization %.2f%% with them" [llength $places] \
+  [llength [instances_named spare_*]] $spare_area [expr {100.0 * ($cell_area + $spare_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "spares: every fourth row's sites lie within %.1f um of a cluster, %d of %d beyond %.0f um" $farthest \
+  $beyond $samples $spare_reach]
