@@ -641,7 +641,8 @@ lies 10.56 um inside the die on the west and east and 11.34 um on the south
 and north, which puts its corner on the tracks and gives 336 rows of 4274
 sites. The die and the core must match these sizes to the database unit.
 Utilization (standard cells and macros over the core) is reported at the
-floorplan and has no target. It was 52.0% at the floorplan of run signoff_3.
+floorplan and has no target. It was 52.0% at the floorplan of run signoff_3,
+and with the spare cells it is 53.04% (run spares_d).
 Data flows west to east.
 
 - A band about 150 um wide along the west edge holds the capture flops, range
@@ -670,6 +671,9 @@ Data flows west to east.
   root buffer are fixed in five rows 80 um into that pin window, and the
   pins clk_prec, clk_wide and scan_clk sit on the Metal2 track under the pin
   of the stage that each enters (Glitch-free mux).
+- Spare cell clusters are fixed over the whole core, in the channels and in
+  the west band, and the revision pairs near the core's centre (Spare cells
+  and revision).
 - Signals use Metal1 to Metal5. The grid has Metal1 rails, Metal5 horizontal
   straps that also cross the SRAMs' Metal4 supply pins, and TopMetal1
   vertical straps that are the block's supply pins. The layout has no

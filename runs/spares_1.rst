@@ -10,7 +10,9 @@ lookup of each tree's clock and reset. The other three ran on the netlist with t
 revision cells: spares_a2 and spares_b with the flow of b3d5bf0, spares_c
 with that of 140544d, which only moves the report of the flops' reach from
 the scan stage to the placement and gives the same layout as spares_b.
-Release 1.2's own run (signoff_4's flow) is the reference.
+Release 1.2's own run (signoff_4's flow) is the reference. spares_d ran the
+flow of b53a649, which adds only the floorplan's report of utilization with
+the spares, and wrote a final DEF equal to spares_c's.
 
 What was added
 --------------
@@ -104,8 +106,8 @@ Hold is the worst over all modes at the fast corner as the final stage
 reports it. The detailed router ended with 0 violations in every run, and
 the clock entry compared equal to release 1.1's (``make entry-compare``,
 PASS on spares_a and spares_b). Utilization at the floorplan is 52.08%
-before the spares and 53.04% with them and the revision cells (the
-floorplan check on spares_c); the final design area is 1,580,129 um2
+before the spares and 53.04% with them (spares_d, and the floorplan check
+on spares_c); the final design area is 1,580,129 um2
 (857,569 um2 of cells). The outline is 2072.64 x 1292.76 um as before.
 
 What failed on the way
