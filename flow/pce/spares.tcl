@@ -252,7 +252,6 @@ if {[llength $places] > 100} {
 }
 
 # make each cluster's cells, abutting on its rows, and fix them
-set made 0
 set cluster 0
 foreach place $places {
   lassign $place kind x y
@@ -270,7 +269,6 @@ foreach place $places {
       $inst setLocation $at $row_y
       $inst setPlacementStatus FIRM
       set at [expr {$at + [$master getWidth]}]
-      incr made
     }
     set row_y [expr {$row_y + $spare_row}]
   }
@@ -295,7 +293,7 @@ foreach place $places {
 }
 
 # every input tied, left for the scan stage, or open on purpose
-foreach inst [spare_cells] {
+foreach inst [instances_named spare_*] {
   regexp {^spare_\d+_(.*)$} [$inst getName] -> name
   foreach iterm [$inst getITerms] {
     set pin [[$iterm getMTerm] getName]
