@@ -12,7 +12,8 @@ with that of 140544d, which only moves the report of the flops' reach from
 the scan stage to the placement and gives the same layout as spares_b.
 Release 1.2's own run (signoff_4's flow) is the reference. spares_d ran the
 flow of b53a649, which adds only the floorplan's report of utilization with
-the spares, and wrote a final DEF equal to spares_c's.
+the spares, and spares_e that of 6ea9632, which only tidies the floorplan
+script. Both wrote a final DEF equal to spares_c's.
 
 What was added
 --------------
