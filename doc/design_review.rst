@@ -9,7 +9,9 @@ from the first review, and S1 to S6 from the second. Findings T1 to T7 come
 from a reading of release 1.0's constraints and records, and from the mutant
 check of the clock entry that replaced 1.0's. Findings P1 to P5 come from a
 reading of the power-recovery plan of release 1.2, for ordinary operation,
-limits, resets, mode changes and the budgets.
+limits, resets, mode changes and the budgets. Findings E1 to E5 come from a
+reading of the plan of release 1.3, which readies the block for changes in
+metal and via layers only.
 
 .. list-table::
    :header-rows: 1
@@ -320,3 +322,71 @@ limits, resets, mode changes and the budgets.
      - ``signoff run --only mutants`` with the default draw and seeds 1 to 3
        (runs/release_1_2.rst): the default draw, seed 2 and seed 3 pass, and
        seed 1 misses the 85% bar, as release 1.1's RTL does with that seed.
+   * - E1
+     - high
+     - The configuration unit reads the ID as a constant in its read case,
+       and synthesis passes a kept module's constant outputs on to their
+       readers. The revision ties are then folded into the read mux and left
+       unread, so a Metal2 change of a pair leaves ID at 0x50434501 while the
+       testbench and the checks against the RTL all pass.
+     - pce_revision is a black box in synthesis. Its 16-cell netlist is
+       linked into the synthesized netlist for layout and equivalence, held
+       dont_touch and placed by script (specification, Spare cells and
+       revision).
+     - ``make revision-check``: a copy of the final netlist with bit 0 moved
+       to its low cell reads 0x50434500, and the netlist as it stands reads
+       0x50434501 (run revision_2). The trial change reads 0x50434502 (run
+       eco_trial_1).
+   * - E2
+     - medium
+     - Spare flops left free for the tree builder are a register held at 0
+       whose Q feeds only a scan input. repair_design or repair_timing can
+       remove one, which breaks its chain, or size it up, which overlaps its
+       fixed cluster, and repair_design merges tie cells.
+     - Every spare cell, the ties included, is dont_touch once wired. The
+       mark is lifted on the spare flops only to connect them in the scan
+       stage and around clock_tree_synthesis.
+     - A check at the end of every stage that each spare keeps its name,
+       master, place and nets; ``make spare-faults`` plants seven faults in
+       a saved stage and the check stops on each (run spares_1).
+   * - E3
+     - medium
+     - Spare flops clocked at the floorplan, before any cell is placed, get
+       the wrong domain or none near. The queue's fabric read flops lie along
+       a 700 um macro edge, up to 700 um from a fabric spare by the east
+       pins, and range-control flops beside u_delay1 are 160 to 250 um from a
+       cluster outside the west band.
+     - Spare flops take the tree of the flops around them after the first
+       global placement. Mixed areas get one flop of each tree, and clusters
+       also stand in both SRAM channels and inside the west band.
+     - The ECO-readiness report: the largest distance from any flop to a
+       cluster with a spare flop of its own tree, per tree
+       (runs/eco_ready_1.rst).
+   * - E4
+     - medium
+     - Two writes of the same layout by the GDS merge a second apart give
+       different hashes, since KLayout writes timestamps by default, and
+       placement and global routing can differ from run to run or across
+       thread counts. A base rebuilt at a later commit may then not be the
+       one taped out, and the next release's frozen check would compare
+       against the wrong start.
+     - The GDS is written without timestamps, and the flow pins its thread
+       counts. ``make rebuild-base`` rebuilds a release commit's final layout
+       into a folder of its own and compares its hashes with the recorded
+       ones.
+     - Two clean builds of the release commit with equal DEF and GDS hashes
+       (runs signoff_5 and rebuild_1_3, runs/release_1_3.rst), and release
+       1.2's commit rebuilt to its released DEF byte for byte (run
+       rebuild_1_2).
+   * - E5
+     - medium
+     - A metal-only change routed by the ordinary ECO route moves neighbours
+       and the clock trunks, whatever their wire type or dont_touch. The
+       entry's duty margin is about 1 ps, and the frozen check compares the
+       tree's cells, places and sinks, not its wires.
+     - The metal-only stage routes only the changed nets, with every other
+       net held as special wiring, and fails unless every other net's wiring
+       is the base's, byte for byte.
+     - The trial change on a copy of the final layout: the sign-off's frozen
+       check (base layers, pins, pin order, outline), routing, DRC and LVS,
+       and ``make entry-compare`` with wires (run eco_trial_1).

@@ -4,8 +4,9 @@ pce integration notes
 pce is delivered as a hard block for the chip's top level. This page is what
 the chip team reads first: the clocks and how the mode pins select them,
 the resets, the port timing by mode, the core tree's insertion delay, power
-and fill, and the hand-off files with their checks. Figures name the run
-that made them; runs/README.rst lists the runs with their commits.
+and fill, the spare cells, and the hand-off files with their checks. Figures
+name the run that made them; runs/README.rst lists the runs with their
+commits.
 
 Clocks and modes
 ----------------
@@ -187,7 +188,7 @@ Core tree insertion
 The front end's budget assumes one clock latency in both modes. The mean
 clock arrival at the core tree's registers, midway between the early and the
 late arrival (the same figure that the port budgets count from), is this
-in run signoff_4 (release 1.2):
+in run signoff_5 (release 1.3):
 
 .. list-table::
    :header-rows: 1
@@ -199,32 +200,32 @@ in run signoff_4 (release 1.2):
      - clk_fab (fabric tree)
      - scan_clk, SHIFT
    * - slow
-     - 1.675 ns
-     - 1.672 ns
+     - 1.739 ns
+     - 1.736 ns
      - 3 ps
-     - 1.271 ns
-     - 1.549 ns
+     - 1.325 ns
+     - 1.612 ns
    * - typical
-     - 1.055 ns
-     - 1.053 ns
+     - 1.093 ns
+     - 1.091 ns
      - 3 ps
-     - 0.835 ns
-     - 0.976 ns
+     - 0.863 ns
+     - 1.014 ns
    * - fast
-     - 0.711 ns
-     - 0.709 ns
+     - 0.731 ns
+     - 0.729 ns
      - 2 ps
-     - 0.582 ns
-     - 0.657 ns
+     - 0.598 ns
+     - 0.677 ns
 
 The project's own clock-tree check, on the same layout, finds the core
-tree's 8,220 flop and SRAM clock pins, the flops behind the 151 clock gates
-included, between 1.214 and 1.710 ns at the slow corner in WIDE, a skew of
-0.496 ns within the specification's 0.6 ns, and the mean insertion of WIDE
-and PREC 5 ps apart at the slow corner and 2 ps at the fast one, within the
-specification's 100 ps. The gates sit one level above their flops, so the
-mean arrival is about 0.14 ns later than release 1.1's at the slow corner
-(1.531 ns in WIDE then).
+tree's 8,387 flop and SRAM clock pins, the flops behind the 151 clock gates
+and 167 spare flops included, between 1.254 and 1.771 ns at the slow corner
+in WIDE, a skew of 0.517 ns within the specification's 0.6 ns, and the mean
+insertion of WIDE and PREC 5 ps apart at the slow corner and 2 ps at the
+fast one, within the specification's 100 ps. The mean arrival is 64 ps later
+than release 1.2's at the slow corner (1.675 ns in WIDE then): the tree has
+167 more sinks, and the gates now sit at the centre of their flops.
 
 Power
 -----
@@ -238,7 +239,7 @@ from the block's south edge, VSS at 150 um plus steps of 200 um), which
 gives 189 feed points on VDD and 162 on VSS (``signoff/pce_power.toml``,
 written from the final layout by ``scripts/power_sources.py``).
 
-.. list-table:: Supply, run signoff_4 (WIDE workload of the testbench, typical corner, 1.20 V)
+.. list-table:: Supply, run signoff_5 (WIDE workload of the testbench, typical corner, 1.20 V)
    :header-rows: 1
 
    * - rail
@@ -247,25 +248,27 @@ written from the final layout by ``scripts/power_sources.py``).
      - worst static drop
    * - VDD
      - 189
-     - 22.8 mA (27.3 mW at 1.20 V)
-     - 0.73 mV, 0.06%
+     - 24.0 mA (28.8 mW at 1.20 V)
+     - 0.77 mV, 0.06%
    * - VSS
      - 162
-     - 22.8 mA
-     - 1.02 mV, 0.08%
+     - 24.0 mA
+     - 0.80 mV, 0.07%
 
 Release 1.2 gates the clocks of the registers that load rarely, so the block
-draws 27.3 mW on the WIDE workload, against 46.4 mW in release 1.1, and
-12.2 mW on the PREC workload at clk_prec's period, against 26.0 mW
-(``runs/power_2.rst``). Of the 27.3 mW, the clock trees and gates take
-7.6 mW, the flops 16.4 mW in all (10.9 mW of it at their clock pins, most in
-the lanes' accumulator ring), the combinational logic 2.8 mW and the six
-SRAMs 0.5 mW; leakage is 0.01 mW. The current now varies more with the data:
-with configuration idle, a burst of register writes or table reads opens
-gates that are otherwise shut, for a few cycles each. The specification's
-drop budget is 3% per rail, so the block leaves nearly all of it to the
-chip's own grid; the drop of the chip's TopMetal2 straps comes on top and is
-the chip's to budget.
+draws 28.8 mW on the WIDE workload in release 1.3, against 46.4 mW in
+release 1.1, and 13.2 mW on the PREC workload at clk_prec's period, against
+26.0 mW. Of the 28.8 mW, the clock trees and gates take 8.1 mW, the flops
+17.4 mW in all (11.8 mW of it at their clock pins, most in the lanes'
+accumulator ring), the combinational logic 2.9 mW and the six SRAMs 0.5 mW;
+leakage is 0.01 mW. The spare cells of release 1.3 take 1.5 mW of it, nearly
+all in the clock pins of the 182 spare flops and the tree branches that reach
+them (``runs/eco_ready_1.rst``). The current varies with the data: with
+configuration idle, a burst of register writes or table reads opens gates
+that are otherwise shut, for a few cycles each. The specification's drop
+budget is 3% per rail, so the block leaves nearly all of it to the chip's
+own grid; the drop of the chip's TopMetal2 straps comes on top and is the
+chip's to budget.
 
 Over the block, the chip's TopMetal2 straps must keep 5 um apart wherever
 one of them is wider than 5 um and the two run side by side for over 50 um
@@ -343,16 +346,45 @@ of release 1.0 (run signoff_1):
      - +14.773 ns
      - +0.099 ns
 
-On the layout of release 1.2 (run signoff_4) the worst slack of each mode is
-+0.969 ns of setup in WIDE and +1.854 ns in PREC at the slow corner, +3.550 ns
+On the layout of release 1.3 (run signoff_5) the worst slack of each mode is
++0.867 ns of setup in WIDE and +2.291 ns in PREC at the slow corner, +3.547 ns
 in SHIFT and CAPTURE (the entry's own clk_wide path from its synchronizer to
-its latch), and +0.075 ns of hold at the fast corner in every mode (release
-1.1: +1.073, +2.287, +3.550 and +0.095 ns).
+its latch), and +0.067 ns of hold at the fast corner in every mode (release
+1.2: +0.969, +1.854, +3.550 and +0.075 ns).
 
 The slow corner's parasitics already count 12% more capacitance than the
 nominal extraction. How much a given fill adds was not measured here: fill
 inside the outline needs a new extraction and timing run of the block with
 it.
+
+Spare cells and revision
+------------------------
+
+From release 1.3 the block can be changed in metal and via layers alone.
+91 clusters of spare cells stand over the core, each with two inverters, two
+NAND2, two NOR2, an a21oi, an o21ai, an xor2, a mux2, a buf_2, a delay cell
+for hold repair, an antenna diode, two scan flops with reset, a tie-high and
+a tie-low (1,547 cells, named ``spare_*``). Their inputs are tied, their
+outputs are open, and each spare flop is clocked, reset and scanned by the
+tree of the flops around it, so the netlist, the GDS, the chains and the
+power figures of the hand-off already hold them. The chip needs no setting
+for them; a formal check of the block against its RTL at the chip level
+must let them through as the block's own checks do (unread cells whose only
+outputs feed other spares or scan inputs).
+
+The ID register's low byte is the block's revision, 0x01 in release 1.3,
+set by eight tie-high and tie-low pairs that a Metal2 change can swap
+(``doc/interface.rst``). Software can tell a metal revision of the block
+from its ID.
+
+A later release changes the block on this base: the change is routed by the
+metal-only stage of the flow, which holds every other net's wires, and the
+sign-off's frozen check compares the result with release 1.3's final
+layout (base layers, pins, pin order, outline). That base is the one whose
+hashes ``runs/base_1_3.sha256`` holds; ``make rebuild-base`` rebuilds it
+from the release commit and fails unless the hashes match. The chip's own
+masks below Metal1 are therefore those of release 1.3 for every later metal
+revision, and the pin shapes, pin order and outline stay as they are.
 
 Hand-off
 --------
@@ -739,9 +771,11 @@ comments.
    * - ``end chain N``
      - the end of chain N, at scan_out[N]
 
-In run handoff_3 the chains hold 1061, 1061, 1060, 1061, 1061, 1061, 1060
-and 1061 flops. Chain 0 starts with the 272 flops of the fabric tree,
-passes the lockup latch scan_lockup_0 and ends with 789 flops of the core
+In run handoff_5 (release 1.3) the chains hold 1084 and 1083 flops in turn,
+8,668 in all, the 182 spare flops among them (``doc/specification.rst``,
+Spare cells and revision): a spare flop shifts like any other, and no chain
+starts or ends on one. Chain 0 starts with the 287 flops of the fabric tree,
+passes the lockup latch scan_lockup_0 and ends with 797 flops of the core
 tree; every other chain lies in the core tree. In SHIFT test_mode and
 scan_en are 1, in CAPTURE test_mode is 1 and scan_en 0; mode_prec is free in
 both, since test_mode puts scan_clk on both trees.
@@ -753,12 +787,12 @@ scan_en changes twice in each pattern: it falls after the last shift edge,
 before the capture pulse, and rises after the capture pulse, before the
 first shift edge. CAPTURE holds it at 0, and SHIFT times it: there it has no
 case value and takes the input delays of every port on scan_clk, so that
-both its rise and its fall are timed to the 8,486 flops' scan enables and
-the 151 clock gates' test enables (SCE), at setup against the next
+both its rise and its fall are timed to the 8,668 flops' scan enables
+and the 151 clock gates' test enables (SCE), at setup against the next
 scan_clk edge and at hold against the edge before it. The block's own
 timing, the layout's repairs and the hand-off's SHIFT files time it so; the
-sign-off's SHIFT slack on the layout of release 1.2 is +3.550 ns of setup
-(the entry's own clk_wide path) and +0.075 ns of hold over all paths.
+sign-off's SHIFT slack on the layout of release 1.3 is +3.547 ns of setup
+(the entry's own clk_wide path) and +0.067 ns of hold over all paths.
 
 What this asks of the tester is measured from the hand-off folder alone
 (``scripts/handoff/scan_enable.tcl``, which ``make handoff`` runs into
@@ -768,7 +802,7 @@ the corner, with scan_en counted from the scan_clk edge at its port and the
 clock's uncertainty taken off. Times are from the scan_clk edge at the port,
 with the constraints' 5% derates.
 
-.. list-table:: scan_en at the scan enable pins, run handoff_4 (release 1.2), ns
+.. list-table:: scan_en at the scan enable pins, run handoff_5 (release 1.3), ns
    :header-rows: 1
 
    * - corner
@@ -778,32 +812,34 @@ with the constraints' 5% derates.
      - stable before the next edge, rise / fall
      - may change after the edge, rise / fall
    * - slow
-     - 0.447 to 3.590
-     - 0.630 to 3.140
-     - 1.353 to 1.719
-     - 2.554 / 2.437
-     - 0.849 / 0.890
+     - 0.358 to 3.102
+     - 0.637 to 2.442
+     - 1.335 to 1.785
+     - 2.069 / 1.869
+     - 1.001 / 1.051
    * - fast
-     - 0.186 to 1.393
-     - 0.257 to 1.288
-     - 0.544 to 0.703
-     - 0.991 / 0.904
-     - 0.347 / 0.360
+     - 0.136 to 1.200
+     - 0.246 to 0.978
+     - 0.540 to 0.745
+     - 0.745 / 0.653
+     - 0.410 / 0.433
 
-So scan_en must be stable at the port 2.56 ns before the capture pulse's
+So scan_en must be stable at the port 2.07 ns before the capture pulse's
 scan_clk edge (and before the first shift edge after it), and it may change
-no sooner than 0.85 ns after the last shift edge (and after the capture
+no sooner than 1.00 ns after the last shift edge (and after the capture
 edge); the slow corner binds both. These figures leave out the tester's own
 allowance, which the constraints keep on top as 1.2 ns of uncertainty for
 setup and 0.05 ns for hold. The budget of every test input is stricter than
 both: stable at most 20 ns after the reference register's clock arrival, and
-not changing before its early arrival. The setup figure comes from the
-test enable of the clock gate u_delay_line.u_read_middle_gate, the hold
-figure from u_lanes.u_retire.queue_write_data[51]. Release 1.1 asked for
-3.15 ns and 0.58 ns (run handoff_3). On release 1.0's layout,
-where no mode timed scan_en, its tree reached 9.35 ns after the edge at the
-slow corner; the repairs now time it and keep it to 3.59 ns.
+not changing before its early arrival. Both figures come from the scan
+enables of u_capture.frame_data[2] (setup) and of
+u_lanes.g_lane[3].u_lane.g_slot[5].retired_value[32] (hold). Release 1.2
+asked for 2.56 ns and 0.85 ns (run handoff_4), release 1.1 for 3.15 ns and
+0.58 ns (run handoff_3). On release 1.0's layout, where no mode timed
+scan_en, its tree reached 9.35 ns after the edge at the slow corner; the
+repairs now time it and keep it to 3.10 ns.
 
 The layout's timing sessions read SHIFT, so the repairs of this layout
-timed scan_en's tree too; its arrival spread is 0.45 to 3.59 ns at the slow
-corner, against 0.48 to 4.08 ns on release 1.1's layout.
+timed scan_en's tree too; its arrival spread is 0.36 to 3.10 ns at the slow
+corner, against 0.45 to 3.59 ns on release 1.2's layout and 0.48 to 4.08 ns
+on release 1.1's.
