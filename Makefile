@@ -97,10 +97,12 @@ gating-slack: $(PCE_BUILD)/final/pce.v scripts/timing/gating_slack.tcl
 	done
 
 # the clock entry's cells, placements and own wires against another layout's, such as release 1.1's
-# final DEF (ENTRY_REFERENCE, built from its commit)
-entry-compare: $(PCE_BUILD)/final/pce.def scripts/layout/entry_compare.py
+# final DEF (ENTRY_REFERENCE, built from its commit); ENTRY_LAYOUT names a layout other than the final one,
+# such as a metal-only change's
+ENTRY_LAYOUT ?= $(PCE_BUILD)/final/pce.def
+entry-compare: $(ENTRY_LAYOUT) scripts/layout/entry_compare.py
 	test -n "$(ENTRY_REFERENCE)"
-	python3 scripts/layout/entry_compare.py $(ENTRY_REFERENCE) $(PCE_BUILD)/final/pce.def
+	python3 scripts/layout/entry_compare.py $(ENTRY_REFERENCE) $(ENTRY_LAYOUT)
 
 # the 20 worst hold paths of each mode by class, on the sign-off's fast-corner extraction
 HOLD_SIGNOFF ?= build/signoff/pce

@@ -1,0 +1,343 @@
+# pce metal-only change
+
+source flow/pce/setup.tcl
+source flow/lib/stage.tcl
+set_thread_count $::env(PCE_THREADS)
+set eco_dir $::env(ECO_DIR)
+set started [clock milliseconds]
+
+# Read the base from its DEF, as the sign-off's notes on ECOs advise for this way of holding wires.
+read_views
+read_def $eco_dir/base.def
+source $eco_dir/change.tcl
+
+# the pin of an INSTANCE/PIN name, or an error
+proc eco_pin {name} {
+  set split [string last / $name]
+  set inst [[block] findInst [string range $name 0 [expr {$split - 1}]]]
+  if {$inst eq "NULL"} {
+    error "metal_eco: no instance for $name"
+  }
+  set iterm [$inst findITerm [string range $name [expr {$split + 1}] end]]
+  if {$iterm eq "NULL"} {
+    error "metal_eco: [$inst getName] has no pin for $name"
+  }
+  return $iterm
+}
+
+# the special wiring of a net as boxes, each {layer x0 y0 x1 y1} or {via name x y}
+proc special_shapes {net} {
+  set shapes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} {
+          set via [$box getBlockVia]
+        }
+        lappend shapes [list via [$via getName] {*}[$box getViaXY]]
+      } else {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+# a point of an instance's master in the design, and back, for the row orientations
+proc to_design {inst x y} {
+  set box [$inst getBBox]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  switch [$inst getOrient] {
+    R0 { return [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}]] }
+    MX { return [list [expr {[$box xMin] + $x}] [expr {[$box yMax] - $y}]] }
+    MY { return [list [expr {[$box xMax] - $x}] [expr {[$box yMin] + $y}]] }
+    R180 { return [list [expr {[$box xMax] - $x}] [expr {[$box yMax] - $y}]] }
+    default { error "metal_eco: [$inst getName] is turned [$inst getOrient], which pads do not follow" }
+  }
+}
+
+proc to_master {inst x y} {
+  set box [$inst getBBox]
+  switch [$inst getOrient] {
+    R0 { return [list [expr {$x - [$box xMin]}] [expr {$y - [$box yMin]}]] }
+    MX { return [list [expr {$x - [$box xMin]}] [expr {[$box yMax] - $y}]] }
+    MY { return [list [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}]] }
+    R180 { return [list [expr {[$box xMax] - $x}] [expr {[$box yMax] - $y}]] }
+    default { error "metal_eco: [$inst getName] is turned [$inst getOrient], which pads do not follow" }
+  }
+}
+
+# draw a pad as the model instance has it, on the net of the new one
+proc draw_pad {net inst model shapes} {
+  set tech [ord::get_db_tech]
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach shape $shapes {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape - name x y
+      set via [$tech findVia $name]
+      if {$via eq "NULL"} {
+        set via [[block] findVia $name]
+      }
+      lassign [to_design $inst {*}[to_master $model $x $y]] x y
+      odb::dbSBox_create $swire $via $x $y NONE
+    } else {
+      lassign $shape name x0 y0 x1 y1
+      lassign [to_design $inst {*}[to_master $model $x0 $y0]] xa ya
+      lassign [to_design $inst {*}[to_master $model $x1 $y1]] xb yb
+      odb::dbSBox_create $swire [$tech findLayer $name] [expr {min($xa, $xb)}] [expr {min($ya, $yb)}] \
+        [expr {max($xa, $xb)}] [expr {max($ya, $yb)}] NONE
+    }
+  }
+}
+
+# pads to copy, read before any edit, since a model pin may itself be moved
+set pad_models {}
+foreach make $eco_makes {
+  lassign $make pin net_name new model
+  if {$model eq ""} {
+    continue
+  }
+  set model_term [eco_pin $model]
+  if {[[$model_term getInst] getMaster] ne [[[eco_pin $pin] getInst] getMaster]} {
+    error "metal_eco: pad model $model is not of the master of $pin"
+  }
+  if {[$model_term getNet] eq "NULL" || [llength [[$model_term getNet] getSWires]] == 0} {
+    error "metal_eco: pad model $model has no special wiring"
+  }
+  dict set pad_models $pin [list [$model_term getInst] [special_shapes [$model_term getNet]] \
+    [$model_term isSpecial]]
+}
+
+# cut the connections, each from the net that the change names
+set changed [dict create]
+set edits {}
+foreach cut $eco_cuts {
+  lassign $cut pin net_name
+  set iterm [eco_pin $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getName] ne $net_name} {
+    error "metal_eco: $pin is on [expr {$net eq "NULL" ? "no net" : [$net getName]}], not on $net_name"
+  }
+  $iterm disconnect
+  dict set changed $net_name {}
+  lappend edits [list cut $pin $net_name]
+  puts "metal_eco: cut $pin from $net_name"
+}
+
+# make the new ones, creating a net only where the change asks for it
+set pad_nets {}
+foreach make $eco_makes {
+  lassign $make pin net_name new model
+  set iterm [eco_pin $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    error "metal_eco: $pin is still on [[$iterm getNet] getName]; cut it first"
+  }
+  set net [[block] findNet $net_name]
+  if {$new && $net ne "NULL"} {
+    error "metal_eco: new net $net_name exists already"
+  }
+  if {!$new && $net eq "NULL"} {
+    error "metal_eco: no net $net_name"
+  }
+  if {$new} {
+    set net [odb::dbNet_create [block] $net_name]
+    $net setSigType SIGNAL
+  }
+  $iterm connect $net
+  dict set changed $net_name {}
+  lappend edits [list make $pin $net_name]
+  if {$model ne ""} {
+    lassign [dict get $pad_models $pin] model_inst shapes special
+    draw_pad $net [$iterm getInst] $model_inst $shapes
+    if {$special} {
+      $iterm setSpecial
+    }
+    $net setSpecial
+    lappend pad_nets $net_name
+    puts "metal_eco: made $pin on new net $net_name with a pad as on $model"
+  } else {
+    puts "metal_eco: made $pin on [expr {$new ? "new net" : "net"}] $net_name"
+  }
+}
+
+# nets that the cuts left with no connection go, with their wiring, such as the pad on a pin that
+# now joins another net
+set removed {}
+foreach net_name [dict keys $changed] {
+  set net [[block] findNet $net_name]
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    puts "metal_eco: net $net_name has no connection left and goes, with [llength [special_shapes $net]] special shapes"
+    odb::dbNet_destroy $net
+    dict unset changed $net_name
+    lappend removed $net_name
+  }
+}
+
+# Hold every other net: its wires become special wires, which the routers take as fixed shapes. Wires
+# of type FIXED do not hold them, since the detailed router moves wires in its way.
+set held_nets {}
+set held_shapes 0
+foreach net [[block] getNets] {
+  if {[dict exists $changed [$net getName]] || [$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set swire [odb::dbSWire_create $net ROUTED]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    set shape [odb::dbShape]
+    while {[$shapes next $shape]} {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+      incr held_shapes
+    }
+    odb::dbWire_destroy $wire
+  }
+  $net setSpecial
+  lappend held_nets [$net getName]
+}
+puts "metal_eco: held [llength $held_nets] nets, $held_shapes shapes as special wiring"
+
+# Take the wires off the changed nets. A net with a pad of its own that now gains a load loses the pad and
+# is routed like the others.
+set routed {}
+foreach net_name [dict keys $changed] {
+  set net [[block] findNet $net_name]
+  if {$net_name in $pad_nets} {
+    continue
+  }
+  if {[$net isSpecial]} {
+    puts "metal_eco: $net_name loses its special wiring, [llength [special_shapes $net]] shapes, and is routed"
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend routed $net_name
+}
+puts "metal_eco: routing [llength $routed] nets: [join $routed]"
+
+# route them round the held wires
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -verbose
+detailed_route -bottom_routing_layer Metal1 -top_routing_layer $top_signal_layer -no_timing -bridge_antennas \
+  -output_drc $eco_dir/drc.rpt
+set markers [detailed_route_num_drvs]
+if {$markers} {
+  error "metal_eco: $markers violations left, see $eco_dir/drc.rpt"
+}
+
+# Antennas on the changed nets. The detailed router has already bridged what it could by layers; a net
+# that still breaks the rules takes the nearest spare antenna diode, whose tie net is then routed again.
+set spare_diodes [instances_named spare_*_antenna*]
+set diodes_used {}
+for {set round 1} {1} {incr round} {
+  set faulty {}
+  foreach net_name $routed {
+    if {[check_antennas -net $net_name -report_file $eco_dir/antenna.rpt]} {
+      lappend faulty $net_name
+    }
+  }
+  if {![llength $faulty]} {
+    break
+  }
+  if {$round > 3} {
+    error "metal_eco: [join $faulty] still break the antenna rules after [expr {$round - 1}] rounds of diodes"
+  }
+  global_route -start_incremental
+  foreach net_name $faulty {
+    set net [[block] findNet $net_name]
+    set box [[$net getWire] getBBox]
+    set centre_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set centre_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    foreach diode $spare_diodes {
+      set tie [[$diode findITerm A] getNet]
+      if {[$diode getName] in $diodes_used || ($tie ne "NULL" && ![string match spare_* [$tie getName]])} {
+        continue
+      }
+      set place [$diode getBBox]
+      set distance [expr {abs([$place xMin] - $centre_x) + abs([$place yMin] - $centre_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $diode
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "metal_eco: $net_name breaks the antenna rules, and no spare antenna diode is left"
+    }
+    set iterm [$best findITerm A]
+    set tie [$iterm getNet]
+    if {$tie ne "NULL"} {
+      set tie_name [$tie getName]
+      $iterm disconnect
+      lappend edits [list cut [$best getName]/A $tie_name]
+      set held_nets [lsearch -all -inline -not -exact $held_nets $tie_name]
+      if {[$tie getITermCount] == 0} {
+        odb::dbNet_destroy $tie
+        lappend removed $tie_name
+      } else {
+        foreach swire [$tie getSWires] {
+          odb::dbSWire_destroy $swire
+        }
+        $tie clearSpecial
+        lappend routed $tie_name
+        dict set changed $tie_name {}
+      }
+    }
+    $iterm connect $net
+    lappend edits [list make [$best getName]/A $net_name]
+    odb::dbWire_destroy [$net getWire]
+    lappend diodes_used [$best getName]
+    puts "metal_eco: spare diode [$best getName] joins $net_name, [um $best_distance] um from its centre"
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer Metal1 -top_routing_layer $top_signal_layer -no_timing -bridge_antennas \
+    -output_drc $eco_dir/drc.rpt
+  if {[detailed_route_num_drvs]} {
+    error "metal_eco: [detailed_route_num_drvs] violations left after the diodes, see $eco_dir/drc.rpt"
+  }
+}
+
+# Give the held nets back their plain state, without wires, since the DEF writer refuses some of their
+# shapes as special wiring; only the changed nets are taken from this session.
+foreach net_name $held_nets {
+  set net [[block] findNet $net_name]
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+}
+
+# the routed nets and the names that the splice needs
+write_def $eco_dir/routed.def
+set lists [open $eco_dir/nets.txt w]
+foreach net_name $routed {
+  puts $lists "routed $net_name"
+}
+foreach net_name [dict keys $changed] {
+  if {$net_name ni $routed} {
+    puts $lists "special $net_name"
+  }
+}
+foreach net_name $removed {
+  puts $lists "removed $net_name"
+}
+foreach edit $edits {
+  puts $lists [join $edit]
+}
+close $lists
+puts "metal_eco: routed [llength $routed] nets in [expr {([clock milliseconds] - $started) / 1000.0}] s"
