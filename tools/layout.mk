@@ -60,3 +60,34 @@ SPARE_STAGE ?= final
 spare-faults: $(PCE_BUILD)/$(SPARE_STAGE)/pce.odb tests/layout/spare_faults.tcl
 	$(LAYOUT_ENV) SPARE_STAGE=$(SPARE_STAGE) $(LAYPNR) -threads 2 -no_splash -exit \
 	  -log $(PCE_BUILD)/$(SPARE_STAGE)/spare_faults.log tests/layout/spare_faults.tcl
+
+# Metal-only change on a copy of a final layout: ECO_BASE is the final folder, ECO_CHANGE the change file
+# and ECO_OUT the folder that gets the copy, the changed DEF, netlist and GDS, and the figures.
+ECO_THREADS := 4
+ECO_ENV = $(LAYOUT_ENV) PCE_THREADS=$(ECO_THREADS) ECO_DIR=$(ECO_OUT)
+ECO_LAYPNR = $(ECO_ENV) $(LAYPNR) -threads $(ECO_THREADS) -no_splash -exit
+
+.PHONY: metal-eco
+metal-eco: flow/pce/metal_eco.tcl flow/pce/metal_eco_check.tcl scripts/layout/metal_eco.py flow/lib/merge_gds.py
+	test -n "$(ECO_BASE)" && test -n "$(ECO_CHANGE)" && test -n "$(ECO_OUT)"
+	test "$(abspath $(ECO_OUT))" != "$(abspath $(ECO_BASE))"
+	mkdir -p $(ECO_OUT)
+	cd $(ECO_OUT) && rm -f base.def change.toml change.tcl routed.def nets.txt spliced.def spliced.def.rejected \
+	  pce.def pce.v pce.gds figures.txt
+	cp $(ECO_BASE)/pce.def $(ECO_OUT)/base.def
+	cp $(ECO_CHANGE) $(ECO_OUT)/change.toml
+	python3 scripts/layout/metal_eco.py change $(ECO_OUT)/change.toml --out $(ECO_OUT)/change.tcl
+	@echo "metal-eco: routing the changed nets with every other net held"
+	$(ECO_LAYPNR) -log $(ECO_OUT)/route.log flow/pce/metal_eco.tcl > /dev/null \
+	  || { tail -20 $(ECO_OUT)/route.log; exit 1; }
+	@grep '^metal_eco' $(ECO_OUT)/route.log
+	python3 scripts/layout/metal_eco.py splice --base $(ECO_OUT)/base.def --routed $(ECO_OUT)/routed.def \
+	  --nets $(ECO_OUT)/nets.txt --out $(ECO_OUT)/spliced.def
+	@echo "metal-eco: checking the spliced layout and writing its netlist"
+	$(ECO_LAYPNR) -log $(ECO_OUT)/check.log flow/pce/metal_eco_check.tcl > /dev/null \
+	  || { tail -20 $(ECO_OUT)/check.log; exit 1; }
+	@grep '^metal_eco_check' $(ECO_OUT)/check.log
+	mv $(ECO_OUT)/spliced.def $(ECO_OUT)/pce.def
+	klayout -zz -r flow/lib/merge_gds.py -rd def_file=$(ECO_OUT)/pce.def -rd gds_file=$(ECO_OUT)/pce.gds -rd top=pce
+	python3 scripts/layout/metal_eco.py figures --base $(ECO_OUT)/base.def --base-name $(ECO_BASE)/pce.def \
+	  --new $(ECO_OUT)/pce.def --nets $(ECO_OUT)/nets.txt --route-log $(ECO_OUT)/route.log --out $(ECO_OUT)/figures.txt
