@@ -25,30 +25,18 @@ proc eco_pin {name} {
   return $iterm
 }
 
-# the special wiring of a net as boxes, each {layer x0 y0 x1 y1} or {via name x y}
+# the shapes of a net's special wiring
 proc special_shapes {net} {
-  set shapes {}
+  set count 0
   foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        set via [$box getTechVia]
-        if {$via eq "NULL"} {
-          set via [$box getBlockVia]
-        }
-        lappend shapes [list via [$via getName] {*}[$box getViaXY]]
-      } else {
-        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
+    incr count [llength [$swire getWires]]
   }
-  return $shapes
+  return $count
 }
 
 # a point of an instance's master in the design, and back, for the row orientations
 proc to_design {inst x y} {
   set box [$inst getBBox]
-  set width [expr {[$box xMax] - [$box xMin]}]
-  set height [expr {[$box yMax] - [$box yMin]}]
   switch [$inst getOrient] {
     R0 { return [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}]] }
     MX { return [list [expr {[$box xMin] + $x}] [expr {[$box yMax] - $y}]] }
@@ -69,45 +57,104 @@ proc to_master {inst x y} {
   }
 }
 
-# draw a pad as the model instance has it, on the net of the new one
-proc draw_pad {net inst model shapes} {
-  set tech [ord::get_db_tech]
-  set swire [odb::dbSWire_create $net ROUTED]
-  foreach shape $shapes {
-    if {[lindex $shape 0] eq "via"} {
-      lassign $shape - name x y
-      set via [$tech findVia $name]
-      if {$via eq "NULL"} {
-        set via [[block] findVia $name]
+# Read the pad wire of a model pin as steps {path LAYER} {point X Y} {via NAME} {rect DX0 DY0 DX1 DY1},
+# moved to the same pin of another instance. A pad is a via on the pin with a patch of metal on it.
+proc pad_steps {model inst} {
+  set wire [[$model getNet] getWire]
+  if {$wire eq "NULL" || [llength [[$model getNet] getITerms]] != 1} {
+    error "metal_eco: [[$model getInst] getName] has no pad of its own to copy"
+  }
+  set flip_x [expr {([[$model getInst] getOrient] in {MY R180}) != ([$inst getOrient] in {MY R180})}]
+  set flip_y [expr {([[$model getInst] getOrient] in {MX R180}) != ([$inst getOrient] in {MX R180})}]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set steps {}
+  while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$step == $odb::dbWireDecoder_PATH} {
+      lappend steps [list path [[$decoder getLayer] getName]]
+    } elseif {$step == $odb::dbWireDecoder_POINT} {
+      lappend steps [list point {*}[to_design $inst {*}[to_master [$model getInst] {*}[$decoder getPoint]]]]
+    } elseif {$step == $odb::dbWireDecoder_TECH_VIA} {
+      lappend steps [list via [[$decoder getTechVia] getName]]
+    } elseif {$step == $odb::dbWireDecoder_RECT} {
+      lassign [$decoder getRect] x0 y0 x1 y1
+      if {$flip_x} {
+        lassign [list [expr {-$x1}] [expr {-$x0}]] x0 x1
       }
-      lassign [to_design $inst {*}[to_master $model $x $y]] x y
-      odb::dbSBox_create $swire $via $x $y NONE
+      if {$flip_y} {
+        lassign [list [expr {-$y1}] [expr {-$y0}]] y0 y1
+      }
+      lappend steps [list rect $x0 $y0 $x1 $y1]
     } else {
-      lassign $shape name x0 y0 x1 y1
-      lassign [to_design $inst {*}[to_master $model $x0 $y0]] xa ya
-      lassign [to_design $inst {*}[to_master $model $x1 $y1]] xb yb
-      odb::dbSBox_create $swire [$tech findLayer $name] [expr {min($xa, $xb)}] [expr {min($ya, $yb)}] \
-        [expr {max($xa, $xb)}] [expr {max($ya, $yb)}] NONE
+      error "metal_eco: the pad of [[$model getInst] getName] holds more than vias and patches"
     }
+  }
+  return $steps
+}
+
+# draw pad steps as the net's wire, or with special set as special wiring that the routers keep clear of
+proc draw_pad {net steps special} {
+  set tech [ord::get_db_tech]
+  if {$special} {
+    set swire [odb::dbSWire_create $net ROUTED]
+  } else {
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+  }
+  foreach step $steps {
+    set values [lrange $step 1 end]
+    switch [lindex $step 0] {
+      path {
+        set layer [$tech findLayer {*}$values]
+        if {!$special} {
+          $encoder newPath $layer ROUTED
+        }
+      }
+      point {
+        lassign $values x y
+        if {!$special} {
+          $encoder addPoint $x $y
+        }
+      }
+      via {
+        set via [$tech findVia {*}$values]
+        set layer [$via getTopLayer]
+        if {$special} {
+          odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+          $encoder addTechVia $via
+        }
+      }
+      rect {
+        lassign $values x0 y0 x1 y1
+        if {$special} {
+          odb::dbSBox_create $swire $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}] NONE
+        } else {
+          $encoder addRect $x0 $y0 $x1 $y1
+        }
+      }
+    }
+  }
+  if {$special} {
+    $net setSpecial
+  } else {
+    $encoder end
   }
 }
 
 # pads to copy, read before any edit, since a model pin may itself be moved
-set pad_models {}
+set pad_steps {}
 foreach make $eco_makes {
   lassign $make pin net_name new model
   if {$model eq ""} {
     continue
   }
   set model_term [eco_pin $model]
-  if {[[$model_term getInst] getMaster] ne [[[eco_pin $pin] getInst] getMaster]} {
-    error "metal_eco: pad model $model is not of the master of $pin"
+  set iterm [eco_pin $pin]
+  if {[[$model_term getInst] getMaster] ne [[$iterm getInst] getMaster] || [$model_term getMTerm] ne [$iterm getMTerm]} {
+    error "metal_eco: pad model $model is not the same pin of the same master as $pin"
   }
-  if {[$model_term getNet] eq "NULL" || [llength [[$model_term getNet] getSWires]] == 0} {
-    error "metal_eco: pad model $model has no special wiring"
-  }
-  dict set pad_models $pin [list [$model_term getInst] [special_shapes [$model_term getNet]] \
-    [$model_term isSpecial]]
+  dict set pad_steps $pin [pad_steps $model_term [$iterm getInst]]
 }
 
 # cut the connections, each from the net that the change names
@@ -149,12 +196,7 @@ foreach make $eco_makes {
   dict set changed $net_name {}
   lappend edits [list make $pin $net_name]
   if {$model ne ""} {
-    lassign [dict get $pad_models $pin] model_inst shapes special
-    draw_pad $net [$iterm getInst] $model_inst $shapes
-    if {$special} {
-      $iterm setSpecial
-    }
-    $net setSpecial
+    draw_pad $net [dict get $pad_steps $pin] 1
     lappend pad_nets $net_name
     puts "metal_eco: made $pin on new net $net_name with a pad as on $model"
   } else {
@@ -168,7 +210,7 @@ set removed {}
 foreach net_name [dict keys $changed] {
   set net [[block] findNet $net_name]
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    puts "metal_eco: net $net_name has no connection left and goes, with [llength [special_shapes $net]] special shapes"
+    puts "metal_eco: net $net_name has no connection left and goes, with its wiring"
     odb::dbNet_destroy $net
     dict unset changed $net_name
     lappend removed $net_name
@@ -217,7 +259,7 @@ foreach net_name [dict keys $changed] {
     continue
   }
   if {[$net isSpecial]} {
-    puts "metal_eco: $net_name loses its special wiring, [llength [special_shapes $net]] shapes, and is routed"
+    puts "metal_eco: $net_name loses its special wiring, [special_shapes $net] shapes, and is routed"
     foreach swire [$net getSWires] {
       odb::dbSWire_destroy $swire
     }
@@ -312,6 +354,19 @@ for {set round 1} {1} {incr round} {
   }
 }
 
+# pads as ordinary wire of their nets, as the base draws them
+foreach make $eco_makes {
+  lassign $make pin net_name new model
+  if {$model ne ""} {
+    set net [[block] findNet $net_name]
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    draw_pad $net [dict get $pad_steps $pin] 0
+  }
+}
+
 # Give the held nets back their plain state, without wires, since the DEF writer refuses some of their
 # shapes as special wiring; only the changed nets are taken from this session.
 foreach net_name $held_nets {
@@ -328,10 +383,8 @@ set lists [open $eco_dir/nets.txt w]
 foreach net_name $routed {
   puts $lists "routed $net_name"
 }
-foreach net_name [dict keys $changed] {
-  if {$net_name ni $routed} {
-    puts $lists "special $net_name"
-  }
+foreach net_name $pad_nets {
+  puts $lists "pad $net_name"
 }
 foreach net_name $removed {
   puts $lists "removed $net_name"

@@ -12,7 +12,7 @@ read_def $eco_dir/spliced.def
 set lists [open $eco_dir/nets.txt]
 set changed {}
 foreach line [split [read $lists] "\n"] {
-  if {[lindex $line 0] in {routed special}} {
+  if {[lindex $line 0] in {routed pad}} {
     lappend changed [lindex $line 1]
   }
 }

@@ -156,8 +156,8 @@ class Def:
         return "".join(value for kind, value in self.parts if kind == "text")
 
     def connections(self, name):
-        """The pins of a net over both sections, since a net with a pad has its wiring in one and its pins
-        in the other."""
+        """The pins of a net over both sections, since a special net has its wiring in one and its pins in
+        the other."""
         return Counter(pin for section in NET_SECTIONS if name in self.nets[section]
                        for pin in connections(self.nets[section][name]))
 
@@ -214,14 +214,14 @@ def wiring(statement):
 # the list the routing session writes
 
 def read_nets(path):
-    """Routed, special and removed nets and the edits made, from the routing session's list."""
-    found = {"routed": [], "special": [], "removed": [], "cut": [], "make": []}
+    """Routed, padded and removed nets and the edits made, from the routing session's list."""
+    found = {"routed": [], "pad": [], "removed": [], "cut": [], "make": []}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         words = line.split()
         if not words or words[0] not in found or len(words) != (3 if words[0] in ("cut", "make") else 2):
             raise EcoError(f"{path}, line {number}: {line!r} not read")
         found[words[0]].append(tuple(words[1:]) if len(words) == 3 else words[1])
-    if not found["routed"] and not found["special"] and not found["removed"]:
+    if not found["routed"] and not found["pad"] and not found["removed"]:
         raise EcoError(f"{path} names no changed net")
     return found
 
@@ -231,7 +231,7 @@ def read_nets(path):
 def splice(base, routed, nets):
     """The base layout with the changed nets' statements of the routing session in place of its own."""
     removed = set(nets["removed"])
-    changed = set(nets["routed"]) | set(nets["special"])
+    changed = set(nets["routed"]) | set(nets["pad"])
     for name in changed:
         if routed.section_of(name) is None:
             raise EcoError(f"the routed layout has no net {name}")
@@ -262,7 +262,7 @@ def hold_faults(base, new, nets):
     faults = []
     if base.outside() != new.outside():
         faults += outside_faults(base.outside(), new.outside())
-    changed = set(nets["routed"]) | set(nets["special"]) | set(nets["removed"])
+    changed = set(nets["routed"]) | set(nets["pad"]) | set(nets["removed"])
     for section in NET_SECTIONS:
         for name in sorted(set(base.nets[section]) | set(new.nets[section])):
             if name in changed:
@@ -301,7 +301,7 @@ def first_difference(a, b):
 def connection_faults(base, new, nets):
     """Each changed net's connections against the base's with the edits applied."""
     expected = {name: base.connections(name)
-                for name in set(nets["routed"]) | set(nets["special"]) | set(nets["removed"])}
+                for name in set(nets["routed"]) | set(nets["pad"]) | set(nets["removed"])}
     for pin, name in nets["cut"]:
         if expected.get(name, Counter())[pin] != 1:
             return [f"cut {pin} from {name}, which the base does not connect so"]
@@ -324,7 +324,7 @@ def connection_faults(base, new, nets):
 def self_test(base, new, nets):
     """Plant faults of each kind in the new layout and require the check to find each."""
     unchanged = next(name for name in new.nets["NETS"]
-                     if name not in set(nets["routed"]) | set(nets["special"]) and "ROUTED" in new.nets["NETS"][name])
+                     if name not in set(nets["routed"]) | set(nets["pad"]) and "ROUTED" in new.nets["NETS"][name])
     statement = new.nets["NETS"][unchanged]
     moved_wire = re.sub(r"\( (\d+) ", lambda found: f"( {int(found.group(1)) + 140} ", statement, count=1)
     cell = re.search(r"^(\s*- \S+ \S+ .*\+ PLACED \( )(\d+)", new.outside(), re.M)
@@ -366,7 +366,7 @@ def check(base, new, nets):
         say(f"self-test: {what} was not found")
     say(f"self-test {'pass' if not missed else 'FAIL'}, {4 - len(missed)} of 4 planted faults found")
     faults = hold_faults(base, new, nets)
-    changed = len(nets["routed"]) + len(nets["special"])
+    changed = len(nets["routed"]) + len(nets["pad"])
     held = sum(len(new.nets[section]) for section in NET_SECTIONS) - changed
     for fault in faults[:2 * REPORTED]:
         say("    " + fault)
@@ -389,15 +389,15 @@ def figures(arguments):
     lines = [f"base {arguments.base_name} sha256 {hashlib.sha256(Path(arguments.base).read_bytes()).hexdigest()}"]
     total = [0, 0, 0, 0]
     lines.append(f"{'net':<60} {'wire before um':>15} {'after um':>10} {'vias before':>12} {'after':>6}")
-    for name in nets["routed"]:
+    for name in nets["routed"] + nets["pad"]:
         section = base.section_of(name)
         before = wiring(base.nets[section][name]) if section else (0, 0)
         after = wiring(new.nets["NETS"][name])
         for index, value in enumerate(before + after):
             total[index] += value
         lines.append(f"{name:<60} {before[0] / 1000:>15.2f} {after[0] / 1000:>10.2f} {before[1]:>12} {after[1]:>6}")
-    lines.append(f"{'all routed nets':<60} {total[0] / 1000:>15.2f} {total[2] / 1000:>10.2f} {total[1]:>12} {total[3]:>6}")
-    lines.append(f"nets routed {len(nets['routed'])}, with pads {len(nets['special'])}, removed {len(nets['removed'])}; "
+    lines.append(f"{'all changed nets':<60} {total[0] / 1000:>15.2f} {total[2] / 1000:>10.2f} {total[1]:>12} {total[3]:>6}")
+    lines.append(f"nets routed {len(nets['routed'])}, with pads {len(nets['pad'])}, removed {len(nets['removed'])}; "
                  f"wire added {(total[2] - total[0]) / 1000:.2f} um, vias added {total[3] - total[1]}")
     log = Path(arguments.route_log).read_text()
     for pattern in (r"^metal_eco: held .*$", r"^metal_eco: routed \d+ nets in .*$"):
