@@ -250,8 +250,7 @@ foreach net [[block] getNets] {
 }
 puts "metal_eco: held [llength $held_nets] nets, $held_shapes shapes as special wiring"
 
-# Take the wires off the changed nets. A net with a pad of its own that now gains a load loses the pad and
-# is routed like the others.
+# The changed nets to route. A special net that now gains a load gives up its special wiring first.
 set routed {}
 foreach net_name [dict keys $changed] {
   set net [[block] findNet $net_name]
@@ -265,22 +264,79 @@ foreach net_name [dict keys $changed] {
     }
     $net clearSpecial
   }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
   lappend routed $net_name
 }
 puts "metal_eco: routing [llength $routed] nets: [join $routed]"
 
-# route them round the held wires
-set_routing_layers -signal $signal_layers -clock $clock_layers
-global_route -verbose
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer $top_signal_layer -no_timing -bridge_antennas \
-  -output_drc $eco_dir/drc.rpt
-set markers [detailed_route_num_drvs]
-if {$markers} {
-  error "metal_eco: $markers violations left, see $eco_dir/drc.rpt"
+# take the wires off nets
+proc clear_wires {names} {
+  foreach name $names {
+    set wire [[[block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
 }
+
+# faults that the wiring check finds by metal alone on the named nets: opens, dead ends, rings and joints
+proc wiring_faults {names} {
+  set text ""
+  tee -variable text -quiet {check_wiring -verbose}
+  set plain [lmap name $names { string map {\\ {}} $name }]
+  set faults {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*\S+\s+(\S+)\s} $line -> name] && [string map {\\ {}} $name] in $plain} {
+      lappend faults [string trim $line]
+    }
+  }
+  return $faults
+}
+
+proc route_changed {} {
+  detailed_route -bottom_routing_layer Metal1 -top_routing_layer $::top_signal_layer -no_timing -bridge_antennas \
+    -output_drc $::eco_dir/drc.rpt
+}
+
+# Mend the changed nets: each keeps its wires, and the router redraws only what no longer fits its pins,
+# which keeps the change to the layers near the edits. A kept wire over a pin that its net has lost can
+# shut that pin in for the net that gains it (DRT-0073). So where mending stops the router or leaves a
+# violation or a wiring fault, the nets that lost a pin are routed from scratch and the others mended,
+# and then all of them from scratch, as a change that asks for it is from the start.
+set losers {}
+foreach edit $edits {
+  lassign $edit kind pin net_name
+  if {$kind eq "cut" && $net_name in $routed && $net_name ni $losers} {
+    lappend losers $net_name
+  }
+}
+set attempts [expr {$eco_reroute ? [list $routed] : [list {} $losers $routed]}]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach cleared $attempts {
+  if {$cleared eq [lindex $attempts 0]} {
+    clear_wires $cleared
+    global_route -verbose
+  } else {
+    global_route -start_incremental
+    clear_wires $cleared
+    global_route -end_incremental
+  }
+  if {[catch route_changed message]} {
+    set markers 0
+    set faults [list "the router stopped: $message"]
+  } else {
+    set markers [detailed_route_num_drvs]
+    set faults [wiring_faults $routed]
+  }
+  if {!$markers && ![llength $faults]} {
+    break
+  }
+  puts "metal_eco: with [llength $cleared] nets routed from scratch, $markers violations and [llength $faults]\
+    faults are left, such as [lindex $faults 0]"
+}
+if {$markers || [llength $faults]} {
+  error "metal_eco: $markers violations left, see $eco_dir/drc.rpt, and wiring faults [join $faults {; }]"
+}
+puts "metal_eco: [llength $cleared] nets routed from scratch, [expr {[llength $routed] - [llength $cleared]}] mended"
 
 # Antennas on the changed nets. The detailed router has already bridged what it could by layers; a net
 # that still breaks the rules takes the nearest spare antenna diode, whose tie net is then routed again.
@@ -347,10 +403,10 @@ for {set round 1} {1} {incr round} {
     puts "metal_eco: spare diode [$best getName] joins $net_name, [um $best_distance] um from its centre"
   }
   global_route -end_incremental
-  detailed_route -bottom_routing_layer Metal1 -top_routing_layer $top_signal_layer -no_timing -bridge_antennas \
-    -output_drc $eco_dir/drc.rpt
-  if {[detailed_route_num_drvs]} {
-    error "metal_eco: [detailed_route_num_drvs] violations left after the diodes, see $eco_dir/drc.rpt"
+  route_changed
+  set faults [wiring_faults $routed]
+  if {[detailed_route_num_drvs] || [llength $faults]} {
+    error "metal_eco: [detailed_route_num_drvs] violations and [llength $faults] wiring faults left after the diodes"
   }
 }
 

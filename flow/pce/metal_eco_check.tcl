@@ -11,9 +11,13 @@ read_def $eco_dir/spliced.def
 # the changed nets, from the routing session's list
 set lists [open $eco_dir/nets.txt]
 set changed {}
+set routed {}
 foreach line [split [read $lists] "\n"] {
-  if {[lindex $line 0] in {routed pad}} {
-    lappend changed [lindex $line 1]
+  if {[regexp {^(routed|pad) (\S+)$} $line -> kind name]} {
+    lappend changed $name
+    if {$kind eq "routed"} {
+      lappend routed $name
+    }
   }
 }
 close $lists
@@ -53,8 +57,21 @@ foreach net_name $changed {
   incr antennas [check_antennas -net $net_name -report_file $eco_dir/check_antenna.rpt]
 }
 
-puts "metal_eco_check: [llength $changed] changed nets, $markers markers, $antennas antenna violations"
-if {$markers || $antennas} {
+# opens, dead ends and rings of the routed nets; a pad is a dead end by design
+set text ""
+tee -variable text -quiet {check_wiring -verbose}
+set plain [lmap name $routed { string map {\\ {}} $name }]
+set wiring 0
+foreach line [split $text "\n"] {
+  if {[regexp {^\s*\S+\s+(\S+)\s} $line -> name] && [string map {\\ {}} $name] in $plain} {
+    puts "metal_eco_check: [string trim $line]"
+    incr wiring
+  }
+}
+
+puts "metal_eco_check: [llength $changed] changed nets, $markers markers, $antennas antenna violations,\
+  $wiring wiring faults"
+if {$markers || $antennas || $wiring} {
   error "metal_eco_check: the spliced layout breaks the rules"
 }
 

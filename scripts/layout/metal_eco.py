@@ -31,7 +31,7 @@ def read_change(path):
         change = tomllib.loads(Path(path).read_text())
     except (OSError, tomllib.TOMLDecodeError) as problem:
         raise EcoError(f"cannot read {path}: {problem}")
-    unknown = set(change) - {"title", "reason", "cut", "make"}
+    unknown = set(change) - {"title", "reason", "reroute", "cut", "make"}
     if unknown:
         raise EcoError(f"{path}: unknown keys {', '.join(sorted(unknown))}")
     cuts, makes = [], []
@@ -48,10 +48,12 @@ def read_change(path):
         makes.append((pin_name(entry["pin"], path), net_name(entry["net"], path), bool(entry.get("new", False)), pad))
     if not cuts and not makes:
         raise EcoError(f"{path} changes nothing")
+    if not isinstance(change.get("reroute", False), bool):
+        raise EcoError(f"{path}: reroute is true or false")
     pins = [pin for pin, _ in cuts]
     if len(set(pins)) != len(pins) or len({make[0] for make in makes}) != len(makes):
         raise EcoError(f"{path} cuts or makes a pin twice")
-    return cuts, makes
+    return cuts, makes, change.get("reroute", False)
 
 
 def pin_name(text, path):
@@ -67,8 +69,9 @@ def net_name(text, path):
 
 
 def write_change(arguments):
-    cuts, makes = read_change(arguments.change)
-    lines = ["# written by scripts/layout/metal_eco.py from the change file", "set eco_cuts {"]
+    cuts, makes, reroute = read_change(arguments.change)
+    lines = ["# written by scripts/layout/metal_eco.py from the change file", f"set eco_reroute {int(reroute)}",
+             "set eco_cuts {"]
     lines += [f"  {{{{{pin}}} {{{net}}}}}" for pin, net in cuts]
     lines += ["}", "set eco_makes {"]
     lines += [f"  {{{{{pin}}} {{{net}}} {int(new)} {{{pad}}}}}" for pin, net, new, pad in makes]
@@ -209,6 +212,33 @@ def wiring(statement):
             vias += 1
             index += 1
     return length, vias
+
+
+def parts(statement):
+    """The routing parts of a net statement, one a NEW, with the * shorthand as written."""
+    found = re.search(r"\+ (?:ROUTED|FIXED|COVER) (.*)$", statement, re.S)
+    if not found:
+        return []
+    body = found.group(1).rstrip().rstrip(";")
+    return [" ".join(part.split()) for part in re.split(r"\bNEW\b", body)]
+
+
+def layer_order(name):
+    found = re.fullmatch(r"(Metal|Via|TopMetal|TopVia)(\d)", name)
+    return (("Metal", "Via", "TopMetal", "TopVia").index(found.group(1)) // 2 * 20 + 2 * int(found.group(2))
+            + found.group(1).startswith(("Via", "TopVia"))) if found else 99
+
+
+def masks(part):
+    """The layers that a routing part draws on: its metal, and for a via its cut and the metal above."""
+    words = part.split()
+    found = {words[0]}
+    for word in words[1:]:
+        via = re.match(r"(Top)?Via(\d)", word)
+        if via:
+            top = int(via.group(2)) + (0 if via.group(1) else 1)
+            found |= {f"{via.group(1) or ''}Via{via.group(2)}", f"{via.group(1) or ''}Metal{top}"}
+    return found
 
 
 # the list the routing session writes
@@ -389,16 +419,26 @@ def figures(arguments):
     lines = [f"base {arguments.base_name} sha256 {hashlib.sha256(Path(arguments.base).read_bytes()).hexdigest()}"]
     total = [0, 0, 0, 0]
     lines.append(f"{'net':<60} {'wire before um':>15} {'after um':>10} {'vias before':>12} {'after':>6}")
-    for name in nets["routed"] + nets["pad"]:
-        section = base.section_of(name)
-        before = wiring(base.nets[section][name]) if section else (0, 0)
-        after = wiring(new.nets["NETS"][name])
+    for name in nets["routed"] + nets["pad"] + nets["removed"]:
+        before = wiring(base.nets["NETS"][name]) if name in base.nets["NETS"] else (0, 0)
+        after = wiring(new.nets["NETS"][name]) if name in new.nets["NETS"] else (0, 0)
         for index, value in enumerate(before + after):
             total[index] += value
         lines.append(f"{name:<60} {before[0] / 1000:>15.2f} {after[0] / 1000:>10.2f} {before[1]:>12} {after[1]:>6}")
+    changed_layers = set()
+    kept = total_parts = 0
+    for name in nets["routed"] + nets["pad"] + nets["removed"]:
+        before = parts(base.nets["NETS"][name]) if name in base.nets["NETS"] else []
+        after = parts(new.nets["NETS"][name]) if name in new.nets["NETS"] else []
+        kept += sum((Counter(before) & Counter(after)).values())
+        total_parts += len(before)
+        for part in (Counter(before) - Counter(after)) + (Counter(after) - Counter(before)):
+            changed_layers |= masks(part)
     lines.append(f"{'all changed nets':<60} {total[0] / 1000:>15.2f} {total[2] / 1000:>10.2f} {total[1]:>12} {total[3]:>6}")
     lines.append(f"nets routed {len(nets['routed'])}, with pads {len(nets['pad'])}, removed {len(nets['removed'])}; "
                  f"wire added {(total[2] - total[0]) / 1000:.2f} um, vias added {total[3] - total[1]}")
+    lines.append(f"wiring parts of the changed nets kept {kept} of {total_parts}; layers drawn anew: "
+                 f"{' '.join(sorted(changed_layers, key=layer_order)) or 'none'}")
     log = Path(arguments.route_log).read_text()
     for pattern in (r"^metal_eco: held .*$", r"^metal_eco: routed \d+ nets in .*$"):
         found = re.search(pattern, log, re.M)
