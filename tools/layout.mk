@@ -64,11 +64,12 @@ spare-faults: $(PCE_BUILD)/$(SPARE_STAGE)/pce.odb tests/layout/spare_faults.tcl
 # Metal-only change on a copy of a final layout: ECO_BASE is the final folder, ECO_CHANGE the change file
 # and ECO_OUT the folder that gets the copy, the changed DEF, netlist and GDS, and the figures.
 ECO_THREADS := 4
-ECO_ENV = $(LAYOUT_ENV) PCE_THREADS=$(ECO_THREADS) ECO_DIR=$(ECO_OUT)
+ECO_ENV = $(LAYOUT_ENV) PCE_THREADS=$(ECO_THREADS) ECO_DIR=$(ECO_OUT) ECO_HOOKS=tools/metal_eco_hooks.tcl
 ECO_LAYPNR = $(ECO_ENV) $(LAYPNR) -threads $(ECO_THREADS) -no_splash -exit
 
 .PHONY: metal-eco
-metal-eco: flow/pce/metal_eco.tcl flow/pce/metal_eco_check.tcl scripts/layout/metal_eco.py flow/lib/merge_gds.py
+metal-eco: flow/pce/metal_eco.tcl flow/pce/metal_eco_check.tcl tools/metal_eco_hooks.tcl scripts/layout/metal_eco.py \
+  flow/lib/merge_gds.py
 	test -n "$(ECO_BASE)" && test -n "$(ECO_CHANGE)" && test -n "$(ECO_OUT)"
 	test "$(abspath $(ECO_OUT))" != "$(abspath $(ECO_BASE))"
 	mkdir -p $(ECO_OUT)
