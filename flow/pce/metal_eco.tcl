@@ -11,6 +11,10 @@ read_views
 read_def $eco_dir/base.def
 source $eco_dir/change.tcl
 
+# the layout tool's own steps: route_changed routes the changed nets without timing and cures antennas by
+# layers alone, and wiring_faults lists the opens, dead ends and rings of named nets
+source $::env(ECO_HOOKS)
+
 # the pin of an INSTANCE/PIN name, or an error
 proc eco_pin {name} {
   set split [string last / $name]
@@ -276,25 +280,6 @@ proc clear_wires {names} {
       odb::dbWire_destroy $wire
     }
   }
-}
-
-# faults that the wiring check finds by metal alone on the named nets: opens, dead ends, rings and joints
-proc wiring_faults {names} {
-  set text ""
-  tee -variable text -quiet {check_wiring -verbose}
-  set plain [lmap name $names { string map {\\ {}} $name }]
-  set faults {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^\s*\S+\s+(\S+)\s} $line -> name] && [string map {\\ {}} $name] in $plain} {
-      lappend faults [string trim $line]
-    }
-  }
-  return $faults
-}
-
-proc route_changed {} {
-  detailed_route -bottom_routing_layer Metal1 -top_routing_layer $::top_signal_layer -no_timing -bridge_antennas \
-    -output_drc $::eco_dir/drc.rpt
 }
 
 # Mend the changed nets: each keeps its wires, and the router redraws only what no longer fits its pins,

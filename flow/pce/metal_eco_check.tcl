@@ -8,6 +8,9 @@ set eco_dir $::env(ECO_DIR)
 read_views
 read_def $eco_dir/spliced.def
 
+# the layout tool's own wiring check, wiring_faults
+source $::env(ECO_HOOKS)
+
 # the changed nets, from the routing session's list
 set lists [open $eco_dir/nets.txt]
 set changed {}
@@ -58,16 +61,11 @@ foreach net_name $changed {
 }
 
 # opens, dead ends and rings of the routed nets; a pad is a dead end by design
-set text ""
-tee -variable text -quiet {check_wiring -verbose}
-set plain [lmap name $routed { string map {\\ {}} $name }]
-set wiring 0
-foreach line [split $text "\n"] {
-  if {[regexp {^\s*\S+\s+(\S+)\s} $line -> name] && [string map {\\ {}} $name] in $plain} {
-    puts "metal_eco_check: [string trim $line]"
-    incr wiring
-  }
+set faults [wiring_faults $routed]
+foreach fault $faults {
+  puts "metal_eco_check: $fault"
 }
+set wiring [llength $faults]
 
 puts "metal_eco_check: [llength $changed] changed nets, $markers markers, $antennas antenna violations,\
   $wiring wiring faults"
