@@ -375,7 +375,7 @@ for example:
 
    make revision-check REVISION_FLIP="0 1" REVISION_EXPECT=0x50434502
 
-On the synthesized netlist of commit 02f1650 (run revision_1) each case took
+On the synthesized netlist of commit b6adc30 (run revision_1) each case took
 about a second:
 
 .. list-table::
@@ -451,7 +451,7 @@ A third mutant, the start flag of the last lane stage stuck at 1 in the
 drain's trigger, is proved equivalent by the check, because a report bit is
 always accompanied by its start bit through the same registers.
 
-With the revision wrapper in the RTL (commit 978fa39) the check ran again as
+With the revision wrapper in the RTL (commit d91de6f) the check ran again as
 at a release, with the locked testbench alone, on the default draw and seeds
 1 to 3. The sign-off does not take ``--release`` together with ``--only``, so
 these runs read a copy of the sign-off configuration without the

@@ -4,15 +4,15 @@ Spare cell clusters
 Runs spares_a, spares_a2, spares_b and spares_c, each from the floorplan to
 the GDS with ``make final`` on 8 threads (about 4 minutes each). spares_a ran
 on release 1.2's netlist, before the revision cells reached the RTL, with the
-flow of commit b3d5bf0 before two edits that leave that netlist's layout as
+flow of commit f613eda before two edits that leave that netlist's layout as
 it is: the drawing of the revision pads and a rewrite of the scan stage's
 lookup of each tree's clock and reset. The other three ran on the netlist with the sixteen
-revision cells: spares_a2 and spares_b with the flow of b3d5bf0, spares_c
-with that of 140544d, which only moves the report of the flops' reach from
+revision cells: spares_a2 and spares_b with the flow of f613eda, spares_c
+with that of 197b1f0, which only moves the report of the flops' reach from
 the scan stage to the placement and gives the same layout as spares_b.
 Release 1.2's own run (signoff_4's flow) is the reference. spares_d ran the
-flow of b53a649, which adds only the floorplan's report of utilization with
-the spares, and spares_e that of 6ea9632, which only tidies the floorplan
+flow of 8914ae8, which adds only the floorplan's report of utilization with
+the spares, and spares_e that of 7bfbc1a, which only tidies the floorplan
 script. Both wrote a final DEF equal to spares_c's.
 
 What was added
