@@ -348,7 +348,8 @@ metal and via layers only.
        stage and around clock_tree_synthesis.
      - A check at the end of every stage that each spare keeps its name,
        master, place and nets; ``make spare-faults`` plants seven faults in
-       a saved stage and the check stops on each (run spares_1).
+       a saved stage and the check stops on each (``runs/spares_1.rst``,
+       on the layout of run spares_c).
    * - E3
      - medium
      - Spare flops clocked at the floorplan, before any cell is placed, get

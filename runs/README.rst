@@ -284,21 +284,8 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      -
      - power_2.rst
-   * - eco_ready_1
-     - 6955fe7 (scripts)
-     - make eco-ready on a layout of the spare-cell flow before its
-       integration (91 clusters, 1,547 cells) and that layout's own power
-       check (29.63 mW in WIDE); the spares take 1.600 mW, and 3 of 182 ties
-       have no Via1 on their pin
-     -
-     -
-     -
-     -
-     -
-     -
-     - eco_ready_1.rst
    * - spares_a
-     - b3d5bf0
+     - f613eda
      - GDS, release 1.2's netlist, spare clusters against the keep-outs
      - +0.975
      - 0
@@ -308,7 +295,7 @@ record of each such run, with the reports that decided it, is in this folder.
      - 852,356
      - spares_1.rst
    * - spares_a2
-     - b3d5bf0
+     - f613eda
      - GDS, spare clusters against the keep-outs
      - +0.802
      - 0
@@ -318,9 +305,9 @@ record of each such run, with the reports that decided it, is in this folder.
      - 856,232
      - spares_1.rst
    * - spares_c
-     - 140544d
+     - 197b1f0
      - GDS, spare clusters 40 um clear of the keep-outs (spares_b is the same
-       layout from b3d5bf0)
+       layout from f613eda)
      - +0.903
      - 0
      - +0.095
@@ -328,3 +315,123 @@ record of each such run, with the reports that decided it, is in this folder.
      - 0 (router)
      - 857,569
      - spares_1.rst
+   * - mutants_default, mutants_1 to mutants_3
+     - d91de6f
+     - the sign-off's mutant check on the RTL with the revision wrapper, counted as at a release, default draw and seeds 1 to 3: 27/30 and 18/20, 24/30 and 17/20, 27/30 and 19/20, 28/30 and 17/20
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_3.rst
+   * - revision_1
+     - b6adc30
+     - make revision-check on the synthesized netlist: a copy with bit 0 moved reads 0x50434500, bits 0 and 1 moved 0x50434502, the netlist as it stands 0x50434501
+     -
+     -
+     -
+     -
+     -
+     -
+     - doc/verification.rst
+   * - rebuild_1_2
+     - 9b066e0
+     - make rebuild-base of release 1.2's commit from an empty folder: the final DEF equals the released one byte for byte
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_3.rst
+   * - signoff_5
+     - 025e766
+     - clean clone, synthesis to GDS with the spare cells, full sign-off with --record, own checks and clock-switch check: SIGNOFF PASS, 28.81 mW
+     - +0.867
+     - 0
+     - +0.067
+     - none, the pin-access share included
+     - 0
+     - 854,087
+     - release_1_3.rst, signoff.csv
+   * - release_1_3
+     - 025e766
+     - the release sign-off in the same clone
+     - +0.867
+     - 0
+     - +0.067
+     -
+     - 0
+     - 854,087
+     - release_1_3.rst
+   * - rebuild_1_3
+     - 025e766
+     - make rebuild-base in another clone: final DEF and GDS equal to signoff_5's
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_3.rst, base_1_3.sha256
+   * - handoff_5
+     - 025e766
+     - make handoff in the release clone
+     - +0.793 (hand-off parasitics)
+     - 0
+     - +0.062
+     -
+     -
+     -
+     - release_1_3.rst
+   * - switching_4
+     - 025e766
+     - make switching-record in the release clone
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_3.rst, switching.rst
+   * - power_prec_1_3
+     - 025e766
+     - the power check on the PREC workload in the release clone (13.16 mW)
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_3.rst
+   * - revision_2
+     - 025e766
+     - make revision-check on the final netlist, bit 0 moved and as it stands
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_3.rst
+   * - eco_ready_1
+     - 025e766
+     - make eco-ready on the release layout and signoff_5's power check, against release 1.2's: 96.4 um reach on the core tree, all 4,732 spare pins with access points, all 182 ties with a Via1, spares 1.549 mW
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_ready_1.rst
+   * - eco_trial_1
+     - 025e766 with the stage of 43301f4 (d1bbc1d gives the same result)
+     - the metal-only stage on a copy of signoff_5's final layout: revision 0x02 and a spare xor2 before a register; frozen, routing, DRC and LVS checks each in a run of its own
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - eco_trial_1.rst

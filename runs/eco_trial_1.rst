@@ -7,14 +7,18 @@ of change that release 1.4 will make: the revision byte raised to 0x02 and one
 spare gate wired into a register's fan-in. It is a trial. Nothing of it is
 released, and release 1.3's layout is left as it was.
 
-The stage and its checks were first run on release 1.2's final layout with a
-stand-in change, since 1.2 has no spare cells. The results below come from
-the stage as committed in 35427ff, on four threads. The stage of be64296,
-which takes the layout tool's own steps from ``tools/metal_eco_hooks.tcl``,
-wrote the same DEF and netlist for both changes, byte for byte.
+The stage was first run on release 1.2's final layout with a stand-in change,
+since 1.2 has no spare cells, and then on a layout of the spare-cell flow
+built before the release, whose figures the sections on the change, the
+stage and the held nets give. The result that counts is the run on the
+release's own final layout, the DEF of run signoff_5 (section "On the release
+layout"), with the stage of commit 43301f4, in a clone of the release commit
+with that stage added. The stage at the head of the repository (commit
+d1bbc1d, which takes the layout tool's own steps from hooks) wrote the same
+DEF, GDS and netlist from that base, byte for byte.
 
-Base
-----
+Base before the release
+-----------------------
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +26,8 @@ Base
    * - item
      - value
    * - base
-     - release 1.3's final DEF, built while 1.3 was under way
+     - a final DEF of the spare-cell flow built before the release (the
+       flow of the release without the gates moved to their flops' centre)
    * - SHA-256 of the base DEF
      - 0e068670b89f873df7d55bf552695c546eadfbd52141aabcdab8aaa9231d2a80
    * - components, nets
@@ -185,8 +190,8 @@ net's statement either. The trial therefore does not show that hazard. The
 stage holds the other nets by construction and checks that it did, so it does
 not depend on the router leaving them alone.
 
-Sign-off and other checks
--------------------------
+Sign-off and other checks before the release
+--------------------------------------------
 
 ``signoff/pce_eco_trial.toml``, each check run on its own:
 
@@ -236,33 +241,63 @@ REVISION_EXPECT=0x50434502`` read the ID on the trial's netlist:
 On the base's netlist the same check read 0x50434501, and on the trial's
 netlist with 0x50434501 expected it failed.
 
-The same change on a later build of 1.3
----------------------------------------
+On the release layout
+---------------------
 
-A later build of release 1.3 (SHA-256 992b02b5...2f5b82bf, 125,632
-components and 40,357 nets) has the same revision nets, the same spare
-cluster 26 and the same ``_09136_``, so the same change file applies to it.
-The stage mended all six nets there too and kept 129 of 147 wiring parts. It
-drew anew on Metal1 to Metal4 with Via1 to Via3, since the new net
-``spare_26_xor2_x`` took six vias there against two on the first base.
+Release 1.3's final DEF (run signoff_5, SHA-256
+992b02b5d9947d53b38665abbc7565493c95507ae6eb96afa7e33015f25b82bf, 125,632
+components and 40,357 nets, equal to ``runs/base_1_3.sha256``) has the same
+revision nets, the same spare cluster 26 and the same ``_09136_``, so the
+same change file applies to it. The stage mended all six nets there too and
+kept 129 of 147 wiring parts. It drew anew on Metal1 to Metal4 with Via1 to
+Via3, since the new net ``spare_26_xor2_x`` took six vias there against two
+on the first base. Each check ran with ``signoff/pce_eco_trial.toml`` and an
+``--out`` of its own.
+
+::
+
+    metal_eco: held 40350 nets, 717949 shapes as special wiring
+    metal_eco: 0 nets routed from scratch, 6 mended
+    metal_eco: self-test pass, 4 of 4 planted faults found
+    metal_eco: hold check pass: cells, pins and all outside the nets equal, 40352 nets (supplies included) equal byte for byte, 8 changed, 2 removed
+    metal_eco_check: 8 changed nets, 0 markers, 0 antenna violations, 0 wiring faults
+    metal_eco: nets routed 6, with pads 2, removed 2; wire added 5.30 um, vias added 14
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - result
+     - run folder
    * - stage, hold check
-     - pass, 40,350 nets held, 5.30 um of wire and 14 vias added, 29 s
-   * - frozen, run release_frozen
-     - PASS, 4 of 4 items, nets_rerouted 10
-   * - routing, run release_routing
-     - PASS, 6 of 6 items
-   * - entry-compare against that base
-     - PASS
-   * - revision read
-     - 0x50434502, REVISION PASS
-
-DRC and LVS were not run on this second result.
+     - pass, 40,350 nets held, 5.30 um of wire and 14 vias added, 36 s
+     - eco_trial
+   * - frozen (base_layers, pins, pin_order, outline)
+     - PASS, 4 of 4 items: base layers, pins, pin order and outline with 0
+       changes; cells added, removed, resized and moved 0, nets rerouted 10
+     - trial_frozen
+   * - routing
+     - PASS, 6 of 6 items, wire length 2,460,200 um
+     - trial_routing
+   * - drc
+     - PASS, 3 of 3 items, in 42 minutes: 862 rules of the kit's deck, no
+       marker (density rules not run); the GDS equal to the DEF in wires and
+       cells
+     - trial_drc
+   * - lvs
+     - PASS, 12 of 12 items, in 12 minutes (the kit's SRAMs as black boxes)
+     - trial_lvs
+   * - ``make entry-compare`` against the base
+     - PASS: rows, cells, own nets (18), clock pins and other cells equal, and
+       no count of other nets' wires inside the entry's rows differs
+     -
+   * - ``make entry-compare`` against release 1.1's final DEF
+     - PASS, as for the release layout itself
+     -
+   * - ``make revision-check REVISION_FLIP= REVISION_EXPECT=0x50434502`` on
+       the trial's netlist
+     - ID read 0x50434502, REVISION PASS
+     -
 
 Stand-in on release 1.2
 -----------------------
@@ -330,11 +365,11 @@ What failed or was not checked
 - The third attempt, every changed net routed from scratch after a failed
   second attempt, has not been needed. Routing from scratch ran in an
   earlier version of the stage, on both layouts.
-- The base of the signed-off trial is 1.3's layout while 1.3 was under way.
-  On the later build the change passed the stage, frozen, routing,
-  entry-compare and the revision read, and DRC and LVS were not run there.
-  The net names ``_00241_``, ``_00242_`` and ``_09136_`` come from synthesis,
-  so a base synthesized again needs the change file read again from it.
+- The net names ``_00241_``, ``_00242_`` and ``_09136_`` come from
+  synthesis, so a base synthesized again needs the change file read again
+  from it.
+- The revision bits' nets on the release layout were mended on Metal1 to
+  Metal4.
 - The stage's check session runs the router's checker only over each changed
   net's area; the sign-off's routing and drc checks cover the whole block.
 - DRC ran without the kit's density rules, as at every release.
