@@ -375,6 +375,16 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      -
      - release_1_3.rst, base_1_3.sha256
+   * - rebuild_1_3_check
+     - 025e766
+     - make rebuild-base with a hash file changed in one digit: the same DEF and GDS hashes again, and the rule fails on the comparison
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_3.rst
    * - handoff_5
      - 025e766
      - make handoff in the release clone

@@ -315,7 +315,10 @@ Two builds
 
 ``runs/base_1_3.sha256``, written by ``make rebuild-base``, holds these
 hashes; ``make rebuild-base BASE_COMMIT=025e766
-BASE_HASHES=runs/base_1_3.sha256`` fails unless a rebuild gives them. Both
+BASE_HASHES=runs/base_1_3.sha256`` fails unless a rebuild gives them: a
+third build of the commit, given a copy of the file with one digit changed,
+wrote the same two hashes again and failed on the comparison (run
+rebuild_1_3_check). Both
 builds ran at the thread counts that the flow pins (synthesis 4, layout 8)
 on a loaded machine. Release 1.2's commit, rebuilt the same way (run
 rebuild_1_2), gave its released final DEF byte for byte; its GDS differs,
