@@ -392,7 +392,7 @@ with the active bank of the running mode. The active copies can be read at
    * - 0x0000
      - ID
      - read
-     - 0x50434501
+     - 0x50434502
      - bits 31:8 the block identity 0x504345, bits 7:0 the revision
    * - 0x0001
      - CONTROL
@@ -417,18 +417,28 @@ with the active bank of the running mode. The active copies can be read at
      - bits 15:0, frames without a flag before smp_range falls
    * - 0x0005
      - SPACING_COUNT
-     - read
+     - read, write
      - 0
-     - bits 15:0, frames dropped for their spacing, saturating
+     - bits 15:0, frames dropped for their spacing, saturating at 0xFFFF; a
+       write of any data clears the count
    * - 0x1000 to 0x11FF
      - SINE
      - read, write
      - undefined
      - sine table word k at 0x1000 + k
 
-The revision in the low byte of ID is 0x01 in this release. It is set in
-metal, so a later revision of the block reads another value there with the
-same identity above it.
+The revision in the low byte of ID is 0x02 in release 1.4. Release 1.3, the
+base layout, reads 0x01 and ignores a write of SPACING_COUNT. The revision is
+set in metal, so a later revision of the block reads another value there with
+the same identity above it.
+
+A write of SPACING_COUNT clears the count at one core clock edge, three to
+five core cycles after its word is taken (under 62 ns in PREC), or once the
+core clock runs again if a mode switch has stopped it. Every frame dropped
+after that edge is counted, and a frame dropped at that edge is counted too,
+so the count then reads 1. Software can therefore read the count, write it,
+and later read the drops since the write. A write to any other address leaves
+the count alone.
 
 .. list-table:: Per-mode registers, at the bank's base plus the offset
    :header-rows: 1
@@ -619,7 +629,10 @@ pkt_rx_ready falls one fabric cycle after rst_fab_n falls, and within four
 fabric cycles after rst_core_n falls, once the fabric side has seen the core
 reset. It stays 0 until both domains have left reset. Words taken in those
 few cycles belong to a packet that is then discarded. A configuration write or read that was in flight at either reset
-is dropped. After a core reset alone, the parser discards the rest of a
+is dropped, and the host repeats it. A write in flight at a fabric reset
+alone can still reach the core before the core sees the reset and take
+effect; repeating it is harmless for every register except SPACING_COUNT
+(Requests that meet). After a core reset alone, the parser discards the rest of a
 configuration packet it had started, up to pkt_rx_last. During a fabric reset
 periods still close; their packets, and the packet being written into the
 queue, are lost and counted.
@@ -650,3 +663,9 @@ Requests that meet
      - the packet is lost and counted
    * - queue without room for a read response
      - the read waits for room; the link stays stalled
+   * - SPACING_COUNT write and a dropped frame at the same core edge
+     - the drop is counted: the count reads 1
+   * - SPACING_COUNT write in flight when rst_fab_n falls
+     - may or may not clear the count, since the request can reach the core
+       before the core sees the fabric reset; read the count again after a
+       fabric reset

@@ -1124,16 +1124,17 @@ hold repair, the diode an antenna repair, and the tie pins a constant.
 Revision
 ~~~~~~~~
 
-The low byte of the ID register is the block's revision, 0x01 in this
-release, and the three bytes above it are the constant 0x504345. The
-revision comes from eight revision cells, so that a later revision of the
-block can be told from its ID after a change of Metal2 alone. The cells stand
+The low byte of the ID register is the block's revision, and the three bytes
+above it are the constant 0x504345. Release 1.3, the base, reads 0x01 there.
+Release 1.4 reads 0x02 (section Spacing count clear). The revision comes from
+eight revision cells, so that a later revision of the block can be told from
+its ID after a change of metal and vias alone. The cells stand
 in the module pce_revision, which the configuration unit instantiates as
 u_revision and reads in the ID case of its register read.
 
 Each bit is a pair of cells side by side, a tie-high (sg13g2_tiehi, pin L_HI)
 and a tie-low (sg13g2_tielo, pin L_LO), and the bit's net is joined to one of
-them in Metal2. The other cell drives a spare net of its own.
+them. The other cell drives a spare net of its own. The table gives the base.
 
 .. list-table::
    :header-rows: 1
@@ -1152,8 +1153,11 @@ them in Metal2. The other cell drives a spare net of its own.
      - bitN_spare_high
 
 Both pins of every pair have a Via1 and a Metal2 pad, so that either cell can
-take the bit. To set another revision, you move the Metal2 wire of each bit
-that changes from the pad of one cell to the pad of the other. The layout
+take the bit. To set another revision, you move each bit that changes from
+one cell to the other with the metal-only stage (pce metal-only changes). The
+stage routes the moved nets on the layers that the router picks, not on Metal2
+alone: the trial and release 1.4 drew them on Metal1 to Metal4 (runs
+eco_trial_1 and change_1). The layout
 keeps the sixteen cells as they are (dont_touch) and places the pairs by
 script.
 
@@ -1163,7 +1167,7 @@ Synthesis reads pce_revision as a black box and then links the cell netlist
 the equivalence check and the sign-off read therefore holds the cells. A
 module that is merely kept would not do, because synthesis passes the
 constant outputs of a kept module on to their readers. The ID read would then
-fold the ties' values and leave the cells unread, and a Metal2 change of a
+fold the ties' values and leave the cells unread, and a metal change of a
 pair would leave ID at 0x50434501 while the testbench, the equivalence check
 and the sign-off's checks against the RTL all pass. With the black box, each
 revision bit is read by one gate of the read mux and reaches the same bit of
@@ -1181,6 +1185,118 @@ sign-off's coverage check counts no line or branch in pce_revision, whose
 only statement is a continuous assignment, so the module needs no coverage
 exclusion. An exclusion would match nothing, and the check fails such an
 exclusion (run function_1).
+
+Spacing count clear
+-------------------
+
+Release 1.4 changes the function of release 1.3's base in metal and via
+layers alone. SPACING_COUNT counts frames dropped for their spacing and
+saturates at 0xFFFF. In release 1.3 a write of it is ignored, so once the
+count saturates it stays at 0xFFFF until a core reset, and software cannot
+count drops over an interval. In release 1.4 a write of SPACING_COUNT, of any
+data, clears the count, and the revision byte of ID reads 0x02. Ports, modes,
+constraints, outline, pin order, scan chains, clock trees, the clock entry and
+the place of every cell stay as in release 1.3.
+
+Logic
+~~~~~
+
+The configuration unit decodes the write in DECODE like the other register
+writes, and drives ``spacing_clear`` to the capture unit for that one cycle:
+
+.. code-block:: systemverilog
+
+   spacing_clear = register_write & (request_address == ADDR_SPACING_COUNT);
+
+The count's next state in the capture unit is then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spacing_clear
+     - frame dropped
+     - count
+     - next count
+   * - 1
+     - 0
+     - any
+     - 0
+   * - 1
+     - 1
+     - any
+     - 1
+   * - 0
+     - 1
+     - below 0xFFFF
+     - count + 1
+   * - 0
+     - 1
+     - 0xFFFF
+     - 0xFFFF
+   * - 0
+     - 0
+     - any
+     - count
+
+A drop in the cycle of the clear is counted, so no drop is lost to a clear.
+The testbench cannot place that cycle from the ports, because the write
+crosses from clk_fab by the request synchronizer. An assertion beside the
+count checks both clear rows in every simulation, and a proof of the count's
+next state covers the table at 0 and at 0xFFFF (pce verification, Spacing
+count proof). The count's flops are not clock-gated, so no gate enable
+changes.
+
+At the ports, a clear takes effect at one core clock edge after the write's
+word is taken, within the bound that the interface document gives for a
+register write, and every frame dropped after that edge is counted. A write
+to any other address leaves the count alone. A write in flight when rst_fab_n
+falls may or may not take effect, because the request can reach DECODE before
+core_hold rises (two synchronizer stages and the hold flop). The interface
+lists that case under requests that meet.
+
+Change on the base
+~~~~~~~~~~~~~~~~~~
+
+The RTL, testbench, model and layout scripts of release 1.3 stay as they
+are, so that the build still makes release 1.3's layout. The change is kept
+beside them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``eco/rtl.patch``
+     - the clear in pce_config and pce_capture, the assertions, and the
+       revision cells at 0x02
+   * - ``eco/model.patch``, ``eco/tb.patch``
+     - the reference model and the testbench for the clear
+   * - ``eco/change.toml``
+     - the cuts and makes on release 1.3's final netlist, from spare cells
+       only, generated by script
+
+The build applies the patches to a copy of the sources, synthesizes the
+patched RTL with the normal synthesis script as the reference netlist, and
+applies the change file to a copy of the base layout with the metal-only
+stage. The stage stops unless the rebuilt base's DEF and GDS hashes equal
+release 1.3's recorded ones. The change's own sign-off configuration proves
+the changed netlist equal to the reference and the patched RTL, runs the
+patched testbench on it, and compares the layout with the base under the same
+limits.
+
+The logic is wired from the spare cells of the clusters nearest to the pins
+that each gate serves, each spare used once. The change file lists each cut
+and make, and the run record of the change lists the spares by type, cluster
+and distance (run change_1).
+
+Masks
+~~~~~
+
+A metal-only change may alter the masks of Metal1 to Metal5 and Via1 to
+Via4. Every other layer of the GDS, the wells, implants, Activ, GatPoly,
+Cont, TopVia1, TopMetal1, TopVia2 and TopMetal2 among them, must equal
+release 1.3's. A layer-by-layer comparison of the two GDS files lists the
+layers that differ and fails on any layer outside that set.
 
 Timing budgets
 --------------
