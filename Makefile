@@ -158,6 +158,7 @@ CI_CORES ?= 8
 
 ci: model-test
 	signoff run signoff/pce.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j $(CI_CORES)
+	$(MAKE) spacing-proof
 	$(MAKE) layout-ci
 	$(MAKE) equivalence EQ_NETLIST=$(PCE_BUILD)/scan/pce.v EQ_SCAN=1
 	signoff run signoff/pce.toml --early $(PCE_BUILD)/scan/pce.def --out build/ci/early -j $(CI_CORES)
@@ -178,3 +179,22 @@ signoff: $(PCE_BUILD)/final/pce.gds $(PCE_BUILD)/final/pce_power.toml
 	$(MAKE) own-checks || status=1; \
 	python3 tests/clock/run_clock_check.py $(PCE_BUILD)/final/pce.v || status=1; \
 	exit $$status
+
+# Proof of the spacing count's next state in the change's capture unit, from every present count.
+# PROOF_FAULT=1 adds tests/eco/bad_count.patch, on which the proof must fail.
+PROOF_DIR := build/eco/proof
+PROOF_FAULT ?=
+
+.PHONY: spacing-proof
+spacing-proof: eco/rtl.patch tests/eco/spacing_count_proof.sv tests/eco/spacing_count_proof.sby tests/eco/bad_count.patch
+	rm -rf $(PROOF_DIR)
+	mkdir -p $(PROOF_DIR)/source
+	cp -r rtl $(PROOF_DIR)/source/
+	patch -s -p1 -d $(PROOF_DIR)/source < eco/rtl.patch
+	$(if $(PROOF_FAULT),patch -s -p1 -d $(PROOF_DIR)/source < tests/eco/bad_count.patch)
+	cp $(PROOF_DIR)/source/rtl/pce_pkg.sv $(PROOF_DIR)/source/rtl/pce_capture.sv tests/eco/spacing_count_proof.sv \
+	  tests/eco/spacing_count_proof.sby $(PROOF_DIR)/
+	cd $(PROOF_DIR) && sby -f spacing_count_proof.sby > sby.log 2>&1 || { grep -h 'Assert failed\|DONE\|ERROR' sby.log; exit 1; }
+	grep -h 'Reached cover\|DONE' $(PROOF_DIR)/sby.log | sed 's/.*\] //'
+	test $$(grep -c 'Reached cover statement' $(PROOF_DIR)/sby.log) -eq 5
+	@echo "spacing-proof: the count's next state holds from every present count, five cases reached"
