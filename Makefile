@@ -198,3 +198,25 @@ spacing-proof: eco/rtl.patch tests/eco/spacing_count_proof.sv tests/eco/spacing_
 	grep -h 'Reached cover\|DONE' $(PROOF_DIR)/sby.log | sed 's/.*\] //'
 	test $$(grep -c 'Reached cover statement' $(PROOF_DIR)/sby.log) -eq 5
 	@echo "spacing-proof: the count's next state holds from every present count, five cases reached"
+
+# The change's GDS against the base's, layer by layer: the layers that differ are the change's masks,
+# and any layer outside Metal1 to Metal5 and Via1 to Via4 that differs fails. masks-fault plants a
+# square of Activ in a copy of the changed GDS, on which the comparison must fail.
+MASKS_BASE ?= $(PCE_BUILD)/final/pce.gds
+MASKS_CHANGED ?= build/eco/final/pce.gds
+MASKS_OUT ?= build/eco/masks
+
+.PHONY: masks masks-fault
+masks: scripts/layout/compare_masks.py
+	mkdir -p $(MASKS_OUT)
+	python3 scripts/layout/compare_masks.py $(MASKS_BASE) $(MASKS_CHANGED) --report $(MASKS_OUT)/masks.txt | tail -2
+
+masks-fault: scripts/layout/compare_masks.py
+	mkdir -p $(MASKS_OUT)
+	python3 scripts/layout/compare_masks.py $(MASKS_BASE) $(MASKS_CHANGED) --plant Activ --out $(MASKS_OUT)/planted.gds
+	if python3 scripts/layout/compare_masks.py $(MASKS_BASE) $(MASKS_OUT)/planted.gds \
+	  --report $(MASKS_OUT)/planted.txt > $(MASKS_OUT)/planted.log; then \
+	  echo "masks-fault: the planted Activ square was not found"; exit 1; fi
+	grep -q 'FAIL.*Activ.drawing' $(MASKS_OUT)/planted.txt
+	tail -1 $(MASKS_OUT)/planted.txt
+	@echo "masks-fault: the comparison fails on the planted square, as it must"
