@@ -284,15 +284,16 @@ diff -ruN a/model/vectors.py b/model/vectors.py
      bench.end()
      return bench
  
-@@ -432,6 +439,7 @@
+@@ -432,6 +439,8 @@
          bench.read(SINE_BASE + 32 * (index % 16), 32)
      boundary(stream)
      boundary(stream)
++    queue_full_appended(bench, stream)
 +    gating_run(bench, "restart_state")
      bench.end()
      return bench
  
-@@ -493,6 +501,10 @@
+@@ -493,6 +502,10 @@
      boundary(stream)
      boundary(stream)
      boundary(stream)
@@ -303,7 +304,7 @@ diff -ruN a/model/vectors.py b/model/vectors.py
      bench.end()
      return bench
  
-@@ -580,6 +592,7 @@
+@@ -580,6 +593,7 @@
          stream.frame(gap=1)
          boundary(stream)
      boundary(stream)
@@ -311,7 +312,7 @@ diff -ruN a/model/vectors.py b/model/vectors.py
      bench.end()
      return bench
  
-@@ -632,10 +645,226 @@
+@@ -632,10 +646,282 @@
      bench.settle()
      bench.read(SINE_BASE, 8)
      bench.wait_response()
@@ -422,17 +423,73 @@ diff -ruN a/model/vectors.py b/model/vectors.py
 +    # clear in WIDE while measuring
 +    clear_and_count(bench, stream, 7, 4, 0xFFFFFFFF)
 +    clear_in_burst(bench, stream, 30)
++
++    # RANGE_HOLD with every bit 1, then 0, read back
++    for value in (0xFFFF, 0x0000, 1024):
++        bench.write(ADDR_RANGE_HOLD, value)
++        sync_point(bench, ADDR_RANGE_HOLD)
 +    gating_run(bench, "sine_readback")
++
++
++def threshold_edges(pulses, high, low):
++    """With the pass-through filter a sample crosses at HYST_HIGH and not one
++    below it, and arms the detector one below HYST_LOW and not at it."""
++    pulses.low(3)
++    pulses.frame(sync=high - 1)
++    pulses.low(2)
++    pulses.frame(sync=high)
++    pulses.low(2, sync=low)
++    pulses.frame(sync=high)
++    pulses.frame(sync=low - 1)
++    pulses.low(2, sync=high - 1)
++    pulses.frame(sync=high)
++    pulses.low(4)
 +
 +
 +def limits_appended(bench, pulses):
 +    quiet(bench)
++
++    # both thresholds to the sample, in PREC
++    threshold_edges(pulses, 1000, -1000)
++    bench.idle(100)
 +
 +    # other writes, then a clear in PREC
 +    other_writes(bench, pulses, 3)
 +    clear_and_count(bench, pulses, 5, 6)
 +    clear_in_burst(bench, pulses, 50)
 +    gating_run(bench, "range_hold")
++
++
++def queue_full_appended(bench, stream):
++    quiet(bench)
++
++    # Run the shortest period on until the sequence number passes 256.
++    while bench.core.sequence < 260:
++        boundary(stream)
++
++    # Stall the link and fill the queue so that the last result fits with no
++    # entry to spare. Each round moves the queue's pointers on by 259
++    # entries, so that 16 rounds meet every value of their low four bits.
++    for _ in range(16):
++        stream.pause(500)
++        bench.read(ADDR_ID, 3)
++        bench.wait_response()
++        bench.settle()
++        bench.ready(2)
++        boundary(stream)
++        boundary(stream)
++        stream.frames(6)
++        bench.read(SINE_BASE, 32)
++        boundary(stream)
++        stream.frames(6)
++        bench.read(SINE_BASE + 32, 19)
++        boundary(stream)
++        boundary(stream)
++        boundary(stream)
++        stream.frames(3)
++        stream.pause(500)
++        bench.ready(0)
++        bench.settle()
 +
 +
 +def switching_appended(bench, stream):
