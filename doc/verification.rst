@@ -99,6 +99,31 @@ count c marks a region in which up to c packets of any content may arrive,
 around a reset. The testbench checks their framing only and resumes exact
 comparison at the next packet whose header equals the next expected header.
 
+Vectors of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 leaves ``tb/vectors`` and ``tests/gating/vectors`` as release 1.3
+has them. The build's copy of the sources applies ``eco/model.patch`` and
+``eco/tb.patch`` after the RTL patch and then runs its own generators
+(``python3 model/vectors.py`` and ``python3 tests/gating/vectors.py``), so
+the vectors of release 1.4 exist only in that copy.
+
+Each run of release 1.3 must stay the prefix of the same run in release 1.4.
+Its stimulus up to END and all of its expected packets are kept word for
+word, except the ID word of a read response, which changes from 0x50434501 to
+0x50434502. The new sequences follow where release 1.3's END stood. You check
+the rule with
+
+.. code-block:: sh
+
+   python3 eco/vector_prefix.py tb/vectors COPY/tb/vectors
+   python3 eco/vector_prefix.py tests/gating/vectors COPY/tests/gating/vectors
+
+where COPY is the patched copy. The script prints the kept and added words of
+each run and exits with 1 on any other difference. It failed, as it must, on
+a copy of the regenerated vectors in which one expected word of config and
+one stimulus word of limits had a bit flipped.
+
 Testbench runs
 --------------
 
@@ -106,6 +131,86 @@ The testbench has at most twelve runs, each selected by a plusarg
 ``+test=NAME`` and each with a watchdog. Together they take under 40 seconds
 in Verilator. A run ends with BENCH PASS when every expected packet has
 arrived intact and no check has failed.
+
+Release 1.3's bench has the twelve runs of the design description, and the
+four clock gate runs below stand beside it as ``[[extra_bench]]`` runs.
+Release 1.4's bench has the same twelve runs under the same names, and no
+other run. Eight of them append new sequences after release 1.3's stimulus:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - appended in release 1.4
+   * - workload_wide, workload_prec, resets_both, reset_handshake
+     - nothing, so that the throughput figures stay as they are
+   * - switching
+     - a SPACING_COUNT write posted just before each of two mode switches,
+       with reads before and after and drops after; then commit_running
+   * - config
+     - read, clear (data 0xFFFFFFFF) and read in WIDE while measuring, and
+       drops counted from 0; a clear met by a frame on every core cycle;
+       RANGE_HOLD read back at 0xFFFF and 0; then sine_readback
+   * - limits
+     - in PREC, samples on each side of HYST_HIGH and HYST_LOW; writes to
+       the twelve addresses one bit away from SPACING_COUNT (RANGE_HOLD and
+       sine word 5 with their own values), each followed by a read of the
+       count; read, clear and read with drops; a clear met by a frame on
+       every core cycle; then range_hold in WIDE
+   * - queue_full
+     - the shortest period until the sequence number passes 256; 16 rounds
+       of a stalled link in which the last of six results fits the queue
+       with no entry to spare, each round 259 entries further on; then
+       restart_state
+   * - resets_core
+     - a clear in flight at a core reset, then drops with RUN at 0 and a
+       read, clear and read
+   * - resets_fabric
+     - a clear whose window ends before the fabric reset reaches the core
+       (the count reads 0 after it); a write of RANGE_HOLD and SPACING_COUNT
+       cut by a fabric reset while the RANGE_HOLD word is passed to the
+       core, so that the SPACING_COUNT word is never taken and the count
+       keeps its two drops
+   * - fabric_reset_drain
+     - a clear in flight at a fabric reset with the count at 0, then drops
+   * - test_mode
+     - the count driven to 0xFFFF at the ports (below)
+
+Each clock gate run is appended after a core reset, with the bench back in
+WIDE, so that it starts from the state of a new run except for the memories,
+which it writes before it reads them. Every appended part starts with a read
+of ID whose response it waits for, because the run builder's link timing is
+too loose to promise by time alone that the reads of a long run have all
+been answered (at the end of queue_full five responses were still due when a
+reset placed by time alone arrived).
+
+The times below were taken one after the other on a shared machine (load
+average about 3). In the function runs of the table under Mutants, which ran
+three at a time, rtl_simulation_s came out at 34 to 39 s, so the bench's
+budget of 40 s leaves little room on a loaded machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release 1.3
+     - release 1.4
+   * - the twelve runs on the RTL in Verilator (``tb/run_bench.py``, runs
+       bench_time_base and bench_time_eco)
+     - 11.2 s
+     - 18.4 s
+   * - the sign-off's bench check alone, figure rtl_simulation_s (runs
+       bench_alone_base and bench_alone)
+     - 17.1 s
+     - 28.8 s
+   * - gatesim on the synthesized netlist, 12 runs from three random
+       starts and from all ones, four threads (run gatesim_final2)
+     - not run
+     - 130 s, with 235 s of simulation
+
+The run of the count to 0xFFFF costs about 2 s of the 18.4 s and about 6 s
+of each netlist start, which these times allow, so it is in. The sign-off's
+gatesim on the final netlist needs the changed layout and has not been run.
 
 Clock gate runs
 ---------------
@@ -117,7 +222,11 @@ the format above and with the same header, and ``--check`` compares them with
 a fresh generation. You run one with ``+test=NAME
 +vectors=tests/gating/vectors``. With an ``[[extra_bench]]`` entry in the
 sign-off configuration they run in the coverage and mutant checks, and not in
-the bench check, which runs only the twelve runs above.
+the bench check, which runs only the twelve runs above. In release 1.4 each
+of them is appended to a bench run instead (sine_readback to config,
+commit_running to switching, restart_state to queue_full and range_hold to
+limits), and the change's sign-off configuration has no ``[[extra_bench]]``
+entry, because extra runs do not count at a release.
 
 .. list-table::
    :header-rows: 1
@@ -277,6 +386,58 @@ into 32-word reads of the sine table, each followed by two new reads. It
 passed on mutants 111 and 14 and without a mutant. Whether a reset fell in
 the one cycle in which the return flag is 1 was not traced. No clock gate run
 has been through a netlist simulation yet.
+
+Spacing count clear
+-------------------
+
+In release 1.4 a write of SPACING_COUNT clears the count. Three checks cover
+the clear, because the testbench cannot place the clear's core edge from the
+ports.
+
+The reference model predicts every read of the count. Its run builder takes
+the clear to land 2 to 6 core cycles after the write's word is accepted, one
+cycle wider on each side than the interface's bound, and a frame to be
+captured between one core cycle before and three after its FRAME command. A
+dropped frame that may fall in a clear's window leaves the count unknown, and
+the builder refuses to read it until another clear lands away from every
+frame. A SPACING_COUNT write in flight at a fabric reset is allowed only
+while the count is 0, where the write changes nothing whether it lands or
+not. Both refusals were seen on purpose-built runs: a read after frames on
+every core cycle across a clear stopped the builder with ModelError, and a
+clear in flight at a fabric reset with the count at 3 stopped it with
+Ambiguous.
+
+The testbench keeps a count model of its own. It counts the drops at the
+ports from the frames that it drives, takes each clear's window (two to six
+core edges) from the SPACING_COUNT words that the link accepts, and lets a
+read sample the count at any core edge from two after its command word until
+its response arrives. Every read response that holds SPACING_COUNT must lie
+between the count with the clear at the first edge of its window and the
+count with the clear at the last. A reset that meets a pending read of the
+count stops these comparisons for the rest of the run, because its response
+can no longer be paired. No run of release 1.4 does that, and every run that
+reads the count compares each read. With the decoder's spacing_clear held at
+0 in a copy of the patched RTL, this count model failed limits and
+resets_fabric, first with "SPACING_COUNT read 12, the drops at the ports give
+0 to 0".
+
+The rule that a drop at the clear's edge is counted is seen only inside the
+block. config (WIDE) and limits (PREC) post a clear, wait until the link has
+taken it, and then present a frame on every core cycle until well past the
+clear, so that a dropped frame falls on the clear's edge. The assertions
+clear_with_drop and clear_without_drop beside the count check that edge, and
+Verilator builds the bench with assertions on. With the clear made to
+override the drop in a copy of the patched RTL, both runs stopped on
+clear_with_drop. A second clear away from any frame then makes the count
+known again.
+
+test_mode ends by driving the count to 0xFFFF at the ports. With RUN at 0 it
+presents a frame on every core cycle until 65,534 frames have been dropped
+(71,596 frames and 430,204 stimulus words in all), reads 0xFFFE, reads 0xFFFF
+after one more drop and again after eleven more, clears the count from
+0xFFFF and counts two drops. The sequence adds about 2 s to the bench in
+Verilator and about 600 us of simulated time, which the times under
+Testbench runs allow.
 
 Switching record
 ----------------
@@ -487,3 +648,115 @@ draw picked a mutant in pce_revision or in the ID case of the read.
      - 28 of 30, 93%
      - 17 of 20, 85%
      - 28 of 30, 17 of 20
+
+Release 1.4
+~~~~~~~~~~~
+
+The sign-off of release 1.4 counts the twelve runs alone, with the clock gate
+runs appended to them. Its function checks were run on the patched copy with
+a configuration equal to ``signoff/pce.toml`` less its ``[[extra_bench]]``
+entry, started from the copy's root, because the sign-off takes every path
+relative to the folder that it runs from. The design description's paths then
+lead into the patched sources, and the bench reads the regenerated vectors.
+
+With the clear's sequences and the clock gate runs appended, seed 1 still
+missed the first bar at 24 of 30 (run final_1). Three of its survivors
+(mutants 0, 20 and 92) and one of seed 2 (mutant 2) had a test at the ports,
+so config, queue_full and limits gained the RANGE_HOLD read-back, the long
+run of periods with the filled queue, and the threshold samples of the runs
+table above. The read-back, the filled queue and the threshold samples were
+each first seen to fail on a hand-made copy of their fault: RANGE_HOLD's read
+bit 12 held at 0, bit 2 of the synchronized queue read pointer held at 0 (the
+run hangs), and HYST_HIGH's bit 3 held at 0. Mutant 92 holds bit 6 of the
+sequence number at 0, which every result header after sequence number 63
+shows. With the final patches every draw meets both bars:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - run
+     - all modules (bar 85%)
+     - control logic (bar 70%)
+     - before the last tests
+   * - default
+     - final2_default
+     - 27 of 30, 90%
+     - 19 of 20, 95%
+     - 27 of 30, 19 of 20
+   * - seed 1
+     - final2_1
+     - 26 of 30, 87%
+     - 19 of 20, 95%
+     - 24 of 30, 18 of 20
+   * - seed 2
+     - final2_2
+     - 28 of 30, 93%
+     - 19 of 20, 95%
+     - 27 of 30, 19 of 20
+   * - seed 3
+     - final2_3
+     - 28 of 30, 93%
+     - 17 of 20, 85%
+     - 28 of 30, 17 of 20
+
+In the final runs mutants 0 and 92 are caught by config and queue_full, 20
+hangs queue_full, and 2 is caught by limits. No draw picked a mutant in the
+clear's own logic or in the revision. The remaining survivors are listed
+below. The clock entry's mutants leave the results at the ports as they are,
+and the clock-switch check, which measures the clock phases, was not run on
+them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant (draw)
+     - change
+     - why no test at the ports shows it
+   * - 14 (default)
+     - the middle delay SRAM's enable stuck at 1
+     - as in release 1.3 (above)
+   * - 111 (default), 96 (seed 2)
+     - the phase unit's request_return, or sine_done, loses its reset
+     - a reset of 400 ns with the clock running clears the flag at the first
+       edge, as for request_return above
+   * - 23, 30 (default), 25 (seed 2)
+     - the PREC enable latch's gate inverted, and scan_clk inverted into the
+       fabric and core test muxes
+     - as in release 1.3 (above); they change clock phases or test mode
+       alone
+   * - 16 (seed 1), 23 (seed 3)
+     - the WIDE synchronizer's first stage on the falling edge
+     - the switch's handshake moves by half a cycle, and every result stays
+       the same
+   * - 24 (seed 1), 27 (seed 3), 108 (seed 3)
+     - the clock entry's reset never asserted, or asserted during a core
+       reset alone
+     - the entry differs only across a reset in PREC. A run with a core
+       reset in PREC and frames flagged from five core cycles after the
+       release passed on mutant 108, so it was not kept
+   * - 7 (seed 1)
+     - bit 18 of the reported period length stuck at 0
+     - a period of 2^18 samples lasts 26 ms of simulated time in WIDE
+   * - 15 (seed 1)
+     - bit 0 of the read length inverted in the bound of the high words
+     - the high words of a read response sit at odd positions, so the bound
+       moves only across even positions and no response changes; the proof
+       did not decide in its time
+   * - 95 (seed 1)
+     - the retire's header registers load in every cycle
+     - by reasoning, not traced: the values that they follow change only
+       at the next report or restart, after the header has been written
+   * - 9 (seed 2)
+     - the packer waits for pkt_tx_ready before it shows a packet
+     - the words and their order stay the same, and the interface does not
+       require pkt_tx_valid to rise while pkt_tx_ready is 0
+   * - 94 (seed 3)
+     - the capture flag loses its reset
+     - it follows smp_valid at every edge, and frames during a reset and just
+       after it may or may not be taken
+   * - 110 (seed 3)
+     - the core hold's first stage into the fabric stuck at 1
+     - the fabric then clears its halves of the queue and the handshake
+       without waiting for the core's hold; why no reset run shows it was
+       not traced
