@@ -595,6 +595,18 @@ diff -ruN a/model/vectors.py b/model/vectors.py
  RUNS = [
      workload_wide,
      workload_prec,
+diff -ruN a/tests/cases/packets.toml b/tests/cases/packets.toml
+--- a/tests/cases/packets.toml
++++ b/tests/cases/packets.toml
+@@ -12,7 +12,7 @@
+ [read_reset]
+ address = 0x0000
+ count = 6
+-words = [0x20080000, 0x50434501, 0x00000000, 0x00000000, 0x00000000, 0x00000400, 0x00000000, 0x00000000]
++words = [0x20080000, 0x50434502, 0x00000000, 0x00000000, 0x00000000, 0x00000400, 0x00000000, 0x00000000]
+ 
+ # Writes to the WIDE shadow bank and what reads back from it.
+ [bank]
 diff -ruN a/tests/gating/vectors.py b/tests/gating/vectors.py
 --- a/tests/gating/vectors.py
 +++ b/tests/gating/vectors.py
@@ -680,3 +692,32 @@ diff -ruN a/tests/gating/vectors.py b/tests/gating/vectors.py
  
  
  RUNS = [sine_readback, commit_running, restart_state, range_hold]
+diff -ruN a/tests/model/test_registers.py b/tests/model/test_registers.py
+--- a/tests/model/test_registers.py
++++ b/tests/model/test_registers.py
+@@ -47,13 +47,24 @@
+     core = pce_model.Core(WIDE)
+     for address in (0x0000, 0x0002, 0x0003, 0x0005, 0x0008, 0x0030, 0x0040):
+         core.write(address, 0xFFFFFFFF)
+-    assert core.read(0x0000) == 0x50434501
++    assert core.read(0x0000) == 0x50434502
+     assert core.read(0x0002) == 0
+     assert core.read(0x0005) == 0
+     assert core.read(0x0030) == 0
+     assert core.read(0x0047) == 1
+ 
+ 
++def test_spacing_count_write_clears():
++    core = pce_model.Core(WIDE)
++    core.spacing_count = 0xFFFF
++    core.write(0x0004, 7)
++    core.write(0x0006, 7)
++    assert core.read(0x0005) == 0xFFFF
++    core.write(0x0005, 0x1234)
++    assert core.read(0x0005) == 0
++    assert core.read(0x0004) == 7
++
++
+ def test_lost_packets_are_counted():
+     case = PACKETS["lost"]
+     bank = {"DELAY": 1, "NOMINAL": 10, "MIN_PERIOD": 6, "MAX_PERIOD": 100}
