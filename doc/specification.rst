@@ -1243,7 +1243,7 @@ The testbench cannot place that cycle from the ports, because the write
 crosses from clk_fab by the request synchronizer. An assertion beside the
 count checks both clear rows in every simulation, and a proof of the count's
 next state covers the table at 0 and at 0xFFFF (pce verification, Spacing
-count proof). The count's flops are not clock-gated, so no gate enable
+count clear). The count's flops are not clock-gated, so no gate enable
 changes.
 
 At the ports, a clear takes effect at one core clock edge after the write's
