@@ -24,6 +24,12 @@ $(STAMPS)/%.sha: FORCE
 	@sha256sum $(STAMP_INPUTS_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+# release 1.4's change of release 1.3's layout, in a build folder of its own
+ECO_BUILD := build/eco
+ECO_SOURCE := $(ECO_BUILD)/source
+ECO_FINAL := $(ECO_BUILD)/final
+ECO_CHANGE ?= eco/change.toml
+
 include $(wildcard tools/*.mk)
 
 # layout stages, each restarting from the one before it
@@ -139,6 +145,52 @@ rebuild-base:
 	cd $(BASE_DIR)/source/build/pce/final && sha256sum pce.def pce.gds > $(abspath $(BASE_DIR))/base.sha256
 	cat $(BASE_DIR)/base.sha256
 	$(if $(BASE_HASHES),cmp $(BASE_HASHES) $(BASE_DIR)/base.sha256 && echo "rebuild-base: equal to $(BASE_HASHES)")
+
+# Release 1.4: the change as a metal-only stage on release 1.3's layout. The base's sources stay as
+# released, and the change's RTL, model and bench patches go into a copy.
+ECO_BASE_HASHES ?= runs/base_1_3.sha256
+ECO_PATCH_ORDER := eco/rtl.patch eco/model.patch eco/tb.patch
+ECO_PATCHES := $(wildcard $(ECO_PATCH_ORDER))
+ECO_PATCH_OTHERS := $(filter-out $(ECO_PATCH_ORDER),$(wildcard eco/*.patch))
+ECO_COPIED = $(shell find rtl tb model tests -type f ! -path '*/__pycache__/*' ! -path '*/.pytest_cache/*') \
+  design.json doc/specification.rst
+
+.PHONY: eco-base eco-source
+
+eco-base: $(ECO_BUILD)/base/pce.def
+eco-source: $(ECO_BUILD)/design.json
+
+# Check the base's hashes on every run, and copy it only when it differs from the copy.
+$(ECO_BUILD)/base/pce.def: $(PCE_BUILD)/final/pce.def $(PCE_BUILD)/final/pce.gds FORCE
+	@mkdir -p $(@D)
+	cd $(PCE_BUILD)/final && sha256sum pce.def pce.gds > $(abspath $(@D))/base.sha256
+	@cmp -s $(ECO_BASE_HASHES) $(@D)/base.sha256 \
+	  || { echo "eco-base: the base differs from $(ECO_BASE_HASHES)"; diff $(ECO_BASE_HASHES) $(@D)/base.sha256; exit 1; }
+	@echo "eco-base: pce.def and pce.gds equal to $(ECO_BASE_HASHES)"
+	@cmp -s $(PCE_BUILD)/final/pce.gds $(@D)/pce.gds || cp $(PCE_BUILD)/final/pce.gds $(@D)/pce.gds
+	@cmp -s $(PCE_BUILD)/final/pce.def $@ || cp $(PCE_BUILD)/final/pce.def $@
+
+# copy, patches in a fixed order, vectors from the patched model, and a design description that
+# names the copy's files from the root
+STAMP_INPUTS_eco_source = $(ECO_PATCHES) $(ECO_PATCH_OTHERS) $(ECO_COPIED) scripts/eco/design.py
+
+$(ECO_BUILD)/design.json: $(STAMPS)/eco_source.sha
+	@test -z "$(ECO_PATCH_OTHERS)" || { echo "eco-source: $(ECO_PATCH_OTHERS) has no place in the order"; exit 1; }
+	rm -rf $@ $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	tar -c $(ECO_COPIED) | tar -x -C $(ECO_SOURCE)
+	@set -e; for patch in $(ECO_PATCH_ORDER); do \
+	  if [ -f $$patch ]; then \
+	    echo "eco-source: applying $$patch"; \
+	    patch -p1 -d $(ECO_SOURCE) --batch --forward --fuzz=0 --no-backup-if-mismatch -s < $$patch \
+	      || { echo "eco-source: $$patch does not apply"; exit 1; }; \
+	  else \
+	    echo "eco-source: $$patch does not exist yet, so the copy has none of its edits"; \
+	  fi; \
+	done
+	python3 $(ECO_SOURCE)/model/vectors.py
+	python3 $(ECO_SOURCE)/tests/gating/vectors.py
+	python3 scripts/eco/design.py --source $(ECO_SOURCE) --out $@
 
 # model and vectors
 .PHONY: vectors model-test ci signoff handoff
