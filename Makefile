@@ -155,10 +155,12 @@ ECO_PATCH_OTHERS := $(filter-out $(ECO_PATCH_ORDER),$(wildcard eco/*.patch))
 ECO_COPIED = $(shell find rtl tb model tests -type f ! -path '*/__pycache__/*' ! -path '*/.pytest_cache/*') \
   design.json doc/specification.rst
 
-.PHONY: eco-base eco-source
+.PHONY: eco-base eco-source eco-reference eco-layout eco-nets
 
 eco-base: $(ECO_BUILD)/base/pce.def
 eco-source: $(ECO_BUILD)/design.json
+eco-reference: $(ECO_BUILD)/reference/pce.v
+eco-layout: $(ECO_FINAL)/pce.gds $(ECO_FINAL)/pce.odb
 
 # Check the base's hashes on every run, and copy it only when it differs from the copy.
 $(ECO_BUILD)/base/pce.def: $(PCE_BUILD)/final/pce.def $(PCE_BUILD)/final/pce.gds FORCE
@@ -191,6 +193,23 @@ $(ECO_BUILD)/design.json: $(STAMPS)/eco_source.sha
 	python3 $(ECO_SOURCE)/model/vectors.py
 	python3 $(ECO_SOURCE)/tests/gating/vectors.py
 	python3 scripts/eco/design.py --source $(ECO_SOURCE) --out $@
+
+# the metal-only stage on the checked copy of the base
+ECO_STAGE := flow/pce/metal_eco.tcl flow/pce/metal_eco_check.tcl tools/metal_eco_hooks.tcl scripts/layout/metal_eco.py \
+  flow/lib/merge_gds.py
+STAMP_INPUTS_eco_change = $(ECO_CHANGE) $(ECO_STAGE) $(ECO_BUILD)/base/base.sha256
+$(STAMPS)/eco_change.sha: $(ECO_BUILD)/base/pce.def
+
+$(ECO_FINAL)/pce.def: $(ECO_BUILD)/base/pce.def $(STAMPS)/eco_change.sha
+	rm -f $@
+	$(MAKE) --no-print-directory metal-eco ECO_BASE=$(ECO_BUILD)/base ECO_CHANGE=$(ECO_CHANGE) ECO_OUT=$(ECO_FINAL)
+
+$(ECO_FINAL)/pce.v $(ECO_FINAL)/pce.gds: $(ECO_FINAL)/pce.def
+	test -f $@
+
+# the sign-off's bound on rerouted nets against the nets that the change file names
+eco-nets: $(ECO_CHANGE) signoff/pce_eco.toml scripts/eco/change_nets.py
+	python3 scripts/eco/change_nets.py --self-test --change $(ECO_CHANGE) --config signoff/pce_eco.toml
 
 # model and vectors
 .PHONY: vectors model-test ci signoff handoff
