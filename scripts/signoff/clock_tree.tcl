@@ -1,7 +1,7 @@
 # Clock tree insertion and skew
 
 set start [clock seconds]
-set build build/own_checks
+set build [expr {[info exists ::env(OWN_OUT)] && $::env(OWN_OUT) ne "" ? $::env(OWN_OUT) : "build/own_checks"}]
 file mkdir $build
 set misses {}
 set notes {}

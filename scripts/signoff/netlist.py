@@ -13,7 +13,7 @@ sys.path.insert(0, str(ROOT / "scripts"))
 from kit_models import CELL_MODELS, SRAM_MODELS, KitModelError, kit_model_paths  # noqa: E402,F401
 
 LAYOUT = ROOT / (os.environ.get("OWN_LAYOUT") or "build/pce")
-BUILD = ROOT / "build" / "own_checks"
+BUILD = ROOT / (os.environ.get("OWN_OUT") or "build/own_checks")
 SPARE = re.compile(r"spare_")
 
 SRAM_MASTERS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist",
