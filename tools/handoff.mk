@@ -1,12 +1,14 @@
 # Views for chip integration, with laypnr, checked in the open static timer and KLayout
 
-HANDOFF_DIR := $(PCE_BUILD)/handoff
+# release 1.4's changed layout once it exists, else the base's; HANDOFF_LAYOUT=build/pce gives the base's views
+HANDOFF_LAYOUT ?= $(if $(wildcard $(ECO_FINAL)/pce.def),$(ECO_BUILD),$(PCE_BUILD))
+HANDOFF_DIR := $(HANDOFF_LAYOUT)/handoff
 HANDOFF_RUN := $(HANDOFF_DIR)/run
-HANDOFF_FINAL := $(PCE_BUILD)/final
+HANDOFF_FINAL := $(HANDOFF_LAYOUT)/final
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_SETUP := flow/pce/setup.tcl flow/pce/views.tcl flow/lib/stage.tcl
-HANDOFF_ENV := PCE_NETLIST=$(PCE_NETLIST) PCE_BUILD=$(PCE_BUILD) PCE_CONSTRAINTS=$(PCE_CONSTRAINTS) \
+HANDOFF_ENV := PCE_NETLIST=$(HANDOFF_FINAL)/pce.v PCE_BUILD=$(HANDOFF_LAYOUT) PCE_CONSTRAINTS=$(PCE_CONSTRAINTS) \
   PCE_THREADS=$(HANDOFF_THREADS) PCE_HANDOFF=$(HANDOFF_DIR)
 HANDOFF_LAYPNR := laypnr -threads $(HANDOFF_THREADS) -no_splash -exit
 HANDOFF_PROJECT_SDC := $(wildcard $(PCE_CONSTRAINTS)/*.sdc $(PCE_CONSTRAINTS)/*.tcl)
@@ -55,10 +57,6 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_SCAN_ENABLE) scripts/pin_order.py scripts/ha
 	python3 scripts/handoff/manifest.py $(HANDOFF_DIR) $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_VIEWS))
 	@cat $(HANDOFF_DIR)/MANIFEST.txt
 	@cat $(HANDOFF_SCAN_ENABLE)
-
-# the final stage writes its netlist and extraction with its database
-$(HANDOFF_FINAL)/pce.v $(HANDOFF_FINAL)/pce.spef: $(HANDOFF_FINAL)/pce.odb
-	test -f $@
 
 # layout and netlist as the final stage wrote them
 $(HANDOFF_DIR)/pce.gds $(HANDOFF_DIR)/pce.v: $(HANDOFF_DIR)/%: $(HANDOFF_FINAL)/%
