@@ -47,6 +47,10 @@ final: $(PCE_BUILD)/final/pce.gds
 $(PCE_BUILD)/final/pce.gds: $(PCE_BUILD)/final/pce.def flow/lib/merge_gds.py
 	klayout -zz -r flow/lib/merge_gds.py -rd def_file=$< -rd gds_file=$@ -rd top=pce
 
+# the final stage writes its netlist and extraction with its database
+$(PCE_BUILD)/final/pce.v $(PCE_BUILD)/final/pce.spef: $(PCE_BUILD)/final/pce.odb
+	test -f $@
+
 # checks of the floorplan and constraints through the first global placement, for CI
 layout-ci: $(PCE_BUILD)/check/check.rpt
 	python3 scripts/check_floorplan.py --stage scan --self-test
@@ -238,17 +242,40 @@ ci: model-test
 $(PCE_BUILD)/final/pce_power.toml: $(PCE_BUILD)/final/pce.def scripts/power_sources.py
 	python3 scripts/power_sources.py $< > $@
 
-# full sign-off of the final layout, then the project's own checks; SIGNOFF_FLAGS=--record
-# writes the figures of this run into runs/signoff.csv
-SIGNOFF_CORES ?= 10
+# Full sign-off of the base's final layout and of the change, then the project's own checks and the
+# clock-switch check on each. SIGNOFF_CORES is each sign-off's share: the two run side by side, since one
+# keeps fewer than half of its cores busy on average and DRC takes most of its time. With
+# SIGNOFF_FLAGS=--record they run one after the other, because both write runs/signoff.csv.
+SIGNOFF_CORES ?= 7
 SIGNOFF_FLAGS ?=
+SIGNOFF_BASE_OUT := build/signoff/pce
+SIGNOFF_ECO_OUT := build/signoff/pce_eco
 
-signoff: $(PCE_BUILD)/final/pce.gds $(PCE_BUILD)/final/pce_power.toml
-	cmp $(PCE_BUILD)/final/pce_power.toml signoff/pce_power.toml
+# supply feed points of the changed layout, which must equal the base's
+$(ECO_FINAL)/pce_power.toml: $(ECO_FINAL)/pce.def scripts/power_sources.py
+	python3 scripts/power_sources.py $< > $@
+
+signoff: $(PCE_BUILD)/final/pce.gds $(PCE_BUILD)/final/pce_power.toml $(ECO_BUILD)/design.json \
+  $(ECO_BUILD)/reference/pce.v $(ECO_FINAL)/pce.gds $(ECO_FINAL)/pce_power.toml
+	mkdir -p build/signoff
+	@echo "signoff: base and change, logs in build/signoff/pce.log and build/signoff/pce_eco.log"
 	status=0; \
-	signoff run signoff/pce.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) own-checks || status=1; \
+	cmp $(PCE_BUILD)/final/pce_power.toml signoff/pce_power.toml || status=1; \
+	cmp $(ECO_FINAL)/pce_power.toml signoff/pce_power.toml || status=1; \
+	$(MAKE) --no-print-directory eco-nets || status=1; \
+	signoff run signoff/pce.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_BASE_OUT) $(SIGNOFF_FLAGS) \
+	  > build/signoff/pce.log 2>&1 & base=$$!; \
+	$(if $(filter --record,$(SIGNOFF_FLAGS)),wait $$base || status=1; base=;) \
+	signoff run signoff/pce_eco.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_FLAGS) \
+	  > build/signoff/pce_eco.log 2>&1 & change=$$!; \
+	if [ -n "$$base" ]; then wait $$base || status=1; fi; \
+	wait $$change || status=1; \
+	cat build/signoff/pce.log build/signoff/pce_eco.log; \
+	$(MAKE) own-checks HANDOFF_LAYOUT=$(PCE_BUILD) OWN_LAYOUT=$(PCE_BUILD) || status=1; \
+	$(MAKE) own-checks HANDOFF_LAYOUT=$(PCE_BUILD) OWN_LAYOUT=$(ECO_BUILD) OWN_OUT=build/own_checks_eco \
+	  OWN_CHAINS=$(PCE_BUILD)/handoff/pce_scan_chains.txt || status=1; \
 	python3 tests/clock/run_clock_check.py $(PCE_BUILD)/final/pce.v || status=1; \
+	python3 tests/clock/run_clock_check.py $(ECO_FINAL)/pce.v || status=1; \
 	exit $$status
 
 # Proof of the spacing count's next state in the change's capture unit, from every present count.

@@ -2,8 +2,9 @@
 
 # The design and the reference netlist come from the patched copy of the sources, and the layout from the
 # metal-only stage (make eco-source, eco-reference and eco-layout). -D eco=FOLDER points at another build.
+# The configuration takes its file's name, pce_eco, so that the PREC power run can include it under a
+# name of its own.
 include = ["signoff/pce.limits.toml", "signoff/pce_power.toml"]
-name = "pce-eco"
 design = "$eco/design.json"
 
 [vars]
