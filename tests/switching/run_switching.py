@@ -151,15 +151,15 @@ def call(command, log, timeout):
     return output, exit_code, time.time() - start
 
 
-def write_file_list(run, folder, netlist):
+def write_file_list(run, folder, netlist, design):
     # The timed runs take the SRAMs' timed models, which hold the specify blocks that the SDF annotates.
     lines = [] if run in ("slow", "fast") else ["+define+FUNCTIONAL"]
     lines += [str(path) for path in kit_models()]
     if run == "rtl":
-        lines += json.loads((ROOT / "design.json").read_text())["files"]
+        lines += design["files"]
     else:
         lines += ["+define+GATE_LEVEL", str(netlist)]
-    lines += ["tb/pce_tb.sv", MONITOR, CHECKER]
+    lines += [*design["bench"]["files"], MONITOR, CHECKER]
     file_list = folder / "files.f"
     file_list.write_text("\n".join(lines) + "\n")
     return file_list
@@ -800,11 +800,15 @@ def main():
     parser.add_argument("--vectors", default="tb/vectors", help="folder of the run's vectors")
     parser.add_argument("--record", default=str(RECORD), help="record to write")
     parser.add_argument("--build", default=str(BUILD), help="folder for runs and logs")
+    parser.add_argument("--design", default="design.json",
+                        help="design description whose RTL and bench the runs take, such as a change's")
     arguments = parser.parse_args()
     arguments.extra_shown = [option for option, default in (
         (f"--seed {arguments.seed}", arguments.seed == 1), (f"--min-phase {arguments.min_phase}", arguments.min_phase == 4.17),
         (f"--timed-limit {arguments.timed_limit}", arguments.timed_limit == "absolute"),
-        (f"--vectors {arguments.vectors}", arguments.vectors == "tb/vectors")) if not default]
+        (f"--vectors {arguments.vectors}", arguments.vectors == "tb/vectors"),
+        (f"--design {arguments.design}", arguments.design == "design.json")) if not default]
+    design = json.loads((ROOT / arguments.design).read_text())
 
     runs = [run.strip() for run in arguments.runs.split(",") if run.strip()]
     for run in runs:
@@ -848,7 +852,7 @@ def main():
                                                           "each found in the netlist"))
     except RunError as error:
         sys.exit(f"switching record: {error}")
-    inputs.append(("RTL", "the files of design.json"))
+    inputs.append(("RTL and testbench", f"the files of {arguments.design}"))
 
     print(f"switching record: runs {', '.join(runs)}, seed {arguments.seed}, limit {arguments.min_phase:.2f} ns", flush=True)
     results = {}
@@ -867,7 +871,7 @@ def main():
                     raise RunError(f"the edited SDF still puts conditions on data pins: {result['conditional']}")
                 if len(result["entry_cells"]) < 5:
                     raise RunError(f"the SDF times only {sorted(result['entry_cells'])} of the clock entry")
-            file_list = write_file_list(run, folder, netlist)
+            file_list = write_file_list(run, folder, netlist, design)
             print(f"run {run} ...", flush=True)
             output, exit_code, result["seconds"], log = simulate(run, arguments, folder, file_list, sdf)
             found, faults, bench_lines = parse(output)
