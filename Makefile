@@ -59,16 +59,22 @@ layout-ci: $(PCE_BUILD)/check/check.rpt
 early: $(PCE_BUILD)/place/pce.def
 	signoff run signoff/pce.toml --early $(PCE_BUILD)/place/pce.def --out $(PCE_BUILD)/early
 
-# pictures of the placed and the routed design
-picture: doc/pce_placed.png doc/pce_routed.png
+# Pictures of the placed and the routed design, the routed one of release 1.4's changed layout once it
+# exists (PICTURE_LAYOUT=build/pce draws the base's), and then one of the change itself.
+PICTURE_LAYOUT ?= $(if $(wildcard $(ECO_FINAL)/pce.def),$(ECO_BUILD),$(PCE_BUILD))
+picture: doc/pce_placed.png doc/pce_routed.png $(if $(filter $(ECO_BUILD),$(PICTURE_LAYOUT)),doc/pce_change.png)
 
 doc/pce_placed.png: $(PCE_BUILD)/place/pce.def scripts/draw_layout.tcl
 	QT_QPA_PLATFORM=offscreen PCE_BUILD=$(PCE_BUILD) PCE_STAGE=place PCE_PICTURE=$@ \
 	  openroad -no_splash -exit scripts/draw_layout.tcl
 
-doc/pce_routed.png: $(PCE_BUILD)/final/pce.def scripts/draw_layout.tcl
-	QT_QPA_PLATFORM=offscreen PCE_BUILD=$(PCE_BUILD) PCE_STAGE=final PCE_PICTURE=$@ \
+doc/pce_routed.png: $(PICTURE_LAYOUT)/final/pce.def scripts/draw_layout.tcl
+	QT_QPA_PLATFORM=offscreen PCE_BUILD=$(PICTURE_LAYOUT) PCE_STAGE=final PCE_PICTURE=$@ \
 	  openroad -no_splash -exit scripts/draw_layout.tcl
+
+# The highlight needs the viewer's own session, which -gui opens off screen; the script exits by itself.
+doc/pce_change.png: $(ECO_FINAL)/pce.def scripts/draw_change.tcl
+	QT_QPA_PLATFORM=offscreen ECO_DIR=$(ECO_FINAL) PCE_PICTURE=$@ openroad -no_splash -gui -threads 4 scripts/draw_change.tcl
 
 # the global router's overflowing gcell edges over the placed layout; a route stage
 # that ends clean writes no congestion report, and the map then shows none
@@ -81,29 +87,32 @@ congestion-map: $(PCE_BUILD)/route/pce.odb scripts/congestion_map.py
 # register pins that several clocks reach, in every mode, one mode a session, on the synthesized and the
 # final netlist; each must be 0
 CLOCKS_NETLISTS ?= $(PCE_NETLIST) $(PCE_BUILD)/final/pce.v
+CLOCKS_DIR ?= $(PCE_BUILD)/clocks
 clocks-per-mode: $(CLOCKS_NETLISTS) scripts/timing/clocks_per_mode.tcl
-	mkdir -p $(PCE_BUILD)/clocks
+	mkdir -p $(CLOCKS_DIR)
 	set -e; for netlist in $(CLOCKS_NETLISTS); do \
 	  stage=$$(basename $$(dirname $$netlist)); \
 	  for mode in WIDE PREC SHIFT CAPTURE; do \
-	    CLOCKS_NETLIST=$$netlist CLOCKS_MODE=$$mode CLOCKS_OUT=$(PCE_BUILD)/clocks/$$stage.$$mode.txt \
-	      sta -no_splash -exit scripts/timing/clocks_per_mode.tcl > $(PCE_BUILD)/clocks/$$stage.$$mode.log 2>&1 \
-	      || { tail -3 $(PCE_BUILD)/clocks/$$stage.$$mode.log; exit 1; }; \
-	    tail -1 $(PCE_BUILD)/clocks/$$stage.$$mode.txt | sed "s/^/$$stage /"; \
+	    CLOCKS_NETLIST=$$netlist CLOCKS_MODE=$$mode CLOCKS_OUT=$(CLOCKS_DIR)/$$stage.$$mode.txt \
+	      sta -no_splash -exit scripts/timing/clocks_per_mode.tcl > $(CLOCKS_DIR)/$$stage.$$mode.log 2>&1 \
+	      || { tail -3 $(CLOCKS_DIR)/$$stage.$$mode.log; exit 1; }; \
+	    tail -1 $(CLOCKS_DIR)/$$stage.$$mode.txt | sed "s/^/$$stage /"; \
 	  done; \
 	done
 
 # worst setup and hold at every clock gate's enable, WIDE and PREC at the slow corner, on the final
 # netlist and the sign-off's slow extraction
+# (GATING_LAYOUT names another layout folder, such as the change's, with its sign-off in GATING_SIGNOFF)
+GATING_LAYOUT ?= $(PCE_BUILD)
 GATING_SIGNOFF ?= build/signoff/pce
-gating-slack: $(PCE_BUILD)/final/pce.v scripts/timing/gating_slack.tcl
-	mkdir -p $(PCE_BUILD)/gating
+gating-slack: $(GATING_LAYOUT)/final/pce.v scripts/timing/gating_slack.tcl
+	mkdir -p $(GATING_LAYOUT)/gating
 	set -e; for mode in WIDE PREC; do \
-	  GATING_NETLIST=$(PCE_BUILD)/final/pce.v GATING_SPEF=$(GATING_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
-	    GATING_MODE=$$mode GATING_CORNER=slow GATING_OUT=$(PCE_BUILD)/gating/$$mode.txt \
-	    sta -no_splash -exit scripts/timing/gating_slack.tcl > $(PCE_BUILD)/gating/$$mode.log 2>&1 \
-	    || { tail -3 $(PCE_BUILD)/gating/$$mode.log; exit 1; }; \
-	  tail -1 $(PCE_BUILD)/gating/$$mode.txt; \
+	  GATING_NETLIST=$(GATING_LAYOUT)/final/pce.v GATING_SPEF=$(GATING_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	    GATING_MODE=$$mode GATING_CORNER=slow GATING_OUT=$(GATING_LAYOUT)/gating/$$mode.txt \
+	    sta -no_splash -exit scripts/timing/gating_slack.tcl > $(GATING_LAYOUT)/gating/$$mode.log 2>&1 \
+	    || { tail -3 $(GATING_LAYOUT)/gating/$$mode.log; exit 1; }; \
+	  tail -1 $(GATING_LAYOUT)/gating/$$mode.txt; \
 	done
 
 # the clock entry's cells, placements and own wires against another layout's, such as release 1.1's
@@ -210,6 +219,26 @@ $(ECO_FINAL)/pce.def: $(ECO_BUILD)/base/pce.def $(STAMPS)/eco_change.sha
 
 $(ECO_FINAL)/pce.v $(ECO_FINAL)/pce.gds: $(ECO_FINAL)/pce.def
 	test -f $@
+
+# The release checks on the changed layout: clocks per mode on the reference and the changed netlist,
+# the gates' slack on the change's sign-off extraction, the clock entry against the base, ID 0x50434502,
+# PREC power, the switching record and the pictures. The record goes to the change's build folder and
+# leaves release 1.3's in runs/ as it is.
+ECO_ENTRY_REFERENCE ?= $(ECO_FINAL)/base.def
+ECO_CORES ?= 8
+
+.PHONY: eco-checks
+eco-checks: $(ECO_BUILD)/reference/pce.v $(ECO_FINAL)/pce.v $(ECO_FINAL)/pce.spef
+	$(MAKE) clocks-per-mode CLOCKS_NETLISTS="$(ECO_BUILD)/reference/pce.v $(ECO_FINAL)/pce.v" CLOCKS_DIR=$(ECO_BUILD)/clocks
+	$(MAKE) gating-slack GATING_LAYOUT=$(ECO_BUILD) GATING_SIGNOFF=$(SIGNOFF_ECO_OUT)
+	$(MAKE) entry-compare ENTRY_LAYOUT=$(ECO_FINAL)/pce.def ENTRY_REFERENCE=$(ECO_ENTRY_REFERENCE)
+	$(MAKE) revision-check REVISION_NETLIST=$(ECO_FINAL)/pce.v REVISION_FLIP= REVISION_EXPECT=0x50434502 \
+	  REVISION_DIR=$(ECO_BUILD)/revision
+	signoff run signoff/pce_eco_prec_power.toml --only power --out build/power_prec_eco -j $(ECO_CORES)
+	$(MAKE) switching-record SWITCHING_NETLIST=$(ECO_FINAL)/pce.v SWITCHING_SPEF=$(ECO_FINAL)/pce.spef \
+	  SWITCHING_OPTIONS="--design $(ECO_BUILD)/design.json --vectors $(ECO_SOURCE)/tb/vectors \
+	  --record $(ECO_BUILD)/switching/switching.rst --build $(ECO_BUILD)/switching"
+	$(MAKE) picture PICTURE_LAYOUT=$(ECO_BUILD)
 
 # the sign-off's bound on rerouted nets against the nets that the change file names
 eco-nets: $(ECO_CHANGE) signoff/pce_eco.toml scripts/eco/change_nets.py
