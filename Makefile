@@ -72,9 +72,14 @@ doc/pce_routed.png: $(PICTURE_LAYOUT)/final/pce.def scripts/draw_layout.tcl
 	QT_QPA_PLATFORM=offscreen PCE_BUILD=$(PICTURE_LAYOUT) PCE_STAGE=final PCE_PICTURE=$@ \
 	  openroad -no_splash -exit scripts/draw_layout.tcl
 
-# The highlight needs the viewer's own session, which -gui opens off screen; the script exits by itself.
+# The highlight needs the viewer's own session, which -gui opens off screen. That session ends with exit
+# code 0 even where the script stops with 1, so the rule reads the script's own lines.
 doc/pce_change.png: $(ECO_FINAL)/pce.def scripts/draw_change.tcl
-	QT_QPA_PLATFORM=offscreen ECO_DIR=$(ECO_FINAL) PCE_PICTURE=$@ openroad -no_splash -gui -threads 4 scripts/draw_change.tcl
+	rm -f $@
+	QT_QPA_PLATFORM=offscreen ECO_DIR=$(ECO_FINAL) PCE_PICTURE=$@ openroad -no_splash -gui -threads 4 \
+	  scripts/draw_change.tcl > $(ECO_FINAL)/draw_change.log 2>&1
+	grep '^draw_change' $(ECO_FINAL)/draw_change.log
+	grep -q '^draw_change: wrote' $(ECO_FINAL)/draw_change.log
 
 # the global router's overflowing gcell edges over the placed layout; a route stage
 # that ends clean writes no congestion report, and the map then shows none
