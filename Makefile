@@ -152,16 +152,21 @@ BASE_COMMIT ?=
 BASE_DIR ?= build/base
 BASE_HASHES ?=
 
+# a commit's files in FOLDER/source, the make goal run there, and the hashes of the DEF and GDS of the
+# layout folder that it writes: $(call rebuild_commit,COMMIT,FOLDER,GOAL,LAYOUT,HASHES)
+define rebuild_commit
+	test -n "$(1)"
+	rm -rf $(2)
+	mkdir -p $(2)/source
+	git archive $(1) | tar -x -C $(2)/source
+	$(MAKE) -C $(2)/source $(3) PCE_BUILD=build/pce > $(2)/rebuild.log 2>&1 || { tail -20 $(2)/rebuild.log; exit 1; }
+	cd $(2)/source/$(4) && sha256sum pce.def pce.gds > $(abspath $(2))/$(5)
+	cat $(2)/$(5)
+endef
+
 .PHONY: rebuild-base
 rebuild-base:
-	test -n "$(BASE_COMMIT)"
-	rm -rf $(BASE_DIR)
-	mkdir -p $(BASE_DIR)/source
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_DIR)/source
-	$(MAKE) -C $(BASE_DIR)/source final PCE_BUILD=build/pce > $(BASE_DIR)/rebuild.log 2>&1 \
-	  || { tail -20 $(BASE_DIR)/rebuild.log; exit 1; }
-	cd $(BASE_DIR)/source/build/pce/final && sha256sum pce.def pce.gds > $(abspath $(BASE_DIR))/base.sha256
-	cat $(BASE_DIR)/base.sha256
+	$(call rebuild_commit,$(BASE_COMMIT),$(BASE_DIR),final,build/pce/final,base.sha256)
 	$(if $(BASE_HASHES),cmp $(BASE_HASHES) $(BASE_DIR)/base.sha256 && echo "rebuild-base: equal to $(BASE_HASHES)")
 
 # Release 1.4: the change as a metal-only stage on release 1.3's layout. The base's sources stay as
@@ -248,6 +253,19 @@ eco-checks: $(ECO_BUILD)/reference/pce.v $(ECO_FINAL)/pce.v $(ECO_FINAL)/pce.spe
 # the sign-off's bound on rerouted nets against the nets that the change file names
 eco-nets: $(ECO_CHANGE) signoff/pce_eco.toml scripts/eco/change_nets.py
 	python3 scripts/eco/change_nets.py --self-test --change $(ECO_CHANGE) --config signoff/pce_eco.toml
+
+# Rebuild a release commit of a change from its own files into a folder of its own, from synthesis through
+# the base's hash check to the changed layout, and write the hashes of the changed DEF and GDS. With
+# RELEASE_HASHES (another build's hashes) the rule fails unless they are equal.
+RELEASE_COMMIT ?=
+RELEASE_DIR ?= build/release
+RELEASE_HASHES ?=
+
+.PHONY: rebuild-release
+rebuild-release:
+	$(call rebuild_commit,$(RELEASE_COMMIT),$(RELEASE_DIR),eco-layout,build/eco/final,release.sha256)
+	grep '^eco-base' $(RELEASE_DIR)/rebuild.log
+	$(if $(RELEASE_HASHES),cmp $(RELEASE_HASHES) $(RELEASE_DIR)/release.sha256 && echo "rebuild-release: equal to $(RELEASE_HASHES)")
 
 # model and vectors
 .PHONY: vectors model-test ci signoff handoff
