@@ -279,8 +279,8 @@ model-test:
 	python3 model/vectors.py --check
 	python3 tests/gating/vectors.py --check
 
-# checks of every landing: the function group, the flow through the first
-# global placement, equivalence of its netlist, and the early sign-off
+# checks of every landing: the function group, the flow through the first global placement, equivalence
+# of its netlist and the early sign-off, then the function group of the change's patched copy
 CI_CORES ?= 8
 
 ci: model-test
@@ -289,6 +289,8 @@ ci: model-test
 	$(MAKE) layout-ci
 	$(MAKE) equivalence EQ_NETLIST=$(PCE_BUILD)/scan/pce.v EQ_SCAN=1
 	signoff run signoff/pce.toml --early $(PCE_BUILD)/scan/pce.def --out build/ci/early -j $(CI_CORES)
+	$(MAKE) eco-source
+	signoff run signoff/pce_eco.toml --only design,bench,coverage,mutants --out build/ci/eco_function -j $(CI_CORES)
 
 # supply feed points of the static drop, from the final layout
 $(PCE_BUILD)/final/pce_power.toml: $(PCE_BUILD)/final/pce.def scripts/power_sources.py
