@@ -5,9 +5,10 @@
 include = ["signoff/pce_eco.toml"]
 name = "pce-eco-prec-power"
 
+# The change's bench runs name their vector folder in the copy, and signoff names a run by its plusargs.
 [power]
 mode = "PREC"
-workload = "test=workload_prec"
+workload = "test=workload_prec,vectors=vectors"
 
 # 65% of release 1.1's 25.96 mW on this run (power_prec_1_1)
 [[goal]]
