@@ -210,11 +210,13 @@ $(ECO_BUILD)/design.json: $(STAMPS)/eco_source.sha
 	    patch -p1 -d $(ECO_SOURCE) --batch --forward --fuzz=0 --no-backup-if-mismatch -s < $$patch \
 	      || { echo "eco-source: $$patch does not apply"; exit 1; }; \
 	  else \
-	    echo "eco-source: $$patch does not exist yet, so the copy has none of its edits"; \
+	    echo "eco-source: $$patch is missing"; exit 1; \
 	  fi; \
 	done
 	python3 $(ECO_SOURCE)/model/vectors.py
 	python3 $(ECO_SOURCE)/tests/gating/vectors.py
+	python3 eco/vector_prefix.py tb/vectors $(ECO_SOURCE)/tb/vectors
+	python3 eco/vector_prefix.py tests/gating/vectors $(ECO_SOURCE)/tests/gating/vectors
 	python3 scripts/eco/design.py --source $(ECO_SOURCE) --out $@
 
 # the metal-only stage on the checked copy of the base
@@ -290,6 +292,7 @@ ci: model-test
 	$(MAKE) equivalence EQ_NETLIST=$(PCE_BUILD)/scan/pce.v EQ_SCAN=1
 	signoff run signoff/pce.toml --early $(PCE_BUILD)/scan/pce.def --out build/ci/early -j $(CI_CORES)
 	$(MAKE) eco-source
+	cd $(ECO_SOURCE) && python3 -m pytest -q -p no:cacheprovider tests/model
 	signoff run signoff/pce_eco.toml --only design,bench,coverage,mutants --out build/ci/eco_function -j $(CI_CORES)
 
 # supply feed points of the static drop, from the final layout
