@@ -11,7 +11,9 @@ check of the clock entry that replaced 1.0's. Findings P1 to P5 come from a
 reading of the power-recovery plan of release 1.2, for ordinary operation,
 limits, resets, mode changes and the budgets. Findings E1 to E5 come from a
 reading of the plan of release 1.3, which readies the block for changes in
-metal and via layers only.
+metal and via layers only. Findings F1 to F4 come from a reading of the plan
+of release 1.4, the first such change, with the project's sources and
+records.
 
 .. list-table::
    :header-rows: 1
@@ -391,3 +393,64 @@ metal and via layers only.
      - The trial change on a copy of the final layout: the sign-off's frozen
        check (base layers, pins, pin order, outline), routing, DRC and LVS,
        and ``make entry-compare`` with wires (run eco_trial_1).
+   * - F1
+     - high
+     - The change's sign-off listed Metal1 to Metal5 and Via1 to Via4 under
+       the frozen check's layers, as the layers allowed to change. That list
+       names layers whose wires must stay as they were, so every net that the
+       change draws on Metal1 to Metal4 fails it, and the release run shows
+       frozen FAIL. A goal on the revision read fails as well, because the
+       sign-off measures no such figure.
+     - The frozen check's layers are TopVia1 and TopMetal1, which must not
+       change (the DEF draws no TopVia2 or TopMetal2). Base layers, pins, pin
+       order and outline are kept, and the change's own goals hold cells
+       added, removed, resized and moved at 0 and rerouted nets at the change
+       file's count. The revision read stays a project check.
+     - The change's release sign-off with frozen PASS and its figures, and
+       ``make revision-check`` on the changed netlist reading 0x50434502
+       (runs/release_1_4.rst).
+   * - F2
+     - medium
+     - The design check allows at most 12 testbench runs. Keeping every
+       release 1.3 run and adding the four runs outside the bench and new
+       clear runs makes 16, and the check fails. A saturation test at the
+       ports needs about 65,536 drops and 430,000 stimulus words, and the
+       gate-level check repeats it eight times.
+     - The bench stays at 12 runs. Each release 1.3 run's stimulus and
+       expected packets stay the prefix of its patched run, and the new
+       sequences and the four extra runs are appended. Saturation is proved
+       on the count's next state, and the run to 0xFFFF went in once the
+       bench and gate-level times were measured.
+     - The change's design and bench checks, ``make eco-source`` with its
+       prefix check, the bench and gate-level times before layout, and the
+       mutant draws at the default and seeds 1 to 3 (pce verification,
+       Spacing count clear and Mutants).
+   * - F3
+     - medium
+     - "A drop in the clear's cycle reads 1" cannot be tested at the ports.
+       The write crosses by a two-flop synchronizer and takes effect in
+       DECODE, so the testbench cannot name the cycle, and a single drop
+       reads 1 either way. The mutant check ignores assertions, so a mutant
+       that lets the clear override a same-cycle drop survives.
+     - At the ports the clear takes effect at one core edge within the
+       write's bound, and every later drop is counted. Inside, assertions
+       beside the count and a proof of its next state check the rule, and a
+       bench sequence runs frames on every core cycle across a clear. Such a
+       mutant is listed as a survivor that only the assertion sees.
+     - The assertions in every bench run (both fire on a copy whose clear
+       overrides the drop), ``make spacing-proof`` with its failure on the
+       bad-count patch, and the sequences in config and limits.
+   * - F4
+     - medium
+     - A SPACING_COUNT write whose request toggled just before rst_fab_n
+       falls can reach DECODE before core_hold rises and clear the count,
+       while the interface said that a request in flight at a reset is
+       dropped. Measurement goes on under a fabric reset alone, so the drops
+       counted before it are lost while the host believes them kept.
+     - The interface states that such a write may or may not take effect,
+       under requests that meet, and that the host reads the count again
+       after a fabric reset. The model accepts an ambiguous SPACING_COUNT
+       write only while the count is 0.
+     - Sequences at the two certain ends in resets_fabric: a clear whose
+       window ends before the reset lands, and a write offered after
+       pkt_rx_ready falls, which is not taken.
