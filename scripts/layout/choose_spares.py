@@ -2,6 +2,7 @@
 """Spare cells for the spacing count clear"""
 
 import argparse
+import bisect
 import math
 import re
 import sys
@@ -49,6 +50,26 @@ BIT_FORMS = [
     ("o21ai and a21oi", [("o21ai", "A1", "old"), ("o21ai", "Y", "inverted"), ("a21oi", "A1", "inverted"),
                          ("a21oi", "B1", "clear"), ("a21oi", "Y", "D")]),
 ]
+# The decode as gates of two inputs: the a21oi takes a2, a1 low and a0 low for address bits 2:0 of 0x5.
+NOR2 = [("nor2_0", ("A", "B"), "Y"), ("nor2_1", ("A", "B"), "Y"), ("o21ai", ("A1", "A2"), "Y"), ("a21oi", ("A1", "B1"), "Y")]
+NAND2 = [("nand2_0", ("A", "B"), "Y"), ("nand2_1", ("A", "B"), "Y")]
+INVERTER = [("inv_0", ("A",), "Y"), ("inv_1", ("A",), "Y"), ("nand2_0", ("A",), "Y"), ("nand2_1", ("A",), "Y")]
+DECODE = [
+    ("low bits", "address bits 2:0 are 0x5", [("a21oi", ("A1", "A2", "B1"), "Y")], ("a2", "a1 low", "a0 low")),
+    ("high", "register write, address bits 15:8 zero", NOR2, ("write low", "bits 15:8 set")),
+    ("middle", "address bits 7:3 zero", NOR2, ("bits 7:4 set", "a3")),
+    ("upper", "not (write and bits 15:3 zero)", NAND2, ("high", "middle")),
+    ("low inverse", "address bits 2:0 are not 0x5", INVERTER, ("low bits",)),
+    ("clear", "spacing_clear", NOR2, ("upper", "low inverse")),
+]
+
+# The stage holds every other net's wires, so each signal pin of a spare that the change uses needs a Metal2
+# track over it that no other net's Metal2 crosses; runs change_1 to change_3 failed on four such pins. The buf of cluster 25 was reachable, but its new wire ended within Metal1 spacing of the cluster's
+# tie wire in run change_1.
+AVOID = {
+    "spare_25_buf": "A within Metal1 spacing of spare_25_high (run change_1)",
+}
+
 EXTRA_CELL_UM = 40.0
 TRUNK_STEP_UM = 350.0
 
@@ -84,19 +105,72 @@ class Layout:
                                              components.group(1), re.M):
             self.places[name] = (int(x) / self.scale, int(y) / self.scale)
             self.masters[name] = master
+        self.orients = dict(re.findall(r"^\s*- (spare_\S+) \S+ .*?\+ FIXED \( -?\d+ -?\d+ \) (\S+)",
+                                       components.group(1), re.M))
+        tracks = re.search(r"^TRACKS X (\d+) DO \d+ STEP (\d+) LAYER Metal2 ;", text, re.M)
+        if tracks is None:
+            raise ChoiceError(f"{path} has no Metal2 tracks")
+        self.track_start, self.track_step = int(tracks.group(1)) / self.scale, int(tracks.group(2)) / self.scale
         nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
         self.net_of = {}
         self.nets = set()
+        self.verticals = []
         for statement in re.split(r"\n\s*- ", nets.group(1)):
             head = statement.split(None, 1)
             if not head:
                 continue
             name = head[0]
             self.nets.add(name)
+            if not re.fullmatch(r"spare_\d\d_(high|low)", name):
+                self.verticals += self.metal2_verticals(statement)
             body = statement.split("+", 1)[0]
             for instance, pin in re.findall(r"\( (\S+) (\S+) \)", body):
                 self.net_of[f"{instance}/{pin}"] = name
+        self.verticals.sort()
+        self.vertical_x = [x for x, _, _ in self.verticals]
         say(f"read {path}: {len(self.places)} components, {len(self.nets)} nets")
+
+    def metal2_verticals(self, statement):
+        found = []
+        for x, y, x_end, y_end in re.findall(r"Metal2 \( (\d+) (\d+) \) \( (\*|\d+) (\*|\d+) \)", statement):
+            if x_end in ("*", x) and y_end != "*":
+                low, high = sorted((int(y), int(y_end)))
+                found.append((int(x) / self.scale, low / self.scale, high / self.scale))
+        return found
+
+    def read_pins(self, lef):
+        """Pin rectangles of each master, from the cells' LEF."""
+        self.sizes, self.pin_shapes = {}, {}
+        for found in re.finditer(r"^MACRO (\S+)(.*?)^END \1", Path(lef).read_text(), re.S | re.M):
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", found.group(2))
+            self.sizes[found.group(1)] = (float(size.group(1)), float(size.group(2)))
+            self.pin_shapes[found.group(1)] = {
+                pin.group(1): [tuple(map(float, rect)) for rect in
+                               re.findall(r"RECT ([\d.-]+) ([\d.-]+) ([\d.-]+) ([\d.-]+)", pin.group(2))]
+                for pin in re.finditer(r"PIN (\S+)(.*?)END \1", found.group(2), re.S)}
+
+    def open_tracks(self, cell, pin):
+        """The Metal2 tracks over a pin that no other net's Metal2 crosses within the pin's height."""
+        master, (x, y), orient = self.masters[cell], self.places[cell], self.orients[cell]
+        width, height = self.sizes[master]
+        found = set()
+        for x0, y0, x1, y1 in self.pin_shapes[master][pin]:
+            if orient in ("FS", "S"):
+                y0, y1 = height - y1, height - y0
+            if orient in ("FN", "S"):
+                x0, x1 = width - x1, width - x0
+            track = math.ceil((x + x0 - self.track_start) / self.track_step - 1e-6)
+            while self.track_start + track * self.track_step <= x + x1 + 1e-6:
+                at = round(self.track_start + track * self.track_step, 3)
+                index = bisect.bisect_left(self.vertical_x, at - 1e-3)
+                crossed = False
+                while index < len(self.verticals) and self.verticals[index][0] <= at + 1e-3:
+                    crossed |= self.verticals[index][1] < y + y1 and self.verticals[index][2] > y + y0
+                    index += 1
+                if not crossed:
+                    found.add(at)
+                track += 1
+        return found
 
     def clusters(self):
         found = {}
@@ -140,6 +214,8 @@ class Chooser:
         name = self.spare(cluster, kind)
         if name in self.used:
             raise ChoiceError(f"{name} is taken twice")
+        if name in AVOID:
+            raise ChoiceError(f"{name} is not to be used: {AVOID[name]}")
         if self.layout.masters.get(name) != MASTERS[kind]:
             raise ChoiceError(f"{name} is {self.layout.masters.get(name)}, not {MASTERS[kind]}")
         self.used.add(name)
@@ -147,12 +223,21 @@ class Chooser:
         self.listing.append((name, MASTERS[kind], cluster, far, purpose))
         return name
 
-    def nearest(self, kind, point, exclude=()):
-        """The cluster whose spare of this kind is free and nearest to a point."""
+    def reachable(self, name, pins):
+        """A pin left on its tie may have shared its access with one that leaves, so every signal pin of a
+        cell that the change uses must have an open track."""
+        master = self.layout.masters.get(name)
+        signals = [pin for pin in self.layout.pin_shapes.get(master, {}) if pin not in ("VDD", "VSS")]
+        return name not in AVOID and all(self.layout.open_tracks(name, pin) for pin in signals)
+
+    def nearest(self, kind, point, exclude=(), pins=()):
+        """The cluster whose spare of this kind is free, has room over the pins that it uses, and is nearest
+        to a point."""
         best = None
         for cluster in sorted(self.layout.clusters()):
             name = self.spare(cluster, kind)
-            if name in self.used or cluster in exclude or name not in self.layout.places:
+            if name in self.used or cluster in exclude or name not in self.layout.places \
+                    or not self.reachable(name, pins):
                 continue
             far = distance(self.layout.where(name), point)
             if best is None or far < best[0]:
@@ -160,6 +245,22 @@ class Chooser:
         if best is None:
             raise ChoiceError(f"no free spare {kind} is left")
         return best[1]
+
+    def gate(self, gates, point):
+        """The nearest free spare that can serve as one of the given gates: (cell, input pins, output pin)."""
+        best = None
+        for kind, pins, output in gates:
+            try:
+                cluster = self.nearest(kind, point, pins=pins + (output,))
+            except ChoiceError:
+                continue
+            cell = self.spare(cluster, kind)
+            far = distance(self.layout.where(cell), point)
+            if best is None or far < best[0]:
+                best = (far, cell, pins, output)
+        if best is None:
+            raise ChoiceError(f"no free spare for any of {', '.join(kind for kind, _, _ in gates)}")
+        return best[1:]
 
     def connect(self, cell, pin, net, new=False):
         """Move a spare input or output onto a net, cutting it off its tie first."""
@@ -185,6 +286,7 @@ class Chooser:
 
 def choose(arguments):
     layout = Layout(arguments.base)
+    layout.read_pins(arguments.lef)
     chooser = Chooser(layout)
     for net in (REGISTER_WRITE_LOW, HIGH_BYTE_SET, BITS_7_4_SET, ADDRESS_1_LOW, ADDRESS_0_LOW, CAPTURE_VALID, NOT_READY,
                 ADDRESS.format(bit=2), ADDRESS.format(bit=3)):
@@ -194,35 +296,22 @@ def choose(arguments):
     # decode the write of SPACING_COUNT next to the configuration unit's address terms
     sources = [layout.driver_place(net) for net in (REGISTER_WRITE_LOW, HIGH_BYTE_SET, BITS_7_4_SET, ADDRESS_1_LOW)]
     centre = (sum(x for x, _ in sources) / len(sources), sum(y for _, y in sources) / len(sources))
-    decode = chooser.nearest("a21oi", centre)
-    say(f"decode in cluster {decode}, {distance(layout.where(chooser.spare(decode, 'a21oi')), centre):.1f} um "
-        f"from its sources")
-    low_bits = chooser.take(decode, "a21oi", "address bits 3:0 of 0x5 less bit 3", centre)
-    chooser.connect(low_bits, "A1", ADDRESS.format(bit=2))
-    chooser.connect(low_bits, "A2", ADDRESS_1_LOW)
-    chooser.connect(low_bits, "B1", ADDRESS_0_LOW)
-    low_bits_net = chooser.output(low_bits, "Y")
-    high = chooser.take(decode, "nor2_0", "register write, address bits 15:8 zero", centre)
-    chooser.connect(high, "A", REGISTER_WRITE_LOW)
-    chooser.connect(high, "B", HIGH_BYTE_SET)
-    high_net = chooser.output(high, "Y")
-    middle = chooser.take(decode, "nor2_1", "address bits 7:3 zero", centre)
-    chooser.connect(middle, "A", BITS_7_4_SET)
-    chooser.connect(middle, "B", ADDRESS.format(bit=3))
-    middle_net = chooser.output(middle, "Y")
-    upper = chooser.take(decode, "nand2_0", "not (write and bits 15:3 zero)", centre)
-    chooser.connect(upper, "A", high_net)
-    chooser.connect(upper, "B", middle_net)
-    upper_net = chooser.output(upper, "Y")
-    low_inverse = chooser.take(decode, "inv_0", "not address bits of 0x5", centre)
-    chooser.connect(low_inverse, "A", low_bits_net)
-    low_inverse_net = chooser.output(low_inverse, "Y")
-
-    # o21ai with B1 left on its high tie is a NOR2 of A1 and A2
-    clear_gate = chooser.take(decode, "o21ai", "spacing_clear", centre)
-    chooser.connect(clear_gate, "A1", upper_net)
-    chooser.connect(clear_gate, "A2", low_inverse_net)
-    clear_net = chooser.output(clear_gate, "Y")
+    nets = {"a2": ADDRESS.format(bit=2), "a1 low": ADDRESS_1_LOW, "a0 low": ADDRESS_0_LOW, "a3": ADDRESS.format(bit=3),
+            "write low": REGISTER_WRITE_LOW, "bits 15:8 set": HIGH_BYTE_SET, "bits 7:4 set": BITS_7_4_SET}
+    drivers = {}
+    for role, purpose, gates, inputs in DECODE:
+        points = [layout.where(drivers[source]) for source in inputs if source in drivers] or [centre]
+        point = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+        cell, pins, output = chooser.gate(gates, point)
+        cluster, kind = cell.split("_", 2)[1:]
+        chooser.take(cluster, kind, purpose, point)
+        drivers[role] = cell
+        for pin, source in zip(pins, inputs):
+            chooser.connect(cell, pin, nets[source])
+        nets[role] = chooser.output(cell, output)
+    clear_gate = cell
+    clear_net = nets["clear"]
+    say(f"decode ends in {clear_gate}, {distance(layout.where(clear_gate), centre):.1f} um from its sources")
 
     # count bits: each form in each cluster, cheapest first, bit 0 on a mux2 since it loads the drop
     flops = {bit: COUNT_FLOP.format(bit=bit) for bit in range(COUNT_BITS)}
@@ -236,6 +325,9 @@ def choose(arguments):
     for cluster in sorted(layout.clusters()):
         for index, (form, pins) in enumerate(BIT_FORMS):
             cells = {kind for kind, _, _ in pins}
+            if not all(chooser.reachable(chooser.spare(cluster, kind), [pin for used, pin, _ in pins if used == kind])
+                       for kind in cells):
+                continue
             place = layout.where(chooser.spare(cluster, pins[-1][0]))
             for bit in range(COUNT_BITS):
                 if bit == 0 and form != "mux2":
@@ -278,7 +370,7 @@ def choose(arguments):
     for group, members in sorted(groups.items()):
         points = [layout.where(chooser.spare(cluster, "mux2")) for cluster in members]
         point = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
-        leaf[group] = (chooser.nearest("buf", point), point)
+        leaf[group] = (chooser.nearest("buf", point, pins=("A", "X")), point)
     west_end = (sum(point[0] for _, point in leaf.values()) / len(leaf),
                 sum(point[1] for _, point in leaf.values()) / len(leaf))
     start = layout.where(clear_gate)
@@ -288,7 +380,7 @@ def choose(arguments):
     for step in range(steps):
         fraction = step / steps
         point = (start[0] + (west_end[0] - start[0]) * fraction, start[1] + (west_end[1] - start[1]) * fraction)
-        cluster = chooser.nearest("buf", point, exclude=trunk_clusters)
+        cluster = chooser.nearest("buf", point, exclude=trunk_clusters, pins=("A", "X"))
         trunk_clusters.add(cluster)
         buffer = chooser.take(cluster, "buf", f"clear trunk, stage {step + 1}", point)
         chooser.connect(buffer, "A", net)
@@ -377,6 +469,7 @@ def write_listing(path, chooser):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--base", required=True, help="the final DEF of the release")
+    parser.add_argument("--lef", required=True, help="the standard cells' LEF")
     parser.add_argument("--out", required=True, help="the change file to write")
     parser.add_argument("--listing", required=True, help="the spares by type, cluster and distance")
     arguments = parser.parse_args()
