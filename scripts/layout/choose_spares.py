@@ -14,15 +14,13 @@ COUNT_FLOP = "u_capture.spacing_count\\[{bit}\\]$_DFFE_PP0P_"
 
 # Nets of release 1.3's final netlist that the clear reuses (see the run record's netlist difference):
 # _02027_ is NAND2 of the DECODE-state write and ~access_sine, so it is low on register_write; _02045_ is high
-# unless address bits 15:8 are 0, _02034_ high unless bits 7:4 are 0; _02131_ and net2423 are the inverted
-# address bits 1 and 0; net7011 is capture_valid behind two inverters and two buffers, and _00108_ the Q of
-# the spacing_ready register, which holds the ready flag inverted (it resets to 0 for a ready of 1).
+# unless address bits 15:8 are 0, _02034_ high unless bits 7:4 are 0; net7011 is capture_valid behind two
+# inverters and two buffers, and _00108_ the Q of the spacing_ready register, which holds the ready flag
+# inverted (it resets to 0 for a ready of 1).
 REGISTER_WRITE_LOW = "_02027_"
 HIGH_BYTE_SET = "_02045_"
 BITS_7_4_SET = "_02034_"
 ADDRESS = "u_config.request_address\\[{bit}\\]"
-ADDRESS_1_LOW = "_02131_"
-ADDRESS_0_LOW = "net2423"
 CAPTURE_VALID = "net7011"
 NOT_READY = "_00108_"
 
@@ -50,12 +48,13 @@ BIT_FORMS = [
     ("o21ai and a21oi", [("o21ai", "A1", "old"), ("o21ai", "Y", "inverted"), ("a21oi", "A1", "inverted"),
                          ("a21oi", "B1", "clear"), ("a21oi", "Y", "D")]),
 ]
-# The decode as gates of two inputs: the a21oi takes a2, a1 low and a0 low for address bits 2:0 of 0x5.
+# the decode as gates of two inputs
 NOR2 = [("nor2_0", ("A", "B"), "Y"), ("nor2_1", ("A", "B"), "Y"), ("o21ai", ("A1", "A2"), "Y"), ("a21oi", ("A1", "B1"), "Y")]
 NAND2 = [("nand2_0", ("A", "B"), "Y"), ("nand2_1", ("A", "B"), "Y")]
 INVERTER = [("inv_0", ("A",), "Y"), ("inv_1", ("A",), "Y"), ("nand2_0", ("A",), "Y"), ("nand2_1", ("A",), "Y")]
 DECODE = [
-    ("low bits", "address bits 2:0 are 0x5", [("a21oi", ("A1", "A2", "B1"), "Y")], ("a2", "a1 low", "a0 low")),
+    ("bits 2 and 0 low", "address bits 2 and 0 not both set", NAND2, ("a2", "a0")),
+    ("low bits", "address bits 2:0 are 0x5", NOR2, ("bits 2 and 0 low", "a1")),
     ("high", "register write, address bits 15:8 zero", NOR2, ("write low", "bits 15:8 set")),
     ("middle", "address bits 7:3 zero", NOR2, ("bits 7:4 set", "a3")),
     ("upper", "not (write and bits 15:3 zero)", NAND2, ("high", "middle")),
@@ -288,16 +287,16 @@ def choose(arguments):
     layout = Layout(arguments.base)
     layout.read_pins(arguments.lef)
     chooser = Chooser(layout)
-    for net in (REGISTER_WRITE_LOW, HIGH_BYTE_SET, BITS_7_4_SET, ADDRESS_1_LOW, ADDRESS_0_LOW, CAPTURE_VALID, NOT_READY,
-                ADDRESS.format(bit=2), ADDRESS.format(bit=3)):
+    for net in (REGISTER_WRITE_LOW, HIGH_BYTE_SET, BITS_7_4_SET, CAPTURE_VALID, NOT_READY,
+                *(ADDRESS.format(bit=bit) for bit in range(4))):
         if net not in layout.nets:
             raise ChoiceError(f"the base has no net {net}")
 
     # decode the write of SPACING_COUNT next to the configuration unit's address terms
-    sources = [layout.driver_place(net) for net in (REGISTER_WRITE_LOW, HIGH_BYTE_SET, BITS_7_4_SET, ADDRESS_1_LOW)]
+    sources = [layout.driver_place(net) for net in (REGISTER_WRITE_LOW, HIGH_BYTE_SET, BITS_7_4_SET, ADDRESS.format(bit=1))]
     centre = (sum(x for x, _ in sources) / len(sources), sum(y for _, y in sources) / len(sources))
-    nets = {"a2": ADDRESS.format(bit=2), "a1 low": ADDRESS_1_LOW, "a0 low": ADDRESS_0_LOW, "a3": ADDRESS.format(bit=3),
-            "write low": REGISTER_WRITE_LOW, "bits 15:8 set": HIGH_BYTE_SET, "bits 7:4 set": BITS_7_4_SET}
+    nets = {f"a{bit}": ADDRESS.format(bit=bit) for bit in range(4)}
+    nets |= {"write low": REGISTER_WRITE_LOW, "bits 15:8 set": HIGH_BYTE_SET, "bits 7:4 set": BITS_7_4_SET}
     drivers = {}
     for role, purpose, gates, inputs in DECODE:
         points = [layout.where(drivers[source]) for source in inputs if source in drivers] or [centre]
