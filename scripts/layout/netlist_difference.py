@@ -393,6 +393,32 @@ class Structure:
         return f"gate {node[1]}"
 
 
+# values over the structure
+
+def walk(structure, number, values, leaf, gate):
+    """The value of a number, each leaf valued by leaf(number, node) and each gate by gate(node, {pin: value}),
+    kept in values; iterative, since cones run thousands of gates deep."""
+    stack = [number]
+    while stack:
+        current = stack[-1]
+        if current in values:
+            stack.pop()
+            continue
+        node = structure.nodes[current]
+        if node[0] != "gate":
+            values[current] = leaf(current, node)
+        else:
+            pending = [value for group in node[3] for value in group if value not in values]
+            if pending:
+                stack.extend(pending)
+                continue
+            _, _, classes, groups = node
+            values[current] = gate(node, {pin: values[value] for pins, group in zip(classes, groups)
+                                          for pin, value in zip(pins, group)})
+        stack.pop()
+    return values[number]
+
+
 # random vectors
 
 class Simulation:
@@ -406,31 +432,15 @@ class Simulation:
         self.values = {}
 
     def of(self, number):
-        stack = [number]
-        while stack:
-            current = stack[-1]
-            if current in self.values:
-                stack.pop()
-                continue
-            node = self.structure.nodes[current]
+        def leaf(current, node):
             if node[0] == "tie":
-                self.values[current] = self.mask if node[3] else 0
-            elif node[0] != "gate":
-                digest = hashlib.shake_256(f"{self.seed} {self.structure.describe(current)}".encode())
-                self.values[current] = int.from_bytes(digest.digest(VECTOR_BITS // 8), "little")
-            else:
-                pending = [value for group in node[3] for value in group if value not in self.values]
-                if pending:
-                    stack.extend(pending)
-                    continue
-                _, function, classes, groups = node
-                inputs = {pin: self.values[value] for pins, group in zip(classes, groups)
-                          for pin, value in zip(pins, group)}
-                ops = dict(BIT_OPS, const=lambda value: self.mask if value else 0,
-                           **{"not": lambda value: value ^ self.mask})
-                self.values[current] = evaluate(parsed(function), inputs, ops)
-            stack.pop()
-        return self.values[number]
+                return self.mask if node[3] else 0
+            digest = hashlib.shake_256(f"{self.seed} {self.structure.describe(current)}".encode())
+            return int.from_bytes(digest.digest(VECTOR_BITS // 8), "little")
+
+        ops = dict(BIT_OPS, const=lambda value: self.mask if value else 0, **{"not": lambda value: value ^ self.mask})
+        return walk(self.structure, number, self.values, leaf,
+                    lambda node, inputs: evaluate(parsed(node[1]), inputs, ops))
 
 
 # exact comparison
@@ -484,30 +494,11 @@ class Decisions:
         return result
 
     def of(self, number):
-        stack = [number]
-        while stack:
-            current = stack[-1]
-            if current in self.memo:
-                stack.pop()
-                continue
-            node = self.structure.nodes[current]
-            if node[0] == "tie":
-                self.memo[current] = node[3]
-            elif node[0] != "gate":
-                self.memo[current] = self.variable(current)
-            else:
-                pending = [value for group in node[3] for value in group if value not in self.memo]
-                if pending:
-                    stack.extend(pending)
-                    continue
-                self.memo[current] = self.apply(node)
-            stack.pop()
-        return self.memo[number]
+        return walk(self.structure, number, self.memo,
+                    lambda current, node: node[3] if node[0] == "tie" else self.variable(current), self.apply)
 
-    def apply(self, node):
-        _, function, classes, groups = node
-        values = {pin: self.memo[value] for pins, group in zip(classes, groups) for pin, value in zip(pins, group)}
-        tree = parsed(function)
+    def apply(self, node, values):
+        tree = parsed(node[1])
         ops = {"const": lambda value: value, "not": lambda a: self.ite(a, 0, 1),
                "and": lambda a, b: self.ite(a, b, 0), "or": lambda a, b: self.ite(a, 1, b),
                "xor": lambda a, b: self.ite(a, self.ite(b, 0, 1), b)}
@@ -555,6 +546,8 @@ def compare(arguments):
                     points.append((f"{instance}/{pin}", net, reference.pins[instance].get(pin)))
 
     simulation = Simulation(structure, arguments.seed)
+    if arguments.only:
+        points = [point for point in points if re.search(arguments.only, point[0])]
     decisions = Decisions(structure)
     differing = []
     undecided = []
@@ -672,6 +665,7 @@ def main():
     parser.add_argument("--base", required=True, help="the synthesized netlist of the release")
     parser.add_argument("--reference", required=True, help="the synthesized netlist of the changed RTL")
     parser.add_argument("--final", help="the release's final netlist, to name the logic in")
+    parser.add_argument("--only", help="compare only the points whose names match this expression")
     parser.add_argument("--seed", type=int, default=1, help="seed of the random vectors")
     parser.add_argument("--expect", type=int, help="fail unless exactly this many points differ")
     parser.add_argument("--out", required=True)
