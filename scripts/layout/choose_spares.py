@@ -70,6 +70,7 @@ AVOID = {
 }
 
 EXTRA_CELL_UM = 40.0
+FANOUT_LIMIT = 8
 TRUNK_STEP_UM = 350.0
 
 MASTERS = {"inv_0": "sg13g2_inv_1", "inv_1": "sg13g2_inv_1", "nand2_0": "sg13g2_nand2_1",
@@ -357,14 +358,21 @@ def choose(arguments):
     if short:
         say(f"finding: {len(short)} of {COUNT_BITS} bits take two cells, since each cluster has one mux2")
 
-    # the clear's trunk to the west band, a buffer every step, then a buffer of each group of bit clusters
-    group_of = {}
-    for cluster in clusters:
-        y = layout.where(chooser.spare(cluster, "mux2"))[1]
-        group_of[cluster] = "north" if y > sum(point[1] for point in west.values()) / COUNT_BITS + 60 else "south"
+    # Group the bit clusters from south to north so that no buffer drives more than the kit's fanout limit,
+    # which the sign-off's electrical check holds every pin to (run timing5 found 12 loads on one).
+    loads = {cluster: sum(1 for placed_cluster, _, _ in placed.values() if placed_cluster == cluster)
+             for cluster in clusters}
     groups = {}
-    for cluster, group in group_of.items():
-        groups.setdefault(group, []).append(cluster)
+    group = []
+    for cluster in sorted(clusters, key=lambda cluster: layout.where(chooser.spare(cluster, "mux2"))[1]):
+        if group and sum(loads[member] for member in group) + loads[cluster] > FANOUT_LIMIT:
+            groups[f"group {len(groups) + 1}"] = group
+            group = []
+        group.append(cluster)
+    groups[f"group {len(groups) + 1}"] = group
+    group_of = {cluster: name for name, members in groups.items() for cluster in members}
+    if len(groups) > FANOUT_LIMIT:
+        raise ChoiceError(f"{len(groups)} bit groups are more than one trunk buffer may drive")
     leaf = {}
     for group, members in sorted(groups.items()):
         points = [layout.where(chooser.spare(cluster, "mux2")) for cluster in members]
@@ -387,7 +395,7 @@ def choose(arguments):
     trunk_end = net
     group_net = {}
     for group, (cluster, point) in sorted(leaf.items()):
-        buffer = chooser.take(cluster, "buf", f"clear to the {group} bit clusters", point)
+        buffer = chooser.take(cluster, "buf", f"clear to bit clusters {' '.join(groups[group])}", point)
         chooser.connect(buffer, "A", trunk_end)
         group_net[group] = chooser.output(buffer, "X")
 
