@@ -93,7 +93,9 @@ A new revision byte is therefore not a Metal2 edit of each pair. The stage
 moves the bit's pin from one cell of the pair to the other and reroutes the
 changed nets on whatever layers the router picks. In the trial the revision
 nets were mended on Metal1 to Metal4 (run eco_trial_1), so you must expect a
-revision change to renew more masks than Metal2 and Via1.
+revision change to renew more masks than Metal2 and Via1. A change with long
+new nets renews more still: release 1.4's change drew anew on every layer
+from Metal1 to Metal5 (run change_6).
 
 Use single quotes for names with escaped characters, such as
 ``'u_lanes.u_retire.queue_write_data\[38\]'``, so that TOML keeps the
