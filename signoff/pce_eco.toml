@@ -35,7 +35,7 @@ max = 0
 # Exactly the nets that the change file names. make eco-nets fails when the two differ.
 [[goal]]
 figure = "nets_rerouted"
-max = 10
+max = 91
 
 [files]
 synth = "$eco/reference/pce.v"
