@@ -512,7 +512,7 @@ Layout checks
      - routing6
      - no violation; no spare diode was needed
    * - drc, lvs
-     - not finished when this record was written (started after the other checks passed)
+     - PASS, drc 3 of 3 items in 47 minutes, lvs 12 of 12 items
      - decks6
      -
 
@@ -562,5 +562,5 @@ Not run or not checked:
   ideal point in cluster 26.
 - 43 spare cells exceed the plan's 20 to 40 gates by three.
 - The 3 ps of WIDE setup at the slow corner were not traced to a path.
-- DRC and LVS of the changed GDS (run decks6) had not finished when this
-  record was written.
+- DRC ran without the kit's density rules, and DRC and LVS took the three
+  SRAMs as black boxes (run decks6).
