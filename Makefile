@@ -247,10 +247,20 @@ eco-checks: $(ECO_BUILD)/reference/pce.v $(ECO_FINAL)/pce.v $(ECO_FINAL)/pce.spe
 	$(MAKE) revision-check REVISION_NETLIST=$(ECO_FINAL)/pce.v REVISION_FLIP= REVISION_EXPECT=0x50434502 \
 	  REVISION_DIR=$(ECO_BUILD)/revision
 	signoff run signoff/pce_eco_prec_power.toml --only power --out build/power_prec_eco -j $(ECO_CORES)
-	$(MAKE) switching-record SWITCHING_NETLIST=$(ECO_FINAL)/pce.v SWITCHING_SPEF=$(ECO_FINAL)/pce.spef \
-	  SWITCHING_OPTIONS="--design $(ECO_BUILD)/design.json --vectors $(ECO_SOURCE)/tb/vectors \
-	  --record $(ECO_BUILD)/switching/switching.rst --build $(ECO_BUILD)/switching"
+	$(MAKE) eco-switching
 	$(MAKE) picture PICTURE_LAYOUT=$(ECO_BUILD)
+
+# The switching record of the change runs the patched testbench on release 1.3's part of the switching run:
+# its 20 switches and packets, with ID as the change reads it. The clear's sequences appended to that run
+# put frames on consecutive core cycles, which the testbench drives 1 ns after the pin's clock edge, ahead
+# of the capture flops' clock, so a timed run would break their setup there; the sign-off's runs, which
+# have no delays, cover those sequences.
+eco-switching: $(ECO_BUILD)/design.json $(ECO_FINAL)/pce.v $(ECO_FINAL)/pce.spef eco/vector_prefix.py
+	python3 eco/vector_prefix.py tb/vectors $(ECO_SOURCE)/tb/vectors --write-prefix switching \
+	  --out $(ECO_BUILD)/switching_vectors
+	$(MAKE) switching-record SWITCHING_NETLIST=$(ECO_FINAL)/pce.v SWITCHING_SPEF=$(ECO_FINAL)/pce.spef \
+	  SWITCHING_OPTIONS="--design $(ECO_BUILD)/design.json --vectors $(ECO_BUILD)/switching_vectors \
+	  --record $(ECO_BUILD)/switching/switching.rst --build $(ECO_BUILD)/switching"
 
 # the sign-off's bound on rerouted nets against the nets that the change file names
 eco-nets: $(ECO_CHANGE) signoff/pce_eco.toml scripts/eco/change_nets.py
@@ -270,7 +280,7 @@ rebuild-release:
 	$(if $(RELEASE_HASHES),cmp $(RELEASE_HASHES) $(RELEASE_DIR)/release.sha256 && echo "rebuild-release: equal to $(RELEASE_HASHES)")
 
 # model and vectors
-.PHONY: vectors model-test ci signoff handoff
+.PHONY: vectors model-test ci signoff handoff eco-switching
 
 vectors:
 	python3 model/vectors.py

@@ -42,6 +42,8 @@ TEST = "switching"
 SWITCHES = 20
 CYCLE_LIMIT = 100_000
 RUN_TIMEOUT_S = 1800
+# The timed runs simulate at 100 fs, and the timing-check report counts in those steps.
+CHECK_STEPS_PER_NS = 10000
 SDF_TIMEOUT_S = 900
 WIDE_PERIOD = 8.333
 PREC_PERIOD = 12.207
@@ -343,7 +345,7 @@ def scan_enable(bench_lines):
 
 def violation_text(row):
     return (f"{row['instance']} ({row['cell']}) {row['check']} at {row['time']:.3f} ns, limit {row['limit']:.3f} ns, "
-            f"short by {row['short_by']} ps")
+            f"short by {row['short_by']:.1f} ps")
 
 
 def classify_violations(path, release, switched_off):
@@ -359,7 +361,7 @@ def classify_violations(path, release, switched_off):
         fields = row.split("\t")
         if len(fields) != 8:
             raise RunError(f"{path}: unparsed row {row}")
-        when = int(fields[0]) / 1000.0
+        when = int(fields[0]) / CHECK_STEPS_PER_NS
         instance = fields[1].removeprefix("pce_tb.dut.")
         check = fields[3]
         if instance in switched_off:
@@ -367,7 +369,8 @@ def classify_violations(path, release, switched_off):
             raise RunError(f"{path}: a violation on {instance}, whose checks the SDF edit set to 0")
         if when > release:
             after.append({"time": when, "instance": instance, "cell": fields[2], "check": check,
-                          "limit": int(fields[6]) / 1000.0, "short_by": int(fields[7])})
+                          "limit": int(fields[6]) / CHECK_STEPS_PER_NS,
+                          "short_by": int(fields[7]) * 1000.0 / CHECK_STEPS_PER_NS})
         else:
             kind = f"{'SRAM' if fields[2].startswith(SRAM_PREFIX) else 'cell'} {check}"
             before[kind] = before.get(kind, 0) + 1
@@ -644,7 +647,8 @@ def timing_section(result):
         ]
     late = result["late_violations"]
     if late:
-        rows = [[f"{row['time']:.3f}", row["instance"], row["cell"], row["check"], f"{row['limit']:.3f}", row["short_by"]]
+        rows = [[f"{row['time']:.3f}", row["instance"], row["cell"], row["check"], f"{row['limit']:.3f}",
+                 f"{row['short_by']:.1f}"]
                 for row in late[:LISTED_VIOLATIONS]]
         lines += table(["time (ns)", "instance", "cell", "check", "limit (ns)", "short by (ps)"], rows)
         if len(late) > LISTED_VIOLATIONS:
