@@ -372,10 +372,10 @@ for them; a formal check of the block against its RTL at the chip level
 must let them through as the block's own checks do (unread cells whose only
 outputs feed other spares or scan inputs).
 
-The ID register's low byte is the block's revision, 0x01 in release 1.3,
-set by eight tie-high and tie-low pairs that a Metal2 change can swap
-(``doc/interface.rst``). Software can tell a metal revision of the block
-from its ID.
+The ID register's low byte is the block's revision, set by eight tie-high
+and tie-low pairs that a metal change can swap (``doc/interface.rst``).
+Release 1.3 reads 0x01 and release 1.4 reads 0x02, so software can tell a
+metal revision of the block from its ID.
 
 A later release changes the block on this base: the change is routed by the
 metal-only stage of the flow, which holds every other net's wires, and the
@@ -386,11 +386,25 @@ from the release commit and fails unless the hashes match. The chip's own
 masks below Metal1 are therefore those of release 1.3 for every later metal
 revision, and the pin shapes, pin order and outline stay as they are.
 
+Release 1.4 is such a revision. A write of SPACING_COUNT now clears the drop
+count, so that software can count the drops over an interval; a write of
+any other register behaves as before. What the chip sees at the ports is
+otherwise that of release 1.3: the same ports, modes, constraints, pin
+order, outline, scan chains and clock trees. The change is wired from 43
+spare cells (run change_1). Its GDS differs from release 1.3's on Metal1 to
+Metal5 and Via1 to Via4 alone, and TopVia1 and TopMetal1 are unchanged
+(``make masks``), so a chip that was laid out with release 1.3 takes release
+1.4 by new masks of those nine layers. A host that counts drops must read
+SPACING_COUNT again after a fabric reset, since a clear in flight at the
+reset may or may not take effect (``doc/interface.rst``, Requests that
+meet).
+
 Hand-off
 --------
 
 ``make handoff`` builds every view from a clean checkout into
-``build/pce/handoff``, checks them, and lists them in ``MANIFEST.txt`` with
+``build/eco/handoff`` from release 1.4's changed layout (``build/pce/handoff``
+from release 1.3's layout with ``HANDOFF_LAYOUT=build/pce``), checks them, and lists them in ``MANIFEST.txt`` with
 their sizes and contents. The folder ``run`` beside them holds the logs and
 is no view. The folder and the kit are all that the chip team needs: no
 file of the hand-off sources another file or needs the sign-off's helper.

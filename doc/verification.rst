@@ -489,6 +489,28 @@ off the list. A bound checker (``tests/switching/pce_scan_enable_checker.sv``)
 asserts that scan_en is 0 whenever test_mode is 0, which is what leaves the
 scan data pins idle.
 
+The record reads the simulator's timing-check report in steps of 100 fs,
+the precision of the timed runs. Up to release 1.3 it read them as
+picoseconds, which printed times, limits and shortfalls ten times too large
+and judged every violation after the first 41 ns rather than after the
+release; no judged run had a violation after 41 ns, so the earlier records
+stand.
+
+For release 1.4, ``make eco-switching`` runs the record on the changed
+layout with the patched testbench and the patched copy's design
+description. Its vectors are release 1.3's part of the patched switching
+run, 20 switches and 31 packets, with ID as the change reads it, which
+``eco/vector_prefix.py --write-prefix switching`` cuts from the regenerated
+vectors after checking that the part is the base's run word for word (it
+fails otherwise, as on a copy with one stimulus word changed). The whole
+patched run has 23 switches and its clear sequences put frames on
+consecutive core cycles. The testbench drives them 1 ns after the pin's
+clock edge, ahead of the capture flops' clock, so in the slow timed run the
+capture flops' setup checks fail on the new frame (52 violations, each short
+by 18 to 110 ps). The interface counts the sample budget from the clock at
+the registers, which a timed run of those sequences does not meet; the
+sign-off's runs, which have no delays, cover them.
+
 The phases of each window are compared at 10 ps. The simulator keeps whole
 picoseconds, so a phase of 4.165 ns reads 4.16 ns: with clk_wide 4.166 ns
 high and 4.167 ns low, the entry may lengthen the high phase by 0 or 1 ps
