@@ -1156,8 +1156,8 @@ Both pins of every pair have a Via1 and a Metal2 pad, so that either cell can
 take the bit. To set another revision, you move each bit that changes from
 one cell to the other with the metal-only stage (pce metal-only changes). The
 stage routes the moved nets on the layers that the router picks, not on Metal2
-alone: the trial and release 1.4 drew them on Metal1 to Metal4 (runs
-eco_trial_1 and change_1). The layout
+alone: the trial change drew them on Metal1 to Metal4 (run eco_trial_1), and
+release 1.4's change drew its nets on Metal1 to Metal5 (run change_1). The layout
 keeps the sixteen cells as they are (dont_touch) and places the pairs by
 script.
 
@@ -1285,9 +1285,37 @@ patched testbench on it, and compares the layout with the base under the same
 limits.
 
 The logic is wired from the spare cells of the clusters nearest to the pins
-that each gate serves, each spare used once. The change file lists each cut
-and make, and the run record of the change lists the spares by type, cluster
-and distance (run change_1).
+that each gate serves, each spare used once, 43 in all (run change_1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - spares
+     - clusters
+   * - decode of the write
+     - three NOR2, two NAND2, an inverter and an a21oi as a NOR2
+     - 29 and 30, beside the configuration unit
+   * - spacing_clear to the west band
+     - four buf_2 in a chain, then two buf_2 of at most eight loads each
+     - 29, 27, 26 and 09, then 00 and 22
+   * - frame_dropped
+     - two NAND2
+     - 21
+   * - bits 0, 4, 8 and 10
+     - a mux2 each (A1 on frame_dropped for bit 0, on the low tie otherwise)
+     - 21, 07, 00 and 08
+   * - bits 1, 2, 3, 6, 7, 9, 13, 14 and 15
+     - an inverter of the old next count and a NOR2 with the clear
+     - 21, 22, 07, 08 and 00
+   * - bits 5, 11 and 12
+     - an o21ai as inverter and an a21oi with the clear
+     - 07, 00 and 08
+
+The decode reuses three nets of release 1.3's netlist: register_write
+inverted, address bits 15:8 not all 0, and bits 7:4 not all 0. The change
+file lists each cut and make, and the run record of the change lists the
+spares by type, cluster and distance.
 
 Masks
 ~~~~~
@@ -1296,7 +1324,9 @@ A metal-only change may alter the masks of Metal1 to Metal5 and Via1 to
 Via4. Every other layer of the GDS, the wells, implants, Activ, GatPoly,
 Cont, TopVia1, TopMetal1, TopVia2 and TopMetal2 among them, must equal
 release 1.3's. A layer-by-layer comparison of the two GDS files lists the
-layers that differ and fails on any layer outside that set.
+layers that differ and fails on any layer outside that set. Release 1.4's
+change differs on all nine of Metal1 to Metal5 and Via1 to Via4, since the
+router drew its nets on every routing layer (run masks_1).
 
 Timing budgets
 --------------
