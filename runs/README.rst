@@ -445,3 +445,133 @@ record of each such run, with the reports that decided it, is in this folder.
      - 0
      -
      - eco_trial_1.rst
+   * - change_1
+     - 281c0a5 (the change file); the stage as at e7cd061
+     - six runs of the metal-only stage with the change file on a copy of release 1.3's final layout; the sixth routed 87 nets by mending, equiv, rtl, frozen, timing, routing, antenna, DRC and LVS pass each in a run of its own
+     - +0.864
+     - 0
+     - +0.067
+     -
+     - 0
+     - 854,087
+     - change_1.rst
+   * - signoff_6a
+     - 6a95047
+     - clean clone, base and change built, make signoff with --record: SIGNOFF PASS for the base and the change, own checks and clock-switch check pass on both
+     - +0.864
+     - 0
+     - +0.067
+     - none
+     - 0
+     - 854,087
+     - release_1_4.rst
+   * - release_1_4a
+     - 6a95047
+     - the change's release sign-off in that clone: SIGNOFF PASS, 31 passed
+     - +0.864
+     - 0
+     - +0.067
+     -
+     - 0
+     - 854,087
+     - release_1_4.rst
+   * - switching_5a
+     - 6a95047
+     - the switching record on the whole patched switching run: 0 of 4, 23 switches for 20, and 52 setup violations at the capture flops in the slow timed run
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_4.rst
+   * - signoff_6
+     - d126adf
+     - clean clone, base and change built, make signoff with --record: SIGNOFF PASS for the base (30) and the change (30), own checks and clock-switch check pass on both layouts; 28.81 mW
+     - +0.864
+     - 0
+     - +0.067
+     - none, the pin-access share included
+     - 0
+     - 854,087
+     - release_1_4.rst, signoff.csv
+   * - release_1_4
+     - d126adf
+     - the change's release sign-off in the same clone
+     - +0.864
+     - 0
+     - +0.067
+     -
+     - 0
+     - 854,087
+     - release_1_4.rst
+   * - rebuild_1_4
+     - d126adf
+     - make rebuild-release from empty: base equal to runs/base_1_3.sha256, changed DEF and GDS equal to signoff_6's
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_4.rst, release_1_4.sha256
+   * - handoff_6
+     - d126adf
+     - make handoff from the changed layout
+     - +0.790 (hand-off parasitics)
+     - 0
+     - +0.063
+     -
+     -
+     -
+     - release_1_4.rst
+   * - switching_5
+     - d126adf
+     - make eco-switching: release 1.3's part of the patched switching run on the changed layout, 4 of 4
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_4.rst, switching_1_4.rst
+   * - power_prec_1_4
+     - d126adf
+     - the power check on the PREC workload of the patched bench (13.16 mW)
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_4.rst
+   * - revision_3
+     - d126adf
+     - make revision-check on the changed final netlist (0x50434502) and the base's (0x50434501)
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_4.rst
+   * - masks_1
+     - d126adf
+     - make masks and make masks-fault: nine metal and via layers differ, and a planted Activ square fails the comparison
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_4.rst
+   * - mutants_1_4
+     - d126adf
+     - the change's mutant check at seeds 1, 2 and 3: 26, 28 and 28 of 30, 19, 19 and 17 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_4.rst
