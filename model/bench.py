@@ -55,6 +55,12 @@ PACKER_PREFETCH = 4
 ARRIVAL_MARGIN = 500.0
 TEST_CHANGE = 200.0
 
+# A SPACING_COUNT write clears the count at one core edge three to five core
+# cycles after its word is taken. Both windows below, in core cycles, are one
+# cycle wider on each side than that bound and than the capture edge of a frame.
+CLEAR_EDGE = (2, 6)
+CAPTURE_EDGE = (-1, 3)
+
 
 class Ambiguous(Exception):
     """The run as written has an outcome that depends on timing inside the block."""
@@ -122,6 +128,7 @@ class Request:
         self.posted = posted
         self.clear_of_frame = False
         self.item = None
+        self.count_clear = None
 
     def sensitive(self):
         if self.kind == "write":
@@ -175,6 +182,7 @@ class Bench:
         self.test = False
         self.queue_epoch = 0
         self.queue_doubt = {}
+        self.open_clears = []
 
     @property
     def period(self):
@@ -208,7 +216,8 @@ class Bench:
                 raise Ambiguous("frame %.0f ns after a mode switch" % (time - switch.early))
 
         window = Window(time + FRAME_WINDOW[0] * self.period, time + FRAME_WINDOW[1] * self.period)
-        self._apply_config(window)
+        capture = Window(time + CAPTURE_EDGE[0] * self.period, time + CAPTURE_EDGE[1] * self.period)
+        self._apply_config(window, capture=capture)
         self._advance(time + self.period - self.now)
         self.last_frame = time
         self.last_frame_window = window
@@ -233,7 +242,19 @@ class Bench:
         else:
             raise Ambiguous("frame spacing of %s to %s cycles is not decided" % (low, high))
         self.current_frame = time
-        return self.core.present(samples, flags, since)
+        accepted = self.core.present(samples, flags, since)
+        if accepted is False:
+            self._count_drop(capture)
+        return accepted
+
+    def _count_drop(self, capture):
+        """Decide a dropped frame against the SPACING_COUNT clears applied so far."""
+        for clear in self.open_clears:
+            if capture.late < clear.early:
+                raise Ambiguous("dropped frame before a SPACING_COUNT clear that was applied ahead of it")
+            if capture.early <= clear.late:
+                self.core.spacing_known = False
+        self.open_clears = [clear for clear in self.open_clears if clear.late >= capture.early]
 
     def idle(self, count):
         self.stim.append(COMMAND_IDLE << 24 | count)
@@ -286,6 +307,8 @@ class Bench:
                 posted.accepts.append(accept)
                 request = Request("write", (address + offset) & 0xFFFF, word, accept,
                                   accept.shift(*effect), posted, effect[1])
+                if request.address == ADDR_SPACING_COUNT:
+                    request.count_clear = accept.shift(CLEAR_EDGE[0] * self.period, CLEAR_EDGE[1] * self.period)
                 self._clear(request)
                 posted.requests.append(request)
                 self.config.append(request)
@@ -360,6 +383,12 @@ class Bench:
         self.stim.append(COMMAND_MODE << 24 | mode)
         switch = Window(self.now, self.now + SWITCH_SETTLE)
         self._apply_config(switch)
+
+        # A clear that the switch stops lands once the new clock runs.
+        resumed = switch.late + CLEAR_EDGE[1] * CLOCK_PERIOD[mode]
+        for clear in self.open_clears + [request.count_clear for request in self.config if request.count_clear]:
+            if clear.late >= switch.early:
+                clear.late = max(clear.late, resumed)
         for item in self.items:
             if not item.done and item.written is not None and item.written.late > self.now:
                 item.written = item.written.shift(0.0, SWITCH_DRAIN_DELAY)
@@ -470,6 +499,7 @@ class Bench:
         # domains
         if core:
             self.core.core_reset()
+            self.open_clears = []
             self.capture_uncertain_until = release + 10 * period
         if fabric and not core:
             self.holds.append((hold, Window(release + 20 + 2 * period, release + 40 + 6 * period)))
@@ -507,7 +537,8 @@ class Bench:
                 continue
             if request.accept.early > block.late:
                 continue
-            if request.effect.late < hold.early:
+            landed = request.count_clear or request.effect
+            if landed.late < hold.early:
                 self._apply(request)
                 continue
             if request.kind == "read":
@@ -519,6 +550,11 @@ class Bench:
             if not core and not self._preserves(request):
                 raise Ambiguous("write of %08x to %04x in flight at a fabric reset changes the register"
                                 % (request.value, request.address))
+
+            # A clear in flight may still land until the core holds, so a
+            # frame dropped before then leaves the count unknown.
+            if not core and request.count_clear:
+                self.open_clears.append(Window(request.count_clear.early, max(request.count_clear.late, hold.late)))
 
     def _preserves(self, request):
         address = request.address
@@ -535,6 +571,8 @@ class Bench:
             return request.value & 3 == 0
         if address == ADDR_RANGE_HOLD:
             return request.value & 0xFFFF == self.core.range_hold
+        if address == ADDR_SPACING_COUNT:
+            return self.core.spacing_known and self.core.spacing_count == 0
         return True
 
     def settle(self, margin=ARRIVAL_MARGIN + 100.0):
@@ -562,6 +600,8 @@ class Bench:
     def _apply(self, request):
         if request.kind == "write":
             self.core.write(request.address, request.value)
+            if request.count_clear:
+                self.open_clears.append(Window(request.count_clear.early, request.count_clear.late))
             return
         words = self.core.read_response(request.address, request.value)
         port = request.effect.shift(RESPONSE_PORT[0] * self.period, RESPONSE_PORT[1] * self.period)
@@ -578,11 +618,14 @@ class Bench:
         window = self.last_frame_window
         request.clear_of_frame = window is None or request.effect.early > window.late
 
-    def _apply_config(self, window, before_only=False):
-        """Apply the requests that may take effect before the event in window."""
+    def _apply_config(self, window, before_only=False, capture=None):
+        """Apply the requests that may take effect before the event in window.
+        A clear that certainly lands after the frame captured in capture waits."""
         while self.config:
             request = self.config[0]
             if window is not None and request.effect.early > window.late:
+                break
+            if capture is not None and request.count_clear and request.count_clear.early > capture.late:
                 break
             if before_only and request.effect.late >= window.early:
                 break
@@ -713,6 +756,9 @@ class Bench:
             request.accept = self._before(request.accept.rebase(start))
             request.effect = request.effect.rebase(start)
             request.effect.late = min(request.effect.late, request.accept.late + request.effect_bound)
+            if request.count_clear:
+                request.count_clear = request.count_clear.rebase(start)
+        self.open_clears = [clear.rebase(start) for clear in self.open_clears]
         for posted in self.posted:
             posted.accepts = [self._before(accept.rebase(start)) for accept in posted.accepts]
         self.link_free = self.link_free.rebase(start)

@@ -39,7 +39,7 @@ TYPE_READ = 2
 OP_WRITE = 1
 OP_READ = 2
 
-BLOCK_ID = 0x50434501
+BLOCK_ID = 0x50434510
 ADDR_ID = 0x0000
 ADDR_CONTROL = 0x0001
 ADDR_COMMIT = 0x0002
@@ -318,6 +318,7 @@ class Core:
         self.control = 0
         self.range_hold = 1024
         self.spacing_count = 0
+        self.spacing_known = True
         self.shadow = {mode: self._reset_bank(mode) for mode in (WIDE, PREC)}
         self.active = {mode: list(self.shadow[mode]) for mode in (WIDE, PREC)}
         self.sequence = 0
@@ -369,6 +370,8 @@ class Core:
         if address == ADDR_RANGE_HOLD:
             return self.range_hold
         if address == ADDR_SPACING_COUNT:
+            if not self.spacing_known:
+                raise ModelError("SPACING_COUNT read after a clear that may have met a dropped frame")
             return self.spacing_count
         for mode in (WIDE, PREC):
             for base, bank in ((SHADOW_BASE[mode], self.shadow[mode]),
@@ -420,6 +423,10 @@ class Core:
             return
         if address == ADDR_RANGE_HOLD:
             self.range_hold = data & 0xFFFF
+            return
+        if address == ADDR_SPACING_COUNT:
+            self.spacing_count = 0
+            self.spacing_known = True
             return
         for mode in (WIDE, PREC):
             base = SHADOW_BASE[mode]

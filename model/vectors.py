@@ -1,6 +1,7 @@
 # Test vectors for the pce testbench
 
 import argparse
+import importlib.util
 import os
 import sys
 import time
@@ -9,9 +10,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from bench import Bench  # noqa: E402
 from pce_model import (  # noqa: E402
-    ACTIVE_BASE, ADDR_COMMIT, ADDR_CONTROL, ADDR_ID, ADDR_SPACING_COUNT, ADDR_STATUS, BANK_OFFSET,
-    LENGTH_LIMIT, PREC, SAMPLE_MAX, SAMPLE_MIN, SHADOW_BASE, SINE_BASE, TABLE_WORDS, WIDE, butterworth_lowpass,
-    delay_for, sine_table,
+    ACTIVE_BASE, ADDR_COMMIT, ADDR_CONTROL, ADDR_ID, ADDR_RANGE_HOLD, ADDR_SPACING_COUNT, ADDR_STATUS,
+    BANK_OFFSET, LENGTH_LIMIT, PREC, SAMPLE_MAX, SAMPLE_MIN, SHADOW_BASE, SINE_BASE, TABLE_WORDS, WIDE,
+    butterworth_lowpass, delay_for, sine_table,
 )
 from signals import Stream, power_system  # noqa: E402
 from vector_format import check_expected, check_stimulus, render, store  # noqa: E402
@@ -120,6 +121,9 @@ class Pulses:
 
 PASS_THROUGH = (65536, 0, 0, 0, 0)
 
+# Addresses one bit away from SPACING_COUNT, none of which may clear it
+COUNT_NEIGHBOURS = (0x0004, 0x0007, 0x000D, 0x0015, 0x0025, 0x0045, 0x0085, 0x0105, 0x0205, 0x0405, 0x0805, 0x1005)
+
 # y[n] = y[n-1] + x[n], in the filter's units of 1/64 sample
 INTEGRATOR = (1024, 0, 0, -65536, 0)
 
@@ -191,6 +195,7 @@ def switching():
         stream.pause(2000)
     boundary(stream)
     boundary(stream)
+    switching_appended(bench, stream)
     bench.end()
     return bench
 
@@ -300,6 +305,7 @@ def config():
     stream.frames(20)
     stream.pause(1000)
     read_registers(bench)
+    config_appended(bench, stream)
     bench.end()
     return bench
 
@@ -398,6 +404,7 @@ def limits():
     pulses.low(2)
     bench.idle(100)
     sync_point(bench, ADDR_SPACING_COUNT)
+    limits_appended(bench, pulses)
     bench.end()
     return bench
 
@@ -432,6 +439,8 @@ def queue_full():
         bench.read(SINE_BASE + 32 * (index % 16), 32)
     boundary(stream)
     boundary(stream)
+    queue_full_appended(bench, stream)
+    gating_run(bench, "restart_state")
     bench.end()
     return bench
 
@@ -493,6 +502,10 @@ def reset_run(name, core, fabric):
     boundary(stream)
     boundary(stream)
     boundary(stream)
+    if core and not fabric:
+        resets_core_appended(bench, stream)
+    elif fabric and not core:
+        resets_fabric_appended(bench, stream)
     bench.end()
     return bench
 
@@ -580,6 +593,7 @@ def fabric_reset_drain():
         stream.frame(gap=1)
         boundary(stream)
     boundary(stream)
+    fabric_reset_drain_appended(bench, stream)
     bench.end()
     return bench
 
@@ -632,8 +646,280 @@ def test_mode():
     bench.settle()
     bench.read(SINE_BASE, 8)
     bench.wait_response()
+    saturation(bench, pulses)
     bench.end()
     return bench
+
+
+# spacing count clear
+
+def read_count(bench):
+    # After a reset region the packet count is not known, so wait by time.
+    if bench.skipped:
+        bench.read(ADDR_SPACING_COUNT)
+        bench.settle()
+    else:
+        sync_point(bench, ADDR_SPACING_COUNT)
+
+
+def drop_frames(source, count):
+    """One accepted frame, then count frames one cycle apart, all dropped."""
+    source.frame()
+    for _ in range(count):
+        source.frame(gap=1)
+
+
+def clear_count(bench, data=0):
+    bench.write(ADDR_SPACING_COUNT, data)
+
+
+def clear_and_count(bench, source, before, after, data=0):
+    """Read, clear and read the count, then count drops from 0."""
+    drop_frames(source, before)
+    bench.idle_ns(1000)
+    read_count(bench)
+    clear_count(bench, data)
+    read_count(bench)
+    drop_frames(source, after)
+    bench.idle_ns(1000)
+    read_count(bench)
+
+
+def other_writes(bench, source, drops):
+    """Writes near SPACING_COUNT that leave it, each followed by a read."""
+    drop_frames(source, drops)
+    bench.idle_ns(1000)
+    read_count(bench)
+    for address in COUNT_NEIGHBOURS:
+        if address == ADDR_RANGE_HOLD:
+            value = bench.core.range_hold
+        elif SINE_BASE <= address < SINE_BASE + TABLE_WORDS:
+            value = TABLE[address - SINE_BASE]
+        else:
+            value = 0x0000FFFF
+        bench.write(address, value)
+        read_count(bench)
+
+
+def clear_in_burst(bench, source, frames):
+    """Frames on every core cycle from the word's acceptance until well past
+    the clear, so that a drop meets the clear's edge. The count is then not
+    known, and a second clear away from any frame makes it known again."""
+    clear_count(bench, 0x5A5A5A5A)
+    bench.wait_link()
+    for _ in range(frames):
+        source.frame(gap=1)
+    bench.idle_ns(1000)
+    clear_count(bench)
+    read_count(bench)
+
+
+def quiet(bench):
+    """Wait for every packet so far. The response to a read of ID comes after
+    every earlier read, which the builder's link timing cannot promise after
+    a long run of reads."""
+    bench.idle_ns(2000)
+    if not bench.skipped:
+        sync_point(bench)
+    bench.settle()
+
+
+def fresh_start(bench):
+    """Return to WIDE and reset the core, as at the start of a run."""
+    quiet(bench)
+    if bench.mode != WIDE:
+        bench.set_mode(WIDE)
+        bench.idle_ns(2000)
+    bench.reset(core=True)
+
+
+_gating = None
+
+
+def gating_run(bench, name):
+    """Append one of the clock gate runs after a fresh start."""
+    global _gating
+    if _gating is None:
+        spec = importlib.util.spec_from_file_location("gating_vectors", os.path.join(ROOT, "tests", "gating", "vectors.py"))
+        _gating = importlib.util.module_from_spec(spec)
+        spec.loader.exec_module(_gating)
+    fresh_start(bench)
+    getattr(_gating, name + "_steps")(bench)
+
+
+def config_appended(bench, stream):
+    quiet(bench)
+
+    # clear in WIDE while measuring
+    clear_and_count(bench, stream, 7, 4, 0xFFFFFFFF)
+    clear_in_burst(bench, stream, 30)
+
+    # RANGE_HOLD with every bit 1, then 0, read back
+    for value in (0xFFFF, 0x0000, 1024):
+        bench.write(ADDR_RANGE_HOLD, value)
+        sync_point(bench, ADDR_RANGE_HOLD)
+    gating_run(bench, "sine_readback")
+
+
+def threshold_edges(pulses, high, low):
+    """With the pass-through filter a sample crosses at HYST_HIGH and not one
+    below it, and arms the detector one below HYST_LOW and not at it."""
+    pulses.low(3)
+    pulses.frame(sync=high - 1)
+    pulses.low(2)
+    pulses.frame(sync=high)
+    pulses.low(2, sync=low)
+    pulses.frame(sync=high)
+    pulses.frame(sync=low - 1)
+    pulses.low(2, sync=high - 1)
+    pulses.frame(sync=high)
+    pulses.low(4)
+
+
+def limits_appended(bench, pulses):
+    quiet(bench)
+
+    # both thresholds to the sample, in PREC
+    threshold_edges(pulses, 1000, -1000)
+    bench.idle(100)
+
+    # other writes, then a clear in PREC
+    other_writes(bench, pulses, 3)
+    clear_and_count(bench, pulses, 5, 6)
+    clear_in_burst(bench, pulses, 50)
+    gating_run(bench, "range_hold")
+
+
+def queue_full_appended(bench, stream):
+    quiet(bench)
+
+    # Run the shortest period on until the sequence number passes 256.
+    while bench.core.sequence < 260:
+        boundary(stream)
+
+    # Stall the link and fill the queue so that the last result fits with no
+    # entry to spare. Each round moves the queue's pointers on by 259
+    # entries, so that 16 rounds meet every value of their low four bits.
+    for _ in range(16):
+        stream.pause(500)
+        bench.read(ADDR_ID, 3)
+        bench.wait_response()
+        bench.settle()
+        bench.ready(2)
+        boundary(stream)
+        boundary(stream)
+        stream.frames(6)
+        bench.read(SINE_BASE, 32)
+        boundary(stream)
+        stream.frames(6)
+        bench.read(SINE_BASE + 32, 19)
+        boundary(stream)
+        boundary(stream)
+        boundary(stream)
+        stream.frames(3)
+        stream.pause(500)
+        bench.ready(0)
+        bench.settle()
+
+
+def switching_appended(bench, stream):
+    quiet(bench)
+
+    # clear posted just ahead of each switch
+    for mode in (PREC, WIDE):
+        drop_frames(stream, 6)
+        stream.pause(1000)
+        read_count(bench)
+        clear_count(bench, 0x00010001)
+        bench.set_mode(mode)
+        stream.pause(2000)
+        read_count(bench)
+        drop_frames(stream, 3)
+        stream.pause(1000)
+        read_count(bench)
+    gating_run(bench, "commit_running")
+
+
+def resets_core_appended(bench, stream):
+    quiet(bench)
+
+    # clear in flight at a core reset, then drops with RUN at 0
+    drop_frames(stream, 5)
+    stream.pause(1000)
+    read_count(bench)
+    clear_count(bench)
+    bench.idle(6)
+    bench.reset(core=True)
+    read_count(bench)
+    clear_and_count(bench, stream, 4, 2)
+
+
+def resets_fabric_appended(bench, stream):
+    quiet(bench)
+
+    # a clear that lands before the core sees the fabric reset
+    drop_frames(stream, 5)
+    stream.pause(1000)
+    read_count(bench)
+    clear_count(bench)
+    bench.idle(14)
+    bench.reset(fabric=True, core=False)
+    read_count(bench)
+    drop_frames(stream, 2)
+    stream.pause(1000)
+    read_count(bench)
+
+    # The fabric reset lands while the RANGE_HOLD word is passed to the
+    # core, so the bridge drops the SPACING_COUNT word behind it.
+    bench.write(ADDR_RANGE_HOLD, [bench.core.range_hold, 0x0000BEEF])
+    bench.idle(4)
+    bench.reset(fabric=True, core=False)
+    read_count(bench)
+
+
+def fabric_reset_drain_appended(bench, stream):
+    quiet(bench)
+
+    # a clear in flight at a fabric reset, with the count already 0
+    stream.pause(1000)
+    clear_count(bench)
+    read_count(bench)
+    clear_count(bench)
+    bench.idle(4)
+    bench.reset(fabric=True, core=False)
+    stream.pause(1000)
+    read_count(bench)
+    drop_frames(stream, 3)
+    stream.pause(1000)
+    read_count(bench)
+
+
+def saturation(bench, pulses):
+    quiet(bench)
+
+    # Stop the measurement, so that the frames count for their spacing alone.
+    bench.write(ADDR_CONTROL, 0)
+    sync_point(bench, ADDR_CONTROL)
+    clear_count(bench)
+    read_count(bench)
+
+    # A frame on every cycle drops all but every twelfth.
+    pulses.frame()
+    while bench.core.spacing_count < 0xFFFE:
+        pulses.frame(gap=1)
+
+    # read 0xFFFE, then 0xFFFF, and 0xFFFF again after more drops
+    for more in (0, 1, 11):
+        drop_frames(pulses, more)
+        bench.idle_ns(1000)
+        read_count(bench)
+
+    # clear from the saturated count
+    clear_count(bench)
+    read_count(bench)
+    drop_frames(pulses, 2)
+    bench.idle_ns(1000)
+    read_count(bench)
 
 
 RUNS = [

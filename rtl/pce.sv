@@ -55,6 +55,7 @@ module pce
   logic [FRAME_BITS-1:0] frame_data;
   logic                  frame_dropped_before;
   logic [15:0]           spacing_count;
+  logic                  spacing_clear;
 
   // running bank and control
   logic signed [17:0]     cfg_b0;
@@ -208,6 +209,7 @@ module pce
     .frame_take(frame_take),
     .frame_data(frame_data),
     .frame_dropped_before(frame_dropped_before),
+    .spacing_clear(spacing_clear),
     .spacing_count(spacing_count)
   );
 
@@ -484,6 +486,7 @@ module pce
     .status_filled(status_filled),
     .status_in_period(status_in_period),
     .spacing_count(spacing_count),
+    .spacing_clear(spacing_clear),
     .cfg_b0(cfg_b0),
     .cfg_b1(cfg_b1),
     .cfg_b2(cfg_b2),

@@ -13,6 +13,7 @@ module pce_capture
   output logic                  frame_take,
   output logic [FRAME_BITS-1:0] frame_data,
   output logic                  frame_dropped_before,
+  input  logic                  spacing_clear,
   output logic [15:0]           spacing_count
 );
 
@@ -67,14 +68,24 @@ module pce_capture
     end
   end
 
-  // count drops, saturating
+  // Count drops, saturating. A write of the count clears it, and a drop in
+  // the same cycle is counted, so that no drop is lost to the clear.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       spacing_count <= '0;
+    end else if (spacing_clear) begin
+      spacing_count <= {15'd0, frame_dropped};
     end else if (frame_dropped && spacing_count != 16'hFFFF) begin
       spacing_count <= spacing_count + 16'd1;
     end
   end
+
+  // assert the count after a clear
+  clear_with_drop : assert property (@(posedge clk) disable iff (!rst_n)
+    spacing_clear && frame_dropped |=> spacing_count == 16'd1);
+
+  clear_without_drop : assert property (@(posedge clk) disable iff (!rst_n)
+    spacing_clear && !frame_dropped |=> spacing_count == 16'd0);
 
   // assert the frame spacing
   for (genvar k = 1; k < WIDE_SPACING; k++) begin : g_spacing_check

@@ -17,6 +17,7 @@ module pce_config
   input  logic                          status_filled,
   input  logic                          status_in_period,
   input  logic [15:0]                   spacing_count,
+  output logic                          spacing_clear,
   output logic signed [17:0]            cfg_b0,
   output logic signed [17:0]            cfg_b1,
   output logic signed [17:0]            cfg_b2,
@@ -273,6 +274,7 @@ module pce_config
   assign write_control = register_write & (request_address == ADDR_CONTROL);
   assign write_commit = register_write & (request_address == ADDR_COMMIT);
   assign write_range_hold = register_write & (request_address == ADDR_RANGE_HOLD);
+  assign spacing_clear = register_write & (request_address == ADDR_SPACING_COUNT);
   assign write_wide = register_write & (request_address[15:4] == ADDR_WIDE_SHADOW[15:4]);
   assign write_prec = register_write & (request_address[15:4] == ADDR_PREC_SHADOW[15:4]);
   assign commit_wide = write_commit & request_data[0];

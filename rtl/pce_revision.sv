@@ -7,6 +7,6 @@ module pce_revision (
   output logic [7:0] revision
 );
 
-  assign revision = 8'h01;
+  assign revision = 8'h10;
 
 endmodule

@@ -1,7 +1,7 @@
 // Revision cells of pce_revision
 
 // Each bit has a tie-high and a tie-low cell side by side, and its net is
-// joined to one of them in Metal2: bit 0 to the high cell, bits 1 to 7 to
+// joined to one of them: bit 4 to the high cell, bits 0 to 3 and 5 to 7 to
 // the low cell. The cell left over drives a spare net of its own, so that
 // the layout gives both pins a pad for a later metal change. Synthesis links
 // this netlist into its output in place of the black box.
@@ -11,21 +11,21 @@ module pce_revision (
 
   output [7:0] revision;
 
-  wire bit0_spare_low;
+  wire bit0_spare_high;
   wire bit1_spare_high;
   wire bit2_spare_high;
   wire bit3_spare_high;
-  wire bit4_spare_high;
+  wire bit4_spare_low;
   wire bit5_spare_high;
   wire bit6_spare_high;
   wire bit7_spare_high;
 
-  // bit 0, high
+  // bit 0, low
   sg13g2_tiehi bit0_high (
-    .L_HI(revision[0])
+    .L_HI(bit0_spare_high)
   );
   sg13g2_tielo bit0_low (
-    .L_LO(bit0_spare_low)
+    .L_LO(revision[0])
   );
 
   // bit 1, low
@@ -52,12 +52,12 @@ module pce_revision (
     .L_LO(revision[3])
   );
 
-  // bit 4, low
+  // bit 4, high
   sg13g2_tiehi bit4_high (
-    .L_HI(bit4_spare_high)
+    .L_HI(revision[4])
   );
   sg13g2_tielo bit4_low (
-    .L_LO(revision[4])
+    .L_LO(bit4_spare_low)
   );
 
   // bit 5, low

@@ -74,6 +74,12 @@ def resonator(frequency, rate, radius, gain):
 
 def sine_readback():
     bench = Bench("sine_readback", "sine table read back with RUN at 0 and while WIDE measures")
+    sine_readback_steps(bench)
+    bench.end()
+    return bench
+
+
+def sine_readback_steps(bench):
     bench.ready(0)
     runs.load_table(bench)
 
@@ -91,12 +97,16 @@ def sine_readback():
         bench.read(SINE_BASE + first, READ_MAX_WORDS)
     runs.boundary(stream)
     runs.boundary(stream)
-    bench.end()
-    return bench
 
 
 def commit_running():
     bench = Bench("commit_running", "commits of the running and the other bank in mid-period")
+    commit_running_steps(bench)
+    bench.end()
+    return bench
+
+
+def commit_running_steps(bench):
     bench.ready(0)
     runs.load_table(bench)
     first = runs.tuned_bank(WIDE, FUNDAMENTAL, 400e3, nominal=50, min_period=12)
@@ -146,12 +156,16 @@ def commit_running():
     runs.boundary(stream)
     runs.boundary(stream)
     runs.boundary(stream)
-    bench.end()
-    return bench
 
 
 def restart_state():
     bench = Bench("restart_state", "restarts of a ringing sync filter, each followed by a quiet sync channel")
+    restart_state_steps(bench)
+    bench.end()
+    return bench
+
+
+def restart_state_steps(bench):
     bench.ready(0)
     runs.load_table(bench)
 
@@ -203,8 +217,6 @@ def restart_state():
     stream.frames(3)
     signal.held = None
     stream.frames(60)
-    bench.end()
-    return bench
 
 
 def set_range_hold(bench, frames):
@@ -218,6 +230,12 @@ def set_range_hold(bench, frames):
 
 def range_hold():
     bench = Bench("range_hold", "overrange holds of zero to five frames, channel 1 first and then every channel")
+    range_hold_steps(bench)
+    bench.end()
+    return bench
+
+
+def range_hold_steps(bench):
     bench.ready(0)
     pulses = runs.Pulses(bench)
 
@@ -248,8 +266,6 @@ def range_hold():
         pulses.frame(flags=0xFF)
         pulses.low(frames + 2)
     runs.sync_point(bench, ADDR_RANGE_HOLD)
-    bench.end()
-    return bench
 
 
 RUNS = [sine_readback, commit_running, restart_state, range_hold]

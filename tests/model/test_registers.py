@@ -47,11 +47,22 @@ def test_read_only_registers_ignore_writes():
     core = pce_model.Core(WIDE)
     for address in (0x0000, 0x0002, 0x0003, 0x0005, 0x0008, 0x0030, 0x0040):
         core.write(address, 0xFFFFFFFF)
-    assert core.read(0x0000) == 0x50434501
+    assert core.read(0x0000) == 0x50434510
     assert core.read(0x0002) == 0
     assert core.read(0x0005) == 0
     assert core.read(0x0030) == 0
     assert core.read(0x0047) == 1
+
+
+def test_spacing_count_write_clears():
+    core = pce_model.Core(WIDE)
+    core.spacing_count = 0xFFFF
+    core.write(0x0004, 7)
+    core.write(0x0006, 7)
+    assert core.read(0x0005) == 0xFFFF
+    core.write(0x0005, 0x1234)
+    assert core.read(0x0005) == 0
+    assert core.read(0x0004) == 7
 
 
 def test_lost_packets_are_counted():
