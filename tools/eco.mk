@@ -1,4 +1,4 @@
-# Release 1.4's change: reference synthesis of the patched RTL with gatesyn, and the changed layout's
+# A metal-only change: reference synthesis of the patched RTL with gatesyn, and the changed layout's
 # database in laypnr
 
 ECO_SYNTH_DIR := $(ECO_BUILD)/reference

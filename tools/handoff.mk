@@ -1,7 +1,7 @@
 # Views for chip integration, with laypnr, checked in the open static timer and KLayout
 
-# release 1.4's changed layout once it exists, else the base's; HANDOFF_LAYOUT=build/pce gives the base's views
-HANDOFF_LAYOUT ?= $(if $(wildcard $(ECO_FINAL)/pce.def),$(ECO_BUILD),$(PCE_BUILD))
+# the final layout's views; HANDOFF_LAYOUT=build/eco gives a metal-only change's
+HANDOFF_LAYOUT ?= $(PCE_BUILD)
 HANDOFF_DIR := $(HANDOFF_LAYOUT)/handoff
 HANDOFF_RUN := $(HANDOFF_DIR)/run
 HANDOFF_FINAL := $(HANDOFF_LAYOUT)/final
