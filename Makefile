@@ -24,11 +24,11 @@ $(STAMPS)/%.sha: FORCE
 	@sha256sum $(STAMP_INPUTS_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# release 1.4's change of release 1.3's layout, in a build folder of its own
-ECO_BUILD := build/eco
+# a metal-only change of a final layout, in a build folder of its own (see the change rules below)
+ECO_BUILD ?= build/eco
 ECO_SOURCE := $(ECO_BUILD)/source
 ECO_FINAL := $(ECO_BUILD)/final
-ECO_CHANGE ?= eco/change.toml
+ECO_CHANGE ?=
 
 include $(wildcard tools/*.mk)
 
@@ -59,9 +59,9 @@ layout-ci: $(PCE_BUILD)/check/check.rpt
 early: $(PCE_BUILD)/place/pce.def
 	signoff run signoff/pce.toml --early $(PCE_BUILD)/place/pce.def --out $(PCE_BUILD)/early
 
-# Pictures of the placed and the routed design, the routed one of release 1.4's changed layout once it
-# exists (PICTURE_LAYOUT=build/pce draws the base's), and then one of the change itself.
-PICTURE_LAYOUT ?= $(if $(wildcard $(ECO_FINAL)/pce.def),$(ECO_BUILD),$(PCE_BUILD))
+# Pictures of the placed and the routed design; PICTURE_LAYOUT=build/eco draws a metal-only change's
+# layout instead, and then one of the change itself.
+PICTURE_LAYOUT ?= $(PCE_BUILD)
 picture: doc/pce_placed.png doc/pce_routed.png $(if $(filter $(ECO_BUILD),$(PICTURE_LAYOUT)),doc/pce_change.png)
 
 doc/pce_placed.png: $(PCE_BUILD)/place/pce.def scripts/draw_layout.tcl
@@ -156,6 +156,7 @@ BASE_HASHES ?=
 # layout folder that it writes: $(call rebuild_commit,COMMIT,FOLDER,GOAL,LAYOUT,HASHES)
 define rebuild_commit
 	test -n "$(1)"
+	git cat-file -e $(1)^{commit} || { echo "rebuild: commit $(1) is not in this clone"; exit 1; }
 	rm -rf $(2)
 	mkdir -p $(2)/source
 	git archive $(1) | tar -x -C $(2)/source
@@ -164,17 +165,38 @@ define rebuild_commit
 	cat $(2)/$(5)
 endef
 
-.PHONY: rebuild-base
+.PHONY: rebuild-base rebuild-release rebuild-1.3 rebuild-1.4
 rebuild-base:
 	$(call rebuild_commit,$(BASE_COMMIT),$(BASE_DIR),final,build/pce/final,base.sha256)
 	$(if $(BASE_HASHES),cmp $(BASE_HASHES) $(BASE_DIR)/base.sha256 && echo "rebuild-base: equal to $(BASE_HASHES)")
 
-# Release 1.4: the change as a metal-only stage on release 1.3's layout. The base's sources stay as
-# released, and the change's RTL, model and bench patches go into a copy.
-ECO_BASE_HASHES ?= runs/base_1_3.sha256
-ECO_PATCH_ORDER := eco/rtl.patch eco/model.patch eco/tb.patch
-ECO_PATCHES := $(wildcard $(ECO_PATCH_ORDER))
-ECO_PATCH_OTHERS := $(filter-out $(ECO_PATCH_ORDER),$(wildcard eco/*.patch))
+# Rebuild a release commit of a metal-only change from its own files, from synthesis through the base's
+# hash check to the changed layout, and write the hashes of the changed DEF and GDS. With RELEASE_HASHES
+# (another build's hashes) the rule fails unless they are equal.
+RELEASE_COMMIT ?=
+RELEASE_DIR ?= build/release
+RELEASE_HASHES ?=
+
+rebuild-release:
+	$(call rebuild_commit,$(RELEASE_COMMIT),$(RELEASE_DIR),eco-layout,build/eco/final,release.sha256)
+	grep '^eco-base' $(RELEASE_DIR)/rebuild.log
+	$(if $(RELEASE_HASHES),cmp $(RELEASE_HASHES) $(RELEASE_DIR)/release.sha256 && echo "rebuild-release: equal to $(RELEASE_HASHES)")
+
+# Releases 1.3 and 1.4 from their commits, each in a folder of its own, against their recorded hashes
+rebuild-1.3:
+	$(MAKE) --no-print-directory rebuild-base BASE_COMMIT=025e766 BASE_DIR=build/rebuild_1_3 BASE_HASHES=runs/base_1_3.sha256
+
+rebuild-1.4:
+	$(MAKE) --no-print-directory rebuild-release RELEASE_COMMIT=d126adf RELEASE_DIR=build/rebuild_1_4 \
+	  RELEASE_HASHES=runs/release_1_4.sha256
+
+# A metal-only change of the final layout. The base's sources stay as they are, and the change's RTL, model
+# and bench patches go into a copy: ECO_PATCH_ORDER names them in the order that they apply, ECO_CHANGE the
+# change file, ECO_CONFIG its sign-off configuration, and ECO_BASE_HASHES the recorded hashes that the base
+# must equal (left empty for a trial on this tree's own base).
+ECO_BASE_HASHES ?=
+ECO_PATCH_ORDER ?=
+ECO_CONFIG ?=
 ECO_COPIED = $(shell find rtl tb model tests -type f ! -path '*/__pycache__/*' ! -path '*/.pytest_cache/*') \
   design.json doc/specification.rst
 
@@ -189,34 +211,32 @@ eco-layout: $(ECO_FINAL)/pce.gds $(ECO_FINAL)/pce.odb
 $(ECO_BUILD)/base/pce.def: $(PCE_BUILD)/final/pce.def $(PCE_BUILD)/final/pce.gds FORCE
 	@mkdir -p $(@D)
 	cd $(PCE_BUILD)/final && sha256sum pce.def pce.gds > $(abspath $(@D))/base.sha256
-	@cmp -s $(ECO_BASE_HASHES) $(@D)/base.sha256 \
-	  || { echo "eco-base: the base differs from $(ECO_BASE_HASHES)"; diff $(ECO_BASE_HASHES) $(@D)/base.sha256; exit 1; }
-	@echo "eco-base: pce.def and pce.gds equal to $(ECO_BASE_HASHES)"
+	@if [ -n "$(ECO_BASE_HASHES)" ]; then \
+	  cmp -s $(ECO_BASE_HASHES) $(@D)/base.sha256 \
+	    || { echo "eco-base: the base differs from $(ECO_BASE_HASHES)"; diff $(ECO_BASE_HASHES) $(@D)/base.sha256; exit 1; }; \
+	  echo "eco-base: pce.def and pce.gds equal to $(ECO_BASE_HASHES)"; \
+	else \
+	  echo "eco-base: no recorded hashes named, the base is this tree's own build"; \
+	fi
 	@cmp -s $(PCE_BUILD)/final/pce.gds $(@D)/pce.gds || cp $(PCE_BUILD)/final/pce.gds $(@D)/pce.gds
 	@cmp -s $(PCE_BUILD)/final/pce.def $@ || cp $(PCE_BUILD)/final/pce.def $@
 
-# copy, patches in a fixed order, vectors from the patched model, and a design description that
-# names the copy's files from the root
-STAMP_INPUTS_eco_source = $(ECO_PATCHES) $(ECO_PATCH_OTHERS) $(ECO_COPIED) scripts/eco/design.py
+# copy, patches in their order, vectors from the patched model, and a design description that names the
+# copy's files from the root
+STAMP_INPUTS_eco_source = $(ECO_PATCH_ORDER) $(ECO_COPIED) scripts/eco/design.py
 
 $(ECO_BUILD)/design.json: $(STAMPS)/eco_source.sha
-	@test -z "$(ECO_PATCH_OTHERS)" || { echo "eco-source: $(ECO_PATCH_OTHERS) has no place in the order"; exit 1; }
+	@test -n "$(ECO_PATCH_ORDER)" || { echo "eco-source: ECO_PATCH_ORDER names no patch"; exit 1; }
 	rm -rf $@ $(ECO_SOURCE)
 	mkdir -p $(ECO_SOURCE)
 	tar -c $(ECO_COPIED) | tar -x -C $(ECO_SOURCE)
 	@set -e; for patch in $(ECO_PATCH_ORDER); do \
-	  if [ -f $$patch ]; then \
-	    echo "eco-source: applying $$patch"; \
-	    patch -p1 -d $(ECO_SOURCE) --batch --forward --fuzz=0 --no-backup-if-mismatch -s < $$patch \
-	      || { echo "eco-source: $$patch does not apply"; exit 1; }; \
-	  else \
-	    echo "eco-source: $$patch is missing"; exit 1; \
-	  fi; \
+	  echo "eco-source: applying $$patch"; \
+	  patch -p1 -d $(ECO_SOURCE) --batch --forward --fuzz=0 --no-backup-if-mismatch -s < $$patch \
+	    || { echo "eco-source: $$patch does not apply"; exit 1; }; \
 	done
 	python3 $(ECO_SOURCE)/model/vectors.py
 	python3 $(ECO_SOURCE)/tests/gating/vectors.py
-	python3 eco/vector_prefix.py tb/vectors $(ECO_SOURCE)/tb/vectors
-	python3 eco/vector_prefix.py tests/gating/vectors $(ECO_SOURCE)/tests/gating/vectors
 	python3 scripts/eco/design.py --source $(ECO_SOURCE) --out $@
 
 # the metal-only stage on the checked copy of the base
@@ -226,61 +246,19 @@ STAMP_INPUTS_eco_change = $(ECO_CHANGE) $(ECO_STAGE) $(ECO_BUILD)/base/base.sha2
 $(STAMPS)/eco_change.sha: $(ECO_BUILD)/base/pce.def
 
 $(ECO_FINAL)/pce.def: $(ECO_BUILD)/base/pce.def $(STAMPS)/eco_change.sha
+	@test -n "$(ECO_CHANGE)" || { echo "eco-layout: ECO_CHANGE names no change file"; exit 1; }
 	rm -f $@
 	$(MAKE) --no-print-directory metal-eco ECO_BASE=$(ECO_BUILD)/base ECO_CHANGE=$(ECO_CHANGE) ECO_OUT=$(ECO_FINAL)
 
 $(ECO_FINAL)/pce.v $(ECO_FINAL)/pce.gds: $(ECO_FINAL)/pce.def
 	test -f $@
 
-# The release checks on the changed layout: clocks per mode on the reference and the changed netlist,
-# the gates' slack on the change's sign-off extraction, the clock entry against the base, ID 0x50434502,
-# PREC power, the switching record and the pictures. The record goes to the change's build folder and
-# leaves release 1.3's in runs/ as it is.
-ECO_ENTRY_REFERENCE ?= $(ECO_FINAL)/base.def
-ECO_CORES ?= 8
-
-.PHONY: eco-checks
-eco-checks: $(ECO_BUILD)/reference/pce.v $(ECO_FINAL)/pce.v $(ECO_FINAL)/pce.spef
-	$(MAKE) clocks-per-mode CLOCKS_NETLISTS="$(ECO_BUILD)/reference/pce.v $(ECO_FINAL)/pce.v" CLOCKS_DIR=$(ECO_BUILD)/clocks
-	$(MAKE) gating-slack GATING_LAYOUT=$(ECO_BUILD) GATING_SIGNOFF=$(SIGNOFF_ECO_OUT)
-	$(MAKE) entry-compare ENTRY_LAYOUT=$(ECO_FINAL)/pce.def ENTRY_REFERENCE=$(ECO_ENTRY_REFERENCE)
-	$(MAKE) revision-check REVISION_NETLIST=$(ECO_FINAL)/pce.v REVISION_FLIP= REVISION_EXPECT=0x50434502 \
-	  REVISION_DIR=$(ECO_BUILD)/revision
-	signoff run signoff/pce_eco_prec_power.toml --only power --out build/power_prec_eco -j $(ECO_CORES)
-	$(MAKE) eco-switching
-	$(MAKE) picture PICTURE_LAYOUT=$(ECO_BUILD)
-
-# The switching record of the change runs the patched testbench on release 1.3's part of the switching run:
-# its 20 switches and packets, with ID as the change reads it. The clear's sequences appended to that run
-# put frames on consecutive core cycles, which the testbench drives 1 ns after the pin's clock edge, ahead
-# of the capture flops' clock, so a timed run would break their setup there; the sign-off's runs, which
-# have no delays, cover those sequences.
-eco-switching: $(ECO_BUILD)/design.json $(ECO_FINAL)/pce.v $(ECO_FINAL)/pce.spef eco/vector_prefix.py
-	python3 eco/vector_prefix.py tb/vectors $(ECO_SOURCE)/tb/vectors --write-prefix switching \
-	  --out $(ECO_BUILD)/switching_vectors
-	$(MAKE) switching-record SWITCHING_NETLIST=$(ECO_FINAL)/pce.v SWITCHING_SPEF=$(ECO_FINAL)/pce.spef \
-	  SWITCHING_OPTIONS="--design $(ECO_BUILD)/design.json --vectors $(ECO_BUILD)/switching_vectors \
-	  --record $(ECO_BUILD)/switching/switching.rst --build $(ECO_BUILD)/switching"
-
 # the sign-off's bound on rerouted nets against the nets that the change file names
-eco-nets: $(ECO_CHANGE) signoff/pce_eco.toml scripts/eco/change_nets.py
-	python3 scripts/eco/change_nets.py --self-test --change $(ECO_CHANGE) --config signoff/pce_eco.toml
-
-# Rebuild a release commit of a change from its own files into a folder of its own, from synthesis through
-# the base's hash check to the changed layout, and write the hashes of the changed DEF and GDS. With
-# RELEASE_HASHES (another build's hashes) the rule fails unless they are equal.
-RELEASE_COMMIT ?=
-RELEASE_DIR ?= build/release
-RELEASE_HASHES ?=
-
-.PHONY: rebuild-release
-rebuild-release:
-	$(call rebuild_commit,$(RELEASE_COMMIT),$(RELEASE_DIR),eco-layout,build/eco/final,release.sha256)
-	grep '^eco-base' $(RELEASE_DIR)/rebuild.log
-	$(if $(RELEASE_HASHES),cmp $(RELEASE_HASHES) $(RELEASE_DIR)/release.sha256 && echo "rebuild-release: equal to $(RELEASE_HASHES)")
+eco-nets: $(ECO_CHANGE) $(ECO_CONFIG) scripts/eco/change_nets.py
+	python3 scripts/eco/change_nets.py --self-test --change $(ECO_CHANGE) --config $(ECO_CONFIG)
 
 # model and vectors
-.PHONY: vectors model-test ci signoff handoff eco-switching
+.PHONY: vectors model-test ci signoff handoff
 
 vectors:
 	python3 model/vectors.py
@@ -291,8 +269,8 @@ model-test:
 	python3 model/vectors.py --check
 	python3 tests/gating/vectors.py --check
 
-# checks of every landing: the function group, the flow through the first global placement, equivalence
-# of its netlist and the early sign-off, then the function group of the change's patched copy
+# checks of every landing: the function group, the count's proof, the flow through the first global
+# placement, equivalence of its netlist and the early sign-off
 CI_CORES ?= 8
 
 ci: model-test
@@ -301,48 +279,26 @@ ci: model-test
 	$(MAKE) layout-ci
 	$(MAKE) equivalence EQ_NETLIST=$(PCE_BUILD)/scan/pce.v EQ_SCAN=1
 	signoff run signoff/pce.toml --early $(PCE_BUILD)/scan/pce.def --out build/ci/early -j $(CI_CORES)
-	$(MAKE) eco-source
-	cd $(ECO_SOURCE) && python3 -m pytest -q -p no:cacheprovider tests/model
-	signoff run signoff/pce_eco.toml --only design,bench,coverage,mutants --out build/ci/eco_function -j $(CI_CORES)
 
 # supply feed points of the static drop, from the final layout
 $(PCE_BUILD)/final/pce_power.toml: $(PCE_BUILD)/final/pce.def scripts/power_sources.py
 	python3 scripts/power_sources.py $< > $@
 
-# Full sign-off of the base's final layout and of the change, then the project's own checks and the
-# clock-switch check on each. SIGNOFF_CORES is each sign-off's share: the two run side by side, since one
-# keeps fewer than half of its cores busy on average and DRC takes most of its time. With
-# SIGNOFF_FLAGS=--record they run one after the other, because both write runs/signoff.csv.
-SIGNOFF_CORES ?= 7
+# Full sign-off of the final layout, then the project's own checks and the clock-switch check
+SIGNOFF_CORES ?= 12
 SIGNOFF_FLAGS ?=
-SIGNOFF_BASE_OUT := build/signoff/pce
-SIGNOFF_ECO_OUT := build/signoff/pce_eco
+SIGNOFF_OUT := build/signoff/pce
 
-# supply feed points of the changed layout, which must equal the base's
-$(ECO_FINAL)/pce_power.toml: $(ECO_FINAL)/pce.def scripts/power_sources.py
-	python3 scripts/power_sources.py $< > $@
-
-signoff: $(PCE_BUILD)/final/pce.gds $(PCE_BUILD)/final/pce_power.toml $(ECO_BUILD)/design.json \
-  $(ECO_BUILD)/reference/pce.v $(ECO_FINAL)/pce.gds $(ECO_FINAL)/pce_power.toml
+signoff: $(PCE_BUILD)/final/pce.gds $(PCE_BUILD)/final/pce_power.toml
 	mkdir -p build/signoff
-	@echo "signoff: base and change, logs in build/signoff/pce.log and build/signoff/pce_eco.log"
+	@echo "signoff: log in build/signoff/pce.log"
 	status=0; \
 	cmp $(PCE_BUILD)/final/pce_power.toml signoff/pce_power.toml || status=1; \
-	cmp $(ECO_FINAL)/pce_power.toml signoff/pce_power.toml || status=1; \
-	$(MAKE) --no-print-directory eco-nets || status=1; \
-	signoff run signoff/pce.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_BASE_OUT) $(SIGNOFF_FLAGS) \
-	  > build/signoff/pce.log 2>&1 & base=$$!; \
-	$(if $(filter --record,$(SIGNOFF_FLAGS)),wait $$base || status=1; base=;) \
-	signoff run signoff/pce_eco.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_ECO_OUT) $(SIGNOFF_FLAGS) \
-	  > build/signoff/pce_eco.log 2>&1 & change=$$!; \
-	if [ -n "$$base" ]; then wait $$base || status=1; fi; \
-	wait $$change || status=1; \
-	cat build/signoff/pce.log build/signoff/pce_eco.log; \
+	signoff run signoff/pce.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
+	  > build/signoff/pce.log 2>&1 || status=1; \
+	cat build/signoff/pce.log; \
 	$(MAKE) own-checks HANDOFF_LAYOUT=$(PCE_BUILD) OWN_LAYOUT=$(PCE_BUILD) || status=1; \
-	$(MAKE) own-checks HANDOFF_LAYOUT=$(PCE_BUILD) OWN_LAYOUT=$(ECO_BUILD) OWN_OUT=build/own_checks_eco \
-	  OWN_CHAINS=$(PCE_BUILD)/handoff/pce_scan_chains.txt || status=1; \
 	python3 tests/clock/run_clock_check.py $(PCE_BUILD)/final/pce.v || status=1; \
-	python3 tests/clock/run_clock_check.py $(ECO_FINAL)/pce.v || status=1; \
 	exit $$status
 
 # Proof of the spacing count's next state in the change's capture unit, from every present count.
