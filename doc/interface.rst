@@ -392,7 +392,7 @@ with the active bank of the running mode. The active copies can be read at
    * - 0x0000
      - ID
      - read
-     - 0x50434502
+     - 0x50434510
      - bits 31:8 the block identity 0x504345, bits 7:0 the revision
    * - 0x0001
      - CONTROL
@@ -427,8 +427,11 @@ with the active bank of the running mode. The active copies can be read at
      - undefined
      - sine table word k at 0x1000 + k
 
-The revision in the low byte of ID is 0x02 in release 1.4. Release 1.3, the
-base layout, reads 0x01 and ignores a write of SPACING_COUNT. The revision is
+The revision in the low byte of ID is 0x10 in release 2.0. Its high nibble
+counts the full-layer bases (0x0 for release 1.x, 0x1 for 2.0) and its low
+nibble the metal revisions on that base. Release 1.4 reads 0x02 and release
+1.3 reads 0x01, and release 1.3 ignores a write of SPACING_COUNT. Every other
+register and port behaves in release 2.0 as in release 1.4. The revision is
 set in metal, so a later revision of the block reads another value there with
 the same identity above it.
 

@@ -1125,16 +1125,38 @@ Revision
 ~~~~~~~~
 
 The low byte of the ID register is the block's revision, and the three bytes
-above it are the constant 0x504345. Release 1.3, the base, reads 0x01 there.
-Release 1.4 reads 0x02 (section Spacing count clear). The revision comes from
-eight revision cells, so that a later revision of the block can be told from
-its ID after a change of metal and vias alone. The cells stand
-in the module pce_revision, which the configuration unit instantiates as
-u_revision and reads in the ID case of its register read.
+above it are the constant 0x504345. The revision's high nibble counts the
+full-layer bases and its low nibble the metal revisions made on that base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - base
+     - revision
+     - ID
+   * - 1.3
+     - first base, all layers
+     - 0x01
+     - 0x50434501
+   * - 1.4
+     - release 1.3's, metal change (section Spacing count clear)
+     - 0x02
+     - 0x50434502
+   * - 2.0
+     - second base, all layers
+     - 0x10
+     - 0x50434510
+
+The revision comes from eight revision cells, so that a later revision of the
+block can be told from its ID after a change of metal and vias alone. The
+cells stand in the module pce_revision, which the configuration unit
+instantiates as u_revision and reads in the ID case of its register read.
 
 Each bit is a pair of cells side by side, a tie-high (sg13g2_tiehi, pin L_HI)
 and a tie-low (sg13g2_tielo, pin L_LO), and the bit's net is joined to one of
-them. The other cell drives a spare net of its own. The table gives the base.
+them. The other cell drives a spare net of its own. The table gives release
+2.0's base.
 
 .. list-table::
    :header-rows: 1
@@ -1143,11 +1165,11 @@ them. The other cell drives a spare net of its own. The table gives the base.
      - cells
      - joined to
      - spare net
-   * - 0
-     - bit0_high, bit0_low
-     - bit0_high
-     - bit0_spare_low
-   * - 1 to 7
+   * - 4
+     - bit4_high, bit4_low
+     - bit4_high
+     - bit4_spare_low
+   * - 0 to 3, 5 to 7
      - bitN_high, bitN_low
      - bitN_low
      - bitN_spare_high
@@ -1156,10 +1178,10 @@ Both pins of every pair have a Via1 and a Metal2 pad, so that either cell can
 take the bit. To set another revision, you move each bit that changes from
 one cell to the other with the metal-only stage (pce metal-only changes). The
 stage routes the moved nets on the layers that the router picks, not on Metal2
-alone: the trial change drew them on Metal1 to Metal4 (run eco_trial_1), and
-release 1.4's change drew its nets on Metal1 to Metal5 (run change_1). The layout
-keeps the sixteen cells as they are (dont_touch) and places the pairs by
-script.
+alone: release 1.3's trial change drew them on Metal1 to Metal4 (run
+eco_trial_1), and release 1.4's change drew its nets on Metal1 to Metal5 (run
+change_1). The layout keeps the sixteen cells as they are (dont_touch) and
+places the pairs by script.
 
 Synthesis reads pce_revision as a black box and then links the cell netlist
 ``rtl/cells/pce_revision.v`` in its place, under flat names such as
@@ -1168,17 +1190,17 @@ the equivalence check and the sign-off read therefore holds the cells. A
 module that is merely kept would not do, because synthesis passes the
 constant outputs of a kept module on to their readers. The ID read would then
 fold the ties' values and leave the cells unread, and a metal change of a
-pair would leave ID at 0x50434501 while the testbench, the equivalence check
-and the sign-off's checks against the RTL all pass. With the black box, each
+pair would leave ID unchanged while the testbench, the equivalence check and
+the sign-off's checks against the RTL all pass. With the black box, each
 revision bit is read by one gate of the read mux and reaches the same bit of
 all 32 read response words.
 
-In the RTL, pce_revision is the constant 8'h01. The testbench simulates that
-constant, and the equivalence check proves the netlist's cells equal to it. A
-gate-level configuration read of ID checks the cells themselves (pce
-verification, Revision check). A copy of
-the netlist with bit 0 moved from its high to its low cell must read
-0x50434500, and the netlist as it stands must read 0x50434501.
+In the RTL, pce_revision is the constant 8'h10, and the cell netlist must give
+the same value. The testbench simulates the constant, and the equivalence
+check proves the netlist's cells equal to it. A gate-level configuration read
+of ID checks the cells themselves (pce verification, Revision check). A copy
+of the netlist with bit 0 moved from its low to its high cell must read
+0x50434511, and the netlist as it stands must read 0x50434510.
 
 No input can toggle the revision, whose value only a metal change sets. The
 sign-off's coverage check counts no line or branch in pce_revision, whose
@@ -1189,14 +1211,16 @@ exclusion (run function_1).
 Spacing count clear
 -------------------
 
-Release 1.4 changes the function of release 1.3's base in metal and via
-layers alone. SPACING_COUNT counts frames dropped for their spacing and
-saturates at 0xFFFF. In release 1.3 a write of it is ignored, so once the
-count saturates it stays at 0xFFFF until a core reset, and software cannot
-count drops over an interval. In release 1.4 a write of SPACING_COUNT, of any
-data, clears the count, and the revision byte of ID reads 0x02. Ports, modes,
-constraints, outline, pin order, scan chains, clock trees, the clock entry and
-the place of every cell stay as in release 1.3.
+SPACING_COUNT counts frames dropped for their spacing and saturates at
+0xFFFF. A write of SPACING_COUNT, of any data, clears the count, so that
+software can count drops over an interval. Release 1.3 ignored the write, so
+a saturated count stayed at 0xFFFF until a core reset. Release 1.4 added the
+clear to release 1.3's base in metal and via layers alone, with ports, modes,
+constraints, outline, pin order, scan chains, clock trees, the clock entry
+and the place of every cell as in release 1.3. From release 2.0 the clear is
+part of the RTL, the reference model and the testbench, and the layout is
+built with it from all layers. The logic below holds for both, and the
+subsections after it describe release 1.4's change as it was made.
 
 Logic
 ~~~~~
@@ -1254,12 +1278,12 @@ falls may or may not take effect, because the request can reach DECODE before
 core_hold rises (two synchronizer stages and the hold flop). The interface
 lists that case under requests that meet.
 
-Change on the base
-~~~~~~~~~~~~~~~~~~
+Release 1.4's change on the base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The RTL, testbench, model and layout scripts of release 1.3 stay as they
-are, so that the build still makes release 1.3's layout. The change is kept
-beside them:
+In release 1.4, the RTL, testbench, model and layout scripts of release 1.3
+stayed as they were, so that its build still made release 1.3's layout. The
+change was kept beside them (commit d126adf, which make rebuild-1.4 builds):
 
 .. list-table::
    :header-rows: 1
@@ -1275,17 +1299,18 @@ beside them:
      - the cuts and makes on release 1.3's final netlist, from spare cells
        only, generated by script
 
-The build applies the patches to a copy of the sources, synthesizes the
+That build applied the patches to a copy of the sources, synthesized the
 patched RTL with the normal synthesis script as the reference netlist, and
-applies the change file to a copy of the base layout with the metal-only
-stage. The stage stops unless the rebuilt base's DEF and GDS hashes equal
-release 1.3's recorded ones. The change's own sign-off configuration proves
-the changed netlist equal to the reference and the patched RTL, runs the
-patched testbench on it, and compares the layout with the base under the same
+applied the change file to a copy of the base layout with the metal-only
+stage. The stage stopped unless the rebuilt base's DEF and GDS hashes equalled
+release 1.3's recorded ones. The change's own sign-off configuration proved
+the changed netlist equal to the reference and the patched RTL, ran the
+patched testbench on it, and compared the layout with the base under the same
 limits.
 
-The logic is wired from the spare cells of the clusters nearest to the pins
-that each gate serves, each spare used once, 43 in all (run change_1):
+The logic was wired from release 1.3's spare cells of the clusters nearest to
+the pins that each gate serves, each spare used once, 43 in all (run
+change_1):
 
 .. list-table::
    :header-rows: 1
@@ -1312,10 +1337,12 @@ that each gate serves, each spare used once, 43 in all (run change_1):
      - an o21ai as inverter and an a21oi with the clear
      - 07, 00 and 08
 
-The decode reuses three nets of release 1.3's netlist: register_write
+The decode reused three nets of release 1.3's netlist: register_write
 inverted, address bits 15:8 not all 0, and bits 7:4 not all 0. The change
-file lists each cut and make, and the run record of the change lists the
-spares by type, cluster and distance.
+file listed each cut and make, and the run record of the change lists the
+spares by type, cluster and distance. Bits 9 to 13 came from clusters 190 to
+245 um away, because the three clusters beside the count had run out of
+gates. Release 2.0's spares are laid out for that case (section Spare cells).
 
 Masks
 ~~~~~
@@ -1323,7 +1350,7 @@ Masks
 A metal-only change may alter the masks of Metal1 to Metal5 and Via1 to
 Via4. Every other layer of the GDS, the wells, implants, Activ, GatPoly,
 Cont, TopVia1, TopMetal1, TopVia2 and TopMetal2 among them, must equal
-release 1.3's. A layer-by-layer comparison of the two GDS files lists the
+the base's. A layer-by-layer comparison of the two GDS files lists the
 layers that differ and fails on any layer outside that set. Release 1.4's
 change differs on all nine of Metal1 to Metal5 and Via1 to Via4, since the
 router drew its nets on every routing layer (run masks_1).
