@@ -135,7 +135,15 @@ arrived intact and no check has failed.
 Release 1.3's bench has the twelve runs of the design description, and the
 four clock gate runs below stand beside it as ``[[extra_bench]]`` runs.
 Release 1.4's bench has the same twelve runs under the same names, and no
-other run. Eight of them append new sequences after release 1.3's stimulus:
+other run. Eight of them append new sequences after release 1.3's stimulus,
+as below. Release 2.0 keeps every run and sequence, except that the switching
+run is release 1.3's again (20 switches, no reset command). The sequences
+that release 1.4 appended to it switch modes and reset the core, so they
+follow the limits run instead, after a fresh start that commits the switching
+run's two banks and sets RUN. The limits run already switches to PREC and
+resets the core for range_hold. The moved clears take their frames from the
+switching run's signal where that run ends, so that they are release 1.4's
+sequence word for word.
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +152,7 @@ other run. Eight of them append new sequences after release 1.3's stimulus:
      - appended in release 1.4
    * - workload_wide, workload_prec, resets_both, reset_handshake
      - nothing, so that the throughput figures stay as they are
-   * - switching
+   * - switching (moved to the end of limits in release 2.0)
      - a SPACING_COUNT write posted just before each of two mode switches,
        with reads before and after and drops after; then commit_running
    * - config
@@ -226,7 +234,12 @@ the bench check, which runs only the twelve runs above. In release 1.4 each
 of them is appended to a bench run instead (sine_readback to config,
 commit_running to switching, restart_state to queue_full and range_hold to
 limits), and the change's sign-off configuration has no ``[[extra_bench]]``
-entry, because extra runs do not count at a release.
+entry, because extra runs do not count at a release. In release 2.0
+commit_running follows the limits run. Each clock gate run's commands and
+packets stand unchanged inside its bench run, but the runs are not the same.
+A clock gate run starts from the testbench's reset of both domains, while its
+part of a bench run starts from a core reset, with the fabric, the memories
+and the link as the run before left them.
 
 .. list-table::
    :header-rows: 1

@@ -161,6 +161,12 @@ def workload_prec():
 
 def switching():
     bench = Bench("switching", "20 mode switches under load")
+    switching_steps(bench)
+    bench.end()
+    return bench
+
+
+def switching_steps(bench):
     bench.ready(0)
     load_table(bench)
     bench.write(SHADOW_BASE[WIDE], tuned_bank(WIDE, 200e3, 400e3, nominal=50, min_period=12))
@@ -195,9 +201,14 @@ def switching():
         stream.pause(2000)
     boundary(stream)
     boundary(stream)
-    switching_appended(bench, stream)
-    bench.end()
-    return bench
+    return stream
+
+
+def switching_signal(bench):
+    """The switching run's signal from where that run ends."""
+    scratch = Bench("switching")
+    stream = switching_steps(scratch)
+    return Stream(bench, stream.waveform, stream.time)
 
 
 def config():
@@ -405,6 +416,8 @@ def limits():
     bench.idle(100)
     sync_point(bench, ADDR_SPACING_COUNT)
     limits_appended(bench, pulses)
+    switch_clears_start(bench)
+    switch_clears(bench, switching_signal(bench))
     bench.end()
     return bench
 
@@ -822,7 +835,21 @@ def queue_full_appended(bench, stream):
         bench.settle()
 
 
-def switching_appended(bench, stream):
+def switch_clears_start(bench):
+    """Measure in both modes with the switching run's banks, from a count of 0."""
+    fresh_start(bench)
+    bench.write(SHADOW_BASE[WIDE], tuned_bank(WIDE, 200e3, 400e3, nominal=50, min_period=12))
+    bench.write(SHADOW_BASE[PREC], tuned_bank(PREC, 200e3, 400e3, nominal=10, min_period=3))
+    bench.write(ADDR_COMMIT, 3)
+    bench.write(ADDR_CONTROL, 1)
+    sync_point(bench)
+
+
+def switch_clears(bench, stream):
+    """Clears posted just ahead of two switches, then commit_running after a
+    fresh start. Release 1.4 appended them to the switching run. The frames
+    come from that run's signal where it ends, which keeps the sequence equal
+    to release 1.4's word for word."""
     quiet(bench)
 
     # clear posted just ahead of each switch
