@@ -320,6 +320,33 @@ spacing-proof: eco/rtl.patch tests/eco/spacing_count_proof.sv tests/eco/spacing_
 	test $$(grep -c 'Reached cover statement' $(PROOF_DIR)/sby.log) -eq 5
 	@echo "spacing-proof: the count's next state holds from every present count, five cases reached"
 
+# The bench's vectors against release 1.3's and release 1.4's. Release 1.4's vectors were never committed,
+# so its commit is extracted and its own rule for the patched copy writes them. COMPARE_FAULT=1 flips one
+# stimulus word of the limits run as the comparison reads it, on which the comparison must fail.
+COMPARE_DIR := build/bench_compare
+COMPARE_BASE ?= 025e766
+COMPARE_CHANGE ?= d126adf
+COMPARE_FAULT ?=
+COMPARE_PATCHED := $(COMPARE_DIR)/change/build/eco/source
+
+.PHONY: bench-compare
+bench-compare: scripts/bench/compare_releases.py
+	rm -rf $(COMPARE_DIR)
+	mkdir -p $(COMPARE_DIR)/base $(COMPARE_DIR)/change
+	git archive -o $(COMPARE_DIR)/base.tar $(COMPARE_BASE) tb/vectors tests/gating/vectors
+	git archive -o $(COMPARE_DIR)/change.tar $(COMPARE_CHANGE)
+	tar -xf $(COMPARE_DIR)/base.tar -C $(COMPARE_DIR)/base
+	tar -xf $(COMPARE_DIR)/change.tar -C $(COMPARE_DIR)/change
+	diff -r -q $(COMPARE_DIR)/base/tb/vectors $(COMPARE_DIR)/change/tb/vectors
+	diff -r -q $(COMPARE_DIR)/base/tests/gating/vectors $(COMPARE_DIR)/change/tests/gating/vectors
+	$(MAKE) -C $(COMPARE_DIR)/change eco-source > $(COMPARE_DIR)/patched.log 2>&1 \
+	  || { tail -20 $(COMPARE_DIR)/patched.log; exit 1; }
+	python3 scripts/bench/compare_releases.py $(COMPARE_DIR)/base/tb/vectors $(COMPARE_PATCHED)/tb/vectors tb/vectors \
+	  $(if $(COMPARE_FAULT),--flip limits.stim)
+	python3 scripts/bench/compare_releases.py $(COMPARE_DIR)/base/tests/gating/vectors \
+	  $(COMPARE_PATCHED)/tests/gating/vectors tests/gating/vectors
+	python3 scripts/bench/compare_releases.py --find tests/gating/vectors tb/vectors
+
 # The change's GDS against the base's, layer by layer: the layers that differ are the change's masks,
 # and any layer outside Metal1 to Metal5 and Via1 to Via4 that differs fails. masks-fault plants a
 # square of Activ in a copy of the changed GDS, on which the comparison must fail.

@@ -99,30 +99,37 @@ count c marks a region in which up to c packets of any content may arrive,
 around a reset. The testbench checks their framing only and resumes exact
 comparison at the next packet whose header equals the next expected header.
 
-Vectors of release 1.4
-~~~~~~~~~~~~~~~~~~~~~~
+Vectors of earlier releases
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.4 leaves ``tb/vectors`` and ``tests/gating/vectors`` as release 1.3
-has them. The build's copy of the sources applies ``eco/model.patch`` and
-``eco/tb.patch`` after the RTL patch and then runs its own generators
-(``python3 model/vectors.py`` and ``python3 tests/gating/vectors.py``), so
-the vectors of release 1.4 exist only in that copy.
+Release 1.4 left ``tb/vectors`` and ``tests/gating/vectors`` as release 1.3
+had them, and its vectors existed only in the build's patched copy of the
+sources. Release 2.0 folds the patches into the sources, so ``tb/vectors``
+now holds release 2.0's vectors, and the earlier ones are written again from
+their own commits when you compare with them.
 
-Each run of release 1.3 must stay the prefix of the same run in release 1.4.
-Its stimulus up to END and all of its expected packets are kept word for
-word, except the ID word of a read response, which changes from 0x50434501 to
-0x50434502. The new sequences follow where release 1.3's END stood. You check
-the rule with
+Each run of release 1.3 stays the prefix of the same run in release 1.4 and
+in release 2.0. Its stimulus up to END and all of its expected packets are
+kept word for word, except the ID word of a read response (0x50434501 in
+release 1.3, 0x50434502 in release 1.4 and 0x50434510 in release 2.0). A
+sequence of release 1.4 is the appended part of one of its runs: the
+commands after release 1.3's END, with the packets that follow release
+1.3's packets. Each such sequence must stand in a run of release 2.0, either
+in place after the same prefix or moved to another run, with its commands
+and packets equal. Two numbers in a moved sequence are compared from the
+sequence's own start, because they count from the start of a run. These are
+the argument of WAIT_PACKETS, which counts the run's packets, and the
+sequence number of a result packet.
 
-.. code-block:: sh
-
-   python3 eco/vector_prefix.py tb/vectors COPY/tb/vectors
-   python3 eco/vector_prefix.py tests/gating/vectors COPY/tests/gating/vectors
-
-where COPY is the patched copy. The script prints the kept and added words of
-each run and exits with 1 on any other difference. It failed, as it must, on
-a copy of the regenerated vectors in which one expected word of config and
-one stimulus word of limits had a bit flipped.
+``make bench-compare`` extracts release 1.3's vectors (commit 025e766) and
+release 1.4's commit (d126adf) into ``build/bench_compare``, checks that
+release 1.4's unpatched vectors are release 1.3's, runs release 1.4's own
+``make eco-source`` there to write its patched vectors, and compares the
+three releases with ``scripts/bench/compare_releases.py``. The rule fails
+when a commit is missing. It then reports where each clock gate run stands
+inside the bench (``--find``). With ``COMPARE_FAULT=1`` the script flips one
+stimulus word near the end of the limits run as it reads it. The
+comparison then fails, as it must, on the switching run's moved sequence.
 
 Testbench runs
 --------------
