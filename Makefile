@@ -301,20 +301,19 @@ signoff: $(PCE_BUILD)/final/pce.gds $(PCE_BUILD)/final/pce_power.toml
 	python3 tests/clock/run_clock_check.py $(PCE_BUILD)/final/pce.v || status=1; \
 	exit $$status
 
-# Proof of the spacing count's next state in the change's capture unit, from every present count.
-# PROOF_FAULT=1 adds tests/eco/bad_count.patch, on which the proof must fail.
-PROOF_DIR := build/eco/proof
+# Proof of the spacing count's next state in the capture unit, from every present count.
+# PROOF_FAULT=1 proves a copy with tests/spacing/bad_count.patch applied, on which the proof must fail.
+PROOF_DIR := build/spacing_proof
 PROOF_FAULT ?=
+PROOF_FILES := rtl/pce_pkg.sv rtl/pce_capture.sv tests/spacing/spacing_count_proof.sv tests/spacing/spacing_count_proof.sby
 
 .PHONY: spacing-proof
-spacing-proof: eco/rtl.patch tests/eco/spacing_count_proof.sv tests/eco/spacing_count_proof.sby tests/eco/bad_count.patch
+spacing-proof: $(PROOF_FILES) tests/spacing/bad_count.patch
 	rm -rf $(PROOF_DIR)
-	mkdir -p $(PROOF_DIR)/source
-	cp -r rtl $(PROOF_DIR)/source/
-	patch -s -p1 -d $(PROOF_DIR)/source < eco/rtl.patch
-	$(if $(PROOF_FAULT),patch -s -p1 -d $(PROOF_DIR)/source < tests/eco/bad_count.patch)
-	cp $(PROOF_DIR)/source/rtl/pce_pkg.sv $(PROOF_DIR)/source/rtl/pce_capture.sv tests/eco/spacing_count_proof.sv \
-	  tests/eco/spacing_count_proof.sby $(PROOF_DIR)/
+	mkdir -p $(PROOF_DIR)
+	cp $(PROOF_FILES) $(PROOF_DIR)/
+	$(if $(PROOF_FAULT),patch -s -p2 -d $(PROOF_DIR) --batch --fuzz=0 < tests/spacing/bad_count.patch \
+	  || { echo "spacing-proof: bad_count.patch does not apply"; exit 1; })
 	cd $(PROOF_DIR) && sby -f spacing_count_proof.sby > sby.log 2>&1 || { grep -h 'Assert failed\|DONE\|ERROR' sby.log; exit 1; }
 	grep -h 'Reached cover\|DONE' $(PROOF_DIR)/sby.log | sed 's/.*\] //'
 	test $$(grep -c 'Reached cover statement' $(PROOF_DIR)/sby.log) -eq 5

@@ -452,9 +452,9 @@ clear_with_drop. A second clear away from any frame then makes the count
 known again.
 
 A proof covers the next state of the count from every present count, which
-no simulation reaches. ``make spacing-proof`` applies the RTL patch to a copy
-of rtl/, and SymbiYosys checks the capture unit under a small harness
-(``tests/eco/spacing_count_proof.sv``) whose registers start free. The
+no simulation reaches. ``make spacing-proof`` copies the capture unit from
+rtl/, and SymbiYosys checks it under a small harness
+(``tests/spacing/spacing_count_proof.sv``) whose registers start free. The
 harness keeps the count, the clear and the drop of the step before, and
 asserts the specification's next-state table at every step after a step out
 of reset: a clear gives the drop of its cycle (0 or 1), a drop below 0xFFFF
@@ -463,9 +463,9 @@ ports, as a captured frame that is not accepted. Five cover statements show
 that the proof's start reaches each case named in the specification: a clear
 with and without a drop at 0 and at 0xFFFF, and a drop at 0xFFFF without a
 clear. The proof takes about a second and runs in CI. With
-``PROOF_FAULT=1`` the rule also applies ``tests/eco/bad_count.patch``, in
-which a clear drops the frame of its own cycle, and the proof then fails on
-clear_next. The unit's own assertions are left to the simulations, because
+``PROOF_FAULT=1`` the rule applies ``tests/spacing/bad_count.patch`` to the
+copy, in which a clear drops the frame of its own cycle, and the proof then
+fails on clear_next. The unit's own assertions are left to the simulations, because
 the proof's reader takes no concurrent assertion.
 
 test_mode ends by driving the count to 0xFFFF at the ports. With RUN at 0 it
