@@ -43,9 +43,9 @@ def render(words):
     return HEADER_LINE + "\n" + "".join("%08x\n" % word for word in words)
 
 
-def parse(text):
+def parse(text, header=HEADER_LINE):
     lines = text.splitlines()
-    if not lines or lines[0] != HEADER_LINE:
+    if not lines or lines[0] != header:
         raise FormatError("first line is not the generated-file comment")
     words = []
     for number, line in enumerate(lines[1:], 2):

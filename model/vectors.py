@@ -49,6 +49,15 @@ def sync_point(bench, address=ADDR_ID):
     bench.wait_response()
 
 
+def start_both(bench):
+    """Commit the switching run's banks for 200 kHz in both modes and set RUN."""
+    bench.write(SHADOW_BASE[WIDE], tuned_bank(WIDE, 200e3, 400e3, nominal=50, min_period=12))
+    bench.write(SHADOW_BASE[PREC], tuned_bank(PREC, 200e3, 400e3, nominal=10, min_period=3))
+    bench.write(ADDR_COMMIT, 3)
+    bench.write(ADDR_CONTROL, 1)
+    sync_point(bench)
+
+
 def start_measurement(bench, mode, values):
     bench.write(SHADOW_BASE[mode], values)
     bench.write(ADDR_COMMIT, 1 << mode)
@@ -169,11 +178,7 @@ def switching():
 def switching_steps(bench):
     bench.ready(0)
     load_table(bench)
-    bench.write(SHADOW_BASE[WIDE], tuned_bank(WIDE, 200e3, 400e3, nominal=50, min_period=12))
-    bench.write(SHADOW_BASE[PREC], tuned_bank(PREC, 200e3, 400e3, nominal=10, min_period=3))
-    bench.write(ADDR_COMMIT, 3)
-    bench.write(ADDR_CONTROL, 1)
-    sync_point(bench)
+    start_both(bench)
     stream = Stream(bench, power_system(200e3, seed=13))
 
     # Each stay gives its reports, then ends some frames later, at the frame
@@ -838,11 +843,7 @@ def queue_full_appended(bench, stream):
 def switch_clears_start(bench):
     """Measure in both modes with the switching run's banks, from a count of 0."""
     fresh_start(bench)
-    bench.write(SHADOW_BASE[WIDE], tuned_bank(WIDE, 200e3, 400e3, nominal=50, min_period=12))
-    bench.write(SHADOW_BASE[PREC], tuned_bank(PREC, 200e3, 400e3, nominal=10, min_period=3))
-    bench.write(ADDR_COMMIT, 3)
-    bench.write(ADDR_CONTROL, 1)
-    sync_point(bench)
+    start_both(bench)
 
 
 def switch_clears(bench, stream):
