@@ -268,6 +268,8 @@ def compare(arguments):
         if run_names(folder) != names:
             raise CompareError("%s holds runs %s, %s holds %s" % (folder, " ".join(run_names(folder)),
                                                                   arguments.base, " ".join(names)))
+    if arguments.flip and arguments.flip not in [name + suffix for name in names for suffix in (".stim", ".expect")]:
+        raise CompareError("no file %s to flip a word in" % arguments.flip)
     base_id, change_id, head_id = arguments.ids
     head = {name: Run(arguments.head, name, "HEAD", head_id, arguments.flip) for name in names}
     runs = [head[name] for name in names]
