@@ -465,8 +465,8 @@ with and without a drop at 0 and at 0xFFFF, and a drop at 0xFFFF without a
 clear. The proof takes about a second and runs in CI. With
 ``PROOF_FAULT=1`` the rule applies ``tests/spacing/bad_count.patch`` to the
 copy, in which a clear drops the frame of its own cycle, and the proof then
-fails on clear_next. The unit's own assertions are left to the simulations, because
-the proof's reader takes no concurrent assertion.
+fails on clear_next. The unit's own assertions are left to the simulations,
+because the proof's reader takes no concurrent assertion.
 
 test_mode ends by driving the count to 0xFFFF at the ports. With RUN at 0 it
 presents a frame on every core cycle until 65,534 frames have been dropped
