@@ -124,6 +124,9 @@ module pce_tb;
   string vector_folder;
   int seed;
   real wide_period;
+  real wide_drive;
+  real prec_drive;
+  real fabric_drive;
   logic [31:0] random_state;
   int errors = 0;
   logic started = 1'b0;
@@ -271,6 +274,13 @@ module pce_tb;
     return mode ? PREC_PERIOD : wide_period;
   endfunction
 
+  // Drive point of smp_* after the running clock's edge; scan runs keep the default.
+  function automatic real core_drive();
+    if (test_mode)
+      return DRIVE_DELAY;
+    return core_mode ? prec_drive : wide_drive;
+  endfunction
+
   // Wait for the next rising edge of the core tree's clock and step past it.
   task automatic next_core_cycle();
     if (test_mode)
@@ -279,7 +289,7 @@ module pce_tb;
       @(posedge clk_prec);
     else
       @(posedge clk_wide);
-    #(DRIVE_DELAY);
+    #(core_drive());
     last_drive_time = $realtime;
     last_drive_mode = core_mode;
     last_drive_test = test_mode;
@@ -334,6 +344,20 @@ module pce_tb;
       wide_period = 8.333;
     if (!$value$plusargs("vectors=%s", vector_folder))
       vector_folder = "tb/vectors";
+
+    // Timed runs move each input after its clock's arrival at the registers; the default suits runs without delays.
+    if (!$value$plusargs("wide_drive_ns=%f", wide_drive))
+      wide_drive = DRIVE_DELAY;
+    if (!$value$plusargs("prec_drive_ns=%f", prec_drive))
+      prec_drive = DRIVE_DELAY;
+    if (!$value$plusargs("fabric_drive_ns=%f", fabric_drive))
+      fabric_drive = DRIVE_DELAY;
+    check_drive("wide_drive_ns", wide_drive, wide_period);
+    check_drive("prec_drive_ns", prec_drive, PREC_PERIOD);
+    check_drive("fabric_drive_ns", fabric_drive, FABRIC_PERIOD);
+    if (wide_drive != DRIVE_DELAY || prec_drive != DRIVE_DELAY || fabric_drive != DRIVE_DELAY)
+      $display("drive: smp_* %0.3f ns after clk_wide, %0.3f ns after clk_prec, pkt_* %0.3f ns after clk_fab",
+               wide_drive, prec_drive, fabric_drive);
     random_state = 32'h9E37_79B9 ^ seed;
     if (random_state == 0)
       random_state = 32'h1;
@@ -418,6 +442,14 @@ module pce_tb;
     finish_wait();
     finish_run();
   end
+
+  // Refuse a drive that would pass the point where the testbench samples the outputs.
+  task automatic check_drive(input string name, input real drive, input real period);
+    if (drive < 0.0 || drive > period - SAMPLE_MARGIN) begin
+      report_error($sformatf("+%s=%0.3f lies outside 0 to %0.3f ns", name, drive, period - SAMPLE_MARGIN));
+      finish_run();
+    end
+  endtask
 
   // Read both vector files and find their lengths.
   task automatic load_vectors();
@@ -743,7 +775,7 @@ module pce_tb;
   task automatic send_configuration();
     forever begin
       @(posedge link_clock);
-      #(DRIVE_DELAY);
+      #(fabric_drive);
       if (posted_data.size() > 0 && rst_fab_n == 1'b1) begin
         pkt_rx_valid = 1'b1;
         pkt_rx_data = posted_data[0];
@@ -753,7 +785,7 @@ module pce_tb;
         pkt_rx_data = '0;
         pkt_rx_last = 1'b0;
       end
-      #(FABRIC_PERIOD - DRIVE_DELAY - SAMPLE_MARGIN);
+      #(FABRIC_PERIOD - fabric_drive - SAMPLE_MARGIN);
 
       // The write has reached the core once the link stalls for it and then takes words again.
       if (range_hold_pending) begin
@@ -857,7 +889,7 @@ module pce_tb;
       @(posedge link_clock);
 
       // draw pkt_tx_ready for the next edge
-      #(DRIVE_DELAY);
+      #(fabric_drive);
       draw = next_random();
       case (ready_pattern)
         0: pkt_tx_ready = 1'b1;
@@ -865,7 +897,7 @@ module pce_tb;
         2: pkt_tx_ready = 1'b0;
         default: pkt_tx_ready = (draw[31:8] % 10) != 0;
       endcase
-      #(FABRIC_PERIOD - DRIVE_DELAY - SAMPLE_MARGIN);
+      #(FABRIC_PERIOD - fabric_drive - SAMPLE_MARGIN);
 
       // count reset edges at the link
       fabric_low_edges = rst_fab_n ? 0 : fabric_low_edges + 1;
