@@ -269,13 +269,14 @@ model-test:
 	python3 model/vectors.py --check
 	python3 tests/gating/vectors.py --check
 
-# checks of every landing: the function group, the count's proof, the flow through the first global
-# placement, equivalence of its netlist and the early sign-off
+# checks of every landing: the function group, the count's proof, the bench against releases 1.3 and 1.4,
+# the flow through the first global placement, equivalence of its netlist and the early sign-off
 CI_CORES ?= 8
 
 ci: model-test
 	signoff run signoff/pce.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j $(CI_CORES)
 	$(MAKE) spacing-proof
+	$(MAKE) bench-compare
 	$(MAKE) layout-ci
 	$(MAKE) equivalence EQ_NETLIST=$(PCE_BUILD)/scan/pce.v EQ_SCAN=1
 	signoff run signoff/pce.toml --early $(PCE_BUILD)/scan/pce.def --out build/ci/early -j $(CI_CORES)
