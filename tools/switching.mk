@@ -10,15 +10,24 @@ SWITCHING_OPTIONS ?=
 SWITCHING_THREADS ?= 4
 SWITCHING_SEED ?= 1
 
-.PHONY: switching-record switching-sdf switching-sim-timed
+SWITCHING_DRIVE_TEST ?= switching
+
+.PHONY: switching-record switching-drive-check switching-sdf switching-sim-timed
 
 switching-record:
 	python3 tests/switching/run_switching.py --netlist $(SWITCHING_NETLIST) --spef $(SWITCHING_SPEF) $(SWITCHING_OPTIONS)
 
-# SDF of a routed netlist at one corner (SDF_CORNER slow or fast), written by the timer from the extraction
+# One testbench run at the slow corner with the timed runs' drive points and again with the 1 ns drive,
+# counting the capture flops' timing-check violations after the first release
+switching-drive-check:
+	python3 tests/switching/run_switching.py --netlist $(SWITCHING_NETLIST) --spef $(SWITCHING_SPEF) \
+	  --drive-check $(SWITCHING_DRIVE_TEST) $(SWITCHING_OPTIONS)
+
+# SDF of a routed netlist at one corner (SDF_CORNER slow or fast), written by the timer from the extraction,
+# and the clock arrival report of the mode's constraints (SDF_ARRIVALS); an empty SDF_OUT writes the report alone
 switching-sdf:
 	SDF_NETLIST=$(SDF_NETLIST) SDF_SPEF=$(SDF_SPEF) SDF_CORNER=$(SDF_CORNER) SDF_SDC=$(SDF_SDC) SDF_OUT=$(SDF_OUT) \
-	  sta -no_splash -threads $(SWITCHING_THREADS) -exit tests/switching/write_sdf.tcl
+	  SDF_ARRIVALS=$(SDF_ARRIVALS) sta -no_splash -threads $(SWITCHING_THREADS) -exit tests/switching/write_sdf.tcl
 
 # Four-state run with the SDF annotated under the bench's dut. Every timing-check violation goes into
 # SWITCHING_TCHK and toggles its notifier, which makes the cell's output unknown (-tchk_xgen: in the kit's
