@@ -12,7 +12,8 @@ module pce_switching_monitor #(
   parameter real WIDE_PERIOD = 8.333,
   parameter real PREC_PERIOD = 12.207,
   parameter real FABRIC_PERIOD = 10.0,
-  // The testbench moves pkt_tx_ready 1 ns after each clk_fab edge, so a word is looked at just before the next edge.
+  // The testbench moves pkt_tx_ready at its link drive point, 1 to about 4 ns after each clk_fab edge, so a word
+  // is looked at just before the next edge.
   parameter real LINK_SAMPLE = 9.5,
   parameter int PACKET_WORDS = 76
 ) (

@@ -2,15 +2,18 @@
 #
 # Reads the kit's Liberty of the corner, the netlist, its extracted SPEF and a
 # mode's SDC, then writes the delays that the simulator annotates for the
-# clock-switch runs. One corner a session, because the timer keeps one set of
-# parasitics for each. Settings come from the environment:
-#   SDF_NETLIST  routed netlist of pce
-#   SDF_SPEF     its extraction
-#   SDF_CORNER   slow or fast
-#   SDF_SDC      the mode's SDC, from constraints/
-#   SDF_OUT      the SDF to write
+# clock-switch runs, and the clock arrival at the registers that take the
+# sample and link inputs, from which the timed runs set their drive points.
+# One corner a session, because the timer keeps one set of parasitics for
+# each. Settings come from the environment:
+#   SDF_NETLIST   routed netlist of pce
+#   SDF_SPEF      its extraction
+#   SDF_CORNER    slow or fast
+#   SDF_SDC       the mode's SDC, from constraints/
+#   SDF_OUT       the SDF to write, or empty for the arrival report alone
+#   SDF_ARRIVALS  the arrival report to write
 
-foreach name {SDF_NETLIST SDF_SPEF SDF_CORNER SDF_SDC SDF_OUT PDK_ROOT FLOW_HOME} {
+foreach name {SDF_NETLIST SDF_SPEF SDF_CORNER SDF_SDC SDF_ARRIVALS PDK_ROOT FLOW_HOME} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "write_sdf: $name is not set"
   }
@@ -49,5 +52,39 @@ report_parasitic_annotation
 
 # The SDC's case analysis holds one gate's enable at 0, yet both gates keep their delays and checks in
 # the SDF; the record's script looks for them.
-write_sdf -divider . -digits 4 -no_timestamp $::env(SDF_OUT)
-puts "wrote $::env(SDF_OUT) at the $::env(SDF_CORNER) corner"
+if {[info exists ::env(SDF_OUT)] && $::env(SDF_OUT) ne ""} {
+  write_sdf -divider . -digits 4 -no_timestamp $::env(SDF_OUT)
+  puts "wrote $::env(SDF_OUT) at the $::env(SDF_CORNER) corner"
+}
+
+# Report the clock arrival at each flop that an interface's inputs reach. SRAMs and clock gates are
+# left out, because their clocks come from the macro tree or ahead of the gated leaves.
+set interfaces {
+  sample {smp_valid smp_frame*}
+  link {pkt_rx_valid pkt_rx_data* pkt_rx_last pkt_tx_ready}
+}
+set clock_pins [all_registers -clock_pins -edge_triggered]
+set report [open $::env(SDF_ARRIVALS) w]
+puts $report "corner $::env(SDF_CORNER) sdc [file tail $::env(SDF_SDC)]"
+dict for {interface ports} $interfaces {
+  set taken {}
+  foreach pin [get_fanout -from [get_ports $ports] -endpoints_only -flat] {
+    dict set taken [get_full_name [$pin instance]] 1
+  }
+  set flops {}
+  foreach pin $clock_pins {
+    set cell [$pin instance]
+    if {![dict exists $taken [get_full_name $cell]] || ![string match sg13g2_* [get_property $cell ref_name]]} continue
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }]} continue
+    lappend flops $pin
+  }
+  puts $report "interface $interface ports $ports endpoints [dict size $taken] flops [llength $flops]"
+  foreach pin $flops {
+    puts $report "arrival $interface [get_full_name $pin]"
+    with_output_to_variable text [list report_arrival -digits 4 $pin]
+    puts $report [string trim $text]
+  }
+}
+puts $report "end of report"
+close $report
+puts "wrote $::env(SDF_ARRIVALS) at the $::env(SDF_CORNER) corner"
