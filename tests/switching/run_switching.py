@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
 """Switching record: runs the testbench's switching run with a per-switch monitor and writes runs/switching.rst
 
-The run is the testbench's own run `switching` (20 mode switches under a
-200 kHz load, vectors from the model), with tests/switching/pce_switching_monitor.sv
-bound into the testbench. It runs four times: on the RTL and on the final
-netlist without delays, and on the final netlist with the routed layout's
-delays at the slow and the fast corner. The script judges every run and writes
-the record; it exits with 1 if any run misses or cannot be read.
+The run is the testbench's own run `switching` (release 1.3's 20 mode switches
+under a 200 kHz load, vectors from the model), with tests/switching/
+pce_switching_monitor.sv bound into the testbench. The switch and packet counts
+come from the vectors, which must hold no reset after the first release. It
+runs four times: on the RTL and on the final netlist without delays, and on the
+final netlist with the routed layout's delays at the slow and the fast corner.
+The script judges every run and writes the record; it exits with 1 if any run
+misses or cannot be read.
 
 The timed runs annotate an edited copy of the timer's SDF (tests/switching/
 sdf_edit.py): the SRAMs' checks as their models state them with the Liberty's
@@ -14,7 +16,10 @@ values, every check of the synchronizers' first stages that
 tests/switching/sync_first_stages.txt lists at 0, and the scan flops' scan data
 checks at 0, since the run holds scan_en at 0 (tests/switching/
 pce_scan_enable_checker.sv checks that). Every other violation turns into an
-unknown, and a violation after the resets' release is a miss.
+unknown, and a violation after the resets' first release is a miss. The timed
+runs drive smp_* and pkt_* at the middle of the windows that the constraints
+give them after the clocks' mean arrival at the registers that take them, read
+from the timer's report of the corner (tests/switching/drive_points.py).
 """
 
 import argparse
@@ -30,6 +35,7 @@ ROOT = Path(__file__).resolve().parent.parent.parent
 sys.path.insert(0, str(ROOT / "scripts"))
 from kit_models import CELL_MODELS, SRAM_MODELS, KitModelError, kit_model_paths, make_command  # noqa: E402
 from sdf_edit import EditError, check_listed, netlist_instances, read_instance_list  # noqa: E402
+from drive_points import DEFAULT_FRACTION, DriveError, drive_points, plusargs, read_report  # noqa: E402
 
 BUILD = ROOT / "build" / "switching"
 MONITOR = "tests/switching/pce_switching_monitor.sv"
@@ -39,7 +45,8 @@ SYNC_FIRST_STAGES = "tests/switching/sync_first_stages.txt"
 GENERATOR = "tests/switching/run_switching.py"
 RECORD = ROOT / "runs" / "switching.rst"
 TEST = "switching"
-SWITCHES = 20
+REQUIRED_SWITCHES = 20
+PREC_SDC = "constraints/pce_prec.sdc"
 CYCLE_LIMIT = 100_000
 RUN_TIMEOUT_S = 1800
 # The timed runs simulate at 100 fs, and the timing-check report counts in those steps.
@@ -52,6 +59,14 @@ PERIOD = {"WIDE": WIDE_PERIOD, "PREC": PREC_PERIOD}
 STEADY_TOLERANCE = 0.010
 SKIP_MARK = 0xFFFFFFFF
 RESULT_TYPE = 1
+# stimulus commands, as the testbench reads them
+COMMAND_END = 0x00
+COMMAND_FRAME = 0x01
+COMMAND_PACKET = 0x02
+COMMAND_MODE = 0x05
+COMMAND_RESET = 0x08
+COMMAND_TEST = 0x09
+OTHER_COMMANDS = (0x03, 0x04, 0x06, 0x07)
 RUNS = {
     "rtl": "RTL, no delays",
     "netlist": "final netlist, no delays",
@@ -95,8 +110,8 @@ def digest(path):
     return hasher.hexdigest()[:12]
 
 
-def read_expected(path):
-    """The expected packets of the run, as lists of words."""
+def read_words(path):
+    """The hexadecimal words of a vector file."""
     words = []
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         line = line.strip()
@@ -106,6 +121,12 @@ def read_expected(path):
             words.append(int(line, 16))
         except ValueError:
             raise RunError(f"{path}:{number}: not a hexadecimal word: {line}")
+    return words
+
+
+def read_expected(path):
+    """The expected packets of the run, as lists of words."""
+    words = read_words(path)
     packets = []
     index = 0
     while index < len(words):
@@ -117,6 +138,53 @@ def read_expected(path):
         packets.append(words[index:index + length])
         index += length
     return packets
+
+
+def read_stimulus(path):
+    """Mode switches, resets and test mode entries of the run, walked as the testbench walks its commands."""
+    words = read_words(path)
+    counts = {"switches": 0, "resets": 0, "test": 0, "frames": 0}
+    prec = False
+    index = 0
+    while True:
+        if index >= len(words):
+            raise RunError(f"{path}: no END command")
+        command = words[index] >> 24
+        argument = words[index] & 0xFFFFFF
+        if command == COMMAND_END:
+            return counts
+        if command == COMMAND_FRAME:
+            counts["frames"] += 1
+            index += 6
+        elif command == COMMAND_PACKET:
+            index += 1 + argument
+        elif command == COMMAND_MODE:
+            if bool(argument & 1) != prec:
+                counts["switches"] += 1
+                prec = not prec
+            index += 1
+        elif command == COMMAND_RESET:
+            counts["resets"] += 1
+            index += 1
+        elif command == COMMAND_TEST:
+            counts["test"] += 1
+            index += 1
+        elif command in OTHER_COMMANDS:
+            index += 1
+        else:
+            raise RunError(f"{path}: word {index} holds unknown command {words[index]:08x}")
+
+
+def vector_misses(counts):
+    """What keeps the vectors from being the requirement's run."""
+    misses = []
+    if counts["switches"] < REQUIRED_SWITCHES:
+        misses.append(f"the vectors switch {counts['switches']} times, fewer than the requirement's {REQUIRED_SWITCHES}")
+    if counts["resets"]:
+        misses.append(f"the vectors hold {counts['resets']} RESET commands after the first release")
+    if counts["test"]:
+        misses.append(f"the vectors enter or leave test mode {counts['test']} times")
+    return misses
 
 
 def mode_of(header):
@@ -168,17 +236,37 @@ def write_file_list(run, folder, netlist, design):
 
 
 def write_sdf(corner, netlist, spef, sdc, folder):
+    """The timer's SDF and WIDE arrival report of one corner, then the PREC arrival report in a session of its own."""
     sdf = folder / f"pce_{corner}.sdf"
-    command = make_command() + ["switching-sdf", f"SDF_NETLIST={netlist}", f"SDF_SPEF={spef}",
-                                f"SDF_CORNER={corner}", f"SDF_SDC={sdc}", f"SDF_OUT={sdf}"]
-    output, exit_code, seconds = call(command, folder / f"sdf_{corner}.log", SDF_TIMEOUT_S)
-    if exit_code != 0 or not sdf.is_file():
-        raise RunError(f"the timer did not write the {corner} SDF, see {folder / f'sdf_{corner}.log'}")
-    unannotated = re.search(r"Found (\d+) unannotated drivers", output)
-    if not unannotated:
-        raise RunError(f"the timer's {corner} session shows no parasitics report")
-    print(f"  SDF {corner} written in {seconds:.0f} s", flush=True)
-    return sdf, int(unannotated.group(1))
+    arrivals = {mode: folder / f"arrivals_{corner}_{mode}.txt" for mode in ("wide", "prec")}
+    for path in (sdf, *arrivals.values()):
+        path.unlink(missing_ok=True)
+    unannotated = None
+    for mode, mode_sdc, out in (("wide", sdc, sdf), ("prec", ROOT / PREC_SDC, "")):
+        log = folder / f"sdf_{corner}_{mode}.log"
+        command = make_command() + ["switching-sdf", f"SDF_NETLIST={netlist}", f"SDF_SPEF={spef}",
+                                    f"SDF_CORNER={corner}", f"SDF_SDC={mode_sdc}", f"SDF_OUT={out}",
+                                    f"SDF_ARRIVALS={arrivals[mode]}"]
+        output, exit_code, seconds = call(command, log, SDF_TIMEOUT_S)
+        if exit_code != 0 or (out and not sdf.is_file()) or not arrivals[mode].is_file():
+            raise RunError(f"the timer's {corner} {mode} session failed, see {shown_path(log)}")
+        if out:
+            unannotated = re.search(r"Found (\d+) unannotated drivers", output)
+            if not unannotated:
+                raise RunError(f"the timer's {corner} session shows no parasitics report")
+        print(f"  timer {corner} {mode} session in {seconds:.0f} s", flush=True)
+    return sdf, int(unannotated.group(1)), arrivals
+
+
+def drives_of(corner, arrivals, fraction):
+    """The drive points of a timed run from its corner's arrival reports."""
+    try:
+        wide = read_report(arrivals["wide"], corner, {"sample": "clk_wide", "link": "clk_fab"})
+        prec = read_report(arrivals["prec"], corner, {"sample": "clk_prec", "link": "clk_fab"})
+        points = drive_points(wide, prec, fraction)
+    except DriveError as error:
+        raise RunError(str(error)) from error
+    return points, sorted(pin.rsplit("/", 1)[0] for pin in wide["sample"]["pins"])
 
 
 def edit_sdf(corner, sdf, netlist, folder):
@@ -217,8 +305,8 @@ def sdf_facts(sdf):
     return conditional, entry_cells
 
 
-def simulate(run, arguments, folder, file_list, sdf):
-    plusargs = f"+test={TEST} +period_ns={WIDE_PERIOD} +seed={arguments.seed} +vectors={arguments.vectors}"
+def simulate(run, arguments, folder, file_list, sdf, drive=""):
+    plusargs = f"+test={arguments.test} +period_ns={WIDE_PERIOD} +seed={arguments.seed} +vectors={arguments.vectors} {drive}".strip()
     log = folder / "run.log"
     if sdf is None:
         command = make_command() + ["sim", f"SIM_FILES={file_list}", "SIM_TOP=pce_tb", f"SIM_SEED={arguments.seed}",
@@ -319,19 +407,22 @@ def annotation(bench_lines):
     return facts
 
 
-def last_release(bench_lines):
-    """When the last reset of the run ends, from the testbench's own lines: the first release and any RESET command."""
+def first_release(bench_lines):
+    """When the resets are first released, from the testbench's own lines, and the times of any later RESET."""
     release = None
+    resets = []
     for line in bench_lines:
         match = re.match(rf"\[\s*{NUMBER} ns\] resets released", line)
         if match:
-            release = max(release or 0.0, float(match.group(1)))
-        match = re.match(rf"\[\s*{NUMBER} ns\] RESET core \d+ fabric \d+ for (\d+) ns", line)
+            if release is not None:
+                raise RunError("the testbench printed its first release twice")
+            release = float(match.group(1))
+        match = re.match(rf"\[\s*{NUMBER} ns\] RESET core \d+ fabric \d+ for \d+ ns", line)
         if match:
-            release = max(release or 0.0, float(match.group(1)) + int(match.group(2)))
+            resets.append(float(match.group(1)))
     if release is None:
         raise RunError("the testbench printed no reset release")
-    return release
+    return release, resets
 
 
 def scan_enable(bench_lines):
@@ -382,6 +473,7 @@ def classify_violations(path, release, switched_off):
 def judge(run, found, expected, stays, arguments):
     """The figures of one run and the list of its misses."""
     misses = []
+    switch_count = arguments.switches
     if "release" not in found:
         raise RunError("the monitor saw no reset release")
     if "end" not in found:
@@ -389,8 +481,8 @@ def judge(run, found, expected, stays, arguments):
     release_time = float(found["release"][0])
     end = found["end"]
     total_cycles = int(end[1])
-    if int(end[3]) != SWITCHES:
-        misses.append(f"{end[3]} switches, expected {SWITCHES}")
+    if int(end[3]) != switch_count:
+        misses.append(f"{end[3]} switches, expected {switch_count}")
     if int(end[5]) != 0:
         misses.append(f"{end[5]} edges of a probe were unknown")
     if int(end[6]) != 0:
@@ -406,8 +498,8 @@ def judge(run, found, expected, stays, arguments):
             "index": number, "to": mode, "time": float(when), "cycle": int(cycle),
             "wide_phase": float(wide_phase), "prec_phase": float(prec_phase), "link_before": int(packets),
         })
-    if len(switches) != SWITCHES:
-        raise RunError(f"{len(switches)} switch lines, expected {SWITCHES}")
+    if len(switches) != switch_count:
+        raise RunError(f"{len(switches)} switch lines, expected {switch_count}")
     for switch in switches:
         wanted = "PREC" if switch["index"] % 2 else "WIDE"
         if switch["to"] != wanted:
@@ -422,8 +514,8 @@ def judge(run, found, expected, stays, arguments):
             "tree": (int(values[7]), float(values[8]), float(values[9]), float(values[10])),
             "period": float(values[11]),
         })
-    if [window["index"] for window in windows] != list(range(SWITCHES + 1)):
-        raise RunError(f"windows {[window['index'] for window in windows]}, expected 0 to {SWITCHES}")
+    if [window["index"] for window in windows] != list(range(switch_count + 1)):
+        raise RunError(f"windows {[window['index'] for window in windows]}, expected 0 to {switch_count}")
 
     # phases; a miss names every window it occurs in
     phase_misses = {}
@@ -482,11 +574,11 @@ def judge(run, found, expected, stays, arguments):
 
     # per switch: the stay it ends, and the first report after it
     stay_count = max(stays.values()) + 1 if stays else 0
-    if stay_count != SWITCHES + 1:
-        raise RunError(f"the expected packets fall into {stay_count} stays, expected {SWITCHES + 1}")
+    if stay_count != switch_count + 1:
+        raise RunError(f"the expected packets fall into {stay_count} stays, expected {switch_count + 1}")
     for switch in switches:
         k = switch["index"]
-        next_time = switches[k]["time"] if k < SWITCHES else float("inf")
+        next_time = switches[k]["time"] if k < switch_count else float("inf")
         switch["link_window"] = sum(1 for packet in packets if switch["time"] <= packet["end"] < next_time)
         ended = [index for index, stay in stays.items() if stay == k - 1]
         switch["stay_expected"] = len(ended)
@@ -633,10 +725,11 @@ def timing_section(result):
         "violations).",
         "",
         f"Timing checks: {facts['violations'][0]} violations on {facts['violations'][1]} instances, each turned into "
-        "an unknown (the simulator's notifiers act). The resets' last release was at "
+        "an unknown (the simulator's notifiers act). The resets' first release was at "
         f"{result['release']:.3f} ns; a violation after it is a miss. After it: {len(result['late_violations'])}.",
         "",
     ]
+    lines += drive_section(result["drives"])
     if facts["infeasible"][0]:
         lines += [
             f"The simulator found the negative limits of {facts['infeasible'][0]} instances infeasible (IEEE 1800 "
@@ -659,11 +752,46 @@ def timing_section(result):
     return lines
 
 
+def drive_section(points):
+    """The drive points of a timed run against the arrivals that set them."""
+    lines = [
+        "Drive. The timer's session of this corner reports the clock arrival at each flop that the sample or the "
+        "link inputs reach, once with each mode's constraints. The testbench moves smp_* and pkt_* at the middle "
+        "of the window that the constraints allow after the mean of those arrivals (65% of the core period for "
+        "smp_*, 4.0 ns for pkt_*), so that the drive keeps as much margin to the setup end as to the hold end. "
+        "Each arrival is the mean of early and late, as the constraints' budgets take it.",
+        "",
+    ]
+    rows = [[f"+{point['plusarg']}", point["clock"], point["flops"], f"{point['early']:.3f} / {point['late']:.3f}",
+             f"{point['spread'][0]:.3f} to {point['spread'][1]:.3f}", f"{point['arrival']:.3f}",
+             f"{point['window'][0]:.3f} to {point['window'][1]:.3f}", f"{point['drive']:.3f}"] for point in points]
+    return lines + table(["plusarg", "clock", "flops", "mean early / late arrival (ns)", "flops' arrivals (ns)",
+                          "mean arrival (ns)", "allowed window (ns)", "drive point (ns)"], rows)
+
+
+def drive_cross(results):
+    """Whether each corner's drive points also lie inside the other corner's windows; reported, not judged."""
+    drives = {name: {point["plusarg"]: point for point in results[name]["drives"]}
+              for name in ("slow", "fast") if results.get(name, {}).get("drives")}
+    if len(drives) < 2:
+        return []
+    outside = [f"{name}'s +{plusarg}={point['drive']:.3f}, against {other}'s {window[0]:.3f} to {window[1]:.3f} ns"
+               for name, other in (("slow", "fast"), ("fast", "slow"))
+               for plusarg, point in drives[name].items()
+               for window in [drives[other][plusarg]["window"]]
+               if not window[0] <= point["drive"] <= window[1]]
+    text = ("Each corner's drive points lie inside the other corner's windows as well, so either corner's drive "
+            "would meet the other's constraints." if not outside else
+            "These drive points lie outside the other corner's window: " + "; ".join(outside) + ".")
+    return [text + " This is reported and not judged.", ""]
+
+
 def open_points(results):
     """Weaknesses of the runs, stated from their figures."""
     points = [
         "- The outgoing clock's phase is the same at every switch of a direction, because the testbench moves "
-        "mode_prec 1 ns after an edge of the running clock. Only the incoming clock's phase varies.",
+        "mode_prec at its sample drive point after an edge of the running clock (1 ns in the runs without delays). "
+        "Only the incoming clock's phase varies.",
     ]
     for name in ("slow", "fast"):
         figures = results.get(name, {}).get("figures")
@@ -688,9 +816,11 @@ def open_points(results):
             "- The timed runs set the scan data pins' checks to 0, which holds only while scan_en is 0; a timed run "
             "in SHIFT or CAPTURE would need them back.")
         points.append(
-            "- The timed runs drive the inputs 1 ns after the clock edges at the pins, as the testbench does, "
-            "which is before the core tree's edges arrive. A frame or a link word can therefore be taken one edge "
-            "earlier than the constraints assume; the packets still match the model.")
+            "- The runs without delays keep the testbench's drive, 1 ns after each clock edge at the pins. The timed "
+            "runs move smp_* and pkt_* at the drive points under Drive, and the timer's arrivals include the "
+            "driving cells that the constraints put on the clock ports, which the simulator does not have, so the "
+            "drive falls a little later after the real arrival than the table shows. Test mode keeps the 1 ns drive, "
+            "and no timed run covers it.")
     return points
 
 
@@ -709,7 +839,8 @@ def write_record(path, arguments, results, inputs, expected_count):
         "fundamental, at varied phases, within 100,000 cycles, shows no muxed-clock pulse under 4.17 ns, and "
         "results resume at the first full period with no packet lost.",
         "",
-        "The run is the testbench's run ``switching`` with its vectors from the model (20 stays that alternate "
+        f"The run is the testbench's run ``switching`` with its vectors from the model ({arguments.switches} switches "
+        f"and {expected_count} expected packets, counted in the vectors; the stays alternate "
         "WIDE and PREC, each with at least one reported period of a 200 kHz power signal), seed "
         f"{arguments.seed}. A monitor bound into the testbench prints each switch, the clock phases of each "
         "window and every packet on the result link; the testbench compares the packets itself as well. Window "
@@ -729,6 +860,8 @@ def write_record(path, arguments, results, inputs, expected_count):
         "-------",
         "",
     ]
+    if arguments.vector_misses:
+        lines += ["The vectors are not the requirement's run: " + "; ".join(arguments.vector_misses) + ".", ""]
     rows = []
     for name, result in results.items():
         figures = result["figures"]
@@ -749,7 +882,7 @@ def write_record(path, arguments, results, inputs, expected_count):
         ])
     lines += table(["run", "verdict", "core cycles of the run (limit 100,000)", "shortest phase, both probes",
                     "packets expected / seen / lost", "misses",
-                    "timing-check violations after the resets' release (before it, not judged)"], rows)
+                    "timing-check violations after the resets' first release (before it, not judged)"], rows)
     incoming = [switch["prec_phase"] if switch["to"] == "PREC" else switch["wide_phase"]
                 for result in results.values() if result["figures"] for switch in result["figures"]["switches"]]
     if incoming:
@@ -757,13 +890,16 @@ def write_record(path, arguments, results, inputs, expected_count):
         lines += [
             f"Incoming clock phases at the switches, over all runs, span {min(incoming):.3f} to {max(incoming):.3f} "
             f"of its period and fall in {len(tenths)} of the ten tenths of the period. The outgoing clock's phase "
-            "is the same at every switch of a direction, because the testbench applies each command 1 ns after an "
-            "edge of the running clock. This spread is reported and not judged.",
+            "is the same at every switch of a direction, because the testbench applies each command at a fixed "
+            "drive point after an edge of the running clock. This spread is reported and not judged.",
             "",
         ]
+    lines += drive_cross(results)
     lines += [
-        "How the runs are judged. A run passes when the testbench says BENCH PASS, the monitor saw 20 switches "
-        "alternating from WIDE, no probe was unknown, the core cycles of the whole run are at most 100,000, every "
+        f"How the runs are judged. The vectors must switch at least {REQUIRED_SWITCHES} times and hold no reset "
+        "after the first release and no test mode. A run passes when the testbench says BENCH PASS and prints no "
+        f"reset after the first release, the monitor saw {arguments.switches} switches (as many as the vectors "
+        "hold) alternating from WIDE, no probe was unknown, the core cycles of the whole run are at most 100,000, every "
         f"expected packet ({expected_count} in the vectors) arrived word for word in order, the sequence numbers "
         "follow on and no packet reports a loss, and the first packet after each switch is the model's first "
         "reported period of the new stay, with the discontinuity flag and the new mode. The phases of each "
@@ -774,7 +910,7 @@ def write_record(path, arguments, results, inputs, expected_count):
            else ", for the timed runs too.") + " The core period after each switch must be the new mode's. "
         "The scan-enable checker must see scan_en at 0 whenever test_mode is 0. A timed run must also annotate "
         "every delay and timing check of its edited SDF, with the simulator turning each timing-check violation "
-        "into an unknown, and must show no timing-check violation after the resets' last release. The timed runs "
+        "into an unknown, and must show no timing-check violation after the resets' first release. The timed runs "
         "simulate at a precision of 100 fs, since the SDF gives each delay to 0.1 ps. At the testbench's own 1 ps "
         "each of the clock entry's stage delays would be rounded to a whole picosecond, which moves the entry's "
         "phases by up to 2 ps, more than the entry's stages leave between them.",
@@ -791,6 +927,116 @@ def write_record(path, arguments, results, inputs, expected_count):
 
 # main
 
+def prepare_timed(run, netlist, spef, arguments, folder, result):
+    """SDF, its edit and the drive points of a timed run."""
+    folder.mkdir(parents=True, exist_ok=True)
+    timer_sdf, result["unannotated"], arrivals = write_sdf(run, netlist, spef, ROOT / arguments.sdc, folder)
+    sdf, result["edit"] = edit_sdf(run, timer_sdf, netlist, folder)
+    result["conditional"], result["entry_cells"] = sdf_facts(sdf)
+    if result["conditional"]:
+        raise RunError(f"the edited SDF still puts conditions on data pins: {result['conditional']}")
+    if len(result["entry_cells"]) < 5:
+        raise RunError(f"the SDF times only {sorted(result['entry_cells'])} of the clock entry")
+    result["drives"], result["capture_flops"] = drives_of(run, arrivals, arguments.drive_fraction)
+    return sdf
+
+
+def run_bench(run, arguments, folder, file_list, sdf, drive, result):
+    """One simulation and the checks that every run shares; returns the monitor's lines."""
+    output, exit_code, result["seconds"], log = simulate(run, arguments, folder, file_list, sdf, drive)
+    found, faults, bench_lines = parse(output)
+    result["misses"] += faults
+    result["bench_passed"], errors, _ = bench_verdict(bench_lines, exit_code)
+    if not result["bench_passed"]:
+        result["misses"].append(f"the testbench did not pass (exit code {exit_code}), see {shown_path(log)}")
+        result["misses"] += errors[:5]
+    result["scan_enable"] = scan_enable(bench_lines)
+    if result["scan_enable"] is None:
+        result["misses"].append("the scan-enable checker printed no closing line")
+    elif result["scan_enable"][1]:
+        result["misses"].append(f"scan_en was not 0 in a functional mode {result['scan_enable'][1]} times")
+    result["release"], resets = first_release(bench_lines)
+    if resets and not arguments.drive_check:
+        result["misses"].append(f"the testbench reset the block at {', '.join(f'{time:.3f}' for time in resets)} ns, "
+                                "after the first release")
+    if sdf is None:
+        return found
+
+    # annotation and timing checks
+    result["annotation"] = annotation(bench_lines)
+    facts = result["annotation"]
+    if facts["parse_errors"][0] or facts["cells"][0] != facts["cells"][1] or facts["cells"][2] or facts["cells"][3]:
+        result["misses"].append("the SDF did not annotate every cell")
+    if facts["iopath"][0] != facts["iopath"][1] or facts["interconnect"][2]:
+        result["misses"].append("the SDF left delays unapplied")
+    if facts["checks"][0] != facts["checks"][1]:
+        result["misses"].append(f"{facts['checks'][0] - facts['checks'][1]} of the SDF's {facts['checks'][0]} "
+                                "timing checks were not applied")
+    if not facts["unknowns"]:
+        result["misses"].append("the simulator did not turn timing-check violations into unknowns")
+    switched_off = set(read_instance_list(ROOT / SYNC_FIRST_STAGES))
+    result["violations"], result["late_violations"] = classify_violations(
+        folder / "checks.tsv", result["release"], switched_off)
+    late = result["late_violations"]
+    if late:
+        result["misses"].append(f"{len(late)} timing-check violations after the resets' first release at "
+                                f"{result['release']:.3f} ns, on {len({row['instance'] for row in late})} instances")
+        result["misses"] += [f"timing check: {violation_text(row)}" for row in late[:10]]
+    return found
+
+
+def drive_check(arguments, netlist, spef, design, build):
+    """One run at the slow corner with the drive points and again with the 1 ns drive, counting capture flop violations."""
+    results = {}
+    points = capture = sdf = None
+    for drive in ("timed", "pin"):
+        folder = build / f"{arguments.test}_{drive}"
+        folder.mkdir(parents=True, exist_ok=True)
+        result = {"misses": [], "seconds": 0.0, "bench_passed": False}
+        results[drive] = result
+        try:
+            if sdf is None:
+                sdf = prepare_timed("slow", netlist, spef, arguments, build / f"{arguments.test}_timer", result)
+                points, capture = result["drives"], set(result["capture_flops"])
+            file_list = write_file_list("slow", folder, netlist, design)
+            print(f"run {arguments.test}, slow corner, {drive} drive ...", flush=True)
+            run_bench("slow", arguments, folder, file_list, sdf, plusargs(points) if drive == "timed" else "", result)
+            result["capture"] = [row for row in result["late_violations"] if row["instance"] in capture]
+        except RunError as error:
+            result["misses"].append(str(error))
+            if points is None:
+                break
+        print(f"  {'PASS' if not result['misses'] else 'FAIL'} in {result['seconds']:.0f} s", flush=True)
+        for miss in result["misses"][:8]:
+            print("  " + miss)
+
+    # summary
+    lines = [f"Drive check of run {arguments.test}, slow corner", ""]
+    if points:
+        lines += [f"{point['plusarg']}: mean arrival {point['arrival']:.3f} ns of {point['clock']} at {point['flops']} flops, "
+                  f"window {point['window'][0]:.3f} to {point['window'][1]:.3f} ns, drive {point['drive']:.3f} ns"
+                  for point in points] + [""]
+    for drive, result in results.items():
+        late = result.get("late_violations")
+        counted = "not counted" if late is None else (
+            f"{len(late)} violations after the first release, {len(result['capture'])} of them at the "
+            f"{len(capture)} capture flops")
+        if result.get("capture"):
+            shortfalls = [row["short_by"] for row in result["capture"]]
+            counted += f" (short by {min(shortfalls):.1f} to {max(shortfalls):.1f} ps)"
+        lines.append(f"{drive} drive: testbench {'passed' if result['bench_passed'] else 'failed'}, {counted}, "
+                     f"{result['seconds']:.0f} s")
+        others = [row for row in late or [] if row not in result["capture"]]
+        lines += [f"  elsewhere: {violation_text(row)}" for row in others[:LISTED_VIOLATIONS]]
+    summary = build / f"{arguments.test}_drive_check.txt"
+    summary.write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    timed = results["timed"]
+    passed = not timed["misses"] and "pin" in results and "late_violations" in results["pin"]
+    print(f"drive check {'PASS' if passed else 'FAIL'}: {shown_path(summary)}")
+    return 0 if passed else 1
+
+
 def main():
     parser = argparse.ArgumentParser(description="Run the switching run on the RTL and the final netlist and write its per-switch record.")
     parser.add_argument("--netlist", help="final netlist of pce")
@@ -806,29 +1052,44 @@ def main():
     parser.add_argument("--build", default=str(BUILD), help="folder for runs and logs")
     parser.add_argument("--design", default="design.json",
                         help="design description whose RTL and bench the runs take, such as a change's")
+    parser.add_argument("--drive-fraction", type=float, default=DEFAULT_FRACTION,
+                        help="share of each input window after the clock's arrival at which the timed runs drive")
+    parser.add_argument("--drive-check", metavar="TEST",
+                        help="instead of the record, run TEST at the slow corner with the drive points and with the "
+                             "1 ns drive, and count the capture flops' timing-check violations")
     arguments = parser.parse_args()
+    arguments.test = arguments.drive_check or TEST
     arguments.extra_shown = [option for option, default in (
         (f"--seed {arguments.seed}", arguments.seed == 1), (f"--min-phase {arguments.min_phase}", arguments.min_phase == 4.17),
         (f"--timed-limit {arguments.timed_limit}", arguments.timed_limit == "absolute"),
         (f"--vectors {arguments.vectors}", arguments.vectors == "tb/vectors"),
-        (f"--design {arguments.design}", arguments.design == "design.json")) if not default]
+        (f"--design {arguments.design}", arguments.design == "design.json"),
+        (f"--drive-fraction {arguments.drive_fraction}", arguments.drive_fraction == DEFAULT_FRACTION)) if not default]
     design = json.loads((ROOT / arguments.design).read_text())
 
-    runs = [run.strip() for run in arguments.runs.split(",") if run.strip()]
+    runs = ["slow"] if arguments.drive_check else [run.strip() for run in arguments.runs.split(",") if run.strip()]
     for run in runs:
         if run not in RUNS:
             sys.exit(f"unknown run {run}")
     build = Path(arguments.build) if Path(arguments.build).is_absolute() else ROOT / arguments.build
     build.mkdir(parents=True, exist_ok=True)
-    inputs = [("vectors", f"``{arguments.vectors}/{TEST}.stim`` and ``{arguments.vectors}/{TEST}.expect``")]
+    stimulus_path = ROOT / arguments.vectors / f"{arguments.test}.stim"
+    expected_path = ROOT / arguments.vectors / f"{arguments.test}.expect"
+    inputs = [("vectors", f"``{arguments.vectors}/{arguments.test}.stim`` and ``{arguments.vectors}/{arguments.test}.expect``")]
     needs_netlist = [run for run in runs if run != "rtl"]
     netlist = spef = None
     try:
-        expected_path = ROOT / arguments.vectors / f"{TEST}.expect"
-        if not expected_path.is_file():
-            raise RunError(f"missing {expected_path}")
-        expected = read_expected(expected_path)
-        stays = stays_of(expected)
+        for path in (stimulus_path, expected_path):
+            if not path.is_file():
+                raise RunError(f"missing {path}")
+        if not arguments.drive_check:
+            counts = read_stimulus(stimulus_path)
+            arguments.switches = counts["switches"]
+            arguments.vector_misses = vector_misses(counts)
+            expected = read_expected(expected_path)
+            stays = stays_of(expected)
+            inputs.append(("counts from the vectors", f"{counts['switches']} switches, {len(expected)} expected packets, "
+                                                      f"{counts['resets']} resets after the first release"))
         if needs_netlist:
             if not arguments.netlist:
                 raise RunError(f"runs {', '.join(needs_netlist)} need --netlist")
@@ -847,6 +1108,8 @@ def main():
                                   f"(make switching-sdf) from the netlist, the extraction, {arguments.sdc} and the kit's "
                                   "Liberty: cells slow_1p08V_125C or fast_1p32V_m40C, SRAMs slow_1p08V_125C or fast_1p32V_m55C; "
                                   f"then edited by {SDF_EDIT} (see Timing checks)"))
+            inputs.append(("drive points", f"from the clock arrival reports of the same timer sessions, with {arguments.sdc} "
+                                           f"and {PREC_SDC} (see each timed run)"))
             try:
                 listed = read_instance_list(ROOT / SYNC_FIRST_STAGES)
                 check_listed(listed, netlist_instances(netlist), SYNC_FIRST_STAGES)
@@ -858,58 +1121,28 @@ def main():
         sys.exit(f"switching record: {error}")
     inputs.append(("RTL and testbench", f"the files of {arguments.design}"))
 
-    print(f"switching record: runs {', '.join(runs)}, seed {arguments.seed}, limit {arguments.min_phase:.2f} ns", flush=True)
+    if arguments.drive_check:
+        return drive_check(arguments, netlist, spef, design, build)
+
+    print(f"switching record: runs {', '.join(runs)}, seed {arguments.seed}, limit {arguments.min_phase:.2f} ns, "
+          f"{arguments.switches} switches and {len(expected)} packets in the vectors", flush=True)
+    for miss in arguments.vector_misses:
+        print("  " + miss)
     results = {}
     for run in runs:
         folder = build / run
         folder.mkdir(parents=True, exist_ok=True)
-        result = {"misses": [], "figures": None, "seconds": 0.0, "bench_passed": False}
+        result = {"misses": list(arguments.vector_misses), "figures": None, "seconds": 0.0, "bench_passed": False}
         results[run] = result
         try:
             sdf = None
+            drive = ""
             if run in ("slow", "fast"):
-                timer_sdf, result["unannotated"] = write_sdf(run, netlist, spef, ROOT / arguments.sdc, folder)
-                sdf, result["edit"] = edit_sdf(run, timer_sdf, netlist, folder)
-                result["conditional"], result["entry_cells"] = sdf_facts(sdf)
-                if result["conditional"]:
-                    raise RunError(f"the edited SDF still puts conditions on data pins: {result['conditional']}")
-                if len(result["entry_cells"]) < 5:
-                    raise RunError(f"the SDF times only {sorted(result['entry_cells'])} of the clock entry")
+                sdf = prepare_timed(run, netlist, spef, arguments, folder, result)
+                drive = plusargs(result["drives"])
             file_list = write_file_list(run, folder, netlist, design)
-            print(f"run {run} ...", flush=True)
-            output, exit_code, result["seconds"], log = simulate(run, arguments, folder, file_list, sdf)
-            found, faults, bench_lines = parse(output)
-            result["misses"] += faults
-            result["bench_passed"], errors, _ = bench_verdict(bench_lines, exit_code)
-            if not result["bench_passed"]:
-                result["misses"].append(f"the testbench did not pass (exit code {exit_code}), see {shown_path(log)}")
-                result["misses"] += errors[:5]
-            result["scan_enable"] = scan_enable(bench_lines)
-            if result["scan_enable"] is None:
-                result["misses"].append("the scan-enable checker printed no closing line")
-            elif result["scan_enable"][1]:
-                result["misses"].append(f"scan_en was not 0 in a functional mode {result['scan_enable'][1]} times")
-            if sdf is not None:
-                result["annotation"] = annotation(bench_lines)
-                facts = result["annotation"]
-                if facts["parse_errors"][0] or facts["cells"][0] != facts["cells"][1] or facts["cells"][2] or facts["cells"][3]:
-                    result["misses"].append("the SDF did not annotate every cell")
-                if facts["iopath"][0] != facts["iopath"][1] or facts["interconnect"][2]:
-                    result["misses"].append("the SDF left delays unapplied")
-                if facts["checks"][0] != facts["checks"][1]:
-                    result["misses"].append(f"{facts['checks'][0] - facts['checks'][1]} of the SDF's {facts['checks'][0]} "
-                                            "timing checks were not applied")
-                if not facts["unknowns"]:
-                    result["misses"].append("the simulator did not turn timing-check violations into unknowns")
-                result["release"] = last_release(bench_lines)
-                switched_off = set(read_instance_list(ROOT / SYNC_FIRST_STAGES))
-                result["violations"], result["late_violations"] = classify_violations(
-                    folder / "checks.tsv", result["release"], switched_off)
-                late = result["late_violations"]
-                if late:
-                    result["misses"].append(f"{len(late)} timing-check violations after the resets' release at "
-                                            f"{result['release']:.3f} ns, on {len({row['instance'] for row in late})} instances")
-                    result["misses"] += [f"timing check: {violation_text(row)}" for row in late[:10]]
+            print(f"run {run} ..." + (f" {drive}" if drive else ""), flush=True)
+            found = run_bench(run, arguments, folder, file_list, sdf, drive, result)
             result["figures"], misses = judge(run, found, expected, stays, arguments)
             result["misses"] += misses
         except RunError as error:
