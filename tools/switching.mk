@@ -10,7 +10,7 @@ SWITCHING_OPTIONS ?=
 SWITCHING_THREADS ?= 4
 SWITCHING_SEED ?= 1
 
-SWITCHING_DRIVE_TEST ?= switching
+SWITCHING_DRIVE_TEST ?= limits
 
 .PHONY: switching-record switching-drive-check switching-sdf switching-sim-timed
 
