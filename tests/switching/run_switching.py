@@ -816,11 +816,9 @@ def open_points(results):
             "- The timed runs set the scan data pins' checks to 0, which holds only while scan_en is 0; a timed run "
             "in SHIFT or CAPTURE would need them back.")
         points.append(
-            "- The runs without delays keep the testbench's drive, 1 ns after each clock edge at the pins. The timed "
-            "runs move smp_* and pkt_* at the drive points under Drive, and the timer's arrivals include the "
-            "driving cells that the constraints put on the clock ports, which the simulator does not have, so the "
-            "drive falls a little later after the real arrival than the table shows. Test mode keeps the 1 ns drive, "
-            "and no timed run covers it.")
+            "- The runs without delays keep the testbench's drive, 1 ns after each clock edge at the pins, which in "
+            "a timed run would fall before the core tree's edges arrive. The timed runs move smp_* and pkt_* at the "
+            "drive points under Drive. Test mode keeps the 1 ns drive, and no timed run covers it.")
     return points
 
 
@@ -1004,11 +1002,11 @@ def drive_check(arguments, netlist, spef, design, build):
             result["capture"] = [row for row in result["late_violations"] if row["instance"] in capture]
         except RunError as error:
             result["misses"].append(str(error))
-            if points is None:
-                break
         print(f"  {'PASS' if not result['misses'] else 'FAIL'} in {result['seconds']:.0f} s", flush=True)
         for miss in result["misses"][:8]:
             print("  " + miss)
+        if points is None:
+            break
 
     # summary
     lines = [f"Drive check of run {arguments.test}, slow corner", ""]
@@ -1024,6 +1022,9 @@ def drive_check(arguments, netlist, spef, design, build):
         if result.get("capture"):
             shortfalls = [row["short_by"] for row in result["capture"]]
             counted += f" (short by {min(shortfalls):.1f} to {max(shortfalls):.1f} ps)"
+        if late is None:
+            lines.append(f"{drive} drive: not run or not read: {'; '.join(result['misses'][:2])}")
+            continue
         lines.append(f"{drive} drive: testbench {'passed' if result['bench_passed'] else 'failed'}, {counted}, "
                      f"{result['seconds']:.0f} s")
         others = [row for row in late or [] if row not in result["capture"]]
