@@ -492,7 +492,11 @@ from the final extraction and the simulator annotates it. The command
 judges the cycles, the phases, the packets against the expected packets and
 the first report after each switch, writes the record, and fails on any
 miss. It was seen to fail on a limit above the real shortest phase, on a
-planted packet that never arrives, and on a missing netlist.
+planted packet that never arrives, and on a missing netlist. The switch and
+packet counts come from the run's vectors, which must hold at least the
+requirement's 20 switches and no reset or test mode after the first release.
+The record fails otherwise, as it did on release 1.4's switching run with
+its fresh start.
 
 The timed runs' timing checks decide. Between the timer and the simulator a
 generated edit of the SDF (``tests/switching/sdf_edit.py``) gives every SRAM
@@ -502,12 +506,26 @@ limits of the synchronizers' first stages that the specification's Crossings
 section lists (``tests/switching/sync_first_stages.txt``, each name checked
 against the netlist) and of the scan flops' scan data pins, which the
 functional runs leave idle. The simulator turns every other violation into
-an unknown, and a timed run fails on any violation after the resets' last
+an unknown, and a timed run fails on any violation after the resets' first
 release; the violations before it, while cells leave their unknown start,
 are counted and not judged. It was seen to fail with one first stage taken
 off the list. A bound checker (``tests/switching/pce_scan_enable_checker.sv``)
 asserts that scan_en is 0 whenever test_mode is 0, which is what leaves the
 scan data pins idle.
+
+The timed runs drive the inputs as the constraints allow. The timer's
+session of each corner also reports the clock arrival at every flop that
+smp_* or pkt_* reach, once with the WIDE and once with the PREC constraints,
+and ``tests/switching/drive_points.py`` puts each drive at the middle of its
+window after the mean of those arrivals: 65% of the core period for smp_*
+and 4.0 ns for pkt_*. The middle keeps as much margin to the setup end as to
+the hold end. The testbench takes the drive points as ``+wide_drive_ns``,
+``+prec_drive_ns`` and ``+fabric_drive_ns``. Without them it drives 1 ns
+after each clock edge at the pins, as in the runs without delays and the
+sign-off's bench. After a mode switch the first drive follows the new
+clock's first edge, and the vectors present no frame within 2 us after a
+switch. The script fails on a missing report, on one cut short or of
+another corner, on an unparsed arrival and on a drive outside its window.
 
 The record reads the simulator's timing-check report in steps of 100 fs,
 the precision of the timed runs. Up to release 1.3 it read them as
@@ -530,6 +548,13 @@ capture flops' setup checks fail on the new frame (52 violations, each short
 by 18 to 110 ps). The interface counts the sample budget from the clock at
 the registers, which a timed run of those sequences does not meet; the
 sign-off's runs, which have no delays, cover them.
+
+Release 2.0 moves those sequences into the limits run.
+``make switching-drive-check`` runs a testbench run (``limits`` unless
+SWITCHING_DRIVE_TEST names another) at the slow corner with the record's SDF
+and timing checks, once at the drive points and once with the 1 ns drive,
+and counts the violations after the first release and those at the capture
+flops. It fails unless the run at the drive points passes with none.
 
 The phases of each window are compared at 10 ps. The simulator keeps whole
 picoseconds, so a phase of 4.165 ns reads 4.16 ns: with clk_wide 4.166 ns
