@@ -365,7 +365,7 @@ def free_place(layout, values):
         x = x0 + layout.site * (step * 37 % int((x1 - x0) / layout.site - 10))
         y = y0 + ROW_HEIGHT * ((rows // 2 + step // 100) % rows)
         orient = layout.row_orients.get(round(y * layout.dbu), (0, "N"))[1]
-        trial.cells = dict(fixed, spare_99_inv_0=dict(master="sg13g2_inv_1", width=1.44, height=ROW_HEIGHT,
+        trial.cells = dict(fixed, spare_planted_inv_0=dict(master="sg13g2_inv_1", width=1.44, height=ROW_HEIGHT,
                                                       status="FIXED", x=x, y=y, orient=orient))
         if not check_fixed(trial, values):
             return x, y, orient
@@ -627,10 +627,10 @@ def self_test(stage_def, floorplan_def, values):
     else:
         planted = dict(master="sg13g2_inv_1", width=1.44, height=ROW_HEIGHT, status="FIXED", x=place[0], y=place[1],
                        orient=place[2])
-        model.cells["spare_99_inv_0"] = planted
+        model.cells["spare_planted_inv_0"] = planted
         if check_fixed(model, values):
             missed.append("a spare cell at a free place on the rows (it was refused)")
-        del model.cells["spare_99_inv_0"]
+        del model.cells["spare_planted_inv_0"]
         model.cells["eco_inv_0"] = dict(planted)
         spoiled("a fixed cell with no spare name", lambda m: check_fixed(m, values), model)
 
@@ -638,14 +638,14 @@ def self_test(stage_def, floorplan_def, values):
         delay1 = model.macro("u_delay1")
         y0 = model.core()[1]
         below = delay1["y"] - float(values.get("macro_halo", 0)) / 2
-        model.cells["spare_99_inv_0"] = dict(planted, x=place[0] + model.site * round((delay1["x"] - place[0]) / model.site),
+        model.cells["spare_planted_inv_0"] = dict(planted, x=place[0] + model.site * round((delay1["x"] - place[0]) / model.site),
                                              y=y0 + ROW_HEIGHT * ((below - y0) // ROW_HEIGHT))
         spoiled("a spare cell in an SRAM's halo", lambda m: check_fixed(m, values), model)
 
         model = copy.deepcopy(stage_def)
         entry, _ = entry_box(model)
         if entry:
-            model.cells["spare_99_inv_0"] = dict(planted, x=(entry[0] + entry[2]) / 2, y=entry[1] + ROW_HEIGHT)
+            model.cells["spare_planted_inv_0"] = dict(planted, x=(entry[0] + entry[2]) / 2, y=entry[1] + ROW_HEIGHT)
             spoiled("a spare cell in the clock entry's rows", lambda m: check_fixed(m, values), model)
         else:
             missed.append("a spare cell in the clock entry's rows (no rows found)")

@@ -61,17 +61,17 @@ set spare_reach 110.0
 # a cluster's two rows, west to east, as name and master; the ties stand one above the other
 set spare_rows {
   {flop_0 sg13g2_sdfrbp_1 inv_0 sg13g2_inv_1 nand2_0 sg13g2_nand2_1 nor2_0 sg13g2_nor2_1
-   a21oi sg13g2_a21oi_1 tielo sg13g2_tielo xor2 sg13g2_xor2_1 mux2 sg13g2_mux2_1}
+   a21oi sg13g2_a21oi_1 tielo sg13g2_tielo xor2 sg13g2_xor2_1 mux2_0 sg13g2_mux2_1 buf sg13g2_buf_2}
   {flop_1 sg13g2_sdfrbp_1 inv_1 sg13g2_inv_1 nand2_1 sg13g2_nand2_1 nor2_1 sg13g2_nor2_1
-   o21ai sg13g2_o21ai_1 tiehi sg13g2_tiehi buf sg13g2_buf_2 dlygate sg13g2_dlygate4sd3_1 antenna sg13g2_antennanp}
+   o21ai sg13g2_o21ai_1 tiehi sg13g2_tiehi mux2_1 sg13g2_mux2_1 dlygate sg13g2_dlygate4sd3_1 antenna sg13g2_antennanp}
 }
 # Tie each input to the value that lets the gate pass its other inputs (high into an AND, low into an OR
 # or a select), so that a change may cut only the inputs it uses. Single inputs balance the two ties.
 set spare_ties {
-  high {inv_0/A nand2_0/A nand2_0/B nand2_1/A nand2_1/B a21oi/A1 a21oi/A2 o21ai/B1 xor2/B mux2/A0 buf/A
-        dlygate/A}
-  low {inv_1/A nor2_0/A nor2_0/B nor2_1/A nor2_1/B a21oi/B1 o21ai/A1 o21ai/A2 xor2/A mux2/S mux2/A1
-       flop_0/D flop_1/D}
+  high {inv_0/A nand2_0/A nand2_0/B nand2_1/A nand2_1/B a21oi/A1 a21oi/A2 o21ai/B1 xor2/B mux2_0/A0 mux2_1/A0
+        buf/A dlygate/A}
+  low {inv_1/A nor2_0/A nor2_0/B nor2_1/A nor2_1/B a21oi/B1 o21ai/A1 o21ai/A2 xor2/A mux2_0/S mux2_0/A1
+       mux2_1/S mux2_1/A1 flop_0/D flop_1/D}
 }
 # pins that the scan stage connects, and the diode's pin, which stays open until a change needs it
 set spare_scan_pins {CLK RESET_B SCD SCE Q}

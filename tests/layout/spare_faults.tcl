@@ -43,28 +43,30 @@ $inst setDoNotTouch 0
 $inst swapMaster [[ord::get_db] findMaster sg13g2_inv_1]
 $inst setDoNotTouch 1
 
+# join a spare input to another of its cluster's tie nets, dont_touch lifted and set again
+proc retie {name pin net_name} {
+  set inst [[block] findInst $name]
+  set net [[block] findNet $net_name]
+  set old [[$inst findITerm $pin] getNet]
+  foreach item [list $inst $net $old] {
+    $item setDoNotTouch 0
+  }
+  [$inst findITerm $pin] disconnect
+  [$inst findITerm $pin] connect $net
+  foreach item [list $inst $net $old] {
+    $item setDoNotTouch 1
+  }
+}
+
 # move an input to the other tie
-set inst [[block] findInst spare_02_nor2_0]
-set iterm [$inst findITerm A]
-set low [[block] findNet spare_02_low]
-set high [[block] findNet spare_02_high]
-foreach item [list $inst $low $high] {
-  $item setDoNotTouch 0
-}
-$iterm disconnect
-$iterm connect $high
-foreach item [list $inst $low $high] {
-  $item setDoNotTouch 1
-}
+retie spare_02_nor2_0 A spare_02_high
 expect_miss "spare_02_nor2_0/A moved to spare_02_high"
-foreach item [list $inst $low $high] {
-  $item setDoNotTouch 0
-}
-$iterm disconnect
-$iterm connect $low
-foreach item [list $inst $low $high] {
-  $item setDoNotTouch 1
-}
+retie spare_02_nor2_0 A spare_02_low
+
+# move the second mux's select to the high tie
+retie spare_05_mux2_1 S spare_05_high
+expect_miss "spare_05_mux2_1/S moved to spare_05_high"
+retie spare_05_mux2_1 S spare_05_low
 
 # free a tie net
 set net [[block] findNet spare_03_low]
@@ -72,9 +74,13 @@ $net setDoNotTouch 0
 expect_miss "spare_03_low no longer dont_touch"
 $net setDoNotTouch 1
 
-# an instance that takes a spare's name pattern
-set extra [odb::dbInst_create [block] [[ord::get_db] findMaster sg13g2_inv_1] spare_99_inv_0]
-expect_miss "an added spare_99_inv_0"
+# an instance that takes a spare's name pattern, one cluster past the last
+set extra_name spare_[format %02d [llength [instances_named spare_*_tielo]]]_inv_0
+set extra [odb::dbInst_create [block] [[ord::get_db] findMaster sg13g2_inv_1] $extra_name]
+if {$extra eq "NULL"} {
+  error "spare faults: cannot add $extra_name"
+}
+expect_miss "an added $extra_name"
 odb::dbInst_destroy $extra
 
 # from the scan stage on, a spare flop's scan input cut, and its clock on a net of the other tree
