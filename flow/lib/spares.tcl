@@ -239,3 +239,179 @@ proc report_spare_reach {stage} {
   puts [format "spares: %s: every scan flop within %.1f um of a cluster's ties, %d beyond %.0f um" $stage \
     $farthest $beyond $::spare_reach]
 }
+
+# the target registers' flops, keyed by register, each a list in bit order
+proc spare_target_flops {} {
+  set by_name [dict create]
+  foreach inst [[block] getInsts] {
+    if {[string match sg13g2_*df* [[$inst getMaster] getName]]} {
+      dict set by_name [regsub {\$.*$} [string map {\\ {}} [$inst getName]] {}] $inst
+    }
+  }
+  set registers [dict create]
+  foreach {register pattern bits} $::spare_targets {
+    lassign $bits low high
+    set flops {}
+    for {set bit $low} {$bit <= $high} {incr bit} {
+      if {![dict exists $by_name "$pattern\[$bit\]"]} {
+        error "spares: the target $register has no flop $pattern\[$bit\]"
+      }
+      lappend flops [dict get $by_name "$pattern\[$bit\]"]
+    }
+    dict set registers $register $flops
+  }
+  return $registers
+}
+
+# each placed cluster's cells, as cell name and origin
+proc spare_clusters_placed {} {
+  set clusters [dict create]
+  foreach inst [instances_named spare_*] {
+    if {[regexp {^(spare_\d+)_(.*)$} [$inst getName] -> cluster name]} {
+      dict set clusters $cluster $name [$inst getLocation]
+    }
+  }
+  return $clusters
+}
+
+# Find a free option for a flop among those it reaches, moving the flops that hold a full option on to
+# others where they can go (one augmenting path of a matching in which an option serves up to limit flops).
+proc spare_augment {flop reach limit used_name seen_name} {
+  upvar 1 $used_name used $seen_name seen
+  foreach option [dict get $reach $flop] {
+    if {[dict exists $seen $option]} {
+      continue
+    }
+    dict set seen $option 1
+    set holders [expr {[dict exists $used $option] ? [dict get $used $option] : {}}]
+    if {[llength $holders] < $limit} {
+      dict lappend used $option $flop
+      return 1
+    }
+    foreach holder $holders {
+      if {[spare_augment $holder $reach $limit used seen]} {
+        set rest [lsearch -all -inline -not -exact [dict get $used $option] $holder]
+        dict set used $option [linsert $rest end $flop]
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# the flops that a largest matching serves
+proc spare_match {reach limit} {
+  set used [dict create]
+  foreach flop [dict keys $reach] {
+    set seen [dict create]
+    spare_augment $flop $reach $limit used seen
+  }
+  return [concat {*}[dict values $used]]
+}
+
+# whether a cell's origin lies within reach of every point given
+proc spare_within {origin points reach} {
+  lassign $origin x y
+  foreach point $points {
+    lassign $point px py
+    if {abs($x - $px) + abs($y - $py) > $reach} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# What the clusters offer a register's flops (origins in database units): the bits of a clear and the
+# flops that a buffer can serve, each by a largest matching, the fewest bit forms and buffers within
+# reach of any one flop, the clusters within reach and the flops left short.
+proc spare_capacity {positions clusters} {
+  set reach [dbu $::spare_capacity_reach]
+  set bit_reach [dict create]
+  set buffer_reach [dict create]
+  set near_clusters {}
+  set index 0
+  foreach position $positions {
+    set bits {}
+    set buffers {}
+    dict for {cluster cells} $clusters {
+      set form_index 0
+      foreach form $::spare_bit_forms {
+        set near 1
+        foreach cell $form {
+          if {![spare_within [dict get $cells $cell] $position $reach]} {
+            set near 0
+            break
+          }
+        }
+        if {$near} {
+          lappend bits $cluster/$form_index
+          lappend near_clusters $cluster
+        }
+        incr form_index
+      }
+      if {[spare_within [dict get $cells $::spare_clear_buffer] $position $reach]} {
+        lappend buffers $cluster
+        lappend near_clusters $cluster
+      }
+    }
+    dict set bit_reach $index $bits
+    dict set buffer_reach $index $buffers
+    incr index
+  }
+  set with_bit [spare_match $bit_reach 1]
+  set with_buffer [spare_match $buffer_reach $::spare_buffer_loads]
+  set short {}
+  for {set flop 0} {$flop < [llength $positions]} {incr flop} {
+    if {$flop ni $with_bit || $flop ni $with_buffer} {
+      lappend short $flop
+    }
+  }
+  return [dict create flops [llength $positions] bits [llength $with_bit] buffered [llength $with_buffer] \
+    fewest_forms [tcl::mathfunc::min {*}[lmap {flop options} $bit_reach { llength $options }]] \
+    fewest_buffers [tcl::mathfunc::min {*}[lmap {flop options} $buffer_reach { llength $options }]] \
+    clusters [llength [lsort -unique $near_clusters]] short $short]
+}
+
+# Report each target register's capacity into the log and the stage's folder, from the flops' places in
+# the database or from the positions given, keyed by register.
+proc report_spare_capacity {stage {positions {}}} {
+  set clusters [spare_clusters_placed]
+  if {![dict size $clusters]} {
+    error "spares: $stage: no clusters to measure"
+  }
+  if {![dict size $positions]} {
+    dict for {register flops} [spare_target_flops] {
+      dict set positions $register [lmap inst $flops { list [$inst getLocation] }]
+    }
+  }
+  file mkdir $::build_dir/$stage
+  set channel [open $::build_dir/$stage/spare_capacity.txt w]
+  puts $channel [format "%-16s %5s %5s %8s %8s %6s %8s" register flops bits buffered "forms" buffers clusters]
+  set worst {}
+  dict for {register places} $positions {
+    set result [spare_capacity $places $clusters]
+    set figures [lmap key {flops bits buffered fewest_forms fewest_buffers clusters} { dict get $result $key }]
+    lassign $figures flops bits buffered forms buffers near
+    puts $channel [format "%-16s %5d %5d %8d %8d %6d %8d" $register {*}$figures]
+    puts [format "spares: %s: %s, %d of %d bits, %d buffered, each flop %d forms and %d buffers within reach\
+      at least, %d clusters" $stage $register $bits $flops $buffered $forms $buffers $near]
+    set rank [list [expr {min($bits, $buffered)}] $forms $buffers]
+    if {![llength $worst] || [spare_rank_below $rank [lindex $worst 1]]} {
+      set worst [list $register $rank]
+    }
+  }
+  puts $channel "worst: [lindex $worst 0], [lindex $worst 1 0] bits served with a buffer"
+  close $channel
+  puts "spares: $stage: worst register [lindex $worst 0], [lindex $worst 1 0] bits served with a buffer,\
+    [lindex $worst 1 1] forms within reach of its worst flop"
+}
+
+# whether one rank list falls below another, element by element
+proc spare_rank_below {rank other} {
+  foreach value $rank than $other {
+    if {$value != $than} {
+      return [expr {$value < $than}]
+    }
+  }
+  return 0
+}

@@ -23,6 +23,7 @@ foreach net {VDD VSS} {
 }
 
 # save before extraction, which drops the router's patches
+report_spare_capacity final
 check_spares final
 save_stage final
 

@@ -73,6 +73,7 @@ create_blockage -region [list [expr {[um [$mouth xMin]] - $macro_halo - $mouth_k
 
 # spare clusters and revision cells, fixed around all of the above
 source flow/pce/spares.tcl
+report_spare_capacity floorplan $target_positions
 record_spares floorplan
 check_spares floorplan
 

@@ -41,5 +41,6 @@ estimate_parasitics -placement
 report_modes place
 report_design_area
 report_spare_reach place
+report_spare_capacity place
 check_spares place
 save_stage place

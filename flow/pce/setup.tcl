@@ -56,8 +56,10 @@ set top_strap_width 2.2
 set top_strap_pitch 75.6
 
 # spare cells
-set spare_pitch 150.0
 set spare_reach 110.0
+# Place 100 clusters, the most that two-digit names allow: 29,212 um2 against the area budget of about
+# 30,000 um2.
+set spare_clusters 100
 # a cluster's two rows, west to east, as name and master; the ties stand one above the other
 set spare_rows {
   {flop_0 sg13g2_sdfrbp_1 inv_0 sg13g2_inv_1 nand2_0 sg13g2_nand2_1 nor2_0 sg13g2_nor2_1
@@ -78,7 +80,45 @@ set spare_scan_pins {CLK RESET_B SCD SCE Q}
 set spare_open_pins {antenna/A}
 # Keep clusters this far from the placement keep-outs, where routes already crowd (judged at global route).
 set spare_keepout_clearance 40.0
+
+# Registers whose 16-bit clear must find every cell within reach of the flop it serves, as name, flop
+# pattern and bits. Units without a 16-bit register give the low 16 bits of a wider one.
+set spare_targets {
+  spacing_count u_capture.spacing_count {0 15}
+  frame_data u_capture.frame_data {0 15}
+  request_address u_config.request_address {0 15}
+  write_address u_parser.write_address {0 15}
+  issue_sine u_phase.issue_sine {0 15}
+  sequence_number u_lanes.u_retire.sequence_number {0 15}
+  header_tag u_packer.header_tag {0 15}
+  reference u_detector.reference {0 15}
+  hold_count u_range.g_channel[0].hold_count {0 15}
+  read_low u_delay_line.read_low {0 15}
+  fab_queue_data u_queue.fab_queue_data {0 15}
+}
+# Reach is the Manhattan distance from a spare cell's origin to the flop's origin. A target register's
+# box is at most the span wide and high together, so that a stack of clusters at its centre reaches
+# every corner.
+set spare_capacity_reach 100.0
+set spare_target_span 130.0
+set spare_target_side 45.0
+# Leave a target's flops at least this many times their area free in their box.
+set spare_target_room 2.2
+set spare_target_shifts {0 -15 15 -30 30 -45 45}
+set spare_flop_width 18.24
+# Keep clusters this far apart, across and along the rows, so that their pins do not crowd one spot.
+set spare_gap 10.0
+# Forms of one clear bit, D = old and not clear, each within one cluster: a mux2, or an inverter (an inv,
+# or a nand2 with one input on its high tie) ahead of a NOR (a nor2, the a21oi with A2 high, the o21ai
+# with B1 high). The clear takes a buf for every eight bit loads.
+set spare_bit_forms {{mux2_0} {mux2_1} {inv_0 nor2_0} {inv_1 nor2_1} {nand2_0 a21oi} {nand2_1 o21ai}}
+set spare_clear_buffer buf
+set spare_buffer_loads 8
+# The throwaway placement runs on a fixed thread count, so that the clusters' places repeat.
+set spare_density_threads 4
+set spare_density_bin 20.0
 set revision_bits 8
+set revision_search_radius 150.0
 set revision_cells {u_config.u_revision.bit%d_high u_config.u_revision.bit%d_low}
 
 # scan

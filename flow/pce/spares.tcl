@@ -111,11 +111,14 @@ proc spare_place_near {spans px py width rows radius} {
   return $best
 }
 
-# take a placed block out of the free stretches
-proc spare_take {spans x y width rows} {
-  for {set k 0} {$k < $rows} {incr k} {
+# take a placed block out of the free stretches, with a margin round it
+proc spare_take {spans x y width rows {margin 0}} {
+  set margin_rows [expr {int(ceil(double($margin) / $::spare_row))}]
+  for {set k -$margin_rows} {$k < $rows + $margin_rows} {incr k} {
     set row_y [expr {$y + $k * $::spare_row}]
-    dict set spans $row_y [spare_cut [dict get $spans $row_y] $x [expr {$x + $width}]]
+    if {[dict exists $spans $row_y]} {
+      dict set spans $row_y [spare_cut [dict get $spans $row_y] [expr {$x - $margin}] [expr {$x + $width + $margin}]]
+    }
   }
   return $spans
 }
@@ -124,10 +127,12 @@ proc spare_take {spans x y width rows} {
 # every fixed cell. The blockages include the half-density area at the channel mouth.
 set clearance [dbu $spare_keepout_clearance]
 set obstacles {}
+set blocked {}
 foreach blockage [[block] getBlockages] {
   set box [$blockage getBBox]
   lappend obstacles [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
     [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+  lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 set fixed_low {}
 set fixed_high {}
@@ -137,6 +142,7 @@ foreach inst [[block] getInsts] {
   }
   set box [$inst getBBox]
   lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   lappend fixed_low [$box yMin]
   lappend fixed_high [$box yMax]
 }
@@ -149,100 +155,290 @@ lappend obstacles [list [$core_box xMin] [tcl::mathfunc::min {*}$fixed_low] [$co
 lassign [spare_spans $obstacles] spans row_orients
 set cell_area_spans $spans
 
-# grid over the core
-set core_width [expr {$core_x1 - $core_x0}]
-set core_height [expr {$core_y1 - $core_y0}]
-set columns [expr {max(1, round($core_width / $spare_pitch))}]
-set grid_rows [expr {max(1, round($core_height / $spare_pitch))}]
-set pitch_x [expr {$core_width / $columns}]
-set pitch_y [expr {$core_height / $grid_rows}]
-set grid_ys {}
-for {set j 0} {$j < $grid_rows} {incr j} {
-  lappend grid_ys [expr {$core_y0 + ($j + 0.5) * $pitch_y}]
+# each cell's offset from its cluster's origin
+set spare_offsets [dict create]
+set row_y 0
+foreach row $spare_rows {
+  set at 0
+  foreach {name master_name} $row {
+    dict set spare_offsets $name [list $at $row_y]
+    incr at [[[ord::get_db] findMaster $master_name] getWidth]
+  }
+  incr row_y $spare_row
 }
 
-# targets, in microns: the west band at the grid's heights first, then the channels between stacked SRAMs
-# at the grid's columns, then the grid
-set targets {}
-foreach region [[block] getRegions] {
-  foreach box [$region getBoundaries] {
-    set band_x [expr {[um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
-    foreach y $grid_ys {
-      if {$y > [um [$box yMin]] && $y < [um [$box yMax]]} {
-        lappend targets [list band $band_x $y]
-      }
-    }
-  }
-}
-set macros [lsearch -all -inline -not [lmap inst [[block] getInsts] {
-  expr {[[$inst getMaster] isBlock] ? $inst : ""}
-}] ""]
-foreach lower $macros {
-  foreach upper $macros {
-    set low [$lower getBBox]
-    set high [$upper getBBox]
-    set gap [expr {[um [$high yMin]] - [um [$low yMax]]}]
-    set x0 [um [expr {max([$low xMin], [$high xMin])}]]
-    set x1 [um [expr {min([$low xMax], [$high xMax])}]]
-    if {$gap <= 0 || $gap >= $spare_pitch || $x1 - $x0 < $spare_pitch} {
-      continue
-    }
-    set centre_y [expr {([um [$low yMax]] + [um [$high yMin]]) / 2}]
-    set count 0
-    for {set i 0} {$i < $columns} {incr i} {
-      set x [expr {$core_x0 + ($i + 0.5) * $pitch_x}]
-      if {$x > $x0 && $x < $x1} {
-        lappend targets [list channel $x $centre_y]
-        incr count
-      }
-    }
-    puts [format "spares: channel between %s and %s, %.1f um high, %d grid columns" [$lower getName] \
-      [$upper getName] $gap $count]
-  }
-}
-foreach y $grid_ys {
-  for {set i 0} {$i < $columns} {incr i} {
-    lappend targets [list grid [expr {$core_x0 + ($i + 0.5) * $pitch_x}] $y]
-  }
-}
-
-# place a cluster at the free place nearest each target, unless one already serves the target's grid cell
-set places {}
-foreach target $targets {
-  lassign $target kind px py
-  set served 0
+# the cells of clusters at the places given, as the database would hold them
+proc spare_planned {places} {
+  set clusters [dict create]
+  set index 0
   foreach place $places {
-    lassign $place other x y
-    set dx [expr {abs([um $x] + [um $spare_width] / 2 - $px)}]
-    set dy [expr {abs([um $y] + [um $spare_height] / 2 - $py)}]
-    if {$dx < $pitch_x / 2 && $dy < $pitch_y / 2 || hypot($dx, $dy) < $spare_pitch / 3} {
-      set served 1
+    lassign $place - x y
+    dict for {name offset} $::spare_offsets {
+      dict set clusters planned_$index $name [list [expr {$x + [lindex $offset 0]}] [expr {$y + [lindex $offset 1]}]]
+    }
+    incr index
+  }
+  return $clusters
+}
+
+# Place the design once to learn where its flops go, then take that placement back off. The threads are
+# pinned, because the placer's result depends on their number.
+set unplaced {}
+foreach inst [[block] getInsts] {
+  if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+    lappend unplaced $inst [$inst getLocation] [$inst getPlacementStatus]
+  }
+}
+set_thread_count $spare_density_threads
+global_placement -density $place_density -skip_io
+set_thread_count $::env(PCE_THREADS)
+set flop_places {}
+foreach inst [[block] getInsts] {
+  if {[string match sg13g2_*df* [[$inst getMaster] getName]] && ![matches_any $inst $scan_exempt]} {
+    lappend flop_places [$inst getLocation]
+  }
+}
+set target_flops [spare_target_flops]
+set target_places [dict create]
+dict for {register flops} $target_flops {
+  dict set target_places $register [lmap inst $flops { $inst getLocation }]
+}
+foreach {inst location status} $unplaced {
+  $inst setLocation {*}$location
+  $inst setPlacementStatus $status
+}
+puts "spares: [llength $flop_places] flops placed once for their density, then taken off"
+
+# the free row area of a box, in square database units
+proc spare_free_area {spans box} {
+  lassign $box x0 y0 x1 y1
+  set length 0
+  dict for {row_y stretches} $spans {
+    if {$row_y >= $y0 && $row_y + $::spare_row <= $y1} {
+      foreach stretch [spare_common $stretches [list [list $x0 $x1]]] {
+        incr length [expr {[lindex $stretch 1] - [lindex $stretch 0]}]
+      }
+    }
+  }
+  return [expr {double($length) * $::spare_row}]
+}
+set placeable [lindex [spare_spans $blocked] 0]
+
+# Hold each target register in a box round its flops' places, as wide and high together as the target
+# span, and inside the band for the band's registers. The real placement moved such registers by up to
+# 150 um from the throwaway one, which no cluster place can follow.
+set flop_width [dbu $spare_flop_width]
+set flop_height $spare_row
+set band_x1 [dbu [expr {$core_x0 + $west_band_width}]]
+set span [dbu $spare_target_span]
+set side [dbu $spare_target_side]
+set target_boxes [dict create]
+dict for {register flops} $target_flops {
+  set xs [lmap place [dict get $target_places $register] { lindex $place 0 }]
+  set ys [lmap place [dict get $target_places $register] { lindex $place 1 }]
+  set natural_width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + $flop_width}]
+  set natural_height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + $flop_height}]
+  set width [expr {round(double($natural_width) * $span / ($natural_width + $natural_height))}]
+  set width [expr {$spare_site * round(min($span - $side, max($side, $width)) / $spare_site)}]
+  set height [expr {$spare_row * round(double($span - $width) / $spare_row)}]
+  set cx [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs] + $flop_width) / 2}]
+  set cy [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys] + $flop_height) / 2}]
+  set x1 [dbu $core_x1]
+  if {[[lindex $flops 0] getGroup] eq [[block] findGroup west_band]} {
+    set x1 $band_x1
+  }
+
+  # shift the box to where the rows are freest, the least shift first
+  set box {}
+  set most 0
+  foreach shift [lsort -integer -index 0 [concat {*}[lmap dx $spare_target_shifts {
+    lmap dy $spare_target_shifts { list [expr {abs($dx) + abs($dy)}] $dx $dy }
+  }]]] {
+    lassign $shift - dx dy
+    set x [expr {max([dbu $core_x0], min($x1 - $width, $cx - $width / 2 + [dbu $dx]))}]
+    set x [expr {[dbu $core_x0] + $spare_site * (($x - [dbu $core_x0]) / $spare_site)}]
+    set y [expr {max([dbu $core_y0], min([dbu $core_y1] - $height, $cy - $height / 2 + [dbu $dy]))}]
+    set y [expr {[dbu $core_y0] + $spare_row * (($y - [dbu $core_y0]) / $spare_row)}]
+    set free [spare_free_area $placeable [list $x $y [expr {$x + $width}] [expr {$y + $height}]]]
+    if {$free > $most} {
+      set box [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+      set most $free
+    }
+  }
+  lassign $box bx0 by0
+  set region [odb::dbRegion_create [block] spare_target_$register]
+  odb::dbBox_create $region {*}$box
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region spare_target_$register]
+  foreach inst $flops {
+    if {[$inst getGroup] ne "NULL"} {
+      [$inst getGroup] removeInst $inst
+    }
+    $group addInst $inst
+  }
+  dict set target_boxes $register $box
+  puts [format "spares: %s held in %.1f x %.1f um at %.1f %.1f, placed in %.1f x %.1f um" $register [um $width] \
+    [um $height] [um $bx0] [um $by0] [um $natural_width] [um $natural_height]]
+}
+
+# Serve each target register first, for a flop anywhere in its box: a form counts where every cell lies
+# within reach of the box's four corners. Add clusters round the box's centre until each flop has a bit
+# and a buffer, and stop on one that serves no more flops.
+set places {}
+set target_positions [dict create]
+set gap [dbu $spare_gap]
+dict for {register box} $target_boxes {
+  lassign $box bx0 by0 bx1 by1
+  set corners [list [list $bx0 $by0] [list [expr {$bx1 - $flop_width}] $by0] \
+    [list $bx0 [expr {$by1 - $flop_height}]] [list [expr {$bx1 - $flop_width}] [expr {$by1 - $flop_height}]]]
+  set positions [lrepeat [llength [dict get $target_places $register]] $corners]
+  dict set target_positions $register $positions
+  set result [spare_capacity $positions [spare_planned $places]]
+  while {[llength [dict get $result short]] && [llength $places] < $spare_clusters} {
+    set place [spare_place_near $spans [expr {($bx0 + $bx1) / 2}] [expr {($by0 + $by1) / 2}] $spare_width \
+      [llength $spare_rows] [dbu $spare_capacity_reach]]
+    if {![llength $place]} {
+      puts "spares: $register: no free place within reach of its box"
       break
     }
+    set trial [spare_capacity $positions [spare_planned [concat $places [list [list target {*}$place]]]]]
+    if {[llength [dict get $trial short]] >= [llength [dict get $result short]]} {
+      puts "spares: $register: the nearest free place serves no more flops"
+      break
+    }
+    set spans [spare_take $spans {*}$place $spare_width [llength $spare_rows] $gap]
+    lappend places [list target {*}$place]
+    set result $trial
   }
-  if {$served} {
-    continue
+  if {[llength [dict get $result short]]} {
+    error [format "spares: %s finds %d of %d bits and %d buffered within reach of its box" $register \
+      [dict get $result bits] [dict get $result flops] [dict get $result buffered]]
   }
-  set place [spare_place_near $spans [dbu $px] [dbu $py] $spare_width [llength $spare_rows] \
-    [dbu [expr {$spare_pitch / 2}]]]
-  if {![llength $place]} {
-    continue
+
+  # free rows left in the box, round the blockages, fixed cells and clusters
+  set taken [lmap place $places {
+    lassign $place - x y
+    list $x $y [expr {$x + $spare_width}] [expr {$y + $spare_height}]
+  }]
+  set room [spare_free_area [lindex [spare_spans [concat $blocked $taken]] 0] $box]
+  set room [expr {$room / ([llength $positions] * $flop_width * $flop_height)}]
+  if {$room < $spare_target_room} {
+    error [format "spares: %s has %.1f times its flops' area free in its box, under %.1f" $register $room \
+      $spare_target_room]
   }
+  puts [format "spares: %s: %d bits and %d buffered anywhere in its box, %.1f times its flops' area free,\
+    %d clusters in all" $register [dict get $result bits] [dict get $result buffered] $room [llength $places]]
+}
+
+# Spread the rest by flop density. A flop weighs 1 / (1 + n)^2 with n clusters within reach of it, and
+# each cluster goes to the bin whose neighbourhood weighs most.
+set bin [dbu $spare_density_bin]
+set bin_x0 [dbu $core_x0]
+set bin_y0 [dbu $core_y0]
+set bins_x [expr {int(ceil(($core_x1 - $core_x0) / $spare_density_bin))}]
+set bins_y [expr {int(ceil(($core_y1 - $core_y0) / $spare_density_bin))}]
+set reach [dbu $spare_capacity_reach]
+set bin_reach [expr {int($spare_capacity_reach / $spare_density_bin)}]
+array unset bin_flops
+array unset cover
+set index 0
+foreach place $flop_places {
   lassign $place x y
-  if {$kind ne "grid"} {
-    foreach other $places {
-      lassign $other - ox oy
-      if {hypot($ox - $x, $oy - $y) < [dbu [expr {$spare_pitch / 3}]]} {
-        set place {}
+  lappend bin_flops([expr {($x - $bin_x0) / $bin}],[expr {($y - $bin_y0) / $bin}]) $index
+  set cover($index) 0
+  incr index
+}
+
+# add one cluster's cover to the flops within reach of its centre
+proc spare_cover {x y} {
+  set cx [expr {$x + $::spare_width / 2}]
+  set cy [expr {$y + $::spare_height / 2}]
+  set i0 [expr {($cx - $::bin_x0) / $::bin}]
+  set j0 [expr {($cy - $::bin_y0) / $::bin}]
+  for {set i [expr {$i0 - $::bin_reach - 1}]} {$i <= $i0 + $::bin_reach + 1} {incr i} {
+    for {set j [expr {$j0 - $::bin_reach - 1}]} {$j <= $j0 + $::bin_reach + 1} {incr j} {
+      if {![info exists ::bin_flops($i,$j)]} {
+        continue
+      }
+      foreach flop $::bin_flops($i,$j) {
+        lassign [lindex $::flop_places $flop] fx fy
+        if {abs($fx - $cx) + abs($fy - $cy) <= $::reach} {
+          incr ::cover($flop)
+        }
       }
     }
-    if {![llength $place]} {
-      continue
+  }
+}
+
+# the weight of the flops within reach of a bin's centre
+proc spare_bin_score {i j} {
+  set score 0.0
+  for {set di -$::bin_reach} {$di <= $::bin_reach} {incr di} {
+    set span [expr {$::bin_reach - abs($di)}]
+    for {set dj -$span} {$dj <= $span} {incr dj} {
+      if {![info exists ::bin_flops([expr {$i + $di}],[expr {$j + $dj}])]} {
+        continue
+      }
+      foreach flop $::bin_flops([expr {$i + $di}],[expr {$j + $dj}]) {
+        set score [expr {$score + 1.0 / (1 + $::cover($flop)) ** 3}]
+      }
     }
   }
-  set spans [spare_take $spans $x $y $spare_width [llength $spare_rows]]
-  lappend places [list $kind $x $y]
+  return $score
 }
+
+foreach place $places {
+  spare_cover {*}[lrange $place 1 2]
+}
+array unset score
+for {set i 0} {$i < $bins_x} {incr i} {
+  for {set j 0} {$j < $bins_y} {incr j} {
+    set score($i,$j) [spare_bin_score $i $j]
+  }
+}
+while {[llength $places] < $spare_clusters} {
+  set best {}
+  set best_score 0.0
+  foreach key [array names score] {
+    if {$score($key) > $best_score} {
+      set best $key
+      set best_score $score($key)
+    }
+  }
+  if {![llength $best]} {
+    puts "spares: no bin left with flops to serve"
+    break
+  }
+  lassign [split $best ,] i j
+  set px [expr {$bin_x0 + $i * $bin + $bin / 2}]
+  set py [expr {$bin_y0 + $j * $bin + $bin / 2}]
+  set place [spare_place_near $spans $px $py $spare_width [llength $spare_rows] $bin]
+  if {![llength $place]} {
+    unset score($best)
+    continue
+  }
+  set spans [spare_take $spans {*}$place $spare_width [llength $spare_rows] $gap]
+  lappend places [list density {*}$place]
+  spare_cover {*}$place
+
+  # score again the bins whose neighbourhood the new cluster reaches
+  for {set di [expr {-2 * $bin_reach - 2}]} {$di <= 2 * $bin_reach + 2} {incr di} {
+    for {set dj [expr {-2 * $bin_reach - 2}]} {$dj <= 2 * $bin_reach + 2} {incr dj} {
+      if {[info exists score([expr {$i + $di}],[expr {$j + $dj}])]} {
+        set score([expr {$i + $di}],[expr {$j + $dj}]) [spare_bin_score [expr {$i + $di}] [expr {$j + $dj}]]
+      }
+    }
+  }
+}
+set uncovered 0
+foreach flop [array names cover] {
+  if {!$cover($flop)} {
+    incr uncovered
+  }
+}
+puts [format "spares: %d clusters for the targets, %d by density, %d of %d flops with none within %.0f um" \
+  [llength [lsearch -all -index 0 $places target]] [llength [lsearch -all -index 0 $places density]] $uncovered \
+  [llength $flop_places] $spare_capacity_reach]
 
 # number the clusters from the south-west, row by row
 set places [lsort -integer -index 1 $places]
@@ -326,9 +522,9 @@ if {![llength $revision]} {
     incr width [[$inst getMaster] getWidth]
   }
   set place [spare_place_near $spans [dbu [expr {($core_x0 + $core_x1) / 2}]] \
-    [dbu [expr {($core_y0 + $core_y1) / 2}]] $width 1 [dbu $spare_pitch]]
+    [dbu [expr {($core_y0 + $core_y1) / 2}]] $width 1 [dbu $revision_search_radius]]
   if {![llength $place]} {
-    error "spares: no free row for the revision cells within $spare_pitch um of the core's centre"
+    error "spares: no free row for the revision cells within $revision_search_radius um of the core's centre"
   }
   lassign $place at y
   set spans [spare_take $spans $at $y $width 1]
