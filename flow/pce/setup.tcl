@@ -117,6 +117,8 @@ set spare_buffer_loads 8
 # The throwaway placement runs on a fixed thread count, so that the clusters' places repeat.
 set spare_density_threads 4
 set spare_density_bin 20.0
+set spare_density_reach 100.0
+set spare_site_weight 5.0
 set revision_bits 8
 set revision_search_radius 150.0
 set revision_cells {u_config.u_revision.bit%d_high u_config.u_revision.bit%d_low}

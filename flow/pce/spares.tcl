@@ -330,20 +330,31 @@ dict for {register box} $target_boxes {
     %d clusters in all" $register [dict get $result bits] [dict get $result buffered] $room [llength $places]]
 }
 
-# Spread the rest by flop density. A flop weighs 1 / (1 + n)^2 with n clusters within reach of it, and
-# each cluster goes to the bin whose neighbourhood weighs most.
+# Spread the rest by flop density, with the free rows' sites as a floor. A flop weighs 1, a site sample
+# every bin along every fifth row the site weight, each divided by (1 + n)^3 with n clusters within reach
+# of it. Each cluster goes to the bin whose neighbourhood weighs most.
 set bin [dbu $spare_density_bin]
 set bin_x0 [dbu $core_x0]
 set bin_y0 [dbu $core_y0]
 set bins_x [expr {int(ceil(($core_x1 - $core_x0) / $spare_density_bin))}]
 set bins_y [expr {int(ceil(($core_y1 - $core_y0) / $spare_density_bin))}]
-set reach [dbu $spare_capacity_reach]
-set bin_reach [expr {int($spare_capacity_reach / $spare_density_bin)}]
+set reach [dbu $spare_density_reach]
+set bin_reach [expr {int($spare_density_reach / $spare_density_bin)}]
+set density_points [lmap place $flop_places { list {*}$place 1.0 }]
+dict for {y stretches} $cell_area_spans {
+  if {($y - [dbu $core_y0]) / $spare_row % 5 == 0} {
+    foreach stretch $stretches {
+      for {set x [lindex $stretch 0]} {$x < [lindex $stretch 1]} {incr x $bin} {
+        lappend density_points [list $x $y $spare_site_weight]
+      }
+    }
+  }
+}
 array unset bin_flops
 array unset cover
 set index 0
-foreach place $flop_places {
-  lassign $place x y
+foreach point $density_points {
+  lassign $point x y
   lappend bin_flops([expr {($x - $bin_x0) / $bin}],[expr {($y - $bin_y0) / $bin}]) $index
   set cover($index) 0
   incr index
@@ -361,7 +372,7 @@ proc spare_cover {x y} {
         continue
       }
       foreach flop $::bin_flops($i,$j) {
-        lassign [lindex $::flop_places $flop] fx fy
+        lassign [lindex $::density_points $flop] fx fy
         if {abs($fx - $cx) + abs($fy - $cy) <= $::reach} {
           incr ::cover($flop)
         }
@@ -380,7 +391,7 @@ proc spare_bin_score {i j} {
         continue
       }
       foreach flop $::bin_flops([expr {$i + $di}],[expr {$j + $dj}]) {
-        set score [expr {$score + 1.0 / (1 + $::cover($flop)) ** 3}]
+        set score [expr {$score + [lindex $::density_points $flop 2] / (1 + $::cover($flop)) ** 3}]
       }
     }
   }
@@ -431,7 +442,7 @@ while {[llength $places] < $spare_clusters} {
   }
 }
 set uncovered 0
-foreach flop [array names cover] {
+for {set flop 0} {$flop < [llength $flop_places]} {incr flop} {
   if {!$cover($flop)} {
     incr uncovered
   }
