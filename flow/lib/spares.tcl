@@ -386,13 +386,14 @@ proc report_spare_capacity {stage {positions {}}} {
   }
   file mkdir $::build_dir/$stage
   set channel [open $::build_dir/$stage/spare_capacity.txt w]
-  puts $channel [format "%-16s %5s %5s %8s %8s %6s %8s" register flops bits buffered "forms" buffers clusters]
+  puts $channel [format "%-16s %5s %5s %8s %12s %14s %8s" register flops bits buffered fewest_forms fewest_buffers \
+    clusters]
   set worst {}
   dict for {register places} $positions {
     set result [spare_capacity $places $clusters]
     set figures [lmap key {flops bits buffered fewest_forms fewest_buffers clusters} { dict get $result $key }]
     lassign $figures flops bits buffered forms buffers near
-    puts $channel [format "%-16s %5d %5d %8d %8d %6d %8d" $register {*}$figures]
+    puts $channel [format "%-16s %5d %5d %8d %12d %14d %8d" $register {*}$figures]
     puts [format "spares: %s: %s, %d of %d bits, %d buffered, each flop %d forms and %d buffers within reach\
       at least, %d clusters" $stage $register $bits $flops $buffered $forms $buffers $near]
     set rank [list [expr {min($bits, $buffered)}] $forms $buffers]
