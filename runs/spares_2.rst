@@ -1,0 +1,285 @@
+Spare clusters of release 2.0
+=============================
+
+Runs spares_2a to spares_2e place the spare clusters of release 2.0 on the
+folded netlist of commit 798f728, each with ``make route`` on 4 threads,
+and spares_2e on to ``make final``. The reference is the same netlist laid
+out with the flow of 798f728, which still places release 1.4's grid of 91
+clusters (run spares_2_grid). Every run used one synthesized netlist.
+
+The clusters of 2.0 have 18 cells, a second mux2 among them (commit
+48905b7), so that each serves six bits of a register clear. 100 clusters,
+the most that two-digit names allow, give 29,212 um2 against the budget of
+about 30,000 um2.
+
+What was measured
+-----------------
+
+The goal is capacity: for the spacing count and one 16-bit register of each
+unit, every cell of a 16-bit clear within 100 um (Manhattan, cell origin to
+flop origin) of the flop it serves. The floorplan, the placement and the
+final stage now count, for each target, the bits that a largest matching of
+flops onto bit forms finds, the flops that a buffer can serve (eight to a
+buffer), and the fewest forms and buffers within reach of any one flop, and
+write them to ``spare_capacity.txt`` in the stage's folder.
+
+.. list-table:: Placement tries, slow corner, WIDE
+   :header-rows: 1
+
+   * - run
+     - clusters (targets, rest)
+     - worst target at placement (bits of 16)
+     - scan flops beyond 110 um of a cluster's ties
+     - overflow after global route
+     - WIDE setup after global route (ns)
+   * - spares_2_grid
+     - 91 on the grid
+     - 6 (reference)
+     - 0 (farthest 108.0 um)
+     - 0
+     - +0.664
+   * - spares_2a
+     - 100 (32, 68 by flops)
+     - 0 (read_low)
+     - 1,412 (386.3 um)
+     - 0
+     - +0.942
+   * - spares_2b
+     - 100 (33, 67)
+     - stopped in placement
+     - \-
+     - \-
+     - \-
+   * - spares_2c
+     - 100 (33, 67 by flops)
+     - 16 (all targets)
+     - 1,626 (428.4 um)
+     - 0
+     - +0.882
+   * - spares_2d
+     - 100 (33, 67, site weight 2.5)
+     - 16
+     - 258 (288.3 um)
+     - not routed
+     - \-
+   * - spares_2e
+     - 100 (33, 67, site weight 5)
+     - 16
+     - 148 (153.3 um)
+     - 0
+     - +0.865
+
+Cause and fix
+-------------
+
+spares_2a placed clusters where an untimed global placement in the floorplan
+put the target registers, and the rest by flop density. At the floorplan
+every target found 16 bits, but the timing-driven placement moved the
+registers by up to 150 um (read_low from x 554 to x 404 um, hold_count from
+y 310 to y 191 um, spacing_count from y 431 to y 544 um), so that at the
+placement read_low had no cluster within reach::
+
+  spares: place: spacing_count, 4 of 16 bits, 1 buffered, each flop 0 forms and 0 buffers within reach at least, 3 clusters
+  spares: place: read_low, 0 of 16 bits, 0 buffered, each flop 0 forms and 0 buffers within reach at least, 0 clusters
+
+Release 1.4's grid did no better by the same measure (worst: reference, 6
+bits and 9 buffered).
+
+From spares_2b on, each target's 16 flops are the only members of a
+placement region round their untimed places, and the clusters are placed
+for a flop anywhere in that region: a bit form counts only where its cells
+lie within reach of all four corners. spares_2b made the regions at most
+120 um wide and high together and stopped in detailed placement::
+
+  [ERROR DPL-0038] Utilization greater than 100%, impossible to legalize: 52 sites short.
+
+Its fab_queue_data region was four rows high (107.8 x 15.1 um) and the three
+clusters at its centre filled most of them. spares_2c makes every region
+130 um wide and high together, at least 45 um on a side, shifts it by up to
+45 um to where the rows are freest, and stops the floorplan where a region
+keeps less than 2.2 times its flops' area free. On the way the floorplan
+stopped three times: spacing_count with 1.1 times its flops' area free (the
+free rows were counted without the 40 um clearance round the keep-outs,
+which ordinary cells may use), request_address with 11 of 16 bits at
+140 um (a third cluster beside the first two missed the far corners), and
+fab_queue_data with 2.4 times at a room of 2.5. spares_2c was the first
+placement to route clean, and was committed (commit 71e9ac7). Its log was
+later overwritten by a run in the same folder, so its figures here are as
+first read.
+
+spares_2c placed the other 67 clusters by the untimed flop density alone,
+and the real placement put many flops elsewhere: 1,626 scan flops ended
+beyond 110 um of a cluster's ties, where the grid left none. spares_2d and
+spares_2e also weigh a sample of the free rows every 20 um along every fifth
+row, at 2.5 and 5 flops a sample. spares_2e is kept (commit 3b3a921).
+
+The placement repeats: floorplans of commit 3b3a921 on 2 and on 4 threads
+wrote the same record of every spare cell as spares_2e (SHA-256
+a03d3021... for ``spares.txt``).
+
+The kept placement, spares_2e
+-----------------------------
+
+::
+
+  spares: 8486 flops placed once for their density, then taken off
+  spares: spacing_count held in 44.6 x 86.9 um at 115.7 351.5, placed in 31.7 x 100.3 um
+  spares: spacing_count: 16 bits and 16 buffered anywhere in its box, 2.7 times its flops' area free, 3 clusters in all
+  spares: 33 clusters for the targets, 67 by density, 1071 of 8486 flops with none within 100 um
+  spares: 100 clusters, 1800 cells, 29211.8 um2, utilization 53.20% with them
+  spares: place: every scan flop within 153.3 um of a cluster's ties, 148 beyond 110 um
+  route: global routing overflow 0 tracks, at most 0 on a horizontal and 0 on a vertical gcell edge
+  timing final WIDE     setup    0.929 ns  tns      0.000 ns  hold    0.091 ns
+
+.. list-table:: Capacity of the final layout (spares_2e)
+   :header-rows: 1
+
+   * - register
+     - bits of 16
+     - buffered of 16
+     - fewest forms at a flop
+     - fewest buffers at a flop
+     - clusters within reach
+   * - spacing_count
+     - 16
+     - 16
+     - 18
+     - 3
+     - 4
+   * - frame_data[15:0]
+     - 16
+     - 16
+     - 18
+     - 2
+     - 3
+   * - request_address
+     - 16
+     - 16
+     - 18
+     - 2
+     - 3
+   * - write_address
+     - 16
+     - 16
+     - 18
+     - 3
+     - 3
+   * - issue_sine
+     - 16
+     - 16
+     - 18
+     - 3
+     - 4
+   * - sequence_number
+     - 16
+     - 16
+     - 18
+     - 3
+     - 3
+   * - header_tag
+     - 16
+     - 16
+     - 26
+     - 5
+     - 6
+   * - reference[15:0]
+     - 16
+     - 16
+     - 18
+     - 3
+     - 3
+   * - g_channel[0].hold_count
+     - 16
+     - 16
+     - 18
+     - 3
+     - 3
+   * - read_low[15:0]
+     - 16
+     - 16
+     - 18
+     - 2
+     - 3
+   * - fab_queue_data[15:0]
+     - 16
+     - 16
+     - 23
+     - 3
+     - 6
+
+The worst target is frame_data (18 forms and 2 buffers within reach of its
+worst flop). Release 1.4's layout needed clusters 190 to 245 um away for
+bits 9 to 13 of the spacing count; here every bit has three clusters
+within reach.
+
+.. list-table:: Figures of spares_2e
+   :header-rows: 1
+
+   * - figure
+     - spares_2e
+     - spares_2_grid (1.4's grid)
+   * - clusters, cells, spare area
+     - 100, 1,800, 29,212 um2
+     - 91, 1,547, 24,932 um2
+   * - utilization at the floorplan, without and with spares
+     - 52.08%, 53.20%
+     - 52.08%, 53.04%
+   * - final design area, without and with spares
+     - 1,553,860 um2 (59.6%), 1,583,072 um2 (60.8%)
+     - not run to the final stage
+   * - spare flops on the core and fabric trees
+     - 177 and 23
+     - 182 in all
+   * - global routing overflow, three routes
+     - 0, 0, 0
+     - 0
+   * - WIDE setup after global route, after repair
+     - +0.865 ns, +0.906 ns
+     - +0.664 ns, +0.877 ns
+   * - final setup WIDE, hold (flow's timing)
+     - +0.929 ns, +0.091 ns
+     - \-
+   * - detailed router violations
+     - 0
+     - 0
+   * - core tree, WIDE, clock stage
+     - 8,397 pins, 1.176 to 1.664 ns, spread 0.488 ns
+     - \-
+
+Utilization is of the core (2,605,594 um2), SRAMs included. Mean insertion
+in WIDE and PREC differs by 0.007 ns at the clock stage.
+
+Stage times of spares_2e on 4 threads: the floorplan 12 s (its throwaway
+placement 1.9 s), the floorplan to the placement 3 min 4 s, the clock stage
+3 min 4 s, the route stage 2 min 29 s and the final stage 30 s; from the
+placement to the GDS took 6 min 20 s.
+
+Checks
+------
+
+- ``make spare-faults`` on spares_2e's final database: the check stops on a
+  gate moved one site, an inverter resized, nor2_0's input and mux2_1's
+  select moved to the high tie, a tie net no longer dont_touch, an added
+  ``spare_100_inv_0``, a spare flop's scan input cut and its clock moved to
+  the other tree, and passes once each is undone.
+- The floorplan check (``scripts/check_floorplan.py --self-test``) passes
+  on the scan and place stages of spares_2e, with 1,800 spare cells in 100
+  clusters and eight chains of 1,085 or 1,086 flops.
+- The floorplan stops when a target falls short. With 20 clusters it
+  stopped with ``spares: header_tag finds 12 of 16 bits and 16 buffered
+  within reach of its box``.
+
+Not checked
+-----------
+
+- The spare chooser's own capacity run on this layout, which decides the
+  release figure, and the readiness report with its usable pins by type.
+- The spares' WIDE power, which the readiness report takes from a sign-off
+  power run.
+- Whether the 176 target flops held in regions cost timing beyond the
+  run-to-run spread: WIDE setup after global route moved from +0.942 ns
+  (spares_2a, no regions) to +0.865 ns (spares_2e), and the grid gave
+  +0.664 ns.
+- Sites away from flops: every fourth row's free sites lie within 210.6 um
+  of a cluster in spares_2e, against 109.1 um on the grid, so a change far
+  from any flop may find its cells farther than on release 1.4.
