@@ -209,6 +209,46 @@ foreach {inst location status} $unplaced {
 }
 puts "spares: [llength $flop_places] flops placed once for their density, then taken off"
 
+# whether a box overlaps any of the others
+proc spare_overlaps {box others} {
+  lassign $box x0 y0 x1 y1
+  foreach other $others {
+    lassign $other ox0 oy0 ox1 oy1
+    if {$ox0 < $x1 && $ox1 > $x0 && $oy0 < $y1 && $oy1 > $y0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# boxes less the holes, in slabs between the holes' top and bottom edges
+proc spare_cut_boxes {boxes holes} {
+  set pieces {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set edges [list $y0 $y1]
+    foreach hole $holes {
+      if {[spare_overlaps $hole [list $box]]} {
+        lappend edges [expr {max([lindex $hole 1], $y0)}] [expr {min([lindex $hole 3], $y1)}]
+      }
+    }
+    set edges [lsort -integer -unique $edges]
+    foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
+      set stretches [list [list $x0 $x1]]
+      foreach hole $holes {
+        lassign $hole hx0 hy0 hx1 hy1
+        if {$hy0 < $high && $hy1 > $low} {
+          set stretches [spare_cut $stretches $hx0 $hx1]
+        }
+      }
+      foreach stretch $stretches {
+        lappend pieces [list [lindex $stretch 0] $low [lindex $stretch 1] $high]
+      }
+    }
+  }
+  return $pieces
+}
+
 # the free row area of a box, in square database units
 proc spare_free_area {spans box} {
   lassign $box x0 y0 x1 y1
@@ -259,11 +299,18 @@ dict for {register flops} $target_flops {
     set x [expr {[dbu $core_x0] + $spare_site * (($x - [dbu $core_x0]) / $spare_site)}]
     set y [expr {max([dbu $core_y0], min([dbu $core_y1] - $height, $cy - $height / 2 + [dbu $dy]))}]
     set y [expr {[dbu $core_y0] + $spare_row * (($y - [dbu $core_y0]) / $spare_row)}]
-    set free [spare_free_area $placeable [list $x $y [expr {$x + $width}] [expr {$y + $height}]]]
+    set candidate [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+    if {[spare_overlaps $candidate [dict values $target_boxes]]} {
+      continue
+    }
+    set free [spare_free_area $placeable $candidate]
     if {$free > $most} {
-      set box [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+      set box $candidate
       set most $free
     }
+  }
+  if {![llength $box]} {
+    error "spares: no box for $register clear of the other targets' boxes"
   }
   lassign $box bx0 by0
   set region [odb::dbRegion_create [block] spare_target_$register]
@@ -280,6 +327,27 @@ dict for {register flops} $target_flops {
   puts [format "spares: %s held in %.1f x %.1f um at %.1f %.1f, placed in %.1f x %.1f um" $register [um $width] \
     [um $height] [um $bx0] [um $by0] [um $natural_width] [um $natural_height]]
 }
+
+# Take the band's targets' boxes out of the band's region. The placement check fails a cell that stands
+# in two regions.
+# A region's boxes cannot be destroyed one by one, so the region and its group are made again with the
+# same members.
+set band [[block] findRegion west_band]
+set band_boxes [lmap box [$band getBoundaries] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+set band_insts [[[block] findGroup west_band] getInsts]
+odb::dbGroup_destroy [[block] findGroup west_band]
+odb::dbRegion_destroy $band
+set band [odb::dbRegion_create [block] west_band]
+foreach box [spare_cut_boxes $band_boxes [dict values $target_boxes]] {
+  odb::dbBox_create $band {*}$box
+}
+$band setRegionType INCLUSIVE
+set band_group [odb::dbGroup_create $band west_band]
+foreach inst $band_insts {
+  $band_group addInst $inst
+}
+puts "spares: the band's region in [llength [$band getBoundaries]] boxes round its targets, [llength $band_insts]\
+  members"
 
 # Serve each target register first, for a flop anywhere in its box: a form counts where every cell lies
 # within reach of the box's four corners. Add clusters round the box's centre until each flop has a bit
