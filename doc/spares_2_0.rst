@@ -113,9 +113,11 @@ names allow. The places come from the flops:
    off again.
 #. Each target register gets a placement region round its flops' places,
    as wide and high together as 130 um, at least 45 um on a side, shifted
-   by up to 45 um to where the rows are freest, and inside the capture band
-   for the band's registers. Its 16 flops are the region's only members.
-   Other cells may still be placed in it.
+   by up to 45 um to where the rows are freest and clear of the other
+   targets' regions, and inside the capture band for the band's registers.
+   Its 16 flops are the region's members, with the buffers that the repairs
+   add to them. The band's region is cut round its three targets' regions,
+   because the placement check fails a cell that stands in two regions.
 #. Clusters go at the region's centre until 16 bit forms and two buffers
    lie within reach of all four corners of the region, and so of any flop
    placed in it. Three clusters do it for every target. The floorplan stops
@@ -171,13 +173,13 @@ rows apart one above the other, so that their pins do not crowd one spot.
 The layout holds 100 clusters (33 at the targets), 1,800 cells and
 29,212 um2 of spares, against 1,547 cells and 24,932 um2 in release 1.3.
 Utilization of the core, SRAMs included, is 52.08% without the spares and
-53.20% with them at the floorplan, and 59.6% and 60.8% in the final layout
-(run spares_2e). The floorplan, the placement and the final stage each
+53.20% with them at the floorplan, and 59.4% and 60.6% in the final layout
+(run spares_2f). The floorplan, the placement and the final stage each
 report every target's bits and buffers within reach in the stage's
 ``spare_capacity.txt``. In the final layout every target finds 16 of 16
-bits and a buffer for each, with at least 18 bit forms and two buffers
-within reach of every flop (run spares_2e). After placement every scan flop
-lies within 153 um of a cluster's ties, and 148 of 8,486 lie beyond 110 um.
+bits and a buffer for each, with at least 18 bit forms and three buffers
+within reach of every flop (run spares_2f). After placement every scan flop
+lies within 150 um of a cluster's ties, and 134 of 8,486 lie beyond 110 um.
 
 The scan stage gives each spare flop a clock tree after the first global
 placement. flop_0 takes the tree of the nearest flop, and flop_1 takes the
@@ -215,6 +217,5 @@ Revision
 The revision cells stand as in release 1.3: eight pairs of a tie-high and
 a tie-low, side by side in one row, placed by script at the free place
 nearest the core's centre within 150 um (at 1020.96, 642.60 um in run
-spares_2e), fixed and dont_touch, with a Via1
-and a Metal2 pad on each unused pin. Release 2.0 reads 0x10 there (ID
-0x50434510).
+spares_2f), fixed and dont_touch, with a Via1 and a Metal2 pad on each
+unused pin. Release 2.0 reads 0x10 there (ID 0x50434510).
