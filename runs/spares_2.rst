@@ -133,9 +133,10 @@ a target's box that overlap another's, and makes the band's region again in
 ten boxes round its targets' boxes, with the same 1,346 members. It is the
 kept placement.
 
-The placement repeats: floorplans of commit 3b3a921 on 2 and on 4 threads
-wrote the same record of every spare cell as spares_2e (SHA-256
-a03d3021... for ``spares.txt``). spares_2f was not repeated so.
+The placement repeats: floorplans of commit d2c50a3 on 2 and on 4 threads
+wrote the same DEF and the same record of every spare cell as spares_2f
+(SHA-256 2a597c47... for ``spares.txt`` and c4d4c2cc... for the DEF), as
+those of commit 3b3a921 did for spares_2e.
 
 The kept placement, spares_2f
 -----------------------------
