@@ -3,9 +3,11 @@ Spare clusters of release 2.0
 
 Runs spares_2a to spares_2f place the spare clusters of release 2.0 on the
 folded netlist of commit 798f728, each with ``make route`` on 4 threads,
-and spares_2e and spares_2f on to ``make final``. The reference is the same netlist laid
-out with the flow of 798f728, which still places release 1.4's grid of 91
-clusters (run spares_2_grid). Every run used one synthesized netlist.
+and spares_2e and spares_2f on to ``make final``. The reference is the same
+netlist laid out with the flow of 798f728, which still places release
+1.4's grid of 91 clusters (run spares_2_grid). Every run used one
+synthesized netlist. spares_2a, spares_2b and spares_2d ran flows between
+the commits named below, which were not committed as such.
 
 The clusters of 2.0 have 18 cells, a second mux2 among them (commit
 48905b7), so that each serves six bits of a register clear. 100 clusters,
@@ -128,7 +130,7 @@ The check fails a cell that stands in two regions. The band's three targets
 (spacing_count, frame_data and hold_count) had left the band's group but
 stood inside the band's region, with the hold and rebuffer cells that the
 repairs had added to their groups, and the fab_queue_data and header_tag
-regions overlapped by 85 um. spares_2f (commit d2c50a3) skips the shifts of
+regions overlapped. spares_2f (commit d2c50a3) skips the shifts of
 a target's box that overlap another's, and makes the band's region again in
 ten boxes round its targets' boxes, with the same 1,346 members. It is the
 kept placement.
