@@ -62,10 +62,22 @@ source flow/pce/entry_restore.tcl
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer $top_signal_layer \
   -output_drc $build_dir/route/drc.rpt
 
-# keep the routes for a look, but fail on any marker left
+# keep other nets off the spares' access points, then count the usable spares
+source flow/pce/access.tcl
 set markers [detailed_route_num_drvs]
+source flow/pce/access_check.tcl
+
+# keep the routes for a look, but fail on any marker or covered spare pin left
 check_spares route
 save_stage route
 if {$markers} {
   error "route: $markers violations left, see $build_dir/route/drc.rpt"
+}
+if {[llength $access_unwired] || $access_antennas} {
+  error "route: [llength $access_unwired] nets moved off the spares' access points have no wire,\
+    $access_antennas nets break the antenna rules"
+}
+if {[llength $access_covered] || [llength $access_blind]} {
+  error "route: another net's wire covers spare access points in [llength $access_covered] places,\
+    and [llength $access_blind] spare pins have none"
 }

@@ -1,0 +1,18 @@
+# Spare pin access check
+
+# Find the access points again, as a later change will, and list each one that another net covers.
+set access_points [spare_access_points]
+set access_covered [covered_access $access_points]
+foreach item $access_covered {
+  lassign $item pin net layer
+  puts "access: $pin is under $layer of $net"
+}
+
+# list pins with no access point
+set access_blind [dict keys [dict filter $access_points value {}]]
+foreach pin $access_blind {
+  puts "access: $pin has no access point"
+}
+
+# count usable spares by kind
+report_usable $access_points $access_covered
