@@ -19,7 +19,7 @@ STAMP_INPUTS_clock = flow/pce/clock.tcl flow/pce/gates.tcl flow/lib/modes.tcl $(
 STAMP_INPUTS_final = flow/pce/final.tcl flow/lib/modes.tcl $(SPARE_CHECK) $(SDC_FILES)
 STAMP_INPUTS_check = flow/pce/check.tcl $(SDC_FILES)
 STAMP_INPUTS_route = flow/pce/route.tcl flow/pce/eco.tcl flow/pce/entry_restore.tcl flow/pce/entry_wires.tcl flow/lib/modes.tcl \
-  $(SPARE_CHECK) $(SDC_FILES)
+  flow/pce/access.tcl flow/pce/access_check.tcl flow/lib/access.tcl $(SPARE_CHECK) $(SDC_FILES)
 
 # run one stage's script; its database, DEF and log land in the stage's folder
 define layout_stage
@@ -92,3 +92,13 @@ metal-eco: flow/pce/metal_eco.tcl flow/pce/metal_eco_check.tcl tools/metal_eco_h
 	klayout -zz -r flow/lib/merge_gds.py -rd def_file=$(ECO_OUT)/pce.def -rd gds_file=$(ECO_OUT)/pce.gds -rd top=pce
 	python3 scripts/layout/metal_eco.py figures --base $(ECO_OUT)/base.def --base-name $(ECO_BASE)/pce.def \
 	  --new $(ECO_OUT)/pce.def --nets $(ECO_OUT)/nets.txt --route-log $(ECO_OUT)/route.log --out $(ECO_OUT)/figures.txt
+
+# the route stage's spare access check on a saved layout, which must stop where another net covers an access point
+ACCESS_ODB ?= $(PCE_BUILD)/route/pce.odb
+.PHONY: spare-access
+spare-access: $(ACCESS_ODB) tests/layout/spare_access.tcl flow/pce/access_check.tcl flow/lib/access.tcl
+	mkdir -p $(PCE_BUILD)/access
+	$(LAYOUT_ENV) ACCESS_ODB=$(ACCESS_ODB) $(LAYPNR) -threads $(LAYPNR_THREADS) -no_splash -exit \
+	  -log $(PCE_BUILD)/access/spare_access.log tests/layout/spare_access.tcl > /dev/null \
+	  || { grep '^access\|^spare access' $(PCE_BUILD)/access/spare_access.log | tail -30; exit 1; }
+	grep '^access: .* usable\|^spare access' $(PCE_BUILD)/access/spare_access.log
