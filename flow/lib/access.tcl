@@ -413,14 +413,16 @@ proc cut_keepout {keepout shapes} {
 }
 
 # The spare pins whose access points another net's wire covers, as {pin net layer}: any net but the
-# pin's own on Metal2 within a via's cut and least enclosure of the point.
-proc covered_access {points} {
+# pin's own on the given layers within a via's cut and least enclosure of the point.
+proc covered_access {points {layers Metal2}} {
   set half [dbu 0.1]
   set probes {}
   dict for {key found} $points {
     foreach point $found {
       lassign $point x y
-      lappend probes [list Metal2 [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+      foreach layer $layers {
+        lappend probes [list $layer [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
+      }
     }
   }
   set index [index_shapes $probes]
@@ -430,10 +432,12 @@ proc covered_access {points} {
     foreach point [dict get $points [pin_key $iterm]] {
       lassign $point x y
       set probe [list [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]]
-      foreach item [shapes_at $index Metal2 $probe] {
-        set net [lindex $item 0]
-        if {$net ne $own} {
-          lappend covered [list [pin_key $iterm] [$net getName] Metal2]
+      foreach layer $layers {
+        foreach item [shapes_at $index $layer $probe] {
+          set net [lindex $item 0]
+          if {$net ne $own} {
+            lappend covered [list [pin_key $iterm] [$net getName] $layer]
+          }
         }
       }
     }

@@ -36,12 +36,13 @@ puts "access: [dict size $access_points] spare pins, [llength $keepouts] keep-ou
 route_round $crossing $pieces
 set access_moved $crossing
 
-# Move own nets that lie over another spare's access point, such as a tie over a pin of the other tie.
+# Move own nets that lie over another spare's access point on Metal2 or Metal3, such as a tie over a pin
+# of the other tie.
 # A net never moves in the same group as the net of a pin that it covers, since that pin has no keep-out
 # while its own net moves.
 for {set round 2} {$round <= $access_rounds} {incr round} {
   set moving {}
-  foreach item [covered_access $access_points] {
+  foreach item [covered_access $access_points $access_layers] {
     set net [[block] findNet [lindex $item 1]]
     if {[$net isSpecial] || ([held_net $net] && [dict get $access_held $net] eq "entry")} {
       puts "access: [lindex $item 0] is under [lindex $item 1], which cannot move"
@@ -53,7 +54,8 @@ for {set round 2} {$round <= $access_rounds} {incr round} {
     break
   }
   set groups [moving_groups $moving]
-  puts "access: round $round, [llength $moving] access points under own nets, moved in [llength $groups] groups"
+  puts "access: round $round, [llength $moving] access points under [llength [concat {*}$groups]] own nets,\
+    moved in [llength $groups] groups"
   foreach access_moving $groups {
     lassign [keepout_pieces $keepouts staying_net] pieces crossing
     route_round $access_moving $pieces

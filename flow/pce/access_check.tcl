@@ -8,6 +8,9 @@ foreach item $access_covered {
   puts "access: $pin is under $layer of $net"
 }
 
+# count the access points under another net's Metal3, which a via up from the pin would meet
+puts "access: another net's Metal3 lies over a spare access point in [llength [covered_access $access_points Metal3]] places"
+
 # list pins with no access point
 set access_blind [dict keys [dict filter $access_points value {}]]
 foreach pin $access_blind {
