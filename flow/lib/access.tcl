@@ -105,7 +105,23 @@ proc moved_boxes {boxes x y} {
   }]
 }
 
-# a net's shapes on the access layers, its wire and special wiring both, as {layer x0 y0 x1 y1}
+# the boxes of a wire's or special wire's shape on the access layers, as {layer x0 y0 x1 y1}
+proc shape_boxes {shape} {
+  if {[$shape isVia]} {
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+      set via [expr {[$shape getTypeName] eq "dbSBox" ? [$shape getBlockVia] : [$shape getVia]}]
+    }
+    return [moved_boxes [via_boxes $via] {*}[$shape getViaXY]]
+  }
+  set layer [[$shape getTechLayer] getName]
+  if {$layer ni $::access_layers} {
+    return {}
+  }
+  return [list [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+}
+
+# a net's shapes on the access layers, its wire and special wiring both
 proc net_shapes {net} {
   set shapes {}
   set wire [$net getWire]
@@ -114,28 +130,12 @@ proc net_shapes {net} {
     $walker begin $wire
     set shape [odb::dbShape]
     while {[$walker next $shape]} {
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lappend shapes {*}[moved_boxes [via_boxes $via] {*}[$shape getViaXY]]
-      } elseif {[[$shape getTechLayer] getName] in $::access_layers} {
-        lappend shapes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
+      lappend shapes {*}[shape_boxes $shape]
     }
   }
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
-      if {[$sbox isVia]} {
-        set via [$sbox getTechVia]
-        if {$via eq "NULL"} {
-          set via [$sbox getBlockVia]
-        }
-        lappend shapes {*}[moved_boxes [via_boxes $via] {*}[$sbox getViaXY]]
-      } elseif {[[$sbox getTechLayer] getName] in $::access_layers} {
-        lappend shapes [list [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
-      }
+      lappend shapes {*}[shape_boxes $sbox]
     }
   }
   return $shapes
