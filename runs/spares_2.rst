@@ -10,7 +10,7 @@ synthesized netlist. spares_2a, spares_2b and spares_2d ran flows between
 the commits named below, which were not committed as such.
 
 The clusters of 2.0 have 18 cells, a second mux2 among them (commit
-48905b7), so that each serves six bits of a register clear. 100 clusters,
+792602d), so that each serves six bits of a register clear. 100 clusters,
 the most that two-digit names allow, give 29,212 um2 against the budget of
 about 30,000 um2.
 
@@ -111,7 +111,7 @@ free rows were counted without the 40 um clearance round the keep-outs,
 which ordinary cells may use), request_address with 11 of 16 bits at
 140 um (a third cluster beside the first two missed the far corners), and
 fab_queue_data with 2.4 times at a room of 2.5. spares_2c was the first
-placement to route clean, and was committed (commit 71e9ac7). Its log was
+placement to route clean, and was committed (commit 8e45cdf). Its log was
 later overwritten by a run in the same folder, so its figures here are as
 first read.
 
@@ -120,7 +120,7 @@ and the real placement put many flops elsewhere: 1,626 scan flops ended
 beyond 110 um of a cluster's ties, where the grid left none. spares_2d and
 spares_2e also weigh a sample of the free rows every 20 um along every fifth
 row, at 2.5 and 5 flops a sample, and spares_2e was committed (commit
-3b3a921).
+1db63e7).
 
 The sign-off's placement check then failed on spares_2e's final layout::
 
@@ -130,15 +130,15 @@ The check fails a cell that stands in two regions. The band's three targets
 (spacing_count, frame_data and hold_count) had left the band's group but
 stood inside the band's region, with the hold and rebuffer cells that the
 repairs had added to their groups, and the fab_queue_data and header_tag
-regions overlapped. spares_2f (commit d2c50a3) skips the shifts of
+regions overlapped. spares_2f (commit 0517ecf) skips the shifts of
 a target's box that overlap another's, and makes the band's region again in
 ten boxes round its targets' boxes, with the same 1,346 members. It is the
 kept placement.
 
-The placement repeats: floorplans of commit d2c50a3 on 2 and on 4 threads
+The placement repeats: floorplans of commit 0517ecf on 2 and on 4 threads
 wrote the same DEF and the same record of every spare cell as spares_2f
 (SHA-256 2a597c47... for ``spares.txt`` and c4d4c2cc... for the DEF), as
-those of commit 3b3a921 did for spares_2e.
+those of commit 1db63e7 did for spares_2e.
 
 The kept placement, spares_2f
 -----------------------------
