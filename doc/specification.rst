@@ -998,11 +998,17 @@ Spare cells
 ~~~~~~~~~~~
 
 The layout carries spare cells so that a later change of logic can be made
-in the metal layers alone. They are sized for a change of up to about 60
-gates and 16 flops anywhere in the core, of which up to 30 gates and 8 flops
-lie in one unit, with its own hold and antenna repairs and no new cell.
+in the metal layers alone. They are sized so that a clear or a load of a
+16-bit register finds every cell it needs within 100 um of the flop that
+each cell serves, for the spacing count and for one register of each unit.
+Distance is Manhattan, from the spare cell's origin to the flop's origin.
 
-The spare cells stand in clusters of 17 cells on two abutting rows, the
+Release 1.3's cluster stays as the floor of the mix: its two flops, delay
+cell, diode and xor2 keep a change of up to 16 flops anywhere, with its own
+hold and antenna repairs, possible without a new cell, and release 2.0 adds
+the second mux2 that release 1.4's change ran short of.
+
+The spare cells stand in clusters of 18 cells on two abutting rows, the
 flops at the west end and the two tie cells one above the other. Cluster k
 (two digits) names its cells ``spare_<kk>_<cell>`` and its tie nets
 ``spare_<kk>_high`` and ``spare_<kk>_low``. No other instance name may
@@ -1032,7 +1038,7 @@ match ``spare_*``.
    * - xor2
      - sg13g2_xor2_1
      - A low, B high
-   * - mux2
+   * - mux2_0, mux2_1
      - sg13g2_mux2_1
      - A0 high, A1 and S low
    * - buf
@@ -1051,56 +1057,142 @@ match ``spare_*``.
      - sg13g2_tiehi, sg13g2_tielo
      - drive spare_<kk>_high and spare_<kk>_low
 
+The first row holds flop_0, inv_0, nand2_0, nor2_0, a21oi, tielo, xor2,
+mux2_0 and buf, and the second flop_1, inv_1, nand2_1, nor2_1, o21ai,
+tiehi, mux2_1, dlygate and antenna. A cluster is 38.88 um wide and holds
+292.1 um2 of cells.
+
 Every input takes the value that lets its gate pass the others (high into an
 AND, low into an OR or a mux select), so that a change cuts only the inputs
 that it uses: a NAND2 with one input cut is an inverter, and the a21oi with
-A1 cut is a NOR2. The single-input cells and the inverters share the loads
-out, 12 on the tie-high and 13 on the tie-low. Outputs have no net. The
+A1 cut is a NOR2. The tie-high drives 13 inputs and the tie-low 15, about
+48 fF of input capacitance at the slow corner. Outputs have no net. The
 diode's pin stays open, because a reverse-biased diode needs no level and a
 change then joins it to a net without cutting a wire first.
 
-The floorplan places the clusters by script, after the SRAMs, the capture
-band, the clock entry, the pins, the power grid and the keep-outs, and fixes
-them, so that the placer works round them. The places come from the rows and
-regions in the database:
+A bit of a clear is D = old and not clear. A cluster gives six such bits:
 
-- a grid of 14 columns by 8 rows over the core (146.5 x 158.8 um), each
-  point taking the nearest free place within half a pitch, so that points
-  inside an SRAM give none;
-- the grid's rows in the west band on the band's centre line;
-- the grid's columns that cross the channel between u_delay0 and u_delay1 and
-  the channel between u_queue0 and u_queue1 on the channel's centre line;
-- no cluster where another one already serves the grid point's cell.
+.. list-table::
+   :header-rows: 1
+
+   * - form
+     - cells
+     - pins used
+   * - mux
+     - mux2_0, or mux2_1
+     - A0 old, S clear, X to D; A1 stays low
+   * - inverter and NOR
+     - inv_0 and nor2_0, or inv_1 and nor2_1
+     - inverter A old; NOR A inverted, B clear
+   * - NAND and a21oi
+     - nand2_0 and a21oi
+     - nand2 A old, B high; a21oi A1 inverted, B1 clear, A2 high
+   * - NAND and o21ai
+     - nand2_1 and o21ai
+     - nand2 A old, B high; o21ai A1 inverted, A2 clear, B1 high
+
+The clear itself needs a buf for every eight bit loads, so a 16-bit clear
+takes three clusters within reach: 18 bits and three buffers. The second
+mux2 is the cheapest bit (one cell and 18.1 um2), and it is what takes a
+cluster from five bits to six. The xor2 is a spare inverter (B high) beyond
+the four NOR forms. A load of a register takes the same forms, with the new
+value on the mux's A1.
+
+Placement
+~~~~~~~~~
+
+The floorplan places 100 clusters by script, after the SRAMs, the capture
+band, the clock entry, the pins, the power grid and the keep-outs, and fixes
+them, so that the placer works round them. 100 is the most that two-digit
+names allow. The places come from the flops:
+
+#. The floorplan places the design once (global placement on four threads,
+   so that it repeats), reads where the flops lie, and takes that placement
+   off again.
+#. Each target register gets a placement region round its flops' places,
+   as wide and high together as 130 um, at least 45 um on a side, shifted
+   by up to 45 um to where the rows are freest and clear of the other
+   targets' regions, and inside the capture band for the band's registers.
+   Its 16 flops are the region's members, with the buffers that the repairs
+   add to them. The band's region is cut round its three targets' regions,
+   because the placement check fails a cell that stands in two regions.
+#. Clusters go at the region's centre until 16 bit forms and two buffers
+   lie within reach of all four corners of the region, and so of any flop
+   placed in it. Three clusters do it for every target. The floorplan stops
+   when a target falls short, or when its region keeps less than 2.2 times
+   its flops' area of free rows.
+#. The other clusters follow the flop density, with the free rows as a
+   floor. Each flop weighs 1 and a sample of the free rows, every 20 um
+   along every fifth row, weighs 5, each divided by (1 + n)^3 with n the
+   clusters within 100 um of it. Each cluster goes to the 20 um bin whose
+   neighbourhood weighs most.
+
+The regions are needed because the timing-driven placement moves a register
+by up to 150 um from where an untimed placement put it, which no cluster
+place can follow (run spares_2a). The free rows weigh in for the same
+reason: placed by the untimed flop density alone, the clusters left 1,626
+scan flops more than 110 um from a cluster's ties (run spares_2c).
+
+.. list-table:: Target registers
+   :header-rows: 1
+
+   * - unit
+     - register (16 bits)
+   * - capture
+     - u_capture.spacing_count, u_capture.frame_data[15:0]
+   * - config
+     - u_config.request_address
+   * - parser
+     - u_parser.write_address
+   * - phase
+     - u_phase.issue_sine
+   * - lanes
+     - u_lanes.u_retire.sequence_number
+   * - packer
+     - u_packer.header_tag
+   * - detector
+     - u_detector.reference[15:0]
+   * - range
+     - u_range.g_channel[0].hold_count
+   * - delay line
+     - u_delay_line.read_low[15:0]
+   * - queue
+     - u_queue.fab_queue_data[15:0]
+
+The detector, delay line and queue have no register of exactly 16 bits, so
+the low 16 bits of a wider one stand for them.
 
 No cluster lies in the clock entry's five rows across the core, in an SRAM's
 halo or within 40 um of a keep-out (the area under u_delay1's south-east
 corner and the half-density area at the channel mouth), where routes
-already crowd. This gives 91 clusters, 1,547 cells and 24,932 um2, 4.9% of
-the synthesized cells and 1.0% of the core. Every fourth row's free sites
-lie within 109 um of a cluster, and after placement every scan flop lies
-within 107 um of a cluster's ties (run spares_c). The clearance was judged
-at global route: with the clusters against the keep-outs, global routing
-ended without overflow too (run spares_a2), and the clearance costs no
-reach.
+already crowd. Clusters keep at least 10 um apart side by side and three
+rows apart one above the other, so that their pins do not crowd one spot.
+
+The layout holds 100 clusters (33 at the targets), 1,800 cells and
+29,212 um2 of spares, against 1,547 cells and 24,932 um2 in release 1.3.
+Utilization of the core, SRAMs included, is 52.08% without the spares and
+53.20% with them at the floorplan, and 59.4% and 60.6% in the final layout
+(run spares_2f). The floorplan, the placement and the final stage each
+report every target's bits and buffers within reach in the stage's
+``spare_capacity.txt``. In the final layout every target finds 16 of 16
+bits and a buffer for each, with at least 18 bit forms and three buffers
+within reach of every flop (run spares_2f). After placement every scan flop
+lies within 150 um of a cluster's ties, and 134 of 8,486 lie beyond 110 um.
 
 The scan stage gives each spare flop a clock tree after the first global
 placement. flop_0 takes the tree of the nearest flop, and flop_1 takes the
 other tree where one of its flops lies within 110 um of the cluster, or the
 same tree otherwise. A spare flop joins its tree at the net that the tree's
-root drives (the core tree's root buffer, or the fabric mux) and takes the
-reset from logic that most flops of the tree use, the synchronized core or
-fabric reset behind its test bypass. Its scan enable is scan_en, and it is
-stitched into the eight chains by location like every other flop, but no
-chain starts or ends on a spare flop, because a port whose net reaches a
-dont_touch flop cannot be buffered. A spare flop taken by a change is
-therefore clocked, reset and scanned already, and the tree's insertion and
-skew limits count its clock pin.
+root drives and takes the reset from logic that most flops of the tree use.
+Its scan enable is scan_en, and it is stitched into the eight chains by
+location like every other flop, but no chain starts or ends on a spare
+flop, because a port whose net reaches a dont_touch flop cannot be
+buffered.
 
 Every spare cell and tie net is dont_touch once it is wired, so that the
 repairs neither remove, resize nor merge it. The scan stage lifts the mark on
 the spare flops to connect them, and the clock stage lifts it while the
-trees are built, because the tree builder stops on a dont_touch flop. The
-repairs may still buffer the nets on a spare flop's pins.
+trees are built, because the tree builder stops on a dont_touch flop.
 
 Each layout stage ends with a check, before it saves its database, that every
 spare and revision cell keeps its name, master, place, orientation and
@@ -1113,13 +1205,46 @@ CLK to a net of the same tree. The stage stops at the first difference.
 
 A later change may use any spare cell. You cut the wire from the tie to each
 input that the change uses and join that input to its new net, connect the
-output, and leave the other inputs on their ties. The router draws the tie
-nets. It reaches most pins by a Via1 from Metal2, where you cut the Metal2
-stub next to the input, but it takes the east-west runs between the cells to
-Metal3, and some pins are reached in Metal1 (in run spares_c the tie nets
-hold 316 um of Metal1, 2,691 um of Metal2 and 4,227 um of Metal3, with 2,178
-Via1 for 2,457 pins). A spare flop needs only its D and Q. The delay cell serves
-hold repair, the diode an antenna repair, and the tie pins a constant.
+output, and leave the other inputs on their ties. A spare flop needs only
+its D and Q. The delay cell serves hold repair, the diode an antenna repair,
+and the tie pins a constant.
+
+Pin access
+~~~~~~~~~~
+
+A metal-only change holds the wires of every net that it does not change,
+so it can reach a spare pin only where no other net's wire lies over the
+pin's access points (the router's preferred point of each pin, reached by a
+Via1 from Metal2). In release 1.4, 893 of 1,547 spares had another net's
+Metal2 over a signal pin, and three of six change runs stopped on such pins.
+A keep-out over the pins during the whole route would block the spares' own
+nets too, since every spare input is a load of its cluster's tie nets and
+every spare flop sits on a clock, reset and scan net.
+
+The route stage therefore routes every net, the spares' own nets (ties, and
+the spare flops' clock, reset, scan-in, scan-enable and Q nets) among them,
+and then clears the access points in rounds:
+
+#. Each access point gets a keep-out on the Metal2 track through it, over
+   the pin's height, and one on the Metal3 track through it, over the pin's
+   width, each a wire wide and long enough for a via's pad.
+#. The keep-outs are cut round the own nets' wires, the supplies and the
+   clock entry's nets, with 0.21 um spacing. Every other net within spacing
+   of what is left loses its wire, the keep-outs become routing
+   obstructions, the nets are routed again incrementally, and the
+   obstructions are lifted.
+#. Own nets that still lie over another spare's access point move next, in
+   groups, until no point is covered.
+
+The stage then finds the access points again and fails where another net
+covers one, where a spare pin has none, where a moved net has no wire or
+where a net breaks the antenna rules. A spare is usable when every signal
+pin has an access point and no net other than the pin's own has Metal2
+within 0.1 um of it or Metal3 over it. The route stage's log lists the
+usable spares by kind, and ``make spare-access`` repeats the check on a
+saved layout (run access_1). The keep-outs clear one track of each layer at
+the access point, over the pin, so a change's wire may still have to turn or
+climb within that track.
 
 Revision
 ~~~~~~~~
@@ -1181,7 +1306,9 @@ stage routes the moved nets on the layers that the router picks, not on Metal2
 alone: release 1.3's trial change drew them on Metal1 to Metal4 (run
 eco_trial_1), and release 1.4's change drew its nets on Metal1 to Metal5 (run
 change_1). The layout keeps the sixteen cells as they are (dont_touch) and
-places the pairs by script.
+places the eight pairs side by side in one row, by script, at the free place
+nearest the core's centre within 150 um, with a Via1 and a Metal2 pad on
+each unused pin.
 
 Synthesis reads pce_revision as a black box and then links the cell netlist
 ``rtl/cells/pce_revision.v`` in its place, under flat names such as
