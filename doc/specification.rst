@@ -1504,6 +1504,16 @@ Timing budgets
    * - packet pins to their flops
      - 10.0 − 4.0 − 0.300 = 5.70 ns each way
 
+Simulation with delays drives the ports as these budgets allow. Each smp_*
+input changes no earlier than the core clock's mean arrival at the capture
+registers and no later than 65% of the running period after it, and each
+pkt_rx_* input within 4.0 ns after clk_fab's mean arrival at the registers
+that take it. The arrival is read from the timer's report of the final
+layout at the corner of the run, never taken as a constant, and the
+testbench drives at the middle of each window (pce verification, Switching
+record). Runs without delays keep the drive 1 ns after each clock edge at
+the pins.
+
 Hold margins. Every hold check carries the clocks' hold uncertainty of
 50 ps. On top of it the layout's repairs keep a margin that depends on the
 class of the path, read from the 20 worst hold paths of each mode at the
