@@ -17,11 +17,11 @@ and routes only the changed nets. Its router reaches a spare pin by a Via1
 from Metal2 at one of the pin's access points, so another net's held Metal2
 over that point shuts the spare out. In release 1.4 three of six change runs
 stopped on such pins. In run access_0 another net's Metal2 covered a spare's
-access point in 213 places, on 195 spares. 136 of these are outputs (X, Y,
-Q, Q_N), which are open in the base, so that the router treats the track
-over them as free. The other 77 are inputs, 44 of them under the spares' own
-nets: the scan link between a cluster's two flops, a tie over a pin of the
-other tie, or a clock, reset or scan-enable leaf.
+access point in 213 places, on 195 spares. 136 of these are on output pins
+(X, Y, Q, Q_N and one tie's L_HI). A gate's output is open in the base, so the
+router takes the track over it as free. 44 of the 213 lie under the spares'
+own nets: the scan link between a cluster's two flops, a tie over a pin of
+the other tie, or a clock, reset or scan-enable leaf.
 
 A spare is counted usable when every signal pin has an access point and no
 net other than the pin's own has Metal2 within 0.1 um of any of them (a
@@ -248,8 +248,129 @@ itself; the step's own time is from its log line.
      - 0.831 / 0.080
      - 0.831 / 0.080
 
-The kit's DRC deck and the other sign-off checks were not run on these
-layouts.
+The other sign-off checks were not run on these layouts.
+
+New spare placement
+-------------------
+
+Runs access_3 and access_4 repeated access_0 and access_2 on the new spare
+placement (100 clusters of 18 cells, with two mux2 each, 1,800 spares in all)
+from synthesis to the final layout, access_3 without the keep-out step and
+access_4 with it. The two route stages ran one after the other on the same
+machine load, so their wall times compare.
+
+.. list-table:: New spare placement
+   :header-rows: 1
+
+   * - figure
+     - access_3
+     - access_4
+   * - usable spares
+     - 1,461 of 1,800
+     - 1,800 of 1,800
+   * - places where another net's Metal2 covers an access point
+     - 395 (270 on output pins)
+     - 0
+   * - places where another net's Metal3 lies over an access point
+     - 1,349
+     - 0
+   * - spares with another net's Metal2 anywhere over a signal pin
+     - 950
+     - 492
+   * - nets routed again (other, own)
+     - none
+     - 322, 319 then 7
+   * - router violations at the end, overflow
+     - 0, 0
+     - 0, 0
+   * - detailed wire length
+     - 2,467,218 um
+     - 2,467,270 um
+   * - vias
+     - 314,585
+     - 315,306
+   * - route stage, wall time
+     - 1 min 55 s
+     - 2 min 24 s (keep-out step 29 s)
+   * - final stage, WIDE setup / hold (ns)
+     - 0.929 / 0.091
+     - 0.941 / 0.091
+   * - final stage, PREC setup / hold (ns)
+     - 2.239 / 0.091
+     - 2.239 / 0.091
+   * - final stage, SHIFT and CAPTURE setup / hold (ns)
+     - 3.548 / 0.091
+     - 3.548 / 0.093
+
+.. list-table:: Usable spares by kind on the new placement
+   :header-rows: 1
+
+   * - kind
+     - cells
+     - access_3
+     - access_4
+   * - a21oi
+     - 100
+     - 82
+     - 100
+   * - antenna
+     - 100
+     - 91
+     - 100
+   * - buf
+     - 100
+     - 89
+     - 100
+   * - dlygate
+     - 100
+     - 92
+     - 100
+   * - flop
+     - 200
+     - 134
+     - 200
+   * - inv
+     - 200
+     - 149
+     - 200
+   * - mux2
+     - 200
+     - 145
+     - 200
+   * - nand2
+     - 200
+     - 196
+     - 200
+   * - nor2
+     - 200
+     - 179
+     - 200
+   * - o21ai
+     - 100
+     - 33
+     - 100
+   * - tiehi
+     - 100
+     - 99
+     - 100
+   * - tielo
+     - 100
+     - 100
+     - 100
+   * - xor2
+     - 100
+     - 72
+     - 100
+
+From run access_4's route log::
+
+    access: 5600 spare pins, 11200 keep-outs in 6694 pieces, 322 other nets cross them
+    access: round 2, 1097 access points under 319 own nets, moved in 3 groups
+    access: round 3, 7 access points under 7 own nets, moved in 1 groups
+    access: keep-outs routed in 29 s
+    access: 1800 of 1800 spares usable
+
+The sign-off's checks were not run on access_3 or access_4.
 
 Open
 ----
@@ -264,5 +385,5 @@ Open
   check.
 - The keep-out step follows the routed timing repair, so the nets that it
   moves are timed only by the final stage and the sign-off, not repaired.
-- These runs used the spare placement of commit 798f728. The new spare mix
-  and placement were not yet in the tree.
+- The sign-off's checks ran on access_1 and access_2 alone, and the kit's
+  DRC deck on none of these layouts.
