@@ -385,5 +385,7 @@ Open
   check.
 - The keep-out step follows the routed timing repair, so the nets that it
   moves are timed only by the final stage and the sign-off, not repaired.
-- The sign-off's checks ran on access_1 and access_2 alone, and the kit's
-  DRC deck on none of these layouts.
+- The sign-off's checks ran on access_1 and access_2 alone. The kit's DRC
+  deck was started on access_2 and stopped unfinished after 45 minutes, so
+  no layout of this record has passed it. The router's own checker and the
+  sign-off's routing check found no violation.
