@@ -534,20 +534,16 @@ and judged every violation after the first 41 ns rather than after the
 release; no judged run had a violation after 41 ns, so the earlier records
 stand.
 
-For release 1.4, ``make eco-switching`` runs the record on the changed
+For release 1.4, ``make eco-switching`` ran the record on the changed
 layout with the patched testbench and the patched copy's design
-description. Its vectors are release 1.3's part of the patched switching
-run, 20 switches and 31 packets, with ID as the change reads it, which
-``eco/vector_prefix.py --write-prefix switching`` cuts from the regenerated
-vectors after checking that the part is the base's run word for word (it
-fails otherwise, as on a copy with one stimulus word changed). The whole
-patched run has 23 switches and its clear sequences put frames on
-consecutive core cycles. The testbench drives them 1 ns after the pin's
-clock edge, ahead of the capture flops' clock, so in the slow timed run the
-capture flops' setup checks fail on the new frame (52 violations, each short
-by 18 to 110 ps). The interface counts the sample budget from the clock at
-the registers, which a timed run of those sequences does not meet; the
-sign-off's runs, which have no delays, cover them.
+description. Its vectors were release 1.3's part of the patched switching
+run, 20 switches and 31 packets, with ID as the change read it, cut from the
+regenerated vectors by a script that first checked that the part was the
+base's run word for word. The whole patched run had 23 switches, and its
+clear sequences put frames on consecutive core cycles. The testbench drove
+them 1 ns after the pin's clock edge, ahead of the capture flops' clock, so
+in the slow timed run the capture flops' setup checks failed on the new
+frame (52 violations, each short by 18 to 110 ps, run switching_5a).
 
 Release 2.0 moves those sequences into the limits run.
 ``make switching-drive-check`` runs a testbench run (``limits`` unless
@@ -592,9 +588,10 @@ unless the response is header 0x20030000, the ID word and trailer
 missing response, on a netlist without the revision cells, and on a run that
 ends in any other way.
 
-By default the check copies the synthesized netlist with bit 0 moved from
-its high to its low cell, as a metal change would, and expects 0x50434500.
-These make variables select another case:
+By default the check copies the synthesized netlist with bit 0 moved to the
+other cell of its pair, as a metal change would, and expects 0x50434511,
+release 2.0's base with bit 0 set. These make variables select another
+case:
 
 .. list-table::
    :header-rows: 1
@@ -610,18 +607,41 @@ These make variables select another case:
      - the revision bits whose net moves to the other cell of their pair;
        empty for the netlist as it stands
    * - REVISION_EXPECT
-     - 0x50434500
+     - 0x50434511
      - the ID value that the read must return
 
-A trial metal change that raises the revision to 0x02 moves bits 0 and 1,
-for example:
+A metal change that raises the revision from 0x10 to 0x13 moves bits 0 and
+1, for example:
 
 .. code-block:: sh
 
-   make revision-check REVISION_FLIP="0 1" REVISION_EXPECT=0x50434502
+   make revision-check REVISION_FLIP="0 1" REVISION_EXPECT=0x50434513
 
-On the synthesized netlist of commit b6adc30 (run revision_1) each case took
-about a second:
+In release 2.0 the check read, on the synthesized netlist of commit 125af08
+(run revision_4):
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - expected
+     - read
+     - result
+   * - copy with bit 0 moved
+     - 0x50434511
+     - 0x50434511
+     - pass
+   * - as it stands
+     - 0x50434510
+     - 0x50434510
+     - pass
+   * - as it stands
+     - 0x50434502
+     - 0x50434510
+     - fail, as it must
+
+Release 1.3's checks on the synthesized netlist of commit b6adc30 (run
+revision_1) each took about a second:
 
 .. list-table::
    :header-rows: 1
