@@ -368,3 +368,23 @@ masks-fault: scripts/layout/compare_masks.py
 	grep -q 'FAIL.*Activ.drawing' $(MASKS_OUT)/planted.txt
 	tail -1 $(MASKS_OUT)/planted.txt
 	@echo "masks-fault: the comparison fails on the planted square, as it must"
+
+# Capacity of the spares for a 16-bit clear of each listed register, on CAPACITY_LAYOUT. make spare-registers
+# writes the list from that layout by the chooser's rule, and spare-capacity fails where a register's clear
+# cannot find every cell within 100 um of the flop it serves.
+CAPACITY_LAYOUT ?= $(PCE_BUILD)/final
+CAPACITY_REGISTERS := scripts/layout/capacity_registers.toml
+CAPACITY_DIR ?= build/capacity
+SPARE_LEF = $(filter %_stdcell.lef,$(shell tclsh flow/pce/views.tcl lef))
+
+.PHONY: spare-registers spare-capacity
+spare-registers: $(CAPACITY_LAYOUT)/pce.def scripts/layout/choose_spares.py
+	python3 scripts/layout/choose_spares.py pick --base $< --lef $(SPARE_LEF) --out $(CAPACITY_REGISTERS) \
+	  --first "u_capture.spacing_count=the count that release 1.4's change clears" \
+	  --skip "u_clock_entry=its cells and wires stay as in release 1.1, so no change may touch them" \
+	  --skip "u_reset=its flops are single-bit synchronizers and holds, with no register to clear"
+
+spare-capacity: $(CAPACITY_LAYOUT)/pce.def $(CAPACITY_REGISTERS) scripts/layout/choose_spares.py
+	mkdir -p $(CAPACITY_DIR)
+	python3 scripts/layout/choose_spares.py capacity --base $< --lef $(SPARE_LEF) --registers $(CAPACITY_REGISTERS) \
+	  --out $(CAPACITY_DIR)/capacity.json $(CAPACITY_FLAGS)

@@ -1,82 +1,43 @@
 #!/usr/bin/env python3
-"""Spare cells for the spacing count clear"""
+"""Spare cells for a metal-only clear of a register"""
 
 import argparse
 import bisect
+import json
 import math
 import re
 import sys
 from pathlib import Path
 
 TAG = "choose_spares"
-COUNT_BITS = 16
-COUNT_FLOP = "u_capture.spacing_count\\[{bit}\\]$_DFFE_PP0P_"
-
-# Nets of release 1.3's final netlist that the clear reuses (see the run record's netlist difference):
-# _02027_ is NAND2 of the DECODE-state write and ~access_sine, so it is low on register_write; _02045_ is high
-# unless address bits 15:8 are 0, _02034_ high unless bits 7:4 are 0; net7011 is capture_valid behind two
-# inverters and two buffers, and _00108_ the Q of the spacing_ready register, which holds the ready flag
-# inverted (it resets to 0 for a ready of 1).
-REGISTER_WRITE_LOW = "_02027_"
-HIGH_BYTE_SET = "_02045_"
-BITS_7_4_SET = "_02034_"
-ADDRESS = "u_config.request_address\\[{bit}\\]"
-CAPTURE_VALID = "net7011"
-NOT_READY = "_00108_"
-
-# the revision byte to 0x02, as in the trial change
-REVISION = [
-    ("cut", "u_config.u_revision.bit0_high/L_HI", "_00241_"),
-    ("cut", "u_config.u_revision.bit0_low/L_LO", "u_config.u_revision.bit0_spare_low"),
-    ("make", "u_config.u_revision.bit0_low/L_LO", "_00241_"),
-    ("make", "u_config.u_revision.bit0_high/L_HI", "u_config.u_revision.bit0_spare_high", "u_config.u_revision.bit1_high/L_HI"),
-    ("cut", "u_config.u_revision.bit1_low/L_LO", "_00242_"),
-    ("cut", "u_config.u_revision.bit1_high/L_HI", "u_config.u_revision.bit1_spare_high"),
-    ("make", "u_config.u_revision.bit1_high/L_HI", "_00242_"),
-    ("make", "u_config.u_revision.bit1_low/L_LO", "u_config.u_revision.bit1_spare_low", "u_config.u_revision.bit0_low/L_LO"),
-]
-
-# Forms of one count bit, D = old D and not clear: a mux2 with A1 left on its low tie, or an inverter
-# ahead of a nor2, or ahead of an a21oi whose A2 stays on its high tie. The o21ai inverts with A2 and B1
-# left on their ties.
-BIT_FORMS = [
-    ("mux2", [("mux2", "A0", "old"), ("mux2", "S", "clear"), ("mux2", "X", "D")]),
-    ("inv and nor2", [("inv_0", "A", "old"), ("inv_0", "Y", "inverted"), ("nor2_0", "A", "inverted"),
-                      ("nor2_0", "B", "clear"), ("nor2_0", "Y", "D")]),
-    ("inv and nor2", [("inv_1", "A", "old"), ("inv_1", "Y", "inverted"), ("nor2_1", "A", "inverted"),
-                      ("nor2_1", "B", "clear"), ("nor2_1", "Y", "D")]),
-    ("o21ai and a21oi", [("o21ai", "A1", "old"), ("o21ai", "Y", "inverted"), ("a21oi", "A1", "inverted"),
-                         ("a21oi", "B1", "clear"), ("a21oi", "Y", "D")]),
-]
-# the decode as gates of two inputs
-NOR2 = [("nor2_0", ("A", "B"), "Y"), ("nor2_1", ("A", "B"), "Y"), ("o21ai", ("A1", "A2"), "Y"), ("a21oi", ("A1", "B1"), "Y")]
-NAND2 = [("nand2_0", ("A", "B"), "Y"), ("nand2_1", ("A", "B"), "Y")]
-INVERTER = [("inv_0", ("A",), "Y"), ("inv_1", ("A",), "Y"), ("nand2_0", ("A",), "Y"), ("nand2_1", ("A",), "Y")]
-DECODE = [
-    ("bits 2 and 0 low", "address bits 2 and 0 not both set", NAND2, ("a2", "a0")),
-    ("low bits", "address bits 2:0 are 0x5", NOR2, ("bits 2 and 0 low", "a1")),
-    ("high", "register write, address bits 15:8 zero", NOR2, ("write low", "bits 15:8 set")),
-    ("middle", "address bits 7:3 zero", NOR2, ("bits 7:4 set", "a3")),
-    ("upper", "not (write and bits 15:3 zero)", NAND2, ("high", "middle")),
-    ("low inverse", "address bits 2:0 are not 0x5", INVERTER, ("low bits",)),
-    ("clear", "spacing_clear", NOR2, ("upper", "low inverse")),
-]
-
-# The stage holds every other net's wires, so each signal pin of a spare that the change uses needs a Metal2
-# track over it that no other net's Metal2 crosses; runs change_1 to change_3 failed on four such pins. The buf of cluster 25 was reachable, but its new wire ended within Metal1 spacing of the cluster's
-# tie wire in run change_1.
-AVOID = {
-    "spare_25_buf": "A within Metal1 spacing of spare_25_high (run change_1)",
-}
-
-EXTRA_CELL_UM = 40.0
+REACH_UM = 100.0
 FANOUT_LIMIT = 8
 TRUNK_STEP_UM = 350.0
+EXTRA_CELL_UM = 10.0
+SUPPLIES = {"VDD", "VSS"}
+OUTPUTS = {"Y", "X", "Q", "Q_N", "L_HI", "L_LO"}
+SPARE = re.compile(r"spare_(\d+)_(\w+)")
+TIE = re.compile(r"spare_\d+_(high|low)")
+FLOP_MASTER = re.compile(r"sg13g2_s?dfrbpq?_\d")
+REVISION_PAIR = "u_config.u_revision.bit{bit}_{side}"
 
-MASTERS = {"inv_0": "sg13g2_inv_1", "inv_1": "sg13g2_inv_1", "nand2_0": "sg13g2_nand2_1",
-           "nand2_1": "sg13g2_nand2_1", "nor2_0": "sg13g2_nor2_1", "nor2_1": "sg13g2_nor2_1",
-           "a21oi": "sg13g2_a21oi_1", "o21ai": "sg13g2_o21ai_1", "mux2": "sg13g2_mux2_1", "buf": "sg13g2_buf_2"}
-OUTPUTS = {"Y", "X"}
+# Each spare master and the roles it can take: the input pins it uses, and the tie each other input must
+# stay on for the role to hold.
+ROLES = {
+    "sg13g2_inv_1": [("inv", ("A",), {})],
+    "sg13g2_nand2_1": [("nand2", ("A", "B"), {}), ("inv", ("A",), {"B": 1})],
+    "sg13g2_nor2_1": [("nor2", ("A", "B"), {}), ("inv", ("A",), {"B": 0})],
+    "sg13g2_a21oi_1": [("nor2", ("A1", "B1"), {"A2": 1}), ("nand2", ("A1", "A2"), {"B1": 0}),
+                       ("inv", ("A1",), {"A2": 1, "B1": 0})],
+    "sg13g2_o21ai_1": [("nor2", ("A1", "A2"), {"B1": 1}), ("nand2", ("A1", "B1"), {"A2": 0}),
+                       ("inv", ("A1",), {"A2": 0, "B1": 1})],
+    "sg13g2_xor2_1": [("inv", ("A",), {"B": 1}), ("inv", ("B",), {"A": 1})],
+    "sg13g2_mux2_1": [("clear mux", ("A0", "S"), {"A1": 0})],
+    "sg13g2_buf_2": [("buf", ("A",), {})],
+}
+# Cells with one role only go first, so that the flexible ones stay for the decode and the pairs.
+PREFERENCE = ["sg13g2_mux2_1", "sg13g2_inv_1", "sg13g2_nor2_1", "sg13g2_nand2_1", "sg13g2_xor2_1",
+              "sg13g2_a21oi_1", "sg13g2_o21ai_1", "sg13g2_buf_2"]
 
 
 class ChoiceError(Exception):
@@ -87,48 +48,59 @@ def say(text):
     print(f"{TAG}: {text}", flush=True)
 
 
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def centre(points):
+    points = list(points)
+    return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
 # layout
 
 class Layout:
-    """Places and masters of the components, and the pins of the nets that the change touches."""
+    """Places, masters, nets and Metal2 wires of a final DEF, and the cells' pins from LEF."""
 
-    def __init__(self, path):
+    def __init__(self, path, lef):
         text = Path(path).read_text()
         units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
-        if units is None:
-            raise ChoiceError(f"{path} has no UNITS")
-        self.scale = int(units.group(1))
-        self.places = {}
-        self.masters = {}
         components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
-        for name, master, x, y in re.findall(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)",
-                                             components.group(1), re.M):
+        nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+        tracks = re.search(r"^TRACKS X (-?\d+) DO \d+ STEP (\d+) LAYER Metal2 ;", text, re.M)
+        if not (units and components and nets and tracks):
+            raise ChoiceError(f"{path} lacks UNITS, COMPONENTS, NETS or Metal2 tracks")
+        self.scale = int(units.group(1))
+        self.places, self.masters, self.orients = {}, {}, {}
+        for name, master, x, y, orient in re.findall(
+                r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", components.group(1), re.M):
             self.places[name] = (int(x) / self.scale, int(y) / self.scale)
             self.masters[name] = master
-        self.orients = dict(re.findall(r"^\s*- (spare_\S+) \S+ .*?\+ FIXED \( -?\d+ -?\d+ \) (\S+)",
-                                       components.group(1), re.M))
-        tracks = re.search(r"^TRACKS X (\d+) DO \d+ STEP (\d+) LAYER Metal2 ;", text, re.M)
-        if tracks is None:
-            raise ChoiceError(f"{path} has no Metal2 tracks")
-        self.track_start, self.track_step = int(tracks.group(1)) / self.scale, int(tracks.group(2)) / self.scale
-        nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
-        self.net_of = {}
-        self.nets = set()
+            self.orients[name] = orient
+        self.track_start = int(tracks.group(1)) / self.scale
+        self.track_step = int(tracks.group(2)) / self.scale
+        self.net_of, self.pins_of = {}, {}
         self.verticals = []
         for statement in re.split(r"\n\s*- ", nets.group(1)):
             head = statement.split(None, 1)
             if not head:
                 continue
             name = head[0]
-            self.nets.add(name)
-            if not re.fullmatch(r"spare_\d\d_(high|low)", name):
-                self.verticals += self.metal2_verticals(statement)
             body = statement.split("+", 1)[0]
-            for instance, pin in re.findall(r"\( (\S+) (\S+) \)", body):
+            pins = re.findall(r"\( (\S+) (\S+) \)", body)
+            self.pins_of[name] = pins
+            for instance, pin in pins:
                 self.net_of[f"{instance}/{pin}"] = name
+            if not TIE.fullmatch(name):
+                self.verticals += self.metal2_verticals(statement)
         self.verticals.sort()
         self.vertical_x = [x for x, _, _ in self.verticals]
-        say(f"read {path}: {len(self.places)} components, {len(self.nets)} nets")
+        self.read_lef(lef)
+        say(f"read {path}: {len(self.places)} components, {len(self.pins_of)} nets")
 
     def metal2_verticals(self, statement):
         found = []
@@ -138,8 +110,7 @@ class Layout:
                 found.append((int(x) / self.scale, low / self.scale, high / self.scale))
         return found
 
-    def read_pins(self, lef):
-        """Pin rectangles of each master, from the cells' LEF."""
+    def read_lef(self, lef):
         self.sizes, self.pin_shapes = {}, {}
         for found in re.finditer(r"^MACRO (\S+)(.*?)^END \1", Path(lef).read_text(), re.S | re.M):
             size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", found.group(2))
@@ -148,6 +119,8 @@ class Layout:
                 pin.group(1): [tuple(map(float, rect)) for rect in
                                re.findall(r"RECT ([\d.-]+) ([\d.-]+) ([\d.-]+) ([\d.-]+)", pin.group(2))]
                 for pin in re.finditer(r"PIN (\S+)(.*?)END \1", found.group(2), re.S)}
+        if "sg13g2_mux2_1" not in self.pin_shapes:
+            raise ChoiceError(f"{lef} holds no sg13g2_mux2_1")
 
     def open_tracks(self, cell, pin):
         """The Metal2 tracks over a pin that no other net's Metal2 crosses within the pin's height."""
@@ -172,316 +145,666 @@ class Layout:
                 track += 1
         return found
 
-    def clusters(self):
-        found = {}
-        for name in self.places:
-            match = re.fullmatch(r"spare_(\d\d)_(\w+)", name)
-            if match:
-                found.setdefault(match.group(1), set()).add(match.group(2))
-        return found
-
     def where(self, instance):
         if instance not in self.places:
             raise ChoiceError(f"no component {instance}")
         return self.places[instance]
 
-    def driver_place(self, net):
-        """The place of the cell that drives a net, from the change's pins that it names."""
-        for pin, name in self.net_of.items():
-            if name == net and pin.rsplit("/", 1)[1] in ("Y", "X", "Q"):
-                return self.where(pin.rsplit("/", 1)[0])
-        raise ChoiceError(f"net {net} has no driver that this script knows")
+    def driver(self, net):
+        for instance, pin in self.pins_of.get(net, []):
+            if instance != "PIN" and pin in OUTPUTS:
+                return instance
+        raise ChoiceError(f"net {net} has no cell driver in the base")
+
+    def tie(self, cell, pin):
+        """1 or 0 for a pin on its cluster's high or low tie, else None."""
+        found = TIE.fullmatch(self.net_of.get(f"{cell}/{pin}", ""))
+        return None if found is None else int(found.group(1) == "high")
+
+    def clock_gate(self, flop):
+        """The clock gate above a flop, through the tree's buffers and inverters, or None for a free clock."""
+        net = self.net_of.get(f"{flop}/CLK")
+        for _ in range(64):
+            driver = next(((instance, pin) for instance, pin in self.pins_of.get(net, [])
+                           if instance != "PIN" and pin in OUTPUTS | {"GCLK"}), None)
+            if driver is None:
+                return None
+            master = self.masters.get(driver[0], "")
+            if re.match(r"sg13g2_(slgcp|lgcp)_", master):
+                return plain(driver[0])
+            if not re.match(r"sg13g2_(buf|inv|clkbuf|clkinv)_", master):
+                return None
+            net = self.net_of.get(f"{driver[0]}/A")
+        return None
+
+    def common_source(self, flops, depth=6):
+        """The net nearest the D pins that every one of the flops' input cones holds, with its depth."""
+        seen = []
+        for flop in flops:
+            found = {}
+            front = [(self.net_of.get(f"{flop}/D"), 0)]
+            while front:
+                net, level = front.pop(0)
+                if net is None or net in found:
+                    continue
+                found[net] = level
+                driver = next((instance for instance, pin in self.pins_of.get(net, [])
+                               if instance != "PIN" and pin in OUTPUTS), None)
+                if driver is None or level >= depth or FLOP_MASTER.fullmatch(self.masters.get(driver, "")):
+                    continue
+                front += [(self.net_of.get(f"{driver}/{pin}"), level + 1) for pin in
+                          self.pin_shapes.get(self.masters[driver], {}) if pin not in OUTPUTS | SUPPLIES]
+            seen.append(found)
+        common = [(max(found[net] for found in seen), net) for net in seen[0] if all(net in found for found in seen)]
+        if not common:
+            raise ChoiceError(f"the input cones of {len(flops)} flops share no net within {depth} cells")
+        return min(common)[1]
+
+    def registers(self):
+        """Flops by register name: {register: {bit: flop}}."""
+        found = {}
+        for name, master in self.masters.items():
+            if not FLOP_MASTER.fullmatch(master) or name.startswith("spare_"):
+                continue
+            stem = name.split("$", 1)[0]
+            indexed = re.fullmatch(r"(.*)\\\[(\d+)\\\]", stem)
+            register, bit = (indexed.group(1), int(indexed.group(2))) if indexed else (stem, 0)
+            found.setdefault(register, {})[bit] = name
+        return found
 
 
-def distance(a, b):
-    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+# spare cells
 
+class Spares:
+    """The base's spare gates, the roles each can take, and which of them this change has taken."""
 
-# choice
-
-class Chooser:
-    def __init__(self, layout):
+    def __init__(self, layout, avoid=(), known=None):
         self.layout = layout
         self.used = set()
-        self.listing = []
-        self.edits = []
-        self.created = set()
-
-    def spare(self, cluster, kind):
-        return f"spare_{cluster}_{kind}"
-
-    def take(self, cluster, kind, purpose, served):
-        name = self.spare(cluster, kind)
-        if name in self.used:
-            raise ChoiceError(f"{name} is taken twice")
-        if name in AVOID:
-            raise ChoiceError(f"{name} is not to be used: {AVOID[name]}")
-        if self.layout.masters.get(name) != MASTERS[kind]:
-            raise ChoiceError(f"{name} is {self.layout.masters.get(name)}, not {MASTERS[kind]}")
-        self.used.add(name)
-        far = distance(self.layout.where(name), served)
-        self.listing.append((name, MASTERS[kind], cluster, far, purpose))
-        return name
-
-    def reachable(self, name, pins):
-        """A pin left on its tie may have shared its access with one that leaves, so every signal pin of a
-        cell that the change uses must have an open track."""
-        master = self.layout.masters.get(name)
-        signals = [pin for pin in self.layout.pin_shapes.get(master, {}) if pin not in ("VDD", "VSS")]
-        return name not in AVOID and all(self.layout.open_tracks(name, pin) for pin in signals)
-
-    def nearest(self, kind, point, exclude=(), pins=()):
-        """The cluster whose spare of this kind is free, has room over the pins that it uses, and is nearest
-        to a point."""
-        best = None
-        for cluster in sorted(self.layout.clusters()):
-            name = self.spare(cluster, kind)
-            if name in self.used or cluster in exclude or name not in self.layout.places \
-                    or not self.reachable(name, pins):
+        if known is not None:
+            self.cells, self.unusable = known.cells, known.unusable
+            return
+        self.cells = {}
+        self.unusable = {}
+        for name, master in layout.masters.items():
+            found = SPARE.fullmatch(name)
+            if found is None or master not in ROLES:
                 continue
-            far = distance(self.layout.where(name), point)
-            if best is None or far < best[0]:
-                best = (far, cluster)
-        if best is None:
-            raise ChoiceError(f"no free spare {kind} is left")
-        return best[1]
+            self.cells[name] = found.group(1)
+            blocked = [pin for pin in layout.pin_shapes.get(master, {}) if pin not in SUPPLIES
+                       and not layout.open_tracks(name, pin)]
+            if name in avoid:
+                self.unusable[name] = "named on the command line"
+            elif blocked:
+                self.unusable[name] = f"no open Metal2 track over {', '.join(blocked)}"
+        say(f"{len(self.cells)} spare gates, {len(self.cells) - len(self.unusable)} with every signal pin reachable")
 
-    def gate(self, gates, point):
-        """The nearest free spare that can serve as one of the given gates: (cell, input pins, output pin)."""
-        best = None
-        for kind, pins, output in gates:
-            try:
-                cluster = self.nearest(kind, point, pins=pins + (output,))
-            except ChoiceError:
+    def roles(self, cell, wanted):
+        """The ways a spare can act as a role: [(input pins, output pin)]."""
+        master = self.layout.masters[cell]
+        output = "X" if master in ("sg13g2_mux2_1", "sg13g2_buf_2") else "Y"
+        found = []
+        for role, pins, ties in ROLES[master]:
+            if role != wanted:
                 continue
-            cell = self.spare(cluster, kind)
-            far = distance(self.layout.where(cell), point)
-            if best is None or far < best[0]:
-                best = (far, cell, pins, output)
-        if best is None:
-            raise ChoiceError(f"no free spare for any of {', '.join(kind for kind, _, _ in gates)}")
-        return best[1:]
+            if all(self.layout.tie(cell, pin) == value for pin, value in ties.items()) \
+                    and all(self.layout.tie(cell, pin) is not None for pin in pins):
+                found.append((pins, output))
+        return found
 
-    def connect(self, cell, pin, net, new=False):
-        """Move a spare input or output onto a net, cutting it off its tie first."""
-        full = f"{cell}/{pin}"
-        tie = self.layout.net_of.get(full)
-        if pin not in OUTPUTS:
-            if tie is None or not re.fullmatch(r"spare_\d\d_(high|low)", tie):
-                raise ChoiceError(f"{full} is on {tie}, not on its cluster's tie")
-            self.edits.append(("cut", full, tie))
-        elif tie is not None:
-            raise ChoiceError(f"{full} drives {tie} already")
-        if new:
-            self.created.add(net)
-        elif net not in self.layout.nets and net not in self.created:
-            raise ChoiceError(f"no net {net}")
-        self.edits.append(("make", full, net, new))
+    def free(self, wanted, exclude=()):
+        """Usable free spares that can take a role, in order of preference."""
+        names = [name for name in self.cells if name not in self.used and name not in self.unusable
+                 and name not in exclude and self.roles(name, wanted)]
+        return sorted(names, key=lambda name: (PREFERENCE.index(self.layout.masters[name]), name))
 
-    def output(self, cell, pin):
-        net = f"{cell}_{pin.lower()}"
-        self.connect(cell, pin, net, new=True)
-        return net
+    def nearest(self, wanted, point, exclude=()):
+        names = self.free(wanted, exclude)
+        if not names:
+            raise ChoiceError(f"no free spare is left for a {wanted}")
+        return min(names, key=lambda name: (distance(self.layout.where(name), point),
+                                            PREFERENCE.index(self.layout.masters[name])))
 
-
-def choose(arguments):
-    layout = Layout(arguments.base)
-    layout.read_pins(arguments.lef)
-    chooser = Chooser(layout)
-    for net in (REGISTER_WRITE_LOW, HIGH_BYTE_SET, BITS_7_4_SET, CAPTURE_VALID, NOT_READY,
-                *(ADDRESS.format(bit=bit) for bit in range(4))):
-        if net not in layout.nets:
-            raise ChoiceError(f"the base has no net {net}")
-
-    # decode the write of SPACING_COUNT next to the configuration unit's address terms
-    sources = [layout.driver_place(net) for net in (REGISTER_WRITE_LOW, HIGH_BYTE_SET, BITS_7_4_SET, ADDRESS.format(bit=1))]
-    centre = (sum(x for x, _ in sources) / len(sources), sum(y for _, y in sources) / len(sources))
-    nets = {f"a{bit}": ADDRESS.format(bit=bit) for bit in range(4)}
-    nets |= {"write low": REGISTER_WRITE_LOW, "bits 15:8 set": HIGH_BYTE_SET, "bits 7:4 set": BITS_7_4_SET}
-    drivers = {}
-    for role, purpose, gates, inputs in DECODE:
-        points = [layout.where(drivers[source]) for source in inputs if source in drivers] or [centre]
-        point = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
-        cell, pins, output = chooser.gate(gates, point)
-        cluster, kind = cell.split("_", 2)[1:]
-        chooser.take(cluster, kind, purpose, point)
-        drivers[role] = cell
-        for pin, source in zip(pins, inputs):
-            chooser.connect(cell, pin, nets[source])
-        nets[role] = chooser.output(cell, output)
-    clear_gate = cell
-    clear_net = nets["clear"]
-    say(f"decode ends in {clear_gate}, {distance(layout.where(clear_gate), centre):.1f} um from its sources")
-
-    # count bits: each form in each cluster, cheapest first, bit 0 on a mux2 since it loads the drop
-    flops = {bit: COUNT_FLOP.format(bit=bit) for bit in range(COUNT_BITS)}
-    old = {}
-    for bit, flop in flops.items():
-        old[bit] = layout.net_of.get(f"{flop}/D")
-        if old[bit] is None:
-            raise ChoiceError(f"no D net on {flop}")
-    west = {bit: layout.where(flop) for bit, flop in flops.items()}
-    options = []
-    for cluster in sorted(layout.clusters()):
-        for index, (form, pins) in enumerate(BIT_FORMS):
-            cells = {kind for kind, _, _ in pins}
-            if not all(chooser.reachable(chooser.spare(cluster, kind), [pin for used, pin, _ in pins if used == kind])
-                       for kind in cells):
-                continue
-            place = layout.where(chooser.spare(cluster, pins[-1][0]))
-            for bit in range(COUNT_BITS):
-                if bit == 0 and form != "mux2":
+    def bit_forms(self, exclude=()):
+        """Disjoint ways to clear one bit, cluster by cluster: a mux2, or an inverter ahead of a NOR."""
+        forms = []
+        clusters = {}
+        for name, cluster in self.cells.items():
+            if name not in self.used and name not in self.unusable and name not in exclude:
+                clusters.setdefault(cluster, []).append(name)
+        for cluster, names in sorted(clusters.items()):
+            names.sort(key=lambda name: (PREFERENCE.index(self.layout.masters[name]), name))
+            taken = set()
+            for name in names:
+                if self.roles(name, "clear mux"):
+                    forms.append(("mux2", (name,)))
+                    taken.add(name)
+            nors = [name for name in names if name not in taken and self.roles(name, "nor2")]
+            for nor in nors:
+                if nor in taken:
                     continue
-                cost = distance(place, west[bit]) + EXTRA_CELL_UM * (len(cells) - 1)
-                options.append((cost, bit, (cluster, index), form, pins))
+                inverter = next((name for name in names if name not in taken and name != nor
+                                 and self.roles(name, "inv")), None)
+                if inverter is None:
+                    break
+                forms.append(("inverter and NOR", (inverter, nor)))
+                taken |= {inverter, nor}
+        return forms
 
-    # Bit 0 first, then each time the bit that would lose most by waiting for its next best form.
-    placed = {}
-    taken_forms = set()
-    while len(placed) < COUNT_BITS:
-        best = {}
-        for cost, bit, key, form, pins in options:
-            if bit in placed or key in taken_forms:
+
+# assignment
+
+def matching(costs, limit):
+    """A matching of every row to its own column with each cost within the limit, or None (augmenting paths)."""
+    match = {}
+
+    def augment(row, seen):
+        for column, cost in enumerate(costs[row]):
+            if cost <= limit and column not in seen:
+                seen.add(column)
+                if column not in match or augment(match[column], seen):
+                    match[column] = row
+                    return True
+        return False
+
+    for row in range(len(costs)):
+        if not augment(row, set()):
+            return None
+    return {row: column for column, row in match.items()}
+
+
+def least_sum(costs):
+    """The assignment of rows to distinct columns with the least total cost (Hungarian method)."""
+    rows, columns = len(costs), len(costs[0])
+    u, v = [0.0] * (rows + 1), [0.0] * (columns + 1)
+    owner, way = [0] * (columns + 1), [0] * (columns + 1)
+    for row in range(1, rows + 1):
+        owner[0] = row
+        column = 0
+        least = [math.inf] * (columns + 1)
+        used = [False] * (columns + 1)
+        while True:
+            used[column] = True
+            current, step, next_column = owner[column], math.inf, 0
+            for other in range(1, columns + 1):
+                if not used[other]:
+                    reduced = costs[current - 1][other - 1] - u[current] - v[other]
+                    if reduced < least[other]:
+                        least[other], way[other] = reduced, column
+                    if least[other] < step:
+                        step, next_column = least[other], other
+            for other in range(columns + 1):
+                if used[other]:
+                    u[owner[other]] += step
+                    v[other] -= step
+                else:
+                    least[other] -= step
+            column = next_column
+            if owner[column] == 0:
+                break
+        while column:
+            previous = way[column]
+            owner[column] = owner[previous]
+            column = previous
+    return {owner[column] - 1: column - 1 for column in range(1, columns + 1) if owner[column]}
+
+
+def assign_bits(layout, spares, flops, reach):
+    """Forms for the bits: the least worst distance first, then the least total within the reach if it can be
+    met, else within that worst distance. Returns ({bit: (form, cells)}, worst distance, forms in reach)."""
+    bits = sorted(flops)
+    forms = spares.bit_forms()
+    if len(forms) < len(bits):
+        raise ChoiceError(f"only {len(forms)} bit forms are left for {len(bits)} bits")
+    far = [[max(distance(layout.where(cell), layout.where(flops[bit])) for cell in cells) for _, cells in forms]
+           for bit in bits]
+    in_reach = sum(1 for column in range(len(forms)) if any(far[row][column] <= reach for row in range(len(bits))))
+    limits = sorted({value for row in far for value in row})
+    low, high = 0, len(limits) - 1
+    while low < high:
+        middle = (low + high) // 2
+        if matching(far, limits[middle]) is None:
+            low = middle + 1
+        else:
+            high = middle
+    worst = limits[low]
+    bound = max(worst, reach)
+    costs = [[far[row][column] + EXTRA_CELL_UM * (len(forms[column][1]) - 1) if far[row][column] <= bound
+              else 1e9 for column in range(len(forms))] for row in range(len(bits))]
+    chosen = least_sum(costs)
+    if any(costs[row][column] >= 1e9 for row, column in chosen.items()):
+        chosen = matching(far, worst)
+    return {bits[row]: forms[column] for row, column in chosen.items()}, worst, in_reach
+
+
+def group_buffers(layout, spares, loads):
+    """Buffers for the clear, each driving at most the fanout limit, nearest the centre of the flops it serves:
+    [(buffer, [bits], distance to that centre, centre)]. loads is {bit: flop}."""
+    groups = []
+
+    def split(bits):
+        points = [layout.where(loads[bit]) for bit in bits]
+        if len(bits) > FANOUT_LIMIT:
+            spread_x = max(x for x, _ in points) - min(x for x, _ in points)
+            spread_y = max(y for _, y in points) - min(y for _, y in points)
+            axis = 0 if spread_x > spread_y else 1
+            ordered = sorted(bits, key=lambda bit: layout.where(loads[bit])[axis])
+            half = len(ordered) // 2
+            split(ordered[:half])
+            split(ordered[half:])
+            return
+        middle = centre(points)
+        best = spares.nearest("buf", middle)
+        spares.used.add(best)
+        groups.append((best, sorted(bits), distance(layout.where(best), middle), middle))
+
+    split(sorted(loads))
+    return groups
+
+
+# capacity
+
+def capacity(layout, entries, reach, avoid):
+    """Per register: whether a 16-bit clear finds every cell within the reach, its worst distance, and the number
+    of bit forms within the reach."""
+    registers = layout.registers()
+    results = []
+    known = Spares(layout, avoid)
+    for entry in entries:
+        name = entry["register"]
+        escaped = name.replace("[", "\\[").replace("]", "\\]")
+        if escaped not in registers:
+            raise ChoiceError(f"the base has no register {name}")
+        flops = {bit: registers[escaped][bit] for bit in entry["bits"] if bit in registers[escaped]}
+        if len(flops) != len(entry["bits"]):
+            raise ChoiceError(f"{name} lacks some of bits {entry['bits'][0]} to {entry['bits'][-1]}")
+        spares = Spares(layout, known=known)
+        chosen, worst, in_reach = assign_bits(layout, spares, flops, reach)
+        for _, cells in chosen.values():
+            spares.used.update(cells)
+        loads = dict(flops)
+        groups = group_buffers(layout, spares, loads)
+        buffer_worst = max(group[2] for group in groups)
+        two_cell = sum(1 for form, _ in chosen.values() if form != "mux2")
+        clusters = sorted({spares.cells[cells[0]] for _, cells in chosen.values()})
+        points = [layout.where(flop) for flop in flops.values()]
+        span = (max(x for x, _ in points) - min(x for x, _ in points)) + (max(y for _, y in points) - min(y for _, y in points))
+        verdict = worst <= reach and buffer_worst <= reach
+        gates = sorted({layout.clock_gate(flop) or "free" for flop in flops.values()})
+        results.append({"register": name, "unit": entry["unit"], "bits": len(flops), "span_um": round(span, 1),
+                        "forms_in_reach": in_reach, "worst_um": round(worst, 1), "buffers": len(groups),
+                        "buffer_worst_um": round(buffer_worst, 1), "two_cell_bits": two_cell,
+                        "clusters": clusters, "clock": ", ".join(gates), "met": verdict})
+        say(f"{name}: {'met' if verdict else 'NOT met'}, worst {worst:.1f} um for the bits and {buffer_worst:.1f} um for "
+            f"{len(groups)} buffers, {in_reach} bit forms within {reach:.0f} um, {two_cell} bits on two cells, "
+            f"clusters {' '.join(clusters)}, clock {', '.join(gates)}")
+    return results
+
+
+def pick_registers(layout, skip, first):
+    """The registers given first, then per unit another register: one of exactly 16 bits, the most compact if
+    there are several, else the widest, with its 16 lowest bits."""
+    registers_of = layout.registers()
+    picks = []
+    for name, reason in first.items():
+        escaped = name.replace("[", "\\[").replace("]", "\\]")
+        if escaped not in registers_of:
+            raise ChoiceError(f"the base has no register {name}")
+        picks.append({"unit": name.split(".", 1)[0], "register": name, "bits": sorted(registers_of[escaped])[:16],
+                      "reason": reason})
+    units = {}
+    for register, bits in registers_of.items():
+        if plain(register) in first:
+            continue
+        unit = register.split(".", 1)[0]
+        units.setdefault(unit, []).append((register, bits))
+    for unit, registers in sorted(units.items()):
+        if unit in skip:
+            continue
+
+        def span(bits):
+            points = [layout.where(flop) for flop in bits.values()]
+            return (max(x for x, _ in points) - min(x for x, _ in points)) + \
+                   (max(y for _, y in points) - min(y for _, y in points))
+
+        exact = [(span(bits), register, bits) for register, bits in registers if sorted(bits) == list(range(16))]
+        if exact:
+            size, register, bits = min(exact)
+            reason = (f"exactly 16 bits, the most compact of {len(exact)} such registers ({size:.0f} um of flop span)"
+                      if len(exact) > 1 else "the unit's only register of exactly 16 bits")
+        else:
+            width, register, bits = max((len(bits), register, bits) for register, bits in registers)
+            reason = f"no register of exactly 16 bits; the widest, {width} bits, of which the 16 lowest"
+        picks.append({"unit": unit, "register": plain(register), "bits": sorted(bits)[:16], "reason": reason})
+    return picks
+
+
+def read_registers(path):
+    import tomllib
+    entries = tomllib.loads(Path(path).read_text()).get("register", [])
+    if not entries:
+        raise ChoiceError(f"{path} lists no register")
+    for entry in entries:
+        if not {"unit", "register", "bits", "reason"} <= set(entry):
+            raise ChoiceError(f"{path}: an entry lacks unit, register, bits or reason")
+        first, last = entry["bits"]
+        entry["bits"] = list(range(first, last + 1))
+    return entries
+
+
+def write_registers(path, picks, skip, base):
+    lines = [f"# Generated by scripts/layout/choose_spares.py pick from {Path(base).name}; do not edit.", ""]
+    for unit, reason in skip.items():
+        lines.append(f"# {unit} is left out: {reason}")
+    lines.append("")
+    for pick in picks:
+        lines += ["[[register]]", f'unit = "{pick["unit"]}"', f'register = "{pick["register"]}"',
+                  f'bits = [{pick["bits"][0]}, {pick["bits"][-1]}]', f'reason = "{pick["reason"]}"', ""]
+    Path(path).write_text("\n".join(lines))
+    say(f"wrote {path} with {len(picks)} registers")
+
+
+# change
+
+class Change:
+    """Cuts and makes of a change file, and the spares it takes with their distances."""
+
+    def __init__(self, layout, spares):
+        self.layout, self.spares = layout, spares
+        self.edits, self.listing, self.created = [], [], set()
+
+    def take(self, cell, purpose, served):
+        if cell in self.spares.used:
+            raise ChoiceError(f"{cell} is taken twice")
+        self.spares.used.add(cell)
+        self.listing.append((cell, self.layout.masters[cell], self.spares.cells[cell],
+                             distance(self.layout.where(cell), served), purpose))
+
+    def connect(self, cell, pin, net):
+        full = f"{cell}/{pin}"
+        current = self.layout.net_of.get(full)
+        if pin in OUTPUTS:
+            if current is not None:
+                raise ChoiceError(f"{full} drives {current} already")
+            self.created.add(net)
+            self.edits.append(("make", full, net, True, None))
+            return
+        if current is None or not TIE.fullmatch(current):
+            raise ChoiceError(f"{full} is on {current}, not on its cluster's tie")
+        if net not in self.layout.pins_of and net not in self.created:
+            raise ChoiceError(f"no net {net}")
+        self.edits.append(("cut", full, current, False, None))
+        self.edits.append(("make", full, net, False, None))
+
+    def gate(self, role, inputs, purpose, served):
+        """Take the nearest spare that acts as a role, wire its inputs, and return its new output net."""
+        cell = self.spares.nearest(role, served)
+        pins, output = self.spares.roles(cell, role)[0]
+        self.take(cell, purpose, served)
+        for pin, net in zip(pins, inputs):
+            self.connect(cell, pin, net)
+        net = f"{cell}_{output.lower()}"
+        self.connect(cell, output, net)
+        return net, cell
+
+    def revision(self, value):
+        """Move each revision bit that differs from the value to the other cell of its pair."""
+        bits = {}
+        spare_pads = {"high": [], "low": []}
+        for bit in range(8):
+            high = REVISION_PAIR.format(bit=bit, side="high")
+            low = REVISION_PAIR.format(bit=bit, side="low")
+            nets = {"high": self.layout.net_of.get(f"{high}/L_HI"), "low": self.layout.net_of.get(f"{low}/L_LO")}
+            if None in nets.values():
+                raise ChoiceError(f"revision bit {bit} has an open cell in the base")
+            spare = [side for side, net in nets.items() if net.endswith(f"bit{bit}_spare_{side}")]
+            if len(spare) != 1:
+                raise ChoiceError(f"revision bit {bit}: cannot tell which cell drives it")
+            bits[bit] = ("low" if spare[0] == "high" else "high", nets)
+            pin = f"{high}/L_HI" if spare[0] == "high" else f"{low}/L_LO"
+            spare_pads[spare[0]].append(pin)
+        for bit, (side, nets) in bits.items():
+            wanted = "high" if value >> bit & 1 else "low"
+            if wanted == side:
                 continue
-            best.setdefault(bit, []).append((cost, key, form, pins))
-        if not best:
-            raise ChoiceError("the spares run out before every count bit has a form")
-        regret = {bit: (sorted(choices, key=lambda choice: choice[0])[1][0] if len(choices) > 1 else math.inf)
-                  - min(choice[0] for choice in choices) for bit, choices in best.items()}
-        bit = 0 if 0 in best else max(regret, key=lambda bit: (regret[bit], -bit))
-        cost, key, form, pins = min(best[bit], key=lambda choice: choice[0])
-        placed[bit] = (key[0], form, pins)
-        taken_forms.add(key)
-    clusters = sorted({cluster for cluster, _, _ in placed.values()})
-    say(f"count bits in clusters {' '.join(clusters)}")
-    short = [bit for bit, (_, form, _) in placed.items() if form != "mux2"]
-    if short:
-        say(f"finding: {len(short)} of {COUNT_BITS} bits take two cells, since each cluster has one mux2")
+            pins = {"high": f"{REVISION_PAIR.format(bit=bit, side='high')}/L_HI",
+                    "low": f"{REVISION_PAIR.format(bit=bit, side='low')}/L_LO"}
+            pad = next((pin for pin in spare_pads[side] if not pin.startswith(f"u_config.u_revision.bit{bit}_")),
+                       None)
+            if pad is None:
+                raise ChoiceError(f"revision bit {bit}: no unused {side} cell to copy a pad from")
+            self.edits += [("cut", pins[side], nets[side], False, None),
+                           ("cut", pins[wanted], nets[wanted], False, None),
+                           ("make", pins[wanted], nets[side], False, None),
+                           ("make", pins[side], f"u_config.u_revision.bit{bit}_spare_{side}", True, pad)]
+            say(f"revision bit {bit} moves from its {side} cell to its {wanted} cell")
 
-    # Group the bit clusters from south to north so that no buffer drives more than the kit's fanout limit,
-    # which the sign-off's electrical check holds every pin to (run timing5 found 12 loads on one).
-    loads = {cluster: sum(1 for placed_cluster, _, _ in placed.values() if placed_cluster == cluster)
-             for cluster in clusters}
-    groups = {}
-    group = []
-    for cluster in sorted(clusters, key=lambda cluster: layout.where(chooser.spare(cluster, "mux2"))[1]):
-        if group and sum(loads[member] for member in group) + loads[cluster] > FANOUT_LIMIT:
-            groups[f"group {len(groups) + 1}"] = group
-            group = []
-        group.append(cluster)
-    groups[f"group {len(groups) + 1}"] = group
-    group_of = {cluster: name for name, members in groups.items() for cluster in members}
-    if len(groups) > FANOUT_LIMIT:
-        raise ChoiceError(f"{len(groups)} bit groups are more than one trunk buffer may drive")
-    leaf = {}
-    for group, members in sorted(groups.items()):
-        points = [layout.where(chooser.spare(cluster, "mux2")) for cluster in members]
-        point = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
-        leaf[group] = (chooser.nearest("buf", point, pins=("A", "X")), point)
-    west_end = (sum(point[0] for _, point in leaf.values()) / len(leaf),
-                sum(point[1] for _, point in leaf.values()) / len(leaf))
-    start = layout.where(clear_gate)
-    steps = max(1, math.ceil(distance(start, west_end) / TRUNK_STEP_UM))
-    net = clear_net
-    trunk_clusters = {cluster for cluster, _ in leaf.values()}
-    for step in range(steps):
-        fraction = step / steps
-        point = (start[0] + (west_end[0] - start[0]) * fraction, start[1] + (west_end[1] - start[1]) * fraction)
-        cluster = chooser.nearest("buf", point, exclude=trunk_clusters, pins=("A", "X"))
-        trunk_clusters.add(cluster)
-        buffer = chooser.take(cluster, "buf", f"clear trunk, stage {step + 1}", point)
-        chooser.connect(buffer, "A", net)
-        net = chooser.output(buffer, "X")
-    trunk_end = net
-    group_net = {}
-    for group, (cluster, point) in sorted(leaf.items()):
-        buffer = chooser.take(cluster, "buf", f"clear to bit clusters {' '.join(groups[group])}", point)
-        chooser.connect(buffer, "A", trunk_end)
-        group_net[group] = chooser.output(buffer, "X")
+    def decode(self, terms):
+        """An AND of terms (net, level) from two-input gates, nearest their drivers; returns an active-high net."""
+        signals = [(net, level, self.layout.where(self.layout.driver(net))) for net, level in terms]
+        while len(signals) > 1 or signals[0][1] == 0:
+            if len(signals) == 1:
+                net, _, place = signals.pop()
+                net, cell = self.gate("inv", (net,), "clear, inverted to active high", place)
+                signals.append((net, 1, self.layout.where(cell)))
+                continue
+            pairs = [(distance(a[2], b[2]), i, j) for i, a in enumerate(signals) for j, b in enumerate(signals)
+                     if i < j and a[1] == b[1]]
+            if not pairs:
+                net, level, place = signals.pop()
+                net, cell = self.gate("inv", (net,), f"{plain(net)} inverted", place)
+                signals.append((net, 1 - level, self.layout.where(cell)))
+                continue
+            _, i, j = min(pairs)
+            a, b = signals[i], signals[j]
+            signals = [signal for k, signal in enumerate(signals) if k not in (i, j)]
+            role = "nor2" if a[1] == 0 else "nand2"
+            net, cell = self.gate(role, (a[0], b[0]), f"{role} of {plain(a[0])} and {plain(b[0])}",
+                                  centre((a[2], b[2])))
+            signals.append((net, 1 if role == "nor2" else 0, self.layout.where(cell)))
+        return signals[0][0], signals[0][2]
 
-    # frame_dropped for bit 0, from capture_valid and the inverted ready flag
-    bit0_cluster = placed[0][0]
-    served = west[0]
-    dropped_low = chooser.take(bit0_cluster, "nand2_0", "not frame_dropped", served)
-    chooser.connect(dropped_low, "A", CAPTURE_VALID)
-    chooser.connect(dropped_low, "B", NOT_READY)
-    dropped_low_net = chooser.output(dropped_low, "Y")
-    dropped = chooser.take(bit0_cluster, "nand2_1", "frame_dropped, B on its high tie", served)
-    chooser.connect(dropped, "A", dropped_low_net)
-    dropped_net = chooser.output(dropped, "Y")
+    def clear(self, register, flops, source, reach):
+        """Each bit loads clear ? 0 : old D, with the clear fanned out through buffers from the source net."""
+        net, start = source
+        old = {}
+        for bit, flop in flops.items():
+            old[bit] = self.layout.net_of.get(f"{flop}/D")
+            if old[bit] is None:
+                raise ChoiceError(f"{flop} has no D net")
+        chosen, worst, in_reach = assign_bits(self.layout, self.spares, flops, reach)
+        for _, cells in chosen.values():
+            self.spares.used.update(cells)
+        say(f"{register}: bit forms worst {worst:.1f} um, {in_reach} forms within {reach:.0f} um")
+        groups = group_buffers(self.layout, self.spares, flops)
+        for buffer, *_ in groups:
+            self.spares.used.discard(buffer)
+        for _, cells in chosen.values():
+            self.spares.used.difference_update(cells)
 
-    # the bit gates
-    for bit in range(COUNT_BITS):
-        cluster, form, pins = placed[bit]
-        inverted = None
-        for kind, pin, role in pins:
-            cell = chooser.spare(cluster, kind)
-            if cell not in chooser.used:
-                chooser.take(cluster, kind, f"spacing_count[{bit}], {form}", west[bit])
-            if role == "old":
-                chooser.connect(cell, pin, old[bit])
-            elif role == "clear":
-                chooser.connect(cell, pin, group_net[group_of[cluster]])
-            elif role == "inverted" and pin in OUTPUTS:
-                inverted = chooser.output(cell, pin)
-            elif role == "inverted":
-                chooser.connect(cell, pin, inverted)
-            elif role == "D":
-                new = chooser.output(cell, pin)
-                chooser.edits.append(("cut", f"{flops[bit]}/D", old[bit]))
-                chooser.edits.append(("make", f"{flops[bit]}/D", new, False))
-        if bit == 0:
-            chooser.connect(chooser.spare(cluster, "mux2"), "A1", dropped_net)
-    write_change(arguments.out, chooser, arguments)
-    write_listing(arguments.listing, chooser)
-    say(f"{len(chooser.used)} spares, {sum(edit[0] == 'cut' for edit in chooser.edits) + 4} cuts and "
-        f"{sum(edit[0] == 'make' for edit in chooser.edits) + 4} makes with the revision")
-    return 0
+        # trunk from the source towards the groups
+        end = centre(middle for *_, middle in groups)
+        steps = math.floor(distance(start, end) / TRUNK_STEP_UM)
+        group_cells = {buffer for buffer, *_ in groups}
+        for step in range(steps):
+            fraction = (step + 1) / (steps + 1)
+            point = (start[0] + (end[0] - start[0]) * fraction, start[1] + (end[1] - start[1]) * fraction)
+            buffer = self.spares.nearest("buf", point, exclude=group_cells)
+            self.take(buffer, f"clear trunk, stage {step + 1}", point)
+            self.connect(buffer, "A", net)
+            net = f"{buffer}_x"
+            self.connect(buffer, "X", net)
+        group_net = {}
+        for buffer, bits, far, middle in groups:
+            self.take(buffer, f"clear to bits {', '.join(map(str, bits))}", middle)
+            self.connect(buffer, "A", net)
+            self.connect(buffer, "X", f"{buffer}_x")
+            group_net.update({bit: f"{buffer}_x" for bit in bits})
+
+        # the bit gates
+        for bit in sorted(flops):
+            form, cells = chosen[bit]
+            served = self.layout.where(flops[bit])
+            flop_pin = f"{flops[bit]}/D"
+            if form == "mux2":
+                (mux,) = cells
+                self.take(mux, f"{register}[{bit}], mux2", served)
+                pins, output = self.spares.roles(mux, "clear mux")[0]
+                self.connect(mux, pins[0], old[bit])
+                self.connect(mux, pins[1], group_net[bit])
+                new = f"{mux}_{output.lower()}"
+                self.connect(mux, output, new)
+            else:
+                inverter, nor = cells
+                self.take(inverter, f"{register}[{bit}], inverter", served)
+                self.take(nor, f"{register}[{bit}], NOR", served)
+                pins, output = self.spares.roles(inverter, "inv")[0]
+                self.connect(inverter, pins[0], old[bit])
+                inverted = f"{inverter}_{output.lower()}"
+                self.connect(inverter, output, inverted)
+                pins, output = self.spares.roles(nor, "nor2")[0]
+                self.connect(nor, pins[0], inverted)
+                self.connect(nor, pins[1], group_net[bit])
+                new = f"{nor}_{output.lower()}"
+                self.connect(nor, output, new)
+            self.edits.append(("cut", flop_pin, old[bit], False, None))
+            self.edits.append(("make", flop_pin, new, False, None))
 
 
 def quoted(text):
     return f"'{text}'" if "\\" in text else f'"{text}"'
 
 
-def write_change(path, chooser, arguments):
-    lines = [f"# Generated by scripts/layout/choose_spares.py from {Path(arguments.base).name}; do not edit.",
-             'title = "release 1.4: a write of SPACING_COUNT clears the drop count, and revision 0x02"', ""]
-    lines.append("# revision byte to 0x02")
-    for edit in REVISION:
-        lines += [f"[[{edit[0]}]]", f"pin = {quoted(edit[1])}", f"net = {quoted(edit[2])}"]
-        if len(edit) == 4:
-            lines += ["new = true", f"pad = {quoted(edit[3])}"]
-        lines.append("")
-    lines.append("# spacing clear and the count bits")
-    for edit in sorted((edit for edit in chooser.edits if edit[0] == "cut"), key=lambda edit: edit[1]):
-        lines += ["[[cut]]", f"pin = {quoted(edit[1])}", f"net = {quoted(edit[2])}", ""]
-    for edit in (edit for edit in chooser.edits if edit[0] == "make"):
-        lines += ["[[make]]", f"pin = {quoted(edit[1])}", f"net = {quoted(edit[2])}"]
-        if edit[3]:
-            lines.append("new = true")
-        lines.append("")
+def write_change(path, change, title, base):
+    lines = [f"# Generated by scripts/layout/choose_spares.py from {Path(base).name}; do not edit.",
+             f"title = {quoted(title)}", ""]
+    for kind in ("cut", "make"):
+        for _, pin, net, new, pad in (edit for edit in change.edits if edit[0] == kind):
+            lines += [f"[[{kind}]]", f"pin = {quoted(pin)}", f"net = {quoted(net)}"]
+            if new and kind == "make":
+                lines.append("new = true")
+            if pad:
+                lines.append(f"pad = {quoted(pad)}")
+            lines.append("")
     Path(path).write_text("\n".join(lines))
-    say(f"wrote {path}")
+    say(f"wrote {path}: {sum(edit[0] == 'cut' for edit in change.edits)} cuts, "
+        f"{sum(edit[0] == 'make' for edit in change.edits)} makes, {len(change.listing)} spares")
 
 
-def write_listing(path, chooser):
-    lines = [f"{'spare':<22} {'master':<22} {'cluster':>7} {'distance um':>12}  use"]
-    for name, master, cluster, far, purpose in chooser.listing:
-        lines.append(f"{name:<22} {master:<22} {cluster:>7} {far:>12.1f}  {purpose}")
+def write_listing(path, change):
+    lines = [f"{'spare':<26} {'master':<16} {'cluster':>7} {'distance um':>12}  use"]
+    for name, master, cluster, far, purpose in change.listing:
+        lines.append(f"{name:<26} {master:<16} {cluster:>7} {far:>12.1f}  {purpose}")
     Path(path).write_text("\n".join(lines) + "\n")
     for line in lines:
         say(line)
 
 
+# commands
+
+def parse_term(text):
+    found = re.fullmatch(r"(\S+)=([01])", text)
+    if found is None:
+        raise ChoiceError(f"term {text!r} is not NET=0 or NET=1")
+    return found.group(1), int(found.group(2))
+
+
+def run_clear(arguments):
+    layout = Layout(arguments.base, arguments.lef)
+    spares = Spares(layout, arguments.avoid)
+    change = Change(layout, spares)
+    if arguments.revision is not None:
+        change.revision(int(arguments.revision, 0))
+    registers = layout.registers()
+    escaped = arguments.register.replace("[", "\\[").replace("]", "\\]")
+    if escaped not in registers:
+        raise ChoiceError(f"the base has no register {arguments.register}")
+    first, last = arguments.bits
+    flops = {bit: registers[escaped][bit] for bit in range(first, last + 1) if bit in registers[escaped]}
+    if len(flops) != last - first + 1:
+        raise ChoiceError(f"{arguments.register} lacks some of bits {first} to {last}")
+
+    # The clear comes from a net of the base, from the source that another register's clear has in the base,
+    # or from a decode of terms. A source behind an inverter is taken at the inverter's input, since a decode
+    # ends active high there; the equivalence check confirms the polarity.
+    if arguments.clear_like:
+        like = registers.get(arguments.clear_like.replace("[", "\\[").replace("]", "\\]"))
+        if not like:
+            raise ChoiceError(f"the base has no register {arguments.clear_like}")
+        arguments.clear_net = layout.common_source(like.values())
+        driver = layout.driver(arguments.clear_net)
+        if layout.masters[driver].startswith("sg13g2_inv_"):
+            arguments.clear_net = layout.net_of[f"{driver}/A"]
+        say(f"the clear of {arguments.clear_like} is {plain(arguments.clear_net)} in the base")
+    if arguments.clear_net:
+        if arguments.clear_net not in layout.pins_of:
+            raise ChoiceError(f"the base has no net {arguments.clear_net}")
+        source = (arguments.clear_net, layout.where(layout.driver(arguments.clear_net)))
+    else:
+        terms = [parse_term(term) for term in arguments.term]
+        if not terms:
+            raise ChoiceError("give --clear-net or at least one --term")
+        source = change.decode(terms)
+    change.clear(plain(arguments.register), flops, source, arguments.reach)
+    write_change(arguments.out, change, arguments.title, arguments.base)
+    write_listing(arguments.listing, change)
+    worst = max(far for *_, far, purpose in change.listing if "trunk" not in purpose)
+    say(f"worst distance of a bit cell or group buffer: {worst:.1f} um")
+    return 0
+
+
+def run_capacity(arguments):
+    layout = Layout(arguments.base, arguments.lef)
+    entries = read_registers(arguments.registers)
+    results = capacity(layout, entries, arguments.reach, arguments.avoid)
+    Path(arguments.out).write_text(json.dumps({"base": Path(arguments.base).name, "reach_um": arguments.reach,
+                                               "registers": results}, indent=1) + "\n")
+    met = sum(result["met"] for result in results)
+    say(f"{met} of {len(results)} registers met within {arguments.reach:.0f} um, wrote {arguments.out}")
+    least = min(results, key=lambda result: (result["met"], result["forms_in_reach"], -result["worst_um"]))
+    say(f"least capacity: {least['register']} ({least['forms_in_reach']} forms, worst {least['worst_um']} um)")
+    return 0 if met == len(results) or arguments.report_only else 1
+
+
+def run_pick(arguments):
+    layout = Layout(arguments.base, arguments.lef)
+    skip = dict(item.split("=", 1) for item in arguments.skip)
+    first = dict(item.split("=", 1) for item in arguments.first)
+    picks = pick_registers(layout, skip, first)
+    write_registers(arguments.out, picks, skip, arguments.base)
+    for pick in picks:
+        say(f"{pick['unit']}: {pick['register']}, {pick['reason']}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--base", required=True, help="the final DEF of the release")
-    parser.add_argument("--lef", required=True, help="the standard cells' LEF")
-    parser.add_argument("--out", required=True, help="the change file to write")
-    parser.add_argument("--listing", required=True, help="the spares by type, cluster and distance")
+    commands = parser.add_subparsers(dest="command", required=True)
+    for name in ("clear", "capacity", "pick"):
+        command = commands.add_parser(name)
+        command.add_argument("--base", required=True, help="the final DEF of the base")
+        command.add_argument("--lef", required=True, help="the standard cells' LEF")
+        command.add_argument("--out", required=True)
+        command.add_argument("--reach", type=float, default=REACH_UM, help="um, cell origin to flop origin")
+        command.add_argument("--avoid", action="append", default=[], help="a spare not to use; repeat")
+    clear = commands.choices["clear"]
+    clear.add_argument("--register", required=True, help="the register's name, as in the RTL hierarchy")
+    clear.add_argument("--bits", type=int, nargs=2, default=(0, 15), metavar=("FIRST", "LAST"))
+    clear.add_argument("--clear-net", help="a net of the base that is the clear, active high")
+    clear.add_argument("--clear-like", help="a register whose clear in the base the new clear shares")
+    clear.add_argument("--term", action="append", default=[], help="NET=LEVEL, a term of the decode; repeat")
+    clear.add_argument("--revision", help="the new revision byte, such as 0x11")
+    clear.add_argument("--title", required=True)
+    clear.add_argument("--listing", required=True, help="the spares by type, cluster and distance")
+    commands.choices["capacity"].add_argument("--registers", required=True, help="the register list")
+    commands.choices["capacity"].add_argument("--report-only", action="store_true",
+                                              help="exit 0 even where a register is not met")
+    commands.choices["pick"].add_argument("--skip", action="append", default=[], help="UNIT=REASON; repeat")
+    commands.choices["pick"].add_argument("--first", action="append", default=[],
+                                          help="REGISTER=REASON, listed ahead of the units' own; repeat")
     arguments = parser.parse_args()
     try:
-        return choose(arguments)
+        return {"clear": run_clear, "capacity": run_capacity, "pick": run_pick}[arguments.command](arguments)
     except ChoiceError as problem:
         say(f"FAIL {problem}")
         return 1
