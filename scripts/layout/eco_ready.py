@@ -29,6 +29,10 @@ ENTRY_PREFIX = "u_clock_entry."
 ENTRY_SCRIPT = ROOT / "flow" / "pce" / "entry.tcl"
 KINDS = {"sdfrbp": "flop", "dlygate4sd3": "dlygate", "antennanp": "antenna"}
 PICTURE_WIDTH = 900
+# release 1.3's spares as release 1.4 recorded them (runs eco_ready_1, change_1 and spares_d)
+RELEASE_1_4 = {"cells": 1547, "usable": 654, "area": 24932, "utilization": 53.04, "floorplan": 52.08, "block_mw": 28.808,
+               "buffers": 1513, "tree_mw": 8.095, "clock_pins_mw": 11.833, "flops": 182, "spare_clock_pins_mw": 0.924,
+               "spare_cells_mw": 0.939, "branches_mw": 0.610, "spares_mw": 1.549}
 COLOURS = {"background": (0, 0, 0), "core": (40, 40, 40), "outline": (200, 200, 200), "sram": (120, 190, 80),
            "entry": (230, 60, 230), "core tree": (80, 150, 255), "fabric tree": (255, 170, 40),
            "mixed": (255, 255, 255)}
@@ -275,16 +279,18 @@ class RoutedLayout(Layout):
 # inputs
 
 def read_access(path, spares):
-    """Access points of every spare pin, from the router's pin access: {(instance, pin): count}."""
+    """Access points of every spare pin, from the router's pin access: {(instance, pin): [(x, y, layer)]}."""
     found = {}
     lines = readable(path).read_text().splitlines()
     if not lines or lines[-1] != "end":
         raise ReportError(f"{path} does not end with its end line")
     for number, line in enumerate(lines[:-1], 1):
-        match = re.fullmatch(r"pin (\S+) (\S+) (\d+)", line)
-        if not match:
+        match = re.fullmatch(r"pin (\S+) (\S+) (\d+)((?: -?\d+ -?\d+ \S+)*)", line)
+        if not match or len(match.group(4).split()) != 3 * int(match.group(3)):
             raise ReportError(f"{path} line {number}: {line!r} not read")
-        found[(match.group(1), match.group(2))] = int(match.group(3))
+        words = match.group(4).split()
+        found[(match.group(1), match.group(2))] = [(int(words[k]), int(words[k + 1]), words[k + 2])
+                                                   for k in range(0, len(words), 3)]
     listed = {instance for instance, _ in found}
     missing = sorted(set(spares) - listed)
     if missing:
@@ -432,14 +438,10 @@ def reach(layout, tech, connectivity, clusters, cluster_domains):
     return results
 
 
-def free_tracks(layout, text, tech, vias, clusters, own_nets):
-    """Per cluster and layer: tracks in the window, tracks free over all of it, and the free share of their length."""
+def shape_grid(layout, text, tech, vias, layers):
+    """The routed shapes of every net, the supplies and the block's pins on some layers, in buckets of 10 um:
+    ({(layer, column, row): [(box, net)]}, bucket)."""
     units = layout.units
-    tracks = {}
-    for axis, start, count, step, names in re.findall(r"^TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER (.+?) ;",
-                                                      text, re.M):
-        for name in names.split():
-            tracks[(name, axis)] = (int(start), int(count), int(step))
     bucket = 10 * units
     grid = defaultdict(list)
 
@@ -452,25 +454,36 @@ def free_tracks(layout, text, tech, vias, clusters, own_nets):
         for layer, elements in net["wires"]:
             half = tech.layers.get(layer, {}).get("width", 0) / 2
             for kind, piece in extent(elements):
-                if kind == "segment" and layer in TRACK_LAYERS:
+                if kind == "segment" and layer in layers:
                     add(layer, (piece[0] - half, piece[1] - half, piece[2] + half, piece[3] + half), net_name)
-                elif kind == "patch" and layer in TRACK_LAYERS:
+                elif kind == "patch" and layer in layers:
                     add(layer, piece, net_name)
                 elif kind.startswith("via "):
                     name = kind[4:]
                     if name not in vias:
                         raise ReportError(f"net {net_name}: no geometry of via {name}")
                     for via_layer, boxes in vias[name].items():
-                        if via_layer in TRACK_LAYERS:
+                        if via_layer in layers:
                             for box in boxes:
                                 add(via_layer, shifted(box, piece[0], piece[1]), net_name)
-    for layer, box in special_pieces(text, vias, TRACK_LAYERS):
+    for layer, box in special_pieces(text, vias, layers):
         add(layer, box, "supply")
     for name, pin in layout.pins.items():
         place = next((shape for shape in pin["shapes"] if shape[0] in ("PLACED", "FIXED", "COVER")), None)
         for shape in pin["shapes"]:
-            if shape[0] == "LAYER" and shape[1] in TRACK_LAYERS and place:
+            if shape[0] == "LAYER" and shape[1] in layers and place:
                 add(shape[1], shifted(transform(shape[2], place[3]), place[1], place[2]), pin["net"])
+    return grid, bucket
+
+
+def free_tracks(layout, text, tech, grid, bucket, clusters, own_nets):
+    """Per cluster and layer: tracks in the window, tracks free over all of it, and the free share of their length."""
+    units = layout.units
+    tracks = {}
+    for axis, start, count, step, names in re.findall(r"^TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER (.+?) ;",
+                                                      text, re.M):
+        for name in names.split():
+            tracks[(name, axis)] = (int(start), int(count), int(step))
 
     results = {}
     for cluster, cells in clusters.items():
@@ -518,6 +531,77 @@ def free_tracks(layout, text, tech, vias, clusters, own_nets):
             free_length = total - covered / (along[1] - along[0])
             results[cluster][layer] = (total, free, free_length / total)
     return results
+
+
+def usable_spares(layout, tech, grid, bucket, access, connectivity, clusters, own_nets):
+    """Per spare cell: whether every signal pin has an access point with no other net's Metal2 over it, and the
+    blocked pins with the kind of net that blocks them."""
+    rules = tech.layers["Metal2"]
+    keep = rules["width"] / 2 + rules["spacing"]
+    cluster_of = {name: cluster for cluster, cells in clusters.items() for name in cells}
+    verdicts = {}
+    for (instance, pin), points in sorted(access.items()):
+        own = connectivity.pin_net.get((instance, pin))
+        blockers = set()
+        free = False
+        for x, y, _ in points:
+            here = set()
+            for shape, net in grid.get(("Metal2", int(x // bucket), int(y // bucket)), []):
+                if net != own and shape[0] - keep < x < shape[2] + keep and shape[1] - keep < y < shape[3] + keep:
+                    here.add("spare" if net in own_nets[cluster_of[instance]] else "design")
+            free = free or not here
+            blockers |= here
+        entry = verdicts.setdefault(instance, {"usable": True, "blocked": []})
+        if not free:
+            entry["usable"] = False
+            entry["blocked"].append((pin, "no access point" if not points else " and ".join(sorted(blockers))))
+    return verdicts
+
+
+def covered_cells(grid, bucket, clusters, own_nets, connectivity):
+    """Spare cells that another net's Metal2 crosses, release 1.4's measure: {name}."""
+    found = set()
+    for cluster, cells in clusters.items():
+        for name, (_, _, box) in cells.items():
+            own = {net for (instance, _), net in connectivity.pin_net.items() if instance == name}
+            for ix in range(int(box[0] // bucket), int(box[2] // bucket) + 1):
+                for iy in range(int(box[1] // bucket), int(box[3] // bucket) + 1):
+                    for shape, net in grid.get(("Metal2", ix, iy), []):
+                        if net not in own and net not in own_nets[cluster] and net != "supply" and overlap(shape, box):
+                            found.add(name)
+    return found
+
+
+def floorplan_figures(path):
+    """Utilization with and without the spares, as the floorplan stage reported it."""
+    text = readable(path).read_text(errors="replace")
+    cells = re.search(r"^floorplan: cells [\d.]+ um2, macros [\d.]+ um2, utilization ([\d.]+)%", text, re.M)
+    spares = re.search(r"^spares: \d+ clusters, \d+ cells, [\d.]+ um2, utilization ([\d.]+)% with them", text, re.M)
+    if not cells or not spares:
+        raise ReportError(f"{path} reports no utilization of the floorplan with and without the spares")
+    return float(spares.group(1)), float(cells.group(1))
+
+
+def area_figures(layout, tech, clusters):
+    """Core area, standard cell, macro and spare area in um2, fill and decap cells left out."""
+    units2 = layout.units ** 2
+    cells = macros = 0.0
+    for name, (master, place) in layout.components.items():
+        if re.match(r"sg13g2_(fill|decap)_", master):
+            continue
+        if master not in tech.macros or not tech.macros[master]["size"]:
+            raise ReportError(f"no LEF size for {master}")
+        width, height = tech.macros[master]["size"]
+        if master.startswith("RM_"):
+            macros += width * height / units2
+        else:
+            cells += width * height / units2
+    spares = sum((box[2] - box[0]) * (box[3] - box[1]) for members in clusters.values()
+                 for _, _, box in members.values()) / units2
+    heights = sorted({row[3] for row in layout.rows})
+    core = ((max(row[2] + row[5] * row[7] for row in layout.rows) - min(row[2] for row in layout.rows))
+            * (heights[-1] + heights[1] - heights[0] - heights[0])) / units2
+    return {"core": core, "cells": cells, "macros": macros, "spares": spares}
 
 
 def tie_landings(layout, tech, connectivity, clusters, vias):
@@ -568,39 +652,33 @@ def metal2_from(net, tech, vias, pads):
     return False
 
 
-def spare_power(current, reference, work):
-    """The spares' power in WIDE against release 1.2, by part."""
-    figures = {}
-    for label, run in (("current", current), ("reference", reference)):
-        flops_path = Path(work) / f"{label}_flops.tsv"
-        try:
-            power_table.run_flop_script(run["run"], flops_path)
-            flops = power_table.read_flops(flops_path)
-            liberty = power_table.read_liberty(run["libs"])
-            ports, instances = power_table.read_netlist(run["netlist"])
-        except power_table.TableError as error:
-            raise ReportError(str(error)) from None
-        tree = {name for name, (cell, _) in instances.items() if cell in liberty
-                and power_table.is_tree(name, cell, liberty)}
-        missing = [name for name in tree | set(flops) if name not in run["instances"]]
-        if missing:
-            raise ReportError(f"the power check of {run['run'].name} lists no power for {missing[0]}")
-        figures[label] = {
-            "total": run["total_mw"],
-            "tree": sum(run["instances"][name][1] for name in tree) * 1e3,
+def spare_power(current, work):
+    """The spares' power in WIDE, by part."""
+    flops_path = Path(work) / "flops.tsv"
+    try:
+        power_table.run_flop_script(current["run"], flops_path)
+        flops = power_table.read_flops(flops_path)
+        liberty = power_table.read_liberty(current["libs"])
+        ports, instances = power_table.read_netlist(current["netlist"])
+    except power_table.TableError as error:
+        raise ReportError(str(error)) from None
+    tree = {name for name, (cell, _) in instances.items() if cell in liberty
+            and power_table.is_tree(name, cell, liberty)}
+    missing = [name for name in tree | set(flops) if name not in current["instances"]]
+    if missing:
+        raise ReportError(f"the power check of {current['run'].name} lists no power for {missing[0]}")
+    spare_flops = [name for name in flops if name.startswith("spare_")]
+    spares = [name for name in current["instances"] if name.startswith("spare_")]
+    if not spare_flops:
+        raise ReportError("the power check lists no spare flop")
+    share, serving, alone = branch_share(instances, liberty, tree, current["instances"])
+    return {"total": current["total_mw"],
+            "tree": sum(current["instances"][name][1] for name in tree) * 1e3,
             "clock pins": sum(clock for _, _, clock in flops.values()) * 1e3,
-        }
-        if label == "current":
-            spare_flops = [name for name in flops if name.startswith("spare_")]
-            spares = [name for name in run["instances"] if name.startswith("spare_")]
-            if not spare_flops:
-                raise ReportError("the power check lists no spare flop")
-            figures[label]["spare clock pins"] = sum(flops[name][2] for name in spare_flops) * 1e3
-            figures[label]["spare cells"] = sum(run["instances"][name][1] for name in spares) * 1e3
-            share, serving, alone = branch_share(instances, liberty, tree, run["instances"])
-            figures[label].update({"branches": share, "serving": serving, "alone": alone,
-                                   "spare flops": len(spare_flops), "spare count": len(spares)})
-    return figures
+            "spare clock pins": sum(flops[name][2] for name in spare_flops) * 1e3,
+            "spare cells": sum(current["instances"][name][1] for name in spares) * 1e3,
+            "branches": share, "serving": serving, "alone": alone,
+            "spare flops": len(spare_flops), "spare count": len(spares)}
 
 
 def branch_share(instances, liberty, tree, power):
@@ -692,8 +770,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and SRAM LEF; repeat")
     parser.add_argument("--access", required=True, help="the router's access points of the spare pins")
     parser.add_argument("--signoff", required=True, help="the sign-off run of this layout")
-    parser.add_argument("--reference-signoff", required=True, help="release 1.2's sign-off run")
-    parser.add_argument("--reference-layout", required=True, help="folder of release 1.2's final layout")
+    parser.add_argument("--capacity", required=True, help="the spare chooser's capacity figures (JSON)")
+    parser.add_argument("--floorplan-log", required=True, help="the floorplan stage's log of this layout")
     parser.add_argument("--work", required=True, help="folder for the script's own files")
     parser.add_argument("--out", required=True, help="the record to write")
     parser.add_argument("--picture", required=True, help="the PNG to write")
@@ -703,11 +781,10 @@ def main():
     try:
         Path(arguments.work).mkdir(parents=True, exist_ok=True)
         def_path = readable(Path(arguments.layout) / "pce.def")
-        reference_def = readable(Path(arguments.reference_layout) / "pce.def")
-        say(f"reading {reference_def}")
-        reference_buffers = tree_buffers(reference_def.read_text(errors="replace"))
         current = signoff_inputs(arguments.signoff)
-        reference = signoff_inputs(arguments.reference_signoff)
+        capacity = json.loads(readable(arguments.capacity).read_text())
+        if not capacity.get("registers"):
+            raise ReportError(f"{arguments.capacity} holds no register")
 
         say(f"reading {def_path}")
         text = def_path.read_text(errors="replace")
@@ -730,6 +807,10 @@ def main():
             if not domains or None in domains:
                 raise ReportError(f"cluster {cluster} holds no spare flop on the core or the fabric tree")
             cluster_domains[cluster] = domains
+        areas = area_figures(layout, tech, clusters)
+        areas["floorplan"] = floorplan_figures(arguments.floorplan_log)
+        say(f"spares {areas['spares']:.0f} um2, utilization {100 * (areas['cells'] + areas['macros']) / areas['core']:.2f}% "
+            f"with them")
 
         # reach of each domain
         reaches = reach(layout, tech, connectivity, clusters, cluster_domains)
@@ -742,20 +823,25 @@ def main():
         for cluster, members in clusters.items():
             own_nets[cluster] = {net for net, body in layout.nets.items()
                                  if body["terms"] and all(term[0] in members for term in body["terms"])}
-        tracks = free_tracks(layout, text, tech, vias, clusters, own_nets)
+        grid, bucket = shape_grid(layout, text, tech, vias, TRACK_LAYERS)
+        tracks = free_tracks(layout, text, tech, grid, bucket, clusters, own_nets)
         say("free tracks counted round every cluster")
 
-        # access points and ties
+        # access points, usable spares and ties
         spare_names = [name for members in clusters.values() for name in members]
         access = read_access(arguments.access, spare_names)
-        blind = sorted(f"{instance}/{pin}" for (instance, pin), count in access.items() if count == 0)
+        blind = sorted(f"{instance}/{pin}" for (instance, pin), points in access.items() if not points)
         say(f"{len(access) - len(blind)} of {len(access)} spare pins have an access point")
+        usable = usable_spares(layout, tech, grid, bucket, access, connectivity, clusters, own_nets)
+        covered = covered_cells(grid, bucket, clusters, own_nets, connectivity)
+        say(f"{cells - len(covered)} of {cells} spare cells with no other net's Metal2 over them")
+        say(f"{sum(entry['usable'] for entry in usable.values())} of {len(usable)} spare cells usable")
         ties = tie_landings(layout, tech, connectivity, clusters, vias)
         say(f"{len(ties)} ties, {sum(1 for row in ties if row[4])} with a Via1 on their pin")
 
-        # power against release 1.2
-        power = spare_power(current, reference, arguments.work)
-        say(f"spares {power['current']['spare cells'] + power['current']['branches']:.3f} mW in WIDE")
+        # power
+        power = spare_power(current, arguments.work)
+        say(f"spares {power['spare cells'] + power['branches']:.3f} mW in WIDE")
 
         # the clock entry's rows, for the picture
         try:
@@ -771,11 +857,10 @@ def main():
         entry_box = (min(place[1] for place, _ in places), bottom,
                      max(place[1] + tech.macros[layout.components[name][0]]["size"][0] for place, name in places),
                      bottom + row_count * pitch)
-        power["reference"]["buffers"] = reference_buffers
-        power["current"]["buffers"] = tree_buffers(text)
+        power["buffers"] = tree_buffers(text)
         record = write_record(arguments, layout, clusters, cluster_domains, reaches, tracks, access, blind, ties,
-                              power)
-    except (ReportError, power_table.TableError, OSError) as error:
+                              power, usable, areas, capacity, covered)
+    except (ReportError, power_table.TableError, OSError, json.JSONDecodeError) as error:
         say(f"FAIL {error}")
         return 1
 
@@ -793,7 +878,8 @@ def tree_buffers(text):
     return len(re.findall(r"^\s*- clkbuf_\S+ ", body.group(2), re.M))
 
 
-def write_record(arguments, layout, clusters, cluster_domains, reaches, tracks, access, blind, ties, power):
+def write_record(arguments, layout, clusters, cluster_domains, reaches, tracks, access, blind, ties, power, usable,
+                 areas, capacity, covered):
     units = layout.units
     commit = subprocess.run(["git", "rev-parse", "--short", "HEAD"], cwd=ROOT, capture_output=True,
                             text=True).stdout.strip() or "unknown"
@@ -803,9 +889,10 @@ def write_record(arguments, layout, clusters, cluster_domains, reaches, tracks, 
     parts.append(
         f"This record was generated by ``scripts/layout/eco_ready.py`` (``make eco-ready``) with the scripts of "
         f"commit {commit}. It reads the routed final layout that ``ECO_LAYOUT`` names, the router's access points on "
-        f"its spare pins, the power check of that layout's sign-off run, and release 1.2's final layout and sign-off "
-        f"run. The layout holds {cells} spare cells in {len(clusters)} clusters. Places are the lower left corners "
-        f"of each cluster's box, in um.\n")
+        f"its spare pins, the power check of that layout's sign-off run and the spare chooser's capacity figures. "
+        f"The layout holds {cells} spare cells in {len(clusters)} clusters. Places are the lower left corners "
+        f"of each cluster's box, in um. Release 1.4's figures come from its records (runs eco_ready_1 and "
+        f"change_1).\n")
     parts.append(".. image:: ../doc/pce_spares.png\n   :width: 600\n   :alt: spare clusters over the die\n")
     parts.append(
         "In the picture the clusters whose spare flops are on the core tree are blue, those on the fabric tree "
@@ -826,6 +913,83 @@ def write_record(arguments, layout, clusters, cluster_domains, reaches, tracks, 
     parts.append(table("Spare cells by master", ["master", "cells"],
                        [[master, str(count)] for master, count in sorted(masters.items())]
                        + [["all", str(sum(masters.values()))]]))
+
+    # usable spares
+    parts += ["Usable spares", "-------------", ""]
+    parts.append(
+        "A pin is usable when at least one of the router's access points on it has no Metal2 shape of another net "
+        "within Metal2 spacing of a minimum-width wire there, and a spare cell is usable when every signal pin of it "
+        "is. Another net is any net but the pin's own, the cluster's ties and the spare flops' scan, clock and reset "
+        "nets included.\n")
+    kinds_of = {name: kind for members in clusters.values() for name, (_, kind, _) in members.items()}
+    total, ready = Counter(), Counter()
+    for name, entry in usable.items():
+        total[kinds_of[name]] += 1
+        ready[kinds_of[name]] += entry["usable"]
+    clear = Counter(kinds_of[name] for name in usable if name not in covered)
+    rows = [[kind, str(total[kind]), str(ready[kind]), f"{100 * ready[kind] / total[kind]:.0f}%", str(clear[kind])]
+            for kind in sorted(total)]
+    all_ready = sum(ready.values())
+    rows.append(["all", str(sum(total.values())), str(all_ready), f"{100 * all_ready / sum(total.values()):.0f}%",
+                 str(sum(clear.values()))])
+    parts.append(table("Usable spares by type", ["type", "cells", "usable", "share",
+                                                 "no other net's Metal2 over the cell"], rows))
+    parts.append(
+        f"{all_ready} of {sum(total.values())} spare cells are usable. Release 1.4 counted a cell as usable when no "
+        f"other net's Metal2 lay over it anywhere, {RELEASE_1_4['usable']} of {RELEASE_1_4['cells']} (run change_1). "
+        f"By that measure this layout has {sum(clear.values())} of {sum(total.values())}, where the supply rails "
+        "and the cell's own nets do not count.\n")
+    blocked = Counter(reason for entry in usable.values() for _, reason in entry["blocked"])
+    if blocked:
+        parts.append(table("Blocked pins by what blocks them", ["blocked by", "pins"],
+                           [[reason, str(count)] for reason, count in sorted(blocked.items())]))
+        parts.append("A spare net is one that only the cluster's own cells use, such as its ties. A design net is "
+                     "any other.\n")
+
+    # capacity
+    parts += ["Capacity for a clear", "--------------------", ""]
+    parts.append(
+        f"The spare chooser (``scripts/layout/choose_spares.py capacity``) looks for a 16-bit clear of each listed "
+        f"register. Each bit needs a mux2, or an inverter ahead of a NOR form, and buf_2 stages feed the clear to at "
+        f"most {8} loads each. Distance is Manhattan from a cell's origin to the origin of the flop it serves, and a "
+        f"buffer is measured to the centre of the flops of its group. A register is met when every cell lies within "
+        f"{capacity['reach_um']:.0f} um. The forms within reach count the disjoint bit forms (a mux2, or a pair in "
+        f"one cluster) with every cell within reach of some flop of the register.\n")
+    rows = []
+    for entry in capacity["registers"]:
+        rows.append([f"``{entry['register']}``", entry["unit"], str(entry["bits"]), f"{entry['span_um']:.0f}",
+                     str(entry["forms_in_reach"]), f"{entry['worst_um']:.1f}", str(entry["buffers"]),
+                     f"{entry['buffer_worst_um']:.1f}", str(entry["two_cell_bits"]),
+                     "met" if entry["met"] else "not met"])
+    parts.append(table(f"Capacity per register on {capacity['base']}",
+                       ["register", "unit", "bits", "flop span (um)", "forms within reach", "worst bit (um)",
+                        "buffers", "worst buffer (um)", "bits on two cells", "verdict"], rows))
+    met = sum(entry["met"] for entry in capacity["registers"])
+    least = min(capacity["registers"], key=lambda entry: (entry["met"], entry["forms_in_reach"], -entry["worst_um"]))
+    parts.append(
+        f"{met} of {len(capacity['registers'])} registers are met. The least capacity is at "
+        f"``{least['register']}``, with {least['forms_in_reach']} forms within reach. In release 1.4 the count's "
+        "bits 9 to 13 took cells 190 to 245 um away, after the three clusters near the count ran out "
+        "(run change_1).\n")
+
+    # area
+    parts += ["Area", "----", ""]
+    with_spares = 100 * (areas["cells"] + areas["macros"]) / areas["core"]
+    without = 100 * (areas["cells"] - areas["spares"] + areas["macros"]) / areas["core"]
+    floorplan_with, floorplan_without = areas["floorplan"]
+    parts.append(table("Spare area and utilization", ["figure", "release 1.3 and 1.4", "this layout"], [
+        ["spare cells", f"{RELEASE_1_4['cells']:,}", f"{cells:,}"],
+        ["spare area", f"{RELEASE_1_4['area']:,} um2", f"{areas['spares']:,.0f} um2"],
+        ["utilization at the floorplan, with the spares", f"{RELEASE_1_4['utilization']:.2f}%", f"{floorplan_with:.2f}%"],
+        ["utilization at the floorplan, without the spares", f"{RELEASE_1_4['floorplan']:.2f}%",
+         f"{floorplan_without:.2f}%"],
+        ["utilization of the routed layout, with the spares", "", f"{with_spares:.2f}%"],
+        ["utilization of the routed layout, without the spares", "", f"{without:.2f}%"],
+    ]))
+    parts.append(
+        "Utilization is the area of the standard cells and SRAMs over the core. The floorplan's figures are those "
+        "that its stage reports (release 1.3 in run spares_d). The routed layout's count every cell but fill and "
+        "decap, so they hold the clock tree, the repair buffers and the hold buffers too.\n")
 
     # reach
     parts += ["Reach", "-----", ""]
@@ -889,34 +1053,34 @@ def write_record(arguments, layout, clusters, cluster_domains, reaches, tracks, 
 
     # power
     parts += ["Power in WIDE", "-------------", ""]
-    now, before = power["current"], power["reference"]
+    now = power
     parts.append(
         "The power comes from the sign-off's power check on the WIDE workload at the typical corner, with its "
         "extracted parasitics and its activity. Each register's clock-pin part is its power with every data-side "
-        "pin stopped and its duty kept (``scripts/power/flop_clock_power.tcl``), as for release 1.2. A clock tree "
-        f"cell serves the spares when a spare flop lies below it. {now['serving']} tree cells have spare flops below "
-        f"them, {now['alone']} have nothing else below them, and each counts with the share of its sinks that are "
-        "spare flops.\n")
+        "pin stopped and its duty kept (``scripts/power/flop_clock_power.tcl``). A clock tree cell serves the "
+        f"spares when a spare flop lies below it. {now['serving']} tree cells have spare flops below them, "
+        f"{now['alone']} have nothing else below them, and each counts with the share of its sinks that are spare "
+        "flops.\n")
+    spares_all = now["spare cells"] + now["branches"]
     rows = [
-        ["WIDE workload, whole block", f"{before['total']:.3f} mW", f"{now['total']:.3f} mW",
-         f"{now['total'] - before['total']:+.3f} mW"],
-        ["clock tree buffers, count", str(before["buffers"]), str(now["buffers"]),
-         f"{now['buffers'] - before['buffers']:+d}"],
-        ["clock tree cells", f"{before['tree']:.3f} mW", f"{now['tree']:.3f} mW",
-         f"{now['tree'] - before['tree']:+.3f} mW"],
-        ["register clock pins", f"{before['clock pins']:.3f} mW", f"{now['clock pins']:.3f} mW",
-         f"{now['clock pins'] - before['clock pins']:+.3f} mW"],
-        [f"clock pins of the {now['spare flops']} spare flops", "", f"{now['spare clock pins']:.3f} mW", ""],
-        [f"all {now['spare count']} spare cells", "", f"{now['spare cells']:.3f} mW", ""],
-        ["tree cells above the spare flops, the spares' share", "", f"{now['branches']:.3f} mW", ""],
-        ["spares in all: their cells and their share of the tree", "",
-         f"{now['spare cells'] + now['branches']:.3f} mW", ""],
+        ["WIDE workload, whole block", f"{RELEASE_1_4['block_mw']:.3f} mW", f"{now['total']:.3f} mW"],
+        ["clock tree buffers, count", str(RELEASE_1_4["buffers"]), str(now["buffers"])],
+        ["clock tree cells", f"{RELEASE_1_4['tree_mw']:.3f} mW", f"{now['tree']:.3f} mW"],
+        ["register clock pins", f"{RELEASE_1_4['clock_pins_mw']:.3f} mW", f"{now['clock pins']:.3f} mW"],
+        ["spare flops", str(RELEASE_1_4["flops"]), str(now["spare flops"])],
+        ["clock pins of the spare flops", f"{RELEASE_1_4['spare_clock_pins_mw']:.3f} mW",
+         f"{now['spare clock pins']:.3f} mW"],
+        ["all spare cells", f"{RELEASE_1_4['spare_cells_mw']:.3f} mW", f"{now['spare cells']:.3f} mW"],
+        ["tree cells above the spare flops, the spares' share", f"{RELEASE_1_4['branches_mw']:.3f} mW",
+         f"{now['branches']:.3f} mW"],
+        ["spares in all: their cells and their share of the tree", f"{RELEASE_1_4['spares_mw']:.3f} mW",
+         f"{spares_all:.3f} mW"],
     ]
-    parts.append(table("Power of the spares against release 1.2", ["figure", "release 1.2", "this layout",
-                                                                   "difference"], rows))
+    parts.append(table("Power of the spares against release 1.4", ["figure", "release 1.4 (run eco_ready_1)",
+                                                                   "this layout"], rows))
     parts.append(
-        "The difference of the whole block also holds every other change of the layout, such as repair buffers "
-        "that the two runs placed differently.\n")
+        f"The spares take {spares_all - RELEASE_1_4['spares_mw']:+.3f} mW against release 1.4. The whole block's "
+        "difference also holds every other change of the layout.\n")
     return "\n".join(textwrap.fill(part, 100, break_long_words=False, break_on_hyphens=False) + "\n"
                      if len(part) > 100 and not part.startswith((".. ", "   ", "- ")) else part for part in parts)
 
