@@ -1,25 +1,25 @@
-# ECO readiness of the spare cells: laypnr finds the access points, the rest is read from the layout and sign-off
+# ECO readiness of the spare cells: laypnr finds the access points, the rest is read from the layout, the spare
+# chooser and the sign-off
 
-ECO_LAYOUT ?= $(PCE_BUILD)/final
-ECO_SIGNOFF ?= build/signoff/pce
-ECO_REFERENCE_LAYOUT ?=
-ECO_REFERENCE_SIGNOFF ?=
-ECO_RUN ?= eco_ready_1
-ECO_DIR := build/eco_ready
-ECO_THREADS := 4
+READY_LAYOUT ?= $(PCE_BUILD)/final
+READY_SIGNOFF ?= build/signoff/pce
+READY_RUN ?= eco_ready_2
+READY_DIR ?= build/eco_ready
+READY_THREADS := 4
 
 .PHONY: eco-ready
 
-# release 1.2's final layout and sign-off run are the comparison, and both must be named
-eco-ready: $(ECO_LAYOUT)/pce.odb $(ECO_LAYOUT)/pce.def scripts/layout/eco_ready.py scripts/layout/spare_access.tcl
-	@test -n "$(ECO_REFERENCE_LAYOUT)" -a -n "$(ECO_REFERENCE_SIGNOFF)" || { echo "eco-ready: name release 1.2's \
-	  final layout and sign-off run in ECO_REFERENCE_LAYOUT and ECO_REFERENCE_SIGNOFF"; exit 1; }
-	mkdir -p $(ECO_DIR)
-	rm -f $(ECO_DIR)/access.txt
-	ECO_ODB=$(ECO_LAYOUT)/pce.odb ECO_ACCESS=$(ECO_DIR)/access.txt laypnr -threads $(ECO_THREADS) -no_splash -exit \
-	  -log $(ECO_DIR)/access.log scripts/layout/spare_access.tcl > /dev/null || { tail -5 $(ECO_DIR)/access.log; exit 1; }
-	grep '^spare_access' $(ECO_DIR)/access.log
-	python3 scripts/layout/eco_ready.py --layout $(ECO_LAYOUT) $(addprefix --lef ,$(shell tclsh flow/pce/views.tcl lef)) \
-	  --access $(ECO_DIR)/access.txt --signoff $(ECO_SIGNOFF) --reference-layout $(ECO_REFERENCE_LAYOUT) \
-	  --reference-signoff $(ECO_REFERENCE_SIGNOFF) --work $(ECO_DIR) --out runs/$(ECO_RUN).rst \
-	  --picture doc/pce_spares.png --run $(ECO_RUN)
+# The capacity table is taken as it stands, met or not; make spare-capacity is the check that fails.
+eco-ready: $(READY_LAYOUT)/pce.odb $(READY_LAYOUT)/pce.def $(CAPACITY_REGISTERS) scripts/layout/eco_ready.py \
+  scripts/layout/spare_access.tcl scripts/layout/choose_spares.py
+	mkdir -p $(READY_DIR)
+	rm -f $(READY_DIR)/access.txt $(READY_DIR)/capacity.json
+	ECO_ODB=$(READY_LAYOUT)/pce.odb ECO_ACCESS=$(READY_DIR)/access.txt laypnr -threads $(READY_THREADS) -no_splash -exit \
+	  -log $(READY_DIR)/access.log scripts/layout/spare_access.tcl > /dev/null || { tail -5 $(READY_DIR)/access.log; exit 1; }
+	grep '^spare_access' $(READY_DIR)/access.log
+	$(MAKE) --no-print-directory spare-capacity CAPACITY_LAYOUT=$(READY_LAYOUT) CAPACITY_DIR=$(READY_DIR) \
+	  CAPACITY_FLAGS=--report-only
+	python3 scripts/layout/eco_ready.py --layout $(READY_LAYOUT) $(addprefix --lef ,$(shell tclsh flow/pce/views.tcl lef)) \
+	  --access $(READY_DIR)/access.txt --signoff $(READY_SIGNOFF) --capacity $(READY_DIR)/capacity.json \
+	  --floorplan-log $(READY_LAYOUT)/../floorplan/floorplan.log \
+	  --work $(READY_DIR) --out runs/$(READY_RUN).rst --picture doc/pce_spares.png --run $(READY_RUN)
