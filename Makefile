@@ -388,3 +388,41 @@ spare-capacity: $(CAPACITY_LAYOUT)/pce.def $(CAPACITY_REGISTERS) scripts/layout/
 	mkdir -p $(CAPACITY_DIR)
 	python3 scripts/layout/choose_spares.py capacity --base $< --lef $(SPARE_LEF) --registers $(CAPACITY_REGISTERS) \
 	  --out $(CAPACITY_DIR)/capacity.json $(CAPACITY_FLAGS)
+
+# Trial metal-only change on a copy of a final layout, not released: a write of SPACING_COUNT also restarts the
+# lanes' packet sequence number, and the revision byte reads 0x11. TRIAL_BASE names the base's final folder,
+# and the change file is written from it. TRIAL_AVOID names spares that the chooser must pass over, and
+# TRIAL_BEFORE is the base's sign-off report for the slack table.
+TRIAL_BASE ?= $(PCE_BUILD)/final
+TRIAL_AVOID ?= spare_26_buf spare_43_buf
+TRIAL_BUILD := build/trial
+TRIAL_PATCHES := trial/rtl.patch trial/model.patch
+TRIAL_SIGNOFF ?= build/trial_signoff
+TRIAL_ONLY ?= frozen,equiv,rtl,routing,lvs
+TRIAL_BEFORE ?= build/signoff/pce/report.json
+
+.PHONY: trial-change trial-layout trial-nets trial-signoff trial-slack
+trial-change: $(TRIAL_BASE)/pce.def scripts/layout/choose_spares.py
+	mkdir -p $(TRIAL_BUILD)
+	python3 scripts/layout/choose_spares.py clear --base $< --lef $(SPARE_LEF) \
+	  --register u_lanes.u_retire.sequence_number --clear-like u_capture.spacing_count --revision 0x11 \
+	  $(addprefix --avoid ,$(TRIAL_AVOID)) \
+	  --title "trial: a write of SPACING_COUNT also restarts the packet sequence number, and revision 0x11" \
+	  --out trial/change.toml --listing $(TRIAL_BUILD)/spares.txt
+
+trial-layout: trial/change.toml $(TRIAL_PATCHES)
+	$(MAKE) --no-print-directory eco-source eco-reference ECO_BUILD=$(TRIAL_BUILD) ECO_PATCH_ORDER="$(TRIAL_PATCHES)"
+	$(MAKE) --no-print-directory metal-eco ECO_BASE=$(TRIAL_BASE) ECO_CHANGE=trial/change.toml ECO_OUT=$(TRIAL_BUILD)/final
+
+trial-nets: trial/change.toml signoff/pce_trial.toml scripts/eco/change_nets.py
+	python3 scripts/eco/change_nets.py --self-test --change trial/change.toml --config signoff/pce_trial.toml
+
+trial-signoff: trial-nets
+	signoff run signoff/pce_trial.toml --only $(TRIAL_ONLY) --out $(TRIAL_SIGNOFF) -j 4
+	$(MAKE) --no-print-directory revision-check REVISION_NETLIST=$(TRIAL_BUILD)/final/pce.v REVISION_FLIP= \
+	  REVISION_EXPECT=0x50434511 REVISION_DIR=$(TRIAL_BUILD)/revision
+
+# the sign-off's own extraction and slack items on the changed layout, against the base's run
+trial-slack: scripts/slack_table.py
+	signoff run signoff/pce_trial.toml --only slack --out $(TRIAL_SIGNOFF)_slack -j 4
+	python3 scripts/slack_table.py --before $(TRIAL_BEFORE) --after $(TRIAL_SIGNOFF)_slack/report.json --labels base trial
