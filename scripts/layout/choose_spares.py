@@ -122,23 +122,28 @@ class Layout:
         if "sg13g2_mux2_1" not in self.pin_shapes:
             raise ChoiceError(f"{lef} holds no sg13g2_mux2_1")
 
-    def open_tracks(self, cell, pin):
-        """The Metal2 tracks over a pin that no other net's Metal2 crosses within the pin's height."""
+    def placed_shapes(self, cell, pin):
+        """A pin's rectangles where the cell stands, in um."""
         master, (x, y), orient = self.masters[cell], self.places[cell], self.orients[cell]
         width, height = self.sizes[master]
-        found = set()
         for x0, y0, x1, y1 in self.pin_shapes[master][pin]:
             if orient in ("FS", "S"):
                 y0, y1 = height - y1, height - y0
             if orient in ("FN", "S"):
                 x0, x1 = width - x1, width - x0
-            track = math.ceil((x + x0 - self.track_start) / self.track_step - 1e-6)
-            while self.track_start + track * self.track_step <= x + x1 + 1e-6:
+            yield x + x0, y + y0, x + x1, y + y1
+
+    def open_tracks(self, cell, pin):
+        """The Metal2 tracks over a pin that no other net's Metal2 crosses within the pin's height."""
+        found = set()
+        for x0, y0, x1, y1 in self.placed_shapes(cell, pin):
+            track = math.ceil((x0 - self.track_start) / self.track_step - 1e-6)
+            while self.track_start + track * self.track_step <= x1 + 1e-6:
                 at = round(self.track_start + track * self.track_step, 3)
                 index = bisect.bisect_left(self.vertical_x, at - 1e-3)
                 crossed = False
                 while index < len(self.verticals) and self.verticals[index][0] <= at + 1e-3:
-                    crossed |= self.verticals[index][1] < y + y1 and self.verticals[index][2] > y + y0
+                    crossed |= self.verticals[index][1] < y1 and self.verticals[index][2] > y0
                     index += 1
                 if not crossed:
                     found.add(at)
