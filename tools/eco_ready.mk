@@ -4,6 +4,7 @@
 READY_LAYOUT ?= $(PCE_BUILD)/final
 READY_SIGNOFF ?= build/signoff/pce
 READY_RUN ?= eco_ready_2
+READY_NAME ?= this tree's routed final layout (make final)
 READY_DIR ?= build/eco_ready
 READY_THREADS := 4
 
@@ -22,4 +23,5 @@ eco-ready: $(READY_LAYOUT)/pce.odb $(READY_LAYOUT)/pce.def $(CAPACITY_REGISTERS)
 	python3 scripts/layout/eco_ready.py --layout $(READY_LAYOUT) $(addprefix --lef ,$(shell tclsh flow/pce/views.tcl lef)) \
 	  --access $(READY_DIR)/access.txt --signoff $(READY_SIGNOFF) --capacity $(READY_DIR)/capacity.json \
 	  --floorplan-log $(READY_LAYOUT)/../floorplan/floorplan.log \
-	  --work $(READY_DIR) --out runs/$(READY_RUN).rst --picture doc/pce_spares.png --run $(READY_RUN)
+	  --work $(READY_DIR) --out runs/$(READY_RUN).rst --picture doc/pce_spares.png --run $(READY_RUN) \
+	  --layout-name "$(READY_NAME)"
