@@ -394,7 +394,7 @@ spare-capacity: $(CAPACITY_LAYOUT)/pce.def $(CAPACITY_REGISTERS) scripts/layout/
 # and the change file is written from it. TRIAL_AVOID names spares that the chooser must pass over, and
 # TRIAL_BEFORE is the base's sign-off report for the slack table.
 TRIAL_BASE ?= $(PCE_BUILD)/final
-TRIAL_AVOID ?= spare_26_buf spare_43_buf
+TRIAL_AVOID ?=
 TRIAL_BUILD := build/trial
 TRIAL_PATCHES := trial/rtl.patch trial/model.patch
 TRIAL_SIGNOFF ?= build/trial_signoff
