@@ -73,7 +73,7 @@ Capacity on release 2.0's base
 ------------------------------
 
 The base is the final layout that release 2.0's sign-off runs on (DEF
-SHA-256 59b6a2a5...d7655f), with the new spare mix of 200 clusters with two mux2 each and
+SHA-256 59b6a2a5...d7655f), with the new spare mix of 100 clusters with two mux2 each and
 the route stage's keep-off over the spare pins::
 
     choose_spares: 1200 spare gates, 1200 with every signal pin reachable
