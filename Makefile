@@ -371,9 +371,10 @@ masks-fault: scripts/layout/compare_masks.py
 
 # Capacity of the spares for a 16-bit clear of each listed register, on CAPACITY_LAYOUT. make spare-registers
 # writes the list from that layout by the chooser's rule, and spare-capacity fails where a register's clear
-# cannot find every cell within 100 um of the flop it serves.
+# cannot find every cell within 100 um of the flop it serves. CAPACITY_REGISTERS=scripts/layout/capacity_targets.toml
+# takes the layout's own target registers instead.
 CAPACITY_LAYOUT ?= $(PCE_BUILD)/final
-CAPACITY_REGISTERS := scripts/layout/capacity_registers.toml
+CAPACITY_REGISTERS ?= scripts/layout/capacity_registers.toml
 CAPACITY_DIR ?= build/capacity
 SPARE_LEF = $(filter %_stdcell.lef,$(shell tclsh flow/pce/views.tcl lef))
 
