@@ -13,7 +13,9 @@ limits, resets, mode changes and the budgets. Findings E1 to E5 come from a
 reading of the plan of release 1.3, which readies the block for changes in
 metal and via layers only. Findings F1 to F4 come from a reading of the plan
 of release 1.4, the first such change, with the project's sources and
-records.
+records. Findings G1 to G5 come from a reading of the plan of release 2.0,
+which takes that change into the sources and lays out a new base, with the
+project's sources and records.
 
 .. list-table::
    :header-rows: 1
@@ -454,3 +456,83 @@ records.
      - Sequences at the two certain ends in resets_fabric: a clear whose
        window ends before the reset lands, and a write offered after
        pkt_rx_ready falls, which is not taken.
+   * - G1
+     - high
+     - Taking release 1.4's whole patched switching run into the switching
+       record fails for more than the drive time. The record expected exactly
+       20 switches (that run has 23) and sequence numbers that follow on, and
+       the appended clock gate run ends with a fresh start whose core reset
+       restarts the sequence number. The record judged from the latest
+       release, so the 20 switches and the clear's back-to-back frames would
+       fall before it and go unjudged.
+     - The switching run holds release 1.3's 20 switches and no reset after
+       its first release. The appended sequences with further switches or
+       resets move to the limits run. The record takes its switch and packet
+       counts from the vectors and judges every violation from the first
+       release.
+     - The switching record, 4 of 4 on the whole switching run with 20
+       switches and 31 packets counted in the vectors (run switching_6,
+       ``runs/switching_2_0.rst``), and the move itself (run bench_2_0).
+   * - G2
+     - high
+     - The lock held release 1.1's testbench, its vectors and the bench's
+       pending list. Folding the bench patch and regenerating the vectors
+       changes the testbench and every stimulus and expected file, so the
+       lock check would fail at every landing and the release run could not
+       pass.
+     - The testbench lock is lifted for release 2.0, a release that changes
+       function. The limits stay locked, and release 2.0's testbench is to be
+       locked before the speed grade that follows it.
+     - ``signoff lock`` and the lock item of runs signoff_7 and release_2_0,
+       which hold the limits file alone.
+   * - G3
+     - high
+     - A Metal2 and Metal3 keep-out over every spare's signal pins during the
+       base's route also blocks the spares' own nets. Each spare input is a
+       load of its cluster's tie nets, and each spare flop's clock, reset,
+       scan input and output sit on the trees, resets and chains, all on
+       Metal1 pins, so about 1,500 tied pins and 182 flops would lose their
+       Via1 access and routing, LVS or the trees would fail.
+     - The spares' own nets are routed with the rest and keep their wires.
+       Only the other nets are then moved off one Metal2 and one Metal3
+       track at each spare pin's access point, and own nets that cover
+       another spare's point move after them. A pin is usable when no other
+       net's wire lies over its access point.
+     - The route stage's access check, 1,800 of 1,800 spares usable on the
+       release layout (1,352 of 1,547 before the step, run access_1), with
+       routing, antenna and LVS passing in runs signoff_7 and release_2_0.
+   * - G4
+     - medium
+     - A target of one spare of each type within 100 um of every flop was
+       already nearly met in release 1.3 (every scan flop within 107 um of
+       a cluster), yet release 1.4's 16-bit change reached 190 to 245 um,
+       because the three clusters by the count registers ran out. With two
+       mux2 a cluster those three would still give 15 of 16 bit sets. The
+       readiness report measured a straight line from the flop, and the
+       chooser a Manhattan distance between origins.
+     - Reach is stated as capacity by the chooser's own measure: every cell
+       of a clear or load of a 16-bit register within 100 um of the flop it
+       serves, for the spacing count and one 16-bit register of each unit,
+       the capture band's included. The trial change is such a case.
+     - The chooser on release 2.0's base: 11 of 11 of the layout's target
+       registers met, the spacing count within 40 um (run capacity_2), and
+       9 of 11 of the registers that the chooser's own rule picks (run
+       capacity_1, the delay line's read_middle and the biquad's
+       accumulator miss); the trial change with every bit cell within
+       44 um (run trial_2_0).
+   * - G5
+     - medium
+     - Holding the spare area at release 1.3's 4.9% while adding a second
+       mux2 a cluster (24,932 um2 grows to 26,583 um2) and closing the pitch
+       for 100 um reach (about 105 clusters, about 30,700 um2) leaves only the
+       cells that release 1.4 did not use to remove: the flops, delay cells,
+       diodes and xor2 that release 1.3's sizing basis keeps for hold,
+       antenna and state changes, which a base-layers freeze cannot add
+       later.
+     - Release 1.3's cluster is the floor of the mix, and the spare area
+       follows from the reach, about 30,000 um2 (0.2 points of
+       utilization), with the die area goal unchanged.
+     - 100 clusters, 1,800 cells and 29,212 um2, utilization 52.08% without
+       and 53.20% with the spares at the floorplan (run spares_2), spares
+       1.586 mW in WIDE (run eco_ready_2), and the die area goal in runs
+       signoff_7 and release_2_0 (``runs/release_2_0.rst``).

@@ -6,7 +6,8 @@ the chip team reads first: the clocks and how the mode pins select them,
 the resets, the port timing by mode, the core tree's insertion delay, power
 and fill, the spare cells, and the hand-off files with their checks. Figures
 name the run that made them; runs/README.rst lists the runs with their
-commits.
+commits. Release 2.0's figures come from commit efab718 (runs signoff_7 and
+handoff_7), where a section gives them.
 
 Clocks and modes
 ----------------
@@ -188,7 +189,7 @@ Core tree insertion
 The front end's budget assumes one clock latency in both modes. The mean
 clock arrival at the core tree's registers, midway between the early and the
 late arrival (the same figure that the port budgets count from), is this
-in run signoff_5 (release 1.3):
+in run handoff_7 (release 2.0):
 
 .. list-table::
    :header-rows: 1
@@ -200,32 +201,32 @@ in run signoff_5 (release 1.3):
      - clk_fab (fabric tree)
      - scan_clk, SHIFT
    * - slow
-     - 1.739 ns
-     - 1.736 ns
-     - 3 ps
-     - 1.325 ns
-     - 1.612 ns
+     - 1.672 ns
+     - 1.666 ns
+     - 6 ps
+     - 1.203 ns
+     - 1.538 ns
    * - typical
-     - 1.093 ns
-     - 1.091 ns
-     - 3 ps
-     - 0.863 ns
-     - 1.014 ns
+     - 1.040 ns
+     - 1.035 ns
+     - 4 ps
+     - 0.767 ns
+     - 0.956 ns
    * - fast
-     - 0.731 ns
-     - 0.729 ns
-     - 2 ps
-     - 0.598 ns
-     - 0.677 ns
+     - 0.687 ns
+     - 0.685 ns
+     - 3 ps
+     - 0.519 ns
+     - 0.631 ns
 
-The project's own clock-tree check, on the same layout, finds the core
-tree's 8,387 flop and SRAM clock pins, the flops behind the 151 clock gates
-and 167 spare flops included, between 1.254 and 1.771 ns at the slow corner
-in WIDE, a skew of 0.517 ns within the specification's 0.6 ns, and the mean
-insertion of WIDE and PREC 5 ps apart at the slow corner and 2 ps at the
-fast one, within the specification's 100 ps. The mean arrival is 64 ps later
-than release 1.2's at the slow corner (1.675 ns in WIDE then): the tree has
-167 more sinks, and the gates now sit at the centre of their flops.
+The project's own clock-tree check, on the same layout (run signoff_7),
+finds the core tree's 8,391 flop and SRAM clock pins, the flops behind the
+151 clock gates and 171 spare flops included, between 1.196 and 1.718 ns at
+the slow corner in WIDE, a skew of 0.522 ns within the specification's
+0.6 ns, and the mean insertion of WIDE and PREC 5 ps apart at the slow corner
+and 2 ps at the fast one, within the specification's 100 ps. Release 1.3 and
+1.4 had 8,387 pins between 1.254 and 1.771 ns, a skew of 0.517 ns and a mean
+arrival of 1.739 ns at the slow corner in WIDE.
 
 Power
 -----
@@ -239,7 +240,7 @@ from the block's south edge, VSS at 150 um plus steps of 200 um), which
 gives 189 feed points on VDD and 162 on VSS (``signoff/pce_power.toml``,
 written from the final layout by ``scripts/power_sources.py``).
 
-.. list-table:: Supply, run signoff_5 (WIDE workload of the testbench, typical corner, 1.20 V)
+.. list-table:: Supply, run signoff_7 (WIDE workload of the testbench, typical corner, 1.20 V)
    :header-rows: 1
 
    * - rail
@@ -248,22 +249,21 @@ written from the final layout by ``scripts/power_sources.py``).
      - worst static drop
    * - VDD
      - 189
-     - 24.0 mA (28.8 mW at 1.20 V)
-     - 0.77 mV, 0.06%
+     - 23.8 mA (28.6 mW at 1.20 V)
+     - 0.80 mV, 0.07%
    * - VSS
      - 162
-     - 24.0 mA
-     - 0.80 mV, 0.07%
+     - 23.8 mA
+     - 0.87 mV, 0.07%
 
 Release 1.2 gates the clocks of the registers that load rarely, so the block
-draws 28.8 mW on the WIDE workload in release 1.3, against 46.4 mW in
-release 1.1, and 13.2 mW on the PREC workload at clk_prec's period, against
-26.0 mW. Of the 28.8 mW, the clock trees and gates take 8.1 mW, the flops
-17.4 mW in all (11.8 mW of it at their clock pins, most in the lanes'
-accumulator ring), the combinational logic 2.9 mW and the six SRAMs 0.5 mW;
-leakage is 0.01 mW. The spare cells of release 1.3 take 1.5 mW of it, nearly
-all in the clock pins of the 182 spare flops and the tree branches that reach
-them (``runs/eco_ready_1.rst``). The current varies with the data: with
+draws 28.6 mW on the WIDE workload in release 2.0 (28.8 mW in releases 1.3
+and 1.4), against 46.4 mW in release 1.1, and 13.1 mW on the PREC workload
+at clk_prec's period, against 26.0 mW. Of the 28.6 mW, the clock network
+takes 7.8 mW, the flops 17.4 mW, the combinational logic 2.8 mW and the six
+SRAMs 0.5 mW; leakage is 0.01 mW (run signoff_7). The spare cells take
+1.59 mW of it, nearly all in the clock pins of the 200 spare flops and the
+tree branches that reach them (``runs/eco_ready_2.rst``). The current varies with the data: with
 configuration idle, a burst of register writes or table reads opens gates
 that are otherwise shut, for a few cycles each. The specification's drop
 budget is 3% per rail, so the block leaves nearly all of it to the chip's
@@ -346,11 +346,11 @@ of release 1.0 (run signoff_1):
      - +14.773 ns
      - +0.099 ns
 
-On the layout of release 1.3 (run signoff_5) the worst slack of each mode is
-+0.867 ns of setup in WIDE and +2.291 ns in PREC at the slow corner, +3.547 ns
+On the layout of release 2.0 (run signoff_7) the worst slack of each mode is
++0.789 ns of setup in WIDE and +2.136 ns in PREC at the slow corner, +3.546 ns
 in SHIFT and CAPTURE (the entry's own clk_wide path from its synchronizer to
-its latch), and +0.067 ns of hold at the fast corner in every mode (release
-1.2: +0.969, +1.854, +3.550 and +0.075 ns).
+its latch), and +0.086 ns of hold at the fast corner in every mode (release
+1.3: +0.867, +2.291, +3.547 and +0.067 ns).
 
 The slow corner's parasitics already count 12% more capacitance than the
 nominal extraction. How much a given fill adds was not measured here: fill
@@ -360,51 +360,50 @@ it.
 Spare cells and revision
 ------------------------
 
-From release 1.3 the block can be changed in metal and via layers alone.
-91 clusters of spare cells stand over the core, each with two inverters, two
-NAND2, two NOR2, an a21oi, an o21ai, an xor2, a mux2, a buf_2, a delay cell
-for hold repair, an antenna diode, two scan flops with reset, a tie-high and
-a tie-low (1,547 cells, named ``spare_*``). Their inputs are tied, their
-outputs are open, and each spare flop is clocked, reset and scanned by the
-tree of the flops around it, so the netlist, the GDS, the chains and the
-power figures of the hand-off already hold them. The chip needs no setting
-for them; a formal check of the block against its RTL at the chip level
-must let them through as the block's own checks do (unread cells whose only
-outputs feed other spares or scan inputs).
+The block can be changed in metal and via layers alone. Release 2.0 places
+100 clusters of spare cells over the core, each with two inverters, two
+NAND2, two NOR2, an a21oi, an o21ai, an xor2, two mux2, a buf_2, a delay
+cell for hold repair, an antenna diode, two scan flops with reset, a tie-high
+and a tie-low (1,800 cells, named ``spare_*``). Three clusters stand at each
+of eleven target registers and the rest follow the flops, so that a clear of
+a 16-bit register finds its cells within 100 um (``doc/specification.rst``,
+Spare cells and revision). Their inputs are tied, their outputs are open,
+and each spare flop is clocked, reset and scanned by the tree of the flops
+around it, so the netlist, the GDS, the chains and the power figures of the
+hand-off already hold them. The chip needs no setting for them; a formal
+check of the block against its RTL at the chip level must let them through
+as the block's own checks do (unread cells whose only outputs feed other
+spares or scan inputs).
 
 The ID register's low byte is the block's revision, set by eight tie-high
-and tie-low pairs that a metal change can swap (``doc/interface.rst``).
-Release 1.3 reads 0x01 and release 1.4 reads 0x02, so software can tell a
-metal revision of the block from its ID.
+and tie-low pairs that a metal change can swap (``doc/interface.rst``). Its
+high nibble counts the full-layer bases and its low nibble the metal
+revisions: release 1.3 reads 0x01, release 1.4 0x02 and release 2.0 0x10.
 
-A later release changes the block on this base: the change is routed by the
-metal-only stage of the flow, which holds every other net's wires, and the
-sign-off's frozen check compares the result with release 1.3's final
-layout (base layers, pins, pin order, outline). That base is the one whose
-hashes ``runs/base_1_3.sha256`` holds; ``make rebuild-base`` rebuilds it
-from the release commit and fails unless the hashes match. The chip's own
-masks below Metal1 are therefore those of release 1.3 for every later metal
-revision, and the pin shapes, pin order and outline stay as they are.
+Release 2.0 is a new base, built from all layers. Its function is release
+1.4's at every port, and the only difference that software can see is ID,
+which reads 0x50434510. Ports, modes, constraints, pin order, outline, SRAM
+places and the clock entry are release 1.4's, so the chip takes release 2.0
+with the same views and constraints as before; the masks of every layer are
+new, and the chains, the clock trees and the cells' places are those of the
+new layout. A host that counts drops must still read SPACING_COUNT again
+after a fabric reset, since a clear in flight at the reset may or may not
+take effect (``doc/interface.rst``, Requests that meet).
 
-Release 1.4 is such a revision. A write of SPACING_COUNT now clears the drop
-count, so that software can count the drops over an interval; a write of
-any other register behaves as before. What the chip sees at the ports is
-otherwise that of release 1.3: the same ports, modes, constraints, pin
-order, outline, scan chains and clock trees. The change is wired from 43
-spare cells (run change_1). Its GDS differs from release 1.3's on Metal1 to
-Metal5 and Via1 to Via4 alone, and TopVia1 and TopMetal1 are unchanged
-(``make masks``), so a chip that was laid out with release 1.3 takes release
-1.4 by new masks of those nine layers. A host that counts drops must read
-SPACING_COUNT again after a fabric reset, since a clear in flight at the
-reset may or may not take effect (``doc/interface.rst``, Requests that
-meet).
+A later metal revision of release 2.0 is routed by the metal-only stage of
+the flow, which holds every other net's wires, and the sign-off's frozen
+check compares the result with release 2.0's final layout (base layers,
+pins, pin order, outline). The route stage keeps other nets off the spare
+pins' access points, so a change reaches every spare (1,796 of 1,800 usable
+by the readiness report, run eco_ready_2). The chip's own masks below Metal1
+are then those of release 2.0 for every later metal revision on it.
 
 Hand-off
 --------
 
 ``make handoff`` builds every view from a clean checkout into
-``build/eco/handoff`` from release 1.4's changed layout (``build/pce/handoff``
-from release 1.3's layout with ``HANDOFF_LAYOUT=build/pce``), checks them, and lists them in ``MANIFEST.txt`` with
+``build/pce/handoff`` from the final layout (a metal-only change's folder
+with ``HANDOFF_LAYOUT=build/eco``), checks them, and lists them in ``MANIFEST.txt`` with
 their sizes and contents. The folder ``run`` beside them holds the logs and
 is no view. The folder and the kit are all that the chip team needs: no
 file of the hand-off sources another file or needs the sign-off's helper.
@@ -785,12 +784,11 @@ comments.
    * - ``end chain N``
      - the end of chain N, at scan_out[N]
 
-In run handoff_5 (release 1.3) the chains hold 1084 and 1083 flops in turn,
-8,668 in all, the 182 spare flops among them (``doc/specification.rst``,
-Spare cells and revision): a spare flop shifts like any other, and no chain
-starts or ends on one. Chain 0 starts with the 287 flops of the fabric tree,
-passes the lockup latch scan_lockup_0 and ends with 797 flops of the core
-tree; every other chain lies in the core tree. In SHIFT test_mode and
+In run handoff_7 (release 2.0) the chains hold 1085 or 1086 flops, 8,686 in
+all, the 200 spare flops among them (``doc/specification.rst``, Spare cells
+and revision): a spare flop shifts like any other, and no chain starts or
+ends on one. Chain 0 starts with the 301 flops of the fabric tree, passes
+the lockup latch scan_lockup_0 and ends with 785 flops of the core tree; every other chain lies in the core tree. In SHIFT test_mode and
 scan_en are 1, in CAPTURE test_mode is 1 and scan_en 0; mode_prec is free in
 both, since test_mode puts scan_clk on both trees.
 
@@ -801,12 +799,12 @@ scan_en changes twice in each pattern: it falls after the last shift edge,
 before the capture pulse, and rises after the capture pulse, before the
 first shift edge. CAPTURE holds it at 0, and SHIFT times it: there it has no
 case value and takes the input delays of every port on scan_clk, so that
-both its rise and its fall are timed to the 8,668 flops' scan enables
+both its rise and its fall are timed to the 8,686 flops' scan enables
 and the 151 clock gates' test enables (SCE), at setup against the next
 scan_clk edge and at hold against the edge before it. The block's own
 timing, the layout's repairs and the hand-off's SHIFT files time it so; the
-sign-off's SHIFT slack on the layout of release 1.3 is +3.547 ns of setup
-(the entry's own clk_wide path) and +0.067 ns of hold over all paths.
+sign-off's SHIFT slack on the layout of release 2.0 is +3.546 ns of setup
+(the entry's own clk_wide path) and +0.086 ns of hold over all paths.
 
 What this asks of the tester is measured from the hand-off folder alone
 (``scripts/handoff/scan_enable.tcl``, which ``make handoff`` runs into
@@ -816,7 +814,7 @@ the corner, with scan_en counted from the scan_clk edge at its port and the
 clock's uncertainty taken off. Times are from the scan_clk edge at the port,
 with the constraints' 5% derates.
 
-.. list-table:: scan_en at the scan enable pins, run handoff_5 (release 1.3), ns
+.. list-table:: scan_en at the scan enable pins, run handoff_7 (release 2.0), ns
    :header-rows: 1
 
    * - corner
@@ -826,34 +824,36 @@ with the constraints' 5% derates.
      - stable before the next edge, rise / fall
      - may change after the edge, rise / fall
    * - slow
-     - 0.358 to 3.102
-     - 0.637 to 2.442
-     - 1.335 to 1.785
-     - 2.069 / 1.869
-     - 1.001 / 1.051
+     - 0.366 to 3.695
+     - 0.548 to 3.056
+     - 1.347 to 1.732
+     - 2.578 / 2.428
+     - 0.964 / 1.012
    * - fast
-     - 0.136 to 1.200
-     - 0.246 to 0.978
-     - 0.540 to 0.745
-     - 0.745 / 0.653
-     - 0.410 / 0.433
+     - 0.158 to 1.369
+     - 0.219 to 1.166
+     - 0.543 to 0.709
+     - 0.968 / 0.878
+     - 0.398 / 0.416
 
-So scan_en must be stable at the port 2.07 ns before the capture pulse's
+So scan_en must be stable at the port 2.58 ns before the capture pulse's
 scan_clk edge (and before the first shift edge after it), and it may change
-no sooner than 1.00 ns after the last shift edge (and after the capture
-edge); the slow corner binds both. These figures leave out the tester's own
-allowance, which the constraints keep on top as 1.2 ns of uncertainty for
-setup and 0.05 ns for hold. The budget of every test input is stricter than
-both: stable at most 20 ns after the reference register's clock arrival, and
-not changing before its early arrival. Both figures come from the scan
-enables of u_capture.frame_data[2] (setup) and of
-u_lanes.g_lane[3].u_lane.g_slot[5].retired_value[32] (hold). Release 1.2
-asked for 2.56 ns and 0.85 ns (run handoff_4), release 1.1 for 3.15 ns and
-0.58 ns (run handoff_3). On release 1.0's layout, where no mode timed
-scan_en, its tree reached 9.35 ns after the edge at the slow corner; the
-repairs now time it and keep it to 3.10 ns.
+no sooner than 1.01 ns after the last shift edge (and after the capture
+edge), the larger of its rise and fall; the slow corner binds both. These
+figures leave out the tester's own allowance, which the constraints keep on
+top as 1.2 ns of uncertainty for setup and 0.05 ns for hold. The budget of
+every test input is stricter than both: stable at most 20 ns after the
+reference register's clock arrival, and not changing before its early
+arrival. Both figures come from the scan enables of
+u_delay_line.read_middle[26] (setup) and of
+u_config.u_wide_bank.shadow_nominal[16] (hold). Release 1.3 asked for
+2.07 ns and 1.00 ns (run handoff_5), release 1.2 for 2.56 ns and 0.85 ns
+(run handoff_4), release 1.1 for 3.15 ns and 0.58 ns (run handoff_3). On
+release 1.0's layout, where no mode timed scan_en, its tree reached 9.35 ns
+after the edge at the slow corner; the repairs now time it and keep it to
+3.70 ns.
 
 The layout's timing sessions read SHIFT, so the repairs of this layout
-timed scan_en's tree too; its arrival spread is 0.36 to 3.10 ns at the slow
-corner, against 0.45 to 3.59 ns on release 1.2's layout and 0.48 to 4.08 ns
-on release 1.1's.
+timed scan_en's tree too; its arrival spread is 0.37 to 3.70 ns at the slow
+corner, against 0.36 to 3.10 ns on release 1.3's layout, 0.45 to 3.59 ns on
+release 1.2's and 0.48 to 4.08 ns on release 1.1's.
