@@ -154,16 +154,20 @@ time the changed netlist before you release it.
 Signing off a change
 --------------------
 
-``signoff/pce_eco_trial.toml`` judges the result folder. Its frozen check
-holds the changed layout to ``base.def`` for the base layers, pins, pin order
-and outline, and you run its routing, drc and lvs checks on the same folder.
-Give the result folder with ``-D eco=FOLDER`` if it is not
-``build/eco_trial``, and each run an ``--out`` of its own:
+A change has a sign-off configuration of its own with the base's limits, a
+``[frozen]`` table against ``base.def`` for the base layers, pins, pin order
+and outline, and goals that hold cells added, removed, resized and moved at
+0 and the rerouted nets at the change file's count. Release 2.0's trial
+change is the example: ``signoff/pce_trial.toml`` judges the folder that
+``make trial-layout`` writes (``build/trial``), ``make trial-signoff`` runs
+its frozen, equiv, rtl, routing and lvs checks (``TRIAL_ONLY`` adds drc),
+and ``make trial-slack`` compares its slack with the base's sign-off
+(``runs/trial_2_0.rst``). Give each run an ``--out`` of its own:
 
 .. code-block:: sh
 
-   signoff run signoff/pce_eco_trial.toml --only frozen --out build/signoff_eco/frozen
-   make entry-compare ENTRY_REFERENCE=build/eco_trial/base.def ENTRY_LAYOUT=build/eco_trial/pce.def
+   signoff run signoff/pce_trial.toml --only frozen --out build/signoff_trial/frozen
+   make entry-compare ENTRY_REFERENCE=build/trial/final/base.def ENTRY_LAYOUT=build/trial/final/pce.def
 
 The clock entry's own wires must then equal the base's, which
 ``make entry-compare`` shows with ``ENTRY_LAYOUT`` set to the changed DEF.
@@ -172,4 +176,4 @@ the changed netlist:
 
 .. code-block:: sh
 
-   make revision-check REVISION_NETLIST=build/eco_trial/pce.v REVISION_FLIP= REVISION_EXPECT=0x50434502
+   make revision-check REVISION_NETLIST=build/trial/final/pce.v REVISION_FLIP= REVISION_EXPECT=0x50434511
