@@ -410,9 +410,11 @@ has been through a netlist simulation yet.
 Spacing count clear
 -------------------
 
-In release 1.4 a write of SPACING_COUNT clears the count. Three checks cover
-the clear, because the testbench cannot place the clear's core edge from the
-ports.
+A write of SPACING_COUNT clears the count, since release 1.4 and, from
+release 2.0, in the sources themselves. Three checks cover the clear, because
+the testbench cannot place the clear's core edge from the ports. The copies
+of the RTL named below were copies of release 1.4's patched RTL, which is
+release 2.0's RTL but for the revision.
 
 The reference model predicts every read of the count. Its run builder takes
 the clear to land 2 to 6 core cycles after the write's word is accepted, one
@@ -864,3 +866,36 @@ them.
      - the fabric then clears its halves of the queue and the handshake
        without waiting for the core's hold; why no reset run shows it was
        not traced
+
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0's sources hold the clear and the appended sequences, with the
+switching run's appended part moved to the end of limits. The release run
+counts the twelve runs alone, and the seeds ran with a copy of the
+configuration without its ``[[extra_bench]]`` entry, as the release does
+(runs signoff_7, release_2_0 and mutants_2_0). Every draw meets both bars:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all modules (bar 26 of 30)
+     - control logic (bar 14 of 20)
+     - survivors
+   * - default
+     - 27 of 30
+     - 19 of 20
+     - 14, 23, 30 and 111
+   * - seed 1
+     - 26 of 30
+     - 19 of 20
+     - 7, 15, 16, 24 and 95
+   * - seed 2
+     - 28 of 30
+     - 19 of 20
+     - 9, 25 and 96
+   * - seed 3
+     - 28 of 30
+     - 17 of 20
+     - 23, 27, 94, 108 and 110
