@@ -575,3 +575,173 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      -
      - release_1_4.rst
+   * - bench_2_0
+     - 4c951e1
+     - the switching run back to release 1.3's 20 switches, the moved sequences in limits, make bench-compare and its fault runs; bench 18 of 18, coverage and mutants pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench_2_0.rst
+   * - spares_2a to spares_2f
+     - 0517ecf
+     - spare clusters by flop density and target regions, two mux2 a cluster; kept 2f: 100 clusters, 1,800 cells, every target 16 of 16 bits within 100 um; route, final
+     - +0.862
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 29,212 (spares)
+     - spares_2.rst
+   * - access_0 to access_4
+     - 2a54ae7
+     - route stage keeps other nets off the spares' access points: 1,352 of 1,547 usable before, 1,547 of 1,547 after; on the new placement 1,461 then 1,800 of 1,800
+     - +0.941
+     - 0
+     - +0.091
+     - 0
+     - 0
+     -
+     - access_1.rst
+   * - capacity_1
+     - e108f46
+     - the chooser's own register picks on release 2.0's base: 9 of 11 met within 100 um (read_middle and the biquad accumulator miss)
+     -
+     -
+     -
+     -
+     -
+     -
+     - capacity_1.rst
+   * - capacity_2
+     - 791f1bd
+     - the chooser on the layout's target registers, release 2.0's final layout: 11 of 11 met, least request_address at 52.2 um
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_0.rst
+   * - eco_ready_2
+     - dca6738
+     - readiness report on release 2.0's base: 1,796 of 1,800 usable, spares 1.586 mW in WIDE, utilization 59.44% / 60.56% routed
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco_ready_2.rst
+   * - trial_2_0
+     - 9e38039
+     - trial change on a copy of release 2.0's base: frozen, equiv, rtl, routing, lvs and drc pass; 30 spares within 43.7 um; ID 0x50434511
+     - +0.789
+     - 0
+     - +0.084
+     -
+     - 0
+     -
+     - trial_2_0.rst
+   * - signoff_7
+     - efab718
+     - clean clone, make signoff with --record: SIGNOFF PASS pce (30), own checks and clock-switch check pass; 28.62 mW
+     - +0.789
+     - 0
+     - +0.086
+     - none
+     - 0
+     - 855,453
+     - release_2_0.rst, signoff.csv
+   * - release_2_0
+     - efab718
+     - signoff run --release on the same build: SIGNOFF PASS pce, 31 passed with the record check, nothing open (20 min)
+     - +0.789
+     - 0
+     - +0.086
+     - none
+     - 0
+     - 855,453
+     - release_2_0.rst
+   * - handoff_7
+     - efab718
+     - make handoff from the final layout: every view and check passes; port groups inputs 4 to 16 ps, outputs 5 to 91 ps less chip-side
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_0.rst
+   * - switching_6
+     - efab718
+     - make switching-record on the whole switching run: 4 of 4, 20 switches and 31 packets from the vectors, 4.166 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     - switching_2_0.rst
+   * - drive_1
+     - efab718
+     - make switching-drive-check on the limits run, slow corner: 0 violations at the drive points and with the 1 ns drive
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_0.rst
+   * - revision_4, revision_5
+     - 125af08, efab718
+     - make revision-check: 0x50434510 as it stands and 0x50434511 with bit 0 moved, on the synthesized and the final netlist
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_0.rst
+   * - power_prec_2_0
+     - efab718
+     - PREC workload power on the final layout: 13.136 mW, 50.6% of release 1.1's
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_0.rst
+   * - mutants_2_0
+     - 2a54ae7
+     - mutant draws at seeds 1, 2 and 3: 26, 28 and 28 of 30, 19, 19 and 17 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_0.rst
+   * - rebuild_2_0
+     - efab718
+     - make rebuild-base from empty: final DEF and GDS equal to signoff_7's
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_0.rst, release_2_0.sha256
+   * - rebuild_1_3b, rebuild_1_4b
+     - b10278a
+     - make rebuild-1.3 and make rebuild-1.4 from empty: equal to runs/base_1_3.sha256 and runs/release_1_4.sha256
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_0.rst

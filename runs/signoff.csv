@@ -2,19 +2,19 @@ name,figure,value
 pce,bench_cycles,19846
 pce,bench_prec_frame_cycles,40
 pce,bench_wide_frame_cycles,12
-pce,cell_area_um2,854087
+pce,cell_area_um2,855453
 pce,core_area_um2,2.60559e+06
 pce,die_area_um2,2.67943e+06
-pce,excepted_endpoints,490
+pce,excepted_endpoints,494
 pce,exceptions,40
-pce,hold_slack_ns,0.067415
+pce,hold_slack_ns,0.086472
 pce,max_delays_ns,70.54
 pce,period_ns,8.333
-pce,power_mw,28.8076
-pce,setup_slack_ns,0.867312
-pce,synth_cells,31741
-pce,timed_endpoints,84749
-pce,wire_length_um,2.46024e+06
+pce,power_mw,28.6181
+pce,setup_slack_ns,0.789457
+pce,synth_cells,31763
+pce,timed_endpoints,84913
+pce,wire_length_um,2.4621e+06
 pce_eco,bench_cycles,19846
 pce_eco,bench_prec_frame_cycles,40
 pce_eco,bench_wide_frame_cycles,12
