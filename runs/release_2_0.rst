@@ -253,9 +253,10 @@ signoff_6 (release 1.4's change) and run signoff_7
 
 WIDE setup at the slow corner is 75 ps below release 1.4's. The worst path
 is the lane accumulate loop, from u_lanes.g_lane[1]'s multiplier product to
-its accumulator ring (``u_lanes.g_lane[1].u_lane.g_slot[8].ring_value[55]``),
-as in earlier releases; the new placement, with the spare clusters and the
-target registers' regions, lengthens it. Hold at the fast corner rose by
+its accumulator ring (``u_lanes.g_lane[1].u_lane.g_slot[8].ring_value[55]``).
+Release 1.4's worst path ended at the same ring bit of lane 3, from its
+table head. The new placement, with the spare clusters and the target
+registers' regions, lengthens the loop; the cause was not traced further. Hold at the fast corner rose by
 19 ps.
 
 Clock-gating slack
