@@ -745,3 +745,13 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      -
      - release_2_0.rst
+   * - spares_3a, spares_3b
+     - 2444a42
+     - spare targets retargeted to the chooser's picks (3a: 11 of 11 of those, 9 of 11 of the layout's) and extended to 13 (3b: both lists 11 of 11); route stage, not released
+     - +0.932
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 29,212 (spares)
+     - spares_3.rst
