@@ -478,7 +478,9 @@ holds the layout's target registers, three clusters at each, so every one
 of them is met; the chooser's own rule picks, for the delay line and the
 detector, registers that the layout did not target (``read_middle`` between
 the delay SRAMs, where no cluster stands within 100 um, and the biquad's
-accumulator), and those two miss.
+accumulator), and those two miss. Two placements judged at the route stage
+after the release (``runs/spares_3.rst``, not released) show that capacity
+follows the target list, and that thirteen targets meet both lists.
 
 Trial change, run trial_2_0
 ---------------------------
