@@ -394,7 +394,7 @@ spare-capacity: $(CAPACITY_LAYOUT)/pce.def $(CAPACITY_REGISTERS) scripts/layout/
 	  --out $(CAPACITY_DIR)/capacity.json $(CAPACITY_FLAGS)
 
 # Trial metal-only change on a copy of a final layout, not released: a write of SPACING_COUNT also restarts the
-# lanes' packet sequence number, and the revision byte reads 0x11. TRIAL_BASE names the base's final folder,
+# lanes' packet sequence number, and the revision byte reads 0x21. TRIAL_BASE names the base's final folder,
 # and the change file is written from it. TRIAL_AVOID names spares that the chooser must pass over, and
 # TRIAL_BEFORE is the base's sign-off report for the slack table.
 TRIAL_BASE ?= $(PCE_BUILD)/final
@@ -409,9 +409,9 @@ TRIAL_BEFORE ?= build/signoff/pce/report.json
 trial-change: $(TRIAL_BASE)/pce.def scripts/layout/choose_spares.py
 	mkdir -p $(TRIAL_BUILD)
 	python3 scripts/layout/choose_spares.py clear --base $< --lef $(SPARE_LEF) \
-	  --register u_lanes.u_retire.sequence_number --clear-like u_capture.spacing_count --revision 0x11 \
+	  --register u_lanes.u_retire.sequence_number --clear-like u_capture.spacing_count --revision 0x21 \
 	  $(addprefix --avoid ,$(TRIAL_AVOID)) \
-	  --title "trial: a write of SPACING_COUNT also restarts the packet sequence number, and revision 0x11" \
+	  --title "trial: a write of SPACING_COUNT also restarts the packet sequence number, and revision 0x21" \
 	  --out trial/change.toml --listing $(TRIAL_BUILD)/spares.txt
 
 trial-layout: trial/change.toml $(TRIAL_PATCHES)
@@ -424,7 +424,7 @@ trial-nets: trial/change.toml signoff/pce_trial.toml scripts/eco/change_nets.py
 trial-signoff: trial-nets
 	signoff run signoff/pce_trial.toml --only $(TRIAL_ONLY) --out $(TRIAL_SIGNOFF) -j 4
 	$(MAKE) --no-print-directory revision-check REVISION_NETLIST=$(TRIAL_BUILD)/final/pce.v REVISION_FLIP= \
-	  REVISION_EXPECT=0x50434511 REVISION_DIR=$(TRIAL_BUILD)/revision
+	  REVISION_EXPECT=0x50434521 REVISION_DIR=$(TRIAL_BUILD)/revision
 
 # the sign-off's own extraction and slack items on the changed layout, against the base's run
 trial-slack: scripts/slack_table.py

@@ -7,6 +7,6 @@ module pce_revision (
   output logic [7:0] revision
 );
 
-  assign revision = 8'h10;
+  assign revision = 8'h20;
 
 endmodule

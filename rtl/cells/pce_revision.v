@@ -1,7 +1,7 @@
 // Revision cells of pce_revision
 
 // Each bit has a tie-high and a tie-low cell side by side, and its net is
-// joined to one of them: bit 4 to the high cell, bits 0 to 3 and 5 to 7 to
+// joined to one of them: bit 5 to the high cell, bits 0 to 4, 6 and 7 to
 // the low cell. The cell left over drives a spare net of its own, so that
 // the layout gives both pins a pad for a later metal change. Synthesis links
 // this netlist into its output in place of the black box.
@@ -15,8 +15,8 @@ module pce_revision (
   wire bit1_spare_high;
   wire bit2_spare_high;
   wire bit3_spare_high;
-  wire bit4_spare_low;
-  wire bit5_spare_high;
+  wire bit4_spare_high;
+  wire bit5_spare_low;
   wire bit6_spare_high;
   wire bit7_spare_high;
 
@@ -52,20 +52,20 @@ module pce_revision (
     .L_LO(revision[3])
   );
 
-  // bit 4, high
+  // bit 4, low
   sg13g2_tiehi bit4_high (
-    .L_HI(revision[4])
+    .L_HI(bit4_spare_high)
   );
   sg13g2_tielo bit4_low (
-    .L_LO(bit4_spare_low)
+    .L_LO(revision[4])
   );
 
-  // bit 5, low
+  // bit 5, high
   sg13g2_tiehi bit5_high (
-    .L_HI(bit5_spare_high)
+    .L_HI(revision[5])
   );
   sg13g2_tielo bit5_low (
-    .L_LO(revision[5])
+    .L_LO(bit5_spare_low)
   );
 
   // bit 6, low

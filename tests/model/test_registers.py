@@ -47,7 +47,7 @@ def test_read_only_registers_ignore_writes():
     core = pce_model.Core(WIDE)
     for address in (0x0000, 0x0002, 0x0003, 0x0005, 0x0008, 0x0030, 0x0040):
         core.write(address, 0xFFFFFFFF)
-    assert core.read(0x0000) == 0x50434510
+    assert core.read(0x0000) == 0x50434520
     assert core.read(0x0002) == 0
     assert core.read(0x0005) == 0
     assert core.read(0x0030) == 0
