@@ -4,7 +4,7 @@
 # for the netlist as it stands), and the ID value that the read must return.
 REVISION_NETLIST ?= $(PCE_NETLIST)
 REVISION_FLIP ?= 0
-REVISION_EXPECT ?= 0x50434511
+REVISION_EXPECT ?= 0x50434521
 REVISION_DIR ?= $(PCE_BUILD)/revision
 REVISION_THREADS := 4
 
