@@ -272,7 +272,7 @@ model-test:
 	python3 model/vectors.py --check
 	python3 tests/gating/vectors.py --check
 
-# checks of every landing: the function group, the count's proof, the bench against releases 1.3 and 1.4,
+# checks of every landing: the function group, the count's proof, the bench against releases 1.3, 1.4 and 2.0,
 # the flow through the first global placement, equivalence of its netlist and the early sign-off
 CI_CORES ?= 8
 
@@ -323,14 +323,19 @@ spacing-proof: $(PROOF_FILES) tests/spacing/bad_count.patch
 	test $$(grep -c 'Reached cover statement' $(PROOF_DIR)/sby.log) -eq 5
 	@echo "spacing-proof: the count's next state holds from every present count, five cases reached"
 
-# The bench's vectors against release 1.3's and release 1.4's. Release 1.4's vectors were never committed,
-# so its commit is extracted and its own rule for the patched copy writes them. COMPARE_FAULT=1 flips one
-# stimulus word of the limits run as the comparison reads it, on which the comparison must fail.
+# The bench's vectors against release 1.3's, release 1.4's and release 2.0's. Release 1.4's vectors were never
+# committed, so its commit is extracted and its own rule for the patched copy writes them. Every run of
+# release 2.0 must stand unchanged, stimulus and expected words alike, but for the ID words (0x50434510 there).
+# COMPARE_FAULT=1 flips one stimulus word of the limits run as the 1.3 and 1.4 comparison reads it, and
+# COMPARE_FAULT=2.0 one expected word of the WIDE workload as the 2.0 comparison reads it; each must fail.
 COMPARE_DIR := build/bench_compare
 COMPARE_BASE ?= 025e766
 COMPARE_CHANGE ?= d126adf
+COMPARE_2_0 ?= efab718
 COMPARE_FAULT ?=
 COMPARE_PATCHED := $(COMPARE_DIR)/change/build/eco/source
+COMPARE_SAME := python3 scripts/bench/compare_releases.py --same 2.0 --ids 0x50434510 0 $(shell python3 -c \
+  'import sys; sys.path.insert(0, "model"); import pce_model; print(hex(pce_model.BLOCK_ID))')
 
 .PHONY: bench-compare
 bench-compare: scripts/bench/compare_releases.py
@@ -345,10 +350,14 @@ bench-compare: scripts/bench/compare_releases.py
 	$(MAKE) -C $(COMPARE_DIR)/change eco-source > $(COMPARE_DIR)/patched.log 2>&1 \
 	  || { tail -20 $(COMPARE_DIR)/patched.log; exit 1; }
 	python3 scripts/bench/compare_releases.py $(COMPARE_DIR)/base/tb/vectors $(COMPARE_PATCHED)/tb/vectors tb/vectors \
-	  $(if $(COMPARE_FAULT),--flip limits.stim)
+	  $(if $(filter 1,$(COMPARE_FAULT)),--flip limits.stim)
 	python3 scripts/bench/compare_releases.py $(COMPARE_DIR)/base/tests/gating/vectors \
 	  $(COMPARE_PATCHED)/tests/gating/vectors tests/gating/vectors
 	python3 scripts/bench/compare_releases.py --find tests/gating/vectors tb/vectors
+	mkdir -p $(COMPARE_DIR)/release_2_0
+	git archive $(COMPARE_2_0) tb/vectors tests/gating/vectors | tar -x -C $(COMPARE_DIR)/release_2_0
+	$(COMPARE_SAME) $(COMPARE_DIR)/release_2_0/tb/vectors tb/vectors $(if $(filter 2.0,$(COMPARE_FAULT)),--flip workload_wide.expect)
+	$(COMPARE_SAME) $(COMPARE_DIR)/release_2_0/tests/gating/vectors tests/gating/vectors
 
 # The change's GDS against the base's, layer by layer: the layers that differ are the change's masks,
 # and any layer outside Metal1 to Metal5 and Via1 to Via4 that differs fails. masks-fault plants a

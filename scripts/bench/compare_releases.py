@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Bench vectors of releases 1.3, 1.4 and HEAD compared"""
+"""Bench vectors of releases 1.3, 1.4 and 2.0 compared with HEAD's"""
 
 import argparse
 import os
@@ -14,6 +14,7 @@ from vector_format import DATA_WORDS, FormatError, parse  # noqa: E402
 
 BASE_ID = 0x50434501
 CHANGE_ID = 0x50434502
+RELEASE_2_0_ID = 0x50434510
 
 
 class CompareError(Exception):
@@ -318,9 +319,51 @@ def find_runs(arguments):
     return 1 if failures else 0
 
 
+def same_runs(arguments):
+    """Every run of an earlier release stands unchanged in HEAD: the same runs, every stimulus word and
+    every expected word equal, but the ID words, which must read each release's own ID."""
+    names = run_names(arguments.same)
+    if run_names(arguments.head) != names:
+        raise CompareError("%s holds runs %s, %s holds %s" % (arguments.head, " ".join(run_names(arguments.head)),
+                                                              arguments.same, " ".join(names)))
+    if arguments.flip and arguments.flip not in [name + suffix for name in names for suffix in (".stim", ".expect")]:
+        raise CompareError("no file %s to flip a word in" % arguments.flip)
+    old_id, head_id = arguments.ids[0], arguments.ids[2]
+    failures = 0
+    for name in names:
+        try:
+            old = Run(arguments.same, name, "release %s" % arguments.release, old_id)
+            head = Run(arguments.head, name, "HEAD", head_id, arguments.flip)
+            if len(head.commands) != len(old.commands):
+                raise CompareError("%d stimulus commands, %s has %d" % (len(head.commands), old.release,
+                                                                      len(old.commands)))
+            for index, (before, after) in enumerate(zip(old.commands, head.commands)):
+                if before != after:
+                    raise CompareError("stimulus command %d differs from %s's" % (index, old.release))
+            if len(head.items) != len(old.items):
+                raise CompareError("%d expected packets, %s has %d" % (len(head.items), old.release, len(old.items)))
+            ids = 0
+            for index, (before, after) in enumerate(zip(old.items, head.items)):
+                normal_before = normal_packet(before, old.block_id, 0)
+                normal_after = normal_packet(after, head.block_id, 0)
+                if normal_before != normal_after:
+                    raise CompareError("packet %d differs from %s's: %s" % (index, old.release,
+                                                                            difference(normal_before, normal_after)))
+                ids += sum(1 for word in normal_after if word == "ID")
+        except (OSError, CompareError) as error:
+            failures += 1
+            print("%-20s FAIL  %s" % (name, error), flush=True)
+            continue
+        print("%-20s pass  %d commands and %d packets equal to release %s's, %d ID word%s %08x for %08x"
+              % (name, len(head.commands), head.packets_before(len(head.items)), arguments.release, ids,
+                 "" if ids == 1 else "s", head_id, old_id), flush=True)
+    print("%d runs, %d failed" % (len(names), failures))
+    return 1 if failures else 0
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Compare the bench vectors of release 1.3, release 1.4 and HEAD.")
-    parser.add_argument("base", help="release 1.3's vector folder")
+    parser = argparse.ArgumentParser(description="Compare the bench vectors of releases 1.3, 1.4 and 2.0 with HEAD's.")
+    parser.add_argument("base", help="release 1.3's vector folder, or with --same a later release's")
     parser.add_argument("change", nargs="?", help="release 1.4's patched vector folder")
     parser.add_argument("head", help="HEAD's vector folder")
     parser.add_argument("--ids", nargs=3, type=lambda text: int(text, 0), default=[BASE_ID, CHANGE_ID, BLOCK_ID],
@@ -328,8 +371,17 @@ def main():
     parser.add_argument("--flip", metavar="RUN.stim", help="flip bit 0 of a word near the end of one HEAD file")
     parser.add_argument("--find", action="store_true",
                         help="report where each run of the first folder stands in the runs of HEAD's")
+    parser.add_argument("--same", metavar="RELEASE",
+                        help="the first folder's runs, of the named release, must stand in HEAD's unchanged but "
+                             "for the ID words (with --ids giving that release's ID first)")
     arguments = parser.parse_args()
     try:
+        if arguments.same:
+            if arguments.change or arguments.find:
+                parser.error("--same takes two folders and no --find")
+            arguments.release = arguments.same
+            arguments.same = arguments.base
+            return same_runs(arguments)
         if arguments.find:
             if arguments.change:
                 parser.error("--find takes two folders")
