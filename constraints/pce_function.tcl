@@ -23,7 +23,7 @@ set_output_delay {*}$outside -min 0.0 $link_outputs
 # asynchronous inputs
 set async_inputs [get_ports {rst_core_n rst_fab_n mode_prec}]
 # The resets and mode_prec enter through two-flop synchronizers. Bound them to one clk_wide period.
-set_max_delay -ignore_clock_latency -from $async_inputs 8.333
+set_max_delay -ignore_clock_latency -from $async_inputs $wide_period
 # Their synchronizers take any arrival, so they have no hold check.
 set_false_path -hold -from $async_inputs
 
@@ -40,7 +40,7 @@ set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks $core_clock]
 
 # clock entry
 # The gate enables cross between the source clocks through the entry's own synchronizers.
-set_max_delay -ignore_clock_latency -from [get_clocks clk_wide] -to [get_clocks clk_prec] 8.333
+set_max_delay -ignore_clock_latency -from [get_clocks clk_wide] -to [get_clocks clk_prec] $wide_period
 # The PREC side's enable reaches the WIDE side's synchronizer, and in WIDE the core's mode synchronizer.
 set_max_delay -ignore_clock_latency -from [get_clocks clk_prec] -to [get_clocks clk_wide] 12.207
 # The entry's synchronizers take any arrival.
@@ -54,10 +54,11 @@ set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
 set scan_nets [get_nets -quiet {scan_in[*]}]
 if {[llength $scan_nets] && [llength [get_pins -quiet -of_objects $scan_nets]]} {
-  # The chains shift only in test modes, yet scan_in reaches the first flops' scan data pins.
-  set_max_delay -ignore_clock_latency -from $scan_inputs 8.333
+  # The chains shift only in test modes, yet scan_in reaches the first flops' scan data pins. Bound it to one
+  # clk_wide period.
+  set_max_delay -ignore_clock_latency -from $scan_inputs $wide_period
   # The scan data pins ignore scan_in while scan_en is 0, so it has no hold check.
   set_false_path -hold -from $scan_inputs
   # The last flop of each chain drives scan_out, which the tester reads only in test modes.
-  set_max_delay -ignore_clock_latency -to $scan_outputs 8.333
+  set_max_delay -ignore_clock_latency -to $scan_outputs $wide_period
 }

@@ -24,7 +24,7 @@ set_max_delay -ignore_clock_latency -from [get_clocks clk_prec] -to [get_clocks 
 # Those two flops take any arrival.
 set_false_path -hold -from [get_clocks clk_prec] -to [get_clocks scan_clk]
 # The gate enables cross between the source clocks through the entry's own synchronizers.
-set_max_delay -ignore_clock_latency -from [get_clocks clk_wide] -to [get_clocks clk_prec] 8.333
+set_max_delay -ignore_clock_latency -from [get_clocks clk_wide] -to [get_clocks clk_prec] $wide_period
 # The PREC side's enable reaches the WIDE side's synchronizer.
 set_max_delay -ignore_clock_latency -from [get_clocks clk_prec] -to [get_clocks clk_wide] 12.207
 # The entry's synchronizers take any arrival.
