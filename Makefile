@@ -13,13 +13,25 @@ export SIGNOFF_HOME
 # a stage that fails leaves no database that make would take for finished
 .DELETE_ON_ERROR:
 
+# Speed grade: clk_wide's period, which the constraints take from PCE_WIDE_PERIOD, 8.333 ns at the 120 MHz
+# grade and 6.944 ns at the 144 MHz grade. The build folder's grade file holds it, so that synthesis and every
+# layout stage that reads the constraints run again when the grade changes.
+PCE_WIDE_PERIOD ?= 8.333
+export PCE_WIDE_PERIOD
+PCE_GRADE_FILE := $(PCE_BUILD)/grade.txt
+
+$(PCE_GRADE_FILE): FORCE
+	@mkdir -p $(@D)
+	@echo "clk_wide period_ns $(PCE_WIDE_PERIOD)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 # Content stamps. A stage depends on the stamp of its inputs, which is rewritten
 # only when their content changes, so an edited file runs the stage again and a
 # touched one does not.
 STAMPS := $(PCE_BUILD)/stamps
 
 .PHONY: FORCE
-$(STAMPS)/%.sha: FORCE
+$(STAMPS)/%.sha: FORCE | $(PCE_GRADE_FILE)
 	@mkdir -p $(STAMPS)
 	@sha256sum $(STAMP_INPUTS_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
@@ -31,6 +43,10 @@ ECO_FINAL := $(ECO_BUILD)/final
 ECO_CHANGE ?=
 
 include $(wildcard tools/*.mk)
+
+# the grade file joins the constraints among the inputs of synthesis and of the layout stages
+SYNTH_CONSTRAINTS += $(PCE_GRADE_FILE)
+SDC_FILES += $(PCE_GRADE_FILE)
 
 # layout stages, each restarting from the one before it
 .PHONY: floorplan scan place clock route final layout-ci early picture congestion-map hold-paths clocks-per-mode gating-slack entry-compare \
@@ -261,7 +277,11 @@ eco-nets: $(ECO_CHANGE) $(ECO_CONFIG) scripts/eco/change_nets.py
 	python3 scripts/eco/change_nets.py --self-test --change $(ECO_CHANGE) --config $(ECO_CONFIG)
 
 # model and vectors
-.PHONY: vectors model-test ci signoff handoff
+.PHONY: vectors model-test ci signoff handoff grade-design
+
+# the 144 MHz grade's design description, from design.json
+grade-design:
+	python3 scripts/grade/fast_design.py
 
 vectors:
 	python3 model/vectors.py
@@ -272,12 +292,15 @@ model-test:
 	python3 model/vectors.py --check
 	python3 tests/gating/vectors.py --check
 
-# checks of every landing: the function group, the count's proof, the bench against releases 1.3, 1.4 and 2.0,
-# the flow through the first global placement, equivalence of its netlist and the early sign-off
+# checks of every landing: the function group, the bench at the 144 MHz grade, the count's proof, the bench
+# against releases 1.3, 1.4 and 2.0, the flow through the first global placement, equivalence of its netlist
+# and the early sign-off
 CI_CORES ?= 8
 
 ci: model-test
+	python3 scripts/grade/fast_design.py --check
 	signoff run signoff/pce.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j $(CI_CORES)
+	signoff run signoff/pce_fast.toml --only design,bench --out build/ci/fast -j $(CI_CORES)
 	$(MAKE) spacing-proof
 	$(MAKE) bench-compare
 	$(MAKE) layout-ci

@@ -1,0 +1,30 @@
+# pce at the 144 MHz grade (clk_wide 6.944 ns), on the same layout as the 120 MHz grade. The design file
+# of its own gives clk_wide's period, at which the testbench, gate-level runs, mutants and the power
+# workload run; every mode reads the same constraints with PCE_WIDE_PERIOD set to that period.
+include = ["signoff/pce_fast.limits.toml", "signoff/pce_power.toml", "signoff/pce_common.toml"]
+design = "design_fast.json"
+
+# WIDE workload power at the typical corner: the 120 MHz grade's 32.0 mW at the same energy a frame
+[[goal]]
+figure = "power_mw"
+max = 38.4
+
+[[mode]]
+name = "WIDE"
+sdc = ["constraints/pce_wide.sdc"]
+vars = { PCE_WIDE_PERIOD = "6.944" }
+
+[[mode]]
+name = "PREC"
+sdc = ["constraints/pce_prec.sdc"]
+vars = { PCE_WIDE_PERIOD = "6.944" }
+
+[[mode]]
+name = "SHIFT"
+sdc = ["constraints/pce_shift.sdc"]
+vars = { PCE_WIDE_PERIOD = "6.944" }
+
+[[mode]]
+name = "CAPTURE"
+sdc = ["constraints/pce_capture.sdc"]
+vars = { PCE_WIDE_PERIOD = "6.944" }
