@@ -1381,6 +1381,18 @@ full-layer bases and its low nibble the metal revisions made on that base.
      - second base, all layers
      - 0x10
      - 0x50434510
+   * - 2.1
+     - third base, all layers
+     - 0x20
+     - 0x50434520
+   * - metal revisions of 2.1
+     - release 2.1's, metal change
+     - 0x21 for the first, up to 0x2F
+     - 0x50434521 for the first
+
+Release 2.1 needs a base of its own because a release 2.0 die cannot run at
+144 MHz (Speed grades), so software and a tester must be able to tell the
+two apart by ID.
 
 The revision comes from eight revision cells, so that a later revision of the
 block can be told from its ID after a change of metal and vias alone. The
@@ -1390,7 +1402,7 @@ instantiates as u_revision and reads in the ID case of its register read.
 Each bit is a pair of cells side by side, a tie-high (sg13g2_tiehi, pin L_HI)
 and a tie-low (sg13g2_tielo, pin L_LO), and the bit's net is joined to one of
 them. The other cell drives a spare net of its own. The table gives release
-2.0's base.
+2.1's base. In release 2.0's base bit 4 was the one joined to its high cell.
 
 .. list-table::
    :header-rows: 1
@@ -1399,11 +1411,11 @@ them. The other cell drives a spare net of its own. The table gives release
      - cells
      - joined to
      - spare net
-   * - 4
-     - bit4_high, bit4_low
-     - bit4_high
-     - bit4_spare_low
-   * - 0 to 3, 5 to 7
+   * - 5
+     - bit5_high, bit5_low
+     - bit5_high
+     - bit5_spare_low
+   * - 0 to 4, 6, 7
      - bitN_high, bitN_low
      - bitN_low
      - bitN_spare_high
@@ -1431,12 +1443,12 @@ the sign-off's checks against the RTL all pass. With the black box, each
 revision bit is read by one gate of the read mux and reaches the same bit of
 all 32 read response words.
 
-In the RTL, pce_revision is the constant 8'h10, and the cell netlist must give
+In the RTL, pce_revision is the constant 8'h20, and the cell netlist must give
 the same value. The testbench simulates the constant, and the equivalence
 check proves the netlist's cells equal to it. A gate-level configuration read
 of ID checks the cells themselves (pce verification, Revision check). A copy
 of the netlist with bit 0 moved from its low to its high cell must read
-0x50434511, and the netlist as it stands must read 0x50434510.
+0x50434521, and the netlist as it stands must read 0x50434520.
 
 No input can toggle the revision, whose value only a metal change sets. The
 sign-off's coverage check counts no line or branch in pce_revision, whose
