@@ -478,7 +478,8 @@ Sample capture and range control
 
 The capture flops take ``smp_frame`` and the flags whenever smp_valid is 1.
 They sit in a band about 150 um wide along the west edge, because the 152-bit
-input has under 2.7 ns to reach them in WIDE. A frame is accepted when at
+input has under 2.7 ns to reach them in WIDE at 120 MHz, and 2.22 ns at
+144 MHz. A frame is accepted when at
 least 12 (WIDE) or 40 (PREC) core cycles have passed since the last accepted
 frame, and dropped otherwise. The next accepted frame then carries the
 ``frame_dropped_before`` flag through the delay line, so the packet of the
@@ -532,7 +533,9 @@ the 192-bit word at the write pointer of three 512x64 SRAMs. It reads the word
 at (write pointer − D) mod 512 in a later cycle, so single-port SRAMs serve.
 The read data goes straight into flops at the SRAM pins, with no logic in
 front, because the slow-corner access time is 6.4 ns against an 8.33 ns
-period. 39 bits of each word are spare and written as 0.
+period. At 144 MHz a read does not fit one cycle, and release 2.1 is to take
+two (Speed grades); the present RTL reads in one. 39 bits of each word are
+spare and written as 0.
 
 Phase and sine
 --------------
@@ -716,17 +719,52 @@ Derived limits
 
 Maximum period. A full-scale square is 2^34, and a signed 56-bit sum holds
 2^55 − 1, so a period may hold at most 2^21 − 1 samples. That is the largest
-MAX_PERIOD and 0.21 s in WIDE.
+MAX_PERIOD, 0.21 s in WIDE at 120 MHz and 0.17 s at 144 MHz.
 
 Minimum period. No packet may be lost at the shortest period while a read is
 running. One result packet (76 words) and one read response of 32 words (34)
-take 1.1 us of link time at 100 MHz. That is 11 WIDE frames of 100 ns and
-2.25 PREC frames of 488 ns, so the minimum periods are 12 and 3 samples (the
-reset values of MIN_PERIOD). A 200 kHz fundamental gives 50 and 10.24. The
-hardware floors of 6 (WIDE) and 2 (PREC) samples keep the retire registers
-safe regardless of the setting. A drain takes 38 cycles and may wait 17 for a
-response, and with the boundary sample's nine cycles that is 64 cycles, under
-the 72 of six WIDE frames and the 80 of two PREC frames.
+take 1.1 us of link time at 100 MHz, whatever the grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - frame
+     - frames in 1.1 us
+     - shortest period without loss
+     - MIN_PERIOD reset value
+     - 200 kHz fundamental
+   * - WIDE, 120 MHz
+     - 100 ns
+     - 11
+     - 12 samples
+     - 12
+     - 50 samples
+   * - WIDE, 144 MHz
+     - 83.33 ns
+     - 13.2
+     - 14 samples
+     - 12
+     - 60 samples
+   * - PREC
+     - 488 ns
+     - 2.25
+     - 3 samples
+     - 3
+     - 10.24 samples
+
+The reset value stays 12 at both grades, because the locked testbench reads
+it. At 144 MHz, software must therefore program MIN_PERIOD to at least 14
+before it starts a read. Two verification runs at 144 MHz check the bound
+(pce verification): with MIN_PERIOD at 14 and a read in every period no
+packet may be lost, and with MIN_PERIOD at 12 and the same reads packets
+must be lost.
+
+The hardware floors of 6 (WIDE) and 2 (PREC) samples keep the retire
+registers safe regardless of the setting. A drain takes 38 cycles and may
+wait 17 for a response, and with the boundary sample's nine cycles that is
+64 cycles, under the 72 of six WIDE frames and the 80 of two PREC frames.
+The floors count core cycles, so they hold at both grades.
 
 Delay D. The crossing of filtered sample f starts the period at raw sample
 f + 1 − D. For the period to start exactly on the raw sample whose filtered
@@ -823,7 +861,8 @@ at most 64 flops, and a larger group has several gates with the same enable,
 so that the tree below each gate stays shallow. These stay ungated:
 
 - the capture flops, because smp_valid arrives 5.42 ns into the WIDE cycle
-  and a gate on the port would take 0.5 to 0.7 ns of its 2.67 ns budget;
+  and a gate on the port would take 0.5 to 0.7 ns of its 2.67 ns budget
+  (4.51 ns and 2.22 ns at 144 MHz);
 - the output flops of smp_range and pkt_tx_data, whose clock-to-output the
   port budgets hold;
 - the registers that a hold or a reset of the other domain clears
@@ -1606,24 +1645,59 @@ router drew its nets on every routing layer (run masks_1).
 Timing budgets
 --------------
 
+The budgets are those inside the block at the slow corner in WIDE. Only the
+paths on clk_wide differ between the grades.
+
 .. list-table::
    :header-rows: 1
 
    * - path
-     - budget at the slow corner, WIDE
-   * - smp_frame pin to capture flop
-     - 8.333 − 5.417 − 0.250 = 2.67 ns, wire and input cell included
-   * - range flop to smp_range pin
-     - 2.67 ns, clock-to-output included
+     - 120 MHz grade
+     - 144 MHz grade
+   * - smp_frame pin to capture flop, wire and input cell included
+     - 8.333 − 5.417 − 0.250 = 2.67 ns
+     - 6.944 − 4.514 − 0.209 = 2.22 ns
+   * - range flop to smp_range pin, clock-to-output included
+     - 2.67 ns
+     - 2.22 ns
    * - delay line and sine table read into their flops
-     - 8.333 − 0.250 − 6.83 (6.50 derated 5%) − 0.31 setup = 0.94 ns for
-       clock skew and wire
+     - one cycle: 8.333 − 0.250 − 6.83 (6.50 derated 5%) − 0.31 setup =
+       0.94 ns for clock skew and wire
+     - a single cycle does not fit: 6.56 × 1.05 + 0.31 = 7.20 ns against
+       6.944 − 0.209 = 6.735 ns; two cycles planned for release 2.1, at
+       both grades, not yet in the RTL
    * - SRAM input hold
      - about 1.0 ns on A_DIN and A_ADDR, about 700 hold cells
+     - the same
    * - lane accumulate loop
      - one cycle: slot select, 56-bit add, clear
+     - one cycle
    * - packet pins to their flops
      - 10.0 − 4.0 − 0.300 = 5.70 ns each way
+     - the same
+
+The SRAMs' clock-to-output at the slow corner is this:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - port
+     - clock-to-output, slow corner
+   * - 512x64 single-port (delay line)
+     - A
+     - 6.42 to 6.56 ns
+   * - 512x32 single-port (sine table)
+     - A
+     - 6.38 to 6.52 ns
+   * - 256x32 two-port (queue)
+     - B, read on clk_fab
+     - 5.25 to 5.39 ns
+
+The queue's read port is timed on clk_fab and fits at both grades. The
+sample port paths had +0.722 ns of slack at 120 MHz on release 2.0's layout
+(run handoff_7, WIDE at the slow corner). At 144 MHz their budget is 0.45 ns
+shorter, so the same paths would keep about +0.28 ns.
 
 Simulation with delays drives the ports as these budgets allow. Each smp_*
 input changes no earlier than the core clock's mean arrival at the capture
