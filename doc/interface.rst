@@ -24,7 +24,7 @@ Ports
      - 1
      -
      - south
-     - 120 MHz core clock for WIDE
+     - core clock for WIDE, 120 or 144 MHz by speed grade
    * - clk_prec
      - in
      - 1
@@ -133,6 +133,38 @@ sample interface is sampled or launched on the rising edge of the core clock,
 and every port of the two links on the rising edge of clk_fab. In functional
 operation test_mode and scan_en are 0 and scan_in is ignored.
 
+Speed grades
+~~~~~~~~~~~~
+
+The block is sold at two speed grades, which differ in clk_wide alone. Every
+other clock, port, register and packet is the same at both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - 120 MHz grade
+     - 144 MHz grade
+   * - clk_wide
+     - 120 MHz (8.333 ns), 10 MS/s in WIDE
+     - 144 MHz (6.944 ns), 12 MS/s in WIDE
+   * - clk_prec
+     - 81.92 MHz (12.207 ns), 2.048 MS/s in PREC
+     - the same
+   * - clk_fab
+     - 100 MHz (10.0 ns)
+     - the same
+   * - scan_clk
+     - 25 MHz (40 ns)
+     - the same
+
+At 144 MHz you must set the WIDE bank's MIN_PERIOD (0x0019) to at least 14
+and apply it with COMMIT before you start a configuration read. Its reset
+value of 12 suffices at 120 MHz only: a result packet and a 32-word read
+response take 1.1 us on the result link, which is 13.2 WIDE frames at
+144 MHz, and a shorter period can lose packets while a read runs. Nothing
+else is programmed differently.
+
 Timing at the ports
 ~~~~~~~~~~~~~~~~~~~
 
@@ -142,9 +174,12 @@ Timing at the ports
    * - interface
      - outside the block
      - inside the block, at the slow corner
-   * - smp_valid, smp_frame in; smp_range out (WIDE)
+   * - smp_valid, smp_frame in; smp_range out (WIDE, 120 MHz)
      - 5.417 ns each way (65% of 8.333 ns)
      - 2.67 ns
+   * - the same (WIDE, 144 MHz)
+     - 4.514 ns each way (65% of 6.944 ns)
+     - 2.22 ns
    * - the same (PREC)
      - 7.935 ns each way (65% of 12.207 ns)
      - 3.91 ns
@@ -392,7 +427,7 @@ with the active bank of the running mode. The active copies can be read at
    * - 0x0000
      - ID
      - read
-     - 0x50434510
+     - 0x50434520
      - bits 31:8 the block identity 0x504345, bits 7:0 the revision
    * - 0x0001
      - CONTROL
@@ -427,13 +462,35 @@ with the active bank of the running mode. The active copies can be read at
      - undefined
      - sine table word k at 0x1000 + k
 
-The revision in the low byte of ID is 0x10 in release 2.0. Its high nibble
-counts the full-layer bases (0x0 for release 1.x, 0x1 for 2.0) and its low
-nibble the metal revisions on that base. Release 1.4 reads 0x02 and release
-1.3 reads 0x01, and release 1.3 ignores a write of SPACING_COUNT. Every other
-register and port behaves in release 2.0 as in release 1.4. The revision is
-set in metal, so a later revision of the block reads another value there with
-the same identity above it.
+The revision in the low byte of ID is 0x20 in release 2.1. Its high nibble
+counts the full-layer bases and its low nibble the metal revisions on that
+base:
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - ID
+     - speed grades
+   * - 1.3, 1.4
+     - 0x50434501, 0x50434502
+     - 120 MHz
+   * - 2.0
+     - 0x50434510
+     - 120 MHz
+   * - 2.1
+     - 0x50434520
+     - 120 and 144 MHz
+   * - metal revisions of 2.1
+     - 0x50434521 for the first
+     - 120 and 144 MHz
+
+A release 2.0 part cannot run at 144 MHz, and its ID tells it apart from a
+release 2.1 part. Release 1.3 ignores a write of SPACING_COUNT. Every
+other register and port behaves in release 2.1 as in release 2.0, and in
+release 2.0 as in release 1.4. The revision is set in metal, so a later
+revision of the block reads another value there with the same identity
+above it.
 
 A write of SPACING_COUNT clears the count at one core clock edge, three to
 five core cycles after its word is taken (under 62 ns in PREC), or once the
@@ -587,7 +644,8 @@ Mode switch
 
 ``mode_prec`` may change at any time. The block stops the core clock low for a
 few cycles of each source clock and restarts it on the other source. No high
-or low phase of the muxed clock is shorter than 4.17 ns. The core is not reset
+or low phase of the muxed clock is shorter than half of clk_wide's period,
+rounded to 10 ps: 4.17 ns at 120 MHz and 3.47 ns at 144 MHz. The core is not reset
 by a switch. It sees the new mode within about three cycles of the new clock
 and restarts, and results resume with the first full period after the delay
 line has filled. mode_prec must stay stable for at least 1 us after each
