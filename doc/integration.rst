@@ -7,7 +7,8 @@ the resets, the port timing by mode, the core tree's insertion delay, power
 and fill, the spare cells, and the hand-off files with their checks. Figures
 name the run that made them; runs/README.rst lists the runs with their
 commits. Release 2.0's figures come from commit efab718 (runs signoff_7 and
-handoff_7), where a section gives them.
+handoff_7), where a section gives them. Release 2.1's 144 MHz grade is a
+draft (Release 2.1 draft: the 144 MHz grade).
 
 Clocks and modes
 ----------------
@@ -397,6 +398,92 @@ pins, pin order, outline). The route stage keeps other nets off the spare
 pins' access points, so a change reaches every spare (1,796 of 1,800 usable
 by the readiness report, run eco_ready_2). The chip's own masks below Metal1
 are then those of release 2.0 for every later metal revision on it.
+
+Release 2.1 draft: the 144 MHz grade
+------------------------------------
+
+This section is a draft for release 2.1, which is not yet laid out or
+signed off. Every measured figure elsewhere on this page comes from a
+released layout at 120 MHz, release 2.0's unless the section names an
+earlier one, and the figures of release 2.1 come with its layout.
+
+Release 2.1 is release 2.0's function at two speed grades on one layout, so
+that a part can be sold at either. The grades differ in clk_wide's period
+alone. The block's constraints are the same files at both grades, with the
+period as their one parameter, ``PCE_WIDE_PERIOD``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - clk_wide
+     - PCE_WIDE_PERIOD
+     - setup uncertainty
+     - sign-off configuration
+   * - 120 MHz
+     - 8.333 ns, 10 MS/s in WIDE
+     - 8.333 (the default)
+     - 0.250 ns
+     - ``signoff/pce.toml``
+   * - 144 MHz
+     - 6.944 ns, 12 MS/s in WIDE
+     - 6.944
+     - 0.209 ns
+     - ``signoff/pce_fast.toml``
+
+The constraints stop with an error on any other period. Both configurations
+sign off the same final DEF and GDS. The hand-off's plain SDC files and
+timing views of each grade come with the layout.
+
+Port budgets change only where they follow clk_wide:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - 120 MHz grade
+     - 144 MHz grade
+   * - smp_valid, smp_frame[151:0]; smp_range[7:0]
+     - WIDE
+     - 5.417, 0 ns outside, 2.67 ns inside
+     - 4.514, 0 ns outside, 2.22 ns inside
+   * - the same
+     - PREC
+     - 7.935, 0 ns
+     - the same
+   * - pkt_rx_*, pkt_tx_*
+     - WIDE, PREC
+     - 4.0, 0 ns
+     - the same
+   * - rst_core_n, rst_fab_n, mode_prec, scan_in[7:0], scan_out[7:0]
+     - WIDE, PREC
+     - bounded at 8.333 ns
+     - bounded at 6.944 ns
+   * - every signal port
+     - SHIFT, CAPTURE
+     - 20.0, 0 ns
+     - the same
+
+The front end's decimator still launches on the block's core clock source
+with an insertion delay within 100 ps of the block's. The core tree's
+insertion and skew bars are the same at both grades. The shortest phase
+allowed at the core tree is half of clk_wide's period, 3.47 ns at 144 MHz
+against 4.17 ns at 120 MHz. The test_mode sequence keeps its 4.17 ns at
+both grades.
+
+At 144 MHz, set the WIDE bank's MIN_PERIOD to at least 14 and apply it
+before any configuration read. The reset value stays 12, which is safe at
+120 MHz only (pce interface, Speed grades).
+
+Release 2.1 is a third full-layer base and its ID reads 0x50434520, and a
+metal revision on it reads 0x5043452x (0x50434521 for the first). A release
+2.0 part reads 0x50434510 and cannot run at 144 MHz, so software and a
+tester must tell the two apart by ID.
+
+The WIDE workload's power goal is 38.4 mW at 144 MHz against 32.0 mW at
+120 MHz, the same energy a frame. Release 2.0's 28.6 mW (Power) is a
+120 MHz figure, and no 144 MHz figure exists yet.
 
 Hand-off
 --------
