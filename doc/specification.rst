@@ -188,9 +188,9 @@ phase by up to 6 ps before the record reads it under 3.47 ns, where at
 handshake's times in that section are those of 120 MHz and scale with
 clk_wide's period.
 
-Power is taken on the WIDE workload at the typical corner. The 144 MHz goal
-is the 120 MHz goal at the same energy a frame, and release 2.0 drew
-28.62 mW at 120 MHz (run signoff_7). PREC power stays at most 65% of release
+The power goals are measured on the WIDE workload at the typical corner.
+The 144 MHz goal is the 120 MHz goal at the same energy a frame, and release
+2.0 drew 28.62 mW at 120 MHz (run signoff_7). PREC power stays at most 65% of release
 1.1's 25.96 mW at both grades.
 
 Each grade has its own sign-off configuration, and both read the same
@@ -237,11 +237,11 @@ A release 2.0 die cannot run at 144 MHz. Its worst WIDE setup slack of
 the shorter period (Timing budgets). Release 2.1 is therefore a new
 full-layer base, and its ID tells the two apart (Revision).
 
-The present RTL is release 2.0's but for the revision. To meet
-144 MHz, release 2.1 is to read the delay line and the sine table in two
-core cycles at both grades, while the lane accumulate loop stays one cycle.
-That change is planned and not yet in the RTL, and the frame schedule below
-is the present one. The timing trial at 144 MHz on release 2.0's RTL
+The present RTL is release 2.0's but for the revision. To meet 144 MHz,
+release 2.1 is to read the delay line and the sine table in two core cycles
+at both grades, while the lane accumulate loop stays one cycle. That change
+is planned and not yet in the RTL, and the frame schedule below is the
+present one. The timing trial at 144 MHz on release 2.0's RTL
 (``runs/trial_2_1.rst``) records what limits the grade. The 144 MHz grade's
 layout figures, timing, power and switching results come with the new
 layout.
@@ -1663,9 +1663,9 @@ paths on clk_wide differ between the grades.
    * - delay line and sine table read into their flops
      - one cycle: 8.333 − 0.250 − 6.83 (6.50 derated 5%) − 0.31 setup =
        0.94 ns for clock skew and wire
-     - a single cycle does not fit: 6.56 × 1.05 + 0.31 = 7.20 ns against
-       6.944 − 0.209 = 6.735 ns; two cycles planned for release 2.1, at
-       both grades, not yet in the RTL
+     - A single cycle does not fit, since 6.56 × 1.05 + 0.31 = 7.20 ns
+       exceeds 6.944 − 0.209 = 6.735 ns. Release 2.1 is to read in two
+       cycles at both grades, which the RTL does not yet do.
    * - SRAM input hold
      - about 1.0 ns on A_DIN and A_ADDR, about 700 hold cells
      - the same
