@@ -369,9 +369,9 @@ source, and the tree sees whole source phases, or none:
   synchronizers with a request in flight at once.
 
 The timer checks the glitch-free condition at every gate. The enable enters
-the NAND's combinational pin A from the latch, so the timer's clock gating
+the NAND's combinational pin B from the latch, so the timer's clock gating
 check on that NAND requires the enable to settle before the source rises and
-to hold until after it falls. In WIDE the SDC holds the PREC gate's pin A at
+to hold until after it falls. In WIDE the SDC holds the PREC gate's pin B at
 0, and in PREC the WIDE gate's, so that only one source reaches the tree in
 each mode in every timer that reads the constraints. The entry's
 synchronizer flops and latches stay timed on their own source clocks in both
