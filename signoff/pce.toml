@@ -1,4 +1,5 @@
-# pce at the 120 MHz grade (clk_wide 8.333 ns)
+# pce at the 120 MHz grade (clk_wide 8.333 ns), on the same layout as the 144 MHz grade; every mode
+# reads the same constraints as that grade's with PCE_WIDE_PERIOD set to this grade's period
 include = ["signoff/pce.limits.toml", "signoff/pce_power.toml", "signoff/pce_common.toml"]
 design = "design.json"
 
@@ -10,18 +11,22 @@ max = 32.0
 [[mode]]
 name = "WIDE"
 sdc = ["constraints/pce_wide.sdc"]
+vars = { PCE_WIDE_PERIOD = "8.333" }
 
 [[mode]]
 name = "PREC"
 sdc = ["constraints/pce_prec.sdc"]
+vars = { PCE_WIDE_PERIOD = "8.333" }
 
 [[mode]]
 name = "SHIFT"
 sdc = ["constraints/pce_shift.sdc"]
+vars = { PCE_WIDE_PERIOD = "8.333" }
 
 [[mode]]
 name = "CAPTURE"
 sdc = ["constraints/pce_capture.sdc"]
+vars = { PCE_WIDE_PERIOD = "8.333" }
 
 # The clock entry's synchronizers stay on clk_wide and clk_prec in scan
 # capture, and clk_fab exists there too, so they need CAPTURE entries.
