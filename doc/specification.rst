@@ -223,8 +223,8 @@ CI fails when the committed file is not current.
 The period reaches the constraints as ``PCE_WIDE_PERIOD``. Each mode's SDC
 is one source for both grades, and the clocks file reads the period from
 the Tcl variable of that name, then from the environment variable, and
-takes 8.333 ns if neither is set. The 144 MHz configuration sets the
-variable to 6.944 in every mode, and the make rules export the environment
+takes 8.333 ns if neither is set. Each configuration sets the variable in
+every mode (8.333 and 6.944), and the make rules export the environment
 variable, 8.333 by default. Any other value than the two grades' periods
 stops the constraints with an error. The setup uncertainty, the sample
 ports' budgets and every bound of one clk_wide period follow the period.
