@@ -15,7 +15,9 @@ metal and via layers only. Findings F1 to F4 come from a reading of the plan
 of release 1.4, the first such change, with the project's sources and
 records. Findings G1 to G5 come from a reading of the plan of release 2.0,
 which takes that change into the sources and lays out a new base, with the
-project's sources and records.
+project's sources and records. Findings H1 and H2 come from a reading of the
+plan of release 2.1, which adds a 144 MHz grade on one new layout, with the
+sign-off's rules and release 2.0's records.
 
 .. list-table::
    :header-rows: 1
@@ -536,3 +538,38 @@ project's sources and records.
        and 53.20% with the spares at the floorplan (run spares_2), spares
        1.586 mW in WIDE (run eco_ready_2), and the die area goal in runs
        signoff_7 and release_2_0 (``runs/release_2_0.rst``).
+   * - H1
+     - high
+     - The sign-off runs the testbench, gate-level runs, mutants and the power
+       workload at the period of the first clock in the configuration's design
+       file, clk_wide at 8.333 ns. A fast configuration that reuses that file
+       never runs the testbench at 6.944 ns and judges the 38.4 mW goal on a
+       120 MHz workload (2.0: 28.6 mW), so nothing can fail. With a file of its
+       own, a locked run that fails at 6.944 ns and is only listed makes the
+       release run, which allows nothing open, impossible.
+     - ``signoff/pce_fast.toml`` names ``design_fast.json``, written from
+       ``design.json`` with clk_wide at 6.944 ns. A locked run that fails at
+       either grade blocks that grade's release, and is listed with its cause
+       only while work goes on.
+     - The testbench of the fast configuration at 6.944 ns, 18 of 18 runs
+       with the period in every log (run fast_bench_1, ``runs/grade_2_1.rst``),
+       and its mutants at that period (run mutants_2_1f). Gate-level runs,
+       power and the release run of each grade come with release 2.1's layout.
+   * - H2
+     - high
+     - Release 2.1 rebuilds every layer but was to read 0x50434510, as 2.0
+       does. A 2.0 die can't run at 144 MHz (its WIDE setup would be
+       0.789 − 1.389 + 0.041 = −0.56 ns, and its one-cycle SRAM read needs
+       6.56 x 1.05 + 0.31 ns against 6.735 ns), yet software and a tester
+       could not tell the dies apart, and a first metal fix on 2.1 would read
+       0x50434511, the value of a metal revision of 2.0's base.
+     - Release 2.1 reads 0x50434520, the third full-layer base, and a metal
+       revision on it 0x5043452x. The ID is the groundwork's only RTL change,
+       and the release comparison shows every other expected word of 2.0's
+       runs unchanged. The testbench of that state is then locked, before any
+       RTL change for speed.
+     - make revision-check on the synthesized netlist: 0x50434520, and
+       0x50434521 with bit 0 moved (run revision_6); make bench-compare: every
+       stimulus and expected word of release 2.0's twelve runs and four clock
+       gate runs equal but 144 ID words, and a planted word fails it (run
+       compare_2_1). Both in ``runs/grade_2_1.rst``.

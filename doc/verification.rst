@@ -104,17 +104,23 @@ Vectors of earlier releases
 
 Release 1.4 left ``tb/vectors`` and ``tests/gating/vectors`` as release 1.3
 had them, and its vectors existed only in the build's patched copy of the
-sources. Release 2.0 folds the patches into the sources, so ``tb/vectors``
-now holds release 2.0's vectors, and the earlier ones are written again from
-their own commits when you compare with them.
+sources. Release 2.0 folds the patches into the sources, and release 2.1
+changes only the ID, so ``tb/vectors`` now holds release 2.1's vectors, and
+the earlier ones are written again from their own commits when you compare
+with them.
+
+Every run of release 2.0 stands unchanged in release 2.1. The two releases
+hold the same runs under the same names, with every stimulus word and every
+expected word equal, except the ID words of read responses (0x50434510 in
+release 2.0 and 0x50434520 in release 2.1).
 
 Each run of release 1.3 stays the prefix of the same run in release 1.4 and
 in release 2.0. Its stimulus up to END and all of its expected packets are
 kept word for word, except the ID word of a read response (0x50434501 in
-release 1.3, 0x50434502 in release 1.4 and 0x50434510 in release 2.0). A
+release 1.3, 0x50434502 in release 1.4 and 0x50434520 in release 2.1). A
 sequence of release 1.4 is the appended part of one of its runs: the
 commands after release 1.3's END, with the packets that follow release
-1.3's packets. Each such sequence must stand in a run of release 2.0, either
+1.3's packets. Each such sequence must stand in a run of release 2.1, either
 in place after the same prefix or moved to another run, with its commands
 and packets equal. Two numbers in a moved sequence are compared from the
 sequence's own start, because they count from the start of a run. These are
@@ -127,9 +133,14 @@ release 1.4's unpatched vectors are release 1.3's, runs release 1.4's own
 ``make eco-source`` there to write its patched vectors, and compares the
 three releases with ``scripts/bench/compare_releases.py``. The rule fails
 when a commit is missing. It then reports where each clock gate run stands
-inside the bench (``--find``). With ``COMPARE_FAULT=1`` the script flips one
-stimulus word near the end of the limits run as it reads it. The
-comparison then fails, as it must, on the switching run's moved sequence.
+inside the bench (``--find``). Last, it extracts release 2.0's vectors
+(commit efab718) and compares them run by run with HEAD's (``--same 2.0``),
+for the bench and for the clock gate runs. With ``COMPARE_FAULT=1`` the
+script flips one stimulus word near the end of the limits run as it reads
+it, and the comparison of the three releases then fails, as it must, on the
+switching run's moved sequence. With ``COMPARE_FAULT=2.0`` it flips one
+expected word near the end of the WIDE workload in the comparison with
+release 2.0, which then fails on that run's last packet (run compare_2_1).
 
 Testbench runs
 --------------
@@ -151,6 +162,17 @@ run's two banks and sets RUN. The limits run already switches to PREC and
 resets the core for range_hold. The moved clears take their frames from the
 switching run's signal where that run ends, so that they are release 1.4's
 sequence word for word.
+
+Release 2.1 keeps every run of release 2.0, and runs them at both grades.
+The sign-off gives the bench clk_wide's period from the first clock of the
+configuration's design description, so ``signoff/pce.toml`` runs the bench
+at 8.333 ns and ``signoff/pce_fast.toml`` at 6.944 ns (``design_fast.json``).
+The vectors are the same at both periods. The run builder has written
+them with the 120 MHz grade's timing windows, and the runs at 6.944 ns show
+that they hold there too. The twelve runs passed at
+6.944 ns with the period in each run's first line (run fast_bench_1), and the
+four clock gate runs passed at both periods when run alone from the built
+bench (run gating_2_1).
 
 .. list-table::
    :header-rows: 1
@@ -591,8 +613,8 @@ missing response, on a netlist without the revision cells, and on a run that
 ends in any other way.
 
 By default the check copies the synthesized netlist with bit 0 moved to the
-other cell of its pair, as a metal change would, and expects 0x50434511,
-release 2.0's base with bit 0 set. These make variables select another
+other cell of its pair, as a metal change would, and expects 0x50434521,
+release 2.1's base with bit 0 set. These make variables select another
 case:
 
 .. list-table::
@@ -609,15 +631,38 @@ case:
      - the revision bits whose net moves to the other cell of their pair;
        empty for the netlist as it stands
    * - REVISION_EXPECT
-     - 0x50434511
+     - 0x50434521
      - the ID value that the read must return
 
-A metal change that raises the revision from 0x10 to 0x13 moves bits 0 and
+A metal change that raises the revision from 0x20 to 0x23 moves bits 0 and
 1, for example:
 
 .. code-block:: sh
 
-   make revision-check REVISION_FLIP="0 1" REVISION_EXPECT=0x50434513
+   make revision-check REVISION_FLIP="0 1" REVISION_EXPECT=0x50434523
+
+In release 2.1 the check read, on the synthesized netlist of commit 207e86e
+(run revision_6):
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - expected
+     - read
+     - result
+   * - copy with bit 0 moved
+     - 0x50434521
+     - 0x50434521
+     - pass
+   * - as it stands
+     - 0x50434520
+     - 0x50434520
+     - pass
+   * - as it stands
+     - 0x50434510
+     - 0x50434520
+     - fail, as it must
 
 In release 2.0 the check read, on the synthesized netlist of commit 125af08
 (run revision_4):

@@ -755,3 +755,43 @@ record of each such run, with the reports that decided it, is in this folder.
      - 0
      - 29,212 (spares)
      - spares_3.rst
+   * - revision_6, compare_2_1
+     - cd02cb0
+     - ID 0x50434520: revision check on the synthesized netlist (0x50434520, 0x50434521 with bit 0 moved, 0x50434510 fails); release 2.0's runs unchanged but 144 ID words, planted word fails
+     -
+     -
+     -
+     -
+     -
+     -
+     - grade_2_1.rst
+   * - constraints_2_1, early_fast_0
+     - 8c0a1a3
+     - constraints with the period as parameter: equal to the former ones at 8.333 ns; fast configuration's early sign-off on release 2.0's placed DEF passes lock, exceptions, constrained and sdc at 6.944 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     - grade_2_1.rst
+   * - bench_2_1, fast_bench_1, gating_2_1
+     - 207e86e
+     - bench 12 of 12 at 8.333 and at 6.944 ns, clock gate runs 4 of 4 at both
+     -
+     -
+     -
+     -
+     -
+     -
+     - grade_2_1.rst
+   * - mutants_2_1, mutants_2_1f
+     - 207e86e
+     - mutants at the default draw, 120 and 144 MHz configurations: 27 of 30 and 19 of 20 at both
+     -
+     -
+     -
+     -
+     -
+     -
+     - grade_2_1.rst
