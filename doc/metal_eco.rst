@@ -172,8 +172,12 @@ and ``make trial-slack`` compares its slack with the base's sign-off
 The clock entry's own wires must then equal the base's, which
 ``make entry-compare`` shows with ``ENTRY_LAYOUT`` set to the changed DEF.
 For a change of the revision byte, ``make revision-check`` reads the ID from
-the changed netlist:
+the changed netlist. On release 2.0's base the trial read 0x50434511. The
+trial's patches now move bit 0 on release 2.1's base, so the same rule
+expects 0x50434521, while ``trial/change.toml`` is still the file written on
+release 2.0's base and must be written again by ``make trial-change`` on the
+new base before ``make trial-layout``:
 
 .. code-block:: sh
 
-   make revision-check REVISION_NETLIST=build/trial/final/pce.v REVISION_FLIP= REVISION_EXPECT=0x50434511
+   make revision-check REVISION_NETLIST=build/trial/final/pce.v REVISION_FLIP= REVISION_EXPECT=0x50434521
