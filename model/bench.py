@@ -150,9 +150,10 @@ class Posted:
 
 class Bench:
 
-    def __init__(self, name, description=""):
+    def __init__(self, name, description="", wide_period=CLOCK_PERIOD[WIDE]):
         self.name = name
         self.description = description
+        self.clock_period = {WIDE: wide_period, PREC: CLOCK_PERIOD[PREC]}
         self.core = Core(WIDE)
         self.core.enqueue = self._on_result
         self.mode = WIDE
@@ -186,7 +187,7 @@ class Bench:
 
     @property
     def period(self):
-        return SCAN_PERIOD if self.test else CLOCK_PERIOD[self.mode]
+        return SCAN_PERIOD if self.test else self.clock_period[self.mode]
 
     def _link(self, bound):
         """A link bound in ns, stretched while both trees run on scan_clk."""
@@ -385,7 +386,7 @@ class Bench:
         self._apply_config(switch)
 
         # A clear that the switch stops lands once the new clock runs.
-        resumed = switch.late + CLEAR_EDGE[1] * CLOCK_PERIOD[mode]
+        resumed = switch.late + CLEAR_EDGE[1] * self.clock_period[mode]
         for clear in self.open_clears + [request.count_clear for request in self.config if request.count_clear]:
             if clear.late >= switch.early:
                 clear.late = max(clear.late, resumed)

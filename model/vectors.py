@@ -32,9 +32,10 @@ def bank(coefficients, high, low, delay, nominal, min_period, max_period=LENGTH_
 
 
 def tuned_bank(mode, fundamental, cutoff, nominal, min_period, high=2000, low=-2000,
-               max_period=LENGTH_LIMIT, sync=0):
-    coefficients = butterworth_lowpass(cutoff, RATE[mode])
-    delay = delay_for(coefficients, fundamental, RATE[mode])
+               max_period=LENGTH_LIMIT, sync=0, rate=None):
+    rate = RATE[mode] if rate is None else rate
+    coefficients = butterworth_lowpass(cutoff, rate)
+    delay = delay_for(coefficients, fundamental, rate)
     return bank(coefficients, high, low, delay, nominal, min_period, max_period, sync)
 
 
@@ -49,9 +50,11 @@ def sync_point(bench, address=ADDR_ID):
     bench.wait_response()
 
 
-def start_both(bench):
+def start_both(bench, wide=None):
     """Commit the switching run's banks for 200 kHz in both modes and set RUN."""
-    bench.write(SHADOW_BASE[WIDE], tuned_bank(WIDE, 200e3, 400e3, nominal=50, min_period=12))
+    if wide is None:
+        wide = tuned_bank(WIDE, 200e3, 400e3, nominal=50, min_period=12)
+    bench.write(SHADOW_BASE[WIDE], wide)
     bench.write(SHADOW_BASE[PREC], tuned_bank(PREC, 200e3, 400e3, nominal=10, min_period=3))
     bench.write(ADDR_COMMIT, 3)
     bench.write(ADDR_CONTROL, 1)
@@ -175,10 +178,10 @@ def switching():
     return bench
 
 
-def switching_steps(bench):
+def switching_steps(bench, wide=None):
     bench.ready(0)
     load_table(bench)
-    start_both(bench)
+    start_both(bench, wide)
     stream = Stream(bench, power_system(200e3, seed=13))
 
     # Each stay gives its reports, then ends some frames later, at the frame
