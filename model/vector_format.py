@@ -1,6 +1,8 @@
 # Test vector files
 
+import argparse
 import os
+import time
 
 from bench import (
     HEADER_LINE, SKIP_MARK, COMMAND_END, COMMAND_FRAME, COMMAND_IDLE, COMMAND_MODE,
@@ -39,8 +41,45 @@ def store(outputs, directory, check):
     return 0
 
 
-def render(words):
-    return HEADER_LINE + "\n" + "".join("%08x\n" % word for word in words)
+def render(words, header=HEADER_LINE):
+    return header + "\n" + "".join("%08x\n" % word for word in words)
+
+
+def build_runs(builds, header, selected=None):
+    """Build the named runs, print what each holds, and return their rendered files."""
+    outputs = {}
+    for build in builds:
+        if selected and build.__name__ not in selected:
+            continue
+        began = time.time()
+        print("building %s" % build.__name__, flush=True)
+        bench = build()
+        commands = check_stimulus(bench.stim)
+        expected = bench.expected()
+        check_expected(expected)
+        packets = bench.packets()
+        results = sum(1 for item in packets if item.kind == "result")
+        print("  %s: %d frames, %d packets (%d results), %d lost, %d mode switches, %d stimulus words, "
+              "about %.0f core cycles in %.0f us, built in %.1f s"
+              % (bench.description, bench.frames, len(packets), results, bench.core.lost,
+                 commands.get(COMMAND_MODE, 0), len(bench.stim), bench.cycles_run, bench.elapsed / 1000,
+                 time.time() - began), flush=True)
+        outputs[bench.name + ".stim"] = render(bench.stim, header)
+        outputs[bench.name + ".expect"] = render(expected, header)
+    return outputs
+
+
+def run_command(description, builds, directory, header, arguments=None):
+    """Write or check the vector files of the given runs; return the exit status."""
+    parser = argparse.ArgumentParser(description=description)
+    parser.add_argument("--check", action="store_true", help="compare the vectors on disk with a fresh generation")
+    parser.add_argument("--directory", default=directory, help="another folder of vectors than the runs' own")
+    parser.add_argument("runs", nargs="*", help="runs to generate, all by default")
+    arguments = parser.parse_args(arguments)
+    unknown = set(arguments.runs) - {build.__name__ for build in builds}
+    if unknown:
+        parser.error("unknown runs: %s" % ", ".join(sorted(unknown)))
+    return store(build_runs(builds, header, arguments.runs), arguments.directory, arguments.check)
 
 
 def parse(text, header=HEADER_LINE):

@@ -1,21 +1,19 @@
 # Test vectors for the pce testbench
 
-import argparse
 import importlib.util
 import os
 import sys
-import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from bench import Bench  # noqa: E402
+from bench import HEADER_LINE, Bench  # noqa: E402
 from pce_model import (  # noqa: E402
     ACTIVE_BASE, ADDR_COMMIT, ADDR_CONTROL, ADDR_ID, ADDR_RANGE_HOLD, ADDR_SPACING_COUNT, ADDR_STATUS,
     BANK_OFFSET, LENGTH_LIMIT, PREC, SAMPLE_MAX, SAMPLE_MIN, SHADOW_BASE, SINE_BASE, TABLE_WORDS, WIDE,
     butterworth_lowpass, delay_for, sine_table,
 )
 from signals import Stream, power_system  # noqa: E402
-from vector_format import check_expected, check_stimulus, render, store  # noqa: E402
+from vector_format import run_command  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 VECTOR_DIR = os.path.join(ROOT, "tb", "vectors")
@@ -971,39 +969,8 @@ RUNS = [
 
 # output
 
-def generate(selected=None):
-    outputs = {}
-    for build in RUNS:
-        if selected and build.__name__ not in selected:
-            continue
-        began = time.time()
-        print("building %s" % build.__name__, flush=True)
-        bench = build()
-        check_stimulus(bench.stim)
-        expected = bench.expected()
-        check_expected(expected)
-        packets = bench.packets()
-        results = sum(1 for item in packets if item.kind == "result")
-        print("  %s: %d frames, %d packets (%d results), %d stimulus words, "
-              "about %.0f core cycles in %.0f us, built in %.1f s"
-              % (bench.description, bench.frames, len(packets), results, len(bench.stim),
-                 bench.cycles_run, bench.elapsed / 1000, time.time() - began))
-        outputs[bench.name + ".stim"] = render(bench.stim)
-        outputs[bench.name + ".expect"] = render(expected)
-    return outputs
-
-
 def main(arguments=None):
-    parser = argparse.ArgumentParser(description="Write or check the testbench vectors.")
-    parser.add_argument("--check", action="store_true", help="compare the vectors on disk with a fresh generation")
-    parser.add_argument("--directory", default=VECTOR_DIR, help="folder of the vectors, tb/vectors by default")
-    parser.add_argument("runs", nargs="*", help="runs to generate, all by default")
-    arguments = parser.parse_args(arguments)
-    unknown = set(arguments.runs) - {build.__name__ for build in RUNS}
-    if unknown:
-        parser.error("unknown runs: %s" % ", ".join(sorted(unknown)))
-
-    return store(generate(arguments.runs), arguments.directory, arguments.check)
+    return run_command("Write or check the testbench vectors.", RUNS, VECTOR_DIR, HEADER_LINE, arguments)
 
 
 if __name__ == "__main__":

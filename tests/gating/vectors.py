@@ -1,11 +1,9 @@
 # Clock gate test vectors
 
-import argparse
 import importlib.util
 import math
 import os
 import sys
-import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 MODEL_DIR = os.path.join(ROOT, "model")
@@ -17,7 +15,7 @@ from pce_model import (  # noqa: E402
     SINE_BASE, TABLE_WORDS, WIDE, delay_for,
 )
 from signals import Stream, power_system  # noqa: E402
-from vector_format import check_expected, check_stimulus, store  # noqa: E402
+from vector_format import run_command  # noqa: E402
 
 # This file shares its name with the model's run file, so load that one under a name of its own.
 model_spec = importlib.util.spec_from_file_location("model_vectors", os.path.join(MODEL_DIR, "vectors.py"))
@@ -273,43 +271,8 @@ RUNS = [sine_readback, commit_running, restart_state, range_hold]
 
 # output
 
-def render(words):
-    return HEADER_LINE + "\n" + "".join("%08x\n" % word for word in words)
-
-
-def generate(selected=None):
-    outputs = {}
-    for build in RUNS:
-        if selected and build.__name__ not in selected:
-            continue
-        began = time.time()
-        print("building %s" % build.__name__, flush=True)
-        bench = build()
-        check_stimulus(bench.stim)
-        expected = bench.expected()
-        check_expected(expected)
-        packets = bench.packets()
-        results = sum(1 for item in packets if item.kind == "result")
-        print("  %s: %d frames, %d packets (%d results), %d stimulus words, "
-              "about %.0f us, built in %.1f s"
-              % (bench.description, bench.frames, len(packets), results, len(bench.stim),
-                 bench.elapsed / 1000, time.time() - began), flush=True)
-        outputs[bench.name + ".stim"] = render(bench.stim)
-        outputs[bench.name + ".expect"] = render(expected)
-    return outputs
-
-
 def main(arguments=None):
-    parser = argparse.ArgumentParser(description="Write or check the clock gate test vectors.")
-    parser.add_argument("--check", action="store_true", help="compare the vectors on disk with a fresh generation")
-    parser.add_argument("--directory", default=VECTOR_DIR, help="folder of the vectors, tests/gating/vectors by default")
-    parser.add_argument("runs", nargs="*", help="runs to generate, all by default")
-    arguments = parser.parse_args(arguments)
-    unknown = set(arguments.runs) - {build.__name__ for build in RUNS}
-    if unknown:
-        parser.error("unknown runs: %s" % ", ".join(sorted(unknown)))
-
-    return store(generate(arguments.runs), arguments.directory, arguments.check)
+    return run_command("Write or check the clock gate test vectors.", RUNS, VECTOR_DIR, HEADER_LINE, arguments)
 
 
 if __name__ == "__main__":
