@@ -286,11 +286,13 @@ grade-design:
 vectors:
 	python3 model/vectors.py
 	python3 tests/gating/vectors.py
+	python3 tests/cases/fast/vectors.py
 
 model-test:
 	python3 -m pytest -q tests/model
 	python3 model/vectors.py --check
 	python3 tests/gating/vectors.py --check
+	python3 tests/cases/fast/vectors.py --check
 
 # checks of every landing: the function group, the bench at the 144 MHz grade, the count's proof, the bench
 # against releases 1.3, 1.4 and 2.0, the flow through the first global placement, equivalence of its netlist

@@ -28,3 +28,13 @@ vars = { PCE_WIDE_PERIOD = "6.944" }
 name = "CAPTURE"
 sdc = ["constraints/pce_capture.sdc"]
 vars = { PCE_WIDE_PERIOD = "6.944" }
+
+# runs of this grade alone, on the same testbench with vectors of their own
+[[extra_bench]]
+top = "pce_tb"
+files = ["tb/pce_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=link_floor +vectors=tests/cases/fast",
+  "+test=switching_fast +vectors=tests/cases/fast",
+]
