@@ -429,6 +429,40 @@ passed on mutants 111 and 14 and without a mutant. Whether a reset fell in
 the one cycle in which the return flag is 1 was not traced. No clock gate run
 has been through a netlist simulation yet.
 
+Runs of the 144 MHz grade
+-------------------------
+
+The run builder times a run at clk_wide's period, 1000/120 ns unless the run
+names another. ``tests/cases/fast/vectors.py`` builds two runs at the period
+of design_fast.json's first clock (6.944 ns) and writes them into
+``tests/cases/fast``, with ``--check`` as for the clock gate runs. They stand
+in ``signoff/pce_fast.toml`` as an ``[[extra_bench]]``, so the coverage and
+mutant checks of that configuration run them, and the bench check does not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stimulus
+     - compared
+   * - link_floor
+     - MIN_PERIOD 14 and a fundamental of 12 MS/s divided by 14, so that
+       every period closes at 14 samples, with a 32-word read posted six
+       frames into each of 64 periods.
+     - Every packet, with lost count 0 in every result and no gap in the
+       sequence numbers.
+   * - switching_fast
+     - The switching run's 20 switches between WIDE and PREC, with 60
+       samples a period in WIDE (200 kHz at 12 MS/s) and no reset after the
+       first release.
+     - Every packet.
+
+At this grade a result and a 32-word read response take 13.2 frames of link
+time, so at MIN_PERIOD 12 with a read in every period the link falls behind
+and results are lost after about 40 periods. The builder cannot say which
+result is lost first and refuses such a run (``tests/model/test_grade.py``),
+so no run checks the loss at this grade (run link_2_1).
+
 Spacing count clear
 -------------------
 
