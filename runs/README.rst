@@ -796,7 +796,7 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      - grade_2_1.rst
    * - link_2_1
-     - d6559bd
+     - 08b3126
      - runs of the 144 MHz grade from the model at 6.944 ns: link_floor (MIN_PERIOD 14, a 32-word read in each of 64 periods, 70 results, 0 lost) and switching_fast (20 switches, 31 packets, 42,880 core cycles); the MIN_PERIOD 12 run with lost packets refused by the run builder
      -
      -
@@ -806,7 +806,7 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      - link_2_1.rst
    * - fast_runs_1
-     - d6559bd
+     - 08b3126
      - signoff/pce_fast.toml --only design,bench,coverage: design 14 of 14, bench 18 of 18, coverage 3 of 3 with link_floor and switching_fast passing at 6.944 ns
      -
      -
