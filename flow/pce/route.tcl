@@ -10,41 +10,10 @@ set_thread_count $::env(PCE_THREADS)
 open_stage clock {slow fast}
 read_modes 1
 
-# Global routes. The router writes the congestion report only where gcell
-# edges overflow, so an old one is removed first. The stage stops with the
-# reason where any edge overflows, the share kept for pin access included, so
-# that detailed routing starts only on a global route that fits.
-proc global_route_clean {} {
-  file delete $::build_dir/route/congestion.rpt
-  set log ""
-  tee -variable log [list global_route -congestion_report_file $::build_dir/route/congestion.rpt -verbose]
-  if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+) /\s+(\d+) /\s+(\d+)\s*$} $log -> horizontal vertical total]} {
-    error "route: the global router's congestion table has no total line"
-  }
-  puts "route: global routing overflow $total tracks, at most $horizontal on a horizontal and $vertical on a vertical gcell edge"
-  if {$total > 0} {
-    error "route: global routing overflows by $total tracks; see $::build_dir/route/congestion.rpt"
-  }
-}
-
-# global routes, with Metal2 and Metal3 held back for pin access
-set_routing_layers -signal $signal_layers -clock $clock_layers
-foreach {layer share} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $share
-}
-global_route_clean
-estimate_parasitics -global_routing
-report_modes route global
-
-# setup and hold on the global routes
-repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement
-global_route_clean
-estimate_parasitics -global_routing
-report_modes route repaired
+# global routes and their repairs, stopping on any overflow
+set route_stage route
+set route_overflow_stops 1
+source flow/pce/global_route.tcl
 
 # antennas on the global routes, then the detailed routes
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
