@@ -18,7 +18,8 @@ STAMP_INPUTS_place = flow/pce/place.tcl flow/pce/band.tcl flow/lib/modes.tcl $(S
 STAMP_INPUTS_clock = flow/pce/clock.tcl flow/pce/gates.tcl flow/lib/modes.tcl $(SPARE_CHECK) $(SDC_FILES)
 STAMP_INPUTS_final = flow/pce/final.tcl flow/lib/modes.tcl $(SPARE_CHECK) $(SDC_FILES)
 STAMP_INPUTS_check = flow/pce/check.tcl $(SDC_FILES)
-STAMP_INPUTS_route = flow/pce/route.tcl flow/pce/eco.tcl flow/pce/entry_restore.tcl flow/pce/entry_wires.tcl flow/lib/modes.tcl \
+STAMP_INPUTS_groute = flow/pce/groute.tcl flow/pce/global_route.tcl flow/lib/modes.tcl $(SPARE_CHECK) $(SDC_FILES)
+STAMP_INPUTS_route = flow/pce/route.tcl flow/pce/global_route.tcl flow/pce/eco.tcl flow/pce/entry_restore.tcl flow/pce/entry_wires.tcl flow/lib/modes.tcl \
   flow/pce/access.tcl flow/pce/access_check.tcl flow/lib/access.tcl $(SPARE_CHECK) $(SDC_FILES)
 
 # run one stage's script; its database, DEF and log land in the stage's folder
@@ -43,6 +44,10 @@ $(PCE_BUILD)/clock/pce.odb: $(PCE_BUILD)/place/pce.odb $(STAMPS)/clock.sha
 
 $(PCE_BUILD)/route/pce.odb: $(PCE_BUILD)/clock/pce.odb $(STAMPS)/route.sha
 	$(call layout_stage,route)
+
+# the route stage's global routes and repairs alone, for timing a trial before detailed routing
+$(PCE_BUILD)/groute/pce.odb: $(PCE_BUILD)/clock/pce.odb $(STAMPS)/groute.sha
+	$(call layout_stage,groute)
 
 $(PCE_BUILD)/final/pce.odb: $(PCE_BUILD)/route/pce.odb $(STAMPS)/final.sha
 	$(call layout_stage,final)
