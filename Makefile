@@ -49,13 +49,14 @@ SYNTH_CONSTRAINTS += $(PCE_GRADE_FILE)
 SDC_FILES += $(PCE_GRADE_FILE)
 
 # layout stages, each restarting from the one before it
-.PHONY: floorplan scan place clock route final layout-ci early picture congestion-map hold-paths clocks-per-mode gating-slack entry-compare \
-  layout-clean
+.PHONY: floorplan scan place clock groute route final layout-ci early picture congestion-map hold-paths clocks-per-mode \
+  gating-slack entry-compare layout-clean
 
 floorplan: $(PCE_BUILD)/floorplan/pce.odb
 scan: $(PCE_BUILD)/scan/pce.odb
 place: $(PCE_BUILD)/place/pce.odb
 clock: $(PCE_BUILD)/clock/pce.odb
+groute: $(PCE_BUILD)/groute/pce.odb
 route: $(PCE_BUILD)/route/pce.odb
 final: $(PCE_BUILD)/final/pce.gds
 
@@ -97,13 +98,15 @@ doc/pce_change.png: $(ECO_FINAL)/pce.def scripts/draw_change.tcl
 	grep '^draw_change' $(ECO_FINAL)/draw_change.log
 	grep -q '^draw_change: wrote' $(ECO_FINAL)/draw_change.log
 
-# the global router's overflowing gcell edges over the placed layout; a route stage
-# that ends clean writes no congestion report, and the map then shows none
-congestion-map: $(PCE_BUILD)/route/pce.odb scripts/congestion_map.py
+# the global router's overflowing gcell edges over the placed layout, after the route stage or
+# CONGESTION_STAGE=groute; a stage whose last global route ends clean writes no congestion report, and the
+# map then shows none
+CONGESTION_STAGE ?= route
+congestion-map: $(PCE_BUILD)/$(CONGESTION_STAGE)/pce.odb scripts/congestion_map.py
 	python3 scripts/congestion_map.py --def $(PCE_BUILD)/clock/pce.def \
 	  $(addprefix --lef ,$(shell tclsh flow/pce/views.tcl lef)) \
-	  $(if $(wildcard $(PCE_BUILD)/route/congestion.rpt),--congestion $(PCE_BUILD)/route/congestion.rpt) \
-	  --out $(PCE_BUILD)/route/congestion.png
+	  $(if $(wildcard $(PCE_BUILD)/$(CONGESTION_STAGE)/congestion.rpt),--congestion $(PCE_BUILD)/$(CONGESTION_STAGE)/congestion.rpt) \
+	  --out $(PCE_BUILD)/$(CONGESTION_STAGE)/congestion.png
 
 # register pins that several clocks reach, in every mode, one mode a session, on the synthesized and the
 # final netlist; each must be 0
@@ -158,7 +161,7 @@ hold-paths: $(PCE_BUILD)/final/pce.def scripts/timing/hold_paths.tcl
 
 layout-clean:
 	rm -rf $(PCE_BUILD)/floorplan $(PCE_BUILD)/scan $(PCE_BUILD)/place $(PCE_BUILD)/clock \
-	  $(PCE_BUILD)/route $(PCE_BUILD)/final $(PCE_BUILD)/check $(PCE_BUILD)/early
+	  $(PCE_BUILD)/groute $(PCE_BUILD)/route $(PCE_BUILD)/final $(PCE_BUILD)/check $(PCE_BUILD)/early
 
 # Rebuild the final layout of a release commit from its own files into a folder of its own, with the
 # thread counts that the commit pins, and write the hashes of its DEF and GDS. With BASE_HASHES (a
