@@ -107,3 +107,25 @@ spare-access: $(ACCESS_ODB) tests/layout/spare_access.tcl flow/pce/access_check.
 	  -log $(PCE_BUILD)/access/spare_access.log tests/layout/spare_access.tcl > /dev/null \
 	  || { grep '^access\|^spare access' $(PCE_BUILD)/access/spare_access.log | tail -30; exit 1; }
 	grep '^access: .* usable\|^spare access' $(PCE_BUILD)/access/spare_access.log
+
+# Setup paths by class on a saved stage, timed at both grades with the same cells and wires: one mode a
+# session at the slow corner, on the wires of the stage's global routes. Each session sets its own
+# PCE_WIDE_PERIOD; make's must stay the grade that the stage was built at, or the stages are built again.
+GRADE_STAGE ?= groute
+GRADE_PERIODS := 6.944 8.333
+GRADE_DIR = $(PCE_BUILD)/grade
+GRADE_THREADS := 4
+.PHONY: grade-timing
+grade-timing: $(PCE_BUILD)/$(GRADE_STAGE)/pce.odb scripts/timing/grade_paths.tcl scripts/timing/grade_table.py
+	set -e; for period in $(GRADE_PERIODS); do \
+	  mkdir -p $(GRADE_DIR)/$$period; \
+	  for mode in WIDE PREC SHIFT CAPTURE; do \
+	    $(LAYOUT_ENV) PCE_THREADS=$(GRADE_THREADS) PCE_WIDE_PERIOD=$$period GRADE_STAGE=$(GRADE_STAGE) \
+	      GRADE_MODE=$$mode GRADE_OUT=$(GRADE_DIR)/$$period $(LAYPNR) -threads $(GRADE_THREADS) -no_splash -exit \
+	      -log $(GRADE_DIR)/$$period/$$mode.log scripts/timing/grade_paths.tcl > /dev/null \
+	      || { tail -5 $(GRADE_DIR)/$$period/$$mode.log; exit 1; }; \
+	    cat $(GRADE_DIR)/$$period/$$mode.summary.txt; \
+	  done; \
+	done
+	python3 scripts/timing/grade_table.py $(GRADE_DIR) > $(GRADE_DIR)/classes.txt
+	cat $(GRADE_DIR)/classes.txt
