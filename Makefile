@@ -49,8 +49,8 @@ SYNTH_CONSTRAINTS += $(PCE_GRADE_FILE)
 SDC_FILES += $(PCE_GRADE_FILE)
 
 # layout stages, each restarting from the one before it
-.PHONY: floorplan scan place clock groute route final layout-ci early picture congestion-map hold-paths clocks-per-mode \
-  gating-slack entry-compare layout-clean
+.PHONY: floorplan scan place clock groute route final layout-ci early picture placed-picture congestion-map hold-paths \
+  clocks-per-mode gating-slack entry-compare layout-clean
 
 floorplan: $(PCE_BUILD)/floorplan/pce.odb
 scan: $(PCE_BUILD)/scan/pce.odb
@@ -77,11 +77,14 @@ early: $(PCE_BUILD)/place/pce.def
 	signoff run signoff/pce.toml --early $(PCE_BUILD)/place/pce.def --out $(PCE_BUILD)/early
 
 # Pictures of the placed and the routed design; PICTURE_LAYOUT=build/eco draws a metal-only change's
-# layout instead, and then one of the change itself.
+# layout instead, and then one of the change itself. make placed-picture draws the placement alone, into
+# PLACED_PICTURE if that names another file.
 PICTURE_LAYOUT ?= $(PCE_BUILD)
-picture: doc/pce_placed.png doc/pce_routed.png $(if $(filter $(ECO_BUILD),$(PICTURE_LAYOUT)),doc/pce_change.png)
+PLACED_PICTURE ?= doc/pce_placed.png
+picture: $(PLACED_PICTURE) doc/pce_routed.png $(if $(filter $(ECO_BUILD),$(PICTURE_LAYOUT)),doc/pce_change.png)
+placed-picture: $(PLACED_PICTURE)
 
-doc/pce_placed.png: $(PCE_BUILD)/place/pce.def scripts/draw_layout.tcl
+$(PLACED_PICTURE): $(PCE_BUILD)/place/pce.def scripts/draw_layout.tcl
 	QT_QPA_PLATFORM=offscreen PCE_BUILD=$(PCE_BUILD) PCE_STAGE=place PCE_PICTURE=$@ \
 	  openroad -no_splash -exit scripts/draw_layout.tcl
 
@@ -98,9 +101,20 @@ doc/pce_change.png: $(ECO_FINAL)/pce.def scripts/draw_change.tcl
 	grep '^draw_change' $(ECO_FINAL)/draw_change.log
 	grep -q '^draw_change: wrote' $(ECO_FINAL)/draw_change.log
 
-# the global router's overflowing gcell edges over the placed layout, after the route stage or
-# CONGESTION_STAGE=groute; a stage whose last global route ends clean writes no congestion report, and the
-# map then shows none
+# The 144 MHz grade's trial (runs/trial_2_1.rst) in build/fast: the layout through the global-route stage at
+# that grade, the stage's setup paths by class at both grades, its congestion map, the early sign-off of the
+# placed design at that grade, and the picture of the placement.
+GRADE_BUILD := build/fast
+GRADE_PICTURE := doc/pce_trial_2_1_placed.png
+.PHONY: grade-trial
+grade-trial:
+	$(MAKE) --no-print-directory grade-timing congestion-map placed-picture PCE_BUILD=$(GRADE_BUILD) \
+	  PCE_WIDE_PERIOD=6.944 CONGESTION_STAGE=groute PLACED_PICTURE=$(GRADE_PICTURE)
+	signoff run signoff/pce_fast.toml --early $(GRADE_BUILD)/place/pce.def --out $(GRADE_BUILD)_early -j 4
+
+# The global router's overflowing gcell edges over the placed layout, after the route stage or
+# CONGESTION_STAGE=groute. The report is the one that the stage's last global route wrote, which can list
+# edges that its last rounds cleared; where the router wrote none, the map shows no edge.
 CONGESTION_STAGE ?= route
 congestion-map: $(PCE_BUILD)/$(CONGESTION_STAGE)/pce.odb scripts/congestion_map.py
 	python3 scripts/congestion_map.py --def $(PCE_BUILD)/clock/pce.def \
@@ -161,7 +175,7 @@ hold-paths: $(PCE_BUILD)/final/pce.def scripts/timing/hold_paths.tcl
 
 layout-clean:
 	rm -rf $(PCE_BUILD)/floorplan $(PCE_BUILD)/scan $(PCE_BUILD)/place $(PCE_BUILD)/clock \
-	  $(PCE_BUILD)/groute $(PCE_BUILD)/route $(PCE_BUILD)/final $(PCE_BUILD)/check $(PCE_BUILD)/early
+	  $(PCE_BUILD)/groute $(PCE_BUILD)/grade $(PCE_BUILD)/route $(PCE_BUILD)/final $(PCE_BUILD)/check $(PCE_BUILD)/early
 
 # Rebuild the final layout of a release commit from its own files into a folder of its own, with the
 # thread counts that the commit pins, and write the hashes of its DEF and GDS. With BASE_HASHES (a
