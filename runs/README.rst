@@ -816,7 +816,7 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      - link_2_1.rst
    * - trial_2_1
-     - 49ec5b8
+     - 2748140
      - the 144 MHz grade (clk_wide 6.944 ns) through the global routes and
        their repairs, timed there at both grades by class; not released
      - -0.248 (144 MHz, the SRAM reads), +0.680 (120 MHz), global routes'
@@ -828,7 +828,7 @@ record of each such run, with the reports that decided it, is in this folder.
      - 861,018 (cells at the global routes)
      - trial_2_1.rst
    * - trial_2_1_early
-     - 49ec5b8
+     - 2748140
      - early sign-off of trial_2_1's placed design with signoff/pce_fast.toml:
        lock, constrained, sdc and exceptions pass, SIGNOFF PARTIAL
      -
@@ -839,7 +839,7 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      - trial_2_1.rst
    * - base20_grade
-     - 49ec5b8 (the script), efab718 (the layout)
+     - 2748140 (the script), efab718 (the layout)
      - release 2.0's route-stage database timed in WIDE at both grades on its
        global routes' estimate
      - -0.429 (144 MHz), +0.890 (120 MHz)

@@ -24,8 +24,8 @@ The layout was built in an empty build folder from commit 207e86e's flow,
 with ``make PCE_BUILD=build/fast PCE_WIDE_PERIOD=6.944 clock`` (synthesis,
 floorplan with release 2.0's spares and regions, scan, placement and clock
 trees, 4 min 23 s on 8 threads), and then the global-route stage of commit
-3ff4763 (``make groute``, 1 min 51 s on 8 threads). ``make grade-trial`` at
-commit 49ec5b8 runs the same chain from committed files, then the timing of
+b9df6be (``make groute``, 1 min 51 s on 8 threads). ``make grade-trial`` at
+commit 2748140 runs the same chain from committed files, then the timing of
 the stage at both grades (one mode a session, 4 threads, 15 s in all), the
 congestion map, the early sign-off (``-j 4``, 2 min) and the picture. Run
 trial_2_1 is that build and its timing, and run trial_2_1_early the early
