@@ -849,3 +849,13 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      -
      - trial_2_1.rst
+   * - flow_2_1a
+     - e22507a
+     - make final at 120 MHz on HEAD: stops at the route stage, one vertical track over at the delay channel's west mouth after the repairs
+     - +0.924 (first global route)
+     - 0
+     - +0.057
+     - 1 track after the repairs
+     -
+     -
+     - grade_2_1.rst

@@ -139,6 +139,30 @@ result at both grades, and release 2.0's: 27 of 30 caught over all modules
 2.0's: mutants 14 (the delay line's reading term), 23 and 30 (clock entry
 pins) and 111 (request_return without reset).
 
+Layout of HEAD at 120 MHz
+-------------------------
+
+``make final`` at commit e22507a (run flow_2_1a, 8 threads, 3 min 48 s
+after synthesis) stopped at the route stage. The first global route had no
+overflow, and WIDE setup was +0.924 ns on it. After the repairs the second
+one overflowed by one track on a vertical gcell edge at (165.6, 964.8) to
+(172.8, 972.0) um, 12 tracks used of 11, at u_delay1's north-west corner,
+the west mouth of the channel between u_delay0 and u_delay1:
+
+.. code-block:: text
+
+   route: global routing overflow 0 tracks, at most 0 on a horizontal and 0 on a vertical gcell edge
+   timing route global WIDE     setup    0.924 ns  tns      0.000 ns  hold    0.057 ns
+   route: global routing overflow 1 tracks, at most 0 on a horizontal and 1 on a vertical gcell edge
+   Error: route.tcl, 16 route: global routing overflows by 1 tracks; see build/pce/route/congestion.rpt
+
+The synthesized netlist differs from release 2.0's only in the names of the
+two revision nets that moved between tie cells, yet the placement differs
+enough to reach the edge. The 144 MHz trial's one overflowing edge stands at
+the same channel's east mouth (``runs/trial_2_1.rst``). Both mouths of the
+delay channel are at their capacity on release 2.0's floorplan, and release
+2.1's new layout must leave them more room. HEAD has no routed layout.
+
 What was not run
 ----------------
 
