@@ -148,6 +148,50 @@ class Posted:
         self.requests = []
 
 
+class LossStretch:
+    """Packets formed while the run allows loss. Their times on the link are
+    bounded as if every one were kept, since a lost packet only frees the
+    link earlier."""
+
+    def __init__(self, link_end):
+        self.skip = Item("skip")
+        self.link_end = link_end
+        self.written = -math.inf
+        self.packets = []
+        self.results = 0
+        self.reads = 0
+        self.kept = 0
+
+    def check_request(self, words):
+        operation = words[0] >> 28
+        if operation != OP_READ:
+            raise ModelError("only reads may be posted in a loss stretch")
+        count = ((words[0] >> 16) & 0x1F) + 1
+        request = Request("read", words[0] & 0xFFFF, count, None, None, None)
+        if request.sensitive():
+            raise ModelError("read of %04x in a loss stretch" % request.address)
+
+    def add(self, item, held):
+        """Count the packet and bound when it leaves. held counts the entries of
+        earlier packets that may still be in the queue when it is formed."""
+        held += sum(other.entries for other in self.packets if other.end.late > item.port.early)
+        if item.kind == "result":
+            self.results += 1
+            self.kept += held + item.entries <= QUEUE_ENTRIES
+        else:
+            self.reads += 1
+
+        # A read that waits for room finds the link busy, so the kept packets
+        # leave no later than they would in formation order.
+        self.written = max(self.written, item.written.late)
+        start = max(self.written + PACKER_START[1], self.link_end + PACKER_GAP[1])
+        self.link_end = start + len(item.words) * WORD_TIME[1]
+        item.end = Window(self.link_end)
+        self.packets.append(item)
+        self.skip.count += 1
+        self.skip.headers.append(item.header)
+
+
 class Bench:
 
     def __init__(self, name, description="", wide_period=CLOCK_PERIOD[WIDE]):
@@ -184,6 +228,7 @@ class Bench:
         self.queue_epoch = 0
         self.queue_doubt = {}
         self.open_clears = []
+        self.loss = None
 
     @property
     def period(self):
@@ -274,6 +319,8 @@ class Bench:
 
     def packet(self, words):
         words = [word & 0xFFFFFFFF for word in words]
+        if self.loss is not None:
+            self.loss.check_request(words)
         self.stim.append(COMMAND_PACKET << 24 | len(words))
         self.stim.extend(words)
         posted = Posted(words)
@@ -332,6 +379,7 @@ class Bench:
         return self.packet([OP_READ << 28 | (count - 1) << 16 | (address & 0xFFFF)])
 
     def wait_link(self):
+        self._refuse_in_loss("WAIT_LINK")
         self.stim.append(COMMAND_WAIT_LINK << 24)
         last = self.posted[-1].accepts[-1] if self.posted else Window(self.now)
         start = last.later(self.now)
@@ -381,6 +429,7 @@ class Bench:
         self._after_command(0, None)
 
     def set_mode(self, mode):
+        self._refuse_in_loss("a mode switch")
         self.stim.append(COMMAND_MODE << 24 | mode)
         switch = Window(self.now, self.now + SWITCH_SETTLE)
         self._apply_config(switch)
@@ -405,6 +454,7 @@ class Bench:
         the change."""
         if bool(on) == self.test:
             raise ModelError("test mode is already %d" % self.test)
+        self._refuse_in_loss("a test mode change")
         if self.link_free.late > self.now or any(request.effect.late > self.now for request in self.config):
             raise Ambiguous("configuration traffic at a test mode change")
         self._apply_config(None)
@@ -423,6 +473,7 @@ class Bench:
 
     def settle_queue(self, margin=100.0):
         """Idle until every packet formed so far has certainly entered the queue."""
+        self._refuse_in_loss("settle_queue")
         self._apply_config(None)
         latest = self.now
         for item in self.items:
@@ -433,6 +484,7 @@ class Bench:
     def ready(self, pattern):
         if pattern not in (0, 2):
             raise ModelError("only READY 0 and 2 give a predictable queue")
+        self._refuse_in_loss("a READY change")
         self.stim.append(COMMAND_READY << 24 | pattern)
         self._retire(self.now - ARRIVAL_MARGIN)
         if pattern == 2 and not self.stalled:
@@ -451,6 +503,7 @@ class Bench:
     def reset(self, core=True, fabric=False, extra=0):
         if not (core or fabric):
             raise ModelError("a reset needs a domain")
+        self._refuse_in_loss("a reset")
         self.stim.append(COMMAND_RESET << 24 | (extra & 0xFFFF) << 8 | int(fabric) << 1 | int(core))
         assert_time = self.now
         release = self.now + RESET_MINIMUM + extra
@@ -587,6 +640,8 @@ class Bench:
             if item.end is None:
                 raise Ambiguous("packet %08x waits for a stalled link" % item.header)
             latest = max(latest, item.end.late)
+        if self.loss is not None:
+            latest = max(latest, self.loss.link_end)
         self.idle_ns(latest - self.now + margin)
 
     def end(self):
@@ -595,6 +650,51 @@ class Bench:
         self._schedule()
         if self.core.ambiguities:
             raise Ambiguous(self.core.ambiguities[0])
+        if self.loss is not None and self.loss.link_end + ARRIVAL_MARGIN > self.now:
+            raise Ambiguous("packets of the loss stretch may still be on the link at the end")
+
+    # loss stretch
+
+    def allow_loss(self):
+        """Let packets be lost from here to the end of the run. Every packet formed
+        from now on goes into one skip region, because the lost count in each
+        later result depends on queue room that the builder does not decide."""
+        if self.loss is not None:
+            raise ModelError("the run already allows loss")
+        if self.stalled or self.test:
+            raise ModelError("a loss stretch needs a running link and functional clocks")
+        self._apply_config(None)
+        self._schedule()
+        link_end = max([self.link_origin.late] + [item.end.late for item in self.items
+                                                  if item.kind != "skip" and not item.done])
+        self.loss = LossStretch(link_end)
+
+    def _refuse_in_loss(self, what):
+        if self.loss is not None:
+            raise ModelError("%s in a loss stretch" % what)
+
+    def _take_loss(self, item):
+        """Put a packet formed in the loss stretch into its skip region."""
+        self._schedule()
+        held = 0
+        for other in self.items:
+            if other.kind == "skip" or other.done:
+                continue
+            if other.kind != item.kind and other.port.late + ORDER_MARGIN >= item.port.early:
+                raise Ambiguous("packet %08x of the loss stretch may leave before packet %08x"
+                                % (item.header, other.header))
+            if other.end.late > item.port.early:
+                held += other.entries
+        if not self.loss.skip.count:
+            self._append_skip(self.loss.skip)
+            self.loss.skip = self.items[-1]
+        self.loss.add(item, held)
+
+    def lost_bounds(self):
+        """The fewest and the most packets that the run may lose."""
+        if self.loss is None:
+            return self.core.lost, self.core.lost
+        return self.core.lost, self.core.lost + self.loss.results - self.loss.kept
 
     # block timing
 
@@ -610,6 +710,9 @@ class Bench:
                              (2 * request.value + 24 + DRAIN_LENGTH[1]) * self.period)
         item = Item("read", words, port, written)
         request.item = item
+        if self.loss is not None:
+            self._take_loss(item)
+            return
         self._check_room(item)
         self._insert(item)
 
@@ -653,6 +756,9 @@ class Bench:
             if drain_possible.overlaps(hold_possible):
                 raise Ambiguous("packet %08x meets the end of a fabric reset" % words[0])
         item = Item("result", words, port, written)
+        if self.loss is not None:
+            self._take_loss(item)
+            return True
         if not self._check_room(item):
             return False
         self._insert(item)

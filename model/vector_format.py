@@ -59,11 +59,16 @@ def build_runs(builds, header, selected=None):
         check_expected(expected)
         packets = bench.packets()
         results = sum(1 for item in packets if item.kind == "result")
-        print("  %s: %d frames, %d packets (%d results), %d lost, %d mode switches, %d stimulus words, "
+        fewest, most = bench.lost_bounds()
+        lost = "%d" % fewest if fewest == most else "%d to %d" % (fewest, most)
+        print("  %s: %d frames, %d packets (%d results), %s lost, %d mode switches, %d stimulus words, "
               "about %.0f core cycles in %.0f us, built in %.1f s"
-              % (bench.description, bench.frames, len(packets), results, bench.core.lost,
+              % (bench.description, bench.frames, len(packets), results, lost,
                  commands.get(COMMAND_MODE, 0), len(bench.stim), bench.cycles_run, bench.elapsed / 1000,
                  time.time() - began), flush=True)
+        if bench.loss is not None:
+            print("  loss stretch: %d results and %d read responses in a skip region, %d results certainly kept"
+                  % (bench.loss.results, bench.loss.reads, bench.loss.kept), flush=True)
         outputs[bench.name + ".stim"] = render(bench.stim, header)
         outputs[bench.name + ".expect"] = render(expected, header)
     return outputs
