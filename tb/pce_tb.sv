@@ -37,6 +37,7 @@ module pce_tb;
   localparam int RESULT_WORDS = 76;
   localparam int MAX_READ_WORDS = 34;
   localparam int EXPECT_PACKETS = 1 << 15;
+  localparam int LOST_LIMIT = 2047;
 
   // range control
   // A RANGE_HOLD write counts once the link has stalled for it and resumed, plus a margin; frames
@@ -156,6 +157,8 @@ module pce_tb;
   real core_reset_end = -1.0e9;
   logic core_reset_active = 1'b1;
   int fabric_resets = 0;
+  real core_reset_start = 0.0;
+  real fabric_reset_start = 0.0;
 
   // configuration sender
   logic [31:0] posted_data [$];
@@ -225,6 +228,19 @@ module pce_tb;
   logic skip_active = 1'b0;
   int skip_allowance = 0;
   int skip_used = 0;
+
+  // Result sequence: every result since the core reset that numbering_start names is checked against the
+  // sequence numbers missing before it. A fabric reset empties the queue without counting, so the first
+  // result after one may count fewer losses than are missing.
+  int results_received = 0;
+  int results_lost = 0;
+  int lost_checks = 0;
+  int lost_floor = 0;
+  int lost_fault = 0;
+  logic [15:0] next_sequence = '0;
+  int lost_due = 0;
+  real numbering_start = 0.0;
+  real last_result_start = 0.0;
 
   // result arrivals for the throughput figure
   real result_time [$];
@@ -344,6 +360,13 @@ module pce_tb;
       wide_period = 8.333;
     if (!$value$plusargs("vectors=%s", vector_folder))
       vector_folder = "tb/vectors";
+
+    // A loss run fails unless at least lost_at_least results were lost. lost_fault adds to every lost count
+    // expected, so that the check can be seen to fail.
+    if (!$value$plusargs("lost_at_least=%d", lost_floor))
+      lost_floor = 0;
+    if (!$value$plusargs("lost_fault=%d", lost_fault))
+      lost_fault = 0;
 
     // Timed runs move each input after its clock's arrival at the registers; the default suits runs without delays.
     if (!$value$plusargs("wide_drive_ns=%f", wide_drive))
@@ -602,6 +625,7 @@ module pce_tb;
     if (!finished) begin
       finished = 1'b1;
       $display("packets: %0d received, %0d compared, %0d in reset regions, %0d aborted, %0d cut by a fabric reset", packets_received, packets_compared, packets_skipped, packets_aborted, packets_cut);
+      $display("results: %0d received, %0d lost, %0d lost counts compared", results_received, results_lost, lost_checks);
       $display("core cycles: %0d, range bits compared: %0d, count reads compared: %0d", core_cycles, range_checks, count_checks);
       if (next_expected < expected_packets)
         $display("next expected packet %0d, header %h, has not arrived", next_expected + 1, expected[expected_start[next_expected]]);
@@ -710,6 +734,7 @@ module pce_tb;
           if (argument[1]) begin
             rst_fab_n = 1'b0;
             fabric_resets++;
+            fabric_reset_start = $realtime;
           end
           extra = argument[23:8];
           reset_time = RESET_LENGTH + extra;
@@ -751,6 +776,7 @@ module pce_tb;
   // Note a core reset for the range model and the trailer check.
   task automatic start_core_reset();
     core_reset_active = 1'b1;
+    core_reset_start = $realtime;
     range_hold = RANGE_HOLD_RESET;
     range_hold_known = 1'b1;
     range_hold_settle = -1.0;
@@ -768,6 +794,8 @@ module pce_tb;
       report_error($sformatf("a packet of %0d words is still incomplete at the end", packet_length));
     if (accepted_words < posted_words)
       report_error($sformatf("%0d configuration words were never accepted", posted_words - accepted_words));
+    if (results_lost < lost_floor)
+      report_error($sformatf("%0d results lost, the run needs at least %0d", results_lost, lost_floor));
     report_figures();
   endtask
 
@@ -1054,9 +1082,43 @@ module pce_tb;
       result_time.push_back(packet_start);
       result_length.push_back(int'(packet_words[1][20:0]));
       result_mode.push_back(header[24]);
+      check_sequence(header[15:0], int'(packet_words[2][31:21]));
     end
 
     compare_packet();
+  endtask
+
+  // Check a result's lost count against the sequence numbers missing before it.
+  task automatic check_sequence(input logic [15:0] number, input int lost);
+    int missing;
+    int fewest;
+
+    // A result that starts after a core reset is numbered from 0 again.
+    if (core_reset_start > numbering_start && packet_start > core_reset_start) begin
+      numbering_start = core_reset_start;
+      last_result_start = core_reset_start;
+      next_sequence = '0;
+      lost_due = 0;
+    end
+
+    missing = int'(number - next_sequence);
+    results_received++;
+    results_lost += missing;
+    fewest = lost_due + lost_fault;
+    lost_due += missing;
+    if (lost_due > LOST_LIMIT)
+      lost_due = LOST_LIMIT;
+    if (fabric_reset_start > last_result_start) begin
+      if (lost < fewest || lost > lost_due + lost_fault)
+        report_error($sformatf("result seq %0d: lost count %0d, expected %0d to %0d after a fabric reset", number, lost, fewest, lost_due + lost_fault));
+      lost_due = lost;
+    end else begin
+      lost_checks++;
+      if (lost != lost_due + lost_fault)
+        report_error($sformatf("result seq %0d: lost count %0d, expected %0d from the sequence numbers missing since the core reset", number, lost, lost_due + lost_fault));
+    end
+    next_sequence = number + 16'd1;
+    last_result_start = packet_start;
   endtask
 
   // Open the reset region in front of the next expected packet once every packet before it has arrived.
