@@ -36,5 +36,6 @@ files = ["tb/pce_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = [
   "+test=link_floor +vectors=tests/cases/fast",
+  "+test=link_short +vectors=tests/cases/fast +lost_at_least=1",
   "+test=switching_fast +vectors=tests/cases/fast",
 ]

@@ -10,7 +10,7 @@ MODEL_DIR = os.path.join(ROOT, "model")
 sys.path.insert(0, MODEL_DIR)
 
 from bench import Bench  # noqa: E402
-from pce_model import SINE_BASE, SPACING, WIDE  # noqa: E402
+from pce_model import SHADOW_BASE, SINE_BASE, SPACING, WIDE  # noqa: E402
 from signals import Stream, power_system  # noqa: E402
 from vector_format import run_command  # noqa: E402
 
@@ -33,6 +33,15 @@ RATE = 1e9 / (SPACING[WIDE] * WIDE_PERIOD)
 # One result packet and one 32-word read response take 1.1 us on the link, which is 13.2 frames here.
 LINK_FLOOR = 14
 FLOOR_PERIODS = 64
+
+# At 12 samples the link falls behind by 0.1 us a period, and a result first finds no room after about 40
+# periods. The builder decides packet order for 13 periods, so the loss stretch opens after 8. Its reads
+# take both shadow banks, because a 32-word read of the sine table holds the configuration link for about
+# 190 core cycles, longer than a period of 12 samples.
+SHORT_PERIOD = 12
+SHORT_PERIODS = 100
+SHORT_DECIDED = 8
+
 SWITCH_FUNDAMENTAL = 200e3
 
 
@@ -41,37 +50,67 @@ def grade_bench(name, description):
 
 
 def check_periods(bench, length):
-    """Stop unless every result but the first reports a period of exactly length samples and none was lost."""
-    results = [item for item in bench.packets() if item.kind == "result"]
+    """Stop unless every result but the first reports a period of exactly length samples."""
+    packets = bench.packets() + (bench.loss.packets if bench.loss else [])
+    results = [item for item in packets if item.kind == "result"]
     lengths = sorted({item.words[1] & 0x1FFFFF for item in results[1:]})
     if lengths != [length]:
         raise SystemExit("%s: periods of %s samples, not %d" % (bench.name, lengths, length))
-    if bench.core.lost:
-        raise SystemExit("%s: %d packets lost" % (bench.name, bench.core.lost))
+
+
+def table_block(index):
+    return SINE_BASE + 32 * (index % 16)
+
+
+def both_banks(index):
+    return SHADOW_BASE[WIDE]
+
+
+def reads_in_every_period(bench, period, count, address, decided=None):
+    """Run count periods of period samples from a fresh measurement, with a 32-word read from address(index)
+    posted six frames into each. A loss stretch opens after the given number of decided periods."""
+    bench.ready(0)
+    runs.load_table(bench)
+    fundamental = RATE / period
+    values = runs.tuned_bank(WIDE, fundamental, 1.5e6, nominal=period, min_period=period, rate=RATE)
+    runs.start_measurement(bench, WIDE, values)
+    stream = Stream(bench, power_system(fundamental, seed=41))
+    for _ in range(4):
+        runs.boundary(stream)
+    for index in range(count):
+        if index == decided:
+            bench.allow_loss()
+        runs.boundary(stream)
+        stream.frames(6)
+        bench.read(address(index), 32)
+    runs.boundary(stream)
+    return stream
 
 
 # runs
 
 def link_floor():
     bench = grade_bench("link_floor", "MIN_PERIOD 14 at its floor with a 32-word read in every period")
-    bench.ready(0)
-    runs.load_table(bench)
-    fundamental = RATE / LINK_FLOOR
-    values = runs.tuned_bank(WIDE, fundamental, 1.5e6, nominal=LINK_FLOOR, min_period=LINK_FLOOR, rate=RATE)
-    runs.start_measurement(bench, WIDE, values)
-    stream = Stream(bench, power_system(fundamental, seed=41))
-    for _ in range(4):
-        runs.boundary(stream)
-
-    # a read posted six frames into every period
-    for index in range(FLOOR_PERIODS):
-        runs.boundary(stream)
-        stream.frames(6)
-        bench.read(SINE_BASE + 32 * (index % 16), 32)
-    runs.boundary(stream)
+    stream = reads_in_every_period(bench, LINK_FLOOR, FLOOR_PERIODS, table_block)
     runs.boundary(stream)
     bench.end()
     check_periods(bench, LINK_FLOOR)
+    if bench.core.lost:
+        raise SystemExit("link_floor: %d packets lost" % bench.core.lost)
+    return bench
+
+
+def link_short():
+    bench = grade_bench("link_short", "MIN_PERIOD 12 with a 32-word read in every period, packets lost")
+    stream = reads_in_every_period(bench, SHORT_PERIOD, SHORT_PERIODS, both_banks, SHORT_DECIDED)
+
+    # Let the queue drain, so that the last two results certainly find room and show every loss before them.
+    bench.settle()
+    runs.boundary(stream)
+    runs.boundary(stream)
+    bench.settle()
+    bench.end()
+    check_periods(bench, SHORT_PERIOD)
     return bench
 
 
@@ -83,7 +122,7 @@ def switching_fast():
     return bench
 
 
-RUNS = [link_floor, switching_fast]
+RUNS = [link_floor, link_short, switching_fast]
 
 
 def main(arguments=None):
