@@ -96,8 +96,10 @@ Some commands are followed by data words.
 The expected file holds the expected packets one after another, each with
 the number of words that its header states. The word 0xFFFFFFFF followed by a
 count c marks a region in which up to c packets of any content may arrive,
-around a reset. The testbench checks their framing only and resumes exact
-comparison at the next packet whose header equals the next expected header.
+around a reset or where a run allows packets to be lost. The testbench checks
+their framing only and resumes exact comparison at the next packet whose
+header equals the next expected header. A region that allows loss lasts to
+the end of the run, and c is the number of packets formed in it.
 
 Vectors of earlier releases
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -149,6 +151,18 @@ The testbench has at most twelve runs, each selected by a plusarg
 ``+test=NAME`` and each with a watchdog. Together they take under 40 seconds
 in Verilator. A run ends with BENCH PASS when every expected packet has
 arrived intact and no check has failed.
+
+Every result that arrives whole is also checked against the sequence numbers
+that came before it, whether or not its expected packet is compared. Its lost
+count must equal the number of sequence numbers missing since the last core
+reset, saturating at 2047. A fabric reset empties the queue without counting
+the packets in it, so the first result after a fabric reset must only lie
+between the count before the reset and that count plus the new gap. The run
+prints a line such as ``results: 99 received, 8 lost, 99 lost counts
+compared`` (link_short at 6.944 ns, run link_short_2_1), where lost is the
+number of missing sequence numbers. With ``+lost_at_least=N`` the run fails
+unless at least N results were lost, and ``+lost_fault=N`` adds N to every
+lost count expected, so that the check can be seen to fail.
 
 Release 1.3's bench has the twelve runs of the design description, and the
 four clock gate runs below stand beside it as ``[[extra_bench]]`` runs.
@@ -433,7 +447,7 @@ Runs of the 144 MHz grade
 -------------------------
 
 The run builder times a run at clk_wide's period, 1000/120 ns unless the run
-names another. ``tests/cases/fast/vectors.py`` builds two runs at the period
+names another. ``tests/cases/fast/vectors.py`` builds three runs at the period
 of design_fast.json's first clock (6.944 ns) and writes them into
 ``tests/cases/fast``, with ``--check`` as for the clock gate runs. They stand
 in ``signoff/pce_fast.toml`` as an ``[[extra_bench]]``, so the coverage and
@@ -451,6 +465,13 @@ mutant checks of that configuration run them, and the bench check does not.
        frames into each of 64 periods.
      - Every packet, with lost count 0 in every result and no gap in the
        sequence numbers.
+   * - link_short
+     - MIN_PERIOD 12, periods of exactly 12 samples and a 32-word read of
+       both shadow banks posted six frames into each of 100 periods; then
+       the link drains and two more periods close.
+     - The first 8 periods' packets. Every later packet falls in a region
+       that allows loss, and the run needs at least one result lost
+       (``+lost_at_least=1``).
    * - switching_fast
      - The switching run's 20 switches between WIDE and PREC, with 60
        samples a period in WIDE (200 kHz at 12 MS/s) and no reset after the
@@ -460,8 +481,21 @@ mutant checks of that configuration run them, and the bench check does not.
 At this grade a result and a 32-word read response take 13.2 frames of link
 time, so at MIN_PERIOD 12 with a read in every period the link falls behind
 and results are lost after about 40 periods. The builder cannot say which
-result is lost first and refuses such a run (``tests/model/test_grade.py``),
-so no run checks the loss at this grade (run link_2_1).
+result is lost first, so link_short lets packets be lost from its ninth
+period on, and the lost count check above counts them. At 6.944 ns it loses
+8 of 107 results, the first of them the result numbered 45, and each later
+result's lost count equals the gaps before it. At 8.333 ns it loses none and
+fails on its floor (run link_short_2_1).
+
+The reads of link_short are of registers, because a 32-word read of the sine
+table holds the configuration link for about 190 core cycles (1.33 us at
+6.944 ns and 1.59 us at 8.333 ns). That is longer than a period of 12
+samples and longer than the builder's bound on one read, so such reads fall
+behind the periods and never load the link enough to lose a result. The
+reads of link_floor are of the sine table, and they are taken one every 1.33
+us or more, not one in every period of 1.17 us. Note that link_floor
+therefore shows the floor of 14 samples with fewer reads than its stimulus
+posts.
 
 Spacing count clear
 -------------------

@@ -1,5 +1,5 @@
-Link budget and switching at 144 MHz, runs link_2_1 and fast_runs_1
-===================================================================
+Link budget and switching at 144 MHz, runs link_2_1, fast_runs_1 and link_short_2_1
+===================================================================================
 
 At the 144 MHz grade clk_wide runs at 6.944 ns, so a frame of 12 core cycles
 takes 83.33 ns (12 MS/s). One result packet (76 words) and one read response
@@ -112,8 +112,8 @@ such periods are needed before a result finds no room.
 Not built or not checked
 ------------------------
 
-The run at MIN_PERIOD 12 with lost packets is not built, because the builder
-refuses every form of it that was tried. Sustained from an idle link, it stops
+In run link_2_1 the run at MIN_PERIOD 12 with lost packets was not built,
+because the builder refused every form of it that was tried. Sustained from an idle link, it stops
 after 13 periods on an undecided packet order, or after 19 periods (reads
 three frames into the period) with queue room undecided between 72 and 220
 entries. The builder takes the packer's gap between packets afresh for each
@@ -128,7 +128,179 @@ period) decided a loss after the release. tests/model/test_grade.py holds
 the refusal. An exact prediction needs a link model with one packer gap for
 the whole run and a room check that counts the entries already read.
 
-The testbench prints each packet's sequence number but not its lost count.
-With no loss run there was no count to print, and the testbench was left as
-it is. The mutant and gate-level checks were not run on the new runs, and
-the switching run's timed record waits for the layout of this grade.
+The testbench printed each packet's sequence number but not its lost count.
+The mutant and gate-level checks were not run on the new runs, and the
+switching run's timed record waits for the layout of this grade.
+
+Lost packets at MIN_PERIOD 12 (run link_short_2_1)
+--------------------------------------------------
+
+The run with lost packets is now built without predicting which packets are
+lost. The run builder has a loss stretch (``Bench.allow_loss()``). From the
+point where a run opens it to the end of the run, every result and read
+response goes into one skip region of the expected file, whose allowance is
+the number of packets formed there. The builder checks that each of them
+leaves after every packet it still compares, and it bounds their link times
+as if every one were kept. The run must then idle past that bound before it
+ends. The lost count of each result is checked by the testbench instead. It
+compares every result's lost count with the sequence numbers missing since
+the core reset, in every run, and prints the count.
+
+link_short is link_floor's setup at MIN_PERIOD 12, with periods of exactly
+12 samples and a 32-word read in each of 100 periods. The first 8 periods
+are compared word for word, and the stretch opens at the ninth, well before
+the first loss and before the builder loses the order of packets (13
+periods). After the last read, the link drains and two more periods close,
+so that the last result shows every loss before it. The run stands in
+``signoff/pce_fast.toml`` with ``+lost_at_least=1``.
+
+.. code-block:: text
+
+   building link_short
+     MIN_PERIOD 12 with a 32-word read in every period, packets lost: 1311 frames, 21 packets (12 results),
+     0 to 84 lost, 0 mode switches, 8622 stimulus words, about 32763 core cycles in 228 us, built in 0.2 s
+     loss stretch: 95 results and 92 read responses in a skip region, 11 results certainly kept
+
+The model bounds the loss between 0 and 84 results. It decides no loss, and
+a lower bound from link time alone would be 0 as well. The packer's gap of up
+to 40 ns a packet adds up to 7.5 us over the 187 packets of the stretch, more
+than the 4.8 us by which the link falls short once the queue has filled.
+
+The reads take both shadow banks (addresses 0x0010 to 0x002F), not the sine
+table. A first build with link_floor's table reads lost nothing at 6.944 ns.
+The configuration link took a 32-word read of the table only every 1,330 to
+1,670 ns at 6.944 ns and every 1,590 to 2,010 ns at 8.333 ns (about 190 core
+cycles), so the reads fell behind the periods of 1.0 us and the result link
+never ran short. That turn is also longer than the builder's bound of 40 to
+1,000 ns for one read. In link_floor the same reads are taken one every
+1,330 ns or more, against periods of 1,167 ns, so link_floor shows the floor
+of 14 samples with fewer reads than one a period. The 24 periods of the
+locked queue_full run with table reads behave the same way at 6.944 ns (reads
+1,300 to 1,670 ns apart). A copy of link_floor with
+reads of the banks, built outside the repository, took one read in every
+period (1,160 to 1,170 ns apart) and lost nothing at 6.944 ns.
+
+.. list-table:: link_short on the built testbench, zero delay (run link_short_2_1)
+   :header-rows: 1
+
+   * - clk_wide
+     - seed
+     - packets received (in the skip region)
+     - results received
+     - results lost
+     - verdict
+     - simulated
+     - wall time
+   * - 6.944 ns
+     - 1 to 4
+     - 200 (179 of 187 allowed)
+     - 99 of 107
+     - 8
+     - BENCH PASS
+     - 177 us
+     - 0.8 to 1.2 s
+   * - 8.333 ns
+     - 1
+     - 208 (187 of 187 allowed)
+     - 107 of 107
+     - 0
+     - BENCH FAIL on the floor
+     - 212 us
+     - 1.2 s
+
+At 6.944 ns the missing sequence numbers are 45, 53, 60, 68, 76, 83, 91 and
+98, one every seven or eight periods once the queue is full, and each later
+result's lost count equals the gaps before it:
+
+.. code-block:: text
+
+   packets: 200 received, 21 compared, 179 in reset regions, 0 aborted, 0 cut by a fabric reset
+   results: 99 received, 8 lost, 99 lost counts compared
+   BENCH PASS
+
+At 8.333 ns the link keeps up and the floor fails the run, as it must:
+
+.. code-block:: text
+
+   ERROR [212051.932 ns] link_short: 0 results lost, the run needs at least 1
+   results: 107 received, 0 lost, 107 lost counts compared
+   BENCH FAIL (1 errors)
+
+The lost count check passes in every other run at both periods. It compares
+every result's count but those that follow a fabric reset, because the reset
+empties the queue without counting those packets. For them it checks only
+that the count lies between the one before and that one plus the gap.
+
+.. list-table:: Lost counts in the other runs, the same at 6.944 and 8.333 ns (run link_short_2_1)
+   :header-rows: 1
+
+   * - run
+     - results received
+     - lost
+     - counts compared
+   * - queue_full
+     - 367
+     - 4
+     - 367
+   * - resets_fabric
+     - 9
+     - 4
+     - 6
+   * - fabric_reset_drain
+     - 10
+     - 4
+     - 6
+   * - link_floor, switching_fast, the other ten runs and the four clock gate
+       runs
+     - 0 to 80 each
+     - 0
+     - all
+
+Both configurations' checks pass at commit 33ca147:
+
+.. code-block:: text
+
+   signoff run signoff/pce_fast.toml --only design,bench,coverage --out build/fast_runs2 -j 4
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        18 of 18 items passed, 116 s
+   PASS  coverage     3 of 3 items passed, 120 s
+
+   signoff run signoff/pce.toml --only design,bench,coverage --out build/runs120 -j 4
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  coverage     3 of 3 items passed, 98 s
+   PASS  bench        18 of 18 items passed, 99 s
+
+Coverage stayed at 100% of lines and 91.2% of branches. The bench check
+noted that the twelve runs took 47 s (fast_runs2) and 50 s (runs120), over
+the 40 s that keeps the gate-level and mutant checks quick. Run one after
+another on an idle machine at 8.333 ns, the twelve runs took 28 s with this
+testbench and 32 s with the one before it, so the time came from the load
+of the parallel checks.
+
+.. list-table:: Checks seen to fail (run link_short_2_1)
+   :header-rows: 1
+
+   * - bad input
+     - result
+   * - ``+lost_fault=1`` on link_short at 6.944 ns
+     - ``result seq 0: lost count 0, expected 1 from the sequence numbers
+       missing since the core reset`` and BENCH FAIL after 20 errors
+   * - link_short at 8.333 ns with ``+lost_at_least=1``
+     - ``0 results lost, the run needs at least 1`` and BENCH FAIL
+   * - a copy of signoff/pce_fast.toml with ``+lost_at_least=9``
+     - the coverage check fails on link_short, ``BENCH FAIL (1 errors)``
+   * - the builder without its check at the end of a stretch, and without
+       its refusal of a reset in one
+     - two tests of tests/model/test_grade.py fail
+
+What the builder leaves undecided, and what was not checked: which results
+are lost, and the lost count of every result from the ninth period on, are
+not predicted; only the testbench's own count checks them. The model's upper
+bound (84) is far above the count (8), and it was not compared by the
+testbench. The 187 packets of the stretch are checked for framing only, so a
+wrong sum or read word there would pass. The stretch assumes that a read
+waits for room no longer than the builder's bound on one read, which the
+table reads above exceed. Its reads are of registers, which were taken
+1,000 ns apart, as posted, so their turn stayed under a period. A run cannot
+leave a stretch, so a core reset after losses is not
+run. The mutant and gate-level checks were not run on link_short.
