@@ -860,7 +860,7 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      - grade_2_1.rst
    * - link_short_2_1
-     - 33ca147
+     - 45daa96
      - link_short (MIN_PERIOD 12, a 32-word read of the shadow banks in each of 100 periods, packets after the eighth period in a loss stretch): 99 of 107 results received and 8 lost at 6.944 ns, every lost count equal to the gaps before it; 0 lost at 8.333 ns, where +lost_at_least=1 fails it; the lost count check passes in every run at both periods
      -
      -
@@ -870,7 +870,7 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      - link_2_1.rst
    * - fast_runs2
-     - 33ca147
+     - 45daa96
      - signoff/pce_fast.toml --only design,bench,coverage: design 14 of 14, bench 18 of 18, coverage 3 of 3 with link_short passing at 6.944 ns
      -
      -
@@ -880,7 +880,7 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      - link_2_1.rst
    * - runs120
-     - 33ca147
+     - 45daa96
      - signoff/pce.toml --only design,bench,coverage: design 14 of 14, bench 18 of 18, coverage 3 of 3
      -
      -

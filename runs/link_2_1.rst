@@ -256,7 +256,7 @@ that the count lies between the one before and that one plus the gap.
      - 0
      - all
 
-Both configurations' checks pass at commit 33ca147:
+Both configurations' checks pass at commit 45daa96:
 
 .. code-block:: text
 
