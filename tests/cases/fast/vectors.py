@@ -10,7 +10,7 @@ MODEL_DIR = os.path.join(ROOT, "model")
 sys.path.insert(0, MODEL_DIR)
 
 from bench import Bench  # noqa: E402
-from pce_model import SHADOW_BASE, SINE_BASE, SPACING, WIDE  # noqa: E402
+from pce_model import SHADOW_BASE, SPACING, WIDE  # noqa: E402
 from signals import Stream, power_system  # noqa: E402
 from vector_format import run_command  # noqa: E402
 
@@ -35,9 +35,9 @@ LINK_FLOOR = 14
 FLOOR_PERIODS = 64
 
 # At 12 samples the link falls behind by 0.1 us a period, and a result first finds no room after about 40
-# periods. The builder decides packet order for 13 periods, so the loss stretch opens after 8. Its reads
-# take both shadow banks, because a 32-word read of the sine table holds the configuration link for about
-# 190 core cycles, longer than a period of 12 samples.
+# periods. The builder decides packet order for 13 periods, so the loss stretch opens after 8. Both runs
+# read the shadow banks, because a 32-word read of the sine table holds the configuration link for about
+# 190 core cycles, longer than a period of either length, so table reads would load the link less.
 SHORT_PERIOD = 12
 SHORT_PERIODS = 100
 SHORT_DECIDED = 8
@@ -56,10 +56,6 @@ def check_periods(bench, length):
     lengths = sorted({item.words[1] & 0x1FFFFF for item in results[1:]})
     if lengths != [length]:
         raise SystemExit("%s: periods of %s samples, not %d" % (bench.name, lengths, length))
-
-
-def table_block(index):
-    return SINE_BASE + 32 * (index % 16)
 
 
 def both_banks(index):
@@ -91,7 +87,7 @@ def reads_in_every_period(bench, period, count, address, decided=None):
 
 def link_floor():
     bench = grade_bench("link_floor", "MIN_PERIOD 14 at its floor with a 32-word read in every period")
-    stream = reads_in_every_period(bench, LINK_FLOOR, FLOOR_PERIODS, table_block)
+    stream = reads_in_every_period(bench, LINK_FLOOR, FLOOR_PERIODS, both_banks)
     runs.boundary(stream)
     bench.end()
     check_periods(bench, LINK_FLOOR)
