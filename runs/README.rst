@@ -889,3 +889,13 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      -
      - link_2_1.rst
+   * - fast_runs3
+     - 11cc2d6
+     - link_floor reads both shadow banks in every period: signoff/pce_fast.toml and signoff/pce.toml --only design,bench,coverage pass; link_floor 70 results, 0 lost; link_short 99 received, 8 lost
+     -
+     -
+     -
+     -
+     -
+     -
+     - link_2_1.rst

@@ -52,7 +52,12 @@ Runs
      - 370 us
      - 1.8 s
 
-In link_floor every result carries lost count 0 and the sequence numbers run
+In run link_2_1 link_floor read the sine table (32 words at a time). Those
+reads turned out slower than its periods (below, under run link_short_2_1),
+so link_floor now reads both shadow banks in every period, as link_short
+does. In run fast_runs3 at 6.944 ns it received all 135 packets (65 read
+responses and 70 results), with 18,952 core cycles in 132 us, and passes at
+8.333 ns and with seed 2 as well. In link_floor every result carries lost count 0 and the sequence numbers run
 from 0 to 69 without a gap. The testbench compares every word of every
 packet, so a lost packet would show as a missing sequence number and a
 changed word 2. The switching run uses the locked switching run's plan of
@@ -178,7 +183,8 @@ of 14 samples with fewer reads than one a period. The 24 periods of the
 locked queue_full run with table reads behave the same way at 6.944 ns (reads
 1,300 to 1,670 ns apart). A copy of link_floor with
 reads of the banks, built outside the repository, took one read in every
-period (1,160 to 1,170 ns apart) and lost nothing at 6.944 ns.
+period (1,160 to 1,170 ns apart) and lost nothing at 6.944 ns. That copy is
+now link_floor itself (run fast_runs3).
 
 .. list-table:: link_short on the built testbench, zero delay (run link_short_2_1)
    :header-rows: 1
