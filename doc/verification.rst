@@ -461,8 +461,8 @@ mutant checks of that configuration run them, and the bench check does not.
      - compared
    * - link_floor
      - MIN_PERIOD 14 and a fundamental of 12 MS/s divided by 14, so that
-       every period closes at 14 samples, with a 32-word read posted six
-       frames into each of 64 periods.
+       every period closes at 14 samples, with a 32-word read of both shadow
+       banks posted six frames into each of 64 periods.
      - Every packet, with lost count 0 in every result and no gap in the
        sequence numbers.
    * - link_short
@@ -487,15 +487,14 @@ period on, and the lost count check above counts them. At 6.944 ns it loses
 result's lost count equals the gaps before it. At 8.333 ns it loses none and
 fails on its floor (run link_short_2_1).
 
-The reads of link_short are of registers, because a 32-word read of the sine
+The reads of both runs are of registers, because a 32-word read of the sine
 table holds the configuration link for about 190 core cycles (1.33 us at
-6.944 ns and 1.59 us at 8.333 ns). That is longer than a period of 12
+6.944 ns and 1.59 us at 8.333 ns). That is longer than a period of 12 or 14
 samples and longer than the builder's bound on one read, so such reads fall
-behind the periods and never load the link enough to lose a result. The
-reads of link_floor are of the sine table, and they are taken one every 1.33
-us or more, not one in every period of 1.17 us. Note that link_floor
-therefore shows the floor of 14 samples with fewer reads than its stimulus
-posts.
+behind the periods and never load the link enough to lose a result. Note
+that the locked runs that post table reads at their shortest period
+(queue_full among them) load the link less than their stimulus suggests for
+the same reason.
 
 Spacing count clear
 -------------------
