@@ -899,3 +899,13 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      -
      - link_2_1.rst
+   * - runs120b
+     - 11cc2d6
+     - signoff/pce.toml --only design,bench,coverage with the lost count check and link_floor's register reads: design 14 of 14, bench 18 of 18, coverage 3 of 3
+     -
+     -
+     -
+     -
+     -
+     -
+     - link_2_1.rst

@@ -57,7 +57,8 @@ reads turned out slower than its periods (below, under run link_short_2_1),
 so link_floor now reads both shadow banks in every period, as link_short
 does. In run fast_runs3 at 6.944 ns it received all 135 packets (65 read
 responses and 70 results), with 18,952 core cycles in 132 us, and passes at
-8.333 ns and with seed 2 as well. In link_floor every result carries lost count 0 and the sequence numbers run
+8.333 ns and with seed 2 as well. ``signoff/pce.toml --only
+design,bench,coverage`` passed on the same files (run runs120b). In link_floor every result carries lost count 0 and the sequence numbers run
 from 0 to 69 without a gap. The testbench compares every word of every
 packet, so a lost packet would show as a missing sequence number and a
 changed word 2. The switching run uses the locked switching run's plan of
