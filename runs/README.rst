@@ -909,3 +909,13 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      -
      - link_2_1.rst
+   * - mutants_2_1b, mutants_2_1fb
+     - 8d5c9b0
+     - mutants at the default draw with the lost count check and the fast grade's runs, 120 and 144 MHz configurations: 27 of 30 and 19 of 20 at both
+     -
+     -
+     -
+     -
+     -
+     -
+     - grade_2_1.rst

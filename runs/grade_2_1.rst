@@ -139,6 +139,12 @@ result at both grades, and release 2.0's: 27 of 30 caught over all modules
 2.0's: mutants 14 (the delay line's reading term), 23 and 30 (clock entry
 pins) and 111 (request_return without reset).
 
+The check ran again at commit 8d5c9b0 (runs mutants_2_1b and mutants_2_1fb,
+``-j 4`` each, side by side, 652 s each), after the testbench gained its
+lost count check and the fast configuration its three runs of the grade
+(``runs/link_2_1.rst``). The result is the same at both grades, with the
+same four survivors.
+
 Layout of HEAD at 120 MHz
 -------------------------
 
