@@ -379,6 +379,13 @@ COMPARE_PATCHED := $(COMPARE_DIR)/change/build/eco/source
 COMPARE_SAME := python3 scripts/bench/compare_releases.py --same 2.0 --ids 0x50434510 0 $(shell python3 -c \
   'import sys; sys.path.insert(0, "model"); import pce_model; print(hex(pce_model.BLOCK_ID))')
 
+# Planted faults (tests/faults/faults.toml): each copy of the RTL with one fault must fail its runs with the
+# fault's expected message. FAULT_NAMES picks some of them.
+FAULT_NAMES ?=
+.PHONY: fault-runs
+fault-runs: scripts/bench/fault_runs.py tests/faults/faults.toml
+	python3 scripts/bench/fault_runs.py $(FAULT_NAMES)
+
 .PHONY: bench-compare
 bench-compare: scripts/bench/compare_releases.py
 	rm -rf $(COMPARE_DIR)
