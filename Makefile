@@ -365,6 +365,13 @@ spacing-proof: $(PROOF_FILES) tests/spacing/bad_count.patch
 	test $$(grep -c 'Reached cover statement' $(PROOF_DIR)/sby.log) -eq 5
 	@echo "spacing-proof: the count's next state holds from every present count, five cases reached"
 
+# Planted faults (tests/faults/faults.toml): each copy of the RTL with one fault must fail its runs with the
+# fault's expected message. FAULT_NAMES picks some of them.
+FAULT_NAMES ?=
+.PHONY: fault-runs
+fault-runs: scripts/bench/fault_runs.py tests/faults/faults.toml
+	python3 scripts/bench/fault_runs.py $(FAULT_NAMES)
+
 # The bench's vectors against release 1.3's, release 1.4's and release 2.0's. Release 1.4's vectors were never
 # committed, so its commit is extracted and its own rule for the patched copy writes them. Every run of
 # release 2.0 must stand unchanged, stimulus and expected words alike, but for the ID words (0x50434510 there).
@@ -378,13 +385,6 @@ COMPARE_FAULT ?=
 COMPARE_PATCHED := $(COMPARE_DIR)/change/build/eco/source
 COMPARE_SAME := python3 scripts/bench/compare_releases.py --same 2.0 --ids 0x50434510 0 $(shell python3 -c \
   'import sys; sys.path.insert(0, "model"); import pce_model; print(hex(pce_model.BLOCK_ID))')
-
-# Planted faults (tests/faults/faults.toml): each copy of the RTL with one fault must fail its runs with the
-# fault's expected message. FAULT_NAMES picks some of them.
-FAULT_NAMES ?=
-.PHONY: fault-runs
-fault-runs: scripts/bench/fault_runs.py tests/faults/faults.toml
-	python3 scripts/bench/fault_runs.py $(FAULT_NAMES)
 
 .PHONY: bench-compare
 bench-compare: scripts/bench/compare_releases.py
