@@ -14,9 +14,11 @@ export SIGNOFF_HOME
 .DELETE_ON_ERROR:
 
 # Speed grade: clk_wide's period, which the constraints take from PCE_WIDE_PERIOD, 8.333 ns at the 120 MHz
-# grade and 6.944 ns at the 144 MHz grade. The build folder's grade file holds it, so that synthesis and every
-# layout stage that reads the constraints run again when the grade changes.
-PCE_WIDE_PERIOD ?= 8.333
+# grade and 6.944 ns at the 144 MHz grade. One layout serves both grades, so it is built once under the
+# 144 MHz constraints, the tighter in every budget, and each grade's sign-off reads the same final files.
+# The build folder's grade file holds the period, so that synthesis and every layout stage that reads the
+# constraints run again if it changes.
+PCE_WIDE_PERIOD ?= 6.944
 export PCE_WIDE_PERIOD
 PCE_GRADE_FILE := $(PCE_BUILD)/grade.txt
 
@@ -330,19 +332,22 @@ ci: model-test
 $(PCE_BUILD)/final/pce_power.toml: $(PCE_BUILD)/final/pce.def scripts/power_sources.py
 	python3 scripts/power_sources.py $< > $@
 
-# Full sign-off of the final layout, then the project's own checks and the clock-switch check
+# Full sign-off of the one final layout at both grades, then the project's own checks and the clock-switch
+# check. Each grade's configuration sets clk_wide's period in every mode itself.
 SIGNOFF_CORES ?= 12
 SIGNOFF_FLAGS ?=
-SIGNOFF_OUT := build/signoff/pce
+SIGNOFF_GRADES := pce pce_fast
 
 signoff: $(PCE_BUILD)/final/pce.gds $(PCE_BUILD)/final/pce_power.toml
 	mkdir -p build/signoff
-	@echo "signoff: log in build/signoff/pce.log"
 	status=0; \
 	cmp $(PCE_BUILD)/final/pce_power.toml signoff/pce_power.toml || status=1; \
-	signoff run signoff/pce.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
-	  > build/signoff/pce.log 2>&1 || status=1; \
-	cat build/signoff/pce.log; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  echo "signoff: $$grade, log in build/signoff/$$grade.log"; \
+	  signoff run signoff/$$grade.toml -j $(SIGNOFF_CORES) --out build/signoff/$$grade $(SIGNOFF_FLAGS) \
+	    > build/signoff/$$grade.log 2>&1 || status=1; \
+	  tail -3 build/signoff/$$grade.log; \
+	done; \
 	$(MAKE) own-checks HANDOFF_LAYOUT=$(PCE_BUILD) OWN_LAYOUT=$(PCE_BUILD) || status=1; \
 	python3 tests/clock/run_clock_check.py $(PCE_BUILD)/final/pce.v || status=1; \
 	exit $$status
