@@ -4,7 +4,8 @@ module pce_lane
   import pce_pkg::*;
 #(
   parameter int LANE = 0,
-  parameter int TAPS = max_lane_count() + 3
+  parameter int HEAD = 4,
+  parameter int TAPS = max_lane_count() + HEAD
 ) (
   input  logic                               clk,
   input  logic                               scan_en,
@@ -122,46 +123,59 @@ module pce_lane
     factor_y <= operand_y;
   end
 
-  // multiply in stages 1 and 2
-  logic signed [PRODUCT_BITS-1:0] product;
-
-  pce_multiplier u_multiplier (
-    .clk(clk),
-    .multiplicand(factor_x),
-    .multiplier(factor_y),
-    .product(product)
-  );
-
-  // The slots form a ring that turns once per sample, so slot s is at the head at tap s + 3.
+  // The slots form a ring that turns once per sample, so slot s is at the head at tap s + HEAD.
   logic                ring_turn;
   logic                retire_shift;
   logic [SUM_BITS-1:0] ring [COUNT];
   logic [SUM_BITS-1:0] retired [COUNT];
 
-  assign ring_turn = |tap[COUNT+2:3];
+  assign ring_turn = |tap[COUNT+HEAD-1:HEAD];
   assign retire_shift = (ring_turn & head_start & head_report) | read_shift;
 
-  logic table_head;
+  // mark table sums for the multiplier's last stage
+  logic table_scale;
 
-  // mark table sums one stage ahead of the head
   always_ff @(posedge clk) begin
-    table_head <= |(tap[COUNT+1:2] & table_positions());
+    table_scale <= |(tap[COUNT+HEAD-3:HEAD-2] & table_positions());
   end
 
-  // divide table products by 2^15 and round half to even through the carry
+  // multiply and scale in three stages
   logic signed [PRODUCT_BITS-1:0] addend;
-  logic [SUM_BITS-1:0]            addend_extended;
   logic                           round_up;
-  logic [SUM_BITS-1:0]            head_kept;
-  logic [SUM_BITS-1:0]            sum;
 
-  assign addend = table_head ? {{15{product[PRODUCT_BITS-1]}}, product[PRODUCT_BITS-1:15]} : product;
-  assign addend_extended = {{(SUM_BITS - PRODUCT_BITS){addend[PRODUCT_BITS-1]}}, addend};
-  assign round_up = table_head & product[14] & (product[15] | (|product[13:0]));
+  pce_multiplier u_multiplier (
+    .clk(clk),
+    .multiplicand(factor_x),
+    .multiplier(factor_y),
+    .scale(table_scale),
+    .addend(addend),
+    .round_up(round_up)
+  );
 
   // accumulate at the head, or load on a start
+  localparam int BLOCK_BITS = 8;
+  localparam int BLOCKS = SUM_BITS / BLOCK_BITS;
+
+  logic [SUM_BITS-1:0] addend_extended;
+  logic [SUM_BITS-1:0] head_kept;
+  logic [SUM_BITS-1:0] sum;
+  logic [BLOCK_BITS:0] block_plain [BLOCKS];
+  logic [BLOCK_BITS:0] block_carried [BLOCKS];
+  logic [BLOCKS:0]     block_carry;
+
+  assign addend_extended = {{(SUM_BITS - PRODUCT_BITS){addend[PRODUCT_BITS-1]}}, addend};
   assign head_kept = ring[0] & {SUM_BITS{~head_start}};
-  assign sum = head_kept + addend_extended + {{(SUM_BITS - 1){1'b0}}, round_up};
+
+  // Add in blocks of 8 bits, each with and without a carry in, and pick by the
+  // carry of the block below, so that no carry runs through all 56 bits.
+  for (genvar b = 0; b < BLOCKS; b++) begin : g_block
+    assign block_plain[b] = {1'b0, head_kept[b*BLOCK_BITS +: BLOCK_BITS]} + {1'b0, addend_extended[b*BLOCK_BITS +: BLOCK_BITS]};
+    assign block_carried[b] = {1'b0, head_kept[b*BLOCK_BITS +: BLOCK_BITS]} + {1'b0, addend_extended[b*BLOCK_BITS +: BLOCK_BITS]}
+                              + (BLOCK_BITS + 1)'(1);
+    assign {block_carry[b+1], sum[b*BLOCK_BITS +: BLOCK_BITS]} = block_carry[b] ? block_carried[b] : block_plain[b];
+  end
+
+  assign block_carry[0] = round_up;
 
   // The retire chain takes the head's old value on a report, and shifts towards the drain.
   for (genvar s = 0; s < COUNT; s++) begin : g_slot

@@ -30,7 +30,11 @@ module pce_lanes
   input  logic [63:0]                     response_data
 );
 
-  localparam int TAPS = max_lane_count() + 3;
+  // Sums reach the ring head HEAD cycles after their operands are selected:
+  // the factors, the partial products, the product, then the scaled addend.
+  localparam int HEAD = 4;
+  localparam int TAPS = max_lane_count() + HEAD;
+  localparam int SELECT_TAPS = max_lane_count();
 
   logic [LANES-1:0]    read_lane;
   logic [SUM_BITS-1:0] lane_read_data [LANES];
@@ -52,32 +56,33 @@ module pce_lanes
   end
 
   // carry start and report to the ring heads
-  logic [3:1] start_stage;
-  logic [3:1] report_stage;
+  logic [HEAD:1] start_stage;
+  logic [HEAD:1] report_stage;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_stage <= '0;
       report_stage <= '0;
     end else begin
-      start_stage <= {start_stage[2:1], issue_start};
-      report_stage <= {report_stage[2:1], issue_report};
+      start_stage <= {start_stage[HEAD-1:1], issue_start};
+      report_stage <= {report_stage[HEAD-1:1], issue_report};
     end
   end
 
   // finish retiring with lane 0, which has the most sums
-  assign retire_done = tap[TAPS-1] & start_stage[3] & report_stage[3];
+  assign retire_done = tap[TAPS-1] & start_stage[HEAD] & report_stage[HEAD];
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     pce_lane #(
       .LANE(l),
+      .HEAD(HEAD),
       .TAPS(TAPS)
     ) u_lane (
       .clk(clk),
       .scan_en(scan_en),
       .tap(tap),
-      .head_start(start_stage[3]),
-      .head_report(report_stage[3]),
+      .head_start(start_stage[HEAD]),
+      .head_report(report_stage[HEAD]),
       .issue_channels(issue_channels),
       .issue_sine(issue_sine),
       .issue_cosine(issue_cosine),
@@ -123,9 +128,9 @@ module pce_lanes
 
   // check the schedule rules
   lane_spacing : assert property (@(posedge clk)
-    issue_valid |-> tap[TAPS-4:1] == '0);
+    issue_valid |-> tap[SELECT_TAPS-1:1] == '0);
 
   bundle_held : assert property (@(posedge clk)
-    (tap[TAPS-4:1] != '0) && !issue_valid |-> $stable({issue_channels, issue_sine, issue_cosine, issue_start, issue_report}));
+    (tap[SELECT_TAPS-1:1] != '0) && !issue_valid |-> $stable({issue_channels, issue_sine, issue_cosine, issue_start, issue_report}));
 
 endmodule
