@@ -19,8 +19,10 @@ module pce_biquad
 );
 
   localparam int ACCUMULATOR_BITS = 44;
+  localparam int HALF_BITS = 22;
+  localparam int BLOCK_BITS = 11;
 
-  logic [9:1]                         slot;
+  logic [11:1]                        slot;
   logic signed [SAMPLE_BITS-1:0]      x0;
   logic signed [SAMPLE_BITS-1:0]      x1;
   logic signed [SAMPLE_BITS-1:0]      x2;
@@ -28,10 +30,16 @@ module pce_biquad
   logic signed [23:0]                 y2;
   logic signed [18:0]                 operand_coefficient;
   logic signed [23:0]                 operand_data;
-  logic signed [30:0]                 product_high;
-  logic signed [31:0]                 product_low;
-  logic signed [ACCUMULATOR_BITS-1:0] product_high_term;
-  logic signed [ACCUMULATOR_BITS-1:0] product_low_term;
+  logic [ACCUMULATOR_BITS-1:0]        rows_sum;
+  logic [ACCUMULATOR_BITS-1:0]        rows_carry;
+  logic [ACCUMULATOR_BITS-1:0]        product_sum;
+  logic [ACCUMULATOR_BITS-1:0]        product_carry;
+  logic [ACCUMULATOR_BITS-1:0]        merged_sum;
+  logic [ACCUMULATOR_BITS-1:0]        merged_carry;
+  logic [ACCUMULATOR_BITS-1:0]        accumulator_sum;
+  logic [ACCUMULATOR_BITS-1:0]        accumulator_carry;
+  logic [HALF_BITS:0]                 resolved_low;
+  logic [HALF_BITS-1:0]               resolved_high;
   logic signed [ACCUMULATOR_BITS-1:0] accumulator;
   logic signed [23:0]                 clipped;
   logic                               sample_clk;
@@ -39,6 +47,8 @@ module pce_biquad
   logic                               operand_clk;
   logic                               accumulator_load;
   logic                               accumulator_clk;
+  logic                               resolve_load;
+  logic                               resolve_clk;
   logic                               state_load;
   logic                               input_state_clk;
   logic                               output_state_clk;
@@ -48,9 +58,9 @@ module pce_biquad
     if (!rst_n) begin
       slot <= '0;
     end else if (clear) begin
-      slot <= {8'd0, sample_valid};
+      slot <= {10'd0, sample_valid};
     end else begin
-      slot <= {slot[8:1], sample_valid};
+      slot <= {slot[10:1], sample_valid};
     end
   end
 
@@ -104,18 +114,38 @@ module pce_biquad
   operand_gate_open : assert property (@(posedge clk)
     slot[1] || slot[2] || slot[3] || slot[4] || slot[5] |-> operand_load);
 
-  // Multiply on the free clock. A clear in an operand load cycle also clears
-  // slot, so no slot bit marks the products' change in the next cycle.
+  // Multiply on the free clock into a sum and a carry word, whose total is the
+  // product. A clear in an operand load cycle also clears slot, so no slot bit
+  // marks the products' change in the next cycle.
+  pce_product_rows #(
+    .MULTIPLICAND_BITS(24),
+    .MULTIPLIER_BITS(19),
+    .PRODUCT_BITS(ACCUMULATOR_BITS)
+  ) u_rows (
+    .multiplicand(operand_data),
+    .multiplier(operand_coefficient),
+    .sum(rows_sum),
+    .carry(rows_carry)
+  );
+
   always_ff @(posedge clk) begin
-    product_high <= operand_coefficient * $signed(operand_data[23:12]);
-    product_low <= operand_coefficient * $signed({1'b0, operand_data[11:0]});
+    product_sum <= rows_sum;
+    product_carry <= rows_carry;
   end
 
-  // align the partial products
-  assign product_high_term = ACCUMULATOR_BITS'(product_high) <<< 12;
-  assign product_low_term = ACCUMULATOR_BITS'(product_low);
+  // Accumulate in carry-save form from the rounding constant, so that no carry
+  // runs through the loop.
+  always_comb begin
+    logic [ACCUMULATOR_BITS-1:0] first_sum;
+    logic [ACCUMULATOR_BITS-1:0] first_carry;
 
-  // accumulate from the rounding constant
+    first_sum = accumulator_sum ^ accumulator_carry ^ product_sum;
+    first_carry = ((accumulator_sum & accumulator_carry) | (accumulator_sum & product_sum)
+                   | (accumulator_carry & product_sum)) << 1;
+    merged_sum = first_sum ^ first_carry ^ product_carry;
+    merged_carry = ((first_sum & first_carry) | (first_sum & product_carry) | (first_carry & product_carry)) << 1;
+  end
+
   assign accumulator_load = slot[2] | (|slot[7:3]);
 
   pce_clock_gate u_accumulator_gate (
@@ -127,16 +157,60 @@ module pce_biquad
 
   always_ff @(posedge accumulator_clk) begin
     if (slot[2]) begin
-      accumulator <= ACCUMULATOR_BITS'(1) <<< 15;
+      accumulator_sum <= ACCUMULATOR_BITS'(1) << 15;
+      accumulator_carry <= '0;
     end else if (|slot[7:3]) begin
-      accumulator <= accumulator + product_high_term + product_low_term;
+      accumulator_sum <= merged_sum;
+      accumulator_carry <= merged_carry;
     end
   end
 
   accumulator_gate_open : assert property (@(posedge clk)
-    (slot[2] && accumulator != ACCUMULATOR_BITS'(1) <<< 15)
-      || (slot[7:3] != '0 && product_high_term + product_low_term != '0)
+    (slot[2] && {accumulator_sum, accumulator_carry} != {ACCUMULATOR_BITS'(1) << 15, ACCUMULATOR_BITS'(0)})
+      || (slot[7:3] != '0 && {merged_sum, merged_carry} != {accumulator_sum, accumulator_carry})
       |-> accumulator_load);
+
+  // add the two words, the low half first
+  assign resolve_load = slot[8] | slot[9];
+
+  pce_clock_gate u_resolve_gate (
+    .clk(clk),
+    .enable(resolve_load),
+    .test_enable(scan_en),
+    .gated_clk(resolve_clk)
+  );
+
+  // add a half in two blocks, the upper one both ways
+  function automatic logic [HALF_BITS:0] add_half(
+    input logic [HALF_BITS-1:0] a,
+    input logic [HALF_BITS-1:0] b,
+    input logic                 carry_in
+  );
+    logic [BLOCK_BITS:0]           lower;
+    logic [HALF_BITS-BLOCK_BITS:0] upper_plain;
+    logic [HALF_BITS-BLOCK_BITS:0] upper_carried;
+
+    lower = {1'b0, a[BLOCK_BITS-1:0]} + {1'b0, b[BLOCK_BITS-1:0]} + (BLOCK_BITS + 1)'(carry_in);
+    upper_plain = {1'b0, a[HALF_BITS-1:BLOCK_BITS]} + {1'b0, b[HALF_BITS-1:BLOCK_BITS]};
+    upper_carried = {1'b0, a[HALF_BITS-1:BLOCK_BITS]} + {1'b0, b[HALF_BITS-1:BLOCK_BITS]} + (HALF_BITS - BLOCK_BITS + 1)'(1);
+    return {lower[BLOCK_BITS] ? upper_carried : upper_plain, lower[BLOCK_BITS-1:0]};
+  endfunction
+
+  always_ff @(posedge resolve_clk) begin
+    if (slot[8]) begin
+      resolved_low <= add_half(accumulator_sum[HALF_BITS-1:0], accumulator_carry[HALF_BITS-1:0], 1'b0);
+    end
+    if (slot[9]) begin
+      resolved_high <= add_half(accumulator_sum[ACCUMULATOR_BITS-1:HALF_BITS],
+                                accumulator_carry[ACCUMULATOR_BITS-1:HALF_BITS], resolved_low[HALF_BITS])
+                       [HALF_BITS-1:0];
+    end
+  end
+
+  resolve_gate_open : assert property (@(posedge clk)
+    slot[8] || slot[9] |-> resolve_load);
+
+  assign accumulator = {resolved_high, resolved_low[HALF_BITS-1:0]};
 
   // clip to 24 bits
   always_comb begin
@@ -151,7 +225,7 @@ module pce_biquad
 
   // Shift the filter state. The clear stays in the gate's enable, so that a
   // restart still empties the state.
-  assign state_load = clear | slot[8];
+  assign state_load = clear | slot[10];
 
   pce_clock_gate u_input_state_gate (
     .clk(clk),
@@ -174,7 +248,7 @@ module pce_biquad
     end else if (clear) begin
       x1 <= '0;
       x2 <= '0;
-    end else if (slot[8]) begin
+    end else if (slot[10]) begin
       x1 <= x0;
       x2 <= x1;
     end
@@ -187,18 +261,18 @@ module pce_biquad
     end else if (clear) begin
       y1 <= '0;
       y2 <= '0;
-    end else if (slot[8]) begin
+    end else if (slot[10]) begin
       y1 <= clipped;
       y2 <= y1;
     end
   end
 
   state_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
-    (clear && {x1, x2, y1, y2} != '0) || (slot[8] && {x0, x1, clipped, y1} != {x1, x2, y1, y2})
+    (clear && {x1, x2, y1, y2} != '0) || (slot[10] && {x0, x1, clipped, y1} != {x1, x2, y1, y2})
       |-> state_load);
 
   // present the result
-  assign result_valid = slot[9];
+  assign result_valid = slot[11];
   assign result = y1;
 
 endmodule

@@ -108,6 +108,19 @@ module pce_detector
     end
   end
 
+  // The next frame's step reads the crossing at edge t + 13 at the earliest,
+  // where t is the frame_take cycle, so filtered_valid must come by cycle
+  // t + 12. A restart in between clears the frame's schedule.
+  crossing_in_time : assert property (@(posedge clk) disable iff (!rst_n || restart)
+    $past(frame_take, 12)
+      && !($past(restart, 1) || $past(restart, 2) || $past(restart, 3) || $past(restart, 4)
+           || $past(restart, 5) || $past(restart, 6) || $past(restart, 7) || $past(restart, 8)
+           || $past(restart, 9) || $past(restart, 10) || $past(restart, 11))
+      |-> filtered_valid || $past(filtered_valid, 1) || $past(filtered_valid, 2) || $past(filtered_valid, 3)
+          || $past(filtered_valid, 4) || $past(filtered_valid, 5) || $past(filtered_valid, 6)
+          || $past(filtered_valid, 7) || $past(filtered_valid, 8) || $past(filtered_valid, 9)
+          || $past(filtered_valid, 10) || $past(filtered_valid, 11));
+
   // time the period step
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
