@@ -175,11 +175,13 @@ module pce_retire
 
   assign upper_extended = {{(32 - UPPER_BITS){upper[UPPER_BITS-1]}}, upper};
 
-  // write one entry a cycle
+  // Write one entry a cycle. The header is chosen by drain_begin alone, because
+  // a drain that finds no room writes nothing, and the room check then stays
+  // out of the data path.
   logic [63:0] entry;
 
   always_comb begin
-    if (write_header) begin
+    if (drain_begin) begin
       entry = {word1, word0};
     end else if (draining && index == '0) begin
       entry = {read_data[31:0], word2};
