@@ -448,9 +448,10 @@ is the cycle in which frame_take is 1.
    * - 0
      - delay line
      - writes the frame and the dropped flag at the write pointer
-   * - 0 to 9
+   * - 0 to 11
      - detector
-     - runs the biquad on the sync channel, then the hysteresis
+     - runs the biquad on the sync channel, then the hysteresis (Biquad
+       schedule)
    * - 1 to 2
      - detector
      - updates the marks for this frame's delayed sample from the last frame's
@@ -462,9 +463,10 @@ is the cycle in which frame_take is 1.
    * - 3 to 8
      - phase
      - steps the table index, reads the sine table, strobes ``issue_valid``
-   * - issue to issue + 8
+   * - issue to issue + 12
      - lanes
-     - one sum a cycle in each lane (nine with four lanes)
+     - one pair of factors a cycle into each lane's multiplier from the
+       issue, one sum a cycle into its ring from issue + 4 (Lane pipeline)
    * - after the last sum
      - retire
      - drains a reported period into the queue, one entry a cycle
@@ -493,12 +495,13 @@ Period detector
 ---------------
 
 The detector selects the sync channel of each accepted frame and runs the
-biquad of the interface document with one 18x24 multiplier over five cycles.
-The result is compared with the hysteresis thresholds to find the crossing of
-frame f. That crossing is applied to the delayed sample of frame f + 1, which
-is raw frame f + 1 − D. The detector counts accepted frames since the restart
-and the samples of the period in progress, and sets these marks for each
-accepted frame:
+biquad of the interface document with one multiplier of a 19-bit
+coefficient (the 18-bit coefficient, negated for a1 and a2) by a 24-bit
+operand, one product a cycle for five cycles. The result is compared with
+the hysteresis thresholds to find the crossing of frame f. That crossing is
+applied to the delayed sample of frame f + 1, which is raw frame f + 1 − D.
+The detector counts accepted frames since the restart and the samples of
+the period in progress, and sets these marks for each accepted frame:
 
 .. list-table::
    :header-rows: 1
@@ -524,6 +527,51 @@ the filter, the counters and the hysteresis, and the first period after it
 starts at raw sample 0, once D frames have been accepted. The rules for
 starting, closing and reporting periods are those of the interface document
 (Measurement).
+
+Biquad schedule
+~~~~~~~~~~~~~~~
+
+Cycle t is the cycle in which the capture unit raises frame_take, and edge
+t + k is the clock edge at the end of cycle t + k. A chain of slot flags marks
+the biquad's cycles, slot k being set in cycle t + k. Its stages are built
+without long carry chains, so that the filter keeps its timing at 144 MHz
+with one cycle a stage and no multicycle path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - registers loaded
+   * - t
+     - x0 takes the sync sample, and slot 1 is set
+   * - t + 1 to t + 5
+     - the operand registers take (b0, x0), (b1, x1), (b2, x2), (−a1, y1)
+       and (−a2, y2), one pair an edge
+   * - t + 2 to t + 6
+     - the product registers take each product as a sum word and a carry
+       word, the Booth rows of the product reduced by carry-save adders
+   * - t + 2
+     - the accumulator words take the rounding constant 2^15 and 0
+   * - t + 3 to t + 7
+     - the accumulator words add one product each, in carry-save form
+   * - t + 8
+     - the low 22 bits of the two words are added, with the carry out
+   * - t + 9
+     - the high 22 bits are added with that carry
+   * - t + 10
+     - y1 takes the clipped result, y2 takes y1, x1 takes x0 and x2 takes x1
+   * - t + 11
+     - result_valid is 1 in cycle t + 11, and the detector's crossing and
+       armed flags load at this edge
+
+The next accepted frame is taken in cycle t + 12 at the earliest, and its
+step reads the crossing at edge t + 13. The crossing must therefore be
+loaded by edge t + 12, and it is loaded at edge t + 11. The assertion
+crossing_in_time in pce_detector requires filtered_valid by cycle t + 12
+after every frame_take that no restart follows within eleven cycles. The
+next frame's x0 loads at edge t + 12 at the earliest, after x1 has taken
+frame t's x0 at edge t + 10. The schedule needs accepted frames at least ten
+cycles apart, which the detector's spacing assertions check.
 
 Delay line
 ----------
@@ -561,27 +609,72 @@ A schedule table in pce_pkg maps the 36 sums onto the lanes. Lane l owns the
 sums ``lane_first(l)`` to ``lane_first(l) + lane_count(l) − 1``: nine each for
 four lanes, twelve for three, eight and seven for five, always 36 in all. With
 four lanes, lane j owns channel pair j. Each lane has one 18x18 signed
-multiplier in two pipeline stages, its 56-bit accumulators and as many 56-bit
-retire registers, and handles one sum a cycle.
+multiplier in three pipeline stages, its 56-bit accumulators and as many
+56-bit retire registers, and handles one sum a cycle.
 
 The multiplier's first operand is the sample, and its second is 1 for a plain
 sum, the sample itself for a square, the current for the product, and the
 table value for a DFT sum. A DFT product is divided by 2^15 and rounded half
 to even before the add.
 
+The multiplier reduces the nine Booth rows of the product, and the row of
+ones that completes the negated rows, to a sum word and a carry word with
+carry-save adders in its first stage. The second stage adds their low 18
+bits, and the third adds the high 18 bits with that carry. The third stage
+also applies the table scaling. For a DFT sum it registers
+the product shifted right by 15 bits and, as a separate bit, the carry that
+rounds the quotient half to even. Otherwise it registers the product and a
+carry of 0.
+
 A lane's accumulators form a ring that turns one place per sum, so the adder
 always works on the ring's head and no slot-select mux sits in the loop. This
 saves about 3,500 cells at four lanes, for more clock activity in the
-accumulators. The accumulate is a one-cycle loop: ring head, clear, add, with
-the half-to-even bit of a DFT product entering the 56-bit add as its carry.
-On a sample with issue_start, each slot loads the new product instead of
-adding it, and if issue_report is set it moves its old value into the lane's
-retire chain in the same cycle. The retire registers then shift towards the
-drain. Because the
-start and report bits travel with the sample through every slot, a restart
-that arrives during the nine cycles of a boundary sample cannot split it. The
-accumulator and retire registers are clocked through pce_clock_gate, which
-uses the kit's gate with a test enable.
+accumulators. The accumulate is a one-cycle loop that starts from flops: the
+clear of the ring head, then the 56-bit add of the registered addend with the
+registered half-to-even bit as its carry in. The add works in seven blocks of
+8 bits, each formed with and without a carry in and chosen by the carry of
+the block below. On a sample with issue_start, each slot loads the new
+product instead of adding it, and if issue_report is set it moves its old
+value into the lane's retire chain in the same cycle. The retire registers
+then shift towards the drain. Because the start and report bits travel with
+the sample through every slot, a restart that arrives during the nine cycles
+of a boundary sample cannot split it. The accumulator and retire registers
+are clocked through pce_clock_gate, which uses the kit's gate with a test
+enable.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+Cycle I is the cycle in which issue_valid is 1, and tap d is 1 in cycle
+I + d. Position s of a lane (0 to 8 with four lanes) goes through these
+registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - registers loaded for position s
+   * - I + s
+     - factor_x and factor_y take the factors that tap s selects
+   * - I + s + 1
+     - partial_sum and partial_carry, the reduced Booth rows
+   * - I + s + 2
+     - product_low and low_carry, the low half added, with high_sum and
+       high_carry passed on; table_scale takes the position's table flag
+   * - I + s + 3
+     - addend and round_up, the scaled product; start_stage[4] takes the
+       start bit
+   * - I + s + 4
+     - the ring's tail takes the sum, and the ring turns (taps 4 to 12)
+
+A start therefore clears the head for the product of its own sample. For a
+reported boundary sample the retire unit's trigger comes in cycle I + 12,
+with the last slot's move, and the drain can start in cycle I + 13. The
+lanes need issues at least nine cycles apart, which the assertion
+lane_spacing checks, and the issue's bundle must hold for those nine cycles
+(bundle_held). The pipeline adds latency, not spacing. Issues come once per
+accepted frame, so they are at least 12 cycles apart in WIDE, whatever the
+number of cycles between frame_take and the issue.
 
 Retire and queue writes
 -----------------------
@@ -762,8 +855,9 @@ must be lost.
 
 The hardware floors of 6 (WIDE) and 2 (PREC) samples keep the retire
 registers safe regardless of the setting. A drain takes 38 cycles and may
-wait 17 for a response, and with the boundary sample's nine cycles that is
-64 cycles, under the 72 of six WIDE frames and the 80 of two PREC frames.
+wait 17 for a response. With the 13 cycles from a boundary sample's issue to
+its last slot (Lane pipeline), that is 68 cycles, under the 72 of six WIDE
+frames and the 80 of two PREC frames.
 The floors count core cycles, so they hold at both grades.
 
 Delay D. The crossing of filtered sample f starts the period at raw sample
@@ -1670,8 +1764,9 @@ paths on clk_wide differ between the grades.
      - about 1.0 ns on A_DIN and A_ADDR, about 700 hold cells
      - the same
    * - lane accumulate loop
-     - one cycle: slot select, 56-bit add, clear
-     - one cycle
+     - one cycle from flops: clear, then the 56-bit add in carry-selected
+       8-bit blocks
+     - the same
    * - packet pins to their flops
      - 10.0 − 4.0 − 0.300 = 5.70 ns each way
      - the same

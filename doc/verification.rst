@@ -496,6 +496,49 @@ that the locked runs that post table reads at their shortest period
 (queue_full among them) load the link less than their stimulus suggests for
 the same reason.
 
+Biquad schedule and lane clear
+------------------------------
+
+Two timing rules of the pipeline (pce specification, Biquad schedule and
+Lane pipeline) have checks of their own, and each was seen to fail on a
+planted fault.
+
+The assertion crossing_in_time in pce_detector checks in every testbench run
+that filtered_valid comes by cycle t + 12 after each frame_take in cycle t,
+unless a restart comes in the eleven cycles after it. It looks back with
+``$past``, because the simulator takes no cycle range in a sequence. The
+biquad loads the crossing at edge t + 11, one edge inside the bound.
+
+A start must clear the ring head for the product of its own sample. No
+assertion restates that rule, because the runs compare every sum of every
+result. With the clear one product late, the first sum of each lane adds the
+start sample's product to the previous period's sum.
+
+``make fault-runs`` plants both faults from ``tests/faults/faults.toml``
+(under Lanes and biquad) at 6.944 ns with design_fast.json:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - change
+     - run
+     - fails with
+   * - late_crossing
+     - result_valid two slots later, so that the crossing loads at edge
+       t + 13
+     - workload_wide
+     - crossing_in_time
+   * - late_clear
+     - the head's clear taken from a flop one cycle behind head_start
+     - workload_wide
+     - word 3 of the first result (lane 0's first sum) differs
+
+Both were caught in run lanes_faults. With late_clear, 11 of the 12 runs
+fail, all but reset_handshake. With result_valid one slot later instead, so
+that the crossing loads at edge t + 12, all 12 runs pass and the assertion
+holds (run lanes_one_more), as the bound allows.
+
 Spacing count clear
 -------------------
 
@@ -1011,3 +1054,15 @@ configuration without its ``[[extra_bench]]`` entry, as the release does
      - 28 of 30
      - 17 of 20
      - 23, 27, 94, 108 and 110
+
+Release 2.1's lanes and biquad
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the lanes' three-stage multiplier, the accumulate from flops and the
+biquad's carry-save schedule (commit 57e04ab), the default draw catches 27
+of 30 and 19 of 20, as on release 2.0 (run lanes_mut). The draw moved with
+the new text. The survivors are 14 (the middle delay SRAM's enable), 24 and
+31 (the PREC enable latch's gate, and scan_clk into the fabric tree's mux,
+release 2.0's 23 and 30) and 109 (the phase unit's request_return, release
+2.0's 111). The 12 mutants drawn in the lanes, the multiplier, the retire
+unit and the detector were all caught.
