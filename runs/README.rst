@@ -919,3 +919,53 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      -
      - grade_2_1.rst
+   * - lanes_trial_a
+     - 1737096
+     - the lanes' three-stage multiplier, the accumulate from flops and the biquad's carry-save schedule through the global routes at 6.944 ns on the present floorplan (make grade-trial); lane multiplier +0.507, lane accumulate +0.412, biquad +0.876, retire +0.138, sample input −0.075 at 144 MHz
+     - −0.305 (144 MHz, the delay line read), +0.370 (120 MHz), global routes' estimate
+     - −21.918 (144 MHz), 0 (120 MHz)
+     - +0.096 (the flow's own, with its margins)
+     - 0 tracks at the first global route and after the repairs
+     -
+     - 863,007 (movable cells at the global routes)
+     - lanes_2_1.rst
+   * - lanes_trial_b
+     - 57e04ab with a per-lane start flop, dropped since
+     - make grade-trial stopped in the floorplan: no box for the fab_queue_data spare target clear of the other targets' boxes
+     -
+     -
+     -
+     -
+     -
+     -
+     - lanes_2_1.rst
+   * - lanes_fast, lanes_120
+     - 57e04ab
+     - signoff/pce_fast.toml and signoff/pce.toml --only design,bench,coverage with the lanes' and biquad's pipeline: design 14 of 14, bench 18 of 18, coverage 3 of 3 at both grades
+     -
+     -
+     -
+     -
+     -
+     -
+     - lanes_2_1.rst
+   * - lanes_faults, lanes_one_more
+     - 57e04ab
+     - planted faults late_crossing (crossing_in_time) and late_clear (11 of 12 runs fail) caught; one more biquad slot passes all 12 runs
+     -
+     -
+     -
+     -
+     -
+     -
+     - lanes_2_1.rst
+   * - lanes_mut
+     - 57e04ab
+     - mutants at the default draw, 120 MHz configuration: 27 of 30 and 19 of 20, survivors 14, 24, 31 and 109, none in the lanes, retire or detector
+     -
+     -
+     -
+     -
+     -
+     -
+     - lanes_2_1.rst
