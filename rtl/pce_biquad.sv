@@ -196,14 +196,17 @@ module pce_biquad
     return {lower[BLOCK_BITS] ? upper_carried : upper_plain, lower[BLOCK_BITS-1:0]};
   endfunction
 
+  logic [HALF_BITS:0] high_total;
+
+  assign high_total = add_half(accumulator_sum[ACCUMULATOR_BITS-1:HALF_BITS],
+                               accumulator_carry[ACCUMULATOR_BITS-1:HALF_BITS], resolved_low[HALF_BITS]);
+
   always_ff @(posedge resolve_clk) begin
     if (slot[8]) begin
       resolved_low <= add_half(accumulator_sum[HALF_BITS-1:0], accumulator_carry[HALF_BITS-1:0], 1'b0);
     end
     if (slot[9]) begin
-      resolved_high <= add_half(accumulator_sum[ACCUMULATOR_BITS-1:HALF_BITS],
-                                accumulator_carry[ACCUMULATOR_BITS-1:HALF_BITS], resolved_low[HALF_BITS])
-                       [HALF_BITS-1:0];
+      resolved_high <= high_total[HALF_BITS-1:0];
     end
   end
 
