@@ -969,3 +969,13 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      -
      - lanes_2_1.rst
+   * - lanes_bench_fast, lanes_bench_120, lanes_faults2
+     - 41ab5c8
+     - the twelve runs at 6.944 and 8.333 ns (12 of 12 each) and both planted faults caught, after the biquad's high-half total became a named word
+     -
+     -
+     -
+     -
+     -
+     -
+     - lanes_2_1.rst

@@ -284,7 +284,10 @@ Runs
 
 Runs lanes_fast and lanes_120 ran before the late_clear patch was written
 again for the lane's final comment lines, on the RTL and testbench that
-57e04ab holds.
+57e04ab holds. Commit 41ab5c8 then names the biquad's high-half total as a
+word of its own, with no change of function. On it the twelve runs pass at
+6.944 ns (lanes_bench_fast) and 8.333 ns (lanes_bench_120), both faults are
+caught again (lanes_faults2), and synthesis gives the same 33,365 cells.
 
 What is open
 ------------
