@@ -274,8 +274,10 @@ Runs
        14, 24, 31 and 109, none in the lanes, the retire unit or the
        detector, where all 12 drawn mutants were caught
    * - lanes_trial_a
-     - ``make grade-trial`` at 1737096
-     - the table above
+     - ``make grade-trial`` at 1737096, with its early sign-off of the
+       placed design (``signoff/pce_fast.toml --early``, folder fast_early)
+     - the table above; lock, constrained, exceptions and sdc pass, SIGNOFF
+       PARTIAL as an early run gives
    * - lanes_trial_b
      - ``make grade-trial`` with a per-lane flop for the start bit (dropped
        since) and the retire change
