@@ -61,6 +61,12 @@ TEST_CHANGE = 200.0
 CLEAR_EDGE = (2, 6)
 CAPTURE_EDGE = (-1, 3)
 
+# A read of the sine table fetches each word through the phase unit, in the cycles that the sample's own
+# reads leave free, so it holds the configuration link far longer than READ_TURN allows. A run that opts
+# in (Bench(table_reads=True)) adds TABLE_WORD core cycles a word to the turn and to the response. The
+# locked runs keep the former timing, so that their vectors stay as they are.
+TABLE_WORD = (2, 16)
+
 
 class Ambiguous(Exception):
     """The run as written has an outcome that depends on timing inside the block."""
@@ -126,6 +132,7 @@ class Request:
         self.effect = effect
         self.effect_bound = effect_bound
         self.posted = posted
+        self.fetch = (0.0, 0.0)
         self.clear_of_frame = False
         self.item = None
         self.count_clear = None
@@ -194,10 +201,11 @@ class LossStretch:
 
 class Bench:
 
-    def __init__(self, name, description="", wide_period=CLOCK_PERIOD[WIDE]):
+    def __init__(self, name, description="", wide_period=CLOCK_PERIOD[WIDE], table_reads=False):
         self.name = name
         self.description = description
         self.clock_period = {WIDE: wide_period, PREC: CLOCK_PERIOD[PREC]}
+        self.table_reads = table_reads
         self.core = Core(WIDE)
         self.core.enqueue = self._on_result
         self.mode = WIDE
@@ -229,6 +237,7 @@ class Bench:
         self.queue_doubt = {}
         self.open_clears = []
         self.loss = None
+        self.closed_loss = None
 
     @property
     def period(self):
@@ -341,10 +350,12 @@ class Bench:
             count = ((words[0] >> 16) & 0x1F) + 1
             request = Request("read", words[0] & 0xFFFF, count, accept,
                               accept.shift(*effect), posted, effect[1])
+            if self.table_reads and self._in_table(request.address, count):
+                request.fetch = (count * TABLE_WORD[0] * self.period, count * TABLE_WORD[1] * self.period)
             self._clear(request)
             posted.requests.append(request)
             self.config.append(request)
-            accept = accept.shift(*self._link(READ_TURN))
+            accept = accept.shift(*self._link(READ_TURN)).shift(*request.fetch)
             for _ in words[1:]:
                 posted.accepts.append(accept)
                 accept = accept.shift(*self._link(COMMAND_WORD))
@@ -369,6 +380,13 @@ class Bench:
         last = posted.accepts[-1]
         posted.turn = (accept.early - last.early, accept.late - last.late)
         self.link_free = accept
+
+    @staticmethod
+    def _in_table(address, count):
+        inside = [SINE_BASE <= word < SINE_BASE + TABLE_WORDS for word in range(address, address + count)]
+        if any(inside) and not all(inside):
+            raise ModelError("read of %04x to %04x spans the sine table's edge" % (address, address + count - 1))
+        return all(inside)
 
     def write(self, address, values):
         if isinstance(values, int):
@@ -669,6 +687,21 @@ class Bench:
                                                   if item.kind != "skip" and not item.done])
         self.loss = LossStretch(link_end)
 
+    def close_loss(self):
+        """End the loss stretch on the claim that it lost nothing. Every packet of the stretch must have
+        certainly left, so the later packets are compared word for word, and the lost count of the next
+        result then fails the run if the stretch lost a result."""
+        if self.loss is None:
+            raise ModelError("no loss stretch to close")
+        self._apply_config(None)
+        if self.config:
+            raise Ambiguous("a request of the loss stretch is still pending")
+        if self.loss.link_end + ARRIVAL_MARGIN > self.now:
+            raise Ambiguous("packets of the loss stretch may still be on the link")
+        self.link_origin = self.link_origin.later(Window(self.loss.link_end))
+        self.closed_loss = self.loss
+        self.loss = None
+
     def _refuse_in_loss(self, what):
         if self.loss is not None:
             raise ModelError("%s in a loss stretch" % what)
@@ -705,7 +738,8 @@ class Bench:
                 self.open_clears.append(Window(request.count_clear.early, request.count_clear.late))
             return
         words = self.core.read_response(request.address, request.value)
-        port = request.effect.shift(RESPONSE_PORT[0] * self.period, RESPONSE_PORT[1] * self.period)
+        port = request.effect.shift(*request.fetch).shift(RESPONSE_PORT[0] * self.period,
+                                                          RESPONSE_PORT[1] * self.period)
         written = port.shift(packet_entries(words) * self.period,
                              (2 * request.value + 24 + DRAIN_LENGTH[1]) * self.period)
         item = Item("read", words, port, written)

@@ -69,6 +69,9 @@ def build_runs(builds, header, selected=None):
         if bench.loss is not None:
             print("  loss stretch: %d results and %d read responses in a skip region, %d results certainly kept"
                   % (bench.loss.results, bench.loss.reads, bench.loss.kept), flush=True)
+        if bench.closed_loss is not None:
+            print("  closed stretch: %d results and %d read responses in a skip region, none lost by the claim "
+                  "that the later results check" % (bench.closed_loss.results, bench.closed_loss.reads), flush=True)
         outputs[bench.name + ".stim"] = render(bench.stim, header)
         outputs[bench.name + ".expect"] = render(expected, header)
     return outputs
