@@ -47,3 +47,12 @@ name = ["clk_fab"]
 modes = ["CAPTURE"]
 period_ns = 10.0
 uncertainty_ns = [0.05, 0.3]
+
+# runs of this grade alone, on the same testbench with vectors of their own
+[[extra_bench]]
+top = "pce_tb"
+files = ["tb/pce_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=table_floor_120 +vectors=tests/cases/fast",
+]

@@ -38,4 +38,5 @@ plusargs = [
   "+test=link_floor +vectors=tests/cases/fast",
   "+test=link_short +vectors=tests/cases/fast +lost_at_least=1",
   "+test=switching_fast +vectors=tests/cases/fast",
+  "+test=table_floor +vectors=tests/cases/fast",
 ]
