@@ -476,6 +476,20 @@ At 144 MHz, set the WIDE bank's MIN_PERIOD to at least 14 and apply it
 before any configuration read. The reset value stays 12, which is safe at
 120 MHz only (pce interface, Speed grades).
 
+A read of the sine table needs nothing more at either grade: MIN_PERIOD at
+14 or more at 144 MHz, and the reset value of 12 at 120 MHz, keep every
+result while a 32-word table read runs in each period (pce specification,
+Derived limits). Note that a 32-word table read holds the configuration
+link for about 1.3 us at 144 MHz and 1.6 us at 120 MHz (181 to 235 core
+cycles, run table_read_hold), so a write that you post behind it, such as
+a COMMIT, takes effect only after its response.
+
+These settings allow one 32-word read in each period. Start the next read
+no sooner than MIN_PERIOD frames after the last, because register reads
+posted back to back return several responses a period, and results are
+then lost at both grades (run table_read_bounds). Table reads do not come
+that fast.
+
 Release 2.1 is a third full-layer base and its ID reads 0x50434520, and a
 metal revision on it reads 0x5043452x (0x50434521 for the first). A release
 2.0 part reads 0x50434510 and cannot run at 144 MHz, so software and a

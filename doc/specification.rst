@@ -853,6 +853,34 @@ before it starts a read. Two verification runs at 144 MHz check the bound
 packet may be lost, and with MIN_PERIOD at 12 and the same reads packets
 must be lost.
 
+A read of the sine table does not change these periods. It fetches each
+word through the phase unit in the cycles that the sample's own reads leave
+free, and holds the configuration path for 181 to 235 core cycles from the
+core's capture of the request to its acknowledge, against 53 for a 32-word
+read of registers (run table_read_hold). The configuration link therefore
+takes table reads at most one every 1.30 us at 144 MHz and 1.55 us at
+120 MHz, longer than the shortest period of either grade, and the result
+link carries less than with register reads. With a 32-word table read
+posted into each of 64 periods of exactly the shortest length, the
+table_floor run at 144 MHz (MIN_PERIOD 14) and the table_floor_120 run at
+120 MHz (MIN_PERIOD 12) lose no result, and every lost count is checked
+(runs table_read_fast and table_read_120). The bound above is therefore
+that of a register read, and the same MIN_PERIOD serves before either kind
+of read. A table read that takes more cycles a word loads the link less.
+
+Shorter periods with table reads alone lost nothing either, down to 12
+samples at 144 MHz over 400 periods and 10 samples at 120 MHz over 200
+periods (run table_read_shorter). At 12 samples and 144 MHz the link then
+carries 99.9% of its capacity on average, and that margin depends on the
+table read's cycle count, so MIN_PERIOD is not lowered for table reads.
+
+The bound counts one 32-word read a period. Register reads posted back to
+back return a response every 60 or so core cycles, several a period. With
+two 32-word register reads in each period, 18 of 71 results were lost at
+144 MHz with MIN_PERIOD 14 and 15 of 71 at 120 MHz with MIN_PERIOD 12 (run
+table_read_bounds). At the shortest period, software must therefore start
+at most one 32-word read a period.
+
 The hardware floors of 6 (WIDE) and 2 (PREC) samples keep the retire
 registers safe regardless of the setting. A drain takes 38 cycles and may
 wait 17 for a response. With the 13 cycles from a boundary sample's issue to
