@@ -311,3 +311,217 @@ table reads above exceed. Its reads are of registers, which were taken
 1,000 ns apart, as posted, so their turn stayed under a period. A run cannot
 leave a stretch, so a core reset after losses is not
 run. The mutant and gate-level checks were not run on link_short.
+
+Sine-table reads at the shortest period (runs table_read_hold, table_read_fast, table_read_120, table_read_shorter, table_read_bounds)
+--------------------------------------------------------------------------------------------------------------------------------------
+
+The shortest safe period counts one result packet and one 32-word read
+response in each period, 110 words or 1.1 us of the result link. A 32-word
+read of registers holds the configuration path for 53 core cycles, so such
+reads can come once a period, and the floor is 14 samples at 144 MHz and 12
+at 120 MHz. A read of the sine table takes each word through the phase
+unit, which serves the request in a cycle that the sample's own read leaves
+free and returns the word three cycles later. That is five or six cycles a
+word, about 190 cycles in all with the response. The configuration link
+then takes table reads about once every 1.3 us at 144 MHz and 1.55 us at
+120 MHz, longer than the shortest period of either grade (1.167 us and
+1.2 us). The prediction was therefore that a table read loads the link less
+than a register read and leaves both floors as they are: at most 76 + 34 x
+1.167 / 1.30 = 106.5 words a period at 144 MHz (91% of the link) and 76 + 34
+x 1.2 / 1.55 = 102.3 words at 120 MHz (85%), against 110 words with
+register reads.
+
+Hold time of a table read
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/cases/fast/hold_times.py`` builds the testbench with a probe bound
+into the configuration unit (``tests/cases/fast/hold_probe.sv``). The probe
+prints, for each read, the core cycles from the capture of the request to
+the start of the response and to the acknowledge. On commit 2d33f29:
+
+.. code-block:: text
+
+   python3 tests/cases/fast/hold_times.py --build build/table_read_hold "+test=table_floor +vectors=tests/cases/fast" ...
+   run +test=table_floor +vectors=tests/cases/fast at 6.944 ns ...
+     table reads: 64 of 32 words, fetch 162 to 167, hold 181 to 235 (mean 191.5) core cycles, 1298 to 1674 ns apart
+   run +test=link_floor +vectors=tests/cases/fast at 6.944 ns ...
+     register reads: 65 of 1/32 words, fetch 3 to 34, hold 7 to 53 (mean 52.3) core cycles, 1160 to 9076 ns apart
+   run +test=table_floor_120 +vectors=tests/cases/fast at 8.333 ns ...
+     table reads: 64 of 32 words, fetch 162 to 167, hold 181 to 235 (mean 195.2) core cycles, 1550 to 2008 ns apart
+
+The hold is the same in core cycles at both grades. The fetch of 32 words
+takes 162 to 167 cycles, and the rest is the wait for the queue's write port
+and the 17 entries of the response. These are the figures of the present
+RTL, with one-cycle SRAM reads. The runs below do not depend on them.
+
+Runs
+~~~~
+
+``Bench(..., table_reads=True)`` adds 2 to 16 core cycles a word to the turn
+and the response of every read that lies wholly in the sine table. The
+locked runs keep the builder's former timing, and ``make model-test``
+passes with every locked vector file unchanged. The builder still cannot
+say how the queued table reads interleave with the results, so every packet
+from the first read on goes into a loss stretch. ``close_loss()`` ends the
+stretch once the link has certainly drained, on the claim that it lost
+nothing. The two results after it are compared word for word, and their
+lost count then shows any result lost in the stretch.
+
+table_floor (144 MHz) and table_floor_120 (120 MHz) set MIN_PERIOD and the
+fundamental so that every period closes at exactly the grade's floor, and
+post a 32-word read of the sine table six frames into each of 64 periods,
+walking through the table. The reads queue up on the configuration link, so
+it takes them back to back throughout.
+
+.. list-table:: Table reads at each grade's floor, commit 2d33f29
+   :header-rows: 1
+
+   * - run
+     - clk_wide
+     - MIN_PERIOD
+     - packets received (in the skip region)
+     - results received
+     - lost
+     - lost counts compared
+     - simulated
+   * - table_floor
+     - 6.944 ns
+     - 14
+     - 136 (129)
+     - 71 of 71
+     - 0
+     - 71
+     - 355 us
+   * - table_floor_120
+     - 8.333 ns
+     - 12
+     - 136 (129)
+     - 71 of 71
+     - 0
+     - 71
+     - 410 us
+
+Both pass in their grade's sign-off configuration, with the other extra
+runs:
+
+.. code-block:: text
+
+   signoff run signoff/pce_fast.toml --only design,bench,coverage --out build/table_read_fast -j 4
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  coverage     3 of 3 items passed, 82 s
+   PASS  bench        18 of 18 items passed, 87 s
+   run table_floor, seed 1, clk_wide period 6.944 ns ... BENCH PASS
+
+   signoff run signoff/pce.toml --only design,bench,coverage --out build/table_read_120 -j 4
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  bench        18 of 18 items passed, 77 s
+   PASS  coverage     3 of 3 items passed, 79 s
+   run table_floor_120, seed 1, clk_wide period 8.333 ns ... BENCH PASS
+
+Coverage stayed at 100% of lines and 91.2% of branches at both grades.
+
+Shorter periods
+~~~~~~~~~~~~~~~
+
+The same runs at shorter periods, built by a script outside the repository
+from the committed generator and run on the probe's testbench (run
+table_read_shorter), lost nothing either:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_wide
+     - period
+     - periods
+     - results lost
+     - table reads apart
+   * - 6.944 ns
+     - 13 samples (1.083 us)
+     - 200
+     - 0 of 207
+     - 1,299 to 1,680 ns, mean 1,400 ns
+   * - 6.944 ns
+     - 12 samples (1.0 us)
+     - 400
+     - 0 of 407
+     - 1,299 to 1,680 ns, mean 1,421 ns
+   * - 8.333 ns
+     - 11 samples (1.1 us)
+     - 200
+     - 0 of 207
+     - 1,550 to 1,775 ns, mean 1,617 ns
+   * - 8.333 ns
+     - 10 samples (1.0 us)
+     - 200
+     - 0 of 207
+     - 1,550 to 2,000 ns, mean 1,772 ns
+
+At 12 samples and 144 MHz the mean spacing gives 76 + 34 / 1.421 = 99.9
+words a microsecond, the link's whole capacity. A read waits for queue room
+before it sends, so reads slow down as the queue fills, which may be why
+nothing was lost. That margin depends on the table read's cycle count, and
+the floors stay those of register reads.
+
+More than one read a period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floor counts one read a period. Register reads posted two to a period
+came 410 ns (59 core cycles) apart at 144 MHz, and with the same setup as
+table_floor but two 32-word reads of the shadow banks in each period
+(run table_read_bounds):
+
+.. code-block:: text
+
+   double_reads at 6.944 ns, MIN_PERIOD 14
+   ERROR [188957.131 ns] double_reads: packet 181 (expected packet 6, header 104c0045) word 2: expected 0000000e, seen 0240000e
+   results: 53 received, 18 lost, 53 lost counts compared
+   double_reads_120 at 8.333 ns, MIN_PERIOD 12
+   results: 56 received, 15 lost, 56 lost counts compared
+
+The specification's Derived limits and the integration notes now say that
+at most one 32-word read may start a period.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - result
+   * - ``+lost_fault=1`` on table_floor at 6.944 ns and on table_floor_120
+       at 8.333 ns (run table_read_faults)
+     - ``result seq 0: lost count 0, expected 1 from the sequence numbers
+       missing since the core reset`` and BENCH FAIL after 20 errors, at
+       both
+   * - a copy of signoff/pce.toml with ``+lost_fault=1`` on
+       table_floor_120 (run table_read_fault120)
+     - the coverage check fails, ``BENCH FAIL (20 errors)``, SIGNOFF FAIL
+   * - the closing claim on a run that loses: the same setup at 12 samples
+       and 144 MHz with reads of the shadow banks (run table_read_shorter)
+     - 8 of 107 results lost in the stretch, and both results after it
+       fail with ``word 2: expected 0000000c, seen 0100000c``
+   * - table_floor built without ``table_reads``, so that the builder
+       bounds each table read at 1,000 ns (run table_read_bounds)
+     - a read response arrives after the stretch is closed, ``34 words,
+       expected 76`` and BENCH FAIL
+   * - the builder without the fetch in a read's turn, and without its
+       check that the link has drained before a stretch closes
+     - tests of tests/model/test_table_reads.py fail
+
+A period one sample shorter is no bad input for these runs, since table
+reads at 13 (144 MHz) and 11 (120 MHz) samples lose nothing (above).
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+The 129 packets of each stretch are checked for framing and lost counts,
+not their words, so a wrong table word or sum in them would pass. The
+table's read-back is compared word for word by queue_full and the clock
+gate run sine_readback. A table read slower than 16 cycles a word would
+outrun the builder's bound, and the run would then fail as in the last
+check above, not pass. The hold figures are those of one-cycle
+SRAM reads; the two-cycle read to come changes them, and the runs and the
+hold probe should be run again on that RTL. The shorter-period and
+two-read runs are not in the sign-off. The mutant, gate-level and
+four-state checks were not run on the new runs.
