@@ -1009,3 +1009,23 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      -
      - link_2_1.rst
+   * - table_read_mut, table_read_mut120
+     - 5959e48
+     - mutants at the default draw with table_floor and table_floor_120 among the extra runs, 144 and 120 MHz configurations: 27 of 30 and 19 of 20 at both
+     -
+     -
+     -
+     -
+     -
+     -
+     - link_2_1.rst
+   * - table_read_4state, table_read_4state120, table_read_seeds, table_read_seeds120
+     - 5959e48
+     - table_floor at 6.944 ns and table_floor_120 at 8.333 ns pass in the four-state simulator and with seeds 2 to 4, 0 lost
+     -
+     -
+     -
+     -
+     -
+     -
+     - link_2_1.rst

@@ -523,5 +523,14 @@ outrun the builder's bound, and the run would then fail as in the last
 check above, not pass. The hold figures are those of one-cycle
 SRAM reads; the two-cycle read to come changes them, and the runs and the
 hold probe should be run again on that RTL. The shorter-period and
-two-read runs are not in the sign-off. The mutant, gate-level and
-four-state checks were not run on the new runs.
+two-read runs are not in the sign-off, and their vectors are not kept.
+
+Both runs also pass with seeds 2, 3 and 4 (runs table_read_seeds and
+table_read_seeds120) and in the four-state simulator at their grade (runs
+table_read_4state and table_read_4state120). With the new runs among the
+extra runs, the mutants check passes at both grades with 27 of 30 and 19 of
+20 caught, as before (runs table_read_mut and table_read_mut120). Its
+survivors are the four of the earlier runs, among them mutant 111 (the
+phase unit's request_return without reset), which sits on the path of a
+table read. The table runs hold no reset, so they do not reach it. The
+gate-level runs were not run on the new runs.
