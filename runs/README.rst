@@ -932,9 +932,6 @@ record of each such run, with the reports that decided it, is in this folder.
    * - lanes_trial_b
      - 57e04ab with a per-lane start flop, dropped since
      - make grade-trial stopped in the floorplan: no box for the fab_queue_data spare target clear of the other targets' boxes
-   * - table_read_hold
-     - 2d33f29
-     - testbench with a probe in the configuration unit: a 32-word sine-table read holds the configuration path 181 to 235 core cycles (fetch 162 to 167), a 32-word register read 53, at 6.944 and 8.333 ns; table reads 1,298 to 1,674 ns apart at 6.944 ns and 1,550 to 2,008 ns at 8.333 ns
      -
      -
      -
@@ -945,10 +942,6 @@ record of each such run, with the reports that decided it, is in this folder.
    * - lanes_fast, lanes_120
      - 57e04ab
      - signoff/pce_fast.toml and signoff/pce.toml --only design,bench,coverage with the lanes' and biquad's pipeline: design 14 of 14, bench 18 of 18, coverage 3 of 3 at both grades
-     - link_2_1.rst
-   * - table_read_fast
-     - 2d33f29
-     - signoff/pce_fast.toml --only design,bench,coverage: design 14 of 14, bench 18 of 18, coverage 3 of 3 with table_floor (MIN_PERIOD 14, a 32-word table read in each of 64 periods) passing at 6.944 ns, 71 results, 0 lost
      -
      -
      -
@@ -959,10 +952,6 @@ record of each such run, with the reports that decided it, is in this folder.
    * - lanes_faults, lanes_one_more
      - 57e04ab
      - planted faults late_crossing (crossing_in_time) and late_clear (11 of 12 runs fail) caught; one more biquad slot passes all 12 runs
-     - link_2_1.rst
-   * - table_read_120
-     - 2d33f29
-     - signoff/pce.toml --only design,bench,coverage: design 14 of 14, bench 18 of 18, coverage 3 of 3 with table_floor_120 (MIN_PERIOD 12, a 32-word table read in each of 64 periods) passing at 8.333 ns, 71 results, 0 lost
      -
      -
      -
@@ -973,10 +962,6 @@ record of each such run, with the reports that decided it, is in this folder.
    * - lanes_mut
      - 57e04ab
      - mutants at the default draw, 120 MHz configuration: 27 of 30 and 19 of 20, survivors 14, 24, 31 and 109, none in the lanes, retire or detector
-     - link_2_1.rst
-   * - table_read_shorter
-     - 2d33f29
-     - table reads at shorter periods, not in the sign-off: 0 lost at 13 and 12 samples (400 periods) at 6.944 ns and at 11 and 10 samples at 8.333 ns; shadow-bank reads at 12 samples at 6.944 ns lose 8 of 107 and fail the closed stretch's lost count
      -
      -
      -
@@ -987,6 +972,52 @@ record of each such run, with the reports that decided it, is in this folder.
    * - lanes_bench_fast, lanes_bench_120, lanes_faults2
      - 41ab5c8
      - the twelve runs at 6.944 and 8.333 ns (12 of 12 each) and both planted faults caught, after the biquad's high-half total became a named word
+     -
+     -
+     -
+     -
+     -
+     -
+     - lanes_2_1.rst
+   * - table_read_hold
+     - 2d33f29
+     - testbench with a probe in the configuration unit: a 32-word sine-table read holds the configuration path 181 to 235 core cycles (fetch 162 to 167), a 32-word register read 53, at 6.944 and 8.333 ns; table reads 1,298 to 1,674 ns apart at 6.944 ns and 1,550 to 2,008 ns at 8.333 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     - link_2_1.rst
+   * - table_read_fast
+     - 2d33f29
+     - signoff/pce_fast.toml --only design,bench,coverage: design 14 of 14, bench 18 of 18, coverage 3 of 3 with table_floor (MIN_PERIOD 14, a 32-word table read in each of 64 periods) passing at 6.944 ns, 71 results, 0 lost
+     -
+     -
+     -
+     -
+     -
+     -
+     - link_2_1.rst
+   * - table_read_120
+     - 2d33f29
+     - signoff/pce.toml --only design,bench,coverage: design 14 of 14, bench 18 of 18, coverage 3 of 3 with table_floor_120 (MIN_PERIOD 12, a 32-word table read in each of 64 periods) passing at 8.333 ns, 71 results, 0 lost
+     -
+     -
+     -
+     -
+     -
+     -
+     - link_2_1.rst
+   * - table_read_shorter
+     - 2d33f29
+     - table reads at shorter periods, not in the sign-off: 0 lost at 13 and 12 samples (400 periods) at 6.944 ns and at 11 and 10 samples at 8.333 ns; shadow-bank reads at 12 samples at 6.944 ns lose 8 of 107 and fail the closed stretch's lost count
+     -
+     -
+     -
+     -
+     -
+     -
      - link_2_1.rst
    * - table_read_bounds
      - 2d33f29
@@ -997,7 +1028,6 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      -
      -
-     - lanes_2_1.rst
      - link_2_1.rst
    * - table_read_faults, table_read_fault120
      - 2d33f29
