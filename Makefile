@@ -44,6 +44,18 @@ ECO_SOURCE := $(ECO_BUILD)/source
 ECO_FINAL := $(ECO_BUILD)/final
 ECO_CHANGE ?=
 
+# Grade of the project's own checks that depend on clk_wide: the switching record, the drive check, the
+# clock-switch check and the hand-off. It is a parameter of each check, never of the layout, which is built
+# once and judged at both grades; each grade writes into folders and records of its own.
+CHECK_PERIOD ?= 8.333
+CHECK_GRADE_8.333 := 120
+CHECK_GRADE_6.944 := 144
+CHECK_GRADE := $(CHECK_GRADE_$(CHECK_PERIOD))
+ifeq ($(CHECK_GRADE),)
+$(error CHECK_PERIOD is '$(CHECK_PERIOD)', not one of the grades' periods 8.333 and 6.944 ns)
+endif
+CHECK_PERIODS := 8.333 6.944
+
 include $(wildcard tools/*.mk)
 
 # the grade file joins the constraints among the inputs of synthesis and of the layout stages
