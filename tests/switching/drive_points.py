@@ -6,7 +6,7 @@ import re
 import sys
 from pathlib import Path
 
-WIDE_PERIOD = 8.333
+WIDE_PERIODS = ("8.333", "6.944")
 PREC_PERIOD = 12.207
 SAMPLE_SHARE = 0.65
 LINK_WINDOW = 4.0
@@ -21,14 +21,21 @@ class DriveError(Exception):
     """A report that is missing or does not parse, or a drive point outside its window."""
 
 
-def read_report(path, corner, clocks):
-    """Clock arrival at the flops of each interface, from the timer's report of one corner and mode."""
+def read_report(path, corner, clocks, wide_period):
+    """Clock arrival at the flops of each interface, from the timer's report of one corner and mode, timed with
+    clk_wide at the grade's period."""
     path = Path(path)
     if not path.is_file():
         raise DriveError(f"missing arrival report {path}")
     lines = [line.rstrip() for line in path.read_text().splitlines() if line.strip()]
     if not lines or lines[0].split()[:2] != ["corner", corner]:
         raise DriveError(f"{path}: not a report of the {corner} corner")
+    header = lines[0].split()
+    if "clk_wide" not in header[:-1]:
+        raise DriveError(f"{path}: the report does not state clk_wide's period")
+    timed = header[header.index("clk_wide") + 1]
+    if f"{float(timed):.3f}" != f"{float(wide_period):.3f}":
+        raise DriveError(f"{path}: the session timed clk_wide at {timed} ns, not at the grade's {float(wide_period):.3f} ns")
     if lines[-1] != "end of report":
         raise DriveError(f"{path}: the report does not end, so the session stopped early")
 
@@ -72,8 +79,9 @@ def read_report(path, corner, clocks):
     return interfaces
 
 
-def drive_points(wide, prec, fraction, wide_period=WIDE_PERIOD):
-    """The testbench's plusargs, each at the given fraction of its window after the mean arrival."""
+def drive_points(wide, prec, fraction, wide_period):
+    """The testbench's plusargs, each at the given fraction of its window after the mean arrival; smp_*'s window
+    in WIDE is 65% of the grade's clk_wide period."""
     points = []
     for plusarg, interface, report, window in (
             ("wide_drive_ns", "sample", wide, SAMPLE_SHARE * wide_period),
@@ -99,13 +107,14 @@ def main():
     parser.add_argument("--wide", required=True, help="arrival report written with the WIDE constraints")
     parser.add_argument("--prec", required=True, help="arrival report written with the PREC constraints")
     parser.add_argument("--corner", required=True, help="corner that both reports must state")
+    parser.add_argument("--period", required=True, choices=WIDE_PERIODS, help="clk_wide's period of the grade, in ns")
     parser.add_argument("--fraction", type=float, default=DEFAULT_FRACTION, help="share of each window after the arrival")
     arguments = parser.parse_args()
 
     try:
-        wide = read_report(arguments.wide, arguments.corner, {"sample": "clk_wide", "link": "clk_fab"})
-        prec = read_report(arguments.prec, arguments.corner, {"sample": "clk_prec", "link": "clk_fab"})
-        points = drive_points(wide, prec, arguments.fraction)
+        wide = read_report(arguments.wide, arguments.corner, {"sample": "clk_wide", "link": "clk_fab"}, arguments.period)
+        prec = read_report(arguments.prec, arguments.corner, {"sample": "clk_prec", "link": "clk_fab"}, arguments.period)
+        points = drive_points(wide, prec, arguments.fraction, float(arguments.period))
     except DriveError as error:
         print(f"drive points FAIL: {error}")
         return 1

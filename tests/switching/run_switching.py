@@ -1,14 +1,19 @@
 #!/usr/bin/env python3
-"""Switching record: runs the testbench's switching run with a per-switch monitor and writes runs/switching.rst
+"""Switching record: runs a grade's switching run with a per-switch monitor and writes the grade's record
 
-The run is the testbench's own run `switching` (release 1.3's 20 mode switches
-under a 200 kHz load, vectors from the model), with tests/switching/
-pce_switching_monitor.sv bound into the testbench. The switch and packet counts
-come from the vectors, which must hold no reset after the first release. It
-runs four times: on the RTL and on the final netlist without delays, and on the
-final netlist with the routed layout's delays at the slow and the fast corner.
-The script judges every run and writes the record; it exits with 1 if any run
-misses or cannot be read.
+The grade is clk_wide's period (--period). At 120 MHz the run is the
+testbench's own run `switching` (release 1.3's 20 mode switches under a
+200 kHz load, vectors from the model) and the record runs/switching.rst; at
+144 MHz it is the grade's run `switching_fast` (tests/cases/fast) and the
+record runs/switching_fast.rst. Each grade is judged at half of its own
+period, rounded to 10 ps, and has its own build folder, so that one layout is
+recorded at both grades. tests/switching/pce_switching_monitor.sv is bound
+into the testbench. The switch and packet counts come from the vectors, which
+must hold no reset after the first release. It runs four times: on the RTL
+and on the final netlist without delays, and on the final netlist with the
+routed layout's delays at the slow and the fast corner. The script judges
+every run and writes the record; it exits with 1 if any run misses or cannot
+be read.
 
 The timed runs annotate an edited copy of the timer's SDF (tests/switching/
 sdf_edit.py): the SRAMs' checks as their models state them with the Liberty's
@@ -43,18 +48,22 @@ CHECKER = "tests/switching/pce_scan_enable_checker.sv"
 SDF_EDIT = "tests/switching/sdf_edit.py"
 SYNC_FIRST_STAGES = "tests/switching/sync_first_stages.txt"
 GENERATOR = "tests/switching/run_switching.py"
-RECORD = ROOT / "runs" / "switching.rst"
-TEST = "switching"
 REQUIRED_SWITCHES = 20
+# The requirement's shortest phase, which is the 120 MHz grade's bar.
+REQUIRED_PHASE = 4.17
 PREC_SDC = "constraints/pce_prec.sdc"
 CYCLE_LIMIT = 100_000
 RUN_TIMEOUT_S = 1800
 # The timed runs simulate at 100 fs, and the timing-check report counts in those steps.
 CHECK_STEPS_PER_NS = 10000
 SDF_TIMEOUT_S = 900
-WIDE_PERIOD = 8.333
 PREC_PERIOD = 12.207
-PERIOD = {"WIDE": WIDE_PERIOD, "PREC": PREC_PERIOD}
+GRADES = {
+    "8.333": {"name": "120 MHz", "folder": "120", "test": "switching", "vectors": "tb/vectors",
+              "design": "design.json", "record": "runs/switching.rst"},
+    "6.944": {"name": "144 MHz", "folder": "144", "test": "switching_fast", "vectors": "tests/cases/fast",
+              "design": "design_fast.json", "record": "runs/switching_fast.rst"},
+}
 # A timed run may shorten a phase against the same probe's phase before the first switch by this much.
 STEADY_TOLERANCE = 0.010
 SKIP_MARK = 0xFFFFFFFF
@@ -80,6 +89,19 @@ LISTED_VIOLATIONS = 40
 
 class RunError(Exception):
     """A run that cannot be started, finished or read."""
+
+
+# grade
+
+def grade_bar(period):
+    """The grade's shortest phase: half of clk_wide's period, rounded to 10 ps."""
+    return round(float(period) * 50.0) / 100.0
+
+
+def wide_phases(period):
+    """clk_wide's high and low phase as the testbench drives them, in whole picoseconds."""
+    period_ps = round(float(period) * 1000.0)
+    return period_ps // 2 / 1000.0, (period_ps - period_ps // 2) / 1000.0
 
 
 # inputs
@@ -235,7 +257,7 @@ def write_file_list(run, folder, netlist, design):
     return file_list
 
 
-def write_sdf(corner, netlist, spef, sdc, folder):
+def write_sdf(corner, netlist, spef, sdc, folder, period):
     """The timer's SDF and WIDE arrival report of one corner, then the PREC arrival report in a session of its own."""
     sdf = folder / f"pce_{corner}.sdf"
     arrivals = {mode: folder / f"arrivals_{corner}_{mode}.txt" for mode in ("wide", "prec")}
@@ -246,7 +268,7 @@ def write_sdf(corner, netlist, spef, sdc, folder):
         log = folder / f"sdf_{corner}_{mode}.log"
         command = make_command() + ["switching-sdf", f"SDF_NETLIST={netlist}", f"SDF_SPEF={spef}",
                                     f"SDF_CORNER={corner}", f"SDF_SDC={mode_sdc}", f"SDF_OUT={out}",
-                                    f"SDF_ARRIVALS={arrivals[mode]}"]
+                                    f"SDF_ARRIVALS={arrivals[mode]}", f"SDF_PERIOD={period}"]
         output, exit_code, seconds = call(command, log, SDF_TIMEOUT_S)
         if exit_code != 0 or (out and not sdf.is_file()) or not arrivals[mode].is_file():
             raise RunError(f"the timer's {corner} {mode} session failed, see {shown_path(log)}")
@@ -258,12 +280,12 @@ def write_sdf(corner, netlist, spef, sdc, folder):
     return sdf, int(unannotated.group(1)), arrivals
 
 
-def drives_of(corner, arrivals, fraction):
+def drives_of(corner, arrivals, fraction, period):
     """The drive points of a timed run from its corner's arrival reports."""
     try:
-        wide = read_report(arrivals["wide"], corner, {"sample": "clk_wide", "link": "clk_fab"})
-        prec = read_report(arrivals["prec"], corner, {"sample": "clk_prec", "link": "clk_fab"})
-        points = drive_points(wide, prec, fraction)
+        wide = read_report(arrivals["wide"], corner, {"sample": "clk_wide", "link": "clk_fab"}, period)
+        prec = read_report(arrivals["prec"], corner, {"sample": "clk_prec", "link": "clk_fab"}, period)
+        points = drive_points(wide, prec, fraction, float(period))
     except DriveError as error:
         raise RunError(str(error)) from error
     return points, sorted(pin.rsplit("/", 1)[0] for pin in wide["sample"]["pins"])
@@ -306,7 +328,7 @@ def sdf_facts(sdf):
 
 
 def simulate(run, arguments, folder, file_list, sdf, drive=""):
-    plusargs = f"+test={arguments.test} +period_ns={WIDE_PERIOD} +seed={arguments.seed} +vectors={arguments.vectors} {drive}".strip()
+    plusargs = f"+test={arguments.test} +period_ns={arguments.period} +seed={arguments.seed} +vectors={arguments.vectors} {drive}".strip()
     log = folder / "run.log"
     if sdf is None:
         command = make_command() + ["sim", f"SIM_FILES={file_list}", "SIM_TOP=pce_tb", f"SIM_SEED={arguments.seed}",
@@ -520,6 +542,7 @@ def judge(run, found, expected, stays, arguments):
     # phases; a miss names every window it occurs in
     phase_misses = {}
     timed = run in ("slow", "fast")
+    period = {"WIDE": float(arguments.period), "PREC": PREC_PERIOD}
     steady = {probe: (windows[0][probe][1], windows[0][probe][2]) for probe in ("mux", "tree")}
     for window in windows:
         mode = "WIDE" if window["index"] % 2 == 0 else "PREC"
@@ -536,8 +559,8 @@ def judge(run, found, expected, stays, arguments):
                 elif rounded(value) < arguments.min_phase:
                     text = f"{probe} {kind} phase {value:.3f} ns under {arguments.min_phase:.2f} ns"
                     phase_misses.setdefault(text, []).append(window["index"])
-        if rounded(window["period"]) != rounded(PERIOD[mode]):
-            misses.append(f"window {window['index']}: core clock period {window['period']:.3f} ns, expected {PERIOD[mode]:.3f} ns of {mode}")
+        if rounded(window["period"]) != rounded(period[mode]):
+            misses.append(f"window {window['index']}: core clock period {window['period']:.3f} ns, expected {period[mode]:.3f} ns of {mode}")
     for text, indices in phase_misses.items():
         misses.append(f"{text} in {'every window' if len(indices) == len(windows) else 'windows ' + ', '.join(map(str, indices))}")
 
@@ -786,7 +809,7 @@ def drive_cross(results):
     return [text + " This is reported and not judged.", ""]
 
 
-def open_points(results):
+def open_points(results, arguments):
     """Weaknesses of the runs, stated from their figures."""
     points = [
         "- The outgoing clock's phase is the same at every switch of a direction, because the testbench moves "
@@ -802,12 +825,14 @@ def open_points(results):
         points.append(
             f"- {RUNS[name]}: before the first switch the mux output is {window['mux'][1]:.3f} ns high and "
             f"{window['mux'][2]:.3f} ns low at its shortest, the tree root {window['tree'][1]:.3f} / "
-            f"{window['tree'][2]:.3f} ns, from a clk_wide of 4.166 / 4.167 ns at the pin; any difference is the "
+            f"{window['tree'][2]:.3f} ns, from a clk_wide of {arguments.wide_high:.3f} / {arguments.wide_low:.3f} ns at "
+            "the pin; any difference is the "
             "clock entry's stages rising and falling at different speeds (runs/duty_*.rst). The shortest "
             f"phase of the run, {shortest:.3f} ns, is "
             + ("not shorter than" if shortest >= min(window["mux"][2], window["tree"][2]) - STEADY_TOLERANCE else "shorter than")
             + " that phase before the first switch, so the switches cut no phase short"
-            + (f"; against the limit of 4.17 ns it is a miss." if rounded(shortest) < 4.17 else "."))
+            + (f"; against the limit of {arguments.min_phase:.2f} ns it is a miss."
+               if rounded(shortest) < arguments.min_phase else "."))
     if any(name in results for name in ("slow", "fast")):
         points.append(
             "- The kit's SRAM models declare a notifier that drives nothing, so an SRAM's timing-check violation is "
@@ -824,20 +849,35 @@ def open_points(results):
 
 def write_record(path, arguments, results, inputs, expected_count):
     failed = [name for name, result in results.items() if result["misses"]]
-    command = "make switching-record SWITCHING_NETLIST=NETLIST SWITCHING_SPEF=SPEF"
+    grade = GRADES[arguments.period]
+    command = f"make switching-record SWITCHING_NETLIST=NETLIST SWITCHING_SPEF=SPEF CHECK_PERIOD={arguments.period}"
+    title = f"Switching run of the {grade['name']} grade, per switch"
+    bar = grade_bar(arguments.period)
+    if bar == REQUIRED_PHASE:
+        grade_text = (f"This record is the {grade['name']} grade's, with clk_wide at {arguments.period} ns, and judges "
+                      f"at the requirement's {REQUIRED_PHASE:.2f} ns, half of that period rounded to 10 ps.")
+    else:
+        grade_text = (f"This record is the {grade['name']} grade's, with clk_wide at {arguments.period} ns. Its bar is "
+                      f"the grade's own shortest phase, half of that period rounded to 10 ps ({bar:.2f} ns), and "
+                      f"not the requirement's figure: every phase of clk_wide at this grade is shorter than "
+                      f"{REQUIRED_PHASE:.2f} ns, and the requirement's {REQUIRED_PHASE:.2f} ns is the 120 MHz grade's "
+                      "bar, which that grade's record (``runs/switching.rst``) judges on the same layout.")
     lines = [
-        "Switching run, per switch",
-        "=========================",
+        title,
+        "=" * len(title),
         "",
         f"Generated by ``{GENERATOR}`` from the runs it names below; do not edit. "
-        f"Written with ``{command}``, which runs ``python3 {GENERATOR} --netlist NETLIST --spef SPEF``"
+        f"Written with ``{command}``, which runs ``python3 {GENERATOR} --netlist NETLIST --spef SPEF "
+        f"--period {arguments.period}``"
         + (f" with ``{' '.join(arguments.extra_shown)}``" if arguments.extra_shown else "") + ".",
         "",
         "The requirement: a run that switches between WIDE and PREC 20 times under load with a 200 kHz "
-        "fundamental, at varied phases, within 100,000 cycles, shows no muxed-clock pulse under 4.17 ns, and "
-        "results resume at the first full period with no packet lost.",
+        f"fundamental, at varied phases, within 100,000 cycles, shows no muxed-clock pulse under {REQUIRED_PHASE:.2f} ns, "
+        "and results resume at the first full period with no packet lost.",
         "",
-        f"The run is the testbench's run ``switching`` with its vectors from the model ({arguments.switches} switches "
+        grade_text,
+        "",
+        f"The run is the testbench's run ``{arguments.test}`` with its vectors from the model ({arguments.switches} switches "
         f"and {expected_count} expected packets, counted in the vectors; the stays alternate "
         "WIDE and PREC, each with at least one reported period of a 200 kHz power signal), seed "
         f"{arguments.seed}. A monitor bound into the testbench prints each switch, the clock phases of each "
@@ -902,7 +942,7 @@ def write_record(path, arguments, results, inputs, expected_count):
         "follow on and no packet reports a loss, and the first packet after each switch is the model's first "
         "reported period of the new stay, with the discontinuity flag and the new mode. The phases of each "
         "window are compared at 10 ps, as the design's clock check does, because the testbench's clk_wide is "
-        f"4.166 ns high and 4.167 ns low; the limit is {arguments.min_phase:.2f} ns"
+        f"{arguments.wide_high:.3f} ns high and {arguments.wide_low:.3f} ns low; the limit is {arguments.min_phase:.2f} ns"
         + (", and for the timed runs each window's shortest phase may not fall more than 10 ps under the same "
            "probe's shortest phase before the first switch (see Open points)." if arguments.timed_limit == "steady"
            else ", for the timed runs too.") + " The core period after each switch must be the new mode's. "
@@ -916,7 +956,7 @@ def write_record(path, arguments, results, inputs, expected_count):
     ]
     for name, result in results.items():
         lines += run_section(name, result)
-    lines += ["Open points", "-----------", ""] + open_points(results) + [""]
+    lines += ["Open points", "-----------", ""] + open_points(results, arguments) + [""]
     if failed:
         lines += [f"Runs that missed: {', '.join(RUNS[name] for name in failed)}.", ""]
     path.parent.mkdir(parents=True, exist_ok=True)
@@ -928,14 +968,15 @@ def write_record(path, arguments, results, inputs, expected_count):
 def prepare_timed(run, netlist, spef, arguments, folder, result):
     """SDF, its edit and the drive points of a timed run."""
     folder.mkdir(parents=True, exist_ok=True)
-    timer_sdf, result["unannotated"], arrivals = write_sdf(run, netlist, spef, ROOT / arguments.sdc, folder)
+    timer_sdf, result["unannotated"], arrivals = write_sdf(run, netlist, spef, ROOT / arguments.sdc, folder,
+                                                           arguments.period)
     sdf, result["edit"] = edit_sdf(run, timer_sdf, netlist, folder)
     result["conditional"], result["entry_cells"] = sdf_facts(sdf)
     if result["conditional"]:
         raise RunError(f"the edited SDF still puts conditions on data pins: {result['conditional']}")
     if len(result["entry_cells"]) < 5:
         raise RunError(f"the SDF times only {sorted(result['entry_cells'])} of the clock entry")
-    result["drives"], result["capture_flops"] = drives_of(run, arrivals, arguments.drive_fraction)
+    result["drives"], result["capture_flops"] = drives_of(run, arrivals, arguments.drive_fraction, arguments.period)
     return sdf
 
 
@@ -1009,7 +1050,8 @@ def drive_check(arguments, netlist, spef, design, build):
             break
 
     # summary
-    lines = [f"Drive check of run {arguments.test}, slow corner", ""]
+    lines = [f"Drive check of run {arguments.test}, slow corner, {GRADES[arguments.period]['name']} grade "
+             f"(clk_wide {arguments.period} ns)", ""]
     if points:
         lines += [f"{point['plusarg']}: mean arrival {point['arrival']:.3f} ns of {point['clock']} at {point['flops']} flops, "
                   f"window {point['window'][0]:.3f} to {point['window'][1]:.3f} ns, drive {point['drive']:.3f} ns"
@@ -1039,33 +1081,51 @@ def drive_check(arguments, netlist, spef, design, build):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Run the switching run on the RTL and the final netlist and write its per-switch record.")
+    parser = argparse.ArgumentParser(description="Run a grade's switching run on the RTL and the final netlist and write its per-switch record.")
     parser.add_argument("--netlist", help="final netlist of pce")
     parser.add_argument("--spef", help="extraction of the final layout, for the SDF")
+    parser.add_argument("--period", choices=sorted(GRADES), default="8.333",
+                        help="clk_wide's period of the grade, which picks the run, its vectors, design, bar and record")
     parser.add_argument("--sdc", default="constraints/pce_wide.sdc", help="the mode's SDC that the timer reads for the SDF")
     parser.add_argument("--runs", default="rtl,netlist,slow,fast", help="runs to make, of rtl, netlist, slow and fast")
     parser.add_argument("--seed", type=int, default=1, help="testbench and simulator seed")
-    parser.add_argument("--min-phase", type=float, default=4.17, help="shortest phase allowed, in ns")
+    parser.add_argument("--min-phase", type=float, help="shortest phase allowed, in ns; by default the grade's")
     parser.add_argument("--timed-limit", choices=("absolute", "steady"), default="absolute",
                         help="judge the timed runs' phases by --min-phase, or against the phases before the first switch")
-    parser.add_argument("--vectors", default="tb/vectors", help="folder of the run's vectors")
-    parser.add_argument("--record", default=str(RECORD), help="record to write")
-    parser.add_argument("--build", default=str(BUILD), help="folder for runs and logs")
-    parser.add_argument("--design", default="design.json",
-                        help="design description whose RTL and bench the runs take, such as a change's")
+    parser.add_argument("--vectors", help="folder of the run's vectors; by default the grade's, or tb/vectors for "
+                                          "the drive check")
+    parser.add_argument("--record", help="record to write; by default the grade's")
+    parser.add_argument("--build", help="folder for runs and logs; by default the grade's under build/switching")
+    parser.add_argument("--design", help="design description whose RTL and bench the runs take, such as a change's; "
+                                         "by default the grade's")
     parser.add_argument("--drive-fraction", type=float, default=DEFAULT_FRACTION,
                         help="share of each input window after the clock's arrival at which the timed runs drive")
     parser.add_argument("--drive-check", metavar="TEST",
                         help="instead of the record, run TEST at the slow corner with the drive points and with the "
                              "1 ns drive, and count the capture flops' timing-check violations")
     arguments = parser.parse_args()
-    arguments.test = arguments.drive_check or TEST
-    arguments.extra_shown = [option for option, default in (
-        (f"--seed {arguments.seed}", arguments.seed == 1), (f"--min-phase {arguments.min_phase}", arguments.min_phase == 4.17),
+
+    # the grade's defaults
+    grade = GRADES[arguments.period]
+    defaults = {
+        "min_phase": grade_bar(arguments.period),
+        "vectors": "tb/vectors" if arguments.drive_check else grade["vectors"],
+        "record": grade["record"],
+        "build": str(BUILD / grade["folder"]),
+        "design": grade["design"],
+    }
+    arguments.extra_shown = [f"--{name.replace('_', '-')} {getattr(arguments, name)}"
+                             for name, value in defaults.items()
+                             if name not in ("record", "build") and getattr(arguments, name) not in (None, value)]
+    arguments.extra_shown += [option for option, default in (
+        (f"--seed {arguments.seed}", arguments.seed == 1),
         (f"--timed-limit {arguments.timed_limit}", arguments.timed_limit == "absolute"),
-        (f"--vectors {arguments.vectors}", arguments.vectors == "tb/vectors"),
-        (f"--design {arguments.design}", arguments.design == "design.json"),
         (f"--drive-fraction {arguments.drive_fraction}", arguments.drive_fraction == DEFAULT_FRACTION)) if not default]
+    for name, value in defaults.items():
+        if getattr(arguments, name) is None:
+            setattr(arguments, name, value)
+    arguments.test = arguments.drive_check or grade["test"]
+    arguments.wide_high, arguments.wide_low = wide_phases(arguments.period)
     design = json.loads((ROOT / arguments.design).read_text())
 
     runs = ["slow"] if arguments.drive_check else [run.strip() for run in arguments.runs.split(",") if run.strip()]
@@ -1125,7 +1185,8 @@ def main():
     if arguments.drive_check:
         return drive_check(arguments, netlist, spef, design, build)
 
-    print(f"switching record: runs {', '.join(runs)}, seed {arguments.seed}, limit {arguments.min_phase:.2f} ns, "
+    print(f"switching record, {grade['name']} grade: run {arguments.test} at clk_wide {arguments.period} ns, "
+          f"runs {', '.join(runs)}, seed {arguments.seed}, limit {arguments.min_phase:.2f} ns, "
           f"{arguments.switches} switches and {len(expected)} packets in the vectors", flush=True)
     for miss in arguments.vector_misses:
         print("  " + miss)

@@ -12,8 +12,9 @@
 #   SDF_SDC       the mode's SDC, from constraints/
 #   SDF_OUT       the SDF to write, or empty for the arrival report alone
 #   SDF_ARRIVALS  the arrival report to write
+#   PCE_WIDE_PERIOD  clk_wide's period of the grade, which the constraints read
 
-foreach name {SDF_NETLIST SDF_SPEF SDF_CORNER SDF_SDC SDF_ARRIVALS PDK_ROOT FLOW_HOME} {
+foreach name {SDF_NETLIST SDF_SPEF SDF_CORNER SDF_SDC SDF_ARRIVALS PCE_WIDE_PERIOD PDK_ROOT FLOW_HOME} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "write_sdf: $name is not set"
   }
@@ -65,7 +66,8 @@ set interfaces {
 }
 set clock_pins [all_registers -clock_pins -edge_triggered]
 set report [open $::env(SDF_ARRIVALS) w]
-puts $report "corner $::env(SDF_CORNER) sdc [file tail $::env(SDF_SDC)]"
+puts $report [format "corner %s sdc %s clk_wide %.3f" $::env(SDF_CORNER) [file tail $::env(SDF_SDC)] \
+  [get_property [get_clocks clk_wide] period]]
 dict for {interface ports} $interfaces {
   set taken {}
   foreach pin [get_fanout -from [get_ports $ports] -endpoints_only -flat] {
