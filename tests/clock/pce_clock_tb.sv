@@ -5,13 +5,10 @@
 module pce_clock_tb;
 
   localparam int SWITCHES = 20;
-  localparam real WIDE_PERIOD = 8.333;
   localparam real PREC_PERIOD = 12.207;
   localparam real FABRIC_PERIOD = 10.0;
   localparam real RESET_LENGTH = 400.0;
   localparam real SWITCH_SETTLE = 800.0;
-  localparam real WIDE_HIGH = 4.166;
-  localparam real WIDE_LOW = 4.167;
   localparam real PREC_HALF = 6.103;
   localparam real SCAN_HALF = 20.0;
   localparam int SCAN_CYCLES = 20;
@@ -80,6 +77,9 @@ module pce_clock_tb;
 
   int seed;
   real min_phase;
+  real wide_period;
+  real wide_high;
+  real wide_low;
   logic [31:0] random_state;
   int errors = 0;
   logic measuring = 1'b0;
@@ -124,30 +124,39 @@ module pce_clock_tb;
     real wide_start;
     real prec_start;
     real fabric_start;
+    int period_ps;
 
     // Fall from unknown at time 0, so that every asynchronous reset sees an edge.
     rst_core_n <= 1'b0;
     rst_fab_n <= 1'b0;
 
+    // Take the grade's clk_wide, split into whole picoseconds as the testbench splits it, and by default its
+    // bar, half the period at 10 ps.
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    if (!$value$plusargs("wide_period_ns=%f", wide_period))
+      wide_period = 8.333;
+    period_ps = $rtoi(wide_period * 1000.0 + 0.5);
+    wide_high = (period_ps / 2) / 1000.0;
+    wide_low = (period_ps - period_ps / 2) / 1000.0;
     if (!$value$plusargs("min_phase_ns=%f", min_phase))
-      min_phase = 4.17;
+      min_phase = rounded(wide_period / 2.0);
     random_state = 32'h9E37_79B9 ^ seed;
     if (random_state == 0)
       random_state = 32'h1;
-    wide_start = start_phase(WIDE_PERIOD);
+    wide_start = start_phase(wide_period);
     prec_start = start_phase(PREC_PERIOD);
     fabric_start = start_phase(FABRIC_PERIOD);
-    $display("seed %0d, shortest phase allowed %0.2f ns, phases wide %0.3f prec %0.3f fabric %0.3f ns", seed, min_phase, wide_start, prec_start, fabric_start);
+    $display("seed %0d, clk_wide %0.3f ns (%0.3f high, %0.3f low), shortest phase allowed %0.2f ns, phases wide %0.3f prec %0.3f fabric %0.3f ns",
+             seed, wide_period, wide_high, wide_low, min_phase, wide_start, prec_start, fabric_start);
     fork
       begin
         #(wide_start);
         forever begin
           clk_wide = 1'b1;
-          #4.166;
+          #(wide_high);
           clk_wide = 1'b0;
-          #4.167;
+          #(wide_low);
         end
       end
       begin
@@ -181,14 +190,14 @@ module pce_clock_tb;
     rst_fab_n = 1'b1;
     #(SWITCH_SETTLE);
     measuring = 1'b1;
-    check_period(WIDE_PERIOD, 0);
+    check_period(wide_period, 0);
 
     for (int i = 1; i <= SWITCHES; i++) begin
       spacing = 1000.0 + (next_random() % 1000);
       mode_prec = ~mode_prec;
       $display("[%0.3f ns] switch %0d to %0d (1 is PREC)", $realtime, i, mode_prec);
       #(spacing);
-      expected_period = mode_prec ? PREC_PERIOD : WIDE_PERIOD;
+      expected_period = mode_prec ? PREC_PERIOD : wide_period;
       check_period(expected_period, i);
     end
 
@@ -290,7 +299,7 @@ module pce_clock_tb;
       report_error($sformatf("%s %s phase of %0.2f ns ending here is under %0.2f ns", probe, kind, value, min_phase));
     // A gate passes whole source phases or none, so a phase shorter than clk_prec's own is one of
     // clk_wide's; anything else was cut by a gate (the specification's Glitch-free mux, Handshake).
-    if (value >= min_phase && value < rounded(PREC_HALF) && value != rounded(level === 1'b1 ? WIDE_LOW : WIDE_HIGH))
+    if (value >= min_phase && value < rounded(PREC_HALF) && value != rounded(level === 1'b1 ? wide_low : wide_high))
       report_error($sformatf("%s %s phase of %0.2f ns ending here is neither a whole clk_wide phase nor as long as clk_prec's",
                              probe, kind, value));
     return value;

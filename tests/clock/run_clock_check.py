@@ -13,6 +13,8 @@ sys.path.insert(0, str(ROOT / "scripts"))
 from kit_models import CELL_MODELS, SRAM_MODELS, KitModelError, kit_model_paths, make_command  # noqa: E402
 
 BUILD = ROOT / "build" / "bench" / "clock"
+# each grade's clk_wide period and the folder of its runs
+GRADES = {"8.333": "120", "6.944": "144"}
 BENCH = "tests/clock/pce_clock_tb.sv"
 TOP = "pce_clock_tb"
 RUN_TIMEOUT_S = 600
@@ -29,12 +31,18 @@ def main():
     parser = argparse.ArgumentParser(description="Measure every phase of the core clock across 20 mode switches.")
     parser.add_argument("netlist", nargs="?", help="a gate-level netlist of pce; default: the RTL in design.json")
     parser.add_argument("--seeds", type=int, default=3, help="number of seeds, each with other clock phases")
-    parser.add_argument("--min-phase", type=float, default=4.17, help="shortest phase allowed, in ns")
+    parser.add_argument("--period", choices=sorted(GRADES), default="8.333", help="clk_wide's period of the grade, in ns")
+    parser.add_argument("--min-phase", type=float, help="shortest phase allowed, in ns; by default half of the period "
+                                                        "at 10 ps, the grade's bar")
     parser.add_argument("--design", default=str(ROOT / "design.json"), help="design description to take the RTL files from")
     arguments = parser.parse_args()
 
+    if arguments.min_phase is None:
+        arguments.min_phase = round(float(arguments.period) * 50.0) / 100.0
+    build = BUILD / GRADES[arguments.period]
+
     # file list
-    BUILD.mkdir(parents=True, exist_ok=True)
+    build.mkdir(parents=True, exist_ok=True)
     lines = ["+define+FUNCTIONAL"]
     lines += [str(path) for path in kit_models()]
     if arguments.netlist:
@@ -45,16 +53,18 @@ def main():
     else:
         lines += json.loads(Path(arguments.design).read_text())["files"]
     lines.append(BENCH)
-    file_list = BUILD / "files.f"
+    file_list = build / "files.f"
     file_list.write_text("\n".join(lines) + "\n")
     source = arguments.netlist or "RTL"
-    print(f"checking core clock phases on {source}, {arguments.seeds} seeds, limit {arguments.min_phase:.2f} ns", flush=True)
+    print(f"checking core clock phases on {source}, clk_wide {arguments.period} ns, {arguments.seeds} seeds, "
+          f"limit {arguments.min_phase:.2f} ns", flush=True)
 
     # one run a seed
     failures = 0
     for seed in range(1, arguments.seeds + 1):
         command = make_command() + ["sim", f"SIM_FILES={file_list}", f"SIM_TOP={TOP}", f"SIM_SEED={seed}",
-                                    f"SIM_ARGS=+seed={seed} +min_phase_ns={arguments.min_phase}"]
+                                    f"SIM_ARGS=+seed={seed} +wide_period_ns={arguments.period} "
+                                    f"+min_phase_ns={arguments.min_phase}"]
         start = time.time()
         try:
             result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=RUN_TIMEOUT_S)
@@ -63,7 +73,7 @@ def main():
         except subprocess.TimeoutExpired:
             output = f"timed out after {RUN_TIMEOUT_S} s\n"
             exit_code = -1
-        log = BUILD / f"seed{seed}.log"
+        log = build / f"seed{seed}.log"
         log.write_text(output)
         lines = [line for line in output.splitlines() if line.strip()]
         passed = exit_code == 0 and bool(lines) and lines[-1].strip() == "CLOCK PASS"
