@@ -10,9 +10,11 @@ on the same parasitics, over all and for each port group (scripts/handoff/port_g
 where a port group's chip-side setup or hold slack exceeds the block's own: the hand-off may time a port
 tighter than the block does, never looser. The worst slack over all paths is listed, not judged, since paths
 between the block's registers differ between two timers by a fraction of a picosecond either way.
+With --period every SDC file of the folder must create clk_wide at the grade's period, so that a hand-off is
+never timed or handed over at the other grade's.
 With --self-test the check also plants the PREC gate's clock arc left enabled in WIDE, an SDC line that names no object, an input without its delays, and
 port delays counted from the mean clock arrival at the registers (as the hand-off wrote them before), and
-fails unless it finds all four.
+fails unless it finds all four; with --period it also plants the other grade's period.
 """
 
 import argparse
@@ -40,7 +42,9 @@ BLOCK_GROUP = re.compile(r"handoff constraints (\w+) (\w+): block group (\S+) se
 REFERENCE = re.compile(r"#   (\w+) +early (-?[\d.]+) +late (-?[\d.]+) +\(mean at the registers (-?[\d.]+)\)")
 BUDGET = re.compile(r"# (-?[\d.]+) ns outside the block, (plus|less) the (early|late) arrival of (\w+) ")
 DELAY = re.compile(r"(set_(?:input|output)_delay -clock (\w+) -(?:max|min) )(-?[\d.]+)( .*)$")
+WIDE_CLOCK = re.compile(r"create_clock -name clk_wide -period (\S+) ")
 ALL = "all"
+GRADE_PERIODS = ("8.333", "6.944")
 
 
 class CheckError(Exception):
@@ -105,6 +109,16 @@ def judge(lines, code, mode, corner):
     if ALL not in groups:
         faults.append(f"{mode} {corner}: the timer printed no slack of the port groups")
     return faults, slacks, groups, idle
+
+
+def period_faults(text, period, name):
+    """Faults where an SDC file does not create clk_wide exactly once at the grade's period."""
+    found = WIDE_CLOCK.findall(text)
+    if len(found) != 1:
+        return [f"{name}: {len(found)} create_clock commands of clk_wide, expected 1"]
+    if float(found[0]) != float(period):
+        return [f"{name}: clk_wide's period is {found[0]} ns, not the grade's {period} ns"]
+    return []
 
 
 def number(word):
@@ -175,13 +189,22 @@ def mean_arrival_sdc(text):
     return "\n".join(lines) + "\n"
 
 
-def self_test(handoff, constraints, run, block_groups):
+def self_test(handoff, constraints, run, block_groups, period):
     """Plant an SDC line that names no object, an input without delays, port delays counted from the mean
-    arrival and the PREC gate's clock arc left enabled in WIDE; each must fail."""
+    arrival and the PREC gate's clock arc left enabled in WIDE, and with a period the other grade's; each must
+    fail."""
     misses = []
     folder = run / "self_test"
     folder.mkdir(parents=True, exist_ok=True)
     text = sdc_path(constraints, "WIDE", "slow").read_text()
+    if period:
+        other = next(value for value in GRADE_PERIODS if value != period)
+        planted = WIDE_CLOCK.sub(f"create_clock -name clk_wide -period {other} ", text)
+        faults = period_faults(planted, period, "plant")
+        print(f"handoff timing: self-test, clk_wide at {other} ns: {len(faults)} faults"
+              + (f", first: {faults[0]}" if faults else ""))
+        if not faults:
+            misses.append(f"self-test: clk_wide at {other} ns went unnoticed")
     plants = {
         "an SDC line that names no object":
             text + "set_false_path -from [get_ports smp_no_such_port]\n",
@@ -208,12 +231,14 @@ def self_test(handoff, constraints, run, block_groups):
     return misses
 
 
-def write_table(path, modes, rows, group_rows):
+def write_table(path, modes, rows, group_rows, period):
     """timing.txt: the worst slacks of each mode and corner, then each port group's beside the block's."""
     with open(path, "w") as table:
         table.write("# pce hand-off timing: the hand-off folder and the kit's Liberty alone, in the open static\n"
                     "# timer, beside the block's own timing under the project's constraints on the same\n"
                     "# parasitics. Written by scripts/handoff/check_timing.py. Worst slack in ns.\n")
+        if period:
+            table.write(f"# clk_wide {period} ns in every SDC file of the folder\n")
         table.write("%-8s %-6s %8s %8s %13s %12s %10s\n" % ("mode", "corner", "setup", "hold", "block_setup",
                                                           "block_hold", "idle_scd"))
         for row in rows:
@@ -247,6 +272,8 @@ def main():
     parser.add_argument("--modes", default="WIDE PREC SHIFT CAPTURE")
     parser.add_argument("--corners", default="slow fast")
     parser.add_argument("--table", required=True, help="table of the worst slacks to write")
+    parser.add_argument("--period", choices=GRADE_PERIODS, help="clk_wide's period of the grade that every SDC file "
+                        "must hold, in ns")
     parser.add_argument("--self-test", action="store_true", help="also plant four faults and require each found")
     args = parser.parse_args()
 
@@ -260,6 +287,14 @@ def main():
     group_rows = []
     block, block_groups = block_timing(run)
     modes = args.modes.split()
+    if args.period:
+        sdc_files = sorted(constraints.glob("pce_*.sdc"))
+        if not sdc_files:
+            raise CheckError(f"{constraints} holds no SDC file")
+        for sdc in sdc_files:
+            faults += period_faults(sdc.read_text(), args.period, sdc.name)
+        print(f"handoff timing: clk_wide's period in {len(sdc_files)} SDC files against the grade's {args.period} ns, "
+              f"{len(faults)} faults")
     for mode in modes:
         for corner in args.corners.split():
             sdc = sdc_path(constraints, mode, corner)
@@ -283,10 +318,10 @@ def main():
                   f"block {own[0]} and {own[1]} ns, {len(groups)} groups, {idle} idle scan data pins, "
                   f"{len(found)} faults")
 
-    write_table(args.table, modes, rows, group_rows)
+    write_table(args.table, modes, rows, group_rows, args.period)
 
     if args.self_test:
-        faults += self_test(handoff, constraints, logs, block_groups)
+        faults += self_test(handoff, constraints, logs, block_groups, args.period)
     for fault in faults:
         print(f"handoff timing: FAIL {fault}")
     print("handoff timing: " + ("PASS" if not faults else f"FAIL, {len(faults)} faults"))
