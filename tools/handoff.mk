@@ -1,15 +1,16 @@
 # Views for chip integration, with laypnr, checked in the open static timer and KLayout
 
-# the final layout's views; HANDOFF_LAYOUT=build/eco gives a metal-only change's
+# The final layout's views at the grade that CHECK_PERIOD names, each grade in a folder of its own
+# (handoff/120, handoff/144); HANDOFF_LAYOUT=build/eco gives a metal-only change's.
 HANDOFF_LAYOUT ?= $(PCE_BUILD)
-HANDOFF_DIR := $(HANDOFF_LAYOUT)/handoff
+HANDOFF_DIR := $(HANDOFF_LAYOUT)/handoff/$(CHECK_GRADE)
 HANDOFF_RUN := $(HANDOFF_DIR)/run
 HANDOFF_FINAL := $(HANDOFF_LAYOUT)/final
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_SETUP := flow/pce/setup.tcl flow/pce/views.tcl flow/lib/stage.tcl
 HANDOFF_ENV := PCE_NETLIST=$(HANDOFF_FINAL)/pce.v PCE_BUILD=$(HANDOFF_LAYOUT) PCE_CONSTRAINTS=$(PCE_CONSTRAINTS) \
-  PCE_THREADS=$(HANDOFF_THREADS) PCE_HANDOFF=$(HANDOFF_DIR)
+  PCE_THREADS=$(HANDOFF_THREADS) PCE_HANDOFF=$(HANDOFF_DIR) PCE_WIDE_PERIOD=$(CHECK_PERIOD)
 HANDOFF_LAYPNR := laypnr -threads $(HANDOFF_THREADS) -no_splash -exit
 HANDOFF_PROJECT_SDC := $(wildcard $(PCE_CONSTRAINTS)/*.sdc $(PCE_CONSTRAINTS)/*.tcl)
 
@@ -133,7 +134,7 @@ $(HANDOFF_DIR)/pce_pins.csv: $(HANDOFF_DIR)/pce.lef $(HANDOFF_DIR)/pce.v scripts
 $(HANDOFF_DIR)/timing.txt: $(HANDOFF_DIR)/pce.v $(HANDOFF_SPEFS) $(HANDOFF_CONSTRAINTS) \
   scripts/handoff/check_timing.py scripts/handoff/time_handoff.tcl scripts/handoff/port_groups.tcl flow/pce/views.tcl
 	@echo "handoff: timing the hand-off as the chip team reads it"
-	python3 scripts/handoff/check_timing.py --self-test --handoff $(HANDOFF_DIR) --table $@.new
+	python3 scripts/handoff/check_timing.py --self-test --handoff $(HANDOFF_DIR) --period $(CHECK_PERIOD) --table $@.new
 	mv $@.new $@
 	@cat $@
 
