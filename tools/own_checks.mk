@@ -4,11 +4,11 @@ OWN_THREADS := 4
 OWN_NETLIST ?=
 OWN_STAGE ?=
 
-# the layout folder under test, the folder for reports, and the chain description to shift against
+# the layout folder under test, the grade's folder for reports, and the grade's chain description to shift against
 OWN_LAYOUT ?= $(PCE_BUILD)
-OWN_OUT ?= build/own_checks
-OWN_CHAINS ?= $(OWN_LAYOUT)/handoff/pce_scan_chains.txt
-OWN_ENV = OWN_LAYOUT=$(OWN_LAYOUT) OWN_OUT=$(OWN_OUT)
+OWN_OUT ?= build/own_checks/$(CHECK_GRADE)
+OWN_CHAINS ?= $(OWN_LAYOUT)/handoff/$(CHECK_GRADE)/pce_scan_chains.txt
+OWN_ENV = OWN_LAYOUT=$(OWN_LAYOUT) OWN_OUT=$(OWN_OUT) PCE_WIDE_PERIOD=$(CHECK_PERIOD)
 
 .PHONY: own-checks scan-shift control-x clock-tree layout-rules own-checks-sim
 
