@@ -345,7 +345,7 @@ $(PCE_BUILD)/final/pce_power.toml: $(PCE_BUILD)/final/pce.def scripts/power_sour
 	python3 scripts/power_sources.py $< > $@
 
 # Full sign-off of the one final layout at both grades, then the project's own checks and the clock-switch
-# check. Each grade's configuration sets clk_wide's period in every mode itself.
+# check at both grades. Each grade's configuration sets clk_wide's period in every mode itself.
 SIGNOFF_CORES ?= 12
 SIGNOFF_FLAGS ?=
 SIGNOFF_GRADES := pce pce_fast
@@ -360,8 +360,10 @@ signoff: $(PCE_BUILD)/final/pce.gds $(PCE_BUILD)/final/pce_power.toml
 	    > build/signoff/$$grade.log 2>&1 || status=1; \
 	  tail -3 build/signoff/$$grade.log; \
 	done; \
-	$(MAKE) own-checks HANDOFF_LAYOUT=$(PCE_BUILD) OWN_LAYOUT=$(PCE_BUILD) || status=1; \
-	python3 tests/clock/run_clock_check.py $(PCE_BUILD)/final/pce.v || status=1; \
+	for period in $(CHECK_PERIODS); do \
+	  $(MAKE) own-checks CHECK_PERIOD=$$period HANDOFF_LAYOUT=$(PCE_BUILD) OWN_LAYOUT=$(PCE_BUILD) || status=1; \
+	  python3 tests/clock/run_clock_check.py --period $$period $(PCE_BUILD)/final/pce.v || status=1; \
+	done; \
 	exit $$status
 
 # Proof of the spacing count's next state in the capture unit, from every present count.
