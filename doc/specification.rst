@@ -181,7 +181,10 @@ in PREC and on the links are the same at both grades. The core still takes
 12 cycles a frame in WIDE. The clock tree bars are absolute and hold at both
 grades: insertion at most 2.7 ns, skew at most 0.6 ns, and WIDE within
 100 ps of PREC (Clock trees and scan). The shortest phase at the core tree
-is half of clk_wide's period, rounded to 10 ps. At 144 MHz clk_wide is
+is half of clk_wide's period, rounded to 10 ps. The requirement's 4.17 ns is
+the 120 MHz grade's bar, which that grade must meet on the same layout, and
+3.47 ns is the 144 MHz grade's own bar, not the requirement's figure (design
+review H7). Each grade has its own switching record. At 144 MHz clk_wide is
 3.472 ns high and 3.472 ns low in the testbench, so the entry may shorten a
 phase by up to 6 ps before the record reads it under 3.47 ns, where at
 120 MHz it may change a phase by 1 to 2 ps at most (Glitch-free mux). The
