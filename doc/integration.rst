@@ -432,8 +432,11 @@ period as their one parameter, ``PCE_WIDE_PERIOD``:
      - ``signoff/pce_fast.toml``
 
 The constraints stop with an error on any other period. Both configurations
-sign off the same final DEF and GDS. The hand-off's plain SDC files and
-timing views of each grade come with the layout.
+sign off the same final DEF and GDS. Each grade has a hand-off folder of its
+own (Hand-off), whose SDC files and timing views are timed at that grade's
+period. The layout, netlist, parasitics, abstract, pin order and scan chains
+are the same in both folders. The figures of both folders come with the
+layout.
 
 Port budgets change only where they follow clk_wide:
 
@@ -469,8 +472,11 @@ The front end's decimator still launches on the block's core clock source
 with an insertion delay within 100 ps of the block's. The core tree's
 insertion and skew bars are the same at both grades. The shortest phase
 allowed at the core tree is half of clk_wide's period, 3.47 ns at 144 MHz
-against 4.17 ns at 120 MHz. The test_mode sequence keeps its 4.17 ns at
-both grades.
+against 4.17 ns at 120 MHz. The 3.47 ns is the 144 MHz grade's own bar and
+not the requirement's figure; the requirement's 4.17 ns is the 120 MHz
+grade's bar on the same layout, and each grade has its own switching
+record (``runs/switching.rst`` and ``runs/switching_fast.rst``). The
+test_mode sequence keeps its 4.17 ns at both grades.
 
 At 144 MHz, set the WIDE bank's MIN_PERIOD to at least 14 and apply it
 before any configuration read. The reset value stays 12, which is safe at
@@ -503,9 +509,15 @@ Hand-off
 --------
 
 ``make handoff`` builds every view from a clean checkout into
-``build/pce/handoff`` from the final layout (a metal-only change's folder
+``build/pce/handoff/120`` from the final layout (a metal-only change's folder
 with ``HANDOFF_LAYOUT=build/eco``), checks them, and lists them in ``MANIFEST.txt`` with
-their sizes and contents. The folder ``run`` beside them holds the logs and
+their sizes and contents. That is the 120 MHz grade's hand-off. ``make
+handoff CHECK_PERIOD=6.944`` builds the 144 MHz grade's from the same final
+layout into ``build/pce/handoff/144``, and any other period stops. Every
+tool session of the hand-off reads the project's constraints with clk_wide
+at the grade's period, each SDC file states the grade in its header, and
+the hand-off's timing check fails when an SDC file of the folder creates
+clk_wide at another period. The folder ``run`` beside them holds the logs and
 is no view. The folder and the kit are all that the chip team needs: no
 file of the hand-off sources another file or needs the sign-off's helper.
 
@@ -805,7 +817,10 @@ register pin has more than one clock in any mode and corner. Each run plants
 four faults and fails unless it finds each: an SDC line that names no port, a
 copy without the smp_valid input delays, the port delays counted from the
 mean arrival as release 1.0 wrote them, and WIDE with the PREC gate's clock
-arc left enabled (8,220 pins with several clocks).
+arc left enabled (8,220 pins with several clocks). Since release 2.1 the
+check also reads clk_wide's period in every SDC file of the folder, fails
+unless each file holds the grade's, and plants the other grade's period in
+a copy, on which it must fail.
 
 The block's columns time the project's constraints on the hand-off's
 parasitics, the final stage's extraction scaled by corner. The sign-off

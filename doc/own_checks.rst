@@ -35,15 +35,20 @@ meets the target and that the check can fail.
      - ``layout_rules.py``
      - a layout without TopMetal2 (pce specification, Floorplan)
 
-``make own-checks`` runs all four in turn, in about a minute. Every run
-writes its logs and reports into ``build/own_checks``.
+``make own-checks`` runs all four in turn, in about a minute, at the grade
+that ``CHECK_PERIOD`` names (8.333 by default, or 6.944). Every run writes
+its logs and reports into the grade's folder, ``build/own_checks/120`` or
+``build/own_checks/144``. The grade sets clk_wide's period in the
+constraints that the clock tree check reads and picks the grade's chain
+description. The bars of the four checks are the same at both grades, and
+``make signoff`` runs them at both.
 
 Inputs
 ------
 
 The two simulations take the final netlist, ``build/pce/final/pce.v``. Where
 the final stage has a DEF but no netlist, the scripts write one from the DEF
-into ``build/own_checks/final`` and leave the fill cells out. To check
+into ``final`` under the grade's folder and leave the fill cells out. To check
 another netlist, such as that of the clock stage while the layout is under
 way, you set ``OWN_NETLIST``, and the script notes that the netlist is not the
 final one.
@@ -84,8 +89,9 @@ requires that
   ``build/pce/scan/chains.txt``, where that report exists, and
 - every chain, flop by flop in shift order, with its input port and lockup
   latch, equals the hand-off's chain description
-  ``build/pce/handoff/pce_scan_chains.txt``, which the tester reads (a
-  missing description is a check that cannot run).
+  ``build/pce/handoff/120/pce_scan_chains.txt`` (``144`` at the 144 MHz
+  grade), which the tester reads (a missing description is a check that
+  cannot run).
 
 The bench then runs the netlist with the kit's cell and SRAM models in the
 four-state simulator, without specify blocks, from an unknown start. It holds

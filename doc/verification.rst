@@ -613,8 +613,11 @@ Testbench runs allow.
 Switching record
 ----------------
 
-The switching run is also recorded switch by switch
-(``runs/switching.rst``). A monitor, ``tests/switching/
+The switching run is also recorded switch by switch, once for each grade on
+the same layout. The 120 MHz grade's record (``runs/switching.rst``) takes
+the testbench's run switching at 8.333 ns, and the 144 MHz grade's record
+(``runs/switching_fast.rst``) takes that grade's run switching_fast at
+6.944 ns (Runs of the 144 MHz grade). A monitor, ``tests/switching/
 pce_switching_monitor.sv``, is bound into the testbench and leaves its runs
 unchanged. It prints each switch with the phases of both source clocks, the
 shortest high and low phase at the glitch-free mux output and at the core
@@ -631,6 +634,19 @@ packet counts come from the run's vectors, which must hold at least the
 requirement's 20 switches and no reset or test mode after the first release.
 The record fails otherwise, as it did on release 1.4's switching run with
 its fresh start.
+
+The grade is a parameter of the check and not of the layout.
+``CHECK_PERIOD`` (8.333 by default, or 6.944) picks the run, its vectors,
+the design description, the bar, the record and the folder of runs and logs
+(``build/switching/120`` or ``build/switching/144``), so one final layout is
+recorded at both grades without a rebuild. Each record judges the phases at
+its grade's shortest phase, half of clk_wide's period rounded to 10 ps:
+4.17 ns at 120 MHz and 3.47 ns at 144 MHz. The 4.17 ns is the requirement's
+figure and the 120 MHz grade's bar. The 3.47 ns is the 144 MHz grade's own
+bar and not the requirement's figure, because every phase of clk_wide at
+144 MHz is 3.472 ns, and the record says so in its opening lines
+(specification, Speed grades). The core period after each switch must be
+the grade's.
 
 The timed runs' timing checks decide. Between the timer and the simulator a
 generated edit of the SDF (``tests/switching/sdf_edit.py``) gives every SRAM
@@ -650,16 +666,18 @@ scan data pins idle.
 The timed runs drive the inputs as the constraints allow. The timer's
 session of each corner also reports the clock arrival at every flop that
 smp_* or pkt_* reach, once with the WIDE and once with the PREC constraints,
-and ``tests/switching/drive_points.py`` puts each drive at the middle of its
-window after the mean of those arrivals: 65% of the core period for smp_*
-and 4.0 ns for pkt_*. The middle keeps as much margin to the setup end as to
+both at the grade's clk_wide period, and ``tests/switching/drive_points.py``
+puts each drive at the middle of its window after the mean of those
+arrivals: 65% of the core period for smp_* (5.417 ns at 120 MHz and
+4.514 ns at 144 MHz in WIDE, 7.935 ns in PREC) and 4.0 ns for pkt_*. The middle keeps as much margin to the setup end as to
 the hold end. The testbench takes the drive points as ``+wide_drive_ns``,
 ``+prec_drive_ns`` and ``+fabric_drive_ns``. Without them it drives 1 ns
 after each clock edge at the pins, as in the runs without delays and the
 sign-off's bench. After a mode switch the first drive follows the new
 clock's first edge, and the vectors present no frame within 2 us after a
 switch. The script fails on a missing report, on one cut short or of
-another corner, on an unparsed arrival and on a drive outside its window.
+another corner or clk_wide period, on an unparsed arrival and on a drive
+outside its window.
 
 The record reads the simulator's timing-check report in steps of 100 fs,
 the precision of the timed runs. Up to release 1.3 it read them as
@@ -681,10 +699,12 @@ frame (52 violations, each short by 18 to 110 ps, run switching_5a).
 
 Release 2.0 moves those sequences into the limits run.
 ``make switching-drive-check`` runs a testbench run (``limits`` unless
-SWITCHING_DRIVE_TEST names another) at the slow corner with the record's SDF
-and timing checks, once at the drive points and once with the 1 ns drive,
-and counts the violations after the first release and those at the capture
-flops. It fails unless the run at the drive points passes with none.
+SWITCHING_DRIVE_TEST names another, with the vectors of ``tb/vectors``) at
+the slow corner and the grade's period with the record's SDF and timing
+checks, once at the drive points and once with the 1 ns drive, and counts
+the violations after the first release and those at the capture flops. It
+fails unless the run at the drive points passes with none. Its runs go to
+the grade's folder under ``build/switching``.
 
 The phases of each window are compared at 10 ps. The simulator keeps whole
 picoseconds, so a phase of 4.165 ns reads 4.16 ns: with clk_wide 4.166 ns
@@ -698,13 +718,57 @@ Clock-switch check
 ``tests/clock/run_clock_check.py`` runs its own bench
 (``tests/clock/pce_clock_tb.sv``) on the RTL or a netlist without delays,
 three seeds: 20 switches at random spacing of 1 to 2 us from random clock
-phases, then test mode entered as the specification asks. It measures every
-phase at the mux output and the tree root and fails on a phase under
-4.17 ns, on a phase shorter than clk_prec's that is not a whole clk_wide
-phase (a gate that cut a pulse), on a wrong core period after a switch, and,
-in test mode, on either tree root out of phase with scan_clk. ``make
-signoff`` runs it on the final netlist. It was seen to fail on the two entry
-mutants that the bench lets survive (below).
+phases, then test mode entered as the specification asks. ``--period``
+gives clk_wide's period of the grade (8.333 by default, or 6.944), which the
+bench splits into whole picoseconds as the testbench does: 4.166 ns high and
+4.167 ns low at 120 MHz, 3.472 ns high and low at 144 MHz. It measures every
+phase at the mux output and the tree root and fails on a phase under the
+grade's bar (4.17 or 3.47 ns), on a phase shorter than clk_prec's that is
+not a whole clk_wide phase (a gate that cut a pulse), on a wrong core period
+after a switch, and, in test mode, on either tree root out of phase with
+scan_clk. Each grade's logs go to ``build/bench/clock/120`` or
+``build/bench/clock/144``. ``make signoff`` runs it on the final netlist at
+both grades. It was seen to fail on the two entry mutants that the bench
+lets survive (below).
+
+Checks at both grades
+---------------------
+
+Release 2.1 builds one layout and signs it off at both grades. The project's
+own checks that depend on clk_wide take the grade as the make variable
+``CHECK_PERIOD`` (8.333 by default, or 6.944), pass that period to every
+tool session that reads the constraints, and write each grade's results
+apart, so that the same final files are judged at both grades without a
+rebuild. Any other value stops make.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - 120 MHz grade (8.333 ns)
+     - 144 MHz grade (6.944 ns)
+   * - switching record
+     - run switching, bar 4.17 ns, ``runs/switching.rst``
+     - run switching_fast, bar 3.47 ns, ``runs/switching_fast.rst``
+   * - drive check
+     - limits, smp_* window 5.417 ns in WIDE, ``build/switching/120``
+     - limits, smp_* window 4.514 ns in WIDE, ``build/switching/144``
+   * - clock-switch check
+     - clk_wide 4.166 / 4.167 ns, bar 4.17 ns
+     - clk_wide 3.472 / 3.472 ns, bar 3.47 ns
+   * - hand-off
+     - ``build/pce/handoff/120``
+     - ``build/pce/handoff/144``
+   * - own checks
+     - ``build/own_checks/120``
+     - ``build/own_checks/144``
+
+``make signoff`` runs the own checks and the clock-switch check at both
+grades. The hand-off's SDC files carry clk_wide at the grade's period, and
+its timing check fails when any of them holds another period. The own
+checks read the grade's chain description and constraints. Their own bars
+(clock tree insertion and skew, the scan shift, unknowns after reset and the
+layout rules) do not depend on the grade.
 
 Revision check
 --------------
