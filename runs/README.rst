@@ -1059,3 +1059,53 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      -
      - link_2_1.rst
+   * - gradechk_sw120, gradechk_sw144
+     - 671ca6c
+     - switching record of each grade on release 2.0's layout: 4 of 4 at 120 MHz (bar 4.17 ns, shortest phase 4.166 ns) and 4 of 4 at 144 MHz (bar 3.47 ns, shortest 3.471 ns); gradechk_sw144_bar and gradechk_sw144_req fail at 3.48 and 4.17 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     - grade_2_1.rst
+   * - gradechk_clock_120, gradechk_clock_144
+     - 671ca6c
+     - clock-switch check on release 2.0's netlist: 3 of 3 seeds at each grade, shortest phase 4.17 and 3.47 ns; gradechk_clock_144_bar fails at 3.48 ns
+     -
+     -
+     -
+     -
+     -
+     -
+     - grade_2_1.rst
+   * - gradechk_drive_120, gradechk_drive_144
+     - 671ca6c
+     - drive check, limits at the slow corner on release 2.0's layout: passes at 120 MHz; fails at 144 MHz with 5 setup violations at configuration registers and none at the 153 capture flops; gradechk_drive_period fails on an arrival report of the other period
+     -
+     -
+     -
+     -
+     -
+     -
+     - grade_2_1.rst
+   * - gradechk_handoff_120, gradechk_handoff_144
+     - 671ca6c
+     - hand-off of each grade on release 2.0's layout: both pass, 12 SDC files each at the grade's period; WNS at 120 and 144 MHz
+     - +0.722, −0.626
+     -
+     -
+     -
+     -
+     -
+     - grade_2_1.rst
+   * - gradechk_own_120, gradechk_own_144
+     - 671ca6c
+     - own checks of each grade on release 2.0's layout: scan shift, unknowns after reset, clock tree and layout rules pass at both
+     -
+     -
+     -
+     -
+     -
+     -
+     - grade_2_1.rst
