@@ -293,6 +293,9 @@ Each changed check was seen to fail on a bad input:
    gradechk_handoff_120 and gradechk_handoff_144, self-test:
      plant: clk_wide's period is 6.944 ns, not the grade's 8.333 ns
      plant: clk_wide's period is 8.333 ns, not the grade's 6.944 ns
+   gradechk_handoff_period (gradechk_handoff_144's folder checked at 8.333 ns, WIDE at the slow corner):
+     handoff timing: FAIL pce_wide_slow.sdc: clk_wide's period is 6.944 ns, not the grade's 8.333 ns
+     handoff timing: FAIL, 12 faults
 
 gradechk_sw144_req shows why the 144 MHz grade has a bar of its own: at the
 requirement's 4.17 ns every phase of clk_wide fails, so 3.47 ns is that
