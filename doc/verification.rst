@@ -770,6 +770,15 @@ checks read the grade's chain description and constraints. Their own bars
 (clock tree insertion and skew, the scan shift, unknowns after reset and the
 layout rules) do not depend on the grade.
 
+On release 2.0's layout, the switching record and the clock-switch check
+failed at 144 MHz on a bar of 3.48 ns, above the measured 3.472 ns (runs
+gradechk_sw144_bar and gradechk_clock_144_bar), and the record failed there
+on the requirement's 4.17 ns in every window (run gradechk_sw144_req). The
+drive points failed on an arrival report timed at the other grade's period
+(run gradechk_drive_period), and the hand-off's timing check failed on the
+144 MHz folder read at 8.333 ns, once for each of its 12 SDC files (run
+gradechk_handoff_period).
+
 Revision check
 --------------
 
