@@ -1,5 +1,7 @@
 // Sine table memory, 512 x 32
 
+`timescale 1ns/1ps
+
 module pce_sram_1p_512x32 (
   input  logic        clk,
   input  logic        test_mode,
@@ -10,7 +12,18 @@ module pce_sram_1p_512x32 (
   output logic [31:0] read_data
 );
 
-  logic access;
+  // Simulated output timing in ns. HOLD lies under the fast corner's least
+  // clock-to-output of 2.30 ns. ACCESS is the slow corner's 6.77 ns with the
+  // read flop's setup and the 144 MHz clock uncertainty, rounded up, so that
+  // a capture at the first edge after a read fails at 144 MHz and one at the
+  // second passes.
+  localparam real HOLD = 2.0;
+  localparam real ACCESS = 7.4;
+
+  logic        access;
+  logic [31:0] macro_data;
+  logic [31:0] held;
+  logic [31:0] settled;
 
   // hold the macro idle in test mode
   assign access = enable & ~test_mode;
@@ -23,7 +36,7 @@ module pce_sram_1p_512x32 (
     .A_ADDR(address),
     .A_DIN(write_data),
     .A_DLY(1'b1),
-    .A_DOUT(read_data),
+    .A_DOUT(macro_data),
     .A_BM({32{1'b1}}),
     .A_BIST_CLK(1'b0),
     .A_BIST_EN(1'b0),
@@ -34,5 +47,17 @@ module pce_sram_1p_512x32 (
     .A_BIST_DIN(32'd0),
     .A_BIST_BM(32'd0)
   );
+
+  // The kit's model changes A_DOUT at the clock edge, which would let a
+  // capture at the first edge after a read pass in simulation. Show the old
+  // word until HOLD, no valid word until ACCESS, then the new word. The
+  // invalid word is X, or the inverted new word where the simulator has no
+  // X. The delays are lost in synthesis, and read_data is then A_DOUT.
+  assign #(HOLD) held = macro_data;
+  assign #(ACCESS) settled = macro_data;
+  assign read_data = held === settled ? settled : ~held ^ {32{1'bx}};
+
+  // assert a free cycle after each access
+  access_spacing : assert property (@(posedge clk) access |=> !access);
 
 endmodule
