@@ -34,7 +34,9 @@ module pce_delay_line
   logic [FRAME_BITS:0] word;
   logic [8:0]          write_pointer;
   logic [8:0]          address;
+  logic                waiting;
   logic                reading;
+  logic                settling;
   logic                returning;
   logic [63:0]         read_low;
   logic [63:0]         read_middle;
@@ -47,8 +49,9 @@ module pce_delay_line
   // append the dropped flag
   assign word = {frame_dropped_before, frame_data};
 
-  // Write the frame in its own cycle and read the delayed one in the next.
-  // The address flop holds the write pointer except in the read cycle.
+  // Write the frame in its own cycle and read the delayed one two cycles
+  // later. The address flop takes the read address with the write and holds
+  // it through the free cycle.
   pce_clock_gate u_write_gate (
     .clk(clk),
     .enable(frame_take),
@@ -70,13 +73,10 @@ module pce_delay_line
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       address <= '0;
-      reading <= 1'b0;
     end else if (frame_take) begin
       address <= write_pointer - cfg_delay;
-      reading <= 1'b1;
-    end else begin
+    end else if (!waiting) begin
       address <= write_pointer;
-      reading <= 1'b0;
     end
   end
 
@@ -96,9 +96,9 @@ module pce_delay_line
   assign memory1_write_data = word[127:64];
   assign memory2_write_data = {{(64 - HIGH_BITS){1'b0}}, word[FRAME_BITS:128]};
 
-  // Load the pin flops only while the read returns. The macros hold their
-  // output from one read to the next, and a write leaves it alone because
-  // REN is low.
+  // Load the pin flops at the second edge after the read, because the
+  // macros' access takes most of a cycle at 144 MHz. They hold their output
+  // from one read to the next, and a write leaves it alone because REN is low.
   pce_clock_gate u_read_low_gate (
     .clk(clk),
     .enable(returning),
@@ -132,24 +132,41 @@ module pce_delay_line
     read_high <= memory2_read_data[HIGH_BITS-1:0];
   end
 
-  read_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
-    {memory2_read_data[HIGH_BITS-1:0], memory1_read_data, memory0_read_data} != {read_high, read_middle, read_low}
-      |-> returning);
+  // Assert the capture at the end of the two-cycle read, where the timing
+  // constraints allow the macros two periods: every read gate is shut in the
+  // cycle after a read and open in the next. This takes the place of a check
+  // that a gate is open whenever its flops' next value differs, which can't
+  // hold here, since A_DOUT changes an edge before the flops load.
+  read_capture : assert property (@(posedge clk) disable iff (!rst_n)
+    (!$past(memory0_enable && !memory0_write)
+       || !(u_read_low_gate.enable || u_read_middle_gate.enable || u_read_high_gate.enable))
+    && (!$past(memory0_enable && !memory0_write, 2)
+       || (u_read_low_gate.enable && u_read_middle_gate.enable && u_read_high_gate.enable)));
 
-  // strobe the returned frame
+  // step the read and strobe the returned frame
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      waiting <= 1'b0;
+      reading <= 1'b0;
+      settling <= 1'b0;
       returning <= 1'b0;
       delayed_valid <= 1'b0;
     end else begin
-      returning <= reading;
+      waiting <= frame_take;
+      reading <= waiting;
+      settling <= reading;
+      returning <= settling;
       delayed_valid <= returning;
     end
   end
 
   assign delayed_data = {read_high, read_middle, read_low};
 
-  // assert one frame at a time
-  assert property (@(posedge clk) not (frame_take ##1 frame_take));
+  // Assert frames at least four cycles apart. The write and the read each
+  // leave the next cycle free, so the next write comes at the fourth edge at
+  // the earliest.
+  for (genvar k = 1; k < 4; k++) begin : g_frame_spacing
+    frame_spacing : assert property (@(posedge clk) not (frame_take ##k frame_take));
+  end
 
 endmodule
