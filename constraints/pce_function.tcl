@@ -11,6 +11,37 @@ set_input_delay {*}$outside -min 0.0 $sample_inputs
 set_output_delay {*}$outside -max $sample_budget $sample_outputs
 set_output_delay {*}$outside -min 0.0 $sample_outputs
 
+# single-port SRAM reads
+# Each read starts at its SRAM's clock pin, because synthesis takes a startpoint only at a register or its
+# clock pin, and the SRAM launches nothing but A_DOUT from there.
+set delay0_clock [get_pins u_delay0.macro/A_CLK]
+set delay1_clock [get_pins u_delay1.macro/A_CLK]
+set delay2_clock [get_pins u_delay2.macro/A_CLK]
+set sine_clock [get_pins u_sine.macro/A_CLK]
+set read_low [get_pins {u_delay_line.read_low*/D}]
+set read_middle [get_pins {u_delay_line.read_middle*/D}]
+set read_high [get_pins {u_delay_line.read_high*/D}]
+set table_word [get_pins {u_phase.table_word*/D}]
+# The read flops load at the second edge after the read, since the access fills most of a 144 MHz period. The
+# delay line asserts each read gate shut in the cycle after a read and open in the next, and each SRAM
+# wrapper asserts a free cycle after every access, so read_low has two periods.
+set_multicycle_path -setup 2 -from $delay0_clock -to $read_low
+# Its hold check stays at the read edge.
+set_multicycle_path -hold 1 -from $delay0_clock -to $read_low
+# The same two periods for read_middle, under the same assertions.
+set_multicycle_path -setup 2 -from $delay1_clock -to $read_middle
+# Its hold check stays at the read edge.
+set_multicycle_path -hold 1 -from $delay1_clock -to $read_middle
+# The same two periods for read_high, under the same assertions.
+set_multicycle_path -setup 2 -from $delay2_clock -to $read_high
+# Its hold check stays at the read edge.
+set_multicycle_path -hold 1 -from $delay2_clock -to $read_high
+# The phase unit loads the sine table's word at the second edge after each read, sample or configuration, and
+# asserts it like the delay line. The table's wrapper asserts the free cycle after each access.
+set_multicycle_path -setup 2 -from $sine_clock -to $table_word
+# Its hold check stays at the read edge.
+set_multicycle_path -hold 1 -from $sine_clock -to $table_word
+
 # packet links on clk_fab
 set link_inputs [get_ports {pkt_rx_valid pkt_rx_data* pkt_rx_last pkt_tx_ready}]
 set link_outputs [get_ports {pkt_rx_ready pkt_tx_valid pkt_tx_data* pkt_tx_last}]
