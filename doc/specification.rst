@@ -240,11 +240,11 @@ A release 2.0 die cannot run at 144 MHz. Its worst WIDE setup slack of
 the shorter period (Timing budgets). Release 2.1 is therefore a new
 full-layer base, and its ID tells the two apart (Revision).
 
-The present RTL is release 2.0's but for the revision. To meet 144 MHz,
-release 2.1 is to read the delay line and the sine table in two core cycles
-at both grades, while the lane accumulate loop stays one cycle. That change
-is planned and not yet in the RTL, and the frame schedule below is the
-present one. The timing trial at 144 MHz on release 2.0's RTL
+To meet 144 MHz, release 2.1 reads the delay line and the sine table in two
+core cycles at both grades, while the lane accumulate loop stays one cycle.
+The delay line's two-cycle read is in the RTL (Delay line), and the frame
+schedule below includes it. The sine table's two-cycle read comes with the
+phase unit's change. The timing trial at 144 MHz on release 2.0's RTL
 (``runs/trial_2_1.rst``) records what limits the grade. The 144 MHz grade's
 layout figures, timing, power and switching results come with the new
 layout.
@@ -459,11 +459,12 @@ is the cycle in which frame_take is 1.
      - detector
      - updates the marks for this frame's delayed sample from the last frame's
        crossing and the period counter
-   * - 1 to 3
+   * - 2 to 5
      - delay line
-     - reads frame (write pointer − D) into the flops at the SRAM pins and
-       strobes ``delayed_valid``
-   * - 3 to 8
+     - reads frame (write pointer − D) in cycle 2, loads it into the flops at
+       the SRAM pins at the end of cycle 4 and strobes ``delayed_valid`` in
+       cycle 5
+   * - 5 to 10
      - phase
      - steps the table index, reads the sine table, strobes ``issue_valid``
    * - issue to issue + 12
@@ -581,12 +582,107 @@ Delay line
 
 The delay line writes each accepted frame once, with its dropped flag, into
 the 192-bit word at the write pointer of three 512x64 SRAMs. It reads the word
-at (write pointer − D) mod 512 in a later cycle, so single-port SRAMs serve.
-The read data goes straight into flops at the SRAM pins, with no logic in
-front, because the slow-corner access time is 6.4 ns against an 8.33 ns
-period. At 144 MHz a read does not fit one cycle, and release 2.1 is to take
-two (Speed grades); the present RTL reads in one. 39 bits of each word are
-spare and written as 0.
+at (write pointer − D) mod 512 two cycles later, so single-port SRAMs serve.
+39 bits of each word are spare and written as 0.
+
+The read takes two cycles at both grades. The read data goes straight into
+flops at the SRAM pins, with no logic in front, and they load at the second
+edge after the read, because the slow-corner clock-to-output of up to 6.82 ns
+with the flops' setup and the clock uncertainty leaves no room in a 6.944 ns
+cycle (Timing budgets). No SRAM is accessed in the cycle after one of its
+accesses, because the SRAMs' timing views give no minimum cycle time while
+the access fills most of the cycle. Counted from the frame's take cycle
+(cycle 0), the three SRAMs see this schedule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - SRAMs
+     - delay line registers
+   * - 0
+     - write at the write pointer
+     - the address takes (write pointer − D), the write pointer steps
+   * - 1
+     - idle
+     - the address holds
+   * - 2
+     - read at (write pointer − D)
+     - the address returns to the write pointer
+   * - 3
+     - idle
+     - the read gates are shut
+   * - 4
+     - idle
+     - the read gates are open, and the read flops load at the end of the
+       cycle
+   * - 5
+     - idle
+     - ``delayed_valid`` is 1
+
+The next frame may be written in cycle 4 at the earliest. The capture unit
+keeps accepted frames at least 12 core cycles apart in either mode, since it
+counts the spacing from each take and a dropped frame starts no count, so
+the delay line has eight cycles to spare.
+
+These assertions hold the schedule in every testbench run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - assertion
+     - unit
+     - rule
+   * - ``access_spacing``
+     - each single-port SRAM wrapper
+     - an access of the SRAM in one cycle is followed by none in the next
+   * - ``read_capture``
+     - delay line
+     - every read gate is shut in the cycle after a read and open in the
+       cycle after that
+   * - ``frame_spacing``
+     - delay line
+     - no frame is taken in the three cycles after a take
+
+The read flops are where the clock gating rule of an open gate whenever the
+next value differs can't hold (Clock gating). A_DOUT changes at the read
+edge, one edge before the flops load, so their gate is shut while their next
+value differs. ``read_capture`` takes the place of that rule for them.
+
+Single-port SRAM wrappers
+-------------------------
+
+pce_sram_1p_512x64 and pce_sram_1p_512x32 hold each macro idle in test mode
+and, in simulation only, give read_data the timing of the SRAM's output. The
+kit's model changes A_DOUT at the clock edge with no delay, so a read flop
+that loads at the first edge after a read would take the right word in every
+run without delays. The wrappers therefore show the read word through two
+delays of A_DOUT, a short one (HOLD) and one as long as the access (ACCESS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - time after the read edge
+     - read_data
+   * - below HOLD, 2.0 ns
+     - the old word
+   * - from HOLD to ACCESS, 7.4 ns
+     - X in four-state runs, the inverted new word in two-state runs; the
+       word itself if the read did not change it
+   * - from ACCESS on
+     - the new word
+
+HOLD lies below the SRAMs' least clock-to-output at the fast corner
+(2.30 ns). ACCESS is the slow corner's clock-to-output on the delay line's
+worst pin (6.823 ns in run trial_2_1) with the read flop's setup (0.333 ns)
+and the 144 MHz setup uncertainty (0.209 ns), 7.37 ns, rounded up. It lies
+above the 6.944 ns period, so a capture at the first edge after a read fails
+at 144 MHz, and 6.5 ns below two periods, so the capture at the second edge
+passes. At 120 MHz a capture at the first edge passes, as timing allows it
+there. Synthesis drops the delays and the comparison, and its netlist is
+the same as without them (run sram_2). The mutant check reads the RTL
+without delays as well. Each wrapper file sets its time unit to 1 ns, so
+that the delays do not depend on the files read before it.
 
 Phase and sine
 --------------
@@ -974,6 +1070,9 @@ SRAMs hold their output from one read to the next and a write leaves it
 alone. No control signal was added that only power depends on. Beside each
 gate an assertion states that the gate is open whenever the register's next
 value differs from its present one, and it runs in every testbench run.
+Registers at the end of a two-cycle SRAM read are the exception, because
+their next value differs for a cycle before they may load. A capture
+assertion stands in for the rule there (Delay line).
 
 The bank gates also open while the core reset is asserted. The banks keep
 their asynchronous reset, but a simulation that starts with the reset already
@@ -1786,11 +1885,10 @@ paths on clk_wide differ between the grades.
      - 2.67 ns
      - 2.22 ns
    * - delay line and sine table read into their flops
-     - one cycle: 8.333 − 0.250 − 6.83 (6.50 derated 5%) − 0.31 setup =
-       0.94 ns for clock skew and wire
-     - A single cycle does not fit, since 6.56 × 1.05 + 0.31 = 7.20 ns
-       exceeds 6.944 − 0.209 = 6.735 ns. Release 2.1 is to read in two
-       cycles at both grades, which the RTL does not yet do.
+     - two cycles: 2 × 8.333 − 0.250 − 7.20 (6.56 derated 5%, and 0.31
+       setup) = 9.22 ns for clock skew and wire
+     - two cycles: 2 × 6.944 − 0.209 − 7.20 = 6.48 ns; a single cycle
+       would miss, since 7.20 ns exceeds 6.944 − 0.209 = 6.735 ns
    * - SRAM input hold
      - about 1.0 ns on A_DIN and A_ADDR, about 700 hold cells
      - the same
@@ -1819,6 +1917,15 @@ The SRAMs' clock-to-output at the slow corner is this:
    * - 256x32 two-port (queue)
      - B, read on clk_fab
      - 5.25 to 5.39 ns
+
+The four single-port SRAM reads have a multicycle of setup 2 and hold 1 in
+WIDE and PREC, from each SRAM's clock pin to the D pins of its read flops:
+u_delay0, u_delay1 and u_delay2 to read_low, read_middle and read_high, and
+u_sine to table_word. Setup is judged at the second edge after the read, and
+hold at the read edge. The exception rests on the assertions that run in
+every testbench run: ``access_spacing`` in each wrapper, ``read_capture`` in
+the delay line (Delay line), and the phase unit's capture assertion for
+table_word.
 
 The queue's read port is timed on clk_fab and fits at both grades. The
 sample port paths had +0.722 ns of slack at 120 MHz on release 2.0's layout

@@ -496,6 +496,64 @@ that the locked runs that post table reads at their shortest period
 (queue_full among them) load the link less than their stimulus suggests for
 the same reason.
 
+SRAM reads
+----------
+
+The delay line reads its three SRAMs in two cycles (pce specification,
+Delay line). Three assertions hold that schedule, and they run in every
+testbench run at both grades: ``access_spacing`` in each single-port SRAM
+wrapper, and ``read_capture`` and ``frame_spacing`` in the delay line. The
+SRAM wrappers' simulated output timing (pce specification, Single-port SRAM
+wrappers) makes a read flop that loads one edge early take X in four-state
+runs, or a corrupted word in two-state runs, whenever the period is shorter
+than the 7.4 ns access.
+
+Each of these checks was seen to fail on a fault planted in a copy of the
+RTL. The faults stand in ``tests/faults/faults.toml`` under the delay line's
+comment, each with the one run that catches it, and you run them with:
+
+.. code-block:: sh
+
+   make fault-runs FAULT_NAMES="delay_read_early delay_read_early_unchecked delay_read_after_write"
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - planted
+     - run, design description
+     - failure
+   * - delay_read_early
+     - The three read gates open one cycle early, so the read flops load
+       at the first edge after the read.
+     - workload_wide, design_fast.json
+     - ``read_capture`` fails at 44,284 ns, at the edge after the first
+       read (run sram_faults).
+   * - delay_read_early_unchecked
+     - The same early load, with ``read_capture`` taken out.
+     - workload_wide, design_fast.json
+     - The packets fail, from packet 2 on, with inverted words in the
+       two-state runs and X in the four-state runs (runs sram_stand_b and
+       sram_four_b).
+   * - delay_read_after_write
+     - The read follows the write in the next cycle.
+     - workload_wide, design_fast.json
+     - ``access_spacing`` of u_delay0 fails at 44,270 ns, at the edge of
+       the first read (run sram_faults).
+
+The sign-off's bench check at 144 MHz with delay_read_early_unchecked
+planted failed 10 of its 12 runs on their packets. Only workload_prec and
+reset_handshake passed (run sram_so_fault_b). At 120 MHz the same fault
+passes workload_wide in both simulators (runs sram_fault_b_120 and
+sram_four_b), because the word is valid 7.4 ns after the read edge, before
+the next edge at 8.333 ns. A load at the first edge is correct in timing at
+that grade, so no run at 8.333 ns can tell it from the right schedule.
+
+delay_read_early_unchecked is caught by its packets alone. Any other SRAM
+read that loads at the first edge fails the same run at 144 MHz, so the
+fault's run says something about the delay line only while every other
+single-port SRAM read loads at its second edge.
+
 Biquad schedule and lane clear
 ------------------------------
 
