@@ -1109,3 +1109,73 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      -
      - grade_2_1.rst
+   * - sram_1
+     - c2ab10e
+     - synthesis at 6.944 ns before the two-cycle read: SRAM reads −0.209 ns (delay line) and −0.173 ns (sine table), ideal clocks
+     -
+     -
+     -
+     -
+     -
+     - 31,885 cells
+     - reads_2_1.rst
+   * - sram_2
+     - d148e40
+     - synthesis at 6.944 ns of the wrappers' simulated output timing: netlist byte for byte that of sram_1
+     -
+     -
+     -
+     -
+     -
+     - 31,885 cells
+     - reads_2_1.rst
+   * - sram_3
+     - ded1b6c
+     - synthesis at 6.944 ns with the two-cycle read and the multicycles: SRAM reads +6.735 and +6.771 ns at the second edge, hold +6.002 ns at the read edge; equivalence proved (sram_eq)
+     -
+     -
+     -
+     -
+     -
+     - 32,057 cells
+     - reads_2_1.rst
+   * - sram_trial
+     - ded1b6c
+     - make grade-trial: global routes at 6.944 ns, every class meets at both grades, delay line read +6.374 ns; early sign-off PASS at 144 MHz (sram_trial_early) and 120 MHz (sram_early_120) in lock, constrained, exceptions, sdc
+     - +0.712 (144 MHz), +1.157 (120 MHz), global routes' estimate
+     - 0
+     - +0.100 (the flow's own, with its margins)
+     - 0 at both global routes
+     -
+     -
+     - reads_2_1.rst
+   * - sram_so_120, sram_bench_fast
+     - ded1b6c
+     - signoff/pce.toml --only design,bench,coverage: bench 16 of 18, config and queue_full fail on u_sine's access_spacing until the phase unit's two-cycle table read; tb/run_bench.py at 6.944 ns 2 of 12, the rest stop on table_gate_open
+     -
+     -
+     -
+     -
+     -
+     -
+     - reads_2_1.rst
+   * - sram_so_fast_s, sram_so_120_s, sram_mut_s
+     - ded1b6c, table wrapper of c2ab10e
+     - stand-in for the delay line alone: both configurations --only design,bench,coverage pass (bench 18 of 18, coverage lines 100%, branches 91.3%), four-state 12 of 12 at both grades; mutants 28 of 30 and 18 of 20, none surviving in the delay line or the wrappers
+     -
+     -
+     -
+     -
+     -
+     -
+     - reads_2_1.rst
+   * - sram_faults, sram_so_fault_b
+     - 5415803
+     - planted faults at 6.944 ns: delay_read_early and delay_read_after_write caught, delay_read_early_unchecked missed in this tree and caught in the stand-in (sign-off bench 8 of 18); passes at 8.333 ns (sram_fault_b_120)
+     -
+     -
+     -
+     -
+     -
+     -
+     - reads_2_1.rst
