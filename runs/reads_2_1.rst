@@ -204,6 +204,11 @@ Planted faults
      - delay_read_early_unchecked with design.json
      - MISSED, every run passed, as expected at 8.333 ns
 
+Without their ``timescale`` lines, the wrappers took 1 ns from the file
+read before them (``tb/cell_models.sv``) in the two-state build, and the
+stand-in with delay_read_early_unchecked failed the same way (run
+sram_unit). The lines keep the unit whatever the order of the files.
+
 The phase unit's ``table_gate_open`` fails in this tree at 6.944 ns because
 the table's wrapper now shows the invalid word after the read edge, which
 is the gate rule's conflict that the delay line's ``read_capture`` resolves.
@@ -243,6 +248,9 @@ What was not checked or failed
   route, extraction or sign-off timing was run.
 - The early sign-off's figure ``multicycles`` reads 3 at both grades, and
   what it counts was not traced.
+- Gate-level runs were not made. Their netlists hold no wrapper model, so
+  an early capture passes there at every period, and only the RTL runs and
+  the timing with its multicycle see it.
 - The equivalence check of run sram_eq (``make equivalence`` on run
   sram_3's netlist, 21 s) proved the netlist equal to the RTL, which
   includes the wrappers' model as synthesis reads it. It says nothing of the
