@@ -154,6 +154,12 @@ line and its wrappers alone.
      - ``signoff run signoff/pce.toml --only design,bench,coverage``
      - design 14 of 14, bench 16 of 18, config and queue_full fail on
        u_sine's ``access_spacing``; coverage stops on config
+   * - sram_so_fast
+     - ``signoff run signoff/pce_fast.toml --only design,bench,coverage``
+     - design 14 of 14, including the rules on system tasks and tool
+       switches in RTL; bench 7 of 18, 10 runs stop on the phase unit's
+       ``table_gate_open`` and no run that ends reaches scan_clk; coverage
+       stops on workload_wide
    * - sram_bench_120, sram_bench_fast
      - ``tb/run_bench.py`` at 8.333 and 6.944 ns
      - 10 of 12 at 8.333 ns (config and queue_full as above), 2 of 12 at
