@@ -237,8 +237,8 @@ request_return without its reset). The stand-in's table wrapper is release
 What was not checked or failed
 ------------------------------
 
-- This tree fails config and queue_full at both grades and every measuring
-  run at 144 MHz until the phase unit's two-cycle table read is in. The
+- This tree fails config and queue_full at 120 MHz and 10 of the 12 runs
+  at 144 MHz until the phase unit's two-cycle table read is in. The
   stand-in runs show the delay line without that change, not the merged
   tree.
 - delay_read_early_unchecked misses in this tree (above), and is caught
