@@ -435,7 +435,9 @@ interface allows shows them at the ports:
   Its output changes only after the edge of a read, and the pin flops load
   only at the edge after the frame's own read, where they still take that
   read's data. The next frame's read replaces the extra data before the pin
-  flops load again.
+  flops load again. With the two-cycle read the pin flops load two edges
+  after the frame's read, after an extra read of the write pointer's slot,
+  and resets_core catches the mutant on its packets (run sram_mut_s).
 
 A run that is not kept put core resets at 154 points, one core cycle apart,
 into 32-word reads of the sine table, each followed by two new reads. It
