@@ -58,11 +58,13 @@ module pce_phase
   logic                   round_up;
   logic                   rounding;
   logic                   table_read;
+  logic                   table_wait;
   logic                   table_return;
   logic                   table_ready;
   logic                   request_taken;
   logic                   request_serve;
   logic                   request_access;
+  logic                   request_wait;
   logic                   request_return;
   logic [31:0]            table_word;
   logic                   step_clk;
@@ -123,35 +125,46 @@ module pce_phase
     if (!rst_n) begin
       rounding <= 1'b0;
       table_read <= 1'b0;
+      table_wait <= 1'b0;
       table_return <= 1'b0;
       table_ready <= 1'b0;
       issue_valid <= 1'b0;
     end else begin
       rounding <= stepping;
       table_read <= rounding;
-      table_return <= table_read;
+      table_wait <= table_read;
+      table_return <= table_wait;
       table_ready <= table_return;
       issue_valid <= table_ready;
     end
   end
 
-  // Take a request once, in a cycle that the sample read leaves free, and
-  // take the next only after the requester has dropped this one.
-  assign request_serve = sine_request & ~request_taken & ~rounding;
+  // Serve a request only where its access, one cycle later, keeps a free
+  // cycle on each side of the sample's access, which comes two cycles after
+  // stepping. The macro has no minimum cycle time in its timing views while
+  // a read takes most of the 144 MHz period. Take a request once, and the
+  // next only after the requester has dropped this one.
+  assign request_serve = sine_request & ~request_taken & ~stepping & ~rounding & ~table_read;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_taken <= 1'b0;
       request_access <= 1'b0;
+      request_wait <= 1'b0;
       request_return <= 1'b0;
       sine_done <= 1'b0;
     end else begin
       request_taken <= sine_request & (request_taken | request_serve);
       request_access <= request_serve;
-      request_return <= request_access;
+      request_wait <= request_access;
+      request_return <= request_wait;
       sine_done <= request_return;
     end
   end
+
+  // assert a free cycle around each sample access
+  request_spacing : assert property (@(posedge clk) disable iff (!rst_n)
+    request_access |-> !($past(table_read) || table_read || rounding));
 
   // drive the table port
   always_ff @(posedge clk or negedge rst_n) begin
@@ -187,9 +200,10 @@ module pce_phase
       || (request_serve && {memory_address, memory_write_data} != {sine_request_address, sine_request_data})
       |-> memory_load);
 
-  // Register the read data only in the cycle after a read. The macro holds
-  // its output until the next read, and a write leaves it alone because REN
-  // is low. A configuration read returns through these flops as well.
+  // Register the read data at the second edge after a read, never the first.
+  // The macro holds its output until the next read, and a write leaves it
+  // alone because REN is low. A configuration read returns through these
+  // flops as well.
   assign table_load = table_return | request_return;
 
   pce_clock_gate u_table_gate (
@@ -203,8 +217,12 @@ module pce_phase
     table_word <= memory_read_data;
   end
 
-  table_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
-    memory_read_data != table_word |-> table_load);
+  // The read word ends a two-cycle path, so its gate stays shut in the cycle
+  // after a read although the macro's output has changed by then. The capture
+  // check takes the place of the rule that a gate is open whenever its
+  // register's next value differs.
+  table_capture : assert property (@(posedge clk) disable iff (!rst_n)
+    table_load ? !$past(memory_enable && !memory_write) : !$past(memory_enable && !memory_write, 2));
 
   assign sine_done_data = table_word;
 
@@ -279,13 +297,13 @@ module pce_phase
   assert property (@(posedge clk) stepping && !mark_start |-> !divider_busy);
 
   // assert one sample at a time
-  assert property (@(posedge clk) delayed_valid |-> !(rounding || table_read || table_return || table_ready));
+  assert property (@(posedge clk) delayed_valid |-> !(rounding || table_read || table_wait || table_return || table_ready));
 
   // assert stable marks until issue
-  assert property (@(posedge clk) rounding || table_read || table_return || table_ready |->
+  assert property (@(posedge clk) rounding || table_read || table_wait || table_return || table_ready |->
     $stable({mark_start, mark_report, mark_timeout, mark_discontinuity, mark_mode}));
 
-  assert property (@(posedge clk) rounding || table_read || table_return || table_ready |->
+  assert property (@(posedge clk) rounding || table_read || table_wait || table_return || table_ready |->
     $stable({mark_closed_length, mark_closed_reference, mark_reference}));
 
   // assert the issue spacing
