@@ -51,6 +51,14 @@ module pce_phase
   logic [8:0]             quotient;
   logic [LENGTH_BITS-1:0] remainder;
   logic [LENGTH_BITS:0]   reference;
+  logic [8:0]             quotient_added;
+  logic [8:0]             quotient_carried;
+  logic [LENGTH_BITS:0]   remainder_added;
+  logic                   divider_moved;
+  logic                   sum_load;
+  logic                   sum_clk;
+  logic [8:0]             quotient_sum;
+  logic [8:0]             quotient_carry;
   logic [LENGTH_BITS:0]   remainder_sum;
   logic [LENGTH_BITS:0]   remainder_less;
   logic                   remainder_wraps;
@@ -90,9 +98,51 @@ module pce_phase
     .remainder(step_remainder)
   );
 
+  // Add the step ahead of the next sample, in the cycle after the quotient,
+  // the remainder or the step values change, so that the step cycle itself
+  // only compares with the reference and picks. At the 12-cycle frame
+  // spacing the divider's last change lands one cycle before the second
+  // sample of a period, which leaves exactly that cycle for this add.
+  assign quotient_added = quotient + step_quotient;
+  assign quotient_carried = quotient_added + 9'd1;
+  assign remainder_added = {1'b0, remainder} + (LENGTH_BITS + 1)'(step_remainder);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divider_moved <= 1'b0;
+    end else begin
+      divider_moved <= divider_busy;
+    end
+  end
+
+  assign sum_load = rounding | divider_moved;
+
+  pce_clock_gate u_sum_gate (
+    .clk(clk),
+    .enable(sum_load),
+    .test_enable(scan_en),
+    .gated_clk(sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    if (sum_load) begin
+      quotient_sum <= quotient_added;
+      quotient_carry <= quotient_carried;
+      remainder_sum <= remainder_added;
+    end
+  end
+
+  // These flops hold no reset, so the gate is checked against a change of
+  // the sums' inputs rather than against the flops themselves.
+  sum_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
+    !$stable({quotient, remainder, step_quotient, step_remainder}) |-> sum_load);
+
+  step_sums_current : assert property (@(posedge clk) disable iff (!rst_n)
+    stepping && !mark_start
+      |-> {quotient_sum, quotient_carry, remainder_sum} == {quotient_added, quotient_carried, remainder_added});
+
   // step quotient and remainder
   assign reference = {1'b0, mark_reference};
-  assign remainder_sum = {1'b0, remainder} + (LENGTH_BITS + 1)'(step_remainder);
   assign remainder_less = remainder_sum - reference;
   assign remainder_wraps = remainder_sum >= reference;
 
@@ -108,7 +158,7 @@ module pce_phase
       quotient <= '0;
       remainder <= '0;
     end else if (stepping) begin
-      quotient <= quotient + step_quotient + 9'(remainder_wraps);
+      quotient <= remainder_wraps ? quotient_carry : quotient_sum;
       remainder <= remainder_wraps ? remainder_less[LENGTH_BITS-1:0] : remainder_sum[LENGTH_BITS-1:0];
     end
   end
