@@ -137,6 +137,7 @@ module pce_phase
   sum_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
     !$stable({quotient, remainder, step_quotient, step_remainder}) |-> sum_load);
 
+  // assert the sums current at each step
   step_sums_current : assert property (@(posedge clk) disable iff (!rst_n)
     stepping && !mark_start
       |-> {quotient_sum, quotient_carry, remainder_sum} == {quotient_added, quotient_carried, remainder_added});
