@@ -464,7 +464,7 @@ is the cycle in which frame_take is 1.
      - reads frame (write pointer − D) in cycle 2, loads it into the flops at
        the SRAM pins at the end of cycle 4 and strobes ``delayed_valid`` in
        cycle 5
-   * - 5 to 10
+   * - 5 to 11 (``delayed_valid`` to ``delayed_valid`` + 6)
      - phase
      - steps the table index, reads the sine table, strobes ``issue_valid``
    * - issue to issue + 12
@@ -696,10 +696,69 @@ equal rounds to the even quotient. The step values are found at each period
 start by a restoring divider that finishes before the period's second sample.
 The index therefore never drifts from the exact value.
 
-The sine table SRAM is read once per measured sample at a fixed cycle of the
-schedule. Configuration writes and reads of the table use the other cycles,
-through a request and done handshake with the configuration unit. Read data
-goes into flops at the SRAM pins.
+The step is cut in two register stages. The quotient plus the step quotient,
+the same plus one, and the remainder plus the step remainder are registered
+ahead of each sample, in the cycle after the quotient, the remainder or the
+divider's outputs change. The step cycle then only compares the remainder sum
+with L, subtracts L where the sum reaches it, and picks one of the two
+quotient sums. The divider's outputs are final 11 cycles after a period's
+first step, and the sums load in that cycle, so they are ready for the second
+sample, which comes 12 cycles after the first at the earliest.
+
+Each measured sample passes through the unit in these cycles, counted from
+the cycle s in which ``delayed_valid`` is 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - strobe
+     - work
+   * - s
+     - stepping
+     - quotient and remainder step from the registered sums
+   * - s + 1
+     - rounding
+     - the index is rounded into the table address, and the sums reload
+   * - s + 2
+     - table_read
+     - the sine table is read at the edge that ends this cycle
+   * - s + 3
+     - table_wait
+     - the read word's gate stays shut while the SRAM's output settles
+   * - s + 4
+     - table_return
+     - the read word loads at the edge that ends this cycle
+   * - s + 5
+     - table_ready
+     - the issue registers load
+   * - s + 6
+     - issue_valid
+     - the lanes take the sample
+
+The sine table SRAM is read once per measured sample. Its read word loads at
+the second edge after the read, never the first, because the SRAM's access
+at the slow corner takes most of a 144 MHz cycle. Configuration reads and
+writes of the table come through a request and done handshake with the
+configuration unit and return through the same read word. A request served
+in cycle x accesses the table in cycle x + 1, its word loads at the end of
+x + 3, and ``sine_done`` is 1 in x + 4, for a write as well.
+
+The table is never accessed in the cycle after one of its accesses, because
+the SRAM's timing views give no minimum cycle time. A sample accesses the
+table in s + 2, so a request may not be served in s, s + 1 or s + 2, and
+the unit serves it only in a cycle in which stepping, rounding and
+table_read are all 0. A request waits at most three cycles for that. It is
+taken once, and the next only after the configuration unit has dropped
+``sine_request``, so consecutive configuration accesses are at least six
+cycles apart. Read data goes into flops at the SRAM pins.
+
+The rule of Clock gating that a gate is open whenever its register's next
+value differs does not hold for the read word, because the SRAM's output
+changes a cycle before the word loads. Its gate must be shut in the cycle
+after every read and open in the next, and that is what is asserted. The
+step sums have no reset, so their gate is asserted open in the cycle after
+any of their inputs changes.
 
 Lanes
 -----
@@ -1336,9 +1395,12 @@ which stop too, and the gates' own power.
      - 0.275
 
 The 79 gates drive 3,149 flops, and the expected saving is about 14.5 mW in
-WIDE and 10.5 mW in PREC before the tree's share. The load fractions of the
-running bank and the detector's period state are high because their enables
-hold while RUN is 0, for the first 51 us of the workload.
+WIDE and 10.5 mW in PREC before the tree's share. Release 2.1 adds an 80th
+gate in the phase unit, for the 40 flops of the step sums, with the enable
+``rounding | divider_moved``, where divider_moved is the divider's busy flag
+one cycle late. Its load fraction and saving have not been measured. The load
+fractions of the running bank and the detector's period state are high because
+their enables hold while RUN is 0, for the first 51 us of the workload.
 
 Every gate is a node of the core tree, or of the fabric tree for the queue's
 read data, and the tree builder buffers its output to its flops. Placement

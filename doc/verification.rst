@@ -556,6 +556,65 @@ read that loads at the first edge fails the same run at 144 MHz, so the
 fault's run says something about the delay line only while every other
 single-port SRAM read loads at its second edge.
 
+Sine table access and the phase step
+------------------------------------
+
+The phase unit reads the sine table over two cycles and steps the table
+index over two register stages (pce specification, Phase and sine). Four
+assertions beside the table and the step run in every testbench run. Each
+was seen to fail on a fault planted by a patch in ``tests/faults``, with
+``make fault-runs`` at 6.944 ns (run phase_faults):
+
+.. list-table::
+   :header-rows: 1
+
+   * - assertion
+     - states
+     - planted fault
+     - failing run
+   * - table_capture
+     - the read word's gate is shut in the cycle after every read of the
+       table and open in the next
+     - the read word loads at the first edge after a read
+     - config
+   * - request_spacing
+     - a configuration access has no sample access in the cycle before or
+       after it
+     - a request is held back only in the rounding cycle, as in release 2.0
+     - queue_full
+   * - step_sums_current
+     - at every step within a period the registered sums equal the sums of
+       the present quotient, remainder and step values
+     - the sums load after a step but not after the divider's changes
+     - workload_wide
+   * - sum_gate_open
+     - the sums' gate is open in the cycle after any of their inputs changes
+     - the gate opens on the divider's last change only
+     - workload_wide
+
+The SRAM wrapper gives the table's output a simulated hold of 2.0 ns and an
+access time of 7.4 ns, with the inverted word in between in the two-state
+runs. With the capture assertion taken out, the same early load therefore
+fails workload_wide at 6.944 ns (packet 2, word 13: expected 0025d364,
+seen ffda2c9b). At 8.333 ns it passes config and workload_wide, because the
+word is valid 7.4 ns after the read, so at the 120 MHz grade only the
+capture assertion catches an early load.
+
+With release 2.0's serving rule, none of the 2,162 table requests of the
+config run came within a cycle of a sample's access (counted by a print in a
+copy of the unit), and queue_full brought the first at 76,025 ns. The fault
+entry for the spacing uses queue_full for that reason.
+
+The mutant check at the default draw caught 28 of 30 over all modules and 18
+of 20 in control logic with the phase unit's change and the delay line's
+two-cycle read (run phase_mutants). Both survivors take a reset away from a
+phase unit flop that the core reset clears through its own logic within a
+few edges: ``request_return``, as in release 2.0 (below), and the divider's
+``count``, which counts down to 0 within 15 edges because no period starts
+during a reset. No run that the interface allows shows either. The draw took
+one mutant of the new logic (``table_wait`` stuck at 1, caught by
+resets_both) and none in the step sums.
+
 Biquad schedule and lane clear
 ------------------------------
 
