@@ -1179,3 +1179,73 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      -
      - reads_2_1.rst
+   * - phase_synth_0, phase_synth_1
+     - c2ab10e, 101aed2
+     - synthesis timing at 6.944 ns before and after the phase unit's two-cycle table read and step cut, table read at one period
+     - -0.173 (sine table read, both); phase step +1.101 before, +1.566 after
+     -
+     -
+     -
+     -
+     - 632,864 and 637,376 (cells at synthesis)
+     - phase_2_1.rst
+   * - phase_synth_base, phase_synth_integ
+     - c2ab10e and 7446ea9, each with the SRAM reads' multicycle; the second with the delay line's two-cycle read
+     - the same with two periods on the single-port SRAM reads
+     - sine table read +6.771 (both); phase step +1.473 before, +2.016 after
+     -
+     -
+     -
+     -
+     -
+     - phase_2_1.rst
+   * - phase_fast, phase_120
+     - 101aed2
+     - signoff/pce_fast.toml and signoff/pce.toml --only design,bench,coverage: 14 of 14, 18 of 18, 3 of 3 at both grades, branches 91.1%
+     -
+     -
+     -
+     -
+     -
+     -
+     - phase_2_1.rst
+   * - phase_fast_integ, phase_120_integ
+     - 7446ea9 with the delay line's two-cycle read
+     - the same configurations with the wrappers' output model and both two-cycle reads: pass at both grades, branches 91.2%
+     -
+     -
+     -
+     -
+     -
+     -
+     - phase_2_1.rst
+   * - phase_faults_1, phase_faults
+     - 101aed2; 23e8411 with the delay line's two-cycle read
+     - planted faults of the phase unit at 6.944 ns: 4 of 4, then 6 of 6 with the wrappers' output model and access spacing
+     -
+     -
+     -
+     -
+     -
+     -
+     - phase_2_1.rst
+   * - phase_mutants
+     - 7446ea9 with the delay line's two-cycle read
+     - mutants at the default draw, 120 MHz configuration: 28 of 30 and 18 of 20; survivors the reset of u_phase.request_return and of the divider's count
+     -
+     -
+     -
+     -
+     -
+     -
+     - phase_2_1.rst
+   * - phase_grade
+     - 0f7dec5 with the delay line's two-cycle read and the SRAM reads' multicycle
+     - make grade-trial: the 144 MHz grade through the global routes and their repairs with release 2.0's floorplan, timed by class; sine table read +6.489, phase +1.129 at 144 MHz
+     - +0.493 (144 MHz), +1.068 (120 MHz), global routes' estimate
+     - 0
+     - +0.098 (the flow's own, with its margins)
+     - 0
+     -
+     -
+     - phase_2_1.rst
