@@ -603,7 +603,9 @@ capture assertion catches an early load.
 With release 2.0's serving rule, none of the 2,162 table requests of the
 config run came within a cycle of a sample's access (counted by a print in a
 copy of the unit), and queue_full brought the first at 76,025 ns. The fault
-entry for the spacing uses queue_full for that reason.
+entry for the spacing uses queue_full for that reason. With request_spacing
+taken out as well, the table wrapper's own access-spacing assertion fails
+queue_full at 74,497 ns.
 
 The mutant check at the default draw caught 28 of 30 over all modules and 18
 of 20 in control logic with the phase unit's change and the delay line's
