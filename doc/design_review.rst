@@ -17,7 +17,8 @@ records. Findings G1 to G5 come from a reading of the plan of release 2.0,
 which takes that change into the sources and lays out a new base, with the
 project's sources and records. Findings H1 and H2 come from a reading of the
 plan of release 2.1, which adds a 144 MHz grade on one new layout, with the
-sign-off's rules and release 2.0's records.
+sign-off's rules and release 2.0's records. Findings H3 to H7 come from a
+reading of the plan that follows release 2.1's timing trial at 144 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -573,3 +574,68 @@ sign-off's rules and release 2.0's records.
        stimulus and expected word of release 2.0's twelve runs and four clock
        gate runs equal but 144 ID words, and a planted word fails it (run
        compare_2_1). Both in ``runs/grade_2_1.rst``.
+   * - H3
+     - high
+     - The frame is taken in cycle t, written at edge t and read at edge t+1,
+       and release 2.0's gate loads read_low at edge t+2. With only a
+       multicycle of setup 2 and an access assertion added, timing checks a
+       capture at t+3, the access assertion passes (the next access comes at
+       t+12), and every RTL and gate-level run passes, because the SRAM's
+       model updates A_DOUT at the edge with no delay. In silicon at 144 MHz
+       the capture at t+2 misses by about 0.25 ns.
+     - The capture itself is asserted (the read gate shut in the cycle after
+       a read and open in the next), and the single-port wrappers' simulated
+       output holds the old word for 2.0 ns and then shows no valid word (X,
+       or the inverted word in two-state runs) until 7.4 ns, so that an early
+       capture fails the locked runs at 144 MHz. No SRAM is accessed in the
+       cycle after any of its accesses (``access_spacing`` in each wrapper).
+     - ``read_capture``, ``table_capture`` and ``access_spacing`` in every
+       testbench run, each seen to fail on a planted early capture or
+       back-to-back access, and an early capture with the assertion taken out
+       failing the locked runs on their packets at 6.944 ns (runs sram_faults,
+       sram_so_fault_b, phase_faults, int_faults).
+   * - H4
+     - high
+     - With the biquad's five products on a two-cycle schedule, y1 loads at
+       edge t+13 and the crossing is visible from t+15, while the next frame's
+       step reads it at t+13, so every WIDE period closes a frame late.
+     - No multicycle on the biquad. Its product leaves the first stage in
+       carry-save form and the total is added in two halves, so the crossing
+       loads at edge t+11, and ``crossing_in_time`` asserts it by t+12.
+     - The locked WIDE runs at both grades, and the planted late crossing
+       caught by ``crossing_in_time`` (runs lanes_faults, int_faults).
+   * - H5
+     - medium
+     - Release 1.2's rule (a gate open whenever its register's next value
+       differs) fires on every frame whose word changes once the read flops
+       load at the second edge, since A_DOUT has already changed at the first.
+       Opening the gate in both cycles silences it but adds H3's early
+       capture.
+     - At the ends of the two-cycle reads the capture assertions replace that
+       rule (``read_gate_open`` and ``table_gate_open`` are gone).
+     - The delay line's and phase unit's capture assertions in every testbench
+       run (runs int_fast, int_120). The gate count and power come with the
+       layout's record.
+   * - H6
+     - medium
+     - On release 2.0's layout the word gate read +2.028 ns on the global
+       routes' estimate and +1.702 ns at sign-off, so a build whose worst word
+       gate reads +0.25 ns at global route passes a +0.2 ns rule and signs off
+       near -0.08 ns.
+     - Detailed routing starts only at +0.2 ns for every register class and
+       +0.4 ns for every clock gate enable at 144 MHz on the global routes'
+       estimate.
+     - The class table at global route before each detailed route
+       (``make grade-trial``; runs/floorplan_2_1.rst).
+   * - H7
+     - medium
+     - At 144 MHz every phase of clk_wide is 3.472 ns, below the requirement's
+       4.17 ns, so a 3.47 ns bar would read as the requirement relaxed.
+     - The requirement's 4.17 ns is the 120 MHz grade's bar, met by that grade
+       on the same layout, and the fast grade is judged at its own half
+       period. The specification, the verification notes and the 144 MHz
+       switching record say that this bar is the grade's.
+     - The switching record and clock-switch check of each grade, which take
+       the grade as a parameter (runs gradechk_sw120, gradechk_sw144 and
+       gradechk_clock_120/144 on release 2.0's layout). Release 2.1's records
+       come with its layout.
