@@ -16,7 +16,7 @@ DIE_HEIGHT = 1292.76
 CORE_MARGIN_X = 10.56
 CORE_MARGIN_Y = 11.34
 WEST_BAND = 150.0
-CHANNEL = 120.0
+CHANNELS = {("u_delay0", "u_delay1"): 150.0, ("u_queue0", "u_queue1"): 120.0}
 CHANNEL_SPREAD = 10.0
 CHAINS = 8
 CHAIN_SPREAD = 0.15
@@ -150,7 +150,8 @@ def settings():
 def check_settings(values):
     faults = []
     expect = {"die_width": DIE_WIDTH, "die_height": DIE_HEIGHT, "core_margin_x": CORE_MARGIN_X,
-              "core_margin_y": CORE_MARGIN_Y, "west_band_width": WEST_BAND, "macro_channel": CHANNEL,
+              "core_margin_y": CORE_MARGIN_Y, "west_band_width": WEST_BAND,
+              "delay_channel": CHANNELS[("u_delay0", "u_delay1")], "macro_channel": CHANNELS[("u_queue0", "u_queue1")],
               "scan_chains": CHAINS}
     for key, want in expect.items():
         if key not in values or abs(float(values[key]) - want) > 1e-9:
@@ -216,10 +217,10 @@ def check_macros(layout, values, legal=True):
     for prefix in ("u_delay2", "u_sine"):
         if box[prefix][1] - y0 > ROW_HEIGHT:
             faults.append("macro %s does not sit on the south edge" % prefix)
-    for upper, lower in (("u_delay0", "u_delay1"), ("u_queue0", "u_queue1")):
+    for (upper, lower), want in CHANNELS.items():
         channel = box[upper][1] - box[lower][3]
-        if abs(channel - CHANNEL) > CHANNEL_SPREAD:
-            faults.append("channel between %s and %s is %.1f um, not about %.0f" % (upper, lower, channel, CHANNEL))
+        if abs(channel - want) > CHANNEL_SPREAD:
+            faults.append("channel between %s and %s is %.1f um, not about %.0f" % (upper, lower, channel, want))
     for prefix in ("u_delay0", "u_delay1", "u_delay2"):
         if box[prefix][0] < x0 + WEST_BAND or box[prefix][0] > mid:
             faults.append("macro %s is not in the west half beside the capture band" % prefix)

@@ -62,7 +62,7 @@ set queue1 [macro_named u_queue1.*]
 set delay_x [expr {$core_x0 + $west_band_width + $macro_halo}]
 set delay0_y [expr {$core_y1 - [macro_height $delay0]}]
 put_macro $delay0 $delay_x $delay0_y R0
-set delay1_y [expr {$delay0_y - $macro_channel - [macro_height $delay1]}]
+set delay1_y [expr {$delay0_y - $delay_channel - [macro_height $delay1]}]
 put_macro $delay1 $delay_x $delay1_y MX
 
 # queue in the north-east, clear of the packer and parser by the east pins

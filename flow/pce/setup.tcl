@@ -22,11 +22,19 @@ set west_band_width 150.0
 set east_band_width 100.0
 set macro_halo 10.0
 set macro_channel 120.0
+# The channel between u_delay0 and u_delay1 carries the capture band's write data in and the read data
+# out, and at 120 um both its mouths ended a track over after the first global route or the repairs.
+set delay_channel 150.0
 # Keep cells out from under u_delay1's south-east corner, 25 um west of its east edge and 50 um below its
 # south edge. Routes between the channel and the cells under u_delay1 turn there, across the via stacks of
 # the TopMetal1 strap at its east edge, and overflowed the pin-access share without this room.
 set corner_keepout_west 25.0
 set corner_keepout_south 50.0
+# Half density east of that corner, from its halo 50 um east and 30 um either side of its south edge. With
+# u_delay1 30 um lower the routes round the corner met there, at 100 to 103% of what detailed routing can
+# fill (run floor_d).
+set corner_half_east 50.0
+set corner_half_y 30.0
 # Half density over the channel's west mouth at u_delay1's north-west corner: 40 um west of its halo to
 # 60 um east of its west edge, and 20 um below to 40 um above its north edge.
 set mouth_keepout_west 40.0
@@ -34,6 +42,11 @@ set mouth_keepout_east 60.0
 set mouth_keepout_south 20.0
 set mouth_keepout_north 40.0
 set mouth_density 50
+# The same half density over the channel's east mouth at u_delay1's north-east corner: 60 um west of its
+# east edge to 40 um east of its halo, and 20 um below to 40 um above its north edge. The read data leave
+# the channel there, and the edge at the corner overflowed by a track at the first global route.
+set east_mouth_keepout_west 60.0
+set east_mouth_keepout_east 40.0
 set south_pin_window 200.0
 set west_band_members {u_capture.* u_range.*}
 
