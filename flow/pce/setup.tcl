@@ -108,6 +108,8 @@ set spare_targets {
   hold_count u_range.g_channel[0].hold_count {0 15}
   read_low u_delay_line.read_low {0 15}
   fab_queue_data u_queue.fab_queue_data {0 15}
+  read_middle u_delay_line.read_middle {0 15}
+  accumulator u_detector.u_biquad.accumulator {0 15}
 }
 # Reach is the Manhattan distance from a spare cell's origin to the flop's origin. A target register's
 # box is at most the span wide and high together, so that a stack of clusters at its centre reaches
@@ -118,6 +120,9 @@ set spare_target_side 45.0
 # Leave a target's flops at least this many times their area free in their box.
 set spare_target_room 2.2
 set spare_target_shifts {0 -15 15 -30 30 -45 45}
+# Move read_middle's box 30 um east of its SRAM pins' centre. Centred on them, its clusters had to keep
+# 40 um from the west mouth's keep-out and reached only 12 of its bits.
+set spare_target_offsets {read_middle {30 0}}
 set spare_flop_width 18.24
 # Keep clusters this far apart, across and along the rows, so that their pins do not crowd one spot.
 set spare_gap 10.0

@@ -264,6 +264,29 @@ proc spare_free_area {spans box} {
 }
 set placeable [lindex [spare_spans $blocked] 0]
 
+# the centres of the SRAM pins that drive a register's flops, or an empty list where any flop has another
+# driver
+proc spare_sram_pins {flops} {
+  set pins {}
+  foreach inst $flops {
+    set net [[$inst findITerm D] getNet]
+    set driver {}
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+          set box [$iterm getBBox]
+          set driver [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+      }
+    }
+    if {![llength $driver]} {
+      return {}
+    }
+    lappend pins $driver
+  }
+  return $pins
+}
+
 # Hold each target register in a box round its flops' places, as wide and high together as the target
 # span, and inside the band for the band's registers. The real placement moved such registers by up to
 # 150 um from the throwaway one, which no cluster place can follow.
@@ -276,6 +299,15 @@ set target_boxes [dict create]
 dict for {register flops} $target_flops {
   set xs [lmap place [dict get $target_places $register] { lindex $place 0 }]
   set ys [lmap place [dict get $target_places $register] { lindex $place 1 }]
+
+  # Centre a register read straight from an SRAM on the SRAM's pins. The read flops must stand at their
+  # pins, and the throwaway placement put read_low 280 to 450 um east of them.
+  set pins [spare_sram_pins $flops]
+  if {[llength $pins]} {
+    set xs [lmap pin $pins { expr {[lindex $pin 0] - $flop_width / 2} }]
+    set ys [lmap pin $pins { expr {[lindex $pin 1] - $flop_height / 2} }]
+    puts "spares: $register is read from an SRAM, and its box is centred on the SRAM's pins"
+  }
   set natural_width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + $flop_width}]
   set natural_height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + $flop_height}]
   set width [expr {round(double($natural_width) * $span / ($natural_width + $natural_height))}]
@@ -283,6 +315,11 @@ dict for {register flops} $target_flops {
   set height [expr {$spare_row * round(double($span - $width) / $spare_row)}]
   set cx [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs] + $flop_width) / 2}]
   set cy [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys] + $flop_height) / 2}]
+  if {[dict exists $spare_target_offsets $register]} {
+    lassign [dict get $spare_target_offsets $register] dx dy
+    set cx [expr {$cx + [dbu $dx]}]
+    set cy [expr {$cy + [dbu $dy]}]
+  }
   set x1 [dbu $core_x1]
   if {[[lindex $flops 0] getGroup] eq [[block] findGroup west_band]} {
     set x1 $band_x1
