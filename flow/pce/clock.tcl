@@ -5,6 +5,7 @@ source flow/lib/stage.tcl
 source flow/lib/modes.tcl
 source flow/lib/scan.tcl
 source flow/lib/spares.tcl
+source flow/pce/repairs.tcl
 set_thread_count $::env(PCE_THREADS)
 
 open_stage place {slow fast}
@@ -36,7 +37,7 @@ reread_modes
 estimate_parasitics -placement
 report_modes clock tree
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_on_branches $hold_margin
 detailed_placement
 check_placement
 estimate_parasitics -placement

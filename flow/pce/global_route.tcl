@@ -1,5 +1,7 @@
 # Global routes and their repairs
 
+source flow/pce/repairs.tcl
+
 # Global routes. The router writes the congestion report only where gcell
 # edges overflow, so an old one is removed first. The route stage stops with
 # the reason where any edge overflows, the share kept for pin access included,
@@ -28,9 +30,10 @@ estimate_parasitics -global_routing
 report_modes $route_stage global
 
 # setup and hold on the global routes
+clear_fanout_trees
 repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $groute_setup_margin
+repair_hold_on_branches $hold_margin
 detailed_placement
 check_placement
 global_route_clean

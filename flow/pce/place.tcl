@@ -5,6 +5,7 @@ source flow/lib/stage.tcl
 source flow/lib/modes.tcl
 source flow/lib/scan.tcl
 source flow/lib/spares.tcl
+source flow/pce/repairs.tcl
 set_thread_count $::env(PCE_THREADS)
 
 open_stage scan
@@ -33,6 +34,8 @@ report_modes place design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
+clear_fanout_trees
+repair_design
 detailed_placement
 improve_placement
 check_placement

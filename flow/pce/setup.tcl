@@ -179,6 +179,16 @@ set clock_sink_cluster 8
 set eco_hold_margin 0.05
 set hold_margin 0.1
 set sram_hold_uncertainty 0.10
+# the buffer that gives an SRAM input its own branch, and the flops whose enable muxes take no hold cells
+# behind them
+set hold_split_buffer sg13g2_buf_1
+set hold_mux_flops {u_capture.frame_data*}
+# Setup slack that the repairs on global routes aim for. Detailed routing starts only where every register
+# path has +0.2 ns on the global routes' estimate, which read up to 0.16 ns kinder than the sign-off on
+# release 2.0's layout; aimed at 0, the repair left paths of long weak nets at +0.07 ns (run floor_c).
+set groute_setup_margin 0.2
+# flops whose fanout trees are built again before the placement's and global routes' repairs
+set rebuilt_fanout_flops {u_reset.u_mode_to_core.sync_out*}
 
 # routing: the share of each layer's tracks that global routing leaves for pin access
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
