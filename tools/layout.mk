@@ -14,12 +14,12 @@ SDC_FILES := $(wildcard $(PCE_CONSTRAINTS)/*.sdc $(PCE_CONSTRAINTS)/*.tcl)
 # inputs of each stage, held by content stamps
 STAMP_INPUTS_floorplan = $(FLOW_SETUP) $(FLOORPLAN_SCRIPTS) $(SPARE_CHECK)
 STAMP_INPUTS_scan = flow/pce/scan.tcl $(SPARE_CHECK)
-STAMP_INPUTS_place = flow/pce/place.tcl flow/pce/band.tcl flow/lib/modes.tcl $(SPARE_CHECK) $(SDC_FILES)
-STAMP_INPUTS_clock = flow/pce/clock.tcl flow/pce/gates.tcl flow/lib/modes.tcl $(SPARE_CHECK) $(SDC_FILES)
+STAMP_INPUTS_place = flow/pce/place.tcl flow/pce/band.tcl flow/pce/repairs.tcl flow/lib/modes.tcl $(SPARE_CHECK) $(SDC_FILES)
+STAMP_INPUTS_clock = flow/pce/clock.tcl flow/pce/gates.tcl flow/pce/repairs.tcl flow/lib/modes.tcl $(SPARE_CHECK) $(SDC_FILES)
 STAMP_INPUTS_final = flow/pce/final.tcl flow/lib/modes.tcl $(SPARE_CHECK) $(SDC_FILES)
 STAMP_INPUTS_check = flow/pce/check.tcl $(SDC_FILES)
-STAMP_INPUTS_groute = flow/pce/groute.tcl flow/pce/global_route.tcl flow/lib/modes.tcl $(SPARE_CHECK) $(SDC_FILES)
-STAMP_INPUTS_route = flow/pce/route.tcl flow/pce/global_route.tcl flow/pce/eco.tcl flow/pce/entry_restore.tcl flow/pce/entry_wires.tcl flow/lib/modes.tcl \
+STAMP_INPUTS_groute = flow/pce/groute.tcl flow/pce/global_route.tcl flow/pce/repairs.tcl flow/lib/modes.tcl $(SPARE_CHECK) $(SDC_FILES)
+STAMP_INPUTS_route = flow/pce/route.tcl flow/pce/global_route.tcl flow/pce/repairs.tcl flow/pce/eco.tcl flow/pce/entry_restore.tcl flow/pce/entry_wires.tcl flow/lib/modes.tcl \
   flow/pce/access.tcl flow/pce/access_check.tcl flow/lib/access.tcl $(SPARE_CHECK) $(SDC_FILES)
 
 # run one stage's script; its database, DEF and log land in the stage's folder
@@ -129,3 +129,18 @@ grade-timing: $(PCE_BUILD)/$(GRADE_STAGE)/pce.odb scripts/timing/grade_paths.tcl
 	done
 	python3 scripts/timing/grade_table.py $(GRADE_DIR) > $(GRADE_DIR)/classes.txt
 	cat $(GRADE_DIR)/classes.txt
+
+# The global route of a saved stage again, with every layer's pin-access share MOUTH_CUT higher; it fails
+# where a mouth of the channel between u_delay0 and u_delay1 overflows. MOUTH_CUT=0 repeats the stage's own
+# route: on the clock stage the first global route, and on the groute stage the one after the repairs.
+MOUTH_STAGE ?= groute
+MOUTH_CUT ?= 0.05
+MOUTH_THREADS := 4
+.PHONY: mouth-margin
+mouth-margin: $(PCE_BUILD)/$(MOUTH_STAGE)/pce.odb scripts/layout/mouth_margin.tcl
+	mkdir -p $(PCE_BUILD)/mouth
+	$(LAYOUT_ENV) PCE_THREADS=$(MOUTH_THREADS) MOUTH_STAGE=$(MOUTH_STAGE) MOUTH_CUT=$(MOUTH_CUT) \
+	  MOUTH_OUT=$(PCE_BUILD)/mouth/$(MOUTH_STAGE).$(MOUTH_CUT).rpt $(LAYPNR) -threads $(MOUTH_THREADS) -no_splash -exit \
+	  -log $(PCE_BUILD)/mouth/$(MOUTH_STAGE).$(MOUTH_CUT).log scripts/layout/mouth_margin.tcl > /dev/null \
+	  || { grep '^mouth_margin\|^Error' $(PCE_BUILD)/mouth/$(MOUTH_STAGE).$(MOUTH_CUT).log; exit 1; }
+	grep '^mouth_margin' $(PCE_BUILD)/mouth/$(MOUTH_STAGE).$(MOUTH_CUT).log
