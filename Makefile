@@ -128,13 +128,15 @@ grade-trial:
 
 # The global router's overflowing gcell edges over the placed layout, after the route stage or
 # CONGESTION_STAGE=groute. The report is the one that the stage's last global route wrote, which can list
-# edges that its last rounds cleared; where the router wrote none, the map shows no edge.
+# edges that its last rounds cleared; where the router wrote none, the map shows no edge. CONGESTION_PICTURE
+# names another file for the map, such as one under doc/.
 CONGESTION_STAGE ?= route
+CONGESTION_PICTURE ?= $(PCE_BUILD)/$(CONGESTION_STAGE)/congestion.png
 congestion-map: $(PCE_BUILD)/$(CONGESTION_STAGE)/pce.odb scripts/congestion_map.py
 	python3 scripts/congestion_map.py --def $(PCE_BUILD)/clock/pce.def \
 	  $(addprefix --lef ,$(shell tclsh flow/pce/views.tcl lef)) \
 	  $(if $(wildcard $(PCE_BUILD)/$(CONGESTION_STAGE)/congestion.rpt),--congestion $(PCE_BUILD)/$(CONGESTION_STAGE)/congestion.rpt) \
-	  --out $(PCE_BUILD)/$(CONGESTION_STAGE)/congestion.png
+	  --out $(CONGESTION_PICTURE)
 
 # register pins that several clocks reach, in every mode, one mode a session, on the synthesized and the
 # final netlist; each must be 0
