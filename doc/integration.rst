@@ -501,6 +501,13 @@ metal revision on it reads 0x5043452x (0x50434521 for the first). A release
 2.0 part reads 0x50434510 and cannot run at 144 MHz, so software and a
 tester must tell the two apart by ID.
 
+Release 2.1 keeps release 2.0's outline, pins, pin order and clock entry.
+Inside, u_delay1 stands 30 um further south, so that the channel between
+u_delay0 and u_delay1 is 150 um wide, and the spare cells serve thirteen
+target registers with 39 of their 100 clusters (pce specification,
+Floorplan and Spare cells). Neither change is visible at the block's
+boundary.
+
 The WIDE workload's power goal is 38.4 mW at 144 MHz against 32.0 mW at
 120 MHz, the same energy a frame. Release 2.0's 28.6 mW (Power) is a
 120 MHz figure, and no 144 MHz figure exists yet.

@@ -1081,9 +1081,19 @@ Data flows west to east.
   times at the mouth of the channel between u_delay0 and u_delay1, and global
   routing overflowed there.
 - Macro pins lie on the bottom edge on Metal2. u_delay0 (R0, pins south) faces
-  u_delay1 (MX, pins north) across a channel of about 120 um, and likewise
-  u_queue0 and u_queue1. u_delay2 and u_sine (MX) face north from the south
-  edge. No macro is rotated.
+  u_delay1 (MX, pins north) across a channel of about 150 um, and u_queue0
+  and u_queue1 likewise across about 120 um. u_delay2 and u_sine (MX) face
+  north from the south edge. No macro is rotated. The delay channel carries
+  the capture band's write data in at its west mouth and the read data out
+  at its east mouth, and at 120 um each mouth overflowed global routing by
+  a track at one grade or the other (runs trial_2_1 and flow_2_1a), so
+  release 2.1 moves u_delay1 30 um south.
+- Cells stand at half density over both mouths of the delay channel: from
+  40 um west of u_delay1's halo to 60 um east of its west edge, and from
+  60 um west of its east edge to 40 um east of its halo, each from 20 um
+  below to 40 um above its north edge. They stand at half density too in a
+  50 x 60 um area east of u_delay1's halo, centred on its south edge, where
+  the routes round its south-east corner meet.
 - No cell is placed in a 35 x 50 um area under u_delay1's south-east corner,
   which extends the macro's halo there. The routes between the channel
   above u_delay1 and the cells below it turn round that corner, across the
@@ -1434,7 +1444,8 @@ Spare cells
 The layout carries spare cells so that a later change of logic can be made
 in the metal layers alone. They are sized so that a clear or a load of a
 16-bit register finds every cell it needs within 100 um of the flop that
-each cell serves, for the spacing count and for one register of each unit.
+each cell serves, for the spacing count and for one register of each unit,
+two for the delay line and the detector.
 Distance is Manhattan, from the spare cell's origin to the flop's origin.
 
 Release 1.3's cluster stays as the floor of the mix: its two flops, delay
@@ -1550,6 +1561,13 @@ names allow. The places come from the flops:
    Its 16 flops are the region's members, with the buffers that the repairs
    add to them. The band's region is cut round its three targets' regions,
    because the placement check fails a cell that stands in two regions.
+#. A register that an SRAM output loads directly (read_low, read_middle and
+   fab_queue_data) takes its region round the SRAM pins of its 16 bits, not
+   round the throwaway places, because its flops must stand at those pins
+   (Delay line). The untimed placement had put read_low[15:0] 280 to 450 um
+   east of its pins. read_middle's region lies 30 um east of its pins'
+   centre, since centred there its clusters, which keep 40 um from the
+   channel's west mouth, reached only 12 of its bits.
 #. Clusters go at the region's centre until 16 bit forms and two buffers
    lie within reach of all four corners of the region, and so of any flop
    placed in it. Three clusters do it for every target. The floorplan stops
@@ -1589,12 +1607,17 @@ scan flops more than 110 um from a cluster's ties (run spares_2c).
    * - range
      - u_range.g_channel[0].hold_count
    * - delay line
-     - u_delay_line.read_low[15:0]
+     - u_delay_line.read_low[15:0], u_delay_line.read_middle[15:0]
    * - queue
      - u_queue.fab_queue_data[15:0]
+   * - detector (biquad)
+     - u_detector.u_biquad.accumulator[15:0]
 
 The detector, delay line and queue have no register of exactly 16 bits, so
-the low 16 bits of a wider one stand for them.
+the low 16 bits of a wider one stand for them. read_middle and the biquad's
+accumulator are the registers that the chooser's own rule picks for the
+delay line and the detector (``make spare-registers``), so both the
+chooser's picks and the layout's eleven earlier targets are met.
 
 No cluster lies in the clock entry's five rows across the core, in an SRAM's
 halo or within 40 um of a keep-out (the area under u_delay1's south-east
@@ -1602,8 +1625,9 @@ corner and the half-density area at the channel mouth), where routes
 already crowd. Clusters keep at least 10 um apart side by side and three
 rows apart one above the other, so that their pins do not crowd one spot.
 
-The layout holds 100 clusters (33 at the targets), 1,800 cells and
-29,212 um2 of spares, against 1,547 cells and 24,932 um2 in release 1.3.
+The layout holds 100 clusters (39 at the targets, 33 in release 2.0), 1,800
+cells and 29,212 um2 of spares, against 1,547 cells and 24,932 um2 in
+release 1.3.
 Utilization of the core, SRAMs included, is 52.08% without the spares and
 53.20% with them at the floorplan, and 59.4% and 60.6% in the final layout
 (run spares_2f). The floorplan, the placement and the final stage each
@@ -1612,6 +1636,11 @@ report every target's bits and buffers within reach in the stage's
 bits and a buffer for each, with at least 18 bit forms and three buffers
 within reach of every flop (run spares_2f). After placement every scan flop
 lies within 150 um of a cluster's ties, and 134 of 8,486 lie beyond 110 um.
+With the thirteen targets of release 2.1, every target and every register of
+the chooser's own list finds its 16 bits and two buffers within 100 um at
+the global-route stage, the least of them the biquad's accumulator with 18
+bit forms and its worst bit 52.2 um away, and 1,282 of 8,486 flops have no
+cluster within 100 um at the floorplan (run floor_2_1).
 
 The scan stage gives each spare flop a clock tree after the first global
 placement. flop_0 takes the tree of the nearest flop, and flop_1 takes the
@@ -2040,6 +2069,25 @@ The repairs before extraction, on the global routes, add 0.05 ns more for
 the estimate. The SRAMs' margin reaches the repairs as a hold uncertainty of
 0.10 ns at the SRAMs' clock pins in the layout's sessions, which replaces the
 clocks' 50 ps there; the committed constraints keep 50 ps everywhere.
+
+Hold delay goes on the branch that needs it. An SRAM input whose net also
+feeds logic gets a buffer of its own before hold is repaired, and the net
+ahead of that buffer is held while the repair runs, so the SRAM's margin is
+not paid on the other loads' setup paths. On release 2.0's floorplan at
+144 MHz, 0.84 ns of hold cells sat on the queue's write pointer ahead of
+both u_queue0's A_ADDR[0] and the retire unit's room check (run trial_2_1).
+The nets from each capture flop's enable mux to its D pin are held the same
+way, so that smp_frame's hold delay stands ahead of the mux and not on
+smp_valid's path through the enable tree. smp_valid's own hold path can
+still take delay ahead of its tree where the tree alone is too fast.
+
+Setup repair on the global routes aims at +0.2 ns, the slack that every
+register path needs there at 144 MHz before detailed routing starts, since
+on release 2.0's layout that estimate read up to 0.16 ns kinder than the
+sign-off (run base20_grade). The mode flop's fanout tree
+(u_reset.u_mode_to_core.sync_out, about 415 loads) is taken out and built
+again before the placement's and the global routes' repairs, because setup
+repair had left it behind up to 14 levels of small buffers.
 
 Cell ceiling. The plan is about 30,000 cells, and the size check counts the
 synthesized netlist, whose count follows the synthesis settings nearly as
