@@ -1249,3 +1249,53 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      -
      - phase_2_1.rst
+   * - floor_base
+     - c2ab10e
+     - make grade-trial on release 2.0's floorplan, repeated before the floorplan work: every stage line and class figure equal to trial_2_1's
+     - -0.248 (144 MHz, the SRAM reads)
+     - -13.874
+     - +0.082
+     - 1 track at the first global route (east mouth), 0 after the repairs
+     -
+     -
+     - floorplan_2_1.rst
+   * - floor_a to floor_h
+     - (working files)
+     - tries of the floorplan and flow, one set of ideas each: lane regions in four forms (overflow of 2 to 5,042 tracks, or the floorplan stopped on a spare box), the channel and mouths without lanes (floor_d, 0 overflow, 100 to 103% at u_delay1's south-east corner), and floor_f, equal to floor_2_1
+     -
+     -
+     -
+     -
+     -
+     -
+     - floorplan_2_1.rst
+   * - floor_2_1
+     - a165057
+     - release 2.1's floorplan at 144 MHz through the global routes and their repairs: delay channel 150 um, half density at both mouths and east of u_delay1's south-east corner, thirteen spare targets (11 of 11 chooser's picks and 13 of 13 targets within 100 um), read flops' regions at their SRAM pins, hold delay on its own branches, mode flop's fanout rebuilt; every register class but the SRAM reads +0.231 or more, gate enables +1.558 or more; both mouths route clean with every pin-access share 0.05 higher
+     - -0.113 (144 MHz, the delay line reads), +0.695 (120 MHz), global routes' estimate
+     - -7.787 (144 MHz), 0 (120 MHz)
+     - +0.093 (the flow's own, with its margins)
+     - 0 at both global routes
+     -
+     - 865,743 (cells at the global routes)
+     - floorplan_2_1.rst
+   * - floor_2_1_early
+     - a165057
+     - early sign-off of floor_2_1's placed design with signoff/pce_fast.toml: lock, constrained, sdc and exceptions pass, SIGNOFF PARTIAL
+     -
+     -
+     -
+     -
+     -
+     -
+     - floorplan_2_1.rst
+   * - floor_fanout
+     - (working files), trial_2_1's database
+     - the mode flop's fanout tree taken out and built again in a session on trial_2_1's global-route database: u_reset.u_mode_to_core.sync_out to cfg_max_period[11] from +0.29 to +0.91 ns on the placement estimate
+     -
+     -
+     -
+     -
+     -
+     -
+     - floorplan_2_1.rst
