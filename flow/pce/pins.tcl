@@ -1,19 +1,22 @@
 # Pin placement
 
-# names of the ports that match glob patterns
-proc port_names {patterns} {
-  set names {}
-  foreach pattern $patterns {
-    foreach port [get_ports $pattern] {
-      lappend names [get_full_name $port]
-    }
+# Put every signal pin where release 2.0's floorplan has it, so that the chip keeps the block's pin order.
+# The pin placer follows the cells, and on release 2.1's floorplan it moved 247 of the 252 pins that the
+# clock entry does not fix (run floor_2_1).
+source flow/pce/pin_places.tcl
+set placed 0
+foreach {name layer x y width height} $pin_places {
+  if {[[block] findBTerm $name] eq "NULL"} {
+    error "pins: $name is no port of the design"
   }
-  return $names
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height] -placed_status
+  incr placed
 }
 
-# samples west, links east, clocks, resets, modes and scan south between u_delay2 and u_sine
-set_io_pin_constraint -pin_names [port_names $west_pins] -region left:*
-set_io_pin_constraint -pin_names [port_names $east_pins] -region right:*
-set_io_pin_constraint -pin_names [port_names $south_pins] \
-  -region [format "bottom:%.2f-%.2f" $south_window_x0 $south_window_x1]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 20
+# every signal port must have a place now
+foreach bterm [[block] getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && ![llength [$bterm getBPins]]} {
+    error "pins: [$bterm getName] has no place in the pin list"
+  }
+}
+puts "pins: $placed pins at release 2.0's places"

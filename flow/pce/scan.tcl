@@ -280,9 +280,6 @@ buffer_tree $scan_enable_port $scan_enable_buffer $scan_enable_fanout scan_enabl
 # supplies of the new cells
 global_connect
 
-# pins again, now that the chains and the cells have places
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 20
-
 # keep the spare flops from here on, with their scan and clock pins as this stage left them
 foreach inst [instances_named spare_*_flop_*] {
   $inst setDoNotTouch 1
