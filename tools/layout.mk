@@ -7,7 +7,7 @@ LAYOUT_ENV := PCE_NETLIST=$(PCE_NETLIST) PCE_BUILD=$(PCE_BUILD) PCE_CONSTRAINTS=
 
 FLOW_SETUP := flow/pce/setup.tcl flow/pce/views.tcl flow/lib/stage.tcl
 FLOORPLAN_SCRIPTS := flow/pce/floorplan.tcl flow/pce/macros.tcl flow/pce/region.tcl flow/pce/band.tcl flow/pce/pins.tcl \
-  flow/pce/pdn.tcl flow/pce/entry.tcl flow/lib/tracks.tcl flow/pce/spares.tcl
+  flow/pce/pdn.tcl flow/pce/entry.tcl flow/lib/tracks.tcl flow/pce/spares.tcl flow/pce/pin_places.tcl
 SPARE_CHECK := flow/lib/spares.tcl flow/lib/scan.tcl
 SDC_FILES := $(wildcard $(PCE_CONSTRAINTS)/*.sdc $(PCE_CONSTRAINTS)/*.tcl)
 
