@@ -1108,6 +1108,11 @@ Data flows west to east.
   root buffer are fixed in five rows 80 um into that pin window, and the
   pins clk_prec, clk_wide and scan_clk sit on the Metal2 track under the pin
   of the stage that each enters (Glitch-free mux).
+- Every other signal pin keeps the place that it has on release 2.0's
+  floorplan, from a list that the floorplan reads (``flow/pce/pin_places.tcl``,
+  written from run floor_base's scan stage), so that the pin order stays
+  release 2.0's. The pin placer follows the cells, and on release 2.1's
+  floorplan it had moved 247 of these 252 pins (run floor_2_1).
 - Spare cell clusters are fixed over the whole core, in the channels and in
   the west band, and the revision pairs near the core's centre (Spare cells
   and revision).
@@ -1638,9 +1643,9 @@ within reach of every flop (run spares_2f). After placement every scan flop
 lies within 150 um of a cluster's ties, and 134 of 8,486 lie beyond 110 um.
 With the thirteen targets of release 2.1, every target and every register of
 the chooser's own list finds its 16 bits and two buffers within 100 um at
-the global-route stage, the least of them the biquad's accumulator with 18
-bit forms and its worst bit 52.2 um away, and 1,282 of 8,486 flops have no
-cluster within 100 um at the floorplan (run floor_2_1).
+the global-route stage, the least of them frame_data[15:0] with 18 bit
+forms and its worst bit 48.4 um away, and 1,349 of 8,486 flops have no
+cluster within 100 um at the floorplan (run floor_2_1b).
 
 The scan stage gives each spare flop a clock tree after the first global
 placement. flop_0 takes the tree of the nearest flop, and flop_1 takes the
