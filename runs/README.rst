@@ -1271,7 +1271,7 @@ record of each such run, with the reports that decided it, is in this folder.
      - floorplan_2_1.rst
    * - floor_2_1
      - a165057
-     - release 2.1's floorplan at 144 MHz through the global routes and their repairs: delay channel 150 um, half density at both mouths and east of u_delay1's south-east corner, thirteen spare targets (11 of 11 chooser's picks and 13 of 13 targets within 100 um), read flops' regions at their SRAM pins, hold delay on its own branches, mode flop's fanout rebuilt; every register class but the SRAM reads +0.231 or more, gate enables +1.558 or more; both mouths route clean with every pin-access share 0.05 higher
+     - release 2.1's floorplan at 144 MHz through the global routes and their repairs, before the pins were fixed (the pin placer moved 247 of 252 pins): delay channel 150 um, half density at both mouths and east of u_delay1's south-east corner, thirteen spare targets (11 of 11 chooser's picks and 13 of 13 targets within 100 um), read flops' regions at their SRAM pins, hold delay on its own branches, mode flop's fanout rebuilt; register classes +0.231 or more but the SRAM reads
      - -0.113 (144 MHz, the delay line reads), +0.695 (120 MHz), global routes' estimate
      - -7.787 (144 MHz), 0 (120 MHz)
      - +0.093 (the flow's own, with its margins)
@@ -1279,9 +1279,19 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      - 865,743 (cells at the global routes)
      - floorplan_2_1.rst
-   * - floor_2_1_early
-     - a165057
-     - early sign-off of floor_2_1's placed design with signoff/pce_fast.toml: lock, constrained, sdc and exceptions pass, SIGNOFF PARTIAL
+   * - floor_2_1b
+     - 1a808c9
+     - floor_2_1 with every signal pin at its place on release 2.0's floorplan: every register class but the SRAM reads +0.206 or more (lane multiplier +0.206, sample input +0.207), gate enables +0.684 or more; both delay-channel mouths route clean with every pin-access share 0.10 higher, where release 2.0's floorplan overflows at the east mouth; 11 of 11 chooser's picks and 13 of 13 targets within 100 um
+     - -0.220 (144 MHz, the delay line reads), +0.652 (120 MHz), global routes' estimate
+     - -19.266 (144 MHz), 0 (120 MHz)
+     - +0.098 (the flow's own, with its margins)
+     - 0 at both global routes
+     -
+     - 860,267 (cells at the global routes)
+     - floorplan_2_1.rst
+   * - floor_2_1b_early
+     - 1a808c9
+     - early sign-off of floor_2_1b's placed design with signoff/pce_fast.toml: lock, constrained, sdc and exceptions pass, SIGNOFF PARTIAL
      -
      -
      -

@@ -1,5 +1,5 @@
-Run floor_2_1: release 2.1's floorplan at 144 MHz, through global routing, not released
-=======================================================================================
+Run floor_2_1b: release 2.1's floorplan at 144 MHz, through global routing, not released
+========================================================================================
 
 Release 2.0's floorplan is at its capacity in the channel between u_delay0
 and u_delay1. At 144 MHz its first global route overflows by one Metal3
@@ -9,61 +9,69 @@ flow_2_1a). This floorplan widens the channel, thins the cells at its mouths,
 puts the read flops' spare regions at their SRAM pins, serves thirteen spare
 targets, and moves hold delay and a long buffer chain off three near
 register classes. It keeps release 2.0's outline (2072.64 x 1292.76 um,
-2.679 mm2, 1.603:1), pins, pin order, clock entry and RTL.
+2.679 mm2, 1.603:1), the place of every pin, the clock entry and the RTL.
 
 At 144 MHz on the global routes' estimate, every register class but the two
-SRAM reads now has at least +0.231 ns, and every clock gate enable at least
-+1.558 ns. Both global routes end with no overflow, and both mouths still
-route clean with every layer's pin-access share 0.05 higher, where release
+SRAM reads now has at least +0.206 ns, and every clock gate enable at least
++0.684 ns. Both global routes end with no overflow, and both mouths still
+route clean with every layer's pin-access share 0.10 higher, where release
 2.0's floorplan overflows at the east mouth without any change.
 
 Build
 -----
 
-Run floor_2_1 is ``make grade-trial LAYPNR_THREADS=8
-GRADE_BUILD=build/floor_2_1 GRADE_PICTURE=doc/pce_floorplan_2_1_placed.png
-CONGESTION_PICTURE=doc/pce_floorplan_2_1_congestion.png`` at commit a165057,
-from synthesis at 6.944 ns through the groute stage, its class table at both
-grades, the congestion map, the placed picture and the early sign-off (run
-floor_2_1_early). Run floor_base is the same command in build/fast at commit
-c2ab10e, with release 2.0's floorplan. Its stage lines and class
-table equal run trial_2_1's to the last digit, so the tables below name it
-trial_2_1. Runs floor_a to floor_h tried the ideas one set at a time, from
-working files that were not committed (Lanes, below). Run floor_f was built
-from the working files of floor_2_1 with the lanes' code present and no lane
-box, on four threads, and its stage lines, class table and spare figures
-equal floor_2_1's.
+Run floor_2_1b is ``make grade-trial LAYPNR_THREADS=8
+GRADE_BUILD=build/floor_2_1b`` at commit 1a808c9, from synthesis at 6.944 ns
+through the groute stage, its class table at both grades, the congestion
+map, the placed picture and the early sign-off (run floor_2_1b_early). The
+pictures in ``doc/`` were then drawn from it by ``make placed-picture`` and
+``make congestion-map`` with ``PLACED_PICTURE`` and ``CONGESTION_PICTURE``
+naming them. Run floor_2_1 is the same at commit a165057, before the pins
+were fixed: the pin placer, which follows the cells, had moved 247 of the
+252 signal pins that the clock entry does not fix, and changed the pin order
+on all three edges. Its figures are given beside floor_2_1b's where they
+show an effect of the floorplan alone.
+
+Run floor_base is the same command in build/fast at commit c2ab10e, with
+release 2.0's floorplan. Its stage lines and class table equal run
+trial_2_1's to the last digit, so the tables below name it trial_2_1, and
+its scan stage is the source of the pin list. Runs floor_a to floor_h tried
+the ideas one set at a time, from working files that were not committed
+(Lanes, below); floor_f equals floor_2_1.
 
 .. list-table:: Stage figures, ns at 144 MHz in WIDE
    :header-rows: 1
 
    * - figure
      - trial_2_1
-     - floor_2_1
+     - floor_2_1b
    * - utilization at the floorplan with spares, at the global routes
      - 53.15%, 61%
      - 53.15%, 61%
    * - cells at the global-route stage, SRAMs and spares included
      - 41,827
-     - 42,402 (102 SRAM input buffers among them)
+     - 41,714 (73 SRAM input buffers among them)
    * - flow's WIDE setup and TNS, placement
      - -0.540, -66.390
-     - -0.388, -64.185
+     - -0.392, -64.314
    * - the same, clock trees repaired
      - -0.231, -13.204
-     - -0.116, -9.577
+     - -0.191, -18.244
    * - the same, first global route
      - -0.236, -12.882
-     - -0.207, -8.617
+     - -0.218, -19.263
    * - the same, global routes repaired
      - -0.248, -13.874
-     - -0.113, -7.787
+     - -0.220, -19.266
    * - flow's own hold, global routes repaired
      - +0.082
-     - +0.093
+     - +0.098
    * - overflow, first global route and after the repairs
      - 1 track, 0
      - 0, 0
+
+The WNS and TNS are the delay line's reads alone, 153 endpoints with no
+cell between the SRAM pin and the flop.
 
 Moves and their reasons
 -----------------------
@@ -106,8 +114,16 @@ Moves and their reasons
      - The chooser's own rule picks those two for the delay line and the
        detector, and release 2.0's layout met only 9 of its 11 picks.
 
+   * - every signal pin at its place on release 2.0's floorplan, read from
+       ``flow/pce/pin_places.tcl`` (written by ``scripts/layout/pin_places.py``
+       from floor_base's scan stage), and no second pin placement in the
+       scan stage
+     - The chip keeps release 2.0's pin order. On floor_2_1's placement the
+       pin placer had moved 247 of 252 pins.
+
 No SRAM changes place otherwise, and the capture band, the west band's
-members, the pins and the clock entry stay where release 2.0 has them.
+members and the clock entry stay where release 2.0 has them. floor_2_1b's
+DEF has all 258 pins, the supplies included, equal to floor_base's.
 
 Channel mouths
 --------------
@@ -128,50 +144,60 @@ whatever its size, so it measures nothing.
      - shares raised by
      - trial_2_1
      - floor_2_1
+     - floor_2_1b
    * - first global route (clock stage)
      - 0
      - 0 / 1, 1 track
+     - 0 / 0, 0
      - 0 / 0, 0
    * - the same
      - 0.05
      - 0 / 1, 1 track
      - 0 / 0, 1 track elsewhere
+     - 0 / 0, 0
    * - the same
      - 0.10
      -
      - 2 / 0, 4 tracks
+     - 0 / 0, 0
    * - after the repairs (groute stage)
      - 0
+     - 0 / 0, 0
      - 0 / 0, 0
      - 0 / 0, 0
    * - the same
      - 0.05
      - 0 / 1, 1 track
      - 0 / 0, 0
+     - 0 / 0, 0
    * - the same
      - 0.10
      -
      - 0 / 0, 2 tracks elsewhere
+     - 0 / 0, 1 track elsewhere
 
-So both mouths keep at least 5% of every layer's tracks in hand at both
-global routes, and 10% after the repairs. The router's own summary of the
-tightest area moves off the mouths::
+On floor_2_1b both mouths keep at least 10% of every layer's tracks in hand
+at both global routes, and floor_2_1, with the pins placed for its own
+cells, kept 5% at the first. The router's own summary of the tightest area
+moves off the mouths::
 
-    trial_2_1  Tightest area (964.8, 950.4) (993.6, 979.2) um: 87% of what detailed routing can fill
-    floor_2_1  Tightest area (705.6, 691.2) (734.4, 720.0) um: 87% of what detailed routing can fill   (first)
-    floor_2_1  Tightest area (216.0, 950.4) (244.8, 979.2) um: 87% of what detailed routing can fill   (repaired)
+    trial_2_1   Tightest area (964.8, 950.4) (993.6, 979.2) um: 87% of what detailed routing can fill
+    floor_2_1b  Tightest area (979.2, 878.4) (1008.0, 907.2) um: 89% of what detailed routing can fill   (first)
+    floor_2_1b  Tightest area (979.2, 878.4) (1008.0, 907.2) um: 88% of what detailed routing can fill   (repaired)
 
-The congestion map of the groute stage (``doc/pce_floorplan_2_1_congestion.png``)
-marks no edge, since neither route overflows. The placed picture
-(``doc/pce_floorplan_2_1_placed.png``) shows the wider channel with its
-mouths thinner than in release 2.0's placement, the read flops' regions
-against the pins at the channel's west end, and more cells under u_delay1.
+That area lies east of u_delay1's east edge, 13 um below the east mouth's
+window. The congestion map of floor_2_1b's groute stage
+(``doc/pce_floorplan_2_1_congestion.png``) marks no edge, since neither
+route overflows. The placed picture (``doc/pce_floorplan_2_1_placed.png``)
+shows the wider channel with its mouths thinner than in release 2.0's
+placement, the read flops' regions against the pins at the channel's west
+end, and more cells under u_delay1.
 
 .. figure:: ../doc/pce_floorplan_2_1_placed.png
    :width: 480
-   :alt: placement of run floor_2_1, SRAMs in green, west capture band
+   :alt: placement of run floor_2_1b, SRAMs in green, west capture band
 
-   Placement of run floor_2_1.
+   Placement of run floor_2_1b.
 
 Classes at both grades
 ----------------------
@@ -185,91 +211,111 @@ The worst WIDE path of each class on the global routes' estimate
    * - class
      - trial_2_1, 144 MHz
      - floor_2_1, 144 MHz
-     - floor_2_1, 120 MHz
-     - floor_2_1's worst path
+     - floor_2_1b, 144 MHz
+     - floor_2_1b, 120 MHz
+     - floor_2_1b's worst path
    * - delay line read
      - -0.248
      - -0.113
-     - +1.235
-     - ``u_delay1.macro/A_DOUT[0]`` to ``read_middle[0]``
+     - -0.220
+     - +1.128
+     - ``u_delay0.macro/A_DOUT[14]`` to ``read_low[14]``
    * - sine table read
      - -0.043
      - +0.045
-     - +1.393
-     - ``u_sine.macro/A_DOUT[30]`` to ``table_word[30]``
+     - +0.065
+     - +1.413
+     - ``u_sine.macro/A_DOUT[20]`` to ``table_word[20]``
    * - lane multiplier
      - +0.038
      - +0.231
-     - +1.579
-     - ``g_lane[3].factor_y[1]`` to ``u_multiplier.partial_low[26]``
-   * - biquad
-     - +0.036
-     - +0.349
-     - +1.697
-     - ``operand_coefficient[6]`` to ``product_high[29]``
-   * - lane accumulate
-     - +0.123
-     - +0.312
-     - +1.660
-     - ``g_lane[0].u_multiplier.product[11]`` to ``g_slot[8].ring_value[55]``
-   * - phase
-     - +0.228
-     - +0.378
-     - +1.726
-     - ``u_detector.reference[0]`` to ``u_phase.quotient[8]``
+     - +0.206
+     - +1.554
+     - ``g_lane[0].factor_x[2]`` to ``u_multiplier.partial_high[25]``
    * - sample input
      - +0.235
      - +0.250
-     - +0.695
-     - ``smp_valid`` to ``u_capture.frame_data[135]``
-   * - configuration
-     - +0.314
-     - +0.725
-     - +2.073
-     - ``u_reset.u_mode_to_core.sync_out`` to ``u_config.cfg_max_period[2]``
+     - +0.207
+     - +0.652
+     - ``smp_valid`` to ``u_capture.frame_data[111]``
+   * - biquad
+     - +0.036
+     - +0.349
+     - +0.224
+     - +1.572
+     - ``operand_coefficient[10]`` to ``product_high[29]``
+   * - lane accumulate
+     - +0.123
+     - +0.312
+     - +0.251
+     - +1.599
+     - ``u_lanes.start_stage[3]`` to ``g_lane[3].g_slot[8].ring_value[48]``
+   * - phase
+     - +0.228
+     - +0.378
+     - +0.297
+     - +1.645
+     - ``u_phase.remainder[1]`` to ``u_phase.remainder[14]``
    * - retire
      - +0.328
      - +0.465
-     - +1.813
-     - ``u_queue.u_read_pointer_sync.sync_out[6]`` to ``u_retire.queue_write_data[32]``
-   * - word gate enable
-     - +1.904
-     - +1.558
-     - +2.906
-     - ``access_address[10]`` to ``g_word[27]`` gate
+     - +0.370
+     - +1.718
+     - ``u_queue.u_read_pointer_sync.sync_out[3]`` to ``u_retire.queue_write_data[37]``
+   * - configuration
+     - +0.314
+     - +0.725
+     - +0.486
+     - +1.834
+     - ``access_address[1]`` to ``g_word[10].word_value[13]``
    * - gate enable, every gate
      - +1.450
      - +1.573
-     - +2.921
-     - ``access_address[10]`` to the PREC bank's forward gate
+     - +0.684
+     - +2.032
+     - ``u_lanes.tap_delay[8]`` to ``g_lane[2].g_slot[7]`` retire gate
+   * - word gate enable
+     - +1.904
+     - +1.558
+     - +1.706
+     - +3.054
+     - ``u_config.index[1]`` to ``g_word[18]`` gate
    * - range output
      - +1.168
      - +1.409
-     - +1.854
+     - +1.465
+     - +1.910
      -
    * - reset recovery
      - +1.855
      - +1.116
-     - +2.464
+     - +2.005
+     - +3.353
      -
    * - WNS, TNS, failing endpoints
      - -0.248, -13.874, 185
      - -0.113, -7.787, 153
-     - +0.695, 0, 0
+     - -0.220, -19.266, 153
+     - +0.652, 0, 0
      -
 
-The two SRAM reads stay for the two-cycle read, as planned: 153 delay-line
-bits fail by up to 0.113 ns, all with no cell between the pin and the flop,
-and the sine table now meets by 0.045 ns. Every other register class has
-+0.231 ns or more and every gate enable +1.558 ns or more, so the rule for
-detailed routing (+0.2 ns and +0.4 ns) is met on this estimate apart from
-the reads. The lane multiplier (+0.231) and the sample input (+0.250) are
-the nearest. PREC, SHIFT and CAPTURE have +1.936, +2.898 and +2.898 ns.
+The two SRAM reads stay for the two-cycle read, as planned: on floor_2_1b
+the 153 delay-line bits fail by up to 0.220 ns, every one with no cell
+between the pin and the flop, so the clock arrivals alone set them, and the
+sine table meets by 0.065 ns. Every other register class has +0.206 ns or
+more and every gate enable +0.684 ns or more, so the rule for detailed
+routing (+0.2 ns for register classes and +0.4 ns for gate enables) is met
+on this estimate apart from the reads, but the lane multiplier (+0.206) and
+the sample input (+0.207) meet it by less than 0.01 ns. PREC, SHIFT and
+CAPTURE have +1.893, +2.899 and +2.899 ns. Against floor_2_1 the fixed pins
+cost 0.02 to 0.24 ns in the register classes, 0.11 ns on the delay line's
+reads and 0.89 ns at the worst gate enable, since the pins no longer follow
+the cells and the placement and trees moved with them.
 
 The three near classes
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The same three paths on both layouts (the flow's WIDE constraints at
+The same three paths on the three layouts (the flow's WIDE constraints at
 6.944 ns, global routes' estimate):
 
 .. list-table::
@@ -278,51 +324,59 @@ The same three paths on both layouts (the flow's WIDE constraints at
    * - path
      - trial_2_1
      - floor_2_1
+     - floor_2_1b
      - cause and fix
    * - ``u_reset.u_mode_to_core.sync_out`` to ``u_config.cfg_max_period``
      - +0.314
      - +0.725
+     - +1.372
      - The flop drives about 415 loads. Setup repair had left them behind
        up to 14 levels of small buffers, eight of them (1.6 ns) on this
        path. The tree is taken out and built again by the repair of slew and
        fanout before the placement's and the global routes' setup repair;
-       the path now passes five levels in 0.74 ns. In a session on
+       on floor_2_1 the path passes five levels in 0.74 ns. In a session on
        trial_2_1's database (run floor_fanout) the rebuild alone moved the
        path from +0.29 to +0.91 ns on the placement estimate.
    * - ``u_queue.write_pointer[0]`` to ``u_lanes.u_retire.sequence_number[13]``
      - +0.328
      - +1.609
+     - +0.647
      - 0.84 ns of hold cells sat on the net that feeds u_queue0's A_ADDR[0]
        and the room check. Each SRAM input whose net also feeds logic now
-       gets a buffer of its own (102 of them), and the shared nets are held
-       while hold is repaired, so that the delay goes on the SRAM's branch.
+       gets a buffer of its own (73 on floor_2_1b), and the shared nets are
+       held while hold is repaired, so that the delay goes on the SRAM's
+       branch.
    * - ``smp_valid`` to ``u_capture.frame_data``
      - +0.235
      - +0.250
+     - +0.207
      - 0.21 ns of hold buffers sat between the enable mux and the flop, on
        smp_valid's path as well as smp_frame's. The nets from each mux to
        its flop are held while hold is repaired, and smp_frame's hold delay
-       now stands ahead of the mux (worst smp_frame path +0.891 ns). The
-       repair then gave smp_valid's own hold path 0.53 ns ahead of its
-       enable tree (the port buffer became a delay cell and a buffer
-       followed it), so this class gains only 0.015 ns.
+       now stands ahead of the mux (worst smp_frame path +0.989 ns on
+       floor_2_1b). On floor_2_1b the path has no hold cell, and its 0.96 ns
+       go to smp_valid's enable tree of small buffers. On floor_2_1 the
+       repair instead gave smp_valid's own hold path 0.53 ns ahead of the
+       tree (the port buffer became a delay cell).
 
-The retire class's worst path is now the read pointer's synchronizer to the
-queue's write data (+0.465 ns, 25 cells of pointer compare and no hold
-cell), and the configuration class's worst is the same mode flop to another
-bit of cfg_max_period. The setup repair on the global routes aims at +0.2
-ns. Without that aim (run floor_c, which also had lane boxes) a
-configuration read path ended at +0.073 ns behind two NAND4s driving long
+The configuration class's worst path on floor_2_1b is a response word's
+load from the access address (+0.486 ns), and the retire class's the read
+pointer's synchronizer to the queue's write data (+0.370 ns, 25 cells of
+pointer compare and no hold cell). The setup repair on the global routes
+aims at +0.2 ns. Without that aim (run floor_c, which also had lane boxes)
+a configuration read path ended at +0.073 ns behind two NAND4s driving long
 wires, which the repair had left because the path met.
 
 Each fix is in the flow and changes no function: the netlist gains buffers
 and delay cells only, and the capture flops, SRAM inputs and mode flop keep
-their logic.
+their logic. The sample input needs more than the flow gives it: smp_valid
+fans out to the 152 enable muxes through a tree of buf_1 and buf_2 cells
+that the setup repair leaves at the slack it aims for.
 
 Spare capacity
 --------------
 
-``make spare-registers`` on floor_2_1's global-route DEF picks the same
+``make spare-registers`` on floor_2_1b's global-route DEF picks the same
 eleven registers as ``scripts/layout/capacity_registers.toml`` (only the
 flop spans in the reasons differ), and ``make spare-capacity`` meets them
 all; with ``CAPACITY_REGISTERS=scripts/layout/capacity_targets.toml`` the
@@ -330,16 +384,17 @@ thirteen targets are met::
 
     choose_spares: 11 of 11 registers met within 100 um
     choose_spares: 13 of 13 registers met within 100 um
-    choose_spares: least capacity: u_detector.u_biquad.accumulator (18 forms, worst 52.2 um)
-    choose_spares: u_delay_line.read_low: met, worst 50.3 um for the bits and 57.6 um for 2 buffers, 36 bit forms within 100 um
-    choose_spares: u_delay_line.read_middle: met, worst 52.2 um for the bits and 65.0 um for 2 buffers, 36 bit forms within 100 um
+    choose_spares: least capacity: u_capture.frame_data (18 forms, worst 48.4 um)
+    choose_spares: u_delay_line.read_low: met, worst 52.2 um for the bits and 54.6 um for 2 buffers, 35 bit forms within 100 um
+    choose_spares: u_delay_line.read_middle: met, worst 52.2 um for the bits and 65.5 um for 2 buffers, 36 bit forms within 100 um
+    choose_spares: u_detector.u_biquad.accumulator: met, worst 43.4 um for the bits and 41.1 um for 2 buffers, 18 bit forms within 100 um
 
-On trial_2_1's global-route DEF the same thirteen give 11 of 13
-(read_middle at 255.7 um, the accumulator at 107.0 um). The floorplan
-places 39 clusters at the targets and 61 by density, and 1,282 of 8,486
-flops have no cluster within 100 um (1,023 in trial_2_1, 1,120 in release
-2.0's trial spares_3b). The spare-capacity row leaves ``signoff/pending``,
-and ``signoff lock`` passes.
+floor_2_1 met both lists as well. On trial_2_1's global-route DEF the same
+thirteen give 11 of 13 (read_middle at 255.7 um, the accumulator at 107.0
+um). The floorplan places 39 clusters at the targets and 61 by density, and
+1,349 of 8,486 flops have no cluster within 100 um (1,023 in trial_2_1,
+1,120 in release 2.0's trial spares_3b). The spare-capacity row leaves
+``signoff/pending``, and ``signoff lock`` passes.
 
 ``scripts/layout/read_flops.tcl`` measures each flop that an SRAM output
 loads, through buffers, from the pin (groute stage):
@@ -349,26 +404,26 @@ loads, through buffers, from the pin (groute stage):
 
    * - register
      - trial_2_1
-     - floor_2_1
+     - floor_2_1b
    * - read_low
      - 487.7, 122.3
-     - 82.2, 30.1
+     - 75.2, 30.1
    * - read_middle
      - 75.9, 26.8
-     - 102.6, 34.1
+     - 102.6, 35.1
    * - read_high
      - 33.1, 24.1
-     - 30.0, 22.3
+     - 29.6, 22.9
    * - table_word
      - 38.3, 23.5
-     - 52.9, 25.8
+     - 29.4, 23.8
    * - fab_queue_data
      - 633.6, 272.0
-     - 560.7, 151.8
+     - 253.8, 84.9
 
-fab_queue_data is the queue's read on the fabric side, 64 flops behind two
-SRAMs; its region now lies at its pins, but its other 48 bits still spread
-up to 561 um.
+read_middle's farthest flops are the low bits held in the spare region 30 um
+east of their pins' centre. fab_queue_data is the queue's read on the
+fabric side, 64 flops behind two SRAMs, and its region now lies at its pins.
 
 Lanes
 -----
@@ -407,9 +462,9 @@ lane's cells and every cell that serves them alone as members:
      - 5 tracks first, 2 after, at 99% between u_delay1's corner and lane 0;
        TNS -19.549 ns, lane multiplier +0.147, gate enables +0.488
 
-No lane region is in the committed flow. Without one, floor_2_1's lane
-accumulate has +0.312 ns, but its worst path still runs 1,324 um from
-lane 0's product to its ring's tail. Holding each lane together needs room
+No lane region is in the committed flow. Without one, the lane accumulate
+class has +0.251 ns on floor_2_1b, and on floor_2_1 its worst path still ran
+1,324 um from lane 0's product to its ring's tail. Holding each lane together needs room
 that this floorplan does not have between u_delay1's south-east corner and
 the queue, or a softer hold than a fence. The planned registered round-up
 carry and addend take the 0.73 ns reduction out of that loop, which leaves
@@ -418,20 +473,21 @@ the distance, not the logic, to the layout.
 Early sign-off and clock entry
 ------------------------------
 
-``signoff run signoff/pce_fast.toml --early build/floor_2_1/place/pce.def
---out build/floor_2_1_early -j 4`` (run floor_2_1_early)::
+``make grade-trial`` ends with ``signoff run signoff/pce_fast.toml --early
+build/floor_2_1b/place/pce.def --out build/floor_2_1b_early -j 4`` (run
+floor_2_1b_early)::
 
     PASS  lock         3 of 3 items passed, 0 s
-    N/A   placement    an early run judges only taps, and this kit needs none
-    PASS  constrained  33 of 33 items passed, 123 s
-    PASS  exceptions   3 of 3 items passed, 123 s
-    PASS  sdc          41 of 41 items passed, 124 s
+    PASS  constrained  33 of 33 items passed, 131 s
+    PASS  sdc          41 of 41 items passed, 132 s
+    PASS  exceptions   3 of 3 items passed, 132 s
+    SIGNOFF PARTIAL pce_fast (not signed off): 4 passed; not applicable: placement
 
 ``scripts/layout/entry_compare.py`` finds the clock entry's 5 rows, 17
-cells and 18 own nets of floor_2_1's global-route DEF equal to trial_2_1's.
-``scripts/check_floorplan.py --stage place --self-test`` passes on
-floor_2_1 and fails on trial_2_1, whose delay channel is 118.6 um, not about
-150.
+cells and 18 own nets of floor_2_1b's global-route DEF equal to trial_2_1's.
+``scripts/check_floorplan.py --self-test`` passes on floor_2_1b at the scan
+and place stages and fails on trial_2_1, whose delay channel is 118.6 um,
+not about 150.
 
 What was not checked
 --------------------
@@ -439,10 +495,17 @@ What was not checked
 - No detailed routing: ``make entry-compare`` against release 1.1's final
   DEF with wires, the route stage's spare access count, extraction and
   sign-off slack all wait for the routed layout. Every slack above is the
-  global routes' estimate at the slow corner.
-- Hold was taken from the stage's own reports (+0.093 ns with the layout's
+  global routes' estimate at the slow corner, and the lane multiplier and
+  the sample input meet the +0.2 ns rule by under 0.01 ns.
+- The pin list is floor_base's scan stage, release 2.0's floorplan on
+  release 2.1's netlist. It was not compared with release 2.0's own hand-off
+  pin list, which is not in the repository.
+- Hold was taken from the stage's own reports (+0.098 ns with the layout's
   margins), not read by class, and the typical and fast corners' setup,
   power and IR drop were not run.
+- The routed repair (``flow/pce/eco.tcl``) is not steered like the repairs
+  before it, and may put hold cells back on a shared net or after a capture
+  mux.
 - The spare capacity was read on the global-route DEF, before the route
   stage's access check; the final layout's figures come with it.
 - The locked runs, the mutants and the planted faults were not run, since
