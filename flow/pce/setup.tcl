@@ -109,7 +109,7 @@ set spare_targets {
   read_low u_delay_line.read_low {0 15}
   fab_queue_data u_queue.fab_queue_data {0 15}
   read_middle u_delay_line.read_middle {0 15}
-  accumulator u_detector.u_biquad.accumulator {0 15}
+  product_sum u_detector.u_biquad.product_sum {0 15}
 }
 # Reach is the Manhattan distance from a spare cell's origin to the flop's origin. A target register's
 # box is at most the span wide and high together, so that a stack of clusters at its centre reaches
