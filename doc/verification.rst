@@ -612,10 +612,11 @@ of 20 in control logic with the phase unit's change and the delay line's
 two-cycle read (run phase_mutants). Both survivors take a reset away from a
 phase unit flop that the core reset clears through its own logic within a
 few edges: ``request_return``, as in release 2.0 (below), and the divider's
-``count``, which counts down to 0 within 15 edges because no period starts
-during a reset. No run that the interface allows shows either. The draw took
-one mutant of the new logic (``table_wait`` stuck at 1, caught by
-resets_both) and none in the step sums.
+``count``, which counts down to 0 within ten edges because no period starts
+during a reset. No run that the interface allows shows either, and the reset
+check catches both (Mutants, Phase unit resets). The draw took one mutant of
+the new logic (``table_wait`` stuck at 1, caught by resets_both) and none in
+the step sums.
 
 Biquad schedule and lane clear
 ------------------------------
@@ -1260,3 +1261,75 @@ the new text. The survivors are 14 (the middle delay SRAM's enable), 24 and
 release 2.0's 23 and 30) and 109 (the phase unit's request_return, release
 2.0's 111). The 12 mutants drawn in the lanes, the multiplier, the retire
 unit and the detector were all caught.
+
+Phase unit resets
+~~~~~~~~~~~~~~~~~
+
+With the phase unit's two-cycle table read the default draw catches 28 of
+30 and 18 of 20 (run int_mut_pce). Its two control survivors each take the
+asynchronous reset away from a flop of the phase unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - why no run at the ports shows it
+   * - 104
+     - ``u_phase.u_divider.count`` is never reset
+     - no period starts during a core reset, so the count keeps counting
+       down and is 0 within ten core edges
+   * - 110
+     - ``u_phase.request_return`` is never reset
+     - it copies ``request_wait``, which the reset holds at 0, so it is 0
+       after the first core edge of the reset
+
+A core reset lasts at least 400 ns with the clocks running, so both flops
+hold their reset value well before the release and every result stays the
+same. ``make reset-check`` therefore checks the registers themselves. Its
+testbench, ``tests/reset/pce_reset_tb.sv``, drives pce's ports in WIDE. It
+loads the sine table, commits a bank with the pass-through filter and a
+crossing every 20 frames, so that the divider runs at every period start,
+and keeps reading and rewriting 32 table words at a time. It reads the
+phase unit's registers by hierarchical reference and asserts rst_core_n
+2 ns after a core edge as soon as the unit reaches a target state. There
+are 27 targets, one reset each: the divider's count at each value from 10
+to 1, each flag of the unit at 1, and a divider run with a table request in
+flight. At every reset, each register that the unit and its divider reset
+must hold its reset value of 0 at three points: 0.5 ns after the assertion,
+0.5 ns after every clk_wide edge of the reset, and when the synchronizer
+releases ``core_rst_n``. The reset lasts 401 to 423 ns.
+
+The check fails when a register differs from its reset value, when a target
+is not reached within 40 us, or when a register was never away from its
+reset value at an assertion, so that its reset was not exercised. The
+runner, ``tests/reset/run_reset_check.py``, takes the list of reset
+registers from the RTL's asynchronous reset branches and fails when the
+testbench checks another list or when the RTL shows none. It also fails on
+a failed build and on a run whose last line is not RESET PASS. With
+``--patch`` it runs a patched copy of ``rtl/``, and with ``--faults`` every
+patch of ``tests/reset/faults.toml``, each of which must fail with its
+expected message. Each patch removes only the asynchronous reset of one
+flop and keeps its next-state logic, as the mutant does.
+
+.. list-table:: make reset-check at 8.333 ns (runs reset_check and reset_faults)
+   :header-rows: 1
+
+   * - RTL
+     - result
+   * - as committed
+     - RESET PASS, 27 resets and 1406 register checks
+   * - mutant 104 (``count_never_reset.patch``)
+     - RESET FAIL at 20 of the 27 resets, first ``u_phase.u_divider.count
+       is 10 at the assertion``
+   * - mutant 110 (``request_return_never_reset.patch``)
+     - RESET FAIL at the 6 resets that came while the flag was 1,
+       ``u_phase.request_return is 1 at the assertion``
+
+The four-state simulator gives the same three results (runs reset_check_4s
+and reset_faults_4s). You run that with ``make reset-check
+RESET_FLAGS=--four-state``.
+
+The sign-off's mutant check counts only the testbench's runs, so it still
+lists mutants 104 and 110 as survivors and catches 28 of 30 and 18 of 20
+(run reset_mutants). The reset check is not part of ``make ci``.

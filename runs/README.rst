@@ -1309,3 +1309,33 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      -
      - floorplan_2_1.rst
+   * - reset_check, reset_check_4s
+     - 1e8ec24
+     - make reset-check at 8.333 ns, two-state and four-state: 27 core resets in the middle of the phase unit's work, 1406 register checks, RESET PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     - reset_2_1.rst
+   * - reset_faults, reset_faults_4s
+     - 1e8ec24
+     - the check on mutants 104 and 110 as patches: both caught, the count at 20 of 27 resets and request_return at 6
+     -
+     -
+     -
+     -
+     -
+     -
+     - reset_2_1.rst
+   * - reset_mutants
+     - 1e8ec24
+     - mutants at the default draw, 120 MHz configuration: 28 of 30 and 18 of 20 as in int_mut_pce; 104 and 110 still survive, since the check counts the testbench's runs alone
+     -
+     -
+     -
+     -
+     -
+     -
+     - reset_2_1.rst
