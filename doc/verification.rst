@@ -1254,7 +1254,7 @@ Release 2.1's lanes and biquad
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 With the lanes' three-stage multiplier, the accumulate from flops and the
-biquad's carry-save schedule (commit 57e04ab), the default draw catches 27
+biquad's carry-save schedule (commit 3e3b0b0), the default draw catches 27
 of 30 and 19 of 20, as on release 2.0 (run lanes_mut). The draw moved with
 the new text. The survivors are 14 (the middle delay SRAM's enable), 24 and
 31 (the PREC enable latch's gate, and scan_clk into the fabric tree's mux,

@@ -920,7 +920,7 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      - grade_2_1.rst
    * - lanes_trial_a
-     - 1737096
+     - d47e893
      - the lanes' three-stage multiplier, the accumulate from flops and the biquad's carry-save schedule through the global routes at 6.944 ns on the present floorplan (make grade-trial); lane multiplier +0.507, lane accumulate +0.412, biquad +0.876, retire +0.138, sample input −0.075 at 144 MHz
      - −0.305 (144 MHz, the delay line read), +0.370 (120 MHz), global routes' estimate
      - −21.918 (144 MHz), 0 (120 MHz)
@@ -930,7 +930,7 @@ record of each such run, with the reports that decided it, is in this folder.
      - 863,007 (movable cells at the global routes)
      - lanes_2_1.rst
    * - lanes_trial_b
-     - 57e04ab with a per-lane start flop, dropped since
+     - 3e3b0b0 with a per-lane start flop, dropped since
      - make grade-trial stopped in the floorplan: no box for the fab_queue_data spare target clear of the other targets' boxes
      -
      -
@@ -940,7 +940,7 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      - lanes_2_1.rst
    * - lanes_fast, lanes_120
-     - 57e04ab
+     - 3e3b0b0
      - signoff/pce_fast.toml and signoff/pce.toml --only design,bench,coverage with the lanes' and biquad's pipeline: design 14 of 14, bench 18 of 18, coverage 3 of 3 at both grades
      -
      -
@@ -950,7 +950,7 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      - lanes_2_1.rst
    * - lanes_faults, lanes_one_more
-     - 57e04ab
+     - 3e3b0b0
      - planted faults late_crossing (crossing_in_time) and late_clear (11 of 12 runs fail) caught; one more biquad slot passes all 12 runs
      -
      -
@@ -960,7 +960,7 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      - lanes_2_1.rst
    * - lanes_mut
-     - 57e04ab
+     - 3e3b0b0
      - mutants at the default draw, 120 MHz configuration: 27 of 30 and 19 of 20, survivors 14, 24, 31 and 109, none in the lanes, retire or detector
      -
      -
@@ -970,7 +970,7 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      - lanes_2_1.rst
    * - lanes_bench_fast, lanes_bench_120, lanes_faults2
-     - 41ab5c8
+     - 9b10f6b
      - the twelve runs at 6.944 and 8.333 ns (12 of 12 each) and both planted faults caught, after the biquad's high-half total became a named word
      -
      -
@@ -980,7 +980,7 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      - lanes_2_1.rst
    * - table_read_hold
-     - 2d33f29
+     - ace9043
      - testbench with a probe in the configuration unit: a 32-word sine-table read holds the configuration path 181 to 235 core cycles (fetch 162 to 167), a 32-word register read 53, at 6.944 and 8.333 ns; table reads 1,298 to 1,674 ns apart at 6.944 ns and 1,550 to 2,008 ns at 8.333 ns
      -
      -
@@ -990,7 +990,7 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      - link_2_1.rst
    * - table_read_fast
-     - 2d33f29
+     - ace9043
      - signoff/pce_fast.toml --only design,bench,coverage: design 14 of 14, bench 18 of 18, coverage 3 of 3 with table_floor (MIN_PERIOD 14, a 32-word table read in each of 64 periods) passing at 6.944 ns, 71 results, 0 lost
      -
      -
@@ -1000,7 +1000,7 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      - link_2_1.rst
    * - table_read_120
-     - 2d33f29
+     - ace9043
      - signoff/pce.toml --only design,bench,coverage: design 14 of 14, bench 18 of 18, coverage 3 of 3 with table_floor_120 (MIN_PERIOD 12, a 32-word table read in each of 64 periods) passing at 8.333 ns, 71 results, 0 lost
      -
      -
@@ -1010,7 +1010,7 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      - link_2_1.rst
    * - table_read_shorter
-     - 2d33f29
+     - ace9043
      - table reads at shorter periods, not in the sign-off: 0 lost at 13 and 12 samples (400 periods) at 6.944 ns and at 11 and 10 samples at 8.333 ns; shadow-bank reads at 12 samples at 6.944 ns lose 8 of 107 and fail the closed stretch's lost count
      -
      -
@@ -1020,7 +1020,7 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      - link_2_1.rst
    * - table_read_bounds
-     - 2d33f29
+     - ace9043
      - two 32-word register reads a period: 18 of 71 results lost at MIN_PERIOD 14 and 6.944 ns, 15 of 71 at MIN_PERIOD 12 and 8.333 ns; table_floor built with a read's former bound fails
      -
      -
@@ -1030,7 +1030,7 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      - link_2_1.rst
    * - table_read_faults, table_read_fault120
-     - 2d33f29
+     - ace9043
      - +lost_fault=1 fails table_floor at 6.944 ns and table_floor_120 at 8.333 ns, and the coverage check of a copy of signoff/pce.toml with it
      -
      -
@@ -1040,7 +1040,7 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      - link_2_1.rst
    * - table_read_mut, table_read_mut120
-     - 5959e48
+     - 36c8ad2
      - mutants at the default draw with table_floor and table_floor_120 among the extra runs, 144 and 120 MHz configurations: 27 of 30 and 19 of 20 at both
      -
      -
@@ -1050,7 +1050,7 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      - link_2_1.rst
    * - table_read_4state, table_read_4state120, table_read_seeds, table_read_seeds120
-     - 5959e48
+     - 36c8ad2
      - table_floor at 6.944 ns and table_floor_120 at 8.333 ns pass in the four-state simulator and with seeds 2 to 4, 0 lost
      -
      -
@@ -1060,7 +1060,7 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      - link_2_1.rst
    * - gradechk_sw120, gradechk_sw144
-     - 671ca6c
+     - fcf9b95
      - switching record of each grade on release 2.0's layout: 4 of 4 at 120 MHz (bar 4.17 ns, shortest phase 4.166 ns) and 4 of 4 at 144 MHz (bar 3.47 ns, shortest 3.471 ns); gradechk_sw144_bar and gradechk_sw144_req fail at 3.48 and 4.17 ns
      -
      -
@@ -1070,7 +1070,7 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      - grade_2_1.rst
    * - gradechk_clock_120, gradechk_clock_144
-     - 671ca6c
+     - fcf9b95
      - clock-switch check on release 2.0's netlist: 3 of 3 seeds at each grade, shortest phase 4.17 and 3.47 ns; gradechk_clock_144_bar fails at 3.48 ns
      -
      -
@@ -1080,7 +1080,7 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      - grade_2_1.rst
    * - gradechk_drive_120, gradechk_drive_144
-     - 671ca6c
+     - fcf9b95
      - drive check, limits at the slow corner on release 2.0's layout: passes at 120 MHz; fails at 144 MHz with 5 setup violations at configuration registers and none at the 153 capture flops; gradechk_drive_period fails on an arrival report of the other period
      -
      -
@@ -1090,7 +1090,7 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      - grade_2_1.rst
    * - gradechk_handoff_120, gradechk_handoff_144
-     - 671ca6c
+     - fcf9b95
      - hand-off of each grade on release 2.0's layout: both pass, 12 SDC files each at the grade's period; WNS at 120 and 144 MHz
      - +0.722, −0.626
      -
@@ -1100,7 +1100,7 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      - grade_2_1.rst
    * - gradechk_own_120, gradechk_own_144
-     - 671ca6c
+     - fcf9b95
      - own checks of each grade on release 2.0's layout: scan shift, unknowns after reset, clock tree and layout rules pass at both
      -
      -
@@ -1120,7 +1120,7 @@ record of each such run, with the reports that decided it, is in this folder.
      - 31,885 cells
      - reads_2_1.rst
    * - sram_2
-     - d148e40
+     - 5ed82bc
      - synthesis at 6.944 ns of the wrappers' simulated output timing: netlist byte for byte that of sram_1
      -
      -
@@ -1130,7 +1130,7 @@ record of each such run, with the reports that decided it, is in this folder.
      - 31,885 cells
      - reads_2_1.rst
    * - sram_3
-     - ded1b6c
+     - 4cfa93b
      - synthesis at 6.944 ns with the two-cycle read and the multicycles: SRAM reads +6.735 and +6.771 ns at the second edge, hold +6.002 ns at the read edge; equivalence proved (sram_eq)
      -
      -
@@ -1140,7 +1140,7 @@ record of each such run, with the reports that decided it, is in this folder.
      - 32,057 cells
      - reads_2_1.rst
    * - sram_trial
-     - ded1b6c
+     - 4cfa93b
      - make grade-trial: global routes at 6.944 ns, every class meets at both grades, delay line read +6.374 ns; early sign-off PASS at 144 MHz (sram_trial_early) and 120 MHz (sram_early_120) in lock, constrained, exceptions, sdc
      - +0.712 (144 MHz), +1.157 (120 MHz), global routes' estimate
      - 0
@@ -1150,7 +1150,7 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      - reads_2_1.rst
    * - sram_so_120, sram_bench_fast
-     - ded1b6c
+     - 4cfa93b
      - signoff/pce.toml --only design,bench,coverage: bench 16 of 18, config and queue_full fail on u_sine's access_spacing until the phase unit's two-cycle table read; tb/run_bench.py at 6.944 ns 2 of 12, the rest stop on table_gate_open
      -
      -
@@ -1160,7 +1160,7 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      - reads_2_1.rst
    * - sram_so_fast_s, sram_so_120_s, sram_mut_s
-     - ded1b6c, table wrapper of c2ab10e
+     - 4cfa93b, table wrapper of c2ab10e
      - stand-in for the delay line alone: both configurations --only design,bench,coverage pass (bench 18 of 18, coverage lines 100%, branches 91.3%), four-state 12 of 12 at both grades; mutants 28 of 30 and 18 of 20, none surviving in the delay line or the wrappers
      -
      -
@@ -1170,7 +1170,7 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      - reads_2_1.rst
    * - sram_faults, sram_so_fault_b
-     - 5415803
+     - 97346b8
      - planted faults at 6.944 ns: delay_read_early and delay_read_after_write caught, delay_read_early_unchecked missed in this tree and caught in the stand-in (sign-off bench 8 of 18); passes at 8.333 ns (sram_fault_b_120)
      -
      -
@@ -1180,7 +1180,7 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      - reads_2_1.rst
    * - phase_synth_0, phase_synth_1
-     - c2ab10e, 101aed2
+     - c2ab10e, 4249efe
      - synthesis timing at 6.944 ns before and after the phase unit's two-cycle table read and step cut, table read at one period
      - -0.173 (sine table read, both); phase step +1.101 before, +1.566 after
      -
@@ -1190,7 +1190,7 @@ record of each such run, with the reports that decided it, is in this folder.
      - 632,864 and 637,376 (cells at synthesis)
      - phase_2_1.rst
    * - phase_synth_base, phase_synth_integ
-     - c2ab10e and 7446ea9, each with the SRAM reads' multicycle; the second with the delay line's two-cycle read
+     - c2ab10e and 5f22c3e, each with the SRAM reads' multicycle; the second with the delay line's two-cycle read
      - the same with two periods on the single-port SRAM reads
      - sine table read +6.771 (both); phase step +1.473 before, +2.016 after
      -
@@ -1200,7 +1200,7 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      - phase_2_1.rst
    * - phase_fast, phase_120
-     - 101aed2
+     - 4249efe
      - signoff/pce_fast.toml and signoff/pce.toml --only design,bench,coverage: 14 of 14, 18 of 18, 3 of 3 at both grades, branches 91.1%
      -
      -
@@ -1210,7 +1210,7 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      - phase_2_1.rst
    * - phase_fast_integ, phase_120_integ
-     - 7446ea9 with the delay line's two-cycle read
+     - 5f22c3e with the delay line's two-cycle read
      - the same configurations with the wrappers' output model and both two-cycle reads: pass at both grades, branches 91.2%
      -
      -
@@ -1220,7 +1220,7 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      - phase_2_1.rst
    * - phase_faults_1, phase_faults
-     - 101aed2; 23e8411 with the delay line's two-cycle read
+     - 4249efe; bbd5e10 with the delay line's two-cycle read
      - planted faults of the phase unit at 6.944 ns: 4 of 4, then 6 of 6 with the wrappers' output model and access spacing
      -
      -
@@ -1230,7 +1230,7 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      - phase_2_1.rst
    * - phase_mutants
-     - 7446ea9 with the delay line's two-cycle read
+     - 5f22c3e with the delay line's two-cycle read
      - mutants at the default draw, 120 MHz configuration: 28 of 30 and 18 of 20; survivors the reset of u_phase.request_return and of the divider's count
      -
      -
@@ -1240,7 +1240,7 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      - phase_2_1.rst
    * - phase_grade
-     - 0f7dec5 with the delay line's two-cycle read and the SRAM reads' multicycle
+     - 2421154 with the delay line's two-cycle read and the SRAM reads' multicycle
      - make grade-trial: the 144 MHz grade through the global routes and their repairs with release 2.0's floorplan, timed by class; sine table read +6.489, phase +1.129 at 144 MHz
      - +0.493 (144 MHz), +1.068 (120 MHz), global routes' estimate
      - 0
@@ -1270,7 +1270,7 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      - floorplan_2_1.rst
    * - floor_2_1
-     - a165057
+     - 0709815
      - release 2.1's floorplan at 144 MHz through the global routes and their repairs, before the pins were fixed (the pin placer moved 247 of 252 pins): delay channel 150 um, half density at both mouths and east of u_delay1's south-east corner, thirteen spare targets (11 of 11 chooser's picks and 13 of 13 targets within 100 um), read flops' regions at their SRAM pins, hold delay on its own branches, mode flop's fanout rebuilt; register classes +0.231 or more but the SRAM reads
      - -0.113 (144 MHz, the delay line reads), +0.695 (120 MHz), global routes' estimate
      - -7.787 (144 MHz), 0 (120 MHz)
@@ -1280,7 +1280,7 @@ record of each such run, with the reports that decided it, is in this folder.
      - 865,743 (cells at the global routes)
      - floorplan_2_1.rst
    * - floor_2_1b
-     - 1a808c9
+     - 2ae27fd
      - floor_2_1 with every signal pin at its place on release 2.0's floorplan: every register class but the SRAM reads +0.206 or more (lane multiplier +0.206, sample input +0.207), gate enables +0.684 or more; both delay-channel mouths route clean with every pin-access share 0.10 higher, where release 2.0's floorplan overflows at the east mouth; 11 of 11 chooser's picks and 13 of 13 targets within 100 um
      - -0.220 (144 MHz, the delay line reads), +0.652 (120 MHz), global routes' estimate
      - -19.266 (144 MHz), 0 (120 MHz)
@@ -1290,7 +1290,7 @@ record of each such run, with the reports that decided it, is in this folder.
      - 860,267 (cells at the global routes)
      - floorplan_2_1.rst
    * - floor_2_1b_early
-     - 1a808c9
+     - 2ae27fd
      - early sign-off of floor_2_1b's placed design with signoff/pce_fast.toml: lock, constrained, sdc and exceptions pass, SIGNOFF PARTIAL
      -
      -
@@ -1310,7 +1310,7 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      - floorplan_2_1.rst
    * - reset_check, reset_check_4s
-     - 1e8ec24
+     - 25c0b4c
      - make reset-check at 8.333 ns, two-state and four-state: 27 core resets in the middle of the phase unit's work, 1406 register checks, RESET PASS
      -
      -
@@ -1320,7 +1320,7 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      - reset_2_1.rst
    * - reset_faults, reset_faults_4s
-     - 1e8ec24
+     - 25c0b4c
      - the check on mutants 104 and 110 as patches: both caught, the count at 20 of 27 resets and request_return at 6
      -
      -
@@ -1330,7 +1330,7 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      - reset_2_1.rst
    * - reset_mutants
-     - 1e8ec24
+     - 25c0b4c
      - mutants at the default draw, 120 MHz configuration: 28 of 30 and 18 of 20 as in int_mut_pce; 104 and 110 still survive, since the check counts the testbench's runs alone
      -
      -

@@ -21,12 +21,12 @@ Build
 -----
 
 Run floor_2_1b is ``make grade-trial LAYPNR_THREADS=8
-GRADE_BUILD=build/floor_2_1b`` at commit 1a808c9, from synthesis at 6.944 ns
+GRADE_BUILD=build/floor_2_1b`` at commit 2ae27fd, from synthesis at 6.944 ns
 through the groute stage, its class table at both grades, the congestion
 map, the placed picture and the early sign-off (run floor_2_1b_early). The
 pictures in ``doc/`` were then drawn from it by ``make placed-picture`` and
 ``make congestion-map`` with ``PLACED_PICTURE`` and ``CONGESTION_PICTURE``
-naming them. Run floor_2_1 is the same at commit a165057, before the pins
+naming them. Run floor_2_1 is the same at commit 0709815, before the pins
 were fixed: the pin placer, which follows the cells, had moved 247 of the
 252 signal pins that the clock entry does not fix, and changed the pin order
 on all three edges. Its figures are given beside floor_2_1b's where they

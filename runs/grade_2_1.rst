@@ -186,8 +186,8 @@ that release 2.1's one layout can be judged at both grades without a
 rebuild. Release 2.1 has no layout yet, so each check ran at both grades on
 release 2.0's final files, copied into the build folder's final stage: DEF,
 netlist (sha256 2ca4a874794e, the netlist of ``runs/switching_2_0.rst``),
-extraction, database and GDS. The runs' code is that of commits 3767d01 to
-671ca6c.
+extraction, database and GDS. The runs' code is that of commits 583d7fa to
+fcf9b95.
 
 Release 2.0's netlist reads ID 0x50434510, while HEAD's vectors expect
 0x50434520. The runs on it therefore took release 2.0's vectors (commit

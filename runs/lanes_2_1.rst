@@ -5,7 +5,7 @@ Run trial_2_1 left three register classes within 0.13 ns of the 144 MHz
 period on the global routes' estimate: the lane multiplier (+0.038 ns), the
 lane accumulate (+0.123 ns) and the biquad (+0.036 ns). Detailed routing
 needs +0.2 ns in every class there. This record covers the RTL change that
-answers them, from commit f54ea93 to 57e04ab, and its runs.
+answers them, from commit cff738f to 3e3b0b0, and its runs.
 
 Cause
 -----
@@ -30,7 +30,7 @@ ones.
 Change
 ------
 
-Lanes (commit f54ea93). The multiplier reduces the nine Booth rows of the
+Lanes (commit cff738f). The multiplier reduces the nine Booth rows of the
 18x18 product to a sum word and a carry word with carry-save adders in its
 first stage. The second stage adds the low 18 bits, and the third adds the
 high 18 bits (in two 9-bit blocks, the upper one formed both ways) and
@@ -41,7 +41,7 @@ ring turns at taps 4 to 12 instead of 3 to 11, table_scale is taken at tap
 s + 2 for the third stage, and start and report reach the head through four
 stages. Every packet of every locked run stays the same.
 
-Biquad (commit 1737096). The product leaves the first stage as a sum and a
+Biquad (commit d47e893). The product leaves the first stage as a sum and a
 carry word, the accumulator adds in carry-save form, and its two words are
 added in two 22-bit halves in slots 8 and 9. The state shifts in slot 10,
 result_valid is slot 11, and the crossing loads at edge t + 11, where cycle
@@ -49,11 +49,11 @@ t is the capture unit's frame_take cycle. The edges are in the
 specification (Biquad schedule), and crossing_in_time asserts the bound of
 edge t + 12.
 
-Retire (commit 57e04ab). The header entry is chosen by drain_begin instead
+Retire (commit 3e3b0b0). The header entry is chosen by drain_begin instead
 of write_header. A drain without room writes nothing, so the written words
 are the same, and the queue's room check leaves the write data's path.
 
-Faults (commit 06463ca). late_crossing and late_clear, in the verification
+Faults (commit 8018a2d). late_crossing and late_clear, in the verification
 document (Biquad schedule and lane clear).
 
 The biquad, traced edge by edge from frame_take in cycle t:
@@ -104,7 +104,7 @@ the core reset's unbuffered fan-out of about 1,250 pins (−12.819 ns before,
 −31.673 ns after, a sizing difference of that one mux), so the classes were
 read in the same session with ``report_checks -to`` on each class's
 endpoints. Slack in ns at 6.944 ns, before at commit c2ab10e and after at
-57e04ab (built in build/lanes_diag):
+3e3b0b0 (built in build/lanes_diag):
 
 .. list-table::
    :header-rows: 1
@@ -151,7 +151,7 @@ flops) read::
 
    * - figure
      - before (c2ab10e)
-     - after (57e04ab)
+     - after (3e3b0b0)
    * - cells (without buffers and ties)
      - 31,885 (30,587)
      - 33,365 (31,341)
@@ -170,7 +170,7 @@ Global routes
 -------------
 
 Run lanes_trial_a is ``make grade-trial LAYPNR_THREADS=4`` at commit
-1737096, with the placement picture written into the build folder instead of
+d47e893, with the placement picture written into the build folder instead of
 the trial's picture in doc/. It builds build/fast through the global routes
 at 6.944 ns on the present floorplan, with 0 tracks of overflow after the
 first global route and after the repairs. Worst WIDE path of each class at
@@ -237,7 +237,7 @@ lanes::
 
 Every near path of the retire class (8 endpoints within 0.347 ns) ran from
 the read pointer through the room check into queue_write_data, which commit
-57e04ab takes out of that path. The sample input and configuration paths are
+3e3b0b0 takes out of that path. The sample input and configuration paths are
 not in this change's units and moved with the placement.
 
 Runs
@@ -251,12 +251,12 @@ Runs
      - result
    * - lanes_fast
      - ``signoff run signoff/pce_fast.toml --only design,bench,coverage``
-       at 57e04ab
+       at 3e3b0b0
      - design 14 of 14, bench 18 of 18, coverage 3 of 3 (lines 100.0%,
        branches 91.3%), SIGNOFF PARTIAL as --only gives
    * - lanes_120
      - ``signoff run signoff/pce.toml --only design,bench,coverage`` at
-       57e04ab
+       3e3b0b0
      - design 14 of 14, bench 18 of 18, coverage 3 of 3 (lines 100.0%,
        branches 91.3%), SIGNOFF PARTIAL as --only gives
    * - lanes_faults
@@ -269,12 +269,12 @@ Runs
      - 12 of 12 pass, crossing_in_time holds
    * - lanes_mut
      - ``signoff run signoff/pce.toml --only design,bench,mutants`` at
-       57e04ab
+       3e3b0b0
      - 27 of 30 and 19 of 20 at the default draw, as release 2.0; survivors
        14, 24, 31 and 109, none in the lanes, the retire unit or the
        detector, where all 12 drawn mutants were caught
    * - lanes_trial_a
-     - ``make grade-trial`` at 1737096, with its early sign-off of the
+     - ``make grade-trial`` at d47e893, with its early sign-off of the
        placed design (``signoff/pce_fast.toml --early``, folder fast_early)
      - the table above; lock, constrained, exceptions and sdc pass, SIGNOFF
        PARTIAL as an early run gives
@@ -286,7 +286,7 @@ Runs
 
 Runs lanes_fast and lanes_120 ran before the late_clear patch was written
 again for the lane's final comment lines, on the RTL and testbench that
-57e04ab holds. Commit 41ab5c8 then names the biquad's high-half total as a
+3e3b0b0 holds. Commit 9b10f6b then names the biquad's high-half total as a
 word of its own, with no change of function. On it the twelve runs pass at
 6.944 ns (lanes_bench_fast) and 8.333 ns (lanes_bench_120), both faults are
 caught again (lanes_faults2), and synthesis gives the same 33,365 cells.
@@ -294,9 +294,9 @@ caught again (lanes_faults2), and synthesis gives the same 33,365 cells.
 What is open
 ------------
 
-The retire change (57e04ab) has no global-route figure. Run lanes_trial_b
+The retire change (3e3b0b0) has no global-route figure. Run lanes_trial_b
 stopped in the floorplan before placement, and a floorplan-only build of
-57e04ab in build/lanes_diag passed that step. A per-lane flop for the start
+3e3b0b0 in build/lanes_diag passed that step. A per-lane flop for the start
 bit would take the 0.76 ns of the shared stage's fan-out out of the
 accumulate. The same floorplan step failed on it in two builds, so it was
 dropped, and it can return once the floorplan's spare targets are found in

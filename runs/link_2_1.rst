@@ -337,7 +337,7 @@ Hold time of a table read
 ``tests/cases/fast/hold_times.py`` builds the testbench with a probe bound
 into the configuration unit (``tests/cases/fast/hold_probe.sv``). The probe
 prints, for each read, the core cycles from the capture of the request to
-the start of the response and to the acknowledge. On commit 2d33f29:
+the start of the response and to the acknowledge. On commit ace9043:
 
 .. code-block:: text
 
@@ -373,7 +373,7 @@ post a 32-word read of the sine table six frames into each of 64 periods,
 walking through the table. The reads queue up on the configuration link, so
 it takes them back to back throughout.
 
-.. list-table:: Table reads at each grade's floor, commit 2d33f29
+.. list-table:: Table reads at each grade's floor, commit ace9043
    :header-rows: 1
 
    * - run

@@ -108,7 +108,7 @@ Placement and global route
 
 ``make grade-trial`` on four threads built the layout from synthesis
 through the global-route stage at 6.944 ns with release 2.0's floorplan
-(run phase_grade, 8 min 34 s). Its RTL is this branch at 0f7dec5 with the
+(run phase_grade, 8 min 34 s). Its RTL is this branch at 2421154 with the
 delay line's two-cycle read and the constraints' multicycle of two on the
 single-port SRAM reads, which are not on this branch. Every global route
 ended with no overflow, and the stage's own WIDE setup was +0.493 ns after
@@ -166,29 +166,29 @@ Runs
      - commit
      - result
    * - phase_fast
-     - 101aed2
+     - 4249efe
      - ``signoff/pce_fast.toml --only design,bench,coverage``: design 14 of
        14, bench 18 of 18, coverage 3 of 3, lines 100.0%, branches 91.1%
    * - phase_120
-     - 101aed2
+     - 4249efe
      - ``signoff/pce.toml`` likewise: 14 of 14, 18 of 18, 3 of 3, lines
        100.0%, branches 91.1%
    * - phase_faults_1
-     - 101aed2
+     - 4249efe
      - ``make fault-runs`` at 6.944 ns: phase_early_capture,
        phase_request_spacing, phase_stale_sums and phase_sum_gate caught
    * - phase_bench_wrapper
-     - 7327b8b
+     - 4249efe with the wrappers of 5ed82bc
      - the twelve runs at 6.944 ns with the wrappers' output model and
        access spacing: 1 of 12 pass, the other 11 stop on
-       ``u_delay0.access_spacing``, because this branch's delay line still
+       ``u_delay0.access_spacing``, because that tree's delay line still
        reads in the cycle after its write
    * - phase_fast_integ, phase_120_integ
-     - 7446ea9 with the delay line's two-cycle read
+     - 5f22c3e with the delay line's two-cycle read
      - both configurations pass design, bench and coverage, lines 100.0%,
        branches 91.2% at both grades
    * - phase_faults
-     - 23e8411 with the delay line's two-cycle read
+     - bbd5e10 with the delay line's two-cycle read
      - ``make fault-runs`` at 6.944 ns: the six faults of the phase unit
        caught, phase_early_capture_unchecked with ``expected 0025d364, seen
        ffda2c9b`` in workload_wide and phase_request_spacing_unchecked by
@@ -196,7 +196,7 @@ Runs
        capture without its assertion passes config and workload_wide at
        8.333 ns
    * - phase_mutants
-     - 7446ea9 with the delay line's two-cycle read
+     - 5f22c3e with the delay line's two-cycle read
      - ``signoff/pce.toml --only design,bench,mutants`` at the default
        draw: 28 of 30 over all modules and 18 of 20 in control logic (bars
        26 and 14, release 2.0 27 and 19); two survivors in the phase unit,

@@ -31,23 +31,23 @@ unit reads the table in two cycles, which is a change of its own.
 
    * - commit
      - change
-   * - d148e40
+   * - 5ed82bc
      - the single-port wrappers' output timing and ``access_spacing``
-   * - e4fca36
+   * - 405683f
      - the delay line's two-cycle read, ``read_capture`` and the frame
        spacing assertion
-   * - ded1b6c
+   * - 4cfa93b
      - the multicycles in ``constraints/pce_function.tcl``
-   * - 5415803
+   * - 97346b8
      - the three planted faults of the delay line
 
 Synthesis at 144 MHz
 --------------------
 
 Run sram_1 is synthesis and ``make synth-timing PCE_WIDE_PERIOD=6.944`` at
-commit c2ab10e, before the change. Run sram_2 is synthesis of commit d148e40,
+commit c2ab10e, before the change. Run sram_2 is synthesis of commit 5ed82bc,
 whose netlist is byte for byte that of run sram_1, so synthesis drops the
-wrappers' delays and comparison. Run sram_3 is the same at commit ded1b6c.
+wrappers' delays and comparison. Run sram_3 is the same at commit 4cfa93b.
 The SRAM read paths were reported from the synthesized netlist with ideal
 clocks, one mode's committed SDC and the slow corner, by a query of the
 timer from the SRAMs' A_DOUT to the read flops' D pins:
@@ -57,7 +57,7 @@ timer from the SRAMs' A_DOUT to the read flops' D pins:
 
    * - figure
      - sram_1, c2ab10e
-     - sram_3, ded1b6c
+     - sram_3, 4cfa93b
    * - cells (without buffers and ties)
      - 31,885 (30,587)
      - 32,057 (30,490)
@@ -89,7 +89,7 @@ new flops. The rest is synthesis spending the released time elsewhere
 Layout at 144 MHz
 -----------------
 
-Run sram_trial is ``make grade-trial LAYPNR_THREADS=4`` at commit ded1b6c
+Run sram_trial is ``make grade-trial LAYPNR_THREADS=4`` at commit 4cfa93b
 (build folder build/fast, 9 min 40 s). Both global routes end with no
 overflow, and the flow's own WIDE setup after the repairs is +0.736 ns
 (−0.248 ns in run trial_2_1). Every class meets at both grades:
