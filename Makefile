@@ -328,8 +328,9 @@ model-test:
 	python3 tests/cases/fast/vectors.py --check
 
 # checks of every landing: the function group, the bench and every other run at the 144 MHz grade (coverage runs
-# the extra runs), the count's proof, the bench against releases 1.3, 1.4 and 2.0, the flow through the first
-# global placement, equivalence of its netlist and the early sign-off
+# the extra runs), the count's proof, the planted faults, the phase unit's reset check, the bench against
+# releases 1.3, 1.4 and 2.0, the flow through the first global placement, equivalence of its netlist and the
+# early sign-off
 CI_CORES ?= 8
 
 ci: model-test
@@ -337,6 +338,8 @@ ci: model-test
 	signoff run signoff/pce.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j $(CI_CORES)
 	signoff run signoff/pce_fast.toml --only design,bench,coverage --out build/ci/fast -j $(CI_CORES)
 	$(MAKE) spacing-proof
+	$(MAKE) fault-runs
+	$(MAKE) reset-check
 	$(MAKE) bench-compare
 	$(MAKE) layout-ci
 	$(MAKE) equivalence EQ_NETLIST=$(PCE_BUILD)/scan/pce.v EQ_SCAN=1
