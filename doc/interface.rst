@@ -162,8 +162,11 @@ At 144 MHz you must set the WIDE bank's MIN_PERIOD (0x0019) to at least 14
 and apply it with COMMIT before you start a configuration read. Its reset
 value of 12 suffices at 120 MHz only: a result packet and a 32-word read
 response take 1.1 us on the result link, which is 13.2 WIDE frames at
-144 MHz, and a shorter period can lose packets while a read runs. Nothing
-else is programmed differently.
+144 MHz, and a shorter period can lose packets while a read runs. The same
+setting serves a read of the sine table. At either grade, start at most one
+32-word read a period, since register reads posted back to back return
+several responses a period and results are then lost (pce specification,
+Derived limits). Nothing else is programmed differently.
 
 Timing at the ports
 ~~~~~~~~~~~~~~~~~~~

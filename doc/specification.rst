@@ -227,12 +227,15 @@ The period reaches the constraints as ``PCE_WIDE_PERIOD``. Each mode's SDC
 is one source for both grades, and the clocks file reads the period from
 the Tcl variable of that name, then from the environment variable, and
 takes 8.333 ns if neither is set. Each configuration sets the variable in
-every mode (8.333 and 6.944), and the make rules export the environment
-variable, 8.333 by default. Any other value than the two grades' periods
-stops the constraints with an error. The setup uncertainty, the sample
-ports' budgets and every bound of one clk_wide period follow the period.
-The build folder records the period, so that a change of grade runs
-synthesis and every layout stage that reads the constraints again.
+every mode (8.333 and 6.944). The one layout of both grades is built under
+the 144 MHz constraints, the tighter in every budget, so the make rules
+export 6.944 ns for synthesis and the layout stages, and the project's own
+checks that depend on the grade take their period as ``CHECK_PERIOD``
+instead. Any other value than the two grades' periods stops the constraints
+with an error. The setup uncertainty, the sample ports' budgets and every
+bound of one clk_wide period follow the period. The build folder records
+the period, so that a change of it runs synthesis and every layout stage
+that reads the constraints again.
 
 A release 2.0 die cannot run at 144 MHz. Its worst WIDE setup slack of
 +0.789 ns at the slow corner (run signoff_7) would become
@@ -241,13 +244,14 @@ the shorter period (Timing budgets). Release 2.1 is therefore a new
 full-layer base, and its ID tells the two apart (Revision).
 
 To meet 144 MHz, release 2.1 reads the delay line and the sine table in two
-core cycles at both grades, while the lane accumulate loop stays one cycle.
-The delay line's two-cycle read is in the RTL (Delay line), and the frame
-schedule below includes it. The sine table's two-cycle read comes with the
-phase unit's change. The timing trial at 144 MHz on release 2.0's RTL
-(``runs/trial_2_1.rst``) records what limits the grade. The 144 MHz grade's
-layout figures, timing, power and switching results come with the new
-layout.
+core cycles at both grades (Delay line, Phase and sine), cuts the phase
+step in two register stages, multiplies in the lanes over three stages so
+that the accumulate starts from flops (Lane pipeline), and runs the biquad's
+product and accumulate in carry-save form (Biquad schedule). The lane
+accumulate stays a one-cycle loop, and every locked run keeps its packets.
+The timing trial at 144 MHz on release 2.0's RTL (``runs/trial_2_1.rst``)
+records what limited the grade, and each change answers one of its path
+classes.
 
 Glitch-free mux
 ~~~~~~~~~~~~~~~
