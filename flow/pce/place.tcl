@@ -13,6 +13,24 @@ read_modes
 
 # a buffer at every port, which the repairs keep; those of the west ports join the band
 buffer_ports -inputs -outputs
+
+# Keep the port buffers out of the repairs' reach. The timing-driven placement's own repairs took out the
+# buffers of pkt_rx_data[28], pkt_rx_data[29] and pkt_rx_valid, which left those ports on logic.
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr port_buffers
+    }
+  }
+}
+puts "place: $port_buffers port buffers kept from the repairs"
 source flow/pce/band.tcl
 set west_ports {}
 foreach pattern $west_pins {
