@@ -21,11 +21,11 @@ set generator flow/pce/handoff_constraints.tcl
 # the SDC commands that are carried over; any other one stops the run, since it would be lost
 set carried {
   create_clock set_clock_uncertainty set_timing_derate set_max_fanout set_case_analysis set_driving_cell
-  set_load set_input_delay set_output_delay set_max_delay set_false_path set_disable_timing
+  set_load set_input_delay set_output_delay set_max_delay set_false_path set_disable_timing set_multicycle_path
 }
 set refused {
   create_generated_clock set_clock_groups set_clock_latency set_clock_transition set_propagated_clock
-  set_min_delay set_multicycle_path set_input_transition set_max_transition
+  set_min_delay set_input_transition set_max_transition
   set_max_capacitance set_sense set_clock_sense set_data_check group_path set_logic_zero set_logic_one
   set_logic_dc set_ideal_network set_min_pulse_width set_clock_gating_check set_drive set_fanout_load
   set_port_fanout_number set_resistance set_operating_conditions set_wire_load_model set_max_area
