@@ -1,20 +1,21 @@
 name,figure,value
-pce,bench_cycles,19846
+pce,bench_cycles,19865
 pce,bench_prec_frame_cycles,40
 pce,bench_wide_frame_cycles,12
-pce,cell_area_um2,855453
+pce,cell_area_um2,901838
 pce,core_area_um2,2.60559e+06
 pce,die_area_um2,2.67943e+06
-pce,excepted_endpoints,494
-pce,exceptions,40
-pce,hold_slack_ns,0.086472
+pce,excepted_endpoints,1234
+pce,exceptions,48
+pce,hold_slack_ns,0.065466
 pce,max_delays_ns,70.54
+pce,multicycles,3
 pce,period_ns,8.333
-pce,power_mw,28.6181
-pce,setup_slack_ns,0.789457
-pce,synth_cells,31763
-pce,timed_endpoints,84913
-pce,wire_length_um,2.4621e+06
+pce,power_mw,31.6056
+pce,setup_slack_ns,1.12562
+pce,synth_cells,33568
+pce,timed_endpoints,88843
+pce,wire_length_um,2.50521e+06
 pce_eco,bench_cycles,19846
 pce_eco,bench_prec_frame_cycles,40
 pce_eco,bench_wide_frame_cycles,12
@@ -31,3 +32,20 @@ pce_eco,setup_slack_ns,0.864009
 pce_eco,synth_cells,31763
 pce_eco,timed_endpoints,84749
 pce_eco,wire_length_um,2.46671e+06
+pce_fast,bench_cycles,20418
+pce_fast,bench_prec_frame_cycles,40
+pce_fast,bench_wide_frame_cycles,12
+pce_fast,cell_area_um2,901838
+pce_fast,core_area_um2,2.60559e+06
+pce_fast,die_area_um2,2.67943e+06
+pce_fast,excepted_endpoints,1234
+pce_fast,exceptions,48
+pce_fast,hold_slack_ns,0.065466
+pce_fast,max_delays_ns,69.151
+pce_fast,multicycles,3
+pce_fast,period_ns,6.944
+pce_fast,power_mw,37.1716
+pce_fast,setup_slack_ns,0.656188
+pce_fast,synth_cells,33568
+pce_fast,timed_endpoints,88843
+pce_fast,wire_length_um,2.50521e+06
