@@ -7,8 +7,9 @@ the resets, the port timing by mode, the core tree's insertion delay, power
 and fill, the spare cells, and the hand-off files with their checks. Figures
 name the run that made them; runs/README.rst lists the runs with their
 commits. Release 2.0's figures come from commit efab718 (runs signoff_7 and
-handoff_7), where a section gives them. Release 2.1's 144 MHz grade is a
-draft (Release 2.1 draft: the 144 MHz grade).
+handoff_7), where a section gives them. Release 2.1 adds the 144 MHz grade on
+a new layout, and its figures are in Release 2.1: the 144 MHz grade (runs
+signoff_8, signoff_8f, handoff_8 and handoff_8f).
 
 Clocks and modes
 ----------------
@@ -399,13 +400,12 @@ pins' access points, so a change reaches every spare (1,796 of 1,800 usable
 by the readiness report, run eco_ready_2). The chip's own masks below Metal1
 are then those of release 2.0 for every later metal revision on it.
 
-Release 2.1 draft: the 144 MHz grade
-------------------------------------
+Release 2.1: the 144 MHz grade
+------------------------------
 
-This section is a draft for release 2.1, which is not yet laid out or
-signed off. Every measured figure elsewhere on this page comes from a
-released layout at 120 MHz, release 2.0's unless the section names an
-earlier one, and the figures of release 2.1 come with its layout.
+Every measured figure elsewhere on this page comes from a layout at
+120 MHz, release 2.0's unless the section names another. This section gives
+release 2.1's, on its one layout at both grades.
 
 Release 2.1 is release 2.0's function at two speed grades on one layout, so
 that a part can be sold at either. The grades differ in clk_wide's period
@@ -435,8 +435,37 @@ The constraints stop with an error on any other period. Both configurations
 sign off the same final DEF and GDS. Each grade has a hand-off folder of its
 own (Hand-off), whose SDC files and timing views are timed at that grade's
 period. The layout, netlist, parasitics, abstract, pin order and scan chains
-are the same in both folders. The figures of both folders come with the
-layout.
+are the same in both folders. Both hand-offs pass their timing check and
+abstract (runs handoff_8 and handoff_8f).
+
+.. list-table:: Release 2.1's layout at both grades
+   :header-rows: 1
+
+   * - figure
+     - 120 MHz
+     - 144 MHz
+   * - setup slack, worst of four modes and three corners
+     - +1.126 ns
+     - +0.656 ns
+   * - hold slack, worst
+     - +0.065 ns
+     - +0.065 ns
+   * - WIDE power, typical corner (goal)
+     - 31.606 mW (32.0)
+     - 37.172 mW (38.4)
+   * - static IR drop, worst rail
+     - 0.077%
+     - 0.092%
+   * - core tree insertion, slow, and skew
+     - 1.257 to 1.727 ns, 0.470 ns
+     - the same tree
+   * - shortest clock phase at the core tree (bar)
+     - 4.17 ns (4.17 ns)
+     - 3.47 ns (3.47 ns)
+
+The figures come from runs signoff_8 and signoff_8f, the own clock tree
+check and the switching records ``runs/switching.rst`` and
+``runs/switching_fast.rst``.
 
 Port budgets change only where they follow clk_wide:
 
@@ -509,8 +538,10 @@ Floorplan and Spare cells). Neither change is visible at the block's
 boundary.
 
 The WIDE workload's power goal is 38.4 mW at 144 MHz against 32.0 mW at
-120 MHz, the same energy a frame. Release 2.0's 28.6 mW (Power) is a
-120 MHz figure, and no 144 MHz figure exists yet.
+120 MHz, the same energy a frame. Release 2.1 takes 31.6 mW at 120 MHz and
+37.2 mW at 144 MHz on that workload (runs signoff_8 and signoff_8f), more
+than release 2.0's 28.6 mW at 120 MHz, with 1,805 more cells (5.7%). The
+power has not been broken down by unit.
 
 Hand-off
 --------
