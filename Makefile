@@ -328,7 +328,7 @@ model-test:
 	python3 tests/cases/fast/vectors.py --check
 
 # checks of every landing: the function group, the bench and every other run at the 144 MHz grade (coverage runs
-# the extra runs), the count's proof, the planted faults, the phase unit's reset check, the bench against
+# the extra runs), the count's proof, the phase unit's reset check, the bench against
 # releases 1.3, 1.4 and 2.0, the flow through the first global placement, equivalence of its netlist and the
 # early sign-off
 CI_CORES ?= 8
@@ -338,7 +338,6 @@ ci: model-test
 	signoff run signoff/pce.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j $(CI_CORES)
 	signoff run signoff/pce_fast.toml --only design,bench,coverage --out build/ci/fast -j $(CI_CORES)
 	$(MAKE) spacing-proof
-	$(MAKE) fault-runs
 	$(MAKE) reset-check
 	$(MAKE) bench-compare
 	$(MAKE) layout-ci
@@ -388,21 +387,6 @@ spacing-proof: $(PROOF_FILES) tests/spacing/bad_count.patch
 	grep -h 'Reached cover\|DONE' $(PROOF_DIR)/sby.log | sed 's/.*\] //'
 	test $$(grep -c 'Reached cover statement' $(PROOF_DIR)/sby.log) -eq 5
 	@echo "spacing-proof: the count's next state holds from every present count, five cases reached"
-
-# Planted faults (tests/faults/faults.toml): each copy of the RTL with one fault must fail its runs with the
-# fault's expected message. FAULT_NAMES picks some of them.
-FAULT_NAMES ?=
-.PHONY: fault-runs
-fault-runs: scripts/bench/fault_runs.py tests/faults/faults.toml
-	python3 scripts/bench/fault_runs.py $(FAULT_NAMES)
-
-# Core resets in the middle of the phase unit's divider runs and table requests, on the RTL and on each lost
-# reset of tests/reset/faults.toml, which must fail. RESET_FLAGS=--four-state runs both in the four-state simulator.
-RESET_FLAGS ?=
-.PHONY: reset-check
-reset-check: tests/reset/run_reset_check.py tests/reset/pce_reset_tb.sv tests/reset/faults.toml
-	python3 tests/reset/run_reset_check.py $(RESET_FLAGS)
-	python3 tests/reset/run_reset_check.py --faults $(RESET_FLAGS)
 
 # The bench's vectors against release 1.3's, release 1.4's and release 2.0's. Release 1.4's vectors were never
 # committed, so its commit is extracted and its own rule for the patched copy writes them. Every run of

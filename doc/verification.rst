@@ -511,12 +511,10 @@ runs, or a corrupted word in two-state runs, whenever the period is shorter
 than the 7.4 ns access.
 
 Each of these checks was seen to fail on a fault planted in a copy of the
-RTL. The faults stand in ``tests/faults/faults.toml`` under the delay line's
-comment, each with the one run that catches it, and you run them with:
-
-.. code-block:: sh
-
-   make fault-runs FAULT_NAMES="delay_read_early delay_read_early_unchecked delay_read_after_write"
+RTL, with the runs below. The patches stand in ``tests/faults``, and
+``signoff/pce_fast.toml`` lists every one of them as a ``[[fault]]``, so that
+the sign-off's faults check plants each and requires the testbench to fail
+at 144 MHz (run faults_2_1: 11 of 11).
 
 .. list-table::
    :header-rows: 1
@@ -562,8 +560,9 @@ Sine table access and the phase step
 The phase unit reads the sine table over two cycles and steps the table
 index over two register stages (pce specification, Phase and sine). Four
 assertions beside the table and the step run in every testbench run. Each
-was seen to fail on a fault planted by a patch in ``tests/faults``, with
-``make fault-runs`` at 6.944 ns (run phase_faults):
+was seen to fail on a fault planted by a patch in ``tests/faults``, at
+6.944 ns (run phase_faults), and the sign-off's faults check plants them
+too (run faults_2_1):
 
 .. list-table::
    :header-rows: 1
@@ -636,8 +635,9 @@ assertion restates that rule, because the runs compare every sum of every
 result. With the clear one product late, the first sum of each lane adds the
 start sample's product to the previous period's sum.
 
-``make fault-runs`` plants both faults from ``tests/faults/faults.toml``
-(under Lanes and biquad) at 6.944 ns with design_fast.json:
+Both faults were planted at 6.944 ns with design_fast.json (run
+lanes_faults), and the sign-off's faults check plants them too (run
+faults_2_1):
 
 .. list-table::
    :header-rows: 1

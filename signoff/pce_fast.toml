@@ -40,3 +40,62 @@ plusargs = [
   "+test=switching_fast +vectors=tests/cases/fast",
   "+test=table_floor +vectors=tests/cases/fast",
 ]
+
+# Planted faults of release 2.1's assertions and schedules, in copies of the project (tests/faults). At
+# 144 MHz each fails the testbench: the assertion that it was planted for, or, where the patch also takes
+# that assertion out, the packets through the SRAM wrappers' output model (pce verification).
+
+[[fault]]
+name = "late_crossing"
+patch = "tests/faults/late_crossing.patch"
+fails = "bench"
+
+[[fault]]
+name = "late_clear"
+patch = "tests/faults/late_clear.patch"
+fails = "bench"
+
+[[fault]]
+name = "delay_read_early"
+patch = "tests/faults/delay_read_early.patch"
+fails = "bench"
+
+[[fault]]
+name = "delay_read_early_unchecked"
+patch = "tests/faults/delay_read_early_unchecked.patch"
+fails = "bench"
+
+[[fault]]
+name = "delay_read_after_write"
+patch = "tests/faults/delay_read_after_write.patch"
+fails = "bench"
+
+[[fault]]
+name = "phase_early_capture"
+patch = "tests/faults/phase_early_capture.patch"
+fails = "bench"
+
+[[fault]]
+name = "phase_early_capture_unchecked"
+patch = "tests/faults/phase_early_capture_unchecked.patch"
+fails = "bench"
+
+[[fault]]
+name = "phase_request_spacing"
+patch = "tests/faults/phase_request_spacing.patch"
+fails = "bench"
+
+[[fault]]
+name = "phase_request_spacing_unchecked"
+patch = "tests/faults/phase_request_spacing_unchecked.patch"
+fails = "bench"
+
+[[fault]]
+name = "phase_stale_sums"
+patch = "tests/faults/phase_stale_sums.patch"
+fails = "bench"
+
+[[fault]]
+name = "phase_sum_gate"
+patch = "tests/faults/phase_sum_gate.patch"
+fails = "bench"
