@@ -1,6 +1,10 @@
 Run lanes_2_1: the lanes and the biquad at 144 MHz, not released
 ================================================================
 
+The planted-fault runs below used ``make fault-runs``, the project's runner at the
+time. The sign-off's faults check has since taken the same patches over
+(``signoff/pce_fast.toml``, run faults_2_1), and the runner left the tree.
+
 Run trial_2_1 left three register classes within 0.13 ns of the 144 MHz
 period on the global routes' estimate: the lane multiplier (+0.038 ns), the
 lane accumulate (+0.123 ns) and the biquad (+0.036 ns). Detailed routing

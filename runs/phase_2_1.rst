@@ -1,6 +1,10 @@
 Phase unit at 144 MHz, run phase_2_1
 ====================================
 
+The planted-fault runs below used ``make fault-runs``, the project's runner at the
+time. The sign-off's faults check has since taken the same patches over
+(``signoff/pce_fast.toml``, run faults_2_1), and the runner left the tree.
+
 Run trial_2_1 placed release 2.0's RTL at 6.944 ns and timed it on the
 global routes' estimate. Two of its classes belong to the phase unit. The
 sine table's read into ``u_phase.table_word`` fails by 0.043 ns with no

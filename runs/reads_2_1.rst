@@ -1,6 +1,10 @@
 Two-cycle reads of the delay line's SRAMs
 =========================================
 
+The planted-fault runs below used ``make fault-runs``, the project's runner at the
+time. The sign-off's faults check has since taken the same patches over
+(``signoff/pce_fast.toml``, run faults_2_1), and the runner left the tree.
+
 The 144 MHz trial (run trial_2_1) failed only on the SRAM reads. The delay
 line's 153 read flops missed by up to 0.248 ns and the sine table's 32 by
 0.043 ns, because the SRAM's clock-to-output at the slow corner (6.823 ns on
