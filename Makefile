@@ -473,6 +473,9 @@ spare-capacity: $(CAPACITY_LAYOUT)/pce.def $(CAPACITY_REGISTERS) scripts/layout/
 # TRIAL_BEFORE is the base's sign-off report for the slack table.
 TRIAL_BASE ?= $(PCE_BUILD)/final
 TRIAL_AVOID ?=
+# On release 2.1's base the spacing count's clear has no net of its own: its flops' common source is the decode's
+# complement (_09494_, a NAND), so the trial takes the inverter after it, which is high in a write of SPACING_COUNT.
+TRIAL_CLEAR ?= _09496_
 TRIAL_BUILD := build/trial
 TRIAL_PATCHES := trial/rtl.patch trial/model.patch
 TRIAL_SIGNOFF ?= build/trial_signoff
@@ -483,7 +486,7 @@ TRIAL_BEFORE ?= build/signoff/pce/report.json
 trial-change: $(TRIAL_BASE)/pce.def scripts/layout/choose_spares.py
 	mkdir -p $(TRIAL_BUILD)
 	python3 scripts/layout/choose_spares.py clear --base $< --lef $(SPARE_LEF) \
-	  --register u_lanes.u_retire.sequence_number --clear-like u_capture.spacing_count --revision 0x21 \
+	  --register u_lanes.u_retire.sequence_number $(if $(TRIAL_CLEAR),--clear-net $(TRIAL_CLEAR),--clear-like u_capture.spacing_count) --revision 0x21 \
 	  $(addprefix --avoid ,$(TRIAL_AVOID)) \
 	  --title "trial: a write of SPACING_COUNT also restarts the packet sequence number, and revision 0x21" \
 	  --out trial/change.toml --listing $(TRIAL_BUILD)/spares.txt

@@ -172,11 +172,15 @@ and ``make trial-slack`` compares its slack with the base's sign-off
 The clock entry's own wires must then equal the base's, which
 ``make entry-compare`` shows with ``ENTRY_LAYOUT`` set to the changed DEF.
 For a change of the revision byte, ``make revision-check`` reads the ID from
-the changed netlist. On release 2.0's base the trial read 0x50434511. The
-trial's patches now move bit 0 on release 2.1's base, so the same rule
-expects 0x50434521, while ``trial/change.toml`` is still the file written on
-release 2.0's base and must be written again by ``make trial-change`` on the
-new base before ``make trial-layout``:
+the changed netlist. On release 2.0's base the trial read 0x50434511, and on
+release 2.1's base it reads 0x50434521 (run trial_2_1b). ``trial/change.toml``
+is written by ``make trial-change`` from release 2.1's final layout. On that
+base the spacing count's clear has no net of its own: the common source of
+its flops is the decode's complement, a NAND output, and a change file that
+took it as the clear failed the equivalence and rtl checks on all 16
+sequence-number bits. ``TRIAL_CLEAR`` therefore names the inverter's output
+after it (``_09496_``), which is high in a write of SPACING_COUNT, and with it
+equiv and rtl pass:
 
 .. code-block:: sh
 

@@ -1339,3 +1339,193 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      -
      - reset_2_1.rst
+   * - int_fast, int_120
+     - 2421154
+     - the integrated RTL (delay line, phase, lanes and biquad changes): signoff/pce_fast.toml and signoff/pce.toml --only design,bench,coverage, design 14 of 14, bench 18 of 18, coverage 3 of 3
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_1.rst
+   * - int_faults
+     - 2421154
+     - the eleven planted faults on the integrated RTL with the project's former runner: 11 of 11 caught, each with its expected message
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_1.rst
+   * - int_mut_pce, int_mut_pce_fast
+     - 2421154
+     - mutants at the default draw on the integrated RTL, both grades: 28 of 30 and 18 of 20, survivors 24, 31, 104 and 110
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_1.rst
+   * - rebuilds_2_1
+     - 1631217
+     - make rebuild-2.0, rebuild-1.3 and rebuild-1.4 from empty: each equal to its recorded hashes
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_1.rst
+   * - groute_2_1a
+     - 296afa2
+     - make groute and grade-timing at 6.944 ns on the integrated RTL and release 2.1's floorplan: worst register class +0.906, gate enables +1.441, spares 11 of 11 and 13 of 13
+     - +0.906 (global routes' estimate)
+     - 0
+     -
+     - 0 after the repairs
+     -
+     -
+     - layout_2_1.rst
+   * - layout_2_1a, signoff_8a
+     - 244d833
+     - make final under the 144 MHz constraints, then both grades' sign-off: electrical fails on three ports without a buffer, every other check read passes; stopped during DRC
+     - +0.835 (flow's own)
+     - 0
+     - +0.088 (flow's own)
+     - 0
+     -
+     -
+     - layout_2_1.rst
+   * - layout_2_1b, groute_2_1b
+     - 3264b35
+     - port buffers kept: make final, and the class table at global route (worst class +0.685, gate enables +1.737)
+     - +0.694 (flow's own)
+     - 0
+     - +0.087 (flow's own)
+     - 0
+     -
+     -
+     - layout_2_1.rst
+   * - signoff_8, signoff_8f
+     - 3264b35
+     - full sign-off with --record of the one layout: SIGNOFF PASS pce (120 MHz) and pce_fast (144 MHz), 30 passed each; 31.606 and 37.172 mW
+     - +1.126 (120 MHz), +0.656 (144 MHz)
+     - 0
+     - +0.065
+     - none
+     - 0
+     - 901,838 (cells)
+     - release_2_1.rst, signoff.csv
+   * - release_2_1, release_2_1f
+     - 5dcfca5
+     - signoff run --release of each grade on the same build: SIGNOFF PASS, 31 passed with the record check, nothing open
+     - +1.126, +0.656
+     - 0
+     - +0.065
+     - none
+     - 0
+     - 901,838 (cells)
+     - release_2_1.rst
+   * - switching_7, switching_7f
+     - 3264b35
+     - make switching-record at 8.333 and 6.944 ns on the one layout: 4 of 4 each, bars 4.17 and 3.47 ns, 31 of 31 packets
+     -
+     -
+     -
+     -
+     -
+     -
+     - switching.rst, switching_fast.rst
+   * - drive_2, drive_2f
+     - 3264b35
+     - make switching-drive-check at both grades: 0 violations at the timed drive points; the 1 ns drive fails as recorded
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_1.rst
+   * - handoff_8, handoff_8f
+     - 51f8310
+     - make handoff at both grades, with multicycles carried: timing check, abstract and self-tests pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_1.rst
+   * - own_2_1, clock_2_1
+     - 3264b35
+     - own checks and the clock-switch check at both grades: pass; core tree 1.257 to 1.727 ns, skew 0.470 ns, WIDE minus PREC 4 ps
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_1.rst
+   * - revision_7
+     - 3264b35
+     - make revision-check on the final netlist: 0x50434520 as it stands, 0x50434521 with bit 0 moved
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_1.rst
+   * - gating_2_1b
+     - 3264b35
+     - make gating-slack at 144 MHz: WIDE +1.723, PREC +3.184, hold +1.047 ns, 153 gates
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_1.rst
+   * - power_prec_2_1
+     - 26bb218
+     - PREC workload power on the final layout: 14.82 mW, 57.1% of release 1.1's
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_1.rst
+   * - faults_2_1
+     - c3c347c
+     - signoff/pce_fast.toml --only faults: the eleven [[fault]] patches each fail the testbench, 11 of 11
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_1.rst
+   * - rebuild_2_1
+     - 586a804
+     - make signoff in a clean clone: the build's final DEF and GDS equal the development build's (runs/release_2_1.sha256)
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_1.rst, release_2_1.sha256
+   * - trial_2_1b
+     - 586a804 with TRIAL_CLEAR
+     - trial change on release 2.1's base: change file from the inverter after the clear decode; equiv and rtl pass, revision 0x50434521
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_1.rst

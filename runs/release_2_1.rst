@@ -101,7 +101,23 @@ setup path is the sample input (``smp_valid`` to ``u_capture.frame_data``).
 Both configurations pass DRC (862 rules), LVS, gate-level runs from four
 start states, coverage, crossings and the mutants.
 
-@RELEASE@
+Release runs
+------------
+
+``signoff run signoff/pce.toml --release`` (run release_2_1) and ``signoff
+run signoff/pce_fast.toml --release`` (run release_2_1f), on the same build
+after the recorded runs::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pce: 31 passed; not applicable: frozen, levels, faults
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pce_fast: 31 passed; not applicable: frozen, levels, faults
+
+The planted faults of ``tests/faults`` joined ``signoff/pce_fast.toml`` as
+``[[fault]]`` entries after these runs. The sign-off's faults check alone
+passes with them, 11 of 11 (run faults_2_1, ``--only faults``), and the full
+runs of the clean clone below include it.
 
 Release 2.0 against 2.1
 -----------------------

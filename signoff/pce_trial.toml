@@ -29,7 +29,7 @@ max = 0
 # Exactly the nets that the change file names; make trial-nets fails when the two differ.
 [[goal]]
 figure = "nets_rerouted"
-max = 58
+max = 60
 
 [files]
 synth = "$trial/reference/pce.v"
