@@ -260,4 +260,6 @@ builds; the entry's cells and own wires are the same at both stages.
 What is open
 ------------
 
-@OPEN@
+The README's list, Open in release 2.1, is this release's: it names each
+target that release 2.1 still misses and each weakness that its runs
+showed.
