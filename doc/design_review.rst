@@ -614,8 +614,9 @@ reading of the plan that follows release 2.1's timing trial at 144 MHz.
      - At the ends of the two-cycle reads the capture assertions replace that
        rule (``read_gate_open`` and ``table_gate_open`` are gone).
      - The delay line's and phase unit's capture assertions in every testbench
-       run (runs int_fast, int_120). The gate count and power come with the
-       layout's record.
+       run (runs int_fast, int_120, signoff_8, signoff_8f). Gates: 153 at the
+       gating check; WIDE power 31.606 and 37.172 mW at the two grades
+       (``runs/release_2_1.rst``).
    * - H6
      - medium
      - On release 2.0's layout the word gate read +2.028 ns on the global
@@ -625,8 +626,10 @@ reading of the plan that follows release 2.1's timing trial at 144 MHz.
      - Detailed routing starts only at +0.2 ns for every register class and
        +0.4 ns for every clock gate enable at 144 MHz on the global routes'
        estimate.
-     - The class table at global route before each detailed route
-       (``make grade-trial``; runs/floorplan_2_1.rst).
+     - The class table at global route before each detailed route (runs
+       groute_2_1a and groute_2_1b, ``runs/layout_2_1.rst``): worst register
+       class +0.685 ns and gate enables +1.737 ns at 144 MHz, and sign-off
+       setup +0.656 ns.
    * - H7
      - medium
      - At 144 MHz every phase of clk_wide is 3.472 ns, below the requirement's
@@ -637,5 +640,5 @@ reading of the plan that follows release 2.1's timing trial at 144 MHz.
        switching record say that this bar is the grade's.
      - The switching record and clock-switch check of each grade, which take
        the grade as a parameter (runs gradechk_sw120, gradechk_sw144 and
-       gradechk_clock_120/144 on release 2.0's layout). Release 2.1's records
-       come with its layout.
+       gradechk_clock_120/144 on release 2.0's layout), and on release 2.1's
+       layout 4 of 4 at each grade (runs switching_7 and switching_7f).
