@@ -388,6 +388,14 @@ spacing-proof: $(PROOF_FILES) tests/spacing/bad_count.patch
 	test $$(grep -c 'Reached cover statement' $(PROOF_DIR)/sby.log) -eq 5
 	@echo "spacing-proof: the count's next state holds from every present count, five cases reached"
 
+# Core resets in the middle of the phase unit's divider runs and table requests, on the RTL and on each lost
+# reset of tests/reset/faults.toml, which must fail. RESET_FLAGS=--four-state runs both in the four-state simulator.
+RESET_FLAGS ?=
+.PHONY: reset-check
+reset-check: tests/reset/run_reset_check.py tests/reset/pce_reset_tb.sv tests/reset/faults.toml
+	python3 tests/reset/run_reset_check.py $(RESET_FLAGS)
+	python3 tests/reset/run_reset_check.py --faults $(RESET_FLAGS)
+
 # The bench's vectors against release 1.3's, release 1.4's and release 2.0's. Release 1.4's vectors were never
 # committed, so its commit is extracted and its own rule for the patched copy writes them. Every run of
 # release 2.0 must stand unchanged, stimulus and expected words alike, but for the ID words (0x50434510 there).
