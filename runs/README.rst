@@ -1520,8 +1520,18 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      - release_2_1.rst, release_2_1.sha256
    * - trial_2_1b
-     - 586a804 with TRIAL_CLEAR
+     - c360fa0
      - trial change on release 2.1's base: change file from the inverter after the clear decode; equiv and rtl pass, revision 0x50434521
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_1.rst
+   * - mutants_2_1s
+     - 586a804
+     - mutant draws at seeds 1, 2 and 3 at both grades: 26, 27 and 28 of 30; 18, 19 and 17 of 20, the same at 120 and 144 MHz
      -
      -
      -

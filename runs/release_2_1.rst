@@ -251,6 +251,24 @@ Release 2.0 against 2.1
      - 28 of 30, 18 of 20
      - 28 of 30, 18 of 20
      - signoff_7, signoff_8, signoff_8f
+   * - mutants, seeds 1, 2 and 3
+     - 85% of 30, 70% of 20
+     - 26, 28, 28 of 30; 19, 19, 17 of 20
+     - 26, 27, 28 of 30; 18, 19, 17 of 20
+     - the same
+     - mutants_2_0, mutants_2_1s
+   * - two clean builds, DEF and GDS
+     - equal
+     - equal
+     - equal (``runs/release_2_1.sha256``)
+     - the same files
+     - layout_2_1b, rebuild_2_1
+   * - trial metal-only change on the base
+     - frozen, equiv, rtl, routing, LVS pass; ID of a metal revision
+     - pass, 58 nets, 0x50434511
+     - pass, 60 nets, 0x50434521
+     - the same
+     - trial_2_0, trial_2_1b
 
 The hand-off of each grade passed its timing check, abstract and self-tests
 (runs handoff_8 and handoff_8f). The entry was compared with release 1.1's
