@@ -20,8 +20,8 @@ route clean with every layer's pin-access share 0.10 higher, where release
 Build
 -----
 
-Run floor_2_1b is ``make grade-trial LAYPNR_THREADS=8
-GRADE_BUILD=build/floor_2_1b`` at commit 2ae27fd, from synthesis at 6.944 ns
+Run floor_2_1b is ``make grade-trial GRADE_BUILD=build/floor_2_1b`` on eight
+layout threads at commit 2ae27fd, from synthesis at 6.944 ns
 through the groute stage, its class table at both grades, the congestion
 map, the placed picture and the early sign-off (run floor_2_1b_early). The
 pictures in ``doc/`` were then drawn from it by ``make placed-picture`` and

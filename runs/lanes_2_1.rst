@@ -173,7 +173,7 @@ carry-save words.
 Global routes
 -------------
 
-Run lanes_trial_a is ``make grade-trial LAYPNR_THREADS=4`` at commit
+Run lanes_trial_a is ``make grade-trial`` on four layout threads at commit
 d47e893, with the placement picture written into the build folder instead of
 the trial's picture in doc/. It builds build/fast through the global routes
 at 6.944 ns on the present floorplan, with 0 tracks of overflow after the

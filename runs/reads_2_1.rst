@@ -93,7 +93,7 @@ new flops. The rest is synthesis spending the released time elsewhere
 Layout at 144 MHz
 -----------------
 
-Run sram_trial is ``make grade-trial LAYPNR_THREADS=4`` at commit 4cfa93b
+Run sram_trial is ``make grade-trial`` on four layout threads at commit 4cfa93b
 (build folder build/fast, 9 min 40 s). Both global routes end with no
 overflow, and the flow's own WIDE setup after the repairs is +0.736 ns
 (−0.248 ns in run trial_2_1). Every class meets at both grades:
