@@ -1521,7 +1521,7 @@ record of each such run, with the reports that decided it, is in this folder.
      - release_2_1.rst, release_2_1.sha256
    * - trial_2_1b
      - c360fa0
-     - trial change on release 2.1's base: change file from the inverter after the clear decode; equiv and rtl pass, revision 0x50434521
+     - trial change on release 2.1's base: change file from the inverter after the clear decode; frozen, equiv, rtl, routing, LVS and DRC pass, revision 0x50434521
      -
      -
      -

@@ -266,7 +266,7 @@ Release 2.0 against 2.1
    * - trial metal-only change on the base
      - frozen, equiv, rtl, routing, LVS pass; ID of a metal revision
      - pass, 58 nets, 0x50434511
-     - pass, 60 nets, 0x50434521
+     - pass, DRC too, 60 nets, 0x50434521
      - the same
      - trial_2_0, trial_2_1b
 
