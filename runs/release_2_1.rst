@@ -114,6 +114,11 @@ after the recorded runs::
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS pce_fast: 31 passed; not applicable: frozen, levels, faults
 
+In a clean clone of commit 586a804 with an empty build folder, ``make
+signoff`` (run rebuild_2_1) built the layout from synthesis, with the same
+DEF and GDS hashes as the development build (``runs/release_2_1.sha256``),
+and signed it off at 120 MHz: ``SIGNOFF PASS pce: 31 passed``. Its 144 MHz sign-off, with the faults check, had not ended at this record's commit.
+
 The planted faults of ``tests/faults`` joined ``signoff/pce_fast.toml`` as
 ``[[fault]]`` entries after these runs. The sign-off's faults check alone
 passes with them, 11 of 11 (run faults_2_1, ``--only faults``), and the full
