@@ -1511,7 +1511,7 @@ record of each such run, with the reports that decided it, is in this folder.
      - release_2_1.rst
    * - rebuild_2_1
      - 586a804
-     - make signoff in a clean clone: the build's final DEF and GDS equal the development build's (runs/release_2_1.sha256)
+     - make signoff in a clean clone: the build's final DEF and GDS equal the development build's (runs/release_2_1.sha256); SIGNOFF PASS pce (31 passed) and pce_fast (32 passed, faults 11 of 11), own checks and clock-switch check at both grades pass
      -
      -
      -
