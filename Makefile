@@ -155,18 +155,20 @@ clocks-per-mode: $(CLOCKS_NETLISTS) scripts/timing/clocks_per_mode.tcl
 	done
 
 # worst setup and hold at every clock gate's enable, WIDE and PREC at the slow corner, on the final
-# netlist and the sign-off's slow extraction
+# netlist and the sign-off's slow extraction, at the grade of CHECK_PERIOD (gating/120, gating/144)
 # (GATING_LAYOUT names another layout folder, such as the change's, with its sign-off in GATING_SIGNOFF)
 GATING_LAYOUT ?= $(PCE_BUILD)
 GATING_SIGNOFF ?= build/signoff/pce
+GATING_DIR := $(GATING_LAYOUT)/gating/$(CHECK_GRADE)
 gating-slack: $(GATING_LAYOUT)/final/pce.v scripts/timing/gating_slack.tcl
-	mkdir -p $(GATING_LAYOUT)/gating
+	mkdir -p $(GATING_DIR)
 	set -e; for mode in WIDE PREC; do \
-	  GATING_NETLIST=$(GATING_LAYOUT)/final/pce.v GATING_SPEF=$(GATING_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
-	    GATING_MODE=$$mode GATING_CORNER=slow GATING_OUT=$(GATING_LAYOUT)/gating/$$mode.txt \
-	    sta -no_splash -exit scripts/timing/gating_slack.tcl > $(GATING_LAYOUT)/gating/$$mode.log 2>&1 \
-	    || { tail -3 $(GATING_LAYOUT)/gating/$$mode.log; exit 1; }; \
-	  tail -1 $(GATING_LAYOUT)/gating/$$mode.txt; \
+	  PCE_WIDE_PERIOD=$(CHECK_PERIOD) GATING_NETLIST=$(GATING_LAYOUT)/final/pce.v \
+	    GATING_SPEF=$(GATING_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	    GATING_MODE=$$mode GATING_CORNER=slow GATING_OUT=$(GATING_DIR)/$$mode.txt \
+	    sta -no_splash -exit scripts/timing/gating_slack.tcl > $(GATING_DIR)/$$mode.log 2>&1 \
+	    || { tail -3 $(GATING_DIR)/$$mode.log; exit 1; }; \
+	  echo "$(CHECK_GRADE) MHz: $$(tail -1 $(GATING_DIR)/$$mode.txt)"; \
 	done
 
 # the clock entry's cells, placements and own wires against another layout's, such as release 1.1's
@@ -389,12 +391,16 @@ spacing-proof: $(PROOF_FILES) tests/spacing/bad_count.patch
 	@echo "spacing-proof: the count's next state holds from every present count, five cases reached"
 
 # Core resets in the middle of the phase unit's divider runs and table requests, on the RTL and on each lost
-# reset of tests/reset/faults.toml, which must fail. RESET_FLAGS=--four-state runs both in the four-state simulator.
+# reset of tests/reset/faults.toml, which must fail, at both grades' clk_wide periods. RESET_FLAGS=--four-state
+# runs them in the four-state simulator.
 RESET_FLAGS ?=
 .PHONY: reset-check
 reset-check: tests/reset/run_reset_check.py tests/reset/pce_reset_tb.sv tests/reset/faults.toml
-	python3 tests/reset/run_reset_check.py $(RESET_FLAGS)
-	python3 tests/reset/run_reset_check.py --faults $(RESET_FLAGS)
+	set -e; for period in $(CHECK_PERIODS); do \
+	  echo "reset-check: clk_wide at $$period ns"; \
+	  python3 tests/reset/run_reset_check.py --period $$period $(RESET_FLAGS); \
+	  python3 tests/reset/run_reset_check.py --faults --period $$period $(RESET_FLAGS); \
+	done
 
 # The bench's vectors against release 1.3's, release 1.4's and release 2.0's. Release 1.4's vectors were never
 # committed, so its commit is extracted and its own rule for the patched copy writes them. Every run of

@@ -127,7 +127,7 @@ def judge(lines, exit_code):
 
 
 def check(name, patch, four_state, seed, period):
-    build = BUILD / name
+    build = BUILD / f"{name}_{period}"
     build.mkdir(parents=True, exist_ok=True)
     files = copy_sources(build, patch)
     file_list = write_file_list(build, files, four_state)
