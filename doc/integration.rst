@@ -515,8 +515,8 @@ A read of the sine table needs nothing more at either grade: MIN_PERIOD at
 14 or more at 144 MHz, and the reset value of 12 at 120 MHz, keep every
 result while a 32-word table read runs in each period (pce specification,
 Derived limits). Note that a 32-word table read holds the configuration
-link for about 1.3 us at 144 MHz and 1.6 us at 120 MHz (181 to 235 core
-cycles, run table_read_hold), so a write that you post behind it, such as
+link for about 1.5 us at 144 MHz and 1.8 us at 120 MHz (213 to 263 core
+cycles, run table_read_hold_2_1), so a write that you post behind it, such as
 a COMMIT, takes effect only after its response.
 
 These settings allow one 32-word read in each period. Start the next read

@@ -1017,10 +1017,10 @@ must be lost.
 
 A read of the sine table does not change these periods. It fetches each
 word through the phase unit in the cycles that the sample's own reads leave
-free, and holds the configuration path for 181 to 235 core cycles from the
+free, and holds the configuration path for 213 to 263 core cycles from the
 core's capture of the request to its acknowledge, against 53 for a 32-word
-read of registers (run table_read_hold). The configuration link therefore
-takes table reads at most one every 1.30 us at 144 MHz and 1.55 us at
+read of registers (run table_read_hold_2_1). The configuration link therefore
+takes table reads at most one every 1.51 us at 144 MHz and 1.82 us at
 120 MHz, longer than the shortest period of either grade, and the result
 link carries less than with register reads. With a 32-word table read
 posted into each of 64 periods of exactly the shortest length, the

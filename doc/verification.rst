@@ -490,8 +490,9 @@ result's lost count equals the gaps before it. At 8.333 ns it loses none and
 fails on its floor (run link_short_2_1).
 
 The reads of both runs are of registers, because a 32-word read of the sine
-table holds the configuration link for about 190 core cycles (1.33 us at
-6.944 ns and 1.59 us at 8.333 ns). That is longer than a period of 12 or 14
+table holds the configuration link for 213 to 263 core cycles on the
+frozen RTL (1.51 us or more at 6.944 ns and 1.82 us at 8.333 ns, run
+table_read_hold_2_1). That is longer than a period of 12 or 14
 samples and longer than the builder's bound on one read, so such reads fall
 behind the periods and never load the link enough to lose a result. Note
 that the locked runs that post table reads at their shortest period
@@ -1286,7 +1287,10 @@ asynchronous reset away from a flop of the phase unit:
 
 A core reset lasts at least 400 ns with the clocks running, so both flops
 hold their reset value well before the release and every result stays the
-same. ``make reset-check`` therefore checks the registers themselves. Its
+same. A shorter reset shows nothing at the ports either: the first step
+after any core reset is a period start, which reloads the divider, and the
+table word is loaded again before any use. ``make reset-check`` therefore
+checks the registers themselves. Its
 testbench, ``tests/reset/pce_reset_tb.sv``, drives pce's ports in WIDE. It
 loads the sine table, commits a bank with the pass-through filter and a
 crossing every 20 frames, so that the divider runs at every period start,
@@ -1328,8 +1332,13 @@ flop and keeps its next-state logic, as the mutant does.
 
 The four-state simulator gives the same three results (runs reset_check_4s
 and reset_faults_4s). You run that with ``make reset-check
-RESET_FLAGS=--four-state``.
+RESET_FLAGS=--four-state``. ``make reset-check`` runs at 8.333 ns and then
+at 6.944 ns, where the same 27 targets are reached and the unpatched RTL
+passes with 1,672 register checks, and both patches fail again (run
+reset_check_2_1). It is part of ``make ci``.
 
-The sign-off's mutant check counts only the testbench's runs, so it still
-lists mutants 104 and 110 as survivors and catches 28 of 30 and 18 of 20
-(run reset_mutants). The reset check is not part of ``make ci``.
+The sign-off's mutant check runs the testbench's runs at the ports, and a
+bench that reads registers inside the design cannot be one of them. It
+therefore still lists mutants 104 and 110 as survivors and catches 28 of 30
+and 18 of 20 (run reset_mutants). Its proof of each mutant ends undecided
+(run signoff_8).

@@ -1539,3 +1539,33 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      -
      - release_2_1.rst
+   * - table_read_hold_2_1
+     - d47f0ee
+     - the configuration unit's probe on the frozen RTL: a 32-word sine-table read holds the configuration path 213 to 239 core cycles at 6.944 ns and 213 to 263 at 8.333 ns (fetch 194 to 197), table reads 1,514 to 1,701 ns and 1,817 to 2,242 ns apart; register reads 7 to 53 cycles as before; every run BENCH PASS
+     -
+     -
+     -
+     -
+     -
+     -
+     - link_2_1.rst
+   * - gating_2_1c
+     - d47f0ee
+     - make gating-slack CHECK_PERIOD=8.333 on release 2.1's layout and the pce sign-off's slow extraction: WIDE +3.071 ns, PREC +3.184 ns, hold +1.047 ns, 153 gates
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_1.rst
+   * - reset_check_2_1
+     - d47f0ee
+     - make reset-check at 8.333 and 6.944 ns: RESET PASS at each (27 resets; 1,406 and 1,672 register checks); count_never_reset.patch and request_return_never_reset.patch caught at each
+     -
+     -
+     -
+     -
+     -
+     -
+     - reset_2_1.rst

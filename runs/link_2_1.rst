@@ -351,8 +351,32 @@ the start of the response and to the acknowledge. On commit ace9043:
 
 The hold is the same in core cycles at both grades. The fetch of 32 words
 takes 162 to 167 cycles, and the rest is the wait for the queue's write port
-and the 17 entries of the response. These are the figures of the present
-RTL, with one-cycle SRAM reads. The runs below do not depend on them.
+and the 17 entries of the response. These are the figures of the RTL with
+one-cycle SRAM reads. The runs below do not depend on them.
+
+The same probe on the frozen RTL of release 2.1 (run table_read_hold_2_1,
+the RTL of commit 2421154, tree at d47f0ee), where a table word loads at the
+second edge after its read and a request is served only with a free cycle
+either side of the sample's access:
+
+.. code-block:: text
+
+   run +test=table_floor +vectors=tests/cases/fast at 6.944 ns ...
+     table reads: 64 of 32 words, fetch 194 to 197, hold 213 to 239 (mean 216.9) core cycles, 1514 to 1701 ns apart
+     BENCH PASS
+   run +test=link_floor +vectors=tests/cases/fast at 6.944 ns ...
+     register reads: 65 of 1/32 words, fetch 3 to 34, hold 7 to 53 (mean 52.3) core cycles, 1160 to 9062 ns apart
+     BENCH PASS
+   run +test=table_floor_120 +vectors=tests/cases/fast at 8.333 ns ...
+     table reads: 64 of 32 words, fetch 194 to 197, hold 213 to 263 (mean 217.5) core cycles, 1817 to 2242 ns apart
+     BENCH PASS
+
+The two-cycle read adds one cycle a word to the fetch (194 to 197 cycles for
+32 words) and 22 to 25 cycles to the mean hold. Table reads now come 1.51 us
+or more apart at 144 MHz and 1.82 us at 120 MHz, further apart than on the
+earlier RTL, so they load the result link still less than register reads.
+Register reads are unchanged. Both table runs pass with every lost count
+checked, as in runs table_read_fast and table_read_120.
 
 Runs
 ~~~~

@@ -190,9 +190,9 @@ Release 2.0 against 2.1
    * - clock-gating slack at the enables, slow, WIDE / PREC, hold
      - 0 ns or more
      - +1.702 / +3.209, +1.097 ns
-     - not run at this grade
+     - +3.071 / +3.184, +1.047 ns (153 gates)
      - +1.723 / +3.184, +1.047 ns (153 gates)
-     - make gating-slack (gating_2_1b)
+     - make gating-slack (gating_2_1b at 144 MHz, gating_2_1c at 120 MHz)
    * - switching record
      - 4 of 4, the grade's bar
      - 4 of 4, 4.166 ns

@@ -57,6 +57,11 @@ check does. The patches and their expected messages are listed in
      - four-state
      - as above
      - the same results as in two states
+   * - reset_check_2_1
+     - two-state, at 8.333 and 6.944 ns
+     - as committed, and each patch
+     - RESET PASS at each period (1,406 and 1,672 register checks); both
+       patches caught at each
 
 The first misses of the two patched copies read:
 
@@ -94,17 +99,54 @@ in the clock entry and 104 and 110 as above:
 The testbench is unchanged and passed ``signoff lock`` (run reset_lock, 3
 of 3).
 
+Can a run at the ports show them?
+---------------------------------
+
+No run at the ports can, whatever the length of the reset, and the
+reasoning below is from the RTL alone.
+
+The divider's count, quotient and remainder reach only the phase unit's
+step sums, and a sum is used only at a step that is not a period's start
+(step_sums_current). The detector raises mark_in_period only together with
+mark_start, and the core reset clears both, so the first step after any
+reset is a period start. That start loads the count with 10 and clears the
+quotient and the remainder in the same edge whatever they held, and from
+there the mutant's divider follows the design's. Before that start the
+count only counts down, and the flops it opens are loaded again after the
+start before any step reads them.
+
+``request_return`` drives ``sine_done``, which the reset holds at 0, and
+the table word's load enable. The internal core reset lasts at least two
+core edges after rst_core_n rises (its synchronizer), and at the first of
+them ``request_return`` copies ``request_wait``, which the reset clears. A
+stray load of the table word in that edge is overwritten before any use,
+because the word loads at the second edge after every sample's read and
+every request's read (table_capture).
+
+The sign-off's mutant check tries to prove a survivor equivalent before it
+counts it. For both mutants its proof log in run signoff_8 (mutants, proofs
+104 and 110) ends without a verdict, so both stay survivors. A bench that
+reads registers inside the design, as this check does, cannot be one of
+the sign-off's benches, which reach the design only at its ports. Three
+routes were therefore tried for these two mutants: the locked runs with
+their core resets, which pass with either mutant planted (run
+reset_mutants); this check at the registers, which catches both at both
+grades; and the search above for an effect at the ports, which finds none.
+The control bar of release 2.0 (19 of 20 at the default draw) is not met,
+and the item stays open as ``mutants-control`` in ``signoff/pending``.
+
 What was not checked
 --------------------
 
-- The check runs in WIDE at 8.333 ns alone, with one set of clock phases.
-  PREC, the 144 MHz grade, test mode and a reset during a mode switch were
-  not run.
+- The check runs in WIDE, at 8.333 and 6.944 ns (run reset_check_2_1),
+  with one set of clock phases. PREC, test mode and a reset during a mode
+  switch were not run.
+- The equivalence above is reasoning from the RTL, not a proof.
 - Only the core reset is asserted. A fabric reset, or both together, was
   not run, and neither resets the phase unit.
 - Registers without a reset (the step sums, the quotient and remainder, the
   table word and the issue data) are not checked, because they have no
   reset value.
-- The check is not part of ``make ci`` and does not count in the sign-off's
-  mutant check.
+- The check does not count in the sign-off's mutant check. It runs in
+  ``make ci``.
 - No netlist was simulated.
