@@ -283,6 +283,58 @@ The hand-off of each grade passed its timing check, abstract and self-tests
 route-stage DEF, since that release's final DEF is not kept in this tree's
 builds; the entry's cells and own wires are the same at both stages.
 
+Load fractions of the gating groups
+-----------------------------------
+
+Release 1.2 chose its clock gates from the load fractions that
+``scripts/power/load_fractions.py`` counts with ``tests/power/load_counter.sv``
+bound into the testbench. The counter named registers of earlier releases
+(the biquad's ``product_high``, ``product_low`` and ``accumulator``, and the
+range unit's ``hold_count`` before it moved into a loop per channel), so it
+no longer built. It now names release 2.1's registers, with the biquad's
+resolve stage as a group of its own, and the conditions of the
+accumulator, the resolve stage and the filter state taken from their gate
+enables in the RTL. On the frozen RTL (run load_fractions_2_1, tree at
+aa17c3a) both workloads pass, and the biquad's groups read:
+
+.. list-table:: Biquad groups, fraction of core cycles
+   :header-rows: 1
+
+   * - group
+     - flops
+     - counted on
+     - workload_wide
+     - workload_prec
+   * - biquad_operands
+     - 43
+     - load
+     - 0.279
+     - 0.119
+   * - biquad_products
+     - 88
+     - change
+     - 0.279
+     - 0.119
+   * - biquad_accumulator
+     - 88
+     - load
+     - 0.334
+     - 0.143
+   * - biquad_resolve
+     - 45
+     - load
+     - 0.111
+     - 0.048
+   * - biquad_filter_state
+     - 84
+     - load
+     - 0.056
+     - 0.024
+
+The products are loaded at every edge in release 2.1 (no gate), and are
+counted when their inputs change. No gating group was changed from these
+figures.
+
 What is open
 ------------
 

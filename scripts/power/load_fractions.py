@@ -28,6 +28,7 @@ GROUPS = [
     "biquad_operands",
     "biquad_products",
     "biquad_accumulator",
+    "biquad_resolve",
     "biquad_filter_state",
     "detector_period_state",
     "detector_closed_header",

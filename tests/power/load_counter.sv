@@ -7,8 +7,8 @@ module pce_load_counter (
   input logic clk_fabric
 );
 
-  localparam int GROUPS = 25;
-  localparam int CORE_GROUPS = 21;
+  localparam int GROUPS = 26;
+  localparam int CORE_GROUPS = 22;
 
   typedef enum int {
     SHADOW_BANKS,
@@ -20,6 +20,7 @@ module pce_load_counter (
     OPERANDS,
     PRODUCTS,
     ACCUMULATOR,
+    RESOLVE,
     FILTER_STATE,
     PERIOD_STATE,
     CLOSED_HEADER,
@@ -83,10 +84,13 @@ module pce_load_counter (
     flops[OPERANDS] = $bits(u_detector.u_biquad.operand_coefficient) + $bits(u_detector.u_biquad.operand_data);
 
     names[PRODUCTS] = "biquad_products";
-    flops[PRODUCTS] = $bits(u_detector.u_biquad.product_high) + $bits(u_detector.u_biquad.product_low);
+    flops[PRODUCTS] = $bits(u_detector.u_biquad.product_sum) + $bits(u_detector.u_biquad.product_carry);
 
     names[ACCUMULATOR] = "biquad_accumulator";
-    flops[ACCUMULATOR] = $bits(u_detector.u_biquad.accumulator);
+    flops[ACCUMULATOR] = $bits(u_detector.u_biquad.accumulator_sum) + $bits(u_detector.u_biquad.accumulator_carry);
+
+    names[RESOLVE] = "biquad_resolve";
+    flops[RESOLVE] = $bits(u_detector.u_biquad.resolved_low) + $bits(u_detector.u_biquad.resolved_high);
 
     names[FILTER_STATE] = "biquad_filter_state";
     flops[FILTER_STATE] = $bits(u_detector.u_biquad.x1) + $bits(u_detector.u_biquad.x2)
@@ -127,7 +131,7 @@ module pce_load_counter (
       + $bits(u_delay_line.read_high);
 
     names[RANGE] = "range";
-    flops[RANGE] = $bits(u_range.hold_count) + $bits(u_range.smp_range);
+    flops[RANGE] = pce_pkg::CHANNELS * $bits(u_range.g_channel[0].hold_count) + $bits(u_range.smp_range);
 
     names[FILL_COUNT] = "detector_fill";
     flops[FILL_COUNT] = $bits(u_detector.fill_count) + $bits(u_detector.filled);
@@ -166,8 +170,9 @@ module pce_load_counter (
   assign condition[BIQUAD_X0] = u_detector.u_biquad.sample_valid;
   assign condition[OPERANDS] = |u_detector.u_biquad.slot[5:1];
   assign condition[PRODUCTS] = |u_detector.u_biquad.slot[6:2];
-  assign condition[ACCUMULATOR] = |u_detector.u_biquad.slot[7:2];
-  assign condition[FILTER_STATE] = u_detector.u_biquad.clear | u_detector.u_biquad.slot[8];
+  assign condition[ACCUMULATOR] = u_detector.u_biquad.accumulator_load;
+  assign condition[RESOLVE] = u_detector.u_biquad.resolve_load;
+  assign condition[FILTER_STATE] = u_detector.u_biquad.state_load;
   assign condition[PERIOD_STATE] = u_detector.restart | ~u_detector.run | (u_detector.step & u_detector.filled);
   assign condition[CLOSED_HEADER] = u_detector.step & u_detector.in_period
     & (u_detector.close_crossing | u_detector.close_timeout);
