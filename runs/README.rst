@@ -1570,7 +1570,7 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      - reset_2_1.rst
    * - load_fractions_2_1
-     - aa17c3a
+     - f0ad19d
      - scripts/power/load_fractions.py with the load counter on release 2.1's registers: workload_wide and workload_prec BENCH PASS; biquad operands 0.279 / 0.119, accumulator 0.334 / 0.143, resolve 0.111 / 0.048 of core cycles
      -
      -

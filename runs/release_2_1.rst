@@ -294,8 +294,8 @@ range unit's ``hold_count`` before it moved into a loop per channel), so it
 no longer built. It now names release 2.1's registers, with the biquad's
 resolve stage as a group of its own, and the conditions of the
 accumulator, the resolve stage and the filter state taken from their gate
-enables in the RTL. On the frozen RTL (run load_fractions_2_1, tree at
-aa17c3a) both workloads pass, and the biquad's groups read:
+enables in the RTL. On the frozen RTL (run load_fractions_2_1, commit
+f0ad19d) both workloads pass, and the biquad's groups read:
 
 .. list-table:: Biquad groups, fraction of core cycles
    :header-rows: 1
