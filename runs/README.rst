@@ -1579,3 +1579,23 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      -
      - release_2_1.rst
+   * - rebuild_1_1
+     - 6605ca4
+     - make rebuild-base BASE_COMMIT=c0ceaf8: release 1.1's final layout from empty, DEF 14d5c6c3..., equal to an earlier build of that commit; its GDS differs only in 363 header date records
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_1.rst
+   * - entry_2_1b
+     - 6605ca4
+     - make entry-compare against rebuild_1_1's final DEF: rows, 17 cells, 18 own nets with wires and clock pins pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_2_1.rst

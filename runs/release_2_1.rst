@@ -246,7 +246,7 @@ Release 2.0 against 2.1
      - equal
      - equal (17 cells, 18 own nets, rows)
      - the same
-     - make entry-compare
+     - make entry-compare, entry_2_1b
    * - register pins with several clocks
      - 0 in every mode
      - 0
@@ -279,9 +279,16 @@ Release 2.0 against 2.1
      - trial_2_0, trial_2_1b
 
 The hand-off of each grade passed its timing check, abstract and self-tests
-(runs handoff_8 and handoff_8f). The entry was compared with release 1.1's
-route-stage DEF, since that release's final DEF is not kept in this tree's
-builds; the entry's cells and own wires are the same at both stages.
+(runs handoff_8 and handoff_8f). The entry was first compared with release
+1.1's route-stage DEF, since that release's final DEF was not kept in this
+tree's builds. ``make rebuild-base BASE_COMMIT=c0ceaf8`` then rebuilt release
+1.1's final layout from empty (run rebuild_1_1), and ``make entry-compare``
+against its final DEF passes with wires (run entry_2_1b): the same 17
+cells, 18 own nets, rows and clock pins. No hashes of release 1.1 were
+recorded. The rebuilt DEF equals that of an earlier build of the commit on
+this machine, and the GDS differs from it only in the date fields of its
+library and structure headers (363 records), which differ between builds
+of that release.
 
 Load fractions of the gating groups
 -----------------------------------
