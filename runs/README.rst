@@ -1599,3 +1599,33 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      -
      - release_2_1.rst
+   * - floor_base_2_1
+     - d47f0ee
+     - make grade-trial at 144 MHz on eight layout threads, the baseline of the lanes' soft hold: equals groute_2_1b (worst class +0.685, lane accumulate +0.817, gate enables +1.737); no lane within 300 um (1,308 to 1,462 um wide by scripts/layout/lane_boxes.py); early sign-off's four items pass
+     - +0.702 (flow's own, global routes repaired)
+     - 0
+     - +0.097 (flow's own, with its margins)
+     - 0 at both global routes
+     -
+     - 1,624,295 (design, SRAMs included)
+     - floorplan_2_1.rst
+   * - floor_i
+     - (working files), on d47f0ee
+     - lanes' soft hold: each lane's multiplier, operands, adder and ring head and tail slots seeded in a 265 um square and held while the rest was placed, then spread by a second global placement; the spread took the lanes back out to 1,126 to 1,266 um; worst class +0.652, lane accumulate +0.693, gate enables +1.083; early sign-off's four items pass; not passed
+     - +0.652 (flow's own, global routes repaired)
+     - 0
+     - +0.050 (flow's own, with its margins)
+     - 20 tracks first, 19 after the repairs, at u_queue1's south-west corner
+     -
+     - 1,626,961 (design, SRAMs included)
+     - floorplan_2_1.rst
+   * - floor_j
+     - (working files), on d47f0ee
+     - floor_i without the second spread: 95% of each lane's members within 166 um of its centre, but no lane within 300 um (316 to 572 um without the repairs' buffers, 723 to 1,219 um with them); worst class +0.564, lane accumulate +0.881, gate enables +1.200; early sign-off's four items pass; not passed
+     - +0.564 (flow's own, global routes repaired)
+     - 0
+     - +0.051 (flow's own, with its margins)
+     - 22 tracks first, 24 after the repairs, at u_queue1's south corners and in the lanes' block
+     -
+     - 1,631,783 (design, SRAMs included)
+     - floorplan_2_1.rst

@@ -461,6 +461,22 @@ lane's cells and every cell that serves them alone as members:
      - as floor_e, the spare boxes allowed to shift 270 um
      - 5 tracks first, 2 after, at 99% between u_delay1's corner and lane 0;
        TNS -19.549 ns, lane multiplier +0.147, gate enables +0.488
+   * - floor_i
+     - no region: floor_c's members seeded in four 265 um squares, two by
+       two at x 1,401 to 1,941 um and y 291 to 831 um, held while the rest
+       was placed, then spread by a second global placement with every cell
+       free
+     - the spread took the lanes back out, 1,126 to 1,266 um wide; 20
+       tracks first, 19 after, at u_queue1's south-west corner; worst
+       class +0.652 (configuration), lane accumulate +0.693, gate enables
+       +1.083
+   * - floor_j
+     - as floor_i, without the second spread: the repairs and the legalizer
+       move the lanes from their seeds like any other cell
+     - 95% of each lane's members within 166 um of its centre, but no lane
+       inside 300 um; 22 tracks first, 24 after, in the lanes' block and at
+       u_queue1's two south corners; worst class +0.564 (retire), lane
+       accumulate +0.881, gate enables +1.200
 
 No lane region is in the committed flow. Without one, the lane accumulate
 class has +0.251 ns on floor_2_1b, and on floor_2_1 its worst path still ran
@@ -469,6 +485,146 @@ that this floorplan does not have between u_delay1's south-east corner and
 the queue, or a softer hold than a fence. The planned registered round-up
 carry and addend take the 0.73 ns reduction out of that loop, which leaves
 the distance, not the logic, to the layout.
+
+Soft hold
+~~~~~~~~~
+
+Runs floor_i and floor_j tried the softer hold on release 2.1's RTL, with
+no region at all. After the timing-driven global placement, each lane's
+multiplier, operand registers, adder and the ring's head and tail slots,
+with the cells that serve them alone, were moved into a square of their
+own at the placement density. The squares stand two by two nearest the
+multipliers' centre, 50 um clear of every SRAM and out of every region, and
+each lane keeps its members' order from the placement. The lanes were then
+held while an incremental global placement put the other cells round them.
+Other cells may share the squares wherever density allows. Each run is
+``make grade-trial`` on eight layout threads in a copy of the baseline's
+build folder, from the placement stage on. The baseline (run floor_base_2_1,
+build/fast at commit d47f0ee) equals groute_2_1b: worst class +0.685 ns,
+lane accumulate +0.817, gate enables +1.737, no overflow.
+
+``scripts/layout/lane_boxes.py`` measures the lanes on a DEF. A lane is held
+when its members fit a 300 x 300 um box. By default it counts every ring
+slot, ``--ends`` the head and tail slots alone, and ``--no-repeaters``
+leaves out buffers and delay cells. The members of a whole lane cover
+66,000 um2, which needs a square of 332 um at the placement density of
+0.60, so a whole lane cannot fit 300 um without a denser placement. With
+the head and tail slots alone they cover 40,800 um2, a square of 261 um.
+This was the set that the runs held.
+
+.. list-table:: Lane boxes at the global-route stage, head and tail slots, um
+   :header-rows: 1
+
+   * - lane
+     - floor_base_2_1
+     - floor_i
+     - floor_j
+     - floor_j without repeaters
+   * - 0
+     - 1,342 x 302
+     - 1,126 x 680
+     - 1,116 x 435
+     - 421 x 287
+   * - 1
+     - 1,369 x 401
+     - 1,266 x 465
+     - 1,219 x 446
+     - 316 x 314
+   * - 2
+     - 1,308 x 752
+     - 1,160 x 597
+     - 980 x 696
+     - 572 x 299
+   * - 3
+     - 1,285 x 643
+     - 1,162 x 646
+     - 723 x 408
+     - 318 x 291
+   * - 95% of members within
+     - 642 to 890
+     - 447 to 644
+     - 158 to 166
+     - 159 to 162
+
+The placement stage's log shows the squares hold while the rest is placed
+(floor_j), and what floor_i's second spread made of them::
+
+    floor_j  lane_hold: seeded lane 0, 2402 cells, box 265 x 264 um at (1403, 564), farthest 185 um
+    floor_j  lane_hold: rest placed lane 0, 2402 cells, box 265 x 264 um at (1403, 564), farthest 185 um
+    floor_i  lane_hold: spread lane 0, 2371 cells, box 1140 x 487 um at (878, 559), farthest 809 um
+    floor_i  lane_hold: spread lane 3, 2390 cells, box 1571 x 661 um at (482, 47), farthest 1082 um
+
+The incremental placement runs some 560 iterations from the seeds, as long
+as a placement from scratch, and the lanes' own nets do not hold them
+against it. floor_j keeps the bulk of every lane in its square, but the
+setup repair puts buffers on the issue registers' branches into each lane
+(on floor_j's placement ``rebuffer9282``, 871 um from lane 0's centre,
+drives two of its operand gates), and these stand at the source. Even without them, the legalizer and
+the repairs push lanes 0 and 2 to 421 and 572 um, and lanes 1 and 3 miss
+by 16 and 18 um.
+
+Both runs overflow the global routes::
+
+    floor_i  groute: global routing overflow 19 tracks, at most 2 on a horizontal and 3 on a vertical gcell edge
+    floor_i  Tightest area (964.8, 777.6) (993.6, 806.4) um: 101% of what detailed routing can fill
+    floor_j  groute: global routing overflow 24 tracks, at most 3 on a horizontal and 3 on a vertical gcell edge
+    floor_j  Tightest area (1641.6, 446.4) (1670.4, 475.2) um: 94% of what detailed routing can fill
+
+In both, most edges that overflow lie at u_queue1's south-west corner
+(x 1,181 to 1,260 um, y 820 to 893 um), among lane 1's ring nets and the
+retire unit's queue write data. floor_i has one more at the delay channel's
+east mouth. floor_j adds four at u_queue1's south-east corner and five
+inside the lanes' block, which the lanes fill at the placement density with
+their own cells. The block lies right below u_queue1, where the baseline
+has the lanes' rings and the retire unit, and neither run left room for the
+routes that round u_queue1's corners.
+
+.. list-table:: Classes at global route, 144 MHz, ns
+   :header-rows: 1
+
+   * - class
+     - floor_base_2_1
+     - floor_i
+     - floor_j
+   * - lane accumulate
+     - +0.817
+     - +0.693
+     - +0.881
+   * - lane multiplier
+     - +1.061
+     - +0.889
+     - +0.760
+   * - sample input
+     - +0.685
+     - +0.764
+     - +0.664
+   * - configuration
+     - +0.925
+     - +0.652
+     - +0.688
+   * - retire
+     - +0.997
+     - +0.714
+     - +0.564
+   * - gate enable, every gate
+     - +1.737
+     - +1.083
+     - +1.200
+   * - worst register class
+     - +0.685
+     - +0.652
+     - +0.564
+
+Every register class keeps +0.2 ns and every gate enable +0.4 ns in both
+runs, and floor_j's worst lane accumulate path runs 347 um, against 1,024
+um in the baseline. Neither run passes, because both overflow after the
+repairs and no lane of either fits 300 um. The soft hold is therefore not
+in the flow, and the item stays open. What limits it is room: the lanes'
+own cells fill their squares at the placement density, and the free field
+of that size nearest the multipliers lies right below u_queue1, where the
+routes round its corners. A hold of the head and tail slots within 300 um would need
+the lanes' block moved off that corner, or the placement density lowered
+inside it, and repeaters on the issue bus kept at the lane end.
 
 Early sign-off and clock entry
 ------------------------------
@@ -512,5 +668,12 @@ What was not checked
   no RTL, testbench or constraint changed.
 - The 120 MHz grade was timed on the 144 MHz layout only; ``make final`` at
   120 MHz was not run again on this floorplan.
+- Runs floor_i and floor_j are not committed states either: their seeding
+  script and the placement stage's switch for it stayed in working files.
+  Neither was routed in detail, and the early sign-off of each passed its
+  four items (lock, constrained, sdc and exceptions). Before floor_j, floor_i's
+  congestion report, class table and placement log were read, and its
+  pictures only afterwards. The 120 MHz columns of their class tables were
+  not read into this record.
 - Runs floor_a to floor_h are not committed states. floor_a was stopped in
   its global-route repairs once its first route had overflowed.
