@@ -9,7 +9,9 @@ speed below. The layout is built once, under the 144 MHz constraints, from
 commit 3264b35's layout inputs, and ``signoff/pce.toml`` (120 MHz) and
 ``signoff/pce_fast.toml`` (144 MHz) read the same final DEF and GDS. No input
 of the layout changed after 3264b35; later commits add the hand-off's
-carrying of multicycles, records and documents.
+carrying of multicycles, records and documents. Release 2.1 is commit
+8fd32db, whose layout and sign-off inputs are those of 586a804, where a clean
+clone's ``make signoff`` built and signed off the layout (run rebuild_2_1).
 
 The runs below were made in the development tree on that one layout, in
 this order:
