@@ -1629,3 +1629,13 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      - 1,631,783 (design, SRAMs included)
      - floorplan_2_1.rst
+   * - eco_cells_2_1
+     - 2d300b9
+     - the final DEF's cells against the global-route stage's DEF of the same build, by instance name and master, fill, decap and antenna diodes left out: 43,034 and 43,034, no difference, so the routed repair changed no cell; its own extraction read setup +0.698 ns and hold +0.079 ns before it
+     -
+     -
+     -
+     -
+     -
+     -
+     - layout_2_1.rst

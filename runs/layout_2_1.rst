@@ -131,5 +131,10 @@ What was not checked here
 - Layout_2_1a's sign-off was stopped during its DRC once the port
   buffers had failed, so its DRC and the checks after it were not read.
 - The flow's repairs on the routed design are not steered by the branch rules
-  of the earlier repairs, so they may put hold cells on a shared net or after
-  a capture mux; the sign-off's slack is what judges the result.
+  of the earlier repairs, so they could put hold cells on a shared net or
+  after a capture mux. On this layout they changed nothing (run
+  eco_cells_2_1): the routed design met setup (+0.698 ns) and hold
+  (+0.079 ns) on the repair's own extraction, and the final DEF lists the
+  same 43,034 cells by name and master as the global-route stage's DEF,
+  fill, decap and antenna diodes aside. Every hold cell of the layout
+  therefore comes from the steered repair at global route.
