@@ -216,7 +216,7 @@ define rebuild_commit
 	cat $(2)/$(5)
 endef
 
-.PHONY: rebuild-base rebuild-release rebuild-1.3 rebuild-1.4 rebuild-2.0
+.PHONY: rebuild-base rebuild-release rebuild-1.3 rebuild-1.4 rebuild-2.0 rebuild-2.1
 rebuild-base:
 	$(call rebuild_commit,$(BASE_COMMIT),$(BASE_DIR),final,build/pce/final,base.sha256)
 	$(if $(BASE_HASHES),cmp $(BASE_HASHES) $(BASE_DIR)/base.sha256 && echo "rebuild-base: equal to $(BASE_HASHES)")
@@ -233,7 +233,7 @@ rebuild-release:
 	grep '^eco-base' $(RELEASE_DIR)/rebuild.log
 	$(if $(RELEASE_HASHES),cmp $(RELEASE_HASHES) $(RELEASE_DIR)/release.sha256 && echo "rebuild-release: equal to $(RELEASE_HASHES)")
 
-# Releases 1.3, 1.4 and 2.0 from their commits, each in a folder of its own, against their recorded hashes
+# Releases 1.3, 1.4, 2.0 and 2.1 from their commits, each in a folder of its own, against their recorded hashes
 rebuild-1.3:
 	$(MAKE) --no-print-directory rebuild-base BASE_COMMIT=025e766 BASE_DIR=build/rebuild_1_3 BASE_HASHES=runs/base_1_3.sha256
 
@@ -243,6 +243,9 @@ rebuild-1.4:
 
 rebuild-2.0:
 	$(MAKE) --no-print-directory rebuild-base BASE_COMMIT=efab718 BASE_DIR=build/rebuild_2_0 BASE_HASHES=runs/release_2_0.sha256
+
+rebuild-2.1:
+	$(MAKE) --no-print-directory rebuild-base BASE_COMMIT=8fd32db BASE_DIR=build/rebuild_2_1 BASE_HASHES=runs/release_2_1.sha256
 
 # A metal-only change of the final layout. The base's sources stay as they are, and the change's RTL, model
 # and bench patches go into a copy: ECO_PATCH_ORDER names them in the order that they apply, ECO_CHANGE the
