@@ -11,6 +11,10 @@ on a 32-bit link to the fabric, and configuration arrives as packets on a
 second link. What the block shows at its ports and registers is in the
 interface document (pce interface); this document is the plan behind it.
 
+Release 2.2 adds pce_long, a derivative built from the same sources whose
+delay line holds up to 960 frames. Every section holds for both parts unless
+it names pce_long, and Derivative pce_long lists what differs.
+
 Data flow
 ---------
 
@@ -46,7 +50,8 @@ Frames enter at the west edge and results leave at the east edge.
    * - delay line
      - pce_delay_line
      - core
-     - three 512x64 SRAMs that delay accepted frames by D frames
+     - three 512x64 SRAMs (1024x64 in pce_long) that delay accepted frames
+       by D frames
    * - phase and sine
      - pce_phase
      - core
@@ -72,9 +77,9 @@ Frames enter at the west edge and results leave at the east edge.
      - core
      - register file, banks and commit, read responses, restart
 
-SRAMs sit behind pce_sram_1p_512x64, pce_sram_1p_512x32 and
-pce_sram_2p_256x32, clock gates behind pce_clock_gate, and synchronizers
-behind pce_sync. The shared constants and the lane schedule are in pce_pkg.
+SRAMs sit behind pce_sram_1p_512x64 (pce_sram_1p_1024x64 in pce_long),
+pce_sram_1p_512x32 and pce_sram_2p_256x32, clock gates behind
+pce_clock_gate, and synchronizers behind pce_sync. The shared constants and the lane schedule are in pce_pkg.
 
 Clocks and modes
 ----------------
@@ -196,6 +201,11 @@ The 144 MHz goal is the 120 MHz goal at the same energy a frame, and release
 2.0 drew 28.62 mW at 120 MHz (run signoff_7). PREC power stays at most 65% of release
 1.1's 25.96 mW at both grades.
 
+pce_long is offered at the 120 MHz grade only. It takes that grade's row of
+the table above, except that its WIDE power goal is 32.2 mW (Derivative
+pce_long). The 144 MHz grade is not offered for it, so it has no sign-off
+configuration, hand-off or switching record at 6.944 ns.
+
 Each grade has its own sign-off configuration, and both read the same
 final DEF and GDS:
 
@@ -214,6 +224,10 @@ final DEF and GDS:
      - ``signoff/pce_fast.toml``
      - ``signoff/pce_fast.limits.toml``
      - ``design_fast.json``
+   * - pce_long, 120 MHz
+     - ``signoff/pce_long.toml``
+     - ``signoff/pce_long.limits.toml``
+     - ``design_long.json``
 
 The part that both share is ``signoff/pce_common.toml``. The sign-off runs
 the testbench, the gate-level runs, the mutants and the power workload at
@@ -231,7 +245,7 @@ every mode (8.333 and 6.944). The one layout of both grades is built under
 the 144 MHz constraints, the tighter in every budget, so the make rules
 export 6.944 ns for synthesis and the layout stages, and the project's own
 checks that depend on the grade take their period as ``CHECK_PERIOD``
-instead. Any other value than the two grades' periods stops the constraints
+instead. pce_long's layout is built and signed off at 8.333 ns. Any other value than the two grades' periods stops the constraints
 with an error. The setup uncertainty, the sample ports' budgets and every
 bound of one clk_wide period follow the period. The build folder records
 the period, so that a change of it runs synthesis and every layout stage
@@ -536,6 +550,12 @@ starts at raw sample 0, once D frames have been accepted. The rules for
 starting, closing and reporting periods are those of the interface document
 (Measurement).
 
+Results resume only after that refill, since no period is measured before D
+frames have been written since the restart. At the shortest frame spacing
+the refill takes 12 D core cycles in WIDE and 40 D in PREC. In pce_long it
+takes up to 960 frames, which is 11,520 WIDE cycles and 38,400 PREC cycles,
+twice pce's 5,760 and 19,200 at D = 480.
+
 Biquad schedule
 ~~~~~~~~~~~~~~~
 
@@ -653,28 +673,55 @@ next value differs can't hold (Clock gating). A_DOUT changes at the read
 edge, one edge before the flops load, so their gate is shut while their next
 value differs. ``read_capture`` takes the place of that rule for them.
 
+In pce_long the three SRAMs are 1024x64, and the word is read at
+(write pointer − D) mod 1024. The write pointer and the read address are
+ten bits wide instead of nine, and so is the detector's count of frames
+since the restart, which marks the line filled once it reaches D. The
+schedule, the free cycle after every access, the three assertions and the
+multicycle of the read (Timing budgets) are those above. The 1024x64's
+slow-corner clock-to-output fits the two-cycle read at 120 MHz, but a
+capture at the first edge would miss at that grade too, so its wrapper
+makes such a capture fail in simulation (Single-port SRAM wrappers).
+
 Single-port SRAM wrappers
 -------------------------
 
-pce_sram_1p_512x64 and pce_sram_1p_512x32 hold each macro idle in test mode
-and, in simulation only, give read_data the timing of the SRAM's output. The
-kit's model changes A_DOUT at the clock edge with no delay, so a read flop
-that loads at the first edge after a read would take the right word in every
-run without delays. The wrappers therefore show the read word through two
-delays of A_DOUT, a short one (HOLD) and one as long as the access (ACCESS):
+pce_sram_1p_512x64, pce_sram_1p_512x32 and pce_long's pce_sram_1p_1024x64
+hold each macro idle in test mode and, in simulation only, give read_data
+the timing of the SRAM's output. The kit's model changes A_DOUT at the clock
+edge with no delay, so a read flop that loads at the first edge after a read
+would take the right word in every run without delays. The wrappers
+therefore show the read word through two delays of A_DOUT, a short one
+(HOLD) and one as long as the access (ACCESS):
 
 .. list-table::
    :header-rows: 1
 
    * - time after the read edge
      - read_data
-   * - below HOLD, 2.0 ns
+   * - below HOLD
      - the old word
-   * - from HOLD to ACCESS, 7.4 ns
+   * - from HOLD to ACCESS
      - X in four-state runs, the inverted new word in two-state runs; the
        word itself if the read did not change it
    * - from ACCESS on
      - the new word
+
+.. list-table::
+   :header-rows: 1
+
+   * - wrapper
+     - HOLD
+     - ACCESS
+     - a capture at the first edge fails at
+   * - pce_sram_1p_512x64, pce_sram_1p_512x32
+     - 2.0 ns
+     - 7.4 ns
+     - 6.944 ns
+   * - pce_sram_1p_1024x64 (pce_long)
+     - 2.5 ns
+     - 8.4 ns
+     - 8.333 ns
 
 HOLD lies below the SRAMs' least clock-to-output at the fast corner
 (2.30 ns). ACCESS is the slow corner's clock-to-output on the delay line's
@@ -683,7 +730,19 @@ and the 144 MHz setup uncertainty (0.209 ns), 7.37 ns, rounded up. It lies
 above the 6.944 ns period, so a capture at the first edge after a read fails
 at 144 MHz, and 6.5 ns below two periods, so the capture at the second edge
 passes. At 120 MHz a capture at the first edge passes, as timing allows it
-there. Synthesis drops the delays and the comparison, and its netlist is
+there.
+
+pce_sram_1p_1024x64 follows the same rule with the 1024x64's figures and
+the grade of pce_long. Its ACCESS is the slow corner's worst clock-to-output
+derated by 5%, with the read flop's setup and the 120 MHz setup
+uncertainty, 7.41 × 1.05 + 0.31 + 0.25 = 8.34 ns, rounded up to 8.4 ns.
+That lies above the 8.333 ns period, so a capture at the first edge after a
+read fails pce_long's runs at 120 MHz, as it would fail in silicon, and
+8.27 ns below two periods, so the capture at the second edge passes. Its
+HOLD of 2.5 ns lies below the fast corner's least clock-to-output of about
+2.64 ns.
+
+Synthesis drops the delays and the comparison, and its netlist is
 the same as without them (run sram_2). The mutant check reads the RTL
 without delays as well. Each wrapper file sets its time unit to 1 ns, so
 that the delays do not depend on the files read before it.
@@ -908,6 +967,10 @@ Memories
      - RM_IHPSG13_1P_512x64_c2_bm_bist
      - frame delay, 153 of 192 bits
      - core
+   * - u_delay0, u_delay1, u_delay2 in pce_long
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - frame delay, 153 of 192 bits
+     - core
    * - u_sine
      - RM_IHPSG13_1P_512x32_c2_bm_bist
      - sine and cosine table
@@ -1056,12 +1119,101 @@ value makes the crossing, D is the biquad's phase delay at the nominal
 fundamental, in samples and rounded, plus one frame for the detector's
 latency. The delay line's read latency is inside the frame schedule and adds
 nothing. The reference model computes D from the coefficients, and at the
-nominal fundamental the alignment is exact. D may be up to 480.
+nominal fundamental the alignment is exact. D may be up to 480 in pce and up
+to 960 in pce_long.
 
 Sine table. Word k holds ``round_half_even(32768 * sin(2 pi k / 512))`` and
 the cosine likewise, clipped to 32767. Only the entries equal to +1 (k = 128
 for the sine, k = 0 for the cosine) clip. The reference model forms them from
 exact rational bounds and rounds once.
+
+Derivative pce_long
+-------------------
+
+A sync channel with a lower fundamental needs a biquad with a lower cutoff,
+and the filter's phase delay at the nominal fundamental can then exceed the
+480 frames that pce's delay line holds. pce_long is a derivative of pce
+whose delay line holds up to 960 frames in three
+RM_IHPSG13_1P_1024x64_c2_bm_bist SRAMs. It is built from the same sources
+with the define ``PCE_LONG``, which its own design file (``design_long.json``)
+sets. Its top module is still pce and every instance keeps its name. You
+select it with the make variable ``PCE_VARIANT=long``, and its layout is
+built in its own folder, ``build/pce_long``. Release 2.1's layout stays
+pce's at both grades and does not change with the derivative.
+
+Everything else is release 2.1's function at the 120 MHz grade: the ports,
+packets, clocks, modes, constraints and port budgets, the sine table and the
+result queue. These items differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - pce
+     - pce_long
+   * - delay SRAMs u_delay0, u_delay1, u_delay2
+     - 512x64, 0.150 mm2 each
+     - 1024x64, 784.48 x 336.46 um, 0.264 mm2 each
+   * - their wrapper
+     - pce_sram_1p_512x64
+     - pce_sram_1p_1024x64
+   * - DELAY field and longest D
+     - bits 8:0, 480
+     - bits 9:0, 960
+   * - delay line pointers, detector fill count
+     - 9 bits
+     - 10 bits
+   * - refill after a restart, at most
+     - 480 frames
+     - 960 frames
+   * - ID
+     - 0x50434520
+     - 0x50434C01
+   * - speed grades
+     - 120 and 144 MHz
+     - 120 MHz
+   * - sign-off configuration
+     - ``signoff/pce.toml``, ``signoff/pce_fast.toml``
+     - ``signoff/pce_long.toml``
+   * - die
+     - 2072.64 x 1292.76 um
+     - about 2,335 x 1,460 um
+   * - WIDE power goal, typical corner
+     - 32.0 mW at 120 MHz
+     - 32.2 mW
+
+The sections Period detector, Delay line, Single-port SRAM wrappers, Timing
+budgets and Revision give the details. The delay line's schedule and
+assertions, the two-cycle read and its multicycle stay as in release 2.1.
+
+pce_long is built and signed off at 8.333 ns in WIDE, PREC, SHIFT and
+CAPTURE. ``signoff/pce_long.toml`` includes the locked
+``signoff/pce_long.limits.toml``, and the bars are pce's:
+
+- core tree insertion at most 2.7 ns and skew at most 0.6 ns, with WIDE
+  within 100 ps of PREC
+- static IR drop at most 3% on each rail
+- an overrange flag at its range output within 3 core cycles
+- the switching record at 4 of 4 with 4.17 ns on pce_long's own layout,
+  with the drive check
+- no register pin with more than one clock in any mode
+- eight scan chains within 15% of each other in length
+
+The delay line's three planted faults (pce verification, SRAM reads) stand
+in ``signoff/pce_long.toml`` as well, and each must fail at 8.333 ns.
+
+Power. On the WIDE workload at the typical corner pce_long may draw at most
+32.2 mW. That is release 2.1's goal of 32.0 mW plus the delay SRAMs'
+increase as the sign-off's power check counts it. The check books all six
+SRAMs at about 0.5 mW in WIDE. Release 2.1's delay SRAM figures, scaled by
+the Liberty's read and write energy of a frame (202.7 pJ for the 1024x64
+against 148.9 pJ for the 512x64), grow by about 0.16 mW. The goal follows
+the check's own count. The check books the SRAMs at about a tenth of their
+Liberty energies at the frame rate, so a goal raised by those energies
+(about 1.6 mW) would let about 1.4 mW of growth elsewhere pass unseen. The larger
+outline lengthens the clock tree. Its cost is measured at the trial
+placement and recovered there, and it is not added to the goal. PREC power
+stays at most 65% of release 1.1's 25.96 mW.
 
 Floorplan
 ---------
@@ -1989,6 +2141,11 @@ paths on clk_wide differ between the grades.
        setup) = 9.22 ns for clock skew and wire
      - two cycles: 2 × 6.944 − 0.209 − 7.20 = 6.48 ns; a single cycle
        would miss, since 7.20 ns exceeds 6.944 − 0.209 = 6.735 ns
+   * - pce_long's delay line read into its flops
+     - two cycles: 2 × 8.333 − 0.250 − 8.09 (7.41 derated 5%, and 0.31
+       setup) = 8.33 ns for clock skew and wire; a single cycle would miss,
+       since 8.09 ns exceeds 8.333 − 0.250 = 8.083 ns
+     - not offered
    * - SRAM input hold
      - about 1.0 ns on A_DIN and A_ADDR, about 700 hold cells
      - the same
@@ -2011,6 +2168,9 @@ The SRAMs' clock-to-output at the slow corner is this:
    * - 512x64 single-port (delay line)
      - A
      - 6.42 to 6.56 ns
+   * - 1024x64 single-port (pce_long's delay line)
+     - A
+     - 7.27 to 7.41 ns
    * - 512x32 single-port (sine table)
      - A
      - 6.38 to 6.52 ns
@@ -2025,7 +2185,8 @@ u_sine to table_word. Setup is judged at the second edge after the read, and
 hold at the read edge. The exception rests on the assertions that run in
 every testbench run: ``access_spacing`` in each wrapper, ``read_capture`` in
 the delay line (Delay line), and the phase unit's capture assertion for
-table_word.
+table_word. pce_long keeps the instance names, so the same exception covers
+its 1024x64 SRAMs.
 
 The queue's read port is timed on clk_fab and fits at both grades. The
 sample port paths had +0.722 ns of slack at 120 MHz on release 2.0's layout
