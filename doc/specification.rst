@@ -1874,8 +1874,10 @@ Revision
 ~~~~~~~~
 
 The low byte of the ID register is the block's revision, and the three bytes
-above it are the constant 0x504345. The revision's high nibble counts the
-full-layer bases and its low nibble the metal revisions made on that base.
+above it are the part's identity, the constant 0x504345 for pce and 0x50434C
+for pce_long, so that software and a tester can tell the two parts apart.
+The revision's high nibble counts the full-layer bases of that part and its
+low nibble the metal revisions made on that base.
 
 .. list-table::
    :header-rows: 1
@@ -1904,10 +1906,15 @@ full-layer bases and its low nibble the metal revisions made on that base.
      - release 2.1's, metal change
      - 0x21 for the first, up to 0x2F
      - 0x50434521 for the first
+   * - pce_long, 2.2
+     - first base of pce_long, all layers
+     - 0x01
+     - 0x50434C01
 
 Release 2.1 needs a base of its own because a release 2.0 die cannot run at
 144 MHz (Speed grades), so software and a tester must be able to tell the
-two apart by ID.
+two apart by ID. pce_long is the first full-layer base of its own identity,
+so its revision is 0x01 by the same rule that gave release 1.3 its 0x01.
 
 The revision comes from eight revision cells, so that a later revision of the
 block can be told from its ID after a change of metal and vias alone. The
@@ -1917,7 +1924,9 @@ instantiates as u_revision and reads in the ID case of its register read.
 Each bit is a pair of cells side by side, a tie-high (sg13g2_tiehi, pin L_HI)
 and a tie-low (sg13g2_tielo, pin L_LO), and the bit's net is joined to one of
 them. The other cell drives a spare net of its own. The table gives release
-2.1's base. In release 2.0's base bit 4 was the one joined to its high cell.
+2.1's base. In release 2.0's base bit 4 was the one joined to its high cell,
+and in pce_long's base bit 0 is joined to its high cell and every other bit
+to its low cell.
 
 .. list-table::
    :header-rows: 1
@@ -1958,8 +1967,8 @@ the sign-off's checks against the RTL all pass. With the black box, each
 revision bit is read by one gate of the read mux and reaches the same bit of
 all 32 read response words.
 
-In the RTL, pce_revision is the constant 8'h20, and the cell netlist must give
-the same value. The testbench simulates the constant, and the equivalence
+In the RTL, pce_revision is the constant 8'h20 (8'h01 in pce_long), and the
+cell netlist must give the same value. The testbench simulates the constant, and the equivalence
 check proves the netlist's cells equal to it. A gate-level configuration read
 of ID checks the cells themselves (pce verification, Revision check). A copy
 of the netlist with bit 0 moved from its low to its high cell must read
