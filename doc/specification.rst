@@ -1177,13 +1177,13 @@ result queue. These items differ:
      - ``signoff/pce_long.toml``
    * - die
      - 2072.64 x 1292.76 um
-     - about 2,335 x 1,460 um
+     - about 2,335 x 1,460 um (Outline of pce_long)
    * - WIDE power goal, typical corner
      - 32.0 mW at 120 MHz
      - 32.2 mW
 
 The sections Period detector, Delay line, Single-port SRAM wrappers, Timing
-budgets and Revision give the details. The delay line's schedule and
+budgets, Revision and Outline of pce_long give the details. The delay line's schedule and
 assertions, the two-cycle read and its multicycle stay as in release 2.1.
 
 pce_long is built and signed off at 8.333 ns in WIDE, PREC, SHIFT and
@@ -1218,8 +1218,9 @@ stays at most 65% of release 1.1's 25.96 mW.
 Floorplan
 ---------
 
-The die is fixed at release 1.1's outline of 2072.64 x 1292.76 um, wide side
-east-west, because the chip has reserved that area for the block. The core
+pce's die is fixed at release 1.1's outline of 2072.64 x 1292.76 um, wide side
+east-west, because the chip has reserved that area for the block. pce_long
+has an outline of its own (Outline of pce_long). The core
 lies 10.56 um inside the die on the west and east and 11.34 um on the south
 and north, which puts its corner on the tracks and gives 336 rows of 4274
 sites. The die and the core must match these sizes to the database unit.
@@ -1276,6 +1277,59 @@ Data flows west to east.
   straps that also cross the SRAMs' Metal4 supply pins, and TopMetal1
   vertical straps that are the block's supply pins. The layout has no
   TopMetal2 shape.
+
+Outline of pce_long
+~~~~~~~~~~~~~~~~~~~
+
+pce_long's outline is a 1.6:1 rectangle, wide side east-west, sized so that
+standard cells, spare cells and SRAMs fill 52% of the core at the
+floorplan. Its content is release 2.1's with three larger SRAMs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - area
+   * - release 2.1's netlist with spares, 53.15% of its 2.6056 mm2 core
+     - 1.385 mm2
+   * - three 1024x64 SRAMs in place of three 512x64, 3 × (0.264 − 0.150)
+     - +0.342 mm2
+   * - pce_long's cells, spares and SRAMs
+     - 1.727 mm2
+   * - core at 52%, 1.727 / 0.52
+     - 3.32 mm2
+   * - 1.6:1 die of about 2,335 x 1,460 um, with core margins of about
+       11 um as in pce
+     - 3.41 mm2 of die, about 3.33 mm2 of core
+
+The rows, the sites and pce_long's own netlist move these figures by about
+1%, so the die area goal is 3.36 to 3.46 mm2. The layout fixes the die and
+core on the tracks within that goal.
+
+Pins stand on the same edges and in the same order as in release 2.1: the
+smp_* pins on the west edge, the pkt_* pins on the east edge, and the
+clocks, resets and scan pins on the south edge. They are spread over the longer edges of the larger die,
+so their positions differ from pce's, and the hand-off's pin order gives
+them.
+
+The 1024x64 SRAMs are 336 um tall, so release 2.1's arrangement of the delay
+SRAMs does not carry over. Their arrangement is designed again from the data
+flow, by these rules:
+
+- The capture band at the west edge writes them.
+- Their read flops stand at their pins and face the lanes.
+- Where two SRAMs face each other, the channel between them is 150 um wide
+  and cells stand at half density over both of its mouths, as in release
+  2.1. Global routing must end with no overflow at either mouth.
+
+The capture band, the lanes between the delay read flops and the queue,
+the packer and parser by the east pins, the clock entry above its pins on
+the south edge, the routing layers and the power grid follow the rules
+above. The places that follow from release 2.1's SRAM arrangement (the
+keep-out under u_delay1's corner, the half-density areas and the pin list)
+are chosen again for pce_long's arrangement. The layout records the
+arrangement that it chooses, with its reasons, with the floorplan (run
+floorplan_2_2).
 
 Clock gating
 ------------
