@@ -79,7 +79,8 @@ Frames enter at the west edge and results leave at the east edge.
 
 SRAMs sit behind pce_sram_1p_512x64 (pce_sram_1p_1024x64 in pce_long),
 pce_sram_1p_512x32 and pce_sram_2p_256x32, clock gates behind
-pce_clock_gate, and synchronizers behind pce_sync. The shared constants and the lane schedule are in pce_pkg.
+pce_clock_gate, and synchronizers behind pce_sync. The shared constants and
+the lane schedule are in pce_pkg.
 
 Clocks and modes
 ----------------
@@ -245,10 +246,11 @@ every mode (8.333 and 6.944). The one layout of both grades is built under
 the 144 MHz constraints, the tighter in every budget, so the make rules
 export 6.944 ns for synthesis and the layout stages, and the project's own
 checks that depend on the grade take their period as ``CHECK_PERIOD``
-instead. pce_long's layout is built and signed off at 8.333 ns. Any other value than the two grades' periods stops the constraints
-with an error. The setup uncertainty, the sample ports' budgets and every
-bound of one clk_wide period follow the period. The build folder records
-the period, so that a change of it runs synthesis and every layout stage
+instead. pce_long's layout is built and signed off at 8.333 ns. Any other
+value than the two grades' periods stops the constraints with an error. The
+setup uncertainty, the sample ports' budgets and every bound of one
+clk_wide period follow the period. The build folder records the period, so
+that a change of it runs synthesis and every layout stage
 that reads the constraints again.
 
 A release 2.0 die cannot run at 144 MHz. Its worst WIDE setup slack of
@@ -1183,8 +1185,7 @@ result queue. These items differ:
      - 32.2 mW
 
 The sections Period detector, Delay line, Single-port SRAM wrappers, Timing
-budgets, Revision and Outline of pce_long give the details. The delay line's schedule and
-assertions, the two-cycle read and its multicycle stay as in release 2.1.
+budgets, Revision and Outline of pce_long give the details.
 
 pce_long is built and signed off at 8.333 ns in WIDE, PREC, SHIFT and
 CAPTURE. ``signoff/pce_long.toml`` includes the locked
@@ -1205,28 +1206,28 @@ in ``signoff/pce_long.toml`` as well, and each must fail at 8.333 ns.
 Power. On the WIDE workload at the typical corner pce_long may draw at most
 32.2 mW. That is release 2.1's goal of 32.0 mW plus the delay SRAMs'
 increase as the sign-off's power check counts it. The check books all six
-SRAMs at about 0.5 mW in WIDE. Release 2.1's delay SRAM figures, scaled by
-the Liberty's read and write energy of a frame (202.7 pJ for the 1024x64
-against 148.9 pJ for the 512x64), grow by about 0.16 mW. The goal follows
-the check's own count. The check books the SRAMs at about a tenth of their
-Liberty energies at the frame rate, so a goal raised by those energies
-(about 1.6 mW) would let about 1.4 mW of growth elsewhere pass unseen. The larger
-outline lengthens the clock tree. Its cost is measured at the trial
-placement and recovered there, and it is not added to the goal. PREC power
-stays at most 65% of release 1.1's 25.96 mW.
+SRAMs at about 0.5 mW in WIDE, about a tenth of what their Liberty energies
+give at the frame rate. Release 2.1's delay SRAM figures, scaled by the
+Liberty's read and write energy of a frame (202.7 pJ for the 1024x64
+against 148.9 pJ for the 512x64), grow by about 0.16 mW. A goal raised by
+the Liberty energies instead (about 1.6 mW) would let about 1.4 mW of
+growth elsewhere pass unseen. The larger outline lengthens the clock tree.
+Its cost is measured at the trial placement and recovered there, and it is
+not added to the goal. PREC power stays at most 65% of release 1.1's
+25.96 mW.
 
 Floorplan
 ---------
 
-pce's die is fixed at release 1.1's outline of 2072.64 x 1292.76 um, wide side
-east-west, because the chip has reserved that area for the block. pce_long
-has an outline of its own (Outline of pce_long). The core
-lies 10.56 um inside the die on the west and east and 11.34 um on the south
+pce's die is fixed at release 1.1's outline of 2072.64 x 1292.76 um, wide
+side east-west, because the chip has reserved that area for the block. The
+core lies 10.56 um inside the die on the west and east and 11.34 um on the south
 and north, which puts its corner on the tracks and gives 336 rows of 4274
 sites. The die and the core must match these sizes to the database unit.
 Utilization (standard cells and macros over the core) is reported at the
 floorplan and has no target. It was 52.0% at the floorplan of run signoff_3,
 and with the spare cells it is 53.04% (run spares_d).
+pce_long has an outline of its own (Outline of pce_long).
 Data flows west to east.
 
 - A band about 150 um wide along the west edge holds the capture flops, range
@@ -1308,9 +1309,9 @@ core on the tracks within that goal.
 
 Pins stand on the same edges and in the same order as in release 2.1: the
 smp_* pins on the west edge, the pkt_* pins on the east edge, and the
-clocks, resets and scan pins on the south edge. They are spread over the longer edges of the larger die,
-so their positions differ from pce's, and the hand-off's pin order gives
-them.
+clocks, resets and scan pins on the south edge. They are spread over the
+longer edges of the larger die, so their positions differ from pce's, and
+the hand-off's pin order gives them.
 
 The 1024x64 SRAMs are 336 um tall, so release 2.1's arrangement of the delay
 SRAMs does not carry over. Their arrangement is designed again from the data
@@ -1960,7 +1961,7 @@ low nibble the metal revisions made on that base.
      - release 2.1's, metal change
      - 0x21 for the first, up to 0x2F
      - 0x50434521 for the first
-   * - pce_long, 2.2
+   * - 2.2, pce_long
      - first base of pce_long, all layers
      - 0x01
      - 0x50434C01
@@ -2022,11 +2023,12 @@ revision bit is read by one gate of the read mux and reaches the same bit of
 all 32 read response words.
 
 In the RTL, pce_revision is the constant 8'h20 (8'h01 in pce_long), and the
-cell netlist must give the same value. The testbench simulates the constant, and the equivalence
-check proves the netlist's cells equal to it. A gate-level configuration read
-of ID checks the cells themselves (pce verification, Revision check). A copy
-of the netlist with bit 0 moved from its low to its high cell must read
-0x50434521, and the netlist as it stands must read 0x50434520.
+cell netlist must give the same value. The testbench simulates the constant,
+and the equivalence check proves the netlist's cells equal to it. A
+gate-level configuration read of ID checks the cells themselves (pce
+verification, Revision check). A copy of the netlist with bit 0 moved from
+its low to its high cell must read 0x50434521, and the netlist as it stands
+must read 0x50434520. pce_long's netlist as it stands must read 0x50434C01.
 
 No input can toggle the revision, whose value only a metal change sets. The
 sign-off's coverage check counts no line or branch in pce_revision, whose
