@@ -7,6 +7,11 @@ the results as packets on a 32-bit link to the fabric. A second 32-bit link
 carries configuration packets in. This page gives everything that is seen at
 the ports and in the registers, so that you can verify the block from it.
 
+Two parts are built from the same design. pce_long holds up to 960 frames in
+its delay line, where pce holds 480, and is sold at the 120 MHz grade only.
+Everything on this page holds for both parts except where pce_long is named
+(Parts).
+
 Ports
 -----
 
@@ -24,7 +29,8 @@ Ports
      - 1
      -
      - south
-     - core clock for WIDE, 120 or 144 MHz by speed grade
+     - core clock for WIDE, 120 or 144 MHz by speed grade (120 MHz in
+       pce_long)
    * - clk_prec
      - in
      - 1
@@ -167,6 +173,36 @@ setting serves a read of the sine table. At either grade, start at most one
 32-word read a period, since register reads posted back to back return
 several responses a period and results are then lost (pce specification,
 Derived limits). Nothing else is programmed differently.
+
+pce_long is offered at the 120 MHz grade only, with the clocks of the
+120 MHz column. The 144 MHz grade is not offered for it.
+
+Parts
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - pce
+     - pce_long
+   * - ID
+     - 0x50434520
+     - 0x50434C01
+   * - DELAY field
+     - bits 8:0
+     - bits 9:0
+   * - D, after the limits
+     - 1 to 480
+     - 1 to 960
+   * - speed grades
+     - 120 and 144 MHz
+     - 120 MHz
+
+Ports, packets, clocks, modes, port timing and every other register are the
+same in both parts. The refill of the delay line after a restart can take
+twice as long in pce_long (Restarts). Software and a tester tell the parts
+apart by the upper three bytes of ID (Registers).
 
 Timing at the ports
 ~~~~~~~~~~~~~~~~~~~
@@ -430,8 +466,9 @@ with the active bank of the running mode. The active copies can be read at
    * - 0x0000
      - ID
      - read
-     - 0x50434520
-     - bits 31:8 the block identity 0x504345, bits 7:0 the revision
+     - 0x50434520 (pce), 0x50434C01 (pce_long)
+     - bits 31:8 the part's identity, 0x504345 for pce and 0x50434C for
+       pce_long; bits 7:0 the revision
    * - 0x0001
      - CONTROL
      - read, write
@@ -465,9 +502,9 @@ with the active bank of the running mode. The active copies can be read at
      - undefined
      - sine table word k at 0x1000 + k
 
-The revision in the low byte of ID is 0x20 in release 2.1. Its high nibble
-counts the full-layer bases and its low nibble the metal revisions on that
-base:
+The revision in the low byte of ID is 0x20 in release 2.1 and 0x01 in
+pce_long. Its high nibble counts the full-layer bases of the part and its
+low nibble the metal revisions on that base:
 
 .. list-table::
    :header-rows: 1
@@ -487,11 +524,15 @@ base:
    * - metal revisions of 2.1
      - 0x50434521 for the first
      - 120 and 144 MHz
+   * - 2.2, pce_long
+     - 0x50434C01
+     - 120 MHz
 
 A release 2.0 part cannot run at 144 MHz, and its ID tells it apart from a
 release 2.1 part. Release 1.3 ignores a write of SPACING_COUNT. Every
 other register and port behaves in release 2.1 as in release 2.0, and in
-release 2.0 as in release 1.4. The revision is set in metal, so a later
+release 2.0 as in release 1.4. pce_long behaves as release 2.1 at 120 MHz
+except for ID and DELAY (Parts). The revision is set in metal, so a later
 revision of the block reads another value there with the same identity
 above it.
 
@@ -556,10 +597,10 @@ the count alone.
      - lower threshold, in sample units
    * - 0x7
      - DELAY
-     - 8:0
+     - 8:0 (9:0 in pce_long)
      - 1
      - 1
-     - D, delay of the raw frames, 1 to 480
+     - D, delay of the raw frames, 1 to 480 (1 to 960 in pce_long)
    * - 0x8
      - NOMINAL
      - 20:0
@@ -586,10 +627,12 @@ the count alone.
      - sync channel, 0 to 7
 
 A read of a bank's shadow returns what was last written there, and a read of
-an active copy returns what the last COMMIT copied into it, both as written.
-The limits below apply where the core uses the values. A DELAY of 0 is
-taken as 1 and one above 480 as 480. A MIN_PERIOD below 6 in WIDE or below 2 in
-PREC is taken as that floor, which leaves the core time to write one packet
+an active copy returns what the last COMMIT copied into it, both as written
+to the register's bits. A write of 0xFFFFFE00 to DELAY, for example, reads
+back 0 in pce and 0x200 in pce_long. The limits below apply where the core
+uses the values. A DELAY of 0 is taken as 1. One above 480 is taken as 480
+in pce, and one above 960 as 960 in pce_long. A MIN_PERIOD below 6 in WIDE
+or below 2 in PREC is taken as that floor, which leaves the core time to write one packet
 into the queue before the next period closes. A MAX_PERIOD below the effective
 minimum is taken as that minimum, and a NOMINAL of 0 is taken as 1.
 
@@ -642,6 +685,27 @@ While RUN is 0 no period is in progress and no result packet is formed. A
 COMMIT of the other mode's bank takes effect at the next switch. Packets
 already formed are all sent.
 
+After a restart the delay line is filled once D frames have been accepted,
+and results resume with the first full period after that. At the shortest
+frame spacing the refill takes 12 D core cycles in WIDE and 40 D in PREC,
+so at the largest D:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - largest D
+     - refill in WIDE
+     - refill in PREC
+   * - pce
+     - 480
+     - 5,760 cycles, 48 us at 120 MHz and 40 us at 144 MHz
+     - 19,200 cycles, 234 us
+   * - pce_long
+     - 960
+     - 11,520 cycles, 96 us
+     - 38,400 cycles, 469 us
+
 Mode switch
 -----------
 
@@ -651,7 +715,7 @@ or low phase of the muxed clock is shorter than half of clk_wide's period,
 rounded to 10 ps: 4.17 ns at 120 MHz and 3.47 ns at 144 MHz. The core is not reset
 by a switch. It sees the new mode within about three cycles of the new clock
 and restarts, and results resume with the first full period after the delay
-line has filled. mode_prec must stay stable for at least 1 us after each
+line has filled (Restarts). mode_prec must stay stable for at least 1 us after each
 change. Frames presented while the clock is being switched are ignored; the
 front end is expected to pause around a switch.
 
