@@ -9,7 +9,9 @@ name the run that made them; runs/README.rst lists the runs with their
 commits. Release 2.0's figures come from commit efab718 (runs signoff_7 and
 handoff_7), where a section gives them. Release 2.1 adds the 144 MHz grade on
 a new layout, and its figures are in Release 2.1: the 144 MHz grade (runs
-signoff_8, signoff_8f, handoff_8 and handoff_8f).
+signoff_8, signoff_8f, handoff_8 and handoff_8f). Release 2.2 adds pce_long,
+a derivative with a longer delay line on a larger outline, which is
+described in pce_long: the long-delay part.
 
 Clocks and modes
 ----------------
@@ -542,6 +544,99 @@ The WIDE workload's power goal is 38.4 mW at 144 MHz against 32.0 mW at
 37.2 mW at 144 MHz on that workload (runs signoff_8 and signoff_8f), more
 than release 2.0's 28.6 mW at 120 MHz, with 1,805 more cells (5.7%). The
 power has not been broken down by unit.
+
+pce_long: the long-delay part
+-----------------------------
+
+pce_long serves a sync channel with a lower fundamental, whose filter delay
+exceeds the 480 frames that pce's delay line holds. It holds up to 960
+frames in three 1024x64 SRAMs. Its top module is pce, and its ports,
+packets, clocks, modes, constraints and port budgets are those of pce at the
+120 MHz grade, so the chip connects and constrains it as it does pce. No
+figure in this section comes from a layout of pce_long. The outline is
+derived in the specification (pce specification, Outline of pce_long), and
+the hand-off gives the final one.
+
+These items differ for a chip team:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - pce, release 2.1
+     - pce_long
+   * - outline
+     - 2072.64 x 1292.76 um
+     - 1.6:1, about 2,335 x 1,460 um, die area 3.36 to 3.46 mm2
+   * - pins
+     - release 2.0's places
+     - the same edges and order, spread along the longer edges
+   * - speed grades
+     - 120 and 144 MHz
+     - 120 MHz only
+   * - ID
+     - 0x50434520
+     - 0x50434C01
+   * - DELAY
+     - bits 8:0, up to 480 frames
+     - bits 9:0, up to 960 frames
+   * - refill after a restart, at most
+     - 480 frames
+     - 960 frames, 96 us in WIDE and 469 us in PREC
+   * - WIDE power goal, typical corner
+     - 32.0 mW at 120 MHz
+     - 32.2 mW
+   * - sign-off configuration
+     - ``signoff/pce.toml`` and ``signoff/pce_fast.toml``
+     - ``signoff/pce_long.toml``
+
+Outline and pins. Reserve about 2,335 x 1,460 um for pce_long, wide side
+east-west. The pins stand on pce's edges and in pce's order: smp_* on the
+west edge, pkt_* on the east edge, and the clocks, resets and scan pins on
+the south edge. They are spread along the longer edges, so their positions
+are not pce's, and a slot laid out for pce does not take pce_long. The
+abstract and the pin order of pce_long's hand-off give the exact outline
+and positions.
+
+Grade. Clock pce_long's clk_wide at 120 MHz (8.333 ns). The 144 MHz grade is
+not offered for it, and its hand-off is timed at 120 MHz alone. The reset
+value of MIN_PERIOD, 12, serves at that grade, as for pce. The core tree's
+bars are pce's, and the front end's decimator must still launch on the
+block's core clock source with an insertion delay within 100 ps of the
+block's.
+
+ID. pce_long reads 0x50434C01. Its upper three bytes, 0x50434C, differ from
+pce's 0x504345, so software and a tester tell the two parts apart. Its
+revision byte, 0x01, marks the first full-layer base of pce_long, and a
+metal revision of it counts up from there.
+
+Refill. A restart (a mode switch, a COMMIT of the running bank, or RUN
+written from 0 to 1) refills the delay line, and results resume only after
+D accepted frames (pce interface, Restarts). With D up to 960 this takes up
+to 96 us in WIDE and 469 us in PREC at the shortest frame spacing, twice as
+long as in pce. Software that waits for the first result after a restart
+must allow for it. STATUS bit 1 shows when the line has filled.
+
+Power. The WIDE workload may draw at most 32.2 mW at the typical corner,
+and the PREC workload at most 65% of release 1.1's 25.96 mW. The static
+drop must stay within 3% on each rail. The supply pins are TopMetal1 straps,
+as in pce, and nothing is drawn on TopMetal2.
+
+Hand-off. pce_long's hand-off holds these views, at 120 MHz:
+
+- the GDS and the LEF abstract
+- the Liberty timing views
+- the netlist, and the scan netlist with the eight chains
+- the parasitics (SPEF)
+- the constraints of WIDE, PREC and SHIFT
+- the pin order
+- the readiness report for metal-only changes, which counts the usable
+  spares
+
+With ``PCE_VARIANT=long``, make builds them from pce_long's final layout
+under ``build/pce_long``. Its release record (run release_2_2) compares
+pce_long with pce at 120 MHz in setup and hold in every mode, the clock
+tree, power by class, IR drop, cells, area, utilization and spares.
 
 Hand-off
 --------
