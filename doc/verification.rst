@@ -499,6 +499,67 @@ that the locked runs that post table reads at their shortest period
 (queue_full among them) load the link less than their stimulus suggests for
 the same reason.
 
+Runs of pce_long
+----------------
+
+pce_long is judged by the same testbench, with the twelve runs under pce's
+names and vectors of its own. The model writes them with the ten-bit DELAY
+field, computing D from the coefficients up to 960, into
+``tests/cases/long``, and the bench reads them there
+(``+vectors=tests/cases/long``).
+``signoff/pce_long.toml`` runs the bench, the gate-level runs, the mutants
+and the power workload at 8.333 ns, the period of the first clock in
+``design_long.json``.
+
+Up to the sequences that pce_long appends, each run must equal pce's run of
+the same name, and the comparison of the two sets of vectors allows no
+other difference than these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - difference from pce's run
+     - cause
+   * - every run that reads ID
+     - the ID word, 0x50434C01 for 0x50434520
+     - pce_long's identity and revision
+   * - config
+     - the WIDE bank's DELAY read back after a write of 0xFFFFFE00 is
+       0x200, where pce reads 0
+     - the ten-bit field keeps bit 9
+   * - limits
+     - the clamp writes 1023 and 961 to DELAY, where pce writes 511, and
+       waits at least 970 quiet frames before its crossings, where pce waits
+       490
+     - the run must reach pce_long's own clamp at 960, and the line must be
+       filled before the crossings
+
+A run in an ``[[extra_bench]]`` entry counts for coverage and mutants but is
+not judged at a release, and the design check allows twelve runs. pce_long's
+own sequences are therefore appended to its twelve runs, as release 1.4
+appended its own, so that the release judges them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sequence
+     - what it shows
+   * - D at 481 and at 960, with a low-cutoff filter whose alignment is exact
+       at the nominal fundamental, in WIDE and in PREC
+     - every result packet at D = 481, just above pce's largest, and at
+       D = 960
+   * - DELAY written as 0
+     - D taken as 1
+   * - a mode switch and a COMMIT of the running bank with D at 960
+     - the refill of 960 frames, and the first full period after it with no
+       packet lost
+
+The switching run stays pce's, and pce_long's switching record is taken on
+its own layout with the bar of 4.17 ns and the drive check. The appended
+sequences lengthen the runs, so the times of the bench and of the
+gate-level runs are recorded before pce_long's layout starts.
+
 SRAM reads
 ----------
 
@@ -509,7 +570,7 @@ wrapper, and ``read_capture`` and ``frame_spacing`` in the delay line. The
 SRAM wrappers' simulated output timing (pce specification, Single-port SRAM
 wrappers) makes a read flop that loads one edge early take X in four-state
 runs, or a corrupted word in two-state runs, whenever the period is shorter
-than the 7.4 ns access.
+than the 7.4 ns access (8.4 ns for pce_long's 1024x64).
 
 Each of these checks was seen to fail on a fault planted in a copy of the
 RTL, with the runs below. The patches stand in ``tests/faults``, and
@@ -554,6 +615,15 @@ delay_read_early_unchecked is caught by its packets alone. Any other SRAM
 read that loads at the first edge fails the same run at 144 MHz, so the
 fault's run says something about the delay line only while every other
 single-port SRAM read loads at its second edge.
+
+In pce_long a capture at the first edge is wrong in timing at 120 MHz too,
+because the 1024x64 needs 8.34 ns from its clock edge to a read flop (pce
+specification, Timing budgets). Its wrapper shows no valid word until
+8.4 ns after the read edge, so the runs at 8.333 ns see an early load.
+``signoff/pce_long.toml`` lists the same three faults, and its faults check
+requires each to fail at 8.333 ns: delay_read_early on ``read_capture``,
+delay_read_after_write on ``access_spacing``, and
+delay_read_early_unchecked on its packets.
 
 Sine table access and the phase step
 ------------------------------------
@@ -902,6 +972,9 @@ drive points failed on an arrival report timed at the other grade's period
 144 MHz folder read at 8.333 ns, once for each of its 12 SDC files (run
 gradechk_handoff_period).
 
+pce_long is offered at 120 MHz alone, so its checks, its switching record
+and its hand-off are those of the 120 MHz column, run on its own layout.
+
 Revision check
 --------------
 
@@ -946,6 +1019,9 @@ A metal change that raises the revision from 0x20 to 0x23 moves bits 0 and
 .. code-block:: sh
 
    make revision-check REVISION_FLIP="0 1" REVISION_EXPECT=0x50434523
+
+On pce_long's netlist as it stands, with no bit moved, the check must read
+0x50434C01.
 
 In release 2.1 the check read, on the synthesized netlist of commit 207e86e
 (run revision_6):
