@@ -12,8 +12,9 @@ second link. What the block shows at its ports and registers is in the
 interface document (pce interface); this document is the plan behind it.
 
 Release 2.2 adds pce_long, a derivative built from the same sources whose
-delay line holds up to 960 frames. Every section holds for both parts unless
-it names pce_long, and Derivative pce_long lists what differs.
+delay line holds up to 960 frames. The design described here is that of both
+parts except where a section names pce_long, and every figure measured on a
+layout is pce's. Derivative pce_long lists what differs.
 
 Data flow
 ---------
