@@ -5,8 +5,8 @@ pce is delivered as a hard block for the chip's top level. This page is what
 the chip team reads first: the clocks and how the mode pins select them,
 the resets, the port timing by mode, the core tree's insertion delay, power
 and fill, the spare cells, and the hand-off files with their checks. Figures
-name the run that made them; runs/README.rst lists the runs with their
-commits. Release 2.0's figures come from commit efab718 (runs signoff_7 and
+name the run that made them, and the project's table of runs (pce runs)
+lists the runs with their commits. Release 2.0's figures come from commit efab718 (runs signoff_7 and
 handoff_7), where a section gives them. Release 2.1 adds the 144 MHz grade on
 a new layout, and its figures are in Release 2.1: the 144 MHz grade (runs
 signoff_8, signoff_8f, handoff_8 and handoff_8f). Release 2.2 adds pce_long,
@@ -87,7 +87,7 @@ its source is low, so that a switch of mode_prec never gives the core tree a
 phase shorter than the source's own (the specification's Glitch-free mux).
 The entry's four NAND2 stages from each pin to the tree are matched so that
 clk_wide's duty cycle reaches the tree root within a picosecond at the slow
-and fast corners (runs/duty_8.rst, and the switching record's timed runs).
+and fast corners (run duty_8, and the switching record's timed runs).
 The entry's cells sit fixed in five rows just above the clock pins; keep the
 chip's clock wires to clk_wide and clk_prec short and their edges sharp, since
 a slow edge at the pin unbalances the first stage. Switching is a pin change,
@@ -107,8 +107,8 @@ stopped low. test_mode and scan_en are static in use; change test_mode only
 while scan_clk is held low and the running source clock is low, with
 scan_clk stopped for half its period before a change to 0 and started no
 sooner than 4.17 ns after a change to 1, so that neither tree sees a short
-phase. The switching run (runs/switching.rst) records 20 switches under
-load.
+phase. The switching run records 20 switches under load (pce
+verification, Switching record).
 
 Resets
 ------
@@ -267,8 +267,8 @@ at clk_prec's period, against 26.0 mW. Of the 28.6 mW, the clock network
 takes 7.8 mW, the flops 17.4 mW, the combinational logic 2.8 mW and the six
 SRAMs 0.5 mW; leakage is 0.01 mW (run signoff_7). The spare cells take
 1.59 mW of it, nearly all in the clock pins of the 200 spare flops and the
-tree branches that reach them (``runs/eco_ready_2.rst``). The current varies with the data: with
-configuration idle, a burst of register writes or table reads opens gates
+tree branches that reach them (run eco_ready_2). The current varies with
+the data: with configuration idle, a burst of register writes or table reads opens gates
 that are otherwise shut, for a few cycles each. The specification's drop
 budget is 3% per rail, so the block leaves nearly all of it to the chip's
 own grid; the drop of the chip's TopMetal2 straps comes on top and is the
@@ -370,7 +370,7 @@ NAND2, two NOR2, an a21oi, an o21ai, an xor2, two mux2, a buf_2, a delay
 cell for hold repair, an antenna diode, two scan flops with reset, a tie-high
 and a tie-low (1,800 cells, named ``spare_*``). Three clusters stand at each
 of eleven target registers and the rest follow the flops, so that a clear of
-a 16-bit register finds its cells within 100 um (``doc/specification.rst``,
+a 16-bit register finds its cells within 100 um (pce specification,
 Spare cells and revision). Their inputs are tied, their outputs are open,
 and each spare flop is clocked, reset and scanned by the tree of the flops
 around it, so the netlist, the GDS, the chains and the power figures of the
@@ -380,7 +380,7 @@ as the block's own checks do (unread cells whose only outputs feed other
 spares or scan inputs).
 
 The ID register's low byte is the block's revision, set by eight tie-high
-and tie-low pairs that a metal change can swap (``doc/interface.rst``). Its
+and tie-low pairs that a metal change can swap (pce interface, Registers). Its
 high nibble counts the full-layer bases and its low nibble the metal
 revisions: release 1.3 reads 0x01, release 1.4 0x02 and release 2.0 0x10.
 
@@ -392,7 +392,7 @@ with the same views and constraints as before; the masks of every layer are
 new, and the chains, the clock trees and the cells' places are those of the
 new layout. A host that counts drops must still read SPACING_COUNT again
 after a fabric reset, since a clear in flight at the reset may or may not
-take effect (``doc/interface.rst``, Requests that meet).
+take effect (pce interface, Requests that meet).
 
 A later metal revision of release 2.0 is routed by the metal-only stage of
 the flow, which holds every other net's wires, and the sign-off's frozen
@@ -466,8 +466,8 @@ abstract (runs handoff_8 and handoff_8f).
      - 3.47 ns (3.47 ns)
 
 The figures come from runs signoff_8 and signoff_8f, the own clock tree
-check and the switching records ``runs/switching.rst`` and
-``runs/switching_fast.rst``.
+check and the switching record of each grade (pce verification, Switching
+record).
 
 Port budgets change only where they follow clk_wide:
 
@@ -506,7 +506,7 @@ allowed at the core tree is half of clk_wide's period, 3.47 ns at 144 MHz
 against 4.17 ns at 120 MHz. The 3.47 ns is the 144 MHz grade's own bar and
 not the requirement's figure; the requirement's 4.17 ns is the 120 MHz
 grade's bar on the same layout, and each grade has its own switching
-record (``runs/switching.rst`` and ``runs/switching_fast.rst``). The
+record (pce verification, Switching record). The
 test_mode sequence keeps its 4.17 ns at both grades.
 
 At 144 MHz, set the WIDE bank's MIN_PERIOD to at least 14 and apply it
@@ -1034,7 +1034,7 @@ comments.
      - the end of chain N, at scan_out[N]
 
 In run handoff_7 (release 2.0) the chains hold 1085 or 1086 flops, 8,686 in
-all, the 200 spare flops among them (``doc/specification.rst``, Spare cells
+all, the 200 spare flops among them (pce specification, Spare cells
 and revision): a spare flop shifts like any other, and no chain starts or
 ends on one. Chain 0 starts with the 301 flops of the fabric tree, passes
 the lockup latch scan_lockup_0 and ends with 785 flops of the core tree; every other chain lies in the core tree. In SHIFT test_mode and

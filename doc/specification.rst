@@ -266,7 +266,7 @@ step in two register stages, multiplies in the lanes over three stages so
 that the accumulate starts from flops (Lane pipeline), and runs the biquad's
 product and accumulate in carry-save form (Biquad schedule). The lane
 accumulate stays a one-cycle loop, and every locked run keeps its packets.
-The timing trial at 144 MHz on release 2.0's RTL (``runs/trial_2_1.rst``)
+The timing trial at 144 MHz on release 2.0's RTL (run trial_2_1)
 records what limited the grade, and each change answers one of its path
 classes.
 
@@ -352,8 +352,8 @@ the clk_wide pin to the tree root; clk_prec's phases are 6.1 ns and scan_clk's
 20 ns, far above 4.17 ns. The stages were chosen from the timer's rise and
 fall delays of every size and pin combination at the slow, typical and fast
 corners (``scripts/timing/entry_stages.py``) and then set from the routed
-layout's delays (``scripts/timing/entry_duty.py``); runs/duty_*.rst record
-each attempt.
+layout's delays (``scripts/timing/entry_duty.py``), and the runs duty_1 to
+duty_8 record each attempt.
 
 Handshake. A gate changes its output only while its source is low: its
 latch passes a new enable only then, and while the source is low the NAND

@@ -807,10 +807,11 @@ Switching record
 ----------------
 
 The switching run is also recorded switch by switch, once for each grade on
-the same layout. The 120 MHz grade's record (``runs/switching.rst``) takes
-the testbench's run switching at 8.333 ns, and the 144 MHz grade's record
-(``runs/switching_fast.rst``) takes that grade's run switching_fast at
-6.944 ns (Runs of the 144 MHz grade). A monitor, ``tests/switching/
+the same layout. The 120 MHz grade's record (Switching run of the 120 MHz
+grade, per switch) takes the testbench's run switching at 8.333 ns, and the
+144 MHz grade's record (Switching run of the 144 MHz grade, per switch)
+takes that grade's run switching_fast at 6.944 ns (Runs of the 144 MHz
+grade). A monitor, ``tests/switching/
 pce_switching_monitor.sv``, is bound into the testbench and leaves its runs
 unchanged. It prints each switch with the phases of both source clocks, the
 shortest high and low phase at the glitch-free mux output and at the core
@@ -903,7 +904,7 @@ The phases of each window are compared at 10 ps. The simulator keeps whole
 picoseconds, so a phase of 4.165 ns reads 4.16 ns: with clk_wide 4.166 ns
 high and 4.167 ns low, the entry may lengthen the high phase by 0 or 1 ps
 and no more. ``scripts/timing/entry_duty.py`` gives the same sums from the
-SDF before any simulation, stage by stage (runs/duty_*.rst).
+SDF before any simulation, stage by stage (runs duty_1 to duty_8).
 
 Clock-switch check
 ------------------
@@ -941,8 +942,8 @@ rebuild. Any other value stops make.
      - 120 MHz grade (8.333 ns)
      - 144 MHz grade (6.944 ns)
    * - switching record
-     - run switching, bar 4.17 ns, ``runs/switching.rst``
-     - run switching_fast, bar 3.47 ns, ``runs/switching_fast.rst``
+     - run switching, bar 4.17 ns
+     - run switching_fast, bar 3.47 ns
    * - drive check
      - limits, smp_* window 5.417 ns in WIDE, ``build/switching/120``
      - limits, smp_* window 4.514 ns in WIDE, ``build/switching/144``
@@ -1137,7 +1138,7 @@ mutants survive the bench:
 
 With other draws (``--seed``) the bars held at seeds 2 and 3 and missed the
 first bar at seed 1 (24 of 30), as release 1.1's RTL does at that seed (22
-of 30); ``runs/release_1_2.rst`` has the table. A gate's enable stuck open
+of 30); the record of release 1.2 (run release_1_2) has the table. A gate's enable stuck open
 on the SRAM read flops changes nothing at the ports either, since the SRAMs
 hold their output; no draw has picked it at a release so far.
 
