@@ -582,7 +582,7 @@ These items differ for a chip team:
      - bits 9:0, up to 960 frames
    * - refill after a restart, at most
      - 480 frames
-     - 960 frames, 96 us in WIDE and 469 us in PREC
+     - 960 frames
    * - WIDE power goal, typical corner
      - 32.0 mW at 120 MHz
      - 32.2 mW
@@ -611,8 +611,8 @@ revision byte, 0x01, marks the first full-layer base of pce_long, and a
 metal revision of it counts up from there.
 
 Refill. A restart (a mode switch, a COMMIT of the running bank, or RUN
-written from 0 to 1) refills the delay line, and results resume only after
-D accepted frames (pce interface, Restarts). With D up to 960 this takes up
+written from 0 to 1) refills the delay line, and results resume with the
+first full period after D accepted frames (pce interface, Restarts). With D up to 960 this takes up
 to 96 us in WIDE and 469 us in PREC at the shortest frame spacing, twice as
 long as in pce. Software that waits for the first result after a restart
 must allow for it. STATUS bit 1 shows when the line has filled.
