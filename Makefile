@@ -1,6 +1,17 @@
 # pce
 
-PCE_BUILD := build/pce
+# Part: pce, or the long-delay derivative pce_long with PCE_VARIANT=long. Both build from the same sources.
+# Each has its own design file and build folder, and pce_long's design file adds its define.
+PCE_VARIANT ?=
+ifeq ($(PCE_VARIANT),)
+PCE_DESIGN := design.json
+else ifeq ($(PCE_VARIANT),long)
+PCE_DESIGN := design_long.json
+PCE_WIDE_PERIOD ?= 8.333
+else
+$(error PCE_VARIANT is '$(PCE_VARIANT)', not empty for pce or long for pce_long)
+endif
+PCE_BUILD := build/pce$(if $(PCE_VARIANT),_$(PCE_VARIANT))
 PCE_NETLIST := $(PCE_BUILD)/synth/pce.v
 PCE_CONSTRAINTS := constraints
 
@@ -20,6 +31,14 @@ export SIGNOFF_HOME
 # constraints run again if it changes.
 PCE_WIDE_PERIOD ?= 6.944
 export PCE_WIDE_PERIOD
+
+# pce_long is offered at the 120 MHz grade alone
+ifeq ($(PCE_VARIANT),long)
+ifneq ($(PCE_WIDE_PERIOD),8.333)
+$(error pce_long is built at the 120 MHz grade alone, PCE_WIDE_PERIOD 8.333, not $(PCE_WIDE_PERIOD))
+endif
+endif
+
 PCE_GRADE_FILE := $(PCE_BUILD)/grade.txt
 
 $(PCE_GRADE_FILE): FORCE
