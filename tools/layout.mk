@@ -3,7 +3,7 @@
 LAYPNR := laypnr
 LAYPNR_THREADS := 8
 LAYOUT_ENV := PCE_NETLIST=$(PCE_NETLIST) PCE_BUILD=$(PCE_BUILD) PCE_CONSTRAINTS=$(PCE_CONSTRAINTS) \
-  PCE_THREADS=$(LAYPNR_THREADS)
+  PCE_THREADS=$(LAYPNR_THREADS) PCE_VARIANT=$(PCE_VARIANT)
 
 FLOW_SETUP := flow/pce/setup.tcl flow/pce/views.tcl flow/lib/stage.tcl
 FLOORPLAN_SCRIPTS := flow/pce/floorplan.tcl flow/pce/macros.tcl flow/pce/region.tcl flow/pce/band.tcl flow/pce/pins.tcl \

@@ -2,13 +2,22 @@
 
 PCE_BUILD ?= build/pce
 PCE_NETLIST ?= $(PCE_BUILD)/synth/pce.v
-PCE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+PCE_DESIGN ?= design.json
 SYNTH_DIR := $(PCE_BUILD)/synth
 SYNTH_CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 
-# slow corner views, standard cells first, from the one list that the layout reads too
+# RTL files, defines and SRAMs of the part, from its design file
+design_list = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PCE_DESIGN)")).get("$(1)") or []))')
+PCE_RTL := $(call design_list,files)
+SYNTH_DEFINES := $(call design_list,defines)
+SYNTH_MACROS := $(call design_list,macros)
+SYNTH_ENV := PCE_VARIANT=$(PCE_VARIANT) SYNTH_DEFINES="$(SYNTH_DEFINES)" SYNTH_MACROS="$(SYNTH_MACROS)"
+
+# Slow corner views, standard cells first, from the one list that the layout reads too, with the SRAMs that
+# the design file names.
 SYNTH_VIEWS := flow/pce/views.tcl
-SYNTH_LIBS := $(shell tclsh $(SYNTH_VIEWS) slow)
+SYNTH_LIBS := $(shell printf 'source %s\nset macro_masters {%s}\nputs [corner_liberty slow]\n' \
+  $(SYNTH_VIEWS) '$(SYNTH_MACROS)' | tclsh)
 EQ_COMMA := ,
 EQ_LIBERTY := $(subst ' ','$(EQ_COMMA) ',$(patsubst %,'%',$(SYNTH_LIBS)))
 
@@ -17,16 +26,16 @@ EQ_LIBERTY := $(subst ' ','$(EQ_COMMA) ',$(patsubst %,'%',$(SYNTH_LIBS)))
 synth: $(PCE_NETLIST)
 
 # cell netlists of the black boxes, linked into the netlist under their instances' names
-SYNTH_CELLS := rtl/cells/pce_revision.v
+SYNTH_CELLS := rtl/cells/pce_revision$(if $(PCE_VARIANT),_$(PCE_VARIANT)).v
 SYNTH_LINK := scripts/link_cells.py
 
 # netlist, reports and the stages that guide eqcheck
-STAMP_INPUTS_synth = tools/synth.tcl $(SYNTH_VIEWS) design.json $(PCE_RTL) $(SYNTH_CONSTRAINTS) $(SYNTH_CELLS) $(SYNTH_LINK)
+STAMP_INPUTS_synth = tools/synth.tcl $(SYNTH_VIEWS) $(PCE_DESIGN) $(PCE_RTL) $(SYNTH_CONSTRAINTS) $(SYNTH_CELLS) $(SYNTH_LINK)
 
 $(PCE_NETLIST): $(STAMPS)/synth.sha
 	mkdir -p $(SYNTH_DIR)
 	rm -f $@
-	gatesyn --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl $(SYNTH_DIR) $(PCE_RTL) \
+	$(SYNTH_ENV) gatesyn --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl $(SYNTH_DIR) $(PCE_RTL) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '^(Note: \[FLOW-04|Warning|ERROR)' $(SYNTH_DIR)/synth.log | grep -v 'SV-265' || true
 	python3 $(SYNTH_LINK) $(SYNTH_DIR)/pce.unlinked.v $(SYNTH_CELLS) -o $@
@@ -44,7 +53,7 @@ synth-timing: $(PCE_NETLIST)
 # a second synthesis of the same inputs must give the same netlist
 synth-repeat: $(PCE_NETLIST)
 	rm -rf $(SYNTH_DIR)/repeat
-	gatesyn tools/synth.tcl $(SYNTH_DIR)/repeat $(PCE_RTL) > $(SYNTH_DIR)/repeat.log 2>&1 \
+	$(SYNTH_ENV) gatesyn tools/synth.tcl $(SYNTH_DIR)/repeat $(PCE_RTL) > $(SYNTH_DIR)/repeat.log 2>&1 \
 	  || { tail -40 $(SYNTH_DIR)/repeat.log; exit 1; }
 	python3 $(SYNTH_LINK) $(SYNTH_DIR)/repeat/pce.unlinked.v $(SYNTH_CELLS) -o $(SYNTH_DIR)/repeat/pce.v
 	cmp $(PCE_NETLIST) $(SYNTH_DIR)/repeat/pce.v
@@ -68,7 +77,7 @@ equivalence: $(EQ_NETLIST) $(PCE_RTL) $(EQ_JOB)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	@echo "equivalence: reference from the RTL"
-	gatesyn ref --top pce $(addprefix --lib ,$(SYNTH_LIBS)) $(EQ_REMOVE) --threads 4 \
+	gatesyn ref --top pce $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix -D ,$(SYNTH_DEFINES)) $(EQ_REMOVE) --threads 4 \
 	  -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.found $(PCE_RTL) > $(EQ_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 	@echo "equivalence: $(EQ_NETLIST) with hints from $(EQ_HINTS)"

@@ -8,8 +8,12 @@ file mkdir $out_dir
 set_thread_count 4
 
 # the views that every layout stage and the sign-off read: slow corner,
-# standard cells first for the units, then the SRAMs
+# standard cells first for the units, then the SRAMs that the part's design
+# file names
 source flow/pce/views.tcl
+if {[info exists ::env(SYNTH_MACROS)] && $::env(SYNTH_MACROS) ne ""} {
+  set macro_masters $::env(SYNTH_MACROS)
+}
 foreach liberty [corner_liberty slow] {
   read_liberty $liberty
 }
@@ -35,10 +39,18 @@ set_register_policy keep
 set_keep_registers
 set_clock_gating -off
 
+# defines of the part's design file
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach name $::env(SYNTH_DEFINES) {
+    lappend defines -define $name
+  }
+}
+
 # Keep the revision wrapper a black box. Synthesis passes the constant outputs
 # of a kept module on to their readers, and the ID read would then ignore a
 # metal change of its cells.
-read_rtl -top pce -blackbox pce_revision $rtl_files
+read_rtl -top pce -blackbox pce_revision {*}$defines $rtl_files
 read_sdc -read_dir $::env(SIGNOFF_HOME) constraints/pce_wide.sdc
 
 synthesize -stages [file join $out_dir stages]
