@@ -65,7 +65,7 @@ module pce
   logic signed [17:0]     cfg_a2;
   logic signed [17:0]     cfg_hyst_high;
   logic signed [17:0]     cfg_hyst_low;
-  logic [8:0]             cfg_delay;
+  logic [DELAY_BITS-1:0]  cfg_delay;
   logic [LENGTH_BITS-1:0] cfg_nominal;
   logic [LENGTH_BITS-1:0] cfg_min_period;
   logic [LENGTH_BITS-1:0] cfg_max_period;
@@ -92,17 +92,17 @@ module pce
   logic [FRAME_BITS:0]     delayed_data;
   logic                    delay0_enable;
   logic                    delay0_write;
-  logic [8:0]              delay0_address;
+  logic [DELAY_BITS-1:0]   delay0_address;
   logic [63:0]             delay0_write_data;
   logic [63:0]             delay0_read_data;
   logic                    delay1_enable;
   logic                    delay1_write;
-  logic [8:0]              delay1_address;
+  logic [DELAY_BITS-1:0]   delay1_address;
   logic [63:0]             delay1_write_data;
   logic [63:0]             delay1_read_data;
   logic                    delay2_enable;
   logic                    delay2_write;
-  logic [8:0]              delay2_address;
+  logic [DELAY_BITS-1:0]   delay2_address;
   logic [63:0]             delay2_write_data;
   logic [63:0]             delay2_read_data;
 
@@ -284,7 +284,14 @@ module pce
     .memory2_read_data(delay2_read_data)
   );
 
-  pce_sram_1p_512x64 u_delay0 (
+  // delay SRAM wrapper of the part
+`ifdef PCE_LONG
+  `define PCE_DELAY_SRAM pce_sram_1p_1024x64
+`else
+  `define PCE_DELAY_SRAM pce_sram_1p_512x64
+`endif
+
+  `PCE_DELAY_SRAM u_delay0 (
     .clk(clk_core),
     .test_mode(test_mode),
     .enable(delay0_enable),
@@ -294,7 +301,7 @@ module pce
     .read_data(delay0_read_data)
   );
 
-  pce_sram_1p_512x64 u_delay1 (
+  `PCE_DELAY_SRAM u_delay1 (
     .clk(clk_core),
     .test_mode(test_mode),
     .enable(delay1_enable),
@@ -304,7 +311,7 @@ module pce
     .read_data(delay1_read_data)
   );
 
-  pce_sram_1p_512x64 u_delay2 (
+  `PCE_DELAY_SRAM u_delay2 (
     .clk(clk_core),
     .test_mode(test_mode),
     .enable(delay2_enable),

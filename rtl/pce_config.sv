@@ -25,7 +25,7 @@ module pce_config
   output logic signed [17:0]            cfg_a2,
   output logic signed [17:0]            cfg_hyst_high,
   output logic signed [17:0]            cfg_hyst_low,
-  output logic [8:0]                    cfg_delay,
+  output logic [DELAY_BITS-1:0]         cfg_delay,
   output logic [LENGTH_BITS-1:0]        cfg_nominal,
   output logic [LENGTH_BITS-1:0]        cfg_min_period,
   output logic [LENGTH_BITS-1:0]        cfg_max_period,
@@ -107,7 +107,7 @@ module pce_config
   logic signed [17:0]     wide_a2;
   logic signed [17:0]     wide_hyst_high;
   logic signed [17:0]     wide_hyst_low;
-  logic [8:0]             wide_delay;
+  logic [DELAY_BITS-1:0]  wide_delay;
   logic [LENGTH_BITS-1:0] wide_nominal;
   logic [LENGTH_BITS-1:0] wide_min_period;
   logic [LENGTH_BITS-1:0] wide_max_period;
@@ -119,7 +119,7 @@ module pce_config
   logic signed [17:0]     prec_a2;
   logic signed [17:0]     prec_hyst_high;
   logic signed [17:0]     prec_hyst_low;
-  logic [8:0]             prec_delay;
+  logic [DELAY_BITS-1:0]  prec_delay;
   logic [LENGTH_BITS-1:0] prec_nominal;
   logic [LENGTH_BITS-1:0] prec_min_period;
   logic [LENGTH_BITS-1:0] prec_max_period;
@@ -135,11 +135,11 @@ module pce_config
   logic signed [17:0]     running_hyst_low;
   logic [LENGTH_BITS-1:0] running_nominal;
   logic [2:0]             running_sync;
-  logic [8:0]             running_delay;
+  logic [DELAY_BITS-1:0]  running_delay;
   logic [LENGTH_BITS-1:0] running_min_period;
   logic [LENGTH_BITS-1:0] running_max_period;
   logic [LENGTH_BITS-1:0] min_floor;
-  logic [8:0]             delay_limited;
+  logic [DELAY_BITS-1:0]  delay_limited;
   logic [LENGTH_BITS-1:0] min_limited;
   logic [LENGTH_BITS-1:0] max_limited;
 
@@ -462,8 +462,13 @@ module pce_config
   always_comb begin
     if (running_delay == 9'd0) begin
       delay_limited = 9'd1;
+`ifdef PCE_LONG
+    end else if (running_delay > DELAY_BITS'(DELAY_MAX)) begin
+      delay_limited = DELAY_BITS'(DELAY_MAX);
+`else
     end else if (running_delay > 9'(DELAY_MAX)) begin
       delay_limited = 9'(DELAY_MAX);
+`endif
     end else begin
       delay_limited = running_delay;
     end

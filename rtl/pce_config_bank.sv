@@ -22,7 +22,7 @@ module pce_config_bank
   output logic signed [17:0]            active_a2,
   output logic signed [17:0]            active_hyst_high,
   output logic signed [17:0]            active_hyst_low,
-  output logic [8:0]                    active_delay,
+  output logic [DELAY_BITS-1:0]         active_delay,
   output logic [LENGTH_BITS-1:0]        active_nominal,
   output logic [LENGTH_BITS-1:0]        active_min_period,
   output logic [LENGTH_BITS-1:0]        active_max_period,
@@ -36,7 +36,7 @@ module pce_config_bank
   logic signed [17:0]     shadow_a2;
   logic signed [17:0]     shadow_hyst_high;
   logic signed [17:0]     shadow_hyst_low;
-  logic [8:0]             shadow_delay;
+  logic [DELAY_BITS-1:0]  shadow_delay;
   logic [LENGTH_BITS-1:0] shadow_nominal;
   logic [LENGTH_BITS-1:0] shadow_min_period;
   logic [LENGTH_BITS-1:0] shadow_max_period;
@@ -131,7 +131,11 @@ module pce_config_bank
       case (offset)
         4'(BANK_HYST_HIGH): shadow_hyst_high <= write_data[17:0];
         4'(BANK_HYST_LOW): shadow_hyst_low <= write_data[17:0];
+`ifdef PCE_LONG
+        4'(BANK_DELAY): shadow_delay <= write_data[DELAY_BITS-1:0];
+`else
         4'(BANK_DELAY): shadow_delay <= write_data[8:0];
+`endif
         4'(BANK_SYNC): shadow_sync <= write_data[2:0];
         default: ;
       endcase
@@ -270,7 +274,11 @@ module pce_config_bank
       4'(BANK_A2): shadow_read_data = {14'd0, shadow_a2};
       4'(BANK_HYST_HIGH): shadow_read_data = {14'd0, shadow_hyst_high};
       4'(BANK_HYST_LOW): shadow_read_data = {14'd0, shadow_hyst_low};
+`ifdef PCE_LONG
+      4'(BANK_DELAY): shadow_read_data = 32'(shadow_delay);
+`else
       4'(BANK_DELAY): shadow_read_data = {23'd0, shadow_delay};
+`endif
       4'(BANK_NOMINAL): shadow_read_data = 32'(shadow_nominal);
       4'(BANK_MIN_PERIOD): shadow_read_data = 32'(shadow_min_period);
       4'(BANK_MAX_PERIOD): shadow_read_data = 32'(shadow_max_period);
@@ -289,7 +297,11 @@ module pce_config_bank
       4'(BANK_A2): active_read_data = {14'd0, active_a2};
       4'(BANK_HYST_HIGH): active_read_data = {14'd0, active_hyst_high};
       4'(BANK_HYST_LOW): active_read_data = {14'd0, active_hyst_low};
+`ifdef PCE_LONG
+      4'(BANK_DELAY): active_read_data = 32'(active_delay);
+`else
       4'(BANK_DELAY): active_read_data = {23'd0, active_delay};
+`endif
       4'(BANK_NOMINAL): active_read_data = 32'(active_nominal);
       4'(BANK_MIN_PERIOD): active_read_data = 32'(active_min_period);
       4'(BANK_MAX_PERIOD): active_read_data = 32'(active_max_period);

@@ -9,22 +9,22 @@ module pce_delay_line
   input  logic                  frame_take,
   input  logic [FRAME_BITS-1:0] frame_data,
   input  logic                  frame_dropped_before,
-  input  logic [8:0]            cfg_delay,
+  input  logic [DELAY_BITS-1:0] cfg_delay,
   output logic                  delayed_valid,
   output logic [FRAME_BITS:0]   delayed_data,
   output logic                  memory0_enable,
   output logic                  memory0_write,
-  output logic [8:0]            memory0_address,
+  output logic [DELAY_BITS-1:0] memory0_address,
   output logic [63:0]           memory0_write_data,
   input  logic [63:0]           memory0_read_data,
   output logic                  memory1_enable,
   output logic                  memory1_write,
-  output logic [8:0]            memory1_address,
+  output logic [DELAY_BITS-1:0] memory1_address,
   output logic [63:0]           memory1_write_data,
   input  logic [63:0]           memory1_read_data,
   output logic                  memory2_enable,
   output logic                  memory2_write,
-  output logic [8:0]            memory2_address,
+  output logic [DELAY_BITS-1:0] memory2_address,
   output logic [63:0]           memory2_write_data,
   input  logic [63:0]           memory2_read_data
 );
@@ -32,8 +32,8 @@ module pce_delay_line
   localparam int HIGH_BITS = FRAME_BITS + 1 - 128;
 
   logic [FRAME_BITS:0] word;
-  logic [8:0]          write_pointer;
-  logic [8:0]          address;
+  logic [DELAY_BITS-1:0] write_pointer;
+  logic [DELAY_BITS-1:0] address;
   logic                waiting;
   logic                reading;
   logic                settling;

@@ -18,7 +18,7 @@ module pce_detector
   input  logic signed [17:0]     cfg_a2,
   input  logic signed [17:0]     cfg_hyst_high,
   input  logic signed [17:0]     cfg_hyst_low,
-  input  logic [8:0]             cfg_delay,
+  input  logic [DELAY_BITS-1:0]  cfg_delay,
   input  logic [LENGTH_BITS-1:0] cfg_nominal,
   input  logic [LENGTH_BITS-1:0] cfg_min_period,
   input  logic [LENGTH_BITS-1:0] cfg_max_period,
@@ -43,7 +43,7 @@ module pce_detector
   logic                          armed;
   logic                          crossing;
   logic                          step;
-  logic [8:0]                    fill_count;
+  logic [DELAY_BITS-1:0]         fill_count;
   logic                          filled;
   logic                          in_period;
   logic [LENGTH_BITS-1:0]        length;

@@ -21,7 +21,15 @@ package pce_pkg;
   // period floors in samples
   localparam int WIDE_MIN_FLOOR = 6;
   localparam int PREC_MIN_FLOOR = 2;
+
+  // delay line depth in frames, and the width of DELAY and its pointers
+`ifdef PCE_LONG
+  localparam int DELAY_MAX = 960;
+  localparam int DELAY_BITS = 10;
+`else
   localparam int DELAY_MAX = 480;
+  localparam int DELAY_BITS = 9;
+`endif
 
   // packets
   localparam int RESULT_WORDS = 76;
@@ -45,7 +53,11 @@ package pce_pkg;
   localparam logic [15:0] ADDR_WIDE_ACTIVE = 16'h0030;
   localparam logic [15:0] ADDR_PREC_ACTIVE = 16'h0040;
   localparam logic [15:0] ADDR_SINE = 16'h1000;
+`ifdef PCE_LONG
+  localparam logic [31:0] BLOCK_ID = 32'h5043_4C01;
+`else
   localparam logic [31:0] BLOCK_ID = 32'h5043_4501;
+`endif
 
   // bank offsets
   localparam int BANK_B0 = 0;

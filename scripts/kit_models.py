@@ -1,4 +1,4 @@
-"""The kit's simulation models of the cells and SRAMs that pce uses, and the make command of the simulator's rules.
+"""The kit's simulation models of the cells and SRAMs that pce and pce_long use, and the make command of the simulator's rules.
 
 The testbench runner, the clock-switch check, the switching record and the
 own netlist checks all simulate with the same models; this module names them
@@ -16,6 +16,7 @@ SRAM_MODELS = [
     "libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
     "libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
     "libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v",
+    "libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v",
     "libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v",
     "libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v",
 ]
