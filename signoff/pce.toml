@@ -1,6 +1,7 @@
 # pce at the 120 MHz grade (clk_wide 8.333 ns), on the same layout as the 144 MHz grade; every mode
 # reads the same constraints as that grade's with PCE_WIDE_PERIOD set to this grade's period
-include = ["signoff/pce.limits.toml", "signoff/pce_power.toml", "signoff/pce_common.toml"]
+include = ["signoff/pce.limits.toml", "signoff/pce_power.toml", "signoff/pce_common.toml",
+  "signoff/pce_logic.toml"]
 design = "design.json"
 
 # WIDE workload power at the typical corner, from 46.4 mW in release 1.1

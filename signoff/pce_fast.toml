@@ -1,7 +1,8 @@
 # pce at the 144 MHz grade (clk_wide 6.944 ns), on the same layout as the 120 MHz grade. The design file
 # of its own gives clk_wide's period, at which the testbench, gate-level runs, mutants and the power
 # workload run; every mode reads the same constraints with PCE_WIDE_PERIOD set to that period.
-include = ["signoff/pce_fast.limits.toml", "signoff/pce_power.toml", "signoff/pce_common.toml"]
+include = ["signoff/pce_fast.limits.toml", "signoff/pce_power.toml", "signoff/pce_common.toml",
+  "signoff/pce_logic.toml"]
 design = "design_fast.json"
 
 # WIDE workload power at the typical corner: the 120 MHz grade's 32.0 mW at the same energy a frame
