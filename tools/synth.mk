@@ -45,7 +45,7 @@ $(PCE_NETLIST): $(STAMPS)/synth.sha
 synth-timing: $(PCE_NETLIST)
 	mkdir -p $(SYNTH_DIR)/timing
 	for mode in WIDE PREC SHIFT CAPTURE; do \
-	  PCE_NETLIST=$(PCE_NETLIST) PCE_MODE=$$mode laypnr -threads 4 -no_splash -exit \
+	  $(SYNTH_ENV) PCE_NETLIST=$(PCE_NETLIST) PCE_MODE=$$mode laypnr -threads 4 -no_splash -exit \
 	    -log $(SYNTH_DIR)/timing/$$mode.log tools/synth_timing.tcl > /dev/null || exit 1; \
 	  grep '^timing' $(SYNTH_DIR)/timing/$$mode.log; \
 	done

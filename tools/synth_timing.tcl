@@ -6,7 +6,11 @@ set out_dir [file join [file dirname $netlist] timing]
 
 # slow corner views
 read_liberty [file join $kit sg13g2_stdcell lib sg13g2_stdcell_slow_1p08V_125C.lib]
-foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+if {[info exists ::env(SYNTH_MACROS)] && $::env(SYNTH_MACROS) ne ""} {
+  set macros $::env(SYNTH_MACROS)
+}
+foreach macro $macros {
   read_liberty [file join $kit sg13g2_sram lib ${macro}_slow_1p08V_125C.lib]
 }
 read_verilog $netlist
