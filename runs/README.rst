@@ -1639,3 +1639,53 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      -
      - layout_2_1.rst
+   * - synth_pce_2_2
+     - (release 2.2 RTL), on dcce1e1
+     - synthesis of pce at 6.944 ns before and after pce_long's RTL and rules: the netlist is byte-identical (4435de9e...)
+     -
+     -
+     -
+     -
+     -
+     - 672,102 (cells)
+     - rtl_2_2.rst
+   * - synth_long_2_2
+     - (release 2.2 RTL), on dcce1e1
+     - make synth PCE_VARIANT=long at 8.333 ns: 33,557 cells, 2,165 buffers, 8,940 registers, one black box; the delay read over its two cycles +8.575 ns with ideal clocks
+     -
+     -
+     -
+     -
+     -
+     - 671,494 (cells), 1,064,092 (SRAMs)
+     - rtl_2_2.rst
+   * - equiv_long_2_2
+     - (release 2.2 RTL), on dcce1e1
+     - make equivalence PCE_VARIANT=long: EQUIVALENT, six SRAM boxes at their pins; a copy with revision bit 0 moved NOT-EQUIVALENT
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl_2_2.rst
+   * - revision_long_2_2
+     - (release 2.2 RTL), on dcce1e1
+     - make revision-check PCE_VARIANT=long: the netlist as it stands reads 0x50434C01, with bit 0 moved 0x50434C00
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl_2_2.rst
+   * - smoke_long_2_2
+     - (release 2.2 RTL), on dcce1e1
+     - pce's twelve bench runs on pce_long's RTL at 8.333 ns: every run fails on the ID words, and config and limits on the DELAY read-back and clamp as well; the workload runs' result packets match
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl_2_2.rst

@@ -1,0 +1,151 @@
+pce_long's RTL and netlist, release 2.2
+=======================================
+
+pce_long is built from pce's sources with the define ``PCE_LONG``, which its
+design file ``design_long.json`` gives. Under the define the DELAY field, the
+delay line's write pointer and read address and the detector's fill count are
+ten bits wide, DELAY is clamped at 960, the three delay SRAMs are
+RM_IHPSG13_1P_1024x64_c2_bm_bist behind ``rtl/pce_sram_1p_1024x64.sv``, and
+ID reads 0x50434C01 from revision cells of its own. The instance names stay
+pce's. ``make synth PCE_VARIANT=long`` writes the netlist into
+``build/pce_long/synth`` at the 120 MHz grade.
+
+pce's netlist
+-------------
+
+The derivative must not move pce. Every expression of pce's RTL keeps its
+text, and where pce_long needs another expression (the DELAY write and its
+two read-backs, and the clamp at 960) the two forms stand in an ``ifdef``
+block. Declarations take their width from the package's ``DELAY_BITS``. pce's
+netlist at 6.944 ns was synthesized before the change and after each commit
+of it (run synth_pce_2_2):
+
+.. code-block:: text
+
+   before (dcce1e1)  4435de9ee7a67dbc3093596100efbd010916db8ab32da2914ebb98b531c061f7  build/pce/synth/pce.v
+   after             4435de9ee7a67dbc3093596100efbd010916db8ab32da2914ebb98b531c061f7  build/pce/synth/pce.v
+
+pce's equivalence with its RTL passes on the changed rules, and its revision
+check still reads 0x50434520.
+
+pce_long's netlist
+------------------
+
+Run synth_long_2_2 synthesized pce_long at 8.333 ns. For a like comparison,
+pce was also synthesized at 8.333 ns into a scratch folder. Registers are
+from the synthesis log's FLOW-040 line, the rest from ``summary.txt``.
+
+.. list-table:: Synthesized netlists
+   :header-rows: 1
+
+   * - figure
+     - pce, 6.944 ns (laid out)
+     - pce, 8.333 ns
+     - pce_long, 8.333 ns
+   * - cells
+     - 33,558
+     - 33,596
+     - 33,557
+   * - buffers
+     - 1,983
+     - 2,281
+     - 2,165
+   * - cells without buffers and ties
+     - 31,573
+     - 31,313
+     - 31,390
+   * - registers
+     - 8,932
+     - 8,932
+     - 8,940
+   * - standard cell area (um2)
+     - 672,101.7
+     - 671,872.0
+     - 671,494.2
+   * - macro area (um2)
+     - 722,560.4
+     - 722,560.4
+     - 1,064,091.6
+   * - black boxes
+     - 1 (u_config.u_revision)
+     - 1
+     - 1
+
+The eight more registers are one DELAY bit in each of the four bank copies
+and in ``cfg_delay``, and one bit each of the write pointer, the read address
+and the fill count. The macro area grows by 341,531 um2, three times the
+larger SRAM's 0.114 mm2. ``make synth-repeat PCE_VARIANT=long`` gives the same
+netlist again.
+
+The delay read keeps pce's two-cycle multicycle. Timed on the synthesized
+netlist in WIDE at the slow corner, with ideal clocks and no wires, the read
+from ``u_delay0.macro`` into ``u_delay_line.read_low[0]`` has this slack:
+
+.. code-block:: text
+
+   pce_long  7.636 ^ u_delay0.macro/A_DOUT[0] (RM_IHPSG13_1P_1024x64_c2_bm_bist)   8.575 slack (MET)
+   pce       6.739 ^ u_delay0.macro/A_DOUT[0] (RM_IHPSG13_1P_512x64_c2_bm_bist)    9.472 slack (MET)
+
+Equivalence and revision
+------------------------
+
+``make equivalence PCE_VARIANT=long`` proved the netlist equal to the RTL
+with the define, six SRAM boxes compared at their pins (run
+equiv_long_2_2). Two bad inputs fail as they must: a copy of the netlist with
+revision bit 0 moved to its low cell ends NOT-EQUIVALENT with exit code 1,
+and the reference without the define does not elaborate, because
+``rtl/pce.sv`` then asks for the 512x64 wrapper that pce_long's files leave
+out.
+
+``make revision-check PCE_VARIANT=long`` on the netlist (run
+revision_long_2_2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - ID read
+     - expected
+     - result
+   * - as it stands
+     - 0x50434c01
+     - 0x50434C01
+     - REVISION PASS
+   * - bit 0 moved
+     - 0x50434c00
+     - 0x50434C01
+     - REVISION FAIL
+   * - bit 0 moved
+     - 0x50434c00
+     - 0x50434C00
+     - REVISION PASS
+
+pce's own runs on pce_long
+--------------------------
+
+Before pce_long's vectors existed, its RTL ran the sign-off's bench with
+pce's twelve runs at 8.333 ns (run smoke_long_2_2, a scratch configuration).
+Every run fails, as the derivative's different ID and DELAY field predict.
+The errors shown are the ID words, the configuration run's DELAY read-back
+(0x00000200 where pce reads 0) and the limits run's packets after its clamp.
+The testbench stops printing after 20 errors, and the queue_full and
+reset_handshake runs reach that count on ID words alone, so their later
+packets were not seen. The workload runs' result packets all match, so the
+1024x64 wrapper returns every delayed frame in time at 8.333 ns.
+
+Open
+----
+
+- The bench on pce_long's own vectors (``tests/cases/long``), the clock gate
+  runs and the three planted faults were not run here. The design check fails
+  until those vectors are in the tree (``1 named files do not exist:
+  tests/cases/long``).
+- ``signoff/pce_long_power.toml`` holds no feed points until pce_long's final
+  layout writes them, so its rebuilt and IR items fail until then.
+- The view list of the layout does not yet choose the SRAMs by part.
+  Synthesis, its timing and the equivalence take the SRAMs that the design
+  file names instead.
+- In pce_long, four constants of pce's text (``9'd0`` once and ``9'd1``
+  three times, in ``pce_config.sv`` and ``pce_config_bank.sv``) are widened
+  to ten bits. Verilator's lint reports them as WIDTHEXPAND warnings, and
+  their values are right.
