@@ -1689,3 +1689,13 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      -
      - rtl_2_2.rst
+   * - mutants_base_2_2, mutants_pce_2_2
+     - dcce1e1, and (release 2.2 RTL) on dcce1e1
+     - the sign-off's mutant check on pce before and after pce_long's RTL: the same draw and verdicts, 28 of 30 and 18 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl_2_2.rst

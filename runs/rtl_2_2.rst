@@ -28,6 +28,13 @@ of it (run synth_pce_2_2):
 pce's equivalence with its RTL passes on the changed rules, and its revision
 check still reads 0x50434520.
 
+The sign-off's mutant check on pce draws the same mutants with the same
+verdicts before and after (run mutants_base_2_2 on dcce1e1 and run
+mutants_pce_2_2): 28 of 30 over all modules and 18 of 20 in control logic,
+with survivors 104 and 110 as in release 2.1. Only the line numbers of the
+mutants below an ``ifdef`` block moved, and two caught mutants were first
+caught by another run.
+
 pce_long's netlist
 ------------------
 
