@@ -1699,3 +1699,13 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      -
      - rtl_2_2.rst
+   * - layout_pce_2_2
+     - (release 2.2 RTL), on dcce1e1
+     - make final PCE_WIDE_PERIOD=6.944 from synthesis to GDS on eight layout threads, after pce_long's RTL and rules: DEF and GDS equal to runs/release_2_1.sha256
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl_2_2.rst

@@ -17,8 +17,8 @@ The derivative must not move pce. Every expression of pce's RTL keeps its
 text, and where pce_long needs another expression (the DELAY write and its
 two read-backs, and the clamp at 960) the two forms stand in an ``ifdef``
 block. Declarations take their width from the package's ``DELAY_BITS``. pce's
-netlist at 6.944 ns was synthesized before the change and after each commit
-of it (run synth_pce_2_2):
+netlist at 6.944 ns was synthesized before the change and again with the
+changed RTL and rules (run synth_pce_2_2):
 
 .. code-block:: text
 
@@ -34,6 +34,16 @@ mutants_pce_2_2): 28 of 30 over all modules and 18 of 20 in control logic,
 with survivors 104 and 110 as in release 2.1. Only the line numbers of the
 mutants below an ``ifdef`` block moved, and two caught mutants were first
 caught by another run.
+
+pce's layout was then built again from that netlist with ``make final
+PCE_WIDE_PERIOD=6.944`` on eight layout threads, through every layout stage
+to the merged GDS in 4 minutes 46 seconds (run layout_pce_2_2). Its DEF
+and GDS equal release 2.1's recorded hashes (``runs/release_2_1.sha256``):
+
+.. code-block:: text
+
+   d083a3204e4952643b6e16bc5315c700f7985575e9168f43bf8ea10b6844480a  pce.def
+   b23b079deefca33570bbe4b978f6ac7763ec04ba977e9cd9cbb103c03115fd4c  pce.gds
 
 pce_long's netlist
 ------------------
