@@ -1709,3 +1709,13 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      -
      - rtl_2_2.rst
+   * - faults_smoke_2_2
+     - (release 2.2 RTL), on dcce1e1
+     - the delay line's three planted faults on pce_long's RTL with pce's workload vectors at 8.333 ns: each fails WIDE beyond the ID word (read_capture, result packets, access_spacing)
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl_2_2.rst

@@ -150,12 +150,37 @@ reset_handshake runs reach that count on ID words alone, so their later
 packets were not seen. The workload runs' result packets all match, so the
 1024x64 wrapper returns every delayed frame in time at 8.333 ns.
 
+The delay line's three planted faults were applied to a copy, and
+``tb/run_bench.py`` ran its two workload runs with pce's vectors at 8.333 ns
+in two states (run faults_smoke_2_2). Each fault fails beyond the ID word
+that every run of this kind fails on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - workload_wide
+     - workload_prec
+   * - delay_read_early
+     - read_capture assertion
+     - read_capture assertion
+   * - delay_read_early_unchecked
+     - result packets wrong from the first one (20 errors)
+     - the ID word alone
+   * - delay_read_after_write
+     - access_spacing assertion of ``u_delay0``
+     - access_spacing assertion of ``u_delay0``
+
+The early capture without its assertion passes in PREC, where the core
+clock's 12.207 ns period leaves the 8.4 ns output time inside one cycle, and
+fails in WIDE, as at pce's 144 MHz grade.
+
 Open
 ----
 
 - The bench on pce_long's own vectors (``tests/cases/long``), the clock gate
-  runs and the three planted faults were not run here. The design check fails
-  until those vectors are in the tree (``1 named files do not exist:
+  runs and the sign-off's faults check were not run here. The design check
+  fails until those vectors are in the tree (``1 named files do not exist:
   tests/cases/long``).
 - ``signoff/pce_long_power.toml`` holds no feed points until pce_long's final
   layout writes them, so its rebuilt and IR items fail until then.
