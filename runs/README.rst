@@ -1719,3 +1719,13 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      -
      - rtl_2_2.rst
+   * - long_bench_2_2, long_faults_2_2, long_mutants_2_2
+     - (release 2.2 RTL) with the model's vectors, on dcce1e1
+     - pce_long's sign-off at 8.333 ns, design to mutants: twelve runs pass, the three delay line faults caught, lines 100% and branches 91.3%, mutants 28 of 30 and 18 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl_2_2.rst

@@ -150,10 +150,10 @@ reset_handshake runs reach that count on ID words alone, so their later
 packets were not seen. The workload runs' result packets all match, so the
 1024x64 wrapper returns every delayed frame in time at 8.333 ns.
 
-The delay line's three planted faults were applied to a copy, and
-``tb/run_bench.py`` ran its two workload runs with pce's vectors at 8.333 ns
-in two states (run faults_smoke_2_2). Each fault fails beyond the ID word
-that every run of this kind fails on:
+The delay line's three planted faults were applied to a copy, and the
+sign-off's bench ran its two workload runs with pce's vectors at 8.333 ns
+(run faults_smoke_2_2, a scratch configuration). Each fault fails beyond the
+one ID word that the copy without a fault fails on:
 
 .. list-table::
    :header-rows: 1
@@ -175,13 +175,45 @@ The early capture without its assertion passes in PREC, where the core
 clock's 12.207 ns period leaves the 8.4 ns output time inside one cycle, and
 fails in WIDE, as at pce's 144 MHz grade.
 
+pce_long's own runs
+-------------------
+
+The model's vectors for pce_long (commit 287d3e0 of the model's work, with
+the comparison that follows it) were applied to a scratch copy of this tree
+and judged by the sign-off there. No RTL change was needed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+     - result
+   * - long_bench_2_2
+     - design, bench
+     - design 14 of 14, bench 18 of 18: all twelve runs with
+       ``+vectors=tests/cases/long`` pass at 8.333 ns, 12 and 40 cycles a
+       frame
+   * - long_faults_2_2
+     - faults
+     - 3 of 3 caught in workload_wide: delay_read_early by
+       ``read_capture``, delay_read_early_unchecked by the packets (20
+       errors), delay_read_after_write by ``u_delay0.access_spacing``
+   * - long_mutants_2_2
+     - coverage, mutants (with the clock gate runs of
+       ``tests/cases/long/gating``)
+     - lines 100%, branches 91.3%; mutants 28 of 30 and 18 of 20, with
+       the same four survivors as pce (24, 31, and the phase unit's
+       resets as 105 and 111)
+
 Open
 ----
 
-- The bench on pce_long's own vectors (``tests/cases/long``), the clock gate
-  runs and the sign-off's faults check were not run here. The design check
-  fails until those vectors are in the tree (``1 named files do not exist:
-  tests/cases/long``).
+- The runs above need the model's vectors in the tree. Without them the
+  design check fails (``1 named files do not exist: tests/cases/long``).
+- Gate-level runs, equivalence in the sign-off and everything after
+  synthesis wait for pce_long's layout.
+- The project's testbench runner takes no defines from the design file and
+  is locked, so it cannot run pce_long's RTL. The sign-off's bench runs it.
 - ``signoff/pce_long_power.toml`` holds no feed points until pce_long's final
   layout writes them, so its rebuilt and IR items fail until then.
 - The view list of the layout does not yet choose the SRAMs by part.
