@@ -75,6 +75,14 @@ $(error CHECK_PERIOD is '$(CHECK_PERIOD)', not one of the grades' periods 8.333 
 endif
 CHECK_PERIODS := 8.333 6.944
 
+# pce_long's own checks run at its one grade
+ifeq ($(PCE_VARIANT),long)
+CHECK_PERIODS := 8.333
+ifneq ($(CHECK_PERIOD),8.333)
+$(error pce_long is checked at the 120 MHz grade alone, CHECK_PERIOD 8.333, not $(CHECK_PERIOD))
+endif
+endif
+
 include $(wildcard tools/*.mk)
 
 # the grade file joins the constraints among the inputs of synthesis and of the layout stages
@@ -372,16 +380,18 @@ ci: model-test
 $(PCE_BUILD)/final/pce_power.toml: $(PCE_BUILD)/final/pce.def scripts/power_sources.py
 	python3 scripts/power_sources.py $< > $@
 
-# Full sign-off of the one final layout at both grades, then the project's own checks and the clock-switch
-# check at both grades. Each grade's configuration sets clk_wide's period in every mode itself.
+# Full sign-off of the part's final layout at each of its grades, then the project's own checks and the
+# clock-switch check at each grade: pce at both grades on its one layout, pce_long (PCE_VARIANT=long) at
+# 120 MHz. Each grade's configuration sets clk_wide's period in every mode itself.
 SIGNOFF_CORES ?= 12
 SIGNOFF_FLAGS ?=
-SIGNOFF_GRADES := pce pce_fast
+SIGNOFF_GRADES := $(if $(PCE_VARIANT),pce_$(PCE_VARIANT),pce pce_fast)
+SIGNOFF_POWER := signoff/pce$(if $(PCE_VARIANT),_$(PCE_VARIANT))_power.toml
 
 signoff: $(PCE_BUILD)/final/pce.gds $(PCE_BUILD)/final/pce_power.toml
 	mkdir -p build/signoff
 	status=0; \
-	cmp $(PCE_BUILD)/final/pce_power.toml signoff/pce_power.toml || status=1; \
+	cmp $(PCE_BUILD)/final/pce_power.toml $(SIGNOFF_POWER) || status=1; \
 	for grade in $(SIGNOFF_GRADES); do \
 	  echo "signoff: $$grade, log in build/signoff/$$grade.log"; \
 	  signoff run signoff/$$grade.toml -j $(SIGNOFF_CORES) --out build/signoff/$$grade $(SIGNOFF_FLAGS) \
@@ -390,9 +400,15 @@ signoff: $(PCE_BUILD)/final/pce.gds $(PCE_BUILD)/final/pce_power.toml
 	done; \
 	for period in $(CHECK_PERIODS); do \
 	  $(MAKE) own-checks CHECK_PERIOD=$$period HANDOFF_LAYOUT=$(PCE_BUILD) OWN_LAYOUT=$(PCE_BUILD) || status=1; \
-	  python3 tests/clock/run_clock_check.py --period $$period $(PCE_BUILD)/final/pce.v || status=1; \
+	  python3 tests/clock/run_clock_check.py --period $$period --design $(PCE_DESIGN) $(PCE_BUILD)/final/pce.v \
+	    || status=1; \
 	done; \
 	exit $$status
+
+# pce_long's layout and sign-off from a clean clone, in one target
+.PHONY: signoff-long
+signoff-long:
+	$(MAKE) signoff PCE_VARIANT=long
 
 # Proof of the spacing count's next state in the capture unit, from every present count.
 # PROOF_FAULT=1 proves a copy with tests/spacing/bad_count.patch applied, on which the proof must fail.
