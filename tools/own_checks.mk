@@ -6,7 +6,7 @@ OWN_STAGE ?=
 
 # the layout folder under test, the grade's folder for reports, and the grade's chain description to shift against
 OWN_LAYOUT ?= $(PCE_BUILD)
-OWN_OUT ?= build/own_checks/$(CHECK_GRADE)
+OWN_OUT ?= build/own_checks$(if $(PCE_VARIANT),_$(PCE_VARIANT))/$(CHECK_GRADE)
 OWN_CHAINS ?= $(OWN_LAYOUT)/handoff/$(CHECK_GRADE)/pce_scan_chains.txt
 OWN_ENV = OWN_LAYOUT=$(OWN_LAYOUT) OWN_OUT=$(OWN_OUT) PCE_WIDE_PERIOD=$(CHECK_PERIOD)
 
