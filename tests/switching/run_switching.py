@@ -248,6 +248,7 @@ def write_file_list(run, folder, netlist, design):
     lines = [] if run in ("slow", "fast") else ["+define+FUNCTIONAL"]
     lines += [str(path) for path in kit_models()]
     if run == "rtl":
+        lines += [f"+define+{name}" for name in design.get("defines") or []]
         lines += design["files"]
     else:
         lines += ["+define+GATE_LEVEL", str(netlist)]
