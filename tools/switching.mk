@@ -7,7 +7,9 @@
 
 SWITCHING_NETLIST ?= $(PCE_BUILD)/final/pce.v
 SWITCHING_SPEF ?= $(PCE_BUILD)/final/pce.spef
-SWITCHING_OPTIONS ?=
+# pce_long's record takes its own vectors, design file, record and folder
+SWITCHING_OPTIONS ?= $(if $(filter long,$(PCE_VARIANT)),--vectors tests/cases/long --design design_long.json \
+  --record runs/switching_long.rst --build build/switching/long)
 SWITCHING_THREADS ?= 4
 SWITCHING_SEED ?= 1
 
