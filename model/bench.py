@@ -5,7 +5,7 @@ from collections import deque
 
 from pce_model import (
     ADDR_COMMIT, ADDR_CONTROL, ADDR_RANGE_HOLD, ADDR_SPACING_COUNT, ADDR_STATUS,
-    BANK_FIELDS, BANK_WORDS, Core, ModelError, OP_READ, OP_WRITE, PREC,
+    BANK_WORDS, PCE, Core, ModelError, OP_READ, OP_WRITE, PREC,
     QUEUE_ENTRIES, SHADOW_BASE, SINE_BASE, SPACING, TABLE_WORDS, WIDE,
     field_value, frame_words, packet_entries,
 )
@@ -201,12 +201,13 @@ class LossStretch:
 
 class Bench:
 
-    def __init__(self, name, description="", wide_period=CLOCK_PERIOD[WIDE], table_reads=False):
+    def __init__(self, name, description="", wide_period=CLOCK_PERIOD[WIDE], table_reads=False, variant=PCE):
         self.name = name
         self.description = description
         self.clock_period = {WIDE: wide_period, PREC: CLOCK_PERIOD[PREC]}
         self.table_reads = table_reads
-        self.core = Core(WIDE)
+        self.variant = variant
+        self.core = Core(WIDE, variant)
         self.core.enqueue = self._on_result
         self.mode = WIDE
         self.stim = []
@@ -633,7 +634,7 @@ class Bench:
         for mode in (WIDE, PREC):
             base = SHADOW_BASE[mode]
             if base <= address < base + BANK_WORDS:
-                _, bits, signed = BANK_FIELDS[address - base]
+                _, bits, signed = self.variant.bank_fields[address - base]
                 return field_value(request.value, bits, signed) == self.core.shadow[mode][address - base]
         if SINE_BASE <= address < SINE_BASE + TABLE_WORDS:
             return self.core.table[address - SINE_BASE] == request.value

@@ -73,6 +73,27 @@ BANK_RESET = {
 }
 
 
+class Variant:
+    """A part built from the same sources: its ID, DELAY field and delay line."""
+
+    def __init__(self, name, block_id, delay_bits, delay_max, delay_slots):
+        self.name = name
+        self.block_id = block_id
+        self.delay_bits = delay_bits
+        self.delay_max = delay_max
+        self.delay_slots = delay_slots
+        self.bank_fields = tuple((field, delay_bits if field == "DELAY" else bits, signed)
+                                 for field, bits, signed in BANK_FIELDS)
+
+    def __repr__(self):
+        return "Variant(%s)" % self.name
+
+
+PCE = Variant("pce", BLOCK_ID, 9, DELAY_MAX, DELAY_SLOTS)
+PCE_LONG = Variant("pce_long", 0x50434C01, 10, 960, 1024)
+VARIANTS = {variant.name: variant for variant in (PCE, PCE_LONG)}
+
+
 class ModelError(Exception):
     """The model was asked for something the documents leave undefined."""
 
@@ -230,10 +251,10 @@ def phase_delay(coefficients, frequency, rate):
     return -phase / omega
 
 
-def delay_for(coefficients, frequency, rate):
-    """DELAY register value: phase delay in samples, rounded, plus one."""
+def delay_for(coefficients, frequency, rate, variant=PCE):
+    """DELAY register value: phase delay in samples, rounded, plus one, up to the variant's maximum."""
     delay = round(phase_delay(coefficients, frequency, rate)) + 1
-    return max(1, min(DELAY_MAX, delay))
+    return max(1, min(variant.delay_max, delay))
 
 
 # packets
@@ -284,12 +305,12 @@ class Period:
 class Settings:
     """Active bank of the running mode, with the limits applied."""
 
-    def __init__(self, bank, mode):
+    def __init__(self, bank, mode, variant=PCE):
         values = {name: bank[offset] for offset, (name, _, _) in enumerate(BANK_FIELDS)}
         self.coefficients = tuple(values[name] for name in ("B0", "B1", "B2", "A1", "A2"))
         self.high = values["HYST_HIGH"]
         self.low = values["HYST_LOW"]
-        self.delay = max(1, min(DELAY_MAX, values["DELAY"]))
+        self.delay = max(1, min(variant.delay_max, values["DELAY"]))
         self.nominal = max(1, values["NOMINAL"])
         self.min_period = max(MIN_FLOOR[mode], values["MIN_PERIOD"])
         self.max_period = max(self.min_period, values["MAX_PERIOD"])
@@ -303,10 +324,11 @@ class Core:
     returns False when the packet is lost.
     """
 
-    def __init__(self, mode=WIDE):
+    def __init__(self, mode=WIDE, variant=PCE):
         self.mode = mode
+        self.variant = variant
         self.table = [None] * TABLE_WORDS
-        self.slots = [None] * DELAY_SLOTS
+        self.slots = [None] * variant.delay_slots
         self.test = False
         self.enqueue = lambda words: True
         self.ambiguities = []
@@ -341,7 +363,7 @@ class Core:
         if not self.control & 1:
             self.context = None
             return
-        settings = Settings(self.active[self.mode], self.mode)
+        settings = Settings(self.active[self.mode], self.mode, self.variant)
         self.context = {
             "settings": settings,
             "filter": Biquad(*settings.coefficients),
@@ -362,7 +384,7 @@ class Core:
     def read(self, address):
         address &= 0xFFFF
         if address == ADDR_ID:
-            return BLOCK_ID
+            return self.variant.block_id
         if address == ADDR_CONTROL:
             return self.control
         if address == ADDR_STATUS:
@@ -378,7 +400,7 @@ class Core:
                                (ACTIVE_BASE[mode], self.active[mode])):
                 if base <= address < base + BANK_WORDS:
                     offset = address - base
-                    return bank[offset] & ((1 << BANK_FIELDS[offset][1]) - 1)
+                    return bank[offset] & ((1 << self.variant.bank_fields[offset][1]) - 1)
         if SINE_BASE <= address < SINE_BASE + TABLE_WORDS:
             if self.test:
                 raise ModelError("sine table read in test mode returns the memory's last output")
@@ -432,7 +454,7 @@ class Core:
             base = SHADOW_BASE[mode]
             if base <= address < base + BANK_WORDS:
                 offset = address - base
-                _, bits, signed = BANK_FIELDS[offset]
+                _, bits, signed = self.variant.bank_fields[offset]
                 self.shadow[mode][offset] = field_value(data, bits, signed)
                 return
         # The memory is idle in test mode and keeps its word.
@@ -474,16 +496,17 @@ class Core:
         if slot is None:
             return None
         if not self.test:
-            self.slots[slot % DELAY_SLOTS] = entry
+            self.slots[slot % len(self.slots)] = entry
         self.slot_pointer = slot + 1
         return slot
 
     def _load(self, slot, delay):
         if self.test:
             return STALE
-        entry = self.slots[(slot - delay) % DELAY_SLOTS]
+        index = (slot - delay) % len(self.slots)
+        entry = self.slots[index]
         if entry is None:
-            raise ModelError("delay line slot %d read before it was written" % ((slot - delay) % DELAY_SLOTS))
+            raise ModelError("delay line slot %d read before it was written" % index)
         return entry
 
     def frame_uncertain(self):

@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from bench import HEADER_LINE, Bench  # noqa: E402
 from pce_model import (  # noqa: E402
     ACTIVE_BASE, ADDR_COMMIT, ADDR_CONTROL, ADDR_ID, ADDR_RANGE_HOLD, ADDR_SPACING_COUNT, ADDR_STATUS,
-    BANK_OFFSET, LENGTH_LIMIT, PREC, SAMPLE_MAX, SAMPLE_MIN, SHADOW_BASE, SINE_BASE, TABLE_WORDS, WIDE,
+    BANK_OFFSET, LENGTH_LIMIT, PCE, PREC, SAMPLE_MAX, SAMPLE_MIN, SHADOW_BASE, SINE_BASE, TABLE_WORDS, WIDE,
     butterworth_lowpass, delay_for, sine_table,
 )
 from signals import Stream, power_system  # noqa: E402
@@ -30,11 +30,18 @@ def bank(coefficients, high, low, delay, nominal, min_period, max_period=LENGTH_
 
 
 def tuned_bank(mode, fundamental, cutoff, nominal, min_period, high=2000, low=-2000,
-               max_period=LENGTH_LIMIT, sync=0, rate=None):
+               max_period=LENGTH_LIMIT, sync=0, rate=None, variant=PCE):
     rate = RATE[mode] if rate is None else rate
     coefficients = butterworth_lowpass(cutoff, rate)
-    delay = delay_for(coefficients, fundamental, rate)
+    delay = delay_for(coefficients, fundamental, rate, variant)
     return bank(coefficients, high, low, delay, nominal, min_period, max_period, sync)
+
+
+def finish(bench, appended=None):
+    if appended is not None:
+        appended(bench)
+    bench.end()
+    return bench
 
 
 def load_table(bench, table=TABLE):
@@ -51,9 +58,9 @@ def sync_point(bench, address=ADDR_ID):
 def start_both(bench, wide=None):
     """Commit the switching run's banks for 200 kHz in both modes and set RUN."""
     if wide is None:
-        wide = tuned_bank(WIDE, 200e3, 400e3, nominal=50, min_period=12)
+        wide = tuned_bank(WIDE, 200e3, 400e3, nominal=50, min_period=12, variant=bench.variant)
     bench.write(SHADOW_BASE[WIDE], wide)
-    bench.write(SHADOW_BASE[PREC], tuned_bank(PREC, 200e3, 400e3, nominal=10, min_period=3))
+    bench.write(SHADOW_BASE[PREC], tuned_bank(PREC, 200e3, 400e3, nominal=10, min_period=3, variant=bench.variant))
     bench.write(ADDR_COMMIT, 3)
     bench.write(ADDR_CONTROL, 1)
     sync_point(bench)
@@ -140,40 +147,37 @@ INTEGRATOR = (1024, 0, 0, -65536, 0)
 
 # runs
 
-def workload_wide():
-    bench = Bench("workload_wide", "sustained WIDE workload at 200 kHz")
+def workload_wide(variant=PCE, appended=None):
+    bench = Bench("workload_wide", "sustained WIDE workload at 200 kHz", variant=variant)
     bench.ready(0)
     load_table(bench)
-    values = tuned_bank(WIDE, 200e3, 400e3, nominal=50, min_period=12)
+    values = tuned_bank(WIDE, 200e3, 400e3, nominal=50, min_period=12, variant=bench.variant)
     start_measurement(bench, WIDE, values)
     stream = Stream(bench, power_system(200e3, seed=11))
     stream.frames(values[DELAY] + 50 * 22)
-    bench.end()
-    return bench
+    return finish(bench, appended)
 
 
-def workload_prec():
-    bench = Bench("workload_prec", "PREC workload at 2 kHz with table index ties")
+def workload_prec(variant=PCE, appended=None):
+    bench = Bench("workload_prec", "PREC workload at 2 kHz with table index ties", variant=variant)
     bench.ready(0)
     bench.set_mode(PREC)
     bench.idle_ns(2000)
     load_table(bench)
-    values = tuned_bank(PREC, 2e3, 4e3, nominal=1024, min_period=100)
+    values = tuned_bank(PREC, 2e3, 4e3, nominal=1024, min_period=100, variant=bench.variant)
     start_measurement(bench, PREC, values)
 
     # Start 150 samples before a rising zero of the sync channel, so that
     # the unreported first period is short.
     stream = Stream(bench, power_system(2e3, noise=3, seed=12), time=-150e9 / RATE[PREC])
     stream.frames(values[DELAY] + 150 + 3 * 1024 + 4)
-    bench.end()
-    return bench
+    return finish(bench, appended)
 
 
-def switching():
-    bench = Bench("switching", "20 mode switches under load")
+def switching(variant=PCE, appended=None):
+    bench = Bench("switching", "20 mode switches under load", variant=variant)
     switching_steps(bench)
-    bench.end()
-    return bench
+    return finish(bench, appended)
 
 
 def switching_steps(bench, wide=None):
@@ -212,13 +216,13 @@ def switching_steps(bench, wide=None):
 
 def switching_signal(bench):
     """The switching run's signal from where that run ends."""
-    scratch = Bench("switching")
+    scratch = Bench("switching", variant=bench.variant)
     stream = switching_steps(scratch)
     return Stream(bench, stream.waveform, stream.time)
 
 
-def config():
-    bench = Bench("config", "registers, commits, sine table and RUN")
+def config(variant=PCE, appended=None):
+    bench = Bench("config", "registers, commits, sine table and RUN", variant=variant)
     bench.ready(0)
 
     # reset values
@@ -246,7 +250,7 @@ def config():
     bench.read(SINE_BASE + 0x1FE, 4)
 
     # measurement
-    wide = tuned_bank(WIDE, 200e3, 400e3, nominal=50, min_period=12)
+    wide = tuned_bank(WIDE, 200e3, 400e3, nominal=50, min_period=12, variant=bench.variant)
     start_measurement(bench, WIDE, wide)
     stream = Stream(bench, power_system(200e3, seed=14))
     boundary(stream)
@@ -265,7 +269,7 @@ def config():
     boundary(stream)
 
     # commit of the other bank changes nothing here
-    bench.write(SHADOW_BASE[PREC], tuned_bank(PREC, 200e3, 400e3, nominal=10, min_period=3))
+    bench.write(SHADOW_BASE[PREC], tuned_bank(PREC, 200e3, 400e3, nominal=10, min_period=3, variant=bench.variant))
     stream.frames(20)
     stream.pause(1000)
     bench.write(ADDR_COMMIT, 2)
@@ -304,7 +308,7 @@ def config():
 
     # retune of the running bank while it measures
     stream.frames(5)
-    retuned = tuned_bank(WIDE, 200e3, 500e3, nominal=49, min_period=20, high=3000, low=-1500)
+    retuned = tuned_bank(WIDE, 200e3, 500e3, nominal=49, min_period=20, high=3000, low=-1500, variant=bench.variant)
     bench.write(SHADOW_BASE[WIDE], retuned)
     boundary(stream)
     stream.frames(20)
@@ -323,12 +327,11 @@ def config():
     stream.pause(1000)
     read_registers(bench)
     config_appended(bench, stream)
-    bench.end()
-    return bench
+    return finish(bench, appended)
 
 
-def limits():
-    bench = Bench("limits", "spacing, period limits and timeouts")
+def limits(variant=PCE, appended=None):
+    bench = Bench("limits", "spacing, period limits and timeouts", variant=variant)
     bench.ready(0)
     load_table(bench)
 
@@ -424,16 +427,16 @@ def limits():
     limits_appended(bench, pulses)
     switch_clears_start(bench)
     switch_clears(bench, switching_signal(bench))
-    bench.end()
-    return bench
+    return finish(bench, appended)
 
 
-def queue_full():
-    bench = Bench("queue_full", "stalled link and the shortest period with reads")
+def queue_full(variant=PCE, appended=None):
+    bench = Bench("queue_full", "stalled link and the shortest period with reads", variant=variant)
     bench.ready(0)
     load_table(bench)
     fundamental = 10e6 / 12
-    start_measurement(bench, WIDE, tuned_bank(WIDE, fundamental, 1.5e6, nominal=12, min_period=12))
+    values = tuned_bank(WIDE, fundamental, 1.5e6, nominal=12, min_period=12, variant=bench.variant)
+    start_measurement(bench, WIDE, values)
     stream = Stream(bench, power_system(fundamental, seed=15))
     for _ in range(4):
         boundary(stream)
@@ -460,15 +463,15 @@ def queue_full():
     boundary(stream)
     queue_full_appended(bench, stream)
     gating_run(bench, "restart_state")
-    bench.end()
-    return bench
+    return finish(bench, appended)
 
 
-def reset_run(name, core, fabric):
-    bench = Bench(name, "reset of %s in mid-traffic" % ("both domains" if core and fabric else "the core" if core else "the fabric"))
+def reset_run(name, core, fabric, variant, appended):
+    domains = "both domains" if core and fabric else "the core" if core else "the fabric"
+    bench = Bench(name, "reset of %s in mid-traffic" % domains, variant=variant)
     bench.ready(0)
     load_table(bench)
-    values = tuned_bank(WIDE, 200e3, 400e3, nominal=50, min_period=12)
+    values = tuned_bank(WIDE, 200e3, 400e3, nominal=50, min_period=12, variant=bench.variant)
     start_measurement(bench, WIDE, values)
     stream = Stream(bench, power_system(200e3, seed=16 + 2 * core + fabric))
 
@@ -525,24 +528,23 @@ def reset_run(name, core, fabric):
         resets_core_appended(bench, stream)
     elif fabric and not core:
         resets_fabric_appended(bench, stream)
-    bench.end()
-    return bench
+    return finish(bench, appended)
 
 
-def resets_core():
-    return reset_run("resets_core", True, False)
+def resets_core(variant=PCE, appended=None):
+    return reset_run("resets_core", True, False, variant, appended)
 
 
-def resets_fabric():
-    return reset_run("resets_fabric", False, True)
+def resets_fabric(variant=PCE, appended=None):
+    return reset_run("resets_fabric", False, True, variant, appended)
 
 
-def resets_both():
-    return reset_run("resets_both", True, True)
+def resets_both(variant=PCE, appended=None):
+    return reset_run("resets_both", True, True, variant, appended)
 
 
-def reset_handshake():
-    bench = Bench("reset_handshake", "resets against configuration writes and reads")
+def reset_handshake(variant=PCE, appended=None):
+    bench = Bench("reset_handshake", "resets against configuration writes and reads", variant=variant)
     bench.ready(0)
     sync_point(bench)
     delays = list(range(4, 64, 4))
@@ -593,15 +595,14 @@ def reset_handshake():
         bench.reset(fabric=True, core=False)
         read_registers(bench)
         bench.settle()
-    bench.end()
-    return bench
+    return finish(bench, appended)
 
 
-def fabric_reset_drain():
-    bench = Bench("fabric_reset_drain", "fabric reset while a packet drains into the queue")
+def fabric_reset_drain(variant=PCE, appended=None):
+    bench = Bench("fabric_reset_drain", "fabric reset while a packet drains into the queue", variant=variant)
     bench.ready(0)
     load_table(bench)
-    start_measurement(bench, WIDE, tuned_bank(WIDE, 200e3, 400e3, nominal=50, min_period=12))
+    start_measurement(bench, WIDE, tuned_bank(WIDE, 200e3, 400e3, nominal=50, min_period=12, variant=bench.variant))
     stream = Stream(bench, power_system(200e3, seed=19))
     boundary(stream)
     for idle in (21, 15, 27, 33):
@@ -613,12 +614,11 @@ def fabric_reset_drain():
         boundary(stream)
     boundary(stream)
     fabric_reset_drain_appended(bench, stream)
-    bench.end()
-    return bench
+    return finish(bench, appended)
 
 
-def test_mode():
-    bench = Bench("test_mode", "memories held idle while test_mode is 1")
+def test_mode(variant=PCE, appended=None):
+    bench = Bench("test_mode", "memories held idle while test_mode is 1", variant=variant)
     bench.ready(0)
     load_table(bench)
     pulses = Pulses(bench)
@@ -666,8 +666,7 @@ def test_mode():
     bench.read(SINE_BASE, 8)
     bench.wait_response()
     saturation(bench, pulses)
-    bench.end()
-    return bench
+    return finish(bench, appended)
 
 
 # spacing count clear

@@ -11,7 +11,7 @@ sys.path.insert(0, MODEL_DIR)
 
 from bench import Bench  # noqa: E402
 from pce_model import (  # noqa: E402
-    ACTIVE_BASE, ADDR_COMMIT, ADDR_CONTROL, ADDR_RANGE_HOLD, BANK_OFFSET, PREC, READ_MAX_WORDS, SHADOW_BASE,
+    ACTIVE_BASE, ADDR_COMMIT, ADDR_CONTROL, ADDR_RANGE_HOLD, BANK_OFFSET, PCE, PREC, READ_MAX_WORDS, SHADOW_BASE,
     SINE_BASE, TABLE_WORDS, WIDE, delay_for,
 )
 from signals import Stream, power_system  # noqa: E402
@@ -70,8 +70,8 @@ def resonator(frequency, rate, radius, gain):
 
 # runs
 
-def sine_readback():
-    bench = Bench("sine_readback", "sine table read back with RUN at 0 and while WIDE measures")
+def sine_readback(variant=PCE):
+    bench = Bench("sine_readback", "sine table read back with RUN at 0 and while WIDE measures", variant=variant)
     sine_readback_steps(bench)
     bench.end()
     return bench
@@ -85,7 +85,7 @@ def sine_readback_steps(bench):
     read_table(bench)
 
     # whole table while frames flow, one read per period
-    values = runs.tuned_bank(WIDE, FUNDAMENTAL, 400e3, nominal=50, min_period=12)
+    values = runs.tuned_bank(WIDE, FUNDAMENTAL, 400e3, nominal=50, min_period=12, variant=bench.variant)
     runs.start_measurement(bench, WIDE, values)
     stream = Stream(bench, power_system(FUNDAMENTAL, seed=31))
     runs.boundary(stream)
@@ -97,8 +97,8 @@ def sine_readback_steps(bench):
     runs.boundary(stream)
 
 
-def commit_running():
-    bench = Bench("commit_running", "commits of the running and the other bank in mid-period")
+def commit_running(variant=PCE):
+    bench = Bench("commit_running", "commits of the running and the other bank in mid-period", variant=variant)
     commit_running_steps(bench)
     bench.end()
     return bench
@@ -107,7 +107,7 @@ def commit_running():
 def commit_running_steps(bench):
     bench.ready(0)
     runs.load_table(bench)
-    first = runs.tuned_bank(WIDE, FUNDAMENTAL, 400e3, nominal=50, min_period=12)
+    first = runs.tuned_bank(WIDE, FUNDAMENTAL, 400e3, nominal=50, min_period=12, variant=bench.variant)
     runs.start_measurement(bench, WIDE, first)
     stream = Stream(bench, power_system(FUNDAMENTAL, seed=32))
     runs.boundary(stream)
@@ -119,7 +119,8 @@ def commit_running_steps(bench):
     # inside the sync channel's swing changes no result, so it is set to the
     # most negative value, which no filter output is below. Every period then
     # closes at MAX_PERIOD.
-    retuned = runs.tuned_bank(WIDE, FUNDAMENTAL, 500e3, nominal=47, min_period=20, high=3000, low=-1500)
+    retuned = runs.tuned_bank(WIDE, FUNDAMENTAL, 500e3, nominal=47, min_period=20, high=3000, low=-1500,
+                              variant=bench.variant)
     changes = [
         ("B0", retuned),
         ("NOMINAL", [53]),
@@ -142,7 +143,8 @@ def commit_running_steps(bench):
 
     # other bank committed while this period runs on
     runs.boundary(stream)
-    bench.write(SHADOW_BASE[PREC], runs.tuned_bank(PREC, FUNDAMENTAL, 400e3, nominal=11, min_period=4))
+    other = runs.tuned_bank(PREC, FUNDAMENTAL, 400e3, nominal=11, min_period=4, variant=bench.variant)
+    bench.write(SHADOW_BASE[PREC], other)
     commit_in_period(bench, stream, 2)
     runs.boundary(stream)
     runs.boundary(stream)
@@ -156,8 +158,9 @@ def commit_running_steps(bench):
     runs.boundary(stream)
 
 
-def restart_state():
-    bench = Bench("restart_state", "restarts of a ringing sync filter, each followed by a quiet sync channel")
+def restart_state(variant=PCE):
+    bench = Bench("restart_state", "restarts of a ringing sync filter, each followed by a quiet sync channel",
+                  variant=variant)
     restart_state_steps(bench)
     bench.end()
     return bench
@@ -169,7 +172,7 @@ def restart_state_steps(bench):
 
     # set a ringing WIDE filter and a two-sample delay in PREC
     ringing = resonator(FUNDAMENTAL, runs.RATE[WIDE], 0.99, 100)
-    delay = delay_for(ringing, FUNDAMENTAL, runs.RATE[WIDE])
+    delay = delay_for(ringing, FUNDAMENTAL, runs.RATE[WIDE], bench.variant)
     bench.write(SHADOW_BASE[WIDE], runs.bank(ringing, 2000, -2000, delay, 50, 12, 120))
     bench.write(SHADOW_BASE[PREC], runs.bank((0, 0, 65536, 0, 0), 1000, -1000, 1, 10, 2, 60))
     bench.write(ADDR_COMMIT, 3)
@@ -226,8 +229,9 @@ def set_range_hold(bench, frames):
     bench.idle_ns(1000)
 
 
-def range_hold():
-    bench = Bench("range_hold", "overrange holds of zero to five frames, channel 1 first and then every channel")
+def range_hold(variant=PCE):
+    bench = Bench("range_hold", "overrange holds of zero to five frames, channel 1 first and then every channel",
+                  variant=variant)
     range_hold_steps(bench)
     bench.end()
     return bench
