@@ -352,12 +352,16 @@ vectors:
 	python3 model/vectors.py
 	python3 tests/gating/vectors.py
 	python3 tests/cases/fast/vectors.py
+	python3 tests/cases/long/vectors.py
+	python3 tests/cases/long/gating/vectors.py
 
 model-test:
 	python3 -m pytest -q tests/model
 	python3 model/vectors.py --check
 	python3 tests/gating/vectors.py --check
 	python3 tests/cases/fast/vectors.py --check
+	python3 tests/cases/long/vectors.py --check
+	python3 tests/cases/long/gating/vectors.py --check
 
 # checks of every landing: the function group, the bench and every other run at the 144 MHz grade (coverage runs
 # the extra runs), the count's proof, the phase unit's reset check, the bench against

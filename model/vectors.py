@@ -141,6 +141,15 @@ PASS_THROUGH = (65536, 0, 0, 0, 0)
 # Addresses one bit away from SPACING_COUNT, none of which may clear it
 COUNT_NEIGHBOURS = (0x0004, 0x0007, 0x000D, 0x0015, 0x0025, 0x0045, 0x0085, 0x0105, 0x0205, 0x0405, 0x0805, 0x1005)
 
+# DELAY writes above each part's maximum: the value, the quiet frames before the crossings, the
+# crossing intervals and the frames after them. The quiet frames fill the delay line before the first
+# crossing. pce_long's two writes form as many results as pce's one, so that the sequence numbers after
+# them are pce's.
+OVER_MAXIMUM = {
+    "pce": [(511, 490, [20, 25, 20, 22], 480)],
+    "pce_long": [(1023, 970, [20, 25, 20], 100), (961, 970, [20, 22], 480)],
+}
+
 # y[n] = y[n-1] + x[n], in the filter's units of 1/64 sample
 INTEGRATOR = (1024, 0, 0, -65536, 0)
 
@@ -381,14 +390,20 @@ def limits(variant=PCE, appended=None):
     pulses.low(6 * 5 + 3, sync=0)
     bench.idle(100)
 
-    # DELAY above 480 runs as 480
-    bench.write(SHADOW_BASE[WIDE] + 7, [511, 20, 12, 200])
-    bench.write(ADDR_COMMIT, 1)
-    sync_point(bench)
-    pulses.low(490)
-    pulses.intervals([20, 25, 20, 22])
-    pulses.low(480)
-    bench.idle(100)
+    # DELAY above the maximum runs as the maximum
+    first = pulses.index
+    for written, quiet, spacing, after in OVER_MAXIMUM[variant.name]:
+        bench.write(SHADOW_BASE[WIDE] + 7, [written, 20, 12, 200])
+        bench.write(ADDR_COMMIT, 1)
+        sync_point(bench)
+        pulses.low(quiet)
+        pulses.intervals(spacing)
+        pulses.low(after)
+        bench.idle(100)
+
+    # pce_long's clamp takes more frames than pce's. Take the frame count on from where pce's run
+    # stands, so that every word after the clamp is pce's.
+    pulses.index = first + sum(quiet + sum(spacing) + after for _, quiet, spacing, after in OVER_MAXIMUM["pce"])
 
     # An integrator saturates at the negative limit, and the ramp out of
     # the limit ends two steps short of HYST_HIGH, so the limit's exact
