@@ -362,6 +362,7 @@ model-test:
 	python3 tests/cases/fast/vectors.py --check
 	python3 tests/cases/long/vectors.py --check
 	python3 tests/cases/long/gating/vectors.py --check
+	$(MAKE) --no-print-directory long-compare
 
 # checks of every landing: the function group, the bench and every other run at the 144 MHz grade (coverage runs
 # the extra runs), the count's proof, the phase unit's reset check, the bench against
@@ -479,6 +480,19 @@ bench-compare: scripts/bench/compare_releases.py
 	git archive $(COMPARE_2_0) tb/vectors tests/gating/vectors | tar -x -C $(COMPARE_DIR)/release_2_0
 	$(COMPARE_SAME) $(COMPARE_DIR)/release_2_0/tb/vectors tb/vectors $(if $(filter 2.0,$(COMPARE_FAULT)),--flip workload_wide.expect)
 	$(COMPARE_SAME) $(COMPARE_DIR)/release_2_0/tests/gating/vectors tests/gating/vectors
+
+# pce_long's runs and clock gate runs against pce's. Every stimulus and expected word must be equal but for the ID
+# words, DELAY read-backs that gain bit 9 in the config and reset_handshake runs, the limits run's clamp, and the
+# steps that pce_long adds at the end of the runs in LONG_APPENDED. LONG_FAULT=RUN.SUFFIX[:WORD] flips one word
+# of a pce_long run as read, by default the last but one that pce's file has, and the comparison must then fail.
+LONG_APPENDED :=
+LONG_FAULT ?=
+
+.PHONY: long-compare
+long-compare: scripts/bench/compare_long.py scripts/bench/compare_releases.py
+	python3 scripts/bench/compare_long.py tb/vectors tests/cases/long $(if $(LONG_APPENDED),--appended $(LONG_APPENDED)) \
+	  $(if $(LONG_FAULT),--flip $(LONG_FAULT))
+	python3 scripts/bench/compare_long.py tests/gating/vectors tests/cases/long/gating
 
 # The change's GDS against the base's, layer by layer: the layers that differ are the change's masks,
 # and any layer outside Metal1 to Metal5 and Via1 to Via4 that differs fails. masks-fault plants a
