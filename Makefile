@@ -485,7 +485,7 @@ bench-compare: scripts/bench/compare_releases.py
 # words, DELAY read-backs that gain bit 9 in the config and reset_handshake runs, the limits run's clamp, and the
 # steps that pce_long adds at the end of the runs in LONG_APPENDED. LONG_FAULT=RUN.SUFFIX[:WORD] flips one word
 # of a pce_long run as read, by default the last but one that pce's file has, and the comparison must then fail.
-LONG_APPENDED :=
+LONG_APPENDED := config resets_core resets_fabric
 LONG_FAULT ?=
 
 .PHONY: long-compare
