@@ -77,6 +77,14 @@ def build_runs(builds, header, selected=None):
     return outputs
 
 
+def bound(build, **options):
+    """A run's build with its keyword arguments fixed, under the run's own name."""
+    def run():
+        return build(**options)
+    run.__name__ = build.__name__
+    return run
+
+
 def run_command(description, builds, directory, header, arguments=None):
     """Write or check the vector files of the given runs; return the exit status."""
     parser = argparse.ArgumentParser(description=description)

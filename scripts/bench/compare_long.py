@@ -8,6 +8,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from compare_releases import CompareError, read_words, run_names, split_commands, split_packets  # noqa: E402
+from compare_releases import Run as ReleaseRun  # noqa: E402
 from bench import COMMAND_MODE, COMMAND_PACKET, COMMAND_RESET, COMMAND_WAIT_PACKETS, SKIP_MARK  # noqa: E402
 from pce_model import (  # noqa: E402
     ACTIVE_BASE, ADDR_COMMIT, ADDR_ID, BANK_OFFSET, OP_WRITE, PCE, PCE_LONG, PREC, SHADOW_BASE, TYPE_READ,
@@ -24,7 +25,7 @@ READ_BACK_RUNS = ("config", "reset_handshake")
 CLAMP_RUN = "limits"
 
 
-class Run:
+class Run(ReleaseRun):
     """A run's commands and packet items, from its two files, with one word flipped if asked."""
 
     def __init__(self, folder, name, flip=None):
@@ -40,17 +41,6 @@ class Run:
         self.lengths = {suffix: len(words) for suffix, words in files.items()}
         self.commands = split_commands(files["stim"], name)
         self.items = split_packets(files["expect"], name)
-
-    def item_after_packets(self, packets):
-        seen = 0
-        for index, item in enumerate(self.items):
-            if seen == packets:
-                return index
-            if item[0] != SKIP_MARK:
-                seen += 1
-        if seen == packets:
-            return len(self.items)
-        raise CompareError("%s has %d packets, fewer than %d" % (self.name, seen, packets))
 
 
 class Tally:

@@ -14,7 +14,7 @@ from pce_model import (  # noqa: E402
     SPACING, SUM_BITS, WIDE, delay_for, phase_delay, to_signed,
 )
 from signals import Stream, Tone, Waveform, power_system  # noqa: E402
-from vector_format import run_command  # noqa: E402
+from vector_format import bound, run_command  # noqa: E402
 
 # This file shares its name with the model's run file, so load that one under a name of its own.
 model_spec = importlib.util.spec_from_file_location("model_vectors", os.path.join(MODEL_DIR, "vectors.py"))
@@ -222,15 +222,7 @@ APPENDED = {
 }
 
 
-def long_run(build):
-    """One of pce's runs on pce_long, with this part's own steps after it."""
-    def run():
-        return build(variant=PCE_LONG, appended=APPENDED.get(build.__name__))
-    run.__name__ = build.__name__
-    return run
-
-
-RUNS = [long_run(build) for build in runs.RUNS]
+RUNS = [bound(build, variant=PCE_LONG, appended=APPENDED.get(build.__name__)) for build in runs.RUNS]
 
 
 def main(arguments=None):
