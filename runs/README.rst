@@ -1729,3 +1729,43 @@ record of each such run, with the reports that decided it, is in this folder.
      -
      -
      - rtl_2_2.rst
+   * - vec_compare_2_2, vec_compare_fault_2_2
+     - (release 2.2 vectors), on dcce1e1
+     - make long-compare: pce_long's twelve runs and four clock gate runs equal to pce's but for ID words, DELAY read-backs with bit 9 (config 3, reset_handshake 46), the limits run's clamp and the own steps of config, resets_core and resets_fabric; fails on a flipped word (LONG_FAULT=limits.stim)
+     -
+     -
+     -
+     -
+     -
+     -
+     - vectors_2_2.rst
+   * - vec_pce_2_2, vec_base_2_2, vec_long_2_2
+     - (release 2.2 vectors and RTL), on dcce1e1
+     - signoff/pce_long.toml --only design,bench at 8.333 ns: 18 of 18, twelve runs pass; 11.49 ms simulated, 60.8 s of runs (over the bench's 40 s), against 6.16 ms and 40.5 s without the own steps and 6.00 ms and 36.3 s for pce
+     -
+     -
+     -
+     -
+     -
+     -
+     - vectors_2_2.rst
+   * - vec_gates_base_2_2, vec_gates_long_2_2
+     - (release 2.2 vectors and RTL), on dcce1e1
+     - gatesim on the synthesized pce_long netlist, four starts a run: 12 of 12 pass, 424 s of simulation and 173 s on four threads (221 s and 130 s without the own steps); the final netlist's item fails with no layout
+     -
+     -
+     -
+     -
+     -
+     -
+     - vectors_2_2.rst
+   * - vec_faults_2_2, vec_coverage_2_2
+     - (release 2.2 vectors and RTL), on dcce1e1
+     - faults 3 of 3 caught in workload_wide; lines 100% and branches 91.3%
+     -
+     -
+     -
+     -
+     -
+     -
+     - vectors_2_2.rst
