@@ -68,15 +68,14 @@ def compare_packet(name, index, before, after, tally):
     reads = before[0] >> 28 == TYPE_READ
     address = before[0] & 0xFFFF
     for offset, (old, new) in enumerate(zip(before, after)):
-        if old == new and not (reads and 0 < offset < len(before) - 1 and address + offset - 1 == ADDR_ID):
-            continue
-        word = address + offset - 1
-        if reads and 0 < offset < len(before) - 1 and word == ADDR_ID:
+        register = address + offset - 1 if reads and 0 < offset < len(before) - 1 else None
+        if register == ADDR_ID:
             if old != PCE.block_id or new != PCE_LONG.block_id:
                 raise CompareError("packet %d reads ID %08x in pce_long and %08x in pce" % (index, new, old))
             tally.ids += 1
-        elif reads and 0 < offset < len(before) - 1 and word in DELAY_ADDRESSES and name in READ_BACK_RUNS \
-                and new == old | 0x200 and old < 0x200:
+        elif old == new:
+            continue
+        elif register in DELAY_ADDRESSES and name in READ_BACK_RUNS and new == old | 0x200 and old < 0x200:
             tally.read_backs += 1
         else:
             raise CompareError("packet %d (%08x) word %d is %08x in pce_long, %08x in pce" % (index, before[0], offset,
@@ -111,8 +110,8 @@ def compare_commands(pce_commands, long_commands, first_pce, first_long, shift=0
 
 
 def first_difference(pce, long):
-    for index, (before, after) in enumerate(zip(pce.commands[:-1], long.commands[:-1])):
-        if before != after:
+    for index, before in enumerate(pce.commands[:-1]):
+        if index >= len(long.commands) - 1 or long.commands[index] != before:
             return index
     return len(pce.commands) - 1
 
