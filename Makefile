@@ -365,15 +365,16 @@ model-test:
 	$(MAKE) --no-print-directory long-compare
 
 # checks of every landing: the function group, the bench and every other run at the 144 MHz grade (coverage runs
-# the extra runs), the count's proof, the phase unit's reset check, the bench against
-# releases 1.3, 1.4 and 2.0, the flow through the first global placement, equivalence of its netlist and the
-# early sign-off
+# the extra runs), pce_long's bench, clock gate runs and coverage, the count's proof, the phase unit's reset
+# check, the bench against releases 1.3, 1.4 and 2.0, the flow through the first global placement, equivalence
+# of its netlist and the early sign-off
 CI_CORES ?= 8
 
 ci: model-test
 	python3 scripts/grade/fast_design.py --check
 	signoff run signoff/pce.toml --only lock,design,bench,coverage,mutants --out build/ci/function -j $(CI_CORES)
 	signoff run signoff/pce_fast.toml --only design,bench,coverage --out build/ci/fast -j $(CI_CORES)
+	signoff run signoff/pce_long.toml --only design,bench,coverage --out build/ci/long -j $(CI_CORES)
 	$(MAKE) spacing-proof
 	$(MAKE) reset-check
 	$(MAKE) bench-compare
