@@ -1,0 +1,19 @@
+# pce_long layout settings
+
+# floorplan
+# A 1.6:1 die at the top of the derivative's die area goal. At 52% starting utilization the die would be
+# 3.48 mm2, over the goal's 3.46 mm2, so the core starts at 52.3% (runs/floorplan_2_2.rst).
+set die_width 2352.48
+set die_height 1470.42
+# The queue's channel is as wide as the delay line's, with the same half density at its mouths.
+set macro_channel 150.0
+set mouth_srams {u_delay1.* u_queue1.*}
+
+# pins, in release 2.1's order on each edge, spread over the taller west and east edges; the south pins
+# keep their places in the window between u_delay2 and u_sine, which stays where it is
+set pin_places_file flow/pce/pin_places_long.tcl
+
+# spare cells
+# Move read_low's box 30 um east of its pins' centre too. Centred on them, the free rows between the west
+# mouth's keep-out and u_delay0's halo served 12 of its 16 bits on this die's row grid.
+set spare_target_offsets {read_middle {30 0} read_low {30 0}}
