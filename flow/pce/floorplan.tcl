@@ -70,17 +70,19 @@ create_blockage -region [list [expr {[um [$corner xMax]] + $macro_halo}] [expr {
 
 # Hold cells to half density at the mouth of the channel above u_delay1, round its north-west corner.
 # The capture band's routes into the channel and the delay read flops' routes out of it cross there on
-# Metal2, and with the gated netlist they ended two tracks over Metal2's pin-access share.
-set mouth [[macro_named u_delay1.*] getBBox]
-create_blockage -region [list [expr {[um [$mouth xMin]] - $macro_halo - $mouth_keepout_west}] \
-  [expr {[um [$mouth yMax]] - $mouth_keepout_south}] [expr {[um [$mouth xMin]] + $mouth_keepout_east}] \
-  [expr {[um [$mouth yMax]] + $mouth_keepout_north}]] -max_density $mouth_density
-
-# and at the east mouth, round its north-east corner, where the read data leave the channel
-create_blockage -region [list [expr {[um [$mouth xMax]] - $east_mouth_keepout_west}] \
-  [expr {[um [$mouth yMax]] - $mouth_keepout_south}] \
-  [expr {[um [$mouth xMax]] + $macro_halo + $east_mouth_keepout_east}] \
-  [expr {[um [$mouth yMax]] + $mouth_keepout_north}]] -max_density $mouth_density
+# Metal2, and with the gated netlist they ended two tracks over Metal2's pin-access share. The east mouth,
+# round its north-east corner, gets the same, since the read data leave the channel there, and so does
+# every other channel whose lower SRAM is in mouth_srams.
+foreach pattern $mouth_srams {
+  set mouth [[macro_named $pattern] getBBox]
+  create_blockage -region [list [expr {[um [$mouth xMin]] - $macro_halo - $mouth_keepout_west}] \
+    [expr {[um [$mouth yMax]] - $mouth_keepout_south}] [expr {[um [$mouth xMin]] + $mouth_keepout_east}] \
+    [expr {[um [$mouth yMax]] + $mouth_keepout_north}]] -max_density $mouth_density
+  create_blockage -region [list [expr {[um [$mouth xMax]] - $east_mouth_keepout_west}] \
+    [expr {[um [$mouth yMax]] - $mouth_keepout_south}] \
+    [expr {[um [$mouth xMax]] + $macro_halo + $east_mouth_keepout_east}] \
+    [expr {[um [$mouth yMax]] + $mouth_keepout_north}]] -max_density $mouth_density
+}
 
 # spare clusters and revision cells, fixed around all of the above
 source flow/pce/spares.tcl

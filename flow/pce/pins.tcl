@@ -2,8 +2,9 @@
 
 # Put every signal pin where release 2.0's floorplan has it, so that the chip keeps the block's pin order.
 # The pin placer follows the cells, and on release 2.1's floorplan it moved 247 of the 252 pins that the
-# clock entry does not fix (run floor_2_1).
-source flow/pce/pin_places.tcl
+# clock entry does not fix (run floor_2_1). The long-delay derivative's list spreads the same order over
+# its taller die.
+source $pin_places_file
 set placed 0
 foreach {name layer x y width height} $pin_places {
   if {[[block] findBTerm $name] eq "NULL"} {
@@ -19,4 +20,4 @@ foreach bterm [[block] getBTerms] {
     error "pins: [$bterm getName] has no place in the pin list"
   }
 }
-puts "pins: $placed pins at release 2.0's places"
+puts "pins: $placed pins at the places of [file tail $pin_places_file]"

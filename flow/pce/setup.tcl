@@ -49,6 +49,10 @@ set east_mouth_keepout_west 60.0
 set east_mouth_keepout_east 40.0
 set south_pin_window 200.0
 set west_band_members {u_capture.* u_range.*}
+# SRAMs whose north edge has a channel mouth at each corner, held to half density as above
+set mouth_srams {u_delay1.*}
+# channels between SRAMs stacked in a column, as lower and upper SRAM, whose mouths the margin check reads
+set sram_channels {delay {u_delay1.* u_delay0.*} queue {u_queue1.* u_queue0.*} delay2 {u_delay2.* u_delay1.*}}
 
 # pins and layers
 set pin_layer_horizontal Metal3
@@ -58,6 +62,7 @@ set clock_layers Metal3-Metal5
 set west_pins {smp_*}
 set east_pins {pkt_*}
 set south_pins {clk_* scan_* rst_* mode_prec test_mode}
+set pin_places_file flow/pce/pin_places.tcl
 
 # power grid
 set rail_width 0.44
@@ -204,3 +209,8 @@ set mode_sdc(WIDE) $::env(PCE_CONSTRAINTS)/pce_wide.sdc
 set mode_sdc(PREC) $::env(PCE_CONSTRAINTS)/pce_prec.sdc
 set mode_sdc(SHIFT) $::env(PCE_CONSTRAINTS)/pce_shift.sdc
 set mode_sdc(CAPTURE) $::env(PCE_CONSTRAINTS)/pce_capture.sdc
+
+# long-delay derivative
+if {[info exists ::env(PCE_VARIANT)] && $::env(PCE_VARIANT) eq "long"} {
+  source flow/pce/setup_long.tcl
+}

@@ -17,11 +17,13 @@ set cell_libs(fast) $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set macro_corners(slow) slow_1p08V_125C
 set macro_corners(typ) typ_1p20V_25C
 set macro_corners(fast) fast_1p32V_m55C
-set macro_masters {
-  RM_IHPSG13_1P_512x64_c2_bm_bist
-  RM_IHPSG13_1P_512x32_c2_bm_bist
-  RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# The long-delay derivative (PCE_VARIANT long) has the 1024-word delay SRAM in place of the 512-word one.
+set delay_master RM_IHPSG13_1P_512x64_c2_bm_bist
+if {[info exists ::env(PCE_VARIANT)] && $::env(PCE_VARIANT) eq "long"} {
+  set delay_master RM_IHPSG13_1P_1024x64_c2_bm_bist
 }
+set macro_masters [list $delay_master RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist]
 
 # the Liberty files of one corner, cells first, as synthesis wants them
 proc corner_liberty {corner} {
