@@ -21,14 +21,17 @@ proc sram_box {pattern} {
   error "mouth_margin: no SRAM matches $pattern"
 }
 
-# windows round the channel's mouths, 30 um either side of the SRAMs' west and east edges
-set lower [sram_box u_delay1.*]
-set upper [sram_box u_delay0.*]
-set y0 [expr {[um [$lower yMax]] - 20.0}]
-set y1 [expr {[um [$upper yMin]] + 20.0}]
-set windows [dict create \
-  west [list [expr {[um [$lower xMin]] - 30.0}] $y0 [expr {[um [$lower xMin]] + 30.0}] $y1] \
-  east [list [expr {[um [$lower xMax]] - 30.0}] $y0 [expr {[um [$lower xMax]] + 30.0}] $y1]]
+# windows round each channel's mouths, 30 um either side of the lower SRAM's west and east edges
+set windows [dict create]
+foreach {channel pair} $sram_channels {
+  lassign $pair lower_pattern upper_pattern
+  set lower [sram_box $lower_pattern]
+  set upper [sram_box $upper_pattern]
+  set y0 [expr {[um [$lower yMax]] - 20.0}]
+  set y1 [expr {[um [$upper yMin]] + 20.0}]
+  dict set windows "$channel west" [list [expr {[um [$lower xMin]] - 30.0}] $y0 [expr {[um [$lower xMin]] + 30.0}] $y1]
+  dict set windows "$channel east" [list [expr {[um [$lower xMax]] - 30.0}] $y0 [expr {[um [$lower xMax]] + 30.0}] $y1]
+}
 
 # The flow's shares for pin access, each raised by the cut over the whole die. A cut over the windows alone
 # overflowed at their edges, where the capacity steps, whatever its size.
@@ -46,12 +49,12 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+) /\s+(\d+) /\s+(\d+)\s*$
   error "mouth_margin: the global router's congestion table has no total line"
 }
 # The report can list edges that the last rounds cleared, so it is read only where the route overflows.
-set crowded [dict create west 0 east 0]
+set crowded [dict map {mouth window} $windows { expr 0 }]
 set text ""
 if {$total > 0 && [file exists $out]} {
-  set channel [open $out]
-  set text [read $channel]
-  close $channel
+  set handle [open $out]
+  set text [read $handle]
+  close $handle
 }
 foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
   dict for {mouth window} $windows {
@@ -61,13 +64,17 @@ foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(
     }
   }
 }
+set failed {}
 dict for {mouth window} $windows {
   puts [format "mouth_margin: %s, %s mouth (%.1f %.1f to %.1f %.1f um), every layer's share %.2f higher:\
     %d overflowing edges" $stage $mouth {*}$window $cut [dict get $crowded $mouth]]
+  if {[dict get $crowded $mouth]} {
+    lappend failed $mouth
+  }
 }
 puts "mouth_margin: $stage, global routing overflow $total tracks over the die"
-if {[dict get $crowded west] || [dict get $crowded east]} {
-  puts "mouth_margin: FAIL, $stage overflows at a mouth with every share $cut higher"
+if {[llength $failed]} {
+  puts "mouth_margin: FAIL, $stage overflows at the [join $failed {, }] mouth with every share $cut higher"
   exit 1
 }
-puts "mouth_margin: PASS, $stage has no overflow at either mouth with every share $cut higher"
+puts "mouth_margin: PASS, $stage has no overflow at any of [dict size $windows] channel mouths with every share $cut higher"
