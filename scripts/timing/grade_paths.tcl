@@ -24,8 +24,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 puts "grade_paths: $::env(GRADE_STAGE) in $mode, clk_wide at $period ns, wires from the global routes"
 
-# paths within 5% of the fast grade's period count as near, at either grade
-set near_limit [expr {0.05 * 6.944}]
+# paths within 5% of the fastest grade's period count as near, at every grade; the long-delay derivative
+# is offered at 120 MHz alone
+set fastest_period 6.944
+if {[info exists ::env(PCE_VARIANT)] && $::env(PCE_VARIANT) eq "long"} {
+  set fastest_period 8.333
+}
+set near_limit [expr {0.05 * $fastest_period}]
 
 # Classes in the order that claims a path, each with the options that find its
 # paths. The clock gates' enables come first, so that a gate's enable is never

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Setup slack of one stage at both grades, by mode and by class of path."""
+"""Setup slack of one stage at each grade, by mode and by class of path."""
 
 import argparse
 import csv
@@ -30,35 +30,38 @@ def read_summary(folder, mode):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", type=Path, help="the grade folder, with one folder for each period")
-    parser.add_argument("--fast", default="6.944", help="clk_wide's period at the fast grade")
-    parser.add_argument("--slow", default="8.333", help="clk_wide's period at the slow grade")
+    parser.add_argument("--periods", nargs="+", default=["6.944", "8.333"],
+                        help="clk_wide's periods, the fast grade's first; its paths lead the table")
     args = parser.parse_args()
-    fast_folder = args.folder / args.fast
-    slow_folder = args.folder / args.slow
+    folders = [args.folder / period for period in args.periods]
 
     # totals of each mode
-    print(f"{'mode':8} {'setup ' + args.fast:>13} {'tns':>9} {'failing':>8} {'gates':>7}"
-          f" {'setup ' + args.slow:>13} {'tns':>9} {'failing':>8} {'gates':>7}")
+    heads = "".join(f" {'setup ' + period:>13} {'tns':>9} {'failing':>8} {'gates':>7}" for period in args.periods)
+    print(f"{'mode':8}{heads}")
     for mode in MODES:
-        fast = read_summary(fast_folder, mode)
-        slow = read_summary(slow_folder, mode)
-        print(f"{mode:8} {fast['setup']:>13} {fast['tns']:>9} {fast['failing']:>8} {fast['gates']:>7}"
-              f" {slow['setup']:>13} {slow['tns']:>9} {slow['failing']:>8} {slow['gates']:>7}")
+        line = f"{mode:8}"
+        for folder in folders:
+            summary = read_summary(folder, mode)
+            line += f" {summary['setup']:>13} {summary['tns']:>9} {summary['failing']:>8} {summary['gates']:>7}"
+        print(line)
     print()
 
-    # worst path of each class at the fast grade, with the slack of the slow grade's worst
-    print("mode\tclass\tnear\tslack_fast\tslack_slow\tcells\tdata_ns\twire_ns\tlaunch_ns\tcapture_ns\tdistance_um"
+    # worst path of each class at the first period, with the slack of the others' worst
+    slacks = "\t".join(f"slack_{period}" for period in args.periods)
+    print(f"mode\tclass\tnear\t{slacks}\tcells\tdata_ns\twire_ns\tlaunch_ns\tcapture_ns\tdistance_um"
           "\tstart -> end")
     for mode in MODES:
-        fast = read_rows(fast_folder, mode)
-        slow = read_rows(slow_folder, mode)
-        for name, row in fast.items():
-            other = slow.get(name)
-            slack = other["slack"] if other else "-"
+        first = read_rows(folders[0], mode)
+        others = [read_rows(folder, mode) for folder in folders[1:]]
+        for name, row in first.items():
+            values = [row["slack"]]
             ends = f"{row['start']} -> {row['end']}"
-            if other and (other["start"], other["end"]) != (row["start"], row["end"]):
-                ends += f" (at {args.slow}: {other['start']} -> {other['end']})"
-            print("\t".join([mode, name, row["near"], row["slack"], slack, row["cells"], row["data_ns"],
+            for period, rows in zip(args.periods[1:], others):
+                other = rows.get(name)
+                values.append(other["slack"] if other else "-")
+                if other and (other["start"], other["end"]) != (row["start"], row["end"]):
+                    ends += f" (at {period}: {other['start']} -> {other['end']})"
+            print("\t".join([mode, name, row["near"], *values, row["cells"], row["data_ns"],
                              row["wire_ns"], row["launch_ns"], row["capture_ns"], row["distance_um"], ends]))
 
 
