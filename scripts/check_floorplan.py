@@ -10,13 +10,18 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
-# the specification's targets
+# the specification's targets; the long-delay derivative's outline is its own, inside its die area goal
 DIE_WIDTH = 2072.64
 DIE_HEIGHT = 1292.76
+DIE_AREA_GOAL = None
 CORE_MARGIN_X = 10.56
 CORE_MARGIN_Y = 11.34
 WEST_BAND = 150.0
 CHANNELS = {("u_delay0", "u_delay1"): 150.0, ("u_queue0", "u_queue1"): 120.0}
+LONG_TARGETS = {"DIE_WIDTH": 2352.48, "DIE_HEIGHT": 1470.42, "DIE_AREA_GOAL": (3.36e6, 3.46e6),
+                "CHANNELS": {("u_delay0", "u_delay1"): 150.0, ("u_queue0", "u_queue1"): 150.0}}
+ASPECT = 1.6
+ASPECT_SPREAD = 0.01
 CHANNEL_SPREAD = 10.0
 CHAINS = 8
 CHAIN_SPREAD = 0.15
@@ -136,12 +141,14 @@ def lef_sizes():
     return sizes
 
 
-def settings():
+def settings(variant):
     values = {}
-    for line in open(os.path.join(ROOT, "flow", "pce", "setup.tcl")):
-        found = re.match(r"set (\w+) (.+)$", line.strip())
-        if found and not found.group(2).endswith("{"):
-            values[found.group(1)] = found.group(2).strip("{}")
+    files = ["setup.tcl"] + (["setup_long.tcl"] if variant == "long" else [])
+    for name in files:
+        for line in open(os.path.join(ROOT, "flow", "pce", name)):
+            found = re.match(r"set (\w+) (.+)$", line.strip())
+            if found and not found.group(2).endswith("{"):
+                values[found.group(1)] = found.group(2).strip("{}")
     return values
 
 
@@ -156,6 +163,11 @@ def check_settings(values):
     for key, want in expect.items():
         if key not in values or abs(float(values[key]) - want) > 1e-9:
             faults.append("setting %s is %s, not %s" % (key, values.get(key), want))
+    width, height = float(values.get("die_width", 0)), float(values.get("die_height", 1))
+    if DIE_AREA_GOAL and not DIE_AREA_GOAL[0] <= width * height <= DIE_AREA_GOAL[1]:
+        faults.append("die of %.0f um2 lies outside the goal of %.0f to %.0f um2" % (width * height, *DIE_AREA_GOAL))
+    if DIE_AREA_GOAL and abs(width / height - ASPECT) > ASPECT_SPREAD * ASPECT:
+        faults.append("die is %.3f:1, not %.1f:1" % (width / height, ASPECT))
     if float(values.get("scan_balance", 1)) > CHAIN_SPREAD:
         faults.append("setting scan_balance allows more than %d%%" % (100 * CHAIN_SPREAD))
     top = values.get("signal_layers", "").split("-")[-1]
@@ -651,19 +663,25 @@ def self_test(stage_def, floorplan_def, values):
         else:
             missed.append("a spare cell in the clock entry's rows (no rows found)")
 
-    bad = dict(values, die_height="1296.54")
+    bad = dict(values, die_height="%.2f" % (DIE_HEIGHT + ROW_HEIGHT))
     spoiled("a setting off the target", check_settings, bad)
     return missed
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--build", default=os.path.join(ROOT, "build", "pce"))
+    parser.add_argument("--build", help="the build folder, build/pce or build/pce_long by default")
     parser.add_argument("--stage", default="place", help="stage whose DEF is checked")
     parser.add_argument("--self-test", action="store_true", help="also plant faults and require each to be found")
+    parser.add_argument("--variant", default=os.environ.get("PCE_VARIANT", ""), choices=("", "long"),
+                        help="the design's variant, pce when empty")
     args = parser.parse_args()
+    if args.variant == "long":
+        globals().update(LONG_TARGETS)
+    if not args.build:
+        args.build = os.path.join(ROOT, "build", "pce_long" if args.variant == "long" else "pce")
 
-    values = settings()
+    values = settings(args.variant)
     sizes = lef_sizes()
     paths = {name: os.path.join(args.build, name, "pce.def") for name in ("floorplan", args.stage)}
     for path in paths.values():
