@@ -5,9 +5,10 @@ LAYPNR_THREADS := 8
 LAYOUT_ENV := PCE_NETLIST=$(PCE_NETLIST) PCE_BUILD=$(PCE_BUILD) PCE_CONSTRAINTS=$(PCE_CONSTRAINTS) \
   PCE_THREADS=$(LAYPNR_THREADS) PCE_VARIANT=$(PCE_VARIANT)
 
-FLOW_SETUP := flow/pce/setup.tcl flow/pce/views.tcl flow/lib/stage.tcl
+FLOW_SETUP := flow/pce/setup.tcl flow/pce/setup_long.tcl flow/pce/views.tcl flow/lib/stage.tcl
 FLOORPLAN_SCRIPTS := flow/pce/floorplan.tcl flow/pce/macros.tcl flow/pce/region.tcl flow/pce/band.tcl flow/pce/pins.tcl \
-  flow/pce/pdn.tcl flow/pce/entry.tcl flow/lib/tracks.tcl flow/pce/spares.tcl flow/pce/pin_places.tcl
+  flow/pce/pdn.tcl flow/pce/entry.tcl flow/lib/tracks.tcl flow/pce/spares.tcl flow/pce/pin_places.tcl \
+  flow/pce/pin_places_long.tcl
 SPARE_CHECK := flow/lib/spares.tcl flow/lib/scan.tcl
 SDC_FILES := $(wildcard $(PCE_CONSTRAINTS)/*.sdc $(PCE_CONSTRAINTS)/*.tcl)
 
@@ -111,8 +112,9 @@ spare-access: $(ACCESS_ODB) tests/layout/spare_access.tcl flow/pce/access_check.
 # Setup paths by class on a saved stage, timed at both grades with the same cells and wires: one mode a
 # session at the slow corner, on the wires of the stage's global routes. Each session sets its own
 # PCE_WIDE_PERIOD; make's must stay the grade that the stage was built at, or the stages are built again.
+# The long-delay derivative has the 120 MHz grade alone.
 GRADE_STAGE ?= groute
-GRADE_PERIODS := 6.944 8.333
+GRADE_PERIODS := $(if $(filter long,$(PCE_VARIANT)),8.333,6.944 8.333)
 GRADE_DIR = $(PCE_BUILD)/grade
 GRADE_THREADS := 4
 .PHONY: grade-timing
@@ -127,12 +129,13 @@ grade-timing: $(PCE_BUILD)/$(GRADE_STAGE)/pce.odb scripts/timing/grade_paths.tcl
 	    cat $(GRADE_DIR)/$$period/$$mode.summary.txt; \
 	  done; \
 	done
-	python3 scripts/timing/grade_table.py $(GRADE_DIR) > $(GRADE_DIR)/classes.txt
+	python3 scripts/timing/grade_table.py $(GRADE_DIR) --periods $(GRADE_PERIODS) > $(GRADE_DIR)/classes.txt
 	cat $(GRADE_DIR)/classes.txt
 
 # The global route of a saved stage again, with every layer's pin-access share MOUTH_CUT higher; it fails
-# where a mouth of the channel between u_delay0 and u_delay1 overflows. MOUTH_CUT=0 repeats the stage's own
-# route: on the clock stage the first global route, and on the groute stage the one after the repairs.
+# where a mouth of any channel between two SRAMs of a column overflows (the settings' sram_channels).
+# MOUTH_CUT=0 repeats the stage's own route: on the clock stage the first global route, and on the groute
+# stage the one after the repairs.
 MOUTH_STAGE ?= groute
 MOUTH_CUT ?= 0.05
 MOUTH_THREADS := 4
