@@ -75,8 +75,7 @@ set top_strap_pitch 75.6
 
 # spare cells
 set spare_reach 110.0
-# Place 100 clusters, the most that two-digit names allow: 29,212 um2 against the area budget of about
-# 30,000 um2.
+# Place 100 clusters: 29,212 um2 against the area budget of about 30,000 um2.
 set spare_clusters 100
 # a cluster's two rows, west to east, as name and master; the ties stand one above the other
 set spare_rows {

@@ -14,6 +14,9 @@ set mouth_srams {u_delay1.* u_queue1.*}
 set pin_places_file flow/pce/pin_places_long.tcl
 
 # spare cells
+# Place 124 clusters, as densely as release 2.1's 100 over the rows: the free rows cover 2.210 mm2 against
+# 1.790 mm2. With 100, 558 scan flops stood over 110 um from a cluster's ties at placement (215 in pce).
+set spare_clusters 124
 # Move read_low's box 30 um east of its pins' centre too. Centred on them, the free rows between the west
 # mouth's keep-out and u_delay0's halo served 12 of its 16 bits on this die's row grid.
 set spare_target_offsets {read_middle {30 0} read_low {30 0}}

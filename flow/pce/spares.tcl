@@ -556,18 +556,19 @@ puts [format "spares: %d clusters for the targets, %d by density, %d of %d flops
   [llength [lsearch -all -index 0 $places target]] [llength [lsearch -all -index 0 $places density]] $uncovered \
   [llength $flop_places] $spare_capacity_reach]
 
-# number the clusters from the south-west, row by row
+# number the clusters from the south-west, row by row, with two digits where they fit and three beyond
 set places [lsort -integer -index 1 $places]
 set places [lsort -integer -index 2 $places]
-if {[llength $places] > 100} {
-  error "spares: [llength $places] clusters do not fit two-digit names"
+if {[llength $places] > 1000} {
+  error "spares: [llength $places] clusters do not fit three-digit names"
 }
+set digits [expr {[llength $places] > 100 ? 3 : 2}]
 
 # make each cluster's cells, abutting on its rows, and fix them
 set cluster 0
 foreach place $places {
   lassign $place kind x y
-  set prefix spare_[format %02d $cluster]
+  set prefix spare_[format %0*d $digits $cluster]
   set row_y $y
   foreach row $spare_rows {
     set at $x
