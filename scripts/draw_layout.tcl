@@ -18,9 +18,13 @@ foreach name {VDD VSS} {
   $net destroySWires
 }
 
-# a picture small enough to keep beside the documents
+# A picture small enough to keep beside the documents, at 640 pixels for release 2.1's die width of
+# 2072.64 um. A larger die keeps that scale, because at a coarser one the rows fall under a pixel and the
+# viewer leaves the cells out.
 set picture $::env(PCE_PICTURE)
-save_image -width 640 $picture
+set die [[ord::get_db_block] getDieArea]
+set width [expr {round(640.0 * [$die dx] / [[ord::get_db_block] getDbUnitsPerMicron] / 2072.64)}]
+save_image -width $width $picture
 
 # name the generator in the picture
 source scripts/picture_note.tcl
