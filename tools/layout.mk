@@ -132,6 +132,33 @@ grade-timing: $(PCE_BUILD)/$(GRADE_STAGE)/pce.odb scripts/timing/grade_paths.tcl
 	python3 scripts/timing/grade_table.py $(GRADE_DIR) --periods $(GRADE_PERIODS) > $(GRADE_DIR)/classes.txt
 	cat $(GRADE_DIR)/classes.txt
 
+# WIDE power by class on a saved stage, at the typical corner on the wires of its global routes: the stage's
+# netlist runs the WIDE workload in the simulator from POWER_VECTORS, and each net's activity in that run
+# is set on its pins. The run must reach its end; its verdict is printed, since a part whose own vectors are
+# not there yet runs pce's, whose ID words differ.
+POWER_STAGE ?= groute
+POWER_VECTORS ?= tb/vectors
+POWER_DIR = $(PCE_BUILD)/power/$(POWER_STAGE)
+POWER_THREADS := 4
+.PHONY: stage-power
+stage-power: $(PCE_BUILD)/$(POWER_STAGE)/pce.odb scripts/power/saif_nets.py scripts/power/stage_power.tcl
+	mkdir -p $(POWER_DIR)
+	python3 -c 'import sys; sys.path.insert(0, "scripts"); import kit_models as k; \
+	  print("\n".join(["+define+FUNCTIONAL"] + [str(p) for p in k.kit_model_paths(k.CELL_MODELS + k.SRAM_MODELS)]))' \
+	  > $(POWER_DIR)/files.f
+	printf '%s\n' $(PCE_BUILD)/$(POWER_STAGE)/pce.v tb/pce_tb.sv >> $(POWER_DIR)/files.f
+	@echo "stage-power: the WIDE workload on $(PCE_BUILD)/$(POWER_STAGE)/pce.v with $(POWER_VECTORS)"
+	poppy sim -f $(POWER_DIR)/files.f --top pce_tb --seed 1 --threads $(POWER_THREADS) -nospecify --timescale 1ns/1ps \
+	  +test=workload_wide +vectors=$(POWER_VECTORS) --activity $(POWER_DIR)/workload_wide.saif \
+	  --activity-scope pce_tb.dut > $(POWER_DIR)/sim.log 2>&1 || true
+	grep -q '^core cycles' $(POWER_DIR)/sim.log || { tail -5 $(POWER_DIR)/sim.log; exit 1; }
+	grep '^core cycles\|^BENCH' $(POWER_DIR)/sim.log
+	python3 scripts/power/saif_nets.py $(POWER_DIR)/workload_wide.saif --scope pce_tb/dut --out $(POWER_DIR)/nets.tsv
+	$(LAYOUT_ENV) PCE_THREADS=$(POWER_THREADS) POWER_STAGE=$(POWER_STAGE) POWER_NETS=$(POWER_DIR)/nets.tsv \
+	  POWER_OUT=$(POWER_DIR) PCE_WIDE_PERIOD=8.333 $(LAYPNR) -threads $(POWER_THREADS) -no_splash -exit \
+	  -log $(POWER_DIR)/power.log scripts/power/stage_power.tcl > /dev/null || { tail -5 $(POWER_DIR)/power.log; exit 1; }
+	grep '^stage_power' $(POWER_DIR)/power.log
+
 # The global route of a saved stage again, with every layer's pin-access share MOUTH_CUT higher; it fails
 # where a mouth of any channel between two SRAMs of a column overflows (the settings' sram_channels).
 # MOUTH_CUT=0 repeats the stage's own route: on the clock stage the first global route, and on the groute
