@@ -174,6 +174,8 @@ set clock_tree_skew 0.45
 set tree_max_insertion 2.7
 set tree_mode_spread 0.1
 set clock_sink_cluster 8
+# slew that the tree's leaves aim at, in ns; empty takes the libraries' own
+set clock_tree_slew {}
 
 # Hold margins by class, from the specification's timing budget: 0.05 ns at
 # every register and port once the wires are extracted, 0.05 ns more on the

@@ -20,3 +20,8 @@ set spare_clusters 124
 # Move read_low's box 30 um east of its pins' centre too. Centred on them, the free rows between the west
 # mouth's keep-out and u_delay0's halo served 12 of its 16 bits on this die's row grid.
 set spare_target_offsets {read_middle {30 0} read_low {30 0}}
+
+# clock tree and hold
+# Let the tree's leaves aim at 112 ps, the libraries' 94 ps scaled from 6.944 to 8.333 ns. At 94 ps the
+# larger die's tree took 1,569 buffers for clk_wide against release 2.1's 1,424, and drew 0.48 mW more.
+set clock_tree_slew 0.112
