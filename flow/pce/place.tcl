@@ -40,8 +40,11 @@ foreach pattern $west_pins {
 }
 puts "place: [band_absorb $west_ports] port buffers join the west band"
 
-# timing-driven global placement
+# timing-driven global placement, and the read flops held at their SRAM pins where the settings ask for it
 global_placement -timing_driven -density $place_density
+if {$read_flops_at_pins} {
+  source flow/pce/read_flops.tcl
+}
 estimate_parasitics -placement
 
 # slew, load and fanout

@@ -166,6 +166,8 @@ set scan_enable_fanout 8
 
 # placement
 set place_density 0.60
+# whether the flops that SRAM outputs load are held at their pins after the global placement
+set read_flops_at_pins 0
 
 # clock tree and hold
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}

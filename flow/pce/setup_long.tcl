@@ -21,6 +21,9 @@ set spare_clusters 124
 # mouth's keep-out and u_delay0's halo served 12 of its 16 bits on this die's row grid.
 set spare_target_offsets {read_middle {30 0} read_low {30 0}}
 
+# placement
+set read_flops_at_pins 1
+
 # clock tree and hold
 # Let the tree's leaves aim at 112 ps, the libraries' 94 ps scaled from 6.944 to 8.333 ns. At 94 ps the
 # larger die's tree took 1,569 buffers for clk_wide against release 2.1's 1,424, and drew 0.48 mW more.
