@@ -297,10 +297,37 @@ def entry_box(layout):
     return (min(c["x"] for c in cells), y0, max(c["x"] + c["width"] for c in cells), y0 + len(rows) * ROW_HEIGHT), None
 
 
-def check_fixed(layout, values, notes=None):
+def read_flops(layout):
+    """Flops that an SRAM output loads, straight or through buffers and inverters."""
+    net_of = {}
+    for net, terms in layout.nets.items():
+        for term in terms:
+            net_of[term] = net
+    masters = {name: cell["master"] for name, cell in layout.cells.items()}
+    nets = [net for net, terms in layout.nets.items()
+            if any(masters.get(inst, "").startswith("RM_IHPSG13_") and "_DOUT" in pin for inst, pin in terms)]
+    seen = set()
+    found = set()
+    while nets:
+        net = nets.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for inst, pin in layout.nets[net]:
+            master = masters.get(inst, "")
+            if re.match(r"sg13g2_(buf|inv)_", master) and pin == "A":
+                nets += [net_of[(inst, out)] for out in ("X", "Y") if (inst, out) in net_of]
+            elif re.match(r"sg13g2_s?df", master) and pin == "D":
+                found.add(inst)
+    return found
+
+
+def check_fixed(layout, values, notes=None, held=None):
     """Fixed cells are the SRAMs, the clock entry, the revision pairs and the spare clusters, each spare on the rows and
-    clear of keep-outs."""
+    clear of keep-outs, and where the settings hold them at their pins the flops that SRAM outputs load."""
     faults = []
+    if held is None:
+        held = read_flops(layout) if values.get("read_flops_at_pins") == "1" else set()
     halo = float(values.get("macro_halo", 0))
     macros = {}
     for prefix in MACROS:
@@ -318,7 +345,8 @@ def check_fixed(layout, values, notes=None):
     for name, cell in layout.cells.items():
         fixed = cell["status"] in ("FIXED", "FIRM", "COVER")
         if not SPARE_PATTERN.match(name):
-            if fixed and not cell["master"].startswith("RM_IHPSG13_") and not name.startswith((ENTRY_PREFIX, REVISION_PREFIX)):
+            if (fixed and not cell["master"].startswith("RM_IHPSG13_") and not name.startswith((ENTRY_PREFIX, REVISION_PREFIX))
+                    and name not in held):
                 faults.append("cell %s (%s) is fixed and is no SRAM, clock entry, revision or spare cell"
                               % (name, cell["master"]))
             if fixed:
@@ -374,13 +402,14 @@ def free_place(layout, values):
     fixed = {n: c for n, c in layout.cells.items() if c["status"] in ("FIXED", "FIRM", "COVER")
              or n.startswith(ENTRY_PREFIX) or c["master"].startswith("RM_IHPSG13_")}
     rows = int((y1 - y0) / ROW_HEIGHT)
+    held = read_flops(layout) if values.get("read_flops_at_pins") == "1" else set()
     for step in range(4000):
         x = x0 + layout.site * (step * 37 % int((x1 - x0) / layout.site - 10))
         y = y0 + ROW_HEIGHT * ((rows // 2 + step // 100) % rows)
         orient = layout.row_orients.get(round(y * layout.dbu), (0, "N"))[1]
         trial.cells = dict(fixed, spare_planted_inv_0=dict(master="sg13g2_inv_1", width=1.44, height=ROW_HEIGHT,
                                                       status="FIXED", x=x, y=y, orient=orient))
-        if not check_fixed(trial, values):
+        if not check_fixed(trial, values, held=held):
             return x, y, orient
     return None
 
