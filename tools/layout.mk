@@ -15,7 +15,7 @@ SDC_FILES := $(wildcard $(PCE_CONSTRAINTS)/*.sdc $(PCE_CONSTRAINTS)/*.tcl)
 # inputs of each stage, held by content stamps
 STAMP_INPUTS_floorplan = $(FLOW_SETUP) $(FLOORPLAN_SCRIPTS) $(SPARE_CHECK)
 STAMP_INPUTS_scan = flow/pce/scan.tcl $(SPARE_CHECK)
-STAMP_INPUTS_place = flow/pce/place.tcl flow/pce/band.tcl flow/pce/repairs.tcl flow/lib/modes.tcl $(SPARE_CHECK) $(SDC_FILES)
+STAMP_INPUTS_place = flow/pce/place.tcl flow/pce/band.tcl flow/pce/read_flops.tcl flow/pce/repairs.tcl flow/lib/modes.tcl $(SPARE_CHECK) $(SDC_FILES)
 STAMP_INPUTS_clock = flow/pce/clock.tcl flow/pce/gates.tcl flow/pce/repairs.tcl flow/lib/modes.tcl $(SPARE_CHECK) $(SDC_FILES)
 STAMP_INPUTS_final = flow/pce/final.tcl flow/lib/modes.tcl $(SPARE_CHECK) $(SDC_FILES)
 STAMP_INPUTS_check = flow/pce/check.tcl $(SDC_FILES)
