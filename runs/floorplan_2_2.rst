@@ -50,8 +50,8 @@ The derivative's die area goal is 3.36 to 3.46 mm2.
 The derivative's SRAMs add 3 x 784.48 x 145.12 = 341,531 um2. Its netlist,
 synthesized at 8.333 ns, is 593 um2 smaller than pce's at 6.944 ns.
 
-At 52%, a 1.6:1 die on the row and site grid would be about
-2,365 x 1,478 um, 3.49 mm2, which is over the goal. The goal's figures were
+At 52%, a 1.6:1 die on the row and site grid would be
+2363.04 x 1477.98 um, 3.49 mm2, which is over the goal. The goal's figures were
 derived from release 2.1's trial netlist (53.15% of 2.6056 mm2 with spares,
 1.385 mm2), but release 2.1's own netlist with spares measures 1.424 mm2,
 54.66% of that core. The floorplan therefore takes the largest 1.6:1 die
@@ -80,8 +80,8 @@ inside the goal, and its core starts at 52.50%:
      - 1,976,686 um2 (59%)
 
 Each die edge is the core plus two margins: 2352.48 = 2 x 10.56 + 4,857 x
-0.48 and 1470.42 = 2 x 11.34 + 383 x 3.78. The next row up (1474.20 um)
-would be the first die at 52%, 3.48 mm2.
+0.48 and 1470.42 = 2 x 11.34 + 383 x 3.78. The smallest 1.6:1 die on that
+grid at 52% or less would be 2363.04 x 1477.98 um (385 rows), 3.493 mm2.
 
 SRAM arrangement
 ----------------

@@ -2,7 +2,7 @@
 
 # floorplan
 # A 1.6:1 die at the top of the derivative's die area goal. At 52% starting utilization the die would be
-# 3.48 mm2, over the goal's 3.46 mm2, so the core starts at 52.3% (runs/floorplan_2_2.rst).
+# 3.49 mm2, over the goal's 3.46 mm2, so the core starts at 52.5% (runs/floorplan_2_2.rst).
 set die_width 2352.48
 set die_height 1470.42
 # The queue's channel is as wide as the delay line's, with the same half density at its mouths.
