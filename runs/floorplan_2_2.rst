@@ -545,7 +545,8 @@ pce's layout
 pce's final DEF and GDS keep release 2.1's hashes (``runs/release_2_1.sha256``)
 with this work's flow: ``make final`` in ``build/pce`` on eight threads
 (run pce_hash_2_2a with the variant's hooks, run pce_hash_2_2b with the
-spare names and the tree setting, and run pce_hash_2_2c at commit 67b675c).
+spare names and the tree setting, run pce_hash_2_2c at commit 67b675c, and
+run pce_hash_2_2d at commit 64ebc38, the last change of the flow's files).
 
 What was not checked
 --------------------
