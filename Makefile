@@ -103,7 +103,8 @@ final: $(PCE_BUILD)/final/pce.gds
 
 # the routed DEF merged with the cells' and SRAMs' layouts
 $(PCE_BUILD)/final/pce.gds: $(PCE_BUILD)/final/pce.def flow/lib/merge_gds.py
-	klayout -zz -r flow/lib/merge_gds.py -rd def_file=$< -rd gds_file=$@ -rd top=pce
+	klayout -zz -r flow/lib/merge_gds.py -rd def_file=$< -rd gds_file=$@ -rd top=pce \
+	  $(if $(PCE_VARIANT),-rd macros="$(SYNTH_MACROS)")
 
 # the final stage writes its netlist and extraction with its database
 $(PCE_BUILD)/final/pce.v $(PCE_BUILD)/final/pce.spef: $(PCE_BUILD)/final/pce.odb

@@ -11,6 +11,10 @@ platform = os.path.expandvars("$FLOW_HOME/platforms/ihp-sg13g2")
 sram = os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram")
 srams = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"]
 
+# take the part's SRAMs where the command line names them (pce_long's delay SRAM differs)
+if "macros" in globals() and macros.strip():
+    srams = macros.split()
+
 # The SRAM layouts hold bit-cell placeholders that are empty by design.
 allowed_empty = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr"
                            r"|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)")
