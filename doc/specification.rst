@@ -13,8 +13,9 @@ interface document (pce interface); this document is the plan behind it.
 
 Release 2.2 adds pce_long, a derivative built from the same sources whose
 delay line holds up to 960 frames. The design described here is that of both
-parts except where a section names pce_long, and every figure measured on a
-layout is pce's. Derivative pce_long lists what differs.
+parts except where a section names pce_long. A figure measured on a layout is
+pce's unless the run given with it is one of pce_long's. Derivative pce_long
+lists what differs.
 
 Data flow
 ---------
@@ -1183,18 +1184,22 @@ result queue. These items differ:
      - ``signoff/pce.toml``, ``signoff/pce_fast.toml``
      - ``signoff/pce_long.toml``
    * - die
-     - 2072.64 x 1292.76 um
-     - about 2,335 x 1,460 um (Outline of pce_long)
+     - 2072.64 x 1292.76 um, 2.679 mm2
+     - 2352.48 x 1470.42 um, 3.459 mm2 (Outline of pce_long)
+   * - spare clusters
+     - 100
+     - 124
    * - WIDE power goal, typical corner
      - 32.0 mW at 120 MHz
      - 32.2 mW
 
 The sections Period detector, Delay line, Single-port SRAM wrappers, Timing
-budgets, Revision and Outline of pce_long give the details.
+budgets, Revision, Outline of pce_long and Arrangement of pce_long give the
+details.
 
-pce_long is built and signed off at 8.333 ns in WIDE, PREC, SHIFT and
-CAPTURE. ``signoff/pce_long.toml`` includes the locked
-``signoff/pce_long.limits.toml``, and the bars are pce's:
+pce_long's layout is built at 8.333 ns and must be signed off at that period
+in WIDE, PREC, SHIFT and CAPTURE. ``signoff/pce_long.toml`` includes the
+locked ``signoff/pce_long.limits.toml``, and the bars are pce's:
 
 - core tree insertion at most 2.7 ns and skew at most 0.6 ns, with WIDE
   within 100 ps of PREC
@@ -1218,8 +1223,12 @@ against 148.9 pJ for the 512x64), grow by about 0.16 mW. A goal raised by
 the Liberty energies instead (about 1.6 mW) would let about 1.4 mW of
 growth elsewhere pass unseen. The larger outline lengthens the clock tree.
 Its cost is measured at the trial placement and recovered there, and it is
-not added to the goal. PREC power stays at most 65% of release 1.1's
-25.96 mW.
+not added to the goal. With its leaves aimed at the libraries' 94 ps, the
+tree drew 0.48 mW more than pce's on the global routes' estimate (run
+trial_2_2b). pce_long's leaves therefore aim at 112 ps, the same slew
+scaled from 6.944 to 8.333 ns, and on the committed floorplan the tree draws
+8.594 mW against pce's 8.527 mW on that estimate (runs trial_2_2f and
+pce_trial_2_2). PREC power stays at most 65% of release 1.1's 25.96 mW.
 
 Floorplan
 ---------
@@ -1232,7 +1241,8 @@ sites. The die and the core must match these sizes to the database unit.
 Utilization (standard cells and macros over the core) is reported at the
 floorplan and has no target. It was 52.0% at the floorplan of run signoff_3,
 and with the spare cells it is 53.04% (run spares_d).
-pce_long has an outline of its own (Outline of pce_long).
+pce_long has an outline and SRAM places of its own (Outline of pce_long,
+Arrangement of pce_long).
 Data flows west to east.
 
 - A band about 150 um wide along the west edge holds the capture flops, range
@@ -1287,55 +1297,193 @@ Data flows west to east.
 Outline of pce_long
 ~~~~~~~~~~~~~~~~~~~
 
-pce_long's outline is a 1.6:1 rectangle, wide side east-west, sized so that
-standard cells, spare cells and SRAMs fill 52% of the core at the
-floorplan. Its content is release 2.1's with three larger SRAMs:
+pce_long's die is a 1.6:1 rectangle, wide side east-west, with the core's
+corner on the tracks and rows as in pce: 10.56 um of margin on the west and
+east, 11.34 um on the south and north, sites of 0.48 um and rows of 3.78 um.
+The rule for its size is 52% starting utilization, counting standard cells,
+spare cells and SRAMs over the core, inside a die area goal of 3.36 to
+3.46 mm2.
+
+The goal was set before pce_long's netlist existed, from release 2.1's trial
+netlist:
 
 .. list-table::
    :header-rows: 1
 
    * - step
      - area
-   * - release 2.1's netlist with spares, 53.15% of its 2.6056 mm2 core
+   * - release 2.1's trial netlist with spares, 53.15% of its 2.6056 mm2 core
      - 1.385 mm2
    * - three 1024x64 SRAMs in place of three 512x64, 3 × (0.264 − 0.150)
      - +0.342 mm2
-   * - pce_long's cells, spares and SRAMs
-     - 1.727 mm2
    * - core at 52%, 1.727 / 0.52
      - 3.32 mm2
-   * - 1.6:1 die of about 2,335 x 1,460 um, with core margins of about
-       11 um as in pce
-     - 3.41 mm2 of die, about 3.33 mm2 of core
+   * - 1.6:1 die with pce's margins
+     - about 3.41 mm2, 2,335 x 1,460 um
 
-The rows, the sites and pce_long's own netlist move these figures by about
-1%, so the die area goal is 3.36 to 3.46 mm2. The layout fixes the die and
-core on the tracks within that goal.
+The rows, the sites and pce_long's own netlist move that figure by about 1%,
+which gives the goal of 3.36 to 3.46 mm2.
 
-Pins stand on the same edges and in the same order as in release 2.1: the
-smp_* pins on the west edge, the pkt_* pins on the east edge, and the
-clocks, resets and scan pins on the south edge. They are spread over the
-longer edges of the larger die, so their positions differ from pce's, and
-the hand-off's pin order gives them.
+At the floorplan pce_long holds more than that derivation assumed (run
+trial_2_2f):
 
-The 1024x64 SRAMs are 336 um tall, so release 2.1's arrangement of the delay
-SRAMs does not carry over. Their arrangement is designed again from the data
-flow, by these rules:
+.. list-table:: Areas at the floorplan, um2
+   :header-rows: 1
 
-- The capture band at the west edge writes them.
-- Their read flops stand at their pins and face the lanes.
-- Where two SRAMs face each other, the channel between them is 150 um wide
-  and cells stand at half density over both of its mouths, as in release
-  2.1. Global routing must end with no overflow at either mouth.
+   * - part
+     - pce (release 2.1)
+     - pce_long
+   * - standard cells of the netlist, revision cells included
+     - 672,402
+     - 671,809
+   * - spare cells
+     - 29,212 (100 clusters)
+     - 36,223 (124 clusters)
+   * - SRAMs
+     - 722,560
+     - 1,064,092
+   * - total
+     - 1,424,174
+     - 1,772,123
 
-The capture band, the lanes between the delay read flops and the queue,
-the packer and parser by the east pins, the clock entry above its pins on
-the south edge, the routing layers and the power grid follow the rules
-above. The places that follow from release 2.1's SRAM arrangement (the
-keep-out under u_delay1's corner, the half-density areas and the pin list)
-are chosen again for pce_long's arrangement. The layout records the
-arrangement that it chooses, with its reasons, with the floorplan (run
-floorplan_2_2).
+The SRAMs grow by 3 x 784.48 x 145.12 = 341,531 um2, as planned, and
+pce_long's netlist at 8.333 ns is 593 um2 smaller than pce's at 6.944 ns. The
+difference lies in the base: release 2.1's own netlist with spares measures
+1.424 mm2, 54.66% of its core, where the goal was derived from 1.385 mm2. At
+52%, pce_long's core would need 3.408 mm2. The smallest 1.6:1 die on the grid
+that gives it has 385 rows and measures 2363.04 x 1477.98 um, 3.49 mm2,
+which lies above the goal.
+
+pce_long therefore keeps the die area goal and takes the largest 1.6:1 die
+inside it, whose core starts at 52.50%. This is a deviation from the 52%
+rule, taken because a die at 52% would exceed the die area goal. The trial
+placement on this outline ends global routing with no overflow, and every
+register class has +1.184 ns or more at 8.333 ns, against the +0.2 ns that
+detailed routing waits for (run trial_2_2f).
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - figure
+     - pce (release 2.1)
+     - pce_long
+   * - die
+     - 2072.64 x 1292.76 um, 2.679 mm2, 1.603:1
+     - 2352.48 x 1470.42 um, 3.459 mm2, 1.600:1
+   * - core
+     - 2051.52 x 1270.08 um, 2.606 mm2
+     - 2331.36 x 1447.74 um, 3.375 mm2
+   * - sites by rows
+     - 4,274 by 336
+     - 4,857 by 383
+   * - utilization at the floorplan, spares included
+     - 54.66%
+     - 52.50%
+   * - free rows, outside the SRAM halos
+     - 1.790 mm2
+     - 2.210 mm2
+
+Each die edge is the core plus two margins: 2352.48 = 2 x 10.56 + 4,857 x
+0.48 um and 1470.42 = 2 x 11.34 + 383 x 3.78 um.
+
+Arrangement of pce_long
+~~~~~~~~~~~~~~~~~~~~~~~
+
+pce_long keeps release 2.1's arrangement with the taller SRAMs. Data flows
+west to east as in pce. The capture band along the west edge writes every
+delay SRAM, the read data go east to the lanes in the middle, and the result
+queue stands in the north-east by the packer and parser. The 1024x64 is as
+wide as the 512x64, so the delay SRAMs keep pce's column beside the capture
+band, and each faces its read flops towards the lanes.
+
+.. list-table:: SRAM places, um
+   :header-rows: 1
+
+   * - SRAM
+     - orientation, pins
+     - lower left
+     - upper right
+   * - u_delay0
+     - R0, pins south
+     - 170.40, 1118.88
+     - 954.88, 1455.34
+   * - u_delay1
+     - MX, pins north
+     - 170.40, 635.04
+     - 954.88, 971.50
+   * - u_delay2
+     - MX, pins north
+     - 170.40, 11.34
+     - 954.88, 347.80
+   * - u_sine
+     - MX, pins north
+     - 1175.04, 11.34
+     - 1591.68, 202.68
+   * - u_queue0
+     - R0, pins south
+     - 1538.88, 1319.22
+     - 2241.71, 1456.19
+   * - u_queue1
+     - MX, pins north
+     - 1538.88, 1031.94
+     - 2241.71, 1168.91
+
+- u_delay0 and u_delay1 stand in the north-west beside the capture band,
+  their pins facing each other across the delay channel. The channel is
+  147.38 um wide, which is 150 um with both SRAMs put down to the row grid.
+  It carries the write data in at its west mouth and the read data out at
+  its east mouth, and cells stand at half density over both mouths and east
+  of u_delay1's south-east corner, as in pce.
+- u_delay2 stands on the south edge with its pins facing north into a bay of
+  287 um under u_delay1 (546 um in pce), which holds its read flops and the
+  delay line's control.
+- u_sine stands on the south edge east of the pin window, as in pce.
+- u_queue0 and u_queue1 are stacked in the north-east, their pins facing
+  each other across a channel of 150.31 um (120.07 um in pce), with cells at
+  half density over both of its mouths. Release 2.1's rule of 150 um with
+  half density at the mouths now holds for both channels between facing
+  SRAMs.
+
+The mouth check reads every channel between two SRAMs of a column (the
+delay channel, the queue channel and the bay above u_delay2) and fails where
+a mouth overflows at either global route. On the committed floorplan none
+does (run trial_2_2f).
+
+Nothing in the timing of a two-cycle read pulls the read flops to their SRAM
+pins, so the layout holds them there. After the global placement, every
+flop that an SRAM output loads, with any buffer on its net, moves to the
+first row outside the SRAM's halo at its pin and is fixed. pce does not hold
+them. The 201 held flops stand 18 to 37 um from their pins on average, where
+the placement alone left them 84 to 569 um away (runs trial_2_2f and
+trial_2_2d). Held before the global placement instead, they spread the rest
+of the placement, and the tree above the clock gates took 69 more buffers
+and 0.6 mW (run trial_2_2e).
+
+Pins keep release 2.1's edges and order. The west and east pins are spread
+over the taller edges in proportion to the die height: the smp_* pins run
+from 340.62 to 1218.84 um (pce 299.46 to 1071.42 um) and the pkt_* pins from
+172.62 to 1274.28 um (pce 151.62 to 1120.14 um). u_delay2 keeps its width
+and place and u_sine its place, so the south pin window between them does
+not move, and the 21 south pins keep pce's places. The clock entry therefore
+keeps release 1.1's cells, rows and wires with no offset. On the global
+routes of run trial_2_2f its 5 rows, 17 cells, 18 own nets and 4 clock pins
+equal pce's. Its wires can only be compared on the routed layout.
+
+The free rows are 2.210 mm2 against pce's 1.790 mm2, so pce_long places 124
+spare clusters, as densely over the rows as pce's 100, and names them with
+three digits beyond 100. With 100 clusters, 558 scan flops stood over 110 um
+from a cluster's ties at placement (run trial_2_2a), and with 124 it is 227
+(pce 215). read_low's and read_middle's target regions both lie 30 um east
+of their pins' centre. The aim is every flop within about 110 um of a spare
+flop of its tree, and pce_long does not meet it. On the global routes every
+flop lies within 135.5 um of a spare flop of the core tree and 134.9 um of
+one of the fabric tree, against pce's 151.7 and 274.6 um at the same stage
+(runs trial_2_2f and pce_trial_2_2). The chooser's eleven picks and the
+thirteen target registers all find their cells within 100 um.
+
+Every figure in this section was measured at the floorplan or on the global
+routes of the committed floorplan. The final layout's figures will be given
+by pce_long's release record.
 
 Clock gating
 ------------
@@ -1770,7 +1918,8 @@ Placement
 The floorplan places 100 clusters by script, after the SRAMs, the capture
 band, the clock entry, the pins, the power grid and the keep-outs, and fixes
 them, so that the placer works round them. 100 is the most that two-digit
-names allow. The places come from the flops:
+names allow, and pce_long's 124 clusters take three digits beyond 100
+(Arrangement of pce_long). The places come from the flops:
 
 #. The floorplan places the design once (global placement on four threads,
    so that it repeats), reads where the flops lie, and takes that placement
