@@ -2182,7 +2182,8 @@ and the equivalence check proves the netlist's cells equal to it. A
 gate-level configuration read of ID checks the cells themselves (pce
 verification, Revision check). A copy of the netlist with bit 0 moved from
 its low to its high cell must read 0x50434521, and the netlist as it stands
-must read 0x50434520. pce_long's netlist as it stands must read 0x50434C01.
+must read 0x50434520. pce_long's netlist as it stands must read 0x50434C01,
+and a copy with bit 0 moved to its low cell 0x50434C00.
 
 No input can toggle the revision, whose value only a metal change sets. The
 sign-off's coverage check counts no line or branch in pce_revision, whose
