@@ -394,7 +394,7 @@ source, and the tree sees whole source phases, or none:
   and the next rise comes from the newly selected clock, a full phase after
   the old clock's last fall. The testbench's TEST command does the same.
 - Precondition: mode_prec stays stable for at least 1 us after each change
-  (the interface's Mode switch). A reversal sooner could leave both
+  (pce interface, Mode switch). A reversal sooner could leave both
   synchronizers with a request in flight at once.
 
 The timer checks the glitch-free condition at every gate. The enable enters
@@ -525,7 +525,7 @@ Period detector
 ---------------
 
 The detector selects the sync channel of each accepted frame and runs the
-biquad of the interface document with one multiplier of a 19-bit
+biquad of the interface (pce interface, Measurement) with one multiplier of a 19-bit
 coefficient (the 18-bit coefficient, negated for a1 and a2) by a 24-bit
 operand, one product a cycle for five cycles. The result is compared with
 the hysteresis thresholds to find the crossing of frame f. That crossing is
@@ -555,8 +555,8 @@ the period in progress, and sets these marks for each accepted frame:
 The marks are registered by cycle 2 of each accepted frame. A restart clears
 the filter, the counters and the hysteresis, and the first period after it
 starts at raw sample 0, once D frames have been accepted. The rules for
-starting, closing and reporting periods are those of the interface document
-(Measurement).
+starting, closing and reporting periods are those of the interface (pce
+interface, Measurement).
 
 Results resume only after that refill, since no period is measured before D
 frames have been written since the restart. At the shortest frame spacing
@@ -955,7 +955,7 @@ discards the rest of the packet up to pkt_rx_last.
 The configuration unit keeps the common registers and two banks of per-mode
 registers, each with a shadow and an active copy. It drives the active bank
 of the running mode to the core units, with DELAY, MIN_PERIOD and MAX_PERIOD
-already limited as the interface document states. It strobes ``restart`` for
+already limited as the interface states (pce interface, Registers). It strobes ``restart`` for
 a change of core_mode_prec, a COMMIT of the running bank and a write of RUN
 from 0 to 1. For a read it asks for the queue's write port, then writes the
 header, the data words and the trailer, reading the sine table through the
@@ -2254,12 +2254,12 @@ count clear). The count's flops are not clock-gated, so no gate enable
 changes.
 
 At the ports, a clear takes effect at one core clock edge after the write's
-word is taken, within the bound that the interface document gives for a
-register write, and every frame dropped after that edge is counted. A write
+word is taken, within the bound that the interface gives for a register
+write (pce interface, Registers), and every frame dropped after that edge is counted. A write
 to any other address leaves the count alone. A write in flight when rst_fab_n
 falls may or may not take effect, because the request can reach DECODE before
 core_hold rises (two synchronizer stages and the hold flop). The interface
-lists that case under requests that meet.
+lists that case (pce interface, Requests that meet).
 
 Release 1.4's change on the base
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2488,5 +2488,5 @@ a change of mapping script was seen to multiply an IHP netlist's count by
 1.3. Together, 1.06 x 1.05 x 1.07 x 1.3 is about 1.5: settings alone move the
 count by about half. A ceiling at 1.5 times the plan (45,000) would leave no
 room for a design that grows while a setting is tried, so the size check's
-ceiling is twice the plan, 60,000, and the README compares the synthesized
-count with the plan's 30,000.
+ceiling is twice the plan, 60,000, and the project's status (pce, Status)
+compares the synthesized count with the plan's 30,000.
