@@ -503,17 +503,25 @@ Runs of pce_long
 ----------------
 
 pce_long is judged by the same testbench, with the twelve runs under pce's
-names and vectors of its own. The model writes them with the ten-bit DELAY
-field, computing D from the coefficients up to 960, into
-``tests/cases/long``, and the bench reads them there
-(``+vectors=tests/cases/long``).
+names and vectors of its own in ``tests/cases/long``, which the bench reads
+through ``+vectors=tests/cases/long``. Its four clock gate runs stand in
+``tests/cases/long/gating``. ``tests/cases/long/vectors.py`` and
+``tests/cases/long/gating/vectors.py`` write them from pce's run code with
+the part set to pce_long, so every ID read returns 0x50434C01 and DELAY is
+the ten-bit field, with D computed from the coefficients up to 960. ``make
+vectors`` writes them with pce's, and ``make model-test`` checks them
+against a fresh generation and compares them with pce's.
 ``signoff/pce_long.toml`` runs the bench, the gate-level runs, the mutants
 and the power workload at 8.333 ns, the period of the first clock in
 ``design_long.json``.
 
-Up to the sequences that pce_long appends, each run must equal pce's run of
-the same name, and the comparison of the two sets of vectors allows no
-other difference than these:
+Comparison with pce's runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make long-compare`` (``scripts/bench/compare_long.py``) compares every
+stimulus command and expected packet of pce_long's runs with pce's run of the
+same name, and the clock gate runs likewise. Up to the steps that pce_long
+appends, it allows these differences and no other:
 
 .. list-table::
    :header-rows: 1
@@ -521,44 +529,205 @@ other difference than these:
    * - run
      - difference from pce's run
      - cause
-   * - every run that reads ID
-     - the ID word, 0x50434C01 for 0x50434520
+   * - every run, and every clock gate run but range_hold
+     - the ID words, 0x50434C01 for 0x50434520 (1 to 77 a run)
      - pce_long's identity and revision
    * - config
-     - the WIDE bank's DELAY read back after a write of 0xFFFFFE00 is
-       0x200, where pce reads 0
+     - the write of 0xFFFFFE00 to the WIDE bank's DELAY reads back 0x200,
+       where pce reads 0, in the shadow and after the commit in the active
+       copy (3 words)
      - the ten-bit field keeps bit 9
+   * - reset_handshake
+     - the PREC bank of the fabric reset steps holds 0x200 plus each word's
+       address, so DELAY reads back 0x227 where pce reads 0x027 (46 words)
+     - the same
    * - limits
-     - the clamp writes 1023 and 961 to DELAY, where pce writes 511, and
-       waits at least 970 quiet frames before its crossings, where pce waits
-       490
-     - the run must reach pce_long's own clamp at 960, and the line must be
-       filled before the crossings
+     - the clamp writes 1023 and then 961 to DELAY, where pce writes 511,
+       and each write is followed by 970 quiet frames before its crossings,
+       where pce waits 490. The packets between the waits before and after
+       the clamp are not compared.
+     - the run must reach pce_long's own clamp at 960, with the line filled
+       before the crossings
 
-A run in an ``[[extra_bench]]`` entry counts for coverage and mutants but is
-not judged at a release, and the design check allows twelve runs. pce_long's
-own sequences are therefore appended to its twelve runs, as release 1.4
-appended its own, so that the release judges them:
+The reset_handshake read-backs were not among the differences that the plan
+listed. They follow from the ten-bit field as the configuration run's do,
+pce's stimulus stays as it is, and the comparison allows them too.
+
+The clamp's packets are checked by the model and by the testbench on the RTL
+alone, not against pce's. pce_long's clamp forms five results, as pce's does,
+so the sequence numbers after it are pce's, and every word after the clamp
+equals pce's again.
+
+The runs that take steps of their own are listed in ``LONG_APPENDED``
+(config, resets_core and resets_fabric). The comparison fails where another
+run adds steps after pce's part, or where a listed run adds none. With
+``LONG_FAULT=RUN.SUFFIX[:WORD]`` it flips one word of a pce_long run as it
+reads it, by default the last but one that pce's file has, and must then
+fail. In run vec_compare_2_2 the twelve runs and the four clock gate runs
+passed. In run vec_compare_fault_2_2 these inputs were tried:
 
 .. list-table::
    :header-rows: 1
 
-   * - sequence
-     - what it shows
-   * - D at 481 and at 960, with a low-cutoff filter whose alignment is exact
-       at the nominal fundamental, in WIDE and in PREC
-     - every result packet at D = 481, just above pce's largest, and at
-       D = 960
-   * - DELAY written as 0
-     - D taken as 1
-   * - a mode switch and a COMMIT of the running bank with D at 960
-     - the refill of 960 frames, and the first full period after it with no
-       packet lost
+   * - input
+     - result
+   * - ``make long-compare LONG_FAULT=limits.stim``, bit 0 of word 35559
+     - fails: ``limits FAIL pce's command 4327 differs from pce_long's
+       command 5902``, exit 2 from make
+   * - a flipped word of config's and of reset_handshake's expected packets
+     - fails, naming the packet and word
+   * - ``--appended`` without config, resets_core and resets_fabric
+     - each of the three fails, since it adds steps that the list does not
+       allow
+   * - ``--appended`` with resets_both as well
+     - fails, because resets_both adds nothing after pce's part
+   * - a flipped word of a result inside the limits run's clamp
+     - passes, because the clamp's packets are not compared
 
-The switching run stays pce's, and pce_long's switching record is taken on
-its own layout with the bar of 4.17 ns and the drive check. The appended
-sequences lengthen the runs, so the times of the bench and of the
-gate-level runs are recorded before pce_long's layout starts.
+pce_long's own steps
+~~~~~~~~~~~~~~~~~~~~
+
+A run in an ``[[extra_bench]]`` entry counts for coverage and mutants but is
+not judged at a release, and the design check allows twelve runs. pce_long's
+own steps are therefore appended to three of its twelve runs, after pce's
+part, as release 1.4 appended its own. The workload runs stay pce's, since
+they give the power figure and the throughput, and so does the switching
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - steps
+     - D
+     - fundamental
+     - first full period
+   * - resets_core
+     - WIDE, commit of the running bank, refill
+     - 481
+     - 5,140.3 Hz
+     - 1,946 samples, +0.018 degrees
+   * - resets_core
+     - WIDE, commit in mid-period, refill
+     - 960
+     - 2,542.2 Hz
+     - 3,934 samples, +0.032 degrees
+   * - resets_core
+     - WIDE, DELAY written as 0 and read back as 0
+     - 1
+     - pulses
+     - periods of 20, 15 and 12 samples
+   * - resets_fabric
+     - WIDE at 200 kHz, then a switch to PREC, refill
+     - 481
+     - 1,052.7 Hz
+     - 1,946 samples, +0.018 degrees
+   * - config
+     - WIDE at 200 kHz, then a switch to PREC, refill
+     - 960
+     - 520.6 Hz
+     - 3,934 samples, +0.032 degrees
+
+D = 481 lies just above pce's largest D, and D = 960 is pce_long's. The
+sync filter is a one-pole low-pass (B0 = 4, A1 = −65532, the other
+coefficients 0), with its cutoff at 97 Hz in WIDE and 20 Hz in PREC. A
+two-pole Butterworth filter can't be used, because with the biquad's 16
+fraction bits it reaches only about 360 samples of phase delay. Each
+fundamental is chosen so that the filter's phase delay there is exactly
+D − 1 samples, and the model's DELAY calculation then gives D. Each restart
+comes where the settled filter output is zero and falling, so the cleared
+filter holds no transient and the first full period is aligned as every
+later one. It starts within 0.04 degrees of the sync channel's rising zero.
+The generator reads the sync channel's phase at each period's first sample
+from its DFT sums and stops unless it lies within one sample of the rising
+zero (0.185 degrees at 1,946 samples and 0.092 degrees at 3,934).
+
+Each refill is read in STATUS with the frames paused, one frame before D
+frames have been accepted and one frame after. It reads 0x0 and then 0x6 in
+WIDE, and 0x1 and then 0x7 in PREC. The first full period is reported 1.5
+periods after the restart, with the discontinuity flag and NOMINAL as its
+reference. No result is lost in these steps. The run builder's bounds on
+lost results stay at their values before the steps (0 in resets_core and
+config, 1 in resets_fabric).
+
+Bench and gate-level times
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The own steps add 5.33 ms of simulated time and the longer clamp 0.16 ms.
+The sign-off's bench check was run with ``--only design,bench -j 4`` on
+pce_long's release 2.2 RTL at 8.333 ns. It passed 18 of 18 items, with the
+twelve runs at BENCH PASS. The three runs below ran one after the other on a
+busy machine (load average 7 to 8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - vectors
+     - simulated time
+     - the twelve runs (rtl_simulation_s)
+     - bench check, four runs at a time
+   * - vec_pce_2_2
+     - pce's, on pce's configuration
+     - 6.00 ms
+     - 36.3 s
+     - 30.6 s
+   * - vec_base_2_2
+     - pce_long's, without the own steps
+     - 6.16 ms
+     - 40.5 s
+     - 27.6 s
+   * - vec_long_2_2
+     - pce_long's, with the own steps
+     - 11.49 ms
+     - 60.8 s
+     - 32.8 s
+
+Two earlier runs of the same vectors took 68.9 s (load average 10) and
+56.4 s (load average 7). The config run is the longest, at 16.6 s of the
+60.8 s, and the longest steps were put in it so that the four parallel runs
+end close together.
+
+The gate-level check (``--only gatesim -j 4``) ran the twelve runs on the
+synthesized netlist from three random starts and from all ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - vectors
+     - result
+     - simulation, 48 runs
+     - check, four threads
+   * - vec_gates_base_2_2
+     - without the own steps
+     - 12 of 12 pass
+     - 221 s
+     - 130 s
+   * - vec_gates_long_2_2
+     - with the own steps
+     - 12 of 12 pass
+     - 424 s
+     - 173 s
+
+With these vectors the faults check caught the delay line's three planted
+faults in workload_wide, 3 of 3 (run vec_faults_2_2), and the coverage check
+gave lines 100% and branches 91.3%, as without the own steps (run
+vec_coverage_2_2). The mutant check ran before the own steps were added, at
+28 of 30 over all modules and 18 of 20 in control logic, with the same
+survivors as pce (run long_mutants_2_2).
+
+The twelve runs take 56 to 69 s of simulator time, against the 40 s that the
+sign-off's bench rule asks for, and pce's part alone already takes 40.5 s.
+This is an open weakness. The sign-off's bench check passes, because it runs
+the twelve in parallel in about 33 s, but it notes that the runs took over
+40 s in all, which makes the gate-level and mutant checks slow. The own
+steps need at least one refill and 1.5 periods of about four times D in
+each of four settings, so no choice of runs brings the sum under 40 s. The
+choice only balances the parallel runs.
+
+The mutant check has not been run with the own steps. The gate-level runs
+on the final netlist and pce_long's switching record wait for its layout.
 
 SRAM reads
 ----------
