@@ -1142,8 +1142,20 @@ drive points failed on an arrival report timed at the other grade's period
 144 MHz folder read at 8.333 ns, once for each of its 12 SDC files (run
 gradechk_handoff_period).
 
-pce_long is offered at 120 MHz alone, so its checks, its switching record
-and its hand-off are those of the 120 MHz column, run on its own layout.
+pce_long is offered at 120 MHz alone, so its checks are those of the
+120 MHz column, run on its own layout with ``PCE_VARIANT=long``, and any
+other ``CHECK_PERIOD`` stops make. ``make signoff PCE_VARIANT=long`` (also
+``make signoff-long``) signs off pce_long's final layout with
+``signoff/pce_long.toml``, compares the feed points that the layout writes
+with ``signoff/pce_long_power.toml``, and runs the own checks (into
+``build/own_checks_long/120``) and the clock-switch check at 8.333 ns.
+``make switching-record PCE_VARIANT=long`` takes the switching run from
+pce_long's vectors with ``design_long.json`` and writes a record of its own,
+with its runs and logs in ``build/switching/long``. Its hand-off folder is
+``build/pce_long/handoff/120``. ``signoff/pce_long_power.toml`` holds no
+feed points until pce_long's final layout writes them, so the sign-off's
+rebuilt and IR items fail until then. None of these checks has run on
+pce_long yet.
 
 Revision check
 --------------
@@ -1190,8 +1202,34 @@ A metal change that raises the revision from 0x20 to 0x23 moves bits 0 and
 
    make revision-check REVISION_FLIP="0 1" REVISION_EXPECT=0x50434523
 
-On pce_long's netlist as it stands, with no bit moved, the check must read
-0x50434C01.
+In pce_long's base bit 0 is joined to its high cell, so the default case
+does not apply to it. You check pce_long's netlist as it stands with:
+
+.. code-block:: sh
+
+   make revision-check PCE_VARIANT=long REVISION_FLIP= REVISION_EXPECT=0x50434C01
+
+On pce_long's synthesized netlist the check read (run revision_long_2_2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - expected
+     - read
+     - result
+   * - as it stands
+     - 0x50434C01
+     - 0x50434C01
+     - pass
+   * - copy with bit 0 moved
+     - 0x50434C01
+     - 0x50434C00
+     - fail, as it must
+   * - copy with bit 0 moved
+     - 0x50434C00
+     - 0x50434C00
+     - pass
 
 In release 2.1 the check read, on the synthesized netlist of commit 207e86e
 (run revision_6):
