@@ -2,8 +2,8 @@ pce verification
 ================
 
 The block is verified against a reference model that is written from the
-interface document, and by a self-checking top-level testbench that is
-written from the same documents by a different author than the RTL. The model
+interface (pce interface), and by a self-checking top-level testbench that
+is written from the same documents, separately from the RTL. The model
 predicts every result packet and read response bit for bit. It also writes
 the stimulus of each testbench run, and the packets it expects, as test
 vectors. The testbench drives the vectors, checks every packet against them,
@@ -912,7 +912,8 @@ release 2.0's RTL but for the revision.
 
 The reference model predicts every read of the count. Its run builder takes
 the clear to land 2 to 6 core cycles after the write's word is accepted, one
-cycle wider on each side than the interface's bound, and a frame to be
+cycle wider on each side than the interface's bound (pce interface,
+Registers), and a frame to be
 captured between one core cycle before and three after its FRAME command. A
 dropped frame that may fall in a clear's window leaves the count unknown, and
 the builder refuses to read it until another clear lands away from every
@@ -952,7 +953,8 @@ no simulation reaches. ``make spacing-proof`` copies the capture unit from
 rtl/, and SymbiYosys checks it under a small harness
 (``tests/spacing/spacing_count_proof.sv``) whose registers start free. The
 harness keeps the count, the clear and the drop of the step before, and
-asserts the specification's next-state table at every step after a step out
+asserts the next-state table (pce specification, Spacing count clear) at
+every step after a step out
 of reset: a clear gives the drop of its cycle (0 or 1), a drop below 0xFFFF
 adds one, and otherwise the count holds. The drop is taken at the unit's
 ports, as a captured frame that is not accepted. Five cover statements show
@@ -1008,17 +1010,18 @@ its grade's shortest phase, half of clk_wide's period rounded to 10 ps:
 figure and the 120 MHz grade's bar. The 3.47 ns is the 144 MHz grade's own
 bar and not the requirement's figure, because every phase of clk_wide at
 144 MHz is 3.472 ns, and the record says so in its opening lines
-(specification, Speed grades). The core period after each switch must be
+(pce specification, Speed grades). The core period after each switch must be
 the grade's.
 
 The timed runs' timing checks decide. Between the timer and the simulator a
 generated edit of the SDF (``tests/switching/sdf_edit.py``) gives every SRAM
 check the edges and condition of the SRAM's simulation model with the value
 the timer wrote, checked against the kit's Liberty table, and sets to 0 the
-limits of the synchronizers' first stages that the specification's Crossings
-section lists (``tests/switching/sync_first_stages.txt``, each name checked
-against the netlist) and of the scan flops' scan data pins, which the
-functional runs leave idle. The simulator turns every other violation into
+limits of the synchronizers' first stages and of the scan flops' scan data
+pins, which the functional runs leave idle. The first stages are those that
+the specification lists (pce specification, Crossings), named in
+``tests/switching/sync_first_stages.txt`` and each checked against the
+netlist. The simulator turns every other violation into
 an unknown, and a timed run fails on any violation after the resets' first
 release; the violations before it, while cells leave their unknown start,
 are counted and not judged. It was seen to fail with one first stage taken
@@ -1081,7 +1084,8 @@ Clock-switch check
 ``tests/clock/run_clock_check.py`` runs its own bench
 (``tests/clock/pce_clock_tb.sv``) on the RTL or a netlist without delays,
 three seeds: 20 switches at random spacing of 1 to 2 us from random clock
-phases, then test mode entered as the specification asks. ``--period``
+phases, then test mode entered as the specification asks (pce
+specification, Glitch-free mux). ``--period``
 gives clk_wide's period of the grade (8.333 by default, or 6.944), which the
 bench splits into whole picoseconds as the testbench does: 4.166 ns high and
 4.167 ns low at 120 MHz, 3.472 ns high and low at 144 MHz. It measures every
@@ -1163,7 +1167,7 @@ Revision check
 ``make revision-check`` reads ID through the configuration link on a
 gate-level netlist and compares the word with the value that you expect. Its
 bench, ``tests/revision/pce_revision_tb.sv``, is written from the interface
-document. It runs the three functional clocks in WIDE, holds both resets for
+(pce interface, Configuration link and Registers). It runs the three functional clocks in WIDE, holds both resets for
 500 ns, waits for pkt_rx_ready, sends a read of one word at address 0
 (command 0x20000000 with pkt_rx_last), and takes the read response from the
 result link. The netlist runs from an all-X start with the kit's cell and
