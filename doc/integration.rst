@@ -552,10 +552,11 @@ pce_long serves a sync channel with a lower fundamental, whose filter delay
 exceeds the 480 frames that pce's delay line holds. It holds up to 960
 frames in three 1024x64 SRAMs. Its top module is pce, and its ports,
 packets, clocks, modes, constraints and port budgets are those of pce at the
-120 MHz grade, so the chip connects and constrains it as it does pce. No
-figure in this section comes from a layout of pce_long. The outline is
-derived in the specification (pce specification, Outline of pce_long), and
-the hand-off gives the final one.
+120 MHz grade, so the chip connects and constrains it as it does pce. The
+outline, pins and SRAM places below come from pce_long's committed floorplan
+and its trial placement through global routing (run trial_2_2f). No final
+layout of pce_long has been made yet, so its timing, power and sign-off
+figures here are goals, and its release record will give the results.
 
 These items differ for a chip team:
 
@@ -565,12 +566,13 @@ These items differ for a chip team:
    * - item
      - pce, release 2.1
      - pce_long
-   * - outline
-     - 2072.64 x 1292.76 um
-     - 1.6:1, about 2,335 x 1,460 um, die area 3.36 to 3.46 mm2
+   * - die
+     - 2072.64 x 1292.76 um, 2.679 mm2
+     - 2352.48 x 1470.42 um, 3.459 mm2
    * - pins
      - release 2.0's places
-     - the same edges and order, spread along the longer edges
+     - release 2.1's edges and order, with the west and east pins spread
+       over the taller edges
    * - speed grades
      - 120 and 144 MHz
      - 120 MHz only
@@ -586,24 +588,51 @@ These items differ for a chip team:
    * - WIDE power goal, typical corner
      - 32.0 mW at 120 MHz
      - 32.2 mW
+   * - spare clusters
+     - 100
+     - 124
    * - sign-off configuration
      - ``signoff/pce.toml`` and ``signoff/pce_fast.toml``
      - ``signoff/pce_long.toml``
 
-Outline and pins. Reserve about 2,335 x 1,460 um for pce_long, wide side
-east-west. The pins stand on pce's edges and in pce's order: smp_* on the
+Outline. Reserve 2352.48 x 1470.42 um for pce_long, wide side east-west,
+with the core 10.56 um inside the die on the west and east and 11.34 um on
+the south and north, as in pce. The die is the largest 1.6:1 die inside the
+derivative's die area goal of 3.36 to 3.46 mm2. Its core starts at 52.50%
+utilization with the spare cells, not at the 52% that the plan asked for,
+because a 52% die would measure 2363.04 x 1477.98 um (3.49 mm2) and exceed
+the goal (pce specification, Outline of pce_long).
+
+Pins. The pins stand on release 2.1's edges and in its order: smp_* on the
 west edge, pkt_* on the east edge, and the clocks, resets and scan pins on
-the south edge. They are spread along the longer edges, so their positions
-are not pce's, and a slot laid out for pce does not take pce_long. The
-abstract and the pin order of pce_long's hand-off give the exact outline
-and positions.
+the south edge. The west and east pins are spread over the taller edges, the
+smp_* pins from 340.62 to 1218.84 um and the pkt_* pins from 172.62 to
+1274.28 um above the die's south edge, so a slot laid out for pce does not
+take pce_long. The 21 south pins keep pce's places from the die's south-west
+corner, because the pin window between u_delay2 and the sine table does not
+move. The clock entry above them therefore keeps release 1.1's cells, rows
+and wires with no offset. Its cells and rows were found equal to pce's on
+the global routes, and its wires can only be compared on the routed layout.
+The abstract and the pin order of pce_long's hand-off give the exact
+positions.
+
+Inside, release 2.1's arrangement is kept with the taller SRAMs. u_delay0
+and u_delay1 stand in the north-west beside the west capture band, their
+pins facing each other across a channel of 147.38 um. u_delay2 stands on the
+south edge with its pins facing north into a bay of 287 um, and the sine
+table stands on the south edge east of the pin window. The queue SRAMs are
+stacked in the north-east across a channel of 150.31 um, with cells at half
+density over its mouths. The delay line's read flops are held at their SRAM
+pins. None of this changes what the chip sees at the block's boundary.
 
 Grade. Clock pce_long's clk_wide at 120 MHz (8.333 ns). The 144 MHz grade is
 not offered for it, and its hand-off is timed at 120 MHz alone. The reset
 value of MIN_PERIOD, 12, serves at that grade, as for pce. The core tree's
 bars are pce's, and the front end's decimator must still launch on the
 block's core clock source with an insertion delay within 100 ps of the
-block's.
+block's. On the trial placement the core tree's insertion is 1.258 to
+1.712 ns on the global routes' estimate, against pce's 1.253 to 1.677 ns at
+the same stage (runs trial_2_2f and pce_trial_2_2).
 
 ID. pce_long reads 0x50434C01. Its upper three bytes, 0x50434C, differ from
 pce's 0x504345, so software and a tester tell the two parts apart. Its
@@ -612,31 +641,39 @@ metal revision of it counts up from there.
 
 Refill. A restart (a mode switch, a COMMIT of the running bank, or RUN
 written from 0 to 1) refills the delay line, and results resume with the
-first full period after D accepted frames (pce interface, Restarts). With D up to 960 this takes up
-to 96 us in WIDE and 469 us in PREC at the shortest frame spacing, twice as
-long as in pce. Software that waits for the first result after a restart
-must allow for it. STATUS bit 1 shows when the line has filled.
+first full period after D accepted frames (pce interface, Restarts). With D
+up to 960 this takes up to 96 us in WIDE and 469 us in PREC at the shortest
+frame spacing, twice as long as in pce. Software that waits for the first
+result after a restart must allow for it. STATUS bit 1 shows when the line
+has filled.
 
 Power. The WIDE workload may draw at most 32.2 mW at the typical corner,
 and the PREC workload at most 65% of release 1.1's 25.96 mW. The static
 drop must stay within 3% on each rail. The supply pins are TopMetal1 straps,
-as in pce, and nothing is drawn on TopMetal2.
+as in pce, and nothing is drawn on TopMetal2. On the trial placement the
+stage estimate of WIDE power is 24.80 mW against pce's 24.70 mW on the same
+estimate (runs trial_2_2f and pce_trial_2_2). That estimate reads pce at
+24.70 mW where pce's routed layout signs off at 31.61 mW, so it serves to
+compare the two layouts and not as a sign-off figure.
 
-Hand-off. pce_long's hand-off holds these views, at 120 MHz:
+Spare cells. pce_long places 124 spare clusters of pce's kind, as densely
+over its free rows as pce's 100, and its netlist and GDS hold them as pce's
+do. On the global routes every flop lies within 135.5 um (core tree) and
+134.9 um (fabric tree) of a spare flop of its tree, which misses the aim of
+about 110 um, while pce measures 151.7 and 274.6 um at that stage. The
+chooser's eleven picks and the thirteen target registers all find their
+cells within 100 um (pce specification, Arrangement of pce_long).
 
-- the GDS and the LEF abstract
-- the Liberty timing views
-- the netlist, and the scan netlist with the eight chains
-- the parasitics (SPEF)
-- the constraints of WIDE, PREC and SHIFT
-- the pin order
-- the readiness report for metal-only changes, which counts the usable
-  spares
-
-With ``PCE_VARIANT=long``, make builds them from pce_long's final layout
-under ``build/pce_long``. Its release record (run release_2_2) compares
-pce_long with pce at 120 MHz in setup and hold in every mode, the clock
-tree, power by class, IR drop, cells, area, utilization and spares.
+Hand-off. ``make handoff PCE_VARIANT=long`` builds pce_long's hand-off from
+its final layout into ``build/pce_long/handoff/120``, with the same views as
+pce's at 120 MHz (Hand-off): the GDS and the LEF abstract, the final
+netlist with scan, the parasitics of the three corners, the standalone
+constraints of WIDE, PREC, SHIFT and CAPTURE at every corner, the Liberty
+timing views, the pin order, the eight scan chains, the hand-off's timing
+and the manifest. The readiness report for metal-only changes, which counts the
+usable spares, is made on the same final layout. The release record will
+compare pce_long with pce at 120 MHz in setup and hold in every mode, the
+clock tree, power by class, IR drop, cells, area, utilization and spares.
 
 Hand-off
 --------
@@ -646,7 +683,9 @@ Hand-off
 with ``HANDOFF_LAYOUT=build/eco``), checks them, and lists them in ``MANIFEST.txt`` with
 their sizes and contents. That is the 120 MHz grade's hand-off. ``make
 handoff CHECK_PERIOD=6.944`` builds the 144 MHz grade's from the same final
-layout into ``build/pce/handoff/144``, and any other period stops. Every
+layout into ``build/pce/handoff/144``, and any other period stops. With
+``PCE_VARIANT=long`` it builds pce_long's from pce_long's final layout into
+``build/pce_long/handoff/120``, at 120 MHz alone. Every
 tool session of the hand-off reads the project's constraints with clk_wide
 at the grade's period, each SDC file states the grade in its header, and
 the hand-off's timing check fails when an SDC file of the folder creates
