@@ -84,7 +84,7 @@ In WIDE and PREC the block's own clock entry picks the core clock: a
 synchronizer on each source clock closes that clock's gate and opens the
 other's, each gate a NAND2 whose enable passes through a latch only while
 its source is low, so that a switch of mode_prec never gives the core tree a
-phase shorter than the source's own (the specification's Glitch-free mux).
+phase shorter than the source's own (pce specification, Glitch-free mux).
 The entry's four NAND2 stages from each pin to the tree are matched so that
 clk_wide's duty cycle reaches the tree root within a picosecond at the slow
 and fast corners (run duty_8, and the switching record's timed runs).
@@ -116,7 +116,7 @@ Resets
 rst_core_n and rst_fab_n are asynchronous and active low; each is released
 through a two-flop synchronizer in its own domain. Hold each low for at
 least 400 ns with all clocks running, long enough for every clock, pipeline
-and handshake that it clears (the specification's Resets and holds). A
+and handshake that it clears (pce specification, Resets and holds). A
 reset of one domain alone leaves the other running: a core reset lets the
 result link finish a packet with zero words and an aborted trailer, and a
 fabric reset cuts a packet on the link, so the fabric's bridge must share
