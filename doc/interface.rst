@@ -628,8 +628,9 @@ the count alone.
 
 A read of a bank's shadow returns what was last written there, and a read of
 an active copy returns what the last COMMIT copied into it, both as written
-to the register's bits. A write of 0xFFFFFE00 to DELAY, for example, reads
-back 0 in pce and 0x200 in pce_long. The limits below apply where the core
+to the register's bits. DELAY therefore reads back bit 9 in pce_long and not
+in pce: a write of 0xFFFFFE00 reads back 0 in pce and 0x200 in pce_long, and
+a write of 0x227 reads back 0x027 in pce and 0x227 in pce_long. The limits below apply where the core
 uses the values. A DELAY of 0 is taken as 1. One above 480 is taken as 480
 in pce, and one above 960 as 960 in pce_long. A MIN_PERIOD below 6 in WIDE
 or below 2 in PREC is taken as that floor, which leaves the core time to write one packet
