@@ -251,7 +251,8 @@ the first two core cycles after the core reset is released.
 
 When a frame with flag k set is taken at a rising edge, ``smp_range[k]`` is 1
 after the next rising edge, so the front end samples it at the second edge
-after the frame, within the three core cycles that the specification allows.
+after the frame, within the three core cycles that the specification allows
+(pce specification, Data flow).
 Every frame counts here, accepted or dropped. A frame with flag k set reloads
 channel k's hold count with RANGE_HOLD. A frame with flag k clear lowers
 ``smp_range[k]`` if the count is 0 and otherwise decrements the count, so the
