@@ -603,7 +603,7 @@ run.
      - fundamental
      - first full period
    * - resets_core
-     - WIDE, commit of the running bank, refill
+     - WIDE, commit of the running bank
      - 481
      - 5,140.3 Hz
      - 1,946 samples, +0.018 degrees
@@ -642,8 +642,8 @@ The generator reads the sync channel's phase at each period's first sample
 from its DFT sums and stops unless it lies within one sample of the rising
 zero (0.185 degrees at 1,946 samples and 0.092 degrees at 3,934).
 
-Each refill is read in STATUS with the frames paused, one frame before D
-frames have been accepted and one frame after. It reads 0x0 and then 0x6 in
+Every step that the table marks with a refill reads STATUS with the frames
+paused, one frame before D frames have been accepted and one frame after. It reads 0x0 and then 0x6 in
 WIDE, and 0x1 and then 0x7 in PREC. The first full period is reported 1.5
 periods after the restart, with the discontinuity flag and NOMINAL as its
 reference. No result is lost in these steps. The run builder's bounds on
