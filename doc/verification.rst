@@ -549,9 +549,10 @@ appends, it allows these differences and no other:
      - the run must reach pce_long's own clamp at 960, with the line filled
        before the crossings
 
-The reset_handshake read-backs were not among the differences that the plan
-listed. They follow from the ten-bit field as the configuration run's do,
-pce's stimulus stays as it is, and the comparison allows them too.
+The reset_handshake read-backs were not foreseen when the derivative was
+planned, where only the configuration run's read-back was. They follow from
+the ten-bit field in the same way, pce's stimulus stays as it is, and the
+comparison allows them too.
 
 The clamp's packets are checked by the model and by the testbench on the RTL
 alone, not against pce's. pce_long's clamp forms five results, as pce's does,
