@@ -11,6 +11,8 @@ PCE_WIDE_PERIOD ?= 8.333
 else
 $(error PCE_VARIANT is '$(PCE_VARIANT)', not empty for pce or long for pce_long)
 endif
+# the part reaches every script that a rule runs, which picks its SRAM views by it
+export PCE_VARIANT
 PCE_BUILD := build/pce$(if $(PCE_VARIANT),_$(PCE_VARIANT))
 PCE_NETLIST := $(PCE_BUILD)/synth/pce.v
 PCE_CONSTRAINTS := constraints
