@@ -41,6 +41,9 @@ if {$stage ni {clock route final}} {
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set srams {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+if {[info exists ::env(PCE_VARIANT)] && $::env(PCE_VARIANT) eq "long"} {
+  set srams [lreplace $srams 0 0 RM_IHPSG13_1P_1024x64_c2_bm_bist]
+}
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 foreach sram $srams {

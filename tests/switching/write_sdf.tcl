@@ -31,7 +31,11 @@ if {![dict exists $corners $::env(SDF_CORNER)]} {
 lassign [dict get $corners $::env(SDF_CORNER)] cell_library sram_corner
 
 set libraries [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/$cell_library.lib]
-foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+set macros {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+if {[info exists ::env(PCE_VARIANT)] && $::env(PCE_VARIANT) eq "long"} {
+  set macros [lreplace $macros 0 0 RM_IHPSG13_1P_1024x64_c2_bm_bist]
+}
+foreach macro $macros {
   lappend libraries $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/${macro}_$sram_corner.lib
 }
 foreach path [concat $libraries [list $::env(SDF_NETLIST) $::env(SDF_SPEF) $::env(SDF_SDC)]] {
