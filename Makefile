@@ -188,7 +188,7 @@ clocks-per-mode: $(CLOCKS_NETLISTS) scripts/timing/clocks_per_mode.tcl
 # netlist and the sign-off's slow extraction, at the grade of CHECK_PERIOD (gating/120, gating/144)
 # (GATING_LAYOUT names another layout folder, such as the change's, with its sign-off in GATING_SIGNOFF)
 GATING_LAYOUT ?= $(PCE_BUILD)
-GATING_SIGNOFF ?= build/signoff/pce
+GATING_SIGNOFF ?= build/signoff/pce$(if $(PCE_VARIANT),_$(PCE_VARIANT))
 GATING_DIR := $(GATING_LAYOUT)/gating/$(CHECK_GRADE)
 gating-slack: $(GATING_LAYOUT)/final/pce.v scripts/timing/gating_slack.tcl
 	mkdir -p $(GATING_DIR)
