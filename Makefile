@@ -124,15 +124,16 @@ early: $(PCE_BUILD)/place/pce.def
 # layout instead, and then one of the change itself. make placed-picture draws the placement alone, into
 # PLACED_PICTURE if that names another file.
 PICTURE_LAYOUT ?= $(PCE_BUILD)
-PLACED_PICTURE ?= doc/pce_placed.png
-picture: $(PLACED_PICTURE) doc/pce_routed.png $(if $(filter $(ECO_BUILD),$(PICTURE_LAYOUT)),doc/pce_change.png)
+PLACED_PICTURE ?= doc/pce$(if $(PCE_VARIANT),_$(PCE_VARIANT))_placed.png
+ROUTED_PICTURE ?= doc/pce$(if $(PCE_VARIANT),_$(PCE_VARIANT))_routed.png
+picture: $(PLACED_PICTURE) $(ROUTED_PICTURE) $(if $(filter $(ECO_BUILD),$(PICTURE_LAYOUT)),doc/pce_change.png)
 placed-picture: $(PLACED_PICTURE)
 
 $(PLACED_PICTURE): $(PCE_BUILD)/place/pce.def scripts/draw_layout.tcl
 	QT_QPA_PLATFORM=offscreen PCE_BUILD=$(PCE_BUILD) PCE_STAGE=place PCE_PICTURE=$@ \
 	  openroad -no_splash -exit scripts/draw_layout.tcl
 
-doc/pce_routed.png: $(PICTURE_LAYOUT)/final/pce.def scripts/draw_layout.tcl
+$(ROUTED_PICTURE): $(PICTURE_LAYOUT)/final/pce.def scripts/draw_layout.tcl
 	QT_QPA_PLATFORM=offscreen PCE_BUILD=$(PICTURE_LAYOUT) PCE_STAGE=final PCE_PICTURE=$@ \
 	  openroad -no_splash -exit scripts/draw_layout.tcl
 
