@@ -2,6 +2,7 @@
 """Clock entry comparison of two DEF files"""
 
 import argparse
+import os
 import re
 import subprocess
 import sys
@@ -537,11 +538,15 @@ def main():
     try:
         lefs = arguments.lef
         if not lefs:
-            result = subprocess.run(["tclsh", str(ROOT / "flow" / "pce" / "views.tcl"), "lef"],
-                                    capture_output=True, text=True, cwd=ROOT)
-            if result.returncode:
-                raise Unreadable(f"views.tcl gave no LEF list: {result.stderr.strip()}")
-            lefs = result.stdout.split()
+            # read the views of both parts, since pce_long's layout is compared with release 1.1's
+            lefs = []
+            for part in ("", "long"):
+                result = subprocess.run(["tclsh", str(ROOT / "flow" / "pce" / "views.tcl"), "lef"],
+                                        capture_output=True, text=True, cwd=ROOT,
+                                        env={**os.environ, "PCE_VARIANT": part})
+                if result.returncode:
+                    raise Unreadable(f"views.tcl gave no LEF list: {result.stderr.strip()}")
+                lefs += [lef for lef in result.stdout.split() if lef not in lefs]
         views = Views(lefs)
         rows = entry_rows(arguments.entry)
         say(f"entry.tcl: {len(rows)} rows, {sum(len(row) for row in rows)} cells")
