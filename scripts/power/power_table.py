@@ -39,10 +39,13 @@ TOP_LEVEL_GROUPS = [
     (r"clkbuf_", "clock tree buffers"),
     (r"(rebuffer|fanout|load_slew|max_cap)\d+$", "repair buffers"),
     (r"hold\d+$", "hold buffers"),
+    (r"hold_split_", "hold buffers"),
     (r"(input|output)\d+$", "port buffers"),
     (r"remap\d+$", "remap logic"),
     (r"_\d+_$", "synthesized logic"),
     (r"scan_lockup_", "scan lockup"),
+    (r"scan_enable_tree_", "scan enable tree"),
+    (r"spare_", "spare cells"),
     (r"FILLER_", "fill"),
     (r"ANTENNA_", "antenna diodes"),
 ]
