@@ -19,6 +19,9 @@ project's sources and records. Findings H1 and H2 come from a reading of the
 plan of release 2.1, which adds a 144 MHz grade on one new layout, with the
 sign-off's rules and release 2.0's records. Findings H3 to H7 come from a
 reading of the plan that follows release 2.1's timing trial at 144 MHz.
+Findings J1 to J4 come from a reading of the plan of release 2.2, the
+long-delay derivative pce_long, with release 2.1's runs and the sign-off's
+rules.
 
 .. list-table::
    :header-rows: 1
@@ -642,3 +645,65 @@ reading of the plan that follows release 2.1's timing trial at 144 MHz.
        the grade as a parameter (runs gradechk_sw120, gradechk_sw144 and
        gradechk_clock_120/144 on release 2.0's layout), and on release 2.1's
        layout 4 of 4 at each grade (runs switching_7 and switching_7f).
+   * - J1
+     - high
+     - The configuration run writes 0xFFFFFE00 to the WIDE bank's DELAY and
+       reads it back. pce's nine-bit field reads 0, pce_long's ten-bit field
+       0x200. The limits run's clamp writes 511 before 490 quiet frames, so
+       pce runs at 480 and pce_long at 511, and its packets differ. A
+       comparison that allows only the ID words fails, and no run of
+       pce_long reaches its own clamp at 960.
+     - pce_long's runs are written by the model with the ten-bit field. Its
+       clamp writes 1023 and 961, each after at least 970 quiet frames. The
+       comparison names the read-backs and the clamp as the only other
+       differences.
+     - ``make long-compare`` (run vec_compare_2_2): every word of the twelve
+       runs and four clock gate runs equal to pce's but the ID words, the
+       DELAY read-backs that gain bit 9 (the configuration run's 0x200 and
+       46 read-backs of 0x227 in reset_handshake, which this finding had
+       not listed) and the limits run's clamp; a planted word fails it (run
+       vec_compare_fault_2_2). The limits run passes on the RTL and both
+       netlists (runs long_bench_2_2, signoff_long_1).
+   * - J2
+     - high
+     - An extra bench counts for coverage and mutants but is not judged at a
+       release, and the design check allows twelve runs. D above 480, the
+       clamp and the 960-frame refill would never be judged at pce_long's
+       release.
+     - pce_long's sequences are appended to three of its twelve runs, as
+       releases 1.4 and 2.0 did. Bench and gate-level times are recorded
+       before layout. The switching run stays pce's.
+     - The appended steps in resets_core, resets_fabric and config (D 481
+       and 960, DELAY 0, refills, switches to PREC), passing at the bench,
+       gate-level and release items (runs vec_long_2_2, signoff_long_1,
+       release_long_2_2). Times before layout: 11.49 ms simulated, 56 to
+       69 s of runs against the bench rule's 40 s, 424 s at gate level on
+       the synthesized netlist (run vec_gates_long_2_2).
+   * - J3
+     - high
+     - A first-edge capture of the 1024x64 needs 7.41 x 1.05 + 0.31 + 0.25 =
+       8.34 ns against 8.333 ns, so it fails in silicon at 120 MHz. A wrapper
+       that shows the word at the SRAM's own access time (7.27 to 7.41 ns)
+       gives the right word at 8.333 ns, the multicycle hides the path from
+       timing, and an early capture with its assertion taken out passes
+       every run.
+     - The wrapper shows no valid word until 8.4 ns after the read edge, and
+       holds the old word for 2.5 ns, under the fast corner's least
+       clock-to-output. The delay line's three planted faults stand in
+       pce_long's configuration and each fails at 8.333 ns.
+     - The faults check of pce_long's configuration: delay_read_early,
+       delay_read_early_unchecked and delay_read_after_write each fail the
+       bench at 8.333 ns (runs long_faults_2_2, signoff_long_1).
+   * - J4
+     - medium
+     - The sign-off's power check books all six SRAMs at about 0.5 mW in
+       WIDE, a tenth of what their Liberty energies give at the frame rate,
+       so a goal of 33.6 mW (32.0 plus 1.6 mW from the Liberty) would let
+       about 1.4 mW of growth elsewhere pass unseen.
+     - The goal is 32.2 mW: 32.0 plus the SRAMs' increase as the check counts
+       them. The larger clock tree's cost is measured at the trial placement
+       and recovered there, not added.
+     - The clock tree built for 120 MHz at the trial (runs trial_2_2b and
+       trial_2_2c, ``runs/floorplan_2_2.rst``) and pce_long's power by class
+       against pce's at 120 MHz in ``runs/release_2_2.rst`` (runs
+       signoff_long_1 and signoff_9).
