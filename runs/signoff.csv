@@ -49,3 +49,20 @@ pce_fast,setup_slack_ns,0.656188
 pce_fast,synth_cells,33568
 pce_fast,timed_endpoints,88843
 pce_fast,wire_length_um,2.50521e+06
+pce_long,bench_cycles,19865
+pce_long,bench_prec_frame_cycles,40
+pce_long,bench_wide_frame_cycles,12
+pce_long,cell_area_um2,912703
+pce_long,core_area_um2,3.3752e+06
+pce_long,die_area_um2,3.45913e+06
+pce_long,excepted_endpoints,1230
+pce_long,exceptions,48
+pce_long,hold_slack_ns,0.072833
+pce_long,max_delays_ns,70.54
+pce_long,multicycles,3
+pce_long,period_ns,8.333
+pce_long,power_mw,31.8606
+pce_long,setup_slack_ns,1.17851
+pce_long,synth_cells,33567
+pce_long,timed_endpoints,89379
+pce_long,wire_length_um,2.54993e+06
