@@ -418,7 +418,7 @@ signoff: $(PCE_BUILD)/final/pce.gds $(PCE_BUILD)/final/pce_power.toml
 # pce_long's layout and sign-off from a clean clone, in one target
 .PHONY: signoff-long
 signoff-long:
-	$(MAKE) signoff PCE_VARIANT=long
+	$(MAKE) signoff PCE_VARIANT=long PCE_WIDE_PERIOD=8.333
 
 # Proof of the spacing count's next state in the capture unit, from every present count.
 # PROOF_FAULT=1 proves a copy with tests/spacing/bad_count.patch applied, on which the proof must fail.

@@ -7,7 +7,7 @@ name = "pce_long-prec-power"
 
 [power]
 mode = "PREC"
-workload = "test=workload_prec,vectors=tests/cases/long"
+workload = "test=workload_prec,vectors=long"
 
 # 65% of release 1.1's 25.96 mW on this run (power_prec_1_1)
 [[goal]]
