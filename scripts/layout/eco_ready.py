@@ -4,6 +4,7 @@
 import argparse
 import json
 import math
+import os
 import re
 import subprocess
 import sys
@@ -894,7 +895,8 @@ def write_record(arguments, layout, clusters, cluster_domains, reaches, tracks, 
         f"The layout holds {cells} spare cells in {len(clusters)} clusters. Places are the lower left corners "
         f"of each cluster's box, in um. Release 1.4's figures come from its records (runs eco_ready_1 and "
         f"change_1).\n")
-    parts.append(".. image:: ../doc/pce_spares.png\n   :width: 600\n   :alt: spare clusters over the die\n")
+    image = os.path.relpath(Path(arguments.picture).resolve(), Path(arguments.out).resolve().parent)
+    parts.append(f".. image:: {image}\n   :width: 600\n   :alt: spare clusters over the die\n")
     parts.append(
         "In the picture the clusters whose spare flops are on the core tree are blue, those on the fabric tree "
         "orange, and those with a flop on each tree white. The SRAMs are green, the core dark grey and the clock "
