@@ -172,7 +172,7 @@ pce_long's netlist (``make synth PCE_VARIANT=long``: 33,557 cells,
 route stage's global routes and repairs, followed by ``make grade-timing``,
 ``make stage-power``, ``make mouth-margin``, ``make congestion-map`` and
 ``make placed-picture`` with ``PCE_VARIANT=long``, and the chooser's pick
-and capacity on the global-route DEF. trial_2_2f is commit 67b675c with
+and capacity on the global-route DEF. trial_2_2f is commit 6c777fc with
 pce_long's RTL, design file and sign-off configuration. trial_2_2c was run
 stage by stage from trial_2_2b's placement, and trial_2_2d is the same
 settings through make from the floorplan on: its global-route DEF equals
@@ -545,8 +545,8 @@ pce's layout
 pce's final DEF and GDS keep release 2.1's hashes (``runs/release_2_1.sha256``)
 with this work's flow: ``make final`` in ``build/pce`` on eight threads
 (run pce_hash_2_2a with the variant's hooks, run pce_hash_2_2b with the
-spare names and the tree setting, run pce_hash_2_2c at commit 67b675c, and
-run pce_hash_2_2d at commit 64ebc38, the last change of the flow's files).
+spare names and the tree setting, run pce_hash_2_2c at commit 6c777fc, and
+run pce_hash_2_2d at commit 1174a1f, the last change of the flow's files).
 
 What was not checked
 --------------------

@@ -178,7 +178,7 @@ fails in WIDE, as at pce's 144 MHz grade.
 pce_long's own runs
 -------------------
 
-The model's vectors for pce_long (commit 287d3e0 of the model's work, with
+The model's vectors for pce_long (commit ce509f9 of the model's work, with
 the comparison that follows it) were applied to a scratch copy of this tree
 and judged by the sign-off there. No RTL change was needed.
 
