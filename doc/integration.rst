@@ -554,9 +554,10 @@ frames in three 1024x64 SRAMs. Its top module is pce, and its ports,
 packets, clocks, modes, constraints and port budgets are those of pce at the
 120 MHz grade, so the chip connects and constrains it as it does pce. The
 outline, pins and SRAM places below come from pce_long's committed floorplan
-and its trial placement through global routing (run trial_2_2f). No final
-layout of pce_long has been made yet, so its timing, power and sign-off
-figures here are goals, and its release record will give the results.
+and its trial placement through global routing (run trial_2_2f). The
+release record of 2.2 gives the final layout's timing, power and sign-off
+figures (run signoff_long_1): setup +1.179 ns, hold +0.073 ns and WIDE
+power 31.861 mW at the typical corner.
 
 These items differ for a chip team:
 
@@ -671,9 +672,10 @@ netlist with scan, the parasitics of the three corners, the standalone
 constraints of WIDE, PREC, SHIFT and CAPTURE at every corner, the Liberty
 timing views, the pin order, the eight scan chains, the hand-off's timing
 and the manifest. The readiness report for metal-only changes, which counts the
-usable spares, is made on the same final layout. The release record will
-compare pce_long with pce at 120 MHz in setup and hold in every mode, the
-clock tree, power by class, IR drop, cells, area, utilization and spares.
+usable spares, is made on the same final layout (run eco_ready_long). The
+release record of 2.2 compares pce_long with pce at 120 MHz in setup and
+hold in every mode, the clock tree, power by class, IR drop, cells, area,
+utilization and spares.
 
 Hand-off
 --------

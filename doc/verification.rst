@@ -727,8 +727,9 @@ steps need at least one refill and 1.5 periods of about four times D in
 each of four settings, so no choice of runs brings the sum under 40 s. The
 choice only balances the parallel runs.
 
-The mutant check has not been run with the own steps. The gate-level runs
-on the final netlist and pce_long's switching record wait for its layout.
+With the own steps, the sign-off's mutant check catches 28 of 30 and 18 of
+20, with pce's survivors, and the gate-level runs pass on the synthesized
+and the final netlist (run signoff_long_1).
 
 SRAM reads
 ----------
@@ -1157,10 +1158,11 @@ with ``signoff/pce_long_power.toml``, and runs the own checks (into
 ``make switching-record PCE_VARIANT=long`` takes the switching run from
 pce_long's vectors with ``design_long.json`` and writes a record of its own,
 with its runs and logs in ``build/switching/long``. Its hand-off folder is
-``build/pce_long/handoff/120``. ``signoff/pce_long_power.toml`` holds no
-feed points until pce_long's final layout writes them, so the sign-off's
-rebuilt and IR items fail until then. None of these checks has run on
-pce_long yet.
+``build/pce_long/handoff/120``. ``signoff/pce_long_power.toml`` holds the
+feed points that pce_long's final layout writes. Release 2.2's record gives
+the results of each check on pce_long's layout (runs signoff_long_1,
+own_long_1, clock_long_1, switching_long_1, drive_long_1 and
+handoff_long_1).
 
 Revision check
 --------------
