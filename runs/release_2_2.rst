@@ -277,6 +277,18 @@ From 0f30392 to the release commit only records, documents and the
 readiness report's picture path changed; no input of pce_long's layout or
 sign-off.
 
+Closure and mutants
+-------------------
+
+The route stage's own scripted repair (``flow/pce/eco.tcl``) ran as in
+release 2.1, and the sign-off then found no setup, hold, slew or
+capacitance violation at any corner, so no further change of the routed
+layout was needed. The mutant check's survivors are pce's: the two clock
+entry mutants of the whole draw (24 and 31) and the two control mutants
+that release 2.1 lists as ``mutants-control`` (the divider's count and
+request_return never reset, numbered 105 and 111 in pce_long's draw and 104
+and 110 in pce's). No new survivor came with pce_long's RTL or runs.
+
 What failed or went unchecked
 -----------------------------
 
