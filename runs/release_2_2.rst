@@ -252,7 +252,9 @@ Release 2.1 unchanged
   clock-switch check at both grades (runs signoff_9 and signoff_9f). No input
   of pce's layout or sign-off changed after it but the export of the part
   variable and the GDS merge's list of SRAMs, which pce's build does not
-  read.
+  read. ``make signoff`` in a clean clone of bb38819 built the same DEF and
+  GDS and gave SIGNOFF PASS pce (30 passed) and pce_fast (31 passed), with the own checks and the clock-switch check passing at both grades (runs signoff_10 and
+  signoff_10f).
 - pce's netlist is byte-identical before and after pce_long's RTL, and its
   mutant draw and verdicts are the same (runs synth_pce_2_2,
   mutants_base_2_2, mutants_pce_2_2).
