@@ -1238,9 +1238,18 @@ side east-west, because the chip has reserved that area for the block. The
 core lies 10.56 um inside the die on the west and east and 11.34 um on the south
 and north, which puts its corner on the tracks and gives 336 rows of 4274
 sites. The die and the core must match these sizes to the database unit.
-Utilization (standard cells and macros over the core) is reported at the
-floorplan and has no target. It was 52.0% at the floorplan of run signoff_3,
-and with the spare cells it is 53.04% (run spares_d).
+
+Utilization at the floorplan counts standard cells, spare cells and SRAMs
+over the core. Its target is 52% in both parts, and a figure 0.25 points or
+more from it is a miss (52.50%, for example). The window is 0.5 points wide,
+more than the 0.27 to 0.31 points that one row more or less moves a 1.6:1
+die, so a die on the grid can always meet it. pce starts at 54.66% (run
+pce_trial_2_2). Release 2.1's cells, spares and SRAMs cover 1.424 mm2, and
+a 52% die for them would measure about 2.81 mm2 at 1.6:1, outside the die
+area goal of 2.66 to 2.70 mm2, which was derived from an earlier netlist.
+The die therefore keeps release 1.1's outline, and the miss is listed as
+open.
+
 pce_long has an outline and SRAM places of its own (Outline of pce_long,
 Arrangement of pce_long).
 Data flows west to east.

@@ -14,11 +14,16 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 DIE_WIDTH = 2072.64
 DIE_HEIGHT = 1292.76
 DIE_AREA_GOAL = None
+UTILIZATION = 0.52
+UTILIZATION_SPREAD = 0.0025
+PENDING_KEY = "pce-outline"
+PENDING_FILE = os.path.join(ROOT, "signoff", "pending")
 CORE_MARGIN_X = 10.56
 CORE_MARGIN_Y = 11.34
 WEST_BAND = 150.0
 CHANNELS = {("u_delay0", "u_delay1"): 150.0, ("u_queue0", "u_queue1"): 120.0}
 LONG_TARGETS = {"DIE_WIDTH": 2352.48, "DIE_HEIGHT": 1470.42, "DIE_AREA_GOAL": (3.36e6, 3.46e6),
+                "PENDING_KEY": "long-outline",
                 "CHANNELS": {("u_delay0", "u_delay1"): 150.0, ("u_queue0", "u_queue1"): 150.0}}
 ASPECT = 1.6
 ASPECT_SPREAD = 0.01
@@ -197,15 +202,49 @@ def check_outline(layout, notes=None):
     if core != want:
         faults.append("rows span %s, not %s (database units)" % (core, want))
 
-    # report utilization without judging it
-    x0, y0, x1, y1 = layout.core()
-    area = sum(c["width"] * c["height"] for c in layout.cells.values() if c["width"])
-    if notes is not None:
-        notes.append("utilization at the floorplan %.2f%%" % (100 * area / ((x1 - x0) * (y1 - y0))))
     missing = [m for m, c in layout.cells.items() if not c["width"]]
     if missing:
         faults.append("%d cells of unknown size, such as %s" % (len(missing), missing[0]))
     return faults
+
+
+def check_utilization(layout, notes=None, opened=None):
+    """Standard cells, spare cells and SRAMs over the core, against the target. Where the part's pending row
+    lists the miss, opened is a list, which takes the miss in place of the faults."""
+    if not layout.rows:
+        return ["the floorplan has no rows"]
+    x0, y0, x1, y1 = layout.core()
+    core = (x1 - x0) * (y1 - y0)
+    areas = {"cells": 0.0, "spares": 0.0, "srams": 0.0}
+    for name, cell in layout.cells.items():
+        if cell["master"].startswith("RM_IHPSG13_"):
+            kind = "srams"
+        elif SPARE_PATTERN.match(name):
+            kind = "spares"
+        else:
+            kind = "cells"
+        areas[kind] += cell["width"] * cell["height"]
+    utilization = sum(areas.values()) / core
+    if notes is not None:
+        notes.append("utilization at the floorplan %.2f%%: %s um2 of standard cells, %s of spares and %s of SRAMs "
+                     "over a %s um2 core" % (100 * utilization, *("{:,.0f}".format(areas[k]) for k in areas),
+                                             "{:,.0f}".format(core)))
+    if abs(utilization - UTILIZATION) < UTILIZATION_SPREAD:
+        return [] if opened is None else ["pending row %s stands, but utilization meets the target" % PENDING_KEY]
+    miss = ("utilization %.2f%% misses the target of %.0f%% by %+.2f points (the tolerance is %.2f)"
+            % (100 * utilization, 100 * UTILIZATION, 100 * (utilization - UTILIZATION), 100 * UTILIZATION_SPREAD))
+    if opened is None:
+        return [miss]
+    opened.append(miss)
+    return []
+
+
+def pending_keys(path):
+    keys = set()
+    for line in open(path):
+        if line.strip() and not line.lstrip().startswith("#"):
+            keys.add(line.split()[0])
+    return keys
 
 
 def check_macros(layout, values, legal=True):
@@ -594,10 +633,11 @@ def clock_tree(layout, net_of, drivers, inst):
     return "unknown"
 
 
-def run_checks(stage_def, floorplan_def, values, notes, legal):
+def run_checks(stage_def, floorplan_def, values, notes, legal, opened=None):
     results = {
         "settings": check_settings(values),
         "outline": check_outline(floorplan_def, notes),
+        "utilization": check_utilization(floorplan_def, notes, opened),
         "macros": check_macros(stage_def, values, legal),
         "fixed cells": check_fixed(stage_def, values, notes),
         "west band": check_band(stage_def),
@@ -694,16 +734,37 @@ def self_test(stage_def, floorplan_def, values):
 
     bad = dict(values, die_height="%.2f" % (DIE_HEIGHT + ROW_HEIGHT))
     spoiled("a setting off the target", check_settings, bad)
+
+    # plant one block of cells over the core, on the target and off it
+    x0, y0, x1, y1 = floorplan_def.core()
+    for share, fails in ((0.5250, True), (0.5150, True), (UTILIZATION, False)):
+        model = copy.copy(floorplan_def)
+        model.cells = {"planted_block": dict(master="planted", width=x1 - x0, height=share * (y1 - y0),
+                                             status="PLACED", x=x0, y=y0, orient="N")}
+        if bool(check_utilization(model)) != fails:
+            missed.append("utilization of %.2f%% (it was %s)" % (100 * share, "passed" if fails else "refused"))
     return missed
 
 
+USAGE = """
+Utilization at the floorplan is judged against its target. A miss fails the check unless the pending
+file holds the part's row (pce-outline for pce, long-outline for pce_long), and a row fails it when the
+part meets the target. To see a miss fail, point the check at a file without the row:
+
+    python3 scripts/check_floorplan.py --stage scan --pending /dev/null
+"""
+
+
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description=__doc__, epilog=USAGE,
+                                     formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--build", help="the build folder, build/pce or build/pce_long by default")
     parser.add_argument("--stage", default="place", help="stage whose DEF is checked")
     parser.add_argument("--self-test", action="store_true", help="also plant faults and require each to be found")
     parser.add_argument("--variant", default=os.environ.get("PCE_VARIANT", ""), choices=("", "long"),
                         help="the design's variant, pce when empty")
+    parser.add_argument("--pending", default=PENDING_FILE,
+                        help="the list of open items, signoff/pending by default")
     args = parser.parse_args()
     if args.variant == "long":
         globals().update(LONG_TARGETS)
@@ -713,7 +774,7 @@ def main():
     values = settings(args.variant)
     sizes = lef_sizes()
     paths = {name: os.path.join(args.build, name, "pce.def") for name in ("floorplan", args.stage)}
-    for path in paths.values():
+    for path in list(paths.values()) + [args.pending]:
         if not os.path.exists(path):
             print("check_floorplan: FAIL, %s is missing" % path)
             return 1
@@ -726,14 +787,21 @@ def main():
     legal = args.stage not in ("floorplan", "scan")
     if not legal:
         notes.append("keep-outs are judged once the cells stand in legal rows, not on stage %s" % args.stage)
-    results = run_checks(stage_def, floorplan_def, values, notes, legal)
+
+    # leave a utilization miss open where the part's pending row lists it
+    opened = [] if PENDING_KEY in pending_keys(args.pending) else None
+    results = run_checks(stage_def, floorplan_def, values, notes, legal, opened)
     for note in notes:
         print("check_floorplan: " + note)
     for name, faults in results.items():
-        print("check_floorplan: %-12s %s" % (name, "pass" if not faults else "FAIL, %d faults" % len(faults)))
+        if name == "utilization" and opened:
+            print("check_floorplan: %-12s open, pending row %s" % (name, PENDING_KEY))
+            faults = opened
+        else:
+            print("check_floorplan: %-12s %s" % (name, "pass" if not faults else "FAIL, %d faults" % len(faults)))
+            failed += bool(faults)
         for fault in faults[:20]:
             print("    " + fault)
-        failed += bool(faults)
     if args.self_test:
         missed = self_test(stage_def, floorplan_def, values)
         for name in missed:
