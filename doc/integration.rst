@@ -100,14 +100,16 @@ at any time:
    reset, and results resume with the first full period after the delay
    line has filled; no packet already formed is lost.
 
-Both core clocks must run while mode_prec changes, since each gate closes
-on its own clock. A reset of both domains brings the core back to clk_wide
-through the same handshake, and closes the PREC gate even while clk_prec is
-stopped low. test_mode and scan_en are static in use; change test_mode only
-while scan_clk is held low and the running source clock is low, with
-scan_clk stopped for half its period before a change to 0 and started no
-sooner than 4.17 ns after a change to 1, so that neither tree sees a short
-phase. The switching run records 20 switches under load (pce
+Both core clocks must run while mode_prec changes, since each gate closes on
+its own clock, except while both resets are low, when mode_prec may change
+with clk_prec stopped low. At other times the source clock that the core
+does not use may stop low. A reset of both domains brings the core back to
+clk_wide through the same handshake, and closes the PREC gate even while
+clk_prec is stopped low. test_mode and scan_en are static in use; change
+test_mode only while scan_clk is held low and the running source clock is
+low, with scan_clk stopped for half its period before a change to 0 and
+started no sooner than 4.17 ns after a change to 1, so that neither tree
+sees a short phase. The switching run records 20 switches under load (pce
 verification, Switching record).
 
 Resets
@@ -116,13 +118,14 @@ Resets
 rst_core_n and rst_fab_n are asynchronous and active low; each is released
 through a two-flop synchronizer in its own domain. Hold each low for at
 least 400 ns with all clocks running, long enough for every clock, pipeline
-and handshake that it clears (pce specification, Resets and holds). A
-reset of one domain alone leaves the other running: a core reset lets the
-result link finish a packet with zero words and an aborted trailer, and a
-fabric reset cuts a packet on the link, so the fabric's bridge must share
-rst_fab_n and discard a partial packet. No port accepts a transfer while
-the logic behind it is in reset. In SHIFT and CAPTURE the pins drive the
-resets directly, timed on scan_clk.
+and handshake that it clears (pce specification, Resets and holds). At
+power-up, hold both resets low together for at least 400 ns with all clocks
+running. A reset of one domain alone leaves the other running: a core reset
+lets the result link finish a packet with zero words and an aborted trailer,
+and a fabric reset cuts a packet on the link, so the fabric's bridge must
+share rst_fab_n and discard a partial packet. No port accepts a transfer
+while the logic behind it is in reset. In SHIFT and CAPTURE the pins drive
+the resets directly, timed on scan_clk.
 
 Port timing by mode
 -------------------

@@ -247,7 +247,8 @@ frame that arrives earlier than that after the last accepted frame is dropped:
 it is neither filtered nor measured, and the result packet of the period in
 which the next accepted frame falls carries the spacing flag. Frames are
 ignored during a core reset, while the core clock is being switched, and in
-the first two core cycles after the core reset is released.
+the first two core cycles after the core reset is released. The first frame
+after that is accepted, since a core reset leaves no last accepted frame.
 
 When a frame with flag k set is taken at a rising edge, ``smp_range[k]`` is 1
 after the next rising edge, so the front end samples it at the second edge
@@ -327,7 +328,8 @@ Result packet
      - header
    * - 1
      - 31:24
-     - overrange flags seen in the period, bit 24 + k for channel k
+     - overrange flags of the period's measured samples, bit 24 + k for
+       channel k
    * - 1
      - 23:21
      - 0
@@ -385,13 +387,17 @@ half to even, before it is added. The table value for sample n of a period
 length. Table word k holds ``round_half_even(32768 * sin(2 pi k / 512))`` in
 bits 31:16 and the cosine likewise in bits 15:0, each clipped to 32767, as the
 host writes them (Sine table, below). The reference length is the length of
-the previous period if that period was reported, and NOMINAL otherwise.
+the previous period if that period was reported, and NOMINAL otherwise. A
+reported period whose packet is lost counts as reported, here and for the
+discontinuity flag.
 
 The sequence number counts every period that is reported or lost, from 0 after
 a core reset, and wraps at 65536. A packet is lost when the queue cannot take
 it whole at the moment its period closes, or when a reset of either domain
 stops it from entering the queue. The host sees a loss as a gap in the
-sequence numbers, and word 2 counts them.
+sequence numbers, and word 2 counts them. Results still in the queue when
+rst_fab_n falls are discarded without being counted, so they show only as a
+gap.
 
 Read response
 ~~~~~~~~~~~~~
@@ -435,7 +441,8 @@ first word of each packet is a command.
      - start address
 
 A write packet carries data words after the command. Each data word is written
-to the next address, starting at the start address, until pkt_rx_last. A read
+to the next address, starting at the start address, until pkt_rx_last.
+Addresses of a write or a read wrap from 0xFFFF to 0x0000. A read
 packet is the command alone. Words that follow a read command, or any command
 with another operation, are accepted and ignored up to pkt_rx_last. Each write
 word and each read takes effect in the order received. pkt_rx_ready is 0 while
@@ -484,8 +491,11 @@ with the active bank of the running mode. The active copies can be read at
      - STATUS
      - read
      -
-     - bit 0 running mode (1 PREC), bit 1 delay line filled since the last
-       restart, bit 2 a period is in progress
+     - bit 0 running mode (1 PREC). Bit 1, delay line filled, is 1 once D
+       frames have been accepted since the last restart or core reset,
+       whatever RUN. Bit 2, a period is in progress, is 1 from the
+       (D + 1)-th frame accepted after a restart. Bit 0 can show the new mode
+       for two core cycles before the switch's restart clears bits 1 and 2.
    * - 0x0004
      - RANGE_HOLD
      - read, write
@@ -651,7 +661,9 @@ x is the 18-bit sample and y a 24-bit two's complement value with 6 fraction
 bits, clipped to the range −2^23 to 2^23 − 1. The filter state is 0 after each
 restart. The detector is armed while y[n] < 64 * HYST_LOW and sees a crossing
 at the first sample n with y[n] ≥ 64 * HYST_HIGH while armed. Every crossing
-disarms it.
+disarms it. Sample n is tested against the armed state that the samples
+before it left, and a sample that crosses does not arm the detector, even
+below 64 * HYST_LOW.
 
 The accepted frames are delayed by D frames before they are measured. A
 crossing seen at filtered sample f starts a period with raw sample f + 1 − D,
@@ -736,7 +748,8 @@ Resets
 Both resets assert asynchronously and are released through a two-flop
 synchronizer in their own domain. Each must be held low for at least 400 ns
 with all clocks running, which covers the synchronizers, the handshake between
-the domains and a clock switch in progress.
+the domains and a clock switch in progress. At power-up, hold both resets low
+together for at least 400 ns with all clocks running.
 
 .. list-table::
    :header-rows: 1
