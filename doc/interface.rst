@@ -416,8 +416,13 @@ fabric's bridge shares rst_fab_n and discards a partial packet.
 
 A core reset alone does not stop the link. A packet already on the link when
 the core enters reset is completed to the length stated in its header with
-words of 0, and its trailer has the aborted bit set. Packets in the queue that
-had not started are discarded.
+words of 0, and its trailer has the aborted bit set. Words that the packer
+drives from the sixth clk_fab edge after rst_core_n falls are 0 up to that
+trailer. Earlier words can still carry the packet's data, and a packet whose
+entry was whole in the queue can start at the fourth or fifth edge, since the
+fabric side sees the core reset through a synchronizer. It is completed in
+the same way. Packets in the queue that had not started by then are
+discarded.
 
 Configuration link
 ------------------
