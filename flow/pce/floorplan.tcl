@@ -68,6 +68,17 @@ create_blockage -region [list [expr {[um [$corner xMax]] + $macro_halo}] [expr {
   [expr {[um [$corner xMax]] + $macro_halo + $corner_half_east}] [expr {[um [$corner yMin]] + $corner_half_y}]] \
   -max_density $mouth_density
 
+# Treat the south-west corner of each SRAM in west_corner_srams the same way, mirrored, where routes pass
+# north along its west edge and turn round the corner.
+foreach pattern $west_corner_srams {
+  set corner [[macro_named $pattern] getBBox]
+  create_blockage -region [list [expr {[um [$corner xMin]] - $macro_halo}] \
+    [expr {[um [$corner yMin]] - $corner_keepout_south}] [expr {[um [$corner xMin]] + $corner_keepout_west}] [um [$corner yMin]]]
+  create_blockage -region [list [expr {[um [$corner xMin]] - $macro_halo - $corner_half_east}] \
+    [expr {[um [$corner yMin]] - $corner_half_y}] [expr {[um [$corner xMin]] - $macro_halo}] \
+    [expr {[um [$corner yMin]] + $corner_half_y}]] -max_density $mouth_density
+}
+
 # Hold cells to half density at the mouth of the channel above u_delay1, round its north-west corner.
 # The capture band's routes into the channel and the delay read flops' routes out of it cross there on
 # Metal2, and with the gated netlist they ended two tracks over Metal2's pin-access share. The east mouth,

@@ -51,6 +51,8 @@ set south_pin_window 200.0
 set west_band_members {u_capture.* u_range.*}
 # SRAMs whose north edge has a channel mouth at each corner, held to half density as above
 set mouth_srams {u_delay1.*}
+# SRAMs whose south-west corner is cleared and held to half density, mirroring u_delay1's south-east one
+set west_corner_srams {}
 # channels between SRAMs stacked in a column, as lower and upper SRAM, whose mouths the margin check reads
 set sram_channels {delay {u_delay1.* u_delay0.*} queue {u_queue1.* u_queue0.*} delay2 {u_delay2.* u_delay1.*}}
 

@@ -8,6 +8,10 @@ set die_height 1470.42
 # The queue's channel is as wide as the delay line's, with the same half density at its mouths.
 set macro_channel 150.0
 set mouth_srams {u_delay1.* u_queue1.*}
+# Clear the rows under u_queue1's south-west corner and hold cells to half density west of it, as under
+# u_delay1's south-east corner. The lanes' and the retire unit's routes pass north along its west edge, and
+# the Metal2 edge at the corner of its halo overflowed by a track at the first global route otherwise.
+set west_corner_srams {u_queue1.*}
 
 # pins, in release 2.1's order on each edge, spread over the taller west and east edges; the south pins
 # keep their places in the window between u_delay2 and u_sine, which stays where it is
