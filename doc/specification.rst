@@ -954,8 +954,8 @@ discards the rest of the packet up to pkt_rx_last.
 
 The configuration unit keeps the common registers and two banks of per-mode
 registers, each with a shadow and an active copy. It drives the active bank
-of the running mode to the core units, with DELAY, MIN_PERIOD and MAX_PERIOD
-already limited as the interface states (pce interface, Registers). It strobes ``restart`` for
+of the running mode to the core units, with DELAY, NOMINAL, MIN_PERIOD and
+MAX_PERIOD already limited as the interface states (pce interface, Registers). It strobes ``restart`` for
 a change of core_mode_prec, a COMMIT of the running bank and a write of RUN
 from 0 to 1. For a read it asks for the queue's write port, then writes the
 header, the data words and the trailer, reading the sine table through the

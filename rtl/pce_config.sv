@@ -140,6 +140,7 @@ module pce_config
   logic [LENGTH_BITS-1:0] running_max_period;
   logic [LENGTH_BITS-1:0] min_floor;
   logic [DELAY_BITS-1:0]  delay_limited;
+  logic [LENGTH_BITS-1:0] nominal_limited;
   logic [LENGTH_BITS-1:0] min_limited;
   logic [LENGTH_BITS-1:0] max_limited;
 
@@ -472,6 +473,11 @@ module pce_config
     end else begin
       delay_limited = running_delay;
     end
+    if (running_nominal == '0) begin
+      nominal_limited = LENGTH_BITS'(1);
+    end else begin
+      nominal_limited = running_nominal;
+    end
     if (running_min_period < min_floor) begin
       min_limited = min_floor;
     end else begin
@@ -551,11 +557,11 @@ module pce_config
   );
 
   running_period_open : assert property (@(posedge clk)
-    {running_nominal, min_limited, max_limited}
+    {nominal_limited, min_limited, max_limited}
       != {cfg_nominal, cfg_min_period, cfg_max_period} |-> running_enable);
 
   always_ff @(posedge running_period_clk) begin
-    cfg_nominal <= running_nominal;
+    cfg_nominal <= nominal_limited;
     cfg_min_period <= min_limited;
     cfg_max_period <= max_limited;
   end
