@@ -1519,7 +1519,10 @@ gate an assertion states that the gate is open whenever the register's next
 value differs from its present one, and it runs in every testbench run.
 Registers at the end of a two-cycle SRAM read are the exception, because
 their next value differs for a cycle before they may load. A capture
-assertion stands in for the rule there (Delay line).
+assertion stands in for the rule there (Delay line). The queue's read data
+has one as well, because neither it nor the SRAM's port B output is reset:
+at the end of each cycle in which ``fetching`` is 1 it must take the SRAM's
+output.
 
 The bank gates also open while the core reset is asserted. The banks keep
 their asynchronous reset, but a simulation that starts with the reset already
