@@ -1514,15 +1514,19 @@ register keeps that condition in its own code too. A register that loaded
 every cycle in 1.1 is gated on a registered strobe that the unit already
 uses: the SRAM read flops on the strobe that follows the read, because the
 SRAMs hold their output from one read to the next and a write leaves it
-alone. No control signal was added that only power depends on. Beside each
-gate an assertion states that the gate is open whenever the register's next
-value differs from its present one, and it runs in every testbench run.
-Registers at the end of a two-cycle SRAM read are the exception, because
-their next value differs for a cycle before they may load. A capture
-assertion stands in for the rule there (Delay line). The queue's read data
-has one as well, because neither it nor the SRAM's port B output is reset:
-at the end of each cycle in which ``fetching`` is 1 it must take the SRAM's
-output.
+alone. No control signal was added that only power depends on. A register
+group forms its next value in a signal of its own, by its whole update rule,
+and loads that signal. Beside each gate an assertion states that the enable
+that the gate receives is 1 whenever that next value differs from the present
+one, and it runs in every testbench run. Where one strobe serves several
+gates, each gate is checked against its own registers. Registers at the end
+of a two-cycle SRAM read are the exception, because their next value differs
+for a cycle before they may load. A capture assertion stands in for the rule
+there (Delay line). The queue's read data has one as well, because neither it
+nor the SRAM's port B output is reset: at the end of each cycle in which
+``fetching`` is 1 it must take the SRAM's output. The phase unit's step
+sums have no reset either and are checked against their inputs instead
+(Phase and sine).
 
 The bank gates also open while the core reset is asserted. The banks keep
 their asynchronous reset, but a simulation that starts with the reset already

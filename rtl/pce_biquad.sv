@@ -53,6 +53,24 @@ module pce_biquad
   logic                               input_state_clk;
   logic                               output_state_clk;
 
+  // next values
+  logic signed [SAMPLE_BITS-1:0]      x0_next;
+  logic signed [SAMPLE_BITS-1:0]      x1_next;
+  logic signed [SAMPLE_BITS-1:0]      x2_next;
+  logic signed [23:0]                 y1_next;
+  logic signed [23:0]                 y2_next;
+  logic signed [18:0]                 operand_coefficient_next;
+  logic signed [23:0]                 operand_data_next;
+  logic [ACCUMULATOR_BITS-1:0]        accumulator_sum_next;
+  logic [ACCUMULATOR_BITS-1:0]        accumulator_carry_next;
+  logic [HALF_BITS:0]                 resolved_low_next;
+  logic [HALF_BITS-1:0]               resolved_high_next;
+
+  // gate enables
+  logic                               sample_gate_enable;
+  logic                               input_state_gate_enable;
+  logic                               output_state_gate_enable;
+
   // flag each cycle of a sample
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -65,21 +83,28 @@ module pce_biquad
   end
 
   // hold the new sample
+  always_comb begin
+    x0_next = x0;
+    if (sample_valid) begin
+      x0_next = sample;
+    end
+  end
+
+  assign sample_gate_enable = sample_valid;
+
   pce_clock_gate u_sample_gate (
     .clk(clk),
-    .enable(sample_valid),
+    .enable(sample_gate_enable),
     .test_enable(scan_en),
     .gated_clk(sample_clk)
   );
 
   always_ff @(posedge sample_clk) begin
-    if (sample_valid) begin
-      x0 <= sample;
-    end
+    x0 <= x0_next;
   end
 
   sample_gate_open : assert property (@(posedge clk)
-    sample_valid && sample != x0 |-> sample_valid);
+    x0_next != x0 |-> sample_gate_enable);
 
   // Feed the multiplier one term a cycle. The feedback coefficients enter
   // negated, so the accumulator only adds.
@@ -92,27 +117,34 @@ module pce_biquad
     .gated_clk(operand_clk)
   );
 
-  always_ff @(posedge operand_clk) begin
+  always_comb begin
+    operand_coefficient_next = operand_coefficient;
+    operand_data_next = operand_data;
     if (slot[1]) begin
-      operand_coefficient <= 19'(b0);
-      operand_data <= {x0, 6'd0};
+      operand_coefficient_next = 19'(b0);
+      operand_data_next = {x0, 6'd0};
     end else if (slot[2]) begin
-      operand_coefficient <= 19'(b1);
-      operand_data <= {x1, 6'd0};
+      operand_coefficient_next = 19'(b1);
+      operand_data_next = {x1, 6'd0};
     end else if (slot[3]) begin
-      operand_coefficient <= 19'(b2);
-      operand_data <= {x2, 6'd0};
+      operand_coefficient_next = 19'(b2);
+      operand_data_next = {x2, 6'd0};
     end else if (slot[4]) begin
-      operand_coefficient <= -19'(a1);
-      operand_data <= y1;
+      operand_coefficient_next = -19'(a1);
+      operand_data_next = y1;
     end else if (slot[5]) begin
-      operand_coefficient <= -19'(a2);
-      operand_data <= y2;
+      operand_coefficient_next = -19'(a2);
+      operand_data_next = y2;
     end
   end
 
+  always_ff @(posedge operand_clk) begin
+    operand_coefficient <= operand_coefficient_next;
+    operand_data <= operand_data_next;
+  end
+
   operand_gate_open : assert property (@(posedge clk)
-    slot[1] || slot[2] || slot[3] || slot[4] || slot[5] |-> operand_load);
+    {operand_coefficient_next, operand_data_next} != {operand_coefficient, operand_data} |-> operand_load);
 
   // Multiply on the free clock into a sum and a carry word, whose total is the
   // product. A clear in an operand load cycle also clears slot, so no slot bit
@@ -155,19 +187,25 @@ module pce_biquad
     .gated_clk(accumulator_clk)
   );
 
-  always_ff @(posedge accumulator_clk) begin
+  always_comb begin
+    accumulator_sum_next = accumulator_sum;
+    accumulator_carry_next = accumulator_carry;
     if (slot[2]) begin
-      accumulator_sum <= ACCUMULATOR_BITS'(1) << 15;
-      accumulator_carry <= '0;
+      accumulator_sum_next = ACCUMULATOR_BITS'(1) << 15;
+      accumulator_carry_next = '0;
     end else if (|slot[7:3]) begin
-      accumulator_sum <= merged_sum;
-      accumulator_carry <= merged_carry;
+      accumulator_sum_next = merged_sum;
+      accumulator_carry_next = merged_carry;
     end
   end
 
+  always_ff @(posedge accumulator_clk) begin
+    accumulator_sum <= accumulator_sum_next;
+    accumulator_carry <= accumulator_carry_next;
+  end
+
   accumulator_gate_open : assert property (@(posedge clk)
-    (slot[2] && {accumulator_sum, accumulator_carry} != {ACCUMULATOR_BITS'(1) << 15, ACCUMULATOR_BITS'(0)})
-      || (slot[7:3] != '0 && {merged_sum, merged_carry} != {accumulator_sum, accumulator_carry})
+    {accumulator_sum_next, accumulator_carry_next} != {accumulator_sum, accumulator_carry}
       |-> accumulator_load);
 
   // add the two words, the low half first
@@ -201,17 +239,24 @@ module pce_biquad
   assign high_total = add_half(accumulator_sum[ACCUMULATOR_BITS-1:HALF_BITS],
                                accumulator_carry[ACCUMULATOR_BITS-1:HALF_BITS], resolved_low[HALF_BITS]);
 
-  always_ff @(posedge resolve_clk) begin
+  always_comb begin
+    resolved_low_next = resolved_low;
+    resolved_high_next = resolved_high;
     if (slot[8]) begin
-      resolved_low <= add_half(accumulator_sum[HALF_BITS-1:0], accumulator_carry[HALF_BITS-1:0], 1'b0);
+      resolved_low_next = add_half(accumulator_sum[HALF_BITS-1:0], accumulator_carry[HALF_BITS-1:0], 1'b0);
     end
     if (slot[9]) begin
-      resolved_high <= high_total[HALF_BITS-1:0];
+      resolved_high_next = high_total[HALF_BITS-1:0];
     end
   end
 
+  always_ff @(posedge resolve_clk) begin
+    resolved_low <= resolved_low_next;
+    resolved_high <= resolved_high_next;
+  end
+
   resolve_gate_open : assert property (@(posedge clk)
-    slot[8] || slot[9] |-> resolve_load);
+    {resolved_low_next, resolved_high_next} != {resolved_low, resolved_high} |-> resolve_load);
 
   assign accumulator = {resolved_high, resolved_low[HALF_BITS-1:0]};
 
@@ -229,31 +274,48 @@ module pce_biquad
   // Shift the filter state. The clear stays in the gate's enable, so that a
   // restart still empties the state.
   assign state_load = clear | slot[10];
+  assign input_state_gate_enable = state_load;
+  assign output_state_gate_enable = state_load;
 
   pce_clock_gate u_input_state_gate (
     .clk(clk),
-    .enable(state_load),
+    .enable(input_state_gate_enable),
     .test_enable(scan_en),
     .gated_clk(input_state_clk)
   );
 
   pce_clock_gate u_output_state_gate (
     .clk(clk),
-    .enable(state_load),
+    .enable(output_state_gate_enable),
     .test_enable(scan_en),
     .gated_clk(output_state_clk)
   );
+
+  always_comb begin
+    x1_next = x1;
+    x2_next = x2;
+    y1_next = y1;
+    y2_next = y2;
+    if (clear) begin
+      x1_next = '0;
+      x2_next = '0;
+      y1_next = '0;
+      y2_next = '0;
+    end else if (slot[10]) begin
+      x1_next = x0;
+      x2_next = x1;
+      y1_next = clipped;
+      y2_next = y1;
+    end
+  end
 
   always_ff @(posedge input_state_clk or negedge rst_n) begin
     if (!rst_n) begin
       x1 <= '0;
       x2 <= '0;
-    end else if (clear) begin
-      x1 <= '0;
-      x2 <= '0;
-    end else if (slot[10]) begin
-      x1 <= x0;
-      x2 <= x1;
+    end else begin
+      x1 <= x1_next;
+      x2 <= x2_next;
     end
   end
 
@@ -261,18 +323,16 @@ module pce_biquad
     if (!rst_n) begin
       y1 <= '0;
       y2 <= '0;
-    end else if (clear) begin
-      y1 <= '0;
-      y2 <= '0;
-    end else if (slot[10]) begin
-      y1 <= clipped;
-      y2 <= y1;
+    end else begin
+      y1 <= y1_next;
+      y2 <= y2_next;
     end
   end
 
+  // assert each state gate open for its own registers
   state_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
-    (clear && {x1, x2, y1, y2} != '0) || (slot[10] && {x0, x1, clipped, y1} != {x1, x2, y1, y2})
-      |-> state_load);
+    ({x1_next, x2_next} != {x1, x2} -> input_state_gate_enable)
+      && ({y1_next, y2_next} != {y1, y2} -> output_state_gate_enable));
 
   // present the result
   assign result_valid = slot[11];

@@ -87,6 +87,7 @@ module pce_config
   logic [31:0] common_value;
   logic [31:0] fetch_data;
   logic [63:0] entry_data;
+  logic [63:0] response_data_next;
   logic [7:0]  revision;
 
   // common registers
@@ -420,13 +421,19 @@ module pce_config
     .gated_clk(entry_clk)
   );
 
+  // form the next entry
+  always_comb begin
+    response_data_next = response_data;
+    if ((state == STATE_PREPARE) | response_write) begin
+      response_data_next = entry_data;
+    end
+  end
+
   entry_open : assert property (@(posedge clk)
-    ((state == STATE_PREPARE) | response_write) && entry_data != response_data |-> entry_enable);
+    response_data_next != response_data |-> entry_enable);
 
   always_ff @(posedge entry_clk) begin
-    if ((state == STATE_PREPARE) | response_write) begin
-      response_data <= entry_data;
-    end
+    response_data <= response_data_next;
   end
 
   // select the running bank

@@ -30,6 +30,7 @@ module pce_config_response
     logic        word_enable;
     logic        word_clk;
     logic [31:0] word_value;
+    logic [31:0] word_next;
 
     assign word_enable = word_write & (word_index == 5'(k));
 
@@ -40,13 +41,18 @@ module pce_config_response
       .gated_clk(word_clk)
     );
 
+    always_comb begin
+      word_next = word_value;
+      if (word_write && word_index == 5'(k)) begin
+        word_next = word_data;
+      end
+    end
+
     word_open : assert property (@(posedge clk)
-      word_write && word_index == 5'(k) && word_data != word_value |-> word_enable);
+      word_next != word_value |-> word_enable);
 
     always_ff @(posedge word_clk) begin
-      if (word_write && word_index == 5'(k)) begin
-        word_value <= word_data;
-      end
+      word_value <= word_next;
     end
 
     assign data_words[k] = word_value;

@@ -33,6 +33,7 @@ module pce_delay_line
 
   logic [FRAME_BITS:0] word;
   logic [DELAY_BITS-1:0] write_pointer;
+  logic [DELAY_BITS-1:0] write_pointer_next;
   logic [DELAY_BITS-1:0] address;
   logic                waiting;
   logic                reading;
@@ -41,6 +42,7 @@ module pce_delay_line
   logic [63:0]         read_low;
   logic [63:0]         read_middle;
   logic [HIGH_BITS-1:0] read_high;
+  logic                write_gate_enable;
   logic                write_clk;
   logic                read_low_clk;
   logic                read_middle_clk;
@@ -52,9 +54,18 @@ module pce_delay_line
   // Write the frame in its own cycle and read the delayed one two cycles
   // later. The address flop takes the read address with the write and holds
   // it through the free cycle.
+  always_comb begin
+    write_pointer_next = write_pointer;
+    if (frame_take) begin
+      write_pointer_next = write_pointer + 9'd1;
+    end
+  end
+
+  assign write_gate_enable = frame_take;
+
   pce_clock_gate u_write_gate (
     .clk(clk),
-    .enable(frame_take),
+    .enable(write_gate_enable),
     .test_enable(scan_en),
     .gated_clk(write_clk)
   );
@@ -62,13 +73,13 @@ module pce_delay_line
   always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= '0;
-    end else if (frame_take) begin
-      write_pointer <= write_pointer + 9'd1;
+    end else begin
+      write_pointer <= write_pointer_next;
     end
   end
 
   write_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
-    frame_take && write_pointer + 9'd1 != write_pointer |-> frame_take);
+    write_pointer_next != write_pointer |-> write_gate_enable);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

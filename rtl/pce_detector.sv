@@ -63,6 +63,24 @@ module pce_detector
   logic                          period_clk;
   logic                          header_load;
   logic                          header_clk;
+  logic                          period_clear;
+  logic                          period_turn;
+
+  // next values
+  logic [DELAY_BITS-1:0]         fill_count_next;
+  logic                          filled_next;
+  logic                          in_period_next;
+  logic [LENGTH_BITS-1:0]        length_next;
+  logic                          from_crossing_next;
+  logic                          from_timeout_next;
+  logic                          after_unreported_next;
+  logic                          period_mode_next;
+  logic [LENGTH_BITS-1:0]        reference_next;
+  logic                          mark_timeout_next;
+  logic                          mark_discontinuity_next;
+  logic                          mark_mode_next;
+  logic [LENGTH_BITS-1:0]        mark_closed_length_next;
+  logic [LENGTH_BITS-1:0]        mark_closed_reference_next;
 
   // select the sync channel
   assign sync_sample = frame_data[cfg_sync*SAMPLE_BITS +: SAMPLE_BITS];
@@ -140,21 +158,32 @@ module pce_detector
     .gated_clk(fill_clk)
   );
 
+  always_comb begin
+    fill_count_next = fill_count;
+    filled_next = filled;
+    if (restart || (step && !filled)) begin
+      if (restart) begin
+        fill_count_next = '0;
+        filled_next = 1'b0;
+      end else begin
+        fill_count_next = fill_count + 9'd1;
+        filled_next = fill_count + 9'd1 >= cfg_delay;
+      end
+    end
+  end
+
   always_ff @(posedge fill_clk or negedge rst_n) begin
     if (!rst_n) begin
       fill_count <= '0;
       filled <= 1'b0;
-    end else if (restart) begin
-      fill_count <= '0;
-      filled <= 1'b0;
-    end else if (step && !filled) begin
-      fill_count <= fill_count + 9'd1;
-      filled <= fill_count + 9'd1 >= cfg_delay;
+    end else begin
+      fill_count <= fill_count_next;
+      filled <= filled_next;
     end
   end
 
   fill_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
-    (restart && {fill_count, filled} != '0) || (step && !filled) |-> fill_load);
+    {fill_count_next, filled_next} != {fill_count, filled} |-> fill_load);
 
   // compare the length early
   always_ff @(posedge clk or negedge rst_n) begin
@@ -183,6 +212,53 @@ module pce_detector
     .gated_clk(period_clk)
   );
 
+  // A turn is a step that starts or closes a period.
+  assign period_clear = restart | ~run;
+  assign period_turn = (close_crossing | close_timeout | ~in_period) & (step & filled & ~period_clear);
+
+  // start, count or clear the period
+  always_comb begin
+    in_period_next = in_period;
+    length_next = length;
+    if (period_clear || (step && filled)) begin
+      if (period_clear) begin
+        in_period_next = 1'b0;
+        length_next = '0;
+      end else begin
+        in_period_next = 1'b1;
+        if (!in_period) begin
+          length_next = LENGTH_BITS'(1);
+        end else if (close_crossing || close_timeout) begin
+          length_next = LENGTH_BITS'(1);
+        end else begin
+          length_next = length + LENGTH_BITS'(1);
+        end
+      end
+    end
+  end
+
+  // note how the period began
+  always_comb begin
+    from_crossing_next = from_crossing;
+    from_timeout_next = from_timeout;
+    if (period_clear || period_turn) begin
+      from_crossing_next = !period_clear && (in_period && close_crossing);
+      from_timeout_next = !period_clear && (in_period && close_timeout);
+    end
+  end
+
+  // keep the new period's discontinuity, mode and reference
+  always_comb begin
+    after_unreported_next = after_unreported;
+    period_mode_next = period_mode;
+    reference_next = reference;
+    if (period_turn) begin
+      after_unreported_next = !in_period || !report;
+      period_mode_next = mode_prec;
+      reference_next = in_period ? (report ? length : cfg_nominal) : cfg_nominal;
+    end
+  end
+
   always_ff @(posedge period_clk or negedge rst_n) begin
     if (!rst_n) begin
       in_period <= 1'b0;
@@ -192,35 +268,21 @@ module pce_detector
       after_unreported <= 1'b0;
       period_mode <= 1'b0;
       reference <= '0;
-    end else if (restart || !run) begin
-      in_period <= 1'b0;
-      length <= '0;
-      from_crossing <= 1'b0;
-      from_timeout <= 1'b0;
-    end else if (step && filled) begin
-      in_period <= 1'b1;
-      if (!in_period) begin
-        length <= LENGTH_BITS'(1);
-        from_crossing <= 1'b0;
-        from_timeout <= 1'b0;
-        after_unreported <= 1'b1;
-        period_mode <= mode_prec;
-        reference <= cfg_nominal;
-      end else if (close_crossing || close_timeout) begin
-        length <= LENGTH_BITS'(1);
-        from_crossing <= close_crossing;
-        from_timeout <= close_timeout;
-        after_unreported <= ~report;
-        period_mode <= mode_prec;
-        reference <= report ? length : cfg_nominal;
-      end else begin
-        length <= length + LENGTH_BITS'(1);
-      end
+    end else begin
+      in_period <= in_period_next;
+      length <= length_next;
+      from_crossing <= from_crossing_next;
+      from_timeout <= from_timeout_next;
+      after_unreported <= after_unreported_next;
+      period_mode <= period_mode_next;
+      reference <= reference_next;
     end
   end
 
   period_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
-    ((restart || !run) && {in_period, length, from_crossing, from_timeout} != '0) || (step && filled)
+    {in_period_next, length_next, from_crossing_next, from_timeout_next, after_unreported_next,
+     period_mode_next, reference_next}
+      != {in_period, length, from_crossing, from_timeout, after_unreported, period_mode, reference}
       |-> period_load);
 
   // A restart in the step cycle does not clear these marks, because their
@@ -257,20 +319,33 @@ module pce_detector
     .gated_clk(header_clk)
   );
 
-  always_ff @(posedge header_clk) begin
+  always_comb begin
+    mark_timeout_next = mark_timeout;
+    mark_discontinuity_next = mark_discontinuity;
+    mark_mode_next = mark_mode;
+    mark_closed_length_next = mark_closed_length;
+    mark_closed_reference_next = mark_closed_reference;
     if (step && in_period && (close_crossing || close_timeout)) begin
-      mark_timeout <= close_timeout;
-      mark_discontinuity <= after_unreported;
-      mark_mode <= period_mode;
-      mark_closed_length <= length;
-      mark_closed_reference <= reference;
+      mark_timeout_next = close_timeout;
+      mark_discontinuity_next = after_unreported;
+      mark_mode_next = period_mode;
+      mark_closed_length_next = length;
+      mark_closed_reference_next = reference;
     end
   end
 
+  always_ff @(posedge header_clk) begin
+    mark_timeout <= mark_timeout_next;
+    mark_discontinuity <= mark_discontinuity_next;
+    mark_mode <= mark_mode_next;
+    mark_closed_length <= mark_closed_length_next;
+    mark_closed_reference <= mark_closed_reference_next;
+  end
+
   header_gate_open : assert property (@(posedge clk)
-    step && in_period && (close_crossing || close_timeout)
-      && {close_timeout, after_unreported, period_mode, length, reference}
-         != {mark_timeout, mark_discontinuity, mark_mode, mark_closed_length, mark_closed_reference}
+    {mark_timeout_next, mark_discontinuity_next, mark_mode_next, mark_closed_length_next,
+     mark_closed_reference_next}
+      != {mark_timeout, mark_discontinuity, mark_mode, mark_closed_length, mark_closed_reference}
       |-> header_load);
 
   // report the running state

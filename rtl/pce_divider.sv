@@ -18,6 +18,8 @@ module pce_divider
   logic                   fits;
   logic                   division_load;
   logic                   division_clk;
+  logic [8:0]             quotient_next;
+  logic [9:0]             remainder_next;
 
   // try one quotient bit
   assign trial = {remainder[8:0], count == 4'd10};
@@ -46,17 +48,24 @@ module pce_divider
     .gated_clk(division_clk)
   );
 
-  always_ff @(posedge division_clk) begin
+  always_comb begin
+    quotient_next = quotient;
+    remainder_next = remainder;
     if (start) begin
-      quotient <= '0;
-      remainder <= '0;
+      quotient_next = '0;
+      remainder_next = '0;
     end else if (busy) begin
-      quotient <= {quotient[7:0], fits};
-      remainder <= fits ? trial - divisor[9:0] : trial;
+      quotient_next = {quotient[7:0], fits};
+      remainder_next = fits ? trial - divisor[9:0] : trial;
     end
   end
 
+  always_ff @(posedge division_clk) begin
+    quotient <= quotient_next;
+    remainder <= remainder_next;
+  end
+
   division_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
-    (start && {quotient, remainder} != '0) || busy |-> division_load);
+    {quotient_next, remainder_next} != {quotient, remainder} |-> division_load);
 
 endmodule

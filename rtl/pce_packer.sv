@@ -31,10 +31,21 @@ module pce_packer (
   logic        load_upper;
   logic        load_fill;
   logic        load;
-  logic [7:0]  remaining_next;
+  logic [7:0]  remaining_left;
   logic        load_last;
   logic [31:0] trailer;
   logic [31:0] next_word;
+
+  // next values
+  logic [7:0]  remaining_next;
+  logic        upper_next_state;
+  logic [31:0] upper_word_next;
+  logic [15:0] header_tag_next;
+
+  // clock gates
+  logic        remaining_gate_enable;
+  logic        upper_gate_enable;
+  logic        header_gate_enable;
   logic        remaining_clk;
   logic        upper_clk;
   logic        header_clk;
@@ -63,13 +74,13 @@ module pce_packer (
   // count the words still to load
   always_comb begin
     if (sending) begin
-      remaining_next = remaining - 8'd1;
+      remaining_left = remaining - 8'd1;
     end else begin
-      remaining_next = header_words - 8'd1;
+      remaining_left = header_words - 8'd1;
     end
   end
 
-  assign load_last = remaining_next == 8'd0;
+  assign load_last = remaining_left == 8'd0;
 
   // select the word
   assign trailer = {1'b1, 15'd0, header_tag};
@@ -100,9 +111,20 @@ module pce_packer (
   end
 
   // step the count and the word half
+  always_comb begin
+    remaining_next = remaining;
+    upper_next_state = upper_next;
+    if (load) begin
+      remaining_next = remaining_left;
+      upper_next_state = ~sending | ~upper_next;
+    end
+  end
+
+  assign remaining_gate_enable = load;
+
   pce_clock_gate u_remaining_gate (
     .clk(clk),
-    .enable(load),
+    .enable(remaining_gate_enable),
     .test_enable(scan_en),
     .gated_clk(remaining_clk)
   );
@@ -111,47 +133,61 @@ module pce_packer (
     if (!rst_n) begin
       remaining <= 8'd0;
       upper_next <= 1'b0;
-    end else if (load) begin
+    end else begin
       remaining <= remaining_next;
-      upper_next <= ~sending | ~upper_next;
+      upper_next <= upper_next_state;
     end
   end
 
   remaining_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
-    load && {remaining_next, ~sending | ~upper_next} != {remaining, upper_next} |-> load);
+    {remaining_next, upper_next_state} != {remaining, upper_next} |-> remaining_gate_enable);
 
   // keep the upper word of the entry
+  always_comb begin
+    upper_word_next = upper_word;
+    if (load_lower) begin
+      upper_word_next = fab_queue_data[63:32];
+    end
+  end
+
+  assign upper_gate_enable = load_lower;
+
   pce_clock_gate u_upper_gate (
     .clk(clk),
-    .enable(load_lower),
+    .enable(upper_gate_enable),
     .test_enable(scan_en),
     .gated_clk(upper_clk)
   );
 
   always_ff @(posedge upper_clk) begin
-    if (load_lower) begin
-      upper_word <= fab_queue_data[63:32];
-    end
+    upper_word <= upper_word_next;
   end
 
   upper_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
-    load_lower && fab_queue_data[63:32] != upper_word |-> load_lower);
+    upper_word_next != upper_word |-> upper_gate_enable);
 
   // keep the header's tag for the trailer
+  always_comb begin
+    header_tag_next = header_tag;
+    if (start) begin
+      header_tag_next = fab_queue_data[15:0];
+    end
+  end
+
+  assign header_gate_enable = start;
+
   pce_clock_gate u_header_gate (
     .clk(clk),
-    .enable(start),
+    .enable(header_gate_enable),
     .test_enable(scan_en),
     .gated_clk(header_clk)
   );
 
   always_ff @(posedge header_clk) begin
-    if (start) begin
-      header_tag <= fab_queue_data[15:0];
-    end
+    header_tag <= header_tag_next;
   end
 
   header_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
-    start && fab_queue_data[15:0] != header_tag |-> start);
+    header_tag_next != header_tag |-> header_gate_enable);
 
 endmodule

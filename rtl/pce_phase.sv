@@ -82,6 +82,29 @@ module pce_phase
   logic                   table_clk;
   logic [3:0]             issue_clk;
 
+  // next values
+  logic [8:0]                      quotient_next;
+  logic [LENGTH_BITS-1:0]          remainder_next;
+  logic [8:0]                      memory_address_next;
+  logic [31:0]                     memory_write_data_next;
+  logic [CHANNELS*SAMPLE_BITS-1:0] issue_channels_next;
+  logic [CHANNELS-1:0]             issue_over_next;
+  logic                            issue_spacing_next;
+  logic signed [TABLE_BITS-1:0]    issue_sine_next;
+  logic signed [TABLE_BITS-1:0]    issue_cosine_next;
+  logic                            issue_start_next;
+  logic                            issue_report_next;
+  logic                            issue_timeout_next;
+  logic                            issue_discontinuity_next;
+  logic                            issue_mode_next;
+  logic [LENGTH_BITS-1:0]          issue_closed_length_next;
+  logic [LENGTH_BITS-1:0]          issue_closed_reference_next;
+
+  // gate enables, and the issue gates' register changes
+  logic                            step_gate_enable;
+  logic [3:0]                      issue_gate_enable;
+  logic [3:0]                      issue_changed;
+
   // step measured samples only
   assign stepping = delayed_valid & mark_in_period;
   assign period_start = stepping & mark_start;
@@ -147,25 +170,36 @@ module pce_phase
   assign remainder_less = remainder_sum - reference;
   assign remainder_wraps = remainder_sum >= reference;
 
+  always_comb begin
+    quotient_next = quotient;
+    remainder_next = remainder;
+    if (stepping) begin
+      if (period_start) begin
+        quotient_next = '0;
+        remainder_next = '0;
+      end else begin
+        quotient_next = remainder_wraps ? quotient_carry : quotient_sum;
+        remainder_next = remainder_wraps ? remainder_less[LENGTH_BITS-1:0] : remainder_sum[LENGTH_BITS-1:0];
+      end
+    end
+  end
+
+  assign step_gate_enable = stepping;
+
   pce_clock_gate u_step_gate (
     .clk(clk),
-    .enable(stepping),
+    .enable(step_gate_enable),
     .test_enable(scan_en),
     .gated_clk(step_clk)
   );
 
   always_ff @(posedge step_clk) begin
-    if (period_start) begin
-      quotient <= '0;
-      remainder <= '0;
-    end else if (stepping) begin
-      quotient <= remainder_wraps ? quotient_carry : quotient_sum;
-      remainder <= remainder_wraps ? remainder_less[LENGTH_BITS-1:0] : remainder_sum[LENGTH_BITS-1:0];
-    end
+    quotient <= quotient_next;
+    remainder <= remainder_next;
   end
 
   step_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
-    (period_start && {quotient, remainder} != '0) || stepping |-> stepping);
+    {quotient_next, remainder_next} != {quotient, remainder} |-> step_gate_enable);
 
   // round half to even
   assign remainder_twice = {remainder, 1'b0};
@@ -237,19 +271,30 @@ module pce_phase
     .gated_clk(memory_clk)
   );
 
-  always_ff @(posedge memory_clk) begin
-    if (rounding) begin
-      memory_address <= quotient + 9'(round_up);
-    end else if (request_serve) begin
-      memory_address <= sine_request_address;
-      memory_write_data <= sine_request_data;
+  // load the rounded index or a request, which never coincide
+  always_comb begin
+    if (rounding || request_serve) begin
+      unique if (rounding) begin
+        memory_address_next = quotient + 9'(round_up);
+      end else if (request_serve) begin
+        memory_address_next = sine_request_address;
+      end
+    end else begin
+      memory_address_next = memory_address;
+    end
+    memory_write_data_next = memory_write_data;
+    if (request_serve) begin
+      memory_write_data_next = sine_request_data;
     end
   end
 
+  always_ff @(posedge memory_clk) begin
+    memory_address <= memory_address_next;
+    memory_write_data <= memory_write_data_next;
+  end
+
   memory_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
-    (rounding && memory_address != quotient + 9'(round_up))
-      || (request_serve && {memory_address, memory_write_data} != {sine_request_address, sine_request_data})
-      |-> memory_load);
+    {memory_address_next, memory_write_data_next} != {memory_address, memory_write_data} |-> memory_load);
 
   // Register the read data at the second edge after a read, never the first.
   // The macro holds its output until the next read, and a write leaves it
@@ -278,71 +323,101 @@ module pce_phase
   assign sine_done_data = table_word;
 
   // issue the sample through four gates
+  always_comb begin
+    issue_channels_next = issue_channels;
+    issue_over_next = issue_over;
+    issue_spacing_next = issue_spacing;
+    issue_sine_next = issue_sine;
+    issue_cosine_next = issue_cosine;
+    issue_start_next = issue_start;
+    issue_report_next = issue_report;
+    issue_timeout_next = issue_timeout;
+    issue_discontinuity_next = issue_discontinuity;
+    issue_mode_next = issue_mode;
+    issue_closed_length_next = issue_closed_length;
+    issue_closed_reference_next = issue_closed_reference;
+    if (table_ready) begin
+      issue_channels_next = delayed_data[CHANNELS*SAMPLE_BITS-1:0];
+      issue_over_next = delayed_data[FRAME_BITS-1:CHANNELS*SAMPLE_BITS];
+      issue_spacing_next = delayed_data[FRAME_BITS];
+      issue_sine_next = table_word[31:16];
+      issue_cosine_next = table_word[15:0];
+      issue_start_next = mark_start;
+      issue_report_next = mark_report;
+      issue_timeout_next = mark_timeout;
+      issue_discontinuity_next = mark_discontinuity;
+      issue_mode_next = mark_mode;
+      issue_closed_length_next = mark_closed_length;
+      issue_closed_reference_next = mark_closed_reference;
+    end
+  end
+
   for (genvar part = 0; part < 4; part++) begin : g_issue
     logic [2*SAMPLE_BITS-1:0] channels;
 
+    assign issue_gate_enable[part] = table_ready;
+
     pce_clock_gate u_issue_gate (
       .clk(clk),
-      .enable(table_ready),
+      .enable(issue_gate_enable[part]),
       .test_enable(scan_en),
       .gated_clk(issue_clk[part])
     );
 
     always_ff @(posedge issue_clk[part]) begin
-      if (table_ready) begin
-        channels <= delayed_data[part*2*SAMPLE_BITS +: 2*SAMPLE_BITS];
-      end
+      channels <= issue_channels_next[part*2*SAMPLE_BITS +: 2*SAMPLE_BITS];
     end
 
     assign issue_channels[part*2*SAMPLE_BITS +: 2*SAMPLE_BITS] = channels;
+
+    issue_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
+      issue_changed[part] |-> issue_gate_enable[part]);
   end
 
   always_ff @(posedge issue_clk[0]) begin
-    if (table_ready) begin
-      issue_sine <= table_word[31:16];
-      issue_over <= delayed_data[FRAME_BITS-1:CHANNELS*SAMPLE_BITS];
-    end
+    issue_sine <= issue_sine_next;
+    issue_over <= issue_over_next;
   end
 
   always_ff @(posedge issue_clk[1] or negedge rst_n) begin
     if (!rst_n) begin
       issue_start <= 1'b0;
       issue_report <= 1'b0;
-    end else if (table_ready) begin
-      issue_start <= mark_start;
-      issue_report <= mark_report;
+    end else begin
+      issue_start <= issue_start_next;
+      issue_report <= issue_report_next;
     end
   end
 
   always_ff @(posedge issue_clk[1]) begin
-    if (table_ready) begin
-      issue_cosine <= table_word[15:0];
-      issue_spacing <= delayed_data[FRAME_BITS];
-    end
+    issue_cosine <= issue_cosine_next;
+    issue_spacing <= issue_spacing_next;
   end
 
   always_ff @(posedge issue_clk[2]) begin
-    if (table_ready) begin
-      issue_closed_length <= mark_closed_length;
-    end
+    issue_closed_length <= issue_closed_length_next;
   end
 
   always_ff @(posedge issue_clk[3]) begin
-    if (table_ready) begin
-      issue_closed_reference <= mark_closed_reference;
-      issue_timeout <= mark_timeout;
-      issue_discontinuity <= mark_discontinuity;
-      issue_mode <= mark_mode;
-    end
+    issue_closed_reference <= issue_closed_reference_next;
+    issue_timeout <= issue_timeout_next;
+    issue_discontinuity <= issue_discontinuity_next;
+    issue_mode <= issue_mode_next;
   end
 
-  issue_gate_open : assert property (@(posedge clk) disable iff (!rst_n)
-    table_ready
-      && {delayed_data, table_word, mark_start, mark_report, mark_timeout, mark_discontinuity, mark_mode,
-          mark_closed_length, mark_closed_reference}
-         != {issue_spacing, issue_over, issue_channels, issue_sine, issue_cosine, issue_start, issue_report,
-             issue_timeout, issue_discontinuity, issue_mode, issue_closed_length, issue_closed_reference}
-      |-> table_ready);
+  // compare each issue gate's registers with their next values
+  assign issue_changed[0] = {issue_channels_next[0 +: 2*SAMPLE_BITS], issue_sine_next, issue_over_next}
+                            != {issue_channels[0 +: 2*SAMPLE_BITS], issue_sine, issue_over};
+  assign issue_changed[1] = {issue_channels_next[2*SAMPLE_BITS +: 2*SAMPLE_BITS], issue_start_next,
+                             issue_report_next, issue_cosine_next, issue_spacing_next}
+                            != {issue_channels[2*SAMPLE_BITS +: 2*SAMPLE_BITS], issue_start, issue_report,
+                                issue_cosine, issue_spacing};
+  assign issue_changed[2] = {issue_channels_next[4*SAMPLE_BITS +: 2*SAMPLE_BITS], issue_closed_length_next}
+                            != {issue_channels[4*SAMPLE_BITS +: 2*SAMPLE_BITS], issue_closed_length};
+  assign issue_changed[3] = {issue_channels_next[6*SAMPLE_BITS +: 2*SAMPLE_BITS], issue_closed_reference_next,
+                             issue_timeout_next, issue_discontinuity_next, issue_mode_next}
+                            != {issue_channels[6*SAMPLE_BITS +: 2*SAMPLE_BITS], issue_closed_reference,
+                                issue_timeout, issue_discontinuity, issue_mode};
 
   // assert the step values ready
   assert property (@(posedge clk) stepping && !mark_start |-> !divider_busy);
