@@ -358,6 +358,7 @@ vectors:
 	python3 tests/cases/fast/vectors.py
 	python3 tests/cases/long/vectors.py
 	python3 tests/cases/long/gating/vectors.py
+	python3 tests/cases/nominal/vectors.py
 
 model-test:
 	python3 -m pytest -q tests/model
@@ -366,6 +367,7 @@ model-test:
 	python3 tests/cases/fast/vectors.py --check
 	python3 tests/cases/long/vectors.py --check
 	python3 tests/cases/long/gating/vectors.py --check
+	python3 tests/cases/nominal/vectors.py --check
 	$(MAKE) --no-print-directory long-compare
 
 # checks of every landing: the function group, the bench and every other run at the 144 MHz grade (coverage runs
