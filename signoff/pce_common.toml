@@ -18,6 +18,15 @@ plusargs = [
   "+test=range_hold +vectors=tests/gating/vectors",
 ]
 
+# the first period after a restart with NOMINAL 0, in WIDE and PREC, at both grades
+[[extra_bench]]
+top = "pce_tb"
+files = ["tb/pce_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=nominal_zero +vectors=tests/cases/nominal",
+]
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

@@ -56,6 +56,15 @@ plusargs = [
   "+test=range_hold +vectors=tests/cases/long/gating",
 ]
 
+# the first period after a restart with NOMINAL 0, in WIDE and PREC
+[[extra_bench]]
+top = "pce_tb"
+files = ["tb/pce_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=nominal_zero_long +vectors=tests/cases/nominal",
+]
+
 # Planted faults of the delay line, in copies of the project (tests/faults). Each must fail the testbench
 # at 8.333 ns: the read capture assertion, or, where the patch also takes that assertion out, the packets
 # through the 1024x64 wrapper's output model.
