@@ -372,8 +372,8 @@ model-test:
 
 # checks of every landing: the function group, the bench and every other run at the 144 MHz grade (coverage runs
 # the extra runs), pce_long's bench, clock gate runs and coverage, the count's proof, the phase unit's reset
-# check, the bench against releases 1.3, 1.4 and 2.0, the flow through the first global placement, equivalence
-# of its netlist and the early sign-off
+# check, the resets from random start states, the bench against releases 1.3, 1.4 and 2.0, the flow through the
+# first global placement, equivalence of its netlist and the early sign-off
 CI_CORES ?= 8
 
 ci: model-test
@@ -383,6 +383,7 @@ ci: model-test
 	signoff run signoff/pce_long.toml --only design,bench,coverage --out build/ci/long -j $(CI_CORES)
 	$(MAKE) spacing-proof
 	$(MAKE) reset-check
+	$(MAKE) power-up-check
 	$(MAKE) bench-compare
 	$(MAKE) layout-ci
 	$(MAKE) equivalence EQ_NETLIST=$(PCE_BUILD)/scan/pce.v EQ_SCAN=1
@@ -450,6 +451,16 @@ reset-check: tests/reset/run_reset_check.py tests/reset/pce_reset_tb.sv tests/re
 	  echo "reset-check: clk_wide at $$period ns"; \
 	  python3 tests/reset/run_reset_check.py --period $$period $(RESET_FLAGS); \
 	  python3 tests/reset/run_reset_check.py --faults --period $$period $(RESET_FLAGS); \
+	done
+
+# Both resets held from random start states of the whole design, at each grade's clk_wide period. No assertion may
+# fail after the release, and every bad input of tests/power_up/faults.toml must fail.
+.PHONY: power-up-check
+power-up-check: tests/power_up/run_power_up_check.py tests/power_up/pce_power_up_tb.sv tests/power_up/faults.toml
+	set -e; for period in $(CHECK_PERIODS); do \
+	  echo "power-up-check: clk_wide at $$period ns"; \
+	  python3 tests/power_up/run_power_up_check.py --period $$period --design $(PCE_DESIGN); \
+	  python3 tests/power_up/run_power_up_check.py --faults --period $$period --design $(PCE_DESIGN); \
 	done
 
 # The bench's vectors against release 1.3's, release 1.4's and release 2.0's. Release 1.4's vectors were never
