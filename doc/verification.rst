@@ -731,6 +731,108 @@ With the own steps, the sign-off's mutant check catches 28 of 30 and 18 of
 20, with pce's survivors, and the gate-level runs pass on the synthesized
 and the final netlist (run signoff_long_1).
 
+Restart with NOMINAL 0
+----------------------
+
+A NOMINAL of 0 is taken as 1 (pce interface, Registers). The first period
+after a restart takes NOMINAL as its reference length, so with NOMINAL at 0
+every sample of that period must use table word 0. The run nominal_zero
+checks this in WIDE and in PREC, and nominal_zero_long is the same run built
+for pce_long, which differs only in the ID words of its read responses.
+``tests/cases/nominal/vectors.py`` writes both from the model into
+``tests/cases/nominal``, and ``make model-test`` compares them with a fresh
+generation (``--check``). nominal_zero is an ``[[extra_bench]]`` run of
+``signoff/pce_common.toml``, so the coverage and mutant checks run it at both
+of pce's grades, and nominal_zero_long is one of ``signoff/pce_long.toml``.
+You run one alone with ``+test=nominal_zero +vectors=tests/cases/nominal``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - stimulus
+   * - sine table
+     - Word k holds k in bits 31:16 and k + 1000 in bits 15:0, so each sum
+       shows which table words its samples used.
+   * - banks
+     - Both banks hold B0 0x10000 (the pass-through filter), HYST_HIGH 1000,
+       HYST_LOW 0x3FC18 (−1000), DELAY 1, NOMINAL 0 and SYNC 7, with the
+       other registers at their reset values.
+   * - WIDE
+     - The WIDE bank is committed and RUN is set. A frame follows every 12
+       clk_wide cycles until the first result.
+   * - PREC
+     - The PREC bank is committed and the run switches to PREC. After
+       2.4 us a frame follows every 40 clk_prec cycles until the first
+       result.
+
+In every frame channel 7 is a square wave of six samples at +60000 and six
+at −60000, starting with the low half so that the detector arms first.
+Channel 0 is 32768 at the sixth sample of each period (n = 5) and 0
+elsewhere, and the other channels are 0. Every packet is compared. These
+words of each result show the reference length and the table word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - content
+     - expected
+   * - 0
+     - header, with the discontinuity flag
+     - 0x124C0000 in WIDE, 0x134C0001 in PREC
+   * - 1
+     - period length
+     - 12
+   * - 2
+     - lost count and reference length
+     - 0x00000001
+   * - 13
+     - v0 times sine, bits 31:0
+     - 0x00000000
+   * - 15
+     - v0 times cosine, bits 31:0
+     - 0x000003E8
+   * - 71 to 73
+     - i3 times sine, both words, and i3 times cosine, bits 31:0
+     - 0x00000000
+
+The generator stops unless each first result holds these words, so the
+expected file cannot hold a reference length other than 1. With a copy of
+the model that used a reference of 0, table word 0 for the first sample and
+word 1 for the others, it stopped with ``nominal_zero: word 2 is 00000000,
+not 00000001``. It also builds nominal_zero at the 144 MHz grade's 6.944 ns
+and stops unless every stimulus and expected word is the same, so one run
+serves both grades. A run takes 73 us of simulated time, most of it the
+table load, and about 0.2 s in the simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - result
+   * - this tree
+     - nominal_zero fails at 8.333 and 6.944 ns, and nominal_zero_long at
+       8.333 ns, each with 8 errors. Each first result differs in 7 words.
+       The testbench prints the first four, word 2 as 0x00000000, word 13
+       as 0x00000001, word 15 as 0x000003E9 and word 71 as 0xFFFFFFFE
+       (coverage checks t_cov_pce, t_cov_fast and t_cov_long). The model
+       with a reference of 0 above differs from the expected file in the
+       same 7 words, 2, 13, 15 and 71 to 74.
+   * - a copy that takes 1 for a NOMINAL of 0 in the running nominal and in
+       the gate assertion ``running_period_open`` that compares it
+     - Both runs pass (coverage checks t_cov_pce_copy, t_cov_fast_copy and
+       t_cov_long_copy).
+   * - a copy that takes 1 in the running nominal alone
+     - nominal_zero stops on ``running_period_open``, which still compares
+       the written 0 with the register's 1, at 52,332 ns at 8.333 ns and at
+       47,117 ns at 6.944 ns (run nominal_literal).
+
+These are listed misses. Until the block takes a NOMINAL of 0 as 1, the
+coverage checks of all three configurations fail on them, and so does
+``make ci``. The mutant check, which needs every run to pass with no mutant
+on, was not run with them.
+
 SRAM reads
 ----------
 
@@ -1099,6 +1201,130 @@ scan_clk. Each grade's logs go to ``build/bench/clock/120`` or
 ``build/bench/clock/144``. ``make signoff`` runs it on the final netlist at
 both grades. It was seen to fail on the two entry mutants that the bench
 lets survive (below).
+
+Power-up check
+--------------
+
+Both resets, held low together for 400 ns with every clock running, must
+leave the block in a defined state from any power-up state (pce interface,
+Resets). ``make power-up-check`` tests this from random start states and
+fails on any assertion that fires after the release. Its testbench,
+``tests/power_up/pce_power_up_tb.sv``, holds rst_core_n and rst_fab_n low
+from time 0 with clk_wide, clk_prec, clk_fab and scan_clk running. It
+releases both at 405 ns, 400 ns after the last clock's first edge, and then
+leaves both links idle for 5 us, with mode_prec, test_mode and smp_valid at
+0. The simulator runs pce in two states from a start drawn from a seed, so
+every register, memory word and SRAM output starts from a random value. The
+bench itself runs in four states (``make sim-start``, see
+``tools/README.rst``).
+
+The bench checks these points:
+
+- At time 0 the queue SRAM's port B output (``u_queue.memory_read_data``)
+  and the register ``u_queue.fab_queue_data`` are known and differ. A run
+  that starts with them equal cannot show a fault of the queue's read gate.
+- At every clk_fab edge from 50 ns on, pkt_tx_valid and smp_range are 0,
+  because with RUN at 0 and no read or frame no packet may leave.
+- pkt_rx_ready is 0 at those edges until the release, and 1 at the end.
+
+The runner, ``tests/power_up/run_power_up_check.py``, runs seeds 1 to 16 at
+the clk_wide period of ``--period`` with the design description of
+``--design``. It reads the simulator's error reports and sorts each failed
+assertion by the release time that the bench prints. A run passes when its
+last line is POWER-UP PASS, no assertion fails at or after the release, and
+the simulator reports nothing else. Assertions that fail before the release
+are listed but not judged, because the registers hold their drawn values
+until the resets act. The check also fails unless at least one start still
+has the read data and the register apart at the release. A clk_fab edge
+before the fabric reset holds the queue can fetch a word and load the
+register, and that happens at 13 of the 16 seeds. Seeds 9, 10 and 12 keep
+them apart.
+
+``make power-up-check`` runs the check at each grade's period (8.333 and
+6.944 ns, or 8.333 ns alone with ``PCE_VARIANT=long``) and then the bad
+inputs of ``tests/power_up/faults.toml``, each of which must fail with its
+expected text. It takes about 40 s and is part of ``make ci``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - change
+     - expected failure
+   * - ``read_gate_on_difference.patch``
+     - The queue's read gate assertion in the form that requires a fetch
+       whenever the read data and the register differ. The patch applies to
+       an RTL whose assertion reads ``fetching |=> fab_queue_data ===
+       $past(memory_read_data)``.
+     - ``u_queue.a_read_gate_open`` fails after the release at seeds 9, 10
+       and 12.
+   * - a start of zeros
+     - The read data and the register start equal.
+     - The bench fails at time 0.
+   * - seeds 1 to 8 alone
+     - No start keeps the read data and the register apart through the
+       resets.
+     - The runner fails on the release states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - result
+   * - this tree
+     - The check fails at both periods and for pce_long. At seeds 9, 10 and
+       12 ``u_queue.a_read_gate_open`` fails at every clk_fab edge, 41 times
+       during the resets and 500 times after the release, from 414.1 ns on.
+       The patch does not apply, because this RTL holds that form already,
+       so the bad inputs report it missed (runs power_up_1 and
+       power_up_long_1).
+   * - a copy whose read gate assertion reads ``fetching |=> fab_queue_data
+       === $past(memory_read_data)``
+     - The check passes at both periods and for pce_long, and the three bad
+       inputs fail with their expected text (runs power_up_2 and
+       power_up_long_2).
+
+Apart from the read gate at seeds 9, 10 and 12, every assertion that fails
+before the release does so at the first edges of its clock, by 16.968 ns at
+8.333 ns and by 14.188 ns at 6.944 ns, while the registers still hold their
+drawn values. The same assertions fail at both periods, in this tree and in
+the copy.
+
+.. list-table:: Assertions that fail before the release, seeds 1 to 16
+   :header-rows: 1
+
+   * - assertion
+     - seeds
+   * - ``u_queue.a_write_gray_step``, ``u_queue.a_read_gray_step``, the
+       phase unit's mark assertion at ``pce_phase.sv`` line 357
+     - all 16
+   * - the phase unit's mark assertion at line 354
+     - 15, all but 13
+   * - ``u_lanes.lane_spacing``
+     - 11: 1, 2, 3, 5, 8, 9, 10, 12, 14, 15, 16
+   * - the phase unit's one-sample assertion at line 351
+     - 9: 2, 3, 4, 6, 11, 12, 13, 14, 15
+   * - ``u_lanes.u_retire.port_shared``
+     - 7: 1, 3, 5, 6, 12, 13, 14
+   * - ``u_queue.a_read_gate_open`` (this tree only)
+     - 7: 1, 7, 9, 10, 11, 12, 13
+   * - ``u_lanes.bundle_held``
+     - 5: 4, 6, 7, 11, 13
+   * - the phase unit's step assertion at line 348
+     - 4: 4, 11, 13, 14
+   * - ``u_config.running_forward_open``, ``running_feedback_open``,
+       ``running_detector_open`` and ``running_period_open``
+     - 3: 2, 5, 6
+   * - ``u_queue.a_take_when_valid``
+     - 3: 4, 6, 13
+   * - ``u_lanes.u_retire.report_free``
+     - 2: 9, 14
+
+Note that the four ``running_*_open`` assertions of ``u_config`` have the
+same form as the read gate assertion in the patch, in which a difference
+between a gate's input and its register requires the gate's enable. They
+held after the release at every seed here, but a register that the resets
+do not load could make them fail in the same way.
 
 Checks at both grades
 ---------------------
