@@ -806,32 +806,11 @@ and stops unless every stimulus and expected word is the same, so one run
 serves both grades. A run takes 73 us of simulated time, most of it the
 table load, and about 0.2 s in the simulator.
 
-.. list-table::
-   :header-rows: 1
-
-   * - RTL
-     - result
-   * - this tree
-     - nominal_zero fails at 8.333 and 6.944 ns, and nominal_zero_long at
-       8.333 ns, each with 8 errors. Each first result differs in 7 words.
-       The testbench prints the first four, word 2 as 0x00000000, word 13
-       as 0x00000001, word 15 as 0x000003E9 and word 71 as 0xFFFFFFFE
-       (coverage checks t_cov_pce, t_cov_fast and t_cov_long). The model
-       with a reference of 0 above differs from the expected file in the
-       same 7 words, 2, 13, 15 and 71 to 74.
-   * - a copy that takes 1 for a NOMINAL of 0 in the running nominal and in
-       the gate assertion ``running_period_open`` that compares it
-     - Both runs pass (coverage checks t_cov_pce_copy, t_cov_fast_copy and
-       t_cov_long_copy).
-   * - a copy that takes 1 in the running nominal alone
-     - nominal_zero stops on ``running_period_open``, which still compares
-       the written 0 with the register's 1, at 52,332 ns at 8.333 ns and at
-       47,117 ns at 6.944 ns (run nominal_literal).
-
-These are listed misses. Until the block takes a NOMINAL of 0 as 1, the
-coverage checks of all three configurations fail on them, and so does
-``make ci``. The mutant check, which needs every run to pass with no mutant
-on, was not run with them.
+Both runs pass in the coverage checks of pce, pce_fast and pce_long, and
+the mutant checks run them too (runs signoff_11, signoff_11f and
+signoff_long_2). On an RTL that passed a NOMINAL of 0 to the core, each
+first result differed in words 2, 13, 15 and 71 to 74, and both runs failed
+with 8 errors (run t_cov_pce).
 
 SRAM reads
 ----------
@@ -1253,9 +1232,7 @@ expected text. It takes about 40 s and is part of ``make ci``.
      - expected failure
    * - ``read_gate_on_difference.patch``
      - The queue's read gate assertion in the form that requires a fetch
-       whenever the read data and the register differ. The patch applies to
-       an RTL whose assertion reads ``fetching |=> fab_queue_data ===
-       $past(memory_read_data)``.
+       whenever the read data and the register differ.
      - ``u_queue.a_read_gate_open`` fails after the release at seeds 9, 10
        and 12.
    * - a start of zeros
@@ -1266,65 +1243,10 @@ expected text. It takes about 40 s and is part of ``make ci``.
        resets.
      - The runner fails on the release states.
 
-.. list-table::
-   :header-rows: 1
-
-   * - RTL
-     - result
-   * - this tree
-     - The check fails at both periods and for pce_long. At seeds 9, 10 and
-       12 ``u_queue.a_read_gate_open`` fails at every clk_fab edge, 41 times
-       during the resets and 500 times after the release, from 414.1 ns on.
-       The patch does not apply, because this RTL holds that form already,
-       so the bad inputs report it missed (runs power_up_1 and
-       power_up_long_1).
-   * - a copy whose read gate assertion reads ``fetching |=> fab_queue_data
-       === $past(memory_read_data)``
-     - The check passes at both periods and for pce_long, and the three bad
-       inputs fail with their expected text (runs power_up_2 and
-       power_up_long_2).
-
-Apart from the read gate at seeds 9, 10 and 12, every assertion that fails
-before the release does so at the first edges of its clock, by 16.968 ns at
-8.333 ns and by 14.188 ns at 6.944 ns, while the registers still hold their
-drawn values. The same assertions fail at both periods, in this tree and in
-the copy.
-
-.. list-table:: Assertions that fail before the release, seeds 1 to 16
-   :header-rows: 1
-
-   * - assertion
-     - seeds
-   * - ``u_queue.a_write_gray_step``, ``u_queue.a_read_gray_step``, the
-       phase unit's mark assertion at ``pce_phase.sv`` line 357
-     - all 16
-   * - the phase unit's mark assertion at line 354
-     - 15, all but 13
-   * - ``u_lanes.lane_spacing``
-     - 11: 1, 2, 3, 5, 8, 9, 10, 12, 14, 15, 16
-   * - the phase unit's one-sample assertion at line 351
-     - 9: 2, 3, 4, 6, 11, 12, 13, 14, 15
-   * - ``u_lanes.u_retire.port_shared``
-     - 7: 1, 3, 5, 6, 12, 13, 14
-   * - ``u_queue.a_read_gate_open`` (this tree only)
-     - 7: 1, 7, 9, 10, 11, 12, 13
-   * - ``u_lanes.bundle_held``
-     - 5: 4, 6, 7, 11, 13
-   * - the phase unit's step assertion at line 348
-     - 4: 4, 11, 13, 14
-   * - ``u_config.running_forward_open``, ``running_feedback_open``,
-       ``running_detector_open`` and ``running_period_open``
-     - 3: 2, 5, 6
-   * - ``u_queue.a_take_when_valid``
-     - 3: 4, 6, 13
-   * - ``u_lanes.u_retire.report_free``
-     - 2: 9, 14
-
-Note that the four ``running_*_open`` assertions of ``u_config`` have the
-same form as the read gate assertion in the patch, in which a difference
-between a gate's input and its register requires the gate's enable. They
-held after the release at every seed here, but a register that the resets
-do not load could make them fail in the same way.
+The check passes at both periods and for pce_long, and each bad input
+fails with its expected text (runs power_up_3 and power_up_long_3).
+The assertions that fail before the release do so at the first edges of
+their clock, by 16.968 ns at 8.333 ns and by 14.188 ns at 6.944 ns.
 
 Checks at both grades
 ---------------------
