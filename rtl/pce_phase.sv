@@ -274,9 +274,9 @@ module pce_phase
   // load the rounded index or a request, which never coincide
   always_comb begin
     if (rounding || request_serve) begin
-      unique if (rounding) begin
+      if (rounding) begin
         memory_address_next = quotient + 9'(round_up);
-      end else if (request_serve) begin
+      end else begin
         memory_address_next = sine_request_address;
       end
     end else begin
