@@ -42,9 +42,9 @@ plusargs = [
   "+test=table_floor +vectors=tests/cases/fast",
 ]
 
-# Planted faults of release 2.1's assertions and schedules, in copies of the project (tests/faults). At
-# 144 MHz each fails the testbench: the assertion that it was planted for, or, where the patch also takes
-# that assertion out, the packets through the SRAM wrappers' output model (pce verification).
+# Planted faults of release 2.1's assertions and schedules and of the clock gate assertions, in copies of
+# the project (tests/faults). At 144 MHz each fails the testbench on an assertion, or on the packets where
+# the patch takes its assertion out or no assertion states the rule (pce verification).
 
 [[fault]]
 name = "late_crossing"
@@ -99,4 +99,44 @@ fails = "bench"
 [[fault]]
 name = "phase_sum_gate"
 patch = "tests/faults/phase_sum_gate.patch"
+fails = "bench"
+
+[[fault]]
+name = "biquad_sample_clear"
+patch = "tests/faults/biquad_sample_clear.patch"
+fails = "bench"
+
+[[fault]]
+name = "delay_write_gate_late"
+patch = "tests/faults/delay_write_gate_late.patch"
+fails = "bench"
+
+[[fault]]
+name = "packer_remaining_gate_lower"
+patch = "tests/faults/packer_remaining_gate_lower.patch"
+fails = "bench"
+
+[[fault]]
+name = "packer_upper_gate_start"
+patch = "tests/faults/packer_upper_gate_start.patch"
+fails = "bench"
+
+[[fault]]
+name = "packer_header_clear"
+patch = "tests/faults/packer_header_clear.patch"
+fails = "bench"
+
+[[fault]]
+name = "phase_issue_gate_early"
+patch = "tests/faults/phase_issue_gate_early.patch"
+fails = "bench"
+
+[[fault]]
+name = "range_hold_gate_flags"
+patch = "tests/faults/range_hold_gate_flags.patch"
+fails = "bench"
+
+[[fault]]
+name = "queue_read_gate_early"
+patch = "tests/faults/queue_read_gate_early.patch"
 fails = "bench"
