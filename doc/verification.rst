@@ -825,10 +825,12 @@ runs, or a corrupted word in two-state runs, whenever the period is shorter
 than the 7.4 ns access (8.4 ns for pce_long's 1024x64).
 
 Each of these checks was seen to fail on a fault planted in a copy of the
-RTL, with the runs below. The patches stand in ``tests/faults``, and
-``signoff/pce_fast.toml`` lists every one of them as a ``[[fault]]``, so that
-the sign-off's faults check plants each and requires the testbench to fail
-at 144 MHz (run faults_2_1: 11 of 11).
+RTL, with the runs below, and so were seven clock gate assertions and the
+queue's read gate assertion (pce specification, Clock gating). The patches
+stand in ``tests/faults``, and ``signoff/pce_fast.toml`` lists every one of
+them as a ``[[fault]]``, so that the sign-off's faults check plants each and
+requires the testbench to fail at 144 MHz (run f_faults: 19 of 19). The
+times of the clock gate faults are from run f_faults.
 
 .. list-table::
    :header-rows: 1
@@ -854,6 +856,56 @@ at 144 MHz (run faults_2_1: 11 of 11).
      - workload_wide, design_fast.json
      - ``access_spacing`` of u_delay0 fails at 44,270 ns, at the edge of
        the first read (run sram_faults).
+   * - biquad_sample_clear
+     - A restart in a cycle without a sample clears the biquad's held
+       sample, and the sample gate's enable stays as it was.
+     - switching, design_fast.json
+     - ``sample_gate_open`` fails at 61,467 ns.
+   * - delay_write_gate_late
+     - The write pointer's gate opens on ``waiting``, the cycle after the
+       write.
+     - workload_wide, design_fast.json
+     - ``write_gate_open`` fails at 47,631 ns.
+   * - packer_remaining_gate_lower
+     - The gate of the packer's word count and half flag opens only when a
+       lower word loads (``load_lower`` in place of ``load``).
+     - workload_wide, design_fast.json
+     - ``remaining_gate_open`` fails at 47,518 ns.
+   * - packer_upper_gate_start
+     - The upper word's gate opens only at a packet's start (``start`` in
+       place of ``load_lower``).
+     - workload_wide, design_fast.json
+     - ``upper_gate_open`` fails at 47,528 ns.
+   * - packer_header_clear
+     - A fabric hold clears the header's tag, and the tag gate's enable
+       stays as it was.
+     - resets_core, design_fast.json
+     - ``header_gate_open`` fails at 65,648 ns.
+   * - phase_issue_gate_early
+     - The third issue gate (``g_issue[2]``) opens on ``table_return``, a
+       cycle before the issue.
+     - workload_wide, design_fast.json
+     - ``g_issue[2].issue_gate_open`` fails at 48,283 ns.
+   * - range_hold_gate_flags
+     - Each hold gate opens only on a frame that flags a channel of its
+       group, so the counts miss their steps down.
+     - workload_wide, design_fast.json
+     - ``g_channel[3].hold_gate_open`` fails at 48,631 ns.
+   * - queue_read_gate_early
+     - The queue's read gate opens on the read (``memory_read_enable``) and
+       is shut in the cycle after it.
+     - workload_wide, design_fast.json
+     - ``a_read_gate_open`` fails at 47,508 ns.
+
+Every run that a clock gate fault fails stops on the planted assertion. A
+shut gate keeps the register's present value, so biquad_sample_clear and
+packer_header_clear change no packet, and only their assertions catch them.
+They fail only the runs that restart the core or hold the fabric while the
+register holds a value other than 0: biquad_sample_clear seven of the twelve
+runs, and packer_header_clear six. range_hold_gate_flags fails channel 0's
+assertion in limits and channel 3's in nine more runs. In run f_faults,
+phase_request_spacing stops config and queue_full on the table wrapper's
+``access_spacing``.
 
 The sign-off's bench check at 144 MHz with delay_read_early_unchecked
 planted failed 10 of its 12 runs on their packets. Only workload_prec and
