@@ -24,8 +24,9 @@ foreach inst [instances_named spare_*_flop_*] {
 
 # core and fabric trees, built in the first mode, with the kit's fanout limit at every level
 set tree_slew [expr {$clock_tree_slew eq "" ? {} : [list -max_slew $clock_tree_slew]}]
+set tree_load [expr {$clock_tree_load_ratio eq "" ? {} : [list -load_ratio $clock_tree_load_ratio]}]
 clock_tree_synthesis -buf_list $clock_buffers -sink_clustering_size $clock_sink_cluster \
-  -max_skew $clock_tree_skew -apply_ndr none {*}$tree_slew
+  -max_skew $clock_tree_skew -apply_ndr none {*}$tree_slew {*}$tree_load
 report_cts -out_file $build_dir/clock/cts.rpt
 detailed_placement
 estimate_parasitics -placement

@@ -180,6 +180,12 @@ set tree_mode_spread 0.1
 set clock_sink_cluster 8
 # slew that the tree's leaves aim at, in ns; empty takes the libraries' own
 set clock_tree_slew {}
+# Aim the leaves at 1.1 times that slew (a load ratio of 0.66 against the tree builder's 0.6), 103 ps for the
+# libraries' 93.6 ps. At 93.6 ps a leaf could not drive eight spread flops, so the builder split clusters: on
+# release 2.3's first placement 447 of 1,243 leaves drove fewer than eight, the tree took 1,592 buffers, and
+# WIDE power at 120 MHz read 32.133 mW against the goal of 32.0 (run signoff_11b). At 103 ps 339 of 1,250
+# leaves are short, the tree takes 1,532 buffers and the power reads 31.720 mW (run trial_2_3).
+set clock_tree_load_ratio 0.66
 
 # Hold margins by class, from the specification's timing budget: 0.05 ns at
 # every register and port once the wires are extracted, 0.05 ns more on the

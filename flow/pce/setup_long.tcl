@@ -32,3 +32,4 @@ set read_flops_at_pins 1
 # Let the tree's leaves aim at 112 ps, the libraries' 94 ps scaled from 6.944 to 8.333 ns. At 94 ps the
 # larger die's tree took 1,569 buffers for clk_wide against release 2.1's 1,424, and drew 0.48 mW more.
 set clock_tree_slew 0.112
+set clock_tree_load_ratio {}
