@@ -359,6 +359,7 @@ vectors:
 	python3 tests/cases/long/vectors.py
 	python3 tests/cases/long/gating/vectors.py
 	python3 tests/cases/nominal/vectors.py
+	python3 tests/cases/range/vectors.py
 
 model-test:
 	python3 -m pytest -q tests/model
@@ -368,6 +369,7 @@ model-test:
 	python3 tests/cases/long/vectors.py --check
 	python3 tests/cases/long/gating/vectors.py --check
 	python3 tests/cases/nominal/vectors.py --check
+	python3 tests/cases/range/vectors.py --check
 	$(MAKE) --no-print-directory long-compare
 
 # checks of every landing: the function group, the bench and every other run at the 144 MHz grade (coverage runs

@@ -27,6 +27,15 @@ plusargs = [
   "+test=nominal_zero +vectors=tests/cases/nominal",
 ]
 
+# range holds reloaded in the first frame after a core reset and in the frame in which they end
+[[extra_bench]]
+top = "pce_tb"
+files = ["tb/pce_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=range_expiry +vectors=tests/cases/range",
+]
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

@@ -65,6 +65,16 @@ plusargs = [
   "+test=nominal_zero_long +vectors=tests/cases/nominal",
 ]
 
+# range holds reloaded in the first frame after a core reset and in the frame in which they end, on pce's
+# vectors, whose words are pce_long's as well
+[[extra_bench]]
+top = "pce_tb"
+files = ["tb/pce_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=range_expiry +vectors=tests/cases/range",
+]
+
 # Planted faults of the delay line, in copies of the project (tests/faults). Each must fail the testbench
 # at 8.333 ns: the read capture assertion, or, where the patch also takes that assertion out, the packets
 # through the 1024x64 wrapper's output model.
