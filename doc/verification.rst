@@ -445,6 +445,92 @@ passed on mutants 111 and 14 and without a mutant. Whether a reset fell in
 the one cycle in which the return flag is 1 was not traced. No clock gate run
 has been through a netlist simulation yet.
 
+Range hold expiry
+~~~~~~~~~~~~~~~~~
+
+A flag that arrives while a channel's hold count is 0 must reload the count,
+so that ``smp_range`` stays 1 for RANGE_HOLD more frames (pce interface,
+Frames and range control). The count is 0 in the first frame after a core
+reset and in the frame in which a hold ends, the (RANGE_HOLD + 1)-th frame
+after the last flag. range_hold flags no channel in either frame, so the run
+range_expiry does. ``tests/cases/range/vectors.py`` writes it from the model
+into ``tests/cases/range``, and ``make model-test`` compares it with a fresh
+generation (``--check``). It is an ``[[extra_bench]]`` run of
+``signoff/pce_common.toml`` and of ``signoff/pce_long.toml``. You run it alone
+with ``+test=range_expiry +vectors=tests/cases/range``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - stimulus
+   * - after the testbench's reset
+     - RANGE_HOLD is read at its reset value of 1024. All eight channels are
+       flagged in the first frame, followed by four frames without a flag.
+   * - after a core reset
+     - RANGE_HOLD is set to 2. All eight channels are flagged in the first
+       frame, followed by three frames without a flag.
+   * - holds of 1 and 3 frames
+     - For each hold, each channel in turn is flagged, flagged again in the
+       frame in which that hold ends, and followed by hold + 1 frames
+       without a flag. All eight channels are then flagged together and
+       again at the end of two holds in a row.
+
+Frames follow every 12 clk_wide cycles with RUN at 0. Every RANGE_HOLD write
+is read back and followed by 150 cycles without frames, which is over 1 us at
+both grades. The testbench compares ``smp_range`` at every core edge with its
+range model, and every word of the five RANGE_HOLD read responses (1024, 2,
+1, 3 and 3). The generator follows the interface's range rule over the frames
+that it writes. It stops unless every flag of a reload step meets a count of
+0 and unless every channel gets a reload, held for at least one frame, in the
+first frame after a core reset and at the end of a hold of 1 and of 3. It was
+seen to stop on a copy that flagged each channel one frame early, and on one
+with holds of 0 and 3, where a reload cannot show. It also builds the run at
+6.944 ns and for pce_long, and stops unless every word is the same, so one
+pair of files serves both grades and both parts.
+
+The run has 141 frames and ends at 22 us of simulated time, after about 0.2 s
+in the simulator, with 20104 ``smp_range`` bits compared (run cov).
+
+It catches a control mutant that survived the mutant check's default draw,
+channel 3's flag inverted in the condition of the hold count's next value
+(``capture_flags[k] || hold_count != '0``). In the mutant a flag at a count
+of 0 does not reload the count, so ``smp_range[3]`` falls at the next frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - configuration
+     - run
+     - result
+   * - mutant
+     - pce
+     - mut
+     - range_expiry fails with 20 errors, the first ``smp_range[3] is 0,
+       expected 1 (hold 1024 frames)`` at 817 ns, and the other 18 runs pass
+   * - mutant, hold steps alone
+     - testbench alone
+     - expiry_only
+     - fails at 3850 ns with ``smp_range[3] is 0, expected 1 (hold 1
+       frames)``, and passes without the mutant
+   * - as committed
+     - pce
+     - cov
+     - coverage passes, with all 19 runs
+   * - as committed
+     - pce_long
+     - long
+     - coverage passes, with all 18 runs
+   * - as committed
+     - pce_fast
+     - fast
+     - coverage passes, with all 22 runs
+
+The run expiry_only is range_expiry without its two reset steps, built in a
+scratch copy only, to show that the hold steps catch the mutant on their own.
+The mutant check was not run again with range_expiry in it.
+
 Runs of the 144 MHz grade
 -------------------------
 
