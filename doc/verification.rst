@@ -490,7 +490,7 @@ with holds of 0 and 3, where a reload cannot show. It also builds the run at
 pair of files serves both grades and both parts.
 
 The run has 141 frames and ends at 22 us of simulated time, after about 0.2 s
-in the simulator, with 20104 ``smp_range`` bits compared (run cov).
+in the simulator, with 20104 ``smp_range`` bits compared (run range_cov).
 
 It catches a control mutant that survived the mutant check's default draw,
 channel 3's flag inverted in the condition of the hold count's next value
@@ -506,30 +506,33 @@ of 0 does not reload the count, so ``smp_range[3]`` falls at the next frame.
      - result
    * - mutant
      - pce
-     - mut
+     - range_mutant_99
      - range_expiry fails with 20 errors, the first ``smp_range[3] is 0,
        expected 1 (hold 1024 frames)`` at 817 ns, and the other 18 runs pass
    * - mutant, hold steps alone
      - testbench alone
-     - expiry_only
+     - range_expiry_only
      - fails at 3850 ns with ``smp_range[3] is 0, expected 1 (hold 1
        frames)``, and passes without the mutant
    * - as committed
      - pce
-     - cov
+     - range_cov
      - coverage passes, with all 19 runs
    * - as committed
      - pce_long
-     - long
+     - range_cov_long
      - coverage passes, with all 18 runs
    * - as committed
      - pce_fast
-     - fast
+     - range_cov_fast
      - coverage passes, with all 22 runs
 
-The run expiry_only is range_expiry without its two reset steps, built in a
+The run range_expiry_only is range_expiry without its two reset steps, built in a
 scratch copy only, to show that the hold steps catch the mutant on their own.
-The mutant check was not run again with range_expiry in it.
+With range_expiry among the extra runs the mutant check catches it (run ci_39,
+18 of 20 control mutants). At a release the check counts the design's own
+twelve runs alone, and there it survives (runs release_2_3 and
+release_2_3f, 17 of 20).
 
 Runs of the 144 MHz grade
 -------------------------
