@@ -375,7 +375,7 @@ model-test:
 # checks of every landing: the function group, the bench and every other run at the 144 MHz grade (coverage runs
 # the extra runs), pce_long's bench, clock gate runs and coverage, the count's proof, the phase unit's reset
 # check, the resets from random start states, the bench against releases 1.3, 1.4 and 2.0, the flow through the
-# first global placement, equivalence of its netlist and the early sign-off
+# first global placement with the floorplan check of each part, equivalence of pce's netlist and the early sign-off
 CI_CORES ?= 8
 
 ci: model-test
@@ -388,6 +388,7 @@ ci: model-test
 	$(MAKE) power-up-check
 	$(MAKE) bench-compare
 	$(MAKE) layout-ci
+	$(MAKE) layout-ci PCE_VARIANT=long PCE_WIDE_PERIOD=8.333
 	$(MAKE) equivalence EQ_NETLIST=$(PCE_BUILD)/scan/pce.v EQ_SCAN=1
 	signoff run signoff/pce.toml --early $(PCE_BUILD)/scan/pce.def --out build/ci/early -j $(CI_CORES)
 
