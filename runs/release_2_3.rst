@@ -122,9 +122,9 @@ stand apart:
      - 1,513
      - 1,592
      - 1,532
-   * - leaves driving fewer than eight flops
-     - 246 of 1,190
-     - 447 of 1,243
+   * - leaves of all clocks driving fewer than eight sinks (final DEF)
+     - 291 of 1,248
+     - 484 of 1,295
      - 339 of 1,250
    * - clock buffer power, typical corner
      - 7.891 mW
