@@ -602,7 +602,7 @@ These items differ for a chip team:
 Outline. Reserve 2352.48 x 1470.42 um for pce_long, wide side east-west,
 with the core 10.56 um inside the die on the west and east and 11.34 um on
 the south and north, as in pce. The die is the largest 1.6:1 die inside the
-derivative's die area goal of 3.36 to 3.46 mm2. Its core starts at 52.52%
+derivative's die area goal of 3.36 to 3.46 mm2. Its core starts at 52.53%
 utilization with the spare cells rather than at the specification's 52%,
 because a 52% die would measure 2363.04 x 1477.98 um (3.49 mm2) and exceed
 the goal (pce specification, Outline of pce_long).

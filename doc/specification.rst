@@ -1243,7 +1243,7 @@ Utilization at the floorplan counts standard cells, spare cells and SRAMs
 over the core. Its target is 52% in both parts, and a figure 0.25 points or
 more from it is a miss (52.50%, for example). The window is 0.5 points wide,
 more than the 0.27 to 0.31 points that one row more or less moves a 1.6:1
-die, so a die on the grid can always meet it. pce starts at 54.61% (run
+die, so a die on the grid can always meet it. pce starts at 54.63% (run
 layout_2_3). Its cells, spares and SRAMs cover 1.423 mm2, and a 52% die for
 them would measure about 2.81 mm2 at 1.6:1, outside the die area goal of
 2.66 to 2.70 mm2, which was derived from an earlier netlist.
@@ -1364,7 +1364,7 @@ that gives it has 385 rows and measures 2363.04 x 1477.98 um, 3.49 mm2,
 which lies above the goal.
 
 pce_long therefore keeps the die area goal and takes the largest 1.6:1 die
-inside it, whose core starts at 52.52% with release 2.3's netlist (run
+inside it, whose core starts at 52.53% with release 2.3's netlist (run
 layout_long_2_3). This is a deviation from the 52%
 rule, taken because a die at 52% would exceed the die area goal. The trial
 placement on this outline ends global routing with no overflow, and every
@@ -1387,8 +1387,8 @@ detailed routing waits for (run trial_2_2f).
      - 4,274 by 336
      - 4,857 by 383
    * - utilization at the floorplan, spares included (release 2.3)
-     - 54.61%
-     - 52.52%
+     - 54.63%
+     - 52.53%
    * - free rows, outside the SRAM halos
      - 1.790 mm2
      - 2.210 mm2

@@ -196,7 +196,7 @@ corner. Release 2.1's figures are runs signoff_8 and signoff_8f.
      - 900,665 um2
    * - utilization, starting and final
      - 54.66%, 62%
-     - 54.61%, 62%
+     - 54.63%, 62%
    * - wire length
      - 2.505 m
      - 2.473 m
@@ -247,7 +247,7 @@ Release 2.2's figures are run signoff_long_1, release 2.3's signoff_long_2.
      - 33,586, 43,695
    * - standard cell area, starting utilization
      - 912,703 um2, 52.50%
-     - 909,394 um2, 52.52%
+     - 909,394 um2, 52.53%
    * - wire length
      - 2.550 m
      - 2.544 m
@@ -302,8 +302,8 @@ Own checks
      - 2,232 of 2,232 usable; 13 of 13 targets within 100 um
      - layout_2_3, layout_long_2_3, capacity_2_3, capacity_long_2_3
    * - floorplan check, utilization
-     - 54.61%, open under ``pce-outline``
-     - 52.52%, open under ``long-outline``
+     - 54.63%, open under ``pce-outline``
+     - 52.53%, open under ``long-outline``
      - layout_2_3, layout_long_2_3
 
 The drive check runs the limits run at the slow corner with the timed
