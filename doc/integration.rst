@@ -531,8 +531,8 @@ then lost at both grades (run table_read_bounds). Table reads do not come
 that fast.
 
 Release 2.1 is a third full-layer base and its ID reads 0x50434520, and a
-metal revision on it reads 0x5043452x (0x50434521 for the first). A release
-2.0 part reads 0x50434510 and cannot run at 144 MHz, so software and a
+metal revision on it reads 0x5043452x (0x50434521 for the first). Release
+2.3 reads the same ID. A release 2.0 part reads 0x50434510 and cannot run at 144 MHz, so software and a
 tester must tell the two apart by ID.
 
 Release 2.1 keeps release 2.0's outline, pins, pin order and clock entry.

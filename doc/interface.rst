@@ -518,8 +518,8 @@ with the active bank of the running mode. The active copies can be read at
      - undefined
      - sine table word k at 0x1000 + k
 
-The revision in the low byte of ID is 0x20 in release 2.1 and 0x01 in
-pce_long. Its high nibble counts the full-layer bases of the part and its
+The revision in the low byte of ID is 0x20 in pce and 0x01 in pce_long.
+Its high nibble counts the full-layer bases of the part and its
 low nibble the metal revisions on that base:
 
 .. list-table::
@@ -534,20 +534,27 @@ low nibble the metal revisions on that base:
    * - 2.0
      - 0x50434510
      - 120 MHz
-   * - 2.1
+   * - 2.1, withdrawn
      - 0x50434520
      - 120 and 144 MHz
-   * - metal revisions of 2.1
-     - 0x50434521 for the first
-     - 120 and 144 MHz
-   * - 2.2, pce_long
+   * - 2.2, pce_long, withdrawn
      - 0x50434C01
      - 120 MHz
+   * - 2.3
+     - 0x50434520
+     - 120 and 144 MHz
+   * - 2.3, pce_long
+     - 0x50434C01
+     - 120 MHz
+   * - metal revisions of 2.3
+     - 0x50434521 for the first
+     - 120 and 144 MHz
 
 A release 2.0 part cannot run at 144 MHz, and its ID tells it apart from a
-release 2.1 part. Release 1.3 ignores a write of SPACING_COUNT. Every
-other register and port behaves in release 2.1 as in release 2.0, and in
-release 2.0 as in release 1.4. pce_long behaves as release 2.1 at 120 MHz
+release 2.3 part. Release 1.3 ignores a write of SPACING_COUNT. Releases
+before 2.3 do not limit NOMINAL, so write it as 1 or more for them. Every
+other register and port behaves in release 2.3 as in release 2.0, and in
+release 2.0 as in release 1.4. pce_long behaves as release 2.3 at 120 MHz
 except for ID and DELAY (Parts). The revision is set in metal, so a later
 revision of the block reads another value there with the same identity
 above it.

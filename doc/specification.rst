@@ -1649,7 +1649,7 @@ which stop too, and the gates' own power.
      - biquad state x1, x2 and y1, y2
      - 2
      - 84
-     - ``clear | slot[8]``
+     - ``clear | slot[10]``
      - 0.056
      - 0.024
      - 0.318
